@@ -1,4 +1,4 @@
-set stage_input 6_route.odb
+set stage_input 6_eco.odb
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]

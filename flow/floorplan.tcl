@@ -194,12 +194,43 @@ proc on_strap_phase {x} {
 # shift, leaving no sliver of rows there
 set bank_gap [expr {2 * $macro_halo_x - $strap_step}]
 set macro_y [expr {$core_ury - $macro_height}]
+
+# pin column of the mirrored QS against the M3 tracks
+# with the column centre 31 nm east of an M3 track, the router reached the pins through M5 with M4 patches that
+# touched the ends of the macro's supply pins (run 04). A shift of one M5 pitch keeps the M5 phase and moves the
+# M3 phase by 12 nm, to one of the phases that routed clean.
+set signal_pin_x ""
+foreach mterm [$macro getMTerms] {
+  if {[$mterm getSigType] eq "SIGNAL"} {
+    set box [[lindex [$mterm getMPins] 0] getBBox]
+    set signal_pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    break
+  }
+}
+set m3_grid [$block findTrackGrid [$tech findLayer M3]]
+set m3_origin [um [lindex [lsort -integer [$m3_grid getGridX]] 0]]
+set m3_pitch [um [[$tech findLayer M3] getPitch]]
+set m5_track_pitch [um [[$tech findLayer M5] getPitch]]
+proc qs_pin_phase {x} {
+  set column [expr {$x + $::macro_width - $::signal_pin_x}]
+  return [expr {round(1000 * ($column - $::m3_origin)) % round(1000 * $::m3_pitch)}]
+}
+proc qs_on_pin_phase {x} {
+  for {set step 0} {$step < 3} {incr step} {
+    if {[qs_pin_phase $x] in $::qs_pin_phases} {
+      return $x
+    }
+    set x [expr {$x + $::m5_track_pitch}]
+  }
+  error "no QS position near x $x puts its pin column on an M3 phase of $::qs_pin_phases nm"
+}
+
 foreach bank $banks {
   set bank_llx [expr {$core_llx + $ring_slot_width + $bank * $bank_pitch}]
   if {$bank >= $bank_count / 2} {
     set bank_llx [expr {$bank_llx + $centre_width}]
   }
-  set qs_x [on_strap_phase [expr {$bank_llx + $bank_gap / 2}]]
+  set qs_x [qs_on_pin_phase [on_strap_phase [expr {$bank_llx + $bank_gap / 2}]]]
   set pk_x [on_strap_phase [expr {$bank_llx + $bank_pitch - $bank_gap / 2 - $macro_width}]]
   place_macro -macro_name [[dict get $bank_macros $bank qs] getName] -location [list $qs_x $macro_y] -orientation MY -exact
   place_macro -macro_name [[dict get $bank_macros $bank pk] getName] -location [list $pk_x $macro_y] -orientation R0 -exact

@@ -17,11 +17,14 @@ if {[string trim $setup_messages] ne ""} {
 }
 
 # legal placement
-# scan_en is held by case analysis in the functional constraints, which keeps repair off its net. The case is
-# lifted for the repair so that scan_en gets its buffer tree, and the constraints are read again after it.
+# scan_en is held by case analysis in the functional constraints, which keeps port buffering and repair off its
+# net. The case is lifted for both so that scan_en gets its buffer tree, and the constraints are read again after.
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+
+# a buffer at every data port, so that each port sees one known load and drive
+buffer_ports -inputs -outputs
 repair_design
 read_sdc $::env(PRQ_SDC)
 detailed_placement

@@ -18,6 +18,7 @@ set_net_routing -layers $core_clock_layer [sta::db_net_to_sta [[$block findBTerm
 global_route -verbose -congestion_report_file [file join $reports 5_groute_congestion.rpt]
 estimate_parasitics -global_routing
 report_corners "global route"
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

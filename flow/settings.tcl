@@ -15,6 +15,8 @@ set row_multiple 8
 set ring_slot_width 6.48
 set macro_halo_x 1.62
 set macro_halo_y 1.08
+# M3 track phases of the QS pin column, in nm, at which the router reached every pin in run 04
+set qs_pin_phases {7 19}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
@@ -68,10 +70,12 @@ set clock_max_slew 45
 set clock_balance_margin 5
 set macro_clock_lead 50
 set clock_trunk_rule clock_trunk
+# a trunk's metal below the trunk layers is a via stack's landing when it spans no more than this many tracks
+set clock_access_tracks 4
 
 # repair after the tree
 set setup_margin 10
-set hold_margin 5
+set hold_margin 20
 
 # route stage
 # detailed routing starts only from a global route that meets these slacks at both corners, in ps
