@@ -20,7 +20,7 @@ SDC := constraints/prq_func.sdc constraints/prq_shift.sdc
 FLOW_SETUP := $(wildcard flow/setup.tcl flow/settings.tcl)
 
 .PHONY: all synth floorplan place ci-flow eqcheck early checks checks-test bench model ci cts route eco final route-checks \
-	signoff handoff FORCE
+	four-state scan-shift scan-shift-final signoff handoff FORCE
 
 all: place
 
@@ -143,15 +143,37 @@ checks-test:
 bench:
 	BENCH_SIMULATOR="$(SIM_RUN)" bash tb/run.sh
 
+# simulations of the project's own: no control output unknown after reset, and a pattern through every scan chain.
+# Each check first runs on the design, then on a broken copy that it must fail.
+CHECK_WORK := $(PRQ_BUILD)/checks
+export CHECK_WORK
+
+four-state:
+	SIMULATOR="$(SIM_RUN)" bash tests/four_state.sh
+	SIMULATOR="$(SIM_RUN)" bash tests/four_state.sh --self-test
+
+scan-shift: $(LAYOUT)/3_place.v
+	SIMULATOR="$(SIM_RUN)" bash tests/scan_shift.sh $<
+	SIMULATOR="$(SIM_RUN)" bash tests/scan_shift.sh --self-test $<
+
+scan-shift-final: $(LAYOUT)/7_final.v
+	SIMULATOR="$(SIM_RUN)" bash tests/scan_shift.sh $<
+
 model:
 	bash murphi/run.sh
 
-ci: ci-flow eqcheck early checks-test
+ci: ci-flow eqcheck early checks-test four-state scan-shift
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
 
-# the whole sign-off on the final views, one run at a time
+# the whole sign-off on the final views, one run at a time, then the project's own checks on the routed design.
+# Every part runs, and the target fails if any part failed.
 signoff: final
-	$(SIGNOFF)
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) route-checks || status=1; \
+	$(MAKE) scan-shift-final || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
 
 # stages not built yet
 handoff:

@@ -92,7 +92,9 @@ proc net_metal {net} {
 # clock trunks
 # the clock networks are walked from the clocks' source ports through buffers, inverters and clock gates. A leaf
 # net drives only register or macro clock pins; every other net of a clock network is a trunk and may have wire
-# on the trunk layers alone. Vias and their patches join a trunk to its cells' pins and are not wire.
+# on the trunk layers alone. Vias and their patches join a trunk to its cells' pins and are not wire. Below the
+# trunk layers, a segment that spans no more than clock_access_tracks tracks of its layer is the landing of a via
+# stack, and one that lies within that distance of one of the net's cell pins is the way into that pin.
 proc passes_clock {master} {
   foreach lib_cell [get_lib_cells -quiet */[$master getName]] {
     foreach property {is_buffer is_inverter is_clock_gate} {
@@ -149,11 +151,28 @@ if {[wanted trunks]} {
       lappend unrouted [$net getName]
       continue
     }
+    set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
     set stray {}
     foreach shape [net_metal $net] {
       lassign $shape layer_name x0 y0 x1 y1 kind
-      set level [[$tech findLayer $layer_name] getRoutingLevel]
-      if {$kind eq "segment" && ($level < $low || $level > $high) && ($x1 - $x0 > 0 || $y1 - $y0 > 0)} {
+      set layer [$tech findLayer $layer_name]
+      set level [$layer getRoutingLevel]
+      if {$kind ne "segment" || ($level >= $low && $level <= $high)} {
+        continue
+      }
+      set reach [expr {$clock_access_tracks * [$layer getPitch]}]
+      if {max($x1 - $x0, $y1 - $y0) <= $reach} {
+        continue
+      }
+      set access 0
+      foreach box $pins {
+        if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
+            $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
+          set access 1
+          break
+        }
+      }
+      if {!$access} {
         dict incr stray $layer_name
       }
     }
