@@ -175,7 +175,41 @@ signoff: final
 	$(MAKE) four-state || status=1; \
 	exit $$status
 
-# stages not built yet
-handoff:
-	@echo "make $@: this stage has no scripts yet" >&2
-	@exit 1
+# hand-off views from the final database: GDS, netlist and parasitics as built, the constraints of both modes
+# written out resolved, the abstract with the reserved tracks open, and a timing model for each corner
+HANDOFF := build/handoff
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/prq.,gds v spef lef) $(HANDOFF)/prq_func.sdc $(HANDOFF)/prq_shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/prq_$(corner).lib)
+HANDOFF_SETUP := flow/settings.tcl flow/handoff_setup.tcl
+
+handoff: $(HANDOFF_VIEWS) $(LAYOUT)/7_final.def
+	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "make $@: $$view is missing or empty" >&2; exit 1; }; done
+	tclsh checks/abstract.tcl $(HANDOFF)/prq.lef $(LAYOUT)/7_final.def
+	bash tests/abstract.sh $(HANDOFF)/prq.lef $(LAYOUT)/7_final.def
+
+$(addprefix $(HANDOFF)/prq.,gds v spef): $(HANDOFF)/prq.%: $(LAYOUT)/7_final.%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/prq.lef: $(LAYOUT)/7_final.odb flow/settings.tcl flow/handoff_abstract.tcl
+	mkdir -p $(@D)
+	$(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF)/abstract.log
+	test -s $@
+
+$(HANDOFF)/prq_func.sdc $(HANDOFF)/prq_shift.sdc: $(HANDOFF)/prq_%.sdc: constraints/prq_%.sdc $(LAYOUT)/7_final.odb \
+		$(LAYOUT)/7_final.spef $(HANDOFF_SETUP) flow/handoff_sdc.tcl
+	mkdir -p $(@D)
+	PRQ_HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/sdc_$*.log
+	test -s $@
+
+# the timing models are written from the functional constraints without the input drivers
+$(HANDOFF)/timing_model.sdc: constraints/prq_func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell ' $< > $@
+	test $$(grep -c set_driving_cell $@) -eq 0
+
+$(HANDOFF)/prq_%.lib: $(HANDOFF)/timing_model.sdc $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.spef $(HANDOFF_SETUP) \
+		flow/handoff_timing.tcl
+	PRQ_HANDOFF_CORNER=$* PRQ_SDC=$(PRQ_ROOT)/$< $(PNR_RUN) flow/handoff_timing.tcl 2>&1 | tee $(HANDOFF)/timing_$*.log
+	test -s $@
