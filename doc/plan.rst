@@ -168,3 +168,90 @@ Budgets
 .. include:: plan_periphery.rst
 
 .. include:: plan_protocol.rst
+
+Hand-off views
+--------------
+
+The chip is assembled from the views in build/handoff, which ``make handoff`` builds from the final views of the
+layout (build/layout/7_final.*). The target fails if a view is missing or empty, or if the abstract check or its
+self-test fails.
+
+================= ======================================= =========================================================
+View              File                                    Source
+================= ======================================= =========================================================
+layout            ``prq.gds``                             the final GDS, copied
+netlist           ``prq.v``                               the final netlist, copied
+parasitics        ``prq.spef``                            the final extraction, copied
+constraints       ``prq_func.sdc``, ``prq_shift.sdc``     each mode read on the final database and written out
+abstract          ``prq.lef``                             the abstract writer, with the M6, M7 and M9 obstructions
+                                                          rewritten
+timing models     ``prq_SS.lib``, ``prq_FF.lib``,         one session for each corner, functional mode
+                  ``prq_TT.lib``
+================= ======================================= =========================================================
+
+Constraints
+~~~~~~~~~~~
+
+The port budgets are measured from the mean clock arrival at the port registers, so each constraint file is read on
+the final database with the final parasitics (both corners) and written out with the chosen reference register in
+every port delay. The written files need no helper procs. Read back on the final database, they give the same worst
+slacks as the source files. Note that the driving cell is written with the name of the slow library.
+
+Abstract
+~~~~~~~~
+
+Every fourth track of M6 and M7, counted from the first track of the block's grid, is reserved for chip nets that
+cross the block. The abstract keeps each reserved track free of obstructions over the whole outline, within the
+wire and one spacing each side (48 nm from the track's centre), and blocks every other track. The strips between
+the reserved tracks carry a rule width of 32 nm (``DESIGNRULEWIDTH``), because a strip 160 nm wide would
+otherwise ask the top's router for the wide spacing of 72 nm and close every reserved track.
+
+====== ============================================== ===================================================
+Layer  Obstruction                                    Reserved tracks
+====== ============================================== ===================================================
+M1-M5  the whole outline                              none
+M6     405 strips, and 23,135 via-stack pads          405 of 1,620, at y = 0.016 + 0.256 k um
+M7     1,927 strips                                   1,927 of 7,708, at x = 0.016 + 0.256 k um
+M8     the whole outline                              none
+M9     none, the straps are the VDD and VSS pins      none
+====== ============================================== ===================================================
+
+The via stacks from M5 to M8 leave pads on M6 between two reserved tracks, 46 to 54 nm wide and 46 nm from the
+wire of each. The kit asks 72 nm next to metal wider than 32 nm, so these pads are written at their own size, and a
+top wire on 194 of the 405 reserved M6 tracks must keep clear of them. The M7 pads are 32 nm wide and 96 nm from the
+reserved wires. No supply shape may come within one spacing of a reserved track, and the abstract is not written
+if one does.
+
+The check (checks/abstract.tcl) reads the LEF back with the die area and tracks of the final DEF and the layer
+rules of the kit. Its self-test (tests/abstract.sh) must fail a copy with the first M6 strip widened over a
+reserved track and a copy with the first M7 strip narrowed off an ordinary track.
+
+================= ==============================================================================================
+Item              Passes when
+================= ==============================================================================================
+outline           the macro's size equals the die area
+reserved/M6, M7   no obstruction comes within 48 nm of a reserved track's centre
+covered/M6, M7    every other track is blocked over the whole outline, by one obstruction or several end to end
+lower_layers      M1 to M5 are blocked over the whole outline
+supply_pins       VDD and VSS have shapes on M9
+================= ==============================================================================================
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own with only its corner's libraries and the final parasitics, because
+with several corners loaded a fast model takes the slow clock-to-output. The constraints are the functional ones
+with the ``set_driving_cell`` lines removed at build time (build/handoff/timing_model.sdc), since the model would
+otherwise count the input driver into every arc. The worst slacks inside the block at the time of writing:
+
+====== ================== ================= =========================================
+Corner Setup, core_clk    Hold, core_clk    core_clk tree delay, early to late
+====== ================== ================= =========================================
+SS     18.1 ps            46.6 ps           176 to 271 ps
+FF     352.8 ps           8.3 ps            131 to 202 ps
+TT     277.2 ps           29.7 ps           146 to 223 ps
+====== ================== ================= =========================================
+
+The models leave out exceptions given with ``-to`` or ``-through``, so the functional false path to ``scan_out``
+is lost and those outputs are timed as ordinary outputs. ``scan_en`` is held at 0 and has no arcs, and there is no
+model of the shift mode.
