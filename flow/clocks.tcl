@@ -78,11 +78,13 @@ proc clock_source_nets {} {
 }
 
 # trunk rule
-# every trunk net is held to the trunk layers with the trunk rule of double spacing; the kit's width table and
-# its deck allow no wire of twice the minimum width on M5 to M7, so the rule keeps the minimum width
+# every trunk net is held to the trunk layers with the trunk rule of double spacing on the vertical layers M5 and
+# M7; the kit's width table and its deck allow no wire of twice the minimum width there, so the rule keeps the
+# minimum width. M6, the one horizontal trunk layer, keeps the default spacing: it has lost a quarter of its tracks
+# and the strap vias' pads, and with double spacing there the router took 108 trunk nets down to M4 (run 06).
 proc hold_clock_trunks {} {
   if {[$::block findNonDefaultRule $::clock_trunk_rule] eq "NULL"} {
-    create_ndr -name $::clock_trunk_rule -spacing [list [string map {- :} $::clock_trunk_layers] *2]
+    create_ndr -name $::clock_trunk_rule -spacing [concat {*}[lmap layer $::clock_trunk_spaced_layers {list $layer *2}]]
   }
   set trunks 0
   set leaves 0

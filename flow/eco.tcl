@@ -37,6 +37,58 @@ foreach name [dict keys $names] {
 }
 puts "eco: [llength $nets] nets with routing violations are routed again"
 
+# trunk nets with routed wire below the trunk layers
+# below the trunk layers a trunk may hold the landings of via stacks and the ways into its pins, metal within
+# clock_access_tracks tracks of one of its pins; a net with longer wire there is routed again
+set trunk_low [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+set trunk_nets {}
+dict for {net kind} [clock_network [clock_source_nets]] {
+  if {$kind ne "trunk" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+  set decoder [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  odb::dbWireShapeItr_begin $decoder [$net getWire]
+  set stray 0
+  while {!$stray && [odb::dbWireShapeItr_next $decoder $shape]} {
+    if {[$shape isVia] || [odb::dbWireShapeItr_isPatch $decoder]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    if {[$layer getRoutingLevel] >= $trunk_low} {
+      continue
+    }
+    set reach [expr {$clock_access_tracks * [$layer getPitch]}]
+    set x0 [$shape xMin]
+    set y0 [$shape yMin]
+    set x1 [$shape xMax]
+    set y1 [$shape yMax]
+    if {max($x1 - $x0, $y1 - $y0) <= $reach} {
+      continue
+    }
+    set stray 1
+    foreach box $pins {
+      if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
+          $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
+        set stray 0
+        break
+      }
+    }
+  }
+  odb::delete_dbShape $shape
+  odb::delete_dbWireShapeItr $decoder
+  if {$stray} {
+    lappend trunk_nets $net
+  }
+}
+puts "eco: [llength $trunk_nets] trunk nets with wire below $clock_trunk_layers are routed again"
+foreach net $trunk_nets {
+  if {$net ni $nets} {
+    lappend nets $net
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 foreach net $nets {

@@ -18,9 +18,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -spacing [
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing [expr {$m8_pitch / 2 - $m8_width}] -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset
 # the default via arrays above M4 break the deck's cut spacing, so V5 to V7 get a cut pitch of 78 nm and V8 one of 114 nm
+# the M5 to M8 stacks keep one row of cuts: with two, their M6 pads are 132 nm tall and stand 46 nm from the wire
+# on the next reserved track, where the kit's spacing next to a pad of that width is 72 nm
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros

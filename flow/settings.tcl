@@ -70,6 +70,7 @@ set clock_max_slew 45
 set clock_balance_margin 5
 set macro_clock_lead 50
 set clock_trunk_rule clock_trunk
+set clock_trunk_spaced_layers {M5 M7}
 # a trunk's metal below the trunk layers is a via stack's landing when it spans no more than this many tracks
 set clock_access_tracks 4
 
