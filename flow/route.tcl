@@ -18,7 +18,15 @@ set_net_routing -layers $core_clock_layer [sta::db_net_to_sta [[$block findBTerm
 global_route -verbose -congestion_report_file [file join $reports 5_groute_congestion.rpt]
 estimate_parasitics -global_routing
 report_corners "global route"
-repair_design
+
+# slew and load on the global routes
+# scan_en is held by case analysis in the functional constraints, which keeps repair off its tree; the case is
+# lifted for this repair, and the margin keeps the tree's pins under the limit once the wires are extracted
+set slew_margin 15
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin
+read_sdc $::env(PRQ_SDC)
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
