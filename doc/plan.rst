@@ -97,8 +97,9 @@ flush north, and the centre slot between bank 2 and bank 3 holds the arbiter, pa
 
 Each bank's QS is mirrored and its PK drawn as is, so that both pin edges (all pins on M4) face the bank's own
 channel, and neighbouring banks meet back to back. Each macro sits where its M4 supply pins start half a strap
-step from an M5 strap. A QS whose pin edge would have an M3 track within 12 nm of it is moved by a strap step,
-since the router left spacing faults at exactly those two macros in run 04. Pins are placed by edge: north
+step from an M5 strap. The pin column of each QS must sit 7 or 19 nm east of an M3 track. At 31 nm (banks 2 and 4
+in run 04) the router reached the pins through M5 with M4 patches against the ends of the macro's supply pins, so
+such a QS is moved 48 nm east, one M5 pitch, which keeps its M5 phase (run 06). Pins are placed by edge: north
 ``enq_*`` and ``core_clk`` (at mid-edge, on M7), south ``grant_*`` and ``pause_*``, west ``ring_*``, ``ring_clk``
 (M6) and ``scan_*``. One track in four on M6 and M7 is obstructed across the whole outline for chip nets that
 cross the block. Cells with six or more signal pins get one site of padding each side.
@@ -109,8 +110,12 @@ Clocks
 ``core_clk`` (1.25 ns) enters at the north mid-edge on M7 and drops to a root buffer on the strip's centre line.
 The root drives an M6 spine east and west. On each side a spine driver feeds one register tap over each bank's
 channel and a macro driver feeds the banks' macro taps; a third driver feeds the centre tap. Every tap is two
-buffers from the root. Every clock net that is not a leaf net is held to M5 to M7. Clock gates hang one level under
-their tap, and the tree builder builds the leaf trees below the taps with a skew bound of 40 ps.
+buffers from the root. Every clock net that is not a leaf net is held to M5 to M7, with double spacing on the
+vertical layers M5 and M7. M6, the one horizontal trunk layer, keeps the default spacing, because it has lost a
+quarter of its tracks and room to the strap vias, and with double spacing there the router took 108 trunk nets
+down to M4 (run 06). The routing ECO routes again every trunk net that still has routed wire below M5. Clock gates
+hang one level under their tap, and the tree builder builds the leaf trees below the taps with a skew bound of
+40 ps.
 
 Each bank's two macros sit on a macro tap placed between their clock pins, and delay buffers in front of it make
 the macros lead the bank's registers by about 50 ps at the slow corner (about 20 ps at the fast corner), which the
@@ -126,8 +131,10 @@ Power
 M1 and M2 carry the rails, M5 straps run at a 2.048 um pitch (VDD and VSS alternating), M8 straps at 2.048 um and
 M9 straps 1.6 um wide at 21.504 um, with the block's supply pins on M9. M6 and M7 carry no straps, which keeps
 their reserved tracks free: the M5 straps sit between two reserved M7 tracks and the M8 straps between two
-reserved M6 tracks, so that no pad of a via stack meets a reserved track. The macros' M4 supply pins are joined
-from the M5 straps that cross them.
+reserved M6 tracks, so that no pad of a via stack meets a reserved track. The M5 to M8 stacks have one row of
+cuts: their M6 pads are then 54 nm tall and keep 85 nm from a wire on the next reserved track, where two rows gave
+132 nm pads at 46 nm, under the kit's 72 nm spacing next to wide metal. The macros' M4 supply pins are joined from
+the M5 straps that cross them.
 
 Budgets
 -------
@@ -210,17 +217,17 @@ otherwise ask the top's router for the wide spacing of 72 nm and close every res
 Layer  Obstruction                                    Reserved tracks
 ====== ============================================== ===================================================
 M1-M5  the whole outline                              none
-M6     405 strips, and 23,135 via-stack pads          405 of 1,620, at y = 0.016 + 0.256 k um
+M6     405 strips                                     405 of 1,620, at y = 0.016 + 0.256 k um
 M7     1,927 strips                                   1,927 of 7,708, at x = 0.016 + 0.256 k um
 M8     the whole outline                              none
 M9     none, the straps are the VDD and VSS pins      none
 ====== ============================================== ===================================================
 
-The via stacks from M5 to M8 leave pads on M6 between two reserved tracks, 46 to 54 nm wide and 46 nm from the
-wire of each. The kit asks 72 nm next to metal wider than 32 nm, so these pads are written at their own size, and a
-top wire on 194 of the 405 reserved M6 tracks must keep clear of them. The M7 pads are 32 nm wide and 96 nm from the
-reserved wires. No supply shape may come within one spacing of a reserved track, and the abstract is not written
-if one does.
+The via stacks from M5 to M8 leave pads on M6 between two reserved tracks. Any pad that comes within the kit's
+wide-metal spacing (72 nm next to metal wider than 32 nm) of a reserved wire is written at its own size. With two
+rows of cuts the pads stood 46 nm from the reserved wires of 194 of the 405 M6 tracks (run 06); with one row they
+keep 85 nm, and in run 08 no pad is written. The M7 pads are 32 nm wide and 96 nm from the reserved wires. No
+supply shape may come within one spacing of a reserved track, and the abstract is not written if one does.
 
 The check (checks/abstract.tcl) reads the LEF back with the die area and tracks of the final DEF and the layer
 rules of the kit. Its self-test (tests/abstract.sh) must fail a copy with the first M6 strip widened over a
@@ -242,15 +249,16 @@ Timing models
 Each model is written in a session of its own with only its corner's libraries and the final parasitics, because
 with several corners loaded a fast model takes the slow clock-to-output. The constraints are the functional ones
 with the ``set_driving_cell`` lines removed at build time (build/handoff/timing_model.sdc), since the model would
-otherwise count the input driver into every arc. The worst slacks inside the block at the time of writing:
+otherwise count the input driver into every arc. The worst slacks inside the block, as the sessions that wrote the
+models of run 08 report them:
 
-====== ================== ================= =========================================
-Corner Setup, core_clk    Hold, core_clk    core_clk tree delay, early to late
-====== ================== ================= =========================================
-SS     18.1 ps            46.6 ps           176 to 271 ps
-FF     352.8 ps           8.3 ps            131 to 202 ps
-TT     277.2 ps           29.7 ps           146 to 223 ps
-====== ================== ================= =========================================
+====== ================== =================
+Corner Setup, core_clk    Hold, core_clk
+====== ================== =================
+SS     32.1 ps            43.1 ps
+FF     362.7 ps           16.9 ps
+TT     282.5 ps           28.6 ps
+====== ================== =================
 
 The models leave out exceptions given with ``-to`` or ``-through``, so the functional false path to ``scan_out``
 is lost and those outputs are timed as ordinary outputs. ``scan_en`` is held at 0 and has no arcs, and there is no

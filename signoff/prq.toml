@@ -15,6 +15,11 @@ sdc = ["constraints/prq_func.sdc"]
 name = "shift"
 sdc = ["constraints/prq_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["enq_data[34]", "enq_data[35]", "enq_data[36]", "enq_data[37]", "enq_data[38]", "enq_data[39]", "enq_data[40]", "enq_data[41]", "enq_data[42]", "enq_data[43]", "enq_data[44]", "enq_data[45]", "enq_data[46]", "enq_data[47]", "enq_data[48]", "enq_data[49]", "enq_data[50]", "enq_data[51]", "enq_data[52]", "enq_data[53]", "enq_data[54]", "enq_data[55]", "enq_data[56]", "enq_data[57]", "enq_data[58]", "enq_data[59]", "enq_data[60]", "enq_data[61]", "enq_data[62]", "enq_data[63]"]
+reason = "reserved bits of the enqueue word, which the specification says are ignored"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/model/fakeregfile_128x64.sv"]
