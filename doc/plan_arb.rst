@@ -41,8 +41,9 @@ Stage A
 
 Stage A runs in one cycle from flops to flops:
 
-#. Mask. A class is blocked while ``xoff`` is set, while its flush waits, and while it takes words back. No class
-   is picked while the output stage is full (see Output stage).
+#. Mask. A class is blocked while ``xoff`` is set, while a frame in the pause intake's P0 stage pauses it
+   (``xoff_ahead``), while its flush waits, and while it takes words back. No class is picked while the output
+   stage is full (see Output stage).
 #. Rounds. For each class the eligible banks of the current round and of the next round are found from the
    eligibility flags of the store heads. The class advances its round when no bank is eligible and no bank is in
    the middle of its round (see Class rounds).
@@ -189,20 +190,25 @@ and the grant register hold nine words, which covers the three cycles until a ne
 Pause to mask
 ~~~~~~~~~~~~~
 
-The grant register is loaded under ``xoff`` as it stands in the centre, straight from the pause intake's flops, so
-the mask at the output does not wait for the flush. For a frame sampled into P0 at edge ``t``:
+Stage A and the output stage mask a paused class one cycle apart. Stage A takes ``xoff_ahead`` from the pause
+intake, the classes that the frame held in P0 pauses at the next edge, so it stops picking the class one cycle
+before ``xoff`` rises. The output stage masks with the arbiter's registered copy of ``xoff`` (``xoff_seen``), one
+cycle after it rises, so the word picked in the cycle before the mask is still presented and the pause costs no
+grant cycle. For a frame sampled into P0 at edge ``t``:
 
 ========= ============================================================================================
 Edge      Event
 ========= ============================================================================================
-``t``     P0 samples the frame
-``t+1``   P1 sets ``xoff[c]``; the grant register may still load a word of class ``c``, chosen before
-``t+2``   stage A masks ``c`` and sends its flush; the grant register loads no word of ``c``
-``t+3``   the word picked at ``t+1`` arrives and is kept for take-back
+``t``     P0 samples the frame; the pick register may still load a word of class ``c``
+``t+1``   P1 sets ``xoff[c]``; stage A picks no word of ``c`` from here on
+``t+2``   the word picked at ``t`` arrives and may be presented; the flush of ``c`` is sent
+``t+3``   the grant register loads no word of ``c``
 ========= ============================================================================================
 
-No word of the class is newly presented at ``t + 2`` or later while it stays paused, so ``pause_mask_cycles`` is
-2 by construction, against the limit of 4 in the interface specification (section Pause).
+No word of the class is newly presented at ``t + 3`` or later while it stays paused, so ``pause_mask_cycles`` is
+3 by construction, against the limit of 4 in the interface specification (section Pause). ``xoff_ahead`` is the
+frame's load condition and a zero test of its time, both from P0 flops, and it enters stage A at the class mask
+beside the eligibility flags, which take as many gate levels to reach it.
 
 Clock gates and resets
 ~~~~~~~~~~~~~~~~~~~~~~

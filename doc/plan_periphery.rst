@@ -77,9 +77,10 @@ tick and ``xoff[c]``                                less one                ``ti
 otherwise                                           kept                    kept
 =================================================== ======================= =================================
 
-A frame sampled at edge ``t`` sets ``xoff`` at ``t + 1``, and the arbiter's grant loop masks the class from edge
-``t + 2`` on. A frame with time zero clears ``xoff`` at ``t + 1``. A frame and a tick at the same edge load the
-full time.
+A frame sampled at edge ``t`` sets ``xoff`` at ``t + 1``. The unit also gives the arbiter ``xoff_ahead``, the
+classes that the frame in P0 pauses at the next edge, so the grant loop picks no word of the class from edge
+``t + 1`` on. A frame with time zero clears ``xoff`` at ``t + 1``. A frame and a tick at the same edge load the full
+time.
 
 ``PAUSE_ENABLE`` comes from the configuration unit and does not follow the core reset, so a core reset alone leaves
 every enabled class paused for 65,535 quanta until a frame reloads or clears it (design review, DR-8). After both

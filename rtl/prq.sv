@@ -111,6 +111,7 @@ module prq
 
   // pause and configuration
   logic [7:0]      xoff;
+  logic [7:0]      xoff_ahead;
   logic [7:0]      pause_enable;
   logic [7:0][7:0] ets_weight;
 
@@ -202,6 +203,7 @@ module prq
     .word_valid     (word_valid),
     .word_data      (word_data),
     .xoff           (xoff),
+    .xoff_ahead     (xoff_ahead),
     .ets_weight     (ets_weight),
     .pick_valid     (pick_valid),
     .pick_bank      (pick_bank),
@@ -227,7 +229,8 @@ module prq
     .pause_time         (pause_time),
     .pause_tick         (pause_tick),
     .pause_enable       (pause_enable),
-    .xoff               (xoff)
+    .xoff               (xoff),
+    .xoff_ahead         (xoff_ahead)
   );
 
   prq_cfg #(

@@ -17,6 +17,7 @@ module prq_arb
   input  logic [NUM_BANKS-1:0][GRANT_WIDTH-1:0] word_data,
 
   input  logic [7:0]                            xoff,
+  input  logic [7:0]                            xoff_ahead,
   input  logic [7:0][7:0]                       ets_weight,
 
   output logic                                  pick_valid,
@@ -73,12 +74,17 @@ module prq_arb
   logic [7:0] flush_pending;
   logic [7:0] takeback;
   logic [7:0] block;
+  logic [7:0] present_block;
   logic [7:0] epoch;
   logic [7:0] flush_grant;
   logic [7:0] back_end_grant;
   logic [7:0] present;
 
-  assign block = xoff | flush_pending | takeback;
+  // stage A stops picking a class one cycle before its xoff rises, and the
+  // output stage one cycle after, so the last word picked before the mask is
+  // still presented
+  assign block = xoff_ahead | xoff | flush_pending | takeback;
+  assign present_block = xoff_seen | flush_pending | takeback;
 
   // credit stores, with the eligibility of each head in flops
   logic [NUM_BANKS-1:0][7:0] head_valid;
@@ -325,7 +331,7 @@ module prq_arb
     .arrival_class (return_class),
     .arrival_bank  (return_bank),
     .arrival_word  (arrival_word),
-    .block         (block),
+    .block         (present_block),
     .takeback      (takeback),
     .present       (present),
     .leave         (leave),

@@ -10,7 +10,8 @@ module prq_pause
   input  logic         pause_tick,
 
   input  logic [7:0]   pause_enable,
-  output logic [7:0]   xoff
+  output logic [7:0]   xoff,
+  output logic [7:0]   xoff_ahead
 );
 
   // p0 input register, nothing ahead of it
@@ -41,6 +42,14 @@ module prq_pause
     for (int c = 0; c < NUM_CLASSES; c++) begin
       load[c] = p0_valid & p0_class_enable[c] & pause_enable[c] & ~p0_reset;
       count[c] = p0_tick & xoff[c] & ~p0_reset;
+    end
+  end
+
+  // classes that the frame in p0 pauses at the next edge, so that the grant
+  // loop can mask them one cycle before xoff rises
+  always_comb begin
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      xoff_ahead[c] = load[c] & (p0_time[c] != '0);
     end
   end
 
