@@ -141,8 +141,13 @@ A head whose queue has WORD_HELD forms nothing. It issues a FETCH op, which read
 its bytes and left into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
 
 Deposits into a held head come from the port scheduler: a post adds to the backlog, a refund adds to backlog and
-deficit. In the cycle of a deposit the engine forms no word. Backlog saturates at 2^29 - 1 and raises
-``saturated_event``. Deficit saturates at 65,535.
+deficit. A post may meet a word that the engine forms in the same cycle. The word is then cut from the backlog
+as it stood before the post, and the engine's backlog register takes the post on top of the subtraction, so a
+stream of posts to a head does not stop its visit. In the cycle of a refund the engine forms no word. Backlog
+saturates at 2^29 - 1 and raises ``saturated_event``. Deficit saturates at 65,535.
+
+The sum of the held backlog and the post is formed from registers in parallel with the engine's round robin, and
+enters the formation loop at the engine multiplexer, so the loop gains no adder.
 
 Membership
 ~~~~~~~~~~
@@ -279,7 +284,9 @@ quantum write to an engine's head              the engine's copy of the quantum 
 rotation of a two-queue list                   the written-back state of the old head is in the buffer when
                                                the next END reads it
 removal leaving one queue                      the loaded head's link is set to itself with the tail write
-post or refund in the cycle an engine forms    no word is formed by that engine in that cycle
+post in the cycle an engine forms              segment and left from the backlog before the post, the
+                                               register from the backlog with the post
+refund in the cycle an engine forms            no word is formed by that engine in that cycle
 two second-stage updates of one list           impossible, one op a cycle commits
 first-stage choice made on old state           checked again at the second stage, dropped if stale
 ============================================== =============================================================

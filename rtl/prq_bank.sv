@@ -559,6 +559,7 @@ module prq_bank
   logic       s2_queue_op;
   logic       s2_class_op;
   logic [7:0] s2_touch;
+  logic [7:0] post_hit;
   logic       slot_reserved;
 
   assign s2_member = member_t'(member_state);
@@ -578,7 +579,8 @@ module prq_bank
         hold_any = 1'b1;
         hold_class = 3'(c);
       end
-      s2_touch[c] = s2_queue_op & holder[c];
+      s2_touch[c] = s2_queue_op & (s2_kind != OP_ENQUEUE) & holder[c];
+      post_hit[c] = s2_valid & (s2_kind == OP_ENQUEUE) & holder[c];
     end
   end
 
@@ -942,7 +944,20 @@ module prq_bank
   logic [12:0] form_bytes;
   logic [15:0] form_deficit_after;
   logic [28:0] form_backlog_after;
+  logic [28:0] form_backlog_posted;
   logic [20:0] form_left;
+  logic [29:0] post_sum;
+  logic [28:0] backlog_in [8];
+
+  // a post to a head that forms in the same cycle: the word is cut from the
+  // backlog as it was, and the register takes the post as well
+  assign post_sum = backlog_add(engine_backlog[hold_class], s2_bytes);
+
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      backlog_in[k] = post_hit[k] ? post_sum[28:0] : engine_backlog[k];
+    end
+  end
 
   always_comb begin
     form_engine = |form_pick;
@@ -964,6 +979,7 @@ module prq_bank
     form_bytes = (form_backlog[28:12] != '0) ? 13'd4096 : {1'b0, form_backlog[11:0]};
     form_deficit_after = form_deficit - {3'd0, form_bytes};
     form_backlog_after = form_backlog - {16'd0, form_bytes};
+    form_backlog_posted = (load_form ? qs_backlog : backlog_in[form_class]) - {16'd0, form_bytes};
     form_left = (form_backlog_after[28:21] != '0) ? LEFT_MAX : form_backlog_after[20:0];
   end
 
@@ -1066,7 +1082,7 @@ module prq_bank
     s2_write = 1'b0;
     form_write = 1'b0;
     form_deficit_new = form_deficit_after;
-    form_backlog_new = form_backlog_after;
+    form_backlog_new = form_backlog_posted;
     form_round_new = '0;
 
     member_write = 1'b0;
