@@ -165,9 +165,12 @@ stays until it is taken. The figure ``pause_mask_cycles`` of a pause is the smal
 class is newly presented at edge ``t + m`` or later, and the requirement is ``m <= 4``.
 
 Parking. Words of a paused class that were formed but not yet presented are taken back. A queue's first word taken
-back is kept as its parked word, and its later ones are returned to its backlog and deficit. Every queue of the
-class is then moved from the active list to the class's park list, in its bank, in active-list order from the head.
-Nothing behind a parked word is granted before it.
+back is kept as its parked word, and its later ones are returned to its backlog and deficit. A visit that a word
+taken back ended is reopened with it: the quantum added at that visit's end is taken from the deficit again, and the
+class round that the word closed is counted again. Every queue of the class is then moved from the active list to
+the class's park list, in its bank, in active-list order from the head. Nothing behind a parked word is granted
+before it. A pause thus leaves every queue of the class at the place in the class's rounds that its last granted
+word left it, and the DWRR bound (section Scheduling) holds across pauses.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word

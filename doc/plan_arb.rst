@@ -98,6 +98,13 @@ will see, and its first credits carry the current round. The step every 16 cycle
 three or four ahead back into the banks' window. Without it, a class whose only list was left that far behind
 would never form a word.
 
+A class does not advance while it is paused, waiting to flush or taking back, nor after its resume until no bank
+reports ``resume_busy``. The banks' lists keep their rounds through the park and the walk, so a round that moved
+meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold is a register
+(``thaw``) set by those states and kept while ``resume_busy`` is seen or ``xoff`` fell in the last four cycles,
+because the banks report the walk a few cycles after ``xoff`` falls. It enters the advance term from flops, beside
+the mid flags.
+
 Within the eligible banks of a class, banks are served by round robin from the bank picked last for that class.
 
 Epochs, flush and take-back
@@ -167,7 +174,7 @@ Output stage
 ~~~~~~~~~~~~
 
 The output stage (``prq_arb_output``) is an eight-entry FIFO in age order, the grant register and the take-back
-register. An entry holds the word and the bank that formed it. Entries leave from any position and the rest close
+register. An entry holds the word, its undo bits and the bank that formed it. Entries leave from any position and the rest close
 up, so at most two words leave in a cycle and the arriving word takes the first free entry.
 
 In each cycle:

@@ -43,6 +43,7 @@ Port                       Dir   Width Use
 ``credit_epoch``           out   1     the class's epoch bit when the word was formed
 ``word_valid``             out   1     word for the pick of the last cycle
 ``word_data``              out   48    grant word
+``word_undo``              out   3     what forming the word did beyond its bytes (see Take-back and refunds)
 ``pick_valid``             in    1     pick of (``pick_bank``, ``pick_class``)
 ``pick_bank``              in    4
 ``pick_class``             in    3
@@ -52,6 +53,7 @@ Port                       Dir   Width Use
 ``back_valid``             in    1     a word taken back from the output stage
 ``back_bank``              in    4
 ``back_data``              in    48
+``back_undo``              in    3
 ``back_end_valid``         in    1     every word of ``back_end_class`` has been taken back
 ``back_end_class``         in    3
 ``xoff``                   in    8     class paused, from the pause intake
@@ -84,7 +86,7 @@ link        54:48     the next queue of the park list
 ========================== ======= ===================================================================================
 Flops                      Bits    Content
 ========================== ======= ===================================================================================
-candidate FIFOs            8x4x41  index, bytes and left of each formed word, one clock gate an entry
+candidate FIFOs            8x4x44  index, bytes, left and undo bits of each formed word, one clock gate an entry
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
 lists                      8x50    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered
@@ -92,7 +94,7 @@ membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one cl
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes
-take-back buffer           8x44    index, class, bytes and left
+take-back buffer           8x47    index, class, bytes, left and undo bits
 ========================== ======= ===================================================================================
 
 The engine fields, list pointers and round of a class sit behind two clock gates of their own, one for deficit,
@@ -331,12 +333,34 @@ word refunded, which keeps its segments in order.
 A queue with WORD_HELD forms no word until the FETCH at its next visit has put the parked word into the FIFO, so
 nothing behind a parked word is granted before it.
 
+A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
+served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
+through the pick, the output stage and ``back_*``.
+
+=========== ==================================================== =========================================================
+Bit         Set when the word was formed and                     Undone when the word comes back
+=========== ==================================================== =========================================================
+ended       its visit ended with it                              the queue's quantum is taken from its deficit, or, if
+                                                                 the visit's END is still pending in the engine, the END
+                                                                 is dropped; nothing for a queue that left its list
+owed        it carried a round end that was owed                 the list's round steps back and the end is owed again
+closed      it closed the round as ``round_end``'s last word     the list's round steps back
+=========== ==================================================== =========================================================
+
+The deficit subtraction saturates at zero. Words come back oldest first and candidates are usually refunded first,
+so the partial sums stay positive in practice, and a saturation only gives the queue a little credit. The round
+step is made on the word's class and only when the queue still belongs to it. The engine write-back at the start of
+the drain also steps the round back when the engine still holds a closing word's pending END, since that END closes
+the round again after the resume.
+
 Rounds
 ~~~~~~
 
 Each list has a round number (3 bits), the queue that ends the round (``round_end``) and a flag that a round end is
-owed. A list that becomes non-empty by a join, and a list after its walk, takes the broadcast current round, and
-``round_end`` is its tail.
+owed. A list that becomes non-empty by a join to a class with no queue on its active or park list takes the
+broadcast current round, and ``round_end`` is the joining queue. A list keeps its round, ``round_end`` and owed flag
+through the drain, the park and the walk. Its round is then the round of the oldest word that came back, and the
+arbiter holds the class's round meanwhile, so the list returns to the place in the class's round that it left.
 
 A word carries ``last`` when a round end is owed, or when its queue is ``round_end`` and the word ends its visit.
 The round number advances with each ``last`` word. A round end is owed when ``round_end``'s visit ends without such

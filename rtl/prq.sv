@@ -97,6 +97,7 @@ module prq
   logic [NUM_BANKS-1:0]                  credit_epoch;
   logic [NUM_BANKS-1:0]                  word_valid;
   logic [NUM_BANKS-1:0][GRANT_WIDTH-1:0] word_data;
+  logic [NUM_BANKS-1:0][2:0]             word_undo;
   logic                                  pick_valid;
   logic [3:0]                            pick_bank;
   logic [2:0]                            pick_class;
@@ -106,6 +107,7 @@ module prq
   logic                                  back_valid;
   logic [3:0]                            back_bank;
   logic [GRANT_WIDTH-1:0]                back_data;
+  logic [2:0]                            back_undo;
   logic                                  back_end_valid;
   logic [2:0]                            back_end_class;
 
@@ -174,6 +176,7 @@ module prq
       .credit_epoch        (credit_epoch[b]),
       .word_valid          (word_valid[b]),
       .word_data           (word_data[b]),
+      .word_undo           (word_undo[b]),
       .pick_valid          (pick_valid),
       .pick_bank           (pick_bank),
       .pick_class          (pick_class),
@@ -183,6 +186,7 @@ module prq
       .back_valid          (back_valid),
       .back_bank           (back_bank),
       .back_data           (back_data),
+      .back_undo           (back_undo),
       .back_end_valid      (back_end_valid),
       .back_end_class      (back_end_class),
       .xoff                (xoff)
@@ -202,8 +206,10 @@ module prq
     .credit_epoch   (credit_epoch),
     .word_valid     (word_valid),
     .word_data      (word_data),
+    .word_undo      (word_undo),
     .xoff           (xoff),
     .xoff_ahead     (xoff_ahead),
+    .resume_busy    (resume_busy),
     .ets_weight     (ets_weight),
     .pick_valid     (pick_valid),
     .pick_bank      (pick_bank),
@@ -214,6 +220,7 @@ module prq
     .back_valid     (back_valid),
     .back_bank      (back_bank),
     .back_data      (back_data),
+    .back_undo      (back_undo),
     .back_end_valid (back_end_valid),
     .back_end_class (back_end_class),
     .grant_valid    (grant_valid),

@@ -15,9 +15,11 @@ module prq_arb
 
   input  logic [NUM_BANKS-1:0]                  word_valid,
   input  logic [NUM_BANKS-1:0][GRANT_WIDTH-1:0] word_data,
+  input  logic [NUM_BANKS-1:0][2:0]             word_undo,
 
   input  logic [7:0]                            xoff,
   input  logic [7:0]                            xoff_ahead,
+  input  logic [NUM_BANKS-1:0]                  resume_busy,
   input  logic [7:0][7:0]                       ets_weight,
 
   output logic                                  pick_valid,
@@ -30,6 +32,7 @@ module prq_arb
   output logic                                  back_valid,
   output logic [3:0]                            back_bank,
   output logic [GRANT_WIDTH-1:0]                back_data,
+  output logic [2:0]                            back_undo,
   output logic                                  back_end_valid,
   output logic [2:0]                            back_end_class,
 
@@ -141,6 +144,30 @@ module prq_arb
   logic [7:0][NUM_BANKS-1:0] mid_by_class;
   logic [7:0]                class_ready;
   logic                      space;
+  logic [7:0]                hold_round;
+  logic [7:0]                thaw;
+  logic                      resume_seen;
+  logic [3:0]                xon_recent;
+  logic                      xon_fall;
+
+  // a paused class keeps its round until every bank has walked its park
+  // list, since the banks' lists keep their rounds through the pause; the
+  // banks report the walk a few cycles after xoff falls, which xon_recent covers
+  assign xon_fall = |(xoff_seen & ~xoff);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      resume_seen <= 1'b0;
+      xon_recent <= '0;
+      thaw <= '0;
+    end else begin
+      resume_seen <= |resume_busy;
+      xon_recent <= {xon_recent[2:0], xon_fall};
+      thaw <= xoff | flush_pending | takeback | (thaw & {8{resume_seen | xon_fall | (|xon_recent)}});
+    end
+  end
+
+  assign hold_round = xoff | flush_pending | takeback | thaw;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -150,7 +177,7 @@ module prq_arb
         holding[c][b] = head_valid[b][c];
         mid_by_class[c][b] = mid[b][c];
       end
-      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step);
+      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step) & ~hold_round[c];
       class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c] & space;
     end
   end
@@ -292,6 +319,7 @@ module prq_arb
   logic [3:0]             return_bank;
   logic [2:0]             return_class;
   logic [GRANT_WIDTH-1:0] arrival_word;
+  logic [2:0]             arrival_undo;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -309,8 +337,10 @@ module prq_arb
 
   always_comb begin
     arrival_word = '0;
+    arrival_undo = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
       arrival_word = arrival_word | ({GRANT_WIDTH{return_select[b]}} & word_data[b]);
+      arrival_undo = arrival_undo | ({3{return_select[b]}} & word_undo[b]);
     end
   end
 
@@ -331,6 +361,7 @@ module prq_arb
     .arrival_class (return_class),
     .arrival_bank  (return_bank),
     .arrival_word  (arrival_word),
+    .arrival_undo  (arrival_undo),
     .block         (present_block),
     .takeback      (takeback),
     .present       (present),
@@ -338,6 +369,7 @@ module prq_arb
     .back_valid    (back_valid),
     .back_bank     (back_bank),
     .back_data     (back_data),
+    .back_undo     (back_undo),
     .grant_valid   (grant_valid),
     .grant_ready   (grant_ready),
     .grant_data    (grant_data)

@@ -40,6 +40,7 @@ module prq_bank
   output logic            credit_epoch,
   output logic            word_valid,
   output logic [47:0]     word_data,
+  output logic [2:0]      word_undo,
 
   // picks, flushes and take-backs
   input  logic            pick_valid,
@@ -51,6 +52,7 @@ module prq_bank
   input  logic            back_valid,
   input  logic [3:0]      back_bank,
   input  logic [47:0]     back_data,
+  input  logic [2:0]      back_undo,
   input  logic            back_end_valid,
   input  logic [2:0]      back_end_class,
   input  logic [7:0]      xoff
@@ -60,6 +62,11 @@ module prq_bank
   localparam int CANDIDATES = 4;
   localparam int BACK_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
+
+  // what forming a word did beyond its bytes, undone when the word comes back
+  localparam int UNDO_CLOSED = 0;
+  localparam int UNDO_OWED = 1;
+  localparam int UNDO_ENDED = 2;
 
   // reciprocal of NUM_BANKS, exact for queue numbers below 2048
   localparam int DIVIDE_SHIFT = 15;
@@ -122,6 +129,10 @@ module prq_bank
     logic [16:0] sum;
     sum = {1'b0, deficit} + {1'b0, amount};
     return sum[16] ? 16'hffff : sum[15:0];
+  endfunction
+
+  function automatic logic [15:0] deficit_less(input logic [15:0] deficit, input logic [15:0] amount);
+    return (deficit > amount) ? deficit - amount : '0;
   endfunction
 
   function automatic logic [29:0] backlog_add(input logic [28:0] backlog, input logic [22:0] amount);
@@ -214,6 +225,7 @@ module prq_bank
   logic [2:0]      flush_seen_class;
   logic            back_seen;
   logic [47:0]     back_seen_data;
+  logic [2:0]      back_seen_undo;
   logic            back_end_seen;
   logic [2:0]      back_end_seen_class;
   logic [7:0][2:0] round_seen;
@@ -243,6 +255,7 @@ module prq_bank
   always_ff @(posedge clock) begin
     flush_seen_class <= flush_class;
     back_seen_data <= back_data;
+    back_seen_undo <= back_undo;
     back_end_seen_class <= back_end_class;
     round_seen <= round_current;
     config_seen_write <= config_write;
@@ -270,18 +283,19 @@ module prq_bank
     .count     (enqueue_count)
   );
 
-  // taken-back words: index, class, bytes, left
+  // taken-back words: undo bits, index, class, bytes, left
   logic        back_pop;
-  logic [43:0] back_head;
+  logic [46:0] back_head;
   logic [3:0]  back_count;
-  logic [43:0] back_entry;
+  logic [46:0] back_entry;
 
-  assign back_entry = {index_of(back_seen_data[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH]),
+  assign back_entry = {back_seen_undo,
+                       index_of(back_seen_data[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH]),
                        back_seen_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH],
                        back_seen_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH],
                        back_seen_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH]};
 
-  prq_bank_fifo #(.WIDTH(44), .DEPTH(BACK_DEPTH)) back_buffer (
+  prq_bank_fifo #(.WIDTH(47), .DEPTH(BACK_DEPTH)) back_buffer (
     .clock     (clock),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -292,17 +306,17 @@ module prq_bank
     .count     (back_count)
   );
 
-  // candidate words: index, bytes, left
+  // candidate words: undo bits, index, bytes, left
   logic [7:0]        candidate_push;
-  logic [40:0]       candidate_entry;
+  logic [43:0]       candidate_entry;
   logic [7:0]        candidate_pop;
-  logic [7:0][40:0]  candidate_head;
+  logic [7:0][43:0]  candidate_head;
   logic [7:0][2:0]   candidate_count;
   logic [7:0]        pick_pop;
   logic [7:0]        refund_pop;
 
   for (genvar c = 0; c < CLASSES; c++) begin : candidates
-    prq_bank_fifo #(.WIDTH(41), .DEPTH(CANDIDATES)) fifo (
+    prq_bank_fifo #(.WIDTH(44), .DEPTH(CANDIDATES)) fifo (
       .clock     (clock),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -351,6 +365,7 @@ module prq_bank
   logic [6:0]  s2_index;
   logic [22:0] s2_bytes;
   logic [20:0] s2_left;
+  logic [2:0]  s2_undo;
 
   // srams
   logic        qs_read_enable;
@@ -771,6 +786,7 @@ module prq_bank
   logic [6:0]  s1_index;
   logic [22:0] s1_bytes;
   logic [20:0] s1_left;
+  logic [2:0]  s1_undo;
   logic [2:0]  class_pointer;
   logic [2:0]  class_choice;
   logic        class_any;
@@ -799,6 +815,7 @@ module prq_bank
     s1_index = '0;
     s1_bytes = '0;
     s1_left = '0;
+    s1_undo = '0;
     if (init_active) begin
       s1_valid = 1'b0;
     end else if (end_urgent && end_continues) begin
@@ -828,6 +845,7 @@ module prq_bank
       s1_class = back_head[36:34];
       s1_bytes = {10'd0, back_head[33:21]};
       s1_left = back_head[20:0];
+      s1_undo = back_head[46:44];
     end else if (drain_continues) begin
       s1_valid = 1'b1;
       s1_kind = OP_DRAIN;
@@ -846,6 +864,7 @@ module prq_bank
         OP_REFUND: begin
           s1_index = candidate_head[class_choice][40:34];
           s1_bytes = {10'd0, candidate_head[class_choice][33:21]};
+          s1_undo = candidate_head[class_choice][43:41];
         end
         OP_WALK: s1_index = park_head[class_choice];
         default: s1_index = active_head[class_choice];
@@ -930,6 +949,7 @@ module prq_bank
     s2_index <= s1_index;
     s2_bytes <= s1_bytes;
     s2_left <= s1_left;
+    s2_undo <= s1_undo;
   end
 
   // formation: a loaded head, or the engine picked above
@@ -946,16 +966,16 @@ module prq_bank
   logic [28:0] form_backlog_after;
   logic [28:0] form_backlog_posted;
   logic [20:0] form_left;
-  logic [29:0] post_sum;
+  logic [28:0] post_sum;
   logic [28:0] backlog_in [8];
 
   // a post to a head that forms in the same cycle: the word is cut from the
   // backlog as it was, and the register takes the post as well
-  assign post_sum = backlog_add(engine_backlog[hold_class], s2_bytes);
+  assign post_sum = 29'(backlog_add(engine_backlog[hold_class], s2_bytes));
 
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      backlog_in[k] = post_hit[k] ? post_sum[28:0] : engine_backlog[k];
+      backlog_in[k] = post_hit[k] ? post_sum : engine_backlog[k];
     end
   end
 
@@ -1053,6 +1073,11 @@ module prq_bank
     logic              refund;
     logic [22:0]       amount;
     logic              park_word;
+    logic              undo_quantum;
+    logic              undo_round;
+    logic [15:0]       held_quantum;
+    logic [15:0]       resident_quantum;
+    logic [15:0]       resident_deficit;
     logic [29:0]       backlog_sum;
     logic [2:0]        c;
     logic [2:0]        d;
@@ -1124,6 +1149,11 @@ module prq_bank
     refund = 1'b0;
     amount = s2_bytes;
     park_word = 1'b0;
+    undo_quantum = 1'b0;
+    undo_round = 1'b0;
+    held_quantum = quantum_bytes(s2_current.quantum);
+    resident_quantum = quantum_bytes(qs_quantum);
+    resident_deficit = qs_deficit;
     backlog_sum = '0;
     c = s2_class;
     d = qs_class;
@@ -1176,6 +1206,22 @@ module prq_bank
       endcase
     end
 
+    // a word that comes back also undoes its forming beyond the bytes: the
+    // quantum its visit end added, unless that end is still pending, and the
+    // round it closed or the owed end it paid
+    if (s2_valid && (s2_kind == OP_BACK || s2_kind == OP_REFUND)) begin
+      if (s2_undo[UNDO_ENDED] && !joining) begin
+        if (hold_any && engine_ending[hold_class]) begin
+          engine_ending_next[hold_class] = 1'b0;
+          engine_closing_next[hold_class] = 1'b0;
+        end else begin
+          undo_quantum = 1'b1;
+        end
+      end
+      undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class) &
+                   ~(joining & ~active_valid[d] & ~park_valid[d]);
+    end
+
     if (delta) begin
       backlog_sum = backlog_add(s2_current.backlog, amount);
       s2_record.backlog = backlog_sum[28:0];
@@ -1186,12 +1232,38 @@ module prq_bank
       end
     end
 
+    if (hold_any && undo_quantum) begin
+      s2_record.deficit = deficit_less(s2_record.deficit, held_quantum);
+      s2_write = 1'b1;
+    end
+
+    if (refund) begin
+      resident_deficit = deficit_add(qs_deficit, amount[15:0]);
+    end
+    if (undo_quantum) begin
+      resident_deficit = deficit_less(resident_deficit, resident_quantum);
+    end
+
     if (rewrite) begin
       backlog_sum = backlog_add(qs_backlog, amount);
       saturated = backlog_sum[29];
       push_first = 1'b1;
       push_first_groups = GROUP_STATE;
-      push_first_data = state_word(refund ? deficit_add(qs_deficit, amount[15:0]) : qs_deficit, backlog_sum[28:0], '0);
+      push_first_data = state_word(resident_deficit, backlog_sum[28:0], '0);
+    end
+
+    if (park_word && !hold_any && !joining && undo_quantum) begin
+      push_first = 1'b1;
+      push_first_groups = GROUP_STATE;
+      push_first_data = state_word(resident_deficit, qs_backlog, '0);
+    end
+
+    if (undo_round) begin
+      s2_record.round = s2_current.round - 3'd1;
+      s2_write = 1'b1;
+      if (s2_undo[UNDO_OWED]) begin
+        owe_last_next[s2_class] = 1'b1;
+      end
     end
 
     if (park_word) begin
@@ -1229,6 +1301,11 @@ module prq_bank
         end else begin
           s2_record.first_parked = s2_index;
           park_valid_next[d] = 1'b1;
+          if (!active_valid[d]) begin
+            s2_record.round = round_seen[d];
+            s2_record.last_of_round = s2_index;
+            owe_last_next[d] = 1'b0;
+          end
         end
         s2_record.last_parked = s2_index;
       end else begin
@@ -1247,9 +1324,11 @@ module prq_bank
           push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_index);
           s2_record.head = s2_index;
           active_valid_next[d] = 1'b1;
-          s2_record.round = round_seen[d];
-          s2_record.last_of_round = s2_index;
-          owe_last_next[d] = 1'b0;
+          if (!park_valid[d]) begin
+            s2_record.round = round_seen[d];
+            s2_record.last_of_round = s2_index;
+            owe_last_next[d] = 1'b0;
+          end
         end
         s2_record.tail = s2_index;
       end
@@ -1316,12 +1395,13 @@ module prq_bank
             engine_held_next[c] = 1'b0;
             word_end = ~engine_covers[c];
             engine_ending_next[c] = word_end;
+            is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
-            candidate_entry = {head, pk_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH], pk_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH]};
+            candidate_entry = {word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
+                               pk_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH], pk_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH]};
             candidate_valid = 1'b1;
             candidate_class = c;
             candidate_round = s2_current.round;
-            is_round_end = head == s2_current.last_of_round;
             candidate_last = owe_last[c] | (is_round_end & word_end);
             if (owe_last[c]) begin
               owe_last_next[c] = 1'b0;
@@ -1341,6 +1421,13 @@ module prq_bank
             push_first_groups = GROUP_STATE;
             push_first_data = state_word(s2_current.deficit, s2_current.backlog, '0);
             engine_valid_next[c] = 1'b0;
+            // the word that closed the round was granted and its visit end is
+            // still to come; that end closes the round again after the resume
+            if (engine_closing[c]) begin
+              s2_record.round = s2_current.round - 3'd1;
+              s2_write = 1'b1;
+              engine_closing_next[c] = 1'b0;
+            end
           end
         end
         OP_DRAIN: begin
@@ -1392,9 +1479,6 @@ module prq_bank
               push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
               mode_next[c] = (flush_remembered[c] | flush_hit[c]) ? MODE_PARK : MODE_RUN;
               flush_remembered_next[c] = 1'b0;
-              s2_record.round = round_seen[c];
-              s2_record.last_of_round = s2_index;
-              owe_last_next[c] = 1'b0;
             end else begin
               s2_record.first_parked = pk_link;
             end
@@ -1440,11 +1524,12 @@ module prq_bank
       alone_after = load_form ? (s2_record.head == s2_record.tail) : engine_alone[form_class];
       form_write = 1'b1;
       candidate_push[form_class] = 1'b1;
-      candidate_entry = {head, form_bytes, form_left};
+      is_round_end = head == round_end_base;
+      candidate_entry = {form_ends, owe_last_next[form_class], ~owe_last_next[form_class] & is_round_end & form_ends,
+                         head, form_bytes, form_left};
       candidate_valid = 1'b1;
       candidate_class = form_class;
       candidate_round = round_base;
-      is_round_end = head == round_end_base;
       candidate_last = owe_last_next[form_class] | (is_round_end & form_ends);
       form_round_new = round_base;
       if (owe_last_next[form_class]) begin
@@ -1626,7 +1711,7 @@ module prq_bank
 
   // picks
   logic        pick_mine;
-  logic [40:0] picked;
+  logic [43:0] picked;
 
   assign pick_mine = pick_valid & (pick_bank == BANK);
   assign picked = candidate_head[pick_class];
@@ -1659,6 +1744,7 @@ module prq_bank
     word_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] <= pick_class;
     word_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH] <= picked[33:21];
     word_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH] <= picked[20:0];
+    word_undo <= picked[43:41];
   end
 
   // credits, raised at the edge that forms the word
