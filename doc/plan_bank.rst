@@ -357,8 +357,10 @@ Rounds
 ~~~~~~
 
 Each list has a round number (3 bits), the queue that ends the round (``round_end``) and a flag that a round end is
-owed. A list that becomes non-empty by a join to a class with no queue on its active or park list takes the
-broadcast current round, and ``round_end`` is the joining queue. A list keeps its round, ``round_end`` and owed flag
+owed. A list that becomes non-empty by a join to a class with no queue on its active or park list has the joining
+queue as ``round_end``, and takes the broadcast current round when the class has no candidate left in the bank. A
+list whose last queue left while its words were still candidates keeps its round instead, because those words hold
+its rounds up to it, and a queue that empties and rejoins at once would otherwise be served twice in them. A list keeps its round, ``round_end`` and owed flag
 through the drain, the park and the walk. Its round is then the round of the oldest word that came back, and the
 arbiter holds the class's round meanwhile, so the list returns to the place in the class's round that it left.
 

@@ -1219,7 +1219,7 @@ module prq_bank
         end
       end
       undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class) &
-                   ~(joining & ~active_valid[d] & ~park_valid[d]);
+                   ~(joining & ~active_valid[d] & ~park_valid[d] & (candidate_count[d] == '0));
     end
 
     if (delta) begin
@@ -1302,9 +1302,11 @@ module prq_bank
           s2_record.first_parked = s2_index;
           park_valid_next[d] = 1'b1;
           if (!active_valid[d]) begin
-            s2_record.round = round_seen[d];
             s2_record.last_of_round = s2_index;
-            owe_last_next[d] = 1'b0;
+            if (candidate_count[d] == '0) begin
+              s2_record.round = round_seen[d];
+              owe_last_next[d] = 1'b0;
+            end
           end
         end
         s2_record.last_parked = s2_index;
@@ -1324,10 +1326,14 @@ module prq_bank
           push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_index);
           s2_record.head = s2_index;
           active_valid_next[d] = 1'b1;
+          // a list whose last queue left with words still in the fifo keeps
+          // its round, since those words hold the rounds up to it
           if (!park_valid[d]) begin
-            s2_record.round = round_seen[d];
             s2_record.last_of_round = s2_index;
-            owe_last_next[d] = 1'b0;
+            if (candidate_count[d] == '0) begin
+              s2_record.round = round_seen[d];
+              owe_last_next[d] = 1'b0;
+            end
           end
         end
         s2_record.tail = s2_index;
