@@ -133,7 +133,7 @@ When the visit is over, one of three things follows.
 * When the engine that forms a word in this cycle will end its visit with it, the scheduler may issue its END in
   the same cycle (a predicted end), so the next head forms a word in the following cycle and a visit change costs
   no cycle. Formation does not wait for the scheduler; an END that loses to another op follows a cycle later. A
-  head that was just loaded gets its END from the second stage instead (row 8 of the priorities).
+  head that was just loaded gets its END from the second stage instead (row 7 of the priorities).
 
 A post can raise the next segment above the deficit between two words of a visit. The engine then ends the visit
 without a word. A loaded head whose deficit does not cover its first segment (a queue that was parked in the middle
@@ -212,10 +212,11 @@ Order Request                                      Reason
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
-7     any post
-8     the END that follows a loaded head           one-segment visits at one word a cycle when nothing else
+7     the END that follows a loaded head           one-segment visits at one word a cycle when nothing else
                                                    waits
-9     any other END
+8     any other END
+9     any post                                     posts that have not waited two cycles give way to visit
+                                                   ends, so a stream of posts does not halve the word rate
 10    any register request
 ===== ============================================ ==========================================================
 
@@ -224,12 +225,13 @@ stage from the exact number that the op in the second stage pushes. When a waiti
 room, ops that push writes are held back, so a flow of single writes cannot starve them. A register read needs no
 room, and an END of row 1 goes ahead of such a hold, since it pushes one write in every two cycles at most. No
 per-class op is issued for a class whose per-class op is in the second stage, except the continuations of rows 5
-and 8.
+and 7.
 
-Visit ends beyond one in two cycles come after posts and walks on purpose: a post to an idle queue costs two QS
-writes and a visit end one, so posts at one in four cycles and visit ends at one in two fill the write port.
+Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
+two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
+port, and the write-buffer rule above then holds the visit ends back for the aged post.
 
-The END of row 8 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
+The END of row 7 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
 read address, before it is known whether that word ends the visit. If it does not, the END finds the visit still
 going at its second stage and does nothing. Its select comes from flops and its address from the read data, like a
 walk step.

@@ -869,11 +869,6 @@ module prq_bank
         OP_WALK: s1_index = park_head[class_choice];
         default: s1_index = active_head[class_choice];
       endcase
-    end else if (enqueue_count != '0 && room_two_free) begin
-      s1_valid = 1'b1;
-      s1_kind = OP_ENQUEUE;
-      s1_index = enqueue_head[29:23];
-      s1_bytes = enqueue_head[22:0];
     end else if (end_continues && !reserve) begin
       s1_valid = 1'b1;
       s1_kind = OP_END;
@@ -884,6 +879,11 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
+    end else if (enqueue_count != '0 && room_two_free) begin
+      s1_valid = 1'b1;
+      s1_kind = OP_ENQUEUE;
+      s1_index = enqueue_head[29:23];
+      s1_bytes = enqueue_head[22:0];
     end else if (config_request && (!config_seen_write || room_one_free)) begin
       s1_valid = 1'b1;
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
