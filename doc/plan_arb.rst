@@ -174,8 +174,8 @@ Output stage
 ~~~~~~~~~~~~
 
 The output stage (``prq_arb_output``) is an eight-entry FIFO in age order, the grant register and the take-back
-register. An entry holds the word, its undo bits and the bank that formed it. Entries leave from any position and the rest close
-up, so at most two words leave in a cycle and the arriving word takes the first free entry.
+register. An entry holds the word, its undo bits and the bank that formed it. Entries leave from any position and
+the rest close up, so at most two words leave in a cycle and the arriving word takes the first free entry.
 
 In each cycle:
 

@@ -339,15 +339,16 @@ A word that comes back also undoes what its forming did beyond its bytes, so tha
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
 through the pick, the output stage and ``back_*``.
 
-=========== ==================================================== =========================================================
-Bit         Set when the word was formed and                     Undone when the word comes back
-=========== ==================================================== =========================================================
-ended       its visit ended with it                              the queue's quantum is taken from its deficit, or, if
-                                                                 the visit's END is still pending in the engine, the END
-                                                                 is dropped; nothing for a queue that left its list
-owed        it carried a round end that was owed                 the list's round steps back and the end is owed again
-closed      it closed the round as ``round_end``'s last word     the list's round steps back
-=========== ==================================================== =========================================================
+=========== ========================================== ===========================================================
+Bit         Set when the word was formed and           Undone when the word comes back
+=========== ========================================== ===========================================================
+ended       its visit ended with it                    the queue's quantum is taken from its deficit, or, if the
+                                                       visit's END is still pending in the engine, the END is
+                                                       dropped; nothing for a queue that left its list
+owed        it carried a round end that was owed       the list's round steps back and the end is owed again
+closed      it closed the round as ``round_end``'s     the list's round steps back
+            last word
+=========== ========================================== ===========================================================
 
 The deficit subtraction saturates at zero. Words come back oldest first and candidates are usually refunded first,
 so the partial sums stay positive in practice, and a saturation only gives the queue a little credit. The round
@@ -362,9 +363,10 @@ Each list has a round number (3 bits), the queue that ends the round (``round_en
 owed. A list that becomes non-empty by a join to a class with no queue on its active or park list has the joining
 queue as ``round_end``, and takes the broadcast current round when the class has no candidate left in the bank. A
 list whose last queue left while its words were still candidates keeps its round instead, because those words hold
-its rounds up to it, and a queue that empties and rejoins at once would otherwise be served twice in them. A list keeps its round, ``round_end`` and owed flag
-through the drain, the park and the walk. Its round is then the round of the oldest word that came back, and the
-arbiter holds the class's round meanwhile, so the list returns to the place in the class's round that it left.
+its rounds up to it, and a queue that empties and rejoins at once would otherwise be served twice in them. A list
+keeps its round, ``round_end`` and owed flag through the drain, the park and the walk. Its round is then the round
+of the oldest word that came back, and the arbiter holds the class's round meanwhile, so the list returns to the
+place in the class's round that it left.
 
 A word carries ``last`` when a round end is owed, or when its queue is ``round_end`` and the word ends its visit.
 The round number advances with each ``last`` word. A round end is owed when ``round_end``'s visit ends without such
