@@ -195,34 +195,44 @@ proc on_strap_phase {x} {
 set bank_gap [expr {2 * $macro_halo_x - $strap_step}]
 set macro_y [expr {$core_ury - $macro_height}]
 
-# pin column of the mirrored QS against the M3 tracks
-# with the column centre 31 nm east of an M3 track, the router reached the pins through M5 with M4 patches that
-# touched the ends of the macro's supply pins (run 04). A shift of one M5 pitch keeps the M5 phase and moves the
-# M3 phase by 12 nm, to one of the phases that routed clean.
+# pin columns against the M3 and M5 tracks
+# in run 04 every macro had its pin column 16 nm east of an M5 track, and the two QS macros with the column 31 nm
+# east of an M3 track were reached through M5 with M4 patches against the ends of their supply pins; the QS at 7 or
+# 19 nm and the PK at 7, 19 or 31 nm routed clean. Each macro is put at the position nearest to its strap phase
+# that gives its pin column such phases, within macro_phase_reach of it.
 set signal_pin_x ""
 foreach mterm [$macro getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL"} {
     set box [[lindex [$mterm getMPins] 0] getBBox]
-    set signal_pin_x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set signal_pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     break
   }
 }
-set m3_grid [$block findTrackGrid [$tech findLayer M3]]
-set m3_origin [um [lindex [lsort -integer [$m3_grid getGridX]] 0]]
-set m3_pitch [um [[$tech findLayer M3] getPitch]]
-set m5_track_pitch [um [[$tech findLayer M5] getPitch]]
-proc qs_pin_phase {x} {
-  set column [expr {$x + $::macro_width - $::signal_pin_x}]
-  return [expr {round(1000 * ($column - $::m3_origin)) % round(1000 * $::m3_pitch)}]
+proc track_origin_pitch {layer_name} {
+  set layer [$::tech findLayer $layer_name]
+  set origin [lindex [lsort -integer [[$::block findTrackGrid $layer] getGridX]] 0]
+  return [list $origin [$layer getPitch]]
 }
-proc qs_on_pin_phase {x} {
-  for {set step 0} {$step < 3} {incr step} {
-    if {[qs_pin_phase $x] in $::qs_pin_phases} {
-      return $x
+lassign [track_origin_pitch M3] m3_origin m3_pitch
+lassign [track_origin_pitch M5] m5_origin m5_pitch_dbu
+set nm [expr {$dbu / 1000}]
+proc pin_column_phases {x role} {
+  set column [expr {$role eq "qs" ? $x + [$::macro getWidth] - $::signal_pin_x : $x + $::signal_pin_x}]
+  return [list [expr {(($column - $::m5_origin) % $::m5_pitch_dbu) / $::nm}] \
+               [expr {(($column - $::m3_origin) % $::m3_pitch) / $::nm}]]
+}
+proc on_pin_phase {x_um role} {
+  set ideal [expr {round($x_um * $::dbu / $::nm) * $::nm}]
+  set reach [expr {round($::macro_phase_reach * $::dbu)}]
+  for {set offset 0} {$offset <= $reach} {incr offset $::nm} {
+    foreach x [list [expr {$ideal + $offset}] [expr {$ideal - $offset}]] {
+      lassign [pin_column_phases $x $role] m5_phase m3_phase
+      if {$m5_phase == $::pin_m5_phase && $m3_phase in [dict get $::pin_m3_phases $role]} {
+        return [um $x]
+      }
     }
-    set x [expr {$x + $::m5_track_pitch}]
   }
-  error "no QS position near x $x puts its pin column on an M3 phase of $::qs_pin_phases nm"
+  error "no $role position within $::macro_phase_reach um of x $x_um gives its pin column the M5 phase $::pin_m5_phase nm and an M3 phase of [dict get $::pin_m3_phases $role] nm"
 }
 
 foreach bank $banks {
@@ -230,8 +240,8 @@ foreach bank $banks {
   if {$bank >= $bank_count / 2} {
     set bank_llx [expr {$bank_llx + $centre_width}]
   }
-  set qs_x [qs_on_pin_phase [on_strap_phase [expr {$bank_llx + $bank_gap / 2}]]]
-  set pk_x [on_strap_phase [expr {$bank_llx + $bank_pitch - $bank_gap / 2 - $macro_width}]]
+  set qs_x [on_pin_phase [on_strap_phase [expr {$bank_llx + $bank_gap / 2}]] qs]
+  set pk_x [on_pin_phase [on_strap_phase [expr {$bank_llx + $bank_pitch - $bank_gap / 2 - $macro_width}]] pk]
   place_macro -macro_name [[dict get $bank_macros $bank qs] getName] -location [list $qs_x $macro_y] -orientation MY -exact
   place_macro -macro_name [[dict get $bank_macros $bank pk] getName] -location [list $pk_x $macro_y] -orientation R0 -exact
 }

@@ -15,8 +15,10 @@ set row_multiple 8
 set ring_slot_width 6.48
 set macro_halo_x 1.62
 set macro_halo_y 1.08
-# M3 track phases of the QS pin column, in nm, at which the router reached every pin in run 04
-set qs_pin_phases {7 19}
+# phases of the macros' pin columns against the M5 and M3 tracks, in nm, at which the router reached every pin
+set pin_m5_phase 16
+set pin_m3_phases {qs {7 19} pk {7 19 31}}
+set macro_phase_reach 0.3
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
