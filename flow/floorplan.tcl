@@ -46,6 +46,15 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set row_step [expr {$row_multiple * $row_height}]
 set rows [expr {$row_multiple * round(sqrt($core_target / $core_aspect) / $row_step)}]
 set sites [expr {round($core_target / ($rows * $row_height) / $site_width)}]
+
+# the outline is fixed at the RTL freeze, and the area above only reports what it would be now
+if {[info exists core_rows]} {
+  puts [format "floorplan: the area gives %d rows of %d sites, the fixed outline %d rows of %d sites (%.1f%%)" \
+          $rows $sites $core_rows $core_sites \
+          [expr {100 * ($cell_area + $macro_area) / ($core_rows * $row_height * $core_sites * $site_width)}]]
+  set rows $core_rows
+  set sites $core_sites
+}
 set core_urx [expr {$core_margin + $sites * $site_width}]
 set core_ury [expr {$core_margin + $rows * $row_height}]
 initialize_floorplan -site $site_name \

@@ -11,6 +11,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DL
 set core_utilization 0.52
 set core_aspect 5.0
 set core_margin 2.16
+# outline fixed at the RTL freeze: 52% of the cell area with scan flops and the macro area, at 5:1 (run 09)
+set core_rows 376
+set core_sites 9339
 set row_multiple 8
 set ring_slot_width 6.48
 set macro_halo_x 1.62
