@@ -4,7 +4,7 @@ Design review
 The plan had two reviews before design work, each of which worked concrete cases through it. The tables keep each
 fault that held for the plan, the fix that the design carries, and the test or run that covers it. Bench runs are
 named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and stands in signoff/pending; the
-bench results are those of run 03 in runs/.
+bench results are those of the sign-off command's bench check on the frozen RTL (run 09 in runs/).
 
 First review
 ------------
@@ -27,23 +27,22 @@ First review
        refund their unpicked candidates and drop nothing else; credits of the old epoch are dropped. Words not yet
        presented are taken back in FIFO order and followed by an end marker.
      - message model; bench ``test=pause_flight`` (byte conservation with ``grant_ready`` low at XOFF): conservation
-       holds, the run is *open* on the DWRR bound
+       holds, the run is *open* on the DWRR bound (4.008 quanta against 4)
    * - DR-2
      - An enqueue reads a queue's backlog from QS while the head engine's write-back of the same queue is pending,
        and writes stale + bytes, creating a phantom grant.
      - high
      - One owner for a queue's dynamic state (an engine's flops or QS). Posts to a queue held in an engine go to
        the flops. Every pending QS write is forwarded to later reads of the same address.
-     - pipeline model; bench ``test=post_race`` (posts racing the grants of the same queues): *open* on idle grant
-       cycles
+     - pipeline model; bench ``test=post_race`` (posts racing the grants of the same queues): passes
    * - DR-3
      - One queue of a class alone in bank 0 and 100 in bank 1: round robin by grant gives the lone queue half the
        class's bytes.
      - high
      - Class rounds across banks. A bank that has finished the class's round waits for the others, with up to two
        rounds of lookahead.
-     - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): *open*, spread
-       4.3 quanta against 4
+     - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): spread 3.09
+       quanta against 4, *open* on 11 idle grant cycles in the drain
    * - DR-4
      - All work of two classes in one bank with one-segment visits: QS ports saturate, posts and ring requests
        starve, and a walk misses 300 cycles.
@@ -51,14 +50,14 @@ First review
      - Circular lists (a rotation writes no link), masked writes of field groups, a port table per event, the walk
        owns the QS write port while it runs, aging for posts and ring requests, queues interleaved across banks,
        and single-bank rates stated in the specification.
-     - bench ``test=workload`` (``grant_idle_cycles``, ``unmask_cycles``), ``test=bank_rates`` (single-bank rates,
-       a ring access and an unmask under saturation): both *open* on idle grant cycles
+     - bench ``test=workload`` (``grant_idle_cycles`` 0, ``unmask_cycles`` 20): passes; ``test=bank_rates``
+       (single-bank rates, a ring access and an unmask under saturation): *open* on 15 idle grant cycles
    * - DR-5
      - A 23-bit backlog wraps on a large post; eight refunds of the largest quantum overflow a 15-bit deficit.
      - medium
      - Quanta in 64-byte units, backlog of 29 bits saturating with a sticky status bit, deficit of 16 bits with
        saturating refunds.
-     - bench ``test=limits``: saturation and the sticky bit hold, the run is *open* on the DWRR bound
+     - bench ``test=limits``: passes
    * - DR-6
      - A parked queue still stands on its active list, and XON appends it again, cutting the list. XOFF and XON two
        cycles apart strand a parked word.
@@ -66,7 +65,6 @@ First review
      - Membership of every queue in flops, read and updated by every engine in the same cycle. The drain moves
        whole active lists. The walk starts only after the drain of the same class has finished.
      - both models; bench ``test=pause_resume`` (XOFF and XON a few cycles apart, a pause during a walk): passes
-       under the bench's own script, *open* under the sign-off run on an idle grant cycle
    * - DR-7
      - A bank parks its own younger candidate while an older word of the same queue is still in the FIFO, so the
        DMA gets the queue's segments out of order.
@@ -87,7 +85,8 @@ First review
      - high
      - Leaf nets found by query, every other clock net held to M5 to M7 by script, ``ring_clk`` pin on M6, gates
        one level under the taps, a skew bound in the tree builder.
-     - trunk-layer rule count on the routed database: *open*, 1,745 nets counted in run 04, pin access among them
+     - trunk-layer rule count on the routed database: *open*, 49 of 1,912 trunk nets with routed wire on M2 to M4
+       in run 09
    * - DR-10
      - The outline was sized from the netlist before scan flops, so the core ends well above 52% once scan and hold
        buffers are in.
@@ -114,14 +113,13 @@ Second review
      - A taken-back word is stored and its queue flagged; the queue moves only when the drain reaches it. The walk
        starts after the drain.
      - both models; bench ``test=pause_resume`` (resume before the drain has finished): passes
-       under the bench's own script, *open* under the sign-off run on an idle grant cycle
    * - R2-2
      - A rotation during the resume walk moves the tail, and the walk's next link write leaves the circle open.
      - high
      - The class's engine in that bank serves only after its walk has finished, so no rotation meets a walk. The
        closing link is written when the walk ends.
      - pipeline model; bench ``test=pause_resume`` (idle queues join while the walk runs, a rotation at every
-       grant): passes under the bench's own script, *open* under the sign-off run on an idle grant cycle
+       grant): passes
    * - R2-3
      - A reset synchronizer with asynchronous assertion feeds synchronous resets, so assertion near a clock edge can
        corrupt QS writes and the ETS weights.
@@ -149,4 +147,4 @@ Second review
      - A removal writes only the tail link, since an idle queue's state is rewritten when it joins. Rotation
        writes only the state.
      - bench ``test=bank_rates`` (100 one-segment queues in bank 0, one long queue in each other bank):
-       *open*, ``one_segment_bank_idle_cycles`` 10
+       *open* on 15 idle grant cycles

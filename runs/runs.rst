@@ -68,3 +68,33 @@ one whose files made the run.
      - 994 (router)
      - --
      - 04_first_route.rst
+   * - 06
+     - befa931
+     - final views; sign-off slack, electrical and parasitics
+     - +18.1 (route), +31.9 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 29,726
+     - 06_route_closure.rst
+   * - 07
+     - 9d675c8
+     - routing ECO
+     - +31.2 (route)
+     - 0
+     - +18.0 at FF (route)
+     - 0
+     - 0 (router)
+     - --
+     - 06_route_closure.rst
+   * - 08
+     - afcdeed
+     - final views, hand-off views, whole sign-off
+     - +32.1 (route)
+     - 0
+     - +17.8 at FF (route)
+     - 0
+     - 0 (router)
+     - 29,697
+     - 06_route_closure.rst
