@@ -225,7 +225,9 @@ stage from the exact number that the op in the second stage pushes. When a waiti
 room, ops that push writes are held back, so a flow of single writes cannot starve them. A register read needs no
 room, and an END of row 1 goes ahead of such a hold, since it pushes one write in every two cycles at most. No
 per-class op is issued for a class whose per-class op is in the second stage, except the continuations of rows 5
-and 7.
+and 7. An END of row 7 whose head did not end its visit with the first word changes nothing at its second stage,
+so it does not hold back its class. The END of that visit is then issued with the visit's last word, and a visit
+of two segments after a load takes two cycles instead of three.
 
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write

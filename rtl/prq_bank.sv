@@ -573,6 +573,7 @@ module prq_bank
   logic [2:0] hold_class;
   logic       s2_queue_op;
   logic       s2_class_op;
+  logic       s2_class_busy;
   logic [7:0] s2_touch;
   logic [7:0] post_hit;
   logic       slot_reserved;
@@ -581,7 +582,10 @@ module prq_bank
   assign s2_queue_op = s2_valid & ((s2_kind == OP_ENQUEUE) | (s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
   assign s2_class_op = s2_valid & ((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_FETCH) |
                                    (s2_kind == OP_RELEASE) | (s2_kind == OP_DRAIN) | (s2_kind == OP_WALK));
-  // a continued END that finds the visit still going leaves formation alone
+  // a continued END that finds the visit still going changes nothing, so it
+  // holds back neither formation nor the next op of its class
+  assign s2_class_busy = s2_class_op &
+                         ~((s2_kind == OP_END) & ~(engine_valid[s2_class] & engine_ending[s2_class]));
   assign slot_reserved = s2_valid & ((s2_kind == OP_LOAD) | (s2_kind == OP_FETCH) |
                                      ((s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class]));
 
@@ -723,7 +727,7 @@ module prq_bank
         end
         default: want_kind[c] = OP_NONE;
       endcase
-      if (s2_class_op && s2_class == 3'(c)) begin
+      if (s2_class_busy && s2_class == 3'(c)) begin
         want_kind[c] = OP_NONE;
       end
       want[c] = want_kind[c] != OP_NONE;
