@@ -577,6 +577,7 @@ module prq_bank
   logic [7:0] s2_touch;
   logic [7:0] post_hit;
   logic       slot_reserved;
+  logic       held_parking;
 
   assign s2_member = member_t'(member_state);
   assign s2_queue_op = s2_valid & ((s2_kind == OP_ENQUEUE) | (s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
@@ -602,6 +603,8 @@ module prq_bank
       post_hit[c] = s2_valid & (s2_kind == OP_ENQUEUE) & holder[c];
     end
   end
+
+  assign held_parking = hold_any & (mode[hold_class] != MODE_RUN);
 
   // formation requests
   logic [7:0] form_request;
@@ -1226,17 +1229,26 @@ module prq_bank
                    ~(joining & ~active_valid[d] & ~park_valid[d] & (candidate_count[d] == '0));
     end
 
+    // a parking engine sums its returns modulo 2^16, because the candidates
+    // come back oldest first and a quantum taken back ahead of the younger
+    // words' bytes would otherwise stop at zero and leave the queue credit;
+    // the sum is whole again when the last word is back
     if (delta) begin
       backlog_sum = backlog_add(s2_current.backlog, amount);
       s2_record.backlog = backlog_sum[28:0];
       s2_write = 1'b1;
       saturated = backlog_sum[29];
-      if (refund) begin
+      if (refund && held_parking) begin
+        s2_record.deficit = s2_current.deficit + amount[15:0];
+      end else if (refund) begin
         s2_record.deficit = deficit_add(s2_current.deficit, amount[15:0]);
       end
     end
 
-    if (hold_any && undo_quantum) begin
+    if (hold_any && undo_quantum && held_parking) begin
+      s2_record.deficit = s2_record.deficit - held_quantum;
+      s2_write = 1'b1;
+    end else if (hold_any && undo_quantum) begin
       s2_record.deficit = deficit_less(s2_record.deficit, held_quantum);
       s2_write = 1'b1;
     end
@@ -1429,7 +1441,7 @@ module prq_bank
             push_first = 1'b1;
             push_first_address = head;
             push_first_groups = GROUP_STATE;
-            push_first_data = state_word(s2_current.deficit, s2_current.backlog, '0);
+            push_first_data = state_word(s2_current.deficit[15] ? '0 : s2_current.deficit, s2_current.backlog, '0);
             engine_valid_next[c] = 1'b0;
             // the word that closed the round was granted and its visit end is
             // still to come; that end closes the round again after the resume
