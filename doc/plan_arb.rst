@@ -92,7 +92,8 @@ stage A when no bank holds an eligible head and no bank is mid. The heads of the
 the same cycle, so a round change costs no cycle: two banks holding one queue each, at one word a round, give a
 word every cycle.
 
-A class advances only while some bank holds a credit of it, or once in 16 cycles when none does. A class without
+A class advances only while some bank holds a credit of it, or, when none does, after 16 cycles without a credit
+or a hold and then once in 16 cycles. A class without
 credits therefore keeps its round, a list that starts while the class is idle starts at the round that stage A
 will see, and its first credits carry the current round. The step every 16 cycles brings a list whose round lies
 three or four ahead back into the banks' window. Without it, a class whose only list was left that far behind
@@ -103,7 +104,10 @@ reports ``resume_busy``. The banks' lists keep their rounds through the park and
 meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold is a register
 (``thaw``) set by those states and kept while ``resume_busy`` is seen or ``xoff`` fell in the last four cycles,
 because the banks report the walk a few cycles after ``xoff`` falls. It enters the advance term from flops, beside
-the mid flags.
+the mid flags. A bank also raises ``round_hold`` while a list that came back to RUN has not formed its first word
+(and its round is inside the window, its FIFO is empty and its class is XON). The hold keeps ``thaw`` set until that
+word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
+fetched had no credit in, and the list lost a round at its catch-up (runs/03_bench.rst).
 
 Within the eligible banks of a class, banks are served by round robin from the bank picked last for that class.
 

@@ -34,6 +34,7 @@ Port                       Dir   Width Use
 ``config_read_class``      out   3
 ``parked_count``           out   8     queues with membership PARKED
 ``resume_busy``            out   1     some XON class is not in RUN
+``round_hold``             out   1     a list back in RUN has its first word still to form
 ``init_busy``              out   1     QS clear after reset
 ``saturated_event``        out   1     a backlog was clipped at 2^29 - 1
 ``credit_valid``           out   1     a word was formed at the last edge

@@ -86,6 +86,7 @@ module prq
   logic [NUM_BANKS-1:0][2:0] config_read_class;
   logic [NUM_BANKS-1:0][7:0] parked_count;
   logic [NUM_BANKS-1:0]      resume_busy;
+  logic [NUM_BANKS-1:0]      round_hold;
   logic [NUM_BANKS-1:0]      init_busy;
   logic [NUM_BANKS-1:0]      saturated_event;
 
@@ -167,6 +168,7 @@ module prq
       .config_read_class   (config_read_class[b]),
       .parked_count        (parked_count[b]),
       .resume_busy         (resume_busy[b]),
+      .round_hold          (round_hold[b]),
       .init_busy           (init_busy[b]),
       .saturated_event     (saturated_event[b]),
       .credit_valid        (credit_valid[b]),
@@ -210,6 +212,7 @@ module prq
     .xoff           (xoff),
     .xoff_ahead     (xoff_ahead),
     .resume_busy    (resume_busy),
+    .round_hold     (round_hold),
     .ets_weight     (ets_weight),
     .pick_valid     (pick_valid),
     .pick_bank      (pick_bank),

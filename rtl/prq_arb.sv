@@ -20,6 +20,7 @@ module prq_arb
   input  logic [7:0]                            xoff,
   input  logic [7:0]                            xoff_ahead,
   input  logic [NUM_BANKS-1:0]                  resume_busy,
+  input  logic [NUM_BANKS-1:0]                  round_hold,
   input  logic [7:0][7:0]                       ets_weight,
 
   output logic                                  pick_valid,
@@ -119,21 +120,14 @@ module prq_arb
     );
   end
 
-  // an idle class steps its round only once in 16 cycles, so that a list that
-  // starts while the class is idle sends credits of the round it was given,
-  // and a list whose round looks too far ahead still comes into the window
-  logic [3:0] idle_count;
-  logic       idle_step;
-
-  always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      idle_count <= '0;
-      idle_step <= 1'b0;
-    end else begin
-      idle_count <= idle_count + 4'd1;
-      idle_step <= idle_count == '1;
-    end
-  end
+  // an idle class steps its round only after 16 cycles without a credit or a
+  // hold, and then once in 16 cycles, so that a list that starts while the
+  // class is idle sends credits of the round it was given, and a list whose
+  // round looks too far ahead still comes into the window. a resumed list's
+  // first credits are still on their way when the hold ends, and a step then
+  // would cost the list a round
+  logic [7:0][3:0] idle_count;
+  logic [7:0]      idle_step;
 
   // stage A: banks holding a credit of the current round, or of the next
   // round for the case that the round advances in this cycle
@@ -161,13 +155,29 @@ module prq_arb
       xon_recent <= '0;
       thaw <= '0;
     end else begin
-      resume_seen <= |resume_busy;
+      resume_seen <= (|resume_busy) | (|round_hold);
       xon_recent <= {xon_recent[2:0], xon_fall};
       thaw <= xoff | flush_pending | takeback | (thaw & {8{resume_seen | xon_fall | (|xon_recent)}});
     end
   end
 
   assign hold_round = xoff | flush_pending | takeback | thaw;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      idle_count <= '0;
+      idle_step <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if ((|holding[c]) || hold_round[c] || idle_step[c]) begin
+          idle_count[c] <= '0;
+        end else begin
+          idle_count[c] <= idle_count[c] + 4'd1;
+        end
+        idle_step[c] <= ~(|holding[c]) & ~hold_round[c] & ~idle_step[c] & (idle_count[c] == 4'd14);
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
@@ -177,7 +187,7 @@ module prq_arb
         holding[c][b] = head_valid[b][c];
         mid_by_class[c][b] = mid[b][c];
       end
-      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step) & ~hold_round[c];
+      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step[c]) & ~hold_round[c];
       class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c] & space;
     end
   end

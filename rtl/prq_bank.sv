@@ -29,6 +29,7 @@ module prq_bank
   // status
   output logic [7:0]      parked_count,
   output logic            resume_busy,
+  output logic            round_hold,
   output logic            init_busy,
   output logic            saturated_event,
 
@@ -1785,6 +1786,32 @@ module prq_bank
     credit_epoch <= epoch[candidate_class];
   end
 
+  // a resumed list has its first word still to form; the centre keeps the
+  // class round until its credit is in, or the list would lose that round
+  logic [7:0] first_pending;
+  logic [7:0] settling;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      first_pending <= '0;
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (mode_next[c] != MODE_RUN || candidate_push[c]) begin
+          first_pending[c] <= 1'b0;
+        end else if (mode[c] != MODE_RUN) begin
+          first_pending[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      settling[c] = first_pending[c] & (mode[c] == MODE_RUN) & ~paused[c] & active_valid[c] & round_ok[c] &
+                    (candidate_count[c] == '0);
+    end
+  end
+
   // status and responses
   logic [7:0] xon_busy;
 
@@ -1800,6 +1827,7 @@ module prq_bank
       config_done <= 1'b0;
       parked_count <= '0;
       resume_busy <= 1'b0;
+      round_hold <= 1'b0;
       init_busy <= 1'b1;
       saturated_event <= 1'b0;
     end else begin
@@ -1807,6 +1835,7 @@ module prq_bank
       config_done <= config_done_next;
       parked_count <= parked_count + 8'(parked_up) - 8'(parked_down);
       resume_busy <= |xon_busy;
+      round_hold <= |settling;
       init_busy <= init_active;
       saturated_event <= saturated;
     end
