@@ -109,7 +109,13 @@ the mid flags. A bank also raises ``round_hold`` while a list that came back to 
 word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
 fetched had no credit in, and the list lost a round at its catch-up (runs/03_bench.rst).
 
-Within the eligible banks of a class, banks are served by round robin from the bank picked last for that class.
+Within the eligible banks of a class, banks whose head credit is not ``last`` go first, by round robin from the bank
+picked last for that class, and the others by the same round robin when none of those is eligible. A bank with many
+queues in the round then drains its FIFO while it forms, and the banks that give one word a round fill its gaps.
+When they were picked first instead, the busy bank's FIFO stood full for a few cycles of every round and its
+round ended with idle grant cycles, as in the testbench's bank_rates run while bank 0 takes posts to idle queues.
+The preference adds the ``last`` flags of the store heads, which are flops, to the request of each bank picker, so
+it runs in parallel with the class pick.
 
 Epochs, flush and take-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -133,6 +133,10 @@ module prq_arb
   // round for the case that the round advances in this cycle
   logic [7:0][NUM_BANKS-1:0] eligible_current;
   logic [7:0][NUM_BANKS-1:0] eligible_next;
+  logic [7:0][NUM_BANKS-1:0] request_current;
+  logic [7:0][NUM_BANKS-1:0] request_next;
+  logic [7:0][NUM_BANKS-1:0] more_current;
+  logic [7:0][NUM_BANKS-1:0] more_next;
   logic [7:0][NUM_BANKS-1:0] holding;
   logic [NUM_BANKS-1:0][7:0] mid;
   logic [7:0][NUM_BANKS-1:0] mid_by_class;
@@ -184,15 +188,21 @@ module prq_arb
       for (int b = 0; b < NUM_BANKS; b++) begin
         eligible_current[c][b] = head_current[b][c];
         eligible_next[c][b] = head_next[b][c];
+        more_current[c][b] = head_current[b][c] & ~head_last[b][c];
+        more_next[c][b] = head_next[b][c] & ~head_last[b][c];
         holding[c][b] = head_valid[b][c];
         mid_by_class[c][b] = mid[b][c];
       end
       advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step[c]) & ~hold_round[c];
       class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c] & space;
+      request_current[c] = (|more_current[c]) ? more_current[c] : eligible_current[c];
+      request_next[c] = (|more_next[c]) ? more_next[c] : eligible_next[c];
     end
   end
 
-  // bank pick of every class in parallel, round robin from the last pick
+  // bank pick of every class in parallel, round robin from the last pick.
+  // banks with more words in the round go first, so that a bank with many
+  // queues drains its candidates while the one-word banks are kept for its gaps
   logic [7:0][NUM_BANKS-1:0] above_bank;
   logic [7:0][NUM_BANKS-1:0] bank_current;
   logic [7:0][NUM_BANKS-1:0] bank_next;
@@ -202,7 +212,7 @@ module prq_arb
     prq_arb_rotate #(
       .WIDTH (NUM_BANKS)
     ) current_pick (
-      .request    (eligible_current[c]),
+      .request    (request_current[c]),
       .above_last (above_bank[c]),
       .grant      (bank_current[c])
     );
@@ -210,7 +220,7 @@ module prq_arb
     prq_arb_rotate #(
       .WIDTH (NUM_BANKS)
     ) next_pick (
-      .request    (eligible_next[c]),
+      .request    (request_next[c]),
       .above_last (above_bank[c]),
       .grant      (bank_next[c])
     );
