@@ -91,3 +91,85 @@ Open
   lose a round at its catch-up, when another bank's credits advance the round before its first credit arrives.
 - The Murphi models do not cover the undo bits or the kept rounds, and were not rerun. Synthesis and timing were
   not run on these commits, only lint.
+
+Second pass
+-----------
+
+The sign-off bench check on 7fdd919 still failed ``pause_flight`` (DWRR spread 4.008), ``dwrr_banks`` (11 idle
+grant cycles in the drain) and ``bank_rates`` (15 idle grant cycles). Four changes followed.
+
+Row-7 END past its visit. The END issued with a loaded head's first word finds a visit of two or more segments
+still going and does nothing, yet it counted as the class's op in the second stage and held back the END predicted
+with the visit's second word. A two-segment visit after a load took three cycles, so bank 1 of ``dwrr_banks``, with
+16 queues of quanta from 4,096 to 16,320 bytes, formed two words in three cycles (72abc8e).
+
+Deficit sums at a pause. Candidates are refunded from the head of the FIFO, so the quantum added at a visit end came
+off the deficit before the bytes of the younger words of the same queue were back, and the subtraction stopped at
+zero. In ``limits`` a queue of quantum 16,320 left each pause with 5,568 bytes of extra credit (14,912 expected,
+20,480 written back), and the spread against a queue of quantum 4,096 grew by a third of a quantum a pause. A
+parking engine now sums its returns modulo 2^16, and the write-back at the drain clamps a sum that is still negative
+(8641883).
+
+First credits after a resume. When the thaw ended, a list that was fetching its parked word had no credit in the
+store yet, and the class advanced without it, or the once-in-16-cycles step of an idle class fired while the first
+credits were on their way. Either way the list lost a round at its catch-up. A bank now raises ``round_hold`` until
+a list back in RUN has formed its first word, and the idle step counts from the class's last credit or hold
+(3da961e).
+
+Bank order within a round. In ``bank_rates`` bank 0 takes posts to idle queues and ends one-segment visits, and
+forms about 0.6 words a cycle. The six one-word banks were picked first in every round while bank 0's FIFO stood
+full, and bank 0 then ended the round alone. At edge 13289 bank 0 was in the middle of round 4 with no credit of
+it in the store, and the six other banks held only credits of round 5::
+
+    ERROR grant_idle at core edge 13291: no word presented with grant_ready high and work grantable in 7 banks
+
+Banks whose head credit is not ``last`` are now picked first, so bank 0 drains its FIFO while it forms and the
+one-word banks fill its gaps (2527637). Without the two changes above this order raised the ``limits`` spread to
+5.2, because the pause then met the lists at other places in their visits.
+
+Sign-off bench check on 2527637::
+
+    FAIL  bench        14 of 17 items passed, 187 s
+            fail pending/run/test=pause_flight: nothing fails under the pending row ...: remove the row
+            fail pending/run/test=dwrr_banks: nothing fails under the pending row ...: remove the row
+            fail pending/run/test=bank_rates: nothing fails under the pending row ...: remove the row
+    figures: bench_grant_idle_cycles=0 bench_unmask_cycles=19 bench_pause_mask_cycles=0
+             bench_dwrr_worst_spread_milli=3801 bench_one_segment_bank_idle_cycles=0
+
+============== ================================ ================================ =================================
+Run            7fdd919                          2527637                          other stimulus seeds (6)
+============== ================================ ================================ =================================
+workload       pass, spread 3.36                pass, spread 3.44                pass with all
+resets         pass, spread 2.82                pass, spread 2.00                pass with all
+reset_cases    pass                             pass                             pass with all
+pause_flight   dwrr_bound 4.008                 pass, spread 2.71                pass with all, up to 2.98
+post_race      pass                             pass                             pass with all
+dwrr_banks     grant_idle in 11 cycles          pass, spread 3.80                ``+seed=1``: 2 idle cycles, 4.013
+bank_rates     grant_idle in 15 cycles          pass, 0 idle cycles              pass with all
+limits         pass, spread 3.41                pass, spread 3.18                pass with all, up to 3.18
+pause_resume   pass                             pass                             pass with all
+registers      pass                             pass                             pass with all
+============== ================================ ================================ =================================
+
+The other seeds are none, ``+seed=`` 2, 3, 1 and -1 (all ones), and 4 with ``+verilator+seed+4``. Over the seven
+stimulus seeds the RTL of 2527637 passes 69 of 70 runs, against 49 for 7fdd919. Lint with all warnings is clean.
+The workload figures moved with the traffic and stay inside their limits: ``unmask_cycles`` 19 (was 20) and
+``pause_mask_cycles`` 0 (was 2).
+
+Open after the second pass
+--------------------------
+
+- ``dwrr_banks`` with ``+seed=1`` leaves two idle grant cycles (edges 3713 and 3723) and a spread of 4.013. Bank 1 of
+  class 3 takes posts while it is in the middle of its round and has no credit of the round at all, and bank 0
+  holds only credits of later rounds, so no order of picks can fill the cycle. The spread is of the deficit carry
+  noted above, and 7fdd919 reached the same 4.013 with no seed.
+- The idle cycles of ``bank_rates`` are gone because bank 0 keeps up with its own rounds in this run. A bank that
+  takes a post to an idle queue (one QS read and two QS writes) at least every fourth cycle cannot also end a
+  one-segment visit every cycle on one read port and one write port, so a round with many more one-segment
+  queues in one bank than the other banks' words can still leave idle cycles.
+- The Murphi models do not cover the modulo sums, ``round_hold`` or the bank order, and were not rerun. Synthesis,
+  timing and the gate-level simulation were not run on these commits. The bank order adds the head's ``last`` flag
+  to the bank pickers and the formation check is unchanged, but the grant loop depth was not measured.
+- The pending rows of ``pause_flight``, ``dwrr_banks`` and ``bank_rates`` in the sign-off settings no longer match
+  a failure and must be removed there.
+
