@@ -163,7 +163,7 @@ model:
 	bash murphi/run.sh
 
 ci: ci-flow eqcheck early checks-test four-state scan-shift
-	$(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # the whole sign-off on the final views, one run at a time, then the project's own checks on the routed design.
 # Every part runs, and the target fails if any part failed.
