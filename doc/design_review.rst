@@ -4,7 +4,7 @@ Design review
 The plan had two reviews before design work, each of which worked concrete cases through it. The tables keep each
 fault that held for the plan, the fix that the design carries, and the test or run that covers it. Bench runs are
 named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and stands in signoff/pending; the
-bench results are those of the sign-off command's bench check on the frozen RTL (run 09 in runs/).
+bench results are those of the sign-off command's bench check on the RTL of run 10 in runs/, where every run passes.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
        refund their unpicked candidates and drop nothing else; credits of the old epoch are dropped. Words not yet
        presented are taken back in FIFO order and followed by an end marker.
      - message model; bench ``test=pause_flight`` (byte conservation with ``grant_ready`` low at XOFF): conservation
-       holds, the run is *open* on the DWRR bound (4.008 quanta against 4)
+       holds, and the run passes (spread 2.71 quanta against 4)
    * - DR-2
      - An enqueue reads a queue's backlog from QS while the head engine's write-back of the same queue is pending,
        and writes stale + bytes, creating a phantom grant.
@@ -41,8 +41,9 @@ First review
      - high
      - Class rounds across banks. A bank that has finished the class's round waits for the others, with up to two
        rounds of lookahead.
-     - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): spread 3.09
-       quanta against 4, *open* on 11 idle grant cycles in the drain
+     - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): passes,
+       spread 3.80 quanta against 4 and no idle grant cycle; with the stimulus seed 1 it leaves two idle grant
+       cycles (listed in runs/03_bench.rst)
    * - DR-4
      - All work of two classes in one bank with one-segment visits: QS ports saturate, posts and ring requests
        starve, and a walk misses 300 cycles.
@@ -51,7 +52,7 @@ First review
        owns the QS write port while it runs, aging for posts and ring requests, queues interleaved across banks,
        and single-bank rates stated in the specification.
      - bench ``test=workload`` (``grant_idle_cycles`` 0, ``unmask_cycles`` 20): passes; ``test=bank_rates``
-       (single-bank rates, a ring access and an unmask under saturation): *open* on 15 idle grant cycles
+       (single-bank rates, a ring access and an unmask under saturation): passes
    * - DR-5
      - A 23-bit backlog wraps on a large post; eight refunds of the largest quantum overflow a 15-bit deficit.
      - medium
@@ -71,8 +72,7 @@ First review
      - high
      - Unpicked candidates are refunded at the flush. Only words taken back from the output stage are parked, in
        FIFO order, and only the first of each queue; later ones are refunded.
-     - bench ``test=pause_flight`` (per-queue byte order and ``left``): order holds, the run is *open* on the DWRR
-       bound
+     - bench ``test=pause_flight`` (per-queue byte order and ``left``): passes
    * - DR-8
      - A core reset alone in mid-pause clears the timers, and the class is granted while the peer is still paused.
      - medium
@@ -85,8 +85,8 @@ First review
      - high
      - Leaf nets found by query, every other clock net held to M5 to M7 by script, ``ring_clk`` pin on M6, gates
        one level under the taps, a skew bound in the tree builder.
-     - trunk-layer rule count on the routed database: *open*, 49 of 1,912 trunk nets with routed wire on M2 to M4
-       in run 09
+     - trunk-layer rule count on the routed database: *open*, 45 of 1,929 trunk nets with routed wire on M2 to M4
+       in run 10
    * - DR-10
      - The outline was sized from the netlist before scan flops, so the core ends well above 52% once scan and hold
        buffers are in.
@@ -147,4 +147,4 @@ Second review
      - A removal writes only the tail link, since an idle queue's state is rewritten when it joins. Rotation
        writes only the state.
      - bench ``test=bank_rates`` (100 one-segment queues in bank 0, one long queue in each other bank):
-       *open* on 15 idle grant cycles
+       passes, no idle grant cycle
