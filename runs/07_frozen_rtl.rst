@@ -79,3 +79,87 @@ The sign-off command's bench check on this RTL passes 11 of 14 items: 7 of 10 ru
 ``grant_idle_cycles`` 0, ``unmask_cycles`` 20 and ``pause_mask_cycles`` 2. ``pause_flight`` misses the DWRR bound
 (4.008 quanta against 4), ``dwrr_banks`` has 11 idle grant cycles in its drain and ``bank_rates`` 15. The Murphi
 models were not run again after these RTL changes.
+
+Whole sign-off run on run 09
+----------------------------
+
+``signoff run signoff/prq.toml`` on run 09's views, alone on the machine except for run 10 and CI. It had not ended
+when this record was written, after 1 h 56 min in the timing audits of both modes at SS, so there is no verdict.
+The lines reported:
+
+============ ========= ==========================================================================================
+Check        Result    Note
+============ ========= ==========================================================================================
+lock         PASS      2 of 2
+size         PASS      2 of 2
+design       PASS      14 of 14
+structure    PASS      7 of 7, with the reserved enqueue bits listed
+placement    PASS      4 of 4
+bench        OPEN      11 of 14, the three runs of this RTL that failed
+coverage     OPEN      a failing run stops it
+equiv        PASS      6 of 6
+crossings    PASS      7 of 7, with the handshake and resets listed
+mutants      OPEN      a failing run stops it
+gatesim      OPEN      12 of 20: the three failing runs, and ``limits`` from random starts 2 and 3 (4.439 quanta)
+drc          PASS      3 of 3, on 110 of 550 windows, the register file a black box
+lvs          PASS      7 of 7, metal and vias traced to the cells' pins
+rtl          PASS      7 of 7
+power        FAIL      4 of 5: the power items pass, and the open row for power no longer matched a failure
+grid         PASS      7 of 7
+macros       PASS      7 of 7
+electrical   PASS      13 of 13
+ir           FAIL      2 of 3: drop 2.22% on VDD and 1.60% on VSS (limit 3%), and the open row no longer matched
+parasitics   PASS      3 of 3
+slack        PASS      36 of 36
+corners      PASS      11 of 11
+============ ========= ==========================================================================================
+
+Not reported: routing, clocks, sdc, constrained, exceptions, levels, goals, faults and record. The power and IR
+figures rest on the register file's missing power model and are estimates. Worst slacks from the timing
+reports, in ns:
+
+====== ====== ======= ======
+Mode   Corner Setup   Hold
+====== ====== ======= ======
+func   SS     0.0396  0.0402
+func   TT     0.2658  0.0269
+func   FF     0.3430  0.0125
+shift  SS     0.8950  0.0402
+shift  TT     0.9774  0.0269
+shift  FF     1.0203  0.0125
+====== ====== ======= ======
+
+Run 10: the bench passes
+------------------------
+
+Commit 160ea42 changes the RTL after the freeze for the three failing runs, as runs/03_bench.rst records (second
+pass). The build is that of commit c3818a5, from synthesis, on the fixed outline.
+
+.. image:: route_10.png
+   :width: 100%
+
+================================ ===========================================
+Figure                           run 10 (a)
+================================ ===========================================
+cells at synthesis               135,655 (31,581 registers, 24,298.0 um2)
+outline                          fixed, 52.1% of the area
+placement                        +30.4 ps setup, TNS 0, 54% utilization
+after the tree                   +37.6 / +39.9 / +19.0 ps
+global route after repair        +17.7 / +41.3 / +18.7 ps
+detailed route                   +27.6 / +39.6 / +15.2 ps, 0 router faults
+skew, core_clk                   36.1 ps at SS, 26.2 ps at FF
+insertion, core_clk              302.5 ps at SS, 205.3 ps at FF
+trunk layers                     FAIL: 45 of 1,929 trunk nets
+padding, reserved tracks         0 and 0
+SLVT share (final database)      20.3% of 176,455 cells
+scan shift (final netlist)       PASS, 16 chains
+hand-off views                   built, abstract check and self-test pass
+================================ ===========================================
+
+(a) setup slack at SS, hold slack at SS, hold slack at FF, from the flow.
+
+The sign-off command's checks on this RTL (``--only lock,design,bench,coverage,mutants``): bench 14 of 14 (all ten
+runs, ``grant_idle_cycles`` 0, ``unmask_cycles`` 19, ``pause_mask_cycles`` 0), coverage passes its bar of 90% of
+lines and branches, and mutants 19 of 30 caught in the general draw (63%, at least 85%) while the control-logic
+draw passes. The 11 survivors are listed in signoff/pending and need sharper tests. A clean clone ran CI with
+these checks in 16 min 37 s and passed. No whole sign-off run has been made on run 10.

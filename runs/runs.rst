@@ -98,3 +98,23 @@ one whose files made the run.
      - 0 (router)
      - 29,697
      - 06_route_closure.rst
+   * - 09
+     - 28b9ec6
+     - final views, hand-off views, whole sign-off (not ended)
+     - +29.5 (route), +39.6 (sign-off)
+     - 0
+     - +12.5 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - 31,305
+     - 07_frozen_rtl.rst
+   * - 10
+     - c3818a5
+     - final views, hand-off views; bench passes
+     - +27.6 (route)
+     - 0
+     - +15.2 at FF (route)
+     - 0
+     - 0 (router)
+     - 31,448
+     - 07_frozen_rtl.rst
