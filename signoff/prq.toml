@@ -1,6 +1,6 @@
 include = "signoff/prq.limits.toml"
 design = "design.json"
-patience = 3
+patience = 6
 
 [files]
 synth = "build/synth/prq.v"
