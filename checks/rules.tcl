@@ -4,7 +4,7 @@ source [file join $root flow settings.tcl]
 if {[info exists ::env(PRQ_CHECK_INPUT)]} {
   set input $::env(PRQ_CHECK_INPUT)
 } else {
-  set input [file join $::env(PRQ_BUILD) layout 6_route.odb]
+  set input [file join $::env(PRQ_BUILD) layout 7_final.odb]
 }
 set sdc [file join $root constraints prq_func.sdc]
 if {[info exists ::env(PRQ_CHECK_SDC)]} {
