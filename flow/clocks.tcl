@@ -99,3 +99,158 @@ proc hold_clock_trunks {} {
   }
   puts "clock trunks: $trunks nets held to $::clock_trunk_layers with rule $::clock_trunk_rule, $leaves leaf nets"
 }
+
+# clock cells clear of the M5 straps
+# a clock cell whose pin lies under an M5 strap, or close beside it, reaches its trunk net through an M4 or M2 jog
+# around the strap, which is trunk wire below the trunk layers (38 of 1,929 nets in run 10). Each buffer and gate
+# of the core clock network is moved by whole sites until a free M5 track runs over every pin that it has on a
+# trunk net, and is then held FIRM so that later legalisation leaves it there.
+proc m5_straps {} {
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M5" && [$box getDX] < [$box getDY]} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 -unique $straps]
+}
+
+proc pin_clear {x_min x_max straps grid_x pitch clearance} {
+  set first [expr {$grid_x + $pitch * int(ceil(double($x_min - $pitch - $grid_x) / $pitch))}]
+  for {set track $first} {$track <= $x_max + $pitch} {incr track $pitch} {
+    set free 1
+    foreach strap $straps {
+      lassign $strap strap_min strap_max
+      if {$track > $strap_min - $clearance && $track < $strap_max + $clearance} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clear_clock_pins {} {
+  set m5 [$::tech findLayer M5]
+  set pitch [$m5 getPitch]
+  set grid_x [lindex [[$::block findTrackGrid $m5] getGridX] 0]
+  set clearance [expr {$::clock_pin_strap_tracks * $pitch}]
+  set straps [m5_straps]
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set core [$::block getCoreArea]
+
+  set blocked {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocked [list [expr {[$box xMin] - [dbu $::macro_halo_x]}] [expr {[$box yMin] - [dbu $::macro_halo_y]}] \
+                         [expr {[$box xMax] + [dbu $::macro_halo_x]}] [expr {[$box yMax] + [dbu $::macro_halo_y]}]]
+    }
+  }
+
+  set trunk_nets {}
+  set cells {}
+  dict for {net kind} [clock_network [clock_source_nets]] {
+    if {$kind ne "trunk"} {
+      continue
+    }
+    dict set trunk_nets $net 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [passes_clock [[$iterm getInst] getMaster]]} {
+        dict set cells [$iterm getInst] 1
+      }
+    }
+  }
+
+  # cells that later legalisation cannot move, by row: fixed cells, and every clock cell where it stands now
+  set fixed {}
+  foreach inst [$::block getInsts] {
+    if {([$inst getPlacementStatus] in {FIRM LOCKED FIXED} || [dict exists $cells $inst]) && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      dict set fixed [$box yMin] $inst [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set moved 0
+  set stuck {}
+  foreach inst [dict keys $cells] {
+    set box [$inst getBBox]
+    set reach [expr {11 * $site_width + 2 * $clearance}]
+    set near {}
+    foreach strap $straps {
+      if {[lindex $strap 1] > [$box xMin] - $reach && [lindex $strap 0] < [$box xMax] + $reach} {
+        lappend near $strap
+      }
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $trunk_nets [$iterm getNet]]} {
+        set pin_box [$iterm getBBox]
+        lappend pins [list [$pin_box xMin] [$pin_box xMax]]
+      }
+    }
+    set row_y [$box yMin]
+    set done 0
+    foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+      set shift [expr {$step * $site_width}]
+      set x_min [expr {[$box xMin] + $shift}]
+      set x_max [expr {[$box xMax] + $shift}]
+      if {$x_min < [$core xMin] || $x_max > [$core xMax]} {
+        continue
+      }
+      set clash 0
+      dict for {other span} [dict get $fixed $row_y] {
+        if {$other ne $inst && $x_min < [lindex $span 1] && $x_max > [lindex $span 0]} {
+          set clash 1
+          break
+        }
+      }
+      foreach area $blocked {
+        lassign $area area_x0 area_y0 area_x1 area_y1
+        if {$x_min < $area_x1 && $x_max > $area_x0 && $row_y < $area_y1 && [$box yMax] > $area_y0} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        continue
+      }
+      set clear 1
+      foreach pin $pins {
+        if {![pin_clear [expr {[lindex $pin 0] + $shift}] [expr {[lindex $pin 1] + $shift}] $near $grid_x $pitch $clearance]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set done 1
+        break
+      }
+    }
+    if {!$done} {
+      lappend stuck [$inst getName]
+      set shift 0
+      set x_min [$box xMin]
+      set x_max [$box xMax]
+    }
+    if {$shift != 0} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      incr moved
+    }
+    $inst setPlacementStatus FIRM
+    dict set fixed $row_y $inst [list $x_min $x_max]
+  }
+  puts "clock cells: [dict size $cells] held firm, $moved moved clear of the M5 straps, [llength $stuck] with no clear place within ten sites"
+  foreach name [lrange $stuck 0 9] {
+    puts "clock cells: no clear place for $name"
+  }
+}

@@ -300,6 +300,9 @@ dict for {bank tap} $macro_taps {
           [expr {[mean_arrival $registers fast] - [mean_arrival $macro_pins fast]}] $delays]
 }
 detailed_placement
+clear_clock_pins
+detailed_placement
+check_placement
 
 # trunk layers and rule, found by query
 hold_clock_trunks

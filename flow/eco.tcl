@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir clocks.tcl]
 pad_dense_cells
+set dbu [$tech getDbUnitsPerMicron]
 set reports [file join $layout_dir reports]
 
 hold_clock_trunks
@@ -39,49 +40,68 @@ puts "eco: [llength $nets] nets with routing violations are routed again"
 
 # trunk nets with routed wire below the trunk layers
 # below the trunk layers a trunk may hold the landings of via stacks and the ways into its pins, metal within
-# clock_access_tracks tracks of one of its pins; a net with longer wire there is routed again
+# clock_access_tracks tracks of one of its pins. Longer wire there is stray, and each stray piece is given with
+# the cell whose pin lies nearest to it.
 set trunk_low [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
-set trunk_nets {}
-dict for {net kind} [clock_network [clock_source_nets]] {
-  if {$kind ne "trunk" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
-  set decoder [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
-  odb::dbWireShapeItr_begin $decoder [$net getWire]
-  set stray 0
-  while {!$stray && [odb::dbWireShapeItr_next $decoder $shape]} {
-    if {[$shape isVia] || [odb::dbWireShapeItr_isPatch $decoder]} {
+proc stray_trunk_wire {} {
+  set strays {}
+  dict for {net kind} [clock_network [clock_source_nets]] {
+    if {$kind ne "trunk" || [$net getWire] eq "NULL"} {
       continue
     }
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] >= $trunk_low} {
-      continue
-    }
-    set reach [expr {$clock_access_tracks * [$layer getPitch]}]
-    set x0 [$shape xMin]
-    set y0 [$shape yMin]
-    set x1 [$shape xMax]
-    set y1 [$shape yMax]
-    if {max($x1 - $x0, $y1 - $y0) <= $reach} {
-      continue
-    }
-    set stray 1
-    foreach box $pins {
-      if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
-          $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
-        set stray 0
-        break
+    set decoder [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    odb::dbWireShapeItr_begin $decoder [$net getWire]
+    while {[odb::dbWireShapeItr_next $decoder $shape]} {
+      if {[$shape isVia] || [odb::dbWireShapeItr_isPatch $decoder]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] >= $::trunk_low} {
+        continue
+      }
+      set reach [expr {$::clock_access_tracks * [$layer getPitch]}]
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {max($x1 - $x0, $y1 - $y0) <= $reach} {
+        continue
+      }
+      set stray 1
+      set cells {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
+            $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
+          set stray 0
+          break
+        }
+        set gap [expr {max(0, [$box xMin] - $x1, $x0 - [$box xMax]) + max(0, [$box yMin] - $y1, $y0 - [$box yMax])}]
+        if {$gap <= 2 * $reach} {
+          lappend cells [list $gap [$iterm getInst]]
+        }
+      }
+      if {$stray} {
+        lappend strays [list $net [lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}]]
       }
     }
+    odb::delete_dbShape $shape
+    odb::delete_dbWireShapeItr $decoder
   }
-  odb::delete_dbShape $shape
-  odb::delete_dbWireShapeItr $decoder
-  if {$stray} {
-    lappend trunk_nets $net
+  return $strays
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
+
+set trunk_nets [lsort -unique [lmap stray [stray_trunk_wire] {lindex $stray 0}]]
 puts "eco: [llength $trunk_nets] trunk nets with wire below $clock_trunk_layers are routed again"
 foreach net $trunk_nets {
   if {$net ni $nets} {
@@ -91,14 +111,177 @@ foreach net $trunk_nets {
 
 remove_fillers
 global_route -start_incremental
-foreach net $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+destroy_wires $nets
 global_route -end_incremental
 detailed_route -output_drc [file join $reports 6_eco_drc.rpt] -verbose 1
+
+# clock cells moved off stray trunk wire
+# the router reaches a pin under or beside an M5 strap, or a neighbour's pin in the same routing cell, through M2 or
+# M4. For each stray piece the nearest clock cell beside it with free room within clock_move_sites, in its row or
+# the next two above and below, is moved to where its trunk pins are clear of the straps, and every net on it is
+# routed again. A move can leave a new jog, so a few rounds are made.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set m5 [$tech findLayer M5]
+set m5_pitch [$m5 getPitch]
+set m5_grid_x [lindex [[$block findTrackGrid $m5] getGridX] 0]
+set straps [m5_straps]
+set padded_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $padded_masters $master]} {
+    set signal_pins 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signal_pins
+      }
+    }
+    dict set padded_masters $master [expr {$signal_pins >= $padding_pin_count}]
+  }
+}
+
+# the cells of each row, with one site of room kept beside the padded ones
+proc row_spans {} {
+  set pad [expr {$::padding_sites * $::site_width}]
+  set rows {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set margin [expr {[dict get $::padded_masters [$inst getMaster]] ? $pad : 0}]
+    dict lappend rows [$box yMin] [list $inst [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
+  }
+  return $rows
+}
+
+# a free place for a clock cell near where it stands, in its own row or the next two above and below, where its
+# trunk pins are clear of the straps: {dx dy orientation}, or nothing
+proc free_place {inst} {
+  set box [$inst getBBox]
+  set core [$::block getCoreArea]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $::trunk_kinds $net] && [dict get $::trunk_kinds $net] eq "trunk"} {
+      set pin_box [$iterm getBBox]
+      lappend pins [list [$pin_box xMin] [$pin_box xMax]]
+    }
+  }
+  set clearance [expr {$::clock_pin_strap_tracks * $::m5_pitch}]
+  set height [$box getDY]
+  foreach row {0 1 -1 2 -2} {
+    set y_min [expr {[$box yMin] + $row * $height}]
+    if {![dict exists $::row_orients $y_min]} {
+      continue
+    }
+    set spans {}
+    if {[dict exists $::rows $y_min]} {
+      foreach span [dict get $::rows $y_min] {
+        if {[lindex $span 0] ne $inst} {
+          lappend spans [lrange $span 1 2]
+        }
+      }
+    }
+    foreach macro $::macro_areas {
+      lassign $macro area_x0 area_y0 area_x1 area_y1
+      if {$y_min < $area_y1 && $y_min + $height > $area_y0} {
+        lappend spans [list $area_x0 $area_x1]
+      }
+    }
+    for {set step [expr {$row == 0 ? 1 : 0}]} {abs($step) <= $::clock_move_sites} {set step [expr {$step > 0 ? -$step : 1 - $step}]} {
+      set shift [expr {$step * $::site_width}]
+      set x_min [expr {[$box xMin] + $shift}]
+      set x_max [expr {[$box xMax] + $shift}]
+      if {$x_min < [$core xMin] || $x_max > [$core xMax]} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$x_min < [lindex $span 1] && $x_max > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      foreach pin $pins {
+        if {$free && ![pin_clear [expr {[lindex $pin 0] + $shift}] [expr {[lindex $pin 1] + $shift}] $::straps \
+                         $::m5_grid_x $::m5_pitch $clearance]} {
+          set free 0
+        }
+      }
+      if {$free} {
+        return [list $shift [expr {$row * $height}] [dict get $::row_orients $y_min]]
+      }
+    }
+  }
+  return {}
+}
+
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+set macro_areas {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_areas [list [expr {[$box xMin] - [dbu $macro_halo_x]}] [expr {[$box yMin] - [dbu $macro_halo_y]}] \
+                           [expr {[$box xMax] + [dbu $macro_halo_x]}] [expr {[$box yMax] + [dbu $macro_halo_y]}]]
+  }
+}
+set moved_cells {}
+for {set round 1} {$round <= $clock_move_rounds} {incr round} {
+  set strays [stray_trunk_wire]
+  if {[llength $strays] == 0} {
+    break
+  }
+  set trunk_kinds [clock_network [clock_source_nets]]
+  set rows [row_spans]
+  set moved_now {}
+  set touched {}
+  set moves 0
+  foreach stray $strays {
+    set place {}
+    foreach inst [lindex $stray 1] {
+      if {![dict exists $moved_now $inst] && [passes_clock [$inst getMaster]]} {
+        set place [free_place $inst]
+      }
+      if {[llength $place] > 0} {
+        break
+      }
+    }
+    if {[llength $place] == 0} {
+      puts "eco: round $round, no free room for a clock cell on [[lindex $stray 0] getName]"
+      continue
+    }
+    dict set moved_now $inst 1
+    lassign $place dx dy orient
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    $inst setPlacementStatus $status
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list $inst [$box xMin] [$box xMax]]
+    dict set moved_cells [$inst getName] 1
+    incr moves
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set touched [$iterm getNet] 1
+      }
+    }
+  }
+  foreach stray $strays {
+    dict set touched [lindex $stray 0] 1
+  }
+  puts "eco: round $round, [llength $strays] stray pieces of trunk wire, $moves cells moved, [dict size $touched] nets routed again"
+  global_route -start_incremental
+  destroy_wires [dict keys $touched]
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_eco_drc.rpt] -verbose 1
+}
+puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire left, [dict size $moved_cells] clock cells moved"
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -78,6 +78,11 @@ set clock_trunk_rule clock_trunk
 set clock_trunk_spaced_layers {M5 M7}
 # a trunk's metal below the trunk layers is a via stack's landing when it spans no more than this many tracks
 set clock_access_tracks 4
+# a clock cell's pin is clear of the M5 straps when a free M5 track within one track of it lies this many tracks
+# from every strap edge; the router's drops beside a strap stood about 3 to 4 tracks from its edge in run 10
+set clock_pin_strap_tracks 3
+set clock_move_rounds 3
+set clock_move_sites 60
 
 # repair after the tree
 set setup_margin 10
