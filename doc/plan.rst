@@ -113,9 +113,14 @@ channel and a macro driver feeds the banks' macro taps; a third driver feeds the
 buffers from the root. Every clock net that is not a leaf net is held to M5 to M7, with double spacing on the
 vertical layers M5 and M7. M6, the one horizontal trunk layer, keeps the default spacing, because it has lost a
 quarter of its tracks and room to the strap vias, and with double spacing there the router took 108 trunk nets
-down to M4 (run 06). The routing ECO routes again every trunk net that still has routed wire below M5. Clock gates
-hang one level under their tap, and the tree builder builds the leaf trees below the taps with a skew bound of
-40 ps.
+down to M4 (run 06). Clock gates hang one level under their tap, and the tree builder builds the leaf trees below
+the taps with a skew bound of 40 ps.
+
+A pin under an M5 strap, or within two tracks of its edge, is reached through an M4 or M2 jog from the next free
+M5 track. Once the tree is built, every buffer and gate of the core clock network is therefore moved by whole
+sites until a free M5 track within one track of each of its trunk pins lies at least three tracks from every strap
+edge, and is then held in place. The routing ECO routes again every trunk net that still has routed wire below M5,
+and moves the clock cell beside each remaining piece into free room nearby, in up to three rounds (run 11).
 
 Each bank's two macros sit on a macro tap placed between their clock pins, and delay buffers in front of it make
 the macros lead the bank's registers by about 50 ps at the slow corner (about 20 ps at the fast corner), which the

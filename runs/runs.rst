@@ -118,3 +118,13 @@ one whose files made the run.
      - 0 (router)
      - 31,448
      - 07_frozen_rtl.rst
+   * - 11
+     - 54dc31e
+     - final views; clock cells clear of the M5 straps
+     - +30.0 (final)
+     - 0
+     - +16.0 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,535
+     - 09_trunk_layers.rst
