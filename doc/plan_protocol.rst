@@ -50,11 +50,27 @@ Results of the last run (this machine, 4 threads each, with other runs beside th
 ============== ======== ============ ============== ======
 Model          Result   States       Rules fired    Time
 ============== ======== ============ ============== ======
-messages       no error 6,599,124    38,446,152     454 s
-bank pipeline  no error 6,052,762    12,777,519     132 s
+messages       no error 6,599,124    38,446,152     314 s
+bank pipeline  no error 6,052,762    12,777,519     94 s
 ============== ======== ============ ============== ======
 
 The message model took longer than the five minutes aimed at while sharing the machine; it was not cut down
-further, since two queues in two banks is already the smallest size at which requests collide. The variant runs
-were not repeated in this pass. The models leave out the ring access, more than one class (so ETS and the XOFF
+further, since two queues in two banks is already the smallest size at which requests collide.
+
+Each variant switches one rule back to its first form (``murphi/run.sh variants``) and must find an error. In the
+last run three of the four did, and one did not:
+
+===================== ============================================================================================
+Variant               Result
+===================== ============================================================================================
+ROUND_CATCH_UP        error in 365 states: rounds advance forever with work pending
+OWED_LAST             **no error** in 6,599,124 states
+ENGINE_LINK_UPDATE    error in 71,274 states: the active list links no longer match the reference order
+ENGINE_WAITS_FOR_WALK error in 3,061 states: a read of an undefined list link in rule ``cycle``
+===================== ============================================================================================
+
+The OWED_LAST variant is open: the model as it stands no longer shows the fault that its first form had, so the
+rule is not shown to be needed there.
+
+The models leave out the ring access, more than one class (so ETS and the XOFF
 mask of other classes), the backlog limit, and resets; the testbench covers those.
