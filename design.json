@@ -67,7 +67,8 @@
    "+test=bank_rates",
    "+test=limits",
    "+test=pause_resume",
-   "+test=registers"
+   "+test=registers",
+   "+test=every_queue"
   ]
  },
  "spec": "doc/interface.rst",

@@ -891,8 +891,8 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [10] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
-                                    "bank_rates", "limits", "pause_resume", "registers"};
+    automatic string names [11] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+                                    "bank_rates", "limits", "pause_resume", "registers", "every_queue"};
     model = new();
     #1;
     foreach (names[i])
@@ -923,5 +923,6 @@ module prq_tb;
   initial begin bit go; run_if("limits", go); if (go) begin run_limits(); finish_run(); end end
   initial begin bit go; run_if("pause_resume", go); if (go) begin run_pause_resume(); finish_run(); end end
   initial begin bit go; run_if("registers", go); if (go) begin run_registers(); finish_run(); end end
+  initial begin bit go; run_if("every_queue", go); if (go) begin run_every_queue(); finish_run(); end end
 
 endmodule

@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-/var/cache/prq-work/tb/build}
 period_ns=1.25
-all_runs=(workload resets reset_cases pause_flight post_race dwrr_banks bank_rates limits pause_resume registers)
+all_runs=(workload resets reset_cases pause_flight post_race dwrr_banks bank_rates limits pause_resume registers every_queue)
 
 simulator=0
 runs=()
