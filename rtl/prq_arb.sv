@@ -372,6 +372,8 @@ module prq_arb
 
   // output stage
   logic [1:0] leave;
+  logic [2:0] room;
+  logic [7:0] flush_soon;
 
   prq_arb_output output_stage (
     .core_clk      (core_clk),
@@ -384,8 +386,11 @@ module prq_arb
     .arrival_undo  (arrival_undo),
     .block         (present_block),
     .takeback      (takeback),
+    .flush_now     (flush_grant),
+    .flush_soon    (flush_soon),
     .present       (present),
     .leave         (leave),
+    .room          (room),
     .back_valid    (back_valid),
     .back_bank     (back_bank),
     .back_data     (back_data),
@@ -398,14 +403,34 @@ module prq_arb
   // words picked and not yet out of the output stage; a word leaving counts
   // one cycle late, which keeps grant_ready out of the loop
   logic [3:0] reserved;
+  logic [3:0] reserved_next;
 
-  assign space = ~reserved[3];
+  assign reserved_next = reserved + 4'(pick_next) - 4'(leave);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(pick_next) - 4'(leave);
+      reserved <= reserved_next;
+    end
+  end
+
+  // room for the next pick. a word picked now lands in the output stage three
+  // edges on, and the words that take-back is sure to remove by then are free
+  // places already. without them a take-back that emptied a full output stage
+  // left the grant register idle while the pick pipeline refilled. the compare
+  // is made ahead for both outcomes of this cycle's pick, so stage A sees a flop
+  logic signed [5:0] unreserved;
+
+  assign unreserved = 6'(reserved) - 6'(leave) - 6'(room);
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      space <= 1'b1;
+    end else if (pick_next) begin
+      space <= unreserved < 6'sd7;
+    end else begin
+      space <= unreserved < 6'sd8;
     end
   end
 
@@ -451,16 +476,21 @@ module prq_arb
   logic [7:0] flush_want;
   logic [7:0] back_end_want;
   logic [7:0] picked_class;
+  logic [7:0] takeback_next;
 
   assign rise = xoff & ~xoff_seen;
   assign flush_want = flush_pending | (rise & ~takeback);
   assign flush_grant = first_class(flush_want);
+  assign takeback_next = (takeback & ~back_end_grant) | flush_grant;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       picked_class[c] = pick_valid & (pick_class == 3'(c));
     end
   end
+
+  // the class whose flush goes out at the next edge, for the pick room
+  assign flush_soon = first_class((flush_want & ~flush_grant) | (xoff_ahead & ~xoff & ~takeback_next));
 
   assign back_end_want = takeback & ~present & ~picked_class;
   assign back_end_grant = first_class(back_end_want);
@@ -478,7 +508,7 @@ module prq_arb
     end else begin
       xoff_seen <= xoff;
       flush_pending <= flush_want & ~flush_grant;
-      takeback <= (takeback & ~back_end_grant) | flush_grant;
+      takeback <= takeback_next;
       epoch <= epoch ^ flush_grant;
       flush_valid <= |flush_grant;
       flush_class <= class_index(flush_grant);
