@@ -95,8 +95,11 @@ module prq_arb
   logic [NUM_BANKS-1:0][7:0] head_current;
   logic [NUM_BANKS-1:0][7:0] head_next;
   logic [NUM_BANKS-1:0][7:0] head_last;
+  logic [NUM_BANKS-1:0][7:0][2:0] head_round;
   logic [NUM_BANKS-1:0][7:0] pop;
   logic [7:0]                advance;
+  logic [7:0]                round_back;
+  logic [2:0]                back_round;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
     prq_arb_credit store (
@@ -116,7 +119,8 @@ module prq_arb
       .head_valid    (head_valid[b]),
       .head_current  (head_current[b]),
       .head_next     (head_next[b]),
-      .head_last     (head_last[b])
+      .head_last     (head_last[b]),
+      .head_round    (head_round[b])
     );
   end
 
@@ -228,6 +232,19 @@ module prq_arb
     assign bank_choice[c] = advance[c] ? bank_next[c] : bank_current[c];
   end
 
+  // round of the credit that each class would pop, selected like its bank, so
+  // a word taken back can give its round back to the class
+  logic [7:0][2:0] round_choice;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      round_choice[c] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        round_choice[c] = round_choice[c] | ({3{bank_choice[c][b]}} & head_round[b][c]);
+      end
+    end
+  end
+
   // ets class pick: classes with a positive deficit first, else the lowest
   // refill level that makes one positive, each level rotating from the last
   logic [5:0][7:0]        positive;
@@ -261,6 +278,7 @@ module prq_arb
   logic                 refill;
   logic                 pick_next;
   logic [NUM_BANKS-1:0] bank_pick;
+  logic [2:0]           round_pick;
 
   always_comb begin
     class_choice = level_grant[LEVELS-1];
@@ -277,11 +295,13 @@ module prq_arb
 
   always_comb begin
     bank_pick = '0;
+    round_pick = '0;
     for (int c = 0; c < 8; c++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         pop[b][c] = class_choice[c] & bank_choice[c][b];
       end
       bank_pick = bank_pick | ({NUM_BANKS{class_choice[c]}} & bank_choice[c]);
+      round_pick = round_pick | ({3{class_choice[c]}} & round_choice[c]);
     end
   end
 
@@ -294,7 +314,11 @@ module prq_arb
       above_class <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        round_current[c] <= round_current[c] + 3'(advance[c]);
+        if (round_back[c]) begin
+          round_current[c] <= back_round;
+        end else begin
+          round_current[c] <= round_current[c] + 3'(advance[c]);
+        end
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (flush_grant[c]) begin
             mid[b][c] <= 1'b0;
@@ -316,8 +340,21 @@ module prq_arb
     end
   end
 
+  // a word taken back reopens its round: the class round steps back to the
+  // oldest round of the words that come back, or a list returned to that round
+  // would catch up to the class at its next word and lose the rounds between
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] behind;
+      behind = round_current[c] - back_round;
+      round_back[c] = back_valid & (back_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] == 3'(c)) &
+                      (behind != 3'd0) & (behind <= 3'd3);
+    end
+  end
+
   // pick register, broadcast to the banks
   logic [NUM_BANKS-1:0] pick_select;
+  logic [2:0]           pick_round;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -325,11 +362,13 @@ module prq_arb
       pick_bank <= '0;
       pick_class <= '0;
       pick_select <= '0;
+      pick_round <= '0;
     end else begin
       pick_valid <= pick_next;
       pick_bank <= bank_index(bank_pick);
       pick_class <= class_index(class_choice);
       pick_select <= bank_pick;
+      pick_round <= round_pick;
     end
   end
 
@@ -338,6 +377,7 @@ module prq_arb
   logic [NUM_BANKS-1:0]   return_select;
   logic [3:0]             return_bank;
   logic [2:0]             return_class;
+  logic [2:0]             return_round;
   logic [GRANT_WIDTH-1:0] arrival_word;
   logic [2:0]             arrival_undo;
 
@@ -347,11 +387,13 @@ module prq_arb
       return_select <= '0;
       return_bank <= '0;
       return_class <= '0;
+      return_round <= '0;
     end else begin
       return_valid <= pick_valid;
       return_select <= pick_select;
       return_bank <= pick_bank;
       return_class <= pick_class;
+      return_round <= pick_round;
     end
   end
 
@@ -384,6 +426,7 @@ module prq_arb
     .arrival_bank  (return_bank),
     .arrival_word  (arrival_word),
     .arrival_undo  (arrival_undo),
+    .arrival_round (return_round),
     .block         (present_block),
     .takeback      (takeback),
     .flush_now     (flush_grant),
@@ -395,6 +438,7 @@ module prq_arb
     .back_bank     (back_bank),
     .back_data     (back_data),
     .back_undo     (back_undo),
+    .back_round    (back_round),
     .grant_valid   (grant_valid),
     .grant_ready   (grant_ready),
     .grant_data    (grant_data)

@@ -20,7 +20,8 @@ module prq_arb_credit
   output logic [7:0]      head_valid,
   output logic [7:0]      head_current,
   output logic [7:0]      head_next,
-  output logic [7:0]      head_last
+  output logic [7:0]      head_last,
+  output logic [7:0][2:0] head_round
 );
 
   typedef struct packed {
@@ -182,6 +183,7 @@ module prq_arb_credit
     for (int c = 0; c < 8; c++) begin
       head_valid[c] = valid[c][0];
       head_last[c] = entry[c][0].last;
+      head_round[c] = entry[c][0].round;
     end
   end
 

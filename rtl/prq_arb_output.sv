@@ -10,6 +10,7 @@ module prq_arb_output
   input  logic [3:0]             arrival_bank,
   input  logic [GRANT_WIDTH-1:0] arrival_word,
   input  logic [2:0]             arrival_undo,
+  input  logic [2:0]             arrival_round,
 
   input  logic [7:0]             block,
   input  logic [7:0]             takeback,
@@ -23,6 +24,7 @@ module prq_arb_output
   output logic [3:0]             back_bank,
   output logic [GRANT_WIDTH-1:0] back_data,
   output logic [2:0]             back_undo,
+  output logic [2:0]             back_round,
 
   output logic                   grant_valid,
   input  logic                   grant_ready,
@@ -31,6 +33,7 @@ module prq_arb_output
 
   typedef struct packed {
     logic [3:0]             bank;
+    logic [2:0]             round;
     logic [2:0]             undo;
     logic [GRANT_WIDTH-1:0] word;
   } slot_t;
@@ -52,6 +55,7 @@ module prq_arb_output
   slot_t                         arrival;
 
   assign arrival.bank = arrival_bank;
+  assign arrival.round = arrival_round;
   assign arrival.undo = arrival_undo;
   assign arrival.word = arrival_word;
 
@@ -284,6 +288,7 @@ module prq_arb_output
 
   always_ff @(posedge back_clock) begin
     back_bank <= back_slot.bank;
+    back_round <= back_slot.round;
     back_undo <= back_slot.undo;
     back_data <= back_slot.word;
   end
