@@ -414,7 +414,7 @@ module prq_arb
 
   // output stage
   logic [1:0] leave;
-  logic [2:0] room;
+  logic [3:0] room;
   logic [7:0] flush_soon;
 
   prq_arb_output output_stage (
@@ -462,19 +462,34 @@ module prq_arb
   // room for the next pick. a word picked now lands in the output stage three
   // edges on, and the words that take-back is sure to remove by then are free
   // places already. without them a take-back that emptied a full output stage
-  // left the grant register idle while the pick pipeline refilled. the compare
-  // is made ahead for both outcomes of this cycle's pick, so stage A sees a flop
-  logic signed [5:0] unreserved;
+  // left the grant register idle while the pick pipeline refilled. the limits
+  // for each room come from flops, and the room flags and this cycle's pick only
+  // select among them, so stage A sees a flop
+  logic [3:0] pending;
+  logic [4:0] fits_idle;
+  logic [4:0] fits_pick;
+  logic       space_idle;
+  logic       space_pick;
 
-  assign unreserved = 6'(reserved) - 6'(leave) - 6'(room);
+  assign pending = reserved - 4'(leave);
+
+  always_comb begin
+    for (int k = 0; k <= 4; k++) begin
+      fits_idle[k] = pending < 4'(8 + k);
+      fits_pick[k] = pending < 4'(7 + k);
+    end
+  end
+
+  assign space_idle = fits_idle[0] | (|(fits_idle[4:1] & room));
+  assign space_pick = fits_pick[0] | (|(fits_pick[4:1] & room));
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       space <= 1'b1;
     end else if (pick_next) begin
-      space <= unreserved < 6'sd7;
+      space <= space_pick;
     end else begin
-      space <= unreserved < 6'sd8;
+      space <= space_idle;
     end
   end
 

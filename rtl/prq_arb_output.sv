@@ -18,7 +18,7 @@ module prq_arb_output
   input  logic [7:0]             flush_soon,
   output logic [7:0]             present,
   output logic [1:0]             leave,
-  output logic [2:0]             room,
+  output logic [3:0]             room,
 
   output logic                   back_valid,
   output logic [3:0]             back_bank,
@@ -91,39 +91,32 @@ module prq_arb_output
     end
   end
 
-  // words sure to leave in the next four edges whatever grant_ready does. take-back
-  // runs at one word an edge while any word is returnable, so the words of a class
-  // taking back now cover four edges, those of the class flushed now three (one may
-  // still be granted at the flush edge), and those of the class flushed next two
-  logic [3:0] returning_count;
-  logic [3:0] flushing_count;
-  logic [3:0] next_count;
-  logic [2:0] returning_room;
-  logic [2:0] flushing_room;
-  logic [2:0] next_room;
+  // words sure to leave in the next four edges whatever grant_ready does, as
+  // flags of at least 1 to 4. take-back runs at one word an edge while any word
+  // is returnable, so the words of a class taking back now cover four edges,
+  // those of the class flushed now three (one may still be granted at the flush
+  // edge), and those of the class flushed next two. the words of each class are
+  // counted from flops, and the class states select among the counts last
+  logic [7:0][3:0] class_count;
+  logic [7:0][3:0] class_room;
 
   always_comb begin
-    returning_count = 4'(arrival_returnable);
-    flushing_count = 4'(arrival_valid & flush_now[arrival_class]);
-    next_count = 4'(arrival_valid & flush_soon[arrival_class]);
-    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-      returning_count = returning_count + 4'(returnable[i]);
-      flushing_count = flushing_count + 4'(valid[i] & flush_now[entry_class[i]]);
-      next_count = next_count + 4'(valid[i] & flush_soon[entry_class[i]]);
+    for (int c = 0; c < 8; c++) begin
+      class_count[c] = 4'(arrival_valid & (arrival_class == 3'(c)));
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        class_count[c] = class_count[c] + 4'(valid[i] & (entry_class[i] == 3'(c)));
+      end
+      class_room[c][0] = (class_count[c] != '0) & (takeback[c] | flush_now[c] | flush_soon[c]);
+      class_room[c][1] = (class_count[c] >= 4'd2) & (takeback[c] | flush_now[c] | flush_soon[c]);
+      class_room[c][2] = (class_count[c] >= 4'd3) & (takeback[c] | flush_now[c]);
+      class_room[c][3] = (class_count[c] >= 4'd4) & takeback[c];
     end
   end
 
-  assign returning_room = (returning_count > 4'd4) ? 3'd4 : returning_count[2:0];
-  assign flushing_room = (flushing_count > 4'd3) ? 3'd3 : flushing_count[2:0];
-  assign next_room = (next_count > 4'd2) ? 3'd2 : next_count[2:0];
-
   always_comb begin
-    room = returning_room;
-    if (flushing_room > room) begin
-      room = flushing_room;
-    end
-    if (next_room > room) begin
-      room = next_room;
+    room = '0;
+    for (int c = 0; c < 8; c++) begin
+      room = room | class_room[c];
     end
   end
 
