@@ -109,6 +109,19 @@ the mid flags. A bank also raises ``round_hold`` while a list that came back to 
 word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
 fetched had no credit in, and the list lost a round at its catch-up (runs/03_bench.rst).
 
+A word taken back reopens the round it belongs to, so the class round steps back with it. The pick register, the
+return register, the output FIFO and ``back_*`` carry the round of the credit that each word was picked on, and a
+word of class ``c`` leaving through ``back_*`` with a round one to three behind ``round_current[c]`` sets the round
+to it. The rounds of picked words lie at most three behind the current round, so the oldest word that comes back
+leaves the class at the oldest round that still has a word to grant, and the lists that the banks rebuild from the
+returned words are at that round or up to four ahead of it. Without the step the arbiter could advance past a round
+whose words were all taken back afterwards. The list that got its word of that round back then formed it behind the
+class round, and the catch-up at its next word skipped the rounds between, so the queue lost a round at each such
+pause (runs/03_bench.rst, fourth pass). Each class selects the round of its chosen bank's head in parallel with the
+class pick, and the class pick then selects it like the bank, so the pick register's round is no later than its
+bank. The step is made while the class is held and its select comes from flops, which leaves the advance the last
+input of ``round_current``.
+
 Within the eligible banks of a class, banks whose head credit is not ``last`` go first, by round robin from the bank
 picked last for that class, and the others by the same round robin when none of those is eligible. A bank with many
 queues in the round then drains its FIFO while it forms, and the banks that give one word a round fill its gaps.
@@ -184,8 +197,9 @@ Output stage
 ~~~~~~~~~~~~
 
 The output stage (``prq_arb_output``) is an eight-entry FIFO in age order, the grant register and the take-back
-register. An entry holds the word, its undo bits and the bank that formed it. Entries leave from any position and
-the rest close up, so at most two words leave in a cycle and the arriving word takes the first free entry.
+register. An entry holds the word, its undo bits, its round and the bank that formed it. Entries leave from any
+position and the rest close up, so at most two words leave in a cycle and the arriving word takes the first free
+entry.
 
 In each cycle:
 
@@ -194,15 +208,46 @@ In each cycle:
   no FIFO entry is presentable.
 * A word is returnable while its class takes back. The oldest returnable word is loaded into ``back_*`` in every
   cycle, whatever ``grant_ready`` is. A presented word is never taken back.
-* ``reserved`` counts the words picked and not yet out of the output stage. Stage A picks only while it is below 8.
-  A word that leaves is counted one cycle late from a register, so ``grant_ready`` reaches neither stage A nor the
-  count.
+* ``reserved`` counts the words picked and not yet out of the output stage. A word that leaves is counted one
+  cycle late from a register, so ``grant_ready`` reaches neither stage A nor the count. Stage A picks only while
+  ``reserved`` less the take-back room is below 8 (see Pick room).
 
 ``grant_ready`` goes straight to the grant register's enable and to the last selection of the FIFO close-up. The
 FIFO first closes up around the word taken back, then around the word that the grant register may take, and only
 this second step depends on ``grant_ready``. With ``grant_ready`` high, a word stays in the count for three cycles
 (pick, return, arrival), so three of the eight places are in use at one grant a cycle. After a long stall the FIFO
 and the grant register hold nine words, which covers the three cycles until a new pick arrives.
+
+Pick room
+~~~~~~~~~
+
+A word picked at edge ``p`` takes its place in the output stage at ``p + 2``, and ``reserved`` as seen at ``p - 1``
+counts the words that left up to ``p - 2``. A pick is therefore safe when the words that are sure to leave at edges
+``p - 1`` to ``p + 2`` make room for it. Grants depend on ``grant_ready`` and are not counted, but take-back removes
+one word a cycle whenever a word is returnable, so the output stage gives a lower bound on those departures. Counted
+one cycle ahead, at edge ``e`` for the pick at ``e + 1``:
+
+============================================ ============= =========================================================
+Words of one class, in the FIFO or arriving  Sure to leave Why
+============================================ ============= =========================================================
+of a class taking back                       up to 4       returned at ``e`` to ``e + 3``
+of the class whose flush is sent at ``e``    up to 3       returnable from ``e``, taken back at ``e + 1`` to
+                                                           ``e + 3``, one of them possibly granted at ``e``
+of the class whose flush follows at          up to 2       granted at ``e`` or ``e + 1``, or taken back at
+``e + 1``                                                  ``e + 2`` and ``e + 3``
+============================================ ============= =========================================================
+
+The output stage counts the words of each class from its own flops, and the take-back and flush states then select
+among the counts, so the room is that of the one class that gives the most. The class whose flush follows is the
+lowest of the classes still waiting to flush and of those that ``xoff_ahead`` names and that are neither paused nor
+taking back. The room comes to the arbiter as flags of at least one to four words, which select among limits made
+from ``reserved`` and ``leave`` alone. The flop ``space`` takes the limit for both outcomes of the pick of the same
+cycle, so stage A reads one flop as before. The words counted as room belong to blocked classes, so the words of any
+class that can still be picked stay at 8 or fewer, and the banks' take-back buffers keep their bound.
+
+Without the room, a pause that found most of a full output stage holding words of the paused class while
+``grant_ready`` rose left the grant register empty for a cycle, because the pick pipeline was refilled only as the
+returned words were counted out (runs/03_bench.rst, fourth pass).
 
 Pause to mask
 ~~~~~~~~~~~~~
