@@ -290,3 +290,95 @@ Open after the third pass
   round), and mutants 10 and 25 a proof of equivalence.
 - The bank choice of the sweep (banks 1 and 6) follows the survivors. Banks 2 to 5 have indices above 7 that no run
   posts to.
+
+
+Fourth pass: the two RTL misses
+-------------------------------
+
+Both misses of the third pass are fixed in the arbiter, and the bank is unchanged.
+
+Grant bubble after a take-back. With ``grant_ready`` low the output stage fills with eight words, and a pause then
+finds most of them in the paused class. The pick limit counted a returned word only once it had left, so the first
+new pick came four edges after the first grant and the grant register ran dry one cycle before it::
+
+    ERROR grant_idle at core edge 12203: no word presented with grant_ready high and work grantable in 7 banks
+
+Take-back removes one word a cycle whenever a word is returnable, whatever ``grant_ready`` does. The output stage now
+counts the words that are sure to leave in the next four edges (those of a class taking back, of the class flushed
+at this edge and of the class flushed at the next one), and stage A may pick while ``reserved`` less that room is
+below 8. The compare is made one edge ahead for both outcomes of the pick, so stage A reads one flop, as it read
+``reserved[3]`` before (f44585c). The first form summed the words, took the largest sum and subtracted it, which
+made a path into ``space`` as long as the grant loop. The words are now counted by class from the FIFO's flops, the
+class states select among the counts, and the room selects among limits made from ``reserved`` and ``leave``
+(dab5d7b).
+
+Lost rounds across repeated pauses. The trace of class 5 with ``+seed=1`` shows the arbiter advancing to round 5
+once every bank's word of round 4 had been picked, just before the pause took all of them back, with bank 0's word
+of round 3. The banks rebuilt their lists at rounds 3 and 4 as the undo bits say, but the class stayed at round 5.
+Bank 0 formed its word of round 3 behind the class round, the catch-up of ``round_advance`` then moved the list to
+round 5, and queue 14 lost round 4. Each such pause cost it one more round. Every pick now carries the round of the
+credit that it popped, through the return register, the output FIFO and ``back_*``, and a word taken back with a
+round behind the class round sets the class round to it (49d7f40). The class is held while it takes back, so the step
+never meets an advance.
+
+============================================================ ======================= ========= ======= =======
+Order                                                        3cd8527                 f44585c   49d7f40 dab5d7b
+============================================================ ======================= ========= ======= =======
+``+seed=3 +take_back_cycles=0``                              grant_idle, edge 12203  pass      pass    pass
+``+take_back_cycles=0``, ``+seed=`` 1, 2, 4, 5               not run                 pass      pass    pass
+``+pause_rounds=12`` (no ``+seed``)                          dwrr_bound 5.000        pass      pass    pass
+``+pause_rounds=12 +seed=1``                                 not run                 5.000     pass    pass
+``+pause_rounds=12 +seed=3``                                 not run                 5.000     pass    pass
+``+pause_rounds=12``, ``+seed=`` 2, 4, 5                     not run                 pass      pass    pass
+both plusargs, ``+seed=N +verilator+seed+N`` for N = 1 to 5  not run                 not run   pass    pass
+============================================================ ======================= ========= ======= =======
+
+Every order above ran ``every_queue`` with ``+verilator+seed+1`` unless a seed is given. The first fix alone moved
+the traffic enough to hide the spread with no stimulus seed, and ``+seed=1`` and ``+seed=3`` still showed it. On
+49d7f40 and on dab5d7b all eleven runs pass with no seed, with ``+verilator+seed+1``, with ``+seed=2`` and with
+``+seed=3 +verilator+seed+4`` (44 runs each). Lint with all warnings is clean.
+
+Sign-off bench check on dab5d7b, with the same figures as on 49d7f40 (211 s)::
+
+    PASS  bench        15 of 15 items passed, 197 s
+    figures: bench_grant_idle_cycles=0 bench_unmask_cycles=19 bench_pause_mask_cycles=0 bench_cycles=21887
+             bench_dwrr_worst_spread_milli=3801 bench_one_segment_bank_idle_cycles=0
+
+Timing
+~~~~~~
+
+The changes touch three paths of the arbiter. Stage A reads ``space`` from a flop as before, and its only new load
+is the round of each class's chosen head, selected in parallel with the class pick, into the pick register. The
+``space`` flop now ends a path from the output FIFO's class flops through the counts by class. ``round_current``
+gains a select from the take-back register ahead of its increment. Synthesis of the whole block with four threads
+gave these worst slacks by endpoint group, with wires estimated from the area (a harder estimate than the layout
+estimate that synthesis reports for the block):
+
+================================== ============ ============ ============
+Endpoints                          3cd8527 (ps) 49d7f40 (ps) dab5d7b (ps)
+================================== ============ ============ ============
+credit stores (grant loop)         -299         -72          -103
+``space``                          --           -68          +26
+pick register                      -136         +74          +30
+``round_current``                  +474         +342         +351
+block, layout estimate             -40          -66          -148
+================================== ============ ============ ============
+
+The figure of 3cd8527 is that of run 10. The worst path of the block stays in a bank in every run (the write buffer
+of bank 4 on 3cd8527, the END address of bank 3 on 49d7f40, and the second stage of bank 5 into an engine deficit on
+dab5d7b), although no bank file changed. Synthesis optimises across the units, so the bank paths move with any
+change elsewhere, and the spread between runs is as large as the miss. The grant loop is no longer than on
+3cd8527 in these estimates, but the bank figures need a layout run before the RTL is frozen again.
+
+Open after the fourth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The repeated-pause phase is still off in ``every_queue`` by default, and the wait of 24 cycles after each frame is
+  still in the testbench. Both can now be turned on in the bench, where mutant 18 may be caught.
+- Flushes are sent one a cycle, lowest class first. When a frame pauses several classes at once and the output
+  stage is full of words of the highest of them, those words leave only after its flush, and no pick room can
+  cover the cycles before it. The grant register can then go idle for a few cycles while other classes have work.
+  Closing this needs the flushes of classes with no word in the output stage to be skipped or sent together. No run
+  covers that case.
+- The Murphi models do not cover the round step or the pick room, and were not rerun. The mutant check, the
+  gate-level simulation and the layout were not run on these commits.
