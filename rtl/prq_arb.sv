@@ -95,8 +95,11 @@ module prq_arb
   logic [NUM_BANKS-1:0][7:0] head_current;
   logic [NUM_BANKS-1:0][7:0] head_next;
   logic [NUM_BANKS-1:0][7:0] head_last;
+  logic [NUM_BANKS-1:0][7:0][2:0] head_round;
   logic [NUM_BANKS-1:0][7:0] pop;
   logic [7:0]                advance;
+  logic [7:0]                round_back;
+  logic [2:0]                back_round;
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
     prq_arb_credit store (
@@ -116,7 +119,8 @@ module prq_arb
       .head_valid    (head_valid[b]),
       .head_current  (head_current[b]),
       .head_next     (head_next[b]),
-      .head_last     (head_last[b])
+      .head_last     (head_last[b]),
+      .head_round    (head_round[b])
     );
   end
 
@@ -228,6 +232,19 @@ module prq_arb
     assign bank_choice[c] = advance[c] ? bank_next[c] : bank_current[c];
   end
 
+  // round of the credit that each class would pop, selected like its bank, so
+  // a word taken back can give its round back to the class
+  logic [7:0][2:0] round_choice;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      round_choice[c] = '0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        round_choice[c] = round_choice[c] | ({3{bank_choice[c][b]}} & head_round[b][c]);
+      end
+    end
+  end
+
   // ets class pick: classes with a positive deficit first, else the lowest
   // refill level that makes one positive, each level rotating from the last
   logic [5:0][7:0]        positive;
@@ -261,6 +278,7 @@ module prq_arb
   logic                 refill;
   logic                 pick_next;
   logic [NUM_BANKS-1:0] bank_pick;
+  logic [2:0]           round_pick;
 
   always_comb begin
     class_choice = level_grant[LEVELS-1];
@@ -277,11 +295,13 @@ module prq_arb
 
   always_comb begin
     bank_pick = '0;
+    round_pick = '0;
     for (int c = 0; c < 8; c++) begin
       for (int b = 0; b < NUM_BANKS; b++) begin
         pop[b][c] = class_choice[c] & bank_choice[c][b];
       end
       bank_pick = bank_pick | ({NUM_BANKS{class_choice[c]}} & bank_choice[c]);
+      round_pick = round_pick | ({3{class_choice[c]}} & round_choice[c]);
     end
   end
 
@@ -294,7 +314,11 @@ module prq_arb
       above_class <= '0;
     end else begin
       for (int c = 0; c < 8; c++) begin
-        round_current[c] <= round_current[c] + 3'(advance[c]);
+        if (round_back[c]) begin
+          round_current[c] <= back_round;
+        end else begin
+          round_current[c] <= round_current[c] + 3'(advance[c]);
+        end
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (flush_grant[c]) begin
             mid[b][c] <= 1'b0;
@@ -316,8 +340,21 @@ module prq_arb
     end
   end
 
+  // a word taken back reopens its round: the class round steps back to the
+  // oldest round of the words that come back, or a list returned to that round
+  // would catch up to the class at its next word and lose the rounds between
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      logic [2:0] behind;
+      behind = round_current[c] - back_round;
+      round_back[c] = back_valid & (back_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] == 3'(c)) &
+                      (behind != 3'd0) & (behind <= 3'd3);
+    end
+  end
+
   // pick register, broadcast to the banks
   logic [NUM_BANKS-1:0] pick_select;
+  logic [2:0]           pick_round;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -325,11 +362,13 @@ module prq_arb
       pick_bank <= '0;
       pick_class <= '0;
       pick_select <= '0;
+      pick_round <= '0;
     end else begin
       pick_valid <= pick_next;
       pick_bank <= bank_index(bank_pick);
       pick_class <= class_index(class_choice);
       pick_select <= bank_pick;
+      pick_round <= round_pick;
     end
   end
 
@@ -338,6 +377,7 @@ module prq_arb
   logic [NUM_BANKS-1:0]   return_select;
   logic [3:0]             return_bank;
   logic [2:0]             return_class;
+  logic [2:0]             return_round;
   logic [GRANT_WIDTH-1:0] arrival_word;
   logic [2:0]             arrival_undo;
 
@@ -347,11 +387,13 @@ module prq_arb
       return_select <= '0;
       return_bank <= '0;
       return_class <= '0;
+      return_round <= '0;
     end else begin
       return_valid <= pick_valid;
       return_select <= pick_select;
       return_bank <= pick_bank;
       return_class <= pick_class;
+      return_round <= pick_round;
     end
   end
 
@@ -372,6 +414,8 @@ module prq_arb
 
   // output stage
   logic [1:0] leave;
+  logic [3:0] room;
+  logic [7:0] flush_soon;
 
   prq_arb_output output_stage (
     .core_clk      (core_clk),
@@ -382,14 +426,19 @@ module prq_arb
     .arrival_bank  (return_bank),
     .arrival_word  (arrival_word),
     .arrival_undo  (arrival_undo),
+    .arrival_round (return_round),
     .block         (present_block),
     .takeback      (takeback),
+    .flush_now     (flush_grant),
+    .flush_soon    (flush_soon),
     .present       (present),
     .leave         (leave),
+    .room          (room),
     .back_valid    (back_valid),
     .back_bank     (back_bank),
     .back_data     (back_data),
     .back_undo     (back_undo),
+    .back_round    (back_round),
     .grant_valid   (grant_valid),
     .grant_ready   (grant_ready),
     .grant_data    (grant_data)
@@ -398,14 +447,49 @@ module prq_arb
   // words picked and not yet out of the output stage; a word leaving counts
   // one cycle late, which keeps grant_ready out of the loop
   logic [3:0] reserved;
+  logic [3:0] reserved_next;
 
-  assign space = ~reserved[3];
+  assign reserved_next = reserved + 4'(pick_next) - 4'(leave);
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 4'(pick_next) - 4'(leave);
+      reserved <= reserved_next;
+    end
+  end
+
+  // room for the next pick. a word picked now lands in the output stage three
+  // edges on, and the words that take-back is sure to remove by then are free
+  // places already. without them a take-back that emptied a full output stage
+  // left the grant register idle while the pick pipeline refilled. the limits
+  // for each room come from flops, and the room flags and this cycle's pick only
+  // select among them, so stage A sees a flop
+  logic [3:0] pending;
+  logic [4:0] fits_idle;
+  logic [4:0] fits_pick;
+  logic       space_idle;
+  logic       space_pick;
+
+  assign pending = reserved - 4'(leave);
+
+  always_comb begin
+    for (int k = 0; k <= 4; k++) begin
+      fits_idle[k] = pending < 4'(8 + k);
+      fits_pick[k] = pending < 4'(7 + k);
+    end
+  end
+
+  assign space_idle = fits_idle[0] | (|(fits_idle[4:1] & room));
+  assign space_pick = fits_pick[0] | (|(fits_pick[4:1] & room));
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      space <= 1'b1;
+    end else if (pick_next) begin
+      space <= space_pick;
+    end else begin
+      space <= space_idle;
     end
   end
 
@@ -451,16 +535,21 @@ module prq_arb
   logic [7:0] flush_want;
   logic [7:0] back_end_want;
   logic [7:0] picked_class;
+  logic [7:0] takeback_next;
 
   assign rise = xoff & ~xoff_seen;
   assign flush_want = flush_pending | (rise & ~takeback);
   assign flush_grant = first_class(flush_want);
+  assign takeback_next = (takeback & ~back_end_grant) | flush_grant;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       picked_class[c] = pick_valid & (pick_class == 3'(c));
     end
   end
+
+  // the class whose flush goes out at the next edge, for the pick room
+  assign flush_soon = first_class((flush_want & ~flush_grant) | (xoff_ahead & ~xoff & ~takeback_next));
 
   assign back_end_want = takeback & ~present & ~picked_class;
   assign back_end_grant = first_class(back_end_want);
@@ -478,7 +567,7 @@ module prq_arb
     end else begin
       xoff_seen <= xoff;
       flush_pending <= flush_want & ~flush_grant;
-      takeback <= (takeback & ~back_end_grant) | flush_grant;
+      takeback <= takeback_next;
       epoch <= epoch ^ flush_grant;
       flush_valid <= |flush_grant;
       flush_class <= class_index(flush_grant);

@@ -10,16 +10,21 @@ module prq_arb_output
   input  logic [3:0]             arrival_bank,
   input  logic [GRANT_WIDTH-1:0] arrival_word,
   input  logic [2:0]             arrival_undo,
+  input  logic [2:0]             arrival_round,
 
   input  logic [7:0]             block,
   input  logic [7:0]             takeback,
+  input  logic [7:0]             flush_now,
+  input  logic [7:0]             flush_soon,
   output logic [7:0]             present,
   output logic [1:0]             leave,
+  output logic [3:0]             room,
 
   output logic                   back_valid,
   output logic [3:0]             back_bank,
   output logic [GRANT_WIDTH-1:0] back_data,
   output logic [2:0]             back_undo,
+  output logic [2:0]             back_round,
 
   output logic                   grant_valid,
   input  logic                   grant_ready,
@@ -28,6 +33,7 @@ module prq_arb_output
 
   typedef struct packed {
     logic [3:0]             bank;
+    logic [2:0]             round;
     logic [2:0]             undo;
     logic [GRANT_WIDTH-1:0] word;
   } slot_t;
@@ -49,6 +55,7 @@ module prq_arb_output
   slot_t                         arrival;
 
   assign arrival.bank = arrival_bank;
+  assign arrival.round = arrival_round;
   assign arrival.undo = arrival_undo;
   assign arrival.word = arrival_word;
 
@@ -81,6 +88,35 @@ module prq_arb_output
       for (int i = 0; i < OUTPUT_DEPTH; i++) begin
         present[c] = present[c] | (valid[i] & (entry_class[i] == 3'(c)));
       end
+    end
+  end
+
+  // words sure to leave in the next four edges whatever grant_ready does, as
+  // flags of at least 1 to 4. take-back runs at one word an edge while any word
+  // is returnable, so the words of a class taking back now cover four edges,
+  // those of the class flushed now three (one may still be granted at the flush
+  // edge), and those of the class flushed next two. the words of each class are
+  // counted from flops, and the class states select among the counts last
+  logic [7:0][3:0] class_count;
+  logic [7:0][3:0] class_room;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      class_count[c] = 4'(arrival_valid & (arrival_class == 3'(c)));
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        class_count[c] = class_count[c] + 4'(valid[i] & (entry_class[i] == 3'(c)));
+      end
+      class_room[c][0] = (class_count[c] != '0) & (takeback[c] | flush_now[c] | flush_soon[c]);
+      class_room[c][1] = (class_count[c] >= 4'd2) & (takeback[c] | flush_now[c] | flush_soon[c]);
+      class_room[c][2] = (class_count[c] >= 4'd3) & (takeback[c] | flush_now[c]);
+      class_room[c][3] = (class_count[c] >= 4'd4) & takeback[c];
+    end
+  end
+
+  always_comb begin
+    room = '0;
+    for (int c = 0; c < 8; c++) begin
+      room = room | class_room[c];
     end
   end
 
@@ -245,6 +281,7 @@ module prq_arb_output
 
   always_ff @(posedge back_clock) begin
     back_bank <= back_slot.bank;
+    back_round <= back_slot.round;
     back_undo <= back_slot.undo;
     back_data <= back_slot.word;
   end
