@@ -828,8 +828,8 @@
   endtask
 
   // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready stays
-  // low until the class's words are taken back, because a take-back that empties most of a full output stage
-  // leaves a bubble when grant_ready rises with it (runs/03_bench.rst, third pass)
+  // low for take_back_cycles after the frame, by default until the class's words are taken back: with 0 the RTL
+  // still leaves one idle grant cycle at the default seed (runs/03_bench.rst, fourth pass)
   int take_back_cycles = 24;
 
   task automatic pause_behind_ready(int class_number, int pause_quanta, int hold_cycles);
@@ -845,7 +845,7 @@
     int weights [NUM_CLASSES] = '{18, 30, 12, 24, 16, 10, 36, 20};
     int swept_banks [2] = '{1, NUM_BANKS - 1};
     int subset_class = 3;
-    int pause_rounds = 0;
+    int pause_rounds = 12;
     watchdog_cycles = 300000;
     void'($value$plusargs("take_back_cycles=%d", take_back_cycles));
     void'($value$plusargs("pause_rounds=%d", pause_rounds));
@@ -886,8 +886,8 @@
     core_wait(600);
     drain(60000);
 
-    // repeated pauses of one class with a deep queue of one segment a visit in every bank, enabled by
-    // +pause_rounds=N. off by default, since the RTL breaks the DWRR bound here (runs/03_bench.rst, third pass)
+    // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
+    // leave them out)
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
