@@ -37,8 +37,14 @@ Sign-off command on the RTL of run 12 (``--only bench,coverage,mutants``)::
 
     PASS  bench        15 of 15 items passed, 446 s
     PASS  coverage     3 of 3 items passed, 465 s
-    MUTANTS_LINE
+    OPEN  mutants      1 of 2 items passed, 1466 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 Not run on run 12: the whole sign-off run, the gate-level simulation, the hand-off views and the Murphi models
 (which do not model the pick room or the round step). Its figures come from the flow, the project's checks and the
 sign-off command's function checks above.
+
+The arbiter change moved the mutant draw a little. Its survivors are the ETS refill flag (9), bank 6's last flag of
+class 7 in the next-round pick (10), bank 1's round hold after a resume (18), the configuration unit's acknowledge
+with its state stuck (22, caught by ``pause_resume`` on the RTL of run 11), and bank 0's stage-1 valid under a
+configuration request (25). The repeated pauses that now run by default in ``every_queue`` do not catch 18.
