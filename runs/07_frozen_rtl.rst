@@ -162,4 +162,4 @@ The sign-off command's checks on this RTL (``--only lock,design,bench,coverage,m
 runs, ``grant_idle_cycles`` 0, ``unmask_cycles`` 19, ``pause_mask_cycles`` 0), coverage passes its bar of 90% of
 lines and branches, and mutants 19 of 30 caught in the general draw (63%, at least 85%) while the control-logic
 draw passes. The 11 survivors are listed in signoff/pending and need sharper tests. A clean clone ran CI with
-these checks in 16 min 37 s and passed. No whole sign-off run has been made on run 10.
+these checks in 16 min 37 s and passed. The whole sign-off run on run 10 is recorded in runs/08_whole_signoff.rst.

@@ -11,7 +11,7 @@ Nearest pin                 Pieces
 buffer input (A)            26
 buffer output (Y)           7
 clock gate input (CLK)      6
-=========================== =====
+=========================== ======
 
 The geometry of the pieces shows two causes. Most pins lay under an M5 strap or within two tracks of its edge.
 The router then came down on the first free M5 track beside the strap, three to four tracks from its edge, and

@@ -40,9 +40,10 @@ Sign-off command on the RTL of run 12 (``--only bench,coverage,mutants``)::
     OPEN  mutants      1 of 2 items passed, 1466 s
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
-Not run on run 12: the whole sign-off run, the gate-level simulation, the hand-off views and the Murphi models
-(which do not model the pick room or the round step). Its figures come from the flow, the project's checks and the
-sign-off command's function checks above.
+Not run on run 12: the whole sign-off run, the gate-level simulation and the Murphi models (which do not model the
+pick room or the round step). Its figures come from the flow, the project's checks and the sign-off command's
+function checks above. The hand-off views were built from run 12, and the abstract check passed (7 of 7). A clean
+clone of commit aa1c675 ran CI with an empty HOME in 19 min 28 s and passed, with mutants open as above.
 
 The arbiter change moved the mutant draw a little. Its survivors are the ETS refill flag (9), bank 6's last flag of
 class 7 in the next-round pick (10), bank 1's round hold after a resume (18), the configuration unit's acknowledge

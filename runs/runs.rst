@@ -110,14 +110,14 @@ one whose files made the run.
      - 07_frozen_rtl.rst
    * - 10
      - c3818a5
-     - final views, hand-off views; bench passes
-     - +27.6 (route)
+     - final views, hand-off views; whole sign-off, SIGNOFF OPEN (mutants)
+     - +27.6 (route), +34.9 (sign-off)
      - 0
-     - +15.2 at FF (route)
+     - +13.3 at FF (sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 31,448
-     - 07_frozen_rtl.rst
+     - 07_frozen_rtl.rst, 08_whole_signoff.rst
    * - 11
      - 54dc31e
      - final views; clock cells clear of the M5 straps
@@ -128,3 +128,13 @@ one whose files made the run.
      - 0 (router)
      - 31,535
      - 09_trunk_layers.rst
+   * - 12
+     - 6e08dd3
+     - final views, hand-off views; arbiter fixes
+     - -27.0 (placed), +22.6 (final)
+     - 0
+     - +17.3 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,313
+     - 10_arbiter_fix.rst
