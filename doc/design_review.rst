@@ -4,7 +4,7 @@ Design review
 The plan had two reviews before design work, each of which worked concrete cases through it. The tables keep each
 fault that held for the plan, the fix that the design carries, and the test or run that covers it. Bench runs are
 named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and stands in signoff/pending; the
-bench results are those of the sign-off command's bench check on the RTL of run 10 in runs/, where every run passes.
+bench results are those of the sign-off command's bench check on the RTL of run 12 in runs/, where every run passes.
 
 First review
 ------------
