@@ -846,9 +846,11 @@
     int swept_banks [2] = '{1, NUM_BANKS - 1};
     int subset_class = 3;
     int pause_rounds = 12;
+    int crowded_queues = 0;
     watchdog_cycles = 300000;
     void'($value$plusargs("take_back_cycles=%d", take_back_cycles));
     void'($value$plusargs("pause_rounds=%d", pause_rounds));
+    void'($value$plusargs("crowded_queues=%d", crowded_queues));
     set_weights(weights);
     reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
     tick_period = 2;
@@ -887,12 +889,17 @@
     drain(60000);
 
     // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
-    // leave them out)
+    // leave them out). +crowded_queues=N adds N more such queues in bank 1. The default is 0 because with 2 or more
+    // the RTL still breaks the DWRR bound (runs/03_bench.rst, fifth pass)
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         config_queue(queue_at(bank, 2), 64, 5);
         traffic_add(queue_at(bank, 2), 112 * 1024, 16 * 1024, 48 * 1024);
+      end
+      for (int index = 120; index < 120 + crowded_queues; index++) begin
+        config_queue(queue_at(1, index), 64, 5);
+        traffic_add(queue_at(1, index), 112 * 1024, 16 * 1024, 48 * 1024);
       end
       traffic_on = 1;
       core_wait(800);
