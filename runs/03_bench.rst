@@ -382,3 +382,112 @@ Open after the fourth pass
   covers that case.
 - The Murphi models do not cover the round step or the pick room, and were not rerun. The mutant check, the
   gate-level simulation and the layout were not run on these commits.
+
+
+Fifth pass: survivors against the specification
+-----------------------------------------------
+
+The mutant check on the RTL of run 12 caught 25 of the 30 mutants of the general draw, one short of the bar. This
+pass looked for a rule of the interface specification that each of the five survivors breaks, and found no
+stimulus that separates any of them from the RTL inside the bench's limits. It adds one option to ``every_queue``,
+off by default, which shows a miss of the RTL against the DWRR bound across pauses.
+
+Sign-off command on 0a3e258 (``--only bench,mutants``)::
+
+    PASS  bench        15 of 15 items passed, 223 s
+    OPEN  mutants      1 of 2 items passed, 1201 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    figures: bench_grant_idle_cycles=0 bench_unmask_cycles=19 bench_pause_mask_cycles=0 bench_cycles=21887
+
+The survivors are the same five, and the figures do not move, because the default stimulus is unchanged.
+
+Survivors
+~~~~~~~~~
+
+- 9, one refill-level bit of ``refill_reach`` in the ETS unit at 0. It was not studied in this pass. Like the
+  former mutant 8 it only changes a positive flag for one cycle after a refill.
+- 10, bank 6's ``last`` flag of class 7 inverted in ``more_next``. This flag only decides the bank of the first
+  word of each new round of class 7, since the picks inside a round use ``more_current``. The interface
+  specification leaves the bank order within a round free, so only the throughput rule can see the mutant. A trial
+  phase of ``bank_rates`` repeated the one-segment sweep of its first phase in class 7, with 100 queues in bank 6
+  and then in bank 0 and one long queue in each other bank. It gave 25 grants per 100 cycles on the RTL and 26 on
+  the mutant, with no idle grant cycle on either. The phase added 4 s to the run and was left out.
+- 18, bank 1 never raises ``round_hold`` after a resume. No order below breaks the bound with the mutant and
+  passes on the RTL. The closest is a trial version with 40 small class-6 queues in bank 1 that join and leave
+  through 30 or 50 pauses, where the mutant reaches exactly the bound of 4 quanta and the RTL 3.079.
+- 22, the EXECUTE compare in the next state of ``acknowledge`` with bit 0 of ``state`` at 1. DIVIDE then matches
+  as EXECUTE, so a register access raises ``acknowledge`` in its first DIVIDE cycle, 7 core cycles (8.75 ns)
+  before ``response_data`` is loaded. QUEUE_CONFIG accesses are unchanged. The ring node samples the acknowledge
+  at a ring edge and loads ``response_value`` two ring edges later, more than 20 ns after the rise at 100 MHz, so
+  the response carries the right data and error bit. It may leave one ring cycle earlier, which the specification
+  allows because it bounds the response time from above only. Stale data needs a ring period below 4.375 ns, and
+  the specification fixes ``ring_clk`` at 100 MHz, so no run uses one. The catch by ``pause_resume`` on the
+  previous RTL most likely came from traffic that the earlier response moved.
+- 25, ``s1_valid`` of bank 0 stuck at 1 below the END ops. Not studied further, and it still looks equivalent.
+
+Trials for mutant 18, all of ``every_queue`` with ``+verilator+seed+1``. The figure is the worst DWRR spread in
+quanta. The trial versions with class-6 queues are not in the bench.
+
+=================================================================== ==================== ====================
+Order                                                               RTL                  mutant 18
+=================================================================== ==================== ====================
+default                                                             pass, 3.079          pass, 2.844
+``+seed=2``                                                         pass                 pass
+``+seed=3``                                                         not run              pass
+``+pause_rounds=30``, ``+seed=`` none, 2, 5                         not run              pass
+``+pause_rounds=40``, ``+seed=`` none, 1, 7                         pass, 3.079 (none)   pass
+4, 16, 27 or 60 class-6 queues in bank 1, 12 or 30 pauses           pass, 3.079          pass, up to 3.000
+40 class-6 queues in bank 1, 30 or 50 pauses                        pass, 3.079          pass, 4.000
+the same, with every pause behind ``grant_ready`` low               pass, 3.079          pass, 4.000
+40 class-6 queues, 30 pauses, ``+seed=`` 2 and 3                    pass, 3.168, 3.079   pass, 3.168, 3.079
+``+crowded_queues=1``, 12 to 30 pauses, ``+seed=`` none and 2 to 5  pass, up to 4.000    pass, up to 3.000
+``+crowded_queues=`` 2, 3, 7 or 15                                  dwrr_bound 5.000     dwrr_bound 5.000
+=================================================================== ==================== ====================
+
+A miss of the RTL
+~~~~~~~~~~~~~~~~~
+
+With two or more deep class-5 queues of one segment a visit added in bank 1 (``+crowded_queues=N`` puts them at
+indices 120 and up), the repeated pauses break the DWRR bound. The first crowded queue falls behind or ahead of
+every other queue of the class, the one in its own bank included::
+
+    ERROR dwrr_bound at core edge 44392: class 5 queues 841 and 17 differ by 5.000 quanta over an interval in which
+    both stayed backlogged
+    ERROR dwrr_bound at core edge 44392: class 5 queues 841 and 15 differ by 5.000 quanta over an interval in which
+    both stayed backlogged
+
+The worst spread of the run is 8.000 quanta. With ``+pause_rounds=0`` the same queues pass, so the pauses cause
+it. The cause was not traced. The interface specification states that the bound holds across pauses, so the
+option stays off until the RTL is fixed, because the mutant check needs every run to pass with no mutant.
+
+Bench time on the RTL, from the sign-off command's logs:
+
+============== ============ ============
+Run            run 12 (s)   0a3e258 (s)
+============== ============ ============
+workload       1.9          2.5
+resets         0.8          1.2
+reset_cases    1.1          1.1
+pause_flight   0.6          1.2
+post_race      0.8          0.9
+dwrr_banks     1.3          1.2
+bank_rates     1.6          2.0
+limits         0.8          1.0
+pause_resume   1.2          1.4
+registers      1.2          1.1
+every_queue    4.9          4.8
+all            16.1         18.4
+============== ============ ============
+
+The first column is the sign-off run on the RTL of run 12. The runs are the same, and the times differ with the
+load of the machine.
+
+Open after the fifth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutants 25 of 30 caught, still one short of the bar.
+- The DWRR miss with crowded queues in bank 1 needs a fix in the RTL. With it fixed, ``+crowded_queues=2`` can join
+  the bench, and may catch mutant 18.
+- Mutants 10 and 22 change nothing that the specification constrains at its clocks. They need either a proof of
+  equivalence or a decision on the specification (the bank order within a round, a lower bound on the response
+  time).
