@@ -6,7 +6,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=${BENCH_BUILD:-/var/cache/prq-work/tb/build}
+build=${BENCH_BUILD:-$root/build/tb}
 period_ns=1.25
 all_runs=(workload resets reset_cases pause_flight post_race dwrr_banks bank_rates limits pause_resume registers every_queue)
 

@@ -4,7 +4,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${CHECK_WORK:-/var/cache/prq-work/checks}/four_state
+work=${CHECK_WORK:-$root/build/checks}/four_state
 
 self_test=0
 cycles=2000

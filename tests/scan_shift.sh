@@ -5,7 +5,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${CHECK_WORK:-/var/cache/prq-work/checks}/scan_shift
+work=${CHECK_WORK:-$root/build/checks}/scan_shift
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
 self_test=0
