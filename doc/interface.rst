@@ -208,6 +208,11 @@ tag, and the error bit set for an unknown address. Write responses carry zero da
 ``ring_clk`` cycles of the request's last flit, except while ``STATUS.init_busy`` is 1, which adds the rest of the
 initialization.
 
+Register accesses give the same responses at any ratio of the two clock frequencies, with ``core_clk`` at up to
+800 MHz and ``ring_clk`` at up to 100 MHz. Software may therefore configure the unit while ``core_clk`` still runs
+from a slow reference clock, before the core clock generator has locked. A slower ``core_clk`` lengthens only the
+response time, and the bound of 40 ``ring_clk`` cycles holds with ``core_clk`` at 800 MHz.
+
 Registers
 ---------
 
