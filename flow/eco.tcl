@@ -83,7 +83,7 @@ proc stray_trunk_wire {} {
         }
       }
       if {$stray} {
-        lappend strays [list $net [lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}]]
+        lappend strays [list $net [lmap cell [lsort -integer -index 0 $cells] {lindex $cell 1}] $layer $x0 $y0 $x1 $y1]
       }
     }
     odb::delete_dbShape $shape
@@ -280,12 +280,85 @@ for {set round 1} {$round <= $clock_move_rounds} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc [file join $reports 6_eco_drc.rpt] -verbose 1
 }
-puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire left, [dict size $moved_cells] clock cells moved"
+puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire after the moves, [dict size $moved_cells] clock cells moved"
+
+# stray wire between close pins
+# where a clock cell found no room, or the router joins two pins of one trunk that stand a few tracks apart on M2 or
+# M4, the part of each stray piece beyond the reach of its nearest pin is blocked, together with the tracks on
+# either side of it, and the net is routed again. The blockages of each round stay for the next, so that the net
+# cannot return to an earlier place. Other nets keep their wires, and the blockages are removed before the fill.
+proc outside_reach {net layer x0 y0 x1 y1} {
+  set reach [expr {$::clock_access_tracks * [$layer getPitch]}]
+  set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set gap [expr {max(0, [$box xMin] - $x1, $x0 - [$box xMax]) + max(0, [$box yMin] - $y1, $y0 - [$box yMax])}]
+    if {[llength $nearest] == 0 || $gap < [lindex $nearest 0]} {
+      set nearest [list $gap $box]
+    }
+  }
+  set box [lindex $nearest 1]
+  if {$horizontal} {
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    set from $x0
+    set to $x1
+  } else {
+    set low [expr {[$box yMin] - $reach}]
+    set high [expr {[$box yMax] + $reach}]
+    set from $y0
+    set to $y1
+  }
+  set spans {}
+  if {$from < $low} {
+    lappend spans [list $from [expr {min($to, $low)}]]
+  }
+  if {$to > $high} {
+    lappend spans [list [expr {max($from, $high)}] $to]
+  }
+  set side [expr {$::clock_block_tracks * [$layer getPitch]}]
+  set boxes {}
+  foreach span $spans {
+    lassign $span from to
+    if {$horizontal} {
+      lappend boxes [list $from [expr {$y0 - $side}] $to [expr {$y1 + $side}]]
+    } else {
+      lappend boxes [list [expr {$x0 - $side}] $from [expr {$x1 + $side}] $to]
+    }
+  }
+  return $boxes
+}
+
+set blockages {}
+for {set round 1} {$round <= $clock_block_rounds} {incr round} {
+  set strays [stray_trunk_wire]
+  if {[llength $strays] == 0} {
+    break
+  }
+  set touched {}
+  foreach stray $strays {
+    lassign $stray net cells layer x0 y0 x1 y1
+    foreach box [outside_reach $net $layer $x0 $y0 $x1 $y1] {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+    }
+    dict set touched $net 1
+  }
+  puts "eco: blockage round $round, [llength $strays] stray pieces, [llength $blockages] blockages in all, [dict size $touched] nets routed again"
+  global_route -start_incremental
+  destroy_wires [dict keys $touched]
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports 6_eco_drc.rpt] -verbose 1
+}
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire left"
 
 filler_placement $filler_cells
 global_connect
 check_placement
 
-set violations [detailed_route -check_only -output_drc [file join $reports 6_eco_drc_check.rpt]]
+set violations [routing_violations [file join $reports 6_eco_drc_check.rpt]]
 puts "eco: $violations routing violations left"
 write_db [file join $layout_dir 6_eco.odb]

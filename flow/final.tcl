@@ -9,7 +9,7 @@ file mkdir $reports
 # checks of the routed design
 check_placement
 set wiring_faults [check_wiring]
-set violations [detailed_route -check_only -output_drc [file join $reports 7_final_drc.rpt]]
+set violations [routing_violations [file join $reports 7_final_drc.rpt]]
 puts "final: $wiring_faults wiring faults, $violations routing violations"
 
 # views

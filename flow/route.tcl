@@ -53,7 +53,7 @@ check_antennas -report_file [file join $reports 5_groute_antennas.rpt]
 
 # detailed route
 detailed_route -output_drc [file join $reports 6_route_drc.rpt] -verbose 1
-set violations [detailed_route -check_only -output_drc [file join $reports 6_route_drc_check.rpt]]
+set violations [routing_violations [file join $reports 6_route_drc_check.rpt]]
 puts "detailed route: $violations violations"
 
 # filler cells in every gap of the rows

@@ -83,6 +83,9 @@ set clock_access_tracks 4
 set clock_pin_strap_tracks 3
 set clock_move_rounds 3
 set clock_move_sites 60
+# a stray piece left after the moves is blocked with this many tracks on either side, for a few rounds
+set clock_block_tracks 1
+set clock_block_rounds 6
 
 # repair after the tree
 set setup_margin 10

@@ -64,6 +64,16 @@ if {[info exists stage_input]} {
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
+# routing violations
+# the router's check returns nothing, so its violations are counted in the report that it writes
+proc routing_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # padding for cells with many signal pins
 # padding is not saved in the database, so every stage that places cells calls this
 proc pad_dense_cells {} {
