@@ -138,3 +138,13 @@ one whose files made the run.
      - 0 (router)
      - 31,313
      - 10_arbiter_fix.rst
+   * - 13
+     - 6afcb3d
+     - final views, hand-off views; stray trunk wire blocked in the ECO
+     - +22.6 (final)
+     - 0
+     - +17.3 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,313
+     - 11_trunk_zero.rst

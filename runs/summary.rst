@@ -48,8 +48,8 @@
      - 12
    * - clock trunk wire on M2 to M4
      - 0 nets
-     - 7 of 1,982 trunk nets (6 of 1,929 in run 11)
-     - 12
+     - 0 of 1,982 trunk nets
+     - 13
    * - padding, reserved-track faults
      - 0
      - 0 and 0
