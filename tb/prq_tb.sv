@@ -18,6 +18,7 @@ module prq_tb;
   localparam int INIT_RING_CYCLES = 50;
 
   real core_period_ns = 1.25;
+  real full_period_ns = 1.25;
   string test_name = "workload";
   int seed = 1;
   longint trace_from = NEVER;
@@ -162,6 +163,11 @@ module prq_tb;
   int next_tag = 0;
   int ring_accesses = 0;
   int longest_response = 0;
+  int longest_slow_response = 0;
+
+  // the response bound holds at the full core rate only, and a slower core_clk widens the wait for a response
+  bit response_bound = 1;
+  int response_limit = RING_RESPONSE_LIMIT;
 
   bit out_active = 0;
   bit out_own = 0;
@@ -184,6 +190,7 @@ module prq_tb;
     void'($value$plusargs("stop_at=%d", stop_at));
     if ($value$plusargs("period_ns=%s", text))
       core_period_ns = text.atoreal();
+    full_period_ns = core_period_ns;
     fork
       forever #(core_period_ns / 2.0) core_clk = ~core_clk;
       begin
@@ -212,6 +219,8 @@ module prq_tb;
              test_name, core_edges, posts_taken, model.grants, ring_accesses, forwarded_frames);
     $display("run %s: worst DWRR spread %0.3f quanta, worst ETS share error %0.4f over %0d windows, longest response %0d ring cycles",
              test_name, model.dwrr.worst_spread(), model.ets.worst, model.ets.windows_checked, longest_response);
+    if (longest_slow_response > 0)
+      $display("run %s: longest response %0d ring cycles with a slow core clock", test_name, longest_slow_response);
     prq_report::summary();
     if (prq_report::errors == 0)
       $display("BENCH PASS");
@@ -394,7 +403,7 @@ module prq_tb;
   endfunction
 
   function automatic longint own_deadline();
-    longint deadline = own_last_edge + RING_RESPONSE_LIMIT - 1;
+    longint deadline = own_last_edge + response_limit - 1;
     if (!core_rst_n)
       return NEVER;
     if (own_last_edge <= last_core_release_ring_edge + INIT_RING_CYCLES
@@ -415,7 +424,9 @@ module prq_tb;
       fail("ring_response_error", $sformatf("error bit %b for address %h", header[13], own_address));
     if (own_kind == RING_WRITE && out_flit[1] != 16'h0000)
       fail("ring_write_data", $sformatf("write response carries data %h", out_flit[1]));
-    if (edge_number - own_last_edge + 1 > longest_response)
+    if (!response_bound && edge_number - own_last_edge + 1 > longest_slow_response)
+      longest_slow_response = int'(edge_number - own_last_edge + 1);
+    if (response_bound && edge_number - own_last_edge + 1 > longest_response)
       longest_response = int'(edge_number - own_last_edge + 1);
     own_read_data = out_flit[1];
     own_error = header[13];
@@ -573,7 +584,7 @@ module prq_tb;
         else
           ring_monitor(m, valid, data);
       end
-      if (own_valid && !own_done && !own_cancelled && !own_late_reported && own_last_edge != NEVER
+      if (response_bound && own_valid && !own_done && !own_cancelled && !own_late_reported && own_last_edge != NEVER
           && m > own_deadline()) begin
         fail("ring_response_late", $sformatf("no response %0d ring cycles after the request to %h",
                                              m - own_last_edge, own_address));
@@ -592,6 +603,18 @@ module prq_tb;
     ring_cycle();
     -> ring_step;
   end
+
+  // core_clk period, changed between accesses
+  task automatic set_core_period(real period_ns);
+    while (own_valid)
+      ring_wait(1);
+    core_wait(1);
+    core_period_ns = period_ns;
+    response_bound = period_ns < full_period_ns * 1.01;
+    response_limit = response_bound ? RING_RESPONSE_LIMIT
+                                    : int'($ceil(RING_RESPONSE_LIMIT * period_ns / full_period_ns));
+    core_wait(2);
+  endtask
 
   // waits and resets
   task automatic core_wait(int cycles);
