@@ -742,6 +742,8 @@
     int queues [$];
     logic [15:0] value;
     int unknown [6] = '{NUM_QUEUES, 'h7ff, ADDRESS_UNMASK_TIME + 1, 'h80f, 'h1234, 'hffff};
+    real slow_periods_ns [2] = '{40.0, 12.5};
+    logic [15:0] unmask_value;
     watchdog_cycles = 200000;
     foreign_percent = 40;
 
@@ -825,6 +827,63 @@
     core_wait(400);
     check_status_settled("after the resume");
     drain();
+
+    // the same accesses with core_clk well below ring_clk, then at the full rate again
+    reg_read(ADDRESS_UNMASK_TIME, unmask_value);
+    foreach (slow_periods_ns[i]) begin
+      set_core_period(slow_periods_ns[i]);
+      register_round(i, unmask_value);
+    end
+    set_core_period(full_period_ns);
+    register_round($size(slow_periods_ns), unmask_value);
+  endtask
+
+  // every response differs from the one before it in data or error bit, so a response that carries the previous
+  // access's values is seen
+  task automatic register_round(int round, logic [15:0] unmask_value);
+    int weight_base = $urandom_range(255);
+    int queues [3];
+    logic [15:0] value;
+    string where = $sformatf("core_clk at %0.2f ns", core_period_ns);
+
+    // writes
+    for (int c = 0; c < NUM_CLASSES; c++)
+      reg_write(ADDRESS_ETS_WEIGHT + c, {8'($urandom), 8'((weight_base + 29 * c) % 256)});
+    reg_write(ADDRESS_PAUSE_ENABLE, {8'($urandom), 8'($urandom_range(255, 1))});
+    foreach (queues[i]) begin
+      queues[i] = queue_at((round + 2 * i) % NUM_BANKS, 40 + 8 * round + i);
+      config_queue(queues[i], $urandom_range(255), $urandom_range(NUM_CLASSES - 1));
+    end
+
+    // reads between other registers and unknown addresses
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      reg_check(ADDRESS_ETS_WEIGHT + c);
+      case (c)
+        1: reg_check(queues[0]);
+        3: reg_read(ADDRESS_UNMASK_TIME + 1 + round, value);
+        5: check_status_settled(where);
+        7: reg_check(ADDRESS_PAUSE_ENABLE);
+        default: ;
+      endcase
+    end
+
+    // writes answered with and without the error bit
+    reg_write(NUM_QUEUES + round, $urandom);
+    reg_write(queues[1], {5'($urandom), 3'($urandom), 8'($urandom)});
+    reg_write('h7ff - round, $urandom);
+    reg_write(ADDRESS_STATUS, 16'h6000);
+    reg_check(queues[1]);
+
+    // read-only and status registers
+    check_xoff(where);
+    reg_read(ADDRESS_UNMASK_TIME, value);
+    if (value != unmask_value)
+      fail("register_clock_ratio", $sformatf("%s: UNMASK_TIME reads %0d, %0d at the full rate", where, value,
+                                             unmask_value));
+    reg_check(queues[2]);
+    check_status_settled(where);
+    reg_read('hffff - round, value);
+    reg_check(ADDRESS_ETS_WEIGHT);
   endtask
 
   // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready stays
