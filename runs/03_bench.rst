@@ -503,3 +503,80 @@ Open after the fifth pass
 - Mutants 10 and 22 change nothing that the specification constrains at its clocks. They need either a proof of
   equivalence or a decision on the specification (the bank order within a round, a lower bound on the response
   time).
+
+Sixth pass: register accesses at any clock ratio
+------------------------------------------------
+
+The interface specification (Register ring) now states that register accesses give the same responses at any ratio
+of the two clock frequencies, and that the bound of 40 ``ring_clk`` cycles holds with ``core_clk`` at 800 MHz. This
+pass adds a phase for the rule to ``registers``, after its drain. ``core_clk`` is slowed to 40 ns and then to
+12.5 ns while ``ring_clk`` stays at 10.007 ns, and one round of accesses runs at each period. A last round runs with
+``core_clk`` back at the run's ``period_ns``. Every other run keeps ``core_clk`` at ``period_ns``.
+
+Each round writes the eight ``ETS_WEIGHT`` registers with values 29 apart, ``PAUSE_ENABLE`` and three
+``QUEUE_CONFIG`` registers. It reads them back between reads of ``STATUS`` and of unknown addresses, writes to two
+unknown addresses, a ``QUEUE_CONFIG`` register and ``STATUS``, and reads ``XOFF`` and ``UNMASK_TIME``. Every
+response is checked for kind, tag and error bit, and every read against the model. ``UNMASK_TIME`` must read as it
+did at the full rate before the phase (``register_clock_ratio``). Consecutive responses differ in data or error bit,
+so a response that carries the values of the access before it fails with any seed. The 40-cycle bound is checked in
+the last round only. With a slow ``core_clk`` a request counts as unanswered 400 ring cycles after 40 cycles scaled
+by the ratio of the periods (1,280 at 40 ns). The longest response of the slow rounds is 75 to 78 ring cycles.
+
+Mutant 22 raises ``acknowledge`` in the first DIVIDE cycle of a register access, 7 core cycles before
+``response_data`` is loaded. At 40 ns that is 280 ns, and the ring node takes the response within three ring edges
+of the rise, so it carries the data and error bit of the access before. A copy of the RTL with the mutant made by hand
+fails in both slow rounds, with 21 errors in each, and gives none in the last round::
+
+    ERROR register_readback at core edge 12632: register 00000800 reads 0000, expected 00ea
+    ERROR register_readback at core edge 12645: register 00000801 reads 00ea, expected 0007
+    ERROR ring_response_error at core edge 12704: error bit 0 for address 0000080c
+    ERROR status_parked at core edge 13317: core_clk at 12.50 ns: STATUS shows 19 parked queues, expected 0
+
+================================================ ============ ================================================
+``registers`` with                               RTL          mutant 22 (by hand)
+================================================ ============ ================================================
+no seed                                          pass         ``register_readback``, edge 12632
+``+verilator+seed+1``                            pass         ``register_readback``, edge 12751
+``+seed=2``                                      pass         ``register_readback``, edge 12998
+``+seed=3 +verilator+seed+4``                    pass         ``register_readback``, edge 12862
+``+seed=5 +verilator+seed+7``                    pass         ``register_readback``, edge 12799
+================================================ ============ ================================================
+
+Sign-off command on 89098a9 (``--only bench,mutants``)::
+
+    PASS  bench        15 of 15 items passed, 191 s
+    FAIL  mutants      2 of 3 items passed, 1119 s
+            fail pending/*: nothing fails under the pending row prq:mutants: remove the row
+    figures: bench_grant_idle_cycles=0 bench_unmask_cycles=19 bench_pause_mask_cycles=0 bench_cycles=21887
+
+The general draw is at 26 of 30 (86.7%, at least 85), and ``registers`` catches mutant 22. The control draw stays
+at 17 of 20. The only failing item is the pending row of the mutant check, which now has nothing to cover. The
+survivors are 9, 10, 18 and 25 of the general draw, and 100, 101 and 103 of the control draw. The figures do not
+move. ``registers`` grows from 12,708 to 18,898 core cycles, still between ``bench_min_cycles`` and
+``bench_max_cycles``.
+
+Bench time on the RTL, from the sign-off command's logs:
+
+============== ============ ============
+Run            0a3e258 (s)  89098a9 (s)
+============== ============ ============
+workload       2.5          2.1
+resets         1.2          0.8
+reset_cases    1.1          1.1
+pause_flight   1.2          0.9
+post_race      0.9          0.9
+dwrr_banks     1.2          1.5
+bank_rates     2.0          1.9
+limits         1.0          0.5
+pause_resume   1.4          1.3
+registers      1.1          2.0
+every_queue    4.8          5.4
+all            18.4         18.7
+============== ============ ============
+
+Open after the sixth pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The pending row of the mutant check needs removing before the check can pass.
+- The gate-level simulation was not run on this commit.
+- Only two slow ratios are run. Ratios near 1 (a ``core_clk`` period close to 10 ns) are not covered.
