@@ -84,9 +84,9 @@ First review
        and ``ring_clk`` enters on M4.
      - high
      - Leaf nets found by query, every other clock net held to M5 to M7 by script, ``ring_clk`` pin on M6, gates
-       one level under the taps, a skew bound in the tree builder, clock cells held clear of the M5 straps.
-     - trunk-layer rule count on the final database: *open*, 6 of 1,929 trunk nets with routed wire on M2 to M4
-       in run 11 (38 in run 10)
+       one level under the taps, a skew bound in the tree builder, clock cells held clear of the M5 straps, and
+       the last stray pieces routed again under blockages in the routing ECO.
+     - trunk-layer rule count on the final database: 0 of 1,982 trunk nets in run 13 (7 in run 12, 38 in run 10)
    * - DR-10
      - The outline was sized from the netlist before scan flops, so the core ends well above 52% once scan and hold
        buffers are in.
