@@ -43,7 +43,7 @@ First review
        rounds of lookahead.
      - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): passes,
        spread 3.80 quanta against 4 and no idle grant cycle; with the stimulus seed 1 it leaves two idle grant
-       cycles (listed in runs/03_bench.rst)
+       cycles (listed in the testbench record of run 03)
    * - DR-4
      - All work of two classes in one bank with one-segment visits: QS ports saturate, posts and ring requests
        starve, and a walk misses 300 cycles.

@@ -8,7 +8,7 @@ traffic classes and by enhanced transmission selection (ETS) among the classes. 
 few cycles, its queues are parked with their deficits, and on resume they rejoin their active lists in park order.
 
 This document is what the ports and registers show. It is written to verify from. The structure behind it is in
-the design plan (doc/plan.rst).
+the design plan.
 
 Parameters
 ----------

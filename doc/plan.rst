@@ -7,9 +7,9 @@ transmit DMA one grant per cycle at 800 MHz. When the MAC reports an 802.1Qbb pa
 within a few cycles, its queues are parked with their deficits, and on resume they rejoin their active lists in
 park order. The chip has two instances, one per port, built from one layout on ASAP7.
 
-What the ports and registers show is in the interface specification (doc/interface.rst). This plan gives the
+What the ports and registers show is in the interface specification. This plan gives the
 structure behind it, the floorplan and clocking, and derives the main sizes and margins. The review findings and
-their fixes are in the design review (doc/design_review.rst).
+their fixes are in the design review.
 
 Structure
 ---------

@@ -107,7 +107,7 @@ because the banks report the walk a few cycles after ``xoff`` falls. It enters t
 the mid flags. A bank also raises ``round_hold`` while a list that came back to RUN has not formed its first word
 (and its round is inside the window, its FIFO is empty and its class is XON). The hold keeps ``thaw`` set until that
 word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
-fetched had no credit in, and the list lost a round at its catch-up (runs/03_bench.rst).
+fetched had no credit in, and the list lost a round at its catch-up (the testbench record of run 03).
 
 A word taken back reopens the round it belongs to, so the class round steps back with it. The pick register, the
 return register, the output FIFO and ``back_*`` carry the round of the credit that each word was picked on, and a
@@ -117,7 +117,7 @@ leaves the class at the oldest round that still has a word to grant, and the lis
 returned words are at that round or up to four ahead of it. Without the step the arbiter could advance past a round
 whose words were all taken back afterwards. The list that got its word of that round back then formed it behind the
 class round, and the catch-up at its next word skipped the rounds between, so the queue lost a round at each such
-pause (runs/03_bench.rst, fourth pass). Each class selects the round of its chosen bank's head in parallel with the
+pause (the testbench record of run 03, fourth pass). Each class selects the round of its chosen bank's head in parallel with the
 class pick, and the class pick then selects it like the bank, so the pick register's round is no later than its
 bank. The step is made while the class is held and its select comes from flops, which leaves the advance the last
 input of ``round_current``.
@@ -247,7 +247,7 @@ class that can still be picked stay at 8 or fewer, and the banks' take-back buff
 
 Without the room, a pause that found most of a full output stage holding words of the paused class while
 ``grant_ready`` rose left the grant register empty for a cycle, because the pick pipeline was refilled only as the
-returned words were counted out (runs/03_bench.rst, fourth pass).
+returned words were counted out (the testbench record of run 03, fourth pass).
 
 Pause to mask
 ~~~~~~~~~~~~~

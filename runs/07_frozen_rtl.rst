@@ -1,7 +1,7 @@
 Run 09: the frozen RTL through layout
 =====================================
 
-Commit 28b9ec6: the RTL with the bench fixes recorded in runs/03_bench.rst (RTL of commit f36b172, frozen), and
+Commit 28b9ec6: the RTL with the bench fixes recorded in the testbench record of run 03 (RTL of commit f36b172, frozen), and
 the macro placement by pin-column phase. 8 threads, from synthesis.
 
 .. image:: route_09.png
@@ -132,7 +132,7 @@ shift  FF     1.0203  0.0125
 Run 10: the bench passes
 ------------------------
 
-Commit 160ea42 changes the RTL after the freeze for the three failing runs, as runs/03_bench.rst records (second
+Commit 160ea42 changes the RTL after the freeze for the three failing runs, as the testbench record of run 03 records (second
 pass). The build is that of commit c3818a5, from synthesis, on the fixed outline.
 
 .. image:: route_10.png
@@ -162,4 +162,4 @@ The sign-off command's checks on this RTL (``--only lock,design,bench,coverage,m
 runs, ``grant_idle_cycles`` 0, ``unmask_cycles`` 19, ``pause_mask_cycles`` 0), coverage passes its bar of 90% of
 lines and branches, and mutants 19 of 30 caught in the general draw (63%, at least 85%) while the control-logic
 draw passes. The 11 survivors are listed in signoff/pending and need sharper tests. A clean clone ran CI with
-these checks in 16 min 37 s and passed. The whole sign-off run on run 10 is recorded in runs/08_whole_signoff.rst.
+these checks in 16 min 37 s and passed. The whole sign-off run on run 10 has a record of its own, the whole sign-off run on run 10.

@@ -1,9 +1,9 @@
 Run 12: the arbiter fixes for take-back and repeated pauses
 ============================================================
 
-The bench run ``every_queue`` (runs/03_bench.rst, third pass) found two misses of the RTL: an idle grant cycle
+The bench run ``every_queue`` (the testbench record of run 03, third pass) found two misses of the RTL: an idle grant cycle
 after a take-back, and a DWRR spread of 5.000 quanta across repeated pauses. Both are fixed in the arbiter, in
-commits f44585c to dab5d7b (runs/03_bench.rst, fourth pass), and the repeated pauses now run in the bench by
+commits f44585c to dab5d7b (the testbench record of run 03, fourth pass), and the repeated pauses now run in the bench by
 default. Run 12 is the build of that RTL with run 11's flow, from synthesis, on the fixed outline.
 
 .. image:: route_12.png

@@ -888,7 +888,7 @@
 
   // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready stays
   // low for take_back_cycles after the frame, by default until the class's words are taken back: with 0 the RTL
-  // still leaves one idle grant cycle at the default seed (runs/03_bench.rst, fourth pass)
+  // still leaves one idle grant cycle at the default seed (testbench record of run 03, fourth pass)
   int take_back_cycles = 24;
 
   task automatic pause_behind_ready(int class_number, int pause_quanta, int hold_cycles);
@@ -949,7 +949,7 @@
 
     // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
     // leave them out). +crowded_queues=N adds N more such queues in bank 1. The default is 0 because with 2 or more
-    // the RTL still breaks the DWRR bound (runs/03_bench.rst, fifth pass)
+    // the RTL still breaks the DWRR bound (testbench record of run 03, fifth pass)
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
