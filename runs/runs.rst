@@ -140,11 +140,11 @@ one whose files made the run.
      - 10_arbiter_fix.rst
    * - 13
      - 6afcb3d
-     - final views, hand-off views; stray trunk wire blocked in the ECO
-     - +22.6 (final)
+     - final views, hand-off views; stray trunk wire blocked in the ECO; whole sign-off, SIGNOFF PASS
+     - +22.6 (final), +32.5 (sign-off)
      - 0
-     - +17.3 at FF (final)
+     - +15.0 at FF (sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 31,313
-     - 11_trunk_zero.rst
+     - 11_trunk_zero.rst, 13_whole_signoff_pass.rst
