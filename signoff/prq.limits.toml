@@ -71,3 +71,8 @@ max = 300
 [[goal]]
 figure = "bench_pause_mask_cycles"
 max = 4
+
+# outline fixed at the RTL freeze: die 508.63 x 105.84 um, core 504.31 x 101.52 um at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53834
