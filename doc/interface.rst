@@ -168,9 +168,11 @@ Parking. Words of a paused class that were formed but not yet presented are take
 back is kept as its parked word, and its later ones are returned to its backlog and deficit. A visit that a word
 taken back ended is reopened with it: the quantum added at that visit's end is taken from the deficit again, and the
 class round that the word closed is counted again. Every queue of the class is then moved from the active list to
-the class's park list, in its bank, in active-list order from the head. Nothing behind a parked word is granted
-before it. A pause thus leaves every queue of the class at the place in the class's rounds that its last granted
-word left it, and the DWRR bound (section Scheduling) holds across pauses.
+the class's park list, in its bank, in active-list order from the head. The words formed after the bank's last
+granted word of the class have moved the head past their queues, so when the bank returns its parked queues the list
+is entered again at the queue of its oldest word taken back. Nothing behind a parked word is granted before it. A pause thus leaves
+every queue of the class at the place in the class's rounds that its last granted word left it, and the DWRR bound
+(section Scheduling) holds across pauses.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word

@@ -42,8 +42,7 @@ Stage A
 Stage A runs in one cycle from flops to flops:
 
 #. Mask. A class is blocked while ``xoff`` is set, while a frame in the pause intake's P0 stage pauses it
-   (``xoff_ahead``), while its flush waits, and while it takes words back. No class is picked while the output
-   stage is full (see Output stage).
+   (``xoff_ahead``), while its flush waits, and while it takes words back.
 #. Rounds. For each class the eligible banks of the current round and of the next round are found from the
    eligibility flags of the store heads. The class advances its round when no bank is eligible and no bank is in
    the middle of its round (see Class rounds).
@@ -51,9 +50,10 @@ Stage A runs in one cycle from flops to flops:
    current round and of the next one, and the advance flag selects between them.
 #. Class pick. Seven round-robin pickers, one for each level of ETS, choose among the ready classes in parallel,
    and the lowest level with a ready class wins (see ETS).
-#. Updates. The picked class's bank choice pops that bank's credit store, sets or clears its mid flag, moves the
-   class's bank pointer and the class pointer, and loads the pick register. Rounds advance, and a refill is
-   recorded for the ETS deficits.
+#. Updates. When the output stage has room for the word (see Pick room), the picked class's bank choice pops that
+   bank's credit store, sets or clears its mid flag, moves the class's bank pointer and the class pointer, and loads
+   the pick register. A refill is then recorded for the ETS deficits. Rounds advance whether a word is picked or
+   not.
 
 The bank picks of all classes are computed in parallel and selected by the class pick, so the loop's depth is that
 of the class pick plus a one-hot selection. The eligibility of each head is computed ahead, in the store, for
@@ -210,7 +210,8 @@ In each cycle:
   cycle, whatever ``grant_ready`` is. A presented word is never taken back.
 * ``reserved`` counts the words picked and not yet out of the output stage. A word that leaves is counted one
   cycle late from a register, so ``grant_ready`` reaches neither stage A nor the count. Stage A picks only while
-  ``reserved`` less the take-back room is below 8 (see Pick room).
+  ``reserved`` less the take-back room is below 8, or in the first cycle of a pause that is sure to free a place
+  (see Pick room).
 
 ``grant_ready`` goes straight to the grant register's enable and to the last selection of the FIFO close-up. The
 FIFO first closes up around the word taken back, then around the word that the grant register may take, and only
@@ -248,6 +249,22 @@ class that can still be picked stay at 8 or fewer, and the banks' take-back buff
 Without the room, a pause that found most of a full output stage holding words of the paused class while
 ``grant_ready`` rose left the grant register empty for a cycle, because the pick pipeline was refilled only as the
 returned words were counted out (the testbench record of run 03, fourth pass).
+
+The flop ``space`` learns of a frame one cycle after the frame reaches P0, which is one pick too late when the
+stall has filled the FIFO. For a frame sampled at ``t``, a pick at ``t + 1`` arrives at ``t + 3``, and the grant
+register needs it there once the words ahead of the paused ones have gone at ``t + 1`` and ``t + 2``. Stage A
+therefore also picks in the cycle after ``t`` when all of these hold:
+
+* ``reserved`` less ``leave`` is below 9.
+* The frame pauses at least one class that is not paused yet.
+* Every such class has a word in the FIFO and is not taking back.
+* No flush waits past the one sent at this edge.
+
+The lowest of those classes is then flushed at ``t + 2``, and its word in the FIFO is either granted at ``t + 1``
+or ``t + 2`` or taken back at ``t + 3``, which frees the place that the pick takes. The later picks count this one
+through ``reserved`` as usual. The term is built from the P0 flops and the FIFO's class flops beside
+``xoff_ahead``. It is applied to the pops, the pick register, the pointers and the refill, which all come after the
+class choice, so the pick does not wait for it.
 
 Pause to mask
 ~~~~~~~~~~~~~

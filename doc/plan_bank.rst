@@ -89,8 +89,9 @@ Flops                      Bits    Content
 ========================== ======= ===================================================================================
 candidate FIFOs            8x4x44  index, bytes, left and undo bits of each formed word, one clock gate an entry
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
-lists                      8x50    active head and tail, park head and tail, round, round end, owed last, mode,
-                                   epoch, ends owed, flush remembered
+lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
+                                   epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
+                                   of it
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
@@ -337,6 +338,18 @@ word refunded, which keeps its segments in order.
 
 A queue with WORD_HELD forms no word until the FETCH at its next visit has put the parked word into the FIFO, so
 nothing behind a parked word is granted before it.
+
+The words that a bank formed after its last granted word of the class rotated the list past their queues, and the
+returns below give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the
+queue of the oldest word that came back after the flush. The first taken-back word sets it, since the arbiter sends
+them oldest first and every one of them is older than the candidates, and the first refund sets it when no word was
+taken back. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
+kept queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the
+closing link makes is entered where the list stood after the last granted word. Without this, a bank with several
+queues of the class served the queues that the list had been rotated past once more in the round in which they had
+already been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment
+queues in bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only while
+it still belongs to the word's class, so the walk never makes a queue of another list the head.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word

@@ -146,6 +146,7 @@ module prq_arb
   logic [7:0][NUM_BANKS-1:0] mid_by_class;
   logic [7:0]                class_ready;
   logic                      space;
+  logic                      pick_room;
   logic [7:0]                hold_round;
   logic [7:0]                thaw;
   logic                      resume_seen;
@@ -198,7 +199,7 @@ module prq_arb
         mid_by_class[c][b] = mid[b][c];
       end
       advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step[c]) & ~hold_round[c];
-      class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c] & space;
+      class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c];
       request_current[c] = (|more_current[c]) ? more_current[c] : eligible_current[c];
       request_next[c] = (|more_next[c]) ? more_next[c] : eligible_next[c];
     end
@@ -279,6 +280,7 @@ module prq_arb
   logic                 pick_next;
   logic [NUM_BANKS-1:0] bank_pick;
   logic [2:0]           round_pick;
+  logic [7:0][NUM_BANKS-1:0] pop_by_class;
 
   always_comb begin
     class_choice = level_grant[LEVELS-1];
@@ -289,18 +291,21 @@ module prq_arb
         refill_level = 3'(l);
       end
     end
-    pick_next = |class_ready;
+    pick_next = (|class_ready) & pick_room;
     refill = pick_next & ~level_any[0];
   end
 
+  // the pick room is applied to the chosen bank, not to the ready classes, so
+  // that the room of a frame still in p0 can join late in the cycle
   always_comb begin
     bank_pick = '0;
     round_pick = '0;
     for (int c = 0; c < 8; c++) begin
+      pop_by_class[c] = {NUM_BANKS{class_choice[c] & pick_room}} & bank_choice[c];
       for (int b = 0; b < NUM_BANKS; b++) begin
-        pop[b][c] = class_choice[c] & bank_choice[c][b];
+        pop[b][c] = pop_by_class[c][b];
       end
-      bank_pick = bank_pick | ({NUM_BANKS{class_choice[c]}} & bank_choice[c]);
+      bank_pick = bank_pick | pop_by_class[c];
       round_pick = round_pick | ({3{class_choice[c]}} & round_choice[c]);
     end
   end
@@ -326,7 +331,7 @@ module prq_arb
             mid[b][c] <= ~head_last[b][c];
           end
         end
-        if (class_choice[c]) begin
+        if (class_choice[c] && pick_room) begin
           for (int b = 0; b < NUM_BANKS; b++) begin
             above_bank[c][b] <= |(bank_choice[c] & ((NUM_BANKS'(1) << b) - NUM_BANKS'(1)));
           end
@@ -416,6 +421,7 @@ module prq_arb
   logic [1:0] leave;
   logic [3:0] room;
   logic [7:0] flush_soon;
+  logic [7:0] fifo_holding;
 
   prq_arb_output output_stage (
     .core_clk      (core_clk),
@@ -434,6 +440,7 @@ module prq_arb
     .present       (present),
     .leave         (leave),
     .room          (room),
+    .holding       (fifo_holding),
     .back_valid    (back_valid),
     .back_bank     (back_bank),
     .back_data     (back_data),
@@ -575,5 +582,19 @@ module prq_arb
       back_end_class <= class_index(back_end_grant);
     end
   end
+
+  // a frame in p0 that pauses classes holding words in the fifo makes room
+  // for a pick in this very cycle. the lowest of them is flushed at the next
+  // edge but one when no other flush waits, and one of its words is then
+  // granted or taken back by the time the word picked now arrives. after a
+  // long stall the fifo is full, and without this pick the grant register ran
+  // dry once the words ahead of the paused ones had gone
+  logic [7:0] pause_fresh;
+  logic       pause_room;
+
+  assign pause_fresh = xoff_ahead & ~xoff;
+  assign pause_room = (|pause_fresh) & ~(|(pause_fresh & ~(fifo_holding & ~takeback))) &
+                      ~(|(flush_want & ~flush_grant)) & fits_idle[1];
+  assign pick_room = space | pause_room;
 
 endmodule

@@ -19,6 +19,7 @@ module prq_arb_output
   output logic [7:0]             present,
   output logic [1:0]             leave,
   output logic [3:0]             room,
+  output logic [7:0]             holding,
 
   output logic                   back_valid,
   output logic [3:0]             back_bank,
@@ -99,6 +100,16 @@ module prq_arb_output
   // counted from flops, and the class states select among the counts last
   logic [7:0][3:0] class_count;
   logic [7:0][3:0] class_room;
+
+  // classes with a word in the fifo itself, not arriving
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      holding[c] = 1'b0;
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        holding[c] = holding[c] | (valid[i] & (entry_class[i] == 3'(c)));
+      end
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin

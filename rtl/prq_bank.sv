@@ -356,6 +356,15 @@ module prq_bank
   logic [7:0][2:0]  ends_owed;
   logic [7:0]       flush_remembered;
 
+  // the queue of the oldest word that came back after a flush, and the queue
+  // walked just ahead of it
+  logic [7:0]       reopen_valid;
+  logic [7:0]       reopen_back;
+  logic [7:0]       reopen_walked;
+  logic [6:0]       reopen_queue [8];
+  logic [6:0]       reopen_tail [8];
+  logic             reopen_meet;
+
   // membership
   logic [1:0] member_state;
 
@@ -774,6 +783,8 @@ module prq_bank
                            park_valid[s2_class] & (s2_index == park_head[s2_class]);
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]);
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
+  assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
+                       active_valid[s2_class];
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1502,6 +1513,14 @@ module prq_bank
               push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
               mode_next[c] = (flush_remembered[c] | flush_hit[c]) ? MODE_PARK : MODE_RUN;
               flush_remembered_next[c] = 1'b0;
+              // the circle is entered again at the reopened queue
+              if (reopen_walked[c]) begin
+                s2_record.head = reopen_queue[c];
+                s2_record.tail = reopen_tail[c];
+              end else if (reopen_meet) begin
+                s2_record.head = s2_index;
+                s2_record.tail = tail;
+              end
             end else begin
               s2_record.first_parked = pk_link;
             end
@@ -1653,6 +1672,50 @@ module prq_bank
       epoch <= epoch_next;
       ends_owed <= ends_owed_next;
       flush_remembered <= flush_remembered_next;
+    end
+  end
+
+  // the words formed after the oldest one that came back rotated the list past
+  // its queue, and the refunds give back their bytes and rounds but not the
+  // rotation. the walk therefore enters the circle at that queue again, or the
+  // queues it was rotated past are served once more in the round they had
+  // already been served in
+  logic returned_word;
+
+  assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      reopen_valid <= '0;
+      reopen_back <= '0;
+      reopen_walked <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if ((flush_hit[k] && mode[k] == MODE_RUN) ||
+            (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
+          reopen_valid[k] <= 1'b0;
+          reopen_back[k] <= 1'b0;
+          reopen_walked[k] <= 1'b0;
+        end else if (returned_word && s2_class == 3'(k) && !reopen_back[k]) begin
+          reopen_valid[k] <= 1'b1;
+          reopen_back[k] <= s2_kind == OP_BACK;
+        end else if (reopen_meet && s2_class == 3'(k)) begin
+          reopen_walked[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // taken-back words come oldest first, and every one is older than the
+  // candidates refunded before it
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < CLASSES; k++) begin
+      if (returned_word && s2_class == 3'(k) && (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
+        reopen_queue[k] <= s2_index;
+      end
+      if (reopen_meet && s2_class == 3'(k)) begin
+        reopen_tail[k] <= active_tail[k];
+      end
     end
   end
 
