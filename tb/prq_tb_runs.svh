@@ -407,6 +407,52 @@
       ordered_list.push_back(head);
       wait_queues_drained(ordered_list, 3000, $sformatf("pause in flight %0d", iteration));
     end
+
+    // pauses of class 4, which has no queue yet, while the output stage stands full of class 0 and 1 words
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h1a);
+    for (int trial = 0; trial < 6; trial++) begin
+      ready_mode = READY_LOW;
+      core_wait(24 + 5 * trial);
+      pause_frame(8'h10, 65535);
+      wait_frames_sent();
+      core_wait(3 + trial);
+      ready_mode = READY_RANDOM;
+      core_wait(40);
+      pause_frame(8'h10, 0);
+      core_wait(60);
+    end
+
+    // a class 4 pause that lands on bank 6's resume walk, then a queue that joins the park list after the drain
+    for (int index = 20; index < 34; index++)
+      config_queue(queue_at(6, index), 64, 4);
+    for (int trial = 0; trial < 8; trial++) begin
+      int walked [$];
+      int joining = queue_at(6, 40 + trial);
+      config_queue(joining, 64, 4);
+      ready_mode = READY_LOW;
+      for (int index = 20; index < 34; index++) begin
+        post(queue_at(6, index), $urandom_range(4096, 1));
+        walked.push_back(queue_at(6, index));
+      end
+      wait_posts_sent();
+      core_wait(4 + trial % 4);
+      pause_frame(8'h10, 65535);
+      wait_frames_sent();
+      ready_mode = READY_RANDOM;
+      core_wait(80);
+      pause_frame(8'h10, 0);
+      wait_frames_sent();
+      core_wait(2 + trial);
+      pause_frame(8'h10, 65535);
+      wait_frames_sent();
+      core_wait(60);
+      post(joining, $urandom_range(4096, 1));
+      walked.push_back(joining);
+      wait_posts_sent();
+      core_wait(20);
+      pause_frame(8'h10, 0);
+      wait_queues_drained(walked, 3000, $sformatf("pause on the walk %0d", trial));
+    end
     drain();
   endtask
 
@@ -886,10 +932,9 @@
     reg_check(ADDRESS_ETS_WEIGHT);
   endtask
 
-  // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready stays
-  // low for take_back_cycles after the frame, by default until the class's words are taken back: with 0 the RTL
-  // still leaves one idle grant cycle at the default seed (testbench record of run 03, fourth pass)
-  int take_back_cycles = 24;
+  // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready rises
+  // again take_back_cycles after the frame, by default at once, while the class's words are still taken back
+  int take_back_cycles = 0;
 
   task automatic pause_behind_ready(int class_number, int pause_quanta, int hold_cycles);
     ready_mode = READY_LOW;
@@ -905,7 +950,7 @@
     int swept_banks [2] = '{1, NUM_BANKS - 1};
     int subset_class = 3;
     int pause_rounds = 12;
-    int crowded_queues = 0;
+    int crowded_queues = 2;
     watchdog_cycles = 300000;
     void'($value$plusargs("take_back_cycles=%d", take_back_cycles));
     void'($value$plusargs("pause_rounds=%d", pause_rounds));
@@ -948,8 +993,8 @@
     drain(60000);
 
     // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
-    // leave them out). +crowded_queues=N adds N more such queues in bank 1. The default is 0 because with 2 or more
-    // the RTL still breaks the DWRR bound (testbench record of run 03, fifth pass)
+    // leave them out). +crowded_queues=N adds N more such queues in bank 1, two by default, so that bank 1's list
+    // stands at another queue at each pause
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
