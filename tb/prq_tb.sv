@@ -19,6 +19,14 @@ module prq_tb;
 
   real core_period_ns = 1.25;
   real full_period_ns = 1.25;
+
+  // a phase of zero or more moves the next core rising edge to that time after a ring rising edge, by one longer
+  // low phase of core_clk
+  real core_phase_ns = -1.0;
+  real ring_rise_ns = 0.0;
+  real ring_cycle_ns = 10.0;
+  real core_offset_min_ns = 1.0e9;
+  real core_offset_max_ns = -1.0e9;
   string test_name = "workload";
   int seed = 1;
   longint trace_from = NEVER;
@@ -164,6 +172,7 @@ module prq_tb;
   int ring_accesses = 0;
   int longest_response = 0;
   int longest_slow_response = 0;
+  int longest_phase_response = 0;
 
   // the response bound holds at the full core rate only, and a slower core_clk widens the wait for a response
   bit response_bound = 1;
@@ -192,7 +201,16 @@ module prq_tb;
       core_period_ns = text.atoreal();
     full_period_ns = core_period_ns;
     fork
-      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever begin
+        #(core_period_ns / 2.0) core_clk = ~core_clk;
+        if (!core_clk && core_phase_ns >= 0.0) begin
+          #(core_period_ns / 2.0);
+          @(posedge ring_clk);
+          #(core_phase_ns);
+          core_phase_ns = -1.0;
+          core_clk = 1'b1;
+        end
+      end
       begin
         #(RING_PHASE_NS);
         forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
@@ -203,8 +221,24 @@ module prq_tb;
   always @(posedge core_clk)
     core_edges++;
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_edges++;
+    ring_cycle_ns = $realtime - ring_rise_ns;
+    ring_rise_ns = $realtime;
+  end
+
+  // offset of each core rising edge from the nearest ring rising edge, over one clock setting. A ring edge of the
+  // same time step may not have been counted yet, so the offset is folded into half a ring cycle either way.
+  always @(posedge core_clk) begin
+    real offset_ns;
+    offset_ns = $realtime - ring_rise_ns;
+    if (offset_ns > ring_cycle_ns / 2.0)
+      offset_ns -= ring_cycle_ns;
+    if (offset_ns < core_offset_min_ns)
+      core_offset_min_ns = offset_ns;
+    if (offset_ns > core_offset_max_ns)
+      core_offset_max_ns = offset_ns;
+  end
 
   function automatic void fail(string kind, string text);
     prq_report::error(kind, text);
@@ -428,6 +462,8 @@ module prq_tb;
       longest_slow_response = int'(edge_number - own_last_edge + 1);
     if (response_bound && edge_number - own_last_edge + 1 > longest_response)
       longest_response = int'(edge_number - own_last_edge + 1);
+    if (edge_number - own_last_edge + 1 > longest_phase_response)
+      longest_phase_response = int'(edge_number - own_last_edge + 1);
     own_read_data = out_flit[1];
     own_error = header[13];
     own_done = 1;
@@ -605,15 +641,19 @@ module prq_tb;
   end
 
   // core_clk period, changed between accesses
-  task automatic set_core_period(real period_ns);
+  task automatic set_core_period(real period_ns, real phase_ns = -1.0);
     while (own_valid)
       ring_wait(1);
     core_wait(1);
     core_period_ns = period_ns;
+    core_phase_ns = phase_ns;
     response_bound = period_ns < full_period_ns * 1.01;
     response_limit = response_bound ? RING_RESPONSE_LIMIT
                                     : int'($ceil(RING_RESPONSE_LIMIT * period_ns / full_period_ns));
     core_wait(2);
+    longest_phase_response = 0;
+    core_offset_min_ns = 1.0e9;
+    core_offset_max_ns = -1.0e9;
   endtask
 
   // waits and resets

@@ -789,6 +789,8 @@
     logic [15:0] value;
     int unknown [6] = '{NUM_QUEUES, 'h7ff, ADDRESS_UNMASK_TIME + 1, 'h80f, 'h1234, 'hffff};
     real slow_periods_ns [2] = '{40.0, 12.5};
+    real near_periods_ns [4] = '{RING_PERIOD_NS, RING_PERIOD_NS, RING_PERIOD_NS, 10.5};
+    real near_phases_ns [4] = '{0.0, 0.1, RING_PERIOD_NS - 0.1, -1.0};
     logic [15:0] unmask_value;
     watchdog_cycles = 200000;
     foreign_percent = 40;
@@ -880,8 +882,16 @@
       set_core_period(slow_periods_ns[i]);
       register_round(i, unmask_value);
     end
+
+    // core_clk at the ring rate, with the rising edges together, 0.1 ns after and 0.1 ns ahead of ring_clk, then
+    // 5% slower so that the phase moves through the ring cycle
+    foreach (near_periods_ns[i]) begin
+      set_core_period(near_periods_ns[i], near_phases_ns[i]);
+      register_round($size(slow_periods_ns) + i, unmask_value);
+    end
+
     set_core_period(full_period_ns);
-    register_round($size(slow_periods_ns), unmask_value);
+    register_round($size(slow_periods_ns) + $size(near_periods_ns), unmask_value);
   endtask
 
   // every response differs from the one before it in data or error bit, so a response that carries the previous
@@ -890,7 +900,7 @@
     int weight_base = $urandom_range(255);
     int queues [3];
     logic [15:0] value;
-    string where = $sformatf("core_clk at %0.2f ns", core_period_ns);
+    string where = $sformatf("core_clk at %0.3f ns", core_period_ns);
 
     // writes
     for (int c = 0; c < NUM_CLASSES; c++)
@@ -930,6 +940,8 @@
     check_status_settled(where);
     reg_read('hffff - round, value);
     reg_check(ADDRESS_ETS_WEIGHT);
+    $display("register round %0d, %s: longest response %0d ring cycles, core_clk rises %0.3f to %0.3f ns from ring_clk",
+             round, where, longest_phase_response, core_offset_min_ns, core_offset_max_ns);
   endtask
 
   // a pause that finds words of every class waiting in the output stage behind grant_ready low. grant_ready rises
