@@ -68,7 +68,8 @@
    "+test=limits",
    "+test=pause_resume",
    "+test=registers",
-   "+test=every_queue"
+   "+test=every_queue",
+   "+test=dwrr_banks +seed=1"
   ]
  },
  "spec": "doc/interface.rst",
