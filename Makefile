@@ -19,7 +19,7 @@ RTL := $(wildcard rtl/*.sv rtl/*.svh)
 SDC := constraints/prq_func.sdc constraints/prq_shift.sdc
 FLOW_SETUP := $(wildcard flow/setup.tcl flow/settings.tcl)
 
-.PHONY: all synth floorplan place ci-flow eqcheck early checks checks-test bench model ci cts route eco final route-checks \
+.PHONY: all synth floorplan place ci-flow equiv early checks checks-test bench model ci cts route eco final route-checks \
 	four-state scan-shift scan-shift-final signoff handoff FORCE
 
 all: place
@@ -123,14 +123,16 @@ $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.def $(LAYOUT)/7_final.v $(LAYOUT)/7_fina
 route-checks: $(LAYOUT)/7_final.odb
 	status=0; for check in checks/clock_tree.tcl checks/rules.tcl; do $(PNR_RUN) $$check || status=1; done; exit $$status
 
-eqcheck: build/eqcheck/pass
+# equivalence of the placed netlist against the rtl
+equiv: build/equiv/pass
 
-$(STAMPS)/eqcheck.md5: $(LAYOUT)/3_place.v build/synth/prq.v $(RTL) tools/eqcheck.tcl tools/eqcheck.job FORCE
+$(STAMPS)/equiv.md5: $(LAYOUT)/3_place.v build/synth/prq.v $(RTL) tools/eqcheck.tcl tools/eqcheck.job FORCE
 	@$(stamp)
 
-build/eqcheck/pass: $(STAMPS)/eqcheck.md5
+build/equiv/pass: $(STAMPS)/equiv.md5
 	rm -f $@
 	$(EQUIV_RUN) $(LAYOUT)/3_place.v
+	mkdir -p $(@D)
 	touch $@
 
 early: $(LAYOUT)/3_place.def
@@ -162,7 +164,7 @@ scan-shift-final: $(LAYOUT)/7_final.v
 model:
 	bash murphi/run.sh
 
-ci: ci-flow eqcheck early checks-test four-state scan-shift
+ci: ci-flow equiv early checks-test four-state scan-shift
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # the whole sign-off on the final views, one run at a time, then the project's own checks on the routed design.
