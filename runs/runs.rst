@@ -57,7 +57,7 @@ one whose files made the run.
      - 0
      - 274 (router)
      - 24,474 movable
-     - 04_first_route.rst
+     - 04_05_first_route.rst
    * - 05
      - not committed
      - detailed route (QS moved), placement
@@ -67,7 +67,7 @@ one whose files made the run.
      - 0
      - 994 (router)
      - --
-     - 04_first_route.rst
+     - 04_05_first_route.rst
    * - 06
      - befa931
      - final views; sign-off slack, electrical and parasitics
@@ -77,7 +77,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - 29,726
-     - 06_route_closure.rst
+     - 06_08_route_closure.rst
    * - 07
      - 9d675c8
      - routing ECO
@@ -87,7 +87,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - --
-     - 06_route_closure.rst
+     - 06_08_route_closure.rst
    * - 08
      - afcdeed
      - final views, hand-off views, whole sign-off
@@ -97,7 +97,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - 29,697
-     - 06_route_closure.rst
+     - 06_08_route_closure.rst
    * - 09
      - 28b9ec6
      - final views, hand-off views, whole sign-off (not ended)
@@ -107,7 +107,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - 31,305
-     - 07_frozen_rtl.rst
+     - 09_frozen_rtl.rst
    * - 10
      - c3818a5
      - final views, hand-off views; whole sign-off, SIGNOFF OPEN (mutants)
@@ -117,7 +117,7 @@ one whose files made the run.
      - 0
      - 0 (router), 0 (sign-off)
      - 31,448
-     - 07_frozen_rtl.rst, 08_whole_signoff.rst
+     - 09_frozen_rtl.rst, 10_whole_signoff.rst
    * - 11
      - 54dc31e
      - final views; clock cells clear of the M5 straps
@@ -127,7 +127,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - 31,535
-     - 09_trunk_layers.rst
+     - 11_trunk_layers.rst
    * - 12
      - 6e08dd3
      - final views, hand-off views; arbiter fixes
@@ -137,7 +137,7 @@ one whose files made the run.
      - 0
      - 0 (router)
      - 31,313
-     - 10_arbiter_fix.rst
+     - 12_arbiter_fix.rst
    * - 13
      - 6afcb3d
      - final views, hand-off views; stray trunk wire blocked in the ECO; whole sign-off, SIGNOFF PASS
@@ -147,4 +147,4 @@ one whose files made the run.
      - 0
      - 0 (router), 0 (sign-off)
      - 31,313
-     - 11_trunk_zero.rst, 13_whole_signoff_pass.rst
+     - 13_trunk_zero.rst, 13_whole_signoff_pass.rst
