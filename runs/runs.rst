@@ -117,7 +117,7 @@ one whose files made the run.
      - 0
      - 0 (router), 0 (sign-off)
      - 31,448
-     - 09_frozen_rtl.rst, 10_whole_signoff.rst
+     - 10_bench_passes.rst, 10_whole_signoff.rst
    * - 11
      - 54dc31e
      - final views; clock cells clear of the M5 straps
