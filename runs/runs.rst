@@ -148,3 +148,13 @@ one whose files made the run.
      - 0 (router), 0 (sign-off)
      - 31,313
      - 13_trunk_zero.rst, 13_whole_signoff_pass.rst
+   * - 14
+     - a2dfcb8
+     - final views; bank and arbiter fixes for the last two bench misses
+     - -38.5 (placed), +14.7 (final)
+     - 0
+     - +14.6 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,093
+     - 14_bank_arbiter_fixes.rst
