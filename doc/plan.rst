@@ -59,6 +59,60 @@ PK         parked grant word [47:0], park-list link [54:48], spare [63:55]
 Field groups are written alone through the write mask, so a state update, a link update and a configuration write
 to one word never read each other. The bank's use of the ports is in the bank section below.
 
+Size
+----
+
+The plan first put the block at about 50,000 cells and 15,000 flops. The design as built at 7 banks is close to
+three times that, and these figures replace the estimate. They are those of run 15, which builds the RTL of run 14
+and gives the same synthesis counts.
+
+=============== ========= ========
+Stage           Cells     Flops
+=============== ========= ========
+synthesis       138,573   32,567
+final database  181,675   32,567
+=============== ========= ========
+
+The synthesis count includes the 14 macros, and the final count leaves out fillers, tap cells and macros. Nine of
+the flops are reset synchronizer flops, and the other 32,558 are scan flops from the floorplan on.
+
+The banks hold most of the cells. Each keeps 4,186 flops of state outside its two macros, because grant words are
+formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 15):
+
+==================================================== ========= ========
+Unit                                                 Cells     Flops
+==================================================== ========= ========
+banks, 7                                             120,177   29,302
+arbiter                                              14,497    2,360
+intake, pause, configuration, ring node, top level   3,899     905
+==================================================== ========= ========
+
+============================================================== ========= ========
+Part of the banks (all 7)                                      Cells     Flops
+============================================================== ========= ========
+list state and head engines of the eight classes, and the      89,615    10,101
+logic that walks and updates them
+candidate stores (8 classes of 4 words of 44 bits)             11,721    10,248
+write buffer (4 entries)                                       7,670     2,597
+returned-word buffer (8 words of 47 bits)                      3,675     2,702
+membership (3 bits for each of 128 queues)                     3,219     2,765
+enqueue buffer (4 entries of 30 bits)                          1,063     889
+============================================================== ========= ========
+
+These parts come from the module statistics of synthesis and, with the 670 cells of the macro wrappers, cover
+117,633 of the banks' 120,177 cells. The other 2,544 could not be assigned to a part from the reports. The arbiter's
+seven credit stores take 5,848 of its cells and 1,232 of its flops. The kit's plain flops give only an inverted
+output, so most flops have an inverter beside them (21,762 inverters at synthesis).
+
+Scan adds no cells at synthesis, but the swap to scan flops raises the cell area from about 20,890 um2 to
+23,261.4 um2. Layout then adds 43,116 cells net (run 15): 22,435 hold buffers from the repair at the fast corner,
+16,818 buffers and 7,752 re-mapped gates from timing repair, 28 slew buffers, 4,125 cells of the clock tree and
+293 port buffers, while timing repair takes out 8,335 of the synthesized cells.
+
+A bank therefore costs about 17,200 cells and 4,190 flops at synthesis, the rest of the block about 18,400 cells,
+and layout adds about 31%. The estimate is not met by cutting the bank, because the candidate words and the
+credit stores are what the grant rate needs (run 01).
+
 Floorplan
 ---------
 
@@ -66,34 +120,63 @@ The block is a strip between the queue manager to the north and the transmit DMA
 the north edge and leaves at the south edge, so the banks stand side by side along the strip with their SRAMs
 flush north, and the centre slot between bank 2 and bank 3 holds the arbiter, pause intake and configuration.
 
+The outline was fixed at the RTL freeze from the netlist of run 09, and the specification holds the die to at
+most 53,834 um2. Every floorplan works out the slots and the macro places again from the netlist that it is
+given, so the values below are those of run 15 on the fixed outline.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 24 28 48
 
    * - Item
-     - Value
+     - Value (run 15)
      - Derivation
    * - cell area with scan flops
-     - 21,331.2 um2
-     - synthesized netlist after the scan-flop swap (floorplan stage)
+     - 23,261.4 um2
+     - the synthesized netlist with every flop at the area of its scan twin, the reset synchronizer flops plain
    * - macro area
      - 3,932.5 um2
      - 14 macros of 8.36 x 33.6 um
    * - core
-     - 488.97 x 99.36 um
-     - (cells + macros) / 0.52 at an aspect of 5, rounded to 368 rows of sites
+     - 504.31 x 101.52 um, 376 rows of 9,339 sites
+     - fixed at the freeze: (cells + macros) / 0.52 of run 09 at an aspect of 5, rows in steps of eight. Run 15
+       fills 53.1% of it, and its own area would give 376 rows of 9,539 sites.
    * - die
-     - 493.29 x 103.68 um
-     - core plus a margin of 2.16 um
-   * - bank pitch
-     - 61.44 um
-     - bank cell area shared out over the width left by the ring slot and the centre slot
-   * - centre slot
-     - 52.38 um at x 192.97 um
-     - the centre's cell area at the same density
+     - 508.63 x 105.84 um (53,833 um2)
+     - core plus a margin of 2.16 um on each side
    * - ring slot
      - 6.48 um at the west end
      - the ring node and its synchronizers beside the west pins
+   * - cell density
+     - 51.8%
+     - cell area over the core less the ring slot and the 14 macro keep-outs of 11.60 x 34.68 um
+   * - centre slot
+     - 51.57 um at x 199.89 um
+     - the centre's 2,711.1 um2 of cells at that density over the core height, on the site grid
+   * - bank pitch
+     - 63.75 um
+     - the width left by the ring and centre slots, shared by the 7 banks (20,550.3 um2 of cells)
+   * - macro row
+     - y 70.08 to 103.68 um
+     - flush with the top of the core
+
+Bank ``b`` starts at x = 8.64 + 63.75 b um, and 51.57 um further east from bank 3 on. Its QS is aimed at the
+bank's west edge plus 1.108 um and its PK at the east edge less 1.108 um and its width, so that the keep-outs of
+neighbouring banks overlap. Each macro then moves to the nearest x at which its M4 supply pins start half a strap
+step (0.512 um) from an M5 strap, and from there by at most 0.3 um to where its pin column meets the M5 and M3
+phases below. The places of run 15, lower-left x in um:
+
+====== ============ ============
+Bank   QS (MY)      PK (R0)
+====== ============ ============
+0      9.824        63.088
+1      73.328       126.544
+2      136.784      190.048
+3      252.560      305.776
+4      315.968      369.232
+5      380.480      432.736
+6      443.984      497.248
+====== ============ ============
 
 Each bank's QS is mirrored and its PK drawn as is, so that both pin edges (all pins on M4) face the bank's own
 channel, and neighbouring banks meet back to back. Each macro sits where its M4 supply pins start half a strap
