@@ -299,14 +299,15 @@ Every fourth track of M6 and M7, counted from the first track of the block's gri
 cross the block. The abstract keeps each reserved track free of obstructions over the whole outline, within the
 wire and one spacing each side (48 nm from the track's centre), and blocks every other track. The strips between
 the reserved tracks carry a rule width of 32 nm (``DESIGNRULEWIDTH``), because a strip 160 nm wide would
-otherwise ask the top's router for the wide spacing of 72 nm and close every reserved track.
+otherwise ask the top's router for the wide spacing of 72 nm and close every reserved track. The counts below are
+those of the fixed outline, in the abstracts of runs 13 and 15.
 
 ====== ============================================== ===================================================
 Layer  Obstruction                                    Reserved tracks
 ====== ============================================== ===================================================
 M1-M5  the whole outline                              none
-M6     405 strips                                     405 of 1,620, at y = 0.016 + 0.256 k um
-M7     1,927 strips                                   1,927 of 7,708, at x = 0.016 + 0.256 k um
+M6     414 strips                                     414 of 1,654, at y = 0.016 + 0.256 k um
+M7     1,987 strips                                   1,987 of 7,947, at x = 0.016 + 0.256 k um
 M8     the whole outline                              none
 M9     none, the straps are the VDD and VSS pins      none
 ====== ============================================== ===================================================
