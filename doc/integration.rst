@@ -107,7 +107,8 @@ Net        Layer Width      Count      Position (centre)                        
 Inside the block, M8 straps of 0.16 um run east to west at a 2.048 um pitch (``VSS`` at y = 3.216 + 2.048 k um and
 ``VDD`` 1.024 um above), and M5 straps of 0.12 um run north to south at the same pitch (``VSS`` at x = 3.216 +
 2.048 k um, ``VDD`` 1.024 um east). M1 and M2 carry the rails. Every M5 strap sits midway between two reserved M7
-tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes near a chip net.
+tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes within the
+wide-metal spacing of a reserved track.
 
 Static IR drop of run 13, at the typical corner with the activity of the testbench's workload run, against the
 sign-off limit of 3% a rail:
@@ -130,7 +131,8 @@ Clocks
 ``core_clk`` enters at the north mid-edge on M7 (x 254.352 um) and drops to a root buffer on the strip's centre
 line, which drives an M6 spine east and west to one register tap and one macro tap over each bank and a tap for the
 centre. ``ring_clk`` enters on the west edge on M6 (y 56.208 um) and has a local tree beside the ring node. The two
-clocks are asynchronous, and only a request and acknowledge handshake crosses between them.
+clocks are asynchronous. Only the request and acknowledge of the register handshake and the ring reset cross
+between them, each through a synchronizer.
 
 The chip balances its own ``core_clk`` and ``ring_clk`` sinks that exchange data with PRQ against the arrival at the
 block's registers. The project's own check measures the arrival at every register clock pin from the block's
