@@ -149,7 +149,7 @@ one whose files made the run.
      - 31,313
      - 13_trunk_zero.rst, 13_whole_signoff_pass.rst
    * - 14
-     - a2dfcb8
+     - a2dfcb8 (not kept; RTL of 60909c7)
      - final views; bank and arbiter fixes for the last two bench misses
      - -38.5 (placed), +14.7 (final)
      - 0
@@ -158,3 +158,13 @@ one whose files made the run.
      - 0 (router)
      - 32,093
      - 14_bank_arbiter_fixes.rst
+   * - 15
+     - b4a934c
+     - final views of the fixed RTL from committed files, the same DEF and netlist as run 14; whole sign-off started
+     - -38.5 (placed), +14.7 (final)
+     - 0
+     - +14.6 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,093
+     - 15_fixed_rtl_layout.rst
