@@ -107,6 +107,11 @@ module prq_tb;
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
 
+  // grant_ready falls, and stays low, at the first word of this queue and left value that is presented
+  int hold_queue = -1;
+  longint hold_left = 0;
+  longint hold_edge = 0;
+
   typedef struct packed {
     bit [7:0] named;
     bit [127:0] times;
@@ -270,6 +275,12 @@ module prq_tb;
     logic [63:0] word;
 
     // grant_ready
+    if (hold_queue >= 0 && core_judging && grant_valid === 1'b1 && grant_data[10:0] == hold_queue
+        && grant_data[47:27] == hold_left) begin
+      ready_mode = READY_LOW;
+      hold_queue = -1;
+      hold_edge = edge_number;
+    end
     if (!core_judging)
       grant_ready = 1'b0;
     else if (ready_mode == READY_RANDOM)
@@ -908,14 +919,17 @@ module prq_tb;
   endtask
 
   `include "prq_tb_runs.svh"
+  `include "prq_tb_directed.svh"
 
   // each run is an initial block of its own, which keeps the simulator's generated code small
   bit started = 0;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [11] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
-                                    "bank_rates", "limits", "pause_resume", "registers", "every_queue"};
+    automatic string names [16] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+                                    "bank_rates", "limits", "pause_resume", "registers", "every_queue",
+                                    "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                                    "post_storm"};
     model = new();
     #1;
     foreach (names[i])
@@ -947,5 +961,10 @@ module prq_tb;
   initial begin bit go; run_if("pause_resume", go); if (go) begin run_pause_resume(); finish_run(); end end
   initial begin bit go; run_if("registers", go); if (go) begin run_registers(); finish_run(); end end
   initial begin bit go; run_if("every_queue", go); if (go) begin run_every_queue(); finish_run(); end end
+  initial begin bit go; run_if("pause_mixed", go); if (go) begin run_pause_mixed(); finish_run(); end end
+  initial begin bit go; run_if("pause_flicker", go); if (go) begin run_pause_flicker(); finish_run(); end end
+  initial begin bit go; run_if("emptied_return", go); if (go) begin run_emptied_return(); finish_run(); end end
+  initial begin bit go; run_if("round_end_return", go); if (go) begin run_round_end_return(); finish_run(); end end
+  initial begin bit go; run_if("post_storm", go); if (go) begin run_post_storm(); finish_run(); end end
 
 endmodule

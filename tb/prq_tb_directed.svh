@@ -1,0 +1,444 @@
+  // resume of one class, judged by STATUS and UNMASK_TIME. resume_busy read high from a request that left more
+  // than UNMASK_LIMIT cycles after the XON edge already breaks the bound, whatever UNMASK_TIME later shows
+  task automatic wait_resume(int class_number, string where, output int value);
+    logic [15:0] status;
+    longint xon = model.pause.xon_edge[class_number];
+    bit late = 0;
+    value = -1;
+    forever begin
+      reg_read(ADDRESS_STATUS, status);
+      if (!status[STATUS_RESUME_BUSY])
+        break;
+      if (!late && own_request_core_edge > xon + UNMASK_LIMIT) begin
+        fail("unmask_time", $sformatf("%s: resume still busy %0d cycles after the XON edge %0d", where,
+                                      own_request_core_edge - xon, xon));
+        late = 1;
+      end
+      if (core_edges > xon + 20 * UNMASK_LIMIT)
+        return;
+    end
+    check_unmask(where, model.unmask_floor, value);
+    $display("%s: UNMASK_TIME %0d, resume_busy low by edge %0d (XON at %0d)", where, value, core_edges, xon);
+  endtask
+
+  // DWRR spread of a few queues, each counted as backlogged while it has bytes posted and not granted. This is the
+  // bound across a pause as the Parking rule states it: a queue whose last word was taken back still has that word
+  int spread_queues [$];
+  real spread_quantum [$];
+  bit spread_on = 0;
+  bit spread_valid = 0;
+  real spread_max [8][8];
+  real spread_min [8][8];
+  real spread_worst = 0.0;
+
+  function automatic real spread_served(int i);
+    return real'(model.queues[spread_queues[i]].granted) / spread_quantum[i];
+  endfunction
+
+  always @(core_step) begin
+    bit all_backlogged;
+    real spread;
+    if (spread_on && core_judging && model != null) begin
+      all_backlogged = 1;
+      foreach (spread_queues[i])
+        if (model.queues[spread_queues[i]].idle())
+          all_backlogged = 0;
+      if (!all_backlogged) begin
+        spread_valid = 0;
+      end else if (!spread_valid) begin
+        spread_valid = 1;
+        foreach (spread_queues[i])
+          foreach (spread_queues[j]) begin
+            spread_max[i][j] = spread_served(i) - spread_served(j);
+            spread_min[i][j] = spread_max[i][j];
+          end
+      end else begin
+        foreach (spread_queues[i])
+          foreach (spread_queues[j]) begin
+            spread = spread_served(i) - spread_served(j);
+            if (spread > spread_max[i][j])
+              spread_max[i][j] = spread;
+            if (spread < spread_min[i][j])
+              spread_min[i][j] = spread;
+            if (spread_max[i][j] - spread_min[i][j] > spread_worst)
+              spread_worst = spread_max[i][j] - spread_min[i][j];
+            if (i < j && spread_max[i][j] - spread_min[i][j] > DWRR_BOUND + 1.0e-6)
+              fail("dwrr_pause_bound", $sformatf("queues %0d and %0d differ by %0.3f quanta over an interval in which both kept bytes not granted",
+                                                 spread_queues[i], spread_queues[j],
+                                                 spread_max[i][j] - spread_min[i][j]));
+          end
+      end
+    end
+  end
+
+  task automatic spread_watch(int queues [$]);
+    spread_queues = queues;
+    spread_quantum.delete();
+    foreach (queues[i])
+      spread_quantum.push_back(real'(model.registers.quantum_bytes(queues[i])));
+    spread_valid = 0;
+    spread_on = 1;
+  endtask
+
+  // one list at one segment a visit: between two grants of a watched queue every other watched queue is granted
+  // exactly once, across pauses too, because a pause leaves each queue at the place its last granted word left it
+  int rotation_queues [$];
+  int rotation_history [$];
+  bit rotation_on = 0;
+  int rotation_checked = 0;
+
+  always @(core_step) begin
+    int queue;
+    bit watched;
+    int last;
+    int count;
+    if (rotation_on && core_judging && previous_taken) begin
+      queue = previous_data[10:0];
+      watched = 0;
+      foreach (rotation_queues[i])
+        if (rotation_queues[i] == queue)
+          watched = 1;
+      if (watched) begin
+        last = -1;
+        for (int i = rotation_history.size() - 1; i >= 0; i--)
+          if (rotation_history[i] == queue) begin
+            last = i;
+            break;
+          end
+        if (last >= 0) begin
+          foreach (rotation_queues[i]) begin
+            count = 0;
+            if (rotation_queues[i] == queue)
+              continue;
+            for (int j = last + 1; j < rotation_history.size(); j++)
+              if (rotation_history[j] == rotation_queues[i])
+                count++;
+            if (count != 1)
+              fail("list_rotation", $sformatf("queue %0d granted %0d times between two grants of queue %0d (bank %0d, one segment a visit)",
+                                              rotation_queues[i], count, queue, bank_of(queue)));
+          end
+          rotation_checked++;
+        end
+        rotation_history.push_back(queue);
+        if (rotation_history.size() > 64)
+          void'(rotation_history.pop_front());
+      end
+    end
+  end
+
+  task automatic rotation_watch(int queues [$]);
+    rotation_queues = queues;
+    rotation_history.delete();
+    rotation_on = 1;
+  endtask
+
+  task automatic wait_until_edge(longint edge_number);
+    while (core_edges < edge_number)
+      core_wait(1);
+  endtask
+
+  // a frame that pauses a class with words in the output stage and a class with none, while class 0 can grant from
+  // banks 1 and 2. Even trials hold class 1 words and pause empty class 5; odd trials the other way round, so that
+  // the empty class is flushed first
+  task automatic run_pause_mixed();
+    int held [2];
+    int others [2];
+    watchdog_cycles = 60000;
+    held[0] = queue_at(0, 0);
+    held[1] = queue_at(0, 1);
+    others[0] = queue_at(1, 0);
+    others[1] = queue_at(2, 0);
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h22);
+    config_queue(held[0], 64, 1);
+    config_queue(held[1], 64, 5);
+    foreach (others[i])
+      config_queue(others[i], 64, 0);
+    ready_mode = READY_HIGH;
+    core_wait(100);
+
+    for (int trial = 0; trial < 8; trial++) begin
+      int queue = held[trial % 2];
+      int watched [$];
+      longint frame_edge;
+
+      // the output stage fills with words of one bank-0 queue, then class 0 is posted behind them
+      ready_mode = READY_LOW;
+      post(queue, 64 * 1024);
+      wait_posts_sent();
+      core_wait(20 + trial);
+      foreach (others[i])
+        post(others[i], 64 * 1024);
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 6 + trial % 3);
+
+      // grant_ready rises at the edge after the frame
+      frame_edge = core_edges + 4;
+      pause_frame(8'h22, 1000, frame_edge);
+      wait_until_edge(frame_edge - 1);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h22, 0);
+      wait_frames_sent();
+      watched.push_back(queue);
+      foreach (others[i])
+        watched.push_back(others[i]);
+      wait_queues_drained(watched, 4000, $sformatf("mixed pause %0d", trial));
+      core_wait(50);
+    end
+    $display("FIGURE grant_idle_cycles %0d", model.idle_cycles);
+    drain();
+  endtask
+
+  // every queue of bank 0 in class 3 and parked, then XON, XOFF and XON a few edges apart, so that the second pause
+  // lands on the resume walk
+  task automatic run_pause_flicker();
+    int parked [$];
+    int gaps [3] = '{4, 30, 90};
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h08);
+    for (int index = 0; index < 128; index++) begin
+      config_queue(queue_at(0, index), 64, 3);
+      parked.push_back(queue_at(0, index));
+    end
+    ready_mode = READY_HIGH;
+
+    foreach (gaps[trial]) begin
+      longint xon_edge;
+      pause_frame(8'h08, 65535);
+      wait_frames_sent();
+      core_wait(10);
+      foreach (parked[i])
+        post(parked[i], 4096);
+      wait_posts_sent();
+      core_wait(100);
+      check_status_settled($sformatf("flicker %0d, all parked", trial));
+
+      xon_edge = core_edges + 4;
+      pause_frame(8'h08, 0, xon_edge);
+      pause_frame(8'h08, 1000, xon_edge + gaps[trial]);
+      pause_frame(8'h08, 0, xon_edge + gaps[trial] + 5);
+      wait_frames_sent();
+      wait_resume(3, $sformatf("flicker %0d, XOFF %0d edges after XON", trial, gaps[trial]), unmask);
+      if (unmask > worst)
+        worst = unmask;
+      wait_queues_drained(parked, 3000, $sformatf("flicker %0d", trial));
+    end
+    $display("FIGURE unmask_cycles %0d", worst);
+    drain();
+  endtask
+
+  // a queue emptied by its last word, with that word taken back and the queue posted again during the pause
+  task automatic run_emptied_return();
+    int emptied = queue_at(0, 0);
+    int partner = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int single = queue_at(0, 2);
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h06);
+    config_queue(emptied, 128, 1);
+    config_queue(partner, 128, 1);
+    config_queue(remote, 128, 1);
+    post(emptied, 8192);
+    post(partner, 8000000);
+    post(remote, 8000000);
+    wait_posts_sent();
+    watched = '{emptied, partner, remote};
+    spread_watch(watched);
+    ready_mode = READY_HIGH;
+
+    // the word with left 4,096 opens a two-segment visit whose second word empties the queue. It is held on the
+    // grant port, so the second word is still inside the unit when the class pauses
+    hold_left = 4096;
+    hold_queue = emptied;
+    for (int trial = 0; trial < 7; trial++) begin
+      while (hold_queue >= 0 && core_edges < 20000)
+        core_wait(1);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      post(emptied, 16384);
+      wait_posts_sent();
+      core_wait(20);
+      if (trial < 6)
+        hold_queue = emptied;
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, $sformatf("emptied queue %0d", trial), unmask);
+    end
+    core_wait(400);
+    spread_on = 0;
+
+    // one segment a visit: the emptying word is refunded or taken back while a post to its queue lands a few
+    // edges either side
+    config_queue(single, 64, 2);
+    config_queue(queue_at(0, 3), 64, 2);
+    config_queue(queue_at(1, 1), 64, 2);
+    post(queue_at(0, 3), 8000000);
+    post(queue_at(1, 1), 8000000);
+    post(single, 4096);
+    wait_posts_sent();
+    watched = '{single, queue_at(0, 3), queue_at(1, 1)};
+    spread_watch(watched);
+    for (int trial = 0; trial < 12; trial++) begin
+      ready_mode = READY_LOW;
+      core_wait(4 + trial % 5);
+      pause_frame(8'h04, 65535);
+      wait_frames_sent();
+      core_wait(trial % 6);
+      post(single, 8192);
+      wait_posts_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(40);
+      pause_frame(8'h04, 0);
+      wait_frames_sent();
+      wait_resume(2, $sformatf("refunded emptying word %0d", trial), unmask);
+      while (model.queues[single].outstanding() > 4096 && core_edges < 30000)
+        core_wait(1);
+    end
+    spread_on = 0;
+    $display("FIGURE pause_spread_milli %0d", int'(spread_worst * 1000.0));
+    drain();
+  endtask
+
+  // a one-segment queue that joins bank 0's list among four deep queues and empties just before a pause, at a
+  // sweep of offsets, so that its word is the oldest taken back at some of them
+  task automatic run_round_end_return();
+    int deep [$];
+    int lone = queue_at(0, 4);
+    int remote = queue_at(1, 0);
+    int unmask;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    for (int index = 0; index < 4; index++) begin
+      config_queue(queue_at(0, index), 64, 1);
+      traffic_add(queue_at(0, index), 160 * 1024, 32 * 1024, 64 * 1024);
+      deep.push_back(queue_at(0, index));
+    end
+    config_queue(lone, 64, 1);
+    config_queue(remote, 64, 1);
+    traffic_add(remote, 160 * 1024, 32 * 1024, 64 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    core_wait(400);
+    rotation_watch(deep);
+
+    for (int trial = 0; trial < 36; trial++) begin
+      post(lone, 4096);
+      wait_posts_sent();
+      core_wait(trial);
+      ready_mode = READY_LOW;
+      core_wait(trial % 3);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(15);
+      ready_mode = READY_HIGH;
+      core_wait(40);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, $sformatf("lone queue %0d", trial), unmask);
+      core_wait(40 + trial % 7);
+    end
+    rotation_on = 0;
+    $display("FIGURE rotation_checks %0d", rotation_checked);
+    $display("FIGURE dwrr_worst_spread_milli %0d", int'(model.dwrr.worst_spread() * 1000.0));
+    drain();
+  endtask
+
+  // posts to one bank-0 queue at the full port rate while classes of the same bank pause and resume
+  task automatic run_post_storm();
+    int busy [2];
+    int second [2];
+    int third [2];
+    int crowd [$];
+    int unmask;
+    watchdog_cycles = 80000;
+    for (int i = 0; i < 2; i++) begin
+      busy[i] = queue_at(0, i);
+      second[i] = queue_at(0, 2 + i);
+      third[i] = queue_at(0, 4 + i);
+    end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h0c);
+    foreach (busy[i]) begin
+      config_queue(busy[i], 64, 1);
+      post(busy[i], 8000000);
+    end
+    foreach (second[i])
+      config_queue(second[i], 64, 2);
+    foreach (third[i])
+      config_queue(third[i], 64, 3);
+    ready_mode = READY_HIGH;
+
+    // a pause and resume of class 2 behind an unbroken stream of posts
+    for (int i = 0; i < 2; i++) begin
+      post(second[i], 256 * 1024);
+      post(third[i], 256 * 1024);
+    end
+    for (int i = 0; i < 1500; i++)
+      post(busy[0], 64);
+    core_wait(200);
+    pause_frame(8'h04, 65535);
+    wait_frames_sent();
+    core_wait(100);
+    pause_frame(8'h04, 0);
+    wait_frames_sent();
+    wait_resume(2, "class 2 behind posts", unmask);
+    wait_posts_sent(40000);
+
+    // words of two classes of bank 0 in the output stage at two pauses 20 cycles apart, posts still streaming
+    for (int i = 0; i < 2; i++) begin
+      post(second[i], 256 * 1024);
+      post(third[i], 256 * 1024);
+    end
+    for (int i = 0; i < 1500; i++)
+      post(busy[0], 64);
+    core_wait(200);
+    ready_mode = READY_LOW;
+    core_wait(12);
+    pause_frame(8'h04, 65535);
+    wait_frames_sent();
+    ready_mode = READY_HIGH;
+    core_wait(8);
+    ready_mode = READY_LOW;
+    core_wait(12);
+    pause_frame(8'h08, 65535);
+    wait_frames_sent();
+    ready_mode = READY_HIGH;
+    core_wait(200);
+    pause_frame(8'h0c, 0);
+    wait_frames_sent();
+    wait_resume(2, "two classes behind posts", unmask);
+    wait_posts_sent(40000);
+    drain();
+
+    // bank 0 full of class 2 queues, paused while granting and resumed during their drain, with visit ends of
+    // class 1 at every word
+    foreach (third[i])
+      config_queue(third[i], 64, 2);
+    for (int index = 6; index < 128; index++)
+      config_queue(queue_at(0, index), 64, 2);
+    foreach (busy[i])
+      post(busy[i], 1024 * 1024);
+    for (int index = 2; index < 128; index++) begin
+      post(queue_at(0, index), 32 * 1024);
+      crowd.push_back(queue_at(0, index));
+    end
+    wait_posts_sent();
+    core_wait(GRANTABLE_SETTLE_CYCLES);
+    pause_frame(8'h04, 65535);
+    wait_frames_sent();
+    core_wait(20);
+    pause_frame(8'h04, 0);
+    wait_frames_sent();
+    wait_resume(2, "drain of 126 queues", unmask);
+    $display("FIGURE unmask_cycles %0d", unmask);
+    wait_queues_drained(crowd, 6000, "crowded bank 0");
+    drain();
+  endtask
