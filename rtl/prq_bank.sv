@@ -584,6 +584,7 @@ module prq_bank
   logic       s2_queue_op;
   logic       s2_class_op;
   logic       s2_class_busy;
+  logic       s2_end_idle;
   logic [7:0] s2_touch;
   logic [7:0] post_hit;
   logic       slot_reserved;
@@ -597,6 +598,7 @@ module prq_bank
   // holds back neither formation nor the next op of its class
   assign s2_class_busy = s2_class_op &
                          ~((s2_kind == OP_END) & ~(engine_valid[s2_class] & engine_ending[s2_class]));
+  assign s2_end_idle = s2_valid & (s2_kind == OP_END) & ~(engine_valid[s2_class] & engine_ending[s2_class]);
   assign slot_reserved = s2_valid & ((s2_kind == OP_LOAD) | (s2_kind == OP_FETCH) |
                                      ((s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class]));
 
@@ -668,7 +670,8 @@ module prq_bank
           end
         end
         OP_WALK: s2_push_most = 4'd2;
-        OP_END, OP_RELEASE, OP_CONFIG_WRITE: s2_push_most = 4'd1;
+        OP_END: s2_push_most = s2_end_idle ? 4'd0 : 4'd1;
+        OP_RELEASE, OP_CONFIG_WRITE: s2_push_most = 4'd1;
         default: s2_push_most = 4'd0;
       endcase
     end
@@ -793,10 +796,13 @@ module prq_bank
   logic       end_wanted;
   logic       end_urgent;
   logic       last_was_end;
+  logic       last_was_urgent;
 
   assign end_continues = load_valid & load_form & room_one;
   assign end_wanted = end_continues | class_end_any;
-  assign end_urgent = end_wanted & ~last_was_end;
+  // an END that found its visit still going ended nothing and does not count
+  // as the last visit end, but row 1 still never wins two cycles in a row
+  assign end_urgent = end_wanted & ~(last_was_end & ~s2_end_idle) & ~last_was_urgent;
 
   // first stage: one op a cycle
   logic        s1_valid;
@@ -933,6 +939,7 @@ module prq_bank
       s2_kind <= OP_NONE;
       class_pointer <= '0;
       last_was_end <= 1'b0;
+      last_was_urgent <= 1'b0;
       enqueue_wait <= '0;
       config_wait <= '0;
       config_served <= 1'b0;
@@ -945,6 +952,7 @@ module prq_bank
         class_pointer <= class_end_choice + 3'd1;
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
+      last_was_urgent <= s1_valid & end_urgent;
       if (enqueue_pop || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
