@@ -231,6 +231,13 @@ and 7. An END of row 7 whose head did not end its visit with the first word chan
 so it does not hold back its class. The END of that visit is then issued with the visit's last word, and a visit
 of two segments after a load takes two cycles instead of three.
 
+Such an idle END pushes no write, and the room count takes it as zero. It also does not count as the last op
+for row 1, so the END predicted with the next word can go ahead of an aged post. Row 1 still never wins in two
+cycles running, which keeps a post from waiting more than one extra cycle for it. Without these two rules a bank
+that took a post to an idle queue every third cycle lost a formation cycle whenever an aged post met an idle END
+in the second stage. The testbench's dwrr_banks run with stimulus seed 1 then left two idle grant cycles while
+bank 1 filled its class-3 list, since bank 0 had already given its one word of the round.
+
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
 port, and the write-buffer rule above then holds the visit ends back for the aged post.
