@@ -235,8 +235,9 @@ Such an idle END pushes no write, and the room count takes it as zero. It also d
 for row 1, so the END predicted with the next word can go ahead of an aged post. Row 1 still never wins in two
 cycles running, which keeps a post from waiting more than one extra cycle for it. Without these two rules a bank
 that took a post to an idle queue every third cycle lost a formation cycle whenever an aged post met an idle END
-in the second stage. The testbench's dwrr_banks run with stimulus seed 1 then left two idle grant cycles while
-bank 1 filled its class-3 list, since bank 0 had already given its one word of the round.
+in the second stage. The dwrr_banks run with stimulus seed 1 then left two idle grant cycles while bank 1 filled
+its class-3 list, since bank 0 had already given its one word of the round (the testbench record of run 03, idle
+grant cycles of dwrr_banks).
 
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
