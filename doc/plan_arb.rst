@@ -139,10 +139,15 @@ Each class is idle, waiting to flush, or taking back:
 State              Entered                                   Left
 ================== ========================================= ==================================================
 idle               after reset, or when ``back_end`` is sent  at a rise of ``xoff[c]``
-waiting to flush   at a rise of ``xoff[c]``                  when its flush is sent, one class a cycle, lowest
-                                                             first
+waiting to flush   at a rise of ``xoff[c]``                  when its flush is sent, one class a cycle (order
+                                                             below)
 taking back        when its flush is sent                    when ``back_end`` is sent
 ================== ========================================= ==================================================
+
+Among the classes waiting to flush, those with a word in the output FIFO are flushed first, lowest first, and the
+others after them. The FIFO's class flops give the order, and the word arriving from the return register is not
+counted. The order is free, because the banks and the ends are kept apart by class, and this one lets the pick room
+of a pause rely on a word coming back at the edge after the flush (see Pick room).
 
 At the edge that sends ``flush_valid`` for class ``c`` the arbiter clears the class's credits in every bank and
 its mid flags, toggles its epoch bit, and starts taking back. The flush leaves through the same register stage as
@@ -239,9 +244,11 @@ of the class whose flush follows at          up to 2       granted at ``e`` or `
 ============================================ ============= =========================================================
 
 The output stage counts the words of each class from its own flops, and the take-back and flush states then select
-among the counts, so the room is that of the one class that gives the most. The class whose flush follows is the
-lowest of the classes still waiting to flush and of those that ``xoff_ahead`` names and that are neither paused nor
-taking back. The room comes to the arbiter as flags of at least one to four words, which select among limits made
+among the counts, so the room is that of the one class that gives the most. The class whose flush follows is
+chosen in the flush order among the classes still waiting to flush and those that ``xoff_ahead`` names and that
+are neither paused nor taking back. Here a word arriving from the return register counts as a word in the FIFO,
+since it is there at the next edge, so the class counted is the class that is flushed or one whose words have all
+been granted meanwhile. The room comes to the arbiter as flags of at least one to four words, which select among limits made
 from ``reserved`` and ``leave`` alone. The flop ``space`` takes the limit for both outcomes of the pick of the same
 cycle, so stage A reads one flop as before. The words counted as room belong to blocked classes, so the words of any
 class that can still be picked stay at 8 or fewer, and the banks' take-back buffers keep their bound.
@@ -256,12 +263,15 @@ register needs it there once the words ahead of the paused ones have gone at ``t
 therefore also picks in the cycle after ``t`` when all of these hold:
 
 * ``reserved`` less ``leave`` is below 9.
-* The frame pauses at least one class that is not paused yet.
-* Every such class has a word in the FIFO and is not taking back.
+* The frame pauses a class that is not paused yet, has a word in the FIFO and is not taking back.
 * No flush waits past the one sent at this edge.
 
-The lowest of those classes is then flushed at ``t + 2``, and its word in the FIFO is either granted at ``t + 1``
-or ``t + 2`` or taken back at ``t + 3``, which frees the place that the pick takes. The later picks count this one
+Under the flush order such a class, or another one with a word in the FIFO, is flushed at ``t + 2``. Its word is
+either granted at ``t + 1`` or ``t + 2`` or taken back at ``t + 3``, which frees the place that the pick takes. If
+every such word was granted at ``t + 1``, that grant freed the place. The frame may also name classes with no word
+in the FIFO, which are flushed later. With the lowest class flushed first, a frame that named an empty class below
+the one holding words delayed the take-back by a cycle, so this term had to require a word of every class named,
+and a frame that named an empty class beside a full one left the grant register idle at ``t + 3``. The later picks count this one
 through ``reserved`` as usual. The term is built from the P0 flops and the FIFO's class flops beside
 ``xoff_ahead``. It is applied to the pops, the pick register, the pointers and the refill, which all come after the
 class choice, so the pick does not wait for it.

@@ -540,13 +540,21 @@ module prq_arb
   // words needs none, since the class has had no credit since its flush
   logic [7:0] rise;
   logic [7:0] flush_want;
+  logic [7:0] flush_holding;
+  logic [7:0] soon_want;
+  logic [7:0] soon_holding;
   logic [7:0] back_end_want;
   logic [7:0] picked_class;
   logic [7:0] takeback_next;
 
+  // classes with a word in the fifo are flushed first, lowest first, then the
+  // rest. the pick room counts on the class flushed next having a word to give
+  // back, and a frame that also names an empty lower class would otherwise
+  // delay that word by a cycle
   assign rise = xoff & ~xoff_seen;
   assign flush_want = flush_pending | (rise & ~takeback);
-  assign flush_grant = first_class(flush_want);
+  assign flush_holding = flush_want & fifo_holding;
+  assign flush_grant = (|flush_holding) ? first_class(flush_holding) : first_class(flush_want);
   assign takeback_next = (takeback & ~back_end_grant) | flush_grant;
 
   always_comb begin
@@ -555,8 +563,11 @@ module prq_arb
     end
   end
 
-  // the class whose flush goes out at the next edge, for the pick room
-  assign flush_soon = first_class((flush_want & ~flush_grant) | (xoff_ahead & ~xoff & ~takeback_next));
+  // the class whose flush goes out at the next edge, for the pick room. a word
+  // arriving now is in the fifo then, so the arriving word counts as holding
+  assign soon_want = (flush_want & ~flush_grant) | (xoff_ahead & ~xoff & ~takeback_next);
+  assign soon_holding = soon_want & present;
+  assign flush_soon = (|soon_holding) ? first_class(soon_holding) : first_class(soon_want);
 
   assign back_end_want = takeback & ~present & ~picked_class;
   assign back_end_grant = first_class(back_end_want);
@@ -583,18 +594,18 @@ module prq_arb
     end
   end
 
-  // a frame in p0 that pauses classes holding words in the fifo makes room
-  // for a pick in this very cycle. the lowest of them is flushed at the next
-  // edge but one when no other flush waits, and one of its words is then
-  // granted or taken back by the time the word picked now arrives. after a
-  // long stall the fifo is full, and without this pick the grant register ran
-  // dry once the words ahead of the paused ones had gone
+  // a frame in p0 that pauses a class holding words in the fifo makes room
+  // for a pick in this very cycle. when no other flush waits, a class of the
+  // frame with a word in the fifo is flushed at the next edge but one, and one
+  // of those words is granted or taken back by the time the word picked now
+  // arrives. after a long stall the fifo is full, and without this pick the
+  // grant register ran dry once the words ahead of the paused ones had gone
   logic [7:0] pause_fresh;
   logic       pause_room;
 
   assign pause_fresh = xoff_ahead & ~xoff;
-  assign pause_room = (|pause_fresh) & ~(|(pause_fresh & ~(fifo_holding & ~takeback))) &
-                      ~(|(flush_want & ~flush_grant)) & fits_idle[1];
+  assign pause_room = (|(pause_fresh & fifo_holding & ~takeback)) & ~(|(flush_want & ~flush_grant)) &
+                      fits_idle[1];
   assign pick_room = space | pause_room;
 
 endmodule
