@@ -314,11 +314,18 @@ DRAIN    RELEASE, then one DRAIN step a cycle from the head      PARKED when the
 PARKED   nothing; the active list is empty                       DRAIN if a join made the active list non-empty;
                                                                  on XON, WALK if the park list holds queues, else
                                                                  RUN
-WALK     one WALK step a cycle, in park order; the engine idle   RUN after the last step, or PARK if a flush came
+WALK     one WALK step a cycle, in park order; the engine idle   RUN after the last step; if a flush came, PARK
+                                                                 when the class is XOFF then, else RUN once no
+                                                                 back end is owed
 ======== ======================================================= =================================================
 
-Every flush toggles the class's epoch and counts one back end owed. A flush in WALK is remembered and takes effect
-when the walk ends. XON in PARK or DRAIN is acted on in PARKED, so a drain always finishes before a walk starts.
+Every flush toggles the class's epoch and counts one back end owed. A flush in WALK is remembered and acted on when
+the walk ends. The engine forms nothing in WALK, so such a flush has no word of the bank to take back. If the class
+is XON again by the walk's end, the bank stays in WALK until the flush's back end has come and then runs, since a
+park would drain and walk the whole list once more. An XOFF seen before that back end sends the class to PARK.
+With every queue parked, a pause and resume that met the walk this way took the unmask time to about 380 cycles.
+XON in PARK or DRAIN is acted on in PARKED, so a drain always finishes before a walk starts. Both rules read the
+level of ``xoff`` as registered by the bank, not an event.
 ``resume_busy`` is high while a class is XON and not in RUN.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular

@@ -1511,8 +1511,12 @@ module prq_bank
               push_second_address = s2_index;
               push_second_groups = GROUP_LINK;
               push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
-              mode_next[c] = (flush_remembered[c] | flush_hit[c]) ? MODE_PARK : MODE_RUN;
-              flush_remembered_next[c] = 1'b0;
+              if (!(flush_remembered[c] | flush_hit[c])) begin
+                mode_next[c] = MODE_RUN;
+              end else if (paused[c]) begin
+                mode_next[c] = MODE_PARK;
+                flush_remembered_next[c] = 1'b0;
+              end
               // the circle is entered again at the reopened queue
               if (reopen_walked[c]) begin
                 s2_record.head = reopen_queue[c];
@@ -1636,9 +1640,20 @@ module prq_bank
           if (flush_hit[k] && mode_next[k] == MODE_WALK) begin
             flush_remembered_next[k] = 1'b1;
           end
+          // a flush met in the walk found no word of this bank, since the
+          // engine is idle here. once the class is xon again the walk is not
+          // undone: the bank waits for the owed back end and runs, where a
+          // park and a second walk of the whole list broke the unmask bound
           if (!park_valid_next[k] && !(s2_class_op && s2_class == 3'(k))) begin
-            mode_next[k] = (flush_remembered[k] | flush_hit[k]) ? MODE_PARK : MODE_RUN;
-            flush_remembered_next[k] = 1'b0;
+            if (!(flush_remembered[k] | flush_hit[k])) begin
+              mode_next[k] = MODE_RUN;
+            end else if (paused[k]) begin
+              mode_next[k] = MODE_PARK;
+              flush_remembered_next[k] = 1'b0;
+            end else if (ends_owed_next[k] == '0) begin
+              mode_next[k] = MODE_RUN;
+              flush_remembered_next[k] = 1'b0;
+            end
           end
         end
         default: mode_next[k] = MODE_RUN;
