@@ -181,8 +181,12 @@ returns one queue a cycle. Resume starts after the park of the same class has fi
 a resume two cycles apart are handled in order.
 
 The unmask time of a resume is the number of ``core_clk`` cycles from the edge at which the class becomes XON to the
-first edge at which no queue of any XON class is parked. It is at most 300 cycles with every queue of the unit
-parked, while other classes keep granting, and is readable in ``UNMASK_TIME``.
+first edge at which no queue of any XON class is parked. It is at most 300 cycles for any set of parked queues,
+while other classes keep granting from the same banks, when every bank has finished the park of the class by the
+XON edge and the queue manager posts to each bank that resumes the class no more than once in 20 cycles. An XON
+that meets a park still in progress adds the rest of that park, about two cycles for each word still to be
+returned and each queue still to be moved to the park list. Posts at a bank's limit during the resume can double
+the time of that bank. The unmask time is readable in ``UNMASK_TIME``.
 
 Register ring
 -------------

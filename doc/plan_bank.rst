@@ -202,15 +202,18 @@ between these multiplexers' inputs comes from flops. Synthesis leaves about 600 
 Priorities
 ~~~~~~~~~~
 
-The first stage takes the first of these that applies.
+The first stage takes the first of these that applies. The service ops are BACK, REFUND, RELEASE, DRAIN and WALK,
+the ops that park and walk a class.
 
 ===== ============================================ ==========================================================
 Order Request                                      Reason
 ===== ============================================ ==========================================================
 1     an END, when the last op was not an END      one visit end every other cycle at least, so a bank gives
                                                    a word every two cycles whatever else runs
+1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
+      END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
-3     a post that has waited two cycles            the bank takes a post at least every third cycle
+3     a post that has waited two cycles            the bank takes a post at least every fourth cycle
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
@@ -234,6 +237,14 @@ of two segments after a load takes two cycles instead of three.
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
 port, and the write-buffer rule above then holds the visit ends back for the aged post.
+
+The cycles that row 1 leaves go to service ops and to aged requests in turn, since row 1a applies only when the
+last op other than an END was not a service op. With a class parking or walking, one-segment visits ending in
+another class and posts at the bank's limit, the port therefore carries one visit end in two cycles, one service op
+in four and one post in four. Without visit ends the service ops get at least every other cycle, and with no other
+request a walk or drain goes on at one step a cycle. Before row 1a a service op got only the cycles that rows 1 to
+3 left. The aging counter restarts at every post taken, so that was still one cycle in four, but a register
+request could take it, and a park or walk had no share of its own.
 
 The END of row 7 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
 read address, before it is known whether that word ends the visit. If it does not, the END finds the visit still
@@ -436,6 +447,16 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
 visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
+
+The unmask bound follows from the walk's share. A bank walks at most 128 queues. Beside visit ends of other
+classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
+the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
+slows to one step in four cycles, about 500 cycles for 126 queues. The port cannot carry a visit end every second
+cycle, a post every fourth and a walk step every second together, so the specification states the bound with the
+posts to a resuming bank limited. Drain steps have the same share, and a drain of the whole list takes as long as
+its walk. Visit ends, posts and walk steps push one QS write each (two for a post to an idle queue), so at one visit
+end and one walk step in two cycles the write port is full, and the write-buffer rule then slows the walk as well
+as the visit ends.
 In simulation of one bank and one class, 0.98 words a cycle were formed with one-segment visits and 0.99 with
 four-segment visits.
 
@@ -445,7 +466,10 @@ Timing
 The list walk loop is the QS or PK read data, the forwarding multiplexers (select from flops) and the read address
 multiplexer (select from flops), into the macro's address pins: 218 ps of clock to data plus 10% for the typical-
 only view, the multiplexers and 50 ps of setup. Reads of membership, which need a 128-way decoder, take their
-address from the second-stage register and not from this path.
+address from the second-stage register and not from this path. Row 1a changes only the selects of the first stage.
+Its term is the OR of the service wants with a flop, and no read data input moves to a later place in the chain,
+so the walk loop keeps its depth, and the select path gains about three gate levels that settle before the read
+data.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
@@ -459,8 +483,9 @@ Bounds and checks
 =========================================== ================================================================
 Item                                        Bound
 =========================================== ================================================================
-take-back buffer, 8 entries                 at most 8 words are in the output stage, and each is handled in
-                                            two cycles or less at the top priority after posts
+take-back buffer, 8 entries                 at most 8 words of a pause are in the output stage. BACK comes
+                                            first among the service ops, at one word in four cycles at least,
+                                            and one in two without posts at the bank's limit
 ends owed, 3 bits                           the arbiter issues no new flush for a class while it takes back
 write buffer, 4 entries                     issue rule above
 enqueue buffer, 4 entries                   the intake's credits

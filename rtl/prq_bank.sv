@@ -212,6 +212,10 @@ module prq_bank
     return mask;
   endfunction
 
+  function automatic logic service_op(input op_t kind);
+    return (kind == OP_BACK) | (kind == OP_REFUND) | (kind == OP_RELEASE) | (kind == OP_DRAIN) | (kind == OP_WALK);
+  endfunction
+
   function automatic logic [62:0] state_word(input logic [15:0] deficit, input logic [28:0] backlog, input logic [6:0] link);
     logic [62:0] word;
     word = '0;
@@ -794,6 +798,20 @@ module prq_bank
   logic       end_urgent;
   logic       last_was_end;
 
+  // take-back, refunds, drain and walk share the cycles between visit ends
+  // with aged posts and register requests, turn about, so that neither a post
+  // stream nor register traffic can hold back a park or a walk
+  logic       last_other_service;
+  logic       service_any;
+  logic       service_turn;
+  logic       class_service_any;
+  logic [2:0] class_service_choice;
+  logic       row_any;
+  logic [2:0] row_choice;
+
+  assign service_any = ((back_count != '0) & room_two) | drain_continues | walk_continues | class_service_any;
+  assign service_turn = service_any & ~last_other_service;
+
   assign end_continues = load_valid & load_form & room_one;
   assign end_wanted = end_continues | class_end_any;
   assign end_urgent = end_wanted & ~last_was_end;
@@ -815,10 +833,16 @@ module prq_bank
     class_choice = class_pointer;
     class_end_any = 1'b0;
     class_end_choice = class_pointer;
+    class_service_any = 1'b0;
+    class_service_choice = class_pointer;
     for (int k = CLASSES - 1; k >= 0; k--) begin
       if (want[class_pointer + 3'(k)] && want_kind[class_pointer + 3'(k)] != OP_END) begin
         class_any = 1'b1;
         class_choice = class_pointer + 3'(k);
+      end
+      if (service_op(want_kind[class_pointer + 3'(k)])) begin
+        class_service_any = 1'b1;
+        class_service_choice = class_pointer + 3'(k);
       end
       if (want_kind[class_pointer + 3'(k)] == OP_END) begin
         class_end_any = 1'b1;
@@ -826,6 +850,9 @@ module prq_bank
       end
     end
   end
+
+  assign row_any = service_turn ? class_service_any : class_any;
+  assign row_choice = service_turn ? class_service_choice : class_choice;
 
   always_comb begin
     s1_valid = 1'b0;
@@ -847,12 +874,12 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
-    end else if (config_request && config_aged && (!config_seen_write || room_one)) begin
+    end else if (config_request && config_aged && (!config_seen_write || room_one) && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
       s1_index = config_seen_index;
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
-    end else if (enqueue_count != '0 && enqueue_aged && room_two) begin
+    end else if (enqueue_count != '0 && enqueue_aged && room_two && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
@@ -875,18 +902,18 @@ module prq_bank
       s1_kind = OP_WALK;
       s1_class = s2_class;
       s1_index = pk_link;
-    end else if (class_any) begin
+    end else if (row_any) begin
       s1_valid = 1'b1;
-      s1_kind = want_kind[class_choice];
-      s1_class = class_choice;
-      case (want_kind[class_choice])
+      s1_kind = want_kind[row_choice];
+      s1_class = row_choice;
+      case (want_kind[row_choice])
         OP_REFUND: begin
-          s1_index = candidate_head[class_choice][40:34];
-          s1_bytes = {10'd0, candidate_head[class_choice][33:21]};
-          s1_undo = candidate_head[class_choice][43:41];
+          s1_index = candidate_head[row_choice][40:34];
+          s1_bytes = {10'd0, candidate_head[row_choice][33:21]};
+          s1_undo = candidate_head[row_choice][43:41];
         end
-        OP_WALK: s1_index = park_head[class_choice];
-        default: s1_index = active_head[class_choice];
+        OP_WALK: s1_index = park_head[row_choice];
+        default: s1_index = active_head[row_choice];
       endcase
     end else if (end_continues && !reserve) begin
       s1_valid = 1'b1;
@@ -933,18 +960,22 @@ module prq_bank
       s2_kind <= OP_NONE;
       class_pointer <= '0;
       last_was_end <= 1'b0;
+      last_other_service <= 1'b0;
       enqueue_wait <= '0;
       config_wait <= '0;
       config_served <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_kind <= s1_kind;
-      if (s1_valid && class_any && s1_class == class_choice && s1_kind == want_kind[class_choice]) begin
-        class_pointer <= class_choice + 3'd1;
+      if (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]) begin
+        class_pointer <= row_choice + 3'd1;
       end else if (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice) begin
         class_pointer <= class_end_choice + 3'd1;
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
+      if (s1_valid && s1_kind != OP_END) begin
+        last_other_service <= service_op(s1_kind);
+      end
       if (enqueue_pop || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
