@@ -380,8 +380,8 @@ ended       its visit ended with it                    the queue's quantum is ta
                                                        visit's END is still pending in the engine, the END is
                                                        dropped; nothing for a queue that left its list
 owed        it carried a round end that was owed       the list's round steps back and the end is owed again
-closed      it closed the round as ``round_end``'s     the list's round steps back
-            last word
+closed      it closed the round as ``round_end``'s     the list's round steps back, and for the oldest such word
+            last word                                  of the pause ``round_end`` is set back to its queue
 =========== ========================================== ===========================================================
 
 Candidates are refunded from the head of the FIFO, so a visit end's quantum is often taken back before the bytes of
@@ -414,6 +414,12 @@ a word: a visit ended by a post between two words, a visit with no word, or a la
 end. The owed ``last`` rides on the next word of the list. This keeps every round that the arbiter has seen non-last
 words of closed by a ``last`` word, so the arbiter's round can always advance. When ``round_end``'s visit ends,
 ``round_end`` moves to the list's tail after the rotation or removal.
+
+A removal therefore moves ``round_end`` to the queue ahead. When the closing word of the removed queue comes back,
+the queue rejoins and ``round_end`` must be that queue again, or the round that the word closes again on the
+resume is closed one queue early and the queues ahead get a second visit in it. The oldest closing word that
+comes back in a pause sets ``round_end`` to its queue. Younger closing words do not, because the oldest word
+gives the state that the pause returns to. A flush that meets the class in RUN clears the record of this.
 
 Words are formed only for rounds 0 to 2 ahead of the registered ``round_current``, or behind it. A round that would
 start behind the broadcast current round starts at the current round.

@@ -360,6 +360,11 @@ module prq_bank
   logic [7:0][2:0]  ends_owed;
   logic [7:0]       flush_remembered;
 
+  // a closing word that came back in this pause has set round_end back to its
+  // queue; younger closing words leave it there
+  logic [7:0]       round_end_restored;
+  logic             round_end_back;
+
   // the queue of the oldest word that came back after a flush, and the queue
   // walked just ahead of it
   logic [7:0]       reopen_valid;
@@ -1317,11 +1322,17 @@ module prq_bank
       push_first_data = state_word(resident_deficit, qs_backlog, '0);
     end
 
+    // the queue was round_end when its word closed the round, and a removal
+    // since may have moved round_end to its predecessor
+    round_end_back = undo_round & s2_undo[UNDO_CLOSED] & ~round_end_restored[s2_class];
     if (undo_round) begin
       s2_record.round = s2_current.round - 3'd1;
       s2_write = 1'b1;
       if (s2_undo[UNDO_OWED]) begin
         owe_last_next[s2_class] = 1'b1;
+      end
+      if (round_end_back) begin
+        s2_record.last_of_round = s2_index;
       end
     end
 
@@ -1729,6 +1740,20 @@ module prq_bank
   logic returned_word;
 
   assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      round_end_restored <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if (flush_hit[k] && mode[k] == MODE_RUN) begin
+          round_end_restored[k] <= 1'b0;
+        end else if (round_end_back && s2_class == 3'(k)) begin
+          round_end_restored[k] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
