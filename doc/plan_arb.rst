@@ -101,10 +101,12 @@ would never form a word.
 
 A class does not advance while it is paused, waiting to flush or taking back, nor after its resume until no bank
 reports ``resume_busy``. The banks' lists keep their rounds through the park and the walk, so a round that moved
-meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold is a register
-(``thaw``) set by those states and kept while ``resume_busy`` is seen or ``xoff`` fell in the last four cycles,
-because the banks report the walk a few cycles after ``xoff`` falls. It enters the advance term from flops, beside
-the mid flags. A bank also raises ``round_hold`` while a list that came back to RUN has not formed its first word
+meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold is the OR of
+``xoff``, the two flush states and a register (``thaw``) that those states set and that is kept while
+``resume_busy`` is seen or ``xoff`` fell in the last four cycles, because the banks report the walk a few cycles
+after ``xoff`` falls. All of these are flops, and the hold enters the advance term beside the mid flags. A class
+can still advance at the edge at which ``xoff`` rises, decided before the frame is seen. That advance needs a real
+round end, and the round step below covers it. A bank also raises ``round_hold`` while a list that came back to RUN has not formed its first word
 (and its round is inside the window, its FIFO is empty and its class is XON). The hold keeps ``thaw`` set until that
 word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
 fetched had no credit in, and the list lost a round at its catch-up (the testbench record of run 03).
@@ -213,8 +215,9 @@ In each cycle:
   no FIFO entry is presentable.
 * A word is returnable while its class takes back. The oldest returnable word is loaded into ``back_*`` in every
   cycle, whatever ``grant_ready`` is. A presented word is never taken back.
-* ``reserved`` counts the words picked and not yet out of the output stage. A word that leaves is counted one
-  cycle late from a register, so ``grant_ready`` reaches neither stage A nor the count. Stage A picks only while
+* ``reserved`` counts the words picked and not yet out of the output stage. A word is out when it enters the
+  grant register or ``back_*``, and ``leave`` (0 to 2) counts those of the last edge. A word that leaves is
+  counted one cycle late from that register, so ``grant_ready`` reaches neither stage A nor the count. Stage A picks only while
   ``reserved`` less the take-back room is below 8, or in the first cycle of a pause that is sure to free a place
   (see Pick room).
 

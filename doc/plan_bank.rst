@@ -143,6 +143,8 @@ of its visit) does the same.
 
 A head whose queue has WORD_HELD forms nothing. It issues a FETCH op, which reads the parked word from PK and puts
 its bytes and left into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
+The fetched word carries ``last`` as a formed word would: when a round end is owed, or when the queue is
+``round_end`` and the deficit does not cover the next segment.
 
 Deposits into a held head come from the port scheduler: a post adds to the backlog, a refund adds to backlog and
 deficit. A post may meet a word that the engine forms in the same cycle. The word is then cut from the backlog
@@ -361,13 +363,17 @@ The words that a bank formed after its last granted word of the class rotated th
 returns below give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the
 queue of the oldest word that came back after the flush. The first taken-back word sets it, since the arbiter sends
 them oldest first and every one of them is older than the candidates, and the first refund sets it when no word was
-taken back. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
+taken back. A refund can commit before the first taken-back word reaches the bank, so a taken-back word replaces a
+queue that a refund set, and only the first taken-back word sets it. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
 kept queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the
 closing link makes is entered where the list stood after the last granted word. Without this, a bank with several
 queues of the class served the queues that the list had been rotated past once more in the round in which they had
 already been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment
 queues in bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only while
-it still belongs to the word's class, so the walk never makes a queue of another list the head.
+it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue belongs to
+the class of the engine that holds it as head, and otherwise to the class configured in QS. A queue whose class was
+rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned word
+neither sets the kept queue nor steps the round.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
