@@ -181,8 +181,8 @@ returns one queue a cycle. Resume starts after the park of the same class has fi
 a resume two cycles apart are handled in order.
 
 The unmask time of a resume is the number of ``core_clk`` cycles from the edge at which the class becomes XON to the
-first edge at which no queue of any XON class is parked. It is at most 300 cycles with every queue of the unit
-parked, while other classes keep granting, and is readable in ``UNMASK_TIME``.
+first edge at which no queue of any XON class is parked. It is at most 300 cycles for any set of parked queues,
+while other classes keep granting from the same banks, and is readable in ``UNMASK_TIME``.
 
 Register ring
 -------------

@@ -143,6 +143,8 @@ of its visit) does the same.
 
 A head whose queue has WORD_HELD forms nothing. It issues a FETCH op, which reads the parked word from PK and puts
 its bytes and left into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
+The fetched word carries ``last`` as a formed word would: when a round end is owed, or when the queue is
+``round_end`` and the deficit does not cover the next segment.
 
 Deposits into a held head come from the port scheduler: a post adds to the backlog, a refund adds to backlog and
 deficit. A post may meet a word that the engine forms in the same cycle. The word is then cut from the backlog
@@ -202,15 +204,18 @@ between these multiplexers' inputs comes from flops. Synthesis leaves about 600 
 Priorities
 ~~~~~~~~~~
 
-The first stage takes the first of these that applies.
+The first stage takes the first of these that applies. The service ops are BACK, REFUND, RELEASE, DRAIN and WALK,
+the ops that park and walk a class.
 
 ===== ============================================ ==========================================================
 Order Request                                      Reason
 ===== ============================================ ==========================================================
 1     an END, when the last op was not an END      one visit end every other cycle at least, so a bank gives
                                                    a word every two cycles whatever else runs
+1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
+      END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
-3     a post that has waited two cycles            the bank takes a post at least every third cycle
+3     a post that has waited two cycles            the bank takes a post at least every fourth cycle
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
@@ -242,6 +247,14 @@ grant cycles of dwrr_banks).
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
 port, and the write-buffer rule above then holds the visit ends back for the aged post.
+
+The cycles that row 1 leaves go to service ops and to aged requests in turn, since row 1a applies only when the
+last op other than an END was not a service op. With a class parking or walking, one-segment visits ending in
+another class and posts at the bank's limit, the port therefore carries one visit end in two cycles, one service op
+in four and one post in four. Without visit ends the service ops get at least every other cycle, and with no other
+request a walk or drain goes on at one step a cycle. Before row 1a a service op got only the cycles that rows 1 to
+3 left. The aging counter restarts at every post taken, so that was still one cycle in four, but a register
+request could take it, and a park or walk had no share of its own.
 
 The END of row 7 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
 read address, before it is known whether that word ends the visit. If it does not, the END finds the visit still
@@ -322,11 +335,18 @@ DRAIN    RELEASE, then one DRAIN step a cycle from the head      PARKED when the
 PARKED   nothing; the active list is empty                       DRAIN if a join made the active list non-empty;
                                                                  on XON, WALK if the park list holds queues, else
                                                                  RUN
-WALK     one WALK step a cycle, in park order; the engine idle   RUN after the last step, or PARK if a flush came
+WALK     one WALK step a cycle, in park order; the engine idle   RUN after the last step; if a flush came, PARK
+                                                                 when the class is XOFF then, else RUN once no
+                                                                 back end is owed
 ======== ======================================================= =================================================
 
-Every flush toggles the class's epoch and counts one back end owed. A flush in WALK is remembered and takes effect
-when the walk ends. XON in PARK or DRAIN is acted on in PARKED, so a drain always finishes before a walk starts.
+Every flush toggles the class's epoch and counts one back end owed. A flush in WALK is remembered and acted on when
+the walk ends. The engine forms nothing in WALK, so such a flush has no word of the bank to take back. If the class
+is XON again by the walk's end, the bank stays in WALK until the flush's back end has come and then runs, since a
+park would drain and walk the whole list once more. An XOFF seen before that back end sends the class to PARK.
+With every queue parked, a pause and resume that met the walk this way took the unmask time to about 380 cycles.
+XON in PARK or DRAIN is acted on in PARKED, so a drain always finishes before a walk starts. Both rules read the
+level of ``xoff`` as registered by the bank, not an event.
 ``resume_busy`` is high while a class is XON and not in RUN.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
@@ -351,13 +371,17 @@ The words that a bank formed after its last granted word of the class rotated th
 returns below give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the
 queue of the oldest word that came back after the flush. The first taken-back word sets it, since the arbiter sends
 them oldest first and every one of them is older than the candidates, and the first refund sets it when no word was
-taken back. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
+taken back. A refund can commit before the first taken-back word reaches the bank, so a taken-back word replaces a
+queue that a refund set, and only the first taken-back word sets it. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
 kept queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the
 closing link makes is entered where the list stood after the last granted word. Without this, a bank with several
 queues of the class served the queues that the list had been rotated past once more in the round in which they had
 already been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment
 queues in bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only while
-it still belongs to the word's class, so the walk never makes a queue of another list the head.
+it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue belongs to
+the class of the engine that holds it as head, and otherwise to the class configured in QS. A queue whose class was
+rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned word
+neither sets the kept queue nor steps the round.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -370,8 +394,8 @@ ended       its visit ended with it                    the queue's quantum is ta
                                                        visit's END is still pending in the engine, the END is
                                                        dropped; nothing for a queue that left its list
 owed        it carried a round end that was owed       the list's round steps back and the end is owed again
-closed      it closed the round as ``round_end``'s     the list's round steps back
-            last word
+closed      it closed the round as ``round_end``'s     the list's round steps back, and for the oldest such word
+            last word                                  of the pause ``round_end`` is set back to its queue
 =========== ========================================== ===========================================================
 
 Candidates are refunded from the head of the FIFO, so a visit end's quantum is often taken back before the bytes of
@@ -405,6 +429,12 @@ end. The owed ``last`` rides on the next word of the list. This keeps every roun
 words of closed by a ``last`` word, so the arbiter's round can always advance. When ``round_end``'s visit ends,
 ``round_end`` moves to the list's tail after the rotation or removal.
 
+A removal therefore moves ``round_end`` to the queue ahead. When the closing word of the removed queue comes back,
+the queue rejoins and ``round_end`` must be that queue again, or the round that the word closes again on the
+resume is closed one queue early and the queues ahead get a second visit in it. The oldest closing word that
+comes back in a pause sets ``round_end`` to its queue. Younger closing words do not, because the oldest word
+gives the state that the pause returns to. A flush that meets the class in RUN clears the record of this.
+
 Words are formed only for rounds 0 to 2 ahead of the registered ``round_current``, or behind it. A round that would
 start behind the broadcast current round starts at the current round.
 
@@ -437,6 +467,16 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
 visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
+
+The unmask bound follows from the walk's share. A bank walks at most 128 queues. Beside visit ends of other
+classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
+the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
+slows to one step in four cycles, about 500 cycles for 126 queues. The port cannot carry a visit end every second
+cycle, a post every fourth and a walk step every second together, so the specification states the bound with the
+posts to a resuming bank limited. Drain steps have the same share, and a drain of the whole list takes as long as
+its walk. Visit ends, posts and walk steps push one QS write each (two for a post to an idle queue), so at one visit
+end and one walk step in two cycles the write port is full, and the write-buffer rule then slows the walk as well
+as the visit ends.
 In simulation of one bank and one class, 0.98 words a cycle were formed with one-segment visits and 0.99 with
 four-segment visits.
 
@@ -446,7 +486,10 @@ Timing
 The list walk loop is the QS or PK read data, the forwarding multiplexers (select from flops) and the read address
 multiplexer (select from flops), into the macro's address pins: 218 ps of clock to data plus 10% for the typical-
 only view, the multiplexers and 50 ps of setup. Reads of membership, which need a 128-way decoder, take their
-address from the second-stage register and not from this path.
+address from the second-stage register and not from this path. Row 1a changes only the selects of the first stage.
+Its term is the OR of the service wants with a flop, and no read data input moves to a later place in the chain,
+so the walk loop keeps its depth, and the select path gains about three gate levels that settle before the read
+data.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
@@ -460,8 +503,9 @@ Bounds and checks
 =========================================== ================================================================
 Item                                        Bound
 =========================================== ================================================================
-take-back buffer, 8 entries                 at most 8 words are in the output stage, and each is handled in
-                                            two cycles or less at the top priority after posts
+take-back buffer, 8 entries                 at most 8 words of a pause are in the output stage. BACK comes
+                                            first among the service ops, at one word in four cycles at least,
+                                            and one in two without posts at the bank's limit
 ends owed, 3 bits                           the arbiter issues no new flush for a class while it takes back
 write buffer, 4 entries                     issue rule above
 enqueue buffer, 4 entries                   the intake's credits

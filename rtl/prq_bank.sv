@@ -212,6 +212,10 @@ module prq_bank
     return mask;
   endfunction
 
+  function automatic logic service_op(input op_t kind);
+    return (kind == OP_BACK) | (kind == OP_REFUND) | (kind == OP_RELEASE) | (kind == OP_DRAIN) | (kind == OP_WALK);
+  endfunction
+
   function automatic logic [62:0] state_word(input logic [15:0] deficit, input logic [28:0] backlog, input logic [6:0] link);
     logic [62:0] word;
     word = '0;
@@ -355,6 +359,11 @@ module prq_bank
   logic [7:0]       epoch;
   logic [7:0][2:0]  ends_owed;
   logic [7:0]       flush_remembered;
+
+  // a closing word that came back in this pause has set round_end back to its
+  // queue; younger closing words leave it there
+  logic [7:0]       round_end_restored;
+  logic             round_end_back;
 
   // the queue of the oldest word that came back after a flush, and the queue
   // walked just ahead of it
@@ -798,6 +807,20 @@ module prq_bank
   logic       last_was_end;
   logic       last_was_urgent;
 
+  // take-back, refunds, drain and walk share the cycles between visit ends
+  // with aged posts and register requests, turn about, so that neither a post
+  // stream nor register traffic can hold back a park or a walk
+  logic       last_other_service;
+  logic       service_any;
+  logic       service_turn;
+  logic       class_service_any;
+  logic [2:0] class_service_choice;
+  logic       row_any;
+  logic [2:0] row_choice;
+
+  assign service_any = ((back_count != '0) & room_two) | drain_continues | walk_continues | class_service_any;
+  assign service_turn = service_any & ~last_other_service;
+
   assign end_continues = load_valid & load_form & room_one;
   assign end_wanted = end_continues | class_end_any;
   // an END that found its visit still going ended nothing and does not count
@@ -821,10 +844,16 @@ module prq_bank
     class_choice = class_pointer;
     class_end_any = 1'b0;
     class_end_choice = class_pointer;
+    class_service_any = 1'b0;
+    class_service_choice = class_pointer;
     for (int k = CLASSES - 1; k >= 0; k--) begin
       if (want[class_pointer + 3'(k)] && want_kind[class_pointer + 3'(k)] != OP_END) begin
         class_any = 1'b1;
         class_choice = class_pointer + 3'(k);
+      end
+      if (service_op(want_kind[class_pointer + 3'(k)])) begin
+        class_service_any = 1'b1;
+        class_service_choice = class_pointer + 3'(k);
       end
       if (want_kind[class_pointer + 3'(k)] == OP_END) begin
         class_end_any = 1'b1;
@@ -832,6 +861,9 @@ module prq_bank
       end
     end
   end
+
+  assign row_any = service_turn ? class_service_any : class_any;
+  assign row_choice = service_turn ? class_service_choice : class_choice;
 
   always_comb begin
     s1_valid = 1'b0;
@@ -853,12 +885,12 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
-    end else if (config_request && config_aged && (!config_seen_write || room_one)) begin
+    end else if (config_request && config_aged && (!config_seen_write || room_one) && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
       s1_index = config_seen_index;
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
-    end else if (enqueue_count != '0 && enqueue_aged && room_two) begin
+    end else if (enqueue_count != '0 && enqueue_aged && room_two && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
@@ -881,18 +913,18 @@ module prq_bank
       s1_kind = OP_WALK;
       s1_class = s2_class;
       s1_index = pk_link;
-    end else if (class_any) begin
+    end else if (row_any) begin
       s1_valid = 1'b1;
-      s1_kind = want_kind[class_choice];
-      s1_class = class_choice;
-      case (want_kind[class_choice])
+      s1_kind = want_kind[row_choice];
+      s1_class = row_choice;
+      case (want_kind[row_choice])
         OP_REFUND: begin
-          s1_index = candidate_head[class_choice][40:34];
-          s1_bytes = {10'd0, candidate_head[class_choice][33:21]};
-          s1_undo = candidate_head[class_choice][43:41];
+          s1_index = candidate_head[row_choice][40:34];
+          s1_bytes = {10'd0, candidate_head[row_choice][33:21]};
+          s1_undo = candidate_head[row_choice][43:41];
         end
-        OP_WALK: s1_index = park_head[class_choice];
-        default: s1_index = active_head[class_choice];
+        OP_WALK: s1_index = park_head[row_choice];
+        default: s1_index = active_head[row_choice];
       endcase
     end else if (end_continues && !reserve) begin
       s1_valid = 1'b1;
@@ -940,19 +972,23 @@ module prq_bank
       class_pointer <= '0;
       last_was_end <= 1'b0;
       last_was_urgent <= 1'b0;
+      last_other_service <= 1'b0;
       enqueue_wait <= '0;
       config_wait <= '0;
       config_served <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_kind <= s1_kind;
-      if (s1_valid && class_any && s1_class == class_choice && s1_kind == want_kind[class_choice]) begin
-        class_pointer <= class_choice + 3'd1;
+      if (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]) begin
+        class_pointer <= row_choice + 3'd1;
       end else if (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice) begin
         class_pointer <= class_end_choice + 3'd1;
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
       last_was_urgent <= s1_valid & end_urgent;
+      if (s1_valid && s1_kind != OP_END) begin
+        last_other_service <= service_op(s1_kind);
+      end
       if (enqueue_pop || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
@@ -1294,11 +1330,17 @@ module prq_bank
       push_first_data = state_word(resident_deficit, qs_backlog, '0);
     end
 
+    // the queue was round_end when its word closed the round, and a removal
+    // since may have moved round_end to its predecessor
+    round_end_back = undo_round & s2_undo[UNDO_CLOSED] & ~round_end_restored[s2_class];
     if (undo_round) begin
       s2_record.round = s2_current.round - 3'd1;
       s2_write = 1'b1;
       if (s2_undo[UNDO_OWED]) begin
         owe_last_next[s2_class] = 1'b1;
+      end
+      if (round_end_back) begin
+        s2_record.last_of_round = s2_index;
       end
     end
 
@@ -1519,8 +1561,12 @@ module prq_bank
               push_second_address = s2_index;
               push_second_groups = GROUP_LINK;
               push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
-              mode_next[c] = (flush_remembered[c] | flush_hit[c]) ? MODE_PARK : MODE_RUN;
-              flush_remembered_next[c] = 1'b0;
+              if (!(flush_remembered[c] | flush_hit[c])) begin
+                mode_next[c] = MODE_RUN;
+              end else if (paused[c]) begin
+                mode_next[c] = MODE_PARK;
+                flush_remembered_next[c] = 1'b0;
+              end
               // the circle is entered again at the reopened queue
               if (reopen_walked[c]) begin
                 s2_record.head = reopen_queue[c];
@@ -1644,9 +1690,20 @@ module prq_bank
           if (flush_hit[k] && mode_next[k] == MODE_WALK) begin
             flush_remembered_next[k] = 1'b1;
           end
+          // a flush met in the walk found no word of this bank, since the
+          // engine is idle here. once the class is xon again the walk is not
+          // undone: the bank waits for the owed back end and runs, where a
+          // park and a second walk of the whole list broke the unmask bound
           if (!park_valid_next[k] && !(s2_class_op && s2_class == 3'(k))) begin
-            mode_next[k] = (flush_remembered[k] | flush_hit[k]) ? MODE_PARK : MODE_RUN;
-            flush_remembered_next[k] = 1'b0;
+            if (!(flush_remembered[k] | flush_hit[k])) begin
+              mode_next[k] = MODE_RUN;
+            end else if (paused[k]) begin
+              mode_next[k] = MODE_PARK;
+              flush_remembered_next[k] = 1'b0;
+            end else if (ends_owed_next[k] == '0) begin
+              mode_next[k] = MODE_RUN;
+              flush_remembered_next[k] = 1'b0;
+            end
           end
         end
         default: mode_next[k] = MODE_RUN;
@@ -1691,6 +1748,20 @@ module prq_bank
   logic returned_word;
 
   assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      round_end_restored <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if (flush_hit[k] && mode[k] == MODE_RUN) begin
+          round_end_restored[k] <= 1'b0;
+        end else if (round_end_back && s2_class == 3'(k)) begin
+          round_end_restored[k] <= 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
