@@ -1,6 +1,7 @@
 class prq_report;
 
   static int errors = 0;
+  static int earlier_errors = 0;
   static int kind_errors[string];
   static string first_error = "";
   static longint core_edge = 0;
@@ -26,6 +27,18 @@ class prq_report;
     end
     if (errors != 0)
       $display("FIRST %s", first_error);
+  endfunction
+
+  // a run of several passes reports each on its own, so that the first errors of a later pass are printed too
+  static function void next_section();
+    earlier_errors += errors;
+    errors = 0;
+    kind_errors.delete();
+    first_error = "";
+  endfunction
+
+  static function int all_errors();
+    return earlier_errors + errors;
   endfunction
 
 endclass

@@ -85,6 +85,8 @@ module prq_tb;
   longint core_edges = 0;
   longint ring_edges = 0;
   longint watchdog_cycles = 200000;
+  bit watchdog_fired = 0;
+  bit watchdog_caught = 0;
   event core_step;
   event ring_step;
 
@@ -191,13 +193,54 @@ module prq_tb;
   logic [2:0][15:0] out_flit = '0;
   longint last_own_flit_edge = -100;
 
-  // clocks
+  // clocks. A restart inside the run stops both generators and starts them again with the phases of time zero
+  int clock_run = 0;
+  bit seed_given = 0;
+
+  task automatic core_clock(int run);
+    forever begin
+      #(core_period_ns / 2.0);
+      if (run != clock_run)
+        return;
+      core_clk = ~core_clk;
+      if (!core_clk && core_phase_ns >= 0.0) begin
+        #(core_period_ns / 2.0);
+        @(posedge ring_clk);
+        #(core_phase_ns);
+        core_phase_ns = -1.0;
+        if (run != clock_run)
+          return;
+        core_clk = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ring_clock(int run);
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      if (run != clock_run)
+        return;
+      ring_clk = ~ring_clk;
+    end
+  endtask
+
+  task automatic start_clocks();
+    int run = ++clock_run;
+    fork
+      core_clock(run);
+      ring_clock(run);
+    join_none
+  endtask
+
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
       test_name = text;
-    if ($value$plusargs("seed=%d", seed))
+    if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+      seed_given = 1;
+    end
     if ($value$plusargs("trace_from=%d", trace_from))
       trace_to = trace_from + 200;
     void'($value$plusargs("trace_to=%d", trace_to));
@@ -205,22 +248,7 @@ module prq_tb;
     if ($value$plusargs("period_ns=%s", text))
       core_period_ns = text.atoreal();
     full_period_ns = core_period_ns;
-    fork
-      forever begin
-        #(core_period_ns / 2.0) core_clk = ~core_clk;
-        if (!core_clk && core_phase_ns >= 0.0) begin
-          #(core_period_ns / 2.0);
-          @(posedge ring_clk);
-          #(core_phase_ns);
-          core_phase_ns = -1.0;
-          core_clk = 1'b1;
-        end
-      end
-      begin
-        #(RING_PHASE_NS);
-        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
-      end
-    join_none
+    start_clocks();
   end
 
   always @(posedge core_clk)
@@ -249,19 +277,44 @@ module prq_tb;
     prq_report::error(kind, text);
   endfunction
 
-  function automatic void finish_run();
+  // a run of several passes names each pass and adds up their core cycles
+  string pass_name = "";
+  longint earlier_cycles = 0;
+  int passes_failed = 0;
+  string pass_results [$];
+
+  function automatic void close_pass();
+    string name = (pass_name == "") ? test_name : pass_name;
     model.check_drained();
     if (model.any_inexact())
       fail("bench_inexact_left", "a queue saturated inexactly and was not cleared");
-    $display("FIGURE cycles %0d", core_edges);
     $display("run %s: %0d core cycles, %0d posts, %0d grants, %0d register accesses, %0d frames forwarded",
-             test_name, core_edges, posts_taken, model.grants, ring_accesses, forwarded_frames);
+             name, core_edges, posts_taken, model.grants, ring_accesses, forwarded_frames);
     $display("run %s: worst DWRR spread %0.3f quanta, worst ETS share error %0.4f over %0d windows, longest response %0d ring cycles",
-             test_name, model.dwrr.worst_spread(), model.ets.worst, model.ets.windows_checked, longest_response);
+             name, model.dwrr.worst_spread(), model.ets.worst, model.ets.windows_checked, longest_response);
     if (longest_slow_response > 0)
-      $display("run %s: longest response %0d ring cycles with a slow core clock", test_name, longest_slow_response);
+      $display("run %s: longest response %0d ring cycles with a slow core clock", name, longest_slow_response);
     prq_report::summary();
-    if (prq_report::errors == 0)
+    earlier_cycles += core_edges;
+    if (pass_name != "") begin
+      if (prq_report::errors != 0)
+        passes_failed++;
+      pass_results.push_back($sformatf("%s %s, %0d errors", name, prq_report::errors == 0 ? "pass" : "FAIL",
+                                       prq_report::errors));
+      $display("result %s", pass_results[$]);
+    end
+    prq_report::next_section();
+  endfunction
+
+  function automatic void finish_run();
+    close_pass();
+    $display("FIGURE cycles %0d", earlier_cycles);
+    if (pass_results.size() > 0) begin
+      $display("run %s: %0d of %0d passes failed", test_name, passes_failed, pass_results.size());
+      foreach (pass_results[i])
+        $display("  %s", pass_results[i]);
+    end
+    if (prq_report::all_errors() == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
@@ -427,9 +480,11 @@ module prq_tb;
       $display("stopped at core edge %0d", k);
       $finish;
     end
-    if (k > watchdog_cycles) begin
+    if (k > watchdog_cycles && !watchdog_fired) begin
       fail("watchdog", $sformatf("run %s still going after %0d core cycles", test_name, k));
-      finish_run();
+      watchdog_fired = 1;
+      if (!watchdog_caught)
+        finish_run();
     end
   endfunction
 
@@ -961,15 +1016,240 @@ module prq_tb;
   `include "prq_tb_runs.svh"
   `include "prq_tb_directed.svh"
 
+  // the bench and the model as at time zero, for a pass that starts from a fresh reset
+  function automatic void bench_clear();
+    model = new();
+    core_period_ns = full_period_ns;
+    core_phase_ns = -1.0;
+    ring_rise_ns = $realtime;
+    ring_cycle_ns = 10.0;
+    core_offset_min_ns = 1.0e9;
+    core_offset_max_ns = -1.0e9;
+    core_edges = 0;
+    ring_edges = 0;
+    watchdog_cycles = 200000;
+    watchdog_fired = 0;
+    core_fall_edge = 1;
+    core_end_edge = NEVER;
+    ring_fall_edge = 1;
+    ring_end_edge = NEVER;
+    last_core_release_ring_edge = -1000;
+
+    // inputs
+    enq_valid = 1'b0;
+    enq_data = '0;
+    grant_ready = 1'b0;
+    pause_valid = 1'b0;
+    pause_class_enable = '0;
+    pause_time = '0;
+    pause_tick = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // core stimulus
+    post_fifo.delete();
+    traffic_on = 0;
+    traffic_percent = 50;
+    traffic_list.delete();
+    traffic_pointer = 0;
+    foreach (traffic_low[q]) begin
+      traffic_low[q] = 0;
+      traffic_min[q] = 0;
+      traffic_max[q] = 0;
+    end
+    race_percent = 0;
+    race_rotated_percent = 30;
+    race_min = 1;
+    race_max = 64;
+    recent_queue = '{-1, -1, -1, -1};
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    hold_queue = -1;
+    hold_left = 0;
+    hold_edge = 0;
+    pause_fifo.delete();
+    tick_period = 0;
+    tick_percent = 0;
+    enq_taken_last = 0;
+    previous_valid = 0;
+    previous_data = '0;
+    previous_taken = 0;
+    posts_taken = 0;
+
+    // ring stimulus and monitor
+    ring_tx.delete();
+    tx_active = 0;
+    tx_frame = '0;
+    tx_index = 0;
+    tx_gap = 100;
+    tx_gap_needed = 2;
+    tx_hold_until = 0;
+    foreign_percent = 0;
+    forward_expect.delete();
+    forwarded_frames = 0;
+    own_valid = 0;
+    own_done = 0;
+    own_cancelled = 0;
+    own_cancel_edge = 0;
+    own_kind = 0;
+    own_tag = 0;
+    own_address = 0;
+    own_last_edge = NEVER;
+    own_request_core_edge = 0;
+    own_response_core_edge = 0;
+    own_read_data = '0;
+    own_error = 0;
+    own_late_reported = 0;
+    next_tag = 0;
+    ring_accesses = 0;
+    longest_response = 0;
+    longest_slow_response = 0;
+    longest_phase_response = 0;
+    response_bound = 1;
+    response_limit = RING_RESPONSE_LIMIT;
+    out_active = 0;
+    out_own = 0;
+    out_length = 0;
+    out_index = 0;
+    out_latency = 1;
+    out_flit = '0;
+    last_own_flit_edge = -100;
+    access_queue.delete();
+    access_count = 0;
+    access_started = 0;
+    access_completed = 0;
+    access_read_data.delete();
+    access_error.delete();
+    access_answered.delete();
+
+    // probes and watchers of the runs
+    probe_on = 0;
+    probe_bank = 0;
+    background_number = -1;
+    background_data = '0;
+    background_answered = 0;
+    take_back_cycles = 0;
+    spread_queues.delete();
+    spread_quantum.delete();
+    spread_on = 0;
+    spread_valid = 0;
+    spread_worst = 0.0;
+    rotation_queues.delete();
+    rotation_history.delete();
+    rotation_on = 0;
+    rotation_checked = 0;
+  endfunction
+
+  // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
+  // and the stimulus seeded as +seed does at time zero, so that the pass repeats the stand-alone run edge by edge
+  task automatic bench_restart(bit reseed, int stimulus_seed);
+    core_judging = 0;
+    ring_judging = 0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    access_queue.delete();
+    if (own_valid && !own_done)
+      own_cancelled = 1;
+    while (access_started != access_completed)
+      ring_wait(1);
+    clock_run++;
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    #(RING_PERIOD_NS);
+    bench_clear();
+    if (reseed)
+      void'($urandom(stimulus_seed));
+    start_clocks();
+    #1;
+    power_up();
+  endtask
+
+  // dwrr_banks repeats its stimulus with seed 1, which leaves idle grant cycles on the RTL. +passes=1 keeps the
+  // first pass only, and with +seed=1 that pass is the seed-1 stimulus already
+  task automatic run_dwrr_passes();
+    int passes = 2;
+    void'($value$plusargs("passes=%d", passes));
+    if (seed_given && seed == 1)
+      passes = 1;
+    if (passes > 1)
+      pass_name = seed_given ? $sformatf("dwrr_banks (stimulus seed %0d)", seed) : "dwrr_banks (run seed)";
+    run_dwrr_banks();
+    if (passes > 1) begin
+      close_pass();
+      pass_name = "dwrr_banks (stimulus seed 1)";
+      $display("pass 2 of dwrr_banks: fresh reset, stimulus seed 1, core edges counted from 0");
+      bench_restart(1, 1);
+      run_dwrr_banks();
+    end
+  endtask
+
+  // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
+  // does +test=NAME as before
+  string review_cases [5] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return"};
+
+  task automatic run_review_case(string name);
+    case (name)
+      "post_storm": run_post_storm();
+      "pause_mixed": run_pause_mixed();
+      "pause_flicker": run_pause_flicker();
+      "emptied_return": run_emptied_return();
+      "round_end_return": run_round_end_return();
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_design_review();
+    string selected = "";
+    bit first = 1;
+    bit found = 0;
+    if (test_name != "design_review")
+      selected = test_name;
+    else
+      void'($value$plusargs("case=%s", selected));
+    foreach (review_cases[i])
+      if (review_cases[i] == selected)
+        found = 1;
+    if (selected != "" && !found) begin
+      fail("bench_unknown_test", $sformatf("no design review case named %s", selected));
+      return;
+    end
+
+    // a case that trips the watchdog is stopped and the next one starts
+    watchdog_caught = 1;
+    foreach (review_cases[i]) begin
+      if (selected != "" && selected != review_cases[i])
+        continue;
+      if (!first) begin
+        close_pass();
+        $display("case %s: fresh reset, core edges counted from 0", review_cases[i]);
+        bench_restart(seed_given, seed);
+      end
+      if (selected == "")
+        pass_name = review_cases[i];
+      first = 0;
+      fork
+        begin
+          fork
+            run_review_case(review_cases[i]);
+            wait (watchdog_fired);
+          join_any
+          disable fork;
+        end
+      join
+    end
+  endtask
+
   // each run is an initial block of its own, which keeps the simulator's generated code small
   bit started = 0;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [16] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [17] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
-                                    "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
-                                    "post_storm"};
+                                    "design_review", "pause_mixed", "pause_flicker", "emptied_return",
+                                    "round_end_return", "post_storm"};
     model = new();
     #1;
     foreach (names[i])
@@ -990,21 +1270,27 @@ module prq_tb;
     selected = test_name == name;
   endtask
 
+  task automatic run_if_review(output bit selected);
+    selected = 0;
+    while (!started)
+      core_wait(1);
+    selected = test_name == "design_review";
+    foreach (review_cases[i])
+      if (test_name == review_cases[i])
+        selected = 1;
+  endtask
+
   initial begin bit go; run_if("workload", go); if (go) begin run_workload(); finish_run(); end end
   initial begin bit go; run_if("resets", go); if (go) begin run_resets(); finish_run(); end end
   initial begin bit go; run_if("reset_cases", go); if (go) begin run_reset_cases(); finish_run(); end end
   initial begin bit go; run_if("pause_flight", go); if (go) begin run_pause_flight(); finish_run(); end end
   initial begin bit go; run_if("post_race", go); if (go) begin run_post_race(); finish_run(); end end
-  initial begin bit go; run_if("dwrr_banks", go); if (go) begin run_dwrr_banks(); finish_run(); end end
+  initial begin bit go; run_if("dwrr_banks", go); if (go) begin run_dwrr_passes(); finish_run(); end end
   initial begin bit go; run_if("bank_rates", go); if (go) begin run_bank_rates(); finish_run(); end end
   initial begin bit go; run_if("limits", go); if (go) begin run_limits(); finish_run(); end end
   initial begin bit go; run_if("pause_resume", go); if (go) begin run_pause_resume(); finish_run(); end end
   initial begin bit go; run_if("registers", go); if (go) begin run_registers(); finish_run(); end end
   initial begin bit go; run_if("every_queue", go); if (go) begin run_every_queue(); finish_run(); end end
-  initial begin bit go; run_if("pause_mixed", go); if (go) begin run_pause_mixed(); finish_run(); end end
-  initial begin bit go; run_if("pause_flicker", go); if (go) begin run_pause_flicker(); finish_run(); end end
-  initial begin bit go; run_if("emptied_return", go); if (go) begin run_emptied_return(); finish_run(); end end
-  initial begin bit go; run_if("round_end_return", go); if (go) begin run_round_end_return(); finish_run(); end end
-  initial begin bit go; run_if("post_storm", go); if (go) begin run_post_storm(); finish_run(); end end
+  initial begin bit go; run_if_review(go); if (go) begin run_design_review(); finish_run(); end end
 
 endmodule

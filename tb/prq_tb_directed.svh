@@ -132,6 +132,22 @@
     rotation_on = 1;
   endtask
 
+  // bulk QUEUE_CONFIG writes to idle queues run with core_clk at 12.5 ns, or at +config_period_ns=, because at the
+  // full rate their ring accesses take most of a run's simulation time. 1.25 keeps the full rate
+  task automatic config_rate_begin();
+    real period_ns = 12.5;
+    string text;
+    if ($value$plusargs("config_period_ns=%s", text))
+      period_ns = text.atoreal();
+    if (period_ns > full_period_ns * 1.01)
+      set_core_period(period_ns);
+  endtask
+
+  task automatic config_rate_end();
+    if (core_period_ns != full_period_ns)
+      set_core_period(full_period_ns);
+  endtask
+
   task automatic wait_until_edge(longint edge_number);
     while (core_edges < edge_number)
       core_wait(1);
@@ -198,10 +214,12 @@
     int worst = 0;
     watchdog_cycles = 80000;
     reg_write(ADDRESS_PAUSE_ENABLE, 8'h08);
+    config_rate_begin();
     for (int index = 0; index < 128; index++) begin
       config_queue(queue_at(0, index), 64, 3);
       parked.push_back(queue_at(0, index));
     end
+    config_rate_end();
     ready_mode = READY_HIGH;
 
     foreach (gaps[trial]) begin
@@ -420,10 +438,12 @@
 
     // bank 0 full of class 2 queues, paused while granting and resumed during their drain, with visit ends of
     // class 1 at every word
+    config_rate_begin();
     foreach (third[i])
       config_queue(third[i], 64, 2);
     for (int index = 6; index < 128; index++)
       config_queue(queue_at(0, index), 64, 2);
+    config_rate_end();
     foreach (busy[i])
       post(busy[i], 1024 * 1024);
     for (int index = 2; index < 128; index++) begin

@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/tb}
 period_ns=1.25
 all_runs=(workload resets reset_cases pause_flight post_race dwrr_banks bank_rates limits pause_resume registers every_queue
-          pause_mixed pause_flicker emptied_return round_end_return post_storm)
+          design_review)
 
 simulator=0
 runs=()
