@@ -69,7 +69,7 @@
    "+test=pause_resume",
    "+test=registers",
    "+test=every_queue",
-   "+test=dwrr_banks +seed=1"
+   "+test=design_review"
   ]
  },
  "spec": "doc/interface.rst",
