@@ -176,40 +176,92 @@ signoff: final
 	exit $$status
 
 # hand-off views from the final database: GDS, netlist and parasitics as built, the constraints of both modes
-# written out resolved, the abstract with the reserved tracks open, and a timing model for each corner
+# written out resolved, the abstract with the reserved tracks open, a timing model for each corner checked against
+# the block, the rule counts, and a list of them all. Each stage reruns only when the md5 sums of its inputs change.
 HANDOFF := build/handoff
 HANDOFF_CORNERS := SS FF TT
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/prq.,gds v spef lef) $(HANDOFF)/prq_func.sdc $(HANDOFF)/prq_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/prq_$(corner).lib)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/prq.,gds v spef lef) $(HANDOFF_MODES:%=$(HANDOFF)/prq_%.sdc) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF)/prq_%.lib) $(HANDOFF)/rule_counts.txt
 HANDOFF_SETUP := flow/settings.tcl flow/handoff_setup.tcl
+HANDOFF_FINAL := $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.spef
 
-handoff: $(HANDOFF_VIEWS) $(LAYOUT)/7_final.def
+.PHONY: handoff-check
+.PRECIOUS: $(STAMPS)/handoff_%.md5
+
+handoff: $(HANDOFF_VIEWS) $(LAYOUT)/7_final.def handoff-check $(HANDOFF)/VIEWS.rst
 	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "make $@: $$view is missing or empty" >&2; exit 1; }; done
 	tclsh checks/abstract.tcl $(HANDOFF)/prq.lef $(LAYOUT)/7_final.def
 	bash tests/abstract.sh $(HANDOFF)/prq.lef $(LAYOUT)/7_final.def
 
+# one SPEF only: the kit's extraction rules have a single RC corner
 $(addprefix $(HANDOFF)/prq.,gds v spef): $(HANDOFF)/prq.%: $(LAYOUT)/7_final.%
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/prq.lef: $(LAYOUT)/7_final.odb flow/settings.tcl flow/handoff_abstract.tcl
+$(STAMPS)/handoff_abstract.md5: $(LAYOUT)/7_final.odb flow/settings.tcl flow/handoff_abstract.tcl FORCE
+	@$(stamp)
+
+$(HANDOFF)/prq.lef: $(STAMPS)/handoff_abstract.md5
 	mkdir -p $(@D)
 	$(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF)/abstract.log
 	test -s $@
 
-$(HANDOFF)/prq_func.sdc $(HANDOFF)/prq_shift.sdc: $(HANDOFF)/prq_%.sdc: constraints/prq_%.sdc $(LAYOUT)/7_final.odb \
-		$(LAYOUT)/7_final.spef $(HANDOFF_SETUP) flow/handoff_sdc.tcl
+$(STAMPS)/handoff_sdc_%.md5: constraints/prq_%.sdc $(HANDOFF_FINAL) $(HANDOFF_SETUP) flow/handoff_sdc.tcl FORCE
+	@$(stamp)
+
+$(HANDOFF)/prq_%.sdc: $(STAMPS)/handoff_sdc_%.md5
 	mkdir -p $(@D)
 	PRQ_HANDOFF_MODE=$* $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF)/sdc_$*.log
 	test -s $@
 
-# the timing models are written from the functional constraints without the input drivers
+# the timing models are written from the functional constraints without the input drivers; the file is rewritten
+# only when its text changes
 $(HANDOFF)/timing_model.sdc: constraints/prq_func.sdc
 	mkdir -p $(@D)
-	grep -v '^ *set_driving_cell ' $< > $@
-	test $$(grep -c set_driving_cell $@) -eq 0
+	grep -v '^ *set_driving_cell ' $< > $@.new
+	test $$(grep -c set_driving_cell $@.new) -eq 0
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(HANDOFF)/prq_%.lib: $(HANDOFF)/timing_model.sdc $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.spef $(HANDOFF_SETUP) \
-		flow/handoff_timing.tcl
-	PRQ_HANDOFF_CORNER=$* PRQ_SDC=$(PRQ_ROOT)/$< $(PNR_RUN) flow/handoff_timing.tcl 2>&1 | tee $(HANDOFF)/timing_$*.log
+$(STAMPS)/handoff_timing.md5: $(HANDOFF)/timing_model.sdc $(HANDOFF_FINAL) $(HANDOFF_SETUP) flow/handoff_timing.tcl FORCE
+	@$(stamp)
+
+$(HANDOFF)/prq_%.lib: $(STAMPS)/handoff_timing.md5
+	PRQ_HANDOFF_CORNER=$* PRQ_SDC=$(PRQ_ROOT)/$(HANDOFF)/timing_model.sdc $(PNR_RUN) flow/handoff_timing.tcl 2>&1 | \
+		tee $(HANDOFF)/timing_$*.log
 	test -s $@
+
+# the three rule counts of the final database; the counts file holds only lines that carry a count
+$(STAMPS)/handoff_rules.md5: $(LAYOUT)/7_final.odb constraints/prq_func.sdc flow/settings.tcl checks/rules.tcl FORCE
+	@$(stamp)
+
+$(HANDOFF)/rule_counts.txt: $(STAMPS)/handoff_rules.md5
+	mkdir -p $(@D)
+	$(PNR_RUN) checks/rules.tcl 2>&1 | tee $(HANDOFF)/rules.log
+	grep -E '^(PASS|FAIL) +(trunk_layers|padding|reserved_tracks) +[0-9]+ ' $(HANDOFF)/rules.log > $@.new
+	test $$(wc -l < $@.new) -eq 3
+	mv $@.new $@
+
+# each arc of each model against the block's own timing at the same corner, then the check's own test on a
+# model with one arc moved
+handoff-check: $(HANDOFF_CORNERS:%=$(HANDOFF)/timing_model_%.rpt) $(HANDOFF)/timing_model_test.log
+
+$(STAMPS)/handoff_check_%.md5: $(HANDOFF)/prq_%.lib $(HANDOFF)/timing_model.sdc $(HANDOFF_FINAL) $(HANDOFF_SETUP) \
+		checks/timing_model.tcl FORCE
+	@$(stamp)
+
+$(HANDOFF)/timing_model_%.rpt: $(STAMPS)/handoff_check_%.md5
+	PRQ_HANDOFF_CORNER=$* PRQ_SDC=$(PRQ_ROOT)/$(HANDOFF)/timing_model.sdc $(PNR_RUN) checks/timing_model.tcl 2>&1 | \
+		tee $@.new | grep '^timing model '
+	mv $@.new $@
+
+$(STAMPS)/handoff_check_test.md5: $(HANDOFF)/prq_SS.lib $(HANDOFF)/timing_model.sdc $(HANDOFF_FINAL) \
+		checks/timing_model.tcl tests/timing_model.sh FORCE
+	@$(stamp)
+
+$(HANDOFF)/timing_model_test.log: $(STAMPS)/handoff_check_test.md5
+	PRQ_SDC=$(PRQ_ROOT)/$(HANDOFF)/timing_model.sdc MODEL_CHECK="$(PNR_RUN)" bash tests/timing_model.sh SS 2>&1 | tee $@.new
+	mv $@.new $@
+
+$(HANDOFF)/VIEWS.rst: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF)/timing_model_%.rpt) flow/handoff_views.tcl
+	tclsh flow/handoff_views.tcl $(HANDOFF)
