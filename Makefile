@@ -187,7 +187,7 @@ HANDOFF_SETUP := flow/settings.tcl flow/handoff_setup.tcl
 HANDOFF_FINAL := $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.spef
 
 .PHONY: handoff-check
-.PRECIOUS: $(STAMPS)/handoff_%.md5
+.PRECIOUS: $(STAMPS)/handoff_sdc_%.md5 $(STAMPS)/handoff_check_%.md5
 
 handoff: $(HANDOFF_VIEWS) $(LAYOUT)/7_final.def handoff-check $(HANDOFF)/VIEWS.rst
 	for view in $(HANDOFF_VIEWS); do test -s $$view || { echo "make $@: $$view is missing or empty" >&2; exit 1; }; done
