@@ -951,6 +951,7 @@
     int subset_class = 3;
     int pause_rounds = 12;
     int crowded_queues = 2;
+    int crowded_banks [3] = '{1, 3, 6};
     watchdog_cycles = 300000;
     void'($value$plusargs("take_back_cycles=%d", take_back_cycles));
     void'($value$plusargs("pause_rounds=%d", pause_rounds));
@@ -993,17 +994,19 @@
     drain(60000);
 
     // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
-    // leave them out). +crowded_queues=N adds N more such queues in bank 1, two by default, so that bank 1's list
-    // stands at another queue at each pause
+    // leave them out). +crowded_queues=N adds N more such queues in each of banks 1, 3 and 6, two by default, so
+    // that their lists stand at another queue at each pause
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         config_queue(queue_at(bank, 2), 64, 5);
         traffic_add(queue_at(bank, 2), 112 * 1024, 16 * 1024, 48 * 1024);
       end
-      for (int index = 120; index < 120 + crowded_queues; index++) begin
-        config_queue(queue_at(1, index), 64, 5);
-        traffic_add(queue_at(1, index), 112 * 1024, 16 * 1024, 48 * 1024);
+      foreach (crowded_banks[i]) begin
+        for (int index = 120; index < 120 + crowded_queues; index++) begin
+          config_queue(queue_at(crowded_banks[i], index), 64, 5);
+          traffic_add(queue_at(crowded_banks[i], index), 112 * 1024, 16 * 1024, 48 * 1024);
+        end
       end
       traffic_on = 1;
       core_wait(800);
