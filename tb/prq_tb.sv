@@ -104,6 +104,8 @@ module prq_tb;
   int race_min = 1;
   int race_max = 64;
   int recent_queue [4] = '{-1, -1, -1, -1};
+  bit watched [int];
+  logic [47:0] watched_words [$];
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
 
@@ -363,8 +365,11 @@ module prq_tb;
     enq_take = core_judging && !core_held(k + 1) && enq_valid && ready_in;
     if (core_judging) begin
       model.cycle_end(k, grant_ready && !core_in_reset(k), valid);
-      if (taken)
+      if (taken) begin
         model.take(k + 1, data);
+        if (watched.exists(int'(data[10:0])))
+          watched_words.push_back(data);
+      end
       if (enq_take) begin
         model.post(k + 1, enq_data);
         posts_taken++;

@@ -454,6 +454,78 @@
       wait_queues_drained(walked, 3000, $sformatf("pause on the walk %0d", trial));
     end
     drain();
+
+    // one short word each of two bank-3 queues behind grant_ready low, so one is presented and the pause takes the
+    // other back; posts made during the pause must reach neither word
+    for (int trial = 0; trial < 4; trial++) begin
+      int class_number = (trial % 2) ? 3 : 1;
+      int kept [$] = '{queue_at(3, 50 + 2 * trial), queue_at(3, 51 + 2 * trial)};
+      longint first_bytes [int];
+      longint later_bytes [int];
+      watched.delete();
+      watched_words.delete();
+      ready_mode = READY_LOW;
+      foreach (kept[i]) begin
+        config_queue(kept[i], 64, class_number);
+        watched[kept[i]] = 1;
+        first_bytes[kept[i]] = $urandom_range(4095, 1);
+        later_bytes[kept[i]] = $urandom_range(4095, 1);
+        post(kept[i], first_bytes[kept[i]]);
+      end
+      wait_posts_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(30);
+      foreach (kept[i])
+        post(kept[i], later_bytes[kept[i]]);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      pause_frame(8'(1 << class_number), 0);
+      wait_queues_drained(kept, 3000, $sformatf("parked word %0d", trial));
+      foreach (kept[i]) begin
+        longint sizes [$];
+        string granted = "";
+        foreach (watched_words[j])
+          if (watched_words[j][10:0] == kept[i]) begin
+            sizes.push_back(watched_words[j][26:14]);
+            granted = {granted, $sformatf(" %0d", watched_words[j][26:14])};
+          end
+        if (sizes.size() != 2 || sizes[0] != first_bytes[kept[i]] || sizes[1] != later_bytes[kept[i]])
+          fail("parked_word", $sformatf("trial %0d: queue %0d granted words of%s bytes after posts of %0d and %0d",
+                                        trial, kept[i], granted, first_bytes[kept[i]], later_bytes[kept[i]]));
+      end
+    end
+    watched.delete();
+    drain();
+
+    // six parked words of bank 3, paused again while the bank fetches them after the resume
+    for (int trial = 0; trial < 12; trial++) begin
+      int class_number = (trial % 2) ? 3 : 1;
+      int fetched [$];
+      ready_mode = READY_LOW;
+      for (int index = 60; index < 66; index++) begin
+        config_queue(queue_at(3, index), 64, class_number);
+        post(queue_at(3, index), $urandom_range(4095, 1));
+        fetched.push_back(queue_at(3, index));
+      end
+      wait_posts_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(30);
+      ready_mode = READY_HIGH;
+      pause_frame(8'(1 << class_number), 0);
+      wait_frames_sent();
+      core_wait(trial);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 0);
+      wait_queues_drained(fetched, 3000, $sformatf("pause on the fetch %0d", trial));
+    end
+    drain();
   endtask
 
   task automatic run_post_race();
