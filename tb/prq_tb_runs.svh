@@ -454,6 +454,78 @@
       wait_queues_drained(walked, 3000, $sformatf("pause on the walk %0d", trial));
     end
     drain();
+
+    // one short word each of two bank-3 queues behind grant_ready low, so one is presented and the pause takes the
+    // other back; posts made during the pause must reach neither word
+    for (int trial = 0; trial < 4; trial++) begin
+      int class_number = (trial % 2) ? 3 : 1;
+      int kept [$] = '{queue_at(3, 50 + 2 * trial), queue_at(3, 51 + 2 * trial)};
+      longint first_bytes [int];
+      longint later_bytes [int];
+      watched.delete();
+      watched_words.delete();
+      ready_mode = READY_LOW;
+      foreach (kept[i]) begin
+        config_queue(kept[i], 64, class_number);
+        watched[kept[i]] = 1;
+        first_bytes[kept[i]] = $urandom_range(4095, 1);
+        later_bytes[kept[i]] = $urandom_range(4095, 1);
+        post(kept[i], first_bytes[kept[i]]);
+      end
+      wait_posts_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(30);
+      foreach (kept[i])
+        post(kept[i], later_bytes[kept[i]]);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      pause_frame(8'(1 << class_number), 0);
+      wait_queues_drained(kept, 3000, $sformatf("parked word %0d", trial));
+      foreach (kept[i]) begin
+        longint sizes [$];
+        string granted = "";
+        foreach (watched_words[j])
+          if (watched_words[j][10:0] == kept[i]) begin
+            sizes.push_back(watched_words[j][26:14]);
+            granted = {granted, $sformatf(" %0d", watched_words[j][26:14])};
+          end
+        if (sizes.size() != 2 || sizes[0] != first_bytes[kept[i]] || sizes[1] != later_bytes[kept[i]])
+          fail("parked_word", $sformatf("trial %0d: queue %0d granted words of%s bytes after posts of %0d and %0d",
+                                        trial, kept[i], granted, first_bytes[kept[i]], later_bytes[kept[i]]));
+      end
+    end
+    watched.delete();
+    drain();
+
+    // six parked words of bank 3, paused again while the bank fetches them after the resume
+    for (int trial = 0; trial < 12; trial++) begin
+      int class_number = (trial % 2) ? 3 : 1;
+      int fetched [$];
+      ready_mode = READY_LOW;
+      for (int index = 60; index < 66; index++) begin
+        config_queue(queue_at(3, index), 64, class_number);
+        post(queue_at(3, index), $urandom_range(4095, 1));
+        fetched.push_back(queue_at(3, index));
+      end
+      wait_posts_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(30);
+      ready_mode = READY_HIGH;
+      pause_frame(8'(1 << class_number), 0);
+      wait_frames_sent();
+      core_wait(trial);
+      pause_frame(8'(1 << class_number), 65535);
+      wait_frames_sent();
+      core_wait(40);
+      pause_frame(8'(1 << class_number), 0);
+      wait_queues_drained(fetched, 3000, $sformatf("pause on the fetch %0d", trial));
+    end
+    drain();
   endtask
 
   task automatic run_post_race();
@@ -963,6 +1035,7 @@
     int subset_class = 3;
     int pause_rounds = 12;
     int crowded_queues = 2;
+    int crowded_banks [3] = '{1, 3, 6};
     watchdog_cycles = 300000;
     void'($value$plusargs("take_back_cycles=%d", take_back_cycles));
     void'($value$plusargs("pause_rounds=%d", pause_rounds));
@@ -1005,17 +1078,19 @@
     drain(60000);
 
     // repeated pauses of one class with a deep queue of one segment a visit in every bank (+pause_rounds=N, 0 to
-    // leave them out). +crowded_queues=N adds N more such queues in bank 1, two by default, so that bank 1's list
-    // stands at another queue at each pause
+    // leave them out). +crowded_queues=N adds N more such queues in each of banks 1, 3 and 6, two by default, so
+    // that their lists stand at another queue at each pause
     if (pause_rounds > 0) begin
       traffic_clear();
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         config_queue(queue_at(bank, 2), 64, 5);
         traffic_add(queue_at(bank, 2), 112 * 1024, 16 * 1024, 48 * 1024);
       end
-      for (int index = 120; index < 120 + crowded_queues; index++) begin
-        config_queue(queue_at(1, index), 64, 5);
-        traffic_add(queue_at(1, index), 112 * 1024, 16 * 1024, 48 * 1024);
+      foreach (crowded_banks[i]) begin
+        for (int index = 120; index < 120 + crowded_queues; index++) begin
+          config_queue(queue_at(crowded_banks[i], index), 64, 5);
+          traffic_add(queue_at(crowded_banks[i], index), 112 * 1024, 16 * 1024, 48 * 1024);
+        end
       end
       traffic_on = 1;
       core_wait(800);
