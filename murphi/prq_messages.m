@@ -12,7 +12,7 @@ const
   DEFICIT_MAX: 7;
   POST_SHORT: 1;
   POST_LONG: 3;
-  POSTED_MAX: 3;
+  POSTED_MAX: 4;
   POSTS: 2;
   XOFFS: 2;
   PICK_DEPTH: 4;

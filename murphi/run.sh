@@ -15,21 +15,24 @@ if ! command -v rumur > /dev/null; then
   exit 1
 fi
 
-# name model-file setting
-checks="prq_messages prq_messages.m -
-prq_bank_pipeline prq_bank_pipeline.m -"
-expect=pass
+# name model-file setting expected-result; a miss is the design as built
+# failing a property, and it fails the run until the design changes
+checks="prq_messages prq_messages.m - pass
+prq_bank_pipeline prq_bank_pipeline.m - pass
+prq_pause prq_pause.m - pass
+last_words_out prq_pause.m LAST_WORDS_STAY miss"
 if [ "${1:-}" = variants ]; then
-  checks="round_catch_up prq_messages.m ROUND_CATCH_UP
-owed_last prq_messages.m OWED_LAST
-engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE
-engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK"
-  expect=fail
+  checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
+owed_last prq_messages.m OWED_LAST fail
+engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE fail
+engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
+kept_queue prq_pause.m KEPT_QUEUE fail
+round_step prq_pause.m ROUND_STEP fail"
 fi
 
 # generate and compile in parallel
 echo "$checks" | {
-while read -r name model setting; do
+while read -r name model setting expect; do
   rm -f "$out/$name"
   if [ "$setting" = - ]; then
     cp "$here/$model" "$out/$name.m"
@@ -44,7 +47,9 @@ wait
 
 passed=0
 failed=0
-for name in $(echo "$checks" | cut -d' ' -f1); do
+misses=0
+echo "$checks" | cut -d' ' -f1,4 > "$out/expected"
+while read -r name expect; do
   if [ ! -x "$out/$name" ]; then
     echo "FAIL: $name did not build (see $out/$name.cc.log)"
     failed=$((failed + 1))
@@ -63,13 +68,18 @@ for name in $(echo "$checks" | cut -d' ' -f1); do
   else
     result=broken
   fi
+  if [ $expect = miss ] && [ $result = fail ]; then
+    echo "$name: design miss, $result in ${seconds} s, $states${found:+, $found}"
+    misses=$((misses + 1))
+    continue
+  fi
   echo "$name: $result in ${seconds} s, $states${found:+, $found}"
   if [ $result = $expect ]; then
     passed=$((passed + 1))
   else
     failed=$((failed + 1))
   fi
-done
+done < "$out/expected"
 
-echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+echo "$passed passed, $failed failed, $misses open design misses"
+[ $failed -eq 0 ] && [ $misses -eq 0 ]

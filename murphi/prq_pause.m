@@ -1,0 +1,965 @@
+-- take-back, park and resume of one class in two banks, with rounds held by the arbiter
+
+const
+  BANKS: 2;
+  QUEUES: 2;
+  LAST_BANK_QUEUES: 1;
+  CANDIDATES: 2;
+  OUTPUT_DEPTH: 2;
+  POSTED_MAX: 3;
+  POSTS: 2;
+  XOFFS: 1;
+  PICK_DEPTH: 4;
+  BACK_DEPTH: 5;
+  KEPT_QUEUE: true;
+  ROUND_STEP: true;
+  LAST_WORDS_STAY: true;
+  ROUND_MIN: -6;
+  ROUND_MAX: 6;
+  SERVE_LIMIT: 200;
+
+type
+  bank_t: 0..BANKS-1;
+  queue_t: 0..QUEUES-1;
+  bytes_t: 0..POSTED_MAX;
+  deficit_t: 0..3;
+  -- rounds relative to the arbiter's current round
+  round_t: ROUND_MIN..ROUND_MAX;
+  -- a queue has at most three words out, so four stints tell them apart
+  stint_t: 0..3;
+  mode_t: enum { RUN, PARK, DRAIN, PARKED, WALK };
+  member_t: enum { IDLE, ACTIVE, PARKED_QUEUE };
+
+  -- one byte a word and a quantum of one byte, so every word is one visit
+  word_t: record
+    bank: bank_t;
+    queue: queue_t;
+    offset: bytes_t;
+    round: round_t;
+    ended: boolean;
+    removed: boolean;
+    closed: boolean;
+    stint: stint_t;
+  end;
+
+  list_t: record
+    entry: array [0..QUEUES-1] of queue_t;
+    count: 0..QUEUES;
+  end;
+
+  pick_kind_t: enum { PICK, FLUSH };
+  back_kind_t: enum { BACK, BACK_END };
+  back_t: record
+    kind: back_kind_t;
+    word: word_t;
+  end;
+
+  queue_state_t: record
+    member: member_t;
+    backlog: bytes_t;
+    deficit: deficit_t;
+    held: boolean;
+    parked_word: word_t;
+    -- reference: bytes in and out, and the round of the last granted visit
+    posted: bytes_t;
+    granted: bytes_t;
+    stint: stint_t;
+    served: round_t;
+    served_ended: boolean;
+  end;
+
+  bank_state_t: record
+    queue: array [queue_t] of queue_state_t;
+    mode: mode_t;
+    ends_due: 0..XOFFS;
+    flush_remembered: boolean;
+    epoch: boolean;
+    active: list_t;
+    parked: list_t;
+    round: round_t;
+    round_end: queue_t;
+    seen: round_t;
+    candidates: record entry: array [0..CANDIDATES-1] of word_t; count: 0..CANDIDATES; end;
+    kept_valid: boolean;
+    kept_back: boolean;
+    kept_walked: boolean;
+    kept: queue_t;
+    kept_tail: queue_t;
+    picks: record entry: array [0..PICK_DEPTH-1] of pick_kind_t; count: 0..PICK_DEPTH; end;
+    backs: record entry: array [0..BACK_DEPTH-1] of back_t; count: 0..BACK_DEPTH; end;
+  end;
+
+var
+  bank: array [bank_t] of bank_state_t;
+
+  xoff: boolean;
+  posts_left: 0..POSTS;
+  xoffs_left: 0..XOFFS;
+
+  arb_xoff: boolean;
+  arb_epoch: boolean;
+  credits: array [bank_t] of record
+    entry: array [0..CANDIDATES-1] of record round: round_t; last: boolean; end;
+    count: 0..CANDIDATES;
+  end;
+  mid: array [bank_t] of boolean;
+  in_flight: array [bank_t] of 0..OUTPUT_DEPTH;
+  doomed: array [bank_t] of 0..OUTPUT_DEPTH;
+  ends_owed: 0..XOFFS;
+  output: record
+    entry: array [0..OUTPUT_DEPTH-1] of record word: word_t; taken_back: boolean; end;
+    count: 0..OUTPUT_DEPTH;
+  end;
+  grant_valid: boolean;
+  grant_word: word_t;
+
+
+function queue_exists(b: bank_t; q: queue_t): boolean;
+begin
+  return b < BANKS - 1 | q < LAST_BANK_QUEUES;
+end;
+
+-- lists
+
+procedure list_append(var l: list_t; q: queue_t);
+begin
+  assert l.count < QUEUES "list overflow";
+  l.entry[l.count] := q;
+  l.count := l.count + 1;
+end;
+
+procedure list_pop(var l: list_t);
+begin
+  for i := 0 to QUEUES-2 do
+    if i + 1 < l.count then
+      l.entry[i] := l.entry[i+1];
+    end;
+  end;
+  l.count := l.count - 1;
+  undefine l.entry[l.count];
+end;
+
+procedure list_rotate(var l: list_t);
+var q: queue_t;
+begin
+  q := l.entry[0];
+  list_pop(l);
+  list_append(l, q);
+end;
+
+function list_holds(l: list_t; q: queue_t): 0..QUEUES;
+var n: 0..QUEUES;
+begin
+  n := 0;
+  for i := 0 to QUEUES-1 do
+    if i < l.count then
+      if l.entry[i] = q then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+-- rounds
+
+function round_advance(r: round_t; seen: round_t): round_t;
+begin
+  if r + 1 < seen then return seen; else return r + 1; end;
+end;
+
+function shifted(r: round_t; k: -3..3): round_t;
+begin
+  assert r + k >= ROUND_MIN & r + k <= ROUND_MAX "round out of the modelled range";
+  return r + k;
+end;
+
+-- the arbiter's round moves by -k: every stored round moves by k
+procedure shift_rounds(k: -3..3);
+begin
+  for b: bank_t do
+    alias bs: bank[b] do
+      bs.seen := shifted(bs.seen, k);
+      -- the round of an empty class is set again at its next join
+      if bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0 then
+        bs.round := bs.seen;
+      else
+        bs.round := shifted(bs.round, k);
+      end;
+      for i := 0 to CANDIDATES-1 do
+        if i < bs.candidates.count then
+          bs.candidates.entry[i].round := shifted(bs.candidates.entry[i].round, k);
+        end;
+      end;
+      for i := 0 to BACK_DEPTH-1 do
+        if i < bs.backs.count then
+          if bs.backs.entry[i].kind = BACK then
+            bs.backs.entry[i].word.round := shifted(bs.backs.entry[i].word.round, k);
+          end;
+        end;
+      end;
+      for q: queue_t do
+        if !isundefined(bs.queue[q].served) then
+          bs.queue[q].served := shifted(bs.queue[q].served, k);
+        end;
+      end;
+    end;
+    for i := 0 to CANDIDATES-1 do
+      if i < credits[b].count then
+        credits[b].entry[i].round := shifted(credits[b].entry[i].round, k);
+      end;
+    end;
+  end;
+  for i := 0 to OUTPUT_DEPTH-1 do
+    if i < output.count then
+      output.entry[i].word.round := shifted(output.entry[i].word.round, k);
+    end;
+  end;
+  if grant_valid then
+    grant_word.round := shifted(grant_word.round, k);
+  end;
+end;
+
+-- bank side
+
+procedure send_credit(b: bank_t; r: round_t; last: boolean);
+begin
+  if bank[b].epoch = arb_epoch then
+    assert credits[b].count < CANDIDATES "credit store overflow";
+    credits[b].entry[credits[b].count].round := r;
+    credits[b].entry[credits[b].count].last := last;
+    credits[b].count := credits[b].count + 1;
+  end;
+end;
+
+-- a list that starts with the class empty in the bank takes the broadcast round,
+-- unless its words are still candidates
+procedure start_stint(b: bank_t; q: queue_t);
+begin
+  alias bs: bank[b] do
+    bs.queue[q].stint := (bs.queue[q].stint + 1) % 4;
+    undefine bs.queue[q].served;
+    undefine bs.queue[q].served_ended;
+    if bs.active.count = 0 & bs.parked.count = 0 then
+      bs.round_end := q;
+      if bs.candidates.count = 0 then
+        bs.round := bs.seen;
+      end;
+    end;
+  end;
+end;
+
+-- posts join the park list in a paused class, returned words the active list
+procedure join_list(b: bank_t; q: queue_t; returned: boolean);
+begin
+  alias bs: bank[b] do
+    start_stint(b, q);
+    if bs.mode = RUN | returned then
+      list_append(bs.active, q);
+      bs.queue[q].member := ACTIVE;
+    else
+      list_append(bs.parked, q);
+      bs.queue[q].member := PARKED_QUEUE;
+    end;
+  end;
+end;
+
+-- the queue of the oldest word that comes back: the first taken-back word,
+-- else the first refund
+procedure keep(b: bank_t; q: queue_t; taken_back: boolean);
+begin
+  alias bs: bank[b] do
+    if !bs.kept_back then
+      if taken_back | !bs.kept_valid then
+        bs.kept := q;
+      end;
+      bs.kept_valid := true;
+      bs.kept_back := taken_back;
+    end;
+  end;
+end;
+
+-- undo what forming the word did beyond its byte
+procedure undo(b: bank_t; w: word_t; joined: boolean; fresh_list: boolean);
+begin
+  alias qs: bank[b].queue[w.queue] do
+    if w.ended & !joined then
+      if qs.deficit > 0 then qs.deficit := qs.deficit - 1; end;
+    end;
+  end;
+  if w.closed & !fresh_list then
+    bank[b].round := shifted(bank[b].round, -1);
+  end;
+end;
+
+procedure refund(b: bank_t; w: word_t);
+var fresh_list: boolean;
+begin
+  alias bs: bank[b] do
+    alias qs: bs.queue[w.queue] do
+      assert bs.mode != RUN "refund to a serving class";
+      keep(b, w.queue, false);
+      if qs.member = IDLE then
+        fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
+        qs.backlog := 1;
+        qs.deficit := 1;
+        join_list(b, w.queue, true);
+        undo(b, w, true, fresh_list);
+      else
+        assert qs.backlog < POSTED_MAX & qs.deficit < 3 "refund overflow";
+        qs.backlog := qs.backlog + 1;
+        qs.deficit := qs.deficit + 1;
+        undo(b, w, false, false);
+      end;
+    end;
+  end;
+end;
+
+procedure park_word(b: bank_t; w: word_t);
+var fresh_list: boolean;
+begin
+  alias bs: bank[b] do
+    alias qs: bs.queue[w.queue] do
+      if bs.mode != PARK then error "taken-back word outside park"; end;
+      if qs.held then
+        refund(b, w);
+      else
+        keep(b, w.queue, true);
+        qs.held := true;
+        qs.parked_word := w;
+        if qs.member = IDLE then
+          fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
+          qs.backlog := 0;
+          qs.deficit := 1;
+          join_list(b, w.queue, true);
+          undo(b, w, true, fresh_list);
+        else
+          undo(b, w, false, false);
+        end;
+      end;
+    end;
+  end;
+end;
+
+function flush_pending(b: bank_t): boolean;
+begin
+  return exists i: 0..PICK_DEPTH-1 do
+    i < bank[b].picks.count & bank[b].picks.entry[i] = FLUSH end;
+end;
+
+function removes_head(b: bank_t): boolean;
+begin
+  alias qs: bank[b].queue[bank[b].active.entry[0]] do
+    return qs.held & qs.backlog = 0 | !qs.held & qs.backlog = 1;
+  end;
+end;
+
+function can_form(b: bank_t): boolean;
+begin
+  return bank[b].mode = RUN & bank[b].active.count > 0 &
+    bank[b].candidates.count < CANDIDATES & bank[b].round <= 2 &
+    (!LAST_WORDS_STAY | !flush_pending(b) | !removes_head(b));
+end;
+
+procedure form(b: bank_t);
+var q: queue_t; w: word_t;
+begin
+  alias bs: bank[b] do
+    q := bs.active.entry[0];
+    alias qs: bs.queue[q] do
+      if qs.held then
+        w := qs.parked_word;
+        qs.held := false;
+        undefine qs.parked_word;
+      else
+        assert qs.deficit > 0 & qs.backlog > 0 "head with nothing to form";
+        w.bank := b;
+        w.queue := q;
+        w.offset := qs.posted - qs.backlog;
+        qs.deficit := qs.deficit - 1;
+        qs.backlog := qs.backlog - 1;
+      end;
+      w.stint := qs.stint;
+      w.round := bs.round;
+      w.ended := qs.deficit = 0 | qs.backlog = 0;
+      w.removed := qs.backlog = 0;
+      w.closed := w.ended & q = bs.round_end;
+      if w.ended then
+        if qs.backlog = 0 then
+          list_pop(bs.active);
+          qs.member := IDLE;
+          undefine qs.deficit;
+        else
+          qs.deficit := qs.deficit + 1;
+          list_rotate(bs.active);
+        end;
+      end;
+    end;
+    bs.candidates.entry[bs.candidates.count] := w;
+    bs.candidates.count := bs.candidates.count + 1;
+    send_credit(b, w.round, w.closed);
+    if w.closed then
+      bs.round := round_advance(bs.round, bs.seen);
+      if bs.active.count > 0 then
+        bs.round_end := bs.active.entry[bs.active.count - 1];
+      end;
+    end;
+  end;
+end;
+
+-- park, drain and walk
+
+procedure drain_step(b: bank_t);
+var q: queue_t;
+begin
+  alias bs: bank[b] do
+    q := bs.active.entry[0];
+    list_pop(bs.active);
+    list_append(bs.parked, q);
+    bs.queue[q].member := PARKED_QUEUE;
+  end;
+end;
+
+procedure walk_step(b: bank_t);
+var q: queue_t; last_step: boolean;
+begin
+  alias bs: bank[b] do
+    q := bs.parked.entry[0];
+    last_step := bs.parked.count = 1;
+    list_pop(bs.parked);
+    if KEPT_QUEUE & bs.kept_valid & q = bs.kept & bs.active.count > 0 then
+      bs.kept_walked := true;
+      bs.kept_tail := bs.active.entry[bs.active.count - 1];
+    end;
+    list_append(bs.active, q);
+    bs.queue[q].member := ACTIVE;
+    -- the circle is entered again at the kept queue
+    if last_step then
+      if KEPT_QUEUE & bs.kept_walked then
+        while bs.active.entry[0] != bs.kept do
+          list_rotate(bs.active);
+        end;
+        assert bs.active.entry[bs.active.count - 1] = bs.kept_tail "kept tail lost";
+      end;
+      bs.kept_valid := false;
+      bs.kept_back := false;
+      bs.kept_walked := false;
+      undefine bs.kept;
+      undefine bs.kept_tail;
+    end;
+  end;
+end;
+
+procedure walk_done(b: bank_t);
+begin
+  alias bs: bank[b] do
+    if bs.flush_remembered then
+      bs.flush_remembered := false;
+      if bs.ends_due > 0 then bs.mode := PARK; else bs.mode := DRAIN; end;
+    else
+      bs.mode := RUN;
+    end;
+  end;
+end;
+
+procedure receive_pick(b: bank_t);
+var m: pick_kind_t; w: word_t;
+begin
+  alias bs: bank[b] do
+    m := bs.picks.entry[0];
+    for i := 0 to PICK_DEPTH-2 do
+      if i + 1 < bs.picks.count then bs.picks.entry[i] := bs.picks.entry[i+1]; end;
+    end;
+    bs.picks.count := bs.picks.count - 1;
+    undefine bs.picks.entry[bs.picks.count];
+
+    if m = PICK then
+      if bs.mode != RUN then error "pick for a class that is not serving"; end;
+      if bs.candidates.count = 0 then error "pick with no candidate"; end;
+      w := bs.candidates.entry[0];
+      for i := 0 to CANDIDATES-2 do
+        if i + 1 < bs.candidates.count then bs.candidates.entry[i] := bs.candidates.entry[i+1]; end;
+      end;
+      bs.candidates.count := bs.candidates.count - 1;
+      undefine bs.candidates.entry[bs.candidates.count];
+
+      -- return register to the output stage
+      if in_flight[b] = 0 then error "word with no pick"; end;
+      in_flight[b] := in_flight[b] - 1;
+      assert output.count < OUTPUT_DEPTH "output stage overrun";
+      output.entry[output.count].word := w;
+      if doomed[b] > 0 then
+        doomed[b] := doomed[b] - 1;
+        output.entry[output.count].taken_back := true;
+      else
+        if arb_xoff then error "word of a paused class after the flush"; end;
+        output.entry[output.count].taken_back := false;
+      end;
+      output.count := output.count + 1;
+    else
+      bs.epoch := !bs.epoch;
+      switch bs.mode
+      case RUN:
+        bs.mode := PARK;
+        bs.ends_due := 1;
+        bs.kept_valid := false;
+        bs.kept_back := false;
+        bs.kept_walked := false;
+        undefine bs.kept;
+        undefine bs.kept_tail;
+        -- oldest first
+        while bs.candidates.count > 0 do
+          w := bs.candidates.entry[0];
+          for i := 0 to CANDIDATES-2 do
+            if i + 1 < bs.candidates.count then bs.candidates.entry[i] := bs.candidates.entry[i+1]; end;
+          end;
+          bs.candidates.count := bs.candidates.count - 1;
+          undefine bs.candidates.entry[bs.candidates.count];
+          refund(b, w);
+        end;
+      case PARK, DRAIN, PARKED:
+        bs.mode := PARK;
+        bs.ends_due := bs.ends_due + 1;
+      case WALK:
+        bs.flush_remembered := true;
+        bs.ends_due := bs.ends_due + 1;
+      end;
+    end;
+  end;
+end;
+
+-- every bank sees a flush before the first word of it comes back
+function flush_pending_any(): boolean;
+begin
+  return exists b: bank_t do flush_pending(b) end;
+end;
+
+procedure receive_back(b: bank_t);
+var m: back_t;
+begin
+  alias bs: bank[b] do
+    m := bs.backs.entry[0];
+    for i := 0 to BACK_DEPTH-2 do
+      if i + 1 < bs.backs.count then bs.backs.entry[i] := bs.backs.entry[i+1]; end;
+    end;
+    bs.backs.count := bs.backs.count - 1;
+    undefine bs.backs.entry[bs.backs.count];
+
+    if m.kind = BACK then
+      park_word(b, m.word);
+    elsif bs.mode = PARK | (bs.mode = WALK & bs.flush_remembered) then
+      if bs.ends_due = 0 then error "back end not expected"; end;
+      bs.ends_due := bs.ends_due - 1;
+      if bs.ends_due = 0 & bs.mode = PARK then
+        bs.mode := DRAIN;
+      end;
+    else
+      error "back end outside park";
+    end;
+  end;
+end;
+
+-- arbiter
+
+procedure push_pick(b: bank_t; m: pick_kind_t);
+begin
+  assert bank[b].picks.count < PICK_DEPTH "pick channel overflow";
+  bank[b].picks.entry[bank[b].picks.count] := m;
+  bank[b].picks.count := bank[b].picks.count + 1;
+end;
+
+procedure push_back(b: bank_t; m: back_t);
+begin
+  assert bank[b].backs.count < BACK_DEPTH "back channel overflow";
+  bank[b].backs.entry[bank[b].backs.count] := m;
+  bank[b].backs.count := bank[b].backs.count + 1;
+end;
+
+function eligible(b: bank_t): boolean;
+begin
+  return credits[b].count > 0 & credits[b].entry[0].round <= 0;
+end;
+
+function output_load(): 0..(BANKS + 1) * OUTPUT_DEPTH;
+var n: 0..(BANKS + 1) * OUTPUT_DEPTH;
+begin
+  n := output.count;
+  for b: bank_t do n := n + in_flight[b]; end;
+  return n;
+end;
+
+function can_pick(b: bank_t): boolean;
+begin
+  return !arb_xoff & eligible(b) & output_load() < OUTPUT_DEPTH;
+end;
+
+procedure pick(b: bank_t);
+begin
+  mid[b] := !credits[b].entry[0].last;
+  for i := 0 to CANDIDATES-2 do
+    if i + 1 < credits[b].count then credits[b].entry[i] := credits[b].entry[i+1]; end;
+  end;
+  credits[b].count := credits[b].count - 1;
+  undefine credits[b].entry[credits[b].count];
+  in_flight[b] := in_flight[b] + 1;
+  push_pick(b, PICK);
+end;
+
+function holding(): boolean;
+begin
+  return exists b: bank_t do credits[b].count > 0 end;
+end;
+
+-- the class round moves while nothing holds it: no pause, flush or take-back,
+-- every bank serving and up to date, no bank mid or eligible, and no bank with
+-- a queue left in the current round (banks take picks and form within a few
+-- cycles). an idle
+-- class steps only with the output stage empty, as if every stall were short
+function can_advance(): boolean;
+begin
+  return !arb_xoff & ends_owed = 0 &
+    (holding() | output_load() = 0 & !grant_valid) &
+    forall b: bank_t do
+      bank[b].mode = RUN & bank[b].seen = 0 & bank[b].picks.count = 0 &
+      !eligible(b) & !mid[b] &
+      (bank[b].active.count = 0 | bank[b].round > 0)
+    end;
+end;
+
+procedure see_pause();
+begin
+  arb_xoff := true;
+  arb_epoch := !arb_epoch;
+  for b: bank_t do
+    undefine credits[b];
+    credits[b].count := 0;
+    mid[b] := false;
+    doomed[b] := in_flight[b];
+    push_pick(b, FLUSH);
+  end;
+  for i := 0 to OUTPUT_DEPTH-1 do
+    if i < output.count then
+      output.entry[i].taken_back := true;
+    end;
+  end;
+  ends_owed := ends_owed + 1;
+end;
+
+function can_send_back_end(): boolean;
+begin
+  return ends_owed > 0 & (forall b: bank_t do doomed[b] = 0 end) &
+    (forall i: 0..OUTPUT_DEPTH-1 do i >= output.count | !output.entry[i].taken_back end);
+end;
+
+procedure send_back_end();
+var m: back_t;
+begin
+  undefine m;
+  m.kind := BACK_END;
+  for b: bank_t do push_back(b, m); end;
+  ends_owed := ends_owed - 1;
+end;
+
+function oldest(i: 0..OUTPUT_DEPTH-1; taken_back: boolean): boolean;
+begin
+  return i < output.count & output.entry[i].taken_back = taken_back &
+    forall j: 0..OUTPUT_DEPTH-1 do j >= i | output.entry[j].taken_back != taken_back end;
+end;
+
+procedure output_remove(i: 0..OUTPUT_DEPTH-1);
+begin
+  for j := 0 to OUTPUT_DEPTH-2 do
+    if j >= i & j + 1 < output.count then output.entry[j] := output.entry[j+1]; end;
+  end;
+  output.count := output.count - 1;
+  undefine output.entry[output.count];
+end;
+
+procedure load_grant(i: 0..OUTPUT_DEPTH-1);
+begin
+  grant_valid := true;
+  grant_word := output.entry[i].word;
+  output_remove(i);
+end;
+
+-- a word taken back reopens its round: the class round steps back to it, and
+-- the banks see the step before the word reaches its bank
+procedure take_back(i: 0..OUTPUT_DEPTH-1);
+var m: back_t;
+begin
+  m.kind := BACK;
+  m.word := output.entry[i].word;
+  output_remove(i);
+  push_back(m.word.bank, m);
+  if ROUND_STEP & m.word.round < 0 then
+    assert m.word.round >= -3 "taken-back word more than three rounds behind";
+    shift_rounds(-m.word.round);
+    for b: bank_t do bank[b].seen := 0; end;
+  end;
+end;
+
+-- every granted visit of a queue that stays on its lists is in the round after
+-- its last one: no visit twice in a round, none skipped. a stint starts when the
+-- queue joins a list, so words formed before the join are not compared
+procedure take_grant();
+begin
+  alias w: grant_word do
+    alias qs: bank[w.bank].queue[w.queue] do
+      assert w.offset = qs.granted "word granted out of order";
+      assert qs.granted < qs.posted "more granted than posted";
+      qs.granted := qs.granted + 1;
+      if w.stint = qs.stint then
+        if isundefined(qs.served) then
+          qs.served := w.round;
+        elsif qs.served_ended then
+          assert w.round != qs.served "a queue served twice in one round";
+          assert w.round = qs.served + 1 "a backlogged queue skipped a round";
+        else
+          assert w.round = qs.served "a visit split across rounds";
+        end;
+        qs.served := w.round;
+        qs.served_ended := w.ended;
+      end;
+      if qs.granted = qs.posted then
+        undefine qs.served;
+        undefine qs.served_ended;
+      end;
+    end;
+  end;
+  grant_valid := false;
+  undefine grant_word;
+end;
+
+procedure post(b: bank_t; q: queue_t; n: 1..POSTED_MAX);
+begin
+  posts_left := posts_left - 1;
+  alias qs: bank[b].queue[q] do
+    qs.posted := qs.posted + n;
+    if qs.member = IDLE then
+      qs.backlog := n;
+      qs.deficit := 1;
+      join_list(b, q, false);
+    else
+      qs.backlog := qs.backlog + n;
+    end;
+  end;
+end;
+
+startstate
+begin
+  for b: bank_t do
+    alias bs: bank[b] do
+      undefine bs;
+      for q: queue_t do
+        bs.queue[q].member := IDLE;
+        bs.queue[q].backlog := 0;
+        bs.queue[q].held := false;
+        bs.queue[q].posted := 0;
+        bs.queue[q].granted := 0;
+        bs.queue[q].stint := 0;
+      end;
+      bs.mode := RUN;
+      bs.ends_due := 0;
+      bs.flush_remembered := false;
+      bs.epoch := false;
+      bs.active.count := 0;
+      bs.parked.count := 0;
+      bs.round := 0;
+      bs.seen := 0;
+      bs.candidates.count := 0;
+      bs.kept_valid := false;
+      bs.kept_back := false;
+      bs.kept_walked := false;
+      bs.picks.count := 0;
+      bs.backs.count := 0;
+    end;
+    undefine credits[b];
+    credits[b].count := 0;
+    mid[b] := false;
+    in_flight[b] := 0;
+    doomed[b] := 0;
+  end;
+  xoff := false;
+  arb_xoff := false;
+  arb_epoch := false;
+  ends_owed := 0;
+  posts_left := POSTS;
+  xoffs_left := XOFFS;
+  undefine output;
+  output.count := 0;
+  grant_valid := false;
+  undefine grant_word;
+end;
+
+-- a word that took its queue off the list comes back to a queue that has left
+-- it, and the list's round and round end are not restored (see the protocol
+-- document). with LAST_WORDS_STAY a pause waits while such a word is out, and a
+-- bank forms none between a pause and its flush
+function last_word_out(): boolean;
+begin
+  return exists b: bank_t do
+      (exists i: 0..CANDIDATES-1 do
+         i < bank[b].candidates.count & bank[b].candidates.entry[i].removed end) |
+      (exists i: 0..BACK_DEPTH-1 do
+         i < bank[b].backs.count & bank[b].backs.entry[i].kind = BACK &
+         bank[b].backs.entry[i].word.removed end)
+    end |
+    exists i: 0..OUTPUT_DEPTH-1 do i < output.count & output.entry[i].word.removed end;
+end;
+
+-- rules
+
+function can_post(b: bank_t; q: queue_t; n: 1..POSTED_MAX): boolean;
+begin
+  return posts_left > 0 & queue_exists(b, q) & bank[b].queue[q].posted + n <= POSTED_MAX;
+end;
+
+-- a post is one word or three
+ruleset b: bank_t; q: queue_t; long: boolean do
+  rule "post" can_post(b, q, long ? 3 : 1) ==>
+  begin
+    post(b, q, long ? 3 : 1);
+  end;
+end;
+
+rule "pause" xoffs_left > 0 & !xoff & (forall b: bank_t do !flush_pending(b) end) &
+  (!LAST_WORDS_STAY | !last_word_out()) ==>
+begin
+  xoff := true;
+  xoffs_left := xoffs_left - 1;
+  see_pause();
+end;
+
+rule "resume" xoff ==>
+begin
+  xoff := false;
+  arb_xoff := false;
+end;
+
+rule "round advances" can_advance() ==> begin shift_rounds(-1); end;
+rule "back end sent" can_send_back_end() ==> begin send_back_end(); end;
+rule "grant taken" grant_valid ==> begin take_grant(); end;
+
+ruleset i: 0..OUTPUT_DEPTH-1 do
+  rule "grant register loads" !grant_valid & oldest(i, false) ==> begin load_grant(i); end;
+  rule "word taken back" oldest(i, true) & !flush_pending_any() ==> begin take_back(i); end;
+end;
+
+ruleset b: bank_t do
+  rule "pick or flush arrives" bank[b].picks.count > 0 ==> begin receive_pick(b); end;
+  rule "take-back arrives" bank[b].backs.count > 0 & !flush_pending(b) ==> begin receive_back(b); end;
+  rule "form" can_form(b) ==> begin form(b); end;
+  rule "see current round" bank[b].seen != 0 ==> begin bank[b].seen := 0; end;
+  rule "drain step" bank[b].mode = DRAIN & bank[b].active.count > 0 ==> begin drain_step(b); end;
+  rule "drain done" bank[b].mode = DRAIN & bank[b].active.count = 0 ==>
+  begin
+    if xoff then bank[b].mode := PARKED; else bank[b].mode := WALK; end;
+  end;
+  rule "resume seen" bank[b].mode = PARKED & !xoff ==> begin bank[b].mode := WALK; end;
+  rule "walk step" bank[b].mode = WALK & bank[b].parked.count > 0 ==> begin walk_step(b); end;
+  rule "walk done" bank[b].mode = WALK & bank[b].parked.count = 0 ==> begin walk_done(b); end;
+  rule "pick" can_pick(b) ==> begin pick(b); end;
+end;
+
+-- progress: after the last post, resume and serve everything by one fixed
+-- schedule, as one transition
+
+function all_granted(): boolean;
+begin
+  return forall b: bank_t do forall q: queue_t do
+    bank[b].queue[q].granted = bank[b].queue[q].posted
+  end end;
+end;
+
+procedure serve_step(var moved: boolean);
+begin
+  moved := false;
+  if xoff then xoff := false; arb_xoff := false; moved := true; end;
+  if !moved & grant_valid then take_grant(); moved := true; end;
+  for i := 0 to OUTPUT_DEPTH-1 do
+    if !moved & !grant_valid & oldest(i, false) then load_grant(i); moved := true; end;
+    if !moved & oldest(i, true) & !flush_pending_any() then take_back(i); moved := true; end;
+  end;
+  if !moved & can_send_back_end() then send_back_end(); moved := true; end;
+  for b: bank_t do
+    alias bs: bank[b] do
+      if !moved & bs.backs.count > 0 & !flush_pending(b) then receive_back(b); moved := true; end;
+      if !moved & bs.picks.count > 0 then receive_pick(b); moved := true; end;
+      if !moved & bs.seen != 0 then bs.seen := 0; moved := true; end;
+      if !moved & bs.mode = DRAIN & bs.active.count > 0 then drain_step(b); moved := true; end;
+      if !moved & bs.mode = DRAIN & bs.active.count = 0 then bs.mode := WALK; moved := true; end;
+      if !moved & bs.mode = PARKED then bs.mode := WALK; moved := true; end;
+      if !moved & bs.mode = WALK & bs.parked.count > 0 then walk_step(b); moved := true; end;
+      if !moved & bs.mode = WALK & bs.parked.count = 0 then walk_done(b); moved := true; end;
+      if !moved & can_form(b) then form(b); moved := true; end;
+      if !moved & can_pick(b) then pick(b); moved := true; end;
+    end;
+  end;
+  if !moved & can_advance() then shift_rounds(-1); moved := true; end;
+end;
+
+rule "stop traffic and serve everything"
+  posts_left = 0 & !all_granted()
+==>
+var moved: boolean; steps: 0..SERVE_LIMIT;
+begin
+  steps := 0;
+  while !all_granted() do
+    serve_step(moved);
+    if !moved then error "stuck with work pending"; end;
+    if steps = SERVE_LIMIT then error "work not served within the step limit"; end;
+    steps := steps + 1;
+  end;
+end;
+
+-- ownership
+
+invariant "queue on at most one list, membership matches"
+  forall b: bank_t do forall q: queue_t do
+    (list_holds(bank[b].active, q) + list_holds(bank[b].parked, q) <= 1) &
+    (bank[b].queue[q].member = ACTIVE) = (list_holds(bank[b].active, q) = 1) &
+    (bank[b].queue[q].member = PARKED_QUEUE) = (list_holds(bank[b].parked, q) = 1) &
+    (bank[b].queue[q].member != IDLE) = (bank[b].queue[q].backlog > 0 | bank[b].queue[q].held)
+  end end;
+
+-- data
+
+function bytes_out(b: bank_t; q: queue_t): 0..4 * POSTED_MAX;
+var n: 0..4 * POSTED_MAX;
+begin
+  n := bank[b].queue[q].backlog;
+  if bank[b].queue[q].held then n := n + 1; end;
+  for i := 0 to CANDIDATES-1 do
+    if i < bank[b].candidates.count then
+      if bank[b].candidates.entry[i].queue = q then n := n + 1; end;
+    end;
+  end;
+  for i := 0 to BACK_DEPTH-1 do
+    if i < bank[b].backs.count then
+      if bank[b].backs.entry[i].kind = BACK & bank[b].backs.entry[i].word.queue = q then n := n + 1; end;
+    end;
+  end;
+  for i := 0 to OUTPUT_DEPTH-1 do
+    if i < output.count then
+      if output.entry[i].word.bank = b & output.entry[i].word.queue = q then n := n + 1; end;
+    end;
+  end;
+  if grant_valid then
+    if grant_word.bank = b & grant_word.queue = q then n := n + 1; end;
+  end;
+  return n;
+end;
+
+invariant "bytes conserved"
+  forall b: bank_t do forall q: queue_t do
+    bank[b].queue[q].posted = bank[b].queue[q].granted + bytes_out(b, q)
+  end end;
+
+-- 3-bit round tags compare exactly inside these distances; a parked list may
+-- leave them while its words come back
+invariant "round tags in window"
+  forall b: bank_t do
+    (bank[b].mode != RUN | bank[b].active.count = 0 & bank[b].candidates.count = 0 |
+     bank[b].round >= -3 & bank[b].round <= 4) &
+    (forall i: 0..CANDIDATES-1 do
+       i >= credits[b].count | (credits[b].entry[i].round >= -3 & credits[b].entry[i].round <= 2)
+     end)
+  end;
