@@ -1,12 +1,21 @@
   // resume of one class, judged by STATUS and UNMASK_TIME. resume_busy read high from a request that left more
-  // than UNMASK_LIMIT cycles after the XON edge already breaks the bound, whatever UNMASK_TIME later shows
-  task automatic wait_resume(int class_number, string where, output int value);
+  // than UNMASK_LIMIT cycles after the XON edge already breaks the bound, whatever UNMASK_TIME later shows.
+  // With walk_met the XON lands on a walk of the same class, so some of its queues are already back on the active
+  // list. The floor is then the parked count of the first STATUS read sent after the XON edge plus the cycles up to
+  // that request. STATUS adds up all banks, so walk_met only suits a class that lives in one bank
+  task automatic wait_resume(int class_number, string where, output int value, input bit walk_met = 0);
     logic [15:0] status;
     longint xon = model.pause.xon_edge[class_number];
     bit late = 0;
+    int parked_after = -1;
+    longint read_after = 0;
     value = -1;
     forever begin
       reg_read(ADDRESS_STATUS, status);
+      if (parked_after < 0 && own_request_core_edge > xon) begin
+        parked_after = status[10:0];
+        read_after = own_request_core_edge - xon;
+      end
       if (!status[STATUS_RESUME_BUSY])
         break;
       if (!late && own_request_core_edge > xon + UNMASK_LIMIT) begin
@@ -17,7 +26,17 @@
       if (core_edges > xon + 20 * UNMASK_LIMIT)
         return;
     end
-    check_unmask(where, model.unmask_floor, value);
+    if (!walk_met) begin
+      check_unmask(where, model.unmask_floor, value);
+    end else begin
+      check_unmask(where, 0, value);
+      if (parked_after < 0)
+        fail("unmask_time", $sformatf("%s: no STATUS read left after the XON edge %0d", where, xon));
+      else if (parked_after > 0 && value < parked_after + read_after)
+        fail("unmask_time", $sformatf("%s: UNMASK_TIME %0d cycles, but STATUS showed %0d parked queues %0d cycles after the XON edge",
+                                      where, value, parked_after, read_after));
+      $display("%s: STATUS %0d parked, %0d cycles after the XON edge", where, parked_after, read_after);
+    end
     $display("%s: UNMASK_TIME %0d, resume_busy low by edge %0d (XON at %0d)", where, value, core_edges, xon);
   endtask
 
@@ -238,7 +257,7 @@
       pause_frame(8'h08, 1000, xon_edge + gaps[trial]);
       pause_frame(8'h08, 0, xon_edge + gaps[trial] + 5);
       wait_frames_sent();
-      wait_resume(3, $sformatf("flicker %0d, XOFF %0d edges after XON", trial, gaps[trial]), unmask);
+      wait_resume(3, $sformatf("flicker %0d, XOFF %0d edges after XON", trial, gaps[trial]), unmask, 1);
       if (unmask > worst)
         worst = unmask;
       wait_queues_drained(parked, 3000, $sformatf("flicker %0d", trial));
