@@ -180,6 +180,12 @@ presents that word first when it next reaches the head of its list, and the word
 returns one queue a cycle. Resume starts after the park of the same class has finished in that bank, so a pause and
 a resume two cycles apart are handled in order.
 
+A pause that meets a resume of its class while a bank is still returning queues, and ends before that bank has
+returned its last one, does not park the class in that bank again. The bank forms no word of the class while it
+returns queues, so it has nothing to take back, and the queues already returned stay on the active list. The class
+is masked at the grant port as for any pause (section Grant), and the unmask time of the second resume counts from
+its own XON edge.
+
 The unmask time of a resume is the number of ``core_clk`` cycles from the edge at which the class becomes XON to the
 first edge at which no queue of any XON class is parked. It is at most 300 cycles for any set of parked queues,
 while other classes keep granting from the same banks, and is readable in ``UNMASK_TIME``.
