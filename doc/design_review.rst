@@ -1,7 +1,8 @@
 Design review
 =============
 
-The plan had two reviews before design work, each of which worked concrete cases through it. The tables keep each
+The plan had two reviews before design work and a third after the RTL freeze, each of which worked concrete cases
+through it. The tables keep each
 fault that held for the plan, the fix that the design carries, and the test or run that covers it. Bench runs are
 named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and stands in signoff/pending; the
 bench results are those of the sign-off command's bench check on the RTL of run 12 in runs/, where every run passes.
@@ -42,8 +43,9 @@ First review
      - Class rounds across banks. A bank that has finished the class's round waits for the others, with up to two
        rounds of lookahead.
      - bench ``test=dwrr_banks`` (each queue's share against the DWRR bound of the specification): passes,
-       spread 3.80 quanta against 4 and no idle grant cycle; with the stimulus seed 1 it leaves two idle grant
-       cycles (listed in the testbench record of run 03)
+       spread 3.80 quanta against 4 and no idle grant cycle; its second pass, with the stimulus seed 1, passes
+       since the bank scheduler fix of the testbench record of run 03 (section "Idle grant cycles of dwrr_banks
+       with stimulus seed 1")
    * - DR-4
      - All work of two classes in one bank with one-segment visits: QS ports saturate, posts and ring requests
        starve, and a walk misses 300 cycles.
@@ -148,3 +150,73 @@ Second review
        writes only the state.
      - bench ``test=bank_rates`` (100 one-segment queues in bank 0, one long queue in each other bank):
        passes, no idle grant cycle
+
+Third review
+------------
+
+The third review worked cases through the requirements and the plan documents alone, after the pick room, the round
+step of a take-back and the kept queue had changed the pipeline's protocol. Each serious case is a case of the bench
+run ``test=design_review``, selected by ``+case=``; the testbench record of run 03 gives the runs and the first
+error lines (sections "Directed orders of the third design review" and "RTL fixes of the third design review").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Visit ends and aged posts take the bank's port ahead of take-back, refunds, drain and walk. A class with
+       126 parked queues in bank 0, resumed while two one-segment queues of another class end a visit every
+       other cycle, drains and walks at one step in two cycles: ``UNMASK_TIME`` 487 against 300. The reviewed
+       hang under a post stream and the take-back buffer overrun do not occur in the RTL, whose post aging
+       leaves one cycle in four.
+     - high
+     - Take-back, refund, release, drain and walk ops alternate with aged posts and register requests in the
+       cycles that visit ends leave. The drain and walk still share the port with visit ends, so the case stays
+       open; meeting it needs walk steps beside other ops.
+     - ``+case=post_storm``: *open*, ``UNMASK_TIME`` 487
+   * - R3-2
+     - A frame that pauses a class with words in the output FIFO and another class with none gets no pick in its
+       first cycle, and the grant port idles at ``t + 3`` while other banks hold grantable words.
+     - high
+     - Classes with a word in the output FIFO are flushed first, lowest first, and the first-cycle pick needs a
+       FIFO word only of the class flushed next.
+     - ``+case=pause_mixed`` (both class orders): passes
+   * - R3-3
+     - XON, XOFF and XON a few cycles apart: the flush remembered during the resume walk re-parks, re-drains and
+       re-walks all 128 queues of the bank after the class is XON again (``UNMASK_TIME`` 381).
+     - high
+     - A flush met in a walk parks the class at the walk's end only if it is XOFF then; otherwise the bank waits
+       for the owed back end and returns to RUN. The interface specification (section Pause) states the case.
+     - ``+case=pause_flicker``: passes, ``UNMASK_TIME`` 122, 96 and 36
+   * - R3-4
+     - A queue emptied by a word that is then taken back rejoins its list with a full quantum as deficit, so it
+       gains up to one quantum at each such pause: 4.5 quanta after the fourth pause.
+     - high
+     - *Open*: the removal drops the deficit that the returned word needs.
+     - ``+case=emptied_return``: *open*, ``dwrr_pause_bound`` at edge 1618
+   * - R3-5
+     - (a) A kept queue that had left its list rejoins at the tail, so the queues rotated past it lose or gain a
+       visit. (b) A closing word of an emptied ``round_end`` queue comes back, the round steps back but
+       ``round_end`` does not, and its list-mates get two visits in one round.
+     - high
+     - (b) The oldest closing word returned in a pause sets ``round_end`` back to its queue. (a) *Open*, with
+       R3-4.
+     - ``+case=round_end_return``: *open*, ``list_rotation`` and ``dwrr_bound``; the case also shows an idle
+       grant cycle in six while four bank-0 queues fill, before any pause
+
+
+The review's minor points were settled in the plan documents as follows. A taken-back word always replaces a kept
+queue that a refund set (M1, as built). A queue belongs to a class by its configured class while its state is in
+QS and by its engine's class while it is an engine's head (M2); a class rewritten on a backlogged queue is not
+covered by a bench case. The class hold includes ``xoff``, the flush state and the take-back state directly, so only
+the advance at the edge where ``xoff`` rises remains, and the round step covers it (M5). The unmask bound is stated
+for any set of parked queues while other classes keep granting from the same banks (M6). A fetched parked word can
+carry ``last``, ``reserved`` drops a word when it enters the grant register, and PARKED reads the registered level
+of ``xoff`` (M7). The take-back buffer bound of the bank's plan and the statement of the arbiter's plan that
+picked words lie at most three rounds behind the current round (M3, M4) still read as the review found them. The
+review's trace of M4 breaks no rule, and M3 follows R3-1; both stand open as text faults.
