@@ -333,28 +333,30 @@ TT     +258.8 ps      +28.7 ps
 FF     +343.8 ps      +17.3 ps
 ====== ============== ==============
 
-The target is being extended with parasitics for each corner, a file of the three rule counts, a list of the views
-and a check of the timing models. Their files will be filled in here from the build that adds them.
+The target also writes the three rule counts read from the final database (``rule_counts.txt``), a list of the
+views with corner, mode and use (``VIEWS.rst``), and a comparison of every arc of each timing model with the routed
+block's own timing at the same corner (``timing_model_SS.rpt``, ``_TT``, ``_FF``). The kit's extraction rules hold
+one RC corner, so one SPEF serves the SS, TT and FF timing, and the three models were computed on it.
 
-.. list-table:: Views being added (to be filled from the build)
-   :header-rows: 1
-   :widths: 30 30 40
+The comparison reads the final database, its parasitics and the functional constraints without the input drivers,
+with clock uncertainty and port delays set to zero, and fails beyond 5 ps on any arc. That is below the 8 ps hold
+uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it cannot hide a hold miss that the
+margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
+constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
+delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
+that arc, and only that one, fail. Figures on the final database of run 15:
 
-   * - View
-     - Files
-     - Content
-   * - parasitics by corner
-     - to be filled
-     - one extraction for each corner
-   * - rule counts
-     - to be filled
-     - clock trunk layers, padding and reserved tracks on the final database
-   * - list of views
-     - to be filled
-     - the views built
-   * - timing-model check
-     - to be filled
-     - a check of the timing models
+====== ============= =============================== ======================================= ======
+Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference        Failed
+====== ============= =============================== ======================================= ======
+SS     1,032         0.0 ps (764 arcs)               0.8 ps (``enq_ready``, max, rise)       0
+TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[4]``, max, rise) 0
+FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[8]``, max, fall) 0
+====== ============= =============================== ======================================= ======
+
+The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
+``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes
+on run 15 (two jobs of four threads), most of it in the comparison.
 
 Estimates and what was not measured
 -----------------------------------
