@@ -346,13 +346,13 @@ constraints' derates (0.95 early, 1.05 late), and the top must apply the same de
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
 that arc, and only that one, fail. Figures on the final database of run 15:
 
-====== ============= =============================== ======================================= ======
-Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference        Failed
-====== ============= =============================== ======================================= ======
-SS     1,032         0.0 ps (764 arcs)               0.8 ps (``enq_ready``, max, rise)       0
-TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[4]``, max, rise) 0
-FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[8]``, max, fall) 0
-====== ============= =============================== ======================================= ======
+====== ============= =============================== ========================================== ======
+Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
+====== ============= =============================== ========================================== ======
+SS     1,032         0.0 ps (764 arcs)               0.8 ps (``enq_ready``, max, rise)          0
+TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[4]``, max, rise)   0
+FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[8]``, max, fall)   0
+====== ============= =============================== ========================================== ======
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
 ``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes
