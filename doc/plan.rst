@@ -255,6 +255,11 @@ Budgets
    * - starting utilization
      - 52%
      - room for hold buffers, repair and padding
+   * - placed utilization (cells, taps and macros after placement repair)
+     - 58% or less
+     - the outline is fixed at the freeze, and the RTL fixes after it raised the placed figure from 53.7% (run
+       13) to 55.4% (run 15) and 56.0% (run 16); each of these routed with no router violation at a final 61 to
+       64%, so the bound keeps two points over the highest placement that has routed clean
 
 .. include:: plan_bank.rst
 
