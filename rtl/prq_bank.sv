@@ -269,24 +269,96 @@ module prq_bank
     config_seen_class <= config_class;
   end
 
-  // enqueue buffer
-  logic        enqueue_push;
-  logic        enqueue_pop;
-  logic [29:0] enqueue_head;
-  logic [2:0]  enqueue_count;
+  // enqueue buffer, oldest post in entry 0. a post leaves from the head by an
+  // ENQUEUE op, or from any entry when the second stage loads its queue as a
+  // head (pickup below); at most one leaves a cycle
+  localparam int POSTS = 4;
+
+  logic                  enqueue_push;
+  logic                  enqueue_pop;
+  logic [29:0]           enqueue_head;
+  logic [2:0]            enqueue_count;
+  logic [POSTS-1:0]      post_valid;
+  logic [POSTS-1:0]      post_leave;
+  logic [POSTS-1:0]      post_shift;
+  logic [POSTS-1:0]      post_kept;
+  logic [POSTS-1:0]      post_load;
+  logic [POSTS-1:0]      post_clock;
+  logic [29:0]           post_entry [POSTS];
+
+  logic                  pickup;
+  logic [POSTS-1:0]      pickup_match;
+  logic [POSTS-1:0]      pickup_slot;
+  logic [22:0]           pickup_bytes;
 
   assign enqueue_push = enqueue_valid & (enqueue_bank == BANK);
+  assign enqueue_head = post_entry[0];
+  assign post_leave = pickup ? pickup_slot : {{(POSTS-1){1'b0}}, enqueue_pop};
 
-  prq_bank_fifo #(.WIDTH(30), .DEPTH(4)) enqueue_buffer (
-    .clock     (clock),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .push      (enqueue_push),
-    .push_data ({enqueue_index, enqueue_bytes}),
-    .pop       (enqueue_pop),
-    .head_data (enqueue_head),
-    .count     (enqueue_count)
-  );
+  always_comb begin
+    for (int i = 0; i < POSTS; i++) begin
+      post_shift[i] = |(post_leave & POSTS'((2 << i) - 1));
+      post_kept[i] = post_shift[i] ? ((i < POSTS - 1) ? post_valid[(i + 1) % POSTS] : 1'b0) : post_valid[i];
+    end
+    post_load = enqueue_push ? ({post_kept[POSTS-2:0], 1'b1} & ~post_kept) : '0;
+    enqueue_count = '0;
+    for (int i = 0; i < POSTS; i++) begin
+      enqueue_count = enqueue_count + 3'(post_valid[i]);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      post_valid <= '0;
+    end else begin
+      post_valid <= post_kept | post_load;
+    end
+  end
+
+  for (genvar i = 0; i < POSTS; i++) begin : posts
+    logic [29:0] data;
+
+    prq_clock_gate gate (
+      .clock       (clock),
+      .enable      (post_load[i] | post_shift[i]),
+      .test_enable (scan_en),
+      .gated_clock (post_clock[i])
+    );
+
+    if (i < POSTS - 1) begin : moves
+      always_ff @(posedge post_clock[i]) begin
+        data <= post_load[i] ? {enqueue_index, enqueue_bytes} : post_entry[i+1];
+      end
+    end else begin : last
+      always_ff @(posedge post_clock[i]) begin
+        data <= {enqueue_index, enqueue_bytes};
+      end
+    end
+
+    assign post_entry[i] = data;
+  end
+
+  // a post to the queue that the second stage loads as a head goes into the
+  // engine with the load and needs no op; the oldest such post goes first
+  always_comb begin
+    pickup_slot = '0;
+    pickup_bytes = '0;
+    for (int i = POSTS - 1; i >= 0; i--) begin
+      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index);
+      if (pickup_match[i]) begin
+        pickup_slot = '0;
+        pickup_slot[i] = 1'b1;
+        pickup_bytes = post_entry[i][22:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(enqueue_push && post_kept == '1)) else $error("enqueue buffer overflow");
+      assert (!(enqueue_pop && (pickup || post_valid == '0))) else $error("enqueue buffer underflow");
+    end
+  end
 
   // taken-back words: undo bits, index, class, bytes, left
   logic        back_pop;
@@ -696,6 +768,7 @@ module prq_bank
   logic       config_served;
   logic       config_request;
   logic       enqueue_aged;
+  logic       post_waiting;
   logic       config_aged;
 
   logic reserve;
@@ -703,7 +776,9 @@ module prq_bank
   logic room_two_free;
 
   // an aged post or a taken-back word blocked on room stops every other pushing op
-  assign reserve = ((enqueue_count != '0) & enqueue_aged | (back_count != '0)) & ~room_two;
+  // the buffer gives up one post a cycle, so a pickup holds back the ENQUEUE op
+  assign post_waiting = (enqueue_count != '0) & ~pickup;
+  assign reserve = (post_waiting & enqueue_aged | (back_count != '0)) & ~room_two;
   assign room_one_free = room_one & ~reserve;
   assign room_two_free = room_two & ~reserve;
 
@@ -782,6 +857,8 @@ module prq_bank
     end
     load_form = load_valid & serving[load_class] & ~s2_held & candidate_room[load_class] & round_ok[load_class];
   end
+
+  assign pickup = load_valid & (|pickup_match);
 
   // continuation of a drain or walk in the cycle after its step
   logic drain_step_valid;
@@ -890,7 +967,7 @@ module prq_bank
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
       s1_index = config_seen_index;
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
-    end else if (enqueue_count != '0 && enqueue_aged && room_two && !service_turn) begin
+    end else if (post_waiting && enqueue_aged && room_two && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
@@ -936,7 +1013,7 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
-    end else if (enqueue_count != '0 && room_two_free) begin
+    end else if (post_waiting && room_two_free) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
@@ -989,7 +1066,7 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || enqueue_count == '0) begin
+      if (enqueue_pop || pickup_slot[0] & pickup || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
@@ -1031,6 +1108,8 @@ module prq_bank
   logic [20:0] form_left;
   logic [28:0] post_sum;
   logic [28:0] backlog_in [8];
+  logic [29:0] pickup_sum;
+  logic [28:0] load_backlog;
 
   // a post to a head that forms in the same cycle: the word is cut from the
   // backlog as it was, and the register takes the post as well
@@ -1041,6 +1120,11 @@ module prq_bank
       backlog_in[k] = post_hit[k] ? post_sum : engine_backlog[k];
     end
   end
+
+  // a post picked up with a load is likewise left out of the loaded head's
+  // first word and added to its register
+  assign pickup_sum = backlog_add(qs_backlog, pickup_bytes);
+  assign load_backlog = pickup ? pickup_sum[28:0] : qs_backlog;
 
   always_comb begin
     form_engine = |form_pick;
@@ -1062,7 +1146,7 @@ module prq_bank
     form_bytes = (form_backlog[28:12] != '0) ? 13'd4096 : {1'b0, form_backlog[11:0]};
     form_deficit_after = form_deficit - {3'd0, form_bytes};
     form_backlog_after = form_backlog - {16'd0, form_bytes};
-    form_backlog_posted = (load_form ? qs_backlog : backlog_in[form_class]) - {16'd0, form_bytes};
+    form_backlog_posted = (load_form ? load_backlog : backlog_in[form_class]) - {16'd0, form_bytes};
     form_left = (form_backlog_after[28:21] != '0) ? LEFT_MAX : form_backlog_after[20:0];
   end
 
@@ -1603,13 +1687,14 @@ module prq_bank
     if (load_valid) begin
       engine_valid_next[load_class] = 1'b1;
       s2_record.deficit = qs_deficit;
-      s2_record.backlog = qs_backlog;
+      s2_record.backlog = load_backlog;
       s2_record.quantum = qs_quantum;
       s2_record.link = load_link;
       s2_write = 1'b1;
       engine_held_next[load_class] = s2_held;
       engine_ending_next[load_class] = ~s2_held & ~covers(qs_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
+      saturated = saturated | (pickup & pickup_sum[29]);
     end
 
     // form a word, from the loaded head or from the engine's registers
@@ -1973,7 +2058,7 @@ module prq_bank
       init_busy <= 1'b1;
       saturated_event <= 1'b0;
     end else begin
-      enqueue_credit <= enqueue_pop;
+      enqueue_credit <= enqueue_pop | pickup;
       config_done <= config_done_next;
       parked_count <= parked_count + 8'(parked_up) - 8'(parked_down);
       resume_busy <= |xon_busy;
