@@ -95,7 +95,7 @@ lists                      8x67    active head and tail, park head and tail, rou
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
-enqueue buffer             4x30    index and bytes
+enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x47    index, class, bytes, left and undo bits
 ========================== ======= ===================================================================================
 
@@ -178,8 +178,8 @@ the queue's state is at the second stage.
 ======== ============================== ========================= ============================================
 Op       Issued when                    Read                      Second stage
 ======== ============================== ========================= ============================================
-ENQUEUE  enqueue buffer not empty       QS at the queue           add to the engine, or rewrite the state, or
-                                                                  join (below)
+ENQUEUE  enqueue buffer not empty, no   QS at the queue           add to the engine, or rewrite the state, or
+         pickup                                                   join (below)
 BACK     take-back buffer not empty     QS at the queue           park the word, or refund it
 REFUND   class in PARK with candidates  QS at the queue           refund the FIFO head's bytes
 END      visit over, class in RUN       QS at the head's link     rotation or removal, load the next head
@@ -195,6 +195,14 @@ A join rewrites the whole dynamic state of an IDLE queue: deficit equal to its q
 bytes brought in. The class is taken from the queue's QS configuration. A post joins the active list's tail when the
 class is in RUN and the park list's tail otherwise (membership PARKED). A refund or a parked word joins the active
 list's tail in every mode, and a class that is not in RUN parks it with its drain.
+
+A post can also reach its queue without an op. When the second stage loads a head (an END or a LOAD that passes
+its check) and the enqueue buffer holds a post to that queue, the oldest such post leaves the buffer and goes into
+the engine with the load (a pickup). It is then a deposit into a held head. The buffer keeps its posts in arrival
+order and closes the gap that a pickup leaves, so posts to one queue still apply in the order taken. One post
+leaves the buffer a cycle at most, so no ENQUEUE op is issued in a cycle with a pickup, and the pickup returns the
+intake's credit as an ENQUEUE does. The match compares the buffer's indices with the second-stage index, and the
+load check reads flops only.
 
 A DRAIN step reads the link of the queue it moves, and that link is the address of the next DRAIN step in the next
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
@@ -271,6 +279,7 @@ word inside a visit, rotation of a lone queue
 visit end, rotation                           1       1 state
 visit end, removal                            1       1 link
 post or refund to a head held in an engine    1
+post picked up with a load
 post or refund to a queue in QS               1       1 state
 post to an IDLE queue, class in RUN           1       2
 post to an IDLE queue, class not in RUN       1       1 state          1 link
@@ -315,6 +324,8 @@ rotation of a two-queue list                   the written-back state of the old
 removal leaving one queue                      the loaded head's link is set to itself with the tail write
 post in the cycle an engine forms              segment and left from the backlog before the post, the
                                                register from the backlog with the post
+post picked up with a load                     the same: the first word is cut from the read backlog, and
+                                               the engine's register takes the post as well
 refund in the cycle an engine forms            no word is formed by that engine in that cycle
 two second-stage updates of one list           impossible, one op a cycle commits
 first-stage choice made on old state           checked again at the second stage, dropped if stale
@@ -468,6 +479,14 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
 visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
 
+Posts to the queues of a list that is being served mostly need no port cycle. With one-segment visits every cycle
+loads a head, and a post to one of the list's queues waits in the buffer until its queue is loaded, at most as
+many cycles as the list has queues, unless it ages first. An aged post whose queue is not loaded in time still
+takes an ENQUEUE op. Without pickups, a bank whose posts all went to the four queues of its list took an aged post
+every third cycle and formed two words in three cycles. A class whose other bank holds one queue needs four words
+in five cycles from such a bank, because that bank gives one word a round, so one grant cycle in six was idle
+while the intake drained (the testbench record of run 03, idle grant cycles while one bank fills).
+
 The unmask bound follows from the walk's share. A bank walks at most 128 queues. Beside visit ends of other
 classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
 the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
@@ -490,6 +509,15 @@ address from the second-stage register and not from this path. Row 1a changes on
 Its term is the OR of the service wants with a flop, and no read data input moves to a later place in the chain,
 so the walk loop keeps its depth, and the select path gains about three gate levels that settle before the read
 data.
+
+The pickup adds no term to the read address. Its match (four 7-bit compares of buffer flops with the
+second-stage index, ANDed with the load check) starts from flops and settles early, and it enters the first stage
+only through the ENQUEUE rows and the room hold, beside the enqueue count. Two paths grow. The loaded head's
+backlog register now takes the read backlog plus the post, less the first word's bytes, which puts a 29-bit adder
+after the read data and its forwarding multiplexers, ahead of the subtraction that was there (the same add that a
+held head has from registers). This path ends in the engine registers and is not a loop. The first stage's
+ENQUEUE decision, which is as late as the predicted END, now also drives the buffer's shift selects and its four
+clock-gate enables instead of a read pointer, about two gate levels more and a larger fanout into flops.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
