@@ -338,21 +338,6 @@ module prq_bank
     assign post_entry[i] = data;
   end
 
-  // a post to the queue that the second stage loads as a head goes into the
-  // engine with the load and needs no op; the oldest such post goes first
-  always_comb begin
-    pickup_slot = '0;
-    pickup_bytes = '0;
-    for (int i = POSTS - 1; i >= 0; i--) begin
-      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index);
-      if (pickup_match[i]) begin
-        pickup_slot = '0;
-        pickup_slot[i] = 1'b1;
-        pickup_bytes = post_entry[i][22:0];
-      end
-    end
-  end
-
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(enqueue_push && post_kept == '1)) else $error("enqueue buffer overflow");
@@ -856,6 +841,21 @@ module prq_bank
       load_valid = 1'b1;
     end
     load_form = load_valid & serving[load_class] & ~s2_held & candidate_room[load_class] & round_ok[load_class];
+  end
+
+  // a post to the queue that the second stage loads as a head goes into the
+  // engine with the load and needs no op; the oldest such post goes first
+  always_comb begin
+    pickup_slot = '0;
+    pickup_bytes = '0;
+    for (int i = POSTS - 1; i >= 0; i--) begin
+      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index);
+      if (pickup_match[i]) begin
+        pickup_slot = '0;
+        pickup_slot[i] = 1'b1;
+        pickup_bytes = post_entry[i][22:0];
+      end
+    end
   end
 
   assign pickup = load_valid & (|pickup_match);
