@@ -269,9 +269,11 @@ module prq_bank
     config_seen_class <= config_class;
   end
 
-  // enqueue buffer, oldest post in entry 0. a post leaves from the head by an
-  // ENQUEUE op, or from any entry when the second stage loads its queue as a
-  // head (pickup below); at most one leaves a cycle
+  // enqueue buffer, oldest post in entry 0. a post leaves from the head when
+  // its ENQUEUE op is in the second stage, or from any entry when the second
+  // stage loads its queue as a head (pickup below), so one leaves a cycle at
+  // most. the late first-stage choice only moves the head the first stage sees,
+  // which keeps it off the buffer's shift selects and clock gates
   localparam int POSTS = 4;
 
   logic                  enqueue_push;
@@ -279,6 +281,7 @@ module prq_bank
   logic [29:0]           enqueue_head;
   logic [2:0]            enqueue_count;
   logic [POSTS-1:0]      post_valid;
+  logic                  post_leaving;
   logic [POSTS-1:0]      post_leave;
   logic [POSTS-1:0]      post_shift;
   logic [POSTS-1:0]      post_kept;
@@ -292,8 +295,8 @@ module prq_bank
   logic [22:0]           pickup_bytes;
 
   assign enqueue_push = enqueue_valid & (enqueue_bank == BANK);
-  assign enqueue_head = post_entry[0];
-  assign post_leave = pickup ? pickup_slot : {{(POSTS-1){1'b0}}, enqueue_pop};
+  assign enqueue_head = post_leaving ? post_entry[1] : post_entry[0];
+  assign post_leave = pickup ? pickup_slot : {{(POSTS-1){1'b0}}, post_leaving};
 
   always_comb begin
     for (int i = 0; i < POSTS; i++) begin
@@ -305,6 +308,7 @@ module prq_bank
     for (int i = 0; i < POSTS; i++) begin
       enqueue_count = enqueue_count + 3'(post_valid[i]);
     end
+    enqueue_count = enqueue_count - 3'(post_leaving);
   end
 
   always_ff @(posedge clock) begin
@@ -341,7 +345,7 @@ module prq_bank
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(enqueue_push && post_kept == '1)) else $error("enqueue buffer overflow");
-      assert (!(enqueue_pop && (pickup || post_valid == '0))) else $error("enqueue buffer underflow");
+      assert (!(enqueue_pop && (pickup || enqueue_count == '0))) else $error("enqueue buffer underflow");
     end
   end
 
@@ -849,7 +853,7 @@ module prq_bank
     pickup_slot = '0;
     pickup_bytes = '0;
     for (int i = POSTS - 1; i >= 0; i--) begin
-      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index);
+      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0);
       if (pickup_match[i]) begin
         pickup_slot = '0;
         pickup_slot[i] = 1'b1;
@@ -859,6 +863,7 @@ module prq_bank
   end
 
   assign pickup = load_valid & (|pickup_match);
+  assign post_leaving = s2_valid & (s2_kind == OP_ENQUEUE);
 
   // continuation of a drain or walk in the cycle after its step
   logic drain_step_valid;
