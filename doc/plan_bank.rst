@@ -199,10 +199,12 @@ list's tail in every mode, and a class that is not in RUN parks it with its drai
 A post can also reach its queue without an op. When the second stage loads a head (an END or a LOAD that passes
 its check) and the enqueue buffer holds a post to that queue, the oldest such post leaves the buffer and goes into
 the engine with the load (a pickup). It is then a deposit into a held head. The buffer keeps its posts in arrival
-order and closes the gap that a pickup leaves, so posts to one queue still apply in the order taken. One post
-leaves the buffer a cycle at most, so no ENQUEUE op is issued in a cycle with a pickup, and the pickup returns the
-intake's credit as an ENQUEUE does. The match compares the buffer's indices with the second-stage index, and the
-load check reads flops only.
+order and closes the gap that a pickup leaves, so posts to one queue still apply in the order taken. An ENQUEUE
+op takes its post out of the buffer when it reaches the second stage, and the first stage sees the next entry as
+the head meanwhile. A pickup and an ENQUEUE in the second stage exclude each other, so one post leaves a cycle.
+No ENQUEUE op is issued in a cycle with a pickup, since the pickup may take the head. The credit goes back to the
+intake when the op is issued or the post picked up. The match compares the buffer's indices with the second-stage
+index, and the load check reads flops only.
 
 A DRAIN step reads the link of the queue it moves, and that link is the address of the next DRAIN step in the next
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
@@ -515,9 +517,10 @@ second-stage index, ANDed with the load check) starts from flops and settles ear
 only through the ENQUEUE rows and the room hold, beside the enqueue count. Two paths grow. The loaded head's
 backlog register now takes the read backlog plus the post, less the first word's bytes, which puts a 29-bit adder
 after the read data and its forwarding multiplexers, ahead of the subtraction that was there (the same add that a
-held head has from registers). This path ends in the engine registers and is not a loop. The first stage's
-ENQUEUE decision, which is as late as the predicted END, now also drives the buffer's shift selects and its four
-clock-gate enables instead of a read pointer, about two gate levels more and a larger fanout into flops.
+held head has from registers). This path ends in the engine registers and is not a loop. The buffer's shift
+selects and clock-gate enables come from the pickup and the second-stage op, both flops. A first form that removed
+the post on the first stage's ENQUEUE decision, which is as late as the predicted END, put the buffer entries
+among the bank's longest register paths in the synthesis estimate.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
