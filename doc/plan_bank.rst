@@ -514,10 +514,11 @@ data.
 
 The pickup adds no term to the read address. Its match (four 7-bit compares of buffer flops with the
 second-stage index, ANDed with the load check) starts from flops and settles early, and it enters the first stage
-only through the ENQUEUE rows and the room hold, beside the enqueue count. Two paths grow. The loaded head's
+only through the ENQUEUE rows and the room hold, beside the enqueue count. One path grows. The loaded head's
 backlog register now takes the read backlog plus the post, less the first word's bytes, which puts a 29-bit adder
 after the read data and its forwarding multiplexers, ahead of the subtraction that was there (the same add that a
-held head has from registers). This path ends in the engine registers and is not a loop. The buffer's shift
+held head has from registers). This path ends in the engine registers and is not a loop. The credit flop takes
+the pickup through one OR beside the first stage's ENQUEUE choice. The buffer's shift
 selects and clock-gate enables come from the pickup and the second-stage op, both flops. A first form that removed
 the post on the first stage's ENQUEUE decision, which is as late as the predicted END, put the buffer entries
 among the bank's longest register paths in the synthesis estimate.
