@@ -344,11 +344,6 @@ module prq_bank
   logic [7:0]       engine_held;
   logic [7:0]       engine_ending;
   logic [7:0]       engine_closing;
-  logic [7:0]       engine_empty;
-  logic [7:0][3:0]  empty_picks;
-  logic [7:0]       empty_settled;
-  logic [7:0]       empty_passed;
-  logic [7:0]       round_words;
 
   // lists, rounds and modes
   logic [7:0]       active_valid;
@@ -777,8 +772,7 @@ module prq_bank
     if (s2_valid && s2_kind == OP_END && engine_valid[s2_class] && engine_ending[s2_class] &&
         !engine_alone[s2_class] && s2_index == engine_link[s2_class]) begin
       load_valid = 1'b1;
-      if (engine_backlog[s2_class] == '0 && engine_empty[s2_class] && empty_settled[s2_class] &&
-          active_tail[s2_class] == s2_index) begin
+      if (engine_backlog[s2_class] == '0 && active_tail[s2_class] == s2_index) begin
         load_link = s2_index;
       end
     end
@@ -1085,7 +1079,6 @@ module prq_bank
   logic [7:0]       engine_held_next;
   logic [7:0]       engine_ending_next;
   logic [7:0]       engine_closing_next;
-  logic [7:0]       engine_empty_next;
   logic [7:0]       active_valid_next;
   logic [7:0]       park_valid_next;
   logic [7:0]       owe_last_next;
@@ -1140,7 +1133,6 @@ module prq_bank
     logic              join_park;
     logic              join_held;
     logic [28:0]       join_backlog;
-    logic [15:0]       join_deficit;
     logic              refund;
     logic [22:0]       amount;
     logic              park_word;
@@ -1166,7 +1158,6 @@ module prq_bank
     engine_held_next = engine_held;
     engine_ending_next = engine_ending;
     engine_closing_next = engine_closing;
-    engine_empty_next = engine_empty;
     active_valid_next = active_valid;
     park_valid_next = park_valid;
     owe_last_next = owe_last;
@@ -1218,7 +1209,6 @@ module prq_bank
     join_park = 1'b0;
     join_held = 1'b0;
     join_backlog = '0;
-    join_deficit = '0;
     refund = 1'b0;
     amount = s2_bytes;
     park_word = 1'b0;
@@ -1283,8 +1273,8 @@ module prq_bank
     // quantum its visit end added, unless that end is still pending, and the
     // round it closed or the owed end it paid
     if (s2_valid && (s2_kind == OP_BACK || s2_kind == OP_REFUND)) begin
-      if (s2_undo[UNDO_ENDED]) begin
-        if (hold_any && engine_ending[hold_class] && !engine_empty[hold_class]) begin
+      if (s2_undo[UNDO_ENDED] && !joining) begin
+        if (hold_any && engine_ending[hold_class]) begin
           engine_ending_next[hold_class] = 1'b0;
           engine_closing_next[hold_class] = 1'b0;
         end else begin
@@ -1293,12 +1283,6 @@ module prq_bank
       end
       undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class) &
                    ~(joining & ~active_valid[d] & ~park_valid[d] & (candidate_count[d] == '0));
-    end
-
-    // bytes or a parked word give an empty head its visit back
-    if (s2_queue_op && hold_any && engine_empty[hold_class]) begin
-      engine_ending_next[hold_class] = 1'b0;
-      engine_empty_next[hold_class] = 1'b0;
     end
 
     // a parking engine sums its returns modulo 2^16, because the candidates
@@ -1375,11 +1359,8 @@ module prq_bank
       end
     end
 
-    // a join rewrites the whole dynamic state of the queue. a returned word
-    // finds in QS the state that its queue's last visit end wrote, so its
-    // visit is reopened as on a queue that never left
+    // a join rewrites the whole dynamic state of the queue
     if (joining) begin
-      join_deficit = (s2_kind == OP_ENQUEUE) ? quantum_bytes(qs_quantum) : resident_deficit;
       member_write = 1'b1;
       member_write_held = join_held;
       push_first = 1'b1;
@@ -1389,7 +1370,7 @@ module prq_bank
         member_write_state = MEMBER_PARKED;
         parked_up = 1'b1;
         push_first_groups = GROUP_STATE;
-        push_first_data = state_word(join_deficit, join_backlog, '0);
+        push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, '0);
         if (park_valid[d]) begin
           pk_request = 1'b1;
           pk_request_address = s2_current.last_parked;
@@ -1411,7 +1392,7 @@ module prq_bank
         member_write_state = MEMBER_ACTIVE;
         push_first_groups = GROUP_STATE | GROUP_LINK;
         if (active_valid[d]) begin
-          push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
+          push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_current.head);
           push_second = 1'b1;
           push_second_address = s2_current.tail;
           push_second_groups = GROUP_LINK;
@@ -1420,7 +1401,7 @@ module prq_bank
             s2_record.link = s2_index;
           end
         end else begin
-          push_first_data = state_word(join_deficit, join_backlog, s2_index);
+          push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_index);
           s2_record.head = s2_index;
           active_valid_next[d] = 1'b1;
           // a list whose last queue left with words still in the fifo keeps
@@ -1443,18 +1424,12 @@ module prq_bank
         OP_END: begin
           if (engine_valid[c] && engine_ending[c]) begin
             is_round_end = head == s2_current.last_of_round;
-            // an empty visit owes a round end only for a round that has words
-            if (is_round_end && !engine_closing[c] && !(engine_empty[c] && !round_words[c])) begin
+            if (is_round_end && !engine_closing[c]) begin
               owe_last_next[c] = 1'b1;
             end
             engine_ending_next[c] = 1'b0;
             engine_closing_next[c] = 1'b0;
-            rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
-            // a queue emptied by its word stays on the list, since the word
-            // can still come back, and leaves at a later empty visit once the
-            // word is surely granted. a lone queue leaves at once and writes
-            // its state for that word
-            if (s2_current.backlog == '0 && (engine_empty[c] & empty_settled[c] || head == tail)) begin
+            if (s2_current.backlog == '0) begin
               member_write = 1'b1;
               member_write_index = head;
               member_write_state = MEMBER_IDLE;
@@ -1462,12 +1437,6 @@ module prq_bank
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
-                if (!engine_empty[c]) begin
-                  push_first = 1'b1;
-                  push_first_address = head;
-                  push_first_groups = GROUP_STATE;
-                  push_first_data = state_word(rotated, '0, '0);
-                end
               end else begin
                 push_first = 1'b1;
                 push_first_address = tail;
@@ -1483,24 +1452,17 @@ module prq_bank
                 end
               end
             end else begin
+              rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
               s2_write = 1'b1;
               if (head == tail) begin
                 s2_record.deficit = rotated;
               end else begin
-                // an empty visit passes with the state in QS as it is
-                if (!engine_empty[c]) begin
-                  push_first = 1'b1;
-                  push_first_address = head;
-                  push_first_groups = GROUP_STATE;
-                  push_first_data = state_word(rotated, s2_current.backlog, '0);
-                end
+                push_first = 1'b1;
+                push_first_address = head;
+                push_first_groups = GROUP_STATE;
+                push_first_data = state_word(rotated, s2_current.backlog, '0);
                 s2_record.head = next_head;
                 s2_record.tail = head;
-                // an emptied round_end hands its role to the queue ahead, as a
-                // removal would; its closing word takes it back if it returns
-                if (is_round_end && s2_current.backlog == '0) begin
-                  s2_record.last_of_round = tail;
-                end
                 if (!load_valid) begin
                   engine_valid_next[c] = 1'b0;
                 end
@@ -1555,33 +1517,19 @@ module prq_bank
         OP_DRAIN: begin
           if (drain_step_valid) begin
             member_write = 1'b1;
+            member_write_state = MEMBER_PARKED;
+            parked_up = 1'b1;
             s2_write = 1'b1;
-            if (qs_backlog == '0 && !s2_held) begin
-              // every word is back by now, so an emptied queue leaves here. its
-              // round end passes to the queue ahead, and is owed when no queue
-              // of the round is left ahead of it
-              member_write_state = MEMBER_IDLE;
-              member_write_held = 1'b0;
-              if (s2_index == s2_current.last_of_round) begin
-                s2_record.last_of_round = park_valid[c] ? s2_current.last_parked : tail;
-                if (!park_valid[c] && !reopen_valid[c]) begin
-                  owe_last_next[c] = 1'b1;
-                end
-              end
+            if (park_valid[c]) begin
+              pk_request = 1'b1;
+              pk_request_address = s2_current.last_parked;
+              pk_request_link = 1'b1;
+              pk_request_data[PK_LINK_LSB +: PK_LINK_WIDTH] = s2_index;
             end else begin
-              member_write_state = MEMBER_PARKED;
-              parked_up = 1'b1;
-              if (park_valid[c]) begin
-                pk_request = 1'b1;
-                pk_request_address = s2_current.last_parked;
-                pk_request_link = 1'b1;
-                pk_request_data[PK_LINK_LSB +: PK_LINK_WIDTH] = s2_index;
-              end else begin
-                s2_record.first_parked = s2_index;
-                park_valid_next[c] = 1'b1;
-              end
-              s2_record.last_parked = s2_index;
+              s2_record.first_parked = s2_index;
+              park_valid_next[c] = 1'b1;
             end
+            s2_record.last_parked = s2_index;
             if (s2_index == tail) begin
               active_valid_next[c] = 1'b0;
               mode_next[c] = MODE_PARKED;
@@ -1662,7 +1610,6 @@ module prq_bank
       engine_held_next[load_class] = s2_held;
       engine_ending_next[load_class] = ~s2_held & ~covers(qs_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
-      engine_empty_next[load_class] = ~s2_held & (qs_backlog == '0);
     end
 
     // form a word, from the loaded head or from the engine's registers
@@ -1771,7 +1718,6 @@ module prq_bank
       engine_held <= '0;
       engine_ending <= '0;
       engine_closing <= '0;
-      engine_empty <= '0;
       active_valid <= '0;
       park_valid <= '0;
       owe_last <= '0;
@@ -1784,7 +1730,6 @@ module prq_bank
       engine_held <= engine_held_next;
       engine_ending <= engine_ending_next;
       engine_closing <= engine_closing_next;
-      engine_empty <= engine_empty_next;
       active_valid <= active_valid_next;
       park_valid <= park_valid_next;
       owe_last <= owe_last_next;
@@ -1850,62 +1795,6 @@ module prq_bank
       if (reopen_meet && s2_class == 3'(k)) begin
         reopen_tail[k] <= active_tail[k];
       end
-    end
-  end
-
-  // picks of the class since a word emptied its queue. the output stage and
-  // the grant register hold nine words at most and grant a class in order, and
-  // three candidates at most go ahead of the word, so after 13 picks it has
-  // been granted and cannot come back
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      empty_picks <= '1;
-    end else begin
-      for (int k = 0; k < CLASSES; k++) begin
-        if (candidate_push[k] && (form_try ? form_backlog_after == '0 : engine_backlog[k] == '0)) begin
-          empty_picks[k] <= '0;
-        end else if (pick_pop[k] && !empty_settled[k]) begin
-          empty_picks[k] <= empty_picks[k] + 4'd1;
-        end
-      end
-    end
-  end
-
-  // the list's round has words that did not close it
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      round_words <= '0;
-    end else begin
-      for (int k = 0; k < CLASSES; k++) begin
-        if (candidate_push[k]) begin
-          round_words[k] <= ~candidate_last;
-        end else if (returned_word && s2_class == 3'(k)) begin
-          round_words[k] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // a list of empty queues with no word to pick stops passing them after one
-  // pass, since no pick will count up while it does
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      empty_passed <= '0;
-    end else begin
-      for (int k = 0; k < CLASSES; k++) begin
-        if (candidate_push[k]) begin
-          empty_passed[k] <= 1'b0;
-        end else if (s2_valid && s2_kind == OP_END && s2_class == 3'(k) && engine_valid[k] && engine_ending[k] &&
-                     engine_empty[k] && engine_backlog[k] == '0) begin
-          empty_passed[k] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < CLASSES; k++) begin
-      empty_settled[k] = (empty_picks[k] == 4'd15) | empty_passed[k];
     end
   end
 
