@@ -197,7 +197,9 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
      - A queue emptied by a word that is then taken back rejoins its list with a full quantum as deficit, so it
        gains up to one quantum at each such pause: 4.5 quanta after the fourth pause.
      - high
-     - *Open*: the removal drops the deficit that the returned word needs.
+     - *Open*: the removal drops the deficit that the returned word needs. A first attempt kept emptied queues on
+       their lists; it passed this case and R3-5 (a) but hung two runs on an owed round end with no queue left to
+       carry it, and was taken back (testbench record of run 03, section "Emptied queues kept on their lists").
      - ``+case=emptied_return``: *open*, ``dwrr_pause_bound`` at edge 1618
    * - R3-5
      - (a) A kept queue that had left its list rejoins at the tail, so the queues rotated past it lose or gain a
@@ -206,8 +208,10 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
      - high
      - (b) The oldest closing word returned in a pause sets ``round_end`` back to its queue. (a) *Open*, with
        R3-4.
-     - ``+case=round_end_return``: *open*, ``list_rotation`` and ``dwrr_bound``; the case also shows an idle
-       grant cycle in six while four bank-0 queues fill, before any pause
+     - ``+case=round_end_return``: *open*, passes with no simulator seed and fails with seed 1 (``list_rotation``
+       at edge 5263); its idle grant cycle in six while four bank-0 queues fill, before any pause, is closed by a
+       bank that applies a buffered post to the head it loads (testbench record of run 03, section "Idle grant
+       cycles while one bank fills")
 
 
 The review's minor points were settled in the plan documents as follows. A taken-back word always replaces a kept
