@@ -168,3 +168,23 @@ one whose files made the run.
      - 0 (router)
      - 32,093
      - 15_fixed_rtl_layout.rst
+   * - 16
+     - a25c7bf
+     - final views of the RTL with the review fixes S1, S2, S3 and S5 (b) and the dwrr_banks scheduler fix
+     - +1.7 (placed), +23.3 (final)
+     - 0
+     - +16.4 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,668
+     - 16_review_fixes_layout.rst
+   * - 17
+     - e56634e
+     - final views of the RTL with the post pickup at a head load
+     - -21.0 (placed), +21.2 (final)
+     - 0
+     - +17.8 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,770
+     - 17_post_pickup_layout.rst
