@@ -28,8 +28,8 @@ scan shift, final netlist     PASS, 16 chains             PASS, 16 chains
 
 The worst final setup path runs from bank 5's second-stage index into the read address of its QS register file,
 as in the runs before, so the pickup's adder into the engine registers does not set the clock. The SLVT share rose
-to 27.1%, 0.9 points inside the limit: repair bought the new paths with faster cells, and the next RTL change that
-adds depth to the bank will need its margin watched here first.
+to 27.1%, 0.9 points inside the limit. Which paths took the extra SLVT cells was not traced, and the next RTL change
+that adds depth to the bank needs this margin checked first.
 
 Not run on run 17: the whole sign-off run and the hand-off views. The RTL still fails three cases of
 ``design_review``: S1 case c (``post_storm``), S4 (``emptied_return``) and S5 case a (``round_end_return`` with
