@@ -80,7 +80,8 @@ spare       63        never written
 =========== ========= ===================================================================================
 PK field    Bits      Written
 =========== ========= ===================================================================================
-word        47:0      the first word taken back for the queue, as it came back
+word        47:0      the first word taken back for the queue, as it came back, or for an IDLE queue the
+                      deficit left by its removal (bits 15:0)
 link        54:48     the next queue of the park list
 =========== ========= ===================================================================================
 
@@ -130,7 +131,8 @@ When the visit is over, one of three things follows.
   engine in the same cycle and the queue keeps the head. No port is used.
 * Otherwise the visit ends with an END op on the port scheduler (below). END reads QS at the head's link, the next
   head. A rotation writes the old head's state back with the quantum added and makes it the tail. A removal marks
-  the old head IDLE, drops its state and writes the tail's link to the next head. The next head is loaded from the
+  the old head IDLE, writes the tail's link to the next head and writes the deficit that a rotation would have
+  left (deficit plus quantum) into the old head's PK word. The next head is loaded from the
   read data, and its first word is formed from that data in the same cycle.
 * When the engine that forms a word in this cycle will end its visit with it, the scheduler may issue its END in
   the same cycle (a predicted end), so the next head forms a word in the following cycle and a visit change costs
@@ -279,14 +281,14 @@ Event                                         QS read QS write PK read PK write
 ============================================= ======= ======== ======= ========
 word inside a visit, rotation of a lone queue
 visit end, rotation                           1       1 state
-visit end, removal                            1       1 link
+visit end, removal                            1       1 link           1 word
 post or refund to a head held in an engine    1
 post picked up with a load
 post or refund to a queue in QS               1       1 state
 post to an IDLE queue, class in RUN           1       2
 post to an IDLE queue, class not in RUN       1       1 state          1 link
-refund to an IDLE queue                       1       2
-parked word to an IDLE queue                  1       2                1 word
+refund to an IDLE queue                       1       2        1
+parked word to an IDLE queue                  1       2        1       1 word
 parked word to a queue on a list              1                        1 word
 parked-word fetch                                              1
 drain step                                    1                        1 link
@@ -370,9 +372,21 @@ Take-back and refunds
 ~~~~~~~~~~~~~~~~~~~~~
 
 At a flush the class stops forming. Its candidates are younger than any word in flight, so they are refunded, one
-REFUND op each: bytes return to backlog and deficit of the queue's owner, and an IDLE queue joins with its quantum
-as deficit. A taken-back word is parked when its queue has no WORD_HELD and its configured class is the word's class:
-the word goes into PK and WORD_HELD is set; an IDLE queue joins with no backlog. Otherwise the word is refunded.
+REFUND op each: bytes return to backlog and deficit of the queue's owner. A taken-back word is parked when its
+queue has no WORD_HELD and its configured class is the word's class: the word goes into PK and WORD_HELD is set.
+Otherwise the word is refunded.
+
+A returned word whose queue is IDLE belongs to a queue that a removal took off its list while the word was still
+out. The queue joins the active tail with the deficit that the removal left in its PK word, plus the word's bytes
+for a refund, and the undo bits then apply as on a queue that had stayed on its list. A refund joins with the bytes
+as backlog and a parked word with no backlog. BACK and REFUND read PK at their queue for this, beside the QS read.
+With a join at the quantum instead, a queue emptied by a two-segment visit whose last word was taken back gained
+about one quantum at each pause, and the testbench's design_review run broke the DWRR bound at the fourth (case
+emptied_return).
+
+A post that joins such a queue before its word comes back joins with the quantum, as the interface specification's
+post table asks for an IDLE queue, and the returned word then takes that quantum out again through its ``ended``
+bit. No second quantum is added, but the deficit that the removal left is lost in this order.
 Because the arbiter returns words oldest first, the parked word is the queue's oldest word that was not granted,
 and every later one has gone back into the backlog. A queue whose class was changed while it had backlog gets its
 word refunded, which keeps its segments in order.
@@ -405,7 +419,7 @@ Bit         Set when the word was formed and           Undone when the word come
 =========== ========================================== ===========================================================
 ended       its visit ended with it                    the queue's quantum is taken from its deficit, or, if the
                                                        visit's END is still pending in the engine, the END is
-                                                       dropped; nothing for a queue that left its list
+                                                       dropped
 owed        it carried a round end that was owed       the list's round steps back and the end is owed again
 closed      it closed the round as ``round_end``'s     the list's round steps back, and for the oldest such word
             last word                                  of the pause ``round_end`` is set back to its queue
@@ -522,6 +536,11 @@ the pickup through one OR beside the first stage's ENQUEUE choice. The buffer's 
 selects and clock-gate enables come from the pickup and the second-stage op, both flops. A first form that removed
 the post on the first stage's ENQUEUE decision, which is as late as the predicted END, put the buffer entries
 among the bank's longest register paths in the synthesis estimate.
+
+The deficit kept for a removed queue adds no term to either read address. The removal's PK word write leaves the
+second stage through the PK write register, and BACK and REFUND add two terms to the PK read enable, which is
+decoded from the op beside the QS read enable. The PK word enters the second stage only as the deficit of a join,
+one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the

@@ -64,6 +64,9 @@ module prq_bank
   localparam int BACK_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
 
+  // deficit of a removed queue, kept in its PK word while it holds no parked word
+  localparam int PK_DEFICIT_LSB = 0;
+
   // what forming a word did beyond its bytes, undone when the word comes back
   localparam int UNDO_CLOSED = 0;
   localparam int UNDO_OWED = 1;
@@ -1044,7 +1047,8 @@ module prq_bank
                                       (s1_kind == OP_END) | (s1_kind == OP_LOAD) | (s1_kind == OP_DRAIN) |
                                       (s1_kind == OP_CONFIG_READ));
   assign qs_read_address = s1_index;
-  assign pk_read_enable = s1_valid & ((s1_kind == OP_FETCH) | (s1_kind == OP_WALK));
+  assign pk_read_enable = s1_valid & ((s1_kind == OP_FETCH) | (s1_kind == OP_WALK) | (s1_kind == OP_BACK) |
+                                      (s1_kind == OP_REFUND));
   assign pk_read_address = s1_index;
 
   always_ff @(posedge clock) begin
@@ -1222,6 +1226,7 @@ module prq_bank
     logic              join_park;
     logic              join_held;
     logic [28:0]       join_backlog;
+    logic [15:0]       join_deficit;
     logic              refund;
     logic [22:0]       amount;
     logic              park_word;
@@ -1305,7 +1310,7 @@ module prq_bank
     undo_round = 1'b0;
     held_quantum = quantum_bytes(s2_current.quantum);
     resident_quantum = quantum_bytes(qs_quantum);
-    resident_deficit = qs_deficit;
+    resident_deficit = (s2_member == MEMBER_IDLE) ? pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] : qs_deficit;
     backlog_sum = '0;
     c = s2_class;
     d = qs_class;
@@ -1362,7 +1367,7 @@ module prq_bank
     // quantum its visit end added, unless that end is still pending, and the
     // round it closed or the owed end it paid
     if (s2_valid && (s2_kind == OP_BACK || s2_kind == OP_REFUND)) begin
-      if (s2_undo[UNDO_ENDED] && !joining) begin
+      if (s2_undo[UNDO_ENDED]) begin
         if (hold_any && engine_ending[hold_class]) begin
           engine_ending_next[hold_class] = 1'b0;
           engine_closing_next[hold_class] = 1'b0;
@@ -1448,7 +1453,10 @@ module prq_bank
       end
     end
 
-    // a join rewrites the whole dynamic state of the queue
+    // a join rewrites the whole dynamic state of the queue. a returned word
+    // reopens the visit from the state that the removal wrote, as if its
+    // queue had stayed on the list
+    join_deficit = (s2_kind == OP_ENQUEUE) ? resident_quantum : resident_deficit;
     if (joining) begin
       member_write = 1'b1;
       member_write_held = join_held;
@@ -1459,7 +1467,7 @@ module prq_bank
         member_write_state = MEMBER_PARKED;
         parked_up = 1'b1;
         push_first_groups = GROUP_STATE;
-        push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, '0);
+        push_first_data = state_word(join_deficit, join_backlog, '0);
         if (park_valid[d]) begin
           pk_request = 1'b1;
           pk_request_address = s2_current.last_parked;
@@ -1481,7 +1489,7 @@ module prq_bank
         member_write_state = MEMBER_ACTIVE;
         push_first_groups = GROUP_STATE | GROUP_LINK;
         if (active_valid[d]) begin
-          push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_current.head);
+          push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
           push_second = 1'b1;
           push_second_address = s2_current.tail;
           push_second_groups = GROUP_LINK;
@@ -1490,7 +1498,7 @@ module prq_bank
             s2_record.link = s2_index;
           end
         end else begin
-          push_first_data = state_word(quantum_bytes(qs_quantum), join_backlog, s2_index);
+          push_first_data = state_word(join_deficit, join_backlog, s2_index);
           s2_record.head = s2_index;
           active_valid_next[d] = 1'b1;
           // a list whose last queue left with words still in the fifo keeps
@@ -1518,11 +1526,19 @@ module prq_bank
             end
             engine_ending_next[c] = 1'b0;
             engine_closing_next[c] = 1'b0;
+            rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
             if (s2_current.backlog == '0) begin
               member_write = 1'b1;
               member_write_index = head;
               member_write_state = MEMBER_IDLE;
               member_write_held = 1'b0;
+              // the word that emptied the queue can still come back, so the
+              // deficit that a rotation would leave goes into the unused PK
+              // word, where the QS write port has no room for it
+              pk_request = 1'b1;
+              pk_request_address = head;
+              pk_request_link = 1'b0;
+              pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
@@ -1541,7 +1557,6 @@ module prq_bank
                 end
               end
             end else begin
-              rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
               s2_write = 1'b1;
               if (head == tail) begin
                 s2_record.deficit = rotated;
