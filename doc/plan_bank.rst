@@ -92,7 +92,7 @@ candidate FIFOs            8x4x44  index, bytes, left and undo bits of each form
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
 lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
-                                   of it
+                                   of it, first queue held aside and the queue walked ahead of it
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
@@ -410,6 +410,25 @@ the class of the engine that holds it as head, and otherwise to the class config
 rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned word
 neither sets the kept queue nor steps the round.
 
+A returned word whose queue had left its list rejoins it at the active tail, one place off from where the list
+stood, since the queues rotated past it are still on the list. Such queues are held aside. The kept queue is
+therefore set only by a word whose queue is still on its list, and the bank notes the first queue that rejoins
+with a returned word. The rejoined queues are the last ones the drain moves, so the walk reaches them last, in the
+order they joined. The walk then threads them in ahead of the kept queue with the same link writes it makes anyway:
+
+* The step that reaches the kept queue links the queue walked before it to the first queue held aside.
+* The step that reaches the first queue held aside links the queue walked before it to the list's head, which
+  closes the part of the circle from the kept queue on.
+* The last step's closing link goes to the kept queue, and the list is entered at the first queue held aside,
+  with the queue walked before the kept queue as the tail.
+
+With no kept queue the walk order is kept and the list is entered at the first queue held aside. No step writes
+more than two links. A later word of a queue held aside can still set the kept queue, so the walk takes the kept
+queue only when it meets it ahead of the queues held aside. Before this, a queue emptied by a word that came back
+rejoined behind the queues it had been rotated past, and design_review's round_end_return case lost a visit of
+queue 0 between two grants of queue 14 with simulator seed 1. Queues held aside keep the order in which they
+joined, so a held-aside queue whose word is younger than the kept queue's word is still placed ahead of it.
+
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
 through the pick, the output stage and ``back_*``.
@@ -541,6 +560,10 @@ The deficit kept for a removed queue adds no term to either read address. The re
 second stage through the PK write register, and BACK and REFUND add two terms to the PK read enable, which is
 decoded from the op beside the QS read enable. The PK word enters the second stage only as the deficit of a join,
 one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
+
+The walk's threading changes only the data of its link writes and the head and tail that its last step records,
+each through one or two 2:1 selects whose selects are compares of the second-stage index with flops. The read
+address and the walk loop are unchanged.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the

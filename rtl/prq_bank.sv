@@ -437,6 +437,12 @@ module prq_bank
   logic [6:0]       reopen_queue [8];
   logic [6:0]       reopen_tail [8];
   logic             reopen_meet;
+  logic [7:0]       aside_valid;
+  logic [7:0]       aside_walked;
+  logic [6:0]       aside_queue [8];
+  logic [6:0]       aside_tail [8];
+  logic             aside_meet;
+  logic             return_joins;
 
   // membership
   logic [1:0] member_state;
@@ -880,8 +886,12 @@ module prq_bank
                            park_valid[s2_class] & (s2_index == park_head[s2_class]);
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]);
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
+  assign aside_meet = walk_step_valid & aside_valid[s2_class] & (s2_index == aside_queue[s2_class]) &
+                      active_valid[s2_class];
+  // a later word of a queue held aside can set the reopened queue, and only a
+  // queue walked ahead of them is taken as one
   assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
-                       active_valid[s2_class];
+                       active_valid[s2_class] & ~aside_walked[s2_class] & ~aside_meet;
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1648,11 +1658,20 @@ module prq_bank
             member_write_state = MEMBER_ACTIVE;
             parked_down = 1'b1;
             s2_write = 1'b1;
+            // queues that rejoined with a returned word go ahead of the
+            // reopened queue: the queue walked before it links to the first
+            // of them, and the run that ends the walk closes on it
             if (active_valid[c]) begin
               push_first = 1'b1;
               push_first_address = tail;
               push_first_groups = GROUP_LINK;
-              push_first_data = state_word('0, '0, s2_index);
+              if (reopen_meet && aside_valid[c]) begin
+                push_first_data = state_word('0, '0, aside_queue[c]);
+              end else if (aside_meet && reopen_walked[c]) begin
+                push_first_data = state_word('0, '0, head);
+              end else begin
+                push_first_data = state_word('0, '0, s2_index);
+              end
             end else begin
               s2_record.head = s2_index;
               active_valid_next[c] = 1'b1;
@@ -1664,7 +1683,11 @@ module prq_bank
               push_second = 1'b1;
               push_second_address = s2_index;
               push_second_groups = GROUP_LINK;
-              push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
+              if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
+                push_second_data = state_word('0, '0, reopen_queue[c]);
+              end else begin
+                push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
+              end
               if (!(flush_remembered[c] | flush_hit[c])) begin
                 mode_next[c] = MODE_RUN;
               end else if (paused[c]) begin
@@ -1672,7 +1695,10 @@ module prq_bank
                 flush_remembered_next[c] = 1'b0;
               end
               // the circle is entered again at the reopened queue
-              if (reopen_walked[c]) begin
+              if (aside_walked[c] | aside_meet) begin
+                s2_record.head = aside_queue[c];
+                s2_record.tail = reopen_walked[c] ? reopen_tail[c] : aside_meet ? tail : aside_tail[c];
+              end else if (reopen_walked[c]) begin
                 s2_record.head = reopen_queue[c];
                 s2_record.tail = reopen_tail[c];
               end else if (reopen_meet) begin
@@ -1853,6 +1879,7 @@ module prq_bank
   logic returned_word;
 
   assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
+  assign return_joins = returned_word & ~hold_any & (s2_member == MEMBER_IDLE);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1880,7 +1907,7 @@ module prq_bank
           reopen_valid[k] <= 1'b0;
           reopen_back[k] <= 1'b0;
           reopen_walked[k] <= 1'b0;
-        end else if (returned_word && s2_class == 3'(k) && !reopen_back[k]) begin
+        end else if (returned_word && !return_joins && s2_class == 3'(k) && !reopen_back[k]) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
         end else if (reopen_meet && s2_class == 3'(k)) begin
@@ -1894,11 +1921,45 @@ module prq_bank
   // candidates refunded before it
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (returned_word && s2_class == 3'(k) && (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
+      if (returned_word && !return_joins && s2_class == 3'(k) &&
+          (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
         reopen_queue[k] <= s2_index;
       end
       if (reopen_meet && s2_class == 3'(k)) begin
         reopen_tail[k] <= active_tail[k];
+      end
+    end
+  end
+
+  // queues that left their lists and came back with a returned word, held
+  // aside in the order they joined. they join at the active tail, so the first
+  // of them starts the run of queues that the walk reaches last
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      aside_valid <= '0;
+      aside_walked <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if ((flush_hit[k] && mode[k] == MODE_RUN) ||
+            (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
+          aside_valid[k] <= 1'b0;
+          aside_walked[k] <= 1'b0;
+        end else if (return_joins && s2_class == 3'(k)) begin
+          aside_valid[k] <= 1'b1;
+        end else if (aside_meet && s2_class == 3'(k)) begin
+          aside_walked[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < CLASSES; k++) begin
+      if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+        aside_queue[k] <= s2_index;
+      end
+      if (aside_meet && s2_class == 3'(k)) begin
+        aside_tail[k] <= active_tail[k];
       end
     end
   end
