@@ -188,3 +188,13 @@ one whose files made the run.
      - 0 (router)
      - 32,770
      - 17_post_pickup_layout.rst
+   * - 18
+     - ce8662d
+     - final views of the RTL with the deficits kept for returned words and the held-aside queues
+     - -14.2 (placed), +15.7 (final)
+     - 0
+     - +16.0 at FF (final)
+     - 0
+     - 0 (router)
+     - 33,527
+     - 18_returned_deficit_layout.rst
