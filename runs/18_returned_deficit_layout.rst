@@ -29,8 +29,9 @@ scan shift, final netlist     PASS, 16 chains             PASS, 16 chains
 The worst final setup path runs from bank 6's second-stage index into the read address of its QS register file,
 as before. The 896 flops of the held-aside queues raised the placed utilization to 57.8%, 0.2 points inside the
 bound of the design plan. The outline is fixed, so the next change that adds state to the banks will pass that
-bound, and area will have to be recovered first (for example by the flow's repair, which adds about 7,000 cells
-between synthesis and the final database) or the bound revisited on the evidence of routing.
+bound, and area will have to be recovered first or the bound revisited on the evidence of routing. The layout adds
+most of the area after synthesis (run 15: 22,435 hold buffers and 16,818 repair buffers, section Size of the design
+plan), so hold and repair are where to look first.
 
 Not run on run 18: the whole sign-off run and the hand-off views. Its RTL still fails the ``post_storm`` case of
 ``design_review`` (S1 case c).
