@@ -435,6 +435,23 @@ module prq_bank
   logic [6:0]       reopen_tail [8];
   logic             reopen_meet;
 
+  // a resume that meets the drain of its class walks the drained queues back
+  // beside the main op while the drain goes on, one step behind it
+  logic [7:0]       chase;
+  logic [6:0]       drain_end [8];
+  logic [7:0]       beside_want;
+  logic             beside_any;
+  logic [2:0]       beside_choice;
+  logic             beside_address;
+  logic             beside_issue;
+  logic             beside_valid;
+  logic [2:0]       beside_class;
+  logic [6:0]       beside_index;
+  logic             beside_commit;
+  logic             beside_held;
+  logic             beside_meet;
+  logic             fetch_or_walk;
+
   // membership
   logic [1:0] member_state;
 
@@ -587,16 +604,20 @@ module prq_bank
   assign pk_write_data = {9'd0, pk_pending_data};
   assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_WORD_MASK;
 
+  logic [6:0] pk_forward_index;
+
+  assign pk_forward_index = beside_valid ? beside_index : s2_index;
+
   always_comb begin
     pk_data = pk_read_data;
-    if (pk_written && pk_written_address == s2_index) begin
+    if (pk_written && pk_written_address == pk_forward_index) begin
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
         pk_data[PK_WORD_LSB +: PK_WORD_WIDTH] = pk_written_data[PK_WORD_LSB +: PK_WORD_WIDTH];
       end
     end
-    if (pk_pending && pk_pending_address == s2_index) begin
+    if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
@@ -642,6 +663,14 @@ module prq_bank
       engine_rotates_alone[c] = engine_alone[c] & engine_ends[c] & (engine_backlog[c] > 29'd4096);
       round_ok[c] = round_open(list_round[c], round_seen[c]);
       candidate_room[c] = candidate_count[c] != 3'(CANDIDATES);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
+      beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
+                       ~engine_valid[c];
     end
   end
 
@@ -745,6 +774,7 @@ module prq_bank
         default: s2_push_most = 4'd0;
       endcase
     end
+    s2_push_most = s2_push_most + 4'(beside_valid);
     buffer_after = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + s2_push_most;
     buffer_before_push = buffer_after - ((buffer_after != '0) ? 4'd1 : 4'd0);
     room_one = buffer_before_push + 4'd1 <= 4'(WRITE_DEPTH);
@@ -875,7 +905,8 @@ module prq_bank
                             active_valid[s2_class] & ~engine_valid[s2_class] & (s2_index == active_head[s2_class]);
   assign walk_step_valid = s2_valid & (s2_kind == OP_WALK) & (mode[s2_class] == MODE_WALK) &
                            park_valid[s2_class] & (s2_index == park_head[s2_class]);
-  assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]);
+  assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
+                           ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
   assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
                        active_valid[s2_class];
@@ -1044,8 +1075,54 @@ module prq_bank
                                       (s1_kind == OP_END) | (s1_kind == OP_LOAD) | (s1_kind == OP_DRAIN) |
                                       (s1_kind == OP_CONFIG_READ));
   assign qs_read_address = s1_index;
-  assign pk_read_enable = s1_valid & ((s1_kind == OP_FETCH) | (s1_kind == OP_WALK));
-  assign pk_read_address = s1_index;
+  // walk step beside the main op: pk read at the park head, a membership
+  // write and the tail's link on the buffer's second push, with no qs read.
+  // it goes beside ops that push one write at most, write no membership and
+  // no record of its class, and only when no FETCH or WALK can take the pk
+  // read port, so the port select comes from flops
+  always_comb begin
+    fetch_or_walk = walk_continues;
+    beside_any = 1'b0;
+    beside_choice = '0;
+    for (int c = CLASSES - 1; c >= 0; c--) begin
+      fetch_or_walk = fetch_or_walk | (want_kind[c] == OP_FETCH) | (want_kind[c] == OP_WALK);
+      if (beside_want[c]) begin
+        beside_any = 1'b1;
+        beside_choice = 3'(c);
+      end
+    end
+  end
+
+  assign beside_address = beside_any & ~fetch_or_walk & ~beside_valid & ~init_active & room_two_free;
+  assign beside_issue = beside_address &
+                        (~s1_valid | (s1_kind == OP_CONFIG_READ) |
+                         (((s1_kind == OP_END) | (s1_kind == OP_LOAD) | (s1_kind == OP_RELEASE)) &
+                          (s1_class != beside_choice)));
+
+  assign pk_read_enable = s1_valid & ((s1_kind == OP_FETCH) | (s1_kind == OP_WALK)) | beside_address;
+  assign pk_read_address = beside_address ? park_head[beside_choice] : s1_index;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      beside_valid <= 1'b0;
+    end else begin
+      beside_valid <= beside_issue;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    beside_class <= beside_choice;
+    beside_index <= park_head[beside_choice];
+  end
+
+  // an END that removes its head writes membership, so the step beside it is dropped
+  assign beside_commit = beside_valid & chase[beside_class] & active_valid[beside_class] &
+                         ~engine_valid[beside_class] & (beside_index == park_head[beside_class]) &
+                         (beside_index != park_tail[beside_class]) &
+                         ~(s2_class_op & (s2_class == beside_class)) &
+                         ~(s2_valid & (s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class] &
+                           (engine_backlog[s2_class] == '0));
+  assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1177,6 +1254,7 @@ module prq_bank
   logic [7:0]       flush_remembered_next;
 
   logic             member_write;
+  logic             member_clash;
   logic [6:0]       member_write_index;
   member_t          member_write_state;
   logic             member_write_held;
@@ -1624,6 +1702,11 @@ module prq_bank
               mode_next[c] = MODE_PARKED;
             end else begin
               s2_record.head = qs_link;
+              // the queues behind the drain's end are back on the list, and
+              // the walk returns the rest
+              if (chase[c] && s2_index == drain_end[c]) begin
+                mode_next[c] = MODE_WALK;
+              end
             end
           end
         end
@@ -1743,6 +1826,19 @@ module prq_bank
       if (word_less_end[k]) begin
         engine_ending_next[k] = 1'b1;
       end
+    end
+
+    // walk step beside the main op, which writes no membership then
+    member_clash = beside_commit & (member_write | push_second);
+    if (beside_commit) begin
+      member_write = 1'b1;
+      member_write_index = beside_index;
+      member_write_state = MEMBER_ACTIVE;
+      member_write_held = beside_held;
+      push_second = 1'b1;
+      push_second_address = active_tail[beside_class];
+      push_second_groups = GROUP_LINK;
+      push_second_data = state_word('0, '0, beside_index);
     end
 
     // class modes
@@ -1868,7 +1964,7 @@ module prq_bank
         end else if (returned_word && s2_class == 3'(k) && !reopen_back[k]) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
-        end else if (reopen_meet && s2_class == 3'(k)) begin
+        end else if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
           reopen_walked[k] <= 1'b1;
         end
       end
@@ -1882,17 +1978,29 @@ module prq_bank
       if (returned_word && s2_class == 3'(k) && (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
         reopen_queue[k] <= s2_index;
       end
-      if (reopen_meet && s2_class == 3'(k)) begin
+      if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
         reopen_tail[k] <= active_tail[k];
       end
     end
   end
 
-  // class records, two clock gates per class: the fields formation writes, and the rest
+  // the drain stops at the tail it had when the walk beside it began
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < CLASSES; k++) begin
+      if (!chase[k]) begin
+        drain_end[k] <= active_tail[k];
+      end
+    end
+  end
+
+  // class records, three clock gates per class: the fields formation writes,
+  // the list ends that a walk step beside the main op also writes, and the rest
   for (genvar k = 0; k < CLASSES; k++) begin : classes
     logic        form_here;
     logic        s2_here;
+    logic        beside_here;
     logic        counts_clock;
+    logic        ends_clock;
     logic        lists_clock;
     logic [15:0] deficit;
     logic [28:0] backlog;
@@ -1907,12 +2015,20 @@ module prq_bank
 
     assign form_here = form_write & (form_class == 3'(k));
     assign s2_here = s2_write & (s2_target == 3'(k));
+    assign beside_here = beside_commit & (beside_class == 3'(k));
 
     prq_clock_gate counts_gate (
       .clock       (clock),
       .enable      (form_here | s2_here),
       .test_enable (scan_en),
       .gated_clock (counts_clock)
+    );
+
+    prq_clock_gate ends_gate (
+      .clock       (clock),
+      .enable      (s2_here | beside_here),
+      .test_enable (scan_en),
+      .gated_clock (ends_clock)
     );
 
     prq_clock_gate lists_gate (
@@ -1928,12 +2044,15 @@ module prq_bank
       round <= form_here ? form_round_new : s2_record.round;
     end
 
+    always_ff @(posedge ends_clock) begin
+      tail <= beside_here ? beside_index : s2_record.tail;
+      first_parked <= beside_here ? pk_link : s2_record.first_parked;
+    end
+
     always_ff @(posedge lists_clock) begin
       quantum <= s2_record.quantum;
       link <= s2_record.link;
       head <= s2_record.head;
-      tail <= s2_record.tail;
-      first_parked <= s2_record.first_parked;
       last_parked <= s2_record.last_parked;
       last_of_round <= s2_record.last_of_round;
     end
@@ -1961,7 +2080,9 @@ module prq_bank
     .write_held  (member_write_held),
     .read_index  (s2_index),
     .read_state  (member_state),
-    .read_held   (s2_held)
+    .read_held   (s2_held),
+    .walk_index  (beside_index),
+    .walk_held   (beside_held)
   );
 
   // picks
@@ -2065,7 +2186,7 @@ module prq_bank
     end else begin
       enqueue_credit <= enqueue_pop | pickup;
       config_done <= config_done_next;
-      parked_count <= parked_count + 8'(parked_up) - 8'(parked_down);
+      parked_count <= parked_count + 8'(parked_up) - 8'(parked_down) - 8'(beside_commit);
       resume_busy <= |xon_busy;
       round_hold <= |settling;
       init_busy <= init_active;
@@ -2088,6 +2209,8 @@ module prq_bank
       for (int c = 0; c < CLASSES; c++) begin
         assert (!(end_hit[c] && ends_owed[c] == '0 && !flush_hit[c])) else $error("back end not expected");
       end
+      assert (!(beside_commit && (s2_write && s2_target == beside_class))) else $error("two writes of one class record");
+      assert (!member_clash) else $error("walk step beside a write it cannot share");
     end
   end
 
