@@ -562,8 +562,10 @@ data.
 
 The walk beside the drain adds no input to the QS read address. Its PK read address is a 2:1 multiplexer after
 the first stage's index, selected by the class wants and the room flags, so the PK walk loop gains one multiplexer
-level and keeps most of its slack. The room count gains the slot's push as one more input bit, about one level on
-the first stage's selects, which reach the QS read address. The PK forwarding compares take their index through a
+level and keeps most of its slack. The room count gains the slot's push as one more input bit on the first stage's
+selects, which reach the QS read address. By the synthesis estimate this input costs about 150 ps, and the block
+estimate goes from -86 ps to -332 ps (the testbench record of run 03, drain and walk beside visit ends), so the
+room count is the part of the design to change before a layout. The PK forwarding compares take their index through a
 2:1 multiplexer selected by a flop. The membership write, the second push of the write buffer and the list ends of
 a class each gain a 2:1 multiplexer selected by the step's commit, which comes from flops, at the end of their
 paths into registers.
