@@ -177,7 +177,8 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
      - high
      - Take-back, refund, release, drain and walk ops alternate with aged posts and register requests in the
        cycles that visit ends leave. The drain and walk still share the port with visit ends, so the case stays
-       open; meeting it needs walk steps beside other ops.
+       open. A walk beside the drain passed the case but missed timing by 59.7 ps after global routing and was not
+       taken (testbench record of run 03, section "Drain and walk beside visit ends").
      - ``+case=post_storm``: *open*, ``UNMASK_TIME`` 487
    * - R3-2
      - A frame that pauses a class with words in the output FIFO and another class with none gets no pick in its
@@ -197,21 +198,23 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
      - A queue emptied by a word that is then taken back rejoins its list with a full quantum as deficit, so it
        gains up to one quantum at each such pause: 4.5 quanta after the fourth pause.
      - high
-     - *Open*: the removal drops the deficit that the returned word needs. A first attempt kept emptied queues on
-       their lists; it passed this case and R3-5 (a) but hung two runs on an owed round end with no queue left to
-       carry it, and was taken back (testbench record of run 03, section "Emptied queues kept on their lists").
-     - ``+case=emptied_return``: *open*, ``dwrr_pause_bound`` at edge 1618
+     - A removal keeps the deficit that a rotation would have left in the queue's unused PK word, and a word that
+       comes back to the idle queue rejoins it with that deficit (plus its bytes if refunded, less the quantum for
+       its ``ended`` bit). A first attempt, which kept emptied queues on their lists, hung two runs on an owed
+       round end and was taken back (testbench record of run 03, sections "Emptied queues kept on their lists"
+       and "Deficits kept for returned words").
+     - ``+case=emptied_return``: passes, spread 2.000 quanta
    * - R3-5
      - (a) A kept queue that had left its list rejoins at the tail, so the queues rotated past it lose or gain a
        visit. (b) A closing word of an emptied ``round_end`` queue comes back, the round steps back but
        ``round_end`` does not, and its list-mates get two visits in one round.
      - high
-     - (b) The oldest closing word returned in a pause sets ``round_end`` back to its queue. (a) *Open*, with
-       R3-4.
-     - ``+case=round_end_return``: *open*, passes with no simulator seed and fails with seed 1 (``list_rotation``
-       at edge 5263); its idle grant cycle in six while four bank-0 queues fill, before any pause, is closed by a
-       bank that applies a buffered post to the head it loads (testbench record of run 03, section "Idle grant
-       cycles while one bank fills")
+     - (b) The oldest closing word returned in a pause sets ``round_end`` back to its queue. (a) Only a queue
+       still on its list can be the kept queue; queues that rejoin with a returned word are held aside and put
+       back ahead of the kept queue by the walk.
+     - ``+case=round_end_return``: passes with no simulator seed and with seeds 1 and 2; its idle grant cycle in
+       six while four bank-0 queues fill, before any pause, is closed by a bank that applies a buffered post to the
+       head it loads (testbench record of run 03, section "Idle grant cycles while one bank fills")
 
 
 The review's minor points were settled in the plan documents as follows. A taken-back word always replaces a kept
