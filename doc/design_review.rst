@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan had two reviews before design work and a third after the RTL freeze, each of which worked concrete cases
-through it. The tables keep each
-fault that held for the plan, the fix that the design carries, and the test or run that covers it. Bench runs are
-named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and stands in signoff/pending; the
-bench results are those of the sign-off command's bench check on the RTL of run 12 in runs/, where every run passes.
+through it. The tables keep each fault that held for the plan, the fix that the design carries, and the test or run
+that covers it. Bench runs are named by their ``+test=`` plusarg. A cover marked *open* has no passing test yet and
+stands in signoff/pending. The results of the first two tables are those of the sign-off command's bench check on
+the RTL of run 12, where every run passes; those of the third are runs of the testbench on the RTL of run 18
+(ce8662d), with no simulator seed and with seed 1.
 
 First review
 ------------
