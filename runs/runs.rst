@@ -160,14 +160,15 @@ one whose files made the run.
      - 14_bank_arbiter_fixes.rst
    * - 15
      - b4a934c
-     - final views of the fixed RTL from committed files, the same DEF and netlist as run 14; whole sign-off started
-     - -38.5 (placed), +14.7 (final)
+     - final views of the fixed RTL from committed files, the same DEF and netlist as run 14; whole sign-off,
+       SIGNOFF OPEN on one failing bench entry
+     - +14.7 (final), +21.5 (sign-off)
      - 0
-     - +14.6 at FF (final)
+     - +16.0 at FF (sign-off)
      - 0
-     - 0 (router)
+     - 0 (router), 0 (sign-off)
      - 32,093
-     - 15_fixed_rtl_layout.rst
+     - 15_fixed_rtl_layout.rst, 15_whole_signoff.rst
    * - 16
      - a25c7bf
      - final views of the RTL with the review fixes S1, S2, S3 and S5 (b) and the dwrr_banks scheduler fix
