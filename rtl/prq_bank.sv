@@ -444,6 +444,24 @@ module prq_bank
   logic             aside_meet;
   logic             return_joins;
 
+  // a resume that meets the drain of its class walks the drained queues back
+  // beside the main op while the drain goes on, one step behind it
+  logic [7:0]       chase;
+  logic [6:0]       drain_end [8];
+  logic [7:0]       beside_want;
+  logic             beside_any;
+  logic [2:0]       beside_choice;
+  logic             beside_address;
+  logic             beside_issue;
+  logic             beside_valid;
+  logic [2:0]       beside_class;
+  logic [6:0]       beside_index;
+  logic             beside_fits;
+  logic             beside_commit;
+  logic             beside_held;
+  logic             beside_meet;
+  logic             pk_wanted;
+
   // membership
   logic [1:0] member_state;
 
@@ -596,16 +614,20 @@ module prq_bank
   assign pk_write_data = {9'd0, pk_pending_data};
   assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_WORD_MASK;
 
+  logic [6:0] pk_forward_index;
+
+  assign pk_forward_index = beside_valid ? beside_index : s2_index;
+
   always_comb begin
     pk_data = pk_read_data;
-    if (pk_written && pk_written_address == s2_index) begin
+    if (pk_written && pk_written_address == pk_forward_index) begin
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
         pk_data[PK_WORD_LSB +: PK_WORD_WIDTH] = pk_written_data[PK_WORD_LSB +: PK_WORD_WIDTH];
       end
     end
-    if (pk_pending && pk_pending_address == s2_index) begin
+    if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
@@ -651,6 +673,14 @@ module prq_bank
       engine_rotates_alone[c] = engine_alone[c] & engine_ends[c] & (engine_backlog[c] > 29'd4096);
       round_ok[c] = round_open(list_round[c], round_seen[c]);
       candidate_room[c] = candidate_count[c] != 3'(CANDIDATES);
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
+      beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
+                       ~engine_valid[c];
     end
   end
 
@@ -729,9 +759,12 @@ module prq_bank
   end
 
   // write buffer room for the next op, counted at its own pushes
-  logic [3:0] s2_push_most;
+  logic [1:0] s2_push_most;
   logic [3:0] buffer_after;
   logic [3:0] buffer_before_push;
+  logic [3:0] buffer_base;
+  logic [3:0] room_one_at;
+  logic [3:0] room_two_at;
   logic       room_one;
   logic       room_two;
 
@@ -741,23 +774,35 @@ module prq_bank
       case (s2_kind)
         OP_ENQUEUE, OP_BACK, OP_REFUND: begin
           if (hold_any) begin
-            s2_push_most = 4'd0;
+            s2_push_most = 2'd0;
           end else if (s2_member != MEMBER_IDLE) begin
-            s2_push_most = 4'd1;
+            s2_push_most = 2'd1;
           end else begin
-            s2_push_most = 4'd2;
+            s2_push_most = 2'd2;
           end
         end
-        OP_WALK: s2_push_most = 4'd2;
-        OP_END: s2_push_most = s2_end_idle ? 4'd0 : 4'd1;
-        OP_RELEASE, OP_CONFIG_WRITE: s2_push_most = 4'd1;
-        default: s2_push_most = 4'd0;
+        OP_WALK: s2_push_most = 2'd2;
+        OP_END: s2_push_most = s2_end_idle ? 2'd0 : 2'd1;
+        OP_RELEASE, OP_CONFIG_WRITE: s2_push_most = 2'd1;
+        default: s2_push_most = 2'd0;
       endcase
     end
-    buffer_after = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + s2_push_most;
-    buffer_before_push = buffer_after - ((buffer_after != '0) ? 4'd1 : 4'd0);
-    room_one = buffer_before_push + 4'd1 <= 4'(WRITE_DEPTH);
-    room_two = buffer_before_push + 4'd2 <= 4'(WRITE_DEPTH);
+  end
+
+  // the room for each push count of the second stage comes from flops, and
+  // the late push count only selects it
+  always_comb begin
+    buffer_base = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + 4'(beside_valid & beside_fits);
+    for (int p = 0; p < 3; p++) begin
+      buffer_after = buffer_base + 4'(p);
+      buffer_before_push = buffer_after - ((buffer_after != '0) ? 4'd1 : 4'd0);
+      room_one_at[p] = buffer_before_push + 4'd1 <= 4'(WRITE_DEPTH);
+      room_two_at[p] = buffer_before_push + 4'd2 <= 4'(WRITE_DEPTH);
+    end
+    room_one_at[3] = 1'b0;
+    room_two_at[3] = 1'b0;
+    room_one = room_one_at[s2_push_most];
+    room_two = room_two_at[s2_push_most];
   end
 
   // ages of enqueue and register requests
@@ -884,7 +929,8 @@ module prq_bank
                             active_valid[s2_class] & ~engine_valid[s2_class] & (s2_index == active_head[s2_class]);
   assign walk_step_valid = s2_valid & (s2_kind == OP_WALK) & (mode[s2_class] == MODE_WALK) &
                            park_valid[s2_class] & (s2_index == park_head[s2_class]);
-  assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]);
+  assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
+                           ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
   assign aside_meet = walk_step_valid & aside_valid[s2_class] & (s2_index == aside_queue[s2_class]) &
                       active_valid[s2_class];
@@ -959,6 +1005,56 @@ module prq_bank
 
   assign row_any = service_turn ? class_service_any : class_any;
   assign row_choice = service_turn ? class_service_choice : class_choice;
+
+  // which row of the first stage is taken, in its order, so that the pops and
+  // the class pointer follow the row and not the chosen op's kind and class
+  logic take_end_load_urgent;
+  logic take_end_urgent;
+  logic take_post;
+  logic take_back;
+  logic take_drain;
+  logic take_walk;
+  logic take_config;
+  logic take_row;
+  logic take_end_load;
+  logic take_class_end;
+
+  always_comb begin
+    logic open;
+    open = ~init_active;
+    take_end_load_urgent = open & end_urgent & end_continues;
+    take_end_urgent = open & end_urgent & ~end_continues;
+    open = open & ~end_urgent;
+    take_post = 1'b0;
+    take_config = 1'b0;
+    if (config_request && config_aged && (!config_seen_write || room_one) && !service_turn) begin
+      take_config = open;
+      open = 1'b0;
+    end
+    if (post_waiting && enqueue_aged && room_two && !service_turn) begin
+      take_post = open;
+      open = 1'b0;
+    end
+    take_back = open & (back_count != '0) & room_two;
+    open = open & ~((back_count != '0) & room_two);
+    take_drain = open & drain_continues;
+    open = open & ~drain_continues;
+    take_walk = open & walk_continues;
+    open = open & ~walk_continues;
+    take_row = open & row_any;
+    open = open & ~row_any;
+    take_end_load = open & end_continues & ~reserve;
+    open = open & ~(end_continues & ~reserve);
+    take_class_end = open & class_end_any & ~reserve;
+    open = open & ~(class_end_any & ~reserve);
+    if (post_waiting && room_two_free) begin
+      take_post = take_post | open;
+      open = 1'b0;
+    end
+    if (config_request && (!config_seen_write || room_one_free)) begin
+      take_config = take_config | open;
+    end
+  end
 
   always_comb begin
     s1_valid = 1'b0;
@@ -1044,22 +1140,86 @@ module prq_bank
     end
   end
 
-  assign enqueue_pop = s1_valid & (s1_kind == OP_ENQUEUE);
-  assign back_pop = s1_valid & (s1_kind == OP_BACK);
+  assign enqueue_pop = take_post;
+  assign back_pop = take_back;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      refund_pop[c] = s1_valid & (s1_kind == OP_REFUND) & (s1_class == 3'(c));
+      refund_pop[c] = take_row & (row_choice == 3'(c)) & (want_kind[c] == OP_REFUND);
     end
   end
 
-  assign qs_read_enable = s1_valid & ((s1_kind == OP_ENQUEUE) | (s1_kind == OP_BACK) | (s1_kind == OP_REFUND) |
-                                      (s1_kind == OP_END) | (s1_kind == OP_LOAD) | (s1_kind == OP_DRAIN) |
-                                      (s1_kind == OP_CONFIG_READ));
+  // the read enables come from the rows taken, and from the class's want on the row of class ops
+  logic [7:0] want_reads_qs;
+  logic [7:0] want_reads_pk;
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      want_reads_qs[c] = (want_kind[c] == OP_REFUND) | (want_kind[c] == OP_LOAD) | (want_kind[c] == OP_DRAIN);
+      want_reads_pk[c] = (want_kind[c] == OP_FETCH) | (want_kind[c] == OP_WALK) | (want_kind[c] == OP_REFUND);
+    end
+  end
+
+  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_post |
+                          take_back | take_drain | (take_config & ~config_seen_write) |
+                          (take_row & want_reads_qs[row_choice]);
   assign qs_read_address = s1_index;
-  assign pk_read_enable = s1_valid & ((s1_kind == OP_FETCH) | (s1_kind == OP_WALK) | (s1_kind == OP_BACK) |
-                                      (s1_kind == OP_REFUND));
-  assign pk_read_address = s1_index;
+  // walk step beside the main op: pk read at the park head, a membership
+  // write and the tail's link on the buffer's second push, with no qs read.
+  // its pk read is chosen from flops alone, ahead of the first stage: it waits
+  // while any op that reads pk could be chosen, and for room that no op of
+  // this or the next cycle can take, so neither the walk loop nor the room
+  // count sees the first stage's choice
+  always_comb begin
+    pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0);
+    beside_any = 1'b0;
+    beside_choice = '0;
+    for (int c = CLASSES - 1; c >= 0; c--) begin
+      pk_wanted = pk_wanted | (engine_valid[c] & engine_held[c]) | ((mode[c] == MODE_WALK) & park_valid[c]) |
+                  ((mode[c] == MODE_PARK) & (candidate_count[c] != '0));
+      if (beside_want[c]) begin
+        beside_any = 1'b1;
+        beside_choice = 3'(c);
+      end
+    end
+  end
+
+  assign beside_address = beside_any & ~pk_wanted & ~init_active &
+                          (buffer_count <= 3'(WRITE_DEPTH - 2)) & ~(enqueue_aged & (enqueue_count != '0));
+  assign beside_issue = beside_address;
+
+  assign pk_read_enable = take_back | take_walk | (take_row & want_reads_pk[row_choice]) | beside_address;
+  assign pk_read_address = beside_address ? park_head[beside_choice] : s1_index;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      beside_valid <= 1'b0;
+    end else begin
+      beside_valid <= beside_issue;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    beside_class <= beside_choice;
+    beside_index <= park_head[beside_choice];
+  end
+
+  // the step commits beside a second-stage op that pushes one write at most and
+  // touches another class, checked on the second stage's flops. it is dropped
+  // beside an END that removes its head, which writes membership, and when the
+  // step before it moved the park head. queues held aside need the walk op's
+  // link choice, so a class with one walks only by walk ops
+  assign beside_fits = ~s2_valid | (s2_kind == OP_CONFIG_READ) |
+                       (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
+                        (s2_class != beside_class));
+  assign beside_commit = beside_valid & beside_fits & chase[beside_class] & active_valid[beside_class] &
+                         ~engine_valid[beside_class] & ~aside_valid[beside_class] &
+                         (beside_index == park_head[beside_class]) &
+                         (beside_index != park_tail[beside_class]) &
+                         ~(s2_class_op & (s2_class == beside_class)) &
+                         ~(s2_valid & (s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class] &
+                           (engine_backlog[s2_class] == '0));
+  assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1075,9 +1235,10 @@ module prq_bank
     end else begin
       s2_valid <= s1_valid;
       s2_kind <= s1_kind;
-      if (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]) begin
+      if (take_row) begin
         class_pointer <= row_choice + 3'd1;
-      end else if (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice) begin
+      end else if (take_end_urgent || take_class_end ||
+                   ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) begin
         class_pointer <= class_end_choice + 3'd1;
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
@@ -1191,6 +1352,7 @@ module prq_bank
   logic [7:0]       flush_remembered_next;
 
   logic             member_write;
+  logic             member_clash;
   logic [6:0]       member_write_index;
   member_t          member_write_state;
   logic             member_write_held;
@@ -1649,6 +1811,11 @@ module prq_bank
               mode_next[c] = MODE_PARKED;
             end else begin
               s2_record.head = qs_link;
+              // the queues behind the drain's end are back on the list, and
+              // the walk returns the rest
+              if (chase[c] && s2_index == drain_end[c]) begin
+                mode_next[c] = MODE_WALK;
+              end
             end
           end
         end
@@ -1786,6 +1953,19 @@ module prq_bank
       end
     end
 
+    // walk step beside the main op, which writes no membership then
+    member_clash = beside_commit & (member_write | push_second);
+    if (beside_commit) begin
+      member_write = 1'b1;
+      member_write_index = beside_index;
+      member_write_state = MEMBER_ACTIVE;
+      member_write_held = beside_held;
+      push_second = 1'b1;
+      push_second_address = active_tail[beside_class];
+      push_second_groups = GROUP_LINK;
+      push_second_data = state_word('0, '0, beside_index);
+    end
+
     // class modes
     for (int k = 0; k < CLASSES; k++) begin
       if (flush_hit[k]) begin
@@ -1910,7 +2090,7 @@ module prq_bank
         end else if (returned_word && !return_joins && s2_class == 3'(k) && !reopen_back[k]) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
-        end else if (reopen_meet && s2_class == 3'(k)) begin
+        end else if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
           reopen_walked[k] <= 1'b1;
         end
       end
@@ -1925,7 +2105,7 @@ module prq_bank
           (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
         reopen_queue[k] <= s2_index;
       end
-      if (reopen_meet && s2_class == 3'(k)) begin
+      if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
         reopen_tail[k] <= active_tail[k];
       end
     end
@@ -1964,11 +2144,23 @@ module prq_bank
     end
   end
 
-  // class records, two clock gates per class: the fields formation writes, and the rest
+  // the drain stops at the tail it had when the walk beside it began
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < CLASSES; k++) begin
+      if (!chase[k]) begin
+        drain_end[k] <= active_tail[k];
+      end
+    end
+  end
+
+  // class records, three clock gates per class: the fields formation writes,
+  // the list ends that a walk step beside the main op also writes, and the rest
   for (genvar k = 0; k < CLASSES; k++) begin : classes
     logic        form_here;
     logic        s2_here;
+    logic        beside_here;
     logic        counts_clock;
+    logic        ends_clock;
     logic        lists_clock;
     logic [15:0] deficit;
     logic [28:0] backlog;
@@ -1983,12 +2175,20 @@ module prq_bank
 
     assign form_here = form_write & (form_class == 3'(k));
     assign s2_here = s2_write & (s2_target == 3'(k));
+    assign beside_here = beside_commit & (beside_class == 3'(k));
 
     prq_clock_gate counts_gate (
       .clock       (clock),
       .enable      (form_here | s2_here),
       .test_enable (scan_en),
       .gated_clock (counts_clock)
+    );
+
+    prq_clock_gate ends_gate (
+      .clock       (clock),
+      .enable      (s2_here | beside_here),
+      .test_enable (scan_en),
+      .gated_clock (ends_clock)
     );
 
     prq_clock_gate lists_gate (
@@ -2004,12 +2204,15 @@ module prq_bank
       round <= form_here ? form_round_new : s2_record.round;
     end
 
+    always_ff @(posedge ends_clock) begin
+      tail <= beside_here ? beside_index : s2_record.tail;
+      first_parked <= beside_here ? pk_link : s2_record.first_parked;
+    end
+
     always_ff @(posedge lists_clock) begin
       quantum <= s2_record.quantum;
       link <= s2_record.link;
       head <= s2_record.head;
-      tail <= s2_record.tail;
-      first_parked <= s2_record.first_parked;
       last_parked <= s2_record.last_parked;
       last_of_round <= s2_record.last_of_round;
     end
@@ -2037,7 +2240,9 @@ module prq_bank
     .write_held  (member_write_held),
     .read_index  (s2_index),
     .read_state  (member_state),
-    .read_held   (s2_held)
+    .read_held   (s2_held),
+    .walk_index  (beside_index),
+    .walk_held   (beside_held)
   );
 
   // picks
@@ -2141,7 +2346,7 @@ module prq_bank
     end else begin
       enqueue_credit <= enqueue_pop | pickup;
       config_done <= config_done_next;
-      parked_count <= parked_count + 8'(parked_up) - 8'(parked_down);
+      parked_count <= parked_count + 8'(parked_up) - 8'(parked_down) - 8'(beside_commit);
       resume_busy <= |xon_busy;
       round_hold <= |settling;
       init_busy <= init_active;
@@ -2164,6 +2369,30 @@ module prq_bank
       for (int c = 0; c < CLASSES; c++) begin
         assert (!(end_hit[c] && ends_owed[c] == '0 && !flush_hit[c])) else $error("back end not expected");
       end
+      assert (!(beside_commit && (s2_write && s2_target == beside_class))) else $error("two writes of one class record");
+      assert (!member_clash) else $error("walk step beside a write it cannot share");
+      assert (enqueue_pop == (s1_valid && s1_kind == OP_ENQUEUE)) else $error("post pop off its row");
+      assert (back_pop == (s1_valid && s1_kind == OP_BACK)) else $error("take-back pop off its row");
+      assert (take_row == (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]))
+        else $error("row taken off its op");
+      assert ((take_end_urgent || take_class_end ||
+               ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) ==
+              (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice))
+        else $error("visit end taken off its op");
+      assert (qs_read_enable == (s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_BACK) ||
+                                              (s1_kind == OP_REFUND) || (s1_kind == OP_END) ||
+                                              (s1_kind == OP_LOAD) || (s1_kind == OP_DRAIN) ||
+                                              (s1_kind == OP_CONFIG_READ))))
+        else $error("qs read enable off its op");
+      assert (pk_read_enable == ((s1_valid && ((s1_kind == OP_FETCH) || (s1_kind == OP_WALK) ||
+                                               (s1_kind == OP_BACK) || (s1_kind == OP_REFUND))) || beside_address))
+        else $error("pk read enable off its op");
+      for (int c = 0; c < CLASSES; c++) begin
+        assert (refund_pop[c] == (s1_valid && s1_kind == OP_REFUND && s1_class == 3'(c))) else $error("refund pop off its row");
+      end
+      assert (!(beside_address && s1_valid && ((s1_kind == OP_FETCH) || (s1_kind == OP_WALK) || (s1_kind == OP_BACK) ||
+                                              (s1_kind == OP_REFUND))))
+        else $error("walk step beside an op that reads pk");
     end
   end
 

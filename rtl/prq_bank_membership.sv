@@ -10,7 +10,10 @@ module prq_bank_membership (
 
   input  logic [6:0] read_index,
   output logic [1:0] read_state,
-  output logic       read_held
+  output logic       read_held,
+
+  input  logic [6:0] walk_index,
+  output logic       walk_held
 );
 
   // writes land one edge later, so the late write data does not drive 128 flops directly
@@ -60,5 +63,8 @@ module prq_bank_membership (
 
   // a read sees the pending write
   assign {read_held, read_state} = (pending && pending_index == read_index) ? pending_value : entry[read_index];
+
+  // the held bit of the queue that a walk step beside the main op returns
+  assign walk_held = (pending && pending_index == walk_index) ? pending_value[2] : entry[walk_index][2];
 
 endmodule
