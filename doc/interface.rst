@@ -177,14 +177,19 @@ every queue of the class at the place in the class's rounds that its last grante
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word
 presents that word first when it next reaches the head of its list, and the word is not charged again. A bank
-returns one queue a cycle. Resume starts after the park of the same class has finished in that bank, so a pause and
-a resume two cycles apart are handled in order.
+returns at most one queue a cycle. Resume starts after the words of the class have been taken back in that bank, so
+a pause and a resume two cycles apart are handled in order. A resume that comes while the bank is still moving
+queues to the park list does not wait for the park to finish. The bank returns the queues already parked while it
+parks the rest, and returns those as they arrive. The lists, their order and the queue at which the active list is
+entered are then those of a finished park and resume.
 
 A pause that meets a resume of its class while a bank is still returning queues, and ends before that bank has
 returned its last one, does not park the class in that bank again. The bank forms no word of the class while it
-returns queues, so it has nothing to take back, and the queues already returned stay on the active list. The class
-is masked at the grant port as for any pause (section Grant), and the unmask time of the second resume counts from
-its own XON edge.
+returns queues, so it has nothing to take back, and the queues already returned stay on the active list. This holds
+once the park has finished in that bank. A pause that comes while the bank still parks the class makes it park
+every queue of the class, the returned ones as well, and the next resume returns them all. The class is masked at
+the grant port as for any pause (section Grant), and the unmask time of the second resume counts from its own XON
+edge.
 
 The unmask time of a resume is the number of ``core_clk`` cycles from the edge at which the class becomes XON to the
 first edge at which no queue of any XON class is parked. It is at most 300 cycles for any set of parked queues,

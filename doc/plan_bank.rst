@@ -98,10 +98,13 @@ QS write buffer            5x73    four entries and the entry written at the las
 PK write                   2x64    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x47    index, class, bytes, left and undo bits
+walk beside the drain      8x7+11  the tail at which each class's drain stops, and the walk step in its second stage
+                                   (valid, class, index)
 ========================== ======= ===================================================================================
 
-The engine fields, list pointers and round of a class sit behind two clock gates of their own, one for deficit,
-backlog and round (written by formation and by the second stage) and one for the rest (written by the second stage
+The engine fields, list pointers and round of a class sit behind three clock gates of their own, one for deficit,
+backlog and round (written by formation and by the second stage), one for the active tail and the park head
+(written by the second stage and by the walk step beside it) and one for the rest (written by the second stage
 only). Synthesis of the bank at RTL gives about 14,000 cells, 3,900 of them flops, and meets 1,250 ps by the
 synthesis tool's layout estimate.
 
@@ -162,8 +165,10 @@ Membership
 
 Each queue has a membership in flops: IDLE (on no list, no backlog), ACTIVE (on its class's active list) or PARKED
 (on its class's park list), and a separate WORD_HELD bit (a parked word waits in PK). Membership has one read port
-and one write port, both used by the second stage of the port scheduler only, so every list operation reads and
-changes it in the cycle that it changes the lists. A write is held in a register and lands at the next edge, because
+and one write port, both used by the second stage of the port scheduler, so every list operation reads and
+changes it in the cycle that it changes the lists. The walk step beside the drain (below) also writes through the
+write port, in cycles in which the second stage writes nothing, and reads the WORD_HELD bit of its queue through a
+second read port of that bit only. A write is held in a register and lands at the next edge, because
 its value can depend on QS read data and would otherwise drive 128 flops late in the cycle; a read of the same queue
 in the meantime takes the held value.
 
@@ -212,6 +217,42 @@ A DRAIN step reads the link of the queue it moves, and that link is the address 
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
 through the forwarding multiplexers, to the read address multiplexer, within one cycle. Everything that selects
 between these multiplexers' inputs comes from flops. Synthesis leaves about 600 ps of slack on both loops.
+
+Walk beside the drain
+~~~~~~~~~~~~~~~~~~~~~
+
+A resume that meets the drain of its class does not wait for the drain to end. The bank walks the parked queues
+back to the active list while the drain goes on, one step behind it, with a second op slot beside the main op. A
+step of this slot reads PK at the park head, writes the queue's membership ACTIVE and pushes the tail's link (the
+walked queue) as the write buffer's second push. It reads no QS word, so it can go beside a visit end of another
+class, which holds the QS read port.
+
+While a walk runs beside the drain, the active list is the part not yet drained, followed by the queues walked
+back. The drain stops at the tail that the active list had when the walk began, held per class in a register, and
+that step sends the class to WALK, where the last parked queues are walked by WALK ops as before. The last walk step
+writes the closing link and enters the circle at the reopened queue, so the lists end as after a drain and walk one
+after the other. The tail's link that the first step writes already names the first drained queue, and a drain step
+writes no QS link, so the steps rewrite links that QS mostly holds. They are written anyway because a post that
+joins the park list during the pause writes no link.
+
+A walk step beside the drain is issued when:
+
+* its class is in DRAIN, XON, has no back end owed and no flush at this edge, and its engine is empty;
+* the park list holds at least two queues, because the last one is always left to a WALK op, which writes the
+  closing link;
+* the main op is a visit end, LOAD or RELEASE of another class, a register read or none, so it writes no membership,
+  pushes at most one write and changes no record of the step's class;
+* no FETCH or WALK is wanted, so the PK read address select comes from the same terms as the first stage's
+  selects; and
+* the write buffer has room for two pushes, with the reserve for aged posts and taken-back words, and no step of
+  this slot is in its second stage.
+
+The step is dropped at its second stage if the class has left that state, the park head has moved, or the visit end
+beside it removes its head (a removal writes membership). The room count takes the slot's push as one more. A
+step that meets the reopened queue notes the active tail, as a WALK op does.
+
+An XOFF in the middle stops the walk, and the drain then runs to the active tail, through the queues already walked
+back, so the class is parked whole again. A flush met in DRAIN keeps the walk off until its back end has come.
 
 Priorities
 ~~~~~~~~~~
@@ -293,6 +334,7 @@ parked word to a queue on a list              1                        1 word
 parked-word fetch                                              1
 drain step                                    1                        1 link
 walk step                                             1 link   1
+walk step beside the drain                            1 link   1
 last walk step                                        2 link   1
 engine write-back at drain start                      1 state
 register read                                 1
@@ -346,7 +388,8 @@ Mode     Work                                                    Leaves for
 RUN      the engine serves, joins go to the active list          PARK on a flush
 PARK     candidates refunded, taken-back words parked or         DRAIN when the FIFO is empty, no taken-back word
          refunded, the engine frozen                             is waiting and every flush has had its back end
-DRAIN    RELEASE, then one DRAIN step a cycle from the head      PARKED when the active list is empty
+DRAIN    RELEASE, then one DRAIN step a cycle from the head;     PARKED when the active list is empty; WALK when
+         once XON, walk steps beside it                          a drain met by a resume reaches its end
 PARKED   nothing; the active list is empty                       DRAIN if a join made the active list non-empty;
                                                                  on XON, WALK if the park list holds queues, else
                                                                  RUN
@@ -360,8 +403,9 @@ the walk ends. The engine forms nothing in WALK, so such a flush has no word of 
 is XON again by the walk's end, the bank stays in WALK until the flush's back end has come and then runs, since a
 park would drain and walk the whole list once more. An XOFF seen before that back end sends the class to PARK.
 With every queue parked, a pause and resume that met the walk this way took the unmask time to about 380 cycles.
-XON in PARK or DRAIN is acted on in PARKED, so a drain always finishes before a walk starts. Both rules read the
-level of ``xoff`` as registered by the bank, not an event.
+XON in PARK is acted on in DRAIN. A class that is XON in DRAIN, with no back end owed, walks its parked queues back
+beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rules read the level of ``xoff`` as
+registered by the bank, not an event.
 ``resume_busy`` is high while a class is XON and not in RUN.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
@@ -522,7 +566,11 @@ every third cycle and formed two words in three cycles. A class whose other bank
 in five cycles from such a bank, because that bank gives one word a round, so one grant cycle in six was idle
 while the intake drained (the testbench record of run 03, idle grant cycles while one bank fills).
 
-The unmask bound follows from the walk's share. A bank walks at most 128 queues. Beside visit ends of other
+The unmask bound follows from the walk's share. A resume met by a drain walks beside it and ends a few cycles after
+the drain, so the drain's share sets the time. In the testbench's post_storm case the resume comes in the middle of
+the drain of 126 queues with a visit end every other cycle, and the unmask time is 252 cycles (487 with the walk
+after the drain). For a resume after the park has finished, the figures below still apply. A bank walks at most
+128 queues. Beside visit ends of other
 classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
 the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
 slows to one step in four cycles, about 500 cycles for 126 queues. The port cannot carry a visit end every second
@@ -544,6 +592,16 @@ address from the second-stage register and not from this path. Row 1a changes on
 Its term is the OR of the service wants with a flop, and no read data input moves to a later place in the chain,
 so the walk loop keeps its depth, and the select path gains about three gate levels that settle before the read
 data.
+
+The walk beside the drain adds no input to the QS read address. Its PK read address is a 2:1 multiplexer after
+the first stage's index, selected by the class wants and the room flags, so the PK walk loop gains one multiplexer
+level and keeps most of its slack. The room count gains the slot's push as one more input bit on the first stage's
+selects, which reach the QS read address. By the synthesis estimate this input costs about 150 ps, and the block
+estimate goes from -86 ps to -332 ps (the testbench record of run 03, drain and walk beside visit ends), so the
+room count is the part of the design to change before a layout. The PK forwarding compares take their index through a
+2:1 multiplexer selected by a flop. The membership write, the second push of the write buffer and the list ends of
+a class each gain a 2:1 multiplexer selected by the step's commit, which comes from flops, at the end of their
+paths into registers.
 
 The pickup adds no term to the read address. Its match (four 7-bit compares of buffer flops with the
 second-stage index, ANDed with the load check) starts from flops and settles early, and it enters the first stage
