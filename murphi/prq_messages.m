@@ -36,7 +36,6 @@ type
     bank: bank_t;
     queue: queue_t;
     bytes: 1..SEGMENT;
-    left: bytes_t;
     offset: bytes_t;
   end;
 
@@ -77,7 +76,6 @@ type
     mode: mode_t;
     ends_due: 0..XOFFS;
     flush_remembered: boolean;
-    epoch: boolean;
     active: list_t;
     parked: list_t;
     round: round_t;
@@ -112,7 +110,6 @@ var
   xoffs_left: 0..XOFFS;
 
   arb_xoff: array [class_t] of boolean;
-  arb_epoch: array [class_t] of boolean;
   credits: array [bank_t] of array [class_t] of record
     entry: array [0..CANDIDATES-1] of credit_t;
     count: 0..CANDIDATES;
@@ -125,8 +122,6 @@ var
     entry: array [0..OUTPUT_DEPTH-1] of output_entry_t;
     count: 0..OUTPUT_DEPTH;
   end;
-  grant_valid: boolean;
-  grant_word: word_t;
 
 
 -- rounds are stored relative to the arbiter's current round, which is always 0
@@ -169,6 +164,12 @@ begin
     end;
   end;
   return false;
+end;
+
+function class_flush_pending(b: bank_t; c: class_t): boolean;
+begin
+  return exists i: 0..PICK_DEPTH-1 do
+    i < bank[b].picks.count & bank[b].picks.entry[i].kind = FLUSH & bank[b].picks.entry[i].class = c end;
 end;
 
 function output_load(): 0..(BANKS * CLASSES + 1) * OUTPUT_DEPTH;
@@ -219,8 +220,10 @@ end;
 
 procedure send_credit(b: bank_t; c: class_t; r: round_t; last: boolean);
 begin
-  -- the credit store takes a credit of the current epoch only
-  if bank[b].class[c].epoch = arb_epoch[c] then
+  -- the credit store takes a credit of the current epoch only. a bank is an
+  -- epoch behind exactly while its flush is on the way, so the epoch bits are
+  -- not kept
+  if !class_flush_pending(b, c) then
     assert credits[b][c].count < CANDIDATES "credit store overflow";
     credits[b][c].entry[credits[b][c].count].round := r;
     credits[b][c].entry[credits[b][c].count].last := last;
@@ -392,7 +395,6 @@ begin
         cs.mode := RUN;
         cs.ends_due := 0;
         cs.flush_remembered := false;
-        cs.epoch := false;
         cs.active.count := 0;
         cs.parked.count := 0;
         cs.seen_round := 0;
@@ -412,15 +414,12 @@ begin
   for c: class_t do
     xoff[c] := false;
     arb_xoff[c] := false;
-    arb_epoch[c] := false;
     ends_owed[c] := 0;
   end;
   posts_left := POSTS;
   xoffs_left := XOFFS;
   undefine output;
   output.count := 0;
-  grant_valid := false;
-  undefine grant_word;
 end;
 
 -- every step is a guard and an action, so that the progress check can schedule them
@@ -447,17 +446,18 @@ begin
   end;
 end;
 
-procedure take_grant();
+-- the grant register is left out: a word is granted as it leaves the output
+-- stage, which only shortens the stall that a full register would add
+procedure grant(i: 0..OUTPUT_DEPTH-1);
 begin
-  alias w: grant_word do
+  alias w: output.entry[i].word do
     alias qs: bank[w.bank].queue[w.queue] do
       assert w.offset = qs.granted "segment granted out of order";
       assert qs.granted + w.bytes <= qs.posted "more granted than posted";
       qs.granted := qs.granted + w.bytes;
     end;
   end;
-  grant_valid := false;
-  undefine grant_word;
+  output_remove(i);
 end;
 
 -- head engine
@@ -491,9 +491,7 @@ begin
         w.bank := b;
         w.queue := q;
         w.bytes := min_of(qs.backlog, SEGMENT);
-        w.left := qs.backlog - w.bytes;
         w.offset := qs.posted - qs.backlog;
-        assert w.bytes = SEGMENT | w.left = 0 "short segment with backlog left";
         qs.deficit := qs.deficit - w.bytes;
         qs.backlog := qs.backlog - w.bytes;
       end;
@@ -555,6 +553,51 @@ end;
 
 -- park, drain and walk
 
+procedure drain_done(b: bank_t; c: class_t);
+begin
+  alias cs: bank[b].class[c] do
+    undefine cs.round;
+    undefine cs.round_end;
+    undefine cs.owed;
+    if xoff[c] then
+      cs.mode := PARKED;
+    else
+      cs.mode := WALK;
+    end;
+  end;
+end;
+
+procedure walk_done(b: bank_t; c: class_t);
+begin
+  alias cs: bank[b].class[c] do
+    if cs.flush_remembered then
+      cs.flush_remembered := false;
+      if cs.ends_due > 0 then
+        cs.mode := PARK;
+      else
+        cs.mode := DRAIN;
+      end;
+    else
+      cs.mode := RUN;
+    end;
+  end;
+end;
+
+-- the step that empties a list also changes the mode, as the last drain or
+-- walk op does, so no state waits between them
+procedure settle(b: bank_t; c: class_t);
+begin
+  for i := 1 to 4 do
+    alias cs: bank[b].class[c] do
+      if cs.mode = DRAIN & cs.active.count = 0 then
+        drain_done(b, c);
+      elsif cs.mode = WALK & cs.parked.count = 0 then
+        walk_done(b, c);
+      end;
+    end;
+  end;
+end;
+
 function can_drain_step(b: bank_t; c: class_t): boolean;
 begin
   return bank[b].class[c].mode = DRAIN & bank[b].class[c].active.count > 0;
@@ -569,25 +612,7 @@ begin
     list_append(cs.parked, q);
     bank[b].queue[q].member := PARKED_QUEUE;
   end;
-end;
-
-function can_drain_done(b: bank_t; c: class_t): boolean;
-begin
-  return bank[b].class[c].mode = DRAIN & bank[b].class[c].active.count = 0;
-end;
-
-procedure drain_done(b: bank_t; c: class_t);
-begin
-  alias cs: bank[b].class[c] do
-    undefine cs.round;
-    undefine cs.round_end;
-    undefine cs.owed;
-    if xoff[c] then
-      cs.mode := PARKED;
-    else
-      cs.mode := WALK;
-    end;
-  end;
+  settle(b, c);
 end;
 
 function can_walk_step(b: bank_t; c: class_t): boolean;
@@ -609,27 +634,13 @@ begin
     list_append(cs.active, q);
     bank[b].queue[q].member := ACTIVE;
   end;
+  settle(b, c);
 end;
 
-function can_walk_done(b: bank_t; c: class_t): boolean;
+procedure resume_seen(b: bank_t; c: class_t);
 begin
-  return bank[b].class[c].mode = WALK & bank[b].class[c].parked.count = 0;
-end;
-
-procedure walk_done(b: bank_t; c: class_t);
-begin
-  alias cs: bank[b].class[c] do
-    if cs.flush_remembered then
-      cs.flush_remembered := false;
-      if cs.ends_due > 0 then
-        cs.mode := PARK;
-      else
-        cs.mode := DRAIN;
-      end;
-    else
-      cs.mode := RUN;
-    end;
-  end;
+  bank[b].class[c].mode := WALK;
+  settle(b, c);
 end;
 
 -- bank receives picks and flushes
@@ -659,7 +670,6 @@ begin
       cs.candidates.count := cs.candidates.count - 1;
       undefine cs.candidates.entry[cs.candidates.count];
     else
-      cs.epoch := !cs.epoch;
       switch cs.mode
       case RUN:
         cs.mode := PARK;
@@ -723,6 +733,7 @@ begin
         cs.ends_due := cs.ends_due - 1;
         if cs.ends_due = 0 & cs.mode = PARK then
           cs.mode := DRAIN;
+          settle(b, m.class);
         end;
       else
         error "back end outside park";
@@ -745,7 +756,6 @@ begin
   m.kind := FLUSH;
   m.class := c;
   arb_xoff[c] := true;
-  arb_epoch[c] := !arb_epoch[c];
   for b: bank_t do
     undefine credits[b][c];
     credits[b][c].count := 0;
@@ -828,13 +838,6 @@ begin
     forall j: 0..OUTPUT_DEPTH-1 do j >= i | output.entry[j].taken_back != taken_back end;
 end;
 
-procedure load_grant(i: 0..OUTPUT_DEPTH-1);
-begin
-  grant_valid := true;
-  grant_word := output.entry[i].word;
-  output_remove(i);
-end;
-
 procedure take_back(i: 0..OUTPUT_DEPTH-1);
 var m: back_t;
 begin
@@ -871,10 +874,8 @@ ruleset c: class_t do
   rule "back end sent" can_send_back_end(c) ==> begin send_back_end(c); end;
 end;
 
-rule "grant taken" grant_valid ==> begin take_grant(); end;
-
 ruleset i: 0..OUTPUT_DEPTH-1 do
-  rule "grant register loads" !grant_valid & oldest(i, false) ==> begin load_grant(i); end;
+  rule "word granted" oldest(i, false) ==> begin grant(i); end;
   rule "word taken back" oldest(i, true) ==> begin take_back(i); end;
 end;
 
@@ -888,13 +889,8 @@ ruleset b: bank_t; c: class_t do
   rule "end visit without a word" can_end_visit(b, c) ==> begin end_visit_without_word(b, c); end;
   rule "see current round" bank[b].class[c].seen_round != 0 ==> begin see_round(b, c); end;
   rule "drain step" can_drain_step(b, c) ==> begin drain_step(b, c); end;
-  rule "drain done" can_drain_done(b, c) ==> begin drain_done(b, c); end;
-  rule "resume seen" bank[b].class[c].mode = PARKED & !xoff[c] ==>
-  begin
-    bank[b].class[c].mode := WALK;
-  end;
+  rule "resume seen" bank[b].class[c].mode = PARKED & !xoff[c] ==> begin resume_seen(b, c); end;
   rule "walk step" can_walk_step(b, c) ==> begin walk_step(b, c); end;
-  rule "walk done" can_walk_done(b, c) ==> begin walk_done(b, c); end;
   rule "pick" can_pick(b, c) ==> begin pick(b, c); end;
 end;
 
@@ -920,9 +916,8 @@ begin
       moved := true;
     end;
   end;
-  if !moved & grant_valid then take_grant(); moved := true; end;
   for i := 0 to OUTPUT_DEPTH-1 do
-    if !moved & !grant_valid & oldest(i, false) then load_grant(i); moved := true; end;
+    if !moved & oldest(i, false) then grant(i); moved := true; end;
     if !moved & oldest(i, true) then take_back(i); moved := true; end;
   end;
   for c: class_t do
@@ -935,13 +930,8 @@ begin
   for b: bank_t do
     for c: class_t do
       if !moved & can_drain_step(b, c) then drain_step(b, c); moved := true; end;
-      if !moved & can_drain_done(b, c) then drain_done(b, c); moved := true; end;
-      if !moved & bank[b].class[c].mode = PARKED & !xoff[c] then
-        bank[b].class[c].mode := WALK;
-        moved := true;
-      end;
+      if !moved & bank[b].class[c].mode = PARKED & !xoff[c] then resume_seen(b, c); moved := true; end;
       if !moved & can_walk_step(b, c) then walk_step(b, c); moved := true; end;
-      if !moved & can_walk_done(b, c) then walk_done(b, c); moved := true; end;
       if !moved & can_form(b, c) then form(b, c); moved := true; end;
       if !moved & can_end_visit(b, c) then end_visit_without_word(b, c); moved := true; end;
       if !moved & can_pick(b, c) then pick(b, c); moved := true; end;
@@ -1044,11 +1034,6 @@ begin
       if output.entry[i].word.bank = b & output.entry[i].word.queue = q then
         n := n + output.entry[i].word.bytes;
       end;
-    end;
-  end;
-  if grant_valid then
-    if grant_word.bank = b & grant_word.queue = q then
-      n := n + grant_word.bytes;
     end;
   end;
   return n;

@@ -13,7 +13,13 @@ const
   BACK_DEPTH: 5;
   KEPT_QUEUE: true;
   ROUND_STEP: true;
+  RETURNED_DEFICIT: true;
+  HELD_ASIDE: true;
+  ROUND_END_BACK: true;
   LAST_WORDS_STAY: true;
+  EMPTYING_WORDS_STAY: false;
+  LATE_REMOVALS_STAY: false;
+  CLOSING_WORDS_STAY: false;
   ROUND_MIN: -6;
   ROUND_MAX: 6;
   SERVE_LIMIT: 200;
@@ -38,6 +44,7 @@ type
     round: round_t;
     ended: boolean;
     removed: boolean;
+    emptied: boolean;
     closed: boolean;
     stint: stint_t;
   end;
@@ -60,6 +67,8 @@ type
     deficit: deficit_t;
     held: boolean;
     parked_word: word_t;
+    -- pk word of a removed queue
+    removed_deficit: deficit_t;
     -- reference: bytes in and out, and the round of the last granted visit
     posted: bytes_t;
     granted: bytes_t;
@@ -80,11 +89,20 @@ type
     round_end: queue_t;
     seen: round_t;
     candidates: record entry: array [0..CANDIDATES-1] of word_t; count: 0..CANDIDATES; end;
+    round_end_restored: boolean;
     kept_valid: boolean;
     kept_back: boolean;
     kept_walked: boolean;
     kept: queue_t;
     kept_tail: queue_t;
+    aside_valid: boolean;
+    aside_walked: boolean;
+    aside: queue_t;
+    aside_tail: queue_t;
+    -- walk head, tail and links, rebuilt into the active list at the last step
+    walk_head: queue_t;
+    walk_tail: queue_t;
+    link: array [queue_t] of queue_t;
     picks: record entry: array [0..PICK_DEPTH-1] of pick_kind_t; count: 0..PICK_DEPTH; end;
     backs: record entry: array [0..BACK_DEPTH-1] of back_t; count: 0..BACK_DEPTH; end;
   end;
@@ -263,11 +281,17 @@ begin
 end;
 
 -- the queue of the oldest word that comes back: the first taken-back word,
--- else the first refund
-procedure keep(b: bank_t; q: queue_t; taken_back: boolean);
+-- else the first refund. a word whose queue had left its list sets the kept
+-- queue no more, and the first such queue is held aside instead
+procedure keep(b: bank_t; q: queue_t; taken_back: boolean; joins: boolean);
 begin
   alias bs: bank[b] do
-    if !bs.kept_back then
+    if HELD_ASIDE & joins then
+      if !bs.aside_valid then
+        bs.aside := q;
+        bs.aside_valid := true;
+      end;
+    elsif !bs.kept_back then
       if taken_back | !bs.kept_valid then
         bs.kept := q;
       end;
@@ -280,27 +304,49 @@ end;
 -- undo what forming the word did beyond its byte
 procedure undo(b: bank_t; w: word_t; joined: boolean; fresh_list: boolean);
 begin
-  alias qs: bank[b].queue[w.queue] do
-    if w.ended & !joined then
-      if qs.deficit > 0 then qs.deficit := qs.deficit - 1; end;
+  alias bs: bank[b] do
+    alias qs: bs.queue[w.queue] do
+      if w.ended & (RETURNED_DEFICIT | !joined) then
+        if qs.deficit > 0 then qs.deficit := qs.deficit - 1; end;
+      end;
     end;
-  end;
-  if w.closed & !fresh_list then
-    bank[b].round := shifted(bank[b].round, -1);
+    if w.closed & !fresh_list then
+      bs.round := shifted(bs.round, -1);
+      if ROUND_END_BACK & !bs.round_end_restored then
+        bs.round_end := w.queue;
+        bs.round_end_restored := true;
+      end;
+    end;
   end;
 end;
 
-procedure refund(b: bank_t; w: word_t);
+-- a returned word to an IDLE queue joins with the deficit that the removal
+-- left in PK. the RTL adds a refund's byte to the deficit in QS instead, which
+-- is the one from the start of the visit. with one-byte visits and one pause
+-- the two sums are equal, so the model uses PK for both
+function joining_deficit(b: bank_t; q: queue_t; refunded: boolean): deficit_t;
+begin
+  if !RETURNED_DEFICIT then
+    return 1;
+  elsif refunded then
+    return bank[b].queue[q].removed_deficit + 1;
+  else
+    return bank[b].queue[q].removed_deficit;
+  end;
+end;
+
+procedure refund(b: bank_t; w: word_t; taken_back: boolean);
 var fresh_list: boolean;
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
       assert bs.mode != RUN "refund to a serving class";
-      keep(b, w.queue, false);
+      keep(b, w.queue, taken_back, qs.member = IDLE);
       if qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
         qs.backlog := 1;
-        qs.deficit := 1;
+        qs.deficit := joining_deficit(b, w.queue, true);
+        undefine qs.removed_deficit;
         join_list(b, w.queue, true);
         undo(b, w, true, fresh_list);
       else
@@ -320,15 +366,16 @@ begin
     alias qs: bs.queue[w.queue] do
       if bs.mode != PARK then error "taken-back word outside park"; end;
       if qs.held then
-        refund(b, w);
+        refund(b, w, true);
       else
-        keep(b, w.queue, true);
+        keep(b, w.queue, true, qs.member = IDLE);
         qs.held := true;
         qs.parked_word := w;
         if qs.member = IDLE then
           fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
           qs.backlog := 0;
-          qs.deficit := 1;
+          qs.deficit := joining_deficit(b, w.queue, false);
+          undefine qs.removed_deficit;
           join_list(b, w.queue, true);
           undo(b, w, true, fresh_list);
         else
@@ -352,11 +399,68 @@ begin
   end;
 end;
 
+-- words of a bank that are out, oldest first
+function out_word(b: bank_t; i: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1; var w: word_t): boolean;
+var n: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES;
+begin
+  n := 0;
+  for j := 0 to BACK_DEPTH-1 do
+    if j < bank[b].backs.count & bank[b].backs.entry[j].kind = BACK then
+      if n = i then w := bank[b].backs.entry[j].word; return true; end;
+      n := n + 1;
+    end;
+  end;
+  for j := 0 to OUTPUT_DEPTH-1 do
+    if j < output.count & output.entry[j].word.bank = b then
+      if n = i then w := output.entry[j].word; return true; end;
+      n := n + 1;
+    end;
+  end;
+  for j := 0 to CANDIDATES-1 do
+    if j < bank[b].candidates.count then
+      if n = i then w := bank[b].candidates.entry[j]; return true; end;
+      n := n + 1;
+    end;
+  end;
+  return false;
+end;
+
+-- a word of another queue of the bank is out ahead of the i-th out word, or
+-- of a word formed now
+function other_ahead(b: bank_t; q: queue_t; i: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES): boolean;
+var w: word_t;
+begin
+  for j := 0 to BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1 do
+    if j < i then
+      if out_word(b, j, w) then
+        if w.queue != q then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function closing_words_out(b: bank_t): 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES;
+var w: word_t; n: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES;
+begin
+  n := 0;
+  for i := 0 to BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1 do
+    if out_word(b, i, w) then
+      if w.closed then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
 function can_form(b: bank_t): boolean;
 begin
   return bank[b].mode = RUN & bank[b].active.count > 0 &
     bank[b].candidates.count < CANDIDATES & bank[b].round <= 2 &
-    (!LAST_WORDS_STAY | !flush_pending(b) | !removes_head(b));
+    (!flush_pending(b) | !removes_head(b) |
+     !LAST_WORDS_STAY & (!EMPTYING_WORDS_STAY | bank[b].active.count > 1) &
+     (!LATE_REMOVALS_STAY | !other_ahead(b, bank[b].active.entry[0], BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES))) &
+    (!flush_pending(b) | !CLOSING_WORDS_STAY | bank[b].active.entry[0] != bank[b].round_end |
+     closing_words_out(b) = 0);
 end;
 
 procedure form(b: bank_t);
@@ -381,11 +485,13 @@ begin
       w.round := bs.round;
       w.ended := qs.deficit = 0 | qs.backlog = 0;
       w.removed := qs.backlog = 0;
+      w.emptied := w.removed & bs.active.count = 1;
       w.closed := w.ended & q = bs.round_end;
       if w.ended then
         if qs.backlog = 0 then
           list_pop(bs.active);
           qs.member := IDLE;
+          qs.removed_deficit := qs.deficit + 1;
           undefine qs.deficit;
         else
           qs.deficit := qs.deficit + 1;
@@ -407,6 +513,33 @@ end;
 
 -- park, drain and walk
 
+procedure walk_done(b: bank_t);
+begin
+  alias bs: bank[b] do
+    if bs.flush_remembered then
+      bs.flush_remembered := false;
+      if bs.ends_due > 0 then bs.mode := PARK; else bs.mode := DRAIN; end;
+    else
+      bs.mode := RUN;
+    end;
+  end;
+end;
+
+-- the op that empties a list also changes the mode, so no state waits
+-- between them
+procedure settle(b: bank_t);
+begin
+  for i := 1 to 4 do
+    alias bs: bank[b] do
+      if bs.mode = DRAIN & bs.active.count = 0 then
+        if xoff then bs.mode := PARKED; else bs.mode := WALK; end;
+      elsif bs.mode = WALK & bs.parked.count = 0 then
+        walk_done(b);
+      end;
+    end;
+  end;
+end;
+
 procedure drain_step(b: bank_t);
 var q: queue_t;
 begin
@@ -416,46 +549,109 @@ begin
     list_append(bs.parked, q);
     bs.queue[q].member := PARKED_QUEUE;
   end;
+  settle(b);
 end;
 
+-- the walk threads the queues held aside in ahead of the kept queue by the
+-- links it writes: the queue before the kept queue links to the first queue
+-- held aside, the queue before that one to the walk's head, and the closing
+-- link to the kept queue
 procedure walk_step(b: bank_t);
-var q: queue_t; last_step: boolean;
+var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean;
+    listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
 begin
   alias bs: bank[b] do
     q := bs.parked.entry[0];
     last_step := bs.parked.count = 1;
     list_pop(bs.parked);
-    if KEPT_QUEUE & bs.kept_valid & q = bs.kept & bs.active.count > 0 then
-      bs.kept_walked := true;
-      bs.kept_tail := bs.active.entry[bs.active.count - 1];
+    listed := bs.active.count > 0;
+    aside_meet := bs.aside_valid & q = bs.aside & listed;
+    kept_meet := KEPT_QUEUE & bs.kept_valid & q = bs.kept & listed & !bs.aside_walked & !aside_meet;
+
+    if listed then
+      if kept_meet & bs.aside_valid then
+        bs.link[bs.walk_tail] := bs.aside;
+      elsif aside_meet & bs.kept_walked then
+        bs.link[bs.walk_tail] := bs.walk_head;
+      else
+        bs.link[bs.walk_tail] := q;
+      end;
+    else
+      bs.walk_head := q;
     end;
     list_append(bs.active, q);
     bs.queue[q].member := ACTIVE;
-    -- the circle is entered again at the kept queue
+
     if last_step then
-      if KEPT_QUEUE & bs.kept_walked then
-        while bs.active.entry[0] != bs.kept do
-          list_rotate(bs.active);
-        end;
-        assert bs.active.entry[bs.active.count - 1] = bs.kept_tail "kept tail lost";
+      if (bs.aside_walked | aside_meet) & bs.kept_walked then
+        bs.link[q] := bs.kept;
+      else
+        bs.link[q] := bs.walk_head;
       end;
+      if bs.aside_walked | aside_meet then
+        head := bs.aside;
+        if bs.kept_walked then
+          tail := bs.kept_tail;
+        elsif aside_meet then
+          tail := bs.walk_tail;
+        else
+          tail := bs.aside_tail;
+        end;
+      elsif bs.kept_walked then
+        head := bs.kept;
+        tail := bs.kept_tail;
+      elsif kept_meet then
+        head := q;
+        tail := bs.walk_tail;
+      else
+        head := bs.walk_head;
+        tail := q;
+      end;
+
+      -- the list the engine will follow: from the head along the links, every
+      -- walked queue once, and the tail linked to the head
+      n := bs.active.count;
+      undefine bs.active;
+      bs.active.count := 0;
+      bs.active.entry[0] := head;
+      bs.active.count := 1;
+      while bs.active.count < n do
+        if bs.link[bs.active.entry[bs.active.count - 1]] = head then
+          error "the walk left a queue off the circle";
+        end;
+        bs.active.entry[bs.active.count] := bs.link[bs.active.entry[bs.active.count - 1]];
+        bs.active.count := bs.active.count + 1;
+      end;
+      assert bs.active.entry[n - 1] = tail & bs.link[tail] = head "the walk left the circle open";
+      for i := 0 to QUEUES-1 do
+        if i < n then
+          assert list_holds(bs.active, bs.active.entry[i]) = 1 "the walk linked a queue twice";
+        end;
+      end;
+
       bs.kept_valid := false;
       bs.kept_back := false;
       bs.kept_walked := false;
       undefine bs.kept;
       undefine bs.kept_tail;
-    end;
-  end;
-end;
-
-procedure walk_done(b: bank_t);
-begin
-  alias bs: bank[b] do
-    if bs.flush_remembered then
-      bs.flush_remembered := false;
-      if bs.ends_due > 0 then bs.mode := PARK; else bs.mode := DRAIN; end;
+      bs.aside_valid := false;
+      bs.aside_walked := false;
+      undefine bs.aside;
+      undefine bs.aside_tail;
+      undefine bs.walk_head;
+      undefine bs.walk_tail;
+      undefine bs.link;
+      settle(b);
     else
-      bs.mode := RUN;
+      if kept_meet then
+        bs.kept_walked := true;
+        bs.kept_tail := bs.walk_tail;
+      end;
+      if aside_meet then
+        bs.aside_walked := true;
+        bs.aside_tail := bs.walk_tail;
+      end;
+      bs.walk_tail := q;
     end;
   end;
 end;
@@ -500,11 +696,16 @@ begin
       case RUN:
         bs.mode := PARK;
         bs.ends_due := 1;
+        bs.round_end_restored := false;
         bs.kept_valid := false;
         bs.kept_back := false;
         bs.kept_walked := false;
         undefine bs.kept;
         undefine bs.kept_tail;
+        bs.aside_valid := false;
+        bs.aside_walked := false;
+        undefine bs.aside;
+        undefine bs.aside_tail;
         -- oldest first
         while bs.candidates.count > 0 do
           w := bs.candidates.entry[0];
@@ -513,7 +714,7 @@ begin
           end;
           bs.candidates.count := bs.candidates.count - 1;
           undefine bs.candidates.entry[bs.candidates.count];
-          refund(b, w);
+          refund(b, w, false);
         end;
       case PARK, DRAIN, PARKED:
         bs.mode := PARK;
@@ -550,6 +751,7 @@ begin
       bs.ends_due := bs.ends_due - 1;
       if bs.ends_due = 0 & bs.mode = PARK then
         bs.mode := DRAIN;
+        settle(b);
       end;
     else
       error "back end outside park";
@@ -721,6 +923,7 @@ begin
       if qs.granted = qs.posted then
         undefine qs.served;
         undefine qs.served_ended;
+        undefine qs.removed_deficit;
       end;
     end;
   end;
@@ -736,6 +939,7 @@ begin
     if qs.member = IDLE then
       qs.backlog := n;
       qs.deficit := 1;
+      undefine qs.removed_deficit;
       join_list(b, q, false);
     else
       qs.backlog := qs.backlog + n;
@@ -765,9 +969,12 @@ begin
       bs.round := 0;
       bs.seen := 0;
       bs.candidates.count := 0;
+      bs.round_end_restored := false;
       bs.kept_valid := false;
       bs.kept_back := false;
       bs.kept_walked := false;
+      bs.aside_valid := false;
+      bs.aside_walked := false;
       bs.picks.count := 0;
       bs.backs.count := 0;
     end;
@@ -790,19 +997,42 @@ begin
 end;
 
 -- a word that took its queue off the list comes back to a queue that has left
--- it, and the list's round and round end are not restored (see the protocol
--- document). with LAST_WORDS_STAY a pause waits while such a word is out, and a
--- bank forms none between a pause and its flush
+-- it. with LAST_WORDS_STAY a pause waits while such a word is out, and a bank
+-- forms none between a pause and its flush. EMPTYING_WORDS_STAY does the same
+-- only for a word that took the last queue of the bank off the list, and
+-- LATE_REMOVALS_STAY for a word formed after a word of another queue that is
+-- still out. CLOSING_WORDS_STAY keeps a pause from coming while a bank has two
+-- closing words out
+function stays(w: word_t): boolean;
+begin
+  return LAST_WORDS_STAY & w.removed | EMPTYING_WORDS_STAY & w.emptied;
+end;
+
+function late_removal_out(): boolean;
+var w: word_t;
+begin
+  for b: bank_t do
+    for i := 0 to BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1 do
+      if out_word(b, i, w) then
+        if w.removed & other_ahead(b, w.queue, i) then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function last_word_out(): boolean;
 begin
-  return exists b: bank_t do
+  return LATE_REMOVALS_STAY & late_removal_out() |
+    CLOSING_WORDS_STAY & (exists b: bank_t do closing_words_out(b) > 1 end) |
+    exists b: bank_t do
       (exists i: 0..CANDIDATES-1 do
-         i < bank[b].candidates.count & bank[b].candidates.entry[i].removed end) |
+         i < bank[b].candidates.count & stays(bank[b].candidates.entry[i]) end) |
       (exists i: 0..BACK_DEPTH-1 do
          i < bank[b].backs.count & bank[b].backs.entry[i].kind = BACK &
-         bank[b].backs.entry[i].word.removed end)
+         stays(bank[b].backs.entry[i].word) end)
     end |
-    exists i: 0..OUTPUT_DEPTH-1 do i < output.count & output.entry[i].word.removed end;
+    exists i: 0..OUTPUT_DEPTH-1 do i < output.count & stays(output.entry[i].word) end;
 end;
 
 -- rules
@@ -821,7 +1051,7 @@ ruleset b: bank_t; q: queue_t; long: boolean do
 end;
 
 rule "pause" xoffs_left > 0 & !xoff & (forall b: bank_t do !flush_pending(b) end) &
-  (!LAST_WORDS_STAY | !last_word_out()) ==>
+  !last_word_out() ==>
 begin
   xoff := true;
   xoffs_left := xoffs_left - 1;
@@ -849,13 +1079,8 @@ ruleset b: bank_t do
   rule "form" can_form(b) ==> begin form(b); end;
   rule "see current round" bank[b].seen != 0 ==> begin bank[b].seen := 0; end;
   rule "drain step" bank[b].mode = DRAIN & bank[b].active.count > 0 ==> begin drain_step(b); end;
-  rule "drain done" bank[b].mode = DRAIN & bank[b].active.count = 0 ==>
-  begin
-    if xoff then bank[b].mode := PARKED; else bank[b].mode := WALK; end;
-  end;
-  rule "resume seen" bank[b].mode = PARKED & !xoff ==> begin bank[b].mode := WALK; end;
+  rule "resume seen" bank[b].mode = PARKED & !xoff ==> begin bank[b].mode := WALK; settle(b); end;
   rule "walk step" bank[b].mode = WALK & bank[b].parked.count > 0 ==> begin walk_step(b); end;
-  rule "walk done" bank[b].mode = WALK & bank[b].parked.count = 0 ==> begin walk_done(b); end;
   rule "pick" can_pick(b) ==> begin pick(b); end;
 end;
 
@@ -885,10 +1110,8 @@ begin
       if !moved & bs.picks.count > 0 then receive_pick(b); moved := true; end;
       if !moved & bs.seen != 0 then bs.seen := 0; moved := true; end;
       if !moved & bs.mode = DRAIN & bs.active.count > 0 then drain_step(b); moved := true; end;
-      if !moved & bs.mode = DRAIN & bs.active.count = 0 then bs.mode := WALK; moved := true; end;
-      if !moved & bs.mode = PARKED then bs.mode := WALK; moved := true; end;
+      if !moved & bs.mode = PARKED then bs.mode := WALK; settle(b); moved := true; end;
       if !moved & bs.mode = WALK & bs.parked.count > 0 then walk_step(b); moved := true; end;
-      if !moved & bs.mode = WALK & bs.parked.count = 0 then walk_done(b); moved := true; end;
       if !moved & can_form(b) then form(b); moved := true; end;
       if !moved & can_pick(b) then pick(b); moved := true; end;
     end;
@@ -918,6 +1141,14 @@ invariant "queue on at most one list, membership matches"
     (bank[b].queue[q].member = ACTIVE) = (list_holds(bank[b].active, q) = 1) &
     (bank[b].queue[q].member = PARKED_QUEUE) = (list_holds(bank[b].parked, q) = 1) &
     (bank[b].queue[q].member != IDLE) = (bank[b].queue[q].backlog > 0 | bank[b].queue[q].held)
+  end end;
+
+-- a queue comes out of a pause with the credit it had: one quantum, counting
+-- its parked word, since every visit is one word and there is one pause
+invariant "a listed queue holds one quantum"
+  forall b: bank_t do forall q: queue_t do
+    bank[b].queue[q].member = IDLE |
+    bank[b].queue[q].deficit + (bank[b].queue[q].held ? 1 : 0) = 1
   end end;
 
 -- data

@@ -1,6 +1,6 @@
 #!/bin/sh
 # usage: murphi/run.sh [variants]
-# Without an argument both models are checked and must find no error.
+# Without an argument the models are checked and must find no error.
 # With "variants" each model is rebuilt with one design rule switched back to
 # its first form, and each of those runs must find its counterexample.
 set -u
@@ -15,30 +15,44 @@ if ! command -v rumur > /dev/null; then
   exit 1
 fi
 
-# name model-file setting expected-result; a miss is the design as built
-# failing a property, and it fails the run until the design changes
+# name model-file settings expected-result. settings are NAME=value pairs,
+# comma-separated, and a bare NAME means NAME=false. a miss is the design as
+# built failing a property, and it fails the run until the design changes
+returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSING_WORDS_STAY=true
 checks="prq_messages prq_messages.m - pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
 prq_pause prq_pause.m - pass
-last_words_out prq_pause.m LAST_WORDS_STAY miss"
+returned_words prq_pause.m $returned pass
+last_words_out prq_pause.m LAST_WORDS_STAY miss
+late_removal_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true miss
+closing_words_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true miss"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
 engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE fail
 engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
 kept_queue prq_pause.m KEPT_QUEUE fail
-round_step prq_pause.m ROUND_STEP fail"
+round_step prq_pause.m ROUND_STEP fail
+returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
+held_aside prq_pause.m $returned,HELD_ASIDE fail
+round_end_back prq_pause.m $returned,ROUND_END_BACK fail"
 fi
 
 # generate and compile in parallel
 echo "$checks" | {
 while read -r name model setting expect; do
   rm -f "$out/$name"
-  if [ "$setting" = - ]; then
-    cp "$here/$model" "$out/$name.m"
-  else
-    sed "s/^  $setting: true;/  $setting: false;/" "$here/$model" > "$out/$name.m"
+  script=
+  if [ "$setting" != - ]; then
+    for pair in $(echo "$setting" | tr , ' '); do
+      case $pair in
+        *=*) ;;
+        *) pair=$pair=false ;;
+      esac
+      script="$script s/^  ${pair%%=*}: .*;/  ${pair%%=*}: ${pair#*=};/;"
+    done
   fi
+  sed "$script" "$here/$model" > "$out/$name.m"
   rumur --threads $threads --deadlock-detection stuck --output "$out/$name.c" "$out/$name.m" &&
     cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread > "$out/$name.cc.log" 2>&1 &
 done
