@@ -28,12 +28,17 @@ posted byte is granted). In all of them, a message or event that a state does no
        or 3 one-byte words, 1 XOFF
      - take-back and refunds with their undo bits (ended, closed), the list round stepped back by each returned
        word, the arbiter's round step on a taken-back word, the hold of the class round from the pause to the end
-       of the walks, and the kept queue that the walk makes the head
+       of the walks, the kept queue that the walk makes the head, the deficit that a removal leaves in PK for a
+       returned word, the queues held aside and threaded in by the walk's links, and ``round_end`` set back by a
+       returned closing word
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
 the round after its last one, so it is neither served twice in one round nor skips one. A stint starts when a
-queue joins a list, and visits of different stints are not compared. The model takes three timing facts of the RTL
+queue joins a list, and visits of different stints are not compared. With one pause, a queue on a list holds
+exactly one quantum, counted as its deficit plus its parked word, and the model checks this as well. The walk
+writes the links that the RTL writes, and its last step checks that the list it leaves is one circle through every
+walked queue with the tail linked to the head. The model takes three timing facts of the RTL
 as given: the banks take a pick and form the words of the current round before the class advances, every bank has
 seen a flush before the first word of it comes back, and a bank has seen a round step before the taken-back word
 that caused it arrives. An idle class advances only with the output stage empty.
@@ -68,62 +73,122 @@ to its first form, and the run must then find its counterexample.
      - A taken-back word left the class round ahead of the round that the word reopened in its list. The list
        then formed behind the class round and caught up at its next word, and its queue skipped a round. A
        taken-back word now sets the class round back to its own round.
+   * - returned deficit
+     - A returned word to an IDLE queue joined with a full quantum and skipped the undo of its ``ended`` bit, so a
+       queue whose emptying word was taken back came out of the pause with a quantum beside its parked word. The
+       removal now leaves the deficit of a rotation in PK, and the returned word joins with it.
+   * - held aside
+     - The kept queue was set by any returned word, also one whose queue had left its list. The kept queue is now
+       set only by a word whose queue stayed on its list, and the first queue that rejoins is held aside and
+       threaded in ahead of the kept queue. With two queues in a bank the model finds no error in the first form
+       (see below).
+   * - round_end back
+     - A word that closed the round and took ``round_end``'s queue off the list came back. The round stepped back,
+       but ``round_end`` stayed on the queue ahead, which then had a second visit in the round. The first closing
+       word that comes back in a pause now sets ``round_end`` to its queue.
 
 The owed-last variant found no error for a while because the message model's posts had been cut to 3 bytes a
 queue. A visit ends without a word only when a post raises the segment above the deficit between two words of it,
 which for queue 1 (quantum 3) takes a post of 3 bytes, a word of 2 and a post of 1, so 4 bytes. With 4 bytes a
 queue the variant stalls again.
 
-Results of the last run (this machine, 4 threads each):
+The message model keeps its size and comes under five minutes by dropping states that hold no collision:
 
-============== ======== ============ ============== ======
-Model          Result   States       Rules fired    Time
-============== ======== ============ ============== ======
-messages       no error 7,409,978    43,282,818     352 s
-bank pipeline  no error 6,052,762    12,777,519     95 s
-pause          no error 798,641      3,604,103      29 s
-============== ======== ============ ============== ======
+- A word is granted as it leaves the output stage. The grant register only delayed the count of granted bytes,
+  and a word that waits in the output stage is still modelled.
+- The epoch bits are not kept. A bank is one epoch behind the arbiter exactly while its flush is in the pick
+  channel, since a pause waits until every bank has taken the last flush, so a credit is dropped when a flush of
+  its class is on the way.
+- The last drain or walk step of a list changes the mode in the same transition, as the last DRAIN or WALK op
+  does in the RTL, so no state waits between them.
+- A word no longer carries the bytes left behind it.
 
-The message model takes longer than the five minutes aimed at. It is not cut down further, since two queues in two
-banks is already the smallest size at which requests collide, and its posts must reach 4 bytes for the owed-last
-variant. The pause model with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it
-runs with one, and a pause that lands on a take-back or a walk is left to the message model and the testbench.
+The pause model limits when a pause may come. In its main check a pause waits while a word that took its queue
+off the list is a candidate, out or on its way back, and a bank forms no such word between a pause and its flush
+(``LAST_WORDS_STAY``). The returned-words check lifts that limit and keeps three narrower ones, one for each open
+miss below. A pause then waits while a word is out that took the last queue of its bank off the list, while a
+word is out that took its queue off the list after a word of another queue of the bank that is still out, or
+while a bank has two closing words out. A bank forms no word between a pause and its flush that would break one
+of these. The variants of the three rules of returned words are checked with these limits.
 
-Each variant must find an error, and in the last run all six did (counts vary a little between runs with 4
-threads):
+Results of ``make model`` on commit 695480f (this machine, 4 threads pinned, ``MODEL_BUILD_DIR`` set):
+
+================== =========== ============ ============== ======
+Check              Result      States       Rules fired    Time
+================== =========== ============ ============== ======
+messages           no error    2,485,997    13,283,176     114 s
+bank pipeline      no error    6,052,762    12,777,519     106 s
+pause              no error    712,460      3,200,010      27 s
+returned words     no error    698,225      3,123,445      26 s
+last_words_out     design miss 20,442       56,448         1 s
+late_removal_back  design miss 198,529      782,897        6 s
+closing_words_back design miss 321,159      1,319,517      11 s
+================== =========== ============ ============== ======
+
+The message model took 7,409,978 states and 352 s before these cuts. The pause model with two XOFFs took more
+than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause that lands on a
+take-back or a walk is left to the message model and the testbench.
+
+Each variant must find an error. The last three run with the limits of the returned-words check. Results of
+``murphi/run.sh variants`` on the same commit (counts vary a little between runs with 4 threads), where eight of
+the nine find their error:
 
 ===================== ============================================================================================
 Variant               Result
 ===================== ============================================================================================
-ROUND_CATCH_UP        error in 247 states: rounds advance forever with work pending
-OWED_LAST             error in 510 states: stuck with work pending
-ENGINE_LINK_UPDATE    error in 38,352 states: removal follows a stale link
-ENGINE_WAITS_FOR_WALK error in 11,555 states: a read of an undefined list link in rule ``cycle``
-KEPT_QUEUE            error in 70,344 states: a queue served twice in one round
-ROUND_STEP            error in 62,349 states: a backlogged queue skipped a round
+ROUND_CATCH_UP        error in 264 states: rounds advance forever with work pending
+OWED_LAST             error in 315 states: stuck with work pending
+ENGINE_LINK_UPDATE    error in 71,858 states: removal follows a stale link
+ENGINE_WAITS_FOR_WALK error in 8,862 states: a read of an undefined list link in rule ``cycle``
+KEPT_QUEUE            error in 64,463 states: a queue served twice in one round
+ROUND_STEP            error in 69,936 states: a backlogged queue skipped a round
+RETURNED_DEFICIT      error in 6,153 states: a listed queue holds one quantum (invariant)
+HELD_ASIDE            no error in 698,225 states and 28 s, so this variant fails
+ROUND_END_BACK        error in 81,528 states: a queue served twice in one round
 ===================== ============================================================================================
 
-Open design miss
-~~~~~~~~~~~~~~~~
+Open design misses
+~~~~~~~~~~~~~~~~~~
 
-With ``LAST_WORDS_STAY`` false the pause model checks the design as built with no limit on when a pause may come,
-and it fails (``last_words_out`` in ``murphi/run.sh``, reported as an open design miss)::
+The RTL keeps a removed queue's deficit in PK, holds rejoining queues aside and sets ``round_end`` back. With the
+limits of the returned-words check the model passes, and the earlier trace in which ``round_end`` stayed on the
+queue ahead is found only with ``ROUND_END_BACK`` false. A word that took its queue off the list can still come
+back in three ways that break the DWRR check, and each is a check of its own in ``murphi/run.sh``. Each such
+pause can give one queue an extra visit or cost it one.
 
-    last_words_out: design miss, fail in 0 s, 22513 states, 63569 rules fired, Assertion failed:
-    last_words_out.m:714.11-77: a backlogged queue skipped a round
+``last_words_out`` lifts every limit on the pause. Queue 0 of bank 1 takes a post of three words and forms words
+of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word, which
+takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a list
+and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words that
+are taken back afterwards each step that round back once more. The list resumes a round behind the class round,
+and the catch-up at its next word skips the queue a round::
 
-The failing trace: queue 1 of bank 0 takes a post of 3 words and forms words of rounds 0 and 1. Both are picked,
-the class advances in between, and the bank forms the queue's last word (round 2), which takes the queue off its
-list. The pause refunds that word first. The class then has no queue on a list and no candidate, so the refund
-starts the list afresh at the broadcast round, and the older words that are taken back afterwards each step that
-round back once more. The list resumes behind the class round, its first word is eligible at once, the catch-up
-at its next word skips the rounds between, and the queue is served twice in the current round. A second trace of
-the same kind: a word that closed the round and took ``round_end``'s queue off the list comes back, the round steps
-back but ``round_end`` stays on the queue that was the tail, and that queue's next visit is a second one in the
-round. Both need a word that took its queue off the list to come back, and each such pause can give one queue an
-extra quantum. The RTL is unchanged. ``LAST_WORDS_STAY`` makes a pause wait while such a word is a candidate, out
-or on its way back, and keeps a bank from forming one between a pause and its flush. The pause model is checked
-that way.
+    last_words_out: design miss, fail in 1 s, 20442 states, 56448 rules fired, Assertion failed:
+    last_words_out.m:916.11-77: a backlogged queue skipped a round
+
+``late_removal_back`` keeps the limits on emptying words and closing words. Queues 1 and 0 of bank 0 both hold
+three words. After the pause, bank 0 forms queue 1's last word behind queue 0's word of the same round, and that
+word takes queue 1 off the list and closes the round. Both words are refunded. Queue 0 becomes the kept queue, and
+queue 1 is held aside, so the walk threads it in ahead of queue 0 although its word is the younger one. Queue 1's
+word closes the round again before queue 0's word is formed, and queue 0 skips that round (``a backlogged queue
+skipped a round``, 198,529 states). The held-aside variant on the same limits finds no error (715,125 states in
+28 s, ``HELD_ASIDE`` false with the settings of ``late_removal_back``), so in banks of two queues the rule as built
+loses a visit that its first form kept.
+
+``closing_words_back`` keeps the limits on emptying words and late removals. Queue 1's last word closes a round and
+takes queue 1 off the list, which moves ``round_end`` to queue 0, and queue 0's next word, formed after the pause,
+closes the following round. The younger word of queue 0 is a candidate and is refunded first, so it sets
+``round_end`` to queue 0 and marks the pause's restore as done. The older word of queue 1 is taken back
+afterwards. It steps the round back but leaves ``round_end`` on queue 0, and queue 0 is served twice in one round
+(``a queue served twice in one round``, 321,159 states). The RTL restores ``round_end`` from the first closing
+word that comes back, which is not the oldest when a refund arrives before a taken-back word.
+
+A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
+``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
+it. The QS deficit of a removed queue is the one from the start of its last visit, so after a visit of several
+words, or of a word shorter than the quantum, the queue rejoins with a different deficit than a queue that stayed
+on its list. With one-byte words, a quantum of one byte and one pause both sums are equal, so the models cannot
+show this.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,3 +200,8 @@ What the models leave out
   backlog limit, and resets.
 - In the pause model: owed round ends (one-byte words never end a visit without a word), a second pause, the
   idle step of a class while words wait in the output stage, and the one-round lag of a bank that is slow to form.
+  Its banks have at most two queues, so the queues that a list is rotated past after a removal, which the
+  held-aside rule is for, are not modelled, and the held-aside variant finds no error.
+- In the message model: the grant register, the epoch bits, and the deficit kept for a returned word, the queues
+  held aside and the ``round_end`` restore. A returned word to an IDLE queue joins there with a full quantum, which
+  the model does not check, since it has no DWRR check.
