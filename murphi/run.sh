@@ -19,10 +19,13 @@ fi
 # comma-separated, and a bare NAME means NAME=false. a miss is the design as
 # built failing a property, and it fails the run until the design changes
 returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSING_WORDS_STAY=true
+# the queues held aside matter only with a queue rotated past after a removal
+three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
 checks="prq_messages prq_messages.m - pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
 prq_pause prq_pause.m - pass
 returned_words prq_pause.m $returned pass
+returned_words_three prq_pause.m $returned,$three pass
 last_words_out prq_pause.m LAST_WORDS_STAY miss
 late_removal_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true miss
 closing_words_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true miss"
@@ -34,7 +37,7 @@ engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
 kept_queue prq_pause.m KEPT_QUEUE fail
 round_step prq_pause.m ROUND_STEP fail
 returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
-held_aside prq_pause.m $returned,HELD_ASIDE fail
+held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
 round_end_back prq_pause.m $returned,ROUND_END_BACK fail"
 fi
 
