@@ -80,8 +80,9 @@ to its first form, and the run must then find its counterexample.
    * - held aside
      - The kept queue was set by any returned word, also one whose queue had left its list. The kept queue is now
        set only by a word whose queue stayed on its list, and the first queue that rejoins is held aside and
-       threaded in ahead of the kept queue. With two queues in a bank the model finds no error in the first form
-       (see below).
+       threaded in ahead of the kept queue. In one bank of three queues the first form made a rejoined queue the
+       kept queue, the walk entered the circle there, and a queue that the list had been rotated past was served
+       twice in one round.
    * - round_end back
      - A word that closed the round and took ``round_end``'s queue off the list came back. The round stepped back,
        but ``round_end`` stayed on the queue ahead, which then had a second visit in the round. The first closing
@@ -109,42 +110,46 @@ off the list is a candidate, out or on its way back, and a bank forms no such wo
 miss below. A pause then waits while a word is out that took the last queue of its bank off the list, while a
 word is out that took its queue off the list after a word of another queue of the bank that is still out, or
 while a bank has two closing words out. A bank forms no word between a pause and its flush that would break one
-of these. The variants of the three rules of returned words are checked with these limits.
+of these. The variants of the three rules of returned words are checked with these limits. The queues held aside
+matter only when the list is rotated past a queue after a removal, which takes three queues with traffic in a
+bank, so the returned-words check also runs one bank of three queues with three posts (``BANKS`` 1, ``QUEUES``
+and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3).
 
-Results of ``make model`` on commit 695480f (this machine, 4 threads pinned, ``MODEL_BUILD_DIR`` set):
+Results of ``make model`` on commit 5a15b1c (this machine, 4 threads pinned, ``MODEL_BUILD_DIR`` set):
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
 ================== =========== ============ ============== ======
-messages           no error    2,485,997    13,283,176     114 s
-bank pipeline      no error    6,052,762    12,777,519     106 s
-pause              no error    712,460      3,200,010      27 s
+messages           no error    2,485,997    13,283,176     113 s
+bank pipeline      no error    6,052,762    12,777,519     107 s
+pause              no error    712,460      3,200,010      26 s
 returned words     no error    698,225      3,123,445      26 s
-last_words_out     design miss 20,442       56,448         1 s
-late_removal_back  design miss 198,529      782,897        6 s
-closing_words_back design miss 321,159      1,319,517      11 s
+returned, 3 queues no error    1,431,474    5,207,047      44 s
+last_words_out     design miss 18,541       50,732         0 s
+late_removal_back  design miss 195,780      767,027        7 s
+closing_words_back design miss 322,347      1,329,941      11 s
 ================== =========== ============ ============== ======
 
-The message model took 7,409,978 states and 352 s before these cuts. The pause model with two XOFFs took more
+The message model took 7,409,978 states and 352 s before these cuts (commit edc8bc9, same command). The pause model with two XOFFs took more
 than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause that lands on a
 take-back or a walk is left to the message model and the testbench.
 
-Each variant must find an error. The last three run with the limits of the returned-words check. Results of
-``murphi/run.sh variants`` on the same commit (counts vary a little between runs with 4 threads), where eight of
-the nine find their error:
+Each variant must find an error. The last three run with the limits of the returned-words check, and HELD_ASIDE
+with its three-queue size. Results of ``murphi/run.sh variants`` on commit 5a15b1c (counts vary a little between
+runs with 4 threads):
 
 ===================== ============================================================================================
 Variant               Result
 ===================== ============================================================================================
-ROUND_CATCH_UP        error in 264 states: rounds advance forever with work pending
-OWED_LAST             error in 315 states: stuck with work pending
-ENGINE_LINK_UPDATE    error in 71,858 states: removal follows a stale link
-ENGINE_WAITS_FOR_WALK error in 8,862 states: a read of an undefined list link in rule ``cycle``
-KEPT_QUEUE            error in 64,463 states: a queue served twice in one round
-ROUND_STEP            error in 69,936 states: a backlogged queue skipped a round
-RETURNED_DEFICIT      error in 6,153 states: a listed queue holds one quantum (invariant)
-HELD_ASIDE            no error in 698,225 states and 28 s, so this variant fails
-ROUND_END_BACK        error in 81,528 states: a queue served twice in one round
+ROUND_CATCH_UP        error in 489 states: rounds advance forever with work pending
+OWED_LAST             error in 425 states: stuck with work pending
+ENGINE_LINK_UPDATE    error in 70,968 states: removal follows a stale link
+ENGINE_WAITS_FOR_WALK error in 3,847 states: a read of an undefined list link in rule ``cycle``
+KEPT_QUEUE            error in 60,016 states: a queue served twice in one round
+ROUND_STEP            error in 58,624 states: a backlogged queue skipped a round
+RETURNED_DEFICIT      error in 13,456 states: invariant a listed queue holds one quantum
+HELD_ASIDE            error in 180,963 states: a queue served twice in one round
+ROUND_END_BACK        error in 120,700 states: a queue served twice in one round
 ===================== ============================================================================================
 
 Open design misses
@@ -156,14 +161,14 @@ queue ahead is found only with ``ROUND_END_BACK`` false. A word that took its qu
 back in three ways that break the DWRR check, and each is a check of its own in ``murphi/run.sh``. Each such
 pause can give one queue an extra visit or cost it one.
 
-``last_words_out`` lifts every limit on the pause. Queue 0 of bank 1 takes a post of three words and forms words
+``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms words
 of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word, which
 takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a list
 and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words that
 are taken back afterwards each step that round back once more. The list resumes a round behind the class round,
 and the catch-up at its next word skips the queue a round::
 
-    last_words_out: design miss, fail in 1 s, 20442 states, 56448 rules fired, Assertion failed:
+    last_words_out: design miss, fail in 0 s, 18541 states, 50732 rules fired, Assertion failed:
     last_words_out.m:916.11-77: a backlogged queue skipped a round
 
 ``late_removal_back`` keeps the limits on emptying words and closing words. Queues 1 and 0 of bank 0 both hold
@@ -171,16 +176,16 @@ three words. After the pause, bank 0 forms queue 1's last word behind queue 0's 
 word takes queue 1 off the list and closes the round. Both words are refunded. Queue 0 becomes the kept queue, and
 queue 1 is held aside, so the walk threads it in ahead of queue 0 although its word is the younger one. Queue 1's
 word closes the round again before queue 0's word is formed, and queue 0 skips that round (``a backlogged queue
-skipped a round``, 198,529 states). The held-aside variant on the same limits finds no error (715,125 states in
-28 s, ``HELD_ASIDE`` false with the settings of ``late_removal_back``), so in banks of two queues the rule as built
-loses a visit that its first form kept.
+skipped a round``, 195,780 states). Built as ``late_removal_back`` with ``HELD_ASIDE`` false, the model on commit
+695480f finds no error (715,125 states in 28 s), so in banks of two queues the rule as built loses a visit that
+its first form kept.
 
 ``closing_words_back`` keeps the limits on emptying words and late removals. Queue 1's last word closes a round and
-takes queue 1 off the list, which moves ``round_end`` to queue 0, and queue 0's next word, formed after the pause,
-closes the following round. The younger word of queue 0 is a candidate and is refunded first, so it sets
+takes queue 1 off the list, which moves ``round_end`` to queue 0, and queue 0's next word closes the following
+round. The younger word of queue 0 is a candidate and is refunded first, so it sets
 ``round_end`` to queue 0 and marks the pause's restore as done. The older word of queue 1 is taken back
 afterwards. It steps the round back but leaves ``round_end`` on queue 0, and queue 0 is served twice in one round
-(``a queue served twice in one round``, 321,159 states). The RTL restores ``round_end`` from the first closing
+(``a queue served twice in one round``, 322,347 states). The RTL restores ``round_end`` from the first closing
 word that comes back, which is not the oldest when a refund arrives before a taken-back word.
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
@@ -200,8 +205,8 @@ What the models leave out
   backlog limit, and resets.
 - In the pause model: owed round ends (one-byte words never end a visit without a word), a second pause, the
   idle step of a class while words wait in the output stage, and the one-round lag of a bank that is slow to form.
-  Its banks have at most two queues, so the queues that a list is rotated past after a removal, which the
-  held-aside rule is for, are not modelled, and the held-aside variant finds no error.
+  The three open misses are checked only with two queues in bank 0, and the returned-words check with three
+  queues runs a single bank.
 - In the message model: the grant register, the epoch bits, and the deficit kept for a returned word, the queues
   held aside and the ``round_end`` restore. A returned word to an IDLE queue joins there with a full quantum, which
   the model does not check, since it has no DWRR check.
