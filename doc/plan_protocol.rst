@@ -130,9 +130,9 @@ late_removal_back  design miss 195,780      767,027        7 s
 closing_words_back design miss 322,347      1,329,941      11 s
 ================== =========== ============ ============== ======
 
-The message model took 7,409,978 states and 352 s before these cuts (commit edc8bc9, same command). The pause model with two XOFFs took more
-than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause that lands on a
-take-back or a walk is left to the message model and the testbench.
+The message model took 7,409,978 states and 352 s before these cuts (commit edc8bc9, same command). The pause model
+with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause
+that lands on a take-back or a walk is left to the message model and the testbench.
 
 Each variant must find an error. The last three run with the limits of the returned-words check, and HELD_ASIDE
 with its three-queue size. Results of ``murphi/run.sh variants`` on commit 5a15b1c (counts vary a little between
