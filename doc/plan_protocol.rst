@@ -161,12 +161,12 @@ queue ahead is found only with ``ROUND_END_BACK`` false. A word that took its qu
 back in three ways that break the DWRR check, and each is a check of its own in ``murphi/run.sh``. Each such
 pause can give one queue an extra visit or cost it one.
 
-``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms words
-of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word, which
-takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a list
-and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words that
-are taken back afterwards each step that round back once more. The list resumes a round behind the class round,
-and the catch-up at its next word skips the queue a round::
+``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms
+words of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word,
+which takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a
+list and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words
+that are taken back afterwards each step that round back once more. The list resumes a round behind the class
+round, and the catch-up at its next word skips the queue a round::
 
     last_words_out: design miss, fail in 0 s, 18541 states, 50732 rules fired, Assertion failed:
     last_words_out.m:916.11-77: a backlogged queue skipped a round
