@@ -129,8 +129,8 @@ Clocks
 ------
 
 ``core_clk`` enters at the north mid-edge on M7 (x 254.352 um) and drops to a root buffer on the strip's centre
-line, which drives an M6 spine east and west to one register tap and one macro tap over each bank and a tap for the
-centre. ``ring_clk`` enters on the west edge on M6 (y 56.208 um) and has a local tree beside the ring node. The two
+line, which drives an M6 spine east and west to one register tap and two macro taps (write and read clocks) over
+each bank and a tap for the centre. ``ring_clk`` enters on the west edge on M6 (y 56.208 um) and has a local tree beside the ring node. The two
 clocks are asynchronous. Only the request and acknowledge of the register handshake and the ring reset cross
 between them, each through a synchronizer.
 

@@ -205,9 +205,12 @@ sites until a free M5 track within one track of each of its trunk pins lies at l
 edge, and is then held in place. The routing ECO routes again every trunk net that still has routed wire below M5,
 and moves the clock cell beside each remaining piece into free room nearby, in up to three rounds (run 11).
 
-Each bank's two macros sit on a macro tap placed between their clock pins, and delay buffers in front of it make
-the macros lead the bank's registers by about 50 ps at the slow corner (about 20 ps at the fast corner), which the
-macros' 50 ps hold needs. The register taps are brought into line with delay buffers, measured on a sample of
+Each bank's two macros sit on two macro taps placed between their clock pins. The write clocks' tap, with delay
+buffers in front of it, makes the write clocks lead the bank's registers by about 50 ps at the slow corner (about
+20 ps at the fast corner), which the macros' 50 ps hold on the write pins needs. The read clocks' tap leads by
+about 10 ps. The read address and enable end the first stage's longest paths, while the paths from the read data
+had about 85 ps of slack after the tree with the full lead, and the read address pins about 110 ps of hold slack
+at the slow corner (run 19). The register taps are brought into line with delay buffers, measured on a sample of
 their registers. ``ring_clk`` (10 ns) gets a local tree from its west pin.
 
 The project's own check reports skew over the registers (target 80 ps or less) and insertion delay (350 ps or

@@ -114,8 +114,11 @@ dict for {side names} $sides {
 }
 
 # macro taps
-# each bank's macro tap sits between the macros' clock pins
+# each bank has two macro taps between the macros' clock pins: one for the write clocks, which leads the registers
+# for the macros' input hold, and one for the read clocks. The read address is the end of the first stage's
+# longest paths, and the read data has slack to spare, so the read clocks lead by less.
 set macro_taps {}
+set macro_read_taps {}
 set macro_bank {}
 set bank 0
 foreach pair $banks {
@@ -135,6 +138,10 @@ foreach pair $banks {
   [$buffer findITerm A] connect [dict get $macro_feeds bank$bank]
   [$buffer findITerm Y] connect [clock_net core_clk_macro_bank$bank]
   dict set macro_taps $bank $buffer
+  set buffer [place_clock_buffer core_clk_macro_read_bank$bank $macro_tap_cell $channel_x $pin_y]
+  [$buffer findITerm A] connect [dict get $macro_feeds bank$bank]
+  [$buffer findITerm Y] connect [clock_net core_clk_macro_read_bank$bank]
+  dict set macro_read_taps $bank $buffer
   incr bank
 }
 
@@ -143,7 +150,8 @@ set moved {}
 foreach iterm $sinks {
   set inst [$iterm getInst]
   if {[dict exists $macro_bank $inst]} {
-    $iterm connect [[[dict get $macro_taps [dict get $macro_bank $inst]] findITerm Y] getNet]
+    set macro_tap_set [expr {[[$iterm getMTerm] getName] eq $macro_read_clock_pin ? $macro_read_taps : $macro_taps}]
+    $iterm connect [[[dict get $macro_tap_set [dict get $macro_bank $inst]] findITerm Y] getNet]
     dict incr moved macros
     continue
   }
@@ -158,7 +166,7 @@ foreach iterm $sinks {
   dict incr moved $best
 }
 puts [format "clock trunk: root at x %.2f um, %d register taps and %d macro taps, spine on y %.2f um" \
-        $root_x [dict size $taps] $bank_count $centre_y]
+        $root_x [dict size $taps] [expr {2 * $bank_count}] $centre_y]
 dict for {name count} $moved {
   puts "clock trunk: $count sinks on $name"
 }
@@ -287,17 +295,19 @@ dict for {name net} $tap_nets {
 # macro lead
 # each bank's macros are clocked ahead of its registers, so that their 50 ps hold holds at the fast corner. The
 # lead shrinks to about 60% of itself there, so it is set at the slow corner, where it costs the setup into the
-# macros.
-dict for {bank tap} $macro_taps {
-  set registers [dict get $samples bank$bank]
-  set macro_pins [sink_sample [[$tap findITerm Y] getNet] 4]
-  set gap [list apply {{registers macro_pins lead} {
-    expr {[mean_arrival $registers slow] - [mean_arrival $macro_pins slow] - $lead}
-  }} $registers $macro_pins $macro_clock_lead]
-  lassign [delay_towards $tap $gap] left delays
-  puts [format "macro lead: bank %d macros lead its registers by %.1f ps at the slow corner and %.1f ps at the fast one, with %d delay buffers" \
-          $bank [expr {$left + $macro_clock_lead}] \
-          [expr {[mean_arrival $registers fast] - [mean_arrival $macro_pins fast]}] $delays]
+# macros. The read clocks take the smaller lead of the read taps.
+foreach {kind tap_set lead} [list write $macro_taps $macro_clock_lead read $macro_read_taps $macro_read_lead] {
+  dict for {bank tap} $tap_set {
+    set registers [dict get $samples bank$bank]
+    set macro_pins [sink_sample [[$tap findITerm Y] getNet] 4]
+    set gap [list apply {{registers macro_pins lead} {
+      expr {[mean_arrival $registers slow] - [mean_arrival $macro_pins slow] - $lead}
+    }} $registers $macro_pins $lead]
+    lassign [delay_towards $tap $gap] left delays
+    puts [format "macro lead: bank %d %s clocks lead its registers by %.1f ps at the slow corner and %.1f ps at the fast one, with %d delay buffers" \
+            $bank $kind [expr {$left + $lead}] \
+            [expr {[mean_arrival $registers fast] - [mean_arrival $macro_pins fast]}] $delays]
+  }
 }
 detailed_placement
 clear_clock_pins

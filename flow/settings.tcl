@@ -74,6 +74,9 @@ set clock_max_skew 40
 set clock_max_slew 45
 set clock_balance_margin 5
 set macro_clock_lead 50
+# the read clocks lead by less, since the read address ends the first stage's longest paths (run 19)
+set macro_read_lead 10
+set macro_read_clock_pin rclk
 set clock_trunk_rule clock_trunk
 set clock_trunk_spaced_layers {M5 M7}
 # a trunk's metal below the trunk layers is a via stack's landing when it spans no more than this many tracks
