@@ -235,21 +235,27 @@ after the other. The tail's link that the first step writes already names the fi
 writes no QS link, so the steps rewrite links that QS mostly holds. They are written anyway because a post that
 joins the park list during the pause writes no link.
 
-A walk step beside the drain is issued when:
+A walk step beside the drain is issued, with its PK read, when:
 
 * its class is in DRAIN, XON, has no back end owed and no flush at this edge, and its engine is empty;
 * the park list holds at least two queues, because the last one is always left to a WALK op, which writes the
   closing link;
-* the main op is a visit end, LOAD or RELEASE of another class, a register read or none, so it writes no membership,
-  pushes at most one write and changes no record of the step's class;
-* no FETCH or WALK is wanted, so the PK read address select comes from the same terms as the first stage's
-  selects; and
-* the write buffer has room for two pushes, with the reserve for aged posts and taken-back words, and no step of
-  this slot is in its second stage.
+* no op that reads PK can be chosen by the first stage: no taken-back word waits, no engine holds a parked word to
+  fetch, no class is in WALK with parked queues or in PARK with candidates, and no WALK op is in the second stage;
+  and
+* the write buffer holds at most two writes and no aged post waits.
 
-The step is dropped at its second stage if the class has left that state, the park head has moved, or the visit end
-beside it removes its head (a removal writes membership). The room count takes the slot's push as one more. A
-step that meets the reopened queue notes the active tail, as a WALK op does.
+These terms all come from flops, so the PK read address select does not wait for the first stage, and the step
+never depends on the op that the first stage chooses beside it. It commits at its second stage only if the op
+beside it there is a visit end, LOAD or RELEASE of another class, a register read or none, so that op writes no
+membership, pushes at most one write and changes no record of the step's class. It is dropped if the class has
+left that state or holds a queue held aside, if the park head has moved (the step of the cycle before took it),
+or if the visit end beside it removes its head (a removal writes membership). The room count takes the step's push
+as one more when the op beside it fits, which is known from the second stage's flops. A step that meets the
+reopened queue notes the active tail, as a WALK op does.
+
+The first stage's pops, read enables and class pointer follow the row that it takes rather than the kind and
+class of the op it chooses, so these paths do not go through the op's multiplexers.
 
 An XOFF in the middle stops the walk, and the drain then runs to the active tail, through the queues already walked
 back, so the class is parked whole again. A flush met in DRAIN keeps the walk off until its back end has come.
@@ -594,13 +600,14 @@ so the walk loop keeps its depth, and the select path gains about three gate lev
 data.
 
 The walk beside the drain adds no input to the QS read address. Its PK read address is a 2:1 multiplexer after
-the first stage's index, selected by the class wants and the room flags, so the PK walk loop gains one multiplexer
-level and keeps most of its slack. The room count gains the slot's push as one more input bit on the first stage's
-selects, which reach the QS read address. By the synthesis estimate this input costs about 150 ps, and the block
-estimate goes from -86 ps to -332 ps (the testbench record of run 03, drain and walk beside visit ends), so the
-room count is the part of the design to change before a layout. The PK forwarding compares take their index through a
-2:1 multiplexer selected by a flop. The membership write, the second push of the write buffer and the list ends of
-a class each gain a 2:1 multiplexer selected by the step's commit, which comes from flops, at the end of their
+the first stage's index, selected from flops, so the PK read address gains one multiplexer level at its end. The
+room count precomputes the room for each push count of the second-stage op from the buffer count and the step's
+push, all flops, and the late push count only selects among them. A first form that added the step's push to the
+late count, and chose the step from the first stage's wants, missed the synthesis estimate by 332 ps, and a form
+that checked the op beside the step at the first stage missed it by 297 ps (the testbench record of run 03,
+drain and walk beside visit ends, and the record of run 19). The PK forwarding compares take their index through
+a 2:1 multiplexer selected by a flop. The membership write, the second push of the write buffer and the list ends
+of a class each gain a 2:1 multiplexer selected by the step's commit, which comes from flops, at the end of their
 paths into registers.
 
 The pickup adds no term to the read address. Its match (four 7-bit compares of buffer flops with the
