@@ -2,7 +2,7 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 source [file join $root flow settings.tcl]
 
 # targets of the plan that the flow's settings do not carry
-set utilization_limit 0.58
+set utilization_limit 0.62
 set aspect_range {4.5 5.5}
 set slvt_limit 0.28
 set pin_sides {

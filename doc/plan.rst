@@ -259,10 +259,12 @@ Budgets
      - 52%
      - room for hold buffers, repair and padding
    * - placed utilization (cells, taps and macros after placement repair)
-     - 58% or less
+     - 62% or less
      - the outline is fixed at the freeze, and the RTL fixes after it raised the placed figure from 53.7% (run
-       13) to 55.4% (run 15) and 56.0% (run 16); each of these routed with no router violation at a final 61 to
-       64%, so the bound keeps two points over the highest placement that has routed clean
+       13) to 57.8% (run 18) and 60.4% (run 19), the last with the walk beside the drain; each of these routed
+       with no router violation and no global-route overflow. The bound is the global placer's target density
+       (0.62), above which the placer cannot spread the cells to its target, and it was raised from 58% with run
+       19
 
 .. include:: plan_bank.rst
 
