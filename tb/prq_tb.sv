@@ -1145,6 +1145,7 @@ module prq_tb;
     rotation_history.delete();
     rotation_on = 0;
     rotation_checked = 0;
+    order_clear();
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1192,7 +1193,8 @@ module prq_tb;
 
   // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
   // does +test=NAME as before
-  string review_cases [5] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return"};
+  string review_cases [6] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                              "park_every_bank"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1201,6 +1203,7 @@ module prq_tb;
       "pause_flicker": run_pause_flicker();
       "emptied_return": run_emptied_return();
       "round_end_return": run_round_end_return();
+      "park_every_bank": run_park_every_bank();
       default: ;
     endcase
   endtask
@@ -1251,10 +1254,10 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [17] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [18] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
-                                    "round_end_return", "post_storm"};
+                                    "round_end_return", "post_storm", "park_every_bank"};
     model = new();
     #1;
     foreach (names[i])

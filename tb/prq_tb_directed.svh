@@ -481,3 +481,208 @@
     wait_queues_drained(crowd, 6000, "crowded bank 0");
     drain();
   endtask
+
+  // one segment a visit: between two grants of a watched queue, every other watched queue of the same bank and class
+  // is granted exactly once, if it held bytes posted and not granted from ORDER_MARGIN cycles before the first of
+  // the two grants on. The margin covers the words formed ahead of their grant
+  localparam int ORDER_MARGIN = 64;
+
+  bit order_on = 0;
+  bit order_watched [NUM_QUEUES];
+  int order_list [$];
+  longint order_count [NUM_BANKS * NUM_CLASSES];
+  longint order_last [NUM_QUEUES];
+  longint order_before [NUM_QUEUES];
+  longint order_last_edge [NUM_QUEUES];
+  longint order_busy_since [NUM_QUEUES];
+  int order_checked = 0;
+
+  function automatic void order_clear();
+    order_on = 0;
+    order_checked = 0;
+    order_list.delete();
+    foreach (order_watched[q])
+      order_watched[q] = 0;
+    foreach (order_count[g])
+      order_count[g] = 0;
+  endfunction
+
+  function automatic int order_group(int queue);
+    return bank_of(queue) * NUM_CLASSES + model.queues[queue].joined_class;
+  endfunction
+
+  function automatic void order_watch(int queues [$]);
+    int queue;
+    order_clear();
+    foreach (queues[i]) begin
+      queue = queues[i];
+      order_watched[queue] = 1;
+      order_list.push_back(queue);
+      order_last[queue] = -1;
+      order_before[queue] = -1;
+      order_last_edge[queue] = -1;
+      order_busy_since[queue] = model.queues[queue].idle() ? NEVER : core_edges;
+    end
+    order_on = 1;
+  endfunction
+
+  function automatic void order_granted(int queue);
+    int group = order_group(queue);
+    longint number = ++order_count[group];
+    longint since = order_last[queue];
+    int other;
+    int count;
+    if (since >= 0 && order_last_edge[queue] >= order_busy_since[queue]) begin
+      foreach (order_list[i]) begin
+        other = order_list[i];
+        if (other == queue || order_group(other) != group || model.queues[other].idle()
+            || order_busy_since[other] > order_last_edge[queue] - ORDER_MARGIN)
+          continue;
+        count = int'(order_last[other] > since) + int'(order_before[other] > since);
+        if (count != 1)
+          fail("list_order", $sformatf("queue %0d granted %0s times between two grants of queue %0d (bank %0d, class %0d, one segment a visit)",
+                                       other, count == 0 ? "no" : "two or more", queue, bank_of(queue),
+                                       group % NUM_CLASSES));
+      end
+      order_checked++;
+    end
+    order_before[queue] = since;
+    order_last[queue] = number;
+    order_last_edge[queue] = core_edges;
+    if (model.queues[queue].idle())
+      order_busy_since[queue] = NEVER;
+  endfunction
+
+  always @(core_step) begin
+    if (order_on && core_judging && model != null) begin
+      if (previous_taken && order_watched[previous_data[10:0]])
+        order_granted(previous_data[10:0]);
+      if (enq_taken_last && enq_data[10:0] < NUM_QUEUES && order_watched[enq_data[10:0]]
+          && order_busy_since[enq_data[10:0]] == NEVER)
+        order_busy_since[enq_data[10:0]] = core_edges;
+    end
+  end
+
+  // resume of the classes named, which all went XON at one edge, in several banks at once. A STATUS read that
+  // still shows p parked queues r cycles after the XON edge sets the floor of UNMASK_TIME at r + ceil(p / NUM_BANKS),
+  // since a bank returns one queue a cycle at most. With settled the park had finished before the XON, and the
+  // floor is the busiest bank's count of the classes' queues instead
+  task automatic wait_resume_banks(bit [7:0] classes, string where, output int value, input bit settled);
+    logic [15:0] status;
+    longint xon = 0;
+    bit late = 0;
+    int floor = 0;
+    int reads = 0;
+    value = -1;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (classes[c] && model.pause.xon_edge[c] > xon)
+        xon = model.pause.xon_edge[c];
+    forever begin
+      reg_read(ADDRESS_STATUS, status);
+      if (own_request_core_edge > xon && status[10:0] != 0) begin
+        int bound = int'(own_request_core_edge - xon) + (int'(status[10:0]) + NUM_BANKS - 1) / NUM_BANKS;
+        if (bound > floor)
+          floor = bound;
+      end
+      reads++;
+      if (!status[STATUS_RESUME_BUSY])
+        break;
+      if (!late && own_request_core_edge > xon + UNMASK_LIMIT) begin
+        fail("unmask_time", $sformatf("%s: resume still busy %0d cycles after the XON edge %0d", where,
+                                      own_request_core_edge - xon, xon));
+        late = 1;
+      end
+      if (core_edges > xon + 20 * UNMASK_LIMIT)
+        return;
+    end
+    check_unmask(where, settled ? model.unmask_floor : floor, value);
+    $display("%s: UNMASK_TIME %0d, floor %0d, resume_busy low by edge %0d (XON at %0d, %0d STATUS reads)", where,
+             value, settled ? model.unmask_floor : floor, core_edges, xon, reads);
+  endtask
+
+  // bank b parks class 2b mod 8 beside one-segment visits of an odd class, with 8 to 64 queues to park. Frames
+  // pause the even classes a few edges apart and one frame resumes them all while the banks still park, at three
+  // offsets. In the second phase the banks meet a second pause while they return queues beside the drain, and the
+  // next resume returns every queue
+  task automatic run_park_every_bank();
+    int park_queues [NUM_BANKS] = '{64, 8, 32, 16, 12, 48, 24};
+    int parked_class [NUM_BANKS];
+    int busy_class [NUM_BANKS];
+    int stagger [NUM_CLASSES] = '{0, 0, 6, 0, 12, 0, 18, 0};
+    int xon_offsets [3] = '{24, 45, 80};
+    int repark_offsets [2] = '{30, 50};
+    int repark_gaps [2] = '{20, 40};
+    int watched [$];
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      parked_class[bank] = (2 * bank) % NUM_CLASSES;
+      busy_class[bank] = (2 * bank + 1 + 2 * (bank / 4)) % NUM_CLASSES;
+    end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h55);
+
+    // queues 0 and 1 of each bank in the busy class, the next ones in the parked class
+    config_rate_begin();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 2; index++)
+        config_queue(queue_at(bank, index), 64, busy_class[bank]);
+      for (int index = 2; index < 2 + park_queues[bank]; index++)
+        config_queue(queue_at(bank, index), 64, parked_class[bank]);
+    end
+    config_rate_end();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int index = 0; index < 2; index++) begin
+        traffic_add(queue_at(bank, index), 48 * 1024, 16 * 1024, 32 * 1024);
+        watched.push_back(queue_at(bank, index));
+      end
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    for (int index = 2; index < 2 + park_queues[0]; index++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        if (index < 2 + park_queues[bank]) begin
+          post(queue_at(bank, index), (256 / park_queues[bank]) * SEGMENT_LIMIT);
+          watched.push_back(queue_at(bank, index));
+        end
+    wait_posts_sent();
+    core_wait(100);
+    order_watch(watched);
+
+    // pauses a few edges apart, one resume in the middle of the parks
+    foreach (xon_offsets[trial]) begin
+      longint start = core_edges + 4;
+      for (int c = 0; c < NUM_CLASSES; c += 2)
+        pause_frame(8'(1 << c), 65535, start + stagger[c]);
+      pause_frame(8'h55, 0, start + xon_offsets[trial]);
+      wait_frames_sent();
+      wait_resume_banks(8'h55, $sformatf("resume %0d edges into the parks", xon_offsets[trial]), unmask, 0);
+      if (unmask > worst)
+        worst = unmask;
+      core_wait(300);
+    end
+
+    // a second pause while the banks return queues beside the drain parks them all again
+    foreach (repark_offsets[trial]) begin
+      longint start = core_edges + 4;
+      string where = $sformatf("second pause %0d edges after a resume at %0d", repark_gaps[trial],
+                               repark_offsets[trial]);
+      pause_frame(8'h55, 65535, start);
+      pause_frame(8'h55, 0, start + repark_offsets[trial]);
+      pause_frame(8'h55, 65535, start + repark_offsets[trial] + repark_gaps[trial]);
+      wait_frames_sent();
+      core_wait(600);
+      check_status_settled(where);
+      pause_frame(8'h55, 0);
+      wait_frames_sent();
+      wait_resume_banks(8'h55, where, unmask, 1);
+      if (unmask > worst)
+        worst = unmask;
+      core_wait(300);
+    end
+    $display("FIGURE park_every_bank_unmask_cycles %0d", worst);
+    $display("FIGURE order_checks %0d", order_checked);
+    drain();
+    order_on = 0;
+  endtask
+
