@@ -1146,6 +1146,7 @@ module prq_tb;
     rotation_on = 0;
     rotation_checked = 0;
     order_clear();
+    round_reference = -1;
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1193,8 +1194,8 @@ module prq_tb;
 
   // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
   // does +test=NAME as before
-  string review_cases [6] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
-                              "park_every_bank"};
+  string review_cases [9] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                              "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1204,6 +1205,9 @@ module prq_tb;
       "emptied_return": run_emptied_return();
       "round_end_return": run_round_end_return();
       "park_every_bank": run_park_every_bank();
+      "last_words_out": run_last_words_out();
+      "late_removal_back": run_late_removal_back();
+      "closing_words_back": run_closing_words_back();
       default: ;
     endcase
   endtask
@@ -1254,10 +1258,11 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [18] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [21] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
-                                    "round_end_return", "post_storm", "park_every_bank"};
+                                    "round_end_return", "post_storm", "park_every_bank", "last_words_out",
+                                    "late_removal_back", "closing_words_back"};
     model = new();
     #1;
     foreach (names[i])

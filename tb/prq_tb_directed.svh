@@ -686,3 +686,242 @@
     order_on = 0;
   endtask
 
+  // one segment a visit, with a reference queue that is alone on its bank's list of the class. Each round of the
+  // class gives every listed queue one visit, and a bank's words of a round are picked only after every bank has
+  // given its words of the round before. At each grant of the reference queue, the visits of a watched queue since
+  // it joined less those of the reference since the watch began then take two neighbouring values at most, and a
+  // third value means that the queue skipped a round or had two visits in one
+  int round_reference = -1;
+  int round_queues [$];
+  longint round_reference_visits = 0;
+  longint round_visits [NUM_QUEUES];
+  bit round_sampled [NUM_QUEUES];
+  longint round_low [NUM_QUEUES];
+  longint round_high [NUM_QUEUES];
+  int round_checked = 0;
+
+  function automatic void round_watch(int reference, int queues [$]);
+    round_reference = reference;
+    round_queues = queues;
+    round_reference_visits = 0;
+    round_checked = 0;
+    foreach (queues[i]) begin
+      round_visits[queues[i]] = 0;
+      round_sampled[queues[i]] = 0;
+    end
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    int other;
+    longint offset;
+    if (round_reference >= 0 && core_judging && model != null && previous_taken) begin
+      queue = previous_data[10:0];
+      if (queue == round_reference) begin
+        round_reference_visits++;
+        foreach (round_queues[i]) begin
+          other = round_queues[i];
+          if (round_visits[other] == 0 || model.queues[other].idle())
+            continue;
+          offset = round_visits[other] - round_reference_visits;
+          if (!round_sampled[other]) begin
+            round_sampled[other] = 1;
+            round_low[other] = offset;
+            round_high[other] = offset;
+          end
+          if (offset < round_low[other])
+            round_low[other] = offset;
+          if (offset > round_high[other])
+            round_high[other] = offset;
+          if (round_high[other] - round_low[other] > 1) begin
+            fail("class_round", $sformatf("queue %0d (bank %0d) had %0d to %0d visits more than queue %0d (bank %0d) at its grants, so it skipped a round or was served twice in one",
+                                          other, bank_of(other), round_low[other], round_high[other],
+                                          round_reference, bank_of(round_reference)));
+            round_low[other] = offset;
+            round_high[other] = offset;
+          end
+          round_checked++;
+        end
+      end else begin
+        foreach (round_queues[i])
+          if (round_queues[i] == queue) begin
+            round_visits[queue]++;
+            if (model.queues[queue].idle()) begin
+              round_visits[queue] = 0;
+              round_sampled[queue] = 0;
+            end
+          end
+      end
+    end
+  end
+
+  // grant_ready falls at the word of the queue with that left value, and the task returns at that edge
+  task automatic hold_at(int queue, longint left, string where);
+    hold_left = left;
+    hold_queue = queue;
+    while (hold_queue >= 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    if (hold_queue >= 0)
+      fail("bench_sequence", $sformatf("%s: no word of queue %0d with left %0d", where, queue, left));
+  endtask
+
+  // the last_words_out trace of the pause model. A queue alone on bank 0's list of class 1 is held on the grant
+  // port at a word with a few segments left, so that its older words wait in the output stage while its last word,
+  // which takes the bank's last queue off the list, is still a candidate. The flush refunds that word first and the
+  // older words come back after it. A queue of bank 1 is the reference of the rounds
+  task automatic run_last_words_out();
+    int lone = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int lefts [8] = '{5, 4, 6, 3, 5, 4, 6, 7};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    watched = '{lone, remote};
+    round_watch(remote, '{lone});
+
+    // the hold is set before the queue can reach it, since the queue runs at every other grant
+    hold_left = lefts[0] * SEGMENT_LIMIT;
+    hold_queue = lone;
+    post(lone, 16 * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0)
+      core_wait(1);
+    spread_watch(watched);
+    foreach (lefts[trial]) begin
+      string where = $sformatf("last words out %0d, held at %0d segments left", trial, lefts[trial]);
+      hold_at(lone, hold_left, where);
+      core_wait(30);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(80);
+
+      // posted once the words are back, so that the queue keeps bytes through the resume
+      post(lone, 12 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(20);
+      if (trial + 1 < $size(lefts)) begin
+        hold_left = lefts[trial + 1] * SEGMENT_LIMIT;
+        hold_queue = lone;
+      end
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+    end
+    core_wait(200);
+    spread_on = 0;
+    round_reference = -1;
+    $display("FIGURE last_words_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE last_words_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  // the late_removal_back trace. Bank 0 serves a deep queue and a queue of three segments, posted first so that it
+  // is round_end, and a pause lands a few edges after the short queue's second word is presented, so that its last
+  // word, which takes it off the list, is out behind a word of the deep queue. Both come back, and the walk must
+  // not place the short queue ahead of the deep one
+  task automatic run_late_removal_back();
+    int deep = queue_at(0, 0);
+    int short_queue = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int delays [12] = '{0, 1, 2, 3, 4, 6, 0, 1, 2, 3, 4, 6};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(deep, 64, 1);
+    config_queue(short_queue, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(deep, 8000000);
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    watched = '{deep, short_queue};
+    order_watch(watched);
+    round_watch(remote, watched);
+    watched = '{deep, remote};
+    spread_watch(watched);
+
+    // the short queue is gone within a few grants, so the hold is set with its post
+    foreach (delays[trial]) begin
+      string where = $sformatf("late removal %0d, pause %0d edges after the hold", trial, delays[trial]);
+      hold_left = SEGMENT_LIMIT;
+      hold_queue = short_queue;
+      post(short_queue, 3 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      hold_at(short_queue, SEGMENT_LIMIT, where);
+      pause_frame(8'h02, 65535, hold_edge + 1 + delays[trial]);
+      wait_frames_sent();
+      core_wait(trial < 6 ? 4 : 20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{short_queue}, 2000, where);
+      core_wait(100);
+    end
+    spread_on = 0;
+    round_reference = -1;
+    order_on = 0;
+    $display("FIGURE late_removal_order_checks %0d", order_checked);
+    $display("FIGURE late_removal_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  // the closing_words_back trace. Bank 0's list of class 1 starts empty at every trial with a queue of three
+  // segments, which is round_end, and a deeper one behind it. The short queue's last word closes a round and takes
+  // it off the list, so the deep queue's next word closes the round after. A pause a few edges after the short
+  // queue's second word is presented can find the last word in the output stage and the deep queue's closing word
+  // still a candidate, which the flush refunds before the older word comes back
+  task automatic run_closing_words_back();
+    int deep = queue_at(0, 0);
+    int short_queue = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int delays [8] = '{2, 3, 4, 5, 6, 7, 8, 10};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(deep, 64, 1);
+    config_queue(short_queue, 64, 1);
+    config_queue(remote, 64, 1);
+    post(remote, 8000000);
+    wait_posts_sent();
+    ready_mode = READY_HIGH;
+    core_wait(100);
+    watched = '{deep, short_queue};
+    round_watch(remote, watched);
+
+    foreach (delays[trial]) begin
+      string where = $sformatf("closing words %0d, pause %0d edges after the hold", trial, delays[trial]);
+      hold_left = SEGMENT_LIMIT;
+      hold_queue = short_queue;
+      post(short_queue, 3 * SEGMENT_LIMIT);
+      post(deep, 12 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      hold_at(short_queue, SEGMENT_LIMIT, where);
+      pause_frame(8'h02, 65535, hold_edge + 1 + delays[trial]);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+      core_wait(50);
+    end
+    round_reference = -1;
+    $display("FIGURE closing_words_round_checks %0d", round_checked);
+    drain();
+  endtask
