@@ -481,3 +481,447 @@
     wait_queues_drained(crowd, 6000, "crowded bank 0");
     drain();
   endtask
+
+  // one segment a visit: between two grants of a watched queue, every other watched queue of the same bank and class
+  // is granted exactly once, if it held bytes posted and not granted from ORDER_MARGIN cycles before the first of
+  // the two grants on. The margin covers the words formed ahead of their grant
+  localparam int ORDER_MARGIN = 64;
+
+  bit order_on = 0;
+  bit order_watched [NUM_QUEUES];
+  int order_list [$];
+  longint order_count [NUM_BANKS * NUM_CLASSES];
+  longint order_last [NUM_QUEUES];
+  longint order_before [NUM_QUEUES];
+  longint order_last_edge [NUM_QUEUES];
+  longint order_busy_since [NUM_QUEUES];
+  int order_checked = 0;
+
+  function automatic void order_clear();
+    order_on = 0;
+    order_checked = 0;
+    order_list.delete();
+    foreach (order_watched[q])
+      order_watched[q] = 0;
+    foreach (order_count[g])
+      order_count[g] = 0;
+  endfunction
+
+  function automatic int order_group(int queue);
+    return bank_of(queue) * NUM_CLASSES + model.queues[queue].joined_class;
+  endfunction
+
+  function automatic void order_watch(int queues [$]);
+    int queue;
+    order_clear();
+    foreach (queues[i]) begin
+      queue = queues[i];
+      order_watched[queue] = 1;
+      order_list.push_back(queue);
+      order_last[queue] = -1;
+      order_before[queue] = -1;
+      order_last_edge[queue] = -1;
+      order_busy_since[queue] = model.queues[queue].idle() ? NEVER : core_edges;
+    end
+    order_on = 1;
+  endfunction
+
+  function automatic void order_granted(int queue);
+    int group = order_group(queue);
+    longint number = ++order_count[group];
+    longint since = order_last[queue];
+    int other;
+    int count;
+    if (since >= 0 && order_last_edge[queue] >= order_busy_since[queue]) begin
+      foreach (order_list[i]) begin
+        other = order_list[i];
+        if (other == queue || order_group(other) != group || model.queues[other].idle()
+            || order_busy_since[other] > order_last_edge[queue] - ORDER_MARGIN)
+          continue;
+        count = int'(order_last[other] > since) + int'(order_before[other] > since);
+        if (count != 1)
+          fail("list_order", $sformatf("queue %0d granted %0s times between two grants of queue %0d (bank %0d, class %0d, one segment a visit)",
+                                       other, count == 0 ? "no" : "two or more", queue, bank_of(queue),
+                                       group % NUM_CLASSES));
+      end
+      order_checked++;
+    end
+    order_before[queue] = since;
+    order_last[queue] = number;
+    order_last_edge[queue] = core_edges;
+    if (model.queues[queue].idle())
+      order_busy_since[queue] = NEVER;
+  endfunction
+
+  always @(core_step) begin
+    if (order_on && core_judging && model != null) begin
+      if (previous_taken && order_watched[previous_data[10:0]])
+        order_granted(previous_data[10:0]);
+      if (enq_taken_last && enq_data[10:0] < NUM_QUEUES && order_watched[enq_data[10:0]]
+          && order_busy_since[enq_data[10:0]] == NEVER)
+        order_busy_since[enq_data[10:0]] = core_edges;
+    end
+  end
+
+  // resume of the classes named, which all went XON at one edge, in several banks at once. A STATUS read that
+  // still shows p parked queues r cycles after the XON edge sets the floor of UNMASK_TIME at r + ceil(p / NUM_BANKS),
+  // since a bank returns one queue a cycle at most. With settled the park had finished before the XON, and the
+  // floor is the busiest bank's count of the classes' queues instead
+  task automatic wait_resume_banks(bit [7:0] classes, string where, output int value, input bit settled);
+    logic [15:0] status;
+    longint xon = 0;
+    bit late = 0;
+    int floor = 0;
+    int reads = 0;
+    value = -1;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (classes[c] && model.pause.xon_edge[c] > xon)
+        xon = model.pause.xon_edge[c];
+    forever begin
+      reg_read(ADDRESS_STATUS, status);
+      if (own_request_core_edge > xon && status[10:0] != 0) begin
+        int bound = int'(own_request_core_edge - xon) + (int'(status[10:0]) + NUM_BANKS - 1) / NUM_BANKS;
+        if (bound > floor)
+          floor = bound;
+      end
+      reads++;
+      if (!status[STATUS_RESUME_BUSY])
+        break;
+      if (!late && own_request_core_edge > xon + UNMASK_LIMIT) begin
+        fail("unmask_time", $sformatf("%s: resume still busy %0d cycles after the XON edge %0d", where,
+                                      own_request_core_edge - xon, xon));
+        late = 1;
+      end
+      if (core_edges > xon + 20 * UNMASK_LIMIT)
+        return;
+    end
+    check_unmask(where, settled ? model.unmask_floor : floor, value);
+    $display("%s: UNMASK_TIME %0d, floor %0d, resume_busy low by edge %0d (XON at %0d, %0d STATUS reads)", where,
+             value, settled ? model.unmask_floor : floor, core_edges, xon, reads);
+  endtask
+
+  // bank b parks class 2b mod 8 beside one-segment visits of an odd class, with 8 to 64 queues to park. Frames
+  // pause the even classes a few edges apart and one frame resumes them all while the banks still park, at three
+  // offsets. In the second phase the banks meet a second pause while they return queues beside the drain, and the
+  // next resume returns every queue
+  task automatic run_park_every_bank();
+    int park_queues [NUM_BANKS] = '{64, 8, 32, 16, 12, 48, 24};
+    int parked_class [NUM_BANKS];
+    int busy_class [NUM_BANKS];
+    int stagger [NUM_CLASSES] = '{0, 0, 6, 0, 12, 0, 18, 0};
+    int xon_offsets [3] = '{24, 45, 80};
+    int repark_offsets [2] = '{30, 50};
+    int repark_gaps [2] = '{20, 40};
+    int watched [$];
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      parked_class[bank] = (2 * bank) % NUM_CLASSES;
+      busy_class[bank] = (2 * bank + 1 + 2 * (bank / 4)) % NUM_CLASSES;
+    end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h55);
+
+    // queues 0 and 1 of each bank in the busy class, the next ones in the parked class
+    config_rate_begin();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int index = 0; index < 2; index++)
+        config_queue(queue_at(bank, index), 64, busy_class[bank]);
+      for (int index = 2; index < 2 + park_queues[bank]; index++)
+        config_queue(queue_at(bank, index), 64, parked_class[bank]);
+    end
+    config_rate_end();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int index = 0; index < 2; index++) begin
+        traffic_add(queue_at(bank, index), 48 * 1024, 16 * 1024, 32 * 1024);
+        watched.push_back(queue_at(bank, index));
+      end
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    for (int index = 2; index < 2 + park_queues[0]; index++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        if (index < 2 + park_queues[bank]) begin
+          post(queue_at(bank, index), (256 / park_queues[bank]) * SEGMENT_LIMIT);
+          watched.push_back(queue_at(bank, index));
+        end
+    wait_posts_sent();
+    core_wait(100);
+    order_watch(watched);
+
+    // pauses a few edges apart, one resume in the middle of the parks
+    foreach (xon_offsets[trial]) begin
+      longint start = core_edges + 4;
+      for (int c = 0; c < NUM_CLASSES; c += 2)
+        pause_frame(8'(1 << c), 65535, start + stagger[c]);
+      pause_frame(8'h55, 0, start + xon_offsets[trial]);
+      wait_frames_sent();
+      wait_resume_banks(8'h55, $sformatf("resume %0d edges into the parks", xon_offsets[trial]), unmask, 0);
+      if (unmask > worst)
+        worst = unmask;
+      core_wait(300);
+    end
+
+    // a second pause while the banks return queues beside the drain parks them all again
+    foreach (repark_offsets[trial]) begin
+      longint start = core_edges + 4;
+      string where = $sformatf("second pause %0d edges after a resume at %0d", repark_gaps[trial],
+                               repark_offsets[trial]);
+      pause_frame(8'h55, 65535, start);
+      pause_frame(8'h55, 0, start + repark_offsets[trial]);
+      pause_frame(8'h55, 65535, start + repark_offsets[trial] + repark_gaps[trial]);
+      wait_frames_sent();
+      core_wait(600);
+      check_status_settled(where);
+      pause_frame(8'h55, 0);
+      wait_frames_sent();
+      wait_resume_banks(8'h55, where, unmask, 1);
+      if (unmask > worst)
+        worst = unmask;
+      core_wait(300);
+    end
+    $display("FIGURE park_every_bank_unmask_cycles %0d", worst);
+    $display("FIGURE order_checks %0d", order_checked);
+    drain();
+    order_on = 0;
+  endtask
+
+  // one segment a visit, with a reference queue that is alone on its bank's list of the class. Each round of the
+  // class gives every listed queue one visit, and a bank's words of a round are picked only after every bank has
+  // given its words of the round before. At each grant of the reference queue, the visits of a watched queue since
+  // it joined less those of the reference since the watch began then take two neighbouring values at most, and a
+  // third value means that the queue skipped a round or had two visits in one
+  int round_reference = -1;
+  int round_queues [$];
+  longint round_reference_visits = 0;
+  longint round_visits [NUM_QUEUES];
+  bit round_sampled [NUM_QUEUES];
+  longint round_low [NUM_QUEUES];
+  longint round_high [NUM_QUEUES];
+  int round_checked = 0;
+
+  function automatic void round_watch(int reference, int queues [$]);
+    round_reference = reference;
+    round_queues = queues;
+    round_reference_visits = 0;
+    round_checked = 0;
+    foreach (queues[i]) begin
+      round_visits[queues[i]] = 0;
+      round_sampled[queues[i]] = 0;
+    end
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    int other;
+    longint offset;
+    if (round_reference >= 0 && core_judging && model != null && previous_taken) begin
+      queue = previous_data[10:0];
+      if (queue == round_reference) begin
+        round_reference_visits++;
+        foreach (round_queues[i]) begin
+          other = round_queues[i];
+          if (round_visits[other] == 0 || model.queues[other].idle())
+            continue;
+          offset = round_visits[other] - round_reference_visits;
+          if (!round_sampled[other]) begin
+            round_sampled[other] = 1;
+            round_low[other] = offset;
+            round_high[other] = offset;
+          end
+          if (offset < round_low[other])
+            round_low[other] = offset;
+          if (offset > round_high[other])
+            round_high[other] = offset;
+          if (round_high[other] - round_low[other] > 1) begin
+            fail("class_round", $sformatf("queue %0d (bank %0d) had %0d to %0d visits more than queue %0d (bank %0d) at its grants, so it skipped a round or was served twice in one",
+                                          other, bank_of(other), round_low[other], round_high[other],
+                                          round_reference, bank_of(round_reference)));
+            round_low[other] = offset;
+            round_high[other] = offset;
+          end
+          round_checked++;
+        end
+      end else begin
+        foreach (round_queues[i])
+          if (round_queues[i] == queue) begin
+            round_visits[queue]++;
+            if (model.queues[queue].idle()) begin
+              round_visits[queue] = 0;
+              round_sampled[queue] = 0;
+            end
+          end
+      end
+    end
+  end
+
+  // grant_ready falls at the word of the queue with that left value, and the task returns at that edge
+  task automatic hold_at(int queue, longint left, string where);
+    hold_left = left;
+    hold_queue = queue;
+    while (hold_queue >= 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    if (hold_queue >= 0)
+      fail("bench_sequence", $sformatf("%s: no word of queue %0d with left %0d", where, queue, left));
+  endtask
+
+  // the last_words_out trace of the pause model. A queue alone on bank 0's list of class 1 is held on the grant
+  // port at a word with a few segments left, so that its older words wait in the output stage while its last word,
+  // which takes the bank's last queue off the list, is still a candidate. The flush refunds that word first and the
+  // older words come back after it. A queue of bank 1 is the reference of the rounds
+  task automatic run_last_words_out();
+    int lone = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int lefts [8] = '{5, 4, 6, 3, 5, 4, 6, 7};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    watched = '{lone, remote};
+    round_watch(remote, '{lone});
+
+    // the hold is set before the queue can reach it, since the queue runs at every other grant
+    hold_left = lefts[0] * SEGMENT_LIMIT;
+    hold_queue = lone;
+    post(lone, 16 * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0)
+      core_wait(1);
+    spread_watch(watched);
+    foreach (lefts[trial]) begin
+      string where = $sformatf("last words out %0d, held at %0d segments left", trial, lefts[trial]);
+      hold_at(lone, hold_left, where);
+      core_wait(30);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(80);
+
+      // posted once the words are back, so that the queue keeps bytes through the resume
+      post(lone, 12 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(20);
+      if (trial + 1 < $size(lefts)) begin
+        hold_left = lefts[trial + 1] * SEGMENT_LIMIT;
+        hold_queue = lone;
+      end
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+    end
+    core_wait(200);
+    spread_on = 0;
+    round_reference = -1;
+    $display("FIGURE last_words_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE last_words_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  // the late_removal_back trace. Bank 0 serves a deep queue and a queue of three segments, posted first so that it
+  // is round_end, and a pause lands a few edges after the short queue's second word is presented, so that its last
+  // word, which takes it off the list, is out behind a word of the deep queue. Both come back, and the walk must
+  // not place the short queue ahead of the deep one
+  task automatic run_late_removal_back();
+    int deep = queue_at(0, 0);
+    int short_queue = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int delays [12] = '{0, 1, 2, 3, 4, 6, 0, 1, 2, 3, 4, 6};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(deep, 64, 1);
+    config_queue(short_queue, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(deep, 8000000);
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    watched = '{deep, short_queue};
+    order_watch(watched);
+    round_watch(remote, watched);
+    watched = '{deep, remote};
+    spread_watch(watched);
+
+    // the short queue is gone within a few grants, so the hold is set with its post
+    foreach (delays[trial]) begin
+      string where = $sformatf("late removal %0d, pause %0d edges after the hold", trial, delays[trial]);
+      hold_left = SEGMENT_LIMIT;
+      hold_queue = short_queue;
+      post(short_queue, 3 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      hold_at(short_queue, SEGMENT_LIMIT, where);
+      pause_frame(8'h02, 65535, hold_edge + 1 + delays[trial]);
+      wait_frames_sent();
+      core_wait(trial < 6 ? 4 : 20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{short_queue}, 2000, where);
+      core_wait(100);
+    end
+    spread_on = 0;
+    round_reference = -1;
+    order_on = 0;
+    $display("FIGURE late_removal_order_checks %0d", order_checked);
+    $display("FIGURE late_removal_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  // the closing_words_back trace. Bank 0's list of class 1 starts empty at every trial with a queue of three
+  // segments, which is round_end, and a deeper one behind it. The short queue's last word closes a round and takes
+  // it off the list, so the deep queue's next word closes the round after. A pause a few edges after the short
+  // queue's second word is presented can find the last word in the output stage and the deep queue's closing word
+  // still a candidate, which the flush refunds before the older word comes back
+  task automatic run_closing_words_back();
+    int deep = queue_at(0, 0);
+    int short_queue = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int delays [8] = '{2, 3, 4, 5, 6, 7, 8, 10};
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(deep, 64, 1);
+    config_queue(short_queue, 64, 1);
+    config_queue(remote, 64, 1);
+    post(remote, 8000000);
+    wait_posts_sent();
+    ready_mode = READY_HIGH;
+    core_wait(100);
+    watched = '{deep, short_queue};
+    round_watch(remote, watched);
+
+    foreach (delays[trial]) begin
+      string where = $sformatf("closing words %0d, pause %0d edges after the hold", trial, delays[trial]);
+      hold_left = SEGMENT_LIMIT;
+      hold_queue = short_queue;
+      post(short_queue, 3 * SEGMENT_LIMIT);
+      post(deep, 12 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      hold_at(short_queue, SEGMENT_LIMIT, where);
+      pause_frame(8'h02, 65535, hold_edge + 1 + delays[trial]);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+      core_wait(50);
+    end
+    round_reference = -1;
+    $display("FIGURE closing_words_round_checks %0d", round_checked);
+    drain();
+  endtask
