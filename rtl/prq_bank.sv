@@ -425,8 +425,10 @@ module prq_bank
   logic [7:0]       flush_remembered;
 
   // a closing word that came back in this pause has set round_end back to its
-  // queue; younger closing words leave it there
+  // queue; younger closing words leave it there. taken-back words are older
+  // than the refunds that come before them, so the first taken-back one wins
   logic [7:0]       round_end_restored;
+  logic [7:0]       round_end_taken_back;
   logic             round_end_back;
 
   // the queue of the oldest word that came back after a flush, and the queue
@@ -1598,7 +1600,8 @@ module prq_bank
 
     // the queue was round_end when its word closed the round, and a removal
     // since may have moved round_end to its predecessor
-    round_end_back = undo_round & s2_undo[UNDO_CLOSED] & ~round_end_restored[s2_class];
+    round_end_back = undo_round & s2_undo[UNDO_CLOSED] &
+                     ((s2_kind == OP_BACK) ? ~round_end_taken_back[s2_class] : ~round_end_restored[s2_class]);
     if (undo_round) begin
       s2_record.round = s2_current.round - 3'd1;
       s2_write = 1'b1;
@@ -2064,12 +2067,15 @@ module prq_bank
   always_ff @(posedge clock) begin
     if (reset) begin
       round_end_restored <= '0;
+      round_end_taken_back <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if (flush_hit[k] && mode[k] == MODE_RUN) begin
           round_end_restored[k] <= 1'b0;
+          round_end_taken_back[k] <= 1'b0;
         end else if (round_end_back && s2_class == 3'(k)) begin
           round_end_restored[k] <= 1'b1;
+          round_end_taken_back[k] <= s2_kind == OP_BACK;
         end
       end
     end
@@ -2092,6 +2098,9 @@ module prq_bank
           reopen_back[k] <= s2_kind == OP_BACK;
         end else if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
           reopen_walked[k] <= 1'b1;
+        end else if (drain_step_valid && s2_class == 3'(k) && s2_index == reopen_queue[k]) begin
+          // a pause during the walk beside the drain parks the reopened queue again, and the next walk meets it anew
+          reopen_walked[k] <= 1'b0;
         end
       end
     end
