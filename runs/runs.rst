@@ -199,3 +199,23 @@ one whose files made the run.
      - 0 (router)
      - 33,527
      - 18_returned_deficit_layout.rst
+   * - 19a
+     - 5127e07
+     - stopped at the gate after global routing (setup -28.3 ps against -25 ps), with one macro tap a bank
+     - -98.4 (placed), -28.3 (global route)
+     - -855 (global route)
+     - +15.4 (global route)
+     - 0
+     - not routed
+     - 34,712
+     - 19_walk_beside_layout.rst
+   * - 19
+     - 0955aaf
+     - final views of the walk beside the drain, with a read-clock tap in each bank
+     - -98.4 (placed), +14.3 (final)
+     - 0
+     - +13.7 at FF (final)
+     - 0
+     - 0 (router)
+     - 34,891
+     - 19_walk_beside_layout.rst
