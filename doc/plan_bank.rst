@@ -92,7 +92,8 @@ candidate FIFOs            8x4x44  index, bytes, left and undo bits of each form
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
 lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
-                                   of it, first queue held aside and the queue walked ahead of it
+                                   of it, first queue held aside, whether its word was taken back, and the queue
+                                   walked ahead of it
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
@@ -476,8 +477,18 @@ With no kept queue the walk order is kept and the list is entered at the first q
 more than two links. A later word of a queue held aside can still set the kept queue, so the walk takes the kept
 queue only when it meets it ahead of the queues held aside. Before this, a queue emptied by a word that came back
 rejoined behind the queues it had been rotated past, and design_review's round_end_return case lost a visit of
-queue 0 between two grants of queue 14 with simulator seed 1. Queues held aside keep the order in which they
-joined, so a held-aside queue whose word is younger than the kept queue's word is still placed ahead of it.
+queue 0 between two grants of queue 14 with simulator seed 1.
+
+A queue is held aside only when its word is older than the kept queue's word. Taken-back words are older than
+refunds, and words of the same kind come back oldest first, so a returned word that rejoins its list is not held
+aside when a kept queue was set by a taken-back word, or by a refund when the rejoining word is a refund too. Such
+a queue was served after the kept queue when the list stood where the pause returns it, and the join at the active
+tail already places it there. The bank also notes whether the first queue held aside came back with a taken-back
+word. When the first taken-back word sets the kept queue over a refund and the queue held aside came back with a
+refund, the queue is no longer held aside. Threading a younger queue ahead of the kept queue gave it a second visit
+in the round and cost the kept queue one (design_review cases late_removal_back and closing_words_back). The queues
+held aside still keep the order in which they joined, which is not the order of their words when a refund joined
+ahead of a taken-back word.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word

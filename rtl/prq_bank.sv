@@ -440,6 +440,7 @@ module prq_bank
   logic [6:0]       reopen_tail [8];
   logic             reopen_meet;
   logic [7:0]       aside_valid;
+  logic [7:0]       aside_back;
   logic [7:0]       aside_walked;
   logic [6:0]       aside_queue [8];
   logic [6:0]       aside_tail [8];
@@ -2133,8 +2134,15 @@ module prq_bank
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-        end else if (return_joins && s2_class == 3'(k)) begin
+        end else if (return_joins && s2_class == 3'(k) &&
+                     !(reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND))) begin
+          // a queue whose word is younger than the reopened queue's word is
+          // already in place at the active tail, and is not held aside
           aside_valid[k] <= 1'b1;
+        end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
+                     !reopen_back[k] && !aside_back[k]) begin
+          // the first taken-back word is older than a refund held aside
+          aside_valid[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
         end
@@ -2146,6 +2154,7 @@ module prq_bank
     for (int k = 0; k < CLASSES; k++) begin
       if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
         aside_queue[k] <= s2_index;
+        aside_back[k] <= s2_kind == OP_BACK;
       end
       if (aside_meet && s2_class == 3'(k)) begin
         aside_tail[k] <= active_tail[k];
