@@ -2318,19 +2318,33 @@ module prq_bank
   end
 
   // a resumed list has its first word still to form; the centre keeps the
-  // class round until its credit is in, or the list would lose that round
+  // class round until its credit is in, or the list would lose that round.
+  // after a pause that took words back, a first word that closes the round
+  // keeps the hold up to the next word, which can wait on the fetch of
+  // another parked word
   logic [7:0] first_pending;
+  logic [7:0] first_taken_back;
+  logic [7:0] first_closed;
   logic [7:0] settling;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       first_pending <= '0;
+      first_taken_back <= '0;
+      first_closed <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (mode_next[c] != MODE_RUN || candidate_push[c]) begin
+        if (mode_next[c] != MODE_RUN ||
+            (candidate_push[c] && !(candidate_last && first_taken_back[c] && !first_closed[c]))) begin
           first_pending[c] <= 1'b0;
         end else if (mode[c] != MODE_RUN) begin
           first_pending[c] <= 1'b1;
+        end
+        if (mode[c] != MODE_RUN) begin
+          first_taken_back[c] <= reopen_back[c];
+          first_closed[c] <= 1'b0;
+        end else if (candidate_push[c] && candidate_last && first_taken_back[c]) begin
+          first_closed[c] <= 1'b1;
         end
       end
     end
@@ -2339,7 +2353,7 @@ module prq_bank
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       settling[c] = first_pending[c] & (mode[c] == MODE_RUN) & ~paused[c] & active_valid[c] & round_ok[c] &
-                    (candidate_count[c] == '0);
+                    ((candidate_count[c] == '0) | first_closed[c]);
     end
   end
 
