@@ -34,7 +34,8 @@ Port                       Dir   Width Use
 ``config_read_class``      out   3
 ``parked_count``           out   8     queues with membership PARKED
 ``resume_busy``            out   1     some XON class is not in RUN
-``round_hold``             out   1     a list back in RUN has its first word still to form
+``round_hold``             out   1     a list back in RUN has its first word still to form, or after words were
+                                         taken back its second when the first closed the round
 ``init_busy``              out   1     QS clear after reset
 ``saturated_event``        out   1     a backlog was clipped at 2^29 - 1
 ``credit_valid``           out   1     a word was formed at the last edge
@@ -92,7 +93,8 @@ candidate FIFOs            8x4x44  index, bytes, left and undo bits of each form
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
 lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
-                                   of it, first queue held aside and the queue walked ahead of it
+                                   of it, first queue held aside, whether its word was taken back, and the queue
+                                   walked ahead of it
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
@@ -476,8 +478,18 @@ With no kept queue the walk order is kept and the list is entered at the first q
 more than two links. A later word of a queue held aside can still set the kept queue, so the walk takes the kept
 queue only when it meets it ahead of the queues held aside. Before this, a queue emptied by a word that came back
 rejoined behind the queues it had been rotated past, and design_review's round_end_return case lost a visit of
-queue 0 between two grants of queue 14 with simulator seed 1. Queues held aside keep the order in which they
-joined, so a held-aside queue whose word is younger than the kept queue's word is still placed ahead of it.
+queue 0 between two grants of queue 14 with simulator seed 1.
+
+A queue is held aside only when its word is older than the kept queue's word. Taken-back words are older than
+refunds, and words of the same kind come back oldest first, so a returned word that rejoins its list is not held
+aside when a kept queue was set by a taken-back word, or by a refund when the rejoining word is a refund too. Such
+a queue was served after the kept queue when the list stood where the pause returns it, and the join at the active
+tail already places it there. The bank also notes whether the first queue held aside came back with a taken-back
+word. When the first taken-back word sets the kept queue over a refund and the queue held aside came back with a
+refund, the queue is no longer held aside. Threading a younger queue ahead of the kept queue gave it a second visit
+in the round and cost the kept queue one (design_review cases late_removal_back and closing_words_back). The queues
+held aside still keep the order in which they joined, which is not the order of their words when a refund joined
+ahead of a taken-back word.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -517,6 +529,14 @@ its rounds up to it, and a queue that empties and rejoins at once would otherwis
 keeps its round, ``round_end`` and owed flag through the drain, the park and the walk. Its round is then the round
 of the oldest word that came back, and the arbiter holds the class's round meanwhile, so the list returns to the
 place in the class's round that it left.
+
+The bank raises ``round_hold`` from the list's return to RUN until it has formed its first word, while its FIFO is
+empty. After a pause in which a word of a queue that stayed on the list was taken back, a first word that closes the
+round keeps the hold, with words in the FIFO or not, until the next word is formed. The next word can then be the
+parked word of another queue, which waits for its LOAD and FETCH, and without the longer hold the class advanced
+while the list had no credit of the new round in. The list fell a round behind and its queues lost a visit against
+the other banks (design_review case late_removal_back). The longer hold is not used after other pauses, because it
+also holds the list's own next round, and in bank_rates it left bank 0 alone two cycles without a grant.
 
 A word carries ``last`` when a round end is owed, or when its queue is ``round_end`` and the word ends its visit.
 The round number advances with each ``last`` word. A round end is owed when ``round_end``'s visit ends without such

@@ -440,6 +440,7 @@ module prq_bank
   logic [6:0]       reopen_tail [8];
   logic             reopen_meet;
   logic [7:0]       aside_valid;
+  logic [7:0]       aside_back;
   logic [7:0]       aside_walked;
   logic [6:0]       aside_queue [8];
   logic [6:0]       aside_tail [8];
@@ -2133,8 +2134,15 @@ module prq_bank
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-        end else if (return_joins && s2_class == 3'(k)) begin
+        end else if (return_joins && s2_class == 3'(k) &&
+                     !(reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND))) begin
+          // a queue whose word is younger than the reopened queue's word is
+          // already in place at the active tail, and is not held aside
           aside_valid[k] <= 1'b1;
+        end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
+                     !reopen_back[k] && !aside_back[k]) begin
+          // the first taken-back word is older than a refund held aside
+          aside_valid[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
         end
@@ -2146,6 +2154,7 @@ module prq_bank
     for (int k = 0; k < CLASSES; k++) begin
       if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
         aside_queue[k] <= s2_index;
+        aside_back[k] <= s2_kind == OP_BACK;
       end
       if (aside_meet && s2_class == 3'(k)) begin
         aside_tail[k] <= active_tail[k];
@@ -2309,19 +2318,33 @@ module prq_bank
   end
 
   // a resumed list has its first word still to form; the centre keeps the
-  // class round until its credit is in, or the list would lose that round
+  // class round until its credit is in, or the list would lose that round.
+  // after a pause that took words back, a first word that closes the round
+  // keeps the hold up to the next word, which can wait on the fetch of
+  // another parked word
   logic [7:0] first_pending;
+  logic [7:0] first_taken_back;
+  logic [7:0] first_closed;
   logic [7:0] settling;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       first_pending <= '0;
+      first_taken_back <= '0;
+      first_closed <= '0;
     end else begin
       for (int c = 0; c < CLASSES; c++) begin
-        if (mode_next[c] != MODE_RUN || candidate_push[c]) begin
+        if (mode_next[c] != MODE_RUN ||
+            (candidate_push[c] && !(candidate_last && first_taken_back[c] && !first_closed[c]))) begin
           first_pending[c] <= 1'b0;
         end else if (mode[c] != MODE_RUN) begin
           first_pending[c] <= 1'b1;
+        end
+        if (mode[c] != MODE_RUN) begin
+          first_taken_back[c] <= reopen_back[c];
+          first_closed[c] <= 1'b0;
+        end else if (candidate_push[c] && candidate_last && first_taken_back[c]) begin
+          first_closed[c] <= 1'b1;
         end
       end
     end
@@ -2330,7 +2353,7 @@ module prq_bank
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       settling[c] = first_pending[c] & (mode[c] == MODE_RUN) & ~paused[c] & active_valid[c] & round_ok[c] &
-                    (candidate_count[c] == '0);
+                    ((candidate_count[c] == '0) | first_closed[c]);
     end
   end
 
