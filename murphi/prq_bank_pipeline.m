@@ -16,6 +16,9 @@ const
   BUFFER_DEPTH: 4;
   ENGINE_LINK_UPDATE: true;
   ENGINE_WAITS_FOR_WALK: true;
+  DRAIN_STOPS_AT_END: true;
+  BESIDE_DROPPED_AT_REMOVAL: true;
+  BESIDE_DROPPED_AT_MOVED_HEAD: true;
   PROGRESS_LIMIT: 24;
 
 type
@@ -25,6 +28,7 @@ type
   mode_t: enum { RUN, PARK, DRAIN, PARKED, WALK };
   member_t: enum { IDLE, ACTIVE, PARKED_QUEUE };
   engine_state_t: enum { EMPTY, LOADING, FETCHING, READY };
+  other_op_t: enum { NO_OP, ROTATION, REMOVAL, JOIN };
 
   word_t: record
     queue: queue_t;
@@ -126,6 +130,19 @@ var
     count: 0..APPEND_DEPTH;
   end;
 
+  -- walk step beside the main op, in its second stage
+  beside: record
+    valid: boolean;
+    index: queue_t;
+    link: queue_t;
+  end;
+  drain_end: queue_t;
+
+  -- second-stage op of another class, and the membership of one of its queues
+  other_op: other_op_t;
+  other_member: member_t;
+  other_listed: boolean;
+
   -- taken-back word waiting for the PK write port
   park_word_valid: boolean;
   park_word: word_t;
@@ -176,6 +193,21 @@ end;
 function engine_holds(q: queue_t): boolean;
 begin
   return engine.state != EMPTY & engine.index = q;
+end;
+
+-- walk step beside the drain, issued from the flops
+function beside_wanted(): boolean;
+begin
+  if !(park_valid & active_valid & engine.state = EMPTY & !park_word_valid &
+       !(pk_read.valid & pk_read.owner = WALK_READ) & buffer_count <= BUFFER_DEPTH - 2) then
+    return false;
+  end;
+  return park_head != park_tail;
+end;
+
+function beside_issues(): boolean;
+begin
+  return mode = DRAIN & !xoff_seen & ends_due = 0 & !flush_due & beside_wanted();
 end;
 
 -- reference lists
@@ -373,6 +405,12 @@ begin
   refunds.count := 0;
   undefine appends;
   appends.count := 0;
+  undefine beside;
+  beside.valid := false;
+  undefine drain_end;
+  other_op := NO_OP;
+  other_member := ACTIVE;
+  other_listed := true;
   park_word_valid := false;
   undefine park_word;
   xoff := false;
@@ -395,7 +433,8 @@ end;
 
 -- one clock cycle with the given inputs
 procedure cycle(post_queue: queue_t; post_bytes: 0..POSTED_MAX;
-                pick: boolean; take_back: boolean; grant: boolean; toggle: boolean);
+                pick: boolean; take_back: boolean; grant: boolean; toggle: boolean;
+                other: other_op_t);
 var
   qs_port: boolean;
   pk_read_port: boolean;
@@ -406,12 +445,80 @@ var
   n: bytes_t;
   flush: boolean;
   back_end: boolean;
+  chase: boolean;
+  fits: boolean;
+  commit: boolean;
+  issue: boolean;
+  issue_index: queue_t;
+  tail_seen: queue_t;
+  other_write: boolean;
+  other_value: member_t;
+  pushes: 0..3;
 begin
   qs_port := false;
   pk_read_port := false;
   pk_write_port := false;
   flush := flush_due;
   flush_due := false;
+  undefine tail_seen;
+  undefine issue_index;
+  if active_valid then tail_seen := tail; end;
+
+  -- walk step beside the drain, committed and issued from the flops
+  chase := mode = DRAIN & !xoff_seen & ends_due = 0 & !flush;
+  fits := !qs_read.valid & !pk_read.valid & !park_word_valid &
+          (other_op = NO_OP | other_op = ROTATION |
+           (other_op = REMOVAL & !BESIDE_DROPPED_AT_REMOVAL));
+  commit := beside.valid & fits & chase & active_valid & engine.state = EMPTY & park_valid &
+            (beside.index = park_head | !BESIDE_DROPPED_AT_MOVED_HEAD) & beside.index != park_tail;
+  issue := chase & beside_wanted();
+  if issue then
+    issue_index := park_head;
+    pk_read_port := true;
+  end;
+
+  -- second stage of the other class's op. its pushes count against the
+  -- two a cycle but not against the buffer depth, since the model has no room
+  -- stalls for its own ops
+  other_write := false;
+  pushes := 0;
+  switch other_op
+  case ROTATION:
+    pushes := 1;
+  case REMOVAL:
+    pushes := 1;
+    pk_write_port := true;
+    other_listed := false;
+    other_write := true;
+    other_value := IDLE;
+  case JOIN:
+    pushes := 2;
+    other_listed := true;
+    other_write := true;
+    other_value := ACTIVE;
+  end;
+
+  -- the step takes the membership write port and the buffer's second push
+  if commit then
+    q := beside.index;
+    assert pushes < 2 "three pushes into the write buffer in one cycle";
+    assert beside.link = ghost_next(ghost_park, q) "walk beside the drain follows a stale park link";
+    ghost_remove(ghost_park, q);
+    park_head := beside.link;
+    undefine pk[q].link;
+    write_link(tail, q);
+    tail := q;
+    member[q] := ACTIVE;
+    ghost_append(ghost_active, q);
+  elsif other_write then
+    other_member := other_value;
+  end;
+
+  -- an op of another class takes this cycle's main op slot
+  if other != NO_OP then
+    qs_port := true;
+    pk_read_port := true;
+  end;
 
   -- output stage: the grant register, and one take-back or back end a cycle
   if grant then
@@ -518,7 +625,7 @@ begin
         write_state(q, saturate(d.deficit + w.bytes), d.backlog + w.bytes);
       end;
     case DRAIN_READ:
-      assert d.link = ghost_next(ghost_active, q) | q = tail "drain follows a stale link";
+      assert q = tail | d.link = ghost_next(ghost_active, q) "drain follows a stale link";
       ghost_remove(ghost_active, q);
       if q = tail then
         active_valid := false;
@@ -526,6 +633,9 @@ begin
         undefine tail;
       else
         head := d.link;
+        if DRAIN_STOPS_AT_END & chase & !isundefined(drain_end) & q = drain_end then
+          mode := WALK;
+        end;
       end;
       request_append(q);
     end;
@@ -744,6 +854,31 @@ begin
   if pk_read.valid then
     pk_read.data := pk[pk_read.index];
   end;
+  if issue then
+    beside.valid := true;
+    beside.index := issue_index;
+    if isundefined(pk[issue_index].link) then
+      undefine beside.link;
+    else
+      beside.link := pk[issue_index].link;
+    end;
+  else
+    undefine beside;
+    beside.valid := false;
+  end;
+  other_op := other;
+
+  -- the drain's end follows the active tail until the walk beside it starts
+  if !chase then
+    if !isundefined(tail_seen) then
+      drain_end := tail_seen;
+    else
+      undefine drain_end;
+    end;
+  end;
+  if mode != DRAIN then
+    undefine drain_end;
+  end;
 
   -- write buffer retires one entry a cycle
   if buffer_count > 0 then
@@ -773,6 +908,18 @@ begin
   arb_xoff := xoff;
 end;
 
+function other_allowed(other: other_op_t): boolean;
+begin
+  switch other
+  case NO_OP:
+    return true;
+  case ROTATION, REMOVAL:
+    return other_listed;
+  case JOIN:
+    return !other_listed;
+  end;
+end;
+
 function inputs_allowed(post_queue: queue_t; post_bytes: 0..POSTED_MAX;
                         pick: boolean; take_back: boolean; grant: boolean; toggle: boolean): boolean;
 begin
@@ -799,7 +946,20 @@ ruleset post_queue: queue_t; post_bytes: 0..POSTED_MAX;
     !finishing & inputs_allowed(post_queue, post_bytes, pick, take_back, grant, toggle)
   ==>
   begin
-    cycle(post_queue, post_bytes, pick, take_back, grant, toggle);
+    cycle(post_queue, post_bytes, pick, take_back, grant, toggle, NO_OP);
+  end;
+end;
+
+-- an op of another class is issued only beside a walk step, where it decides
+-- the step's commit; the class then neither picks nor takes words back
+ruleset post_queue: queue_t; post_bytes: 0..POSTED_MAX;
+        grant: boolean; toggle: boolean; other: other_op_t do
+  rule "cycle with an op of another class"
+    !finishing & other != NO_OP & beside_issues() & other_allowed(other) &
+    inputs_allowed(post_queue, post_bytes, false, false, grant, toggle)
+  ==>
+  begin
+    cycle(post_queue, post_bytes, false, false, grant, toggle, other);
   end;
 end;
 
@@ -820,7 +980,7 @@ begin
   pick := inputs_allowed(0, 0, true, false, false, false);
   take_back := inputs_allowed(0, 0, false, true, false, false);
   grant := presented_valid;
-  cycle(0, 0, pick, take_back, grant, xoff);
+  cycle(0, 0, pick, take_back, grant, xoff, NO_OP);
   if grant then
     cycles_without_grant := 0;
   else
@@ -964,3 +1124,6 @@ invariant "a queue with work is on a list"
   forall q: queue_t do
     (member[q] = IDLE) -> (!held[q] & backlog_of(q) = 0)
   end;
+
+invariant "membership of the other class's queue matches its list"
+  (other_member = ACTIVE) = other_listed;

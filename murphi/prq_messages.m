@@ -19,6 +19,7 @@ const
   BACK_DEPTH: 4;
   ROUND_CATCH_UP: true;
   OWED_LAST: true;
+  DRAIN_STOPS_AT_END: true;
   PROGRESS_LIMIT: 12;
   SERVE_LIMIT: 200;
 
@@ -78,6 +79,7 @@ type
     flush_remembered: boolean;
     active: list_t;
     parked: list_t;
+    drain_end: queue_t;
     round: round_t;
     round_end: queue_t;
     owed: boolean;
@@ -553,6 +555,29 @@ end;
 
 -- park, drain and walk
 
+-- a class in DRAIN and XON walks its parked queues back beside the drain, and
+-- the drain stops at the tail that the list had when that began
+function chasing(b: bank_t; c: class_t): boolean;
+begin
+  return bank[b].class[c].mode = DRAIN & !xoff[c] & bank[b].class[c].ends_due = 0;
+end;
+
+procedure note_chase(b: bank_t; c: class_t);
+begin
+  alias cs: bank[b].class[c] do
+    if !chasing(b, c) | cs.active.count = 0 then
+      undefine cs.drain_end;
+    elsif isundefined(cs.drain_end) then
+      cs.drain_end := cs.active.entry[cs.active.count - 1];
+    end;
+  end;
+end;
+
+procedure note_chases(c: class_t);
+begin
+  for b: bank_t do note_chase(b, c); end;
+end;
+
 procedure drain_done(b: bank_t; c: class_t);
 begin
   alias cs: bank[b].class[c] do
@@ -596,6 +621,7 @@ begin
       end;
     end;
   end;
+  note_chase(b, c);
 end;
 
 function can_drain_step(b: bank_t; c: class_t): boolean;
@@ -611,8 +637,30 @@ begin
     list_pop(cs.active);
     list_append(cs.parked, q);
     bank[b].queue[q].member := PARKED_QUEUE;
+    if DRAIN_STOPS_AT_END & !isundefined(cs.drain_end) & cs.active.count > 0 then
+      if q = cs.drain_end then
+        cs.mode := WALK;
+      end;
+    end;
   end;
   settle(b, c);
+end;
+
+-- the last parked queue is left to the walk, which closes the circle
+function can_walk_beside(b: bank_t; c: class_t): boolean;
+begin
+  return chasing(b, c) & bank[b].class[c].parked.count >= 2 & bank[b].class[c].active.count > 0;
+end;
+
+procedure walk_beside(b: bank_t; c: class_t);
+var q: queue_t;
+begin
+  alias cs: bank[b].class[c] do
+    q := cs.parked.entry[0];
+    list_pop(cs.parked);
+    list_append(cs.active, q);
+    bank[b].queue[q].member := ACTIVE;
+  end;
 end;
 
 function can_walk_step(b: bank_t; c: class_t): boolean;
@@ -685,6 +733,7 @@ begin
         assert cs.candidates.count = 0 "candidates while parking";
         cs.mode := PARK;
         cs.ends_due := cs.ends_due + 1;
+        undefine cs.drain_end;
       case WALK:
         cs.flush_remembered := true;
         cs.ends_due := cs.ends_due + 1;
@@ -864,11 +913,13 @@ ruleset c: class_t do
     xoff[c] := true;
     xoffs_left := xoffs_left - 1;
     see_pause(c);
+    note_chases(c);
   end;
   rule "resume" xoff[c] ==>
   begin
     xoff[c] := false;
     arb_xoff[c] := false;
+    note_chases(c);
   end;
   rule "round advances" can_advance_round(c) ==> begin advance_round(c); end;
   rule "back end sent" can_send_back_end(c) ==> begin send_back_end(c); end;
@@ -889,6 +940,7 @@ ruleset b: bank_t; c: class_t do
   rule "end visit without a word" can_end_visit(b, c) ==> begin end_visit_without_word(b, c); end;
   rule "see current round" bank[b].class[c].seen_round != 0 ==> begin see_round(b, c); end;
   rule "drain step" can_drain_step(b, c) ==> begin drain_step(b, c); end;
+  rule "walk step beside the drain" can_walk_beside(b, c) ==> begin walk_beside(b, c); end;
   rule "resume seen" bank[b].class[c].mode = PARKED & !xoff[c] ==> begin resume_seen(b, c); end;
   rule "walk step" can_walk_step(b, c) ==> begin walk_step(b, c); end;
   rule "pick" can_pick(b, c) ==> begin pick(b, c); end;
@@ -913,6 +965,7 @@ begin
     if !moved & xoff[c] then
       xoff[c] := false;
       arb_xoff[c] := false;
+      note_chases(c);
       moved := true;
     end;
   end;
@@ -929,6 +982,7 @@ begin
   end;
   for b: bank_t do
     for c: class_t do
+      if !moved & can_walk_beside(b, c) then walk_beside(b, c); moved := true; end;
       if !moved & can_drain_step(b, c) then drain_step(b, c); moved := true; end;
       if !moved & bank[b].class[c].mode = PARKED & !xoff[c] then resume_seen(b, c); moved := true; end;
       if !moved & can_walk_step(b, c) then walk_step(b, c); moved := true; end;
@@ -1053,4 +1107,11 @@ invariant "round tags in window"
        i >= credits[b][c].count |
        (credits[b][c].entry[i].round != 3 & credits[b][c].entry[i].round != 4)
      end)
+  end end;
+
+invariant "the drain's end is on the active list while the walk runs beside it"
+  forall b: bank_t do forall c: class_t do
+    (chasing(b, c) & bank[b].class[c].active.count > 0) ->
+      (!isundefined(bank[b].class[c].drain_end) &
+       list_holds(bank[b].class[c].active, bank[b].class[c].drain_end) = 1)
   end end;
