@@ -16,7 +16,6 @@ const
   BUFFER_DEPTH: 4;
   ENGINE_LINK_UPDATE: true;
   ENGINE_WAITS_FOR_WALK: true;
-  DRAIN_STOPS_AT_END: true;
   BESIDE_DROPPED_AT_REMOVAL: true;
   BESIDE_DROPPED_AT_MOVED_HEAD: true;
   PROGRESS_LIMIT: 24;
@@ -633,7 +632,7 @@ begin
         undefine tail;
       else
         head := d.link;
-        if DRAIN_STOPS_AT_END & chase & !isundefined(drain_end) & q = drain_end then
+        if chase & !isundefined(drain_end) & q = drain_end then
           mode := WALK;
         end;
       end;

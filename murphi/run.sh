@@ -19,12 +19,11 @@ fi
 # comma-separated, and a bare NAME means NAME=false. a miss is the design as
 # built failing a property, and it fails the run until the design changes
 returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSING_WORDS_STAY=true
-# the queues held aside matter only with a queue rotated past after a removal
+# the queues held aside matter only with a queue rotated past after a removal,
+# and a walk beside the drain only with two queues parked and one still active
 three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
-# the walk beside the drain needs two parked queues and one still active
-beside=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
 checks="prq_messages prq_messages.m - pass
-messages_beside prq_messages.m $beside pass
+messages_three prq_messages.m $three pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
 prq_pause prq_pause.m - pass
 returned_words prq_pause.m $returned pass
@@ -39,6 +38,7 @@ engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE fail
 engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
 beside_removal prq_bank_pipeline.m BESIDE_DROPPED_AT_REMOVAL fail
 beside_moved_head prq_bank_pipeline.m BESIDE_DROPPED_AT_MOVED_HEAD fail
+drain_end prq_messages.m $three,DRAIN_STOPS_AT_END fail
 kept_queue prq_pause.m KEPT_QUEUE fail
 round_step prq_pause.m ROUND_STEP fail
 returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
