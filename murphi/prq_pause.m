@@ -103,6 +103,7 @@ type
     walk_head: queue_t;
     walk_tail: queue_t;
     link: array [queue_t] of queue_t;
+    drain_end: queue_t;
     picks: record entry: array [0..PICK_DEPTH-1] of pick_kind_t; count: 0..PICK_DEPTH; end;
     backs: record entry: array [0..BACK_DEPTH-1] of back_t; count: 0..BACK_DEPTH; end;
   end;
@@ -513,6 +514,24 @@ end;
 
 -- park, drain and walk
 
+-- a class in DRAIN and XON walks its parked queues back beside the drain, and
+-- the drain stops at the tail that the list had when that began
+function chasing(b: bank_t): boolean;
+begin
+  return bank[b].mode = DRAIN & !xoff & bank[b].ends_due = 0;
+end;
+
+procedure note_chase(b: bank_t);
+begin
+  alias bs: bank[b] do
+    if !chasing(b) | bs.active.count = 0 then
+      undefine bs.drain_end;
+    elsif isundefined(bs.drain_end) then
+      bs.drain_end := bs.active.entry[bs.active.count - 1];
+    end;
+  end;
+end;
+
 procedure walk_done(b: bank_t);
 begin
   alias bs: bank[b] do
@@ -538,6 +557,7 @@ begin
       end;
     end;
   end;
+  note_chase(b);
 end;
 
 procedure drain_step(b: bank_t);
@@ -548,8 +568,41 @@ begin
     list_pop(bs.active);
     list_append(bs.parked, q);
     bs.queue[q].member := PARKED_QUEUE;
+    if !isundefined(bs.drain_end) & bs.active.count > 0 then
+      if q = bs.drain_end then bs.mode := WALK; end;
+    end;
   end;
   settle(b);
+end;
+
+-- a step beside the drain leaves the last parked queue to the walk, and waits
+-- while a queue is held aside. it notes the active tail at the kept queue
+-- whether that tail is a walked queue or the drain's end
+function can_walk_beside(b: bank_t): boolean;
+begin
+  return chasing(b) & bank[b].parked.count >= 2 & bank[b].active.count > 0 &
+         !bank[b].aside_valid;
+end;
+
+procedure walk_beside(b: bank_t);
+var q: queue_t;
+begin
+  alias bs: bank[b] do
+    q := bs.parked.entry[0];
+    list_pop(bs.parked);
+    if isundefined(bs.walk_head) then
+      bs.walk_head := q;
+    else
+      bs.link[bs.walk_tail] := q;
+    end;
+    if KEPT_QUEUE & bs.kept_valid & q = bs.kept then
+      bs.kept_walked := true;
+      bs.kept_tail := bs.active.entry[bs.active.count - 1];
+    end;
+    bs.walk_tail := q;
+    list_append(bs.active, q);
+    bs.queue[q].member := ACTIVE;
+  end;
 end;
 
 -- the walk threads the queues held aside in ahead of the kept queue by the
@@ -1056,12 +1109,14 @@ begin
   xoff := true;
   xoffs_left := xoffs_left - 1;
   see_pause();
+  for b: bank_t do note_chase(b); end;
 end;
 
 rule "resume" xoff ==>
 begin
   xoff := false;
   arb_xoff := false;
+  for b: bank_t do note_chase(b); end;
 end;
 
 rule "round advances" can_advance() ==> begin shift_rounds(-1); end;
@@ -1079,6 +1134,7 @@ ruleset b: bank_t do
   rule "form" can_form(b) ==> begin form(b); end;
   rule "see current round" bank[b].seen != 0 ==> begin bank[b].seen := 0; end;
   rule "drain step" bank[b].mode = DRAIN & bank[b].active.count > 0 ==> begin drain_step(b); end;
+  rule "walk step beside the drain" can_walk_beside(b) ==> begin walk_beside(b); end;
   rule "resume seen" bank[b].mode = PARKED & !xoff ==> begin bank[b].mode := WALK; settle(b); end;
   rule "walk step" bank[b].mode = WALK & bank[b].parked.count > 0 ==> begin walk_step(b); end;
   rule "pick" can_pick(b) ==> begin pick(b); end;
@@ -1097,7 +1153,12 @@ end;
 procedure serve_step(var moved: boolean);
 begin
   moved := false;
-  if xoff then xoff := false; arb_xoff := false; moved := true; end;
+  if xoff then
+    xoff := false;
+    arb_xoff := false;
+    for b: bank_t do note_chase(b); end;
+    moved := true;
+  end;
   if !moved & grant_valid then take_grant(); moved := true; end;
   for i := 0 to OUTPUT_DEPTH-1 do
     if !moved & !grant_valid & oldest(i, false) then load_grant(i); moved := true; end;
@@ -1109,6 +1170,7 @@ begin
       if !moved & bs.backs.count > 0 & !flush_pending(b) then receive_back(b); moved := true; end;
       if !moved & bs.picks.count > 0 then receive_pick(b); moved := true; end;
       if !moved & bs.seen != 0 then bs.seen := 0; moved := true; end;
+      if !moved & can_walk_beside(b) then walk_beside(b); moved := true; end;
       if !moved & bs.mode = DRAIN & bs.active.count > 0 then drain_step(b); moved := true; end;
       if !moved & bs.mode = PARKED then bs.mode := WALK; settle(b); moved := true; end;
       if !moved & bs.mode = WALK & bs.parked.count > 0 then walk_step(b); moved := true; end;
