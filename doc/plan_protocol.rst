@@ -17,20 +17,22 @@ posted byte is granted). In all of them, a message or event that a state does no
    * - messages
      - 2 banks, 1 class, 2 queues (1 in the last bank), 2 candidates a bank, output FIFO of 2, 2 posts of 1 or 3
        bytes and at most 4 bytes a queue, 2 XOFFs
-     - enqueue, pick, credit, flush, return, park, refund, drain, walk, XOFF and XON as messages between the
-       arbiter and the banks, with class rounds and their lookahead
+     - enqueue, pick, credit, flush, return, park, refund, drain, walk, the walk beside the drain, XOFF and XON
+       as messages between the arbiter and the banks, with class rounds and their lookahead
    * - bank pipeline
-     - 1 bank, 3 queues, 2 candidates, 3 posts and 2 XOFFs, queues of 2 to 4 entries
+     - 1 bank, 3 queues, 2 candidates, 3 posts and 2 XOFFs, queues of 2 to 4 entries, and one queue of another
+       class
      - the bank cycle by cycle with its QS and PK tables, membership flops, head engine, candidate FIFO,
-       refunds, drain and walk, and only the stalls and bypasses that the bank section states
+       refunds, drain and walk, the walk step beside the drain with ``drain_end``, and only the stalls and
+       bypasses that the bank section states
    * - pause
      - 2 banks, 1 class, 2 queues in bank 0 and 1 in bank 1, 2 candidates a bank, output FIFO of 2, 2 posts of 1
        or 3 one-byte words, 1 XOFF
      - take-back and refunds with their undo bits (ended, closed), the list round stepped back by each returned
        word, the arbiter's round step on a taken-back word, the hold of the class round from the pause to the end
        of the walks, the kept queue that the walk makes the head, the deficit that a removal leaves in PK for a
-       returned word, the queues held aside and threaded in by the walk's links, and ``round_end`` set back by a
-       returned closing word
+       returned word, the queues held aside and threaded in by the walk's links, ``round_end`` set back by a
+       returned closing word, and the walk beside the drain with its note of the kept queue's tail
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -42,6 +44,15 @@ walked queue with the tail linked to the head. The model takes three timing fact
 as given: the banks take a pick and form the words of the current round before the class advances, every bank has
 seen a flush before the first word of it comes back, and a bank has seen a round step before the taken-back word
 that caused it arrives. An idle class advances only with the output stage empty.
+
+The walk beside the drain needs two parked queues and one queue still on the active list in one bank, which the
+message and pause models at their sizes never have. Both therefore also run one bank of three queues with three
+posts, as the returned-words check does. The bank pipeline model has one class, and the op of another class that a
+walk step needs beside it is modelled as an input. It is a rotation, a removal or a join of one queue of that
+class, and it is issued only in a cycle in which a walk step is issued. It takes the main op slot, so the drain
+waits that cycle, and the step then meets it in the second stage. That queue's membership is checked against its
+list. The op's pushes count toward the two pushes of a cycle but not toward the buffer depth, because the model has
+no room stalls for its own ops.
 
 Each model has a second form for each rule that it found or covers: ``murphi/run.sh variants`` turns the rule back
 to its first form, and the run must then find its counterexample.
@@ -83,6 +94,18 @@ to its first form, and the run must then find its counterexample.
        threaded in ahead of the kept queue. In one bank of three queues the first form made a rejoined queue the
        kept queue, the walk entered the circle there, and a queue that the list had been rotated past was served
        twice in one round.
+   * - beside a removal
+     - A walk step beside the drain that committed beside an END of another class that removed its head took the
+       membership write port, so the removed queue stayed ACTIVE on no list. The step is dropped beside such an
+       END.
+   * - moved park head
+     - A walk step issued while the step before it was in its second stage read the same park head. Committed,
+       it walked that queue a second time, and the run stops where it reads the park link that the first step
+       left undefined. A step whose index is no longer the park head is dropped.
+   * - drain end
+     - A drain that ran on past the tail that the active list had when the walk beside it began drained the
+       queues walked back, and the two chased each other around the circle for as long as the walk kept up.
+       In the message model's fixed serving schedule they never stopped. The drain now stops at ``drain_end``.
    * - round_end back
      - A word that closed the round and took ``round_end``'s queue off the list came back. The round stepped back,
        but ``round_end`` stayed on the queue ahead, which then had a second visit in the round. The first closing
@@ -115,42 +138,52 @@ matter only when the list is rotated past a queue after a removal, which takes t
 bank, so the returned-words check also runs one bank of three queues with three posts (``BANKS`` 1, ``QUEUES``
 and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3).
 
-Results of ``make model`` on commit 5a15b1c (this machine, 4 threads pinned, ``MODEL_BUILD_DIR`` set):
+Results of ``taskset -c 0-3 murphi/run.sh`` on commit cee23c2 (this machine, 4 threads, ``MODEL_BUILD_DIR`` set):
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
 ================== =========== ============ ============== ======
-messages           no error    2,485,997    13,283,176     113 s
-bank pipeline      no error    6,052,762    12,777,519     107 s
+messages           no error    2,485,997    13,283,176     110 s
+messages, 3 queues no error    4,858,120    20,771,552     182 s
+bank pipeline      no error    7,344,634    14,919,275     156 s
 pause              no error    712,460      3,200,010      26 s
-returned words     no error    698,225      3,123,445      26 s
-returned, 3 queues no error    1,431,474    5,207,047      44 s
-last_words_out     design miss 18,541       50,732         0 s
-late_removal_back  design miss 195,780      767,027        7 s
-closing_words_back design miss 322,347      1,329,941      11 s
+pause, 3 queues    no error    1,161,828    4,265,053      36 s
+returned words     no error    698,225      3,123,445      25 s
+returned, 3 queues no error    1,440,618    5,240,041      44 s
+last_words_out     design miss 24,394       73,550         0 s
+late_removal_back  design miss 187,195      731,691        6 s
+closing_words_back design miss 293,952      1,202,826      9 s
+kept_tail_beside   design miss 1,015,667    2,977,137      29 s
 ================== =========== ============ ============== ======
+
+The bank pipeline model took 6,052,762 states and 107 s before the walk beside the drain (commit 5a15b1c, same
+command).
 
 The message model took 7,409,978 states and 352 s before these cuts (commit edc8bc9, same command). The pause model
 with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause
 that lands on a take-back or a walk is left to the message model and the testbench.
 
-Each variant must find an error. The last three run with the limits of the returned-words check, and HELD_ASIDE
-with its three-queue size. Results of ``murphi/run.sh variants`` on commit 5a15b1c (counts vary a little between
-runs with 4 threads):
+Each variant must find an error. The last three run with the limits of the returned-words check, HELD_ASIDE
+with its three-queue size, and DRAIN_STOPS_AT_END in the message model with one bank of three queues. Results of
+``taskset -c 0-3 murphi/run.sh variants`` on commit cee23c2 (counts vary a little between runs with 4 threads):
 
-===================== ============================================================================================
-Variant               Result
-===================== ============================================================================================
-ROUND_CATCH_UP        error in 489 states: rounds advance forever with work pending
-OWED_LAST             error in 425 states: stuck with work pending
-ENGINE_LINK_UPDATE    error in 70,968 states: removal follows a stale link
-ENGINE_WAITS_FOR_WALK error in 3,847 states: a read of an undefined list link in rule ``cycle``
-KEPT_QUEUE            error in 60,016 states: a queue served twice in one round
-ROUND_STEP            error in 58,624 states: a backlogged queue skipped a round
-RETURNED_DEFICIT      error in 13,456 states: invariant a listed queue holds one quantum
-HELD_ASIDE            error in 180,963 states: a queue served twice in one round
-ROUND_END_BACK        error in 120,700 states: a queue served twice in one round
-===================== ============================================================================================
+============================ =====================================================================================
+Variant                      Result
+============================ =====================================================================================
+ROUND_CATCH_UP               error in 292 states: rounds advance forever with work pending
+OWED_LAST                    error in 2,005 states: stuck with work pending
+ENGINE_LINK_UPDATE           error in 71,306 states: invariant active list links match the reference order
+ENGINE_WAITS_FOR_WALK        error in 24,248 states: a read of an undefined list link in rule ``cycle``
+BESIDE_DROPPED_AT_REMOVAL    error in 1,076,656 states: invariant membership of the other class's queue matches
+                             its list
+BESIDE_DROPPED_AT_MOVED_HEAD error in 1,205,366 states: a read of an undefined park link in rule ``cycle``
+DRAIN_STOPS_AT_END           error in 964 states: work not served within the step limit
+KEPT_QUEUE                   error in 61,746 states: a queue served twice in one round
+ROUND_STEP                   error in 63,405 states: a backlogged queue skipped a round
+RETURNED_DEFICIT             error in 8,200 states: invariant a listed queue holds one quantum
+HELD_ASIDE                   error in 151,502 states: a queue served twice in one round
+ROUND_END_BACK               error in 223,536 states: a queue served twice in one round
+============================ =====================================================================================
 
 Open design misses
 ~~~~~~~~~~~~~~~~~~
@@ -159,7 +192,8 @@ The RTL keeps a removed queue's deficit in PK, holds rejoining queues aside and 
 limits of the returned-words check the model passes, and the earlier trace in which ``round_end`` stayed on the
 queue ahead is found only with ``ROUND_END_BACK`` false. A word that took its queue off the list can still come
 back in three ways that break the DWRR check, and each is a check of its own in ``murphi/run.sh``. Each such
-pause can give one queue an extra visit or cost it one.
+pause can give one queue an extra visit or cost it one. The traces of these three are those of the runs on commit
+5a15b1c, and the fourth miss below is that of the run on commit cee23c2 in the results above.
 
 ``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms
 words of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word,
@@ -195,6 +229,19 @@ words, or of a word shorter than the quantum, the queue rejoins with a different
 on its list. With one-byte words, a quantum of one byte and one pause both sums are equal, so the models cannot
 show this.
 
+A fourth miss is in the walk beside the drain. ``kept_tail_beside`` runs the pause model in one bank of four queues
+with four posts. Queue 1 takes a post of three words, the class is paused and resumed at once, and the bank forms
+queue 1's first word. Queue 0 takes a post and joins the list behind it. The flush refunds queue 1's word, so queue
+1 becomes the kept queue, and the class drains with the walk beside it, the drain ending at queue 0. Queue 1 is
+drained, queue 2 takes a post and joins the park list, and the walk step beside the drain walks queue 1. No queue
+has been walked ahead of it, so the step notes the active tail, queue 0, as the kept queue's tail. The drain stops
+at queue 0, and queue 3 takes a post and joins the park list behind it. The walk returns queues 2, 0 and 3 and
+enters the circle at queue 1, with the tail set to queue 0, whose link is queue 3. The links close the circle, but
+the tail does not link to the head (``the walk left the circle open``, 1,015,667 states). A rotation would set the
+tail right again, but a removal or a join that comes first writes the link of queue 0 and cuts queue 3 out of the
+circle. The walk op notes no tail at a kept queue that it walks onto an empty list, and with three queues the park
+list never grows past the drain's end, so the one-bank check of three queues passes.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -207,6 +254,16 @@ What the models leave out
   idle step of a class while words wait in the output stage, and the one-round lag of a bank that is slow to form.
   The three open misses are checked only with two queues in bank 0, and the returned-words check with three
   queues runs a single bank.
+- In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
+  aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
+  circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
+  error in this model, since no op of another class runs in the serving phase and the drain then overtakes the
+  walk.
+- In the message and bank pipeline models, a flush remembered at the walk's end sends the class to PARK, or to
+  DRAIN once its back end has come, as in the earlier rule. The RTL parks the class then only if it is XOFF, and
+  otherwise waits for the back end and goes to RUN.
+- With one pause, the pause model never drains the queues walked back beside the drain again. An XOFF during the
+  walk beside the drain is left to the message and bank pipeline models, which have no DWRR check.
 - In the message model: the grant register, the epoch bits, and the deficit kept for a returned word, the queues
   held aside and the ``round_end`` restore. A returned word to an IDLE queue joins there with a full quantum, which
   the model does not check, since it has no DWRR check.
