@@ -1222,7 +1222,10 @@ module prq_bank
                          ~(s2_class_op & (s2_class == beside_class)) &
                          ~(s2_valid & (s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class] &
                            (engine_backlog[s2_class] == '0));
-  assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]);
+  // a step that walks the reopened queue back first leaves the active tail at the drain's end, so it notes
+  // nothing: the walked run then starts at the reopened queue, as a walk into an empty list does
+  assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]) &
+                       (active_tail[beside_class] != drain_end[beside_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
