@@ -16,6 +16,7 @@ const
   RETURNED_DEFICIT: true;
   HELD_ASIDE: true;
   ROUND_END_BACK: true;
+  KEPT_TAIL_FIRST: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
   LATE_REMOVALS_STAY: false;
@@ -586,16 +587,19 @@ end;
 
 procedure walk_beside(b: bank_t);
 var q: queue_t;
+var first: boolean;
 begin
   alias bs: bank[b] do
     q := bs.parked.entry[0];
     list_pop(bs.parked);
-    if isundefined(bs.walk_head) then
+    first := isundefined(bs.walk_head);
+    if first then
       bs.walk_head := q;
     else
       bs.link[bs.walk_tail] := q;
     end;
-    if KEPT_QUEUE & bs.kept_valid & q = bs.kept then
+    -- a kept queue walked back first starts the walked run, and notes no tail
+    if KEPT_QUEUE & bs.kept_valid & q = bs.kept & !(KEPT_TAIL_FIRST & first) then
       bs.kept_walked := true;
       bs.kept_tail := bs.active.entry[bs.active.count - 1];
     end;

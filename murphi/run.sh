@@ -34,7 +34,7 @@ pause_three prq_pause.m $three pass
 last_words_out prq_pause.m LAST_WORDS_STAY miss
 late_removal_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true miss
 closing_words_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true miss
-kept_tail_beside prq_pause.m $four miss"
+kept_tail_beside prq_pause.m $four pass"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
@@ -47,7 +47,8 @@ kept_queue prq_pause.m KEPT_QUEUE fail
 round_step prq_pause.m ROUND_STEP fail
 returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
 held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
-round_end_back prq_pause.m $returned,ROUND_END_BACK fail"
+round_end_back prq_pause.m $returned,ROUND_END_BACK fail
+kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail"
 fi
 
 # generate and compile in parallel
