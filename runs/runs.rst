@@ -219,3 +219,13 @@ one whose files made the run.
      - 0 (router)
      - 34,891
      - 19_walk_beside_layout.rst
+   * - 20
+     - 9cbde35
+     - final views of the walk beside the drain with the held-aside, round-hold and noted-tail fixes
+     - -69.8 (placed), +14.0 (final)
+     - 0
+     - +15.5 at FF (final)
+     - 0
+     - 0 (router)
+     - 35,378
+     - 20_held_aside_fixes_layout.rst
