@@ -177,10 +177,13 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
        leaves one cycle in four.
      - high
      - Take-back, refund, release, drain and walk ops alternate with aged posts and register requests in the
-       cycles that visit ends leave. The drain and walk still share the port with visit ends, so the case stays
-       open. A walk beside the drain passed the case but missed timing by 59.7 ps after global routing and was not
-       taken (testbench record of run 03, section "Drain and walk beside visit ends").
-     - ``+case=post_storm``: *open*, ``UNMASK_TIME`` 487
+       cycles that visit ends leave. A resume that meets the drain of its class walks the parked queues back
+       beside the main op while the drain goes on (bank plan, section Walk beside the drain). A first form missed
+       timing by 59.7 ps after global routing; the form as built closes with a read-clock tap in each bank (run
+       19), but its cells pass the sign-off size limit (156,410 against 150,000).
+     - ``+case=post_storm``: passes, ``UNMASK_TIME`` 252; ``+case=park_every_bank`` (every bank, and a second
+       pause during the park): unmask 129 cycles at worst, but *open*: ``list_order`` fails in bank 0 after the
+       second pause (edge 8839)
    * - R3-2
      - A frame that pauses a class with words in the output FIFO and another class with none gets no pick in its
        first cycle, and the grant port idles at ``t + 3`` while other banks hold grantable words.
@@ -215,7 +218,12 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
        back ahead of the kept queue by the walk.
      - ``+case=round_end_return``: passes with no simulator seed and with seeds 1 and 2; its idle grant cycle in
        six while four bank-0 queues fill, before any pause, is closed by a bank that applies a buffered post to the
-       head it loads (testbench record of run 03, section "Idle grant cycles while one bank fills")
+       head it loads (testbench record of run 03, section "Idle grant cycles while one bank fills").
+       ``+case=late_removal_back`` and ``+case=closing_words_back``, the pause model's traces of the two rules,
+       failed (``list_order`` at edge 1154, ``class_round`` at edge 1851): a queue whose word was younger than the
+       kept queue's was held aside and put ahead of it. Only a queue whose word is older than the kept queue's is
+       now held aside, and a first word that closes the round after such a pause keeps the round hold until the
+       list's next word (testbench record of run 03, last section); both pass with no seed and seeds 1 and 2
 
 
 The review's minor points were settled in the plan documents as follows. A taken-back word always replaces a kept
@@ -228,3 +236,81 @@ carry ``last``, ``reserved`` drops a word when it enters the grant register, and
 of ``xoff`` (M7). The take-back buffer bound of the bank's plan and the statement of the arbiter's plan that
 picked words lie at most three rounds behind the current round (M3, M4) still read as the review found them. The
 review's trace of M4 breaks no rule, and M3 follows R3-1; both stand open as text faults.
+
+Fourth review
+-------------
+
+The walk beside the drain and the read-clock taps of run 19 changed the bank's pipeline and the clock structure,
+so they were reviewed in the same way, from the requirements and the plan documents alone. The reviewer's rates
+follow from two rules of the bank plan: a walk step commits only beside a visit end, LOAD or RELEASE of another
+class, a register read or no op, and at most one step commits in two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - A bank resumes 126 queues as its drain starts while the queue manager posts to it at one a cycle. Drain and
+       aged posts alternate, no step commits, and the walk follows the drain: about 504 cycles against 300. The
+       interface specification states no limit on posts to a resuming bank.
+     - high
+     - none yet; the service rows would have to go ahead of aged posts while a resume runs, or the specification
+       would have to bound the posts
+     - *open*, no bench case
+   * - R4-2
+     - One taken-back word that emptied its queue holds that queue aside, and a class with a queue held aside
+       walks only by WALK ops, so a drain and walk of 125 queues beside another class's visit ends take about 500
+       cycles.
+     - high
+     - none yet; steps could run until the walk reaches the kept queue or the first queue held aside
+     - *open*, no bench case; ``park_every_bank`` meets a queue held aside and then walks after its drain
+   * - R4-3
+     - Two classes of one bank resume together, one PARKED and one in DRAIN. The walk of the first blocks the
+       steps of the second, and the two end at about 378 cycles. The order of two classes' continuations is not
+       stated.
+     - high
+     - none yet
+     - *open*, no bench case
+   * - R4-4
+     - The plan's rates of the walk beside the drain do not follow from its own rules: with no other traffic no
+       step commits, the walk of ``post_storm`` ends 126 cycles after its drain rather than a few, and 487 cycles
+       does not fit a resume in the middle of the drain.
+     - medium
+     - the bank plan's rates are to be derived again; stopping the drain at the resume would halve the service
+       ops, since the part not yet drained is already in order
+     - *open*, text
+   * - R4-5
+     - A post to an idle queue of the class during the drain joins the park tail and ends in the middle of the
+       circle (A, B, Y, C, D), where the post table and a finished park and resume put it at the active tail. A
+       post during a paused drain lands the same way, so the fault is older than the change.
+     - high
+     - none yet; the specification has to state the place, or that it is free within the round
+     - *open*, no bench case
+   * - R4-6
+     - The resume and round holds are one bit a bank for all classes, so a class whose walk has ended cannot
+       advance its round while another class walks in some bank, and the grant port can idle for about 250
+       cycles with its words grantable in two banks. The fault is older than the change.
+     - medium
+     - none yet; one bit a class
+     - *open*, no bench case
+   * - R4-7
+     - The budget table still gives one 50 ps macro lead, the clock section's text on the write tap's delay
+       buffers reads as a contradiction, and the fast-corner hold of the read pins and the read data's setup after
+       the change are not given.
+     - low
+     - run 19 measured them at the flow's final step (hold +13.7 ps at FF overall); the figures are to go into
+       the plan
+     - *open*, text
+
+The reviewer also listed statements that the documents need before the change can be verified: the unmask time
+of each traffic case and the bound's conditions, the class that gets the step when two qualify, what a pause in
+the middle of the walk does to the drain's end and the kept queue's noted tail, the room inequality of the step,
+what a core reset in the middle of a walk leaves, and the bench cases for the cases above. The model checker's
+pause model found one more fault of the change, ``kept_tail_beside``: a step that walks the kept queue back first
+noted the drain's end as the queue before it. The bank now notes nothing in that case (model-checking section of
+the design plan).
