@@ -8,73 +8,75 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 147,933 at 7 banks (the size record of the design plan gives the cause)
-     - 18
+     - 156,969 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       155,800 without buffers and ties against its 150,000: *open*
+     - 20
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 18
+     - 15 to 20
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -14.2 ps
-     - 18
+     - -69.8 ps (closed by the tree and the repair on the global routes)
+     - 20
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +15.7 ps
-     - 18
+     - +14.0 ps
+     - 20
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +16.0 ps
-     - 18
+     - +15.5 ps
+     - 20
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF on run 15; not run on runs 16 to 18
+     - met in both modes at SS, TT and FF on run 15; not run on runs 16 to 20
      - 15
    * - router violations
      - 0
      - 0
-     - 15 to 18
+     - 15 to 20
    * - clock skew over the registers
      - 80 ps or less
-     - 35.8 ps at SS, 31.3 ps at FF
-     - 18
+     - 37.9 ps at SS, 30.6 ps at FF
+     - 20
    * - clock insertion delay
      - 350 ps or less
-     - 313.8 ps at SS, 216.2 ps at FF
-     - 18
+     - 319.6 ps at SS, 219.3 ps at FF
+     - 20
    * - SLVT share
      - 28% or less
-     - 22.7% on the final database
-     - 18
+     - 24.7% on the final database
+     - 20
    * - clock trunk wire on M2 to M4
      - 0 nets
-     - 0 of 1,927 trunk nets
-     - 18
+     - 0 of 2,119 trunk nets
+     - 20
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 18
+     - 20
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 18
-     - bench on ce8662d
+     - bench on 9cbde35
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 1
-     - bench on ce8662d
+     - bench on 9cbde35
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - bench on ce8662d
+     - bench on 9cbde35
    * - testbench
      - all runs pass
-     - 11 of 12 entries pass; ``design_review`` fails its case ``post_storm`` (``UNMASK_TIME`` 487 against 300)
-     - bench on ce8662d
+     - 11 of 12 entries pass; ``design_review`` passes ``post_storm`` (``UNMASK_TIME`` 252) and fails its case
+       ``park_every_bank`` (``list_order`` after a second pause)
+     - bench on 9cbde35
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - not measured on the current RTL, because a bench entry fails; 26 of 30 and 17 of 20 on the RTL of run 15
-       before the review fixes
-     - 15
+     - not measured on the current RTL, because a bench entry fails; 24 of 30 and 11 of 20 on the RTL of
+       5127e07 with the earlier bench
+     - 19
    * - static IR drop
      - 3% per rail or less
      - see the record of the whole sign-off run on run 15 (estimate: no SRAM power model)
