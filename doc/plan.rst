@@ -205,10 +205,11 @@ sites until a free M5 track within one track of each of its trunk pins lies at l
 edge, and is then held in place. The routing ECO routes again every trunk net that still has routed wire below M5,
 and moves the clock cell beside each remaining piece into free room nearby, in up to three rounds (run 11).
 
-Each bank's two macros sit on two macro taps placed between their clock pins. The write clocks' tap, with delay
-buffers in front of it, makes the write clocks lead the bank's registers by about 50 ps at the slow corner (about
-20 ps at the fast corner), which the macros' 50 ps hold on the write pins needs. The read clocks' tap leads by
-about 10 ps. The read address and enable end the first stage's longest paths, while the paths from the read data
+Each bank's two macros sit on two macro taps placed between their clock pins. A macro tap is fewer buffers from
+the root than the registers behind a register tap, so delay buffers in front of each macro tap hold it back: the
+write clocks' tap to about 50 ps ahead of the bank's registers at the slow corner (about 20 ps at the fast
+corner), which the macros' 50 ps hold on the write pins needs, and the read clocks' tap to about 10 ps ahead
+(about 1 to 5 ps at the fast corner). Run 20 met hold at the fast corner with 15.5 ps to spare over the block. The read address and enable end the first stage's longest paths, while the paths from the read data
 had about 85 ps of slack after the tree with the full lead, and the read address pins about 110 ps of hold slack
 at the slow corner (run 19). The register taps are brought into line with delay buffers, measured on a sample of
 their registers. ``ring_clk`` (10 ns) gets a local tree from its west pin.
@@ -253,8 +254,8 @@ Budgets
      - -62 ps or better
      - 5% of the period
    * - macro clock lead
-     - 50 ps at the slow corner
-     - the macros' hold at the fast corner
+     - 50 ps for the write clocks and 10 ps for the read clocks, at the slow corner
+     - the write pins' hold at the fast corner; the read address's setup
    * - starting utilization
      - 52%
      - room for hold buffers, repair and padding
