@@ -153,7 +153,7 @@ returned, 3 queues no error    1,440,618    5,240,041      44 s
 last_words_out     design miss 24,394       73,550         0 s
 late_removal_back  design miss 187,195      731,691        6 s
 closing_words_back design miss 293,952      1,202,826      9 s
-kept_tail_beside   design miss 1,015,667    2,977,137      29 s
+kept_tail_beside   design miss 1,015,667    2,977,137      29 s (before 9cbde35)
 ================== =========== ============ ============== ======
 
 The bank pipeline model took 6,052,762 states and 107 s before the walk beside the drain (commit 5a15b1c, same
@@ -241,6 +241,13 @@ the tail does not link to the head (``the walk left the circle open``, 1,015,667
 tail right again, but a removal or a join that comes first writes the link of queue 0 and cuts queue 3 out of the
 circle. The walk op notes no tail at a kept queue that it walks onto an empty list, and with three queues the park
 list never grows past the drain's end, so the one-bank check of three queues passes.
+
+The bank now notes no tail when a step walks the kept queue back first (9cbde35), and the pause model takes that
+rule (``KEPT_TAIL_FIRST``). With it the check of one bank of four queues and four posts had not finished after more
+than nine minutes (4 threads), over the five minutes allowed, so it is left out of ``make model`` and the fix is
+not shown by the model. The variant ``kept_tail_first`` turns the rule back at that size and finds the trace
+above, which shows that the model reaches the case. With three posts the variant finds no error (4,009,084 states
+in 152 s), so the size cannot be cut that way.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
