@@ -98,7 +98,19 @@ above 100%), and the bound is now the global placer's target density, 62% (desig
 Not run on run 19
 -----------------
 
-- The whole sign-off run, the equivalence check and the hand-off views.
+- The whole sign-off run and the hand-off views. A partial sign-off run (``signoff run --only`` with the size,
+  structure, placement, grid, equivalence, DRC, RTL, macro, crossing, LVS, power, IR, electrical, parasitic,
+  slack, corner, routing and goal checks) on 6cb1f02 with run 19's final views ended when the kernel's
+  out-of-memory killer stopped a 14.6 GB process during DRC, while a layout and testbench builds ran beside it, so
+  it wrote no verdict. Before that it gave::
+
+      FAIL  size         1 of 2 items passed, 53 s
+              fail cells: 1.5641e+05 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+      PASS  structure    7 of 7 items passed, 114 s
+      PASS  placement    4 of 4 items passed, 176 s
+      PASS  grid         7 of 7 items passed, 256 s
+      PASS  equiv        6 of 6 items passed, 306 s
+
 - The sign-off mutant check ran on the RTL of 5127e07 (``signoff run --only lock,design,bench,coverage,mutants``):
   bench, coverage PASS; mutants FAIL, 24 of 30 (80% against 85%) and 11 of 20 control mutants (55% against 70%).
   Survivors sit in the walk step's issue terms (``beside_want``, ``beside_address``), the first stage's row flags
