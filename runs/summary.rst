@@ -69,14 +69,14 @@
      - bench on 9cbde35
    * - testbench
      - all runs pass
-     - 11 of 12 entries pass; ``design_review`` passes ``post_storm`` (``UNMASK_TIME`` 252) and fails its case
-       ``park_every_bank`` (``list_order`` after a second pause)
+     - with no simulator seed 11 of 12 entries pass; ``design_review`` passes ``post_storm`` (``UNMASK_TIME`` 252)
+       and fails its case ``park_every_bank`` (``list_order`` after a second pause), which the sign-off bench
+       check's run with seed 1 passes
      - bench on 9cbde35
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - not measured on the current RTL, because a bench entry fails; 24 of 30 and 11 of 20 on the RTL of
-       5127e07 with the earlier bench
-     - 19
+     - coverage not judged (its run of ``design_review`` fails); mutants 25 of 30 and 11 of 20
+     - CI on 9062228
    * - static IR drop
      - 3% per rail or less
      - see the record of the whole sign-off run on run 15 (estimate: no SRAM power model)
