@@ -94,7 +94,8 @@ head engines               8x64    deficit, backlog, quantum, link, loaded, held
 lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
                                    of it, first queue held aside, whether its word was taken back, and the queue
-                                   walked ahead of it
+                                   walked ahead of it, the queue that the queues held aside follow, whether they
+                                   follow it and whether the walk has spliced them in
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x64    the pending write and the one written at the last edge
@@ -480,16 +481,41 @@ queue only when it meets it ahead of the queues held aside. Before this, a queue
 rejoined behind the queues it had been rotated past, and design_review's round_end_return case lost a visit of
 queue 0 between two grants of queue 14 with simulator seed 1.
 
-A queue is held aside only when its word is older than the kept queue's word. Taken-back words are older than
-refunds, and words of the same kind come back oldest first, so a returned word that rejoins its list is not held
-aside when a kept queue was set by a taken-back word, or by a refund when the rejoining word is a refund too. Such
-a queue was served after the kept queue when the list stood where the pause returns it, and the join at the active
-tail already places it there. The bank also notes whether the first queue held aside came back with a taken-back
-word. When the first taken-back word sets the kept queue over a refund and the queue held aside came back with a
+A queue is threaded in ahead of the kept queue only when its word is older than the kept queue's word. Taken-back
+words are older than refunds, and words of the same kind come back oldest first, so a rejoining word is younger
+than the kept queue's word when a taken-back word set the kept queue, or when a refund set it and the rejoining word
+is a refund too. The bank also notes whether the first queue held aside came back with a taken-back word. When the
+first taken-back word sets the kept queue over a refund and the queue held aside ahead of it came back with a
 refund, the queue is no longer held aside. Threading a younger queue ahead of the kept queue gave it a second visit
-in the round and cost the kept queue one (design_review cases late_removal_back and closing_words_back). The queues
-held aside still keep the order in which they joined, which is not the order of their words when a refund joined
-ahead of a taken-back word.
+in the round and cost the kept queue one (design_review cases late_removal_back and closing_words_back).
+
+The returned words name their queues in the order of the circle from the kept queue on, so a queue that rejoins with
+a younger word belongs right after the queue whose word came back just before its own. The join at the active tail
+puts it behind the queues whose words came back after its own, and they were served ahead of it after the resume
+(design_review case park_every_bank, where the queue of index 15 rejoined behind indices 51 and 52 instead of after
+index 50). The bank therefore keeps, for each class, the queue of the last returned word of a queue still on its
+list, up to the first rejoining queue, and when that queue's word is younger than the kept queue's word it is held
+aside to follow the noted queue. The walk splices the rejoined queues in after the noted queue with the link writes
+it makes anyway:
+
+* The step after the noted queue links the noted queue to the first queue held aside, and the bank keeps the queue
+  of that step.
+* The step that reaches the first queue held aside links the queue walked before it to the list's head.
+* The last step's closing link goes to the queue kept by the first of these steps, and the list is entered at the
+  kept queue as after any walk.
+
+When the first queue held aside is also the queue walked right after the noted queue, the walk is unchanged. The
+splice is made only when the walk reaches the noted queue after the kept queue, or when the kept queue is the first
+queue walked. A noted queue that the walk meets ahead of the kept queue does not follow it in walk order, and the
+run then stays at the tail. A first form without this check left bytes ungranted in the testbench's every_queue run
+with every seed. The splice does not go back when a taken-back word sets the kept queue over a refund later, because
+the noted queue still follows the kept queue in the circle. The step after the noted queue is found by comparing the
+active tail with the noted queue, both flops.
+
+The bank keeps one queue held aside per class, which limits these rules. Every queue that rejoins after the first
+one joins its run, wherever its word came back. A refund held aside ahead of an older taken-back word that rejoins
+after it keeps the join order. The noted queue follows the order in which the words came back, which is not their
+age when a refund came back ahead of taken-back words.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -647,8 +673,8 @@ decoded from the op beside the QS read enable. The PK word enters the second sta
 one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
 
 The walk's threading changes only the data of its link writes and the head and tail that its last step records,
-each through one or two 2:1 selects whose selects are compares of the second-stage index with flops. The read
-address and the walk loop are unchanged.
+each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with
+flops. The read address and the walk loop are unchanged.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the

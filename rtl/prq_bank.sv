@@ -447,6 +447,13 @@ module prq_bank
   logic             aside_meet;
   logic             return_joins;
 
+  // queues that rejoined with words younger than the reopened queue's word,
+  // threaded in after the queue whose word came back just before the first
+  logic [7:0]       aside_after;
+  logic [7:0]       aside_spliced;
+  logic [6:0]       aside_after_queue [8];
+  logic             splice_step;
+
   // a resume that meets the drain of its class walks the drained queues back
   // beside the main op while the drain goes on, one step behind it
   logic [7:0]       chase;
@@ -941,6 +948,12 @@ module prq_bank
   // queue walked ahead of them is taken as one
   assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
                        active_valid[s2_class] & ~aside_walked[s2_class] & ~aside_meet;
+  // the step after the queue that the rejoined run follows links that queue to the run. when the run already
+  // follows it in walk order the walk needs no change. a queue that the walk meets ahead of the reopened queue
+  // is not in circle order after it, and the run then stays at the tail
+  assign splice_step = walk_step_valid & aside_after[s2_class] & ~aside_spliced[s2_class] & ~aside_walked[s2_class] &
+                       active_valid[s2_class] & (active_tail[s2_class] == aside_after_queue[s2_class]) & ~aside_meet &
+                       (reopen_walked[s2_class] | (active_head[s2_class] == reopen_queue[s2_class])) & ~reopen_meet;
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1839,9 +1852,9 @@ module prq_bank
               push_first = 1'b1;
               push_first_address = tail;
               push_first_groups = GROUP_LINK;
-              if (reopen_meet && aside_valid[c]) begin
+              if ((reopen_meet && aside_valid[c] && !aside_after[c]) || splice_step) begin
                 push_first_data = state_word('0, '0, aside_queue[c]);
-              end else if (aside_meet && reopen_walked[c]) begin
+              end else if (aside_meet && (aside_after[c] ? aside_spliced[c] : reopen_walked[c])) begin
                 push_first_data = state_word('0, '0, head);
               end else begin
                 push_first_data = state_word('0, '0, s2_index);
@@ -1857,7 +1870,10 @@ module prq_bank
               push_second = 1'b1;
               push_second_address = s2_index;
               push_second_groups = GROUP_LINK;
-              if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
+              // a spliced run closes on the queue walked after the one it follows
+              if ((aside_walked[c] | aside_meet) && aside_spliced[c]) begin
+                push_second_data = state_word('0, '0, reopen_walked[c] ? aside_tail[c] : reopen_tail[c]);
+              end else if ((aside_walked[c] | aside_meet) && reopen_walked[c] && !aside_after[c]) begin
                 push_second_data = state_word('0, '0, reopen_queue[c]);
               end else begin
                 push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
@@ -1869,9 +1885,11 @@ module prq_bank
                 flush_remembered_next[c] = 1'b0;
               end
               // the circle is entered again at the reopened queue
-              if (aside_walked[c] | aside_meet) begin
+              if ((aside_walked[c] | aside_meet) && !aside_after[c]) begin
                 s2_record.head = aside_queue[c];
                 s2_record.tail = reopen_walked[c] ? reopen_tail[c] : aside_meet ? tail : aside_tail[c];
+              end else if ((aside_walked[c] | aside_meet) && aside_spliced[c] && !reopen_walked[c]) begin
+                s2_record.tail = aside_meet ? tail : aside_tail[c];
               end else if (reopen_walked[c]) begin
                 s2_record.head = reopen_queue[c];
                 s2_record.tail = reopen_tail[c];
@@ -2120,6 +2138,8 @@ module prq_bank
       end
       if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
         reopen_tail[k] <= active_tail[k];
+      end else if (splice_step && s2_class == 3'(k) && !reopen_walked[k]) begin
+        reopen_tail[k] <= s2_index;
       end
     end
   end
@@ -2131,23 +2151,29 @@ module prq_bank
     if (reset) begin
       aside_valid <= '0;
       aside_walked <= '0;
+      aside_after <= '0;
+      aside_spliced <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if ((flush_hit[k] && mode[k] == MODE_RUN) ||
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-        end else if (return_joins && s2_class == 3'(k) &&
-                     !(reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND))) begin
-          // a queue whose word is younger than the reopened queue's word is
-          // already in place at the active tail, and is not held aside
+          aside_after[k] <= 1'b0;
+          aside_spliced[k] <= 1'b0;
+        end else if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+          // a queue whose word is younger than the reopened queue's word goes
+          // after the queue whose word came back before its own
           aside_valid[k] <= 1'b1;
+          aside_after[k] <= reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND);
         end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
-                     !reopen_back[k] && !aside_back[k]) begin
+                     !reopen_back[k] && !aside_back[k] && !aside_after[k]) begin
           // the first taken-back word is older than a refund held aside
           aside_valid[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
+        end else if (splice_step && s2_class == 3'(k)) begin
+          aside_spliced[k] <= 1'b1;
         end
       end
     end
@@ -2159,7 +2185,16 @@ module prq_bank
         aside_queue[k] <= s2_index;
         aside_back[k] <= s2_kind == OP_BACK;
       end
-      if (aside_meet && s2_class == 3'(k)) begin
+      if (returned_word && !return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+        aside_after_queue[k] <= s2_index;
+      end
+      // a splice keeps the queue walked after the one it follows, in the
+      // register that the other walk order leaves unused
+      if (splice_step && s2_class == 3'(k)) begin
+        if (reopen_walked[k]) begin
+          aside_tail[k] <= s2_index;
+        end
+      end else if (aside_meet && s2_class == 3'(k) && !(aside_spliced[k] && reopen_walked[k])) begin
         aside_tail[k] <= active_tail[k];
       end
     end
