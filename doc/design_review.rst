@@ -182,8 +182,9 @@ error lines (sections "Directed orders of the third design review" and "RTL fixe
        timing by 59.7 ps after global routing; the form as built closes with a read-clock tap in each bank (run
        19), but its cells pass the sign-off size limit (156,410 against 150,000).
      - ``+case=post_storm``: passes, ``UNMASK_TIME`` 252; ``+case=park_every_bank`` (every bank, and a second
-       pause during the park): unmask 129 cycles at worst, but *open*: ``list_order`` fails in bank 0 after the
-       second pause (edge 8839)
+       pause during the park): unmask 131 cycles at worst; it failed ``list_order`` after the second pause until
+       an emptied queue with a younger word was made to follow the queue whose word came back before its own
+       (e5139c6), and passes with no seed and seeds 1 and 2
    * - R3-2
      - A frame that pauses a class with words in the output FIFO and another class with none gets no pick in its
        first cycle, and the grant port idles at ``t + 3`` while other banks hold grantable words.

@@ -56,7 +56,10 @@ as refunds in that order; queue 50 became the kept queue, and queue 15, which it
 held aside (its word is younger than the kept queue's) and rejoined at the active tail. The circle had been 50, 15,
 51, 52, so after the walk, which enters it at queue 50, queue 15 comes after 52. An emptied queue whose word lies
 between the kept queue's and the next ones has to rejoin right after the queue whose word came back before its own.
-This is the third design review's S5 case a in a form that the bench had not reached; it is open.
+This is the third design review's S5 case a in a form that the bench had not reached. Commit e5139c6, after this
+run, holds such a queue to follow the queue whose word came back just before its own and splices it in there with
+the walk's link writes (72 flops a bank); ``park_every_bank`` and all twelve runs then pass with no simulator seed
+and seeds 1 and 2 (``tb/run.sh``). That RTL has not been laid out.
 
 Not run on run 20: the whole sign-off run, the sign-off mutant and coverage checks (they need every bench run to
 pass), the equivalence check outside CI and the hand-off views.

@@ -58,21 +58,20 @@
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 18
-     - bench on 9cbde35
+     - bench on e5139c6
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 1
-     - bench on 9cbde35
+     - bench on e5139c6
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - bench on 9cbde35
+     - bench on e5139c6
    * - testbench
      - all runs pass
-     - with no simulator seed 11 of 12 entries pass; ``design_review`` passes ``post_storm`` (``UNMASK_TIME`` 252)
-       and fails its case ``park_every_bank`` (``list_order`` after a second pause), which the sign-off bench
-       check's run with seed 1 passes
-     - bench on 9cbde35
+     - 12 of 12 entries pass with no simulator seed and seeds 1 and 2 on e5139c6 (``post_storm``: ``UNMASK_TIME``
+       252); on 9cbde35 ``park_every_bank`` failed ``list_order`` after a second pause
+     - bench on e5139c6
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
      - coverage not judged (its run of ``design_review`` fails); mutants 25 of 30 and 11 of 20
