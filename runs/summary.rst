@@ -74,8 +74,9 @@
      - bench on e5139c6
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - coverage not judged (its run of ``design_review`` fails); mutants 25 of 30 and 11 of 20
-     - CI on 9062228
+     - coverage passes on e5139c6 (``signoff run --only lock,design,bench,coverage``); mutants 25 of 30 and 11 of
+       20 on 9062228: *open*
+     - e5139c6, CI on 9062228
    * - static IR drop
      - 3% per rail or less
      - see the record of the whole sign-off run on run 15 (estimate: no SRAM power model)
