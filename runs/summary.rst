@@ -74,9 +74,8 @@
      - bench on e5139c6
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - coverage passes on e5139c6 (``signoff run --only lock,design,bench,coverage``); mutants 25 of 30 and 11 of
-       20 on 9062228: *open*
-     - e5139c6, CI on 9062228
+     - coverage passes; mutants 23 of 30 and 10 of 20: *open*
+     - CI on e3f4a7f
    * - static IR drop
      - 3% per rail or less
      - see the record of the whole sign-off run on run 15 (estimate: no SRAM power model)
