@@ -97,7 +97,7 @@ module prq
   logic [NUM_BANKS-1:0]                  credit_last;
   logic [NUM_BANKS-1:0]                  credit_epoch;
   logic [NUM_BANKS-1:0]                  word_valid;
-  logic [NUM_BANKS-1:0][GRANT_WIDTH-1:0] word_data;
+  logic [NUM_BANKS-1:0][WORD_WIDTH-1:0]  word_data;
   logic [NUM_BANKS-1:0][2:0]             word_undo;
   logic                                  pick_valid;
   logic [3:0]                            pick_bank;
@@ -107,7 +107,7 @@ module prq
   logic [7:0][2:0]                       round_current;
   logic                                  back_valid;
   logic [3:0]                            back_bank;
-  logic [GRANT_WIDTH-1:0]                back_data;
+  logic [WORD_WIDTH-1:0]                 back_data;
   logic [2:0]                            back_undo;
   logic                                  back_end_valid;
   logic [2:0]                            back_end_class;

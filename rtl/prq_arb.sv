@@ -14,7 +14,7 @@ module prq_arb
   input  logic [NUM_BANKS-1:0]                  credit_epoch,
 
   input  logic [NUM_BANKS-1:0]                  word_valid,
-  input  logic [NUM_BANKS-1:0][GRANT_WIDTH-1:0] word_data,
+  input  logic [NUM_BANKS-1:0][WORD_WIDTH-1:0]  word_data,
   input  logic [NUM_BANKS-1:0][2:0]             word_undo,
 
   input  logic [7:0]                            xoff,
@@ -32,7 +32,7 @@ module prq_arb
 
   output logic                                  back_valid,
   output logic [3:0]                            back_bank,
-  output logic [GRANT_WIDTH-1:0]                back_data,
+  output logic [WORD_WIDTH-1:0]                 back_data,
   output logic [2:0]                            back_undo,
   output logic                                  back_end_valid,
   output logic [2:0]                            back_end_class,
@@ -352,7 +352,7 @@ module prq_arb
     for (int c = 0; c < 8; c++) begin
       logic [2:0] behind;
       behind = round_current[c] - back_round;
-      round_back[c] = back_valid & (back_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] == 3'(c)) &
+      round_back[c] = back_valid & (back_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH] == 3'(c)) &
                       (behind != 3'd0) & (behind <= 3'd3);
     end
   end
@@ -383,7 +383,7 @@ module prq_arb
   logic [3:0]             return_bank;
   logic [2:0]             return_class;
   logic [2:0]             return_round;
-  logic [GRANT_WIDTH-1:0] arrival_word;
+  logic [WORD_WIDTH-1:0]  arrival_word;
   logic [2:0]             arrival_undo;
 
   always_ff @(posedge core_clk) begin
@@ -406,7 +406,7 @@ module prq_arb
     arrival_word = '0;
     arrival_undo = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      arrival_word = arrival_word | ({GRANT_WIDTH{return_select[b]}} & word_data[b]);
+      arrival_word = arrival_word | ({WORD_WIDTH{return_select[b]}} & word_data[b]);
       arrival_undo = arrival_undo | ({3{return_select[b]}} & word_undo[b]);
     end
   end
@@ -423,7 +423,7 @@ module prq_arb
   logic [7:0] flush_soon;
   logic [7:0] fifo_holding;
 
-  prq_arb_output output_stage (
+  prq_arb_output #(.NUM_BANKS(NUM_BANKS)) output_stage (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
     .scan_en       (scan_en),
@@ -516,7 +516,7 @@ module prq_arb
 
   always_ff @(posedge core_clk) begin
     charge_class <= return_class;
-    charge_bytes <= arrival_word[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH];
+    charge_bytes <= size_bytes(arrival_word[WORD_SIZE_LSB +: WORD_SIZE_WIDTH]);
   end
 
   prq_arb_ets ets (
@@ -528,8 +528,8 @@ module prq_arb
     .charge_class (charge_class),
     .charge_bytes (charge_bytes),
     .refund_valid (back_valid),
-    .refund_class (back_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH]),
-    .refund_bytes (back_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH]),
+    .refund_class (back_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH]),
+    .refund_bytes (size_bytes(back_data[WORD_SIZE_LSB +: WORD_SIZE_WIDTH])),
     .refill       (refill),
     .refill_level (refill_level),
     .refill_class (class_ready),

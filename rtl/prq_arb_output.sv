@@ -1,6 +1,8 @@
 module prq_arb_output
   import prq_pkg::*;
-(
+#(
+  parameter int NUM_BANKS = 8
+) (
   input  logic                   core_clk,
   input  logic                   core_reset,
   input  logic                   scan_en,
@@ -8,7 +10,7 @@ module prq_arb_output
   input  logic                   arrival_valid,
   input  logic [2:0]             arrival_class,
   input  logic [3:0]             arrival_bank,
-  input  logic [GRANT_WIDTH-1:0] arrival_word,
+  input  logic [WORD_WIDTH-1:0]  arrival_word,
   input  logic [2:0]             arrival_undo,
   input  logic [2:0]             arrival_round,
 
@@ -23,7 +25,7 @@ module prq_arb_output
 
   output logic                   back_valid,
   output logic [3:0]             back_bank,
-  output logic [GRANT_WIDTH-1:0] back_data,
+  output logic [WORD_WIDTH-1:0]  back_data,
   output logic [2:0]             back_undo,
   output logic [2:0]             back_round,
 
@@ -36,7 +38,7 @@ module prq_arb_output
     logic [3:0]             bank;
     logic [2:0]             round;
     logic [2:0]             undo;
-    logic [GRANT_WIDTH-1:0] word;
+    logic [WORD_WIDTH-1:0]  word;
   } slot_t;
 
   function automatic logic [OUTPUT_DEPTH-1:0] first_one(input logic [OUTPUT_DEPTH-1:0] request);
@@ -62,7 +64,7 @@ module prq_arb_output
 
   always_comb begin
     for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-      entry_class[i] = entry[i].word[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH];
+      entry_class[i] = entry[i].word[WORD_CLASS_LSB +: WORD_CLASS_WIDTH];
     end
   end
 
@@ -269,7 +271,7 @@ module prq_arb_output
   );
 
   always_ff @(posedge grant_clock) begin
-    grant_data <= grant_slot.word;
+    grant_data <= grant_word(grant_slot.word, grant_slot.bank, NUM_BANKS);
   end
 
   always_ff @(posedge core_clk) begin

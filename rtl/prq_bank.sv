@@ -40,7 +40,7 @@ module prq_bank
   output logic            credit_last,
   output logic            credit_epoch,
   output logic            word_valid,
-  output logic [47:0]     word_data,
+  output logic [WORD_WIDTH-1:0] word_data,
   output logic [2:0]      word_undo,
 
   // picks, flushes and take-backs
@@ -52,7 +52,7 @@ module prq_bank
   input  logic [7:0][2:0] round_current,
   input  logic            back_valid,
   input  logic [3:0]      back_bank,
-  input  logic [47:0]     back_data,
+  input  logic [WORD_WIDTH-1:0] back_data,
   input  logic [2:0]      back_undo,
   input  logic            back_end_valid,
   input  logic [2:0]      back_end_class,
@@ -71,10 +71,6 @@ module prq_bank
   localparam int UNDO_CLOSED = 0;
   localparam int UNDO_OWED = 1;
   localparam int UNDO_ENDED = 2;
-
-  // reciprocal of NUM_BANKS, exact for queue numbers below 2048
-  localparam int DIVIDE_SHIFT = 15;
-  localparam int DIVIDE_FACTOR = ((1 << DIVIDE_SHIFT) + NUM_BANKS - 1) / NUM_BANKS;
 
   // qs write groups
   localparam logic [2:0] GROUP_CONFIG = 3'b001;
@@ -171,19 +167,6 @@ module prq_bank
     return result;
   endfunction
 
-  function automatic logic [10:0] queue_number(input logic [6:0] index);
-    return 11'(index) * 11'(NUM_BANKS) + 11'(BANK);
-  endfunction
-
-  // only the integer part of the product is the index
-  // verilator lint_off UNUSEDSIGNAL
-  function automatic logic [6:0] index_of(input logic [10:0] queue);
-    logic [DIVIDE_SHIFT+6:0] product;
-    product = (DIVIDE_SHIFT+7)'(queue) * (DIVIDE_SHIFT+7)'(DIVIDE_FACTOR);
-    return product[DIVIDE_SHIFT+6:DIVIDE_SHIFT];
-  endfunction
-  // verilator lint_on UNUSEDSIGNAL
-
   // rounds 3 or 4 ahead of the centre's are out of the window
   function automatic logic round_open(input logic [2:0] list_round, input logic [2:0] current);
     logic [2:0] distance;
@@ -232,7 +215,7 @@ module prq_bank
   logic            flush_seen;
   logic [2:0]      flush_seen_class;
   logic            back_seen;
-  logic [47:0]     back_seen_data;
+  logic [WORD_WIDTH-1:0] back_seen_data;
   logic [2:0]      back_seen_undo;
   logic            back_end_seen;
   logic [2:0]      back_end_seen_class;
@@ -354,17 +337,16 @@ module prq_bank
 
   // taken-back words: undo bits, index, class, bytes, left
   logic        back_pop;
-  logic [46:0] back_head;
+  logic [34:0] back_head;
   logic [3:0]  back_count;
-  logic [46:0] back_entry;
+  logic [34:0] back_entry;
 
   assign back_entry = {back_seen_undo,
-                       index_of(back_seen_data[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH]),
-                       back_seen_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH],
-                       back_seen_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH],
-                       back_seen_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH]};
+                       back_seen_data[WORD_INDEX_LSB +: WORD_INDEX_WIDTH],
+                       back_seen_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH],
+                       back_seen_data[WORD_SIZE_LSB +: WORD_SIZE_WIDTH]};
 
-  prq_bank_fifo #(.WIDTH(47), .DEPTH(BACK_DEPTH)) back_buffer (
+  prq_bank_fifo #(.WIDTH(35), .DEPTH(BACK_DEPTH)) back_buffer (
     .clock     (clock),
     .reset     (reset),
     .scan_en   (scan_en),
@@ -375,17 +357,19 @@ module prq_bank
     .count     (back_count)
   );
 
-  // candidate words: undo bits, index, bytes, left
+  // candidate words: undo bits, index, size
   logic [7:0]        candidate_push;
-  logic [43:0]       candidate_entry;
+  logic [31:0]       candidate_entry;
+  logic [12:0]       candidate_bytes;
+  logic [20:0]       candidate_left;
   logic [7:0]        candidate_pop;
-  logic [7:0][43:0]  candidate_head;
+  logic [7:0][31:0]  candidate_head;
   logic [7:0][2:0]   candidate_count;
   logic [7:0]        pick_pop;
   logic [7:0]        refund_pop;
 
   for (genvar c = 0; c < CLASSES; c++) begin : candidates
-    prq_bank_fifo #(.WIDTH(44), .DEPTH(CANDIDATES)) fifo (
+    prq_bank_fifo #(.WIDTH(32), .DEPTH(CANDIDATES)) fifo (
       .clock     (clock),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -481,7 +465,7 @@ module prq_bank
   logic [2:0]  s2_class;
   logic [6:0]  s2_index;
   logic [22:0] s2_bytes;
-  logic [20:0] s2_left;
+  logic [21:0] s2_size;
   logic [2:0]  s2_undo;
 
   // srams
@@ -529,8 +513,7 @@ module prq_bank
   logic [62:0] push_first_data;
   logic        push_second;
   logic [6:0]  push_second_address;
-  logic [2:0]  push_second_groups;
-  logic [62:0] push_second_data;
+  logic [6:0]  push_second_link;
   logic        buffer_write;
   logic [6:0]  buffer_write_address;
   logic [2:0]  buffer_write_groups;
@@ -551,8 +534,7 @@ module prq_bank
     .first_data     (push_first_data),
     .second_valid   (push_second),
     .second_address (push_second_address),
-    .second_groups  (push_second_groups),
-    .second_data    (push_second_data),
+    .second_link    (push_second_link),
     .write_valid    (buffer_write),
     .write_address  (buffer_write_address),
     .write_groups   (buffer_write_groups),
@@ -586,16 +568,16 @@ module prq_bank
   logic        pk_request;
   logic [6:0]  pk_request_address;
   logic        pk_request_link;
-  logic [54:0] pk_request_data;
+  logic [28:0] pk_request_data;
   logic        pk_pending;
   logic [6:0]  pk_pending_address;
   logic        pk_pending_link;
-  logic [54:0] pk_pending_data;
+  logic [28:0] pk_pending_data;
   logic        pk_written;
   logic [6:0]  pk_written_address;
   logic        pk_written_link;
-  logic [54:0] pk_written_data;
-  // a parked word is fetched for its bytes and left fields only
+  logic [28:0] pk_written_data;
+  // a parked word is fetched for its size only
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] pk_data;
   // verilator lint_on UNUSEDSIGNAL
@@ -621,8 +603,8 @@ module prq_bank
 
   assign pk_write_enable = pk_pending;
   assign pk_write_address = pk_pending_address;
-  assign pk_write_data = {9'd0, pk_pending_data};
-  assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_WORD_MASK;
+  assign pk_write_data = {35'd0, pk_pending_data};
+  assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_SIZE_MASK;
 
   logic [6:0] pk_forward_index;
 
@@ -634,14 +616,14 @@ module prq_bank
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
-        pk_data[PK_WORD_LSB +: PK_WORD_WIDTH] = pk_written_data[PK_WORD_LSB +: PK_WORD_WIDTH];
+        pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_written_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
       end
     end
     if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
       end else begin
-        pk_data[PK_WORD_LSB +: PK_WORD_WIDTH] = pk_pending_data[PK_WORD_LSB +: PK_WORD_WIDTH];
+        pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_pending_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
       end
     end
   end
@@ -990,7 +972,7 @@ module prq_bank
   logic [2:0]  s1_class;
   logic [6:0]  s1_index;
   logic [22:0] s1_bytes;
-  logic [20:0] s1_left;
+  logic [21:0] s1_size;
   logic [2:0]  s1_undo;
   logic [2:0]  class_pointer;
   logic [2:0]  class_choice;
@@ -1078,7 +1060,7 @@ module prq_bank
     s1_class = '0;
     s1_index = '0;
     s1_bytes = '0;
-    s1_left = '0;
+    s1_size = '0;
     s1_undo = '0;
     if (init_active) begin
       s1_valid = 1'b0;
@@ -1105,11 +1087,11 @@ module prq_bank
     end else if (back_count != '0 && room_two) begin
       s1_valid = 1'b1;
       s1_kind = OP_BACK;
-      s1_index = back_head[43:37];
-      s1_class = back_head[36:34];
-      s1_bytes = {10'd0, back_head[33:21]};
-      s1_left = back_head[20:0];
-      s1_undo = back_head[46:44];
+      s1_index = back_head[31:25];
+      s1_class = back_head[24:22];
+      s1_bytes = {10'd0, size_bytes(back_head[21:0])};
+      s1_size = back_head[21:0];
+      s1_undo = back_head[34:32];
     end else if (drain_continues) begin
       s1_valid = 1'b1;
       s1_kind = OP_DRAIN;
@@ -1126,9 +1108,9 @@ module prq_bank
       s1_class = row_choice;
       case (want_kind[row_choice])
         OP_REFUND: begin
-          s1_index = candidate_head[row_choice][40:34];
-          s1_bytes = {10'd0, candidate_head[row_choice][33:21]};
-          s1_undo = candidate_head[row_choice][43:41];
+          s1_index = candidate_head[row_choice][28:22];
+          s1_bytes = {10'd0, size_bytes(candidate_head[row_choice][21:0])};
+          s1_undo = candidate_head[row_choice][31:29];
         end
         OP_WALK: s1_index = park_head[row_choice];
         default: s1_index = active_head[row_choice];
@@ -1287,7 +1269,7 @@ module prq_bank
     s2_class <= s1_class;
     s2_index <= s1_index;
     s2_bytes <= s1_bytes;
-    s2_left <= s1_left;
+    s2_size <= s1_size;
     s2_undo <= s1_undo;
   end
 
@@ -1473,8 +1455,7 @@ module prq_bank
     push_first_data = '0;
     push_second = 1'b0;
     push_second_address = s2_index;
-    push_second_groups = GROUP_LINK;
-    push_second_data = '0;
+    push_second_link = '0;
 
     pk_request = 1'b0;
     pk_request_address = s2_index;
@@ -1483,6 +1464,8 @@ module prq_bank
 
     candidate_push = '0;
     candidate_entry = '0;
+    candidate_bytes = '0;
+    candidate_left = '0;
     candidate_valid = 1'b0;
     candidate_class = '0;
     candidate_round = '0;
@@ -1634,10 +1617,7 @@ module prq_bank
       pk_request = 1'b1;
       pk_request_address = s2_index;
       pk_request_link = 1'b0;
-      pk_request_data[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH] = queue_number(s2_index);
-      pk_request_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] = s2_class;
-      pk_request_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH] = s2_bytes[12:0];
-      pk_request_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH] = s2_left;
+      pk_request_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = s2_size;
       member_write = 1'b1;
       member_write_held = 1'b1;
       if (hold_any) begin
@@ -1684,8 +1664,7 @@ module prq_bank
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
           push_second = 1'b1;
           push_second_address = s2_current.tail;
-          push_second_groups = GROUP_LINK;
-          push_second_data = state_word('0, '0, s2_index);
+          push_second_link = s2_index;
           if (engine_valid[d] && s2_current.head == s2_current.tail) begin
             s2_record.link = s2_index;
           end
@@ -1778,7 +1757,7 @@ module prq_bank
             is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
             candidate_entry = {word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
-                               pk_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH], pk_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH]};
+                               pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH]};
             candidate_valid = 1'b1;
             candidate_class = c;
             candidate_round = s2_current.round;
@@ -1869,14 +1848,13 @@ module prq_bank
               park_valid_next[c] = 1'b0;
               push_second = 1'b1;
               push_second_address = s2_index;
-              push_second_groups = GROUP_LINK;
               // a spliced run closes on the queue walked after the one it follows
               if ((aside_walked[c] | aside_meet) && aside_spliced[c]) begin
-                push_second_data = state_word('0, '0, reopen_walked[c] ? aside_tail[c] : reopen_tail[c]);
+                push_second_link = reopen_walked[c] ? aside_tail[c] : reopen_tail[c];
               end else if ((aside_walked[c] | aside_meet) && reopen_walked[c] && !aside_after[c]) begin
-                push_second_data = state_word('0, '0, reopen_queue[c]);
+                push_second_link = reopen_queue[c];
               end else begin
-                push_second_data = state_word('0, '0, active_valid[c] ? head : s2_index);
+                push_second_link = active_valid[c] ? head : s2_index;
               end
               if (!(flush_remembered[c] | flush_hit[c])) begin
                 mode_next[c] = MODE_RUN;
@@ -1944,8 +1922,10 @@ module prq_bank
       form_write = 1'b1;
       candidate_push[form_class] = 1'b1;
       is_round_end = head == round_end_base;
+      candidate_bytes = form_bytes;
+      candidate_left = form_left;
       candidate_entry = {form_ends, owe_last_next[form_class], ~owe_last_next[form_class] & is_round_end & form_ends,
-                         head, form_bytes, form_left};
+                         head, pack_size(candidate_bytes, candidate_left)};
       candidate_valid = 1'b1;
       candidate_class = form_class;
       candidate_round = round_base;
@@ -1987,8 +1967,7 @@ module prq_bank
       member_write_held = beside_held;
       push_second = 1'b1;
       push_second_address = active_tail[beside_class];
-      push_second_groups = GROUP_LINK;
-      push_second_data = state_word('0, '0, beside_index);
+      push_second_link = beside_index;
     end
 
     // class modes
@@ -2303,7 +2282,7 @@ module prq_bank
 
   // picks
   logic        pick_mine;
-  logic [43:0] picked;
+  logic [31:0] picked;
 
   assign pick_mine = pick_valid & (pick_bank == BANK);
   assign picked = candidate_head[pick_class];
@@ -2332,11 +2311,10 @@ module prq_bank
   );
 
   always_ff @(posedge word_clock) begin
-    word_data[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH] <= queue_number(picked[40:34]);
-    word_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] <= pick_class;
-    word_data[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH] <= picked[33:21];
-    word_data[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH] <= picked[20:0];
-    word_undo <= picked[43:41];
+    word_data[WORD_INDEX_LSB +: WORD_INDEX_WIDTH] <= picked[28:22];
+    word_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH] <= pick_class;
+    word_data[WORD_SIZE_LSB +: WORD_SIZE_WIDTH] <= picked[21:0];
+    word_undo <= picked[31:29];
   end
 
   // credits, raised at the edge that forms the word
@@ -2435,6 +2413,8 @@ module prq_bank
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(pick_mine && candidate_count[pick_class] == '0)) else $error("pick with no candidate");
+      assert (!((|candidate_push) && candidate_left != '0 && candidate_bytes != 13'd4096)) else
+        $error("short word with backlog left");
       assert (!(pick_mine && refund_pop[pick_class])) else $error("pick of a class being refunded");
       for (int c = 0; c < CLASSES; c++) begin
         assert (!(end_hit[c] && ends_owed[c] == '0 && !flush_hit[c])) else $error("back end not expected");

@@ -5,15 +5,14 @@ module prq_bank_write_buffer #(
   input  logic                       reset,
   input  logic                       scan_en,
 
-  // up to two pushes a cycle, first one older
+  // up to two pushes a cycle, first one older; the second writes a link only
   input  logic                       first_valid,
   input  logic [6:0]                 first_address,
   input  logic [2:0]                 first_groups,
   input  logic [62:0]                first_data,
   input  logic                       second_valid,
   input  logic [6:0]                 second_address,
-  input  logic [2:0]                 second_groups,
-  input  logic [62:0]                second_data,
+  input  logic [6:0]                 second_link,
 
   // one write a cycle to the queue state SRAM
   output logic                       write_valid,
@@ -38,6 +37,7 @@ module prq_bank_write_buffer #(
   localparam logic [62:0] GROUP_CONFIG = QS_CONFIG_MASK[62:0];
   localparam logic [62:0] GROUP_STATE = QS_STATE_MASK[62:0];
   localparam logic [62:0] GROUP_LINK = QS_LINK_MASK[62:0];
+  localparam logic [2:0]  LINK_ONLY = 3'b100;
 
   logic [POINTER_WIDTH-1:0] head;
   logic [DEPTH-1:0]         entry_clock;
@@ -79,15 +79,16 @@ module prq_bank_write_buffer #(
     logic [2:0]  groups;
     logic [62:0] data;
 
+    // a link entry keeps the first push's other fields, which its groups mask
     always_ff @(posedge entry_clock[i]) begin
+      data <= first_data;
       if (entry_second[i]) begin
         address <= second_address;
-        groups <= second_groups;
-        data <= second_data;
+        groups <= LINK_ONLY;
+        data[QS_LINK_LSB +: QS_LINK_WIDTH] <= second_link;
       end else begin
         address <= first_address;
         groups <= first_groups;
-        data <= first_data;
       end
     end
 
@@ -133,13 +134,40 @@ module prq_bank_write_buffer #(
   end
 
   // forwarding, the youngest write of each field group wins
-  logic [2:0]  hit;
-  logic [62:0] hit_config;
-  logic [62:0] hit_state;
-  logic [62:0] hit_link;
+  // entries are matched in place and only the match bits are put in age
+  // order, so that no data word passes through a rotation
+  logic [DEPTH-1:0]         match [3];
+  logic [DEPTH-1:0]         youngest [3];
+  logic [2:0]               hit;
+  logic [62:0]              hit_config;
+  logic [62:0]              hit_state;
+  logic [62:0]              hit_link;
 
   always_comb begin
     logic [POINTER_WIDTH-1:0] position;
+    logic [POINTER_WIDTH-1:0] age;
+    logic [DEPTH-1:0]         by_age;
+    for (int g = 0; g < 3; g++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        age = POINTER_WIDTH'(i) - head;
+        match[g][i] = (COUNT_WIDTH'(age) < count) & (entry_address[i] == read_address) & entry_groups[i][g];
+      end
+      by_age = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        position = head + POINTER_WIDTH'(k);
+        by_age[k] = match[g][position];
+      end
+      youngest[g] = '0;
+      for (int k = 0; k < DEPTH; k++) begin
+        position = head + POINTER_WIDTH'(k);
+        if (by_age[k] && (by_age >> (k + 1)) == '0) begin
+          youngest[g][position] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
     hit = '0;
     hit_config = written_data;
     hit_state = written_data;
@@ -147,22 +175,22 @@ module prq_bank_write_buffer #(
     if (written_valid && written_address == read_address) begin
       hit = written_groups;
     end
-    for (int k = 0; k < DEPTH; k++) begin
-      position = head + POINTER_WIDTH'(k);
-      if (COUNT_WIDTH'(k) < count && entry_address[position] == read_address) begin
-        if (entry_groups[position][0]) begin
-          hit[0] = 1'b1;
-          hit_config = entry_data[position];
-        end
-        if (entry_groups[position][1]) begin
-          hit[1] = 1'b1;
-          hit_state = entry_data[position];
-        end
-        if (entry_groups[position][2]) begin
-          hit[2] = 1'b1;
-          hit_link = entry_data[position];
-        end
-      end
+    if (youngest[0] != '0) begin
+      hit[0] = 1'b1;
+      hit_config = '0;
+    end
+    if (youngest[1] != '0) begin
+      hit[1] = 1'b1;
+      hit_state = '0;
+    end
+    if (youngest[2] != '0) begin
+      hit[2] = 1'b1;
+      hit_link = '0;
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      hit_config = hit_config | ({63{youngest[0][i]}} & entry_data[i]);
+      hit_state = hit_state | ({63{youngest[1][i]}} & entry_data[i]);
+      hit_link = hit_link | ({63{youngest[2][i]}} & entry_data[i]);
     end
   end
 

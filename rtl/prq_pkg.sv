@@ -40,6 +40,17 @@ package prq_pkg;
   localparam int GRANT_LEFT_LSB = 27;
   localparam int GRANT_LEFT_WIDTH = 21;
 
+  // word between the banks and the arbiter: the queue's index in its bank,
+  // which the arbiter keeps beside the word, and the bytes and backlog left
+  // in one size field (see pack_size)
+  localparam int WORD_WIDTH = 32;
+  localparam int WORD_INDEX_LSB = 0;
+  localparam int WORD_INDEX_WIDTH = 7;
+  localparam int WORD_CLASS_LSB = 7;
+  localparam int WORD_CLASS_WIDTH = 3;
+  localparam int WORD_SIZE_LSB = 10;
+  localparam int WORD_SIZE_WIDTH = 22;
+
   // queue state word
   localparam int QS_WIDTH = 64;
   localparam int QS_QUANTUM_LSB = 0;
@@ -59,14 +70,14 @@ package prq_pkg;
   localparam logic [QS_WIDTH-1:0] QS_STATE_MASK = 64'h00ff_ffff_ffff_f800;
   localparam logic [QS_WIDTH-1:0] QS_LINK_MASK = 64'h7f00_0000_0000_0000;
 
-  // park word
+  // park word: the parked word's size, and the link
   localparam int PK_WIDTH = 64;
-  localparam int PK_WORD_LSB = 0;
-  localparam int PK_WORD_WIDTH = 48;
-  localparam int PK_LINK_LSB = 48;
+  localparam int PK_SIZE_LSB = 0;
+  localparam int PK_SIZE_WIDTH = 22;
+  localparam int PK_LINK_LSB = 22;
   localparam int PK_LINK_WIDTH = 7;
-  localparam logic [PK_WIDTH-1:0] PK_WORD_MASK = 64'h0000_ffff_ffff_ffff;
-  localparam logic [PK_WIDTH-1:0] PK_LINK_MASK = 64'h007f_0000_0000_0000;
+  localparam logic [PK_WIDTH-1:0] PK_SIZE_MASK = 64'h0000_0000_003f_ffff;
+  localparam logic [PK_WIDTH-1:0] PK_LINK_MASK = 64'h0000_0000_1fc0_0000;
 
   // register addresses
   localparam logic [15:0] QUEUE_CONFIG_ADDRESS = 16'h0000;
@@ -104,5 +115,31 @@ package prq_pkg;
   localparam logic [1:0] RING_KIND_WRITE_RESPONSE = 2'd3;
 
   // verilator lint_on UNUSEDPARAM
+
+  // every word but the last of a backlog is a full segment, so one field
+  // holds either the bytes of a last word or the backlog left after a full one
+  function automatic logic [WORD_SIZE_WIDTH-1:0] pack_size(input logic [GRANT_BYTES_WIDTH-1:0] bytes,
+                                                           input logic [GRANT_LEFT_WIDTH-1:0] left);
+    return (left == '0) ? {1'b1, 8'd0, bytes} : {1'b0, left};
+  endfunction
+
+  function automatic logic [GRANT_BYTES_WIDTH-1:0] size_bytes(input logic [WORD_SIZE_WIDTH-1:0] size);
+    return size[21] ? size[12:0] : 13'd4096;
+  endfunction
+
+  function automatic logic [GRANT_LEFT_WIDTH-1:0] size_left(input logic [WORD_SIZE_WIDTH-1:0] size);
+    return size[21] ? '0 : size[20:0];
+  endfunction
+
+  function automatic logic [GRANT_WIDTH-1:0] grant_word(input logic [WORD_WIDTH-1:0] word, input logic [3:0] bank,
+                                                        input int banks);
+    logic [GRANT_WIDTH-1:0] result;
+    result[GRANT_QUEUE_LSB +: GRANT_QUEUE_WIDTH] = 11'(word[WORD_INDEX_LSB +: WORD_INDEX_WIDTH]) * 11'(banks) +
+                                                   11'(bank);
+    result[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH] = word[WORD_CLASS_LSB +: WORD_CLASS_WIDTH];
+    result[GRANT_BYTES_LSB +: GRANT_BYTES_WIDTH] = size_bytes(word[WORD_SIZE_LSB +: WORD_SIZE_WIDTH]);
+    result[GRANT_LEFT_LSB +: GRANT_LEFT_WIDTH] = size_left(word[WORD_SIZE_LSB +: WORD_SIZE_WIDTH]);
+    return result;
+  endfunction
 
 endpackage
