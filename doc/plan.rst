@@ -53,7 +53,7 @@ Liberty, so the project has its own model (rtl/model/fakeregfile_128x64.sv).
 SRAM       Word
 ========== ======================================================================================================
 QS         quantum [7:0], class [10:8], deficit [26:11], backlog [55:27], active-list link [62:56], spare [63]
-PK         parked grant word [47:0], park-list link [54:48], spare [63:55]
+PK         parked word's size [21:0], park-list link [28:22], spare [63:29]
 ========== ======================================================================================================
 
 Field groups are written alone through the write mask, so a state update, a link update and a configuration write

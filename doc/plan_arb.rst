@@ -36,6 +36,12 @@ The centre keeps the picks of the last two edges (``pick_*``, then ``return_*``)
 of the arriving word without decoding it. The arriving word is selected from the banks' word registers by the
 registered one-hot bank of the pick.
 
+Between the banks and the centre a word is 32 bits: the queue's index in its bank, the class and a size field.
+Every word but the last of a backlog is a full segment of 4,096 bytes, so the size field holds either the bytes of
+a last word (with its top bit set) or the backlog left after a full segment. The centre keeps the bank beside each
+word and forms the grant word of the interface specification only at the grant register, where the queue number
+is the index times ``NUM_BANKS`` plus the bank. The ETS charge and refund decode the bytes from the size field.
+
 Stage A
 ~~~~~~~
 
@@ -204,7 +210,7 @@ Output stage
 ~~~~~~~~~~~~
 
 The output stage (``prq_arb_output``) is an eight-entry FIFO in age order, the grant register and the take-back
-register. An entry holds the word, its undo bits, its round and the bank that formed it. Entries leave from any
+register. An entry holds the 32-bit word, its undo bits, its round and the bank that formed it (42 bits). Entries leave from any
 position and the rest close up, so at most two words leave in a cycle and the arriving word takes the first free
 entry.
 

@@ -81,15 +81,15 @@ spare       63        never written
 =========== ========= ===================================================================================
 PK field    Bits      Written
 =========== ========= ===================================================================================
-word        47:0      the first word taken back for the queue, as it came back, or for an IDLE queue the
-                      deficit left by its removal (bits 15:0)
-link        54:48     the next queue of the park list
+size        21:0      the size field of the first word taken back for the queue, as it came back, or for an
+                      IDLE queue the deficit left by its removal (bits 15:0)
+link        28:22     the next queue of the park list
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
 Flops                      Bits    Content
 ========================== ======= ===================================================================================
-candidate FIFOs            8x4x44  index, bytes, left and undo bits of each formed word, one clock gate an entry
+candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
 lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
@@ -98,9 +98,9 @@ lists                      8x67    active head and tail, park head and tail, rou
                                    follow it and whether the walk has spliced them in
 membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
-PK write                   2x64    the pending write and the one written at the last edge
+PK write                   2x38    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
-take-back buffer           8x47    index, class, bytes, left and undo bits
+take-back buffer           8x35    index, class, size and undo bits
 walk beside the drain      8x7+11  the tail at which each class's drain stops, and the walk step in its second stage
                                    (valid, class, index)
 ========================== ======= ===================================================================================
@@ -121,8 +121,8 @@ Head engines
 The engine of class ``c`` holds the head of the class's active list. The segment of a queue is
 ``min(backlog, 4096)``. The engine forms a word when its class is in RUN, the head holds no parked word, the
 deficit covers the segment, the candidate FIFO has room and the list's round is inside the window (below). Forming
-takes the segment from deficit and backlog and writes index, bytes and left (the backlog after the segment,
-saturated at 2^21 - 1) into the FIFO. At most one word is formed in the bank a cycle, since the credit interface
+takes the segment from deficit and backlog and writes the index and the size field into the FIFO: the bytes of the
+segment when it ends the backlog, else the backlog after it, saturated at 2^21 - 1 (a full segment is implied). At most one word is formed in the bank a cycle, since the credit interface
 carries one credit a cycle. The engines take turns by round robin, ahead of which come the word of a parked-word
 fetch and the first word of a head that is being loaded.
 
@@ -150,7 +150,7 @@ without a word. A loaded head whose deficit does not cover its first segment (a 
 of its visit) does the same.
 
 A head whose queue has WORD_HELD forms nothing. It issues a FETCH op, which reads the parked word from PK and puts
-its bytes and left into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
+its size field into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
 The fetched word carries ``last`` as a formed word would: when a round end is owed, or when the queue is
 ``round_end`` and the deficit does not cover the next segment.
 
@@ -359,7 +359,10 @@ Write buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 QS writes go through a buffer of four entries, which takes up to two writes a cycle and writes one a cycle to QS in
-order. Each entry holds an address, a group mask (config, state, link) and the word. The entry written at the last
+order. Each entry holds an address, a group mask (config, state, link) and the word. The second write of a cycle
+is always a link, so its entry takes the link from it and the other fields from the first write, which its group
+mask leaves unwritten. For forwarding, each entry compares its address in place, and only the match bits are put in
+age order to find the youngest write of each group, so no buffered word passes through a rotation. The entry written at the last
 edge is kept one more cycle, because a read at that edge received the old word. Reads never wait for a write.
 Every value that the second stage uses is current because of the following bypasses.
 
