@@ -63,55 +63,57 @@ Size
 ----
 
 The plan first put the block at about 50,000 cells and 15,000 flops. The design as built at 7 banks is close to
-three times that, and these figures replace the estimate. They are those of run 15, which builds the RTL of run 14
-and gives the same synthesis counts.
+three times that, and these figures replace the estimate. They are those of run 21 (78bca77).
 
-=============== ========= ========
-Stage           Cells     Flops
-=============== ========= ========
-synthesis       138,573   32,567
-final database  181,675   32,567
-=============== ========= ========
+=================================== ========= ========
+Stage                               Cells     Flops
+=================================== ========= ========
+synthesis                           150,449   30,722
+synthesis, buffers and ties aside   148,949   30,722
+final database                      186,614   30,722
+=================================== ========= ========
 
-The synthesis count includes the 14 macros, and the final count leaves out fillers, tap cells and macros. Nine of
-the flops are reset synchronizer flops, and the other 32,558 are scan flops from the floorplan on.
+The synthesis counts include the 14 macros, and the final count leaves out fillers, tap cells and macros. Nine of
+the flops are reset synchronizer flops, and the others are scan flops from the floorplan on. The sign-off size
+check counts cells at synthesis with buffers and ties aside, against 150,000.
 
-The banks hold most of the cells. Each keeps 4,186 flops of state outside its two macros, because grant words are
-formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 15):
+The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
+formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
 
 ==================================================== ========= ========
 Unit                                                 Cells     Flops
 ==================================================== ========= ========
-banks, 7                                             120,177   29,302
-arbiter                                              14,497    2,360
-intake, pause, configuration, ring node, top level   3,899     905
+banks, 7                                             132,037   27,601
+arbiter                                              14,543    2,216
+intake, pause, configuration, ring node, top level   3,869     905
 ==================================================== ========= ========
 
 ============================================================== ========= ========
 Part of the banks (all 7)                                      Cells     Flops
 ============================================================== ========= ========
-list state and head engines of the eight classes, and the      89,615    10,101
-logic that walks and updates them
-candidate stores (8 classes of 4 words of 44 bits)             11,721    10,248
-write buffer (4 entries)                                       7,670     2,597
-returned-word buffer (8 words of 47 bits)                      3,675     2,702
-membership (3 bits for each of 128 queues)                     3,219     2,765
-enqueue buffer (4 entries of 30 bits)                          1,063     889
+list state and head engines of the eight classes, the          105,988   12,649
+enqueue buffer, and the logic that walks and updates them
+candidate stores (8 classes of 4 words of 32 bits)             8,932     7,560
+write buffer (4 entries)                                       6,598     2,597
+membership (3 bits for each of 128 queues)                     4,241     2,765
+take-back buffer (8 words of 35 bits)                          2,486     2,030
+SRAM wrappers                                                  1,125     0
 ============================================================== ========= ========
 
-These parts come from the module statistics of synthesis and, with the 670 cells of the macro wrappers, cover
-117,633 of the banks' 120,177 cells. The other 2,544 could not be assigned to a part from the reports. The arbiter's
-seven credit stores take 5,848 of its cells and 1,232 of its flops. The kit's plain flops give only an inverted
-output, so most flops have an inverter beside them (21,762 inverters at synthesis).
+These parts come from the module statistics of synthesis and cover 129,370 of the banks' 132,037 cells. The other
+2,667 could not be assigned to a part from the reports. The arbiter's seven credit stores take 6,143 of its cells.
+The kit's plain flops give only an inverted output, so most flops have an inverter beside them (25,057 inverters at
+synthesis).
 
-Scan adds no cells at synthesis, but the swap to scan flops raises the cell area from about 20,890 um2 to
-23,261.4 um2. Layout then adds 43,116 cells net (run 15): 22,435 hold buffers from the repair at the fast corner,
-16,818 buffers and 7,752 re-mapped gates from timing repair, 28 slew buffers, 4,125 cells of the clock tree and
-293 port buffers, while timing repair takes out 8,335 of the synthesized cells.
+Words carry bytes and backlog left in one size field, since every word but the last of a backlog is a full segment,
+and the words between banks and arbiter carry the queue's index in its bank. Against the RTL before that change
+(e5139c6), this took the synthesis count from 159,989 to 148,949 cells and 4,085 flops off (record of run 21).
+Layout adds about 24% of cells: hold buffers from the repair at the fast corner, timing repair buffers, the clock
+tree and port buffers.
 
-A bank therefore costs about 17,200 cells and 4,190 flops at synthesis, the rest of the block about 18,400 cells,
-and layout adds about 31%. The estimate is not met by cutting the bank, because the candidate words and the
-credit stores are what the grant rate needs (run 01).
+A bank therefore costs about 18,900 cells and 3,943 flops at synthesis, and the rest of the block about 18,400
+cells. The estimate is not met by cutting the bank, because the candidate words and the credit stores are what the
+grant rate needs (run 01).
 
 Floorplan
 ---------

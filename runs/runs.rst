@@ -229,3 +229,13 @@ one whose files made the run.
      - 0 (router)
      - 35,378
      - 20_held_aside_fixes_layout.rst
+   * - 21
+     - 78bca77
+     - final views of the RTL with the size field, the index on the word bus and the smaller write buffer
+     - +12.7 (placed), +16.4 (final)
+     - 0
+     - +15.7 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,033
+     - 21_area_recovery_layout.rst
