@@ -260,8 +260,11 @@ class, a register read or no op, and at most one step commits in two cycles.
        aged posts alternate, no step commits, and the walk follows the drain: about 504 cycles against 300. The
        interface specification states no limit on posts to a resuming bank.
      - high
-     - none yet; the service rows would have to go ahead of aged posts while a resume runs, or the specification
-       would have to bound the posts
+     - none yet. Going ahead of aged posts would break the interface specification's rule that a bank takes at
+       least one post in every four cycles, and the QS write port carries one write a cycle: a visit end every
+       second cycle, a post every fourth and one walk step every fourth fill it, so 126 queues take about 504
+       cycles. Either the specification bounds the posts to a resuming bank further, or a resume takes write
+       cycles from visit ends
      - *open*, no bench case
    * - R4-2
      - One taken-back word that emptied its queue holds that queue aside, and a class with a queue held aside
