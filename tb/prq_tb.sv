@@ -1194,8 +1194,12 @@ module prq_tb;
 
   // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
   // does +test=NAME as before
-  string review_cases [9] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
-                              "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back"};
+  string review_cases [11] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                               "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
+                               "lone_bank_load", "aside_every_bank"};
+
+  // cases that fail on the current RTL and are listed as open misses run only when named
+  string open_cases [2] = '{"lone_bank_mixed", "take_back_rate"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1208,6 +1212,10 @@ module prq_tb;
       "last_words_out": run_last_words_out();
       "late_removal_back": run_late_removal_back();
       "closing_words_back": run_closing_words_back();
+      "lone_bank_load": run_lone_bank_load(0);
+      "lone_bank_mixed": run_lone_bank_load(1);
+      "aside_every_bank": run_aside_every_bank();
+      "take_back_rate": run_take_back_rate();
       default: ;
     endcase
   endtask
@@ -1220,6 +1228,11 @@ module prq_tb;
       selected = test_name;
     else
       void'($value$plusargs("case=%s", selected));
+    foreach (open_cases[i])
+      if (open_cases[i] == selected) begin
+        run_review_case(selected);
+        return;
+      end
     foreach (review_cases[i])
       if (review_cases[i] == selected)
         found = 1;
@@ -1258,11 +1271,12 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [21] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [23] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
-                                    "late_removal_back", "closing_words_back"};
+                                    "late_removal_back", "closing_words_back", "lone_bank_load",
+                                    "aside_every_bank"};
     model = new();
     #1;
     foreach (names[i])

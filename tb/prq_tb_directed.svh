@@ -925,3 +925,272 @@
     $display("FIGURE closing_words_round_checks %0d", round_checked);
     drain();
   endtask
+
+  // each bank alone in turn, with its class-1 queues kept deep by the traffic generator at two segments a visit or
+  // a little more. Over that load the bank parks a class of its own and resumes it while the drain runs, takes a
+  // burst of posts at one a cycle beside the walk, and serves QUEUE_CONFIG reads and writes of its own queues. The
+  // bank must take a post at least every fourth cycle and answer every access within the ring bound, and it must
+  // give a grant at least every other cycle over the first LONE_WINDOW cycles from the XON edge, which hold the
+  // walk beside the drain.
+  //
+  // With one-segment visits of class 1 the visit end of the parked class can wait behind them for good (case
+  // take_back_rate). The open case lone_bank_mixed has them, judges the rate over the whole phase, and adds
+  // two-segment visits of class 4 and joins of idle class-3 queues to the burst. It also leaves two to four
+  // cycles without a grant
+  localparam int LONE_BURST = 24;
+  localparam int LONE_WINDOW = 32;
+
+  task automatic run_lone_bank_load(bit mixed);
+    int order [NUM_BANKS] = '{3, 1, 5, 2, 6, 4, 0};
+    int parked_class [NUM_BANKS] = '{2, 5, 6, 7, 0, 3, 4};
+    int worst_run = 0;
+    int worst_unmask = 0;
+    int worst_burst = 0;
+    int xon_offset = 12;
+    int xon_step = 3;
+    watchdog_cycles = 90000;
+    void'($value$plusargs("lone_xon_offset=%d", xon_offset));
+    void'($value$plusargs("lone_xon_step=%d", xon_step));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hfd);
+
+    // read values differ from queue to queue, and quanta below 64 act as 64
+    config_rate_begin();
+    foreach (order[step]) begin
+      int bank = order[step];
+      for (int index = 0; index < 4; index++)
+        config_queue(queue_at(bank, index), (mixed ? 40 : 128) + 6 * index + bank, 1);
+      for (int index = 4; index < 6; index++)
+        config_queue(queue_at(bank, index), 120 + index + bank, 4);
+      for (int index = 8; index < 20; index++)
+        config_queue(queue_at(bank, index), 64 - index, parked_class[step]);
+      for (int index = 24; index < 24 + LONE_BURST / 2; index++)
+        config_queue(queue_at(bank, index), index, 3);
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+
+    foreach (order[step]) begin
+      int bank = order[step];
+      int parked [$];
+      int spare = queue_at(bank, 100 + step);
+      int unmask;
+      longint start;
+      longint xon;
+      longint burst_start;
+      longint burst_cycles;
+      string where = $sformatf("bank %0d alone", bank);
+
+      traffic_clear();
+      for (int index = 0; index < (mixed ? 6 : 4); index++)
+        traffic_add(queue_at(bank, index), 160 * 1024, 32 * 1024, 64 * 1024);
+      traffic_percent = 100;
+      traffic_on = 1;
+      for (int index = 8; index < 20; index++) begin
+        post(queue_at(bank, index), (6 + index % 3) * SEGMENT_LIMIT);
+        parked.push_back(queue_at(bank, index));
+      end
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 40);
+
+      // pause and resume of the parked class, the resume a few steps into its drain
+      start = core_edges + 4;
+      xon = start + xon_offset + xon_step * step;
+      pause_frame(8'(1 << parked_class[step]), 65535, start);
+      pause_frame(8'(1 << parked_class[step]), 0, xon);
+      wait_until_edge(xon);
+      probe_bank = bank;
+      probe_start();
+
+      // the burst runs beside the walk
+      traffic_on = 0;
+      burst_start = core_edges;
+      for (int i = 0; i < LONE_BURST; i++) begin
+        if (mixed && i % 2 == 0)
+          post(queue_at(bank, 24 + i / 2), 64 + 97 * i);
+        else
+          post(queue_at(bank, i % (mixed ? 6 : 4)), 3000 + 50 * i);
+      end
+      if (!mixed) begin
+        core_wait(LONE_WINDOW);
+        probe_stop();
+      end
+      wait_posts_sent();
+      burst_cycles = core_edges - burst_start;
+      if (burst_cycles > worst_burst)
+        worst_burst = int'(burst_cycles);
+      if (burst_cycles > 4 * LONE_BURST + 8)
+        fail("enqueue_rate", $sformatf("%s: %0d posts took %0d cycles", where, LONE_BURST, burst_cycles));
+      traffic_on = 1;
+
+      // register accesses of the bank's queues against the load, each one checked
+      reg_check(queue_at(bank, step % 4));
+      config_queue(spare, $urandom_range(255), $urandom_range(NUM_CLASSES - 1));
+      reg_check(queue_at(bank, 8 + step));
+      reg_check(spare);
+      wait_resume_banks(8'(1 << parked_class[step]), where, unmask, 0);
+      if (unmask > worst_unmask)
+        worst_unmask = unmask;
+      if (mixed) begin
+        config_queue(spare, $urandom_range(255), $urandom_range(NUM_CLASSES - 1));
+        reg_check(queue_at(bank, 4 + step % 2));
+        reg_check(spare);
+        reg_check(queue_at(bank, 24 + step));
+        wait_queues_drained(parked, 3000, where);
+        probe_stop();
+      end
+
+      if (probe_idle_run_max > worst_run)
+        worst_run = probe_idle_run_max;
+      if (probe_idle_run_max > 1)
+        fail("single_bank_rate", $sformatf("%s: %0d cycles in a row without a grant, up to edge %0d", where,
+                                           probe_idle_run_max, probe_idle_run_edge));
+      $display("%s: %0d grants in %0d cycles, %0d idle, burst of %0d posts in %0d cycles, UNMASK_TIME %0d", where,
+               probe_grants, probe_cycles, probe_idle, LONE_BURST, burst_cycles, unmask);
+      wait_queues_drained(parked, 3000, where);
+      traffic_clear();
+      drain();
+    end
+    $display("FIGURE lone_bank_idle_run %0d", worst_run);
+    $display("FIGURE lone_bank_burst_cycles %0d", worst_burst);
+    $display("FIGURE lone_bank_unmask_cycles %0d", worst_unmask);
+  endtask
+
+  // returned words of queues that empty around a pause, in every bank and in two classes of one bank at once.
+  // Every bank keeps a deep class-0 queue busy and has a deep queue and two short queues in each of two paused
+  // classes: classes 1 and 2 in banks 1 to 6, classes 2 and 3 in bank 0, whose only class-1 queue is the
+  // reference of the class-1 rounds. The short queues get one to three segments before each pause, grant_ready
+  // is low for a few cycles so that words wait in the output stage, and the resume lands on the drain, after it,
+  // or is met by a second pause on the walk
+  task automatic run_aside_every_bank();
+    int reference = queue_at(0, 7);
+    int shorts [$];
+    int watched [$];
+    int rounds [$];
+    int delays [12] = '{0, 3, 6, 1, 9, 4, 12, 2, 7, 5, 15, 10};
+    int resumes [4] = '{14, 30, 70, 160};
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 90000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h0e);
+    config_rate_begin();
+    config_queue(reference, 64, 1);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int classes [2];
+      classes[0] = (bank == 0) ? 3 : 1;
+      classes[1] = 2;
+      config_queue(queue_at(bank, 0), 64, 0);
+      foreach (classes[k])
+        for (int index = 1 + 3 * k; index < 4 + 3 * k; index++) begin
+          config_queue(queue_at(bank, index), 64, classes[k]);
+          watched.push_back(queue_at(bank, index));
+          if (classes[k] == 1)
+            rounds.push_back(queue_at(bank, index));
+          if (index % 3 != 1)
+            shorts.push_back(queue_at(bank, index));
+        end
+    end
+    config_rate_end();
+    traffic_add(reference, 48 * 1024, 16 * 1024, 32 * 1024);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      traffic_add(queue_at(bank, 0), 48 * 1024, 16 * 1024, 32 * 1024);
+      traffic_add(queue_at(bank, 1), 48 * 1024, 16 * 1024, 32 * 1024);
+      traffic_add(queue_at(bank, 4), 48 * 1024, 16 * 1024, 32 * 1024);
+    end
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    core_wait(300);
+    order_watch(watched);
+    round_watch(reference, rounds);
+
+    foreach (delays[trial]) begin
+      longint start;
+      int resume = resumes[trial % 4];
+      string where = $sformatf("aside trial %0d, resume %0d edges after the pause", trial, resume);
+      foreach (shorts[i])
+        post(shorts[i], (1 + (trial + i) % 3) * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(delays[trial]);
+
+      // odd trials pause class 2 three edges after the others
+      ready_mode = READY_LOW;
+      core_wait(2 + trial % 3);
+      start = core_edges + 2;
+      if (trial % 2) begin
+        pause_frame(8'h0a, 65535, start);
+        pause_frame(8'h04, 65535, start + 3);
+      end else begin
+        pause_frame(8'h0e, 65535, start);
+      end
+      wait_until_edge(start);
+      ready_mode = READY_HIGH;
+      pause_frame(8'h0e, 0, start + resume);
+      if (trial % 4 == 3) begin
+        pause_frame(8'h0e, 65535, start + resume + 12);
+        pause_frame(8'h0e, 0, start + resume + 60);
+      end
+      wait_frames_sent();
+      wait_resume_banks(8'h0e, where, unmask, 0);
+      if (unmask > worst)
+        worst = unmask;
+      wait_queues_drained(shorts, 4000, where);
+      core_wait(20);
+    end
+    $display("FIGURE aside_every_bank_unmask_cycles %0d", worst);
+    $display("FIGURE aside_order_checks %0d", order_checked);
+    $display("FIGURE aside_round_checks %0d", round_checked);
+    drain();
+    order_on = 0;
+    round_reference = -1;
+  endtask
+
+  // a pause of one class of a bank that is alone, with one-segment visits of another class granting at the full
+  // rate, judged by the floor of one grant every other cycle from the pause frame on. After the resume both
+  // classes hold deep queues for more than one ETS window, so the share check judges them. In the second bank the
+  // resumed class gets no grant while class 1 has words, since its visit end waits behind the END that follows
+  // each loaded class-1 head
+  task automatic run_take_back_rate();
+    int banks [2] = '{0, 3};
+    int worst_run = 0;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h04);
+    foreach (banks[step]) begin
+      int bank = banks[step];
+      int parked [$];
+      string where = $sformatf("take-back in bank %0d alone", bank);
+      for (int index = 0; index < 4; index++)
+        config_queue(queue_at(bank, index), 64, 1);
+      for (int index = 8; index < 14; index++) begin
+        config_queue(queue_at(bank, index), 64, 2);
+        parked.push_back(queue_at(bank, index));
+      end
+      traffic_clear();
+      for (int index = 0; index < 4; index++)
+        traffic_add(queue_at(bank, index), 160 * 1024, 32 * 1024, 64 * 1024);
+      traffic_percent = 100;
+      traffic_on = 1;
+      foreach (parked[i])
+        post(parked[i], 40 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 40);
+      probe_bank = bank;
+      probe_start();
+      pause_frame(8'h04, 65535);
+      wait_frames_sent();
+      core_wait(60);
+      probe_stop();
+      if (probe_idle_run_max > worst_run)
+        worst_run = probe_idle_run_max;
+      if (probe_idle_run_max > 1)
+        fail("single_bank_rate", $sformatf("%s: %0d cycles in a row without a grant, up to edge %0d", where,
+                                           probe_idle_run_max, probe_idle_run_edge));
+      pause_frame(8'h04, 0);
+      wait_frames_sent();
+      core_wait(ETS_WINDOW + 1000);
+      $display("%s: class 2 granted %0d bytes, class 1 %0d bytes", where, model.class_bytes[2],
+               model.class_bytes[1]);
+      traffic_clear();
+      drain();
+    end
+    $display("FIGURE take_back_idle_run %0d", worst_run);
+  endtask

@@ -6,6 +6,7 @@
   longint probe_grants = 0;
   int probe_idle_run = 0;
   int probe_idle_run_max = 0;
+  longint probe_idle_run_edge = 0;
   int probe_visit_queue = -1;
   int probe_visit_length = 0;
   int probe_visits = 0;
@@ -17,8 +18,10 @@
       if (grant_ready && !previous_valid && model.bank_grantable(probe_bank, core_edges)) begin
         probe_idle++;
         probe_idle_run++;
-        if (probe_idle_run > probe_idle_run_max)
+        if (probe_idle_run > probe_idle_run_max) begin
           probe_idle_run_max = probe_idle_run;
+          probe_idle_run_edge = core_edges;
+        end
       end else if (previous_valid) begin
         probe_idle_run = 0;
       end
