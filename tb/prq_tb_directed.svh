@@ -928,10 +928,10 @@
 
   // each bank alone in turn, with its class-1 queues kept deep by the traffic generator at two segments a visit or
   // a little more. Over that load the bank parks a class of its own and resumes it while the drain runs, takes a
-  // burst of posts at one a cycle beside the walk, and serves QUEUE_CONFIG reads and writes of its own queues. The
-  // bank must take a post at least every fourth cycle and answer every access within the ring bound, and it must
-  // give a grant at least every other cycle over the first LONE_WINDOW cycles from the XON edge, which hold the
-  // walk beside the drain.
+  // burst of posts at one a cycle beside the walk, and serves QUEUE_CONFIG reads and writes of its own queues
+  // against a longer stream of posts. The bank must take a post at least every fourth cycle and answer every access
+  // within the ring bound, and it must give a grant at least every other cycle over the first LONE_WINDOW cycles
+  // from the XON edge, which hold the walk beside the drain.
   //
   // With one-segment visits of class 1 the visit end of the parked class can wait behind them for good (case
   // take_back_rate). The open case lone_bank_mixed has them, judges the rate over the whole phase, and adds
@@ -939,6 +939,7 @@
   // cycles without a grant
   localparam int LONE_BURST = 24;
   localparam int LONE_WINDOW = 32;
+  localparam int LONE_STREAM = 160;
 
   task automatic run_lone_bank_load(bit mixed);
     int order [NUM_BANKS] = '{3, 1, 5, 2, 6, 4, 0};
@@ -1022,11 +1023,22 @@
         fail("enqueue_rate", $sformatf("%s: %0d posts took %0d cycles", where, LONE_BURST, burst_cycles));
       traffic_on = 1;
 
-      // register accesses of the bank's queues against the load, each one checked
+      // register accesses of the bank's queues against a stream of posts to it, each one checked. The stream
+      // alternates joins of idle class-3 queues, which push two writes, with posts to the busy queues, so that
+      // posts wait in the bank and its write buffer fills while the accesses age
+      for (int i = 0; i < LONE_STREAM; i++) begin
+        if (i % 2 == 0)
+          post(queue_at(bank, 24 + (i / 2) % (LONE_BURST / 2)), 64 + 37 * i);
+        else
+          post(queue_at(bank, i % 4), 500 + 11 * i);
+      end
       reg_check(queue_at(bank, step % 4));
       config_queue(spare, $urandom_range(255), $urandom_range(NUM_CLASSES - 1));
       reg_check(queue_at(bank, 8 + step));
       reg_check(spare);
+      config_queue(queue_at(bank, 24 + step), 24 + step, 3);
+      reg_check(queue_at(bank, 24 + step));
+      wait_posts_sent();
       wait_resume_banks(8'(1 << parked_class[step]), where, unmask, 0);
       if (unmask > worst_unmask)
         worst_unmask = unmask;
