@@ -1147,6 +1147,9 @@ module prq_tb;
     rotation_checked = 0;
     order_clear();
     round_reference = -1;
+    join_log_on = 0;
+    join_log.delete();
+    idle_watch_on = 0;
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1192,10 +1195,12 @@ module prq_tb;
     end
   endtask
 
-  // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
-  // does +test=NAME as before
-  string review_cases [9] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
-                              "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back"};
+  // the directed orders of the third and fourth design reviews, each from a fresh reset. +case=NAME runs one of
+  // them, and so does +test=NAME as before
+  string review_cases [14] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                               "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
+                               "resume_under_posts", "held_aside_walk", "two_class_resume", "post_during_drain",
+                               "round_hold_banks"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1208,6 +1213,11 @@ module prq_tb;
       "last_words_out": run_last_words_out();
       "late_removal_back": run_late_removal_back();
       "closing_words_back": run_closing_words_back();
+      "resume_under_posts": run_resume_under_posts();
+      "held_aside_walk": run_held_aside_walk();
+      "two_class_resume": run_two_class_resume();
+      "post_during_drain": run_post_during_drain();
+      "round_hold_banks": run_round_hold_banks();
       default: ;
     endcase
   endtask
@@ -1258,11 +1268,12 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [21] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [26] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
-                                    "late_removal_back", "closing_words_back"};
+                                    "late_removal_back", "closing_words_back", "resume_under_posts",
+                                    "held_aside_walk", "two_class_resume", "post_during_drain", "round_hold_banks"};
     model = new();
     #1;
     foreach (names[i])

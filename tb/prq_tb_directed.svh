@@ -925,3 +925,389 @@
     $display("FIGURE closing_words_round_checks %0d", round_checked);
     drain();
   endtask
+
+  // fourth review: a stream of posts to bank 0 at the port's full rate while it resumes 126 queues of class 2,
+  // the resume landing as the drain starts. The first two trials post to a class-1 queue that keeps granting, the
+  // last one to a queue of class 3, which stays parked, so that no visit end of the bank goes beside the walk
+  task automatic run_resume_under_posts();
+    int granting = queue_at(0, 0);
+    int held = queue_at(0, 1);
+    int offsets [3] = '{8, 24, 16};
+    int crowd [$];
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h0c);
+    config_queue(granting, 64, 1);
+    config_queue(held, 64, 3);
+    config_rate_begin();
+    for (int index = 2; index < 128; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      crowd.push_back(queue_at(0, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    pause_frame(8'h08, 65535);
+    wait_frames_sent();
+    post(held, 4096);
+    wait_posts_sent();
+
+    foreach (offsets[trial]) begin
+      int target = trial < 2 ? granting : held;
+      string where = $sformatf("posts to a %s queue, XON %0d edges after XOFF",
+                               trial < 2 ? "granting class-1" : "parked class-3", offsets[trial]);
+      if (trial < 2)
+        post(granting, 2 * 1024 * 1024);
+      foreach (crowd[i])
+        post(crowd[i], 24 * 1024);
+      wait_posts_sent();
+
+      // the bank applies a post to an idle queue in about three cycles while it grants, so the last joins come
+      // well after the intake has taken them
+      core_wait(500);
+
+      // the stream starts ahead of the pause so that the intake is full when the drain begins
+      for (int i = 0; i < 700; i++)
+        post(target, 64);
+      core_wait(30);
+      pause_frame(8'h04, 65535);
+      wait_frames_sent();
+      core_wait(offsets[trial] - 1);
+      pause_frame(8'h04, 0);
+      wait_frames_sent();
+      wait_resume(2, where, unmask);
+      if (unmask > worst)
+        worst = unmask;
+      wait_posts_sent(20000);
+      wait_queues_drained(crowd, 8000, where);
+      wait_queues_drained('{granting}, 8000, where);
+    end
+    $display("FIGURE resume_under_posts_unmask_cycles %0d", worst);
+    drain();
+  endtask
+
+  // fourth review: a queue held aside in a class of 126 queues in bank 0. The emptied queue's second and last
+  // word stands behind its first on the grant port when class 2 pauses, so it comes back and the queue is held
+  // aside. The resume follows the pause closely, and two class-1 queues end a visit at every word meanwhile
+  task automatic run_held_aside_walk();
+    int emptied = queue_at(0, 2);
+    int busy [2];
+    int crowd [$];
+    int offsets [2] = '{15, 40};
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h04);
+    for (int i = 0; i < 2; i++) begin
+      busy[i] = queue_at(0, i);
+      config_queue(busy[i], 64, 1);
+    end
+    config_queue(emptied, 128, 2);
+    config_rate_begin();
+    for (int index = 3; index < 128; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      crowd.push_back(queue_at(0, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    foreach (busy[i])
+      traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    foreach (crowd[i])
+      post(crowd[i], 32 * 1024);
+    wait_posts_sent();
+    core_wait(GRANTABLE_SETTLE_CYCLES);
+    order_watch(crowd);
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("queue held aside, XON %0d edges after XOFF", offsets[trial]);
+      longint start;
+      hold_left = SEGMENT_LIMIT;
+      hold_queue = emptied;
+      post(emptied, 2 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      hold_at(emptied, SEGMENT_LIMIT, where);
+      start = core_edges + 2;
+      pause_frame(8'h04, 65535, start);
+      pause_frame(8'h04, 0, start + offsets[trial]);
+      core_wait(12);
+      ready_mode = READY_HIGH;
+      wait_frames_sent();
+      wait_resume(2, where, unmask);
+      if (unmask > worst)
+        worst = unmask;
+      wait_queues_drained('{emptied}, 4000, where);
+      core_wait(100);
+    end
+    order_on = 0;
+    $display("FIGURE held_aside_unmask_cycles %0d", worst);
+    $display("FIGURE held_aside_order_checks %0d", order_checked);
+    drain();
+  endtask
+
+  // fourth review: classes 2 and 3 of bank 0 resume at one edge, class 2 parked long before and class 3 paused
+  // a few edges earlier and still draining. Two class-1 queues end a visit at every word
+  task automatic run_two_class_resume();
+    int busy [2];
+    int parked [$];
+    int draining [$];
+    int watched [$];
+    int offsets [2] = '{20, 45};
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h0c);
+    for (int i = 0; i < 2; i++) begin
+      busy[i] = queue_at(0, i);
+      config_queue(busy[i], 64, 1);
+    end
+    config_rate_begin();
+    for (int index = 2; index < 65; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      parked.push_back(queue_at(0, index));
+    end
+    for (int index = 65; index < 128; index++) begin
+      config_queue(queue_at(0, index), 64, 3);
+      draining.push_back(queue_at(0, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    foreach (busy[i])
+      traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    watched = draining;
+    order_watch(watched);
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("parked class 2 and draining class 3, XON %0d edges after XOFF", offsets[trial]);
+      longint start;
+      pause_frame(8'h04, 65535);
+      wait_frames_sent();
+      foreach (parked[i])
+        post(parked[i], 16 * 1024);
+      foreach (draining[i])
+        post(draining[i], 16 * 1024);
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 40);
+      start = core_edges + 2;
+      pause_frame(8'h08, 65535, start);
+      pause_frame(8'h0c, 0, start + offsets[trial]);
+      wait_frames_sent();
+      wait_resume(2, where, unmask);
+      if (unmask > worst)
+        worst = unmask;
+      wait_queues_drained(parked, 6000, where);
+      wait_queues_drained(draining, 6000, where);
+      core_wait(50);
+    end
+    order_on = 0;
+    $display("FIGURE two_class_unmask_cycles %0d", worst);
+    $display("FIGURE two_class_order_checks %0d", order_checked);
+    drain();
+  endtask
+
+  // grants of one bank and class in order, for the place at which a queue rejoins the circle
+  bit join_log_on = 0;
+  int join_log_bank = 0;
+  int join_log_class = 0;
+  int join_log [$];
+
+  always @(core_step) begin
+    if (join_log_on && core_judging && previous_taken && previous_data[13:11] == join_log_class
+        && bank_of(previous_data[10:0]) == join_log_bank)
+      join_log.push_back(previous_data[10:0]);
+  end
+
+  // fourth review: a post to an idle queue of class 2 while bank 0 drains the class. The interface specification
+  // gives the park list's tail at the post, and the queues that the drain has not moved yet are not placed against
+  // it, so the case reports the place and checks conservation and the DWRR bound only. At the first two trials the
+  // resume follows the post during the drain, at the next two it comes after the park, and the last trial posts
+  // after the park has finished, for the place that a finished park gives
+  task automatic run_post_during_drain();
+    int busy [2];
+    int crowd [$];
+    int post_offsets [5] = '{12, 30, 12, 30, 200};
+    int xon_offsets [5] = '{16, 34, 300, 300, 300};
+    int unmask;
+    int worst = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h04);
+    for (int i = 0; i < 2; i++) begin
+      busy[i] = queue_at(0, i);
+      config_queue(busy[i], 64, 1);
+    end
+    for (int index = 2; index < 34; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      crowd.push_back(queue_at(0, index));
+    end
+    foreach (post_offsets[trial])
+      config_queue(queue_at(0, 40 + trial), 64, 2);
+    ready_mode = READY_HIGH;
+    foreach (busy[i])
+      post(busy[i], 4 * 1024 * 1024);
+    foreach (crowd[i])
+      post(crowd[i], 320 * 1024);
+    wait_posts_sent();
+    core_wait(200);
+    join_log_bank = 0;
+    join_log_class = 2;
+
+    foreach (post_offsets[trial]) begin
+      int joining = queue_at(0, 40 + trial);
+      string where = $sformatf("post %0d edges after XOFF, XON after %0d", post_offsets[trial], xon_offsets[trial]);
+      string order = "";
+      int first_seen [int];
+      int joined_at = -1;
+      int watched [$];
+      longint start = core_edges + 2;
+      pause_frame(8'h04, 65535, start);
+      pause_frame(8'h04, 0, start + xon_offsets[trial]);
+      wait_until_edge(start + post_offsets[trial] - 1);
+      post(joining, 32 * 1024);
+      wait_posts_sent();
+      join_log.delete();
+      wait_until_edge(start + xon_offsets[trial]);
+      join_log_on = 1;
+      watched = '{joining, crowd[0], crowd[16]};
+      spread_watch(watched);
+      wait_resume(2, where, unmask);
+      if (unmask > worst)
+        worst = unmask;
+      while (join_log.size() < 2 * (crowd.size() + 1) && core_edges < start + 6000)
+        core_wait(1);
+      join_log_on = 0;
+
+      // the queues granted after the resume ahead of the joining queue's first grant
+      foreach (join_log[i]) begin
+        if (first_seen.exists(join_log[i]))
+          continue;
+        if (join_log[i] == joining)
+          joined_at = first_seen.num();
+        first_seen[join_log[i]] = i;
+        order = {order, $sformatf(" %0d", join_log[i] / NUM_BANKS)};
+      end
+      if (joined_at < 0)
+        fail("queue_stranded", $sformatf("%s: queue %0d not granted in %0d grants of its class", where, joining,
+                                         join_log.size()));
+      $display("%s: %0d queues granted ahead of the joining queue after the resume; first grants by index:%s", where,
+               joined_at, order);
+      $display("FIGURE post_during_drain_ahead_%0d %0d", trial, joined_at);
+      wait_queues_drained('{joining}, 6000, where);
+      spread_on = 0;
+      core_wait(50);
+    end
+    $display("FIGURE post_during_drain_unmask_cycles %0d", worst);
+    $display("FIGURE post_during_drain_spread_milli %0d", int'(spread_worst * 1000.0));
+    drain();
+  endtask
+
+  // idle grant cycles with words of one class grantable in two banks: grant_ready high, no new word, every
+  // watched queue backlogged and granted at least once since the watch was armed, so that each is back on its
+  // active list
+  bit idle_watch_on = 0;
+  int idle_watch_class = 0;
+  int idle_watch_queues [$];
+  bit idle_watch_seen [int];
+  longint idle_watch_cycles = 0;
+  longint idle_watch_first = -1;
+  longint idle_watch_last = -1;
+
+  always @(core_step) begin
+    bit armed;
+    int banks;
+    if (idle_watch_on && core_judging && model != null) begin
+      if (previous_taken)
+        foreach (idle_watch_queues[i])
+          if (previous_data[10:0] == idle_watch_queues[i])
+            idle_watch_seen[idle_watch_queues[i]] = 1;
+      armed = idle_watch_seen.num() == idle_watch_queues.size();
+      banks = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.hot_count[b][idle_watch_class] > 0)
+          banks++;
+      if (armed && banks >= 2 && !model.pause.paused(idle_watch_class) && grant_ready && !previous_valid) begin
+        idle_watch_cycles++;
+        if (idle_watch_first < 0)
+          idle_watch_first = core_edges;
+        idle_watch_last = core_edges;
+      end
+    end
+  end
+
+  task automatic idle_watch_start(int class_number, int queues [$]);
+    idle_watch_class = class_number;
+    idle_watch_queues = queues;
+    idle_watch_seen.delete();
+    idle_watch_cycles = 0;
+    idle_watch_first = -1;
+    idle_watch_last = -1;
+    idle_watch_on = 1;
+  endtask
+
+  // fourth review: classes 5 and 2 resume at one edge. Class 5 has one deep queue of one segment a visit in each
+  // of banks 1 and 2, so its walks end at once and its rounds change at every other word; class 2 walks 126 parked
+  // queues in bank 0. In the second trial two class-1 queues of bank 0 end a visit at every word beside the walk
+  task automatic run_round_hold_banks();
+    int remote [2];
+    int busy [$];
+    int crowd [$];
+    int unmask;
+    longint worst_idle = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h24);
+    for (int i = 0; i < 2; i++) begin
+      remote[i] = queue_at(1 + i, 0);
+      busy.push_back(queue_at(0, i));
+      config_queue(remote[i], 64, 5);
+      config_queue(busy[i], 64, 1);
+    end
+    config_rate_begin();
+    for (int index = 2; index < 128; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      crowd.push_back(queue_at(0, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    foreach (remote[i])
+      post(remote[i], 8000000);
+    wait_posts_sent();
+    core_wait(100);
+
+    for (int trial = 0; trial < 2; trial++) begin
+      string where = trial == 0 ? "class 2 walks alone in bank 0" : "class 2 walks beside class-1 visit ends";
+      longint xon;
+      pause_frame(8'h24, 65535);
+      wait_frames_sent();
+      if (trial == 1) begin
+        foreach (busy[i])
+          traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
+        traffic_percent = 100;
+        traffic_on = 1;
+      end
+      foreach (crowd[i])
+        post(crowd[i], 8 * 1024);
+      wait_posts_sent();
+      core_wait(100);
+      check_status_settled(where);
+      xon = core_edges + 4;
+      pause_frame(8'h24, 0, xon);
+      wait_frames_sent();
+      idle_watch_start(5, '{remote[0], remote[1]});
+      wait_resume(2, where, unmask);
+      core_wait(50);
+      idle_watch_on = 0;
+      $display("%s: UNMASK_TIME %0d, %0d idle grant cycles with class 5 grantable in banks 1 and 2, edges %0d to %0d (XON at %0d)",
+               where, unmask, idle_watch_cycles, idle_watch_first, idle_watch_last, xon);
+      if (idle_watch_cycles > 0)
+        fail("grant_idle_resumed", $sformatf("%s: %0d idle grant cycles between edges %0d and %0d with class 5 back on its lists in banks 1 and 2",
+                                             where, idle_watch_cycles, idle_watch_first, idle_watch_last));
+      if (idle_watch_cycles > worst_idle)
+        worst_idle = idle_watch_cycles;
+      wait_queues_drained(crowd, 6000, where);
+      core_wait(50);
+    end
+    $display("FIGURE round_hold_idle_cycles %0d", worst_idle);
+    drain();
+  endtask
