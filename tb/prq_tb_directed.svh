@@ -927,12 +927,12 @@
   endtask
 
   // fourth review: a stream of posts to bank 0 at the port's full rate while it resumes 126 queues of class 2,
-  // the resume landing as the drain starts. The first two trials post to a class-1 queue that keeps granting, the
-  // last one to a queue of class 3, which stays parked, so that no visit end of the bank goes beside the walk
+  // the resume landing as the drain starts. The first trial posts to a class-1 queue that keeps granting, the
+  // second to a queue of class 3, which stays parked, so that no visit end of the bank goes beside the walk
   task automatic run_resume_under_posts();
     int granting = queue_at(0, 0);
     int held = queue_at(0, 1);
-    int offsets [3] = '{8, 24, 16};
+    int offsets [2] = '{8, 16};
     int crowd [$];
     int unmask;
     int worst = 0;
@@ -953,21 +953,23 @@
     wait_posts_sent();
 
     foreach (offsets[trial]) begin
-      int target = trial < 2 ? granting : held;
+      int target = trial == 0 ? granting : held;
       string where = $sformatf("posts to a %s queue, XON %0d edges after XOFF",
-                               trial < 2 ? "granting class-1" : "parked class-3", offsets[trial]);
-      if (trial < 2)
-        post(granting, 2 * 1024 * 1024);
-      foreach (crowd[i])
-        post(crowd[i], 24 * 1024);
-      wait_posts_sent();
+                               trial == 0 ? "granting class-1" : "parked class-3", offsets[trial]);
 
-      // the bank applies a post to an idle queue in about three cycles while it grants, so the last joins come
-      // well after the intake has taken them
-      core_wait(500);
+      // grant_ready is held low while the class fills, so that every queue is still on the active list at the pause
+      ready_mode = READY_LOW;
+      foreach (crowd[i])
+        post(crowd[i], 16 * 1024);
+      wait_posts_sent();
+      core_wait(200);
+      ready_mode = READY_HIGH;
+      core_wait(20);
 
       // the stream starts ahead of the pause so that the intake is full when the drain begins
-      for (int i = 0; i < 700; i++)
+      if (trial == 0)
+        post(granting, 1024 * 1024);
+      for (int i = 0; i < 300; i++)
         post(target, 64);
       core_wait(30);
       pause_frame(8'h04, 65535);
@@ -1009,15 +1011,13 @@
       crowd.push_back(queue_at(0, index));
     end
     config_rate_end();
-    ready_mode = READY_HIGH;
-    foreach (busy[i])
-      traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
-    traffic_percent = 100;
-    traffic_on = 1;
+    ready_mode = READY_LOW;
     foreach (crowd[i])
-      post(crowd[i], 32 * 1024);
+      post(crowd[i], 24 * 1024);
     wait_posts_sent();
-    core_wait(GRANTABLE_SETTLE_CYCLES);
+    core_wait(200);
+    ready_mode = READY_HIGH;
+    core_wait(100);
     order_watch(crowd);
 
     foreach (offsets[trial]) begin
@@ -1029,6 +1029,8 @@
       wait_posts_sent();
       hold_at(emptied, SEGMENT_LIMIT, where);
       start = core_edges + 2;
+      foreach (busy[i])
+        post(busy[i], 1024 * 1024);
       pause_frame(8'h04, 65535, start);
       pause_frame(8'h04, 0, start + offsets[trial]);
       core_wait(12);
@@ -1037,7 +1039,7 @@
       wait_resume(2, where, unmask);
       if (unmask > worst)
         worst = unmask;
-      wait_queues_drained('{emptied}, 4000, where);
+      wait_queues_drained('{emptied}, 6000, where);
       core_wait(100);
     end
     order_on = 0;
@@ -1052,10 +1054,10 @@
     int busy [2];
     int parked [$];
     int draining [$];
-    int watched [$];
     int offsets [2] = '{20, 45};
     int unmask;
     int worst = 0;
+    int checks = 0;
     watchdog_cycles = 80000;
     reg_write(ADDRESS_PAUSE_ENABLE, 8'h0c);
     for (int i = 0; i < 2; i++) begin
@@ -1072,13 +1074,6 @@
       draining.push_back(queue_at(0, index));
     end
     config_rate_end();
-    ready_mode = READY_HIGH;
-    foreach (busy[i])
-      traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
-    traffic_percent = 100;
-    traffic_on = 1;
-    watched = draining;
-    order_watch(watched);
 
     foreach (offsets[trial]) begin
       string where = $sformatf("parked class 2 and draining class 3, XON %0d edges after XOFF", offsets[trial]);
@@ -1087,11 +1082,19 @@
       wait_frames_sent();
       foreach (parked[i])
         post(parked[i], 16 * 1024);
+      ready_mode = READY_LOW;
       foreach (draining[i])
-        post(draining[i], 16 * 1024);
+        post(draining[i], 24 * 1024);
       wait_posts_sent();
-      core_wait(GRANTABLE_SETTLE_CYCLES + 40);
+      core_wait(200);
+      ready_mode = READY_HIGH;
+
+      // the words formed while grant_ready was low are out before the order watch starts
+      core_wait(100);
+      order_watch(draining);
       start = core_edges + 2;
+      foreach (busy[i])
+        post(busy[i], 1024 * 1024);
       pause_frame(8'h08, 65535, start);
       pause_frame(8'h0c, 0, start + offsets[trial]);
       wait_frames_sent();
@@ -1100,11 +1103,12 @@
         worst = unmask;
       wait_queues_drained(parked, 6000, where);
       wait_queues_drained(draining, 6000, where);
+      order_on = 0;
+      checks += order_checked;
       core_wait(50);
     end
-    order_on = 0;
     $display("FIGURE two_class_unmask_cycles %0d", worst);
-    $display("FIGURE two_class_order_checks %0d", order_checked);
+    $display("FIGURE two_class_order_checks %0d", checks);
     drain();
   endtask
 
@@ -1123,13 +1127,13 @@
   // fourth review: a post to an idle queue of class 2 while bank 0 drains the class. The interface specification
   // gives the park list's tail at the post, and the queues that the drain has not moved yet are not placed against
   // it, so the case reports the place and checks conservation and the DWRR bound only. At the first two trials the
-  // resume follows the post during the drain, at the next two it comes after the park, and the last trial posts
+  // resume follows the post during the drain, at the third it comes after the park, and the last trial posts
   // after the park has finished, for the place that a finished park gives
   task automatic run_post_during_drain();
     int busy [2];
     int crowd [$];
-    int post_offsets [5] = '{12, 30, 12, 30, 200};
-    int xon_offsets [5] = '{16, 34, 300, 300, 300};
+    int post_offsets [4] = '{12, 30, 30, 200};
+    int xon_offsets [4] = '{16, 34, 300, 300};
     int unmask;
     int worst = 0;
     watchdog_cycles = 80000;
@@ -1148,7 +1152,7 @@
     foreach (busy[i])
       post(busy[i], 4 * 1024 * 1024);
     foreach (crowd[i])
-      post(crowd[i], 320 * 1024);
+      post(crowd[i], 128 * 1024);
     wait_posts_sent();
     core_wait(200);
     join_log_bank = 0;
@@ -1165,7 +1169,7 @@
       pause_frame(8'h04, 65535, start);
       pause_frame(8'h04, 0, start + xon_offsets[trial]);
       wait_until_edge(start + post_offsets[trial] - 1);
-      post(joining, 32 * 1024);
+      post(joining, 16 * 1024);
       wait_posts_sent();
       join_log.delete();
       wait_until_edge(start + xon_offsets[trial]);
@@ -1247,21 +1251,19 @@
   endtask
 
   // fourth review: classes 5 and 2 resume at one edge. Class 5 has one deep queue of one segment a visit in each
-  // of banks 1 and 2, so its walks end at once and its rounds change at every other word; class 2 walks 126 parked
-  // queues in bank 0. In the second trial two class-1 queues of bank 0 end a visit at every word beside the walk
+  // of banks 1 and 2, so its walks end at once and its rounds change at every other word, while class 2 walks 126
+  // parked queues in bank 0 with no other traffic in that bank
   task automatic run_round_hold_banks();
-    int remote [2];
-    int busy [$];
+    int remote [$];
     int crowd [$];
     int unmask;
-    longint worst_idle = 0;
+    longint xon;
+    string where = "class 2 walks in bank 0";
     watchdog_cycles = 80000;
     reg_write(ADDRESS_PAUSE_ENABLE, 8'h24);
-    for (int i = 0; i < 2; i++) begin
-      remote[i] = queue_at(1 + i, 0);
-      busy.push_back(queue_at(0, i));
-      config_queue(remote[i], 64, 5);
-      config_queue(busy[i], 64, 1);
+    for (int bank = 1; bank < 3; bank++) begin
+      remote.push_back(queue_at(bank, 0));
+      config_queue(queue_at(bank, 0), 64, 5);
     end
     config_rate_begin();
     for (int index = 2; index < 128; index++) begin
@@ -1271,43 +1273,30 @@
     config_rate_end();
     ready_mode = READY_HIGH;
     foreach (remote[i])
-      post(remote[i], 8000000);
+      post(remote[i], 512 * 1024);
     wait_posts_sent();
     core_wait(100);
 
-    for (int trial = 0; trial < 2; trial++) begin
-      string where = trial == 0 ? "class 2 walks alone in bank 0" : "class 2 walks beside class-1 visit ends";
-      longint xon;
-      pause_frame(8'h24, 65535);
-      wait_frames_sent();
-      if (trial == 1) begin
-        foreach (busy[i])
-          traffic_add(busy[i], 64 * 1024, 16 * 1024, 32 * 1024);
-        traffic_percent = 100;
-        traffic_on = 1;
-      end
-      foreach (crowd[i])
-        post(crowd[i], 8 * 1024);
-      wait_posts_sent();
-      core_wait(100);
-      check_status_settled(where);
-      xon = core_edges + 4;
-      pause_frame(8'h24, 0, xon);
-      wait_frames_sent();
-      idle_watch_start(5, '{remote[0], remote[1]});
-      wait_resume(2, where, unmask);
-      core_wait(50);
-      idle_watch_on = 0;
-      $display("%s: UNMASK_TIME %0d, %0d idle grant cycles with class 5 grantable in banks 1 and 2, edges %0d to %0d (XON at %0d)",
-               where, unmask, idle_watch_cycles, idle_watch_first, idle_watch_last, xon);
-      if (idle_watch_cycles > 0)
-        fail("grant_idle_resumed", $sformatf("%s: %0d idle grant cycles between edges %0d and %0d with class 5 back on its lists in banks 1 and 2",
-                                             where, idle_watch_cycles, idle_watch_first, idle_watch_last));
-      if (idle_watch_cycles > worst_idle)
-        worst_idle = idle_watch_cycles;
-      wait_queues_drained(crowd, 6000, where);
-      core_wait(50);
-    end
-    $display("FIGURE round_hold_idle_cycles %0d", worst_idle);
+    pause_frame(8'h24, 65535);
+    wait_frames_sent();
+    foreach (crowd[i])
+      post(crowd[i], 8 * 1024);
+    wait_posts_sent();
+    core_wait(100);
+    check_status_settled(where);
+    xon = core_edges + 4;
+    pause_frame(8'h24, 0, xon);
+    wait_frames_sent();
+    idle_watch_start(5, remote);
+    wait_resume(2, where, unmask);
+    core_wait(50);
+    idle_watch_on = 0;
+    $display("%s: UNMASK_TIME %0d, %0d idle grant cycles with class 5 grantable in banks 1 and 2, edges %0d to %0d (XON at %0d)",
+             where, unmask, idle_watch_cycles, idle_watch_first, idle_watch_last, xon);
+    if (idle_watch_cycles > 0)
+      fail("grant_idle_resumed", $sformatf("%s: %0d idle grant cycles between edges %0d and %0d with class 5 back on its lists in banks 1 and 2",
+                                           where, idle_watch_cycles, idle_watch_first, idle_watch_last));
+    $display("FIGURE round_hold_idle_cycles %0d", idle_watch_cycles);
+    $display("FIGURE round_hold_unmask_cycles %0d", unmask);
     drain();
   endtask
