@@ -954,8 +954,8 @@
 
     foreach (offsets[trial]) begin
       int target = trial == 0 ? granting : held;
-      string where = $sformatf("posts to a %s queue, XON %0d edges after XOFF",
-                               trial == 0 ? "granting class-1" : "parked class-3", offsets[trial]);
+      string where = $sformatf("posts to the %s queue, XON %0d edges after XOFF", trial == 0 ? "class-1" : "class-3",
+                               offsets[trial]);
 
       // grant_ready is held low while the class fills, so that every queue is still on the active list at the pause
       ready_mode = READY_LOW;
