@@ -241,10 +241,12 @@ review's trace of M4 breaks no rule, and M3 follows R3-1; both stand open as tex
 Fourth review
 -------------
 
-The walk beside the drain and the read-clock taps of run 19 changed the bank's pipeline and the clock structure,
-so they were reviewed in the same way, from the requirements and the plan documents alone. The reviewer's rates
-follow from two rules of the bank plan: a walk step commits only beside a visit end, LOAD or RELEASE of another
-class, a register read or no op, and at most one step commits in two cycles.
+The walk beside the drain and the read-clock taps of run 19 changed the bank's pipeline and the clock structure, so
+they were reviewed in the same way, from the requirements and the plan documents alone. The reviewer's rates follow
+from two rules of the bank plan: a walk step commits only beside a visit end, LOAD or RELEASE of another class, a
+register read or no op, and at most one step commits in two cycles. The bench cases of this table are runs of the
+testbench of 6fe4ab2 on the RTL of 4c46d0c, which give the same figures with no seed and with seeds 1 and 2
+(testbench record of run 03, section "Directed orders of the fourth design review").
 
 .. list-table::
    :header-rows: 1
@@ -262,21 +264,23 @@ class, a register read or no op, and at most one step commits in two cycles.
      - high
      - none yet; the service rows would have to go ahead of aged posts while a resume runs, or the specification
        would have to bound the posts
-     - *open*, no bench case
+     - *open*, ``+case=resume_under_posts`` fails: ``UNMASK_TIME`` 377 with posts to a granting queue, 366 with
+       posts to a parked one
    * - R4-2
      - One taken-back word that emptied its queue holds that queue aside, and a class with a queue held aside
        walks only by WALK ops, so a drain and walk of 125 queues beside another class's visit ends take about 500
        cycles.
      - high
      - none yet; steps could run until the walk reaches the kept queue or the first queue held aside
-     - *open*, no bench case; ``park_every_bank`` meets a queue held aside and then walks after its drain
+     - *open*, ``+case=held_aside_walk`` fails: ``UNMASK_TIME`` 508 and 472
    * - R4-3
      - Two classes of one bank resume together, one PARKED and one in DRAIN. The walk of the first blocks the
        steps of the second, and the two end at about 378 cycles. The order of two classes' continuations is not
        stated.
      - high
      - none yet
-     - *open*, no bench case
+     - ``+case=two_class_resume``: passes, ``UNMASK_TIME`` 257 and 254; the walk of the parked class holds the
+       other class's drain as reviewed
    * - R4-4
      - The plan's rates of the walk beside the drain do not follow from its own rules: with no other traffic no
        step commits, the walk of ``post_storm`` ends 126 cycles after its drain rather than a few, and 487 cycles
@@ -291,14 +295,15 @@ class, a register read or no op, and at most one step commits in two cycles.
        post during a paused drain lands the same way, so the fault is older than the change.
      - high
      - none yet; the specification has to state the place, or that it is free within the round
-     - *open*, no bench case
+     - *open*, text; ``+case=post_during_drain`` reports the place (15 queues after the list's entry for a post
+       30 edges into the drain, 4 after the park) and checks conservation and the DWRR bound, which pass
    * - R4-6
      - The resume and round holds are one bit a bank for all classes, so a class whose walk has ended cannot
        advance its round while another class walks in some bank, and the grant port can idle for about 250
        cycles with its words grantable in two banks. The fault is older than the change.
      - medium
      - none yet; one bit a class
-     - *open*, no bench case
+     - *open*, ``+case=round_hold_banks`` fails: 124 idle grant cycles while bank 0 walks 126 queues
    * - R4-7
      - The budget table still gives one 50 ps macro lead, the clock section's text on the write tap's delay
        buffers reads as a contradiction, and the fast-corner hold of the read pins and the read data's setup after
