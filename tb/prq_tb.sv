@@ -1147,6 +1147,9 @@ module prq_tb;
     rotation_checked = 0;
     order_clear();
     round_reference = -1;
+    join_log_on = 0;
+    join_log.delete();
+    idle_watch_on = 0;
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1192,14 +1195,13 @@ module prq_tb;
     end
   endtask
 
-  // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
-  // does +test=NAME as before
-  string review_cases [11] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
+  // reset. +case=NAME runs one of them, and so does +test=NAME as before
+  string review_cases [18] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
-                               "lone_bank_load", "aside_every_bank"};
-
-  // cases that fail on the current RTL and are listed as open misses run only when named
-  string open_cases [2] = '{"lone_bank_mixed", "take_back_rate"};
+                               "lone_bank_load", "aside_every_bank", "lone_bank_mixed", "take_back_rate",
+                               "resume_under_posts", "held_aside_walk", "two_class_resume", "post_during_drain",
+                               "round_hold_banks"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1216,6 +1218,11 @@ module prq_tb;
       "lone_bank_mixed": run_lone_bank_load(1);
       "aside_every_bank": run_aside_every_bank();
       "take_back_rate": run_take_back_rate();
+      "resume_under_posts": run_resume_under_posts();
+      "held_aside_walk": run_held_aside_walk();
+      "two_class_resume": run_two_class_resume();
+      "post_during_drain": run_post_during_drain();
+      "round_hold_banks": run_round_hold_banks();
       default: ;
     endcase
   endtask
@@ -1228,11 +1235,6 @@ module prq_tb;
       selected = test_name;
     else
       void'($value$plusargs("case=%s", selected));
-    foreach (open_cases[i])
-      if (open_cases[i] == selected) begin
-        run_review_case(selected);
-        return;
-      end
     foreach (review_cases[i])
       if (review_cases[i] == selected)
         found = 1;
@@ -1271,12 +1273,14 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [23] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [30] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
                                     "late_removal_back", "closing_words_back", "lone_bank_load",
-                                    "aside_every_bank"};
+                                    "aside_every_bank", "resume_under_posts", "held_aside_walk",
+                                    "two_class_resume", "post_during_drain", "round_hold_banks", "lone_bank_mixed",
+                                    "take_back_rate"};
     model = new();
     #1;
     foreach (names[i])
