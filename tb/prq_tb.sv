@@ -1147,6 +1147,7 @@ module prq_tb;
     rotation_checked = 0;
     order_clear();
     round_reference = -1;
+    share_clear();
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1194,8 +1195,9 @@ module prq_tb;
 
   // the directed orders of the third design review, each from a fresh reset. +case=NAME runs one of them, and so
   // does +test=NAME as before
-  string review_cases [9] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
-                              "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back"};
+  string review_cases [10] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+                               "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
+                               "one_bank_two_classes"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1208,6 +1210,7 @@ module prq_tb;
       "last_words_out": run_last_words_out();
       "late_removal_back": run_late_removal_back();
       "closing_words_back": run_closing_words_back();
+      "one_bank_two_classes": run_one_bank_two_classes();
       default: ;
     endcase
   endtask
@@ -1258,11 +1261,11 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [21] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [22] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
-                                    "late_removal_back", "closing_words_back"};
+                                    "late_removal_back", "closing_words_back", "one_bank_two_classes"};
     model = new();
     #1;
     foreach (names[i])

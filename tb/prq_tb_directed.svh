@@ -925,3 +925,214 @@
     $display("FIGURE closing_words_round_checks %0d", round_checked);
     drain();
   endtask
+
+  // share of the crowd's class beside the busy class in one bank, over every window of SHARE_WINDOW cycles in which
+  // both had grantable words there and grant_ready was high. The ETS share is bound over 8,192 grants or more only,
+  // with the order free inside that, so a window is held to a third of the two classes' bytes, well below the half
+  // that equal weights give. A window with no grant of the crowd's class fails as well
+  localparam int SHARE_WINDOW = 400;
+
+  // a round of 125 queues at one segment a visit is 125 grants of their class. At a third of the bank's grants and
+  // one grant every two cycles that is 750 cycles, and the rest covers words formed ahead and the settle time
+  localparam int CROWD_WAIT_LIMIT = 1000;
+
+  bit share_on = 0;
+  int share_bank = 0;
+  int share_busy_class = 1;
+  int share_crowd_class = 2;
+  longint share_bytes [2][SHARE_WINDOW];
+  longint share_sum [2];
+  longint share_total [2];
+  int share_run = 0;
+  int share_skip = 0;
+  int share_worst_milli = 1000;
+  longint share_windows = 0;
+  longint share_busy_cycles = 0;
+  int crowd_list [$];
+  bit crowd_watched [NUM_QUEUES];
+  longint crowd_since [NUM_QUEUES];
+  bit crowd_reported [NUM_QUEUES];
+  longint crowd_longest = 0;
+  int crowd_longest_queue = -1;
+
+  function automatic void share_clear();
+    share_on = 0;
+    share_run = 0;
+    share_skip = 0;
+    share_worst_milli = 1000;
+    share_windows = 0;
+    share_busy_cycles = 0;
+    foreach (share_sum[i]) begin
+      share_sum[i] = 0;
+      share_total[i] = 0;
+    end
+    foreach (share_bytes[i, j])
+      share_bytes[i][j] = 0;
+    crowd_list.delete();
+    foreach (crowd_watched[q]) begin
+      crowd_watched[q] = 0;
+      crowd_since[q] = NEVER;
+      crowd_reported[q] = 0;
+    end
+    crowd_longest = 0;
+    crowd_longest_queue = -1;
+  endfunction
+
+  function automatic void share_watch(int crowd [$]);
+    share_clear();
+    crowd_list = crowd;
+    foreach (crowd[i])
+      crowd_watched[crowd[i]] = 1;
+    share_on = 1;
+  endfunction
+
+  always @(core_step) begin
+    int slot;
+    int side;
+    int bytes;
+    int queue;
+    bit busy;
+    longint window_sum;
+    longint wait_cycles;
+    if (share_on && core_judging && model != null) begin
+      busy = ready_mode == READY_HIGH
+             && model.hot_count[share_bank][share_busy_class] > 0
+             && model.hot_count[share_bank][share_crowd_class] > 0
+             && model.class_eligible(share_busy_class, core_edges)
+             && model.class_eligible(share_crowd_class, core_edges);
+
+      // bytes of this edge into the window
+      slot = int'(core_edges % SHARE_WINDOW);
+      foreach (share_sum[i]) begin
+        share_sum[i] -= share_bytes[i][slot];
+        share_bytes[i][slot] = 0;
+      end
+      if (previous_taken && bank_of(previous_data[10:0]) == share_bank) begin
+        side = -1;
+        if (previous_data[13:11] == share_busy_class)
+          side = 0;
+        else if (previous_data[13:11] == share_crowd_class)
+          side = 1;
+        bytes = previous_data[26:14];
+        if (side >= 0) begin
+          share_bytes[side][slot] = bytes;
+          share_sum[side] += bytes;
+          if (busy)
+            share_total[side] += bytes;
+        end
+      end
+
+      // window judged once every cycle of it was busy
+      share_run = busy ? share_run + 1 : 0;
+      if (busy)
+        share_busy_cycles++;
+      if (share_skip > 0)
+        share_skip--;
+      if (share_run >= SHARE_WINDOW) begin
+        window_sum = share_sum[0] + share_sum[1];
+        share_windows++;
+        if (window_sum > 0 && share_sum[1] * 1000 / window_sum < share_worst_milli)
+          share_worst_milli = int'(share_sum[1] * 1000 / window_sum);
+        if (window_sum == 0)
+          share_worst_milli = 0;
+        if ((share_sum[1] == 0 || 3 * share_sum[1] < window_sum) && share_skip == 0) begin
+          fail("ets_short_share", $sformatf("class %0d got %0d of %0d bytes (%0.1f%%) granted in bank %0d over the last %0d cycles beside class %0d, both with words throughout, a third at least expected",
+                                            share_crowd_class, share_sum[1], window_sum,
+                                            window_sum == 0 ? 0.0 : 100.0 * share_sum[1] / window_sum, share_bank,
+                                            SHARE_WINDOW, share_busy_class));
+          share_skip = SHARE_WINDOW;
+        end
+      end
+
+      // wait of each crowd queue since it had settled bytes or since its last grant
+      if (previous_taken && crowd_watched[previous_data[10:0]]) begin
+        queue = previous_data[10:0];
+        crowd_since[queue] = model.queues[queue].hot ? core_edges : NEVER;
+        crowd_reported[queue] = 0;
+      end
+      foreach (crowd_list[i]) begin
+        queue = crowd_list[i];
+        if (!model.queues[queue].hot) begin
+          crowd_since[queue] = NEVER;
+          continue;
+        end
+        if (crowd_since[queue] == NEVER)
+          crowd_since[queue] = core_edges;
+        wait_cycles = core_edges - crowd_since[queue];
+        if (wait_cycles > crowd_longest) begin
+          crowd_longest = wait_cycles;
+          crowd_longest_queue = queue;
+        end
+        if (wait_cycles > CROWD_WAIT_LIMIT && !crowd_reported[queue]) begin
+          fail("dwrr_wait", $sformatf("queue %0d (bank %0d, class %0d) has waited %0d cycles for a grant with bytes settled",
+                                      queue, bank_of(queue), share_crowd_class, wait_cycles));
+          crowd_reported[queue] = 1;
+        end
+      end
+    end
+  end
+
+  // two queues of class 1 in bank 0 kept backlogged at one segment a visit, so that every class-1 word ends a visit,
+  // beside 125 queues of class 2 in the same bank with 8 segments each, also one a visit. No other bank has work,
+  // and the weights stay at their equal reset value
+  task automatic run_one_bank_two_classes();
+    int busy [2];
+    int crowd [$];
+    longint start;
+    watchdog_cycles = 20000;
+    config_rate_begin();
+    for (int index = 0; index < 2; index++) begin
+      busy[index] = queue_at(0, index);
+      config_queue(busy[index], 64, 1);
+    end
+    for (int index = 2; index < 127; index++) begin
+      config_queue(queue_at(0, index), 64, 2);
+      crowd.push_back(queue_at(0, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+
+    // class 1 first, deep enough to stay backlogged while the crowd's posts hold the enqueue port
+    foreach (busy[i])
+      traffic_add(busy[i], 768 * 1024, 256 * 1024, 512 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    while ((model.queues[busy[0]].outstanding() < 512 * 1024 || model.queues[busy[1]].outstanding() < 512 * 1024)
+           && core_edges < watchdog_cycles)
+      core_wait(1);
+    core_wait(100);
+
+    share_watch(crowd);
+    foreach (crowd[i])
+      post(crowd[i], 32 * 1024);
+    wait_posts_sent();
+
+    // watched while the crowd has bytes, for 2,000 cycles at most
+    start = core_edges;
+    while (core_edges < start + 2000) begin
+      bit pending = 0;
+      foreach (crowd[i])
+        if (!model.queues[crowd[i]].idle())
+          pending = 1;
+      if (!pending)
+        break;
+      core_wait(1);
+    end
+    share_on = 0;
+    $display("one_bank_two_classes: %0d busy cycles, %0d windows of %0d cycles, class %0d %0d bytes, class %0d %0d bytes",
+             share_busy_cycles, share_windows, SHARE_WINDOW, share_busy_class, share_total[0], share_crowd_class,
+             share_total[1]);
+    $display("one_bank_two_classes: longest wait %0d cycles (queue %0d)", crowd_longest, crowd_longest_queue);
+    $display("FIGURE one_bank_class2_share_milli %0d",
+             share_total[0] + share_total[1] == 0 ? 0
+               : int'(share_total[1] * 1000 / (share_total[0] + share_total[1])));
+    $display("FIGURE one_bank_worst_window_share_milli %0d", share_windows == 0 ? -1 : share_worst_milli);
+    $display("FIGURE one_bank_longest_wait_cycles %0d", crowd_longest);
+    if (share_windows == 0)
+      fail("bench_sequence", $sformatf("no window of %0d cycles with both classes busy in bank 0", SHARE_WINDOW));
+
+    // class 1 stops, so that the crowd can leave without the watchdog
+    traffic_clear();
+    wait_queues_drained(crowd, 6000, "one bank, two classes");
+    drain(8000);
+  endtask
