@@ -17,6 +17,10 @@ const
   HELD_ASIDE: true;
   ROUND_END_BACK: true;
   KEPT_TAIL_FIRST: true;
+  OLDER_ASIDE: true;
+  ASIDE_SPLICE: true;
+  CLOSING_HOLD: true;
+  ROUND_END_TAKEN_BACK: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
   LATE_REMOVALS_STAY: false;
@@ -91,15 +95,24 @@ type
     seen: round_t;
     candidates: record entry: array [0..CANDIDATES-1] of word_t; count: 0..CANDIDATES; end;
     round_end_restored: boolean;
+    round_end_taken_back: boolean;
+    -- round hold after the resume
+    hold_first: boolean;
+    hold_closed: boolean;
     kept_valid: boolean;
     kept_back: boolean;
     kept_walked: boolean;
     kept: queue_t;
     kept_tail: queue_t;
     aside_valid: boolean;
+    aside_back: boolean;
     aside_walked: boolean;
     aside: queue_t;
     aside_tail: queue_t;
+    -- queues held aside behind the queue whose word came back before theirs
+    aside_after: boolean;
+    aside_spliced: boolean;
+    after_queue: queue_t;
     -- walk head, tail and links, rebuilt into the active list at the last step
     walk_head: queue_t;
     walk_tail: queue_t;
@@ -286,25 +299,46 @@ end;
 -- else the first refund. a word whose queue had left its list sets the kept
 -- queue no more, and the first such queue is held aside instead
 procedure keep(b: bank_t; q: queue_t; taken_back: boolean; joins: boolean);
+var younger: boolean;
 begin
   alias bs: bank[b] do
+    -- taken-back words are older than refunds, and words of one kind come
+    -- back oldest first
+    younger := bs.kept_valid & (bs.kept_back | !taken_back);
     if HELD_ASIDE & joins then
-      if !bs.aside_valid then
-        bs.aside := q;
+      -- with no splice a younger queue stays where it joined
+      if !bs.aside_valid & (!OLDER_ASIDE | !younger | ASIDE_SPLICE) then
         bs.aside_valid := true;
+        bs.aside_back := taken_back;
+        bs.aside_after := OLDER_ASIDE & younger;
+        bs.aside := q;
       end;
-    elsif !bs.kept_back then
-      if taken_back | !bs.kept_valid then
-        bs.kept := q;
+    else
+      if OLDER_ASIDE & ASIDE_SPLICE & !bs.aside_valid then
+        bs.after_queue := q;
       end;
-      bs.kept_valid := true;
-      bs.kept_back := taken_back;
+
+      -- the first taken-back word is older than a refund held aside
+      if OLDER_ASIDE & taken_back & !bs.kept_back & bs.aside_valid & !bs.aside_back & !bs.aside_after then
+        bs.aside_valid := false;
+        bs.aside_back := false;
+        undefine bs.aside;
+      end;
+
+      if !bs.kept_back then
+        if taken_back | !bs.kept_valid then
+          bs.kept := q;
+        end;
+        bs.kept_valid := true;
+        bs.kept_back := taken_back;
+      end;
     end;
   end;
 end;
 
 -- undo what forming the word did beyond its byte
-procedure undo(b: bank_t; w: word_t; joined: boolean; fresh_list: boolean);
+procedure undo(b: bank_t; w: word_t; taken_back: boolean; joined: boolean; fresh_list: boolean);
+var restore: boolean;
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
@@ -314,9 +348,16 @@ begin
     end;
     if w.closed & !fresh_list then
       bs.round := shifted(bs.round, -1);
-      if ROUND_END_BACK & !bs.round_end_restored then
+      -- a taken-back word is older than the refunds ahead of it
+      if ROUND_END_TAKEN_BACK & taken_back then
+        restore := !bs.round_end_taken_back;
+      else
+        restore := !bs.round_end_restored;
+      end;
+      if ROUND_END_BACK & restore then
         bs.round_end := w.queue;
         bs.round_end_restored := true;
+        bs.round_end_taken_back := taken_back;
       end;
     end;
   end;
@@ -350,12 +391,12 @@ begin
         qs.deficit := joining_deficit(b, w.queue, true);
         undefine qs.removed_deficit;
         join_list(b, w.queue, true);
-        undo(b, w, true, fresh_list);
+        undo(b, w, taken_back, true, fresh_list);
       else
         assert qs.backlog < POSTED_MAX & qs.deficit < 3 "refund overflow";
         qs.backlog := qs.backlog + 1;
         qs.deficit := qs.deficit + 1;
-        undo(b, w, false, false);
+        undo(b, w, taken_back, false, false);
       end;
     end;
   end;
@@ -379,9 +420,9 @@ begin
           qs.deficit := joining_deficit(b, w.queue, false);
           undefine qs.removed_deficit;
           join_list(b, w.queue, true);
-          undo(b, w, true, fresh_list);
+          undo(b, w, true, true, fresh_list);
         else
-          undo(b, w, false, false);
+          undo(b, w, true, false, false);
         end;
       end;
     end;
@@ -504,6 +545,10 @@ begin
     bs.candidates.entry[bs.candidates.count] := w;
     bs.candidates.count := bs.candidates.count + 1;
     send_credit(b, w.round, w.closed);
+
+    -- first word after a pause that took back a listed queue's word
+    bs.hold_closed := bs.hold_first & w.closed;
+    bs.hold_first := false;
     if w.closed then
       bs.round := round_advance(bs.round, bs.seen);
       if bs.active.count > 0 then
@@ -530,6 +575,25 @@ begin
     elsif isundefined(bs.drain_end) then
       bs.drain_end := bs.active.entry[bs.active.count - 1];
     end;
+  end;
+end;
+
+procedure clear_kept(b: bank_t);
+begin
+  alias bs: bank[b] do
+    bs.kept_valid := false;
+    bs.kept_back := false;
+    bs.kept_walked := false;
+    undefine bs.kept;
+    undefine bs.kept_tail;
+    bs.aside_valid := false;
+    bs.aside_back := false;
+    bs.aside_walked := false;
+    bs.aside_after := false;
+    bs.aside_spliced := false;
+    undefine bs.aside;
+    undefine bs.aside_tail;
+    undefine bs.after_queue;
   end;
 end;
 
@@ -612,9 +676,12 @@ end;
 -- the walk threads the queues held aside in ahead of the kept queue by the
 -- links it writes: the queue before the kept queue links to the first queue
 -- held aside, the queue before that one to the walk's head, and the closing
--- link to the kept queue
+-- link to the kept queue. queues held aside with younger words are spliced in
+-- after the queue whose word came back before theirs instead: the step after
+-- that queue links it to them, the queue before them links to the walk's head,
+-- and the closing link goes to the queue of the splice step
 procedure walk_step(b: bank_t);
-var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean;
+var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean; splice: boolean;
     listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
 begin
   alias bs: bank[b] do
@@ -624,11 +691,19 @@ begin
     listed := bs.active.count > 0;
     aside_meet := bs.aside_valid & q = bs.aside & listed;
     kept_meet := KEPT_QUEUE & bs.kept_valid & q = bs.kept & listed & !bs.aside_walked & !aside_meet;
+    -- a noted queue met ahead of the kept queue is not after it in the circle.
+    -- a refund held aside and dropped at the first taken-back word leaves no
+    -- noted queue, and the model then splices nowhere
+    splice := bs.aside_valid & bs.aside_after & !bs.aside_spliced & !bs.aside_walked & listed &
+              !isundefined(bs.after_queue) & !aside_meet & !kept_meet;
+    if splice then
+      splice := bs.walk_tail = bs.after_queue & (bs.kept_walked | bs.walk_head = bs.kept);
+    end;
 
     if listed then
-      if kept_meet & bs.aside_valid then
+      if kept_meet & bs.aside_valid & !bs.aside_after | splice then
         bs.link[bs.walk_tail] := bs.aside;
-      elsif aside_meet & bs.kept_walked then
+      elsif aside_meet & (bs.aside_after ? bs.aside_spliced : bs.kept_walked) then
         bs.link[bs.walk_tail] := bs.walk_head;
       else
         bs.link[bs.walk_tail] := q;
@@ -640,12 +715,14 @@ begin
     bs.queue[q].member := ACTIVE;
 
     if last_step then
-      if (bs.aside_walked | aside_meet) & bs.kept_walked then
+      if (bs.aside_walked | aside_meet) & bs.aside_spliced then
+        bs.link[q] := bs.kept_walked ? bs.aside_tail : bs.kept_tail;
+      elsif (bs.aside_walked | aside_meet) & bs.kept_walked & !bs.aside_after then
         bs.link[q] := bs.kept;
       else
         bs.link[q] := bs.walk_head;
       end;
-      if bs.aside_walked | aside_meet then
+      if (bs.aside_walked | aside_meet) & !bs.aside_after then
         head := bs.aside;
         if bs.kept_walked then
           tail := bs.kept_tail;
@@ -654,6 +731,9 @@ begin
         else
           tail := bs.aside_tail;
         end;
+      elsif (bs.aside_walked | aside_meet) & bs.aside_spliced & !bs.kept_walked then
+        head := bs.walk_head;
+        tail := aside_meet ? bs.walk_tail : bs.aside_tail;
       elsif bs.kept_walked then
         head := bs.kept;
         tail := bs.kept_tail;
@@ -686,15 +766,8 @@ begin
         end;
       end;
 
-      bs.kept_valid := false;
-      bs.kept_back := false;
-      bs.kept_walked := false;
-      undefine bs.kept;
-      undefine bs.kept_tail;
-      bs.aside_valid := false;
-      bs.aside_walked := false;
-      undefine bs.aside;
-      undefine bs.aside_tail;
+      bs.hold_first := bs.kept_back;
+      clear_kept(b);
       undefine bs.walk_head;
       undefine bs.walk_tail;
       undefine bs.link;
@@ -703,10 +776,19 @@ begin
       if kept_meet then
         bs.kept_walked := true;
         bs.kept_tail := bs.walk_tail;
+      elsif splice & !bs.kept_walked then
+        bs.kept_tail := q;
       end;
-      if aside_meet then
+      if splice then
+        bs.aside_spliced := true;
+        if bs.kept_walked then
+          bs.aside_tail := q;
+        end;
+      elsif aside_meet then
         bs.aside_walked := true;
-        bs.aside_tail := bs.walk_tail;
+        if !(bs.aside_spliced & bs.kept_walked) then
+          bs.aside_tail := bs.walk_tail;
+        end;
       end;
       bs.walk_tail := q;
     end;
@@ -754,15 +836,10 @@ begin
         bs.mode := PARK;
         bs.ends_due := 1;
         bs.round_end_restored := false;
-        bs.kept_valid := false;
-        bs.kept_back := false;
-        bs.kept_walked := false;
-        undefine bs.kept;
-        undefine bs.kept_tail;
-        bs.aside_valid := false;
-        bs.aside_walked := false;
-        undefine bs.aside;
-        undefine bs.aside_tail;
+        bs.round_end_taken_back := false;
+        bs.hold_first := false;
+        bs.hold_closed := false;
+        clear_kept(b);
         -- oldest first
         while bs.candidates.count > 0 do
           w := bs.candidates.entry[0];
@@ -867,19 +944,32 @@ begin
   return exists b: bank_t do credits[b].count > 0 end;
 end;
 
+-- a bank forms the words of the current round before the class advances,
+-- except when its next word is a parked word that waits for its fetch. that
+-- can happen after a resume whose first word closed the round, and there the
+-- bank may lag one round unless it holds the class round
+function bank_settled(b: bank_t): boolean;
+begin
+  alias bs: bank[b] do
+    if bs.hold_closed & bs.active.count > 0 & bs.round <= 2 then
+      return !CLOSING_HOLD & (bs.round > 0 | bs.round = 0 & bs.queue[bs.active.entry[0]].held);
+    else
+      return bs.active.count = 0 | bs.round > 0;
+    end;
+  end;
+end;
+
 -- the class round moves while nothing holds it: no pause, flush or take-back,
--- every bank serving and up to date, no bank mid or eligible, and no bank with
--- a queue left in the current round (banks take picks and form within a few
--- cycles). an idle
--- class steps only with the output stage empty, as if every stall were short
+-- every bank serving, up to date and settled, and no bank mid or eligible. an
+-- idle class steps only with the output stage empty, as if every stall were
+-- short
 function can_advance(): boolean;
 begin
   return !arb_xoff & ends_owed = 0 &
     (holding() | output_load() = 0 & !grant_valid) &
     forall b: bank_t do
       bank[b].mode = RUN & bank[b].seen = 0 & bank[b].picks.count = 0 &
-      !eligible(b) & !mid[b] &
-      (bank[b].active.count = 0 | bank[b].round > 0)
+      !eligible(b) & !mid[b] & bank_settled(b)
     end;
 end;
 
@@ -1027,11 +1117,10 @@ begin
       bs.seen := 0;
       bs.candidates.count := 0;
       bs.round_end_restored := false;
-      bs.kept_valid := false;
-      bs.kept_back := false;
-      bs.kept_walked := false;
-      bs.aside_valid := false;
-      bs.aside_walked := false;
+      bs.round_end_taken_back := false;
+      bs.hold_first := false;
+      bs.hold_closed := false;
+      clear_kept(b);
       bs.picks.count := 0;
       bs.backs.count := 0;
     end;
