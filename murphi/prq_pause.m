@@ -8,6 +8,8 @@ const
   OUTPUT_DEPTH: 2;
   POSTED_MAX: 3;
   POSTS: 2;
+  LONG_POSTS: 4;
+  POST_ONCE: false;
   XOFFS: 1;
   PICK_DEPTH: 4;
   BACK_DEPTH: 5;
@@ -127,6 +129,7 @@ var
 
   xoff: boolean;
   posts_left: 0..POSTS;
+  long_posts_left: 0..LONG_POSTS;
   xoffs_left: 0..XOFFS;
 
   arb_xoff: boolean;
@@ -1135,6 +1138,7 @@ begin
   arb_epoch := false;
   ends_owed := 0;
   posts_left := POSTS;
+  long_posts_left := LONG_POSTS;
   xoffs_left := XOFFS;
   undefine output;
   output.count := 0;
@@ -1185,13 +1189,15 @@ end;
 
 function can_post(b: bank_t; q: queue_t; n: 1..POSTED_MAX): boolean;
 begin
-  return posts_left > 0 & queue_exists(b, q) & bank[b].queue[q].posted + n <= POSTED_MAX;
+  return posts_left > 0 & queue_exists(b, q) & bank[b].queue[q].posted + n <= POSTED_MAX &
+         (!POST_ONCE | bank[b].queue[q].posted = 0);
 end;
 
 -- a post is one word or three
 ruleset b: bank_t; q: queue_t; long: boolean do
-  rule "post" can_post(b, q, long ? 3 : 1) ==>
+  rule "post" can_post(b, q, long ? 3 : 1) & (!long | LONG_POSTS >= POSTS | long_posts_left > 0) ==>
   begin
+    if long & LONG_POSTS < POSTS then long_posts_left := long_posts_left - 1; end;
     post(b, q, long ? 3 : 1);
   end;
 end;

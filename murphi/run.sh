@@ -19,12 +19,14 @@ fi
 # comma-separated, and a bare NAME means NAME=false. a miss is the design as
 # built failing a property, and it fails the run until the design changes
 returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSING_WORDS_STAY=true
+late=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true
+closing=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true
 # the queues held aside matter only with a queue rotated past after a removal,
 # and a walk beside the drain only with two queues parked and one still active
 three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
-# the walk beside the drain noted a wrong tail only with a post after the drain's end; with the rule as
-# built this size runs past five minutes, so only its variant is checked
-four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4
+# the walk beside the drain noted a wrong tail only with a post after the drain's end. at full size four
+# queues run past five minutes, so each queue takes one post at most and only one of three words
+four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4,LONG_POSTS=1,POST_ONCE=true
 checks="prq_messages prq_messages.m - pass
 messages_three prq_messages.m $three pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
@@ -33,8 +35,10 @@ returned_words prq_pause.m $returned pass
 returned_words_three prq_pause.m $returned,$three pass
 pause_three prq_pause.m $three pass
 last_words_out prq_pause.m LAST_WORDS_STAY miss
-late_removal_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true miss
-closing_words_back prq_pause.m LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true miss"
+late_removal_back prq_pause.m $late pass
+closing_words_back prq_pause.m $closing pass
+kept_tail_beside prq_pause.m $four pass
+late_removal_three prq_pause.m $late,$three miss"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
@@ -48,6 +52,8 @@ round_step prq_pause.m ROUND_STEP fail
 returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
 held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
 round_end_back prq_pause.m $returned,ROUND_END_BACK fail
+older_aside prq_pause.m $late,OLDER_ASIDE fail
+round_end_taken_back prq_pause.m $closing,ROUND_END_TAKEN_BACK fail
 kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail"
 fi
 
