@@ -30,9 +30,10 @@ posted byte is granted). In all of them, a message or event that a state does no
        or 3 one-byte words, 1 XOFF
      - take-back and refunds with their undo bits (ended, closed), the list round stepped back by each returned
        word, the arbiter's round step on a taken-back word, the hold of the class round from the pause to the end
-       of the walks, the kept queue that the walk makes the head, the deficit that a removal leaves in PK for a
-       returned word, the queues held aside and threaded in by the walk's links, ``round_end`` set back by a
-       returned closing word, and the walk beside the drain with its note of the kept queue's tail
+       of the walks and after a closing first word, the kept queue that the walk makes the head, the deficit that
+       a removal leaves in PK for a returned word, the queues held aside and threaded in by the walk's links or
+       spliced in after the noted queue, ``round_end`` set back by the oldest returned closing word, and the walk
+       beside the drain with its note of the kept queue's tail
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -44,6 +45,10 @@ walked queue with the tail linked to the head. The model takes three timing fact
 as given: the banks take a pick and form the words of the current round before the class advances, every bank has
 seen a flush before the first word of it comes back, and a bank has seen a round step before the taken-back word
 that caused it arrives. An idle class advances only with the output stage empty.
+
+The first of these facts does not hold after a resume whose first word closed the round, when the next word is a
+parked word that waits for its LOAD and FETCH. The model lets the bank fall one round behind there, and the round
+hold that the bank keeps after a closing first word (``CLOSING_HOLD``) keeps the class from advancing.
 
 The walk beside the drain needs two parked queues and one queue still on the active list in one bank, which the
 message and pause models at their sizes never have. Both therefore also run one bank of three queues with three
@@ -110,6 +115,30 @@ to its first form, and the run must then find its counterexample.
      - A word that closed the round and took ``round_end``'s queue off the list came back. The round stepped back,
        but ``round_end`` stayed on the queue ahead, which then had a second visit in the round. The first closing
        word that comes back in a pause now sets ``round_end`` to its queue.
+   * - older aside
+     - A queue that rejoined with a returned word was held aside and threaded in ahead of the kept queue whatever
+       the age of its word. In ``late_removal_back`` queue 1 rejoined with a refund younger than queue 0's and was
+       threaded in ahead of it, its word closed the round again before queue 0's word was formed, and queue 0
+       skipped a round. A queue is now held aside ahead of the kept queue only with an older word, and a refund
+       held aside is dropped when the first taken-back word sets the kept queue.
+   * - round_end taken back
+     - The first closing word that came back set ``round_end``, also a refund that came back ahead of an older
+       taken-back closing word. In ``closing_words_back`` ``round_end`` stayed on queue 0, which was served twice
+       in one round. A taken-back closing word now sets ``round_end`` over one that a refund set.
+   * - kept tail first
+     - A walk step beside the drain that walked the kept queue back first noted the drain's end as the queue
+       ahead of it. In one bank of four queues a post joined the park list after the drain's end, and the walk
+       left its tail unlinked to its head. A step that walks the kept queue back first now notes no tail.
+
+Two rules of the pause model have no variant. With ``ASIDE_SPLICE`` false, a queue that rejoins with a word younger
+than the kept queue's stays at the active tail. The splice matters only with a late removal among three queues of a
+bank, and at that size the check already fails as built (``late_removal_three`` below), so the variant cannot show
+the rule. With ``CLOSING_HOLD`` false, the bank may fall one round behind while it fetches the parked word after a
+closing first word. The visit check compares a queue's round tags, and a list one round behind keeps its tags in
+order and catches up without skipping one, so the model finds no error in the settings of ``late_removal_back``
+(864,080 states in 44 s on commit 0c11c53, built as ``murphi/run.sh`` builds ``late_removal_back`` with
+``CLOSING_HOLD`` false, 4 threads). The lag shows only against the other banks, which the testbench's class round
+check compares.
 
 The owed-last variant found no error for a while because the message model's posts had been cut to 3 bytes a
 queue. A visit ends without a word only when a post raises the segment above the deficit between two words of it,
@@ -127,34 +156,47 @@ The message model keeps its size and comes under five minutes by dropping states
   does in the RTL, so no state waits between them.
 - A word no longer carries the bytes left behind it.
 
-The pause model limits when a pause may come. In its main check a pause waits while a word that took its queue
-off the list is a candidate, out or on its way back, and a bank forms no such word between a pause and its flush
-(``LAST_WORDS_STAY``). The returned-words check lifts that limit and keeps three narrower ones, one for each open
-miss below. A pause then waits while a word is out that took the last queue of its bank off the list, while a
-word is out that took its queue off the list after a word of another queue of the bank that is still out, or
-while a bank has two closing words out. A bank forms no word between a pause and its flush that would break one
-of these. The variants of the three rules of returned words are checked with these limits. The queues held aside
-matter only when the list is rotated past a queue after a removal, which takes three queues with traffic in a
-bank, so the returned-words check also runs one bank of three queues with three posts (``BANKS`` 1, ``QUEUES``
-and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3).
+The pause model limits when a pause may come. In its main check a pause waits while a word that took its queue off
+the list is a candidate, out or on its way back, and a bank forms no such word between a pause and its flush
+(``LAST_WORDS_STAY``). The returned-words check lifts that limit and keeps three narrower ones, one for each way in
+which such a word came back in an earlier trace. A pause then waits while a word is out that took the last queue of
+its bank off the list, while a word is out that took its queue off the list after a word of another queue of the
+bank that is still out, or while a bank has two closing words out. A bank forms no word between a pause and its
+flush that would break one of these. The variants of the three rules of returned words are checked with these
+limits. The queues held aside matter only when the list is rotated past a queue after a removal, which takes three
+queues with traffic in a bank, so the returned-words check also runs one bank of three queues with three posts
+(``BANKS`` 1, ``QUEUES`` and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3). The checks ``late_removal_back`` and
+``closing_words_back`` each lift one of these limits, the one on late removals and the one on closing words.
 
-Results of ``taskset -c 0-3 murphi/run.sh`` on commit cee23c2 (this machine, 4 threads, ``MODEL_BUILD_DIR`` set):
+Results of ``taskset -c 0-3 murphi/run.sh`` on commit 0c11c53 (this machine, 4 threads, ``MODEL_BUILD_DIR`` set,
+with other jobs running):
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
 ================== =========== ============ ============== ======
-messages           no error    2,485,997    13,283,176     110 s
-messages, 3 queues no error    4,858,120    20,771,552     182 s
-bank pipeline      no error    7,344,634    14,919,275     156 s
-pause              no error    712,460      3,200,010      26 s
-pause, 3 queues    no error    1,161,828    4,265,053      36 s
-returned words     no error    698,225      3,123,445      25 s
-returned, 3 queues no error    1,440,618    5,240,041      44 s
-last_words_out     design miss 24,394       73,550         0 s
-late_removal_back  design miss 187,195      731,691        6 s
-closing_words_back design miss 293,952      1,202,826      9 s
-kept_tail_beside   design miss 1,015,667    2,977,137      29 s (before 9cbde35)
+messages           no error    2,485,997    13,283,176     115 s
+messages, 3 queues no error    4,858,120    20,771,552     189 s
+bank pipeline      no error    7,344,634    14,919,275     171 s
+pause              no error    842,055      3,770,816      32 s
+pause, 3 queues    no error    1,328,940    4,858,090      44 s
+returned words     no error    832,198      3,712,127      31 s
+returned, 3 queues no error    1,703,472    6,165,754      54 s
+late_removal_back  no error    851,356      3,796,657      33 s
+closing_words_back no error    903,843      4,032,362      36 s
+kept_tail_beside   no error    2,730,032    9,683,867      81 s
+last_words_out     design miss 24,334       70,746         1 s
+late_removal_three design miss 450,844      1,494,345      15 s
 ================== =========== ============ ============== ======
+
+The rules for returned words of commit ed8e034 raised the pause check from 712,460 states (commit cee23c2, same
+command).
+
+``kept_tail_beside`` runs one bank of four queues and four posts, which at full size had not finished after more
+than nine minutes (4 threads). The trace that the variant ``kept_tail_first`` finds at that size needs one post of
+three words and one post to each of the other queues, so the check gives every queue one post at most and only one
+post of three words (``LONG_POSTS`` 1, ``POST_ONCE``). With one post of three words but second posts to a queue
+allowed, it had not finished after 330 s and more than 3,700,000 states. Longer backlogs and second posts are
+covered by the checks of two and three queues.
 
 The bank pipeline model took 6,052,762 states and 107 s before the walk beside the drain (commit 5a15b1c, same
 command).
@@ -163,64 +205,67 @@ The message model took 7,409,978 states and 352 s before these cuts (commit edc8
 with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause
 that lands on a take-back or a walk is left to the message model and the testbench.
 
-Each variant must find an error. The last three run with the limits of the returned-words check, HELD_ASIDE
-with its three-queue size, and DRAIN_STOPS_AT_END in the message model with one bank of three queues. Results of
-``taskset -c 0-3 murphi/run.sh variants`` on commit cee23c2 (counts vary a little between runs with 4 threads):
+Each variant must find an error. ``RETURNED_DEFICIT``, ``HELD_ASIDE`` and ``ROUND_END_BACK`` run with the limits
+of the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` and ``ROUND_END_TAKEN_BACK``
+with the limits of ``late_removal_back`` and ``closing_words_back``, ``KEPT_TAIL_FIRST`` at the size of
+``kept_tail_beside``, and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. Results of
+``taskset -c 0-3 murphi/run.sh variants`` on commit 0c11c53 (counts vary a little between runs with 4 threads):
 
 ============================ =====================================================================================
 Variant                      Result
 ============================ =====================================================================================
-ROUND_CATCH_UP               error in 292 states: rounds advance forever with work pending
-OWED_LAST                    error in 2,005 states: stuck with work pending
-ENGINE_LINK_UPDATE           error in 71,306 states: invariant active list links match the reference order
-ENGINE_WAITS_FOR_WALK        error in 24,248 states: a read of an undefined list link in rule ``cycle``
-BESIDE_DROPPED_AT_REMOVAL    error in 1,076,656 states: invariant membership of the other class's queue matches
+ROUND_CATCH_UP               error in 257 states: rounds advance forever with work pending
+OWED_LAST                    error in 2,058 states: stuck with work pending
+ENGINE_LINK_UPDATE           error in 69,310 states: invariant active list links match the reference order
+ENGINE_WAITS_FOR_WALK        error in 3,656 states: a read of an undefined list link in rule ``cycle``
+BESIDE_DROPPED_AT_REMOVAL    error in 1,030,010 states: invariant membership of the other class's queue matches
                              its list
-BESIDE_DROPPED_AT_MOVED_HEAD error in 1,205,366 states: a read of an undefined park link in rule ``cycle``
-DRAIN_STOPS_AT_END           error in 964 states: work not served within the step limit
-KEPT_QUEUE                   error in 61,746 states: a queue served twice in one round
-ROUND_STEP                   error in 63,405 states: a backlogged queue skipped a round
-RETURNED_DEFICIT             error in 8,200 states: invariant a listed queue holds one quantum
-HELD_ASIDE                   error in 151,502 states: a queue served twice in one round
-ROUND_END_BACK               error in 223,536 states: a queue served twice in one round
+BESIDE_DROPPED_AT_MOVED_HEAD error in 1,325,486 states: a read of an undefined park link in rule ``cycle``
+DRAIN_STOPS_AT_END           error in 767 states: work not served within the step limit
+KEPT_QUEUE                   error in 10,911 states: a queue served twice in one round
+ROUND_STEP                   error in 65,744 states: a backlogged queue skipped a round
+RETURNED_DEFICIT             error in 44,640 states: invariant a listed queue holds one quantum
+HELD_ASIDE                   error in 188,681 states: a queue served twice in one round
+ROUND_END_BACK               error in 47,103 states: a queue served twice in one round
+OLDER_ASIDE                  error in 189,094 states: a backlogged queue skipped a round
+ROUND_END_TAKEN_BACK         error in 340,344 states: a queue served twice in one round
+KEPT_TAIL_FIRST              error in 90,220 states: the walk left the circle open
 ============================ =====================================================================================
 
 Open design misses
 ~~~~~~~~~~~~~~~~~~
 
-The RTL keeps a removed queue's deficit in PK, holds rejoining queues aside and sets ``round_end`` back. With the
-limits of the returned-words check the model passes, and the earlier trace in which ``round_end`` stayed on the
-queue ahead is found only with ``ROUND_END_BACK`` false. A word that took its queue off the list can still come
-back in three ways that break the DWRR check, and each is a check of its own in ``murphi/run.sh``. Each such
-pause can give one queue an extra visit or cost it one. The traces of these three are those of the runs on commit
-5a15b1c, and the fourth miss below is that of the run on commit cee23c2 in the results above.
+The RTL keeps a removed queue's deficit in PK, holds a rejoining queue aside only with a word older than the kept
+queue's and splices a younger one in after the noted queue, restores ``round_end`` from the oldest returned
+closing word and holds the class round after a closing first word. With these rules ``late_removal_back`` and
+``closing_words_back`` pass. A word that took its queue off the list can still come back in two ways that break
+the DWRR check, each a check of its own in ``murphi/run.sh``. Each such pause can give one queue an extra visit or
+cost it one. The figures are those of the results above.
 
 ``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms
 words of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word,
 which takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a
 list and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words
 that are taken back afterwards each step that round back once more. The list resumes a round behind the class
-round, and the catch-up at its next word skips the queue a round::
+round, and the catch-up at its next word skips the queue a round (``a backlogged queue skipped a round``). None of
+the rules above touches this case. The bank takes the broadcast round at the join because the refund has left no
+candidate, and the REFUND op pops its candidate when it is issued.
 
-    last_words_out: design miss, fail in 0 s, 18541 states, 50732 rules fired, Assertion failed:
-    last_words_out.m:916.11-77: a backlogged queue skipped a round
-
-``late_removal_back`` keeps the limits on emptying words and closing words. Queues 1 and 0 of bank 0 both hold
-three words. After the pause, bank 0 forms queue 1's last word behind queue 0's word of the same round, and that
-word takes queue 1 off the list and closes the round. Both words are refunded. Queue 0 becomes the kept queue, and
-queue 1 is held aside, so the walk threads it in ahead of queue 0 although its word is the younger one. Queue 1's
-word closes the round again before queue 0's word is formed, and queue 0 skips that round (``a backlogged queue
-skipped a round``, 195,780 states). Built as ``late_removal_back`` with ``HELD_ASIDE`` false, the model on commit
-695480f finds no error (715,125 states in 28 s), so in banks of two queues the rule as built loses a visit that
-its first form kept.
-
-``closing_words_back`` keeps the limits on emptying words and late removals. Queue 1's last word closes a round and
-takes queue 1 off the list, which moves ``round_end`` to queue 0, and queue 0's next word closes the following
-round. The younger word of queue 0 is a candidate and is refunded first, so it sets
-``round_end`` to queue 0 and marks the pause's restore as done. The older word of queue 1 is taken back
-afterwards. It steps the round back but leaves ``round_end`` on queue 0, and queue 0 is served twice in one round
-(``a queue served twice in one round``, 322,347 states). The RTL restores ``round_end`` from the first closing
-word that comes back, which is not the oldest when a refund arrives before a taken-back word.
+``late_removal_three`` runs the limits of ``late_removal_back`` in one bank of three queues with three posts of
+three words. At the pause, words of queues 2 and 0 of the current round are in the output stage, and the
+candidates are queue 1's last word, which took queue 1 off the list and closes the round, and queue 2's word of
+the next round. The flush refunds queue 1's word, which rejoins at the active tail and is held aside since no kept
+queue is set yet, and then queue 2's word, which sets the kept queue. Queue 2's taken-back word then sets the kept
+queue again and drops the refund held aside, which is younger. Queue 1 stays where it joined, so the walk enters
+the circle at queue 2 with queue 1 ahead of queue 0, although queue 0's word is the older one. ``round_end`` is
+back on queue 1, whose word closes the round before queue 0's word is formed, and queue 0 skips the round (``a
+backlogged queue skipped a round``). A run of the same check on commit ed8e034 found the other side of this, a dropped
+queue behind a queue with a younger word, which then had a second visit in the round (``a queue served twice in
+one round``, 836,080 states). A dropped refund belongs right after the queue whose word came back just before its
+own in age, as a younger queue that the splice places, and not where it joined. The bank also notes that queue
+only while no queue is held aside, so after a drop a younger queue that rejoins later has no noted queue to
+follow. The RTL then compares with the value that the register kept from an earlier pause, and the model, which
+has one pause, splices nowhere.
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
 ``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
@@ -228,26 +273,6 @@ it. The QS deficit of a removed queue is the one from the start of its last visi
 words, or of a word shorter than the quantum, the queue rejoins with a different deficit than a queue that stayed
 on its list. With one-byte words, a quantum of one byte and one pause both sums are equal, so the models cannot
 show this.
-
-A fourth miss is in the walk beside the drain. ``kept_tail_beside`` runs the pause model in one bank of four queues
-with four posts. Queue 1 takes a post of three words, the class is paused and resumed at once, and the bank forms
-queue 1's first word. Queue 0 takes a post and joins the list behind it. The flush refunds queue 1's word, so queue
-1 becomes the kept queue, and the class drains with the walk beside it, the drain ending at queue 0. Queue 1 is
-drained, queue 2 takes a post and joins the park list, and the walk step beside the drain walks queue 1. No queue
-has been walked ahead of it, so the step notes the active tail, queue 0, as the kept queue's tail. The drain stops
-at queue 0, and queue 3 takes a post and joins the park list behind it. The walk returns queues 2, 0 and 3 and
-enters the circle at queue 1, with the tail set to queue 0, whose link is queue 3. The links close the circle, but
-the tail does not link to the head (``the walk left the circle open``, 1,015,667 states). A rotation would set the
-tail right again, but a removal or a join that comes first writes the link of queue 0 and cuts queue 3 out of the
-circle. The walk op notes no tail at a kept queue that it walks onto an empty list, and with three queues the park
-list never grows past the drain's end, so the one-bank check of three queues passes.
-
-The bank now notes no tail when a step walks the kept queue back first (9cbde35), and the pause model takes that
-rule (``KEPT_TAIL_FIRST``). With it the check of one bank of four queues and four posts had not finished after more
-than nine minutes (4 threads), over the five minutes allowed, so it is left out of ``make model`` and the fix is
-not shown by the model. The variant ``kept_tail_first`` turns the rule back at that size and finds the trace
-above, which shows that the model reaches the case. With three posts the variant finds no error (4,009,084 states
-in 152 s), so the size cannot be cut that way.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -258,9 +283,12 @@ What the models leave out
 - The ring access, more than one class (so ETS and the XOFF mask of other classes), class changes of a queue, the
   backlog limit, and resets.
 - In the pause model: owed round ends (one-byte words never end a visit without a word), a second pause, the
-  idle step of a class while words wait in the output stage, and the one-round lag of a bank that is slow to form.
-  The three open misses are checked only with two queues in bank 0, and the returned-words check with three
-  queues runs a single bank.
+  idle step of a class while words wait in the output stage, and the one-round lag of a bank that is slow to form,
+  except while it fetches a parked word after a closing first word. A list that lags is not an error to the
+  visit check unless it skips a round. The checks of late removals and closing words run with two queues in bank
+  0, late removals also in one bank of three queues, and the returned-words check with three queues runs a single
+  bank. With one pause, the noted queue that a register keeps from an earlier pause and the drain step that parks
+  the kept queue again, and clears its walked mark, are not modelled.
 - In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
   aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
   circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
