@@ -239,3 +239,13 @@ one whose files made the run.
      - 0 (router)
      - 32,033
      - 21_area_recovery_layout.rst
+   * - 22
+     - 850938b
+     - final views of the RTL with the visit end that gives way once to another class's
+     - -22.7 (placed), +19.7 (final)
+     - 0
+     - +16.4 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,072
+     - 22_visit_end_fix_layout.rst
