@@ -29,8 +29,8 @@
      - 22
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF on run 15; not run on runs 16 to 21
-     - 15
+     - met in both modes at SS, TT and FF on run 21 (+25.2 ps setup at SS, +14.6 ps hold at FF); run 22 not run
+     - 21
    * - router violations
      - 0
      - 0
@@ -79,9 +79,10 @@
      - whole sign-off run on run 21
    * - static IR drop
      - 3% per rail or less
-     - see the record of the whole sign-off run on run 15 (estimate: no SRAM power model)
-     - 15
+     - 2.23% on VDD, 1.59% on VSS (estimate: no SRAM power model)
+     - 21
    * - sign-off
      - SIGNOFF PASS
-     - not signed off on the current RTL; run 13 gave SIGNOFF PASS on an earlier RTL
-     - 13, 15
+     - not signed off; the whole run on run 21 has the mutant check open and had not ended its timing audits when
+       recorded; run 13 gave SIGNOFF PASS on an earlier RTL
+     - 13, 21
