@@ -13,10 +13,14 @@ clean clone. The tools' time-outs stayed doubled (``patience = 6``).
 Checks
 ------
 
-The run started at 03:49 and was still in its timing audits of the functional mode (the checks exceptions,
-clocks, constrained and sdc) when this record was written, after 3 h 50 min; the audit of the shift mode ended
-after 3 h 37 min. The verdict and runs/signoff.csv, which ``--record`` writes at the end, are therefore not here.
-The checks that had ended:
+The run took 4 h 13 min, most of it in the timing audits (exceptions, constrained, clocks and sdc, ended after
+3 h 57 min), and ended::
+
+    SIGNOFF OPEN prq (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels,
+    faults, record
+
+The one open check is the mutant check, on its pending row. The run wrote its 32 figures to runs/signoff.csv (the
+command's ``--record``; the file is generated and not edited), in place of those of run 15.
 
 ============ ====== ============ ==================================================================================
 Check        Result Items        Note
@@ -45,11 +49,14 @@ electrical   PASS   13 of 13
 parasitics   PASS   3 of 3
 slack        PASS   36 of 36     paths through the register file are estimates
 corners      PASS   11 of 11
-antenna      N/A                 the kit has no antenna rules
+exceptions   PASS   3 of 3
+constrained  PASS   19 of 19     the resets are timed by ``set_max_delay`` alone
+clocks       PASS   16 of 16
+sdc          PASS   21 of 21
+routing      PASS   5 of 5
+goals        PASS   4 of 4       the die-area goal among them
+others (6)   N/A                 frozen, rebuilt, antenna, levels, faults and record
 ============ ====== ============ ==================================================================================
-
-Not ended when written: exceptions, clocks, constrained, sdc, routing, goals, record. With the mutant check open
-the run cannot give SIGNOFF PASS; the other checks that ended all passed.
 
 Worst paths
 -----------

@@ -83,6 +83,6 @@
      - 21
    * - sign-off
      - SIGNOFF PASS
-     - not signed off; the whole run on run 21 has the mutant check open and had not ended its timing audits when
-       recorded; run 13 gave SIGNOFF PASS on an earlier RTL
+     - not signed off; the whole run on run 21 gave SIGNOFF OPEN, 27 passed, mutants open; run 13 gave SIGNOFF
+       PASS on an earlier RTL
      - 13, 21
