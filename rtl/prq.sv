@@ -85,8 +85,8 @@ module prq
   logic [NUM_BANKS-1:0][7:0] config_read_quantum;
   logic [NUM_BANKS-1:0][2:0] config_read_class;
   logic [NUM_BANKS-1:0][7:0] parked_count;
-  logic [NUM_BANKS-1:0]      resume_busy;
-  logic [NUM_BANKS-1:0]      round_hold;
+  logic [NUM_BANKS-1:0][7:0] resume_busy;
+  logic [NUM_BANKS-1:0][7:0] round_hold;
   logic [NUM_BANKS-1:0]      init_busy;
   logic [NUM_BANKS-1:0]      saturated_event;
 

@@ -19,8 +19,8 @@ module prq_arb
 
   input  logic [7:0]                            xoff,
   input  logic [7:0]                            xoff_ahead,
-  input  logic [NUM_BANKS-1:0]                  resume_busy,
-  input  logic [NUM_BANKS-1:0]                  round_hold,
+  input  logic [NUM_BANKS-1:0][7:0]             resume_busy,
+  input  logic [NUM_BANKS-1:0][7:0]             round_hold,
   input  logic [7:0][7:0]                       ets_weight,
 
   output logic                                  pick_valid,
@@ -149,24 +149,39 @@ module prq_arb
   logic                      pick_room;
   logic [7:0]                hold_round;
   logic [7:0]                thaw;
-  logic                      resume_seen;
-  logic [3:0]                xon_recent;
-  logic                      xon_fall;
+  logic [7:0]                resume_any;
+  logic [7:0]                resume_seen;
+  logic [7:0][3:0]           xon_recent;
+  logic [7:0]                xon_fall;
 
   // a paused class keeps its round until every bank has walked its park
   // list, since the banks' lists keep their rounds through the pause; the
-  // banks report the walk a few cycles after xoff falls, which xon_recent covers
-  assign xon_fall = |(xoff_seen & ~xoff);
+  // banks report the walk a few cycles after xoff falls, which xon_recent covers.
+  // each class waits on its own walks only, or a class whose walk ended would
+  // keep its round, and the grant port idle, while another class walks
+  assign xon_fall = xoff_seen & ~xoff;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      resume_any[c] = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        resume_any[c] = resume_any[c] | resume_busy[b][c] | round_hold[b][c];
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      resume_seen <= 1'b0;
+      resume_seen <= '0;
       xon_recent <= '0;
       thaw <= '0;
     end else begin
-      resume_seen <= (|resume_busy) | (|round_hold);
-      xon_recent <= {xon_recent[2:0], xon_fall};
-      thaw <= xoff | flush_pending | takeback | (thaw & {8{resume_seen | xon_fall | (|xon_recent)}});
+      resume_seen <= resume_any;
+      for (int c = 0; c < 8; c++) begin
+        xon_recent[c] <= {xon_recent[c][2:0], xon_fall[c]};
+        thaw[c] <= xoff[c] | flush_pending[c] | takeback[c] |
+                   (thaw[c] & (resume_seen[c] | xon_fall[c] | (|xon_recent[c])));
+      end
     end
   end
 

@@ -28,8 +28,8 @@ module prq_bank
 
   // status
   output logic [7:0]      parked_count,
-  output logic            resume_busy,
-  output logic            round_hold,
+  output logic [7:0]      resume_busy,
+  output logic [7:0]      round_hold,
   output logic            init_busy,
   output logic            saturated_event,
 
@@ -2392,16 +2392,16 @@ module prq_bank
       enqueue_credit <= 1'b0;
       config_done <= 1'b0;
       parked_count <= '0;
-      resume_busy <= 1'b0;
-      round_hold <= 1'b0;
+      resume_busy <= '0;
+      round_hold <= '0;
       init_busy <= 1'b1;
       saturated_event <= 1'b0;
     end else begin
       enqueue_credit <= enqueue_pop | pickup;
       config_done <= config_done_next;
       parked_count <= parked_count + 8'(parked_up) - 8'(parked_down) - 8'(beside_commit);
-      resume_busy <= |xon_busy;
-      round_hold <= |settling;
+      resume_busy <= xon_busy;
+      round_hold <= settling;
       init_busy <= init_active;
       saturated_event <= saturated;
     end

@@ -29,7 +29,7 @@ module prq_cfg
   input  logic [NUM_BANKS-1:0][2:0] config_read_class,
 
   input  logic [NUM_BANKS-1:0][7:0] parked_count,
-  input  logic [NUM_BANKS-1:0]      resume_busy,
+  input  logic [NUM_BANKS-1:0][7:0] resume_busy,
   input  logic [NUM_BANKS-1:0]      init_busy,
   input  logic [NUM_BANKS-1:0]      saturated_event,
   input  logic                      bad_queue_event,
