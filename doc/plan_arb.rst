@@ -106,16 +106,23 @@ three or four ahead back into the banks' window. Without it, a class whose only 
 would never form a word.
 
 A class does not advance while it is paused, waiting to flush or taking back, nor after its resume until no bank
-reports ``resume_busy``. The banks' lists keep their rounds through the park and the walk, so a round that moved
-meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold is the OR of
-``xoff``, the two flush states and a register (``thaw``) that those states set and that is kept while
-``resume_busy`` is seen or ``xoff`` fell in the last four cycles, because the banks report the walk a few cycles
-after ``xoff`` falls. All of these are flops, and the hold enters the advance term beside the mid flags. A class
-can still advance at the edge at which ``xoff`` rises, decided before the frame is seen. That advance needs a real
-round end, and the round step below covers it. A bank also raises ``round_hold`` while a list that came back to RUN has not formed its first word
-(and its round is inside the window, its FIFO is empty and its class is XON). The hold keeps ``thaw`` set until that
-word's credit can reach the store. Without it the class advanced while a list whose parked word was still being
-fetched had no credit in, and the list lost a round at its catch-up (the testbench record of run 03).
+reports the class's bit of ``resume_busy``. The banks' lists keep their rounds through the park and the walk, so a
+round that moved meanwhile would let a bank that walks longer fall behind and lose a round at its catch-up. The hold
+is the OR of ``xoff``, the two flush states and a register (``thaw``) that those states set and that is kept while
+some bank reports the class in ``resume_busy`` or ``round_hold``, or while the class's ``xoff`` fell in the last
+four cycles, because the banks report the walk a few cycles after ``xoff`` falls. The banks' bits are ORed per class
+into a register before they reach ``thaw``. All of these are flops, and the hold enters the advance term beside the
+mid flags. A class can still advance at the edge at which ``xoff`` rises, decided before the frame is seen. That
+advance needs a real round end, and the round step below covers it. A bank raises the class's bit of ``round_hold``
+while a list that came back to RUN has not formed its first word (and its round is inside the window, its FIFO is
+empty and its class is XON). The hold keeps ``thaw`` set until that word's credit can reach the store. Without it
+the class advanced while a list whose parked word was still being fetched had no credit in, and the list lost a
+round at its catch-up (the testbench record of run 03).
+
+Both holds are kept by class, because the rounds of a class depend on its own lists only. When they were one bit a
+bank for all classes, a class whose walks had ended kept its round while another class walked in some bank, and once
+its words of the current round were granted the grant port stood idle until that walk ended (design_review case
+round_hold_banks).
 
 A word taken back reopens the round it belongs to, so the class round steps back with it. The pick register, the
 return register, the output FIFO and ``back_*`` carry the round of the credit that each word was picked on, and a

@@ -33,9 +33,10 @@ Port                       Dir   Width Use
 ``config_read_quantum``    out   8
 ``config_read_class``      out   3
 ``parked_count``           out   8     queues with membership PARKED
-``resume_busy``            out   1     some XON class is not in RUN
-``round_hold``             out   1     a list back in RUN has its first word still to form, or after words were
-                                         taken back its second when the first closed the round
+``resume_busy``            out   8     a bit per class, set while the class is XON and not in RUN
+``round_hold``             out   8     a bit per class, set while its list is back in RUN with its first word still
+                                         to form, or after words were taken back its second when the first closed
+                                         the round
 ``init_busy``              out   1     QS clear after reset
 ``saturated_event``        out   1     a backlog was clipped at 2^29 - 1
 ``credit_valid``           out   1     a word was formed at the last edge
@@ -425,7 +426,7 @@ With every queue parked, a pause and resume that met the walk this way took the 
 XON in PARK is acted on in DRAIN. A class that is XON in DRAIN, with no back end owed, walks its parked queues back
 beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rules read the level of ``xoff`` as
 registered by the bank, not an event.
-``resume_busy`` is high while a class is XON and not in RUN.
+Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON and not in RUN.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park
@@ -566,13 +567,14 @@ keeps its round, ``round_end`` and owed flag through the drain, the park and the
 of the oldest word that came back, and the arbiter holds the class's round meanwhile, so the list returns to the
 place in the class's round that it left.
 
-The bank raises ``round_hold`` from the list's return to RUN until it has formed its first word, while its FIFO is
-empty. After a pause in which a word of a queue that stayed on the list was taken back, a first word that closes the
-round keeps the hold, with words in the FIFO or not, until the next word is formed. The next word can then be the
-parked word of another queue, which waits for its LOAD and FETCH, and without the longer hold the class advanced
-while the list had no credit of the new round in. The list fell a round behind and its queues lost a visit against
-the other banks (design_review case late_removal_back). The longer hold is not used after other pauses, because it
-also holds the list's own next round, and in bank_rates it left bank 0 alone two cycles without a grant.
+The bank raises the class's bit of ``round_hold`` from the list's return to RUN until it has formed its first word,
+while its FIFO is empty. After a pause in which a word of a queue that stayed on the list was taken back, a first
+word that closes the round keeps the hold, with words in the FIFO or not, until the next word is formed. The next
+word can then be the parked word of another queue, which waits for its LOAD and FETCH, and without the longer hold
+the class advanced while the list had no credit of the new round in. The list fell a round behind and its queues
+lost a visit against the other banks (design_review case late_removal_back). The longer hold is not used after other
+pauses, because it also holds the list's own next round, and in bank_rates it left bank 0 alone two cycles without a
+grant.
 
 A word carries ``last`` when a round end is owed, or when its queue is ``round_end`` and the word ends its visit.
 The round number advances with each ``last`` word. A round end is owed when ``round_end``'s visit ends without such
