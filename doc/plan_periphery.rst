@@ -117,10 +117,10 @@ the deepest logic of the unit and a ring access has time to spare. EXECUTE reads
 ``request`` falls.
 
 Reads of ``STATUS``, ``XOFF`` and ``UNMASK_TIME`` sample the core state once, in EXECUTE. ``STATUS`` reports the
-parked count summed over the banks (registered once a cycle), the OR of ``resume_busy``, and init busy as the OR of
-``init_busy`` and the core reset. Writes to ``XOFF`` and ``UNMASK_TIME``, which are read-only, change nothing and
-get a response without error. Write responses carry zero data. Unlisted addresses, and ``QUEUE_CONFIG`` addresses
-at or above ``NUM_QUEUES``, answer with the error bit and change nothing.
+parked count summed over the banks (registered once a cycle), the OR of ``resume_busy`` over the banks and classes,
+and init busy as the OR of ``init_busy`` and the core reset. Writes to ``XOFF`` and ``UNMASK_TIME``, which are
+read-only, change nothing and get a response without error. Write responses carry zero data. Unlisted addresses, and
+``QUEUE_CONFIG`` addresses at or above ``NUM_QUEUES``, answer with the error bit and change nothing.
 
 Queue configuration access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
