@@ -442,6 +442,9 @@ module prq_bank
   // beside the main op while the drain goes on, one step behind it
   logic [7:0]       chase;
   logic [6:0]       drain_end [8];
+  logic [7:0]       walked;
+  logic [7:0]       unwalk;
+  logic             unwalk_start;
   logic [7:0]       beside_want;
   logic             beside_any;
   logic [2:0]       beside_choice;
@@ -451,6 +454,7 @@ module prq_bank
   logic [2:0]       beside_class;
   logic [6:0]       beside_index;
   logic             beside_fits;
+  logic             beside_stop;
   logic             beside_commit;
   logic             beside_held;
   logic             beside_meet;
@@ -672,7 +676,7 @@ module prq_bank
     for (int c = 0; c < CLASSES; c++) begin
       chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
       beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
-                       ~engine_valid[c];
+                       ~engine_valid[c] & ~unwalk[c];
     end
   end
 
@@ -924,6 +928,9 @@ module prq_bank
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
                            ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
+  // a drain that an xoff sent past the drain's end takes the queues walked back beside it next
+  assign unwalk_start = drain_step_valid & walked[s2_class] & ~chase[s2_class] &
+                        (s2_index == drain_end[s2_class]) & (s2_index != active_tail[s2_class]);
   assign aside_meet = walk_step_valid & aside_valid[s2_class] & (s2_index == aside_queue[s2_class]) &
                       active_valid[s2_class];
   // a later word of a queue held aside can set the reopened queue, and only a
@@ -1208,13 +1215,17 @@ module prq_bank
   // the step commits beside a second-stage op that pushes one write at most and
   // touches another class, checked on the second stage's flops. it is dropped
   // beside an END that removes its head, which writes membership, and when the
-  // step before it moved the park head. queues held aside need the walk op's
-  // link choice, so a class with one walks only by walk ops
+  // step before it moved the park head
   assign beside_fits = ~s2_valid | (s2_kind == OP_CONFIG_READ) |
                        (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
                         (s2_class != beside_class));
+  // with a queue held aside, the steps at the reopened queue and at the first queue held aside need the walk
+  // op's link choice. the steps beside the drain stop ahead of either, and walk ops take the rest after the drain
+  assign beside_stop = aside_valid[beside_class] &
+                       ((beside_index == aside_queue[beside_class]) |
+                        (reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class])));
   assign beside_commit = beside_valid & beside_fits & chase[beside_class] & active_valid[beside_class] &
-                         ~engine_valid[beside_class] & ~aside_valid[beside_class] &
+                         ~engine_valid[beside_class] & ~beside_stop &
                          (beside_index == park_head[beside_class]) &
                          (beside_index != park_tail[beside_class]) &
                          ~(s2_class_op & (s2_class == beside_class)) &
@@ -1800,16 +1811,23 @@ module prq_bank
             member_write_state = MEMBER_PARKED;
             parked_up = 1'b1;
             s2_write = 1'b1;
-            if (park_valid[c]) begin
+            // a queue walked back beside the drain still links to the queue
+            // parked after it, so it goes back ahead of the park head with
+            // no write to the park list
+            if (park_valid[c] && !unwalk[c]) begin
               pk_request = 1'b1;
               pk_request_address = s2_current.last_parked;
               pk_request_link = 1'b1;
               pk_request_data[PK_LINK_LSB +: PK_LINK_WIDTH] = s2_index;
-            end else begin
+              s2_record.last_parked = s2_index;
+            end else if (!park_valid[c]) begin
               s2_record.first_parked = s2_index;
               park_valid_next[c] = 1'b1;
+              s2_record.last_parked = s2_index;
             end
-            s2_record.last_parked = s2_index;
+            if (unwalk_start) begin
+              s2_record.first_parked = qs_link;
+            end
             if (s2_index == tail) begin
               active_valid_next[c] = 1'b0;
               mode_next[c] = MODE_PARKED;
@@ -2184,11 +2202,35 @@ module prq_bank
     end
   end
 
-  // the drain stops at the tail it had when the walk beside it began
+  // the drain stops at the tail it had when the walk beside it began. an xoff
+  // stops the walk, and the drain then runs on through the walked queues and
+  // puts them back ahead of the park head, so the park order is as before the
+  // walk and the queues held aside stay the last ones the next walk meets
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (!chase[k]) begin
+      if (!chase[k] && !walked[k]) begin
         drain_end[k] <= active_tail[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      walked <= '0;
+      unwalk <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if (mode[k] != MODE_DRAIN) begin
+          walked[k] <= 1'b0;
+          unwalk[k] <= 1'b0;
+        end else begin
+          if (beside_commit && beside_class == 3'(k)) begin
+            walked[k] <= 1'b1;
+          end
+          if (unwalk_start && s2_class == 3'(k)) begin
+            unwalk[k] <= 1'b1;
+          end
+        end
       end
     end
   end
