@@ -101,7 +101,8 @@ QS write buffer            5x73    four entries and the entry written at the las
 PK write                   2x38    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x35    index, class, size and undo bits
-walk beside the drain      8x7+11  the tail at which each class's drain stops, and the walk step in its second stage
+walk beside the drain      8x9+11  the tail at which each class's drain stops, whether the walk has returned queues
+                                   and whether the drain parks them again, and the walk step in its second stage
                                    (valid, class, index)
 ========================== ======= ===================================================================================
 
@@ -252,16 +253,36 @@ These terms all come from flops, so the PK read address select does not wait for
 never depends on the op that the first stage chooses beside it. It commits at its second stage only if the op
 beside it there is a visit end, LOAD or RELEASE of another class, a register read or none, so that op writes no
 membership, pushes at most one write and changes no record of the step's class. It is dropped if the class has
-left that state or holds a queue held aside, if the park head has moved (the step of the cycle before took it),
-or if the visit end beside it removes its head (a removal writes membership). The room count takes the step's push
-as one more when the op beside it fits, which is known from the second stage's flops. A step that meets the
-reopened queue notes the active tail, as a WALK op does.
+left that state, if the park head has moved (the step of the cycle before took it), or if the visit end beside it
+removes its head (a removal writes membership). The room count takes the step's push as one more when the op
+beside it fits, which is known from the second stage's flops. A step that meets the reopened queue notes the
+active tail, as a WALK op does.
+
+In a class with a queue held aside, the steps at the reopened queue and at the first queue held aside write the
+links that thread the queues held aside in (Take-back and refunds), and only a WALK op makes that choice. A step
+beside the drain whose queue is either of them is dropped, and so is every later one, since the park head stays
+there. The drain then runs to its end and WALK ops walk the rest. Both queues are among the last that the drain
+moves, because behind the reopened queue stand only the queues whose words were formed after its own word, so
+nearly the whole list is still walked beside the drain. Before this rule such a class walked only by WALK ops, and
+in the testbench's design_review case held_aside_walk a drain and walk of 125 queues beside one-segment visits of
+another class took 508 cycles (commit 914fd5d, ``tb/run.sh design_review``).
 
 The first stage's pops, read enables and class pointer follow the row that it takes rather than the kind and
 class of the op it chooses, so these paths do not go through the op's multiplexers.
 
 An XOFF in the middle stops the walk, and the drain then runs to the active tail, through the queues already walked
-back, so the class is parked whole again. A flush met in DRAIN keeps the walk off until its back end has come.
+back, so the class is parked whole again. The bank notes that the walk has returned queues, and keeps the drain's
+end while the class is in DRAIN. When the drain reaches that end with the walk stopped, the queues behind it are the
+walked ones, in park order. Each of them still holds its park link, the last one to the park head, so the drain
+parks them without a PK write and makes the first of them the park head. The park list is then in the order the
+drain first made, and the queues held aside are again the last ones that the next walk meets. Once the drain has
+passed its end this way, no walk step beside it runs until the class has left DRAIN. An XON that comes back before
+the drain reaches its end resumes the walk, and the drain still stops at the end it kept. When the drain instead
+parked the walked queues at the park tail, the queues held aside were no longer the last ones walked, the next walk
+threaded them in ahead of queues that it should have reached before them, and design_review's park_every_bank
+broke the list order after its second pause in the middle of a walk.
+
+A flush met in DRAIN keeps the walk off until its back end has come.
 
 Priorities
 ~~~~~~~~~~
@@ -349,6 +370,7 @@ parked word to an IDLE queue                  1       2        1       1 word
 parked word to a queue on a list              1                        1 word
 parked-word fetch                                              1
 drain step                                    1                        1 link
+drain step of a walked queue after an XOFF    1
 walk step                                             1 link   1
 walk step beside the drain                            1 link   1
 last walk step                                        2 link   1
@@ -631,10 +653,11 @@ while the intake drained (the testbench record of run 03, idle grant cycles whil
 The unmask bound follows from the walk's share. A resume met by a drain walks beside it and ends a few cycles after
 the drain, so the drain's share sets the time. In the testbench's post_storm case the resume comes in the middle of
 the drain of 126 queues with a visit end every other cycle, and the unmask time is 252 cycles (487 with the walk
-after the drain). For a resume after the park has finished, the figures below still apply. A bank walks at most
-128 queues. Beside visit ends of other
-classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
-the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
+after the drain). A class with a queue held aside walks the queues from the reopened queue on by WALK ops after the
+drain, and held_aside_walk unmasks in 279 cycles (commit f1a937e, ``tb/run.sh design_review``). For a resume
+after the park has finished, the figures below still apply. A bank walks at most 128 queues. Beside visit ends of
+other classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to
+reach the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
 slows to one step in four cycles, about 500 cycles for 126 queues. The port cannot carry a visit end every second
 cycle, a post every fourth and a walk step every second together, so the specification states the bound with the
 posts to a resuming bank limited. Drain steps have the same share, and a drain of the whole list takes as long as
@@ -681,6 +704,10 @@ The deficit kept for a removed queue adds no term to either read address. The re
 second stage through the PK write register, and BACK and REFUND add two terms to the PK read enable, which is
 decoded from the op beside the QS read enable. The PK word enters the second stage only as the deficit of a join,
 one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
+
+The step's commit also compares its index with the reopened queue and the first queue held aside of its class, all
+flops, so the commit still comes from flops. The park head's register takes the read link as one more input, for
+the drain step that reaches the kept drain end, at the end of a path that already carries the read data.
 
 The walk's threading changes only the data of its link writes and the head and tail that its last step records,
 each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with
