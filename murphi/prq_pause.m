@@ -21,6 +21,7 @@ const
   KEPT_TAIL_FIRST: true;
   OLDER_ASIDE: true;
   ASIDE_SPLICE: true;
+  BESIDE_STOPS_ASIDE: true;
   CLOSING_HOLD: true;
   ROUND_END_TAKEN_BACK: true;
   LAST_WORDS_STAY: true;
@@ -643,13 +644,19 @@ begin
   settle(b);
 end;
 
--- a step beside the drain leaves the last parked queue to the walk, and waits
--- while a queue is held aside. it notes the active tail at the kept queue
--- whether that tail is a walked queue or the drain's end
+-- a step beside the drain leaves the last parked queue to the walk. with a
+-- queue held aside it stops ahead of the kept queue and the first queue held
+-- aside, whose steps need the walk's link choice. it notes the active tail at
+-- the kept queue whether that tail is a walked queue or the drain's end
 function can_walk_beside(b: bank_t): boolean;
+var q: queue_t;
 begin
-  return chasing(b) & bank[b].parked.count >= 2 & bank[b].active.count > 0 &
-         !bank[b].aside_valid;
+  if !(chasing(b) & bank[b].parked.count >= 2 & bank[b].active.count > 0) then
+    return false;
+  end;
+  q := bank[b].parked.entry[0];
+  return !(BESIDE_STOPS_ASIDE & bank[b].aside_valid &
+           (q = bank[b].aside | KEPT_QUEUE & bank[b].kept_valid & q = bank[b].kept));
 end;
 
 procedure walk_beside(b: bank_t);

@@ -454,7 +454,8 @@ module prq_bank
   logic [2:0]       beside_class;
   logic [6:0]       beside_index;
   logic             beside_fits;
-  logic             beside_stop;
+  logic [7:0]       beside_stopped;
+  logic             drain_stop;
   logic             beside_commit;
   logic             beside_held;
   logic             beside_meet;
@@ -607,7 +608,9 @@ module prq_bank
 
   assign pk_write_enable = pk_pending;
   assign pk_write_address = pk_pending_address;
-  assign pk_write_data = {35'd0, pk_pending_data};
+  // a link write carries its stop bit in bit 0 of the data, which its mask
+  // leaves unwritten, so the write registers gain no bit
+  assign pk_write_data = {34'd0, pk_pending_link & pk_pending_data[0], pk_pending_data};
   assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_SIZE_MASK;
 
   logic [6:0] pk_forward_index;
@@ -619,6 +622,7 @@ module prq_bank
     if (pk_written && pk_written_address == pk_forward_index) begin
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
+        pk_data[PK_STOP_BIT] = pk_written_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_written_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
       end
@@ -626,6 +630,7 @@ module prq_bank
     if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
+        pk_data[PK_STOP_BIT] = pk_pending_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_pending_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
       end
@@ -676,7 +681,7 @@ module prq_bank
     for (int c = 0; c < CLASSES; c++) begin
       chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
       beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
-                       ~engine_valid[c] & ~unwalk[c];
+                       ~engine_valid[c] & ~beside_stopped[c];
     end
   end
 
@@ -928,6 +933,11 @@ module prq_bank
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
                            ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
+  // with a queue held aside, the steps at the reopened queue and at the first queue held aside need the walk
+  // op's link choice. the drain marks the link to either in pk, and the steps beside it stop where they read it
+  assign drain_stop = aside_valid[s2_class] &
+                      ((s2_index == aside_queue[s2_class]) |
+                       (reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class])));
   // a drain that an xoff sent past the drain's end takes the queues walked back beside it next
   assign unwalk_start = drain_step_valid & walked[s2_class] & ~chase[s2_class] &
                         (s2_index == drain_end[s2_class]) & (s2_index != active_tail[s2_class]);
@@ -1219,13 +1229,8 @@ module prq_bank
   assign beside_fits = ~s2_valid | (s2_kind == OP_CONFIG_READ) |
                        (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
                         (s2_class != beside_class));
-  // with a queue held aside, the steps at the reopened queue and at the first queue held aside need the walk
-  // op's link choice. the steps beside the drain stop ahead of either, and walk ops take the rest after the drain
-  assign beside_stop = aside_valid[beside_class] &
-                       ((beside_index == aside_queue[beside_class]) |
-                        (reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class])));
   assign beside_commit = beside_valid & beside_fits & chase[beside_class] & active_valid[beside_class] &
-                         ~engine_valid[beside_class] & ~beside_stop &
+                         ~engine_valid[beside_class] &
                          (beside_index == park_head[beside_class]) &
                          (beside_index != park_tail[beside_class]) &
                          ~(s2_class_op & (s2_class == beside_class)) &
@@ -1819,6 +1824,7 @@ module prq_bank
               pk_request_address = s2_current.last_parked;
               pk_request_link = 1'b1;
               pk_request_data[PK_LINK_LSB +: PK_LINK_WIDTH] = s2_index;
+              pk_request_data[0] = drain_stop;
               s2_record.last_parked = s2_index;
             end else if (!park_valid[c]) begin
               s2_record.first_parked = s2_index;
@@ -2214,21 +2220,31 @@ module prq_bank
     end
   end
 
+  // the steps beside the drain stop for the rest of the drain after a step
+  // that read a marked link, or when the drain parks a marked queue first, and
+  // while the drain takes the walked queues back
   always_ff @(posedge clock) begin
     if (reset) begin
       walked <= '0;
       unwalk <= '0;
+      beside_stopped <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if (mode[k] != MODE_DRAIN) begin
           walked[k] <= 1'b0;
           unwalk[k] <= 1'b0;
+          beside_stopped[k] <= 1'b0;
         end else begin
           if (beside_commit && beside_class == 3'(k)) begin
             walked[k] <= 1'b1;
           end
           if (unwalk_start && s2_class == 3'(k)) begin
             unwalk[k] <= 1'b1;
+          end
+          if ((beside_commit && beside_class == 3'(k) && pk_data[PK_STOP_BIT]) ||
+              (drain_step_valid && s2_class == 3'(k) && drain_stop && !park_valid[k]) ||
+              (unwalk_start && s2_class == 3'(k))) begin
+            beside_stopped[k] <= 1'b1;
           end
         end
       end
