@@ -84,6 +84,8 @@ PK field    Bits      Written
 size        21:0      the size field of the first word taken back for the queue, as it came back, or for an
                       IDLE queue the deficit left by its removal (bits 15:0)
 link        28:22     the next queue of the park list
+stop        29        the next queue is the reopened queue or the first queue held aside of a class, written
+                      with the link by a drain step and carried in bit 0 of the link write's data
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -101,9 +103,9 @@ QS write buffer            5x73    four entries and the entry written at the las
 PK write                   2x38    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x35    index, class, size and undo bits
-walk beside the drain      8x9+11  the tail at which each class's drain stops, whether the walk has returned queues
-                                   and whether the drain parks them again, and the walk step in its second stage
-                                   (valid, class, index)
+walk beside the drain      8x10+11 the tail at which each class's drain stops, whether the walk has returned queues,
+                                   whether the drain parks them again and whether the steps have stopped, and the
+                                   walk step in its second stage (valid, class, index)
 ========================== ======= ===================================================================================
 
 The engine fields, list pointers and round of a class sit behind three clock gates of their own, one for deficit,
@@ -259,9 +261,12 @@ beside it fits, which is known from the second stage's flops. A step that meets 
 active tail, as a WALK op does.
 
 In a class with a queue held aside, the steps at the reopened queue and at the first queue held aside write the
-links that thread the queues held aside in (Take-back and refunds), and only a WALK op makes that choice. A step
-beside the drain whose queue is either of them is dropped, and so is every later one, since the park head stays
-there. The drain then runs to its end and WALK ops walk the rest. Both queues are among the last that the drain
+links that thread the queues held aside in (Take-back and refunds), and only a WALK op makes that choice. The drain
+step that parks either queue behind another sets the stop bit of that queue's park link, and a drain step that
+parks either one into an empty park list stops the steps at once. A step beside the drain that reads a set stop
+bit with its park link still commits, and no further step of the class is issued until the class leaves DRAIN, so
+the steps end just ahead of the first of the two queues. The drain then runs to its end and WALK ops walk the
+rest. Both queues are among the last that the drain
 moves, because behind the reopened queue stand only the queues whose words were formed after its own word, so
 nearly the whole list is still walked beside the drain. Before this rule such a class walked only by WALK ops, and
 in the testbench's design_review case held_aside_walk a drain and walk of 125 queues beside one-segment visits of
@@ -654,7 +659,7 @@ The unmask bound follows from the walk's share. A resume met by a drain walks be
 the drain, so the drain's share sets the time. In the testbench's post_storm case the resume comes in the middle of
 the drain of 126 queues with a visit end every other cycle, and the unmask time is 252 cycles (487 with the walk
 after the drain). A class with a queue held aside walks the queues from the reopened queue on by WALK ops after the
-drain, and held_aside_walk unmasks in 279 cycles (commit f1a937e, ``tb/run.sh design_review``). For a resume
+drain, and held_aside_walk unmasks in 279 cycles (commit 3bb13fb, ``tb/run.sh design_review``). For a resume
 after the park has finished, the figures below still apply. A bank walks at most 128 queues. Beside visit ends of
 other classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to
 reach the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
@@ -705,9 +710,14 @@ second stage through the PK write register, and BACK and REFUND add two terms to
 decoded from the op beside the QS read enable. The PK word enters the second stage only as the deficit of a join,
 one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
 
-The step's commit also compares its index with the reopened queue and the first queue held aside of its class, all
-flops, so the commit still comes from flops. The park head's register takes the read link as one more input, for
-the drain step that reaches the kept drain end, at the end of a path that already carries the read data.
+The stop adds no term to the step's commit. The drain step's stop bit comes from the compares of the second-stage
+index with the reopened queue and the first queue held aside that a WALK op uses, and goes out in the PK write
+register. The stop bit that a step reads ends in a flop, and the issue of a step gains one flop term. The park
+head's register takes the read link as one more input, for the drain step that reaches the kept drain end, at the
+end of a path that already carries the read data. A first form compared the step's index with the two queues at
+its commit, which drives the membership and list clock-gate enables, and the sign-off size count of the
+synthesized netlist was 150,495 logic cells (commit f1a937e) against 148,903 with the stop bit (commit 3bb13fb) and
+147,809 before either (commit 914fd5d), each synthesized with 4 threads.
 
 The walk's threading changes only the data of its link writes and the head and tail that its last step records,
 each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with

@@ -33,7 +33,8 @@ posted byte is granted). In all of them, a message or event that a state does no
        of the walks and after a closing first word, the kept queue that the walk makes the head, the deficit that
        a removal leaves in PK for a returned word, the queues held aside and threaded in by the walk's links or
        spliced in after the noted queue, ``round_end`` set back by the oldest returned closing word, and the walk
-       beside the drain with its note of the kept queue's tail
+       beside the drain with its note of the kept queue's tail and its stop ahead of the kept queue and the first
+       queue held aside
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -130,15 +131,27 @@ to its first form, and the run must then find its counterexample.
        ahead of it. In one bank of four queues a post joined the park list after the drain's end, and the walk
        left its tail unlinked to its head. A step that walks the kept queue back first now notes no tail.
 
-Two rules of the pause model have no variant. With ``ASIDE_SPLICE`` false, a queue that rejoins with a word younger
-than the kept queue's stays at the active tail. The splice matters only with a late removal among three queues of a
-bank, and at that size the check already fails as built (``late_removal_three`` below), so the variant cannot show
-the rule. With ``CLOSING_HOLD`` false, the bank may fall one round behind while it fetches the parked word after a
-closing first word. The visit check compares a queue's round tags, and a list one round behind keeps its tags in
-order and catches up without skipping one, so the model finds no error in the settings of ``late_removal_back``
-(864,080 states in 44 s on commit 0c11c53, built as ``murphi/run.sh`` builds ``late_removal_back`` with
-``CLOSING_HOLD`` false, 4 threads). The lag shows only against the other banks, which the testbench's class round
-check compares.
+Three rules of the pause model have no variant. With ``ASIDE_SPLICE`` false, a queue that rejoins with a word
+younger than the kept queue's stays at the active tail. The splice matters only with a late removal among three
+queues of a bank, and at that size the check already fails as built (``late_removal_three`` below), so the variant
+cannot show the rule. With ``CLOSING_HOLD`` false, the bank may fall one round behind while it fetches the parked
+word after a closing first word. The visit check compares a queue's round tags, and a list one round behind keeps
+its tags in order and catches up without skipping one, so the model finds no error in the settings of
+``late_removal_back`` (864,080 states in 44 s on commit 0c11c53, built as ``murphi/run.sh`` builds
+``late_removal_back`` with ``CLOSING_HOLD`` false, 4 threads). The lag shows only against the other banks, which the
+testbench's class round check compares. With ``BESIDE_STOPS_ASIDE`` false, the walk steps beside the drain also take
+the kept queue and the first queue held aside, with the link of an ordinary step. Only ``returned_words_three``
+reaches a step beside the drain with a queue held aside (1,706,304 states as built by ``murphi/run.sh`` on commit
+3bb13fb, against 1,703,472 on commit 0c11c53, when such a class walked only by WALK ops), and with the rule off it
+finds no error either (1,706,616 states, built as ``murphi/run.sh`` builds ``returned_words_three`` with
+``BESIDE_STOPS_ASIDE`` false, commit 3bb13fb, 3 threads). The other pause checks keep their state counts. The
+testbench, the order checks of held_aside_walk and aside_every_bank cover it.
+
+No model holds the return of the walked queues to the park head after an XOFF in the middle of a walk beside the
+drain. The pause model has one XOFF, and the message and bank pipeline models still park the walked queues at the
+park tail. Both orders give the same circle when no queue is held aside, which is all those two models have, so
+their checks stay valid, but neither shows the rule. Showing it would take the pause model with two XOFFs in one
+bank of three queues.
 
 The owed-last variant found no error for a while because the message model's posts had been cut to 3 bytes a
 queue. A visit ends without a word only when a post raises the segment above the deficit between two words of it,
