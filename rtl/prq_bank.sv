@@ -1583,7 +1583,7 @@ module prq_bank
     end
 
     if (refund) begin
-      resident_deficit = deficit_add(qs_deficit, amount[15:0]);
+      resident_deficit = deficit_add(resident_deficit, amount[15:0]);
     end
     if (undo_quantum) begin
       resident_deficit = deficit_less(resident_deficit, resident_quantum);
