@@ -32,7 +32,7 @@ Port                       Dir   Width Use
 ``config_done``            out   1     one pulse; read data valid with it
 ``config_read_quantum``    out   8
 ``config_read_class``      out   3
-``parked_count``           out   8     queues with membership PARKED
+``parked_count``           out   8     queues on the park lists
 ``resume_busy``            out   1     some XON class is not in RUN
 ``round_hold``             out   1     a list back in RUN has its first word still to form, or after words were
                                          taken back its second when the first closed the round
@@ -96,7 +96,7 @@ lists                      8x67    active head and tail, park head and tail, rou
                                    of it, first queue held aside, whether its word was taken back, and the queue
                                    walked ahead of it, the queue that the queues held aside follow, whether they
                                    follow it and whether the walk has spliced them in
-membership                 128x3   IDLE, ACTIVE or PARKED, and WORD_HELD, one clock gate a queue
+membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
@@ -166,12 +166,12 @@ enters the formation loop at the engine multiplexer, so the loop gains no adder.
 Membership
 ~~~~~~~~~~
 
-Each queue has a membership in flops: IDLE (on no list, no backlog), ACTIVE (on its class's active list) or PARKED
-(on its class's park list), and a separate WORD_HELD bit (a parked word waits in PK). Membership has one read port
-and one write port, both used by the second stage of the port scheduler, so every list operation reads and
-changes it in the cycle that it changes the lists. The walk step beside the drain (below) also writes through the
-write port, in cycles in which the second stage writes nothing, and reads the WORD_HELD bit of its queue through a
-second read port of that bit only. A write is held in a register and lands at the next edge, because
+Each queue has a membership in flops: IDLE (on no list, no backlog) or LISTED (on its class's active or park list),
+and a separate WORD_HELD bit (a parked word waits in PK). Which of the two lists holds a queue is never read from
+membership, since the class mode and the list records give it, so drain steps and walk steps leave membership
+alone. Membership has one read port and one write port, both used by the second stage of the port scheduler, so
+a join, a removal, a parked word and a fetch read and change it in the cycle that they change the lists. A write
+is held in a register and lands at the next edge, because
 its value can depend on QS read data and would otherwise drive 128 flops late in the cycle; a read of the same queue
 in the meantime takes the held value.
 
@@ -203,7 +203,7 @@ CONFIG   register request of the bank   QS for a read             read data out,
 
 A join rewrites the whole dynamic state of an IDLE queue: deficit equal to its quantum and backlog equal to the
 bytes brought in. The class is taken from the queue's QS configuration. A post joins the active list's tail when the
-class is in RUN and the park list's tail otherwise (membership PARKED). A refund or a parked word joins the active
+class is in RUN and the park list's tail otherwise. A refund or a parked word joins the active
 list's tail in every mode, and a class that is not in RUN parks it with its drain.
 
 A post can also reach its queue without an op. When the second stage loads a head (an END or a LOAD that passes
@@ -226,9 +226,9 @@ Walk beside the drain
 
 A resume that meets the drain of its class does not wait for the drain to end. The bank walks the parked queues
 back to the active list while the drain goes on, one step behind it, with a second op slot beside the main op. A
-step of this slot reads PK at the park head, writes the queue's membership ACTIVE and pushes the tail's link (the
-walked queue) as the write buffer's second push. It reads no QS word, so it can go beside a visit end of another
-class, which holds the QS read port.
+step of this slot reads PK at the park head and pushes the tail's link (the walked queue) as the write buffer's
+second push. It reads no QS word and writes no membership, so it can go beside the drain step of its own class, a
+post or a visit end of another class, each of which holds the QS read port.
 
 While a walk runs beside the drain, the active list is the part not yet drained, followed by the queues walked
 back. The drain stops at the tail that the active list had when the walk began, held per class in a register, and
@@ -246,16 +246,27 @@ A walk step beside the drain is issued, with its PK read, when:
 * no op that reads PK can be chosen by the first stage: no taken-back word waits, no engine holds a parked word to
   fetch, no class is in WALK with parked queues or in PARK with candidates, and no WALK op is in the second stage;
   and
-* the write buffer holds at most two writes and no aged post waits.
+* the write buffer holds at most two writes.
 
-These terms all come from flops, so the PK read address select does not wait for the first stage, and the step
-never depends on the op that the first stage chooses beside it. It commits at its second stage only if the op
-beside it there is a visit end, LOAD or RELEASE of another class, a register read or none, so that op writes no
-membership, pushes at most one write and changes no record of the step's class. It is dropped if the class has
-left that state or holds a queue held aside, if the park head has moved (the step of the cycle before took it),
-or if the visit end beside it removes its head (a removal writes membership). The room count takes the step's push
-as one more when the op beside it fits, which is known from the second stage's flops. A step that meets the
-reopened queue notes the active tail, as a WALK op does.
+A step that commits is followed in the next cycle by a step at the park link that it read, under the same terms
+but the first two, so the walk can take a queue every cycle. These terms come from flops and from the second
+stage's commit check, so the PK read address select does not wait for the first stage, and the step never depends
+on the op that the first stage chooses beside it. It commits at its second stage only if the op beside it there
+pushes at most one write, uses no second push and leaves the step's active tail and park head alone: a post that
+joins no list, a drain step short of the active tail, a visit end, LOAD or RELEASE of another class, a register
+read or none. It is dropped if the class has left that state or holds a queue held aside, if the park head has
+moved, or if the step's queue is the park tail. A drain step and a step of the same class write the two list ends
+in one cycle, the drain the active head and park tail, the step the active tail and park head. The room count
+takes the step's push as one more when the op beside it fits. A step that meets the reopened queue notes the
+active tail, as a WALK op does.
+
+Before these rules a step committed only beside a visit end, LOAD or RELEASE of another class, a register read or
+none, at most one step in two cycles, and no step was issued while an aged post waited. In design_review case
+resume_under_posts, where the queue manager posts to bank 0 at the port's full rate while the bank resumes 126
+queues as their drain starts, the first stage then alternated an aged post with two drain steps, no step
+committed, and the walk followed the drain at the same rate. The unmask time was 377 cycles (366 with the posts to
+a parked queue), and the QS write port was idle in 186 of the drain's 187 cycles. With the steps beside the drain
+and the posts the walk ends with the drain, at 194 cycles.
 
 The first stage's pops, read enables and class pointer follow the row that it takes rather than the kind and
 class of the op it chooses, so these paths do not go through the op's multiplexers.
@@ -628,17 +639,18 @@ every third cycle and formed two words in three cycles. A class whose other bank
 in five cycles from such a bank, because that bank gives one word a round, so one grant cycle in six was idle
 while the intake drained (the testbench record of run 03, idle grant cycles while one bank fills).
 
-The unmask bound follows from the walk's share. A resume met by a drain walks beside it and ends a few cycles after
-the drain, so the drain's share sets the time. In the testbench's post_storm case the resume comes in the middle of
-the drain of 126 queues with a visit end every other cycle, and the unmask time is 252 cycles (487 with the walk
-after the drain). For a resume after the park has finished, the figures below still apply. A bank walks at most
-128 queues. Beside visit ends of other
-classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few cycles for the XON to reach
-the bank and for the mode change. Posts at the bank's limit take half of the remaining cycles, and the walk then
-slows to one step in four cycles, about 500 cycles for 126 queues. The port cannot carry a visit end every second
-cycle, a post every fourth and a walk step every second together, so the specification states the bound with the
-posts to a resuming bank limited. Drain steps have the same share, and a drain of the whole list takes as long as
-its walk. Visit ends, posts and walk steps push one QS write each (two for a post to an idle queue), so at one visit
+The unmask bound follows from the share of the drain and the walk. A resume met by a drain walks beside it and
+ends a few cycles after the drain, so the drain's share sets the time. With posts at the bank's limit and no visit
+ends the drain takes two cycles in three, about 190 cycles for 126 queues. In the testbench's post_storm case the
+resume comes in the middle of the drain of 126 queues with a visit end every other cycle, and the unmask time is
+248 cycles. For a resume after the park has finished, WALK ops return the queues. A bank walks at most 128 queues.
+Beside visit ends of other classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few
+cycles for the XON to reach the bank and for the mode change. Posts at the bank's limit as well leave the service
+ops one cycle in four, since row 1 takes every other cycle and aged posts and service ops take turns in the rest.
+A WALK op of a parked class, or a drain step of a resume that meets the drain, then comes every fourth cycle, about
+500 cycles for 126 queues, which is over the unmask bound. The walk step beside the drain keeps up with the drain
+in that case but cannot make the drain faster, because drain steps, visit ends and posts each need the QS read
+port. Visit ends, posts and walk steps push one QS write each (two for a post to an idle queue), so at one visit
 end and one walk step in two cycles the write port is full, and the write-buffer rule then slows the walk as well
 as the visit ends.
 In simulation of one bank and one class, 0.98 words a cycle were formed with one-segment visits and 0.99 with
@@ -655,14 +667,16 @@ Its term is the OR of the service wants with a flop, and no read data input move
 so the walk loop keeps its depth, and the select path gains about three gate levels that settle before the read
 data.
 
-The walk beside the drain adds no input to the QS read address. Its PK read address is a 2:1 multiplexer after
-the first stage's index, selected from flops, so the PK read address gains one multiplexer level at its end. The
+The walk beside the drain adds no input to the QS read address. Its PK read address is the park head or, after a
+step that commits, that step's park link, and a 2:1 multiplexer puts it after the first stage's index. The link
+thus reaches the PK read address through two multiplexer levels, fewer than the WALK op's path through the first
+stage, and the selects come from flops and the commit check, which settle ahead of the read data. The
 room count precomputes the room for each push count of the second-stage op from the buffer count and the step's
 push, all flops, and the late push count only selects among them. A first form that added the step's push to the
 late count, and chose the step from the first stage's wants, missed the synthesis estimate by 332 ps, and a form
 that checked the op beside the step at the first stage missed it by 297 ps (the testbench record of run 03,
 drain and walk beside visit ends, and the record of run 19). The PK forwarding compares take their index through
-a 2:1 multiplexer selected by a flop. The membership write, the second push of the write buffer and the list ends
+a 2:1 multiplexer selected by a flop. The second push of the write buffer and the list ends
 of a class each gain a 2:1 multiplexer selected by the step's commit, which comes from flops, at the end of their
 paths into registers.
 

@@ -77,10 +77,9 @@ module prq_bank
   localparam logic [2:0] GROUP_STATE = 3'b010;
   localparam logic [2:0] GROUP_LINK = 3'b100;
 
-  typedef enum logic [1:0] {
-    MEMBER_IDLE = 2'd0,
-    MEMBER_ACTIVE = 2'd1,
-    MEMBER_PARKED = 2'd2
+  typedef enum logic {
+    MEMBER_IDLE = 1'b0,
+    MEMBER_LISTED = 1'b1
   } member_t;
 
   typedef enum logic [2:0] {
@@ -452,12 +451,12 @@ module prq_bank
   logic [6:0]       beside_index;
   logic             beside_fits;
   logic             beside_commit;
-  logic             beside_held;
+  logic [6:0]       beside_next;
   logic             beside_meet;
   logic             pk_wanted;
 
   // membership
-  logic [1:0] member_state;
+  logic member_state;
 
   // second pipeline stage of the port scheduler
   logic        s2_valid;
@@ -1165,12 +1164,12 @@ module prq_bank
                           take_back | take_drain | (take_config & ~config_seen_write) |
                           (take_row & want_reads_qs[row_choice]);
   assign qs_read_address = s1_index;
-  // walk step beside the main op: pk read at the park head, a membership
-  // write and the tail's link on the buffer's second push, with no qs read.
-  // its pk read is chosen from flops alone, ahead of the first stage: it waits
-  // while any op that reads pk could be chosen, and for room that no op of
-  // this or the next cycle can take, so neither the walk loop nor the room
-  // count sees the first stage's choice
+  // walk step beside the main op: pk read at the park head and the tail's
+  // link on the buffer's second push, with no qs read. its pk read is chosen
+  // ahead of the first stage: it waits while any op that reads pk could be
+  // chosen, and for room that no op of this or the next cycle can take, so
+  // neither the walk loop nor the room count sees the first stage's choice.
+  // a step that commits is followed at once from the park link it read
   always_comb begin
     pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0);
     beside_any = 1'b0;
@@ -1185,12 +1184,13 @@ module prq_bank
     end
   end
 
-  assign beside_address = beside_any & ~pk_wanted & ~init_active &
-                          (buffer_count <= 3'(WRITE_DEPTH - 2)) & ~(enqueue_aged & (enqueue_count != '0));
+  assign beside_address = (beside_any | beside_commit) & ~pk_wanted & ~init_active &
+                          (buffer_count <= 3'(WRITE_DEPTH - 2));
   assign beside_issue = beside_address;
+  assign beside_next = beside_commit ? pk_link : park_head[beside_choice];
 
   assign pk_read_enable = take_back | take_walk | (take_row & want_reads_pk[row_choice]) | beside_address;
-  assign pk_read_address = beside_address ? park_head[beside_choice] : s1_index;
+  assign pk_read_address = beside_address ? beside_next : s1_index;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1201,25 +1201,26 @@ module prq_bank
   end
 
   always_ff @(posedge clock) begin
-    beside_class <= beside_choice;
-    beside_index <= park_head[beside_choice];
+    beside_class <= beside_commit ? beside_class : beside_choice;
+    beside_index <= beside_next;
   end
 
   // the step commits beside a second-stage op that pushes one write at most and
-  // touches another class, checked on the second stage's flops. it is dropped
-  // beside an END that removes its head, which writes membership, and when the
-  // step before it moved the park head. queues held aside need the walk op's
-  // link choice, so a class with one walks only by walk ops
+  // leaves the step's list ends alone: a post that joins no list, a drain step
+  // short of the active tail, a visit end, load or release of another class, a
+  // register read or none. it is dropped when the park head has moved under it.
+  // queues held aside need the walk op's link choice, so a class with one walks
+  // only by walk ops
   assign beside_fits = ~s2_valid | (s2_kind == OP_CONFIG_READ) |
+                       ((s2_kind == OP_ENQUEUE) & (hold_any | (s2_member != MEMBER_IDLE))) |
+                       ((s2_kind == OP_DRAIN) & (s2_index != active_tail[beside_class])) |
                        (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
                         (s2_class != beside_class));
   assign beside_commit = beside_valid & beside_fits & chase[beside_class] & active_valid[beside_class] &
                          ~engine_valid[beside_class] & ~aside_valid[beside_class] &
                          (beside_index == park_head[beside_class]) &
                          (beside_index != park_tail[beside_class]) &
-                         ~(s2_class_op & (s2_class == beside_class)) &
-                         ~(s2_valid & (s2_kind == OP_END) & engine_valid[s2_class] & engine_ending[s2_class] &
-                           (engine_backlog[s2_class] == '0));
+                         ~(s2_class_op & (s2_kind != OP_DRAIN) & (s2_class == beside_class));
   // a step that walks the reopened queue back first leaves the active tail at the drain's end, so it notes
   // nothing: the walked run then starts at the reopened queue, as a walk into an empty list does
   assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]) &
@@ -1358,7 +1359,7 @@ module prq_bank
   logic [7:0]       flush_remembered_next;
 
   logic             member_write;
-  logic             member_clash;
+  logic             beside_clash;
   logic [6:0]       member_write_index;
   member_t          member_write_state;
   logic             member_write_held;
@@ -1640,8 +1641,8 @@ module prq_bank
       push_first = 1'b1;
       push_first_address = s2_index;
       s2_write = 1'b1;
+      member_write_state = MEMBER_LISTED;
       if (join_park) begin
-        member_write_state = MEMBER_PARKED;
         parked_up = 1'b1;
         push_first_groups = GROUP_STATE;
         push_first_data = state_word(join_deficit, join_backlog, '0);
@@ -1663,7 +1664,6 @@ module prq_bank
         end
         s2_record.last_parked = s2_index;
       end else begin
-        member_write_state = MEMBER_ACTIVE;
         push_first_groups = GROUP_STATE | GROUP_LINK;
         if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
@@ -1754,7 +1754,6 @@ module prq_bank
           if (engine_valid[c] && engine_held[c] && s2_index == head && serving[c]) begin
             member_write = 1'b1;
             member_write_index = head;
-            member_write_state = MEMBER_ACTIVE;
             member_write_held = 1'b0;
             engine_held_next[c] = 1'b0;
             word_end = ~engine_covers[c];
@@ -1796,8 +1795,6 @@ module prq_bank
         end
         OP_DRAIN: begin
           if (drain_step_valid) begin
-            member_write = 1'b1;
-            member_write_state = MEMBER_PARKED;
             parked_up = 1'b1;
             s2_write = 1'b1;
             if (park_valid[c]) begin
@@ -1825,8 +1822,6 @@ module prq_bank
         end
         OP_WALK: begin
           if (walk_step_valid) begin
-            member_write = 1'b1;
-            member_write_state = MEMBER_ACTIVE;
             parked_down = 1'b1;
             s2_write = 1'b1;
             // queues that rejoined with a returned word go ahead of the
@@ -1963,13 +1958,9 @@ module prq_bank
       end
     end
 
-    // walk step beside the main op, which writes no membership then
-    member_clash = beside_commit & (member_write | push_second);
+    // walk step beside the main op, which pushes no second write then
+    beside_clash = beside_commit & push_second;
     if (beside_commit) begin
-      member_write = 1'b1;
-      member_write_index = beside_index;
-      member_write_state = MEMBER_ACTIVE;
-      member_write_held = beside_held;
       push_second = 1'b1;
       push_second_address = active_tail[beside_class];
       push_second_link = beside_index;
@@ -2271,18 +2262,16 @@ module prq_bank
 
   // membership, one write a cycle
   prq_bank_membership membership (
-    .clock       (clock),
-    .reset       (reset),
-    .scan_en     (scan_en),
-    .write       (member_write),
-    .write_index (member_write_index),
-    .write_state (member_write_state),
-    .write_held  (member_write_held),
-    .read_index  (s2_index),
-    .read_state  (member_state),
-    .read_held   (s2_held),
-    .walk_index  (beside_index),
-    .walk_held   (beside_held)
+    .clock        (clock),
+    .reset        (reset),
+    .scan_en      (scan_en),
+    .write        (member_write),
+    .write_index  (member_write_index),
+    .write_listed (member_write_state),
+    .write_held   (member_write_held),
+    .read_index   (s2_index),
+    .read_listed  (member_state),
+    .read_held    (s2_held)
   );
 
   // picks
@@ -2424,8 +2413,10 @@ module prq_bank
       for (int c = 0; c < CLASSES; c++) begin
         assert (!(end_hit[c] && ends_owed[c] == '0 && !flush_hit[c])) else $error("back end not expected");
       end
-      assert (!(beside_commit && (s2_write && s2_target == beside_class))) else $error("two writes of one class record");
-      assert (!member_clash) else $error("walk step beside a write it cannot share");
+      assert (!(beside_commit && s2_write && s2_target == beside_class &&
+                ((s2_record.tail != s2_current.tail) || (s2_record.first_parked != s2_current.first_parked))))
+        else $error("two writes of one list end");
+      assert (!beside_clash) else $error("walk step beside a write it cannot share");
       assert (enqueue_pop == (s1_valid && s1_kind == OP_ENQUEUE)) else $error("post pop off its row");
       assert (back_pop == (s1_valid && s1_kind == OP_BACK)) else $error("take-back pop off its row");
       assert (take_row == (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]))

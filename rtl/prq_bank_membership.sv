@@ -5,21 +5,18 @@ module prq_bank_membership (
 
   input  logic       write,
   input  logic [6:0] write_index,
-  input  logic [1:0] write_state,
+  input  logic       write_listed,
   input  logic       write_held,
 
   input  logic [6:0] read_index,
-  output logic [1:0] read_state,
-  output logic       read_held,
-
-  input  logic [6:0] walk_index,
-  output logic       walk_held
+  output logic       read_listed,
+  output logic       read_held
 );
 
   // writes land one edge later, so the late write data does not drive 128 flops directly
   logic       pending;
   logic [6:0] pending_index;
-  logic [2:0] pending_value;
+  logic [1:0] pending_value;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -31,19 +28,19 @@ module prq_bank_membership (
 
   always_ff @(posedge clock) begin
     pending_index <= write_index;
-    pending_value <= {write_held, write_state};
+    pending_value <= {write_held, write_listed};
   end
 
-  logic [2:0] value;
-  logic [2:0] entry [128];
+  logic [1:0] value;
+  logic [1:0] entry [128];
 
   // reset opens every gate and writes zero, IDLE without a held word
-  assign value = reset ? 3'b000 : pending_value;
+  assign value = reset ? 2'b00 : pending_value;
 
   for (genvar i = 0; i < 128; i++) begin : queues
     logic       load;
     logic       queue_clock;
-    logic [2:0] data;
+    logic [1:0] data;
 
     assign load = reset | (pending & (pending_index == 7'(i)));
 
@@ -62,9 +59,6 @@ module prq_bank_membership (
   end
 
   // a read sees the pending write
-  assign {read_held, read_state} = (pending && pending_index == read_index) ? pending_value : entry[read_index];
-
-  // the held bit of the queue that a walk step beside the main op returns
-  assign walk_held = (pending && pending_index == walk_index) ? pending_value[2] : entry[walk_index][2];
+  assign {read_held, read_listed} = (pending && pending_index == read_index) ? pending_value : entry[read_index];
 
 endmodule
