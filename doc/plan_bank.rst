@@ -248,16 +248,19 @@ A walk step beside the drain is issued, with its PK read, when:
   and
 * the write buffer holds at most two writes.
 
-A step that commits is followed in the next cycle by a step at the park link that it read, under the same terms
-but the first two, so the walk can take a queue every cycle. These terms come from flops and from the second
-stage's commit check, so the PK read address select does not wait for the first stage, and the step never depends
-on the op that the first stage chooses beside it. It commits at its second stage only if the op beside it there
+A step that passes its commit check on flops (below, without the join and tail checks) is followed in the next
+cycle by a step at the park link that it read, under the same terms but the first two, so the walk can take a
+queue every cycle. A follow-up of a step that was dropped after all finds the park head unmoved and is dropped
+too. These terms come from flops and compares of flops, so the PK read address select does not wait for the first
+stage or the membership read, and the step never depends on the op that the first stage chooses beside it. It commits at its second stage only if the op beside it there
 pushes at most one write, uses no second push and leaves the step's active tail and park head alone: a post that
 joins no list, a drain step short of the active tail, a visit end, LOAD or RELEASE of another class, a register
 read or none. It is dropped if the class has left that state or holds a queue held aside, if the park head has
 moved, or if the step's queue is the park tail. A drain step and a step of the same class write the two list ends
 in one cycle, the drain the active head and park tail, the step the active tail and park head. The room count
-takes the step's push as one more when the op beside it fits. A step that meets the reopened queue notes the
+takes the step's push as one more when the op beside it is of a kind that fits, a post or a drain step included,
+since whether the post joins a list and whether the drain step reaches the tail is known only after the
+membership read and the tail compare. A step that meets the reopened queue notes the
 active tail, as a WALK op does.
 
 Before these rules a step committed only beside a visit end, LOAD or RELEASE of another class, a register read or
@@ -670,7 +673,8 @@ data.
 The walk beside the drain adds no input to the QS read address. Its PK read address is the park head or, after a
 step that commits, that step's park link, and a 2:1 multiplexer puts it after the first stage's index. The link
 thus reaches the PK read address through two multiplexer levels, fewer than the WALK op's path through the first
-stage, and the selects come from flops and the commit check, which settle ahead of the read data. The
+stage, and the selects come from flops and compares of flops, which settle ahead of the read data. The join and
+tail checks, which follow the membership read, gate only the commit. The
 room count precomputes the room for each push count of the second-stage op from the buffer count and the step's
 push, all flops, and the late push count only selects among them. A first form that added the step's push to the
 late count, and chose the step from the first stage's wants, missed the synthesis estimate by 332 ps, and a form

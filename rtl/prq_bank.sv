@@ -449,7 +449,9 @@ module prq_bank
   logic             beside_valid;
   logic [2:0]       beside_class;
   logic [6:0]       beside_index;
+  logic             beside_room;
   logic             beside_fits;
+  logic             beside_follow;
   logic             beside_commit;
   logic [6:0]       beside_next;
   logic             beside_meet;
@@ -783,7 +785,7 @@ module prq_bank
   // the room for each push count of the second stage comes from flops, and
   // the late push count only selects it
   always_comb begin
-    buffer_base = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + 4'(beside_valid & beside_fits);
+    buffer_base = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + 4'(beside_valid & beside_room);
     for (int p = 0; p < 3; p++) begin
       buffer_after = buffer_base + 4'(p);
       buffer_before_push = buffer_after - ((buffer_after != '0) ? 4'd1 : 4'd0);
@@ -1184,10 +1186,10 @@ module prq_bank
     end
   end
 
-  assign beside_address = (beside_any | beside_commit) & ~pk_wanted & ~init_active &
+  assign beside_address = (beside_any | beside_follow) & ~pk_wanted & ~init_active &
                           (buffer_count <= 3'(WRITE_DEPTH - 2));
   assign beside_issue = beside_address;
-  assign beside_next = beside_commit ? pk_link : park_head[beside_choice];
+  assign beside_next = beside_follow ? pk_link : park_head[beside_choice];
 
   assign pk_read_enable = take_back | take_walk | (take_row & want_reads_pk[row_choice]) | beside_address;
   assign pk_read_address = beside_address ? beside_next : s1_index;
@@ -1201,7 +1203,7 @@ module prq_bank
   end
 
   always_ff @(posedge clock) begin
-    beside_class <= beside_commit ? beside_class : beside_choice;
+    beside_class <= beside_follow ? beside_class : beside_choice;
     beside_index <= beside_next;
   end
 
@@ -1210,17 +1212,20 @@ module prq_bank
   // short of the active tail, a visit end, load or release of another class, a
   // register read or none. it is dropped when the park head has moved under it.
   // queues held aside need the walk op's link choice, so a class with one walks
-  // only by walk ops
-  assign beside_fits = ~s2_valid | (s2_kind == OP_CONFIG_READ) |
-                       ((s2_kind == OP_ENQUEUE) & (hold_any | (s2_member != MEMBER_IDLE))) |
-                       ((s2_kind == OP_DRAIN) & (s2_index != active_tail[beside_class])) |
+  // only by walk ops. the room count and the next step take the op's kind from
+  // flops and leave the join and tail checks to the commit, so neither waits
+  // for the membership read
+  assign beside_room = ~s2_valid | (s2_kind == OP_CONFIG_READ) | (s2_kind == OP_ENQUEUE) | (s2_kind == OP_DRAIN) |
                        (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
                         (s2_class != beside_class));
-  assign beside_commit = beside_valid & beside_fits & chase[beside_class] & active_valid[beside_class] &
+  assign beside_follow = beside_valid & beside_room & chase[beside_class] & active_valid[beside_class] &
                          ~engine_valid[beside_class] & ~aside_valid[beside_class] &
                          (beside_index == park_head[beside_class]) &
                          (beside_index != park_tail[beside_class]) &
                          ~(s2_class_op & (s2_kind != OP_DRAIN) & (s2_class == beside_class));
+  assign beside_fits = ~(s2_valid & (s2_kind == OP_ENQUEUE) & ~hold_any & (s2_member == MEMBER_IDLE)) &
+                       ~(s2_valid & (s2_kind == OP_DRAIN) & (s2_index == active_tail[beside_class]));
+  assign beside_commit = beside_follow & beside_fits;
   // a step that walks the reopened queue back first leaves the active tail at the drain's end, so it notes
   // nothing: the walked run then starts at the reopened queue, as a walk into an empty list does
   assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]) &
