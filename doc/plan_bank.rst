@@ -248,28 +248,29 @@ A walk step beside the drain is issued, with its PK read, when:
   and
 * the write buffer holds at most two writes.
 
-A step that passes its commit check on flops (below, without the join and tail checks) is followed in the next
-cycle by a step at the park link that it read, under the same terms but the first two, so the walk can take a
-queue every cycle. A follow-up of a step that was dropped after all finds the park head unmoved and is dropped
-too. These terms come from flops and compares of flops, so the PK read address select does not wait for the first
-stage or the membership read, and the step never depends on the op that the first stage chooses beside it. It commits at its second stage only if the op beside it there
-pushes at most one write, uses no second push and leaves the step's active tail and park head alone: a post that
-joins no list, a drain step short of the active tail, a visit end, LOAD or RELEASE of another class, a register
-read or none. It is dropped if the class has left that state or holds a queue held aside, if the park head has
-moved, or if the step's queue is the park tail. A drain step and a step of the same class write the two list ends
-in one cycle, the drain the active head and park tail, the step the active tail and park head. The room count
-takes the step's push as one more when the op beside it is of a kind that fits, a post or a drain step included,
-since whether the post joins a list and whether the drain step reaches the tail is known only after the
-membership read and the tail compare. A step that meets the reopened queue notes the
-active tail, as a WALK op does.
+A step that passes its commit check on flops (below, without the join and tail checks) is followed in the next cycle
+by a step at the park link that it read, under the same terms but the first two, so the walk can take a queue every
+cycle. A follow-up of a step that was dropped after all finds the park head unmoved and is dropped too. These terms
+come from flops and compares of flops, so the PK read address select does not wait for the first stage or the
+membership read, and the step never depends on the op that the first stage chooses beside it. It commits at its
+second stage only if the op beside it there pushes at most one write, uses no second push and leaves the step's
+active tail and park head alone: a post that joins no list, a drain step short of the active tail, a visit end, LOAD
+or RELEASE of another class, a register read or none. It is dropped if the class has left that state or holds a
+queue held aside, if the park head has moved, or if the step's queue is the park tail. A drain step and a step of
+the same class write the two list ends in one cycle, the drain the active head and park tail, the step the active
+tail and park head. The room count takes the step's push as one more when the op beside it is of a kind that fits, a
+post or a drain step included, since whether the post joins a list and whether the drain step reaches the tail is
+known only after the membership read and the tail compare. A step that meets the reopened queue notes the active
+tail, as a WALK op does.
 
 Before these rules a step committed only beside a visit end, LOAD or RELEASE of another class, a register read or
 none, at most one step in two cycles, and no step was issued while an aged post waited. In design_review case
 resume_under_posts, where the queue manager posts to bank 0 at the port's full rate while the bank resumes 126
 queues as their drain starts, the first stage then alternated an aged post with two drain steps, no step
 committed, and the walk followed the drain at the same rate. The unmask time was 377 cycles (366 with the posts to
-a parked queue), and the QS write port was idle in 186 of the drain's 187 cycles. With the steps beside the drain
-and the posts the walk ends with the drain, at 194 cycles.
+a parked queue) on the RTL of 914fd5d, and the QS write port was idle in 186 of the drain's 187 cycles. With the
+steps beside the drain and the posts, 121 of the 126 queues are walked beside the drain, and the unmask time is 194
+cycles (185), with the write port busy in 179 of the drain's 182 cycles when the posts go to a parked queue.
 
 The first stage's pops, read enables and class pointer follow the row that it takes rather than the kind and
 class of the op it chooses, so these paths do not go through the op's multiplexers.
