@@ -282,8 +282,8 @@ Order Request                                      Reason
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
 7     the END that follows a loaded head, unless   one-segment visits at one word a cycle when nothing else
-      the last such END passed over an END of row  waits, and no class keeps the row while another class's
-      8                                            visit end waits
+      an END of row 8 waits                        waits, and no class keeps the row while another class's
+                                                   visit end waits
 8     any other END
 9     any post                                     posts that have not waited two cycles give way to visit
                                                    ends, so a stream of posts does not halve the word rate
@@ -302,8 +302,11 @@ of two segments after a load takes two cycles instead of three.
 Without the exception of row 7, a class whose visits end at every word loads a head and ends its visit in every
 cycle, so its END of row 7 is always there and an END of another class in the same bank is never taken: that
 class forms no second word and gets no grant, whatever its ETS weight. With the exception, the two classes'
-visit ends alternate, and the passed-over END goes through row 8 or, in its turn, row 1. A loaded head whose END
-of row 7 gives way ends its visit through row 8 like any other.
+visit ends alternate one by one, and the END of the other class goes through row 8 or, in its turn, row 1. A
+loaded head whose END of row 7 gives way ends its visit through row 8 like any other. A first form let the END of
+row 7 pass over an END of another class once in a row. The bank then formed the words of two such classes in
+pairs, and when one of the classes was paused, its two words in flight could not be granted, so a bank alone left
+two grant cycles in a row without a grant (design_review case take_back_rate).
 
 Such an idle END pushes no write, and the room count takes it as zero. It also does not count as the last op
 for row 1, so the END predicted with the next word can go ahead of an aged post. Row 1 still never wins in two

@@ -945,7 +945,6 @@ module prq_bank
   logic       end_urgent;
   logic       last_was_end;
   logic       last_was_urgent;
-  logic       end_passed_over;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -961,9 +960,10 @@ module prq_bank
   assign service_any = ((back_count != '0) & room_two) | drain_continues | walk_continues | class_service_any;
   assign service_turn = service_any & ~last_other_service;
 
-  // a continued END passes over the END of another class at most once in a row, or a class whose visits end
-  // at every word keeps the END row and starves the other classes of the bank
-  assign end_continues = load_valid & load_form & room_one & ~(end_passed_over & class_end_any);
+  // a continued END gives way to the END of another class, or a class whose visits end at every word keeps the
+  // END row and starves the other classes of the bank. passing over it once in a row formed the words of two
+  // such classes in pairs, and a pause of one of them left a lone bank two cycles without a grant
+  assign end_continues = load_valid & load_form & room_one & ~class_end_any;
   assign end_wanted = end_continues | class_end_any;
   // an END that found its visit still going ended nothing and does not count
   // as the last visit end, but row 1 still never wins two cycles in a row
@@ -1232,7 +1232,6 @@ module prq_bank
       class_pointer <= '0;
       last_was_end <= 1'b0;
       last_was_urgent <= 1'b0;
-      end_passed_over <= 1'b0;
       last_other_service <= 1'b0;
       enqueue_wait <= '0;
       config_wait <= '0;
@@ -1248,7 +1247,6 @@ module prq_bank
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
       last_was_urgent <= s1_valid & end_urgent;
-      end_passed_over <= (take_end_load_urgent | take_end_load) & class_end_any;
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
