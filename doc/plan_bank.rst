@@ -282,7 +282,7 @@ Order Request                                      Reason
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
 7     the END that follows a loaded head, unless   one-segment visits at one word a cycle when nothing else
-      an END of row 8 waits                        waits, and no class keeps the row while another class's
+      an END of row 8 waits that loads a head      waits, and no class keeps the row while another class's
                                                    visit end waits
 8     any other END
 9     any post                                     posts that have not waited two cycles give way to visit
@@ -300,11 +300,14 @@ so it does not hold back its class. The END of that visit is then issued with th
 of two segments after a load takes two cycles instead of three.
 
 Without the exception of row 7, a class whose visits end at every word loads a head and ends its visit in every
-cycle, so its END of row 7 is always there and an END of another class in the same bank is never taken: that
-class forms no second word and gets no grant, whatever its ETS weight. With the exception, the two classes'
-visit ends alternate one by one, and the END of the other class goes through row 8 or, in its turn, row 1. A
-loaded head whose END of row 7 gives way ends its visit through row 8 like any other. A first form let the END of
-row 7 pass over an END of another class once in a row. The bank then formed the words of two such classes in
+cycle, so its END of row 7 is always there and an END of another class in the same bank is never taken: that class
+forms no second word and gets no grant, whatever its ETS weight. With the exception, the two classes' visit ends
+alternate one by one, and the END of the other class goes through row 8 or, in its turn, row 1. A loaded head whose
+END of row 7 gives way ends its visit through row 8 like any other. The END of row 7 does not give way to the END
+of a queue that is alone on its list with no backlog left, since that END only removes the queue and loads no head,
+and the cycle would form no word. Such an END can wait while row 7 is taken, and its class has nothing to form
+meanwhile. A post to the queue or a join to its list makes it an END that row 7 gives way to. A first form let the
+END of row 7 pass over an END of another class once in a row. The bank then formed the words of two such classes in
 pairs, and when one of the classes was paused, its two words in flight could not be granted, so a bank alone left
 two grant cycles in a row without a grant (design_review case take_back_rate).
 

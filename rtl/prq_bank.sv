@@ -945,6 +945,7 @@ module prq_bank
   logic       end_urgent;
   logic       last_was_end;
   logic       last_was_urgent;
+  logic       class_load_any;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -962,8 +963,9 @@ module prq_bank
 
   // a continued END gives way to the END of another class, or a class whose visits end at every word keeps the
   // END row and starves the other classes of the bank. passing over it once in a row formed the words of two
-  // such classes in pairs, and a pause of one of them left a lone bank two cycles without a grant
-  assign end_continues = load_valid & load_form & room_one & ~class_end_any;
+  // such classes in pairs, and a pause of one of them left a lone bank two cycles without a grant. an END that
+  // removes the last queue of its list loads no head and forms nothing, so the continued END keeps the cycle
+  assign end_continues = load_valid & load_form & room_one & ~class_load_any;
   assign end_wanted = end_continues | class_end_any;
   // an END that found its visit still going ended nothing and does not count
   // as the last visit end, but row 1 still never wins two cycles in a row
@@ -986,6 +988,7 @@ module prq_bank
     class_choice = class_pointer;
     class_end_any = 1'b0;
     class_end_choice = class_pointer;
+    class_load_any = 1'b0;
     class_service_any = 1'b0;
     class_service_choice = class_pointer;
     for (int k = CLASSES - 1; k >= 0; k--) begin
@@ -1000,6 +1003,9 @@ module prq_bank
       if (want_kind[class_pointer + 3'(k)] == OP_END) begin
         class_end_any = 1'b1;
         class_end_choice = class_pointer + 3'(k);
+      end
+      if (want_kind[k] == OP_END && !(engine_alone[k] && engine_backlog[k] == '0)) begin
+        class_load_any = 1'b1;
       end
     end
   end
