@@ -964,7 +964,7 @@ module prq_bank
   logic       end_urgent;
   logic       last_was_end;
   logic       last_was_urgent;
-  logic       end_passed_over;
+  logic       class_load_any;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -980,9 +980,11 @@ module prq_bank
   assign service_any = ((back_count != '0) & room_two) | drain_continues | walk_continues | class_service_any;
   assign service_turn = service_any & ~last_other_service;
 
-  // a continued END passes over the END of another class at most once in a row, or a class whose visits end
-  // at every word keeps the END row and starves the other classes of the bank
-  assign end_continues = load_valid & load_form & room_one & ~(end_passed_over & class_end_any);
+  // a continued END gives way to the END of another class, or a class whose visits end at every word keeps the
+  // END row and starves the other classes of the bank. passing over it once in a row formed the words of two
+  // such classes in pairs, and a pause of one of them left a lone bank two cycles without a grant. an END that
+  // removes the last queue of its list loads no head and forms nothing, so the continued END keeps the cycle
+  assign end_continues = load_valid & load_form & room_one & ~class_load_any;
   assign end_wanted = end_continues | class_end_any;
   // an END that found its visit still going ended nothing and does not count
   // as the last visit end, but row 1 still never wins two cycles in a row
@@ -1005,6 +1007,7 @@ module prq_bank
     class_choice = class_pointer;
     class_end_any = 1'b0;
     class_end_choice = class_pointer;
+    class_load_any = 1'b0;
     class_service_any = 1'b0;
     class_service_choice = class_pointer;
     for (int k = CLASSES - 1; k >= 0; k--) begin
@@ -1019,6 +1022,9 @@ module prq_bank
       if (want_kind[class_pointer + 3'(k)] == OP_END) begin
         class_end_any = 1'b1;
         class_end_choice = class_pointer + 3'(k);
+      end
+      if (want_kind[k] == OP_END && !(engine_alone[k] && engine_backlog[k] == '0)) begin
+        class_load_any = 1'b1;
       end
     end
   end
@@ -1257,7 +1263,6 @@ module prq_bank
       class_pointer <= '0;
       last_was_end <= 1'b0;
       last_was_urgent <= 1'b0;
-      end_passed_over <= 1'b0;
       last_other_service <= 1'b0;
       enqueue_wait <= '0;
       config_wait <= '0;
@@ -1273,7 +1278,6 @@ module prq_bank
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
       last_was_urgent <= s1_valid & end_urgent;
-      end_passed_over <= (take_end_load_urgent | take_end_load) & class_end_any;
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
