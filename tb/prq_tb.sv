@@ -1198,11 +1198,11 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
   // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [19] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [20] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
-                               "lone_bank_load", "aside_every_bank", "lone_bank_mixed", "take_back_rate",
-                               "resume_under_posts", "held_aside_walk", "two_class_resume", "post_during_drain",
-                               "round_hold_banks", "one_bank_two_classes"};
+                               "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
+                               "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
+                               "post_during_drain", "round_hold_banks", "one_bank_two_classes"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1218,6 +1218,7 @@ module prq_tb;
       "lone_bank_load": run_lone_bank_load(0);
       "lone_bank_mixed": run_lone_bank_load(1);
       "aside_every_bank": run_aside_every_bank();
+      "splice_every_bank": run_splice_every_bank();
       "take_back_rate": run_take_back_rate();
       "resume_under_posts": run_resume_under_posts();
       "held_aside_walk": run_held_aside_walk();
@@ -1275,14 +1276,14 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [31] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [32] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
                                     "late_removal_back", "closing_words_back", "lone_bank_load",
                                     "aside_every_bank", "resume_under_posts", "held_aside_walk",
                                     "two_class_resume", "post_during_drain", "round_hold_banks", "lone_bank_mixed",
-                                    "take_back_rate", "one_bank_two_classes"};
+                                    "take_back_rate", "one_bank_two_classes", "splice_every_bank"};
     model = new();
     #1;
     foreach (names[i])

@@ -389,12 +389,15 @@
     drain();
   endtask
 
-  // posts to one bank-0 queue at the full port rate while classes of the same bank pause and resume
+  // posts to one bank-0 queue at the full port rate while classes of the same bank pause and resume, then a full
+  // class of another bank resumed during its drain
   task automatic run_post_storm();
     int busy [2];
     int second [2];
     int third [2];
     int crowd [$];
+    int crowded = 3;
+    int crowded_class = 5;
     int unmask;
     watchdog_cycles = 80000;
     for (int i = 0; i < 2; i++) begin
@@ -455,30 +458,30 @@
     wait_posts_sent(40000);
     drain();
 
-    // bank 0 full of class 2 queues, paused while granting and resumed during their drain, with visit ends of
-    // class 1 at every word
+    // bank 3 full of class 5 queues, paused while granting and resumed during their drain, with visit ends of
+    // class 1 at every word. resume_under_posts drains a full class in bank 0, so this drain takes another bank
+    // and class
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'(1 << crowded_class));
     config_rate_begin();
-    foreach (third[i])
-      config_queue(third[i], 64, 2);
-    for (int index = 6; index < 128; index++)
-      config_queue(queue_at(0, index), 64, 2);
+    for (int index = 0; index < 128; index++)
+      config_queue(queue_at(crowded, index), 64, index < 2 ? 1 : crowded_class);
     config_rate_end();
-    foreach (busy[i])
-      post(busy[i], 1024 * 1024);
+    for (int index = 0; index < 2; index++)
+      post(queue_at(crowded, index), 1024 * 1024);
     for (int index = 2; index < 128; index++) begin
-      post(queue_at(0, index), 32 * 1024);
-      crowd.push_back(queue_at(0, index));
+      post(queue_at(crowded, index), 32 * 1024);
+      crowd.push_back(queue_at(crowded, index));
     end
     wait_posts_sent();
     core_wait(GRANTABLE_SETTLE_CYCLES);
-    pause_frame(8'h04, 65535);
+    pause_frame(8'(1 << crowded_class), 65535);
     wait_frames_sent();
     core_wait(20);
-    pause_frame(8'h04, 0);
+    pause_frame(8'(1 << crowded_class), 0);
     wait_frames_sent();
-    wait_resume(2, "drain of 126 queues", unmask);
+    wait_resume(crowded_class, $sformatf("drain of 126 class-%0d queues in bank %0d", crowded_class, crowded), unmask);
     $display("FIGURE unmask_cycles %0d", unmask);
-    wait_queues_drained(crowd, 6000, "crowded bank 0");
+    wait_queues_drained(crowd, 6000, $sformatf("crowded bank %0d", crowded));
     drain();
   endtask
 
@@ -1791,4 +1794,65 @@
     traffic_clear();
     wait_queues_drained(crowd, 6000, "one bank, two classes");
     drain(8000);
+  endtask
+
+  // one list at one segment a visit in each bank in turn, and a short queue of two segments that joins it last.
+  // grant_ready falls at the next word of the queue two places ahead of the short queue in the circle, once the
+  // short queue's first word is granted, so the word of the queue right ahead of it and the short queue's last
+  // word wait in the output stage when the class pauses. That word comes back first and is kept, and the short
+  // queue, which its last word took off the list, rejoins behind it. After the resume it must be granted right
+  // after that queue again. The indices start at 32, so that the queues' numbers in the bank use their upper bits
+  localparam int SPLICE_FIRST = 32;
+  localparam int SPLICE_QUEUES = 8;
+
+  task automatic run_splice_every_bank();
+    int watched [$];
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_rate_begin();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int index = SPLICE_FIRST; index < SPLICE_FIRST + SPLICE_QUEUES; index++) begin
+        config_queue(queue_at(bank, index), 64, 1);
+        watched.push_back(queue_at(bank, index));
+      end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    order_watch(watched);
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int short_queue = queue_at(bank, SPLICE_FIRST + SPLICE_QUEUES - 1);
+      int granted [$];
+      int ahead;
+      longint deep_bytes = 3 * SPLICE_QUEUES * SEGMENT_LIMIT;
+      string where = $sformatf("splice in bank %0d", bank);
+      for (int index = SPLICE_FIRST; index < SPLICE_FIRST + SPLICE_QUEUES - 1; index++)
+        post(queue_at(bank, index), deep_bytes);
+      wait_posts_sent();
+      core_wait(40);
+      post(short_queue, 2 * SEGMENT_LIMIT);
+      while (model.queues[short_queue].granted == 0 && core_edges < watchdog_cycles) begin
+        core_wait(1);
+        if (previous_taken)
+          granted.push_back(previous_data[10:0]);
+      end
+      if (granted.size() < 3) begin
+        fail("bench_sequence", $sformatf("%s: the short queue was granted before the list formed", where));
+        continue;
+      end
+      ahead = granted[granted.size() - 3];
+      hold_at(ahead, deep_bytes - model.queues[ahead].granted - SEGMENT_LIMIT, where);
+      core_wait(20);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      core_wait(60);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      drain();
+    end
+    $display("FIGURE splice_order_checks %0d", order_checked);
+    order_on = 0;
   endtask
