@@ -246,7 +246,8 @@ they were reviewed in the same way, from the requirements and the plan documents
 from two rules of the bank plan: a walk step commits only beside a visit end, LOAD or RELEASE of another class, a
 register read or no op, and at most one step commits in two cycles. The bench cases of this table are runs of the
 testbench of 6fe4ab2 on the RTL of 4c46d0c, which give the same figures with no seed and with seeds 1 and 2
-(testbench record of run 03, section "Directed orders of the fourth design review").
+(testbench record of run 03, section "Directed orders of the fourth design review"). The figures of a fixed row's
+cover are those of the fixed RTL at the commit named there.
 
 .. list-table::
    :header-rows: 1
@@ -262,20 +263,28 @@ testbench of 6fe4ab2 on the RTL of 4c46d0c, which give the same figures with no 
        aged posts alternate, no step commits, and the walk follows the drain: about 504 cycles against 300. The
        interface specification states no limit on posts to a resuming bank.
      - high
-     - none yet. Going ahead of aged posts would break the interface specification's rule that a bank takes at
-       least one post in every four cycles, and the QS write port carries one write a cycle: a visit end every
-       second cycle, a post every fourth and one walk step every fourth fill it, so 126 queues take about 504
-       cycles. Either the specification bounds the posts to a resuming bank further, or a resume takes write
-       cycles from visit ends
-     - *open*, ``+case=resume_under_posts`` fails: ``UNMASK_TIME`` 377 with posts to a granting queue, 366 with
-       posts to a parked one
+     - The write port was not the limit: the first stage alternated an aged post with two drain steps, and a step
+       beside the drain could go neither beside a drain step nor beside a post, nor be issued while a post waited.
+       Membership now tells only IDLE from LISTED, so drain and walk steps write none, and the step beside the drain
+       also commits beside a drain step short of the active tail, beside a post that joins no list and beside a
+       removal. It is issued while an aged post waits and is followed in the next cycle from the park link it read
+       (bank plan, walk beside the drain). A refund to an idle queue joins with the deficit kept in PK, an older
+       fault that the new timing reached in aside_every_bank. A resume after the park has finished, with visit ends
+       of another class every other cycle and posts at the bank's limit, still leaves the service ops one cycle in
+       four, about 500 cycles for 126 queues; no bench case has that traffic
+     - ``+case=resume_under_posts`` passes: ``UNMASK_TIME`` 194 with posts to a granting queue, 185 with posts to a
+       parked one (0b2183b, no seed and seeds 1 and 2)
    * - R4-2
      - One taken-back word that emptied its queue holds that queue aside, and a class with a queue held aside
-       walks only by WALK ops, so a drain and walk of 125 queues beside another class's visit ends take about 500
-       cycles.
+       walks only by WALK ops, so a drain and walk of 125 queues beside another class's visit ends take about
+       500 cycles.
      - high
-     - none yet; steps could run until the walk reaches the kept queue or the first queue held aside
-     - *open*, ``+case=held_aside_walk`` fails: ``UNMASK_TIME`` 508 and 472
+     - Steps beside the drain run in a class with a queue held aside until the walk reaches the reopened queue or
+       the first queue held aside. The drain sets a stop bit in the park link ahead of either queue, and WALK ops
+       walk the rest after the drain with the walk's link choice. A walk that an XOFF stops has its queues parked
+       again ahead of the park head, so the queues held aside stay the last ones walked
+     - ``+case=held_aside_walk`` passes: ``UNMASK_TIME`` 279 and 246 (0b2183b); ``park_every_bank``'s second
+       pause in the middle of a walk covers the return after an XOFF
    * - R4-3
      - Two classes of one bank resume together, one PARKED and one in DRAIN. The walk of the first blocks the
        steps of the second, and the two end at about 378 cycles. The order of two classes' continuations is not
@@ -305,8 +314,11 @@ testbench of 6fe4ab2 on the RTL of 4c46d0c, which give the same figures with no 
        advance its round while another class walks in some bank, and the grant port can idle for about 250
        cycles with its words grantable in two banks. The fault is older than the change.
      - medium
-     - none yet; one bit a class
-     - *open*, ``+case=round_hold_banks`` fails: 124 idle grant cycles while bank 0 walks 126 queues
+     - The banks report ``resume_busy`` and ``round_hold`` a bit per class, and the arbiter keeps each class's
+       round hold on its own bits, ORed over the banks into a register per class. ``STATUS.resume_busy`` is the OR
+       of every bit, as before
+     - ``+case=round_hold_banks`` passes: no idle grant cycle, ``UNMASK_TIME`` 128 (0b2183b, no seed and seeds 1
+       and 2)
    * - R4-7
      - The budget table still gives one 50 ps macro lead, the clock section's text on the write tap's delay
        buffers reads as a contradiction, and the fast-corner hold of the read pins and the read data's setup after
@@ -323,3 +335,46 @@ what a core reset in the middle of a walk leaves, and the bench cases for the ca
 pause model found one more fault of the change, ``kept_tail_beside``: a step that walks the kept queue back first
 noted the drain's end as the queue before it. The bank now notes nothing in that case (model-checking section of
 the design plan).
+
+Faults found in testing
+-----------------------
+
+These faults of the bank's first stage were found by the testbench's design_review cases and by traces of them,
+not by a review. Figures are runs of the testbench (``tb/run.sh design_review``) on the commit named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - Two classes of one bank with one-segment visits, a post every fifth cycle. The continued END of the class
+       that loads a head passed over another class's END once, and the aged post always took the other class's
+       turn, so that class got one visit end in three (a 400-cycle window at 331 per mille). In a take-back the same
+       rule made the two classes form their words in pairs, and a pause left two words in flight and two cycles
+       without a grant.
+     - medium
+     - The END that follows a loaded head is issued only when no other class of the bank has a visit end waiting
+       that loads a head, so the classes' visit ends alternate word by word (bank plan, priorities, row 7)
+     - ``+case=one_bank_two_classes`` passes (worst window 497 per mille, longest wait 264 cycles) and
+       ``+case=take_back_rate`` passes (``take_back_idle_run`` 1), 0b2183b, no seed and seeds 1 and 2
+   * - T-2
+     - A bank alone with one-segment visits of two classes, two-segment visits of a third and posts that join idle
+       queues beside register accesses leaves three or four cycles without a grant. Row 1 can spend its cycle on an
+       END that removes the last queue of its list and loads no head, and posts that join idle queues fill the
+       write port.
+     - high
+     - none yet
+     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 4 (0b2183b)
+   * - T-3
+     - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
+       nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
+       wants no op. With quanta of 128 that class got no word over thousands of cycles, against the interface
+       specification's ETS rule.
+     - high
+     - none yet
+     - *open*, found by a trace; a bench case is to be written
