@@ -1856,3 +1856,224 @@
     $display("FIGURE splice_order_checks %0d", order_checked);
     order_on = 0;
   endtask
+
+  // ETS share in one bank between class 1, two queues of one segment a visit, and class 2, two queues of two
+  // segments a visit (quantum 128 units), all kept backlogged with no other bank busy. Every segment is then 4,096
+  // bytes, so a share of the bank's grants is a share of its bytes. The case runs in bank 6 because the other
+  // share and rate cases of one bank use banks 0 and 3, and it costs the same in any bank
+  localparam int LONG_BANK = 6;
+  localparam int LONG_GRANTS = 10240;
+
+  bit long_on = 0;
+  bit long_judging = 0;
+  int long_short_class = 1;
+  int long_long_class = 2;
+  int long_weight [2];
+  int long_wait_limit = 0;
+  int long_queues [$];
+  bit long_side [ETS_WINDOW];
+  int long_bytes [ETS_WINDOW];
+  longint long_sum [2];
+  longint long_total [2];
+  longint long_grants = 0;
+  longint long_start_edge = 0;
+  longint long_windows = 0;
+  longint long_failed_windows = 0;
+  int long_skip = 0;
+  real long_worst_error = 0.0;
+  real long_worst_share = 0.0;
+  longint long_last_grant [NUM_QUEUES];
+  longint long_last_edge [NUM_QUEUES];
+  bit long_wait_reported [NUM_QUEUES];
+  longint long_wait_grants = 0;
+  longint long_wait_cycles = 0;
+  int long_wait_queue = -1;
+  bit long_broken = 0;
+
+  function automatic void long_clear();
+    long_on = 0;
+    long_judging = 0;
+    long_queues.delete();
+    foreach (long_sum[i]) begin
+      long_sum[i] = 0;
+      long_total[i] = 0;
+    end
+    foreach (long_bytes[i]) begin
+      long_side[i] = 0;
+      long_bytes[i] = 0;
+    end
+    long_grants = 0;
+    long_start_edge = 0;
+    long_windows = 0;
+    long_failed_windows = 0;
+    long_skip = 0;
+    long_worst_error = 0.0;
+    long_worst_share = 0.0;
+    foreach (long_last_grant[q]) begin
+      long_last_grant[q] = 0;
+      long_last_edge[q] = 0;
+      long_wait_reported[q] = 0;
+    end
+    long_wait_grants = 0;
+    long_wait_cycles = 0;
+    long_wait_queue = -1;
+    long_broken = 0;
+  endfunction
+
+  function automatic real long_expected();
+    return real'(long_weight[1]) / real'(long_weight[0] + long_weight[1]);
+  endfunction
+
+  // the interval opens once every watched queue has settled bytes, and a queue that runs dry in it is a fault of
+  // the stimulus, since the rule needs both classes grantable throughout
+  always @(core_step) begin
+    bit all_hot;
+    int queue;
+    int side;
+    int slot;
+    real share;
+    real error;
+    if (long_on && core_judging && model != null) begin
+      all_hot = 1;
+      foreach (long_queues[i])
+        if (!model.queues[long_queues[i]].hot)
+          all_hot = 0;
+
+      if (!long_judging && all_hot) begin
+        long_judging = 1;
+        long_start_edge = core_edges;
+        foreach (long_queues[i]) begin
+          long_last_grant[long_queues[i]] = long_grants;
+          long_last_edge[long_queues[i]] = core_edges;
+        end
+      end else if (long_judging && !all_hot && !long_broken) begin
+        fail("bench_sequence", $sformatf("one bank, long visits: a watched queue ran dry after %0d grants", long_grants));
+        long_broken = 1;
+      end
+
+      if (long_judging && previous_taken && bank_of(previous_data[10:0]) == LONG_BANK) begin
+        queue = previous_data[10:0];
+        side = previous_data[13:11] == long_long_class;
+
+        // sliding window of the bank's last ETS_WINDOW grants
+        slot = int'(long_grants % ETS_WINDOW);
+        if (long_grants >= ETS_WINDOW)
+          long_sum[long_side[slot]] -= long_bytes[slot];
+        long_side[slot] = side;
+        long_bytes[slot] = previous_data[26:14];
+        long_sum[side] += previous_data[26:14];
+        long_total[side] += previous_data[26:14];
+        long_grants++;
+        long_last_grant[queue] = long_grants;
+        long_last_edge[queue] = core_edges;
+        if (long_skip > 0)
+          long_skip--;
+
+        if (long_grants >= ETS_WINDOW) begin
+          share = real'(long_sum[1]) / real'(long_sum[0] + long_sum[1]);
+          error = share - long_expected();
+          if (error < 0.0)
+            error = -error;
+          long_windows++;
+          if (long_windows == 1 || error > long_worst_error) begin
+            long_worst_error = error;
+            long_worst_share = share;
+          end
+          if (error > ETS_TOLERANCE) begin
+            long_failed_windows++;
+            if (long_skip == 0) begin
+              fail("ets_bank_share", $sformatf("bank %0d: class %0d got %0.4f and class %0d %0.4f of the bytes of the last %0d grants, weights %0d and %0d give %0.4f for class %0d within %0.2f",
+                                               LONG_BANK, long_short_class, 1.0 - share, long_long_class, share,
+                                               ETS_WINDOW, long_weight[0], long_weight[1], long_expected(),
+                                               long_long_class, ETS_TOLERANCE));
+              long_skip = ETS_WINDOW;
+            end
+          end
+        end
+
+        // waits of the long-visit queues, in grants of the bank
+        foreach (long_queues[i]) begin
+          longint waited;
+          queue = long_queues[i];
+          if (model.registers.class_of(queue) != long_long_class)
+            continue;
+          waited = long_grants - long_last_grant[queue];
+          if (waited > long_wait_grants) begin
+            long_wait_grants = waited;
+            long_wait_cycles = core_edges - long_last_edge[queue];
+            long_wait_queue = queue;
+          end
+          if (waited > long_wait_limit && !long_wait_reported[queue]) begin
+            fail("long_visit_wait", $sformatf("queue %0d (bank %0d, class %0d) has waited %0d grants of its bank, over the %0d that the ETS rule and the DWRR bound allow",
+                                              queue, LONG_BANK, long_long_class, waited, long_wait_limit));
+            long_wait_reported[queue] = 1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic run_one_bank_long_visits();
+    int units = 128;
+    int check_weight = -1;
+    int short_queues [$];
+    int long_visit_queues [$];
+    int needed;
+    string where = $sformatf("one bank, long visits (bank %0d)", LONG_BANK);
+    watchdog_cycles = 40000;
+    void'($value$plusargs("long_units=%d", units));
+    void'($value$plusargs("long_check_weight=%d", check_weight));
+    for (int index = 0; index < 2; index++) begin
+      short_queues.push_back(queue_at(LONG_BANK, index));
+      config_queue(short_queues[index], 64, long_short_class);
+      long_visit_queues.push_back(queue_at(LONG_BANK, 2 + index));
+      config_queue(long_visit_queues[index], units, long_long_class);
+    end
+    ready_mode = READY_HIGH;
+
+    // weights of the check; +long_check_weight= changes class 2's in the check alone
+    long_clear();
+    long_weight[0] = model.registers.weight(long_short_class);
+    long_weight[1] = check_weight >= 0 ? check_weight : model.registers.weight(long_long_class);
+
+    // a long-visit queue waiting W grants leaves its class at most 8,192 - W grants of a window, plus the 4 quanta
+    // that its list-mate can gain meanwhile under the DWRR bound
+    needed = int'($ceil((long_expected() - ETS_TOLERANCE) * ETS_WINDOW));
+    long_wait_limit = ETS_WINDOW - needed + int'(DWRR_BOUND) * model.registers.quantum_bytes(long_visit_queues[0])
+                      / SEGMENT_LIMIT;
+
+    traffic_clear();
+    foreach (short_queues[i])
+      traffic_add(short_queues[i], 192 * 1024, 64 * 1024, 128 * 1024);
+    foreach (long_visit_queues[i])
+      traffic_add(long_visit_queues[i], 192 * 1024, 64 * 1024, 128 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    long_queues = {short_queues, long_visit_queues};
+    long_on = 1;
+
+    while (long_grants < LONG_GRANTS && core_edges < watchdog_cycles - 8000)
+      core_wait(1);
+    long_on = 0;
+    if (long_grants < LONG_GRANTS)
+      fail("bench_sequence", $sformatf("%s: %0d of %0d grants judged", where, long_grants, LONG_GRANTS));
+
+    $display("%s: %0d grants from edge %0d to %0d, class %0d %0d bytes, class %0d %0d bytes, weights %0d and %0d",
+             where, long_grants, long_start_edge, core_edges, long_short_class, long_total[0], long_long_class,
+             long_total[1], long_weight[0], long_weight[1]);
+    $display("%s: %0d windows of %0d grants, %0d out of bounds, worst class-%0d share %0.4f against %0.4f",
+             where, long_windows, ETS_WINDOW, long_failed_windows, long_long_class, long_worst_share,
+             long_expected());
+    $display("%s: longest wait %0d grants in %0d cycles (queue %0d), limit %0d grants", where, long_wait_grants,
+             long_wait_cycles, long_wait_queue, long_wait_limit);
+    $display("FIGURE long_visits_class2_share_milli %0d",
+             long_total[0] + long_total[1] == 0 ? 0 : int'(long_total[1] * 1000 / (long_total[0] + long_total[1])));
+    $display("FIGURE long_visits_worst_window_share_milli %0d",
+             long_windows == 0 ? -1 : int'($floor(long_worst_share * 1000.0)));
+    $display("FIGURE long_visits_longest_wait_grants %0d", long_wait_grants);
+    $display("FIGURE long_visits_longest_wait_cycles %0d", long_wait_cycles);
+
+    traffic_clear();
+    wait_queues_drained(long_queues, 6000, where);
+    drain(8000);
+  endtask
