@@ -2031,14 +2031,17 @@
     end
     ready_mode = READY_HIGH;
 
-    // weights of the check; +long_check_weight= changes class 2's in the check alone
+    // weights of the check; +long_check_weight= changes class 2's in the check alone, and 0 acts as 1 as in the
+    // register
     long_clear();
     long_weight[0] = model.registers.weight(long_short_class);
-    long_weight[1] = check_weight >= 0 ? check_weight : model.registers.weight(long_long_class);
+    long_weight[1] = check_weight < 0 ? model.registers.weight(long_long_class) : check_weight == 0 ? 1 : check_weight;
 
     // a long-visit queue waiting W grants leaves its class at most 8,192 - W grants of a window, plus the 4 quanta
     // that its list-mate can gain meanwhile under the DWRR bound
     needed = int'($ceil((long_expected() - ETS_TOLERANCE) * ETS_WINDOW));
+    if (needed < 0)
+      needed = 0;
     long_wait_limit = ETS_WINDOW - needed + int'(DWRR_BOUND) * model.registers.quantum_bytes(long_visit_queues[0])
                       / SEGMENT_LIMIT;
 
