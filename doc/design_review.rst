@@ -377,4 +377,5 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        specification's ETS rule.
      - high
      - none yet
-     - *open*, found by a trace; a bench case is to be written
+     - *open*, ``+case=one_bank_long_visits`` fails: class 2 gets 0 per mille of bank 6's bytes in every
+       window of 8,192 grants, longest wait 10,236 grants (16a66e1, no seed and seeds 1 and 2)
