@@ -249,3 +249,13 @@ one whose files made the run.
      - 0 (router)
      - 32,072
      - 22_visit_end_fix_layout.rst
+   * - 23
+     - 96d9fee
+     - final views of the bank fixes of the fourth review, from an empty build
+     - -60.6 (placed), +20.2 (final), +33.1 (sign-off slack check)
+     - 0
+     - +13.9 at FF (sign-off slack check)
+     - 0
+     - 0 (router)
+     - 31,954
+     - 23_bank_fixes_layout.rst
