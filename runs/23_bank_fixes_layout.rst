@@ -75,7 +75,12 @@ shift  SS     setup 0.8975   ``core_rst_n`` to ``core_reset_sync.stage_n[0]`` (1
 No pin breaks the slew or capacitance limits at any corner (worst slew 0.273 ns against 0.32 at SS, worst load
 14.3 fF against 23.04 at FF).
 
-Not run on run 23: a whole sign-off run, the gate-level simulation and the hand-off views. The bench fails one case
+``make handoff`` built every view on run 23 in 10 minutes. The timing models, each written in a run of its own
+corner, agree with the block on all 1,032 arcs (worst 0.9 ps at SS, 0.5 ps at FF and 0.7 ps at TT against a
+tolerance of 5 ps), the abstract's check passed 7 of 7 with the reserved tracks open on M6 (414) and M7 (1,987),
+and the rule counts read from the final database are 0, 0 and 0.
+
+Not run on run 23: a whole sign-off run and the gate-level simulation. The bench fails one case
 of design_review on this RTL (lone_bank_mixed), which stands on the pending list.
 
 .. image:: route_23.png
