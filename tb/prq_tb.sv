@@ -124,6 +124,12 @@ module prq_tb;
   longint hold_left = 0;
   longint hold_edge = 0;
 
+  // a pause frame follows the first word of this queue and left value that is presented, by trigger_delay edges
+  int trigger_queue = -1;
+  longint trigger_left = 0;
+  int trigger_delay = 0;
+  bit [7:0] trigger_classes = '0;
+
   typedef struct packed {
     bit [7:0] named;
     bit [127:0] times;
@@ -369,6 +375,16 @@ module prq_tb;
       ready_mode = READY_LOW;
       hold_queue = -1;
       hold_edge = edge_number;
+    end
+    if (trigger_queue >= 0 && core_judging && grant_valid === 1'b1 && grant_data[10:0] == trigger_queue
+        && grant_data[47:27] == trigger_left) begin
+      pause_frame_t frame;
+      frame.named = trigger_classes;
+      for (int c = 0; c < NUM_CLASSES; c++)
+        frame.times[16 * c +: 16] = trigger_classes[c] ? 16'hffff : 16'($urandom);
+      frame.at_edge = edge_number + 1 + trigger_delay;
+      pause_fifo.push_back(frame);
+      trigger_queue = -1;
     end
     if (!core_judging)
       grant_ready = 1'b0;
@@ -1074,6 +1090,10 @@ module prq_tb;
     hold_queue = -1;
     hold_left = 0;
     hold_edge = 0;
+    trigger_queue = -1;
+    trigger_left = 0;
+    trigger_delay = 0;
+    trigger_classes = '0;
     pause_fifo.delete();
     tick_period = 0;
     tick_percent = 0;
@@ -1199,12 +1219,12 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
   // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [21] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [22] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
                                "post_during_drain", "round_hold_banks", "one_bank_two_classes",
-                               "one_bank_long_visits"};
+                               "one_bank_long_visits", "fresh_list_refund"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1229,6 +1249,7 @@ module prq_tb;
       "round_hold_banks": run_round_hold_banks();
       "one_bank_two_classes": run_one_bank_two_classes();
       "one_bank_long_visits": run_one_bank_long_visits();
+      "fresh_list_refund": run_fresh_list_refund();
       default: ;
     endcase
   endtask
@@ -1279,7 +1300,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [33] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [34] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1287,7 +1308,7 @@ module prq_tb;
                                     "aside_every_bank", "resume_under_posts", "held_aside_walk",
                                     "two_class_resume", "post_during_drain", "round_hold_banks", "lone_bank_mixed",
                                     "take_back_rate", "one_bank_two_classes", "splice_every_bank",
-                                    "one_bank_long_visits"};
+                                    "one_bank_long_visits", "fresh_list_refund"};
     model = new();
     #1;
     foreach (names[i])

@@ -2080,3 +2080,72 @@
     wait_queues_drained(long_queues, 6000, where);
     drain(8000);
   endtask
+
+  // the last_words_out trace of the pause model, as it stands with every limit on the pause lifted. A queue alone
+  // in class 1 of bank 0 runs beside a deep queue of bank 1, one segment a visit, so the class round advances
+  // between its words. grant_ready falls at its word with three or four segments left, and a pause follows by a
+  // swept delay, so that the words up to the one with a segment left wait in the output stage while its last
+  // word, which takes the bank's last queue off the list, is still a candidate. The flush refunds that word first
+  // onto an empty list, and the older words come back after it. The queue is posted again while paused, so it
+  // keeps bytes from its first post to the end, and a visit gained or lost at each pause adds up in the class_round
+  // and DWRR checks against the bank-1 queue
+  task automatic run_fresh_list_refund();
+    int lone = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int holds [12] = '{3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4};
+    int delays [12] = '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5};
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    fresh_list_arm(lone, holds[0], delays[0]);
+    post(lone, (holds[0] + 5) * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    spread_watch('{lone, remote});
+    round_watch(remote, '{lone});
+
+    foreach (holds[trial]) begin
+      string where = $sformatf("fresh list %0d, pause %0d edges after the word with %0d segments left", trial,
+                               delays[trial], holds[trial]);
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+
+      // the next trial's bytes once the words are back, so that the queue never runs dry. Its hold is armed only
+      // after the held word is taken, since that word may carry the same left value
+      post(lone, ((trial + 1 < $size(holds)) ? holds[trial + 1] + 5 : 8) * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      if (trial + 1 < $size(holds))
+        fresh_list_arm(lone, holds[trial + 1], delays[trial + 1]);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+    end
+    wait_queues_drained('{lone}, 4000, "fresh list");
+    spread_on = 0;
+    round_reference = -1;
+    $display("FIGURE fresh_list_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE fresh_list_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  task automatic fresh_list_arm(int queue, int segments, int delay);
+    void'($value$plusargs("fresh_delay=%d", delay));
+    hold_queue = queue;
+    hold_left = segments * SEGMENT_LIMIT;
+    trigger_queue = queue;
+    trigger_left = hold_left;
+    trigger_delay = delay;
+    trigger_classes = 8'h02;
+  endtask
