@@ -2149,3 +2149,73 @@
     trigger_delay = delay;
     trigger_classes = 8'h02;
   endtask
+
+  // the late_removal_three trace of the pause model. Queues 1, 0 and 2 of bank 0 are posted in that order while
+  // class 1 is paused, so queue 1 is round_end when the resume walks them back, and queue 1 has three segments. A
+  // pause follows the first word of queue 2 by a swept delay and grant_ready falls at the second word of queue 0,
+  // so that queue 2's second word waits in the output stage while the last word of queue 1, which takes it off
+  // the list and closes the round, and the next word of queue 0 are candidates. The flush refunds queue 1's word,
+  // which rejoins at the active tail, and the taken-back word of queue 2 comes after it. After the resume queue 1
+  // must be granted between the second and third words of queue 0. Queues 0 and 2 have six segments, so that the
+  // candidates take no other queue off the list. The last two trials give them three segments, the model's post,
+  // so that the last words of all three queues can be out at once, which the model's limits on the pause exclude
+  task automatic run_late_removal_three();
+    int round_end_queue = queue_at(0, 1);
+    int first = queue_at(0, 0);
+    int last = queue_at(0, 2);
+    int watched [$];
+    int delays [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 1, 0};
+    int depths [14] = '{6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 3, 3};
+    int unmask;
+    watchdog_cycles = 12000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(round_end_queue, 64, 1);
+    config_queue(first, 64, 1);
+    config_queue(last, 64, 1);
+    watched = '{round_end_queue, first, last};
+    order_watch(watched);
+    ready_mode = READY_HIGH;
+
+    foreach (delays[trial]) begin
+      int delay = delays[trial];
+      int depth = depths[trial];
+      string where;
+      void'($value$plusargs("three_delay=%d", delay));
+      void'($value$plusargs("three_depth=%d", depth));
+      where = $sformatf("late removal of three %0d, %0d segments, pause %0d edges after the first word of queue %0d",
+                        trial, depth, delay, last);
+
+      // the posts join the park list in order, so the walk leaves the first of them as round_end
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(10);
+      post(round_end_queue, 3 * SEGMENT_LIMIT);
+      post(first, depth * SEGMENT_LIMIT);
+      post(last, depth * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(ORDER_MARGIN + 16);
+      hold_queue = first;
+      hold_left = (depth - 2) * SEGMENT_LIMIT;
+      trigger_queue = last;
+      trigger_left = (depth - 1) * SEGMENT_LIMIT;
+      trigger_delay = delay;
+      trigger_classes = 8'h02;
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+      ready_mode = READY_HIGH;
+      core_wait(30);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+      core_wait(20);
+    end
+    order_on = 0;
+    $display("FIGURE late_removal_three_order_checks %0d", order_checked);
+    drain();
+  endtask
