@@ -2156,9 +2156,10 @@
   // so that queue 2's second word waits in the output stage while the last word of queue 1, which takes it off
   // the list and closes the round, and the next word of queue 0 are candidates. The flush refunds queue 1's word,
   // which rejoins at the active tail, and the taken-back word of queue 2 comes after it. After the resume queue 1
-  // must be granted between the second and third words of queue 0. Queues 0 and 2 have six segments, so that the
-  // candidates take no other queue off the list. The last two trials give them three segments, the model's post,
-  // so that the last words of all three queues can be out at once, which the model's limits on the pause exclude
+  // must be granted between the second and third words of queue 0. Queues 0 and 2 have six segments, so that at
+  // the first delays the candidates take no other queue off the list. At the later delays, and in the last two
+  // trials with the model's post of three segments, the last words of all three queues are out at once, which the
+  // model's limits on the pause exclude
   task automatic run_late_removal_three();
     int round_end_queue = queue_at(0, 1);
     int first = queue_at(0, 0);
