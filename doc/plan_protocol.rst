@@ -201,6 +201,10 @@ last_words_out     design miss 24,334       70,746         1 s
 late_removal_three design miss 450,844      1,494,345      15 s
 ================== =========== ============ ============== ======
 
+The search order of the threads decides which counterexample a check ends on. Built the same way with three threads
+on commit fb160f2, ``late_removal_three`` ended on ``a queue served twice in one round`` after 654,806 states and
+2,218,435 rules (29 s), and ``last_words_out`` on ``a backlogged queue skipped a round`` after 22,760 states.
+
 The rules for returned words of commit ed8e034 raised the pause check from 712,460 states (commit cee23c2, same
 command).
 
@@ -279,6 +283,28 @@ own in age, as a younger queue that the splice places, and not where it joined. 
 only while no queue is held aside, so after a drop a younger queue that rejoins later has no noted queue to
 follow. The RTL then compares with the value that the register kept from an earlier pause, and the model, which
 has one pause, splices nowhere.
+
+Both misses are cases of the testbench's design_review run, and the RTL shows each of them in simulation
+(testbench record of run 03, section "The pause model's open traces in the testbench").
+
+In ``fresh_list_refund`` a queue alone in bank 0 runs beside a queue of bank 1, and the pause is swept so that the
+queue's last word is a candidate while its older words wait in the output stage. The RTL commits the refund after
+the arbiter has stepped the class round back for the oldest taken-back word, so the list joins at that round, and
+each older word steps it back once more. The list resumes two or three rounds behind the class round, against one
+in the model. Its parked word is then eligible at once and the catch-up puts its next word in the current round,
+so the queue has two visits in that round. Over twelve pauses in one backlogged stretch the bank-0 queue gains
+about eight visits on the bank-1 queue, and the DWRR bound of the interface specification fails from the third
+pause on. The bank-1 queue is backlogged throughout in the testbench, where the model posts to it just before the
+pause, so that the checks have a reference from before the first pause.
+
+In ``late_removal_three`` queues 1, 0 and 2 of bank 0 meet the pause in the model's order at the first delay of the
+sweep. Queue 1's last word is refunded and held aside, queue 2's older word is taken back and drops it, and after
+the resume queue 0 is granted twice with no word of queue 1 between, the model's ``a queue served twice in one
+round``. Later in the sweep the pause finds the last words of all three queues out, so that the bank's list of the
+class is empty at the first returned word, which the limits of this check exclude. In one such trial queue 0 is
+again granted twice with no word of queue 1 between, and in one with the model's posts of three segments the RTL
+grants a queue a segment every cycle beyond the bytes posted to it. No model check holds that order, since
+``last_words_out``, which lifts the limits, has two queues in bank 0.
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
 ``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
