@@ -2080,3 +2080,143 @@
     wait_queues_drained(long_queues, 6000, where);
     drain(8000);
   endtask
+
+  // the last_words_out trace of the pause model, as it stands with every limit on the pause lifted. A queue alone
+  // in class 1 of bank 0 runs beside a deep queue of bank 1, one segment a visit, so the class round advances
+  // between its words. grant_ready falls at its word with three or four segments left, and a pause follows by a
+  // swept delay, so that the words up to the one with a segment left wait in the output stage while its last
+  // word, which takes the bank's last queue off the list, is still a candidate. The flush refunds that word first
+  // onto an empty list, and the older words come back after it. The queue is posted again while paused, so it
+  // keeps bytes from its first post to the end, and a visit gained or lost at each pause adds up in the class_round
+  // and DWRR checks against the bank-1 queue
+  task automatic run_fresh_list_refund();
+    int lone = queue_at(0, 1);
+    int remote = queue_at(1, 0);
+    int holds [12] = '{3, 3, 3, 3, 3, 3, 4, 4, 4, 4, 4, 4};
+    int delays [12] = '{0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 4, 5};
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    fresh_list_arm(lone, holds[0], delays[0]);
+    post(lone, (holds[0] + 5) * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    spread_watch('{lone, remote});
+    round_watch(remote, '{lone});
+
+    foreach (holds[trial]) begin
+      string where = $sformatf("fresh list %0d, pause %0d edges after the word with %0d segments left", trial,
+                               delays[trial], holds[trial]);
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+
+      // the next trial's bytes once the words are back, so that the queue never runs dry. Its hold is armed only
+      // after the held word is taken, since that word may carry the same left value
+      post(lone, ((trial + 1 < $size(holds)) ? holds[trial + 1] + 5 : 8) * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      if (trial + 1 < $size(holds))
+        fresh_list_arm(lone, holds[trial + 1], delays[trial + 1]);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+    end
+    wait_queues_drained('{lone}, 4000, "fresh list");
+    spread_on = 0;
+    round_reference = -1;
+    $display("FIGURE fresh_list_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE fresh_list_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  task automatic fresh_list_arm(int queue, int segments, int delay);
+    void'($value$plusargs("fresh_delay=%d", delay));
+    hold_queue = queue;
+    hold_left = segments * SEGMENT_LIMIT;
+    trigger_queue = queue;
+    trigger_left = hold_left;
+    trigger_delay = delay;
+    trigger_classes = 8'h02;
+  endtask
+
+  // the late_removal_three trace of the pause model. Queues 1, 0 and 2 of bank 0 are posted in that order while
+  // class 1 is paused, so queue 1 is round_end when the resume walks them back, and queue 1 has three segments. A
+  // pause follows the first word of queue 2 by a swept delay and grant_ready falls at the second word of queue 0,
+  // so that queue 2's second word waits in the output stage while the last word of queue 1, which takes it off
+  // the list and closes the round, and the next word of queue 0 are candidates. The flush refunds queue 1's word,
+  // which rejoins at the active tail, and the taken-back word of queue 2 comes after it. After the resume queue 1
+  // must be granted between the second and third words of queue 0. Queues 0 and 2 have six segments, so that at
+  // the first delays the candidates take no other queue off the list. At the later delays, and in the last two
+  // trials with the model's post of three segments, the last words of all three queues are out at once, which the
+  // model's limits on the pause exclude
+  task automatic run_late_removal_three();
+    int round_end_queue = queue_at(0, 1);
+    int first = queue_at(0, 0);
+    int last = queue_at(0, 2);
+    int watched [$];
+    int delays [14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 12, 1, 0};
+    int depths [14] = '{6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 3, 3};
+    int unmask;
+    watchdog_cycles = 12000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(round_end_queue, 64, 1);
+    config_queue(first, 64, 1);
+    config_queue(last, 64, 1);
+    watched = '{round_end_queue, first, last};
+    order_watch(watched);
+    ready_mode = READY_HIGH;
+
+    foreach (delays[trial]) begin
+      int delay = delays[trial];
+      int depth = depths[trial];
+      string where;
+      void'($value$plusargs("three_delay=%d", delay));
+      void'($value$plusargs("three_depth=%d", depth));
+      where = $sformatf("late removal of three %0d, %0d segments, pause %0d edges after the first word of queue %0d",
+                        trial, depth, delay, last);
+
+      // the posts join the park list in order, so the walk leaves the first of them as round_end
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(10);
+      post(round_end_queue, 3 * SEGMENT_LIMIT);
+      post(first, depth * SEGMENT_LIMIT);
+      post(last, depth * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(ORDER_MARGIN + 16);
+      hold_queue = first;
+      hold_left = (depth - 2) * SEGMENT_LIMIT;
+      trigger_queue = last;
+      trigger_left = (depth - 1) * SEGMENT_LIMIT;
+      trigger_delay = delay;
+      trigger_classes = 8'h02;
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+      ready_mode = READY_HIGH;
+      core_wait(30);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+      core_wait(20);
+    end
+    order_on = 0;
+    $display("FIGURE late_removal_three_order_checks %0d", order_checked);
+    drain();
+  endtask
