@@ -731,20 +731,29 @@ module prq_bank
   assign held_parking = hold_any & (mode[hold_class] != MODE_RUN);
 
   // formation requests
+  logic [7:0] form_ready;
   logic [7:0] form_request;
   logic [7:0] form_pick;
   logic [7:0] predict_request;
   logic [7:0] word_less_end;
+  logic       form_hold;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      form_request[c] = serving[c] & engine_valid[c] & ~engine_held[c] & ~engine_ending[c] & engine_covers[c] &
-                        candidate_room[c] & round_ok[c] & ~s2_touch[c] & ~slot_reserved;
+      form_ready[c] = serving[c] & engine_valid[c] & ~engine_held[c] & ~engine_ending[c] & engine_covers[c] &
+                      candidate_room[c] & round_ok[c];
+      form_request[c] = form_ready[c] & ~s2_touch[c] & ~slot_reserved;
       predict_request[c] = form_pick[c] & engine_ends[c] & ~engine_rotates_alone[c];
       word_less_end[c] = (mode[c] == MODE_RUN) & engine_valid[c] & ~engine_held[c] & ~engine_ending[c] &
                          ~engine_covers[c] & ~(s2_class_op & (s2_class == 3'(c)));
     end
   end
+
+  // an engine in the middle of a visit that a loaded head keeps from forming
+  // gets the next cycle: no op that loads or fetches is issued now. one-segment
+  // visits of another class load a head in every cycle, and without this the
+  // engine formed nothing until they stopped
+  assign form_hold = slot_reserved & (|form_ready);
 
   // the engine that forms a word this cycle, by round robin
   logic [2:0] form_pointer;
@@ -836,20 +845,32 @@ module prq_bank
   // per-class wants
   op_t  [7:0] want_kind;
   logic [7:0] want;
+  logic [7:0] end_waiting;
 
+  // a visit end that waits and loads a head, from flops
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      end_waiting[c] = serving[c] & engine_valid[c] & engine_ending[c] &
+                       ~(engine_alone[c] & (engine_backlog[c] == '0)) & ~(s2_class_busy & (s2_class == 3'(c)));
+    end
+  end
+
+  // the END predicted with a word gives way to the END of another class that
+  // waits, so that a class whose engine forms on its own does not also take
+  // the next load, and the classes form word by word in turn
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       want_kind[c] = OP_NONE;
       case (mode[c])
         MODE_RUN: begin
-          if (flush_hit[c]) begin
+          if (flush_hit[c] || form_hold) begin
             want_kind[c] = OP_NONE;
           end else if (engine_valid[c] & engine_held[c] & candidate_room[c] & round_ok[c]) begin
             want_kind[c] = OP_FETCH;
           end else if (engine_valid[c] & engine_ending[c]) begin
             want_kind[c] = room_one ? OP_END : OP_NONE;
           end else if (predict_request[c]) begin
-            want_kind[c] = room_one ? OP_END : OP_NONE;
+            want_kind[c] = (room_one && (end_waiting & ~(8'd1 << c)) == '0) ? OP_END : OP_NONE;
           end else if (active_valid[c] & ~engine_valid[c]) begin
             want_kind[c] = OP_LOAD;
           end
@@ -965,6 +986,8 @@ module prq_bank
   logic       last_was_end;
   logic       last_was_urgent;
   logic       class_load_any;
+  logic [7:0] end_loads;
+  logic       s2_end_empty;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -984,11 +1007,12 @@ module prq_bank
   // END row and starves the other classes of the bank. passing over it once in a row formed the words of two
   // such classes in pairs, and a pause of one of them left a lone bank two cycles without a grant. an END that
   // removes the last queue of its list loads no head and forms nothing, so the continued END keeps the cycle
-  assign end_continues = load_valid & load_form & room_one & ~class_load_any;
-  assign end_wanted = end_continues | class_end_any;
-  // an END that found its visit still going ended nothing and does not count
-  // as the last visit end, but row 1 still never wins two cycles in a row
-  assign end_urgent = end_wanted & ~(last_was_end & ~s2_end_idle) & ~last_was_urgent;
+  assign end_continues = load_valid & load_form & room_one & ~class_load_any & ~form_hold;
+  assign end_wanted = end_continues | class_load_any;
+  // an END that loaded no head formed nothing and does not count as the last
+  // visit end, but row 1 still never wins two cycles in a row
+  assign s2_end_empty = s2_valid & (s2_kind == OP_END) & ~load_valid;
+  assign end_urgent = end_wanted & ~(last_was_end & ~s2_end_empty) & ~last_was_urgent;
 
   // first stage: one op a cycle
   logic        s1_valid;
@@ -1007,9 +1031,14 @@ module prq_bank
     class_choice = class_pointer;
     class_end_any = 1'b0;
     class_end_choice = class_pointer;
-    class_load_any = 1'b0;
     class_service_any = 1'b0;
     class_service_choice = class_pointer;
+    // a queue alone on its list loads no head at its END once its backlog is
+    // gone, and a predicted END of such a queue always follows its last word
+    for (int k = 0; k < CLASSES; k++) begin
+      end_loads[k] = (want_kind[k] == OP_END) & ~(engine_alone[k] & (~engine_ending[k] | (engine_backlog[k] == '0)));
+    end
+    class_load_any = |end_loads;
     for (int k = CLASSES - 1; k >= 0; k--) begin
       if (want[class_pointer + 3'(k)] && want_kind[class_pointer + 3'(k)] != OP_END) begin
         class_any = 1'b1;
@@ -1019,12 +1048,9 @@ module prq_bank
         class_service_any = 1'b1;
         class_service_choice = class_pointer + 3'(k);
       end
-      if (want_kind[class_pointer + 3'(k)] == OP_END) begin
+      if (end_loads[class_pointer + 3'(k)] || (want_kind[class_pointer + 3'(k)] == OP_END && !class_load_any)) begin
         class_end_any = 1'b1;
         class_end_choice = class_pointer + 3'(k);
-      end
-      if (want_kind[k] == OP_END && !(engine_alone[k] && engine_backlog[k] == '0)) begin
-        class_load_any = 1'b1;
       end
     end
   end
@@ -1044,6 +1070,7 @@ module prq_bank
   logic take_row;
   logic take_end_load;
   logic take_class_end;
+  logic take_empty_end;
 
   always_comb begin
     logic open;
@@ -1071,12 +1098,15 @@ module prq_bank
     open = open & ~row_any;
     take_end_load = open & end_continues & ~reserve;
     open = open & ~(end_continues & ~reserve);
-    take_class_end = open & class_end_any & ~reserve;
-    open = open & ~(class_end_any & ~reserve);
+    take_class_end = open & class_load_any & ~reserve;
+    open = open & ~(class_load_any & ~reserve);
     if (post_waiting && room_two_free) begin
       take_post = take_post | open;
       open = 1'b0;
     end
+    // an END that loads no head forms nothing, so it comes after the posts
+    take_empty_end = open & class_end_any & ~reserve;
+    open = open & ~(class_end_any & ~reserve);
     if (config_request && (!config_seen_write || room_one_free)) begin
       take_config = take_config | open;
     end
@@ -1148,7 +1178,7 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = load_class;
       s1_index = load_link;
-    end else if (class_end_any && !reserve) begin
+    end else if (class_load_any && !reserve) begin
       s1_valid = 1'b1;
       s1_kind = OP_END;
       s1_class = class_end_choice;
@@ -1158,6 +1188,11 @@ module prq_bank
       s1_kind = OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
       s1_bytes = enqueue_head[22:0];
+    end else if (class_end_any && !reserve) begin
+      s1_valid = 1'b1;
+      s1_kind = OP_END;
+      s1_class = class_end_choice;
+      s1_index = engine_link[class_end_choice];
     end else if (config_request && (!config_seen_write || room_one_free)) begin
       s1_valid = 1'b1;
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
@@ -1186,8 +1221,8 @@ module prq_bank
     end
   end
 
-  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_post |
-                          take_back | take_drain | (take_config & ~config_seen_write) |
+  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_empty_end |
+                          take_post | take_back | take_drain | (take_config & ~config_seen_write) |
                           (take_row & want_reads_qs[row_choice]);
   assign qs_read_address = s1_index;
   // walk step beside the main op: pk read at the park head and the tail's
@@ -1272,7 +1307,7 @@ module prq_bank
       s2_kind <= s1_kind;
       if (take_row) begin
         class_pointer <= row_choice + 3'd1;
-      end else if (take_end_urgent || take_class_end ||
+      end else if (take_end_urgent || take_class_end || take_empty_end ||
                    ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) begin
         class_pointer <= class_end_choice + 3'd1;
       end
@@ -2491,7 +2526,7 @@ module prq_bank
       assert (back_pop == (s1_valid && s1_kind == OP_BACK)) else $error("take-back pop off its row");
       assert (take_row == (s1_valid && row_any && s1_class == row_choice && s1_kind == want_kind[row_choice]))
         else $error("row taken off its op");
-      assert ((take_end_urgent || take_class_end ||
+      assert ((take_end_urgent || take_class_end || take_empty_end ||
                ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) ==
               (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice))
         else $error("visit end taken off its op");
