@@ -368,13 +368,23 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        END that removes the last queue of its list and loads no head, and posts that join idle queues fill the
        write port.
      - high
-     - none yet
-     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 4 (0b2183b)
+     - In part. Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts
+       (row 9a) and does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use
+       (bank plan, priorities). The gaps that remain come where every word of the bank waits for a post that joins
+       an idle queue, at three QS writes a word (bank plan, single-bank rates)
+     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 3, 2 and 3 (50ecdaa, no seed and seeds 1
+       and 2) against 4, 4 and 3 on 96d9fee. The change also makes ``take_back_rate`` fail with seed 1 (two cycles
+       without a grant during the take-back)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
        wants no op. With quanta of 128 that class got no word over thousands of cycles, against the interface
        specification's ETS rule.
      - high
-     - none yet
-     - *open*, found by a trace; a bench case is to be written
+     - An engine that a load or fetch keeps from forming gets the next cycle (the form hold), and the END
+       predicted with a word that an engine forms from its registers gives way to another class's waiting END, so
+       the classes form word by word in turn (bank plan, head engines and priorities)
+     - a probe outside the bench, bank 0 with two class-1 queues of quantum 64 and two class-2 queues of quantum
+       128 kept deep at equal weights: class 2 got no byte in 16,384 grants on 96d9fee and 50.5% of the bytes on
+       50ecdaa, no seed (testbench record of run 03, long visits and visit ends that load no head). A bench case
+       is still to be written

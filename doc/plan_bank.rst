@@ -130,6 +130,13 @@ segment when it ends the backlog, else the backlog after it, saturated at 2^21 -
 carries one credit a cycle. The engines take turns by round robin, ahead of which come the word of a parked-word
 fetch and the first word of a head that is being loaded.
 
+An engine that such a word keeps from forming gets the next cycle. While it waits, the first stage issues no FETCH,
+LOAD or END of a class in RUN (the form hold), so the second stage of the next cycle loads nothing and the round
+robin forms the word. A class whose visits end at every word loads a head in every cycle, and without the hold an
+engine of another class in the middle of a visit of two or more segments formed nothing after the visit's first
+word. With quanta of 128 beside two one-segment queues of another class and equal weights, its class got no word
+in 16,384 grants of bank 0 (the testbench record of run 03, long visits and visit ends that load no head).
+
 The formation logic also tells whether the visit is over after this word: the backlog is gone, or the deficit left
 does not cover the next segment. Both flags are computed from the deficit and backlog alone, without the
 subtraction (for a backlog of 4,097 to 8,191 bytes the visit ends when the deficit is below the backlog, above
@@ -315,8 +322,8 @@ the ops that park and walk a class.
 ===== ============================================ ==========================================================
 Order Request                                      Reason
 ===== ============================================ ==========================================================
-1     an END, when the last op was not an END      one visit end every other cycle at least, so a bank gives
-                                                   a word every two cycles whatever else runs
+1     an END that loads a head, when the last op   one visit end every other cycle at least, so a bank gives
+      was not an END that loaded one               a word every two cycles whatever else runs
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
@@ -325,11 +332,12 @@ Order Request                                      Reason
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
 7     the END that follows a loaded head, unless   one-segment visits at one word a cycle when nothing else
-      an END of row 8 waits that loads a head      waits, and no class keeps the row while another class's
-                                                   visit end waits
-8     any other END
+      an END of row 8 waits or the form hold is on waits, and no class keeps the row while another class's
+                                                   visit end or an engine waits
+8     any other END that loads a head
 9     any post                                     posts that have not waited two cycles give way to visit
                                                    ends, so a stream of posts does not halve the word rate
+9a    an END that loads no head                    it forms nothing, and a post may bring work
 10    any register request
 ===== ============================================ ==========================================================
 
@@ -361,6 +369,19 @@ that took a post to an idle queue every third cycle lost a formation cycle whene
 in the second stage. The dwrr_banks run with stimulus seed 1 then left two idle grant cycles while bank 1 filled
 its class-3 list, since bank 0 had already given its one word of the round (the testbench record of run 03, idle
 grant cycles of dwrr_banks).
+
+An END loads a head unless its queue is alone on its list and leaves no backlog, in which case it only removes the
+queue. A predicted END of a queue alone on its list is always of this kind, since the word that it follows ends the
+backlog. Such an END is taken by row 9a only, after the posts, and at its second stage it does not count as the
+last op for row 1, like an idle END. In design_review case lone_bank_mixed row 1 took the END that removed the
+last class-4 queue while ENDs of three other classes that load a head waited, an aged post took the next cycle, and
+the bank formed no word in either.
+
+The END predicted with a word that an engine forms from its registers gives way to the END of another class that
+waits and loads a head, found from flops. A class of two-segment visits otherwise formed its second word from the
+engine and the first word of its next visit from the load, two words in three cycles beside a class of one-segment
+visits, and its share of the bytes was two thirds at equal weights (the same record). With the form hold and this
+rule the classes of a bank form word by word in turn.
 
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
 two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
@@ -671,6 +692,14 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
 visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
 
+Posts that join idle queues set a limit of their own. A join to a list that holds a queue costs two QS writes, and
+the END that removes the queue after a one-segment visit costs one more, so a bank whose words all come from such
+joins forms at most one word in three cycles, because the write port carries one write a cycle. Taking the removal
+of the last queue first makes the join a single write, but the END, the ENQUEUE and the LOAD then take three op
+cycles. The floor therefore needs queues already on the lists beside the joins. In design_review case
+lone_bank_mixed the lists run dry near the end of its stream of posts, every word then waits for a join, and the
+posts have been in the intake longer than the 24 cycles after which the testbench takes their bytes as grantable.
+
 Posts to the queues of a list that is being served mostly need no port cycle. With one-segment visits every cycle
 loads a head, and a post to one of the list's queues waits in the buffer until its queue is loaded, at most as
 many cycles as the list has queues, unless it ages first. An aged post whose queue is not loaded in time still
@@ -751,6 +780,11 @@ synthesized netlist was 150,495 logic cells (commit f1a937e) against 148,903 wit
 The walk's threading changes only the data of its link writes and the head and tail that its last step records,
 each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with
 flops. The read address and the walk loop are unchanged.
+
+The form hold is an OR of flop terms gated by the second stage's load, and it clears the class wants beside the
+flush. The END choice masks the inputs of its round robin with one OR over the classes, and the predicted END's
+give-way is a term from flops. Synthesis of commit 50ecdaa counts 148,828 cells in the sign-off size check against
+148,772 before, and its estimate meets the clock with 1 ps to spare against 4 ps before, on the formation loop.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
