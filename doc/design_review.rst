@@ -361,7 +361,8 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - The END that follows a loaded head is issued only when no other class of the bank has a visit end waiting
        that loads a head, so the classes' visit ends alternate word by word (bank plan, priorities, row 7)
      - ``+case=one_bank_two_classes`` passes (worst window 497 per mille, longest wait 264 cycles) and
-       ``+case=take_back_rate`` passes (``take_back_idle_run`` 1), 0b2183b, no seed and seeds 1 and 2
+       ``+case=take_back_rate`` passes (``take_back_idle_run`` 1), 0b2183b, no seed and seeds 1 and 2. Run alone
+       with seeds 1 to 30, take_back_rate fails with 5 of them on 96d9fee (see T-2)
    * - T-2
      - A bank alone with one-segment visits of two classes, two-segment visits of a third and posts that join idle
        queues beside register accesses leaves three or four cycles without a grant. Row 1 can spend its cycle on an
@@ -373,8 +374,9 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        (bank plan, priorities). The gaps that remain come where every word of the bank waits for a post that joins
        an idle queue, at three QS writes a word (bank plan, single-bank rates)
      - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 3, 2 and 3 (50ecdaa, no seed and seeds 1
-       and 2) against 4, 4 and 3 on 96d9fee. The change also makes ``take_back_rate`` fail with seed 1 (two cycles
-       without a grant during the take-back)
+       and 2) against 4, 4 and 3 on 96d9fee. ``take_back_rate`` now fails with seed 1 (two cycles without a grant
+       during the take-back). Run alone it fails with 5 of 30 seeds on 96d9fee and 6 of 30 on 50ecdaa (testbench
+       record of run 03, long visits and visit ends that load no head)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
