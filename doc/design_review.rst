@@ -388,5 +388,5 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        the classes form word by word in turn (bank plan, head engines and priorities)
      - a probe outside the bench, bank 0 with two class-1 queues of quantum 64 and two class-2 queues of quantum
        128 kept deep at equal weights: class 2 got no byte in 16,384 grants on 96d9fee and 50.5% of the bytes on
-       50ecdaa, no seed (testbench record of run 03, long visits and visit ends that load no head). A bench case
-       is still to be written
+       50ecdaa, where the model's ``ets_share`` check passes, no seed and seeds 1 and 2 (testbench record of run
+       03, long visits and visit ends that load no head). A bench case is still to be written
