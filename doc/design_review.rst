@@ -361,21 +361,34 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - The END that follows a loaded head is issued only when no other class of the bank has a visit end waiting
        that loads a head, so the classes' visit ends alternate word by word (bank plan, priorities, row 7)
      - ``+case=one_bank_two_classes`` passes (worst window 497 per mille, longest wait 264 cycles) and
-       ``+case=take_back_rate`` passes (``take_back_idle_run`` 1), 0b2183b, no seed and seeds 1 and 2
+       ``+case=take_back_rate`` passes (``take_back_idle_run`` 1), 0b2183b, no seed and seeds 1 and 2. Run alone
+       with seeds 1 to 30, take_back_rate fails with 5 of them on 96d9fee (see T-2)
    * - T-2
      - A bank alone with one-segment visits of two classes, two-segment visits of a third and posts that join idle
        queues beside register accesses leaves three or four cycles without a grant. Row 1 can spend its cycle on an
        END that removes the last queue of its list and loads no head, and posts that join idle queues fill the
        write port.
      - high
-     - none yet
-     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 4 (0b2183b)
+     - In part. Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts
+       (row 9a) and does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use
+       (bank plan, priorities). The gaps that remain come where every word of the bank waits for a post that joins
+       an idle queue, at three QS writes a word (bank plan, single-bank rates)
+     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 3, 2 and 3 (50ecdaa, no seed and seeds 1
+       and 2) against 4, 4 and 3 on 96d9fee. ``take_back_rate`` now fails with seed 1 (two cycles without a grant
+       during the take-back). Run alone it fails with 5 of 30 seeds on 96d9fee and 6 of 30 on 50ecdaa (testbench
+       record of run 03, long visits and visit ends that load no head)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
        wants no op. With quanta of 128 that class got no word over thousands of cycles, against the interface
        specification's ETS rule.
      - high
-     - none yet
-     - *open*, ``+case=one_bank_long_visits`` fails: class 2 gets 0 per mille of bank 6's bytes in every
-       window of 8,192 grants, longest wait 10,236 grants (16a66e1, no seed and seeds 1 and 2)
+     - An engine that a load or fetch keeps from forming gets the next cycle (the form hold), and the END
+       predicted with a word that an engine forms from its registers gives way to another class's waiting END, so
+       the classes form word by word in turn (bank plan, head engines and priorities)
+     - a probe outside the bench, bank 0 with two class-1 queues of quantum 64 and two class-2 queues of quantum
+       128 kept deep at equal weights: class 2 got no byte in 16,384 grants on 96d9fee and 50.5% of the bytes on
+       50ecdaa, where the model's ``ets_share`` check passes, no seed and seeds 1 and 2 (testbench record of run
+       03, long visits and visit ends that load no head). The bench case ``+case=one_bank_long_visits``, run on the
+       RTL of 50ecdaa with no seed, gives class 2 505 per mille of bank 6's bytes, worst window 506, longest wait 5
+       grants, and passes
