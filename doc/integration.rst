@@ -12,9 +12,9 @@ ports and registers do is in the interface specification, and how the block is b
 
 Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL, and run 15 the
 first layout of the fixed RTL. Run 21 is the layout on which the last whole sign-off run was made (its record), and
-run 22 lays out the current RTL with the same flow and outline; the hand-off views of ``make handoff`` below were
-built on run 22, which has had no whole sign-off run. Tables that give runs 13 and 15 were not measured again on
-runs 21 and 22 unless they say so; the clock, IR and timing-model figures of runs 21 and 22 are in the records of
+run 23 lays out a later RTL with the same flow and outline; the hand-off views of ``make handoff`` below were
+built on run 23, which has had no whole sign-off run. Tables that give runs 13 and 15 were not measured again on
+runs 21 to 23 unless they say so; the clock, IR and timing-model figures of runs 21 to 23 are in the records of
 those runs and below.
 
 Outline
@@ -306,7 +306,7 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds (built on run 22; the views of the last signed-off run were those of run 13):
+The views that the target builds (built on run 23; the views of the last signed-off run were those of run 13):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -346,18 +346,18 @@ uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it 
 margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
 constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
-that arc, and only that one, fail. Figures on the final database of run 22 (``make handoff`` on 9b27e23):
+that arc, and only that one, fail. Figures on the final database of run 23 (``make handoff`` on 563534b):
 
 ====== ============= =============================== ========================================== ======
 Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
 ====== ============= =============================== ========================================== ======
-SS     1,032         0.0 ps (764 arcs)               1.0 ps (``enq_ready``, max, fall)          0
-TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[13]``, max, rise)  0
-FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[4]``, max, fall)   0
+SS     1,032         0.0 ps (764 arcs)               0.9 ps (``enq_ready``, max, rise)          0
+TT     1,032         0.0 ps                          0.7 ps (``enq_ready``, max, fall)          0
+FF     1,032         0.0 ps                          0.5 ps (``enq_ready``, max, fall)          0
 ====== ============= =============================== ========================================== ======
 
-On the same database the abstract check passed its seven items and the three rule counts were zero (1,878 trunk
-nets on M5 to M7).
+On the same database the abstract check passed its seven items and the three rule counts were zero (1,678 trunk
+nets on M5 to M7). ``make handoff`` took 10 minutes on run 23.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
 ``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes
@@ -384,6 +384,8 @@ antenna                                      The kit has no antenna rules, and n
 IR drop                                      Static only, typical corner, run 13. Not computed on run 15.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 22                                       Layout, clock, rule, scan, equivalence and hand-off checks, with no
-                                             whole sign-off run; the last whole run was made on run 21.
+run 23                                       Layout, clock, rule, scan, equivalence and hand-off checks, and the
+                                             sign-off command's size, slack, electrical and layout checks
+                                             alone, with no whole sign-off run; the last whole run was made on
+                                             run 21.
 ============================================ ===================================================================

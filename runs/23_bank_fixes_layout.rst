@@ -51,7 +51,8 @@ equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 Checks made on run 23: the placement checks (``make checks``), the clock and rule checks on the final database
 (``make route-checks``), the scan shift through all sixteen chains of the final netlist (``make
 scan-shift-final``), the equivalence of the placed netlist (``make equiv``), the SLVT share on the final database,
-and the sign-off command's size, slack and electrical checks alone (``signoff run --only size,slack,electrical``).
+the sign-off command's size, slack and electrical checks alone (``signoff run --only size,slack,electrical``), and its
+layout checks alone (below).
 
 The sign-off command's checks alone (``signoff run signoff/prq.toml --only size,slack,electrical``, 46 minutes,
 the four timing runs two at a time) passed::
@@ -74,6 +75,26 @@ shift  SS     setup 0.8975   ``core_rst_n`` to ``core_reset_sync.stage_n[0]`` (1
 
 No pin breaks the slew or capacitance limits at any corner (worst slew 0.273 ns against 0.32 at SS, worst load
 14.3 fF against 23.04 at FF).
+
+The layout checks of the sign-off command alone (``signoff run signoff/prq.toml --only
+drc,lvs,ir,power,routing,placement,macros,grid,parasitics,antenna``, 81 minutes with six jobs) passed nine checks,
+with antenna not applicable (the kit has no antenna rules)::
+
+    PASS  placement    4 of 4 items passed, 193 s
+    PASS  grid         7 of 7 items passed, 258 s
+    PASS  lvs          7 of 7 items passed, 472 s
+    PASS  drc          3 of 3 items passed, 1676 s
+            note: 105519 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  macros       7 of 7 items passed, 3250 s
+    PASS  parasitics   3 of 3 items passed, 3265 s
+    PASS  power        4 of 4 items passed, 3629 s
+    PASS  ir           2 of 2 items passed, 4063 s
+    PASS  routing      5 of 5 items passed, 4864 s
+    figures: die_area_um2=53833 core_area_um2=51197 cell_area_um2=27852 wire_length_um=1.2125e+06 power_mw=136.43
+
+The static IR drop is 2.25% on VDD (15.7 mV, at bank 6's PK register file) and 1.59% on VSS (11.1 mV, at bank 4's
+QS register file), against 3% per rail; both are estimates, because the register file has no power model and is
+taken at the specification's 3 mW.
 
 ``make handoff`` built every view on run 23 in 10 minutes. The timing models, each written in a run of its own
 corner, agree with the block on all 1,032 arcs (worst 0.9 ps at SS, 0.5 ps at FF and 0.7 ps at TT against a
