@@ -988,6 +988,9 @@ module prq_bank
   logic       class_load_any;
   logic [7:0] end_loads;
   logic       s2_end_empty;
+  logic       join_end;
+  logic [7:0] idle_end_want;
+  logic [2:0] join_class;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -1012,6 +1015,11 @@ module prq_bank
   // an END that loaded no head formed nothing and does not count as the last
   // visit end, but row 1 still never wins two cycles in a row
   assign s2_end_empty = s2_valid & (s2_kind == OP_END) & ~load_valid;
+  // an END that loads no head is issued beside a post in the second stage, at the posted queue. a post that joins
+  // its list makes that queue the next head, which the END then loads a cycle before the list ends would show it.
+  // the class of the posted queue comes from the read data and goes only into the second-stage register
+  assign join_end = post_leaving & class_end_any & ~class_load_any;
+  assign join_class = idle_end_want[qs_class] ? qs_class : class_end_choice;
   assign end_urgent = end_wanted & ~(last_was_end & ~s2_end_empty) & ~last_was_urgent;
 
   // first stage: one op a cycle
@@ -1037,6 +1045,7 @@ module prq_bank
     // gone, and a predicted END of such a queue always follows its last word
     for (int k = 0; k < CLASSES; k++) begin
       end_loads[k] = (want_kind[k] == OP_END) & ~(engine_alone[k] & (~engine_ending[k] | (engine_backlog[k] == '0)));
+      idle_end_want[k] = (want_kind[k] == OP_END) & ~end_loads[k];
     end
     class_load_any = |end_loads;
     for (int k = CLASSES - 1; k >= 0; k--) begin
@@ -1070,6 +1079,7 @@ module prq_bank
   logic take_row;
   logic take_end_load;
   logic take_class_end;
+  logic take_join_end;
   logic take_empty_end;
 
   always_comb begin
@@ -1100,6 +1110,8 @@ module prq_bank
     open = open & ~(end_continues & ~reserve);
     take_class_end = open & class_load_any & ~reserve;
     open = open & ~(class_load_any & ~reserve);
+    take_join_end = open & join_end & ~reserve;
+    open = open & ~(join_end & ~reserve);
     if (post_waiting && room_two_free) begin
       take_post = take_post | open;
       open = 1'b0;
@@ -1183,6 +1195,11 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
+    end else if (join_end && !reserve) begin
+      s1_valid = 1'b1;
+      s1_kind = OP_END;
+      s1_class = join_class;
+      s1_index = s2_index;
     end else if (post_waiting && room_two_free) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
@@ -1221,7 +1238,8 @@ module prq_bank
     end
   end
 
-  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_empty_end |
+  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_join_end |
+                          take_empty_end |
                           take_post | take_back | take_drain | (take_config & ~config_seen_write) |
                           (take_row & want_reads_qs[row_choice]);
   assign qs_read_address = s1_index;
@@ -1307,7 +1325,7 @@ module prq_bank
       s2_kind <= s1_kind;
       if (take_row) begin
         class_pointer <= row_choice + 3'd1;
-      end else if (take_end_urgent || take_class_end || take_empty_end ||
+      end else if (take_end_urgent || take_class_end || take_join_end || take_empty_end ||
                    ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) begin
         class_pointer <= class_end_choice + 3'd1;
       end
@@ -1730,11 +1748,14 @@ module prq_bank
         push_first_groups = GROUP_STATE | GROUP_LINK;
         if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
-          push_second = 1'b1;
-          push_second_address = s2_current.tail;
-          push_second_link = s2_index;
+          // a tail that the engine holds as its head takes the link in the engine's copy, which goes to QS with
+          // its state when the engine writes it back
           if (engine_valid[d] && s2_current.head == s2_current.tail) begin
             s2_record.link = s2_index;
+          end else begin
+            push_second = 1'b1;
+            push_second_address = s2_current.tail;
+            push_second_link = s2_index;
           end
         end else begin
           push_first_data = state_word(join_deficit, join_backlog, s2_index);
@@ -1782,7 +1803,8 @@ module prq_bank
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
               end else begin
-                push_first = 1'b1;
+                // the last queue left is loaded with its link to itself, and QS takes that link at its write-back
+                push_first = ~(load_valid & (next_head == tail));
                 push_first_address = tail;
                 push_first_groups = GROUP_LINK;
                 push_first_data = state_word('0, '0, next_head);
@@ -1802,8 +1824,8 @@ module prq_bank
               end else begin
                 push_first = 1'b1;
                 push_first_address = head;
-                push_first_groups = GROUP_STATE;
-                push_first_data = state_word(rotated, s2_current.backlog, '0);
+                push_first_groups = GROUP_STATE | GROUP_LINK;
+                push_first_data = state_word(rotated, s2_current.backlog, s2_current.link);
                 s2_record.head = next_head;
                 s2_record.tail = head;
                 if (!load_valid) begin
@@ -1844,8 +1866,9 @@ module prq_bank
           if (engine_valid[c]) begin
             push_first = 1'b1;
             push_first_address = head;
-            push_first_groups = GROUP_STATE;
-            push_first_data = state_word(s2_current.deficit[15] ? '0 : s2_current.deficit, s2_current.backlog, '0);
+            push_first_groups = GROUP_STATE | GROUP_LINK;
+            push_first_data = state_word(s2_current.deficit[15] ? '0 : s2_current.deficit, s2_current.backlog,
+                                         s2_current.link);
             engine_valid_next[c] = 1'b0;
             // the word that closed the round was granted and its visit end is
             // still to come; that end closes the round again after the resume
@@ -2528,7 +2551,7 @@ module prq_bank
         else $error("row taken off its op");
       assert ((take_end_urgent || take_class_end || take_empty_end ||
                ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) ==
-              (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice))
+              (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice && !take_join_end))
         else $error("visit end taken off its op");
       assert (qs_read_enable == (s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_BACK) ||
                                               (s1_kind == OP_REFUND) || (s1_kind == OP_END) ||
