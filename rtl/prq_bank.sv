@@ -988,9 +988,6 @@ module prq_bank
   logic       class_load_any;
   logic [7:0] end_loads;
   logic       s2_end_empty;
-  logic       join_end;
-  logic [7:0] idle_end_want;
-  logic [2:0] join_class;
 
   // take-back, refunds, drain and walk share the cycles between visit ends
   // with aged posts and register requests, turn about, so that neither a post
@@ -1015,11 +1012,6 @@ module prq_bank
   // an END that loaded no head formed nothing and does not count as the last
   // visit end, but row 1 still never wins two cycles in a row
   assign s2_end_empty = s2_valid & (s2_kind == OP_END) & ~load_valid;
-  // an END that loads no head is issued beside a post in the second stage, at the posted queue. a post that joins
-  // its list makes that queue the next head, which the END then loads a cycle before the list ends would show it.
-  // the class of the posted queue comes from the read data and goes only into the second-stage register
-  assign join_end = post_leaving & class_end_any & ~class_load_any;
-  assign join_class = idle_end_want[qs_class] ? qs_class : class_end_choice;
   assign end_urgent = end_wanted & ~(last_was_end & ~s2_end_empty) & ~last_was_urgent;
 
   // first stage: one op a cycle
@@ -1045,7 +1037,6 @@ module prq_bank
     // gone, and a predicted END of such a queue always follows its last word
     for (int k = 0; k < CLASSES; k++) begin
       end_loads[k] = (want_kind[k] == OP_END) & ~(engine_alone[k] & (~engine_ending[k] | (engine_backlog[k] == '0)));
-      idle_end_want[k] = (want_kind[k] == OP_END) & ~end_loads[k];
     end
     class_load_any = |end_loads;
     for (int k = CLASSES - 1; k >= 0; k--) begin
@@ -1079,7 +1070,6 @@ module prq_bank
   logic take_row;
   logic take_end_load;
   logic take_class_end;
-  logic take_join_end;
   logic take_empty_end;
 
   always_comb begin
@@ -1110,8 +1100,6 @@ module prq_bank
     open = open & ~(end_continues & ~reserve);
     take_class_end = open & class_load_any & ~reserve;
     open = open & ~(class_load_any & ~reserve);
-    take_join_end = open & join_end & ~reserve;
-    open = open & ~(join_end & ~reserve);
     if (post_waiting && room_two_free) begin
       take_post = take_post | open;
       open = 1'b0;
@@ -1195,11 +1183,6 @@ module prq_bank
       s1_kind = OP_END;
       s1_class = class_end_choice;
       s1_index = engine_link[class_end_choice];
-    end else if (join_end && !reserve) begin
-      s1_valid = 1'b1;
-      s1_kind = OP_END;
-      s1_class = join_class;
-      s1_index = s2_index;
     end else if (post_waiting && room_two_free) begin
       s1_valid = 1'b1;
       s1_kind = OP_ENQUEUE;
@@ -1238,8 +1221,7 @@ module prq_bank
     end
   end
 
-  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_join_end |
-                          take_empty_end |
+  assign qs_read_enable = take_end_load_urgent | take_end_urgent | take_end_load | take_class_end | take_empty_end |
                           take_post | take_back | take_drain | (take_config & ~config_seen_write) |
                           (take_row & want_reads_qs[row_choice]);
   assign qs_read_address = s1_index;
@@ -1325,7 +1307,7 @@ module prq_bank
       s2_kind <= s1_kind;
       if (take_row) begin
         class_pointer <= row_choice + 3'd1;
-      end else if (take_end_urgent || take_class_end || take_join_end || take_empty_end ||
+      end else if (take_end_urgent || take_class_end || take_empty_end ||
                    ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) begin
         class_pointer <= class_end_choice + 3'd1;
       end
@@ -2551,7 +2533,7 @@ module prq_bank
         else $error("row taken off its op");
       assert ((take_end_urgent || take_class_end || take_empty_end ||
                ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) ==
-              (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice && !take_join_end))
+              (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice))
         else $error("visit end taken off its op");
       assert (qs_read_enable == (s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_BACK) ||
                                               (s1_kind == OP_REFUND) || (s1_kind == OP_END) ||
