@@ -79,6 +79,10 @@ to its first form, and the run must then find its counterexample.
    * - engine link update
      - A link write to the queue that the head engine holds left the engine's copy stale, so the engine followed
        the old link. The engine now takes every link write to the queue it holds.
+   * - link with state
+     - A join whose tail is the engine's head writes the tail's link into the engine's copy only, and with the
+       rotation's write-back of the state alone the rotated queue kept its stale link in QS, so the list no
+       longer matched its order. Every write-back of the engine's head now carries the link.
    * - engine waits for walk
      - A rotation during the resume walk moved the tail and left the circle open (second review, case 2). The
        class's engine now serves only after its walk has finished.
@@ -216,7 +220,8 @@ allowed, it had not finished after 330 s and more than 3,700,000 states. Longer 
 covered by the checks of two and three queues.
 
 The bank pipeline model took 6,052,762 states and 107 s before the walk beside the drain (commit 5a15b1c, same
-command).
+command). With the join's tail link kept in the engine (commit 0fb211d) it takes 7,033,064 states, 14,166,539
+rules and 161 s with 4 threads, built as ``run.sh`` builds it and run alone.
 
 The message model took 7,409,978 states and 352 s before these cuts (commit edc8bc9, same command). The pause model
 with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause
@@ -234,6 +239,8 @@ Variant                      Result
 ROUND_CATCH_UP               error in 257 states: rounds advance forever with work pending
 OWED_LAST                    error in 2,058 states: stuck with work pending
 ENGINE_LINK_UPDATE           error in 69,310 states: invariant active list links match the reference order
+LINK_WITH_STATE              error in 330,951 states: invariant active list links match the reference order
+                             (commit 0fb211d, built as ``run.sh`` builds it and run alone)
 ENGINE_WAITS_FOR_WALK        error in 3,656 states: a read of an undefined list link in rule ``cycle``
 BESIDE_DROPPED_AT_REMOVAL    error in 1,030,010 states: invariant membership of the other class's queue matches
                              its list

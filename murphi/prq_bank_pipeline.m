@@ -15,6 +15,8 @@ const
   APPEND_DEPTH: 3;
   BUFFER_DEPTH: 4;
   ENGINE_LINK_UPDATE: true;
+  JOIN_LINK_IN_ENGINE: true;
+  LINK_WITH_STATE: true;
   ENGINE_WAITS_FOR_WALK: true;
   BESIDE_DROPPED_AT_REMOVAL: true;
   BESIDE_DROPPED_AT_MOVED_HEAD: true;
@@ -280,6 +282,15 @@ begin
   end;
 end;
 
+-- an engine's head written back to QS, its link in the same masked write
+procedure write_back(q: queue_t; d: deficit_t; b: bytes_t; l: queue_t);
+begin
+  write_state(q, d, b);
+  if LINK_WITH_STATE then
+    qs[q].link := l;
+  end;
+end;
+
 procedure request_append(q: queue_t);
 begin
   assert appends.count < APPEND_DEPTH "append queue overflow";
@@ -297,7 +308,13 @@ begin
     buffer_count := buffer_count - 1;
     if active_valid then
       write_link(q, head);
-      write_link(tail, q);
+      -- a tail that the engine holds as its head takes the link in the engine's copy alone
+      if JOIN_LINK_IN_ENGINE & engine_holds(tail) & engine.state != LOADING then
+        engine.link := q;
+        buffer_count := buffer_count - 1;
+      else
+        write_link(tail, q);
+      end;
       tail := q;
     else
       write_link(q, q);
@@ -339,7 +356,7 @@ end;
 
 -- end of the engine's visit after a word; the next state includes this cycle's adds
 procedure visit_end_check();
-var q: queue_t; d: deficit_t; b: bytes_t;
+var q: queue_t; d: deficit_t; b: bytes_t; l: queue_t;
 begin
   q := engine.index;
   if engine.backlog = 0 & !held[q] then
@@ -361,11 +378,12 @@ begin
     assert engine.deficit + quantum_of(q) <= DEFICIT_MAX "deficit overflow at rotation";
     d := engine.deficit + quantum_of(q);
     b := engine.backlog;
+    l := engine.link;
     tail := q;
     head := engine.link;
     ghost_rotate(ghost_active);
     release_engine();
-    write_state(q, d, b);
+    write_back(q, d, b, l);
   end;
 end;
 
@@ -713,8 +731,9 @@ begin
     q := engine.index;
     d.deficit := engine.deficit;
     d.backlog := engine.backlog;
+    d.link := engine.link;
     release_engine();
-    write_state(q, d.deficit, d.backlog);
+    write_back(q, d.deficit, d.backlog, d.link);
   end;
   if mode = DRAIN & engine.state = EMPTY & active_valid & !qs_port &
      !(qs_read.valid & qs_read.owner = DRAIN_READ) then

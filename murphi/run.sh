@@ -44,6 +44,7 @@ if [ "${1:-}" = variants ]; then
 owed_last prq_messages.m OWED_LAST fail
 engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE fail
 engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
+link_with_state prq_bank_pipeline.m LINK_WITH_STATE fail
 beside_removal prq_bank_pipeline.m BESIDE_DROPPED_AT_REMOVAL fail
 beside_moved_head prq_bank_pipeline.m BESIDE_DROPPED_AT_MOVED_HEAD fail
 drain_end prq_messages.m $three,DRAIN_STOPS_AT_END fail
