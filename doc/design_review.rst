@@ -371,12 +371,16 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - high
      - In part. Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts
        (row 9a) and does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use
-       (bank plan, priorities). The gaps that remain come where every word of the bank waits for a post that joins
-       an idle queue, at three QS writes a word (bank plan, single-bank rates)
-     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 3, 2 and 3 (50ecdaa, no seed and seeds 1
-       and 2) against 4, 4 and 3 on 96d9fee. ``take_back_rate`` now fails with seed 1 (two cycles without a grant
-       during the take-back). Run alone it fails with 5 of 30 seeds on 96d9fee and 6 of 30 on 50ecdaa (testbench
-       record of run 03, long visits and visit ends that load no head)
+       (bank plan, priorities). A join behind a lone head held in its engine, and the removal that loads the
+       joining queue, keep their links in the engine's copy, which goes to QS with the head's write-back, so such a
+       word costs one QS write instead of three (bank plan, storage and SRAM ports per event). The gaps that remain
+       come from lists of one queue that run three rounds ahead, and from a list whose last queue waits for an END
+       that loads no head while the class round moves on (bank plan, single-bank rates)
+     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 2, 2 and 2 (0fb211d, no seed and seeds 1
+       and 2) against 3, 2 and 3 on 50ecdaa, in 3, 1 and 2 banks against 5, 6 and 5. ``take_back_rate`` fails
+       with seed 2 in the whole run (two cycles without a grant during the take-back in bank 0), and run alone with
+       12 of 30 seeds on 0fb211d and 6 of 30 on 1265aad (testbench record of run 03, writes of joins behind a
+       lone head)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit

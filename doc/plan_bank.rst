@@ -116,8 +116,11 @@ only). Synthesis of the bank at RTL gives about 14,000 cells, 3,900 of them flop
 synthesis tool's layout estimate.
 
 A queue's dynamic state (deficit and backlog) has one owner at a time. It is the head engine of its class while
-the queue is that engine's head and the engine is loaded, and QS otherwise. The link is always written in QS, and
-an engine keeps a copy of its head's link that follows every link write to that queue.
+the queue is that engine's head and the engine is loaded, and QS otherwise. An engine keeps a copy of its head's
+link that follows every link write to that queue. Every other link is current in QS. The head's link in QS may be
+stale, because a join whose tail is the engine's head and a removal that loads the last queue left write the link
+into the engine's copy alone. Every write-back of the head (a rotation or a RELEASE) therefore writes the link
+with the state.
 
 Head engines
 ~~~~~~~~~~~~
@@ -408,11 +411,14 @@ Event                                         QS read QS write PK read PK write
 ============================================= ======= ======== ======= ========
 word inside a visit, rotation of a lone queue
 visit end, rotation                           1       1 state
+                                                      and link
 visit end, removal                            1       1 link           1 word
+visit end, removal that loads the last queue  1                        1 word
 post or refund to a head held in an engine    1
 post picked up with a load
 post or refund to a queue in QS               1       1 state
 post to an IDLE queue, class in RUN           1       2
+post to an IDLE queue, tail held in engine    1       1
 post to an IDLE queue, class not in RUN       1       1 state          1 link
 refund to an IDLE queue                       1       2        1
 parked word to an IDLE queue                  1       2        1       1 word
@@ -424,14 +430,18 @@ walk step                                             1 link   1
 walk step beside the drain                            1 link   1
 last walk step                                        2 link   1
 engine write-back at drain start                      1 state
+                                                      and link
 register read                                 1
 register write                                        1 config
 QS clear after reset, per queue                       1
 ============================================= ======= ======== ======= ========
 
 The two writes of a join are the joining queue's state and link (its link is the list head) and the old tail's
-link. The last walk step also writes the closing link, from the new tail to the head, which makes the active list
-circular again. A rotation writes no link, because the tail's link is always the head.
+link. When the old tail is the head that an engine holds, its link goes into the engine's copy only, and the join
+is one write. A removal that leaves one queue and loads it writes no link either, since the engine takes the
+queue with its link to itself. The engine's write-back then carries the link, in the same write as the state, so
+these links cost no write of their own. The last walk step also writes the closing link, from the new tail to the
+head, which makes the active list circular again.
 
 Write buffer and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +467,8 @@ link write to an engine's head                 the engine's copy of the link fol
 quantum write to an engine's head              the engine's copy of the quantum follows it
 rotation of a two-queue list                   the written-back state of the old head is in the buffer when
                                                the next END reads it
-removal leaving one queue                      the loaded head's link is set to itself with the tail write
+removal leaving one queue                      the loaded head's link is set to itself, and QS takes it at
+                                               the head's write-back
 post in the cycle an engine forms              segment and left from the backlog before the post, the
                                                register from the backlog with the post
 post picked up with a load                     the same: the first word is cut from the read backlog, and
@@ -692,13 +703,21 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
 visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
 
-Posts that join idle queues set a limit of their own. A join to a list that holds a queue costs two QS writes, and
-the END that removes the queue after a one-segment visit costs one more, so a bank whose words all come from such
-joins forms at most one word in three cycles, because the write port carries one write a cycle. Taking the removal
-of the last queue first makes the join a single write, but the END, the ENQUEUE and the LOAD then take three op
-cycles. The floor therefore needs queues already on the lists beside the joins. In design_review case
-lone_bank_mixed the lists run dry near the end of its stream of posts, every word then waits for a join, and the
-posts have been in the intake longer than the 24 cycles after which the testbench takes their bytes as grantable.
+Posts that join idle queues set a limit of their own. A join to a list whose one queue is held in its engine with
+no backlog left is one QS write, and the END that removes that queue and loads the joining one writes none. Such a
+word therefore costs two op cycles (ENQUEUE and END) and one write. When the join wrote the old tail's link and the
+removal the new tail's, it cost three writes, and a bank whose words all came from such joins formed at most one
+word in three cycles. A join to an empty list is also one write, but the ENQUEUE, the LOAD and the END that
+removes the queue after it take three op cycles. The floor therefore still needs queues already on the lists
+beside the joins.
+
+Two more limits leave gaps of two cycles in design_review case lone_bank_mixed (the testbench record of run 03,
+writes of joins behind a lone head). A class whose list holds one queue closes a round with every visit and
+forms at most three rounds ahead of the class round, which advances only as its words are granted. A list whose
+last queue waits for an END that loads no head keeps its round while visit ends of other classes take rows 7 and
+8, and the arbiter steps the class round every 16 cycles meanwhile, so a queue that then joins behind it finds the
+list's round out of the window for up to 32 cycles. The rate of a bank alone is then set by the classes whose
+lists still hold queues.
 
 Posts to the queues of a list that is being served mostly need no port cycle. With one-segment visits every cycle
 loads a head, and a post to one of the list's queues waits in the buffer until its queue is loaded, at most as
@@ -785,6 +804,18 @@ The form hold is an OR of flop terms gated by the second stage's load, and it cl
 flush. The END choice masks the inputs of its round robin with one OR over the classes, and the predicted END's
 give-way is a term from flops. Synthesis of commit 50ecdaa counts 148,828 cells in the sign-off size check against
 148,772 before, and its estimate meets the clock with 1 ps to spare against 4 ps before, on the formation loop.
+
+The links that stay in the engine change no read address and no first-stage select. The join's second push and
+the removal's push each gain a term at the end of their paths, from the compares that the join and the load
+already make, and the write-backs take the engine's link copy into the link field of their push. Synthesis of
+commit 0fb211d counts 149,178 cells in the sign-off size check against 148,828, and its estimate meets the clock
+with 2.1 ps to spare against 0.6 ps, on the predicted END's path into the QS read address.
+
+An END that loads no head was also tried ahead of the posts while a post is in the second stage, with the posted
+queue as its read address, so that a post joining its list is loaded a cycle sooner. Beside the links above it
+changed no figure of lone_bank_mixed run alone (the same idle runs at the same edges, no seed and seeds 1 and 2),
+and it cost about 1,000 cells and missed the estimate by 3 ps, so it is not in the design (the testbench record of
+run 03, writes of joins behind a lone head).
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
