@@ -1730,11 +1730,14 @@ module prq_bank
         push_first_groups = GROUP_STATE | GROUP_LINK;
         if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
-          push_second = 1'b1;
-          push_second_address = s2_current.tail;
-          push_second_link = s2_index;
+          // a tail that the engine holds as its head takes the link in the engine's copy, which goes to QS with
+          // its state when the engine writes it back
           if (engine_valid[d] && s2_current.head == s2_current.tail) begin
             s2_record.link = s2_index;
+          end else begin
+            push_second = 1'b1;
+            push_second_address = s2_current.tail;
+            push_second_link = s2_index;
           end
         end else begin
           push_first_data = state_word(join_deficit, join_backlog, s2_index);
@@ -1782,7 +1785,8 @@ module prq_bank
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
               end else begin
-                push_first = 1'b1;
+                // the last queue left is loaded with its link to itself, and QS takes that link at its write-back
+                push_first = ~(load_valid & (next_head == tail));
                 push_first_address = tail;
                 push_first_groups = GROUP_LINK;
                 push_first_data = state_word('0, '0, next_head);
@@ -1802,8 +1806,8 @@ module prq_bank
               end else begin
                 push_first = 1'b1;
                 push_first_address = head;
-                push_first_groups = GROUP_STATE;
-                push_first_data = state_word(rotated, s2_current.backlog, '0);
+                push_first_groups = GROUP_STATE | GROUP_LINK;
+                push_first_data = state_word(rotated, s2_current.backlog, s2_current.link);
                 s2_record.head = next_head;
                 s2_record.tail = head;
                 if (!load_valid) begin
@@ -1844,8 +1848,9 @@ module prq_bank
           if (engine_valid[c]) begin
             push_first = 1'b1;
             push_first_address = head;
-            push_first_groups = GROUP_STATE;
-            push_first_data = state_word(s2_current.deficit[15] ? '0 : s2_current.deficit, s2_current.backlog, '0);
+            push_first_groups = GROUP_STATE | GROUP_LINK;
+            push_first_data = state_word(s2_current.deficit[15] ? '0 : s2_current.deficit, s2_current.backlog,
+                                         s2_current.link);
             engine_valid_next[c] = 1'b0;
             // the word that closed the round was granted and its visit end is
             // still to come; that end closes the round again after the resume
