@@ -428,6 +428,7 @@ module prq_bank
   logic [6:0]       aside_queue [8];
   logic [6:0]       aside_tail [8];
   logic             aside_meet;
+  logic             returned_word;
   logic             return_joins;
 
   // queues that rejoined with words younger than the reopened queue's word,
@@ -435,6 +436,10 @@ module prq_bank
   logic [7:0]       aside_after;
   logic [7:0]       aside_spliced;
   logic [6:0]       aside_after_queue [8];
+  logic [7:0]       fresh_return;
+  logic [7:0]       fresh_ahead;
+  logic             aside_follow;
+  logic             fresh_refund;
   logic             splice_step;
 
   // a resume that meets the drain of its class walks the drained queues back
@@ -1470,6 +1475,7 @@ module prq_bank
     logic [28:0]       join_backlog;
     logic [15:0]       join_deficit;
     logic              refund;
+    logic              fresh_insert;
     logic [22:0]       amount;
     logic              park_word;
     logic              undo_quantum;
@@ -1547,6 +1553,7 @@ module prq_bank
     join_held = 1'b0;
     join_backlog = '0;
     refund = 1'b0;
+    fresh_insert = 1'b0;
     amount = s2_bytes;
     park_word = 1'b0;
     undo_quantum = 1'b0;
@@ -1618,8 +1625,7 @@ module prq_bank
           undo_quantum = 1'b1;
         end
       end
-      undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class) &
-                   ~(joining & ~active_valid[d] & ~park_valid[d] & (candidate_count[d] == '0));
+      undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class);
     end
 
     // a parking engine sums its returns modulo 2^16, because the candidates
@@ -1728,7 +1734,16 @@ module prq_bank
         s2_record.last_parked = s2_index;
       end else begin
         push_first_groups = GROUP_STATE | GROUP_LINK;
-        if (active_valid[d]) begin
+        // in a list that refunds started, a refund after the first taken-back
+        // word that rejoined goes in behind the last refund, ahead of that
+        // word's queue, since the taken-back words are the older ones
+        fresh_insert = returned_word & refund & fresh_ahead[s2_class];
+        if (fresh_insert) begin
+          push_first_data = state_word(join_deficit, join_backlog, reopen_queue[s2_class]);
+          push_second = 1'b1;
+          push_second_address = aside_queue[s2_class];
+          push_second_link = s2_index;
+        end else if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
           push_second = 1'b1;
           push_second_address = s2_current.tail;
@@ -1741,16 +1756,20 @@ module prq_bank
           s2_record.head = s2_index;
           active_valid_next[d] = 1'b1;
           // a list whose last queue left with words still in the fifo keeps
-          // its round, since those words hold the rounds up to it
+          // its round, since those words hold the rounds up to it. so does a
+          // list that a returned word starts: the round is the one its words
+          // left, and their undo steps it back
           if (!park_valid[d]) begin
             s2_record.last_of_round = s2_index;
-            if (candidate_count[d] == '0) begin
+            if (candidate_count[d] == '0 && !returned_word) begin
               s2_record.round = round_seen[d];
               owe_last_next[d] = 1'b0;
             end
           end
         end
-        s2_record.tail = s2_index;
+        if (!fresh_insert) begin
+          s2_record.tail = s2_index;
+        end
       end
     end
 
@@ -2127,10 +2146,12 @@ module prq_bank
   // rotation. the walk therefore enters the circle at that queue again, or the
   // queues it was rotated past are served once more in the round they had
   // already been served in
-  logic returned_word;
-
   assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
-  assign return_joins = returned_word & ~hold_any & (s2_member == MEMBER_IDLE);
+  // a returned word that starts an empty list stands where the list stood, so
+  // it counts as a word of a queue that stayed on its list, and so do the
+  // words that rejoin after it: they come back in the order of the circle
+  assign return_joins = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & active_valid[s2_class] &
+                        ~fresh_return[s2_class];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2148,6 +2169,37 @@ module prq_bank
       end
     end
   end
+
+  // the list that returned words start, whether refunds started it and a
+  // taken-back word rejoined after them, and the last queue that a refund
+  // brought into it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fresh_return <= '0;
+      fresh_ahead <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if (flush_hit[k] && mode[k] == MODE_RUN) begin
+          fresh_return[k] <= 1'b0;
+          fresh_ahead[k] <= 1'b0;
+        end else if (returned_word && !hold_any && s2_member == MEMBER_IDLE && !active_valid[k] &&
+                     s2_class == 3'(k)) begin
+          fresh_return[k] <= 1'b1;
+        end else if (returned_word && !hold_any && s2_member == MEMBER_IDLE && s2_kind == OP_BACK &&
+                     s2_class == 3'(k) && fresh_return[k] && reopen_valid[k] && !reopen_back[k]) begin
+          fresh_ahead[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // a refund that brings a queue into a list that returned words started, and
+  // the first taken-back word older than a refund held aside, of another queue
+  assign fresh_refund = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & (s2_kind == OP_REFUND) &
+                        (~active_valid[s2_class] | fresh_return[s2_class]);
+  assign aside_follow = returned_word & ~return_joins & (s2_kind == OP_BACK) & aside_valid[s2_class] &
+                        ~reopen_back[s2_class] & ~aside_back[s2_class] & ~aside_after[s2_class] &
+                        (s2_index != aside_queue[s2_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2212,9 +2264,13 @@ module prq_bank
           // after the queue whose word came back before its own
           aside_valid[k] <= 1'b1;
           aside_after[k] <= reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND);
+        end else if (aside_follow && s2_class == 3'(k)) begin
+          // the first taken-back word is older than a refund held aside, which
+          // then follows it. one of the refund's own queue places it, and the
+          // queue is no longer held aside
+          aside_after[k] <= 1'b1;
         end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
                      !reopen_back[k] && !aside_back[k] && !aside_after[k]) begin
-          // the first taken-back word is older than a refund held aside
           aside_valid[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
@@ -2231,7 +2287,13 @@ module prq_bank
         aside_queue[k] <= s2_index;
         aside_back[k] <= s2_kind == OP_BACK;
       end
-      if (returned_word && !return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+      // a list that returned words started holds no queue aside, and keeps
+      // here the last queue that a refund brought in
+      if (fresh_refund && s2_class == 3'(k)) begin
+        aside_queue[k] <= s2_index;
+      end
+      if ((returned_word && !return_joins && s2_class == 3'(k) && !aside_valid[k]) ||
+          (aside_follow && s2_class == 3'(k))) begin
         aside_after_queue[k] <= s2_index;
       end
       // a splice keeps the queue walked after the one it follows, in the
