@@ -148,6 +148,8 @@ module prq_arb
   logic                      space;
   logic                      pick_room;
   logic [7:0]                hold_round;
+  logic [7:0]                lagging;
+  logic [7:0]                pick_lagging;
   logic [7:0]                thaw;
   logic [7:0]                resume_any;
   logic [7:0]                resume_seen;
@@ -213,7 +215,8 @@ module prq_arb
         holding[c][b] = head_valid[b][c];
         mid_by_class[c][b] = mid[b][c];
       end
-      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step[c]) & ~hold_round[c];
+      advance[c] = ~(|eligible_current[c]) & ~(|mid_by_class[c]) & ((|holding[c]) | idle_step[c]) & ~hold_round[c] &
+                   ~lagging[c] & ~pick_lagging[c];
       class_ready[c] = (advance[c] ? (|eligible_next[c]) : (|eligible_current[c])) & ~block[c];
       request_current[c] = (|more_current[c]) ? more_current[c] : eligible_current[c];
       request_next[c] = (|more_next[c]) ? more_next[c] : eligible_next[c];
@@ -392,6 +395,14 @@ module prq_arb
     end
   end
 
+  // a word in the pick register three rounds behind holds its class round
+  // like one in the output stage
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      pick_lagging[c] = pick_valid & (pick_class == 3'(c)) & (round_current[c] - pick_round == 3'd3);
+    end
+  end
+
   // return stage: the picked bank drives its word register
   logic                   return_valid;
   logic [NUM_BANKS-1:0]   return_select;
@@ -448,6 +459,7 @@ module prq_arb
     .arrival_word  (arrival_word),
     .arrival_undo  (arrival_undo),
     .arrival_round (return_round),
+    .round_current (round_current),
     .block         (present_block),
     .takeback      (takeback),
     .flush_now     (flush_grant),
@@ -456,6 +468,7 @@ module prq_arb
     .leave         (leave),
     .room          (room),
     .holding       (fifo_holding),
+    .lagging       (lagging),
     .back_valid    (back_valid),
     .back_bank     (back_bank),
     .back_data     (back_data),

@@ -13,6 +13,7 @@ module prq_arb_output
   input  logic [WORD_WIDTH-1:0]  arrival_word,
   input  logic [2:0]             arrival_undo,
   input  logic [2:0]             arrival_round,
+  input  logic [7:0][2:0]        round_current,
 
   input  logic [7:0]             block,
   input  logic [7:0]             takeback,
@@ -22,6 +23,7 @@ module prq_arb_output
   output logic [1:0]             leave,
   output logic [3:0]             room,
   output logic [7:0]             holding,
+  output logic [7:0]             lagging,
 
   output logic                   back_valid,
   output logic [3:0]             back_bank,
@@ -109,6 +111,25 @@ module prq_arb_output
       holding[c] = 1'b0;
       for (int i = 0; i < OUTPUT_DEPTH; i++) begin
         holding[c] = holding[c] | (valid[i] & (entry_class[i] == 3'(c)));
+      end
+    end
+  end
+
+  // classes with a word three rounds behind their round, in the fifo or
+  // arriving. a take-back steps the class back three rounds at most, so the
+  // class keeps its round until such a word has left
+  logic [OUTPUT_DEPTH-1:0] entry_lags;
+  logic                    arrival_lags;
+
+  always_comb begin
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      entry_lags[i] = valid[i] & (round_current[entry_class[i]] - entry[i].round == 3'd3);
+    end
+    arrival_lags = arrival_valid & (round_current[arrival_class] - arrival_round == 3'd3);
+    for (int c = 0; c < 8; c++) begin
+      lagging[c] = arrival_lags & (arrival_class == 3'(c));
+      for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+        lagging[c] = lagging[c] | (entry_lags[i] & (entry_class[i] == 3'(c)));
       end
     end
   end
