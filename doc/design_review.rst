@@ -339,7 +339,7 @@ the design plan).
 Faults found in testing
 -----------------------
 
-These faults of the bank's first stage were found by the testbench's design_review cases and by traces of them,
+These faults of the bank and the class rounds were found by the testbench's design_review cases and by traces of them,
 not by a review. Figures are runs of the testbench (``tb/run.sh design_review``) on the commit named.
 
 .. list-table::
@@ -379,3 +379,30 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - none yet
      - *open*, ``+case=one_bank_long_visits`` fails: class 2 gets 0 per mille of bank 6's bytes in every
        window of 8,192 grants, longest wait 10,236 grants (16a66e1, no seed and seeds 1 and 2)
+   * - T-4
+     - A queue alone in its bank whose last word is a candidate while its older words wait in the output stage
+       (the pause model's last_words_out). The refund of the last word started the empty list at the broadcast
+       round, which the arbiter had already stepped back for the oldest taken-back word, and each older word
+       stepped it back once more. The list resumed two or three rounds behind, and the queue had two visits in
+       one round (class_round from edge 906, the DWRR bound at 5 quanta from edge 1141). After a long stall the
+       class round also passed a word still in the output stage by four rounds, outside the take-back's step, and
+       its bank resumed a round behind.
+     - medium
+     - A returned word that starts a list keeps the list's round and undoes its own round step (bank plan, Rounds),
+       and a class does not advance while a word of it in the output stage lies three rounds behind (arbiter plan,
+       Class rounds)
+     - ``+case=fresh_list_refund`` passes (spread 3.000 quanta, 106 round checks), 0ac0246, no seed and seeds 1
+       and 2
+   * - T-5
+     - Three queues of a bank at a pause in the order of the pause model's late_removal_three. A refund held aside
+       was let go at the first taken-back word and stayed where it joined, so the queue ahead of it was served
+       twice in the round (list_order at edge 810). With every queue's last word out the first refund started the
+       empty list and was held aside, the walk linked that queue to itself, and the bank granted a 4,096-byte
+       segment of it every cycle with nothing left (17,481,728 bytes against 319,488 posted). A refund that
+       committed after a taken-back word in such a list joined behind it.
+     - high
+     - The refund held aside follows the first taken-back word's queue, a list started by returned words holds
+       no queue aside, and its later refunds go in ahead of the first taken-back word's queue (bank plan, Take-back
+       and refunds)
+     - ``+case=late_removal_three`` passes (156 order checks, all fourteen pauses), 0ac0246, no seed and seeds 1
+       and 2

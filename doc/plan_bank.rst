@@ -94,11 +94,13 @@ Flops                      Bits    Content
 ========================== ======= ===================================================================================
 candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
-lists                      8x67    active head and tail, park head and tail, round, round end, owed last, mode,
+lists                      8x69    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
                                    of it, first queue held aside, whether its word was taken back, and the queue
                                    walked ahead of it, the queue that the queues held aside follow, whether they
-                                   follow it and whether the walk has spliced them in
+                                   follow it and whether the walk has spliced them in, whether returned words
+                                   started the list and whether its refunds go in ahead of a taken-back word's
+                                   queue
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
@@ -526,7 +528,9 @@ neither sets the kept queue nor steps the round.
 A returned word whose queue had left its list rejoins it at the active tail, one place off from where the list
 stood, since the queues rotated past it are still on the list. Such queues are held aside. The kept queue is
 therefore set only by a word whose queue is still on its list, and the bank notes the first queue that rejoins
-with a returned word. The rejoined queues are the last ones the drain moves, so the walk reaches them last, in the
+with a returned word. A returned word that finds the active list empty is not held aside. It starts the list
+where the list stood, so it counts as a word of a queue that stayed on its list, and so do the words whose queues
+rejoin after it (below). The rejoined queues are the last ones the drain moves, so the walk reaches them last, in the
 order they joined. The walk then threads them in ahead of the kept queue with the same link writes it makes anyway:
 
 * The step that reaches the kept queue links the queue walked before it to the first queue held aside.
@@ -546,8 +550,13 @@ words are older than refunds, and words of the same kind come back oldest first,
 than the kept queue's word when a taken-back word set the kept queue, or when a refund set it and the rejoining word
 is a refund too. The bank also notes whether the first queue held aside came back with a taken-back word. When the
 first taken-back word sets the kept queue over a refund and the queue held aside ahead of it came back with a
-refund, the queue is no longer held aside. Threading a younger queue ahead of the kept queue gave it a second visit
-in the round and cost the kept queue one (design_review cases late_removal_back and closing_words_back).
+refund, that queue is held aside to follow the queue of the taken-back word instead, as a younger queue is (below),
+unless the taken-back word is of the same queue, which its own older word then places.
+Threading a younger queue ahead of the kept queue gave it a second visit in the round and cost the kept queue one
+(design_review cases late_removal_back and closing_words_back). Letting the refund go instead left its queue where
+it joined, the walk entered the circle at the kept queue with the queue ahead of it in the round next, and that
+queue was served twice in the round that the refund's word closes (design_review case late_removal_three, the
+pause model's trace of that name).
 
 The returned words name their queues in the order of the circle from the kept queue on, so a queue that rejoins with
 a younger word belongs right after the queue whose word came back just before its own. The join at the active tail
@@ -575,7 +584,25 @@ active tail with the noted queue, both flops.
 The bank keeps one queue held aside per class, which limits these rules. Every queue that rejoins after the first
 one joins its run, wherever its word came back. A refund held aside ahead of an older taken-back word that rejoins
 after it keeps the join order. The noted queue follows the order in which the words came back, which is not their
-age when a refund came back ahead of taken-back words.
+age when a refund of a queue on the list came back ahead of taken-back words. A refund held aside that follows the
+first taken-back word stays behind that word's queue when later taken-back words of other queues come back.
+
+When the words that took every queue of a list off it are out at a pause, the active list is empty at the first
+returned word. That word starts the list and sets the kept queue, and no queue of the class is held aside in the
+pause. The returned words then name the queues in the order of the circle, except that refunds, the younger
+words, can commit ahead of taken-back words that reach the bank later. Refunds that come first and taken-back
+words that rejoin after them only rotate the circle, and the first taken-back word sets the kept queue, where the
+walk enters it. A refund that rejoins after the first taken-back word that rejoined belongs ahead of that word's
+queue. It goes in behind the last queue that a refund brought into the list, with the two link writes of any join
+(the joining queue's link to the taken-back word's queue, and the last refund's queue's link to the joining
+queue), and the active tail stays. The bank keeps for each class whether returned words started the list, whether
+refunds go in this way, and the last queue that a refund brought in takes the register of the first queue held
+aside, which such a list does not use. A list started by a taken-back word has its refunds join at the tail.
+
+Held aside, the first queue of such a list was the first queue walked, which the walk does not note as a queue
+held aside. The step at the kept queue then linked the queue walked before it, the same queue, to itself, and the
+engine ended a visit of that queue in every cycle with a word that its backlog did not hold (design_review case
+late_removal_three with three-segment posts, a queue granted a segment a cycle beyond its posted bytes).
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -609,7 +636,12 @@ Rounds
 
 Each list has a round number (3 bits), the queue that ends the round (``round_end``) and a flag that a round end is
 owed. A list that becomes non-empty by a join to a class with no queue on its active or park list has the joining
-queue as ``round_end``, and takes the broadcast current round when the class has no candidate left in the bank. A
+queue as ``round_end``, and takes the broadcast current round when the class has no candidate left in the bank.
+A returned word that starts the list keeps the list's round instead, because the list's round is the one that the
+returned words left, and the word's undo steps it back as on a list that kept its queues. With the broadcast round,
+the refund of a queue's last word that started the list after the arbiter had stepped the class round back for an
+older taken-back word took that round, each older word stepped it back once more, and the list resumed two or
+three rounds behind the class round (design_review case fresh_list_refund, the pause model's last_words_out). A
 list whose last queue left while its words were still candidates keeps its round instead, because those words hold
 its rounds up to it, and a queue that empties and rejoins at once would otherwise be served twice in them. A list
 keeps its round, ``round_end`` and owed flag through the drain, the park and the walk. Its round is then the round

@@ -287,6 +287,15 @@ has one pause, splices nowhere.
 Both misses are cases of the testbench's design_review run, and the RTL shows each of them in simulation
 (testbench record of run 03, section "The pause model's open traces in the testbench").
 
+The RTL now keeps a list's round when a returned word starts it, holds no queue aside in such a list, takes its
+later refunds in ahead of the first taken-back word's queue, and lets a refund held aside follow the first
+taken-back word of another queue (design plan, Take-back and refunds, and testbench record of run 03, section
+"Fixes for fresh_list_refund and late_removal_three"). The pause model does not follow these rules yet. A form of
+it with the round kept, the list started by returned words and the refund that follows still ended both checks on
+an error (``last_words_out``: a queue served twice in one round after 21,401 states, ``late_removal_three``: a
+backlogged queue skipped a round after 149,840 states, 4 threads), and those traces were not read, so the two
+checks stay listed misses and ``make model`` still exits non-zero.
+
 In ``fresh_list_refund`` a queue alone in bank 0 runs beside a queue of bank 1, and the pause is swept so that the
 queue's last word is a candidate while its older words wait in the output stage. The RTL commits the refund after
 the arbiter has stepped the class round back for the oldest taken-back word, so the list joins at that round, and
