@@ -259,3 +259,13 @@ one whose files made the run.
      - 0 (router)
      - 31,954
      - 23_bank_fixes_layout.rst
+   * - 24
+     - a9adef6
+     - final views of the round and join fixes; sign-off size count 150,760, over the limit
+     - -60.0 (placed), +23.9 (final)
+     - 0
+     - +17.7 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,171
+     - 24_round_fixes_layout.rst
