@@ -63,19 +63,20 @@ Size
 ----
 
 The plan first put the block at about 50,000 cells and 15,000 flops. The design as built at 7 banks is close to
-three times that, and these figures replace the estimate. They are those of run 21 (78bca77).
+three times that, and these figures replace the estimate. They are those of run 24 (a9adef6).
 
 =================================== ========= ========
 Stage                               Cells     Flops
 =================================== ========= ========
-synthesis                           150,449   30,722
-synthesis, buffers and ties aside   148,949   30,722
-final database                      186,614   30,722
+synthesis                           152,188   30,232
+synthesis, buffers and ties aside   150,760   30,232
+final database                      188,627   30,232
 =================================== ========= ========
 
 The synthesis counts include the 14 macros, and the final count leaves out fillers, tap cells and macros. Nine of
 the flops are reset synchronizer flops, and the others are scan flops from the floorplan on. The sign-off size
-check counts cells at synthesis with buffers and ties aside, against 150,000.
+check counts cells at synthesis with buffers and ties aside, against 150,000, and run 24 is 760 cells over it (the
+record of run 24 gives the changes that added them).
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
@@ -100,7 +101,8 @@ take-back buffer (8 words of 35 bits)                          2,486     2,030
 SRAM wrappers                                                  1,125     0
 ============================================================== ========= ========
 
-These parts come from the module statistics of synthesis and cover 129,370 of the banks' 132,037 cells. The other
+Membership has held 2 bits a queue (idle or listed) since run 23, so its part is smaller from then on. These
+parts come from the module statistics of synthesis and cover 129,370 of the banks' 132,037 cells. The other
 2,667 could not be assigned to a part from the reports. The arbiter's seven credit stores take 6,143 of its cells.
 The kit's plain flops give only an inverted output, so most flops have an inverter beside them (25,057 inverters at
 synthesis).
