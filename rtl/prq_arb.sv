@@ -366,12 +366,17 @@ module prq_arb
   // a word taken back reopens its round: the class round steps back to the
   // oldest round of the words that come back, or a list returned to that round
   // would catch up to the class at its next word and lose the rounds between
+  logic [2:0] back_class;
+  logic [2:0] back_behind;
+  logic       back_reopens;
+
+  assign back_class = back_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH];
+  assign back_behind = round_current[back_class] - back_round;
+  assign back_reopens = back_valid & (back_behind != 3'd0) & (back_behind <= 3'd3);
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [2:0] behind;
-      behind = round_current[c] - back_round;
-      round_back[c] = back_valid & (back_data[WORD_CLASS_LSB +: WORD_CLASS_WIDTH] == 3'(c)) &
-                      (behind != 3'd0) & (behind <= 3'd3);
+      round_back[c] = back_reopens & (back_class == 3'(c));
     end
   end
 
@@ -397,9 +402,13 @@ module prq_arb
 
   // a word in the pick register three rounds behind holds its class round
   // like one in the output stage
+  logic pick_lags;
+
+  assign pick_lags = pick_valid & (round_current[pick_class] - pick_round == 3'd3);
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      pick_lagging[c] = pick_valid & (pick_class == 3'(c)) & (round_current[c] - pick_round == 3'd3);
+      pick_lagging[c] = pick_lags & (pick_class == 3'(c));
     end
   end
 
