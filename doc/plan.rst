@@ -75,8 +75,9 @@ final database                      188,627   30,232
 
 The synthesis counts include the 14 macros, and the final count leaves out fillers, tap cells and macros. Nine of
 the flops are reset synchronizer flops, and the others are scan flops from the floorplan on. The sign-off size
-check counts cells at synthesis with buffers and ties aside, against 150,000, and run 24 is 760 cells over it (the
-record of run 24 gives the changes that added them).
+check counts cells at synthesis with buffers and ties aside, against 150,000. Run 24 is 760 cells over it (the
+record of run 24 gives the changes that added them), and the arbiter's round compares rewritten with the same
+function bring the count to 149,682 at 7c8787f (testbench record of run 03, size after the arbiter's round hold).
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

@@ -8,9 +8,9 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 152,188 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       150,760 without buffers and ties against its 150,000 and fails: *open*
-     - 24
+     - 151,350 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       149,682 without buffers and ties against its 150,000 and passes (150,760 and a miss on run 24's RTL)
+     - synthesis of 7c8787f
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
