@@ -59,7 +59,14 @@ back to 16.4% because the repair needed fewer SLVT swaps than on run 23.
 Checks made on run 24: the placement checks (``make checks``), the clock and rule checks on the final database
 (``make route-checks``), the scan shift through all sixteen chains of the final netlist (``make
 scan-shift-final``), the equivalence of the placed netlist (``make equiv``), the SLVT share on the final database
-and the sign-off size check alone. Not run on run 24: the sign-off command's slack, electrical and layout checks,
+the sign-off size check alone, and the sign-off command's slack and electrical checks alone (``signoff run
+--only slack,electrical``, 49 minutes), which passed with +30.3 ps of setup at SS and +14.7 ps of hold at FF in
+both modes::
+
+    PASS  slack        36 of 36 items passed, 2949 s
+    figures: period_ns=1.25 setup_slack_ns=0.030265 hold_slack_ns=0.014689
+
+Not run on run 24: the sign-off command's layout checks,
 a whole sign-off run, the gate-level simulation and the hand-off views. On this RTL the bench fails one case of
 design_review (lone_bank_mixed) with no seed and seeds 1 and 2, and the other runs and cases pass.
 

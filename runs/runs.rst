@@ -262,9 +262,9 @@ one whose files made the run.
    * - 24
      - a9adef6
      - final views of the round and join fixes; sign-off size count 150,760, over the limit
-     - -60.0 (placed), +23.9 (final)
+     - -60.0 (placed), +23.9 (final), +30.3 (sign-off slack check)
      - 0
-     - +17.7 at FF (final)
+     - +14.7 at FF (sign-off slack check)
      - 0
      - 0 (router)
      - 32,171

@@ -30,8 +30,9 @@
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF on run 21 (+25.2 ps setup at SS, +14.6 ps hold at FF) and on run 23
-       by the slack check alone (+33.1 ps setup at SS, +13.9 ps hold at FF)
-     - 21, 23
+       by the slack check alone (+33.1 ps setup at SS, +13.9 ps hold at FF), and on run 24 by the slack check
+       alone (+30.3 ps setup at SS, +14.7 ps hold at FF)
+     - 21, 23, 24
    * - router violations
      - 0
      - 0
