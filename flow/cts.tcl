@@ -176,6 +176,9 @@ detailed_placement
 # the tree builder works below the taps alone, so that the trunk above stays as drawn. The gated nets get their
 # trees first, so that the trees on the tap nets see the time behind each gate and balance the gated registers
 # against the free ones, and ring_clk gets a local tree from its port.
+# The gated trees are built with no skew on purpose (-max_skew 0). The builder keeps such skew wherever it saves
+# area, and on run 25 it left 12 to 17 ps inside the gated trees of bank 1, whose tap tree then grew to seven
+# levels; the taps are brought into line with the latest one, so that tree set the insertion delay at 357 ps.
 set gated_nets {}
 dict for {net kind} [clock_network [dict values $tap_nets]] {
   if {[lsearch -exact [dict values $tap_nets] $net] < 0} {
@@ -183,7 +186,7 @@ dict for {net kind} [clock_network [dict values $tap_nets]] {
   }
 }
 lappend gated_nets [[[$block findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew $clock_max_skew \
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 0 \
   -max_slew $clock_max_slew -apply_ndr none
 clock_tree_synthesis -clk_nets [lmap net [dict values $tap_nets] {$net getName}] -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
