@@ -269,3 +269,23 @@ one whose files made the run.
      - 0 (router)
      - 32,171
      - 24_round_fixes_layout.rst
+   * - 25
+     - b841d45
+     - final views of the arbiter rewrite; insertion delay 357.0 ps at SS, over the limit
+     - -41.1 (placed), +28.8 (final)
+     - 0
+     - +17.8 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,304
+     - 25_size_rewrite_layout.rst
+   * - 26
+     - 1777804
+     - final views with the gated trees balanced; insertion delay 302.9 ps at SS
+     - -41.1 (placed), +29.8 (final)
+     - 0
+     - +17.7 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,147
+     - 26_balanced_gated_trees.rst
