@@ -125,6 +125,14 @@ more banks. A word is grantable when its queue has backlog, its class is not pau
 list. A single bank gives at least one grant every two cycles, and one grant every cycle while each visit of its
 queues gives four or more segments.
 
+These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
+before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
+most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes at least
+one post in every four cycles, so the eight posts are taken by ``t + 32``, and the last is applied one cycle after
+it is taken. A queue that joins an empty list needs seven more cycles before its first word can be presented. One
+cycle starts the list and one forms the word, another op of the bank may come ahead of them, and the word takes four
+cycles to reach the grant register.
+
 Scheduling
 ----------
 

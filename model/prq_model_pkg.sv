@@ -16,9 +16,9 @@ package prq_model_pkg;
   localparam int UNMASK_LIMIT = 300;
   localparam int RING_RESPONSE_LIMIT = 40;
 
-  // a post counts as grantable work only after this many cycles, which covers its way through the intake and
-  // the bank and the forming and transport of the first word
-  localparam int GRANTABLE_SETTLE_CYCLES = 24;
+  // cycles from a post's handshake until the throughput rules count its bytes as grantable (interface
+  // specification, section Grant, Throughput)
+  localparam int GRANTABLE_SETTLE_CYCLES = 40;
 
   // a queue holding more than this many bytes beyond its granted ones still has backlog inside the
   // unit, whatever words of it are formed and in flight
