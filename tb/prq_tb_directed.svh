@@ -399,6 +399,8 @@
     int crowded = 3;
     int crowded_class = 5;
     int unmask;
+    longint burst_start;
+    longint burst_cycles;
     watchdog_cycles = 80000;
     for (int i = 0; i < 2; i++) begin
       busy[i] = queue_at(0, i);
@@ -466,6 +468,7 @@
     for (int index = 0; index < 128; index++)
       config_queue(queue_at(crowded, index), 64, index < 2 ? 1 : crowded_class);
     config_rate_end();
+    burst_start = core_edges;
     for (int index = 0; index < 2; index++)
       post(queue_at(crowded, index), 1024 * 1024);
     for (int index = 2; index < 128; index++) begin
@@ -473,6 +476,12 @@
       crowd.push_back(queue_at(crowded, index));
     end
     wait_posts_sent();
+
+    // the posts all go to one bank, which takes at least one in every four cycles
+    burst_cycles = core_edges - burst_start;
+    $display("FIGURE post_storm_burst_cycles %0d", burst_cycles);
+    if (burst_cycles > 4 * 128 + 8)
+      fail("enqueue_rate", $sformatf("128 posts to bank %0d took %0d cycles", crowded, burst_cycles));
     core_wait(GRANTABLE_SETTLE_CYCLES);
     pause_frame(8'(1 << crowded_class), 65535);
     wait_frames_sent();
