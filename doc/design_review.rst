@@ -380,7 +380,8 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        and 2) against 3, 2 and 3 on 50ecdaa, in 3, 1 and 2 banks against 5, 6 and 5. ``take_back_rate`` fails
        with seed 2 in the whole run (two cycles without a grant during the take-back in bank 0), and run alone with
        12 of 30 seeds on 0fb211d and 6 of 30 on 1265aad (testbench record of run 03, writes of joins behind a
-       lone head)
+       lone head). It fails alone with 12 of 30 seeds on b841d45 and 8 of 30 on 1e73316, each time where an aged
+       post is issued beside the frame (testbench record of run 03, time to grantable work)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
@@ -423,3 +424,21 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        and refunds)
      - ``+case=late_removal_three`` passes (156 order checks, all fourteen pauses), 0ac0246, no seed and seeds 1
        and 2
+   * - T-6
+     - A bank that gets posts to idle queues at the port's full rate beside one-segment visits of another class takes
+       one post in five cycles, and in seven while a paused class's refunds take service turns (post_storm's crowded
+       phase, bank 3). A visit end takes the cycle before the post ages and fills the write buffer, and the END of
+       row 1 goes ahead of the aged post's wait for room. The interface specification gives one post in four cycles.
+     - medium
+     - none yet
+     - *open*, ``+case=post_storm`` fails ``enqueue_rate``: 128 posts in 590 cycles against 520 (0312828, no seed
+       and seeds 1 and 2)
+   * - T-7
+     - A paused class in PARK waits for a REFUND, which wants room for two QS writes, while another class of the
+       bank ends a one-segment visit with a rotation in every cycle through row 7. The write buffer never has the
+       room, no rule holds the visit ends back for a refund, and no service op is wanted, so row 1a does not apply.
+       The park starts only when the other class runs short of queues.
+     - high
+     - none yet
+     - *open*, ``+case=post_storm`` fails ``unmask_time``: ``UNMASK_TIME`` 437 against 300, class 5 of bank 3 in PARK
+       from the frame at edge 10764 to the first refund at 11088 (1e73316, no seed and seeds 1 and 2)
