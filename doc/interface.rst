@@ -227,7 +227,10 @@ count less one, and a response is passed on unchanged. A passed flit leaves one 
 three cycles after while the node sends a response. The node sends each response with hop count zero, the request's
 tag, and the error bit set for an unknown address. Write responses carry zero data. A response leaves within 40
 ``ring_clk`` cycles of the request's last flit, except while ``STATUS.init_busy`` is 1, which adds the rest of the
-initialization.
+initialization. With ``ring_clk`` at 100 MHz the response's last flit leaves 8 cycles after the request's last flit
+at the earliest, counted as the one cycle of a passed flit is counted. The access takes 13 ``core_clk`` cycles from
+the rise of its request, two to synchronize it and eleven of work. At 800 MHz that is 16.25 to 17.5 ns, which ends
+in the same ``ring_clk`` cycle at every phase of the two clocks, and a slower ``core_clk`` only adds to it.
 
 Register accesses give the same responses at any ratio of the two clock frequencies, with ``core_clk`` at up to
 800 MHz and ``ring_clk`` at up to 100 MHz. Software may therefore configure the unit while ``core_clk`` still runs

@@ -15,6 +15,8 @@ package prq_model_pkg;
   localparam int MASK_FIGURE_LIMIT = 4;
   localparam int UNMASK_LIMIT = 300;
   localparam int RING_RESPONSE_LIMIT = 40;
+  // shortest response with ring_clk at 100 MHz (interface specification, section Register ring)
+  localparam int RING_RESPONSE_MIN = 8;
 
   // cycles from a post's handshake until the throughput rules count its bytes as grantable (interface
   // specification, section Grant, Throughput)

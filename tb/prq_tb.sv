@@ -188,6 +188,7 @@ module prq_tb;
   int longest_response = 0;
   int longest_slow_response = 0;
   int longest_phase_response = 0;
+  int shortest_response = 0;
 
   // the response bound holds at the full core rate only, and a slower core_clk widens the wait for a response
   bit response_bound = 1;
@@ -300,6 +301,8 @@ module prq_tb;
              name, core_edges, posts_taken, model.grants, ring_accesses, forwarded_frames);
     $display("run %s: worst DWRR spread %0.3f quanta, worst ETS share error %0.4f over %0d windows, longest response %0d ring cycles",
              name, model.dwrr.worst_spread(), model.ets.worst, model.ets.windows_checked, longest_response);
+    if (shortest_response != 0)
+      $display("run %s: shortest response %0d ring cycles", name, shortest_response);
     if (longest_slow_response > 0)
       $display("run %s: longest response %0d ring cycles with a slow core clock", name, longest_slow_response);
     prq_report::summary();
@@ -549,6 +552,11 @@ module prq_tb;
       longest_slow_response = int'(edge_number - own_last_edge + 1);
     if (response_bound && edge_number - own_last_edge + 1 > longest_response)
       longest_response = int'(edge_number - own_last_edge + 1);
+    if (response_bound && (shortest_response == 0 || edge_number - own_last_edge + 1 < shortest_response))
+      shortest_response = int'(edge_number - own_last_edge + 1);
+    if (edge_number - own_last_edge + 1 < RING_RESPONSE_MIN)
+      fail("ring_response_early", $sformatf("response %0d ring cycles after the request to %h", edge_number - own_last_edge + 1,
+                                            own_address));
     if (edge_number - own_last_edge + 1 > longest_phase_response)
       longest_phase_response = int'(edge_number - own_last_edge + 1);
     own_read_data = out_flit[1];
@@ -1132,6 +1140,7 @@ module prq_tb;
     longest_response = 0;
     longest_slow_response = 0;
     longest_phase_response = 0;
+    shortest_response = 0;
     response_bound = 1;
     response_limit = RING_RESPONSE_LIMIT;
     out_active = 0;

@@ -866,6 +866,7 @@
     real slow_periods_ns [2] = '{40.0, 12.5};
     real near_periods_ns [4] = '{RING_PERIOD_NS, RING_PERIOD_NS, RING_PERIOD_NS, 10.5};
     real near_phases_ns [4] = '{0.0, 0.1, RING_PERIOD_NS - 0.1, -1.0};
+    real full_phases_ns [4] = '{0.0, 0.3, 0.6, 0.95};
     logic [15:0] unmask_value;
     watchdog_cycles = 200000;
     foreign_percent = 40;
@@ -967,6 +968,12 @@
 
     set_core_period(full_period_ns);
     register_round($size(slow_periods_ns) + $size(near_periods_ns), unmask_value);
+
+    // the full rate again with the core edges at four places in the ring cycle, for the shortest response
+    foreach (full_phases_ns[i]) begin
+      set_core_period(full_period_ns, full_phases_ns[i]);
+      register_round($size(slow_periods_ns) + $size(near_periods_ns) + 1 + i, unmask_value);
+    end
   endtask
 
   // every response differs from the one before it in data or error bit, so a response that carries the previous
