@@ -125,6 +125,14 @@ more banks. A word is grantable when its queue has backlog, its class is not pau
 list. A single bank gives at least one grant every two cycles, and one grant every cycle while each visit of its
 queues gives four or more segments.
 
+These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
+before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
+most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes at least
+one post in every four cycles, so the eight posts are taken by ``t + 32``, and the last is applied one cycle after
+it is taken. A queue that joins an empty list needs seven more cycles before its first word can be presented. One
+cycle starts the list and one forms the word, another op of the bank may come ahead of them, and the word takes four
+cycles to reach the grant register.
+
 Scheduling
 ----------
 
@@ -219,7 +227,10 @@ count less one, and a response is passed on unchanged. A passed flit leaves one 
 three cycles after while the node sends a response. The node sends each response with hop count zero, the request's
 tag, and the error bit set for an unknown address. Write responses carry zero data. A response leaves within 40
 ``ring_clk`` cycles of the request's last flit, except while ``STATUS.init_busy`` is 1, which adds the rest of the
-initialization.
+initialization. With ``ring_clk`` at 100 MHz the response's last flit leaves 8 cycles after the request's last flit
+at the earliest, counted as the one cycle of a passed flit is counted. The access takes 13 ``core_clk`` cycles from
+the rise of its request, two to synchronize it and eleven of work. At 800 MHz that is 16.25 to 17.5 ns, which ends
+in the same ``ring_clk`` cycle at every phase of the two clocks, and a slower ``core_clk`` only adds to it.
 
 Register accesses give the same responses at any ratio of the two clock frequencies, with ``core_clk`` at up to
 800 MHz and ``ring_clk`` at up to 100 MHz. Software may therefore configure the unit while ``core_clk`` still runs
