@@ -834,11 +834,27 @@ module prq_bank
   logic reserve;
   logic room_one_free;
   logic room_two_free;
+  logic [1:0] service_wait;
+  logic       service_pending;
+  logic       service_aged;
 
-  // an aged post or a taken-back word blocked on room stops every other pushing op
+  // refunds and walk steps of a class out of RUN
+  always_comb begin
+    service_pending = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      service_pending = service_pending | ((mode[c] == MODE_PARK) & (candidate_count[c] != '0)) |
+                        ((mode[c] == MODE_WALK) & park_valid[c]);
+    end
+  end
+
+  assign service_aged = service_wait == 2'd2;
+
+  // a post from its second cycle, a taken-back word, or a refund or walk step after two cycles, blocked on
+  // room, stops every other pushing op. the post holds early so that the freed cycle goes to row 1 and the
+  // post finds room once it ages. without the service term, visit ends at every word keep the buffer full
   // the buffer gives up one post a cycle, so a pickup holds back the ENQUEUE op
   assign post_waiting = (enqueue_count != '0) & ~pickup;
-  assign reserve = (post_waiting & enqueue_aged | (back_count != '0)) & ~room_two;
+  assign reserve = (service_aged | post_waiting & (enqueue_wait != '0) | (back_count != '0)) & ~room_two;
   assign room_one_free = room_one & ~reserve;
   assign room_two_free = room_two & ~reserve;
 
@@ -1305,6 +1321,7 @@ module prq_bank
       last_was_urgent <= 1'b0;
       last_other_service <= 1'b0;
       enqueue_wait <= '0;
+      service_wait <= '0;
       config_wait <= '0;
       config_served <= 1'b0;
     end else begin
@@ -1325,6 +1342,11 @@ module prq_bank
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
+      end
+      if (!service_pending || (s2_valid && service_op(s2_kind))) begin
+        service_wait <= '0;
+      end else if (!service_aged) begin
+        service_wait <= service_wait + 2'd1;
       end
       if (!config_request) begin
         config_wait <= '0;
