@@ -430,15 +430,19 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        phase, bank 3). A visit end takes the cycle before the post ages and fills the write buffer, and the END of
        row 1 goes ahead of the aged post's wait for room. The interface specification gives one post in four cycles.
      - medium
-     - none yet
-     - *open*, ``+case=post_storm`` fails ``enqueue_rate``: 128 posts in 590 cycles against 520 (0312828, no seed
-       and seeds 1 and 2)
+     - A post that has waited a cycle and lacks room holds back the ops that push writes, so the END of row 1 takes
+       the cycle after the hold and the post finds room as it ages (bank plan, priorities). The bank then forms a
+       word every other cycle under such posts, at the floor of a bank alone
+     - ``+case=post_storm`` passes ``enqueue_rate``: 128 posts in 477 cycles against 520 (01c003b, no seed and
+       seeds 1 and 2). lone_bank_mixed fails in more banks in the whole run (testbench record of run 03, posts and
+       refunds beside visit ends at every word)
    * - T-7
      - A paused class in PARK waits for a REFUND, which wants room for two QS writes, while another class of the
        bank ends a one-segment visit with a rotation in every cycle through row 7. The write buffer never has the
        room, no rule holds the visit ends back for a refund, and no service op is wanted, so row 1a does not apply.
        The park starts only when the other class runs short of queues.
      - high
-     - none yet
-     - *open*, ``+case=post_storm`` fails ``unmask_time``: ``UNMASK_TIME`` 437 against 300, class 5 of bank 3 in PARK
-       from the frame at edge 10764 to the first refund at 11088 (1e73316, no seed and seeds 1 and 2)
+     - A refund or walk step that has waited two cycles and lacks room holds back the ops that push writes, as an
+       aged post does (bank plan, priorities)
+     - ``+case=post_storm`` passes ``unmask_time``: ``UNMASK_TIME`` 248 against 437 on 1e73316 (01c003b, no seed and
+       seeds 1 and 2). Class 5 of bank 3 is in PARK from edge 10656 to 10665, with its refunds at 10660 and 10662

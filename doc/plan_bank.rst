@@ -347,9 +347,10 @@ Order Request                                      Reason
 ===== ============================================ ==========================================================
 
 An op is issued only when the write buffer will have room for the writes it pushes, counted at its own second
-stage from the exact number that the op in the second stage pushes. When a waiting post or a taken-back word lacks
-room, ops that push writes are held back, so a flow of single writes cannot starve them. A register read needs no
-room, and an END of row 1 goes ahead of such a hold, since it pushes one write in every two cycles at most. No
+stage from the exact number that the op in the second stage pushes. When a post that has waited a cycle, a
+taken-back word, or a refund or walk step that has waited two cycles lacks room, ops that push writes are held back,
+so a flow of single writes cannot starve them. A register read needs no room, and an END of row 1 goes ahead of such
+a hold, since it pushes one write in every two cycles at most. No
 per-class op is issued for a class whose per-class op is in the second stage, except the continuations of rows 5
 and 7. An END of row 7 whose head did not end its visit with the first word changes nothing at its second stage,
 so it does not hold back its class. The END of that visit is then issued with the visit's last word, and a visit
@@ -389,8 +390,24 @@ visits, and its share of the bytes was two thirds at equal weights (the same rec
 rule the classes of a bank form word by word in turn.
 
 Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
-two QS writes and a visit end one, so a post every third cycle with visit ends in the other two fills the write
-port, and the write-buffer rule above then holds the visit ends back for the aged post.
+two QS writes and a visit end one, so a post every fourth cycle with visit ends in two of the other three fills the
+write port, and the write-buffer rule above holds the third back for the post.
+
+The post holds the other ops back from its second cycle, before it ages. Beside visit ends at every word, a post to
+an idle queue is then followed by the END of row 1, a held cycle and the END of row 1 again, and the next post, aged
+by then, finds room for its two writes in the cycle after, one post in four cycles. When the hold began only with the aged post, the END of
+rows 7 and 8 took the cycle before it and filled the buffer, the held cycle came after it, and the END of row 1
+went ahead of the post, so such posts were taken one in five cycles against the interface specification's one in
+four (design review, T-6). The bank still forms a word every other cycle in that pattern, which is exactly the
+floor of a bank alone, so any other op that takes a turn there, such as an aged register request or an END that
+loads no head, leaves two cycles without a word.
+
+A refund or walk step needs room for two writes. A class whose one-segment visits end at every word takes row 7 in
+every cycle and pushes one write a cycle, so the buffer stays full, no service op is wanted and rows 1 and 1a never
+apply. Without a hold for them a paused class kept its candidates in PARK until the other class ran short of queues
+(design review, T-7). The bank therefore counts the cycles in which a class is in PARK with candidates or in WALK
+with parked queues and no service op is in the second stage, and from the second such cycle the service op holds
+the other pushing ops back like an aged post.
 
 The cycles that row 1 leaves go to service ops and to aged requests in turn, since row 1a applies only when the
 last op other than an END was not a service op. With a class parking or walking, one-segment visits ending in
@@ -848,6 +865,15 @@ queue as its read address, so that a post joining its list is loaded a cycle soo
 changed no figure of lone_bank_mixed run alone (the same idle runs at the same edges, no seed and seeds 1 and 2),
 and it cost about 1,000 cells and missed the estimate by 3 ps, so it is not in the design (the testbench record of
 run 03, writes of joins behind a lone head).
+
+The holds for a post in its second cycle and for a waiting service op add two flop terms to the hold, which the
+late room count still gates last, and the service count is reset from the op in the second stage, so no select of
+the first stage gains a level. Synthesis of commit 01c003b counts 149,304 cells in the sign-off size check against
+149,682 on 324926e, and its estimate meets the clock with 0.01 ps to spare against 2 ps, on the PK read address. Both
+figures move with the form of the expression rather than its function. The same rule with the count reset from the
+first stage's op counted 147,760 cells and missed the clock by 99 ps, reset from the second stage with the hold's
+terms in another order it counted 151,315 and met the clock by 1 ps, and with its terms as first written it counted
+151,137 and met the clock by 5 ps (each synthesized with 8 threads).
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
