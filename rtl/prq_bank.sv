@@ -669,6 +669,8 @@ module prq_bank
   logic [7:0] engine_rotates_alone;
   logic [7:0] round_ok;
   logic [7:0] candidate_room;
+  logic [7:0] list_spent;
+  logic [2:0] post_round [8];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
@@ -681,6 +683,14 @@ module prq_bank
       engine_rotates_alone[c] = engine_alone[c] & engine_ends[c] & (engine_backlog[c] > 29'd4096);
       round_ok[c] = round_open(list_round[c], round_seen[c]);
       candidate_room[c] = candidate_count[c] != 3'(CANDIDATES);
+      // a list whose one queue has no backlog left and no word in the fifo
+      // only waits for the END that removes that queue, and a post to it joins
+      // it as it would an empty list, at the broadcast round. the round that the
+      // list kept falls behind while the idle class steps every 16 cycles, and
+      // after four steps it is out of the window for up to 32 cycles
+      list_spent[c] = serving[c] & engine_valid[c] & engine_alone[c] & engine_ending[c] & (engine_backlog[c] == '0) &
+                      (candidate_count[c] == '0);
+      post_round[c] = (list_spent[c] & s2_valid & (s2_kind == OP_ENQUEUE)) ? round_seen[c] : list_round[c];
     end
   end
 
@@ -807,11 +817,13 @@ module prq_bank
   end
 
   // the room for each push count of the second stage comes from flops, and
-  // the late push count only selects it
+  // the late push count only selects it. an op that pushes two writes is a
+  // post or returned word that joins a list, or a walk step, and no step
+  // beside the drain commits next to one, so that count leaves the step out
   always_comb begin
-    buffer_base = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0) + 4'(beside_valid & beside_room);
+    buffer_base = 4'(buffer_count) - ((buffer_count != '0) ? 4'd1 : 4'd0);
     for (int p = 0; p < 3; p++) begin
-      buffer_after = buffer_base + 4'(p);
+      buffer_after = buffer_base + 4'(p) + ((p < 2) ? 4'(beside_valid & beside_room) : 4'd0);
       buffer_before_push = buffer_after - ((buffer_after != '0) ? 4'd1 : 4'd0);
       room_one_at[p] = buffer_before_push + 4'd1 <= 4'(WRITE_DEPTH);
       room_two_at[p] = buffer_before_push + 4'd2 <= 4'(WRITE_DEPTH);
@@ -851,6 +863,7 @@ module prq_bank
   op_t  [7:0] want_kind;
   logic [7:0] want;
   logic [7:0] end_waiting;
+  logic       move_waiting;
 
   // a visit end that waits and loads a head, from flops
   always_comb begin
@@ -859,6 +872,8 @@ module prq_bank
                        ~(engine_alone[c] & (engine_backlog[c] == '0)) & ~(s2_class_busy & (s2_class == 3'(c)));
     end
   end
+
+  assign move_waiting = |(end_waiting & ~engine_alone);
 
   // the END predicted with a word gives way to the END of another class that
   // waits, so that a class whose engine forms on its own does not also take
@@ -873,7 +888,10 @@ module prq_bank
           end else if (engine_valid[c] & engine_held[c] & candidate_room[c] & round_ok[c]) begin
             want_kind[c] = OP_FETCH;
           end else if (engine_valid[c] & engine_ending[c]) begin
-            want_kind[c] = room_one ? OP_END : OP_NONE;
+            // the END of a lone queue that a post refilled rotates it in place,
+            // and its word is formed a cycle later, so it waits while an END of
+            // another class that loads a head waits
+            want_kind[c] = (room_one && !(engine_alone[c] && move_waiting)) ? OP_END : OP_NONE;
           end else if (predict_request[c]) begin
             want_kind[c] = (room_one && (end_waiting & ~(8'd1 << c)) == '0) ? OP_END : OP_NONE;
           end else if (active_valid[c] & ~engine_valid[c]) begin
@@ -1456,7 +1474,7 @@ module prq_bank
   always_comb begin
     s2_current.deficit = engine_deficit[s2_target];
     s2_current.backlog = engine_backlog[s2_target];
-    s2_current.round = list_round[s2_target];
+    s2_current.round = post_round[s2_target];
     s2_current.quantum = engine_quantum[s2_target];
     s2_current.link = engine_link[s2_target];
     s2_current.head = active_head[s2_target];
