@@ -883,7 +883,9 @@ module prq_bank
       want_kind[c] = OP_NONE;
       case (mode[c])
         MODE_RUN: begin
-          if (flush_hit[c] || form_hold) begin
+          // a class that the bank has seen paused forms only words that its
+          // flush refunds, so its ops wait and the cycle goes to other classes
+          if (flush_hit[c] || paused[c] || form_hold) begin
             want_kind[c] = OP_NONE;
           end else if (engine_valid[c] & engine_held[c] & candidate_room[c] & round_ok[c]) begin
             want_kind[c] = OP_FETCH;
