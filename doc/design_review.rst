@@ -369,18 +369,20 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        END that removes the last queue of its list and loads no head, and posts that join idle queues fill the
        write port.
      - high
-     - In part. Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts
-       (row 9a) and does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use
-       (bank plan, priorities). A join behind a lone head held in its engine, and the removal that loads the
-       joining queue, keep their links in the engine's copy, which goes to QS with the head's write-back, so such a
-       word costs one QS write instead of three (bank plan, storage and SRAM ports per event). The gaps that remain
-       come from lists of one queue that run three rounds ahead, and from a list whose last queue waits for an END
-       that loads no head while the class round moves on (bank plan, single-bank rates)
-     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 2, 2 and 2 (0fb211d, no seed and seeds 1
-       and 2) against 3, 2 and 3 on 50ecdaa, in 3, 1 and 2 banks against 5, 6 and 5. ``take_back_rate`` fails
-       with seed 2 in the whole run (two cycles without a grant during the take-back in bank 0), and run alone with
-       12 of 30 seeds on 0fb211d and 6 of 30 on 1265aad (testbench record of run 03, writes of joins behind a
-       lone head)
+     - Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts (row 9a) and
+       does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use (bank plan,
+       priorities). A join behind a lone head held in its engine, and the removal that loads the joining queue,
+       keep their links in the engine's copy, so such a word costs one QS write instead of three (bank plan,
+       storage and SRAM ports per event). A post to a list whose one queue waits for its removal with no backlog
+       left sets the list's round to the broadcast round, since the class round had moved the list out of the
+       window (bank plan, rounds). The END of a lone queue that a post refilled waits while an END of another class
+       that loads a head waits, a class that the bank has seen paused issues no op, and the write room for an op
+       with two pushes leaves out the walk step that cannot commit beside it (bank plan, priorities and walk beside
+       the drain)
+     - ``+case=lone_bank_mixed`` passes with no seed and seeds 1 to 3 (``lone_bank_idle_run`` 1 against 2 on
+       b841d45, where 2 or 3 banks failed with each seed), and design_review passes whole with no seed and seeds 1
+       and 2, a5f6b66. *open* for ``take_back_rate`` run alone, which fails with seeds 2 and 5 of 1 to 10 against
+       2, 4 and 5 on b841d45 (testbench record of run 03, idle pairs of a bank alone)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit

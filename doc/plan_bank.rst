@@ -276,8 +276,13 @@ head has moved, or if the step's queue is the park tail. A drain step and a step
 the same class write the two list ends in one cycle, the drain the active head and park tail, the step the active
 tail and park head. The room count takes the step's push as one more when the op beside it is of a kind that fits, a
 post or a drain step included, since whether the post joins a list and whether the drain step reaches the tail is
-known only after the membership read and the tail compare. A step that meets the reopened queue notes the active
-tail, as a WALK op does.
+known only after the membership read and the tail compare. The entry for a second-stage op that pushes two writes
+leaves the step out, because such an op is a post or returned word that joins a list, or a WALK op, and the step
+commits beside neither. The push count of the second stage already selects that entry. With the step counted there,
+an aged post that joined an idle queue beside a step held back the next visit end for room that the dropped step
+never used, and in design_review case lone_bank_mixed with simulator seed 2 bank 2 formed no word in the two cycles
+after it (the testbench record of run 03, idle pairs of a bank alone). A step that meets the reopened queue notes
+the active tail, as a WALK op does.
 
 In a class with a queue held aside, the steps at the reopened queue and at the first queue held aside write the
 links that thread the queues held aside in (Take-back and refunds), and only a WALK op makes that choice. The drain
@@ -381,6 +386,20 @@ backlog. Such an END is taken by row 9a only, after the posts, and at its second
 last op for row 1, like an idle END. In design_review case lone_bank_mixed row 1 took the END that removed the
 last class-4 queue while ENDs of three other classes that load a head waited, an aged post took the next cycle, and
 the bank formed no word in either.
+
+A queue alone on its list with backlog left is rotated in place as its visit's last word is formed, so it needs no
+END. It gets one only when a post refills it after its last word, or leaves its next segment uncovered. That END
+rotates the queue in place and loads no head, and the engine forms the word a cycle later at the earliest. It is
+therefore not wanted while an END of another class waits that loads a head (found from flops), and rows 1 and 8 take
+that END, which forms a word at its second stage. In lone_bank_mixed with seed 2 row 1 took such an END of class 4
+right after an aged post while a class-1 END waited, and bank 4 formed no word in two cycles (the same record).
+
+A class in RUN whose ``xoff`` the bank has registered issues no op until its flush arrives. Every word that it forms
+meanwhile is refunded, so the cycle goes to the other classes, whose words the grant port then needs. Words formed
+before the pause reaches the bank are still taken back, and design_review case take_back_rate run alone fails with
+simulator seeds 2 and 5 of 1 to 10 against 2, 4 and 5 without this rule (the same record). A loaded head in the
+second stage and an engine in the middle of a visit still form. A form that also stopped those, through the
+same term in the formation checks, synthesized to 3,422 more cells.
 
 The END predicted with a word that an engine forms from its registers gives way to the END of another class that
 waits and loads a head, found from flops. A class of two-segment visits otherwise formed its second word from the
@@ -669,6 +688,11 @@ Rounds
 Each list has a round number (3 bits), the queue that ends the round (``round_end``) and a flag that a round end is
 owed. A list that becomes non-empty by a join to a class with no queue on its active or park list has the joining
 queue as ``round_end``, and takes the broadcast current round when the class has no candidate left in the bank.
+A post to a list whose one queue is an engine's head with no backlog left, waiting for the END that removes it, sets
+the list's round the same way, whether the post joins behind that queue or refills it, because the interface
+specification has that queue off its list already. Such a list otherwise kept its round while the idle class stepped
+every 16 cycles, four steps put it out of the window, and the END that then loaded the joining queue formed nothing
+(Single-bank rates).
 A returned word that starts the list keeps the list's round instead, because the list's round is the one that the
 returned words left, and the word's undo steps it back as on a list that kept its queues. With the broadcast round,
 the refund of a queue's last word that started the list after the arbiter had stepped the class round back for an
@@ -743,13 +767,19 @@ word in three cycles. A join to an empty list is also one write, but the ENQUEUE
 removes the queue after it take three op cycles. The floor therefore still needs queues already on the lists
 beside the joins.
 
-Two more limits leave gaps of two cycles in design_review case lone_bank_mixed (the testbench record of run 03,
-writes of joins behind a lone head). A class whose list holds one queue closes a round with every visit and
-forms at most three rounds ahead of the class round, which advances only as its words are granted. A list whose
-last queue waits for an END that loads no head keeps its round while visit ends of other classes take rows 7 and
-8, and the arbiter steps the class round every 16 cycles meanwhile, so a queue that then joins behind it finds the
-list's round out of the window for up to 32 cycles. The rate of a bank alone is then set by the classes whose
-lists still hold queues.
+Lists that run dry set two more conditions, which design_review case lone_bank_mixed reaches (the testbench record
+of run 03, idle pairs of a bank alone). A list whose last queue has no backlog left waits for the END that removes
+it, which comes after the posts, while visit ends of other classes take rows 7 and 8. The arbiter steps the idle
+class's round every 16 cycles meanwhile. A post to that list therefore takes the broadcast round (Rounds), or the
+queue that joins behind the waiting one finds the list's round out of the window for up to 32 cycles, and the END
+that loads it forms nothing. The END of a lone queue that a post refilled forms nothing at its second stage either,
+so it gives way to an END that loads a head (Priorities). Each of the two cost the bank two cycles without a word
+whenever an aged post took the following cycle.
+
+A class whose list holds one queue closes a round with every visit and forms at most three rounds ahead of the class
+round, which advances only as its words are granted. Such lists do wait for their round in lone_bank_mixed (class 3
+of bank 2 at list round 4 against a seen round of 1, seed 1 on b841d45), but another class formed in those cycles,
+so this limit left no idle pair in the traced runs.
 
 Posts to the queues of a list that is being served mostly need no port cycle. With one-segment visits every cycle
 loads a head, and a post to one of the list's queues waits in the buffer until its queue is loaded, at most as
@@ -848,6 +878,14 @@ queue as its read address, so that a post joining its list is loaded a cycle soo
 changed no figure of lone_bank_mixed run alone (the same idle runs at the same edges, no seed and seeds 1 and 2),
 and it cost about 1,000 cells and missed the estimate by 3 ps, so it is not in the design (the testbench record of
 run 03, writes of joins behind a lone head).
+
+The rules for lists that run dry add no input to a read address and no term to the walk loop. The round that a post
+gives a spent list is chosen per class from flops (the list's state, the seen round and the second-stage op kind)
+ahead of the class multiplexer of the second stage, so the late class select meets no new level. The END give-way
+and the paused class are flop terms in the class wants, and the room entry for two pushes loses a flop term.
+Synthesis of commit a5f6b66 counts 149,870 cells in the sign-off size check against 149,682, and its estimate meets
+the clock with 3 ps to spare against 2 ps. A first form of the spent-list round and the END give-way, with the round
+chosen behind the class multiplexer and the give-way in the END choice, counted 151,066 cells.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
