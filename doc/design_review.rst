@@ -381,8 +381,8 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        the drain)
      - ``+case=lone_bank_mixed`` passes with no seed and seeds 1 to 3 (``lone_bank_idle_run`` 1 against 2 on
        b841d45, where 2 or 3 banks failed with each seed), and design_review passes whole with no seed and seeds 1
-       and 2, a5f6b66. *open* for ``take_back_rate`` run alone, which fails with seeds 2 and 5 of 1 to 10 against
-       2, 4 and 5 on b841d45 (testbench record of run 03, idle pairs of a bank alone)
+       and 2, a5f6b66. *open* for ``take_back_rate`` run alone, which fails with 7 of the seeds 1 to 30 against 12
+       on b841d45 (testbench record of run 03, idle pairs of a bank alone)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit

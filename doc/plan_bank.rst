@@ -397,7 +397,7 @@ right after an aged post while a class-1 END waited, and bank 4 formed no word i
 A class in RUN whose ``xoff`` the bank has registered issues no op until its flush arrives. Every word that it forms
 meanwhile is refunded, so the cycle goes to the other classes, whose words the grant port then needs. Words formed
 before the pause reaches the bank are still taken back, and design_review case take_back_rate run alone fails with
-simulator seeds 2 and 5 of 1 to 10 against 2, 4 and 5 without this rule (the same record). A loaded head in the
+7 of the simulator seeds 1 to 30, against 12 without this rule (the same record). A loaded head in the
 second stage and an engine in the middle of a visit still form. A form that also stopped those, through the
 same term in the formation checks, synthesized to 3,422 more cells.
 
