@@ -382,7 +382,9 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - ``+case=lone_bank_mixed`` passes with no seed and seeds 1 to 3 (``lone_bank_idle_run`` 1 against 2 on
        b841d45, where 2 or 3 banks failed with each seed), and design_review passes whole with no seed and seeds 1
        and 2, a5f6b66. *open* for ``take_back_rate`` run alone, which fails with 7 of the seeds 1 to 30 against 12
-       on b841d45 (testbench record of run 03, idle pairs of a bank alone)
+       on b841d45 (testbench record of run 03, idle pairs of a bank alone). On 2b63c52, with the specification's
+       40 cycles to grantable work, lone_bank_mixed passes with no seed (``lone_bank_idle_run`` 1) and
+       ``take_back_rate`` fails in the whole run with no seed (``take_back_idle_run`` 2)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
