@@ -289,3 +289,13 @@ one whose files made the run.
      - 0 (router)
      - 32,147
      - 26_balanced_gated_trees.rst
+   * - 27
+     - 549ee3c
+     - final views of the fixes of a bank alone (T-2)
+     - -38.3 (placed), +27.2 (final)
+     - 0
+     - +17.8 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,094
+     - 27_lone_bank_fixes_layout.rst
