@@ -24,9 +24,16 @@ const
   BESIDE_STOPS_ASIDE: true;
   CLOSING_HOLD: true;
   ROUND_END_TAKEN_BACK: true;
+  FRESH_ROUND: true;
+  LAG_HOLD: true;
+  ASIDE_FOLLOWS: true;
+  FRESH_NO_ASIDE: true;
+  FRESH_REFUND_AHEAD: true;
+  POST_STARTS_LIST: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
   LATE_REMOVALS_STAY: false;
+  TWO_AHEAD_STAY: false;
   CLOSING_WORDS_STAY: false;
   ROUND_MIN: -6;
   ROUND_MAX: 6;
@@ -116,6 +123,11 @@ type
     aside_after: boolean;
     aside_spliced: boolean;
     after_queue: queue_t;
+    -- a list that returned words started, whether a taken-back word rejoined
+    -- it after refunds, and the last queue that a refund brought in
+    fresh_return: boolean;
+    fresh_ahead: boolean;
+    last_refund: queue_t;
     -- walk head, tail and links, rebuilt into the active list at the last step
     walk_head: queue_t;
     walk_tail: queue_t;
@@ -176,6 +188,27 @@ begin
   undefine l.entry[l.count];
 end;
 
+procedure list_insert_after(var l: list_t; p: queue_t; q: queue_t);
+var place: 0..QUEUES; found: boolean;
+begin
+  assert l.count < QUEUES "list overflow";
+  found := false;
+  place := 0;
+  for i := 0 to QUEUES-1 do
+    if i < l.count then
+      if l.entry[i] = p then place := i + 1; found := true; end;
+    end;
+  end;
+  assert found "insert behind a queue off the list";
+  for i := 0 to QUEUES-2 do
+    if QUEUES-1-i > place & QUEUES-1-i <= l.count then
+      l.entry[QUEUES-1-i] := l.entry[QUEUES-2-i];
+    end;
+  end;
+  l.entry[place] := q;
+  l.count := l.count + 1;
+end;
+
 procedure list_rotate(var l: list_t);
 var q: queue_t;
 begin
@@ -198,6 +231,20 @@ end;
 
 -- rounds
 
+function picked_words_out(b: bank_t): boolean;
+begin
+  return in_flight[b] > 0 |
+    (exists i: 0..BACK_DEPTH-1 do i < bank[b].backs.count & bank[b].backs.entry[i].kind = BACK end) |
+    (exists i: 0..OUTPUT_DEPTH-1 do i < output.count & output.entry[i].word.bank = b end);
+end;
+
+function words_out(b: bank_t): boolean;
+begin
+  return bank[b].candidates.count > 0 |
+    (exists i: 0..BACK_DEPTH-1 do i < bank[b].backs.count & bank[b].backs.entry[i].kind = BACK end) |
+    (exists i: 0..OUTPUT_DEPTH-1 do i < output.count & output.entry[i].word.bank = b end);
+end;
+
 function round_advance(r: round_t; seen: round_t): round_t;
 begin
   if r + 1 < seen then return seen; else return r + 1; end;
@@ -215,8 +262,9 @@ begin
   for b: bank_t do
     alias bs: bank[b] do
       bs.seen := shifted(bs.seen, k);
-      -- the round of an empty class is set again at its next join
-      if bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0 then
+      -- the round of an empty class is set again at its next join, unless a
+      -- word that is out comes back and starts the list at that round
+      if bs.active.count = 0 & bs.parked.count = 0 & !words_out(b) then
         bs.round := bs.seen;
       else
         bs.round := shifted(bs.round, k);
@@ -268,8 +316,9 @@ begin
 end;
 
 -- a list that starts with the class empty in the bank takes the broadcast round,
--- unless its words are still candidates
-procedure start_stint(b: bank_t; q: queue_t);
+-- unless its words are still candidates or a returned word starts it. the
+-- returned words left the list at its round, and their undo steps it back
+procedure start_stint(b: bank_t; q: queue_t; returned: boolean);
 begin
   alias bs: bank[b] do
     bs.queue[q].stint := (bs.queue[q].stint + 1) % 4;
@@ -277,19 +326,39 @@ begin
     undefine bs.queue[q].served_ended;
     if bs.active.count = 0 & bs.parked.count = 0 then
       bs.round_end := q;
-      if bs.candidates.count = 0 then
+      if bs.candidates.count = 0 & !(FRESH_ROUND & returned) then
         bs.round := bs.seen;
       end;
     end;
   end;
 end;
 
--- posts join the park list in a paused class, returned words the active list
-procedure join_list(b: bank_t; q: queue_t; returned: boolean);
+function list_next(l: list_t; q: queue_t): queue_t;
+begin
+  for i := 0 to QUEUES-1 do
+    if i < l.count then
+      if l.entry[i] = q then
+        if i + 1 < l.count then return l.entry[i+1]; else return l.entry[0]; end;
+      end;
+    end;
+  end;
+  error "queue off the list";
+end;
+
+-- posts join the park list in a paused class, returned words the active list.
+-- in a list that refunds started, a refund after the first taken-back word that
+-- rejoined goes in behind the last refund, ahead of that word's queue
+procedure join_list(b: bank_t; q: queue_t; returned: boolean; refunded: boolean);
 begin
   alias bs: bank[b] do
-    start_stint(b, q);
-    if bs.mode = RUN | returned then
+    start_stint(b, q, returned);
+    if FRESH_REFUND_AHEAD & refunded & bs.fresh_ahead then
+      -- the RTL links the joining queue to the kept queue and the last refund's
+      -- queue to the joining queue, which drops any queue between those two
+      list_insert_after(bs.active, bs.last_refund, q);
+      assert list_next(bs.active, q) = bs.kept "a refund cut queues out of the list";
+      bs.queue[q].member := ACTIVE;
+    elsif bs.mode = RUN | returned then
       list_append(bs.active, q);
       bs.queue[q].member := ACTIVE;
     else
@@ -302,13 +371,26 @@ end;
 -- the queue of the oldest word that comes back: the first taken-back word,
 -- else the first refund. a word whose queue had left its list sets the kept
 -- queue no more, and the first such queue is held aside instead
-procedure keep(b: bank_t; q: queue_t; taken_back: boolean; joins: boolean);
-var younger: boolean;
+procedure keep(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean);
+var younger: boolean; joins: boolean;
 begin
   alias bs: bank[b] do
     -- taken-back words are older than refunds, and words of one kind come
     -- back oldest first
     younger := bs.kept_valid & (bs.kept_back | !taken_back);
+
+    -- a returned word that finds the active list empty starts it where the
+    -- list stood, and the words that rejoin after it come back in the order of
+    -- the circle, so none of them is held aside
+    joins := idle & (!FRESH_NO_ASIDE | bs.active.count > 0 & !bs.fresh_return);
+    if FRESH_NO_ASIDE & idle & !joins then
+      if bs.active.count = 0 then
+        bs.fresh_return := true;
+      elsif taken_back & bs.kept_valid & !bs.kept_back then
+        bs.fresh_ahead := true;
+      end;
+    end;
+
     if HELD_ASIDE & joins then
       -- with no splice a younger queue stays where it joined
       if !bs.aside_valid & (!OLDER_ASIDE | !younger | ASIDE_SPLICE) then
@@ -322,11 +404,17 @@ begin
         bs.after_queue := q;
       end;
 
-      -- the first taken-back word is older than a refund held aside
+      -- the first taken-back word is older than a refund held aside, which
+      -- then follows its queue. one of the refund's own queue places it
       if OLDER_ASIDE & taken_back & !bs.kept_back & bs.aside_valid & !bs.aside_back & !bs.aside_after then
-        bs.aside_valid := false;
-        bs.aside_back := false;
-        undefine bs.aside;
+        if ASIDE_FOLLOWS & q != bs.aside then
+          bs.aside_after := true;
+          bs.after_queue := q;
+        else
+          bs.aside_valid := false;
+          bs.aside_back := false;
+          undefine bs.aside;
+        end;
       end;
 
       if !bs.kept_back then
@@ -350,7 +438,7 @@ begin
         if qs.deficit > 0 then qs.deficit := qs.deficit - 1; end;
       end;
     end;
-    if w.closed & !fresh_list then
+    if w.closed & (FRESH_ROUND | !fresh_list) then
       bs.round := shifted(bs.round, -1);
       -- a taken-back word is older than the refunds ahead of it
       if ROUND_END_TAKEN_BACK & taken_back then
@@ -383,20 +471,24 @@ begin
 end;
 
 procedure refund(b: bank_t; w: word_t; taken_back: boolean);
-var fresh_list: boolean;
+var fresh_list: boolean; fresh_refund: boolean;
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
       assert bs.mode != RUN "refund to a serving class";
-      keep(b, w.queue, taken_back, qs.member = IDLE);
       if qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
+        fresh_refund := FRESH_NO_ASIDE & FRESH_REFUND_AHEAD & !taken_back &
+                        (bs.active.count = 0 | bs.fresh_return);
+        keep(b, w.queue, taken_back, true);
         qs.backlog := 1;
         qs.deficit := joining_deficit(b, w.queue, true);
         undefine qs.removed_deficit;
-        join_list(b, w.queue, true);
+        join_list(b, w.queue, true, true);
+        if fresh_refund then bs.last_refund := w.queue; end;
         undo(b, w, taken_back, true, fresh_list);
       else
+        keep(b, w.queue, taken_back, false);
         assert qs.backlog < POSTED_MAX & qs.deficit < 3 "refund overflow";
         qs.backlog := qs.backlog + 1;
         qs.deficit := qs.deficit + 1;
@@ -423,7 +515,7 @@ begin
           qs.backlog := 0;
           qs.deficit := joining_deficit(b, w.queue, false);
           undefine qs.removed_deficit;
-          join_list(b, w.queue, true);
+          join_list(b, w.queue, true, false);
           undo(b, w, true, true, fresh_list);
         else
           undo(b, w, true, false, false);
@@ -472,19 +564,28 @@ begin
   return false;
 end;
 
--- a word of another queue of the bank is out ahead of the i-th out word, or
--- of a word formed now
-function other_ahead(b: bank_t; q: queue_t; i: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES): boolean;
-var w: word_t;
+-- words of how many other queues of the bank, up to two, are out ahead of the
+-- i-th out word, or of a word formed now
+function others_ahead(b: bank_t; q: queue_t; i: 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES): 0..2;
+var w: word_t; first: queue_t; n: 0..2;
 begin
+  n := 0;
+  undefine first;
   for j := 0 to BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1 do
     if j < i then
       if out_word(b, j, w) then
-        if w.queue != q then return true; end;
+        if w.queue != q then
+          if n = 0 then
+            first := w.queue;
+            n := 1;
+          elsif w.queue != first then
+            return 2;
+          end;
+        end;
       end;
     end;
   end;
-  return false;
+  return n;
 end;
 
 function closing_words_out(b: bank_t): 0..BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES;
@@ -505,7 +606,8 @@ begin
     bank[b].candidates.count < CANDIDATES & bank[b].round <= 2 &
     (!flush_pending(b) | !removes_head(b) |
      !LAST_WORDS_STAY & (!EMPTYING_WORDS_STAY | bank[b].active.count > 1) &
-     (!LATE_REMOVALS_STAY | !other_ahead(b, bank[b].active.entry[0], BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES))) &
+     (!LATE_REMOVALS_STAY | others_ahead(b, bank[b].active.entry[0], BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES) = 0) &
+     (!TWO_AHEAD_STAY | others_ahead(b, bank[b].active.entry[0], BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES) < 2)) &
     (!flush_pending(b) | !CLOSING_WORDS_STAY | bank[b].active.entry[0] != bank[b].round_end |
      closing_words_out(b) = 0);
 end;
@@ -598,6 +700,9 @@ begin
     undefine bs.aside;
     undefine bs.aside_tail;
     undefine bs.after_queue;
+    bs.fresh_return := false;
+    bs.fresh_ahead := false;
+    undefine bs.last_refund;
   end;
 end;
 
@@ -972,10 +1077,12 @@ end;
 -- the class round moves while nothing holds it: no pause, flush or take-back,
 -- every bank serving, up to date and settled, and no bank mid or eligible. an
 -- idle class steps only with the output stage empty, as if every stall were
--- short
+-- short. nor does it move while a word in the output stage is three rounds
+-- behind, since a take-back steps the round back by three at most
 function can_advance(): boolean;
 begin
   return !arb_xoff & ends_owed = 0 &
+    (!LAG_HOLD | forall i: 0..OUTPUT_DEPTH-1 do i >= output.count | output.entry[i].word.round > -3 end) &
     (holding() | output_load() = 0 & !grant_valid) &
     forall b: bank_t do
       bank[b].mode = RUN & bank[b].seen = 0 & bank[b].picks.count = 0 &
@@ -1097,7 +1204,7 @@ begin
       qs.backlog := n;
       qs.deficit := 1;
       undefine qs.removed_deficit;
-      join_list(b, q, false);
+      join_list(b, q, false, false);
     else
       qs.backlog := qs.backlog + n;
     end;
@@ -1158,20 +1265,22 @@ end;
 -- forms none between a pause and its flush. EMPTYING_WORDS_STAY does the same
 -- only for a word that took the last queue of the bank off the list, and
 -- LATE_REMOVALS_STAY for a word formed after a word of another queue that is
--- still out. CLOSING_WORDS_STAY keeps a pause from coming while a bank has two
--- closing words out
+-- still out, and TWO_AHEAD_STAY after words of two other queues. CLOSING_WORDS_STAY
+-- keeps a pause from coming while a bank has two closing words out. without
+-- POST_STARTS_LIST a post does not join an empty list while picked words of
+-- its bank are out
 function stays(w: word_t): boolean;
 begin
   return LAST_WORDS_STAY & w.removed | EMPTYING_WORDS_STAY & w.emptied;
 end;
 
-function late_removal_out(): boolean;
+function late_removal_out(others: 1..2): boolean;
 var w: word_t;
 begin
   for b: bank_t do
     for i := 0 to BACK_DEPTH+OUTPUT_DEPTH+CANDIDATES-1 do
       if out_word(b, i, w) then
-        if w.removed & other_ahead(b, w.queue, i) then return true; end;
+        if w.removed & others_ahead(b, w.queue, i) >= others then return true; end;
       end;
     end;
   end;
@@ -1180,7 +1289,7 @@ end;
 
 function last_word_out(): boolean;
 begin
-  return LATE_REMOVALS_STAY & late_removal_out() |
+  return LATE_REMOVALS_STAY & late_removal_out(1) | TWO_AHEAD_STAY & late_removal_out(2) |
     CLOSING_WORDS_STAY & (exists b: bank_t do closing_words_out(b) > 1 end) |
     exists b: bank_t do
       (exists i: 0..CANDIDATES-1 do
@@ -1197,7 +1306,9 @@ end;
 function can_post(b: bank_t; q: queue_t; n: 1..POSTED_MAX): boolean;
 begin
   return posts_left > 0 & queue_exists(b, q) & bank[b].queue[q].posted + n <= POSTED_MAX &
-         (!POST_ONCE | bank[b].queue[q].posted = 0);
+         (!POST_ONCE | bank[b].queue[q].posted = 0) &
+         (POST_STARTS_LIST | bank[b].queue[q].member != IDLE | bank[b].active.count > 0 |
+          bank[b].parked.count > 0 | !picked_words_out(b));
 end;
 
 -- a post is one word or three

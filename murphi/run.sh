@@ -7,7 +7,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 out=${MODEL_BUILD_DIR:-$here/../build/murphi}
-threads=4
+threads=${MODEL_THREADS:-4}
 mkdir -p "$out" || exit 1
 
 if ! command -v rumur > /dev/null; then
@@ -21,6 +21,9 @@ fi
 returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSING_WORDS_STAY=true
 late=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true
 closing=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true
+# a list that returned words start needs the last words of its queues out. a
+# post that starts the list while they are out resets its round in the RTL
+fresh=LAST_WORDS_STAY,LATE_REMOVALS_STAY=true,POST_STARTS_LIST
 # the queues held aside matter only with a queue rotated past after a removal,
 # and a walk beside the drain only with two queues parked and one still active
 three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
@@ -38,6 +41,8 @@ last_words_out prq_pause.m LAST_WORDS_STAY miss
 late_removal_back prq_pause.m $late pass
 closing_words_back prq_pause.m $closing pass
 kept_tail_beside prq_pause.m $four pass
+fresh_list_back prq_pause.m $fresh pass
+late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true pass
 late_removal_three prq_pause.m $late,$three miss"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
@@ -55,7 +60,9 @@ held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
 round_end_back prq_pause.m $returned,ROUND_END_BACK fail
 older_aside prq_pause.m $late,OLDER_ASIDE fail
 round_end_taken_back prq_pause.m $closing,ROUND_END_TAKEN_BACK fail
-kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail"
+kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail
+fresh_round prq_pause.m $fresh,FRESH_ROUND fail
+aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail"
 fi
 
 # generate and compile in parallel
