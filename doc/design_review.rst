@@ -409,7 +409,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        and a class does not advance while a word of it in the output stage lies three rounds behind (arbiter plan,
        Class rounds)
      - ``+case=fresh_list_refund`` passes (spread 3.000 quanta, 106 round checks), 0ac0246, no seed and seeds 1
-       and 2
+       and 2. The pause model's ``fresh_list_back`` finds no error (2,218,985 states, 08f50fd, ``make model``
+       with 3 threads), and its variant ``fresh_round``, with the broadcast round, skips a round.
+       ``last_words_out`` still fails where a post starts the list while its words are out (model-checking
+       section of the design plan). The hold on a word three rounds behind never binds in the model
    * - T-5
      - Three queues of a bank at a pause in the order of the pause model's late_removal_three. A refund held aside
        was let go at the first taken-back word and stayed where it joined, so the queue ahead of it was served
@@ -422,4 +425,8 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        no queue aside, and its later refunds go in ahead of the first taken-back word's queue (bank plan, Take-back
        and refunds)
      - ``+case=late_removal_three`` passes (156 order checks, all fourteen pauses), 0ac0246, no seed and seeds 1
-       and 2
+       and 2. The pause model's ``late_removal_pair`` finds no error (1,993,023 states, 08f50fd, ``make model``
+       with 3 threads), and its variant ``aside_follows``, with the refund let go, serves a queue twice in one
+       round. ``late_removal_three`` still fails where a second taken-back word of another queue follows, and
+       the started list's rules are reached by no passing model check (model-checking section of the design
+       plan)

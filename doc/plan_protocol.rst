@@ -34,7 +34,9 @@ posted byte is granted). In all of them, a message or event that a state does no
        a removal leaves in PK for a returned word, the queues held aside and threaded in by the walk's links or
        spliced in after the noted queue, ``round_end`` set back by the oldest returned closing word, and the walk
        beside the drain with its note of the kept queue's tail and its stop ahead of the kept queue and the first
-       queue held aside
+       queue held aside, the list that returned words start at its own round with no queue held aside, the refund
+       held aside that follows the first taken-back word of another queue, and the hold of the class round while
+       a word in the output stage lies three rounds behind
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -134,6 +136,16 @@ to its first form, and the run must then find its counterexample.
      - A walk step beside the drain that walked the kept queue back first noted the drain's end as the queue
        ahead of it. In one bank of four queues a post joined the park list after the drain's end, and the walk
        left its tail unlinked to its head. A step that walks the kept queue back first now notes no tail.
+   * - fresh round
+     - The refund of a queue's last word that started the empty list took the broadcast round, which the arbiter
+       had already stepped back for an older taken-back word, and each older word then stepped it back once more.
+       In ``fresh_list_back`` the list resumed behind the class round and its queue skipped a round. A returned
+       word that starts the list now keeps the list's round and undoes its own step.
+   * - aside follows
+     - A refund held aside was let go when the first taken-back word, of another queue, set the kept queue, and its
+       queue stayed where it had joined. In ``late_removal_pair`` the walk entered the circle at the kept queue with
+       the queue ahead of it in the round next, which was then served twice in the round that the refund's word
+       closes. The refund held aside now follows the taken-back word's queue.
 
 Three rules of the pause model have no variant. With ``ASIDE_SPLICE`` false, a queue that rejoins with a word
 younger than the kept queue's stays at the active tail. The splice matters only with a late removal among three
@@ -150,6 +162,17 @@ reaches a step beside the drain with a queue held aside (1,706,304 states as bui
 finds no error either (1,706,616 states, built as ``murphi/run.sh`` builds ``returned_words_three`` with
 ``BESIDE_STOPS_ASIDE`` false, commit 3bb13fb, 3 threads). The other pause checks keep their state counts. The
 testbench, the order checks of held_aside_walk and aside_every_bank cover it.
+
+Three rules for returned words have no variant either. The class round hold on a word three rounds behind
+(``LAG_HOLD``) never binds at the model's sizes, since an output stage of two words cannot hold words of four
+rounds of a class: ``fresh_list_back`` explores the same 2,218,985 states with it off. A list started by returned
+words holds no queue aside (``FRESH_NO_ASIDE``) and takes later refunds in ahead of the first taken-back word's
+queue (``FRESH_REFUND_AHEAD``). The first matters only when the last words of three queues of a bank are out at a
+pause, which the limits of every passing check exclude. Built as ``fresh_list_back`` in one bank of three queues
+(``BANKS`` 1, ``QUEUES`` and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3), the model finds no error with the rule
+(2,420,088 states) or without it (2,394,714 states, both on commit 08f50fd with 3 threads). The second needs a refund after a taken-back word, and the model
+commits every refund when the flush arrives, ahead of all taken-back words, so no check reaches it. The testbench's
+late_removal_three case covers both (its trials with three-segment posts).
 
 No model holds the return of the walked queues to the park head after an XOFF in the middle of a walk beside the
 drain. The pause model has one XOFF, and the message and bank pipeline models still park the walked queues at the
@@ -185,25 +208,40 @@ queues with traffic in a bank, so the returned-words check also runs one bank of
 (``BANKS`` 1, ``QUEUES`` and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3). The checks ``late_removal_back`` and
 ``closing_words_back`` each lift one of these limits, the one on late removals and the one on closing words.
 
-Results of ``taskset -c 0-3 murphi/run.sh`` on commit 0c11c53 (this machine, 4 threads, ``MODEL_BUILD_DIR`` set,
-with other jobs running):
+A list that returned words start needs the words that took all its queues off it to be out at the pause.
+``fresh_list_back`` lifts the limits of the main check, of emptying words and of closing words, and keeps the one on
+late removals. In it a post does not start an empty list while a picked word of its bank is out
+(``POST_STARTS_LIST`` false), because the RTL resets the list's round at such a post (see the open design misses
+below). ``late_removal_pair`` runs the limits of ``late_removal_back`` in one bank of three queues, as
+``late_removal_three`` does, except that a pause waits while a word is out that took its queue off the list after
+words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), and a bank forms no such word
+between a pause and its flush.
+
+Results of ``MODEL_THREADS=3 taskset -c 12-14 make model`` on commit 08f50fd (this machine, 3 threads on three
+cores, ``MODEL_BUILD_DIR`` set, with other jobs running). ``MODEL_THREADS`` sets the threads of each model, 4 when
+unset. The run took 32 minutes, of which the models' builds took about ten.
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
 ================== =========== ============ ============== ======
-messages           no error    2,485,997    13,283,176     115 s
-messages, 3 queues no error    4,858,120    20,771,552     189 s
-bank pipeline      no error    7,344,634    14,919,275     171 s
-pause              no error    842,055      3,770,816      32 s
-pause, 3 queues    no error    1,328,940    4,858,090      44 s
-returned words     no error    832,198      3,712,127      31 s
-returned, 3 queues no error    1,703,472    6,165,754      54 s
-late_removal_back  no error    851,356      3,796,657      33 s
-closing_words_back no error    903,843      4,032,362      36 s
-kept_tail_beside   no error    2,730,032    9,683,867      81 s
-last_words_out     design miss 24,334       70,746         1 s
-late_removal_three design miss 450,844      1,494,345      15 s
+messages           no error    2,485,997    13,283,176     147 s
+messages, 3 queues no error    4,858,120    20,771,552     246 s
+bank pipeline      no error    7,033,064    14,166,539     215 s
+pause              no error    858,471      3,839,504      43 s
+pause, 3 queues    no error    1,328,940    4,858,090      59 s
+returned words     no error    847,974      3,777,967      42 s
+returned, 3 queues no error    1,706,304    6,176,872      73 s
+late_removal_back  no error    867,132      3,862,497      47 s
+closing_words_back no error    920,259      4,101,050      46 s
+kept_tail_beside   no error    2,730,032    9,683,867      112 s
+fresh_list_back    no error    2,218,985    9,813,945      115 s
+late_removal_pair  no error    1,993,023    7,220,233      83 s
+last_words_out     design miss 199,291      759,428        9 s
+late_removal_three design miss 484,793      1,620,592      19 s
 ================== =========== ============ ============== ======
+
+On commit 0c11c53, with 4 threads on four cores, the pause check took 842,055 states and 32 s. The rules of
+commit 08f50fd raised it.
 
 The search order of the threads decides which counterexample a check ends on. Built the same way with three threads
 on commit fb160f2, ``late_removal_three`` ended on ``a queue served twice in one round`` after 654,806 states and
@@ -230,97 +268,82 @@ that lands on a take-back or a walk is left to the message model and the testben
 Each variant must find an error. ``RETURNED_DEFICIT``, ``HELD_ASIDE`` and ``ROUND_END_BACK`` run with the limits
 of the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` and ``ROUND_END_TAKEN_BACK``
 with the limits of ``late_removal_back`` and ``closing_words_back``, ``KEPT_TAIL_FIRST`` at the size of
-``kept_tail_beside``, and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. Results of
-``taskset -c 0-3 murphi/run.sh variants`` on commit 0c11c53 (counts vary a little between runs with 4 threads):
+``kept_tail_beside``, ``FRESH_ROUND`` and ``ASIDE_FOLLOWS`` with the limits of ``fresh_list_back`` and
+``late_removal_pair``, and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. Results of
+``MODEL_THREADS=3 taskset -c 12-14 murphi/run.sh variants`` on commit 08f50fd (``MODEL_BUILD_DIR`` set, counts vary
+a little between runs with several threads):
 
 ============================ =====================================================================================
 Variant                      Result
 ============================ =====================================================================================
-ROUND_CATCH_UP               error in 257 states: rounds advance forever with work pending
-OWED_LAST                    error in 2,058 states: stuck with work pending
-ENGINE_LINK_UPDATE           error in 69,310 states: invariant active list links match the reference order
-LINK_WITH_STATE              error in 330,951 states: invariant active list links match the reference order
-                             (commit 0fb211d, built as ``run.sh`` builds it and run alone)
-ENGINE_WAITS_FOR_WALK        error in 3,656 states: a read of an undefined list link in rule ``cycle``
-BESIDE_DROPPED_AT_REMOVAL    error in 1,030,010 states: invariant membership of the other class's queue matches
-                             its list
-BESIDE_DROPPED_AT_MOVED_HEAD error in 1,325,486 states: a read of an undefined park link in rule ``cycle``
-DRAIN_STOPS_AT_END           error in 767 states: work not served within the step limit
-KEPT_QUEUE                   error in 10,911 states: a queue served twice in one round
-ROUND_STEP                   error in 65,744 states: a backlogged queue skipped a round
-RETURNED_DEFICIT             error in 44,640 states: invariant a listed queue holds one quantum
-HELD_ASIDE                   error in 188,681 states: a queue served twice in one round
-ROUND_END_BACK               error in 47,103 states: a queue served twice in one round
-OLDER_ASIDE                  error in 189,094 states: a backlogged queue skipped a round
-ROUND_END_TAKEN_BACK         error in 340,344 states: a queue served twice in one round
-KEPT_TAIL_FIRST              error in 90,220 states: the walk left the circle open
+ROUND_CATCH_UP               error in 380 states: rounds advance forever with work pending
+OWED_LAST                    error in 1,474 states: stuck with work pending
+ENGINE_LINK_UPDATE           no error, 7,033,064 states (a listed weakness, below)
+LINK_WITH_STATE              error in 290,574 states: invariant active list links match the reference order
+ENGINE_WAITS_FOR_WALK        error in 2,656 states: a read of an undefined list link in rule ``cycle``
+BESIDE_DROPPED_AT_REMOVAL    error in 321,764 states: invariant membership of the other class's queue matches its
+                             list
+BESIDE_DROPPED_AT_MOVED_HEAD error in 1,107,565 states: a read of an undefined park link in rule ``cycle``
+DRAIN_STOPS_AT_END           error in 797 states: work not served within the step limit
+KEPT_QUEUE                   error in 51,653 states: a queue served twice in one round
+ROUND_STEP                   error in 45,546 states: a backlogged queue skipped a round
+RETURNED_DEFICIT             error in 39,654 states: invariant a listed queue holds one quantum
+HELD_ASIDE                   error in 86,225 states: a backlogged queue skipped a round
+ROUND_END_BACK               error in 203,214 states: a queue served twice in one round
+OLDER_ASIDE                  error in 159,143 states: a backlogged queue skipped a round
+ROUND_END_TAKEN_BACK         error in 214,394 states: a queue served twice in one round
+KEPT_TAIL_FIRST              error in 66,106 states: the walk left the circle open
+FRESH_ROUND                  error in 19,073 states: a backlogged queue skipped a round
+ASIDE_FOLLOWS                error in 349,574 states: a queue served twice in one round
 ============================ =====================================================================================
+
+The engine-link-update variant has found no error since commit 0a9e18d, which keeps the link of a join whose tail
+is the engine's head in the engine's copy. That was the only link write to a queue that the engine holds which the
+model reaches, so ``murphi/run.sh variants`` exits non-zero with this variant as its one failure.
 
 Open design misses
 ~~~~~~~~~~~~~~~~~~
 
 The RTL keeps a removed queue's deficit in PK, holds a rejoining queue aside only with a word older than the kept
 queue's and splices a younger one in after the noted queue, restores ``round_end`` from the oldest returned
-closing word and holds the class round after a closing first word. With these rules ``late_removal_back`` and
-``closing_words_back`` pass. A word that took its queue off the list can still come back in two ways that break
-the DWRR check, each a check of its own in ``murphi/run.sh``. Each such pause can give one queue an extra visit or
-cost it one. The figures are those of the results above.
+closing word and holds the class round after a closing first word. A returned word that starts an empty list keeps
+the list's round, such a list holds no queue aside, and a refund held aside follows the first taken-back word of
+another queue (bank plan, Take-back and refunds, and Rounds). With these rules ``late_removal_back``,
+``closing_words_back``, ``fresh_list_back`` and ``late_removal_pair`` pass. ``last_words_out`` and
+``late_removal_three`` still find faults of the RTL, which are not cases of the testbench yet. The figures are those
+of the results above.
 
-``last_words_out`` lifts every limit on the pause. A queue alone in its bank takes a post of three words and forms
-words of rounds 0 and 1. Both are picked, the class advances in between, and the bank forms the queue's last word,
-which takes the bank's last queue off the list. The pause refunds that word first. The class then has no queue on a
-list and no candidate in the bank, so the queue rejoins a fresh list at the broadcast round, and the older words
-that are taken back afterwards each step that round back once more. The list resumes a round behind the class
-round, and the catch-up at its next word skips the queue a round (``a backlogged queue skipped a round``). None of
-the rules above touches this case. The bank takes the broadcast round at the join because the refund has left no
-candidate, and the REFUND op pops its candidate when it is issued.
+``last_words_out`` lifts every limit on the pause. A queue alone in bank 0 takes a post of three words and forms
+them in rounds 0, 1 and 2. The first is granted, and the class advances twice, the second time before the bank has
+seen it. The second word waits in the output stage and the last, which took the queue off the list, has been
+picked when the pause comes. Before the flush reaches the bank, a post to the bank's other queue starts the empty
+list. The bank has no candidate left, so the list takes the broadcast round that the bank has seen, one behind the
+class round. Both words then come back closing, each steps that round back, and the list resumes two rounds behind
+the class round. The catch-up at its next word skips the queue a round (``a backlogged queue skipped a round``).
+The bank keeps the round of an emptied list only while its words are candidates, and a picked word that comes
+back is not counted. This is the fault of T-4 with a post in place of the refund.
+
+With posts kept from starting such a list (``POST_STARTS_LIST`` false), ``last_words_out`` finds a second fault
+(``a queue served twice in one round`` after 165,611 states and 625,989 rules, commit 08f50fd, built as
+``murphi/run.sh`` builds ``last_words_out`` with ``POST_STARTS_LIST`` false, 3 threads). Queues 1 and 0 of bank 0
+take three words each. At the pause queue 1's closing word of round 1 has been picked, and between the pause and its
+flush the bank forms queue 1's last word, which takes it off the list and closes round 2. The flush refunds queue
+0's word of round 2, which sets the kept queue, and then queue 1's last word, whose queue rejoins and is held aside
+to follow queue 0, being younger. Queue 1's taken-back word then sets the kept queue to queue 1. The walk meets
+queue 1 as the queue held aside and not as the kept queue, so it enters the circle at the walk's head, queue 0,
+whose word of round 1 was granted before the pause, and queue 0 is served twice in that round. A taken-back word of
+the queue held aside lets that queue go only while it is held aside ahead of the kept queue, not once it follows
+another queue.
 
 ``late_removal_three`` runs the limits of ``late_removal_back`` in one bank of three queues with three posts of
-three words. At the pause, words of queues 2 and 0 of the current round are in the output stage, and the
-candidates are queue 1's last word, which took queue 1 off the list and closes the round, and queue 2's word of
-the next round. The flush refunds queue 1's word, which rejoins at the active tail and is held aside since no kept
-queue is set yet, and then queue 2's word, which sets the kept queue. Queue 2's taken-back word then sets the kept
-queue again and drops the refund held aside, which is younger. Queue 1 stays where it joined, so the walk enters
-the circle at queue 2 with queue 1 ahead of queue 0, although queue 0's word is the older one. ``round_end`` is
-back on queue 1, whose word closes the round before queue 0's word is formed, and queue 0 skips the round (``a
-backlogged queue skipped a round``). A run of the same check on commit ed8e034 found the other side of this, a dropped
-queue behind a queue with a younger word, which then had a second visit in the round (``a queue served twice in
-one round``, 836,080 states). A dropped refund belongs right after the queue whose word came back just before its
-own in age, as a younger queue that the splice places, and not where it joined. The bank also notes that queue
-only while no queue is held aside, so after a drop a younger queue that rejoins later has no noted queue to
-follow. The RTL then compares with the value that the register kept from an earlier pause, and the model, which
-has one pause, splices nowhere.
-
-Both misses are cases of the testbench's design_review run, and the RTL shows each of them in simulation
-(testbench record of run 03, section "The pause model's open traces in the testbench").
-
-The RTL now keeps a list's round when a returned word starts it, holds no queue aside in such a list, takes its
-later refunds in ahead of the first taken-back word's queue, and lets a refund held aside follow the first
-taken-back word of another queue (design plan, Take-back and refunds, and testbench record of run 03, section
-"Fixes for fresh_list_refund and late_removal_three"). The pause model does not follow these rules yet. A form of
-it with the round kept, the list started by returned words and the refund that follows still ended both checks on
-an error (``last_words_out``: a queue served twice in one round after 21,401 states, ``late_removal_three``: a
-backlogged queue skipped a round after 149,840 states, 4 threads), and those traces were not read, so the two
-checks stay listed misses and ``make model`` still exits non-zero.
-
-In ``fresh_list_refund`` a queue alone in bank 0 runs beside a queue of bank 1, and the pause is swept so that the
-queue's last word is a candidate while its older words wait in the output stage. The RTL commits the refund after
-the arbiter has stepped the class round back for the oldest taken-back word, so the list joins at that round, and
-each older word steps it back once more. The list resumes two or three rounds behind the class round, against one
-in the model. Its parked word is then eligible at once and the catch-up puts its next word in the current round,
-so the queue has two visits in that round. Over twelve pauses in one backlogged stretch the bank-0 queue gains
-about eight visits on the bank-1 queue, and the DWRR bound of the interface specification fails from the third
-pause on. The bank-1 queue is backlogged throughout in the testbench, where the model posts to it just before the
-pause, so that the checks have a reference from before the first pause.
-
-In ``late_removal_three`` queues 1, 0 and 2 of bank 0 meet the pause in the model's order at the first delay of the
-sweep. Queue 1's last word is refunded and held aside, queue 2's older word is taken back and drops it, and after
-the resume queue 0 is granted twice with no word of queue 1 between, the model's ``a queue served twice in one
-round``. Later in the sweep the pause finds the last words of all three queues out, so that the bank's list of the
-class is empty at the first returned word, which the limits of this check exclude. In one such trial queue 0 is
-again granted twice with no word of queue 1 between, and in one with the model's posts of three segments the RTL
-grants a queue a segment every cycle beyond the bytes posted to it. No model check holds that order, since
-``last_words_out``, which lifts the limits, has two queues in bank 0.
+three words. Queues 1, 0 and 2 post in that order, so queue 1 is ``round_end``. At the pause the second word of
+queue 0 waits in the output stage and that of queue 2 has been picked, both of the round after queue 1's second
+visit, and queue 1's last word, which took it off the list and closes that round, is a candidate. Queue 1's refund
+rejoins and is held aside, queue 0's taken-back word sets the kept queue, and the refund follows queue 0. Queue 2's
+taken-back word is older than the refund too, but the refund keeps following queue 0, so the walk splices queue 1 in
+between queues 0 and 2. Queue 1's word closes the round before queue 2's word of it is granted, and queue 2 skips
+the round (``a backlogged queue skipped a round``). The bank plan lists this order as a limit of the single queue
+held aside per class. ``late_removal_pair`` keeps the pause away from it, and its variant shows the fault of T-5.
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
 ``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
@@ -343,7 +366,11 @@ What the models leave out
   visit check unless it skips a round. The checks of late removals and closing words run with two queues in bank
   0, late removals also in one bank of three queues, and the returned-words check with three queues runs a single
   bank. With one pause, the noted queue that a register keeps from an earlier pause and the drain step that parks
-  the kept queue again, and clears its walked mark, are not modelled.
+  the kept queue again, and clears its walked mark, are not modelled. The marks of a list that returned words
+  started are cleared at the walk's end, where the RTL keeps them until the next flush, which with one pause
+  is the same.
+- In the pause model, a flush refunds every candidate of the bank in one step, so no refund commits after a
+  taken-back word, and the rule for a refund that joins a started list behind a taken-back word is never used.
 - In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
   aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
   circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
