@@ -278,7 +278,8 @@ Variant                      Result
 ============================ =====================================================================================
 ROUND_CATCH_UP               error in 380 states: rounds advance forever with work pending
 OWED_LAST                    error in 1,474 states: stuck with work pending
-ENGINE_LINK_UPDATE           no error, 7,033,064 states (a listed weakness, below)
+ENGINE_LINK_UPDATE           error in 63,721 states: invariant active list links match the reference order (with
+                             ``JOIN_LINK_IN_ENGINE`` false, below)
 LINK_WITH_STATE              error in 290,574 states: invariant active list links match the reference order
 ENGINE_WAITS_FOR_WALK        error in 2,656 states: a read of an undefined list link in rule ``cycle``
 BESIDE_DROPPED_AT_REMOVAL    error in 321,764 states: invariant membership of the other class's queue matches its
@@ -297,9 +298,12 @@ FRESH_ROUND                  error in 19,073 states: a backlogged queue skipped 
 ASIDE_FOLLOWS                error in 349,574 states: a queue served twice in one round
 ============================ =====================================================================================
 
-The engine-link-update variant has found no error since commit 0a9e18d, which keeps the link of a join whose tail
-is the engine's head in the engine's copy. That was the only link write to a queue that the engine holds which the
-model reaches, so ``murphi/run.sh variants`` exits non-zero with this variant as its one failure.
+Since commit 0a9e18d a join whose tail is the engine's head keeps the tail's link in the engine's copy. That was the
+only link write to a queue that the engine holds which the model reaches, and the engine-link-update variant alone
+found no error on 08f50fd (7,033,064 states, the count of the check itself). The variant therefore also writes such
+a join's link to QS (``JOIN_LINK_IN_ENGINE`` false), the form before that commit. That form alone finds no error
+(7,344,634 states in 206 s, commit 08f50fd, 3 threads), and with the engine's link update off it finds the error
+above (same commit and threads, with the settings that ``murphi/run.sh variants`` now gives it, run alone).
 
 Open design misses
 ~~~~~~~~~~~~~~~~~~

@@ -47,7 +47,7 @@ late_removal_three prq_pause.m $late,$three miss"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
-engine_link_update prq_bank_pipeline.m ENGINE_LINK_UPDATE fail
+engine_link_update prq_bank_pipeline.m JOIN_LINK_IN_ENGINE,ENGINE_LINK_UPDATE fail
 engine_waits_for_walk prq_bank_pipeline.m ENGINE_WAITS_FOR_WALK fail
 link_with_state prq_bank_pipeline.m LINK_WITH_STATE fail
 beside_removal prq_bank_pipeline.m BESIDE_DROPPED_AT_REMOVAL fail
