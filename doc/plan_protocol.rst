@@ -303,7 +303,9 @@ only link write to a queue that the engine holds which the model reaches, and th
 found no error on 08f50fd (7,033,064 states, the count of the check itself). The variant therefore also writes such
 a join's link to QS (``JOIN_LINK_IN_ENGINE`` false), the form before that commit. That form alone finds no error
 (7,344,634 states in 206 s, commit 08f50fd, 3 threads), and with the engine's link update off it finds the error
-above (same commit and threads, with the settings that ``murphi/run.sh variants`` now gives it, run alone).
+above (same commit and threads, with the settings that ``murphi/run.sh variants`` now gives it, run alone). On
+commit 09439a6 the whole variant run, by the same command, finds an error in each of its 18 variants and exits 0
+(engine_link_update in 46,957 states).
 
 Open design misses
 ~~~~~~~~~~~~~~~~~~
@@ -314,8 +316,9 @@ closing word and holds the class round after a closing first word. A returned wo
 the list's round, such a list holds no queue aside, and a refund held aside follows the first taken-back word of
 another queue (bank plan, Take-back and refunds, and Rounds). With these rules ``late_removal_back``,
 ``closing_words_back``, ``fresh_list_back`` and ``late_removal_pair`` pass. ``last_words_out`` and
-``late_removal_three`` still find faults of the RTL, which are not cases of the testbench yet. The figures are those
-of the results above.
+``late_removal_three`` still end on faults of the rules that the RTL carries. They were checked against the RTL's
+source by reading only, since neither trace is a case of the testbench yet. The figures are those of the results
+above.
 
 ``last_words_out`` lifts every limit on the pause. A queue alone in bank 0 takes a post of three words and forms
 them in rounds 0, 1 and 2. The first is granted, and the class advances twice, the second time before the bank has
