@@ -369,19 +369,22 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        END that removes the last queue of its list and loads no head, and posts that join idle queues fill the
        write port.
      - high
-     - In part. Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts
-       (row 9a) and does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use
-       (bank plan, priorities). A join behind a lone head held in its engine, and the removal that loads the
-       joining queue, keep their links in the engine's copy, which goes to QS with the head's write-back, so such a
-       word costs one QS write instead of three (bank plan, storage and SRAM ports per event). The gaps that remain
-       come from lists of one queue that run three rounds ahead, and from a list whose last queue waits for an END
-       that loads no head while the class round moves on (bank plan, single-bank rates)
-     - *open*, ``+case=lone_bank_mixed`` fails: ``lone_bank_idle_run`` 2, 2 and 2 (0fb211d, no seed and seeds 1
-       and 2) against 3, 2 and 3 on 50ecdaa, in 3, 1 and 2 banks against 5, 6 and 5. ``take_back_rate`` fails
-       with seed 2 in the whole run (two cycles without a grant during the take-back in bank 0), and run alone with
-       12 of 30 seeds on 0fb211d and 6 of 30 on 1265aad (testbench record of run 03, writes of joins behind a
-       lone head). It fails alone with 12 of 30 seeds on b841d45 and 8 of 30 on 1e73316, each time where an aged
-       post is issued beside the frame (testbench record of run 03, time to grantable work)
+     - Rows 1 and 8 take only ENDs that load a head, an END that loads no head comes after the posts (row 9a) and
+       does not count as the last END for row 1, and T-3's form hold keeps the formation slot in use (bank plan,
+       priorities). A join behind a lone head held in its engine, and the removal that loads the joining queue,
+       keep their links in the engine's copy, so such a word costs one QS write instead of three (bank plan,
+       storage and SRAM ports per event). A post to a list whose one queue waits for its removal with no backlog
+       left sets the list's round to the broadcast round, since the class round had moved the list out of the
+       window (bank plan, rounds). The END of a lone queue that a post refilled waits while an END of another class
+       that loads a head waits, a class that the bank has seen paused issues no op, and the write room for an op
+       with two pushes leaves out the walk step that cannot commit beside it (bank plan, priorities and walk beside
+       the drain)
+     - ``+case=lone_bank_mixed`` passes with no seed and seeds 1 to 3 (``lone_bank_idle_run`` 1 against 2 on
+       b841d45, where 2 or 3 banks failed with each seed), and design_review passes whole with no seed and seeds 1
+       and 2, a5f6b66. *open* for ``take_back_rate`` run alone, which fails with 7 of the seeds 1 to 30 against 12
+       on b841d45 (testbench record of run 03, idle pairs of a bank alone). On 2b63c52, with the specification's
+       40 cycles to grantable work, lone_bank_mixed passes with no seed (``lone_bank_idle_run`` 1) and
+       ``take_back_rate`` fails in the whole run with no seed (``take_back_idle_run`` 2)
    * - T-3
      - In one bank, beside a class that loads a head every cycle, a class with two or more segments a visit forms
        nothing after its first word, because a load takes the formation slot and an engine in the middle of a visit
@@ -410,7 +413,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        and a class does not advance while a word of it in the output stage lies three rounds behind (arbiter plan,
        Class rounds)
      - ``+case=fresh_list_refund`` passes (spread 3.000 quanta, 106 round checks), 0ac0246, no seed and seeds 1
-       and 2
+       and 2. The pause model's ``fresh_list_back`` finds no error (2,218,985 states, 08f50fd, ``make model``
+       with 3 threads), and its variant ``fresh_round``, with the broadcast round, skips a round.
+       ``last_words_out`` still fails where a post starts the list while its words are out (model-checking
+       section of the design plan). The hold on a word three rounds behind never binds in the model
    * - T-5
      - Three queues of a bank at a pause in the order of the pause model's late_removal_three. A refund held aside
        was let go at the first taken-back word and stayed where it joined, so the queue ahead of it was served
@@ -423,7 +429,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        no queue aside, and its later refunds go in ahead of the first taken-back word's queue (bank plan, Take-back
        and refunds)
      - ``+case=late_removal_three`` passes (156 order checks, all fourteen pauses), 0ac0246, no seed and seeds 1
-       and 2
+       and 2. The pause model's ``late_removal_pair`` finds no error (1,993,023 states, 08f50fd, ``make model``
+       with 3 threads), and its variant ``aside_follows``, with the refund let go, serves a queue twice in one
+       round. ``late_removal_three`` still fails where a second taken-back word of another queue follows, and
+       the started list's rules are reached by no passing model check (model-checking section of the design
+       plan)
    * - T-6
      - A bank that gets posts to idle queues at the port's full rate beside one-segment visits of another class takes
        one post in five cycles, and in seven while a paused class's refunds take service turns (post_storm's crowded
