@@ -443,9 +443,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - A post that has waited a cycle and lacks room holds back the ops that push writes, so the END of row 1 takes
        the cycle after the hold and the post finds room as it ages (bank plan, priorities). The bank then forms a
        word every other cycle under such posts, at the floor of a bank alone
-     - ``+case=post_storm`` passes ``enqueue_rate``: 128 posts in 477 cycles against 520 (01c003b, no seed and
-       seeds 1 and 2). lone_bank_mixed fails in more banks in the whole run (testbench record of run 03, posts and
-       refunds beside visit ends at every word)
+     - ``+case=post_storm`` passes ``enqueue_rate``: 128 posts in 477 cycles against 520 (01c003b and 2d157bf, no
+       seed and seeds 1 and 2). On 01c003b lone_bank_mixed failed in more banks than before. Merged with T-2's rules
+       (2d157bf), design_review passes whole, lone_bank_mixed with ``lone_bank_idle_run`` 1 (testbench record of run
+       03, posts and refunds beside visit ends at every word)
    * - T-7
      - A paused class in PARK waits for a REFUND, which wants room for two QS writes, while another class of the
        bank ends a one-segment visit with a rotation in every cycle through row 7. The write buffer never has the
@@ -454,5 +455,6 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - high
      - A refund or walk step that has waited two cycles and lacks room holds back the ops that push writes, as an
        aged post does (bank plan, priorities)
-     - ``+case=post_storm`` passes ``unmask_time``: ``UNMASK_TIME`` 248 against 437 on 1e73316 (01c003b, no seed and
-       seeds 1 and 2). Class 5 of bank 3 is in PARK from edge 10656 to 10665, with its refunds at 10660 and 10662
+     - ``+case=post_storm`` passes ``unmask_time``: ``UNMASK_TIME`` 248 against 437 on 1e73316 (01c003b and
+       2d157bf, no seed and seeds 1 and 2). Class 5 of bank 3 is in PARK from edge 10656 to 10665, with its refunds
+       at 10660 and 10662 (01c003b)

@@ -418,8 +418,8 @@ by then, finds room for its two writes in the cycle after, one post in four cycl
 rows 7 and 8 took the cycle before it and filled the buffer, the held cycle came after it, and the END of row 1
 went ahead of the post, so such posts were taken one in five cycles against the interface specification's one in
 four (design review, T-6). The bank still forms a word every other cycle in that pattern, which is exactly the
-floor of a bank alone, so any other op that takes a turn there, such as an aged register request or an END that
-loads no head, leaves two cycles without a word.
+floor of a bank alone, so any other op that takes a turn there, such as an aged register request, leaves two
+cycles without a word.
 
 A refund or walk step needs room for two writes. A class whose one-segment visits end at every word takes row 7 in
 every cycle and pushes one write a cycle, so the buffer stays full, no service op is wanted and rows 1 and 1a never
@@ -911,7 +911,9 @@ the first stage gains a level. Synthesis of commit 01c003b counts 149,304 cells 
 figures move with the form of the expression rather than its function. The same rule with the count reset from the
 first stage's op counted 147,760 cells and missed the clock by 99 ps, reset from the second stage with the hold's
 terms in another order it counted 151,315 and met the clock by 1 ps, and with its terms as first written it counted
-151,137 and met the clock by 5 ps (each synthesized with 8 threads).
+151,137 and met the clock by 5 ps (each synthesized with 8 threads). Merged with the rules for lists that run dry
+(2d157bf), the count is 148,584 against 149,870 on 96a6fc6, and the estimate meets the clock with 0.7 ps to spare
+against 3 ps, on the PK read address.
 
 The longest paths of the bank, both at about one cycle by the synthesis estimate, are the formation loop (engine
 registers, segment and flags, round robin, engine multiplexer, subtraction, back to the engine registers) and the
