@@ -45,8 +45,15 @@ equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 The size count keeps 130 cells to the specification's 150,000.
 
 Checks made on run 27: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv``, the
-SLVT share on the final database and the sign-off size check alone (``signoff run --only size``). Not run: every
-other sign-off check and the hand-off views. On this RTL the bench passes lone_bank_mixed, and design_review fails
+SLVT share on the final database, the sign-off size check alone (``signoff run --only size``), and the sign-off
+command's slack and electrical checks alone (``signoff run --only slack,electrical``, 39 minutes), which passed
+in both modes at SS, TT and FF::
+
+    PASS  electrical   13 of 13 items passed, 2328 s
+    PASS  slack        36 of 36 items passed, 2331 s
+    figures: period_ns=1.25 setup_slack_ns=0.034523 hold_slack_ns=0.012251
+
+Not run: every other sign-off check and the hand-off views. On this RTL the bench passes lone_bank_mixed, and design_review fails
 post_storm (design review T-6 and T-7) and take_back_rate with no seed.
 
 .. image:: route_27.png

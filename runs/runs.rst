@@ -292,9 +292,9 @@ one whose files made the run.
    * - 27
      - 549ee3c
      - final views of the fixes of a bank alone (T-2)
-     - -38.3 (placed), +27.2 (final)
+     - -38.3 (placed), +27.2 (final), +34.5 (sign-off slack check)
      - 0
-     - +17.8 at FF (final)
+     - +12.3 at FF (sign-off slack check)
      - 0
      - 0 (router)
      - 32,094
