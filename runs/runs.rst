@@ -299,3 +299,13 @@ one whose files made the run.
      - 0 (router)
      - 32,094
      - 27_lone_bank_fixes_layout.rst
+   * - 28
+     - 57fa560
+     - final views of the write-room holds (T-6, T-7); every bench run passes in the simulator
+     - -102.3 (placed), +30.7 (final)
+     - 0
+     - +17.3 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,080
+     - 28_write_room_holds_layout.rst
