@@ -10,12 +10,10 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL, and run 15 the
-first layout of the fixed RTL. Run 21 is the layout on which the last whole sign-off run was made (its record), and
-run 23 lays out a later RTL with the same flow and outline; the hand-off views of ``make handoff`` below were
-built on run 23, which has had no whole sign-off run. Tables that give runs 13 and 15 were not measured again on
-runs 21 to 23 unless they say so; the clock, IR and timing-model figures of runs 21 to 23 are in the records of
-those runs and below.
+Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 26 lays out a
+later RTL and had a whole sign-off run of its own (its record), and run 28 lays out the current RTL with the same
+flow and outline; the hand-off views of ``make handoff`` below were built on run 28, which has had no whole
+sign-off run. Tables that give runs 13 and 15 were not measured again on later runs unless they say so.
 
 Outline
 -------
@@ -46,15 +44,15 @@ from the abstract of the views it integrates. The spans of the north and south p
 is sized from each netlist. The clock pins and the scan pins are placed by rule and stay where they are.
 
 =============================================== ===== ===== ============================ ============================
-Ports                                           Edge  Layer Run 13 (um)                  Run 15 (um)
+Ports                                           Edge  Layer Run 26 (um)                  Run 28 (um)
 =============================================== ===== ===== ============================ ============================
 ``core_clk``                                    north M7    x 254.352                    x 254.352
-``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 198.876 to 252.924         x 199.932 to 251.388
+``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 200.508 to 250.620         x 200.700 to 250.428
 ``core_rst_n``
-``grant_*``, ``pause_*``                        south M5    x 198.876 to 252.924         x 199.932 to 251.388
+``grant_*``, ``pause_*``                        south M5    x 207.900 to 250.620         x 209.628 to 250.428
 ``ring_clk``                                    west  M6    y 56.208                     y 56.208
-``ring_in_*``, ``ring_out_*``, ``ring_rst_n``,  west  M4    y 34.908 to 45.756           y 32.604 to 44.988
-``scan_en``
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 8.220 to 15.516            y 85.020 to 94.524
+``scan_en``                                     west  M4    y 48.060                     y 46.716
 ``scan_in[c]``, ``scan_out[c]``, c = 0 to 14    west  M4    y 5.436 to 100.380           y 5.436 to 100.380
 ``scan_in[15]``, ``scan_out[15]``               west  M4    y 56.028 and 56.412          y 56.028 and 56.412
 ``VDD``, ``VSS``                                top   M9    see section Power            see section Power
@@ -90,7 +88,7 @@ spacing to them and not the wide-metal spacing of 72 nm. Vias between reserved M
 not checked. M9 carries the block's supply pins and nothing else.
 
 The block's own check finds no signal metal of its own on the reserved tracks, and the abstract check finds every
-reserved track open and every other track blocked (run 13 and run 15).
+reserved track open and every other track blocked (runs 13, 15, 26 and 28).
 
 Power
 -----
@@ -141,16 +139,17 @@ block's registers. The project's own check measures the arrival at every registe
 clock pin, at the slow (SS) and fast (FF) corners:
 
 ============ ====== ========================= ========================= ============ ============
-Clock        Corner Earliest, latest (run 13) Earliest, latest (run 15) Skew, run 13 Skew, run 15
+Clock        Corner Earliest, latest (run 26) Earliest, latest (run 28) Skew, run 26 Skew, run 28
 ============ ====== ========================= ========================= ============ ============
-core_clk     SS     281.9, 317.8 ps           273.3, 304.2 ps           35.9 ps      30.9 ps
-core_clk     FF     187.9, 214.2 ps           183.4, 206.4 ps           26.3 ps      23.0 ps
-ring_clk     SS     120.2, 127.1 ps           136.2, 140.5 ps           6.9 ps       4.3 ps
-ring_clk     FF     82.5, 87.6 ps             96.0, 99.1 ps             5.1 ps       3.0 ps
+core_clk     SS     269.9, 302.9 ps           268.3, 307.4 ps           33.0 ps      39.1 ps
+core_clk     FF     178.7, 202.8 ps           179.8, 211.9 ps           24.1 ps      32.2 ps
+ring_clk     SS     157.8, 164.4 ps           148.9, 152.3 ps           6.6 ps       3.5 ps
+ring_clk     FF     107.5, 112.0 ps           105.2, 110.2 ps           4.5 ps       5.0 ps
 ============ ====== ========================= ========================= ============ ============
 
-The limits are 80 ps of skew and 350 ps of insertion delay. ``core_clk`` reaches 31,485 registers in run 13 and
-32,437 in run 15, ``ring_clk`` 130 in both. The 14 register files are not in these figures. Their clock leads the
+The limits are 80 ps of skew and 350 ps of insertion delay. ``core_clk`` reaches 30,102 registers in run 26 and
+30,116 in run 28, ``ring_clk`` 130 in both. The gated trees are built with no skew on purpose since run 26,
+because on run 25 such skew deepened one tap tree and took the insertion delay to 357.0 ps (its record). The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register
 files). The block was not timed with any larger jitter.
@@ -195,7 +194,7 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 15 the bound is met with 905.8 ps to spare at SS.
+with no hold check. In run 26 the bound is met with 905.2 ps to spare at SS (whole sign-off run on run 26).
 
 Interface timing
 ----------------
@@ -226,20 +225,23 @@ register's own hold time. The shift mode keeps the functional budgets on the fun
 run 13 met every budget in both modes at SS, TT and FF, with worst slacks inside the block of +32.5 ps (setup, SS)
 and +15.0 ps (hold, FF).
 
-The slack that the block leaves at each interface, timed on the final database and extraction of run 15 with the
-functional constraints (setup at SS, hold at FF):
+The slack that the block leaves at each interface, as the whole sign-off run on run 26 timed it on the final
+database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path
 ================================= ============ ============ ================================================
-``enq_valid``, ``enq_data``       +459.4 ps    +30.8 ps     to the intake's input register
-``enq_ready``                     +279.1 ps    +50.3 ps     from the core reset synchronizer
-``grant_ready``                   +74.0 ps     +35.1 ps     into the arbiter's output stage
-``grant_valid``, ``grant_data``   +420.2 ps    +23.3 ps     from the output stage's register
-``pause_*``                       +274.3 ps    +29.2 ps     to the pause intake's input register
-``ring_in_*``                     +4,902.0 ps  +90.7 ps     into the ring node
-``ring_out_*``                    +5,500.3 ps  +122.6 ps    from the ring node's output register
+``enq_valid``, ``enq_data``       +475.9 ps    +30.6 ps     to the intake's input register
+``enq_ready``                     +202.4 ps    +58.4 ps     from the core reset synchronizer
+``grant_ready``                   +139.2 ps    +42.0 ps     into the arbiter's output stage
+``grant_valid``, ``grant_data``   +423.1 ps    +44.9 ps     from the output stage's register
+``pause_*``                       +297.0 ps    +17.0 ps     to the pause intake's input register
+``ring_in_*``                     +4,984.0 ps  not listed   into the ring node
+``ring_out_*``                    +5,500.9 ps  +143.4 ps    from the ring node's output register
 ================================= ============ ============ ================================================
+
+The sign-off command's path list of that run holds no hold path from ``ring_in_*``, so its hold slack is not given
+here.
 
 ``grant_ready`` is the tightest input, because it steers the whole output stage within the cycle. A chip that
 cannot meet a budget can trade the slack above against it only after timing the interface again with the timing
@@ -264,10 +266,10 @@ with every layout. The test program must take them from the netlist of the views
 ======= ========================================== ==================================================
 Run     Chain lengths (flops)                      Polarity (scan_out against scan_in)
 ======= ========================================== ==================================================
-13      chains 0 to 14: 2,098 or 2,099, chain 15:   10 chains inverting, 6 not
+26      chains 0 to 14: 2,006 or 2,007, chain 15:   7 chains inverting, 9 not
         127
-15      chains 0 to 13: 2,162, chain 14: 2,163,     chains 14 and 15 inverting, the others not
-        chain 15: 127
+28      chains 0 to 14: 2,007 or 2,008, chain 15:   11 chains inverting, 5 not
+        127
 ======= ========================================== ==================================================
 
 The scan shift through every chain of the final netlist passes in both runs. No capture mode is constrained
@@ -306,7 +308,7 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds (built on run 23; the views of the last signed-off run were those of run 13):
+The views that the target builds (built on run 28; the views of the last signed-off run were those of run 13):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -324,15 +326,15 @@ timing models                ``prq_SS.lib``, ``prq_TT.lib``,         functional 
 
 The timing models were written from the final parasitics with the functional constraints, without the input
 drivers. They leave out exceptions given with ``-to`` or ``-through``, so ``scan_out`` is timed as an ordinary
-output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst slacks inside the block as the
-sessions that wrote the run 13 models report them:
+output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst ``core_clk`` slacks inside the
+block as the sessions that wrote the run 28 models report them:
 
 ====== ============== ==============
 Corner Setup          Hold
 ====== ============== ==============
-SS     +22.6 ps       +42.8 ps
-TT     +258.8 ps      +28.7 ps
-FF     +343.8 ps      +17.3 ps
+SS     +30.6 ps       +42.7 ps
+TT     +275.9 ps      +27.4 ps
+FF     +353.5 ps      +17.3 ps
 ====== ============== ==============
 
 The target also writes the three rule counts read from the final database (``rule_counts.txt``), a list of the
@@ -346,18 +348,19 @@ uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it 
 margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
 constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
-that arc, and only that one, fail. Figures on the final database of run 23 (``make handoff`` on 563534b):
+that arc, and only that one, fail. Figures on the final database of run 28 (``make handoff`` on 9d7b743):
 
 ====== ============= =============================== ========================================== ======
 Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
 ====== ============= =============================== ========================================== ======
-SS     1,032         0.0 ps (764 arcs)               0.9 ps (``enq_ready``, max, rise)          0
-TT     1,032         0.0 ps                          0.7 ps (``enq_ready``, max, fall)          0
-FF     1,032         0.0 ps                          0.5 ps (``enq_ready``, max, fall)          0
+SS     1,032         0.0 ps                          1.0 ps (``enq_ready``, max, fall)          0
+TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[4]``, max, rise)   0
+FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[12]``, max, fall)  0
 ====== ============= =============================== ========================================== ======
 
-On the same database the abstract check passed its seven items and the three rule counts were zero (1,678 trunk
-nets on M5 to M7). ``make handoff`` took 10 minutes on run 23.
+On the same database the abstract check passed its seven items and the three rule counts were zero (1,769 trunk
+nets on M5 to M7). ``make handoff`` took 12 minutes on run 28 with four threads. On run 26 (``make handoff`` on
+1777804) every arc was within 1.0 ps as well, and the abstract check and rule counts passed.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
 ``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes
