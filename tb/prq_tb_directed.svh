@@ -2229,3 +2229,336 @@
     $display("FIGURE late_removal_three_order_checks %0d", order_checked);
     drain();
   endtask
+
+  // the left values of the first two words of each watched queue granted from an edge on. A word taken back
+  // keeps the left of its forming, so after a pause with bytes posted meanwhile the values tell which of a
+  // queue's words came back as its parked word and which were formed again
+  int resumed_queues [$];
+  longint resumed_from = NEVER;
+  longint resumed_left [NUM_QUEUES][2];
+  int resumed_count [NUM_QUEUES];
+
+  function automatic void resumed_watch(int queues [$], longint from_edge);
+    resumed_queues = queues;
+    resumed_from = from_edge;
+    foreach (queues[i]) begin
+      resumed_count[queues[i]] = 0;
+      resumed_left[queues[i]][0] = -1;
+      resumed_left[queues[i]][1] = -1;
+    end
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    if (resumed_from != NEVER && core_judging && model != null && previous_taken && core_edges >= resumed_from) begin
+      queue = previous_data[10:0];
+      foreach (resumed_queues[i])
+        if (resumed_queues[i] == queue && resumed_count[queue] < 2) begin
+          resumed_left[queue][resumed_count[queue]] = previous_data[47:27];
+          resumed_count[queue]++;
+        end
+    end
+  end
+
+  // a post that follows a presented word of a queue by a fixed number of edges, armed ahead of the word
+  int post_after_queue = -1;
+  longint post_after_left = 0;
+  int post_after_edges = 0;
+  logic [63:0] post_after_word = '0;
+  longint post_after_seen = -1;
+  longint post_after_taken = -1;
+
+  task automatic post_after(int queue, longint left, int edges, int post_queue, longint bytes);
+    post_after_left = left;
+    post_after_edges = edges;
+    post_after_word = enqueue_word(post_queue, bytes, $urandom);
+    post_after_seen = -1;
+    post_after_taken = -1;
+    post_after_queue = queue;
+  endtask
+
+  always @(core_step) begin
+    if (post_after_queue >= 0 && core_judging && model != null) begin
+      if (post_after_seen < 0 && grant_valid === 1'b1 && grant_data[10:0] == post_after_queue
+          && grant_data[47:27] == post_after_left)
+        post_after_seen = core_edges;
+      if (post_after_seen >= 0 && core_edges >= post_after_seen + post_after_edges - 2) begin
+        post_fifo.push_back(post_after_word);
+        post_after_queue = -1;
+      end
+    end
+    if (post_after_taken < 0 && post_after_seen >= 0 && enq_taken_last && enq_data == post_after_word)
+      post_after_taken = core_edges + 1;
+  end
+
+  // the last_words_out trace of the pause model with posts free to start an emptied list. Queue A of bank 0 runs
+  // alone in class 1 of its bank beside a deep queue of bank 1, one segment a visit, so the bank forms A's words
+  // ahead of the class round. grant_ready falls at A's word with two segments left, which leaves the next word in
+  // the output stage and lets the last, which takes A off the list, be picked behind it. Idle queue B of bank 0
+  // is posted a swept number of edges after A's word with four segments left is presented, so that it reaches the
+  // bank once the last word is picked and before the flush of a frame that follows the hold by a swept delay.
+  // Both queues are posted again while paused, A with the bytes of the next trial, so A keeps bytes from its first
+  // post to the end and a visit gained or lost at each pause adds up in the class_round and DWRR checks against
+  // the bank-1 queue
+  task automatic run_post_starts_list();
+    int lone = queue_at(0, 1);
+    int joining = queue_at(0, 2);
+    int remote = queue_at(1, 0);
+    int offsets [16] = '{2, 3, 4, 5, 6, 7, 8, 9, 2, 3, 4, 5, 6, 7, 8, 9};
+    int delays [16] = '{2, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3};
+    int reached = 0;
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(joining, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 8000000);
+    wait_posts_sent();
+    core_wait(60);
+    post_starts_arm(lone, joining, offsets[0], delays[0]);
+    post(lone, 12 * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    round_watch(remote, '{lone, joining});
+    spread_watch('{lone, remote});
+
+    foreach (delays[trial]) begin
+      string where = $sformatf("post starts list %0d, queue %0d posted %0d edges after a word of queue %0d, pause %0d edges after the hold",
+                               trial, joining, offsets[trial], lone, delays[trial]);
+      int errors_before = prq_report::errors;
+      int errors;
+      longint frame_edge;
+      longint post_edge;
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      frame_edge = hold_edge + 1 + delays[trial];
+      wait_frames_sent();
+      post_edge = post_after_taken;
+      core_wait(30);
+      hold_queue = -1;
+      post_after_queue = -1;
+      post(lone, 8 * SEGMENT_LIMIT);
+      post(joining, SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      if (trial + 1 < $size(delays))
+        post_starts_arm(lone, joining, offsets[trial + 1], delays[trial + 1]);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      resumed_watch('{lone, joining}, core_edges);
+      wait_resume(1, where, unmask);
+      while ((resumed_count[lone] == 0 || resumed_count[joining] == 0) && core_edges < watchdog_cycles)
+        core_wait(1);
+
+      // A's word behind the held one came back as its parked word when A's first word after the resume carries
+      // one segment left, and B's word was not picked before the flush when B's first word carries two
+      errors = prq_report::errors - errors_before;
+      $display("%s: post %0d edges before the frame, first words after the resume left %0d (queue %0d), %0d (queue %0d), %0d errors",
+               where, frame_edge - post_edge, resumed_left[lone][0], lone, resumed_left[joining][0],
+               joining, errors);
+      if (resumed_left[lone][0] == SEGMENT_LIMIT && resumed_left[joining][0] == 2 * SEGMENT_LIMIT)
+        reached++;
+      resumed_from = NEVER;
+    end
+    wait_queues_drained('{lone, joining}, 4000, "post starts list");
+    spread_on = 0;
+    round_reference = -1;
+    $display("FIGURE post_starts_list_returns_as_traced %0d", reached);
+    $display("FIGURE post_starts_list_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE post_starts_list_round_checks %0d", round_checked);
+    drain();
+  endtask
+
+  task automatic post_starts_arm(int queue, int joining, int edges, int delay);
+    hold_queue = queue;
+    hold_left = 2 * SEGMENT_LIMIT;
+    trigger_queue = queue;
+    trigger_left = hold_left;
+    trigger_delay = delay;
+    trigger_classes = 8'h02;
+    post_after(queue, 4 * SEGMENT_LIMIT, edges, joining, 2 * SEGMENT_LIMIT);
+  endtask
+
+  // the second trace of the pause model's last_words_out, with posts kept from starting an emptied list. Queues A
+  // (index 1) and B (index 0) of bank 0 are posted while class 1 is paused, A first, so the walk returns A as
+  // round_end and each of A's words closes a round. grant_ready falls at B's first word and a frame follows A's
+  // first word by a swept delay, so that A's closing second word is picked and the bank forms A's last word, which
+  // takes it off the list, between the frame and the flush. The flush refunds B's candidate and then A's last word,
+  // and A's taken-back word comes back after them. Both are posted again while paused, and after the resume A must
+  // be granted between any two grants of B
+  task automatic run_aside_sets_kept();
+    int round_end_queue = queue_at(0, 1);
+    int other = queue_at(0, 0);
+    int remote = queue_at(1, 0);
+    int watched [$];
+    int delays [18] = '{0, 1, 2, 3, 0, 1, 2, 3, 4, 5, 0, 1, 2, 3, 0, 1, 2, 3};
+    int depths [18] = '{3, 3, 3, 3, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6};
+    bit remotes [18] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1, 1};
+    int reached = 0;
+    int reached_failing = 0;
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(round_end_queue, 64, 1);
+    config_queue(other, 64, 1);
+    config_queue(remote, 64, 1);
+    watched = '{round_end_queue, other};
+    order_watch(watched);
+    ready_mode = READY_HIGH;
+
+    foreach (delays[trial]) begin
+      int delay = delays[trial];
+      int depth = depths[trial];
+      string where = $sformatf("aside sets kept %0d, %0d segments, %0s, pause %0d edges after the first word of queue %0d",
+                               trial, depth, remotes[trial] ? "bank 1 busy" : "bank 1 idle", delay, round_end_queue);
+      int errors_before = prq_report::errors;
+      int errors;
+
+      // a deep queue of bank 1 puts older words of the class ahead of A's in the take-back, so that the bank's
+      // refunds commit before A's taken-back word arrives
+      if (remotes[trial] && model.queues[remote].idle())
+        post(remote, 8000000);
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(10);
+      post(round_end_queue, 3 * SEGMENT_LIMIT);
+      post(other, depth * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(ORDER_MARGIN + 16);
+      hold_queue = other;
+      hold_left = (depth - 1) * SEGMENT_LIMIT;
+      trigger_queue = round_end_queue;
+      trigger_left = 2 * SEGMENT_LIMIT;
+      trigger_delay = delay;
+      trigger_classes = 8'h02;
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+      post(round_end_queue, 4 * SEGMENT_LIMIT);
+      post(other, 4 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(30);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      resumed_watch(watched, core_edges);
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+
+      // A's closing word was picked when it comes back as A's parked word, one segment left, and B's next word
+      // was not when B's first word after the resume carries the bytes posted in the pause
+      errors = prq_report::errors - errors_before;
+      $display("%s: first words after the resume, queue %0d left %0d and %0d, queue %0d left %0d, %0d errors",
+               where, round_end_queue, resumed_left[round_end_queue][0], resumed_left[round_end_queue][1], other,
+               resumed_left[other][0], errors);
+      if (resumed_left[round_end_queue][0] == SEGMENT_LIMIT
+          && resumed_left[other][0] == (depth + 2) * SEGMENT_LIMIT) begin
+        reached++;
+        if (errors > 0)
+          reached_failing++;
+      end
+      resumed_from = NEVER;
+      core_wait(20);
+    end
+    order_on = 0;
+    $display("FIGURE aside_sets_kept_returns_as_traced %0d", reached);
+    $display("FIGURE aside_sets_kept_returns_as_traced_failing %0d", reached_failing);
+    $display("FIGURE aside_sets_kept_order_checks %0d", order_checked);
+    drain();
+  endtask
+
+  // the late_removal_three trace of the pause model as it now ends. Queues A, B and C of bank 0 (indices 1, 0 and
+  // 2) are posted in that order while class 1 is paused, so the walk returns A as round_end. grant_ready falls at
+  // A's second word and a frame follows B's first word by a swept delay, so that B's second word waits in the
+  // output stage, C's second word is picked and A's last word, which takes A off the list and closes the round, is
+  // a candidate. A's refund rejoins held aside to follow B, and C's older taken-back word comes after it. All three
+  // are posted again while paused, and after the resume each must be granted once between two grants of another
+  task automatic run_aside_follows_first();
+    int round_end_queue = queue_at(0, 1);
+    int first = queue_at(0, 0);
+    int last = queue_at(0, 2);
+    int watched [$];
+    int delays [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7};
+    int depths [16] = '{3, 3, 3, 3, 3, 3, 3, 3, 6, 6, 6, 6, 6, 6, 6, 6};
+    int reached = 0;
+    int reached_failing = 0;
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(round_end_queue, 64, 1);
+    config_queue(first, 64, 1);
+    config_queue(last, 64, 1);
+    watched = '{round_end_queue, first, last};
+    order_watch(watched);
+    ready_mode = READY_HIGH;
+
+    foreach (delays[trial]) begin
+      int delay = delays[trial];
+      int depth = depths[trial];
+      string where = $sformatf("aside follows first %0d, %0d segments, pause %0d edges after the first word of queue %0d",
+                               trial, depth, delay, first);
+      int errors_before = prq_report::errors;
+      int errors;
+      pause_frame(8'h02, 65535);
+      wait_frames_sent();
+      core_wait(10);
+      post(round_end_queue, 3 * SEGMENT_LIMIT);
+      post(first, depth * SEGMENT_LIMIT);
+      post(last, depth * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(ORDER_MARGIN + 16);
+      hold_queue = round_end_queue;
+      hold_left = SEGMENT_LIMIT;
+      trigger_queue = first;
+      trigger_left = (depth - 1) * SEGMENT_LIMIT;
+      trigger_delay = delay;
+      trigger_classes = 8'h02;
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      while (trigger_queue >= 0 && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      core_wait(30);
+      hold_queue = -1;
+      post(round_end_queue, 4 * SEGMENT_LIMIT);
+      post(first, 4 * SEGMENT_LIMIT);
+      post(last, 4 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(30);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      resumed_watch(watched, core_edges);
+      wait_resume(1, where, unmask);
+      wait_queues_drained(watched, 4000, where);
+
+      // B's and C's second words were picked when they come back as parked words, and A's last word was not when
+      // A's first word after the resume carries the bytes posted in the pause
+      errors = prq_report::errors - errors_before;
+      $display("%s: first words after the resume left %0d (queue %0d), %0d (queue %0d), %0d (queue %0d), %0d errors",
+               where, resumed_left[round_end_queue][0], round_end_queue, resumed_left[first][0], first,
+               resumed_left[last][0], last, errors);
+      if (resumed_left[round_end_queue][0] == 4 * SEGMENT_LIMIT
+          && resumed_left[first][0] == (depth - 2) * SEGMENT_LIMIT
+          && resumed_left[last][0] == (depth - 2) * SEGMENT_LIMIT) begin
+        reached++;
+        if (errors > 0)
+          reached_failing++;
+      end
+      resumed_from = NEVER;
+      core_wait(20);
+    end
+    order_on = 0;
+    $display("FIGURE aside_follows_first_returns_as_traced %0d", reached);
+    $display("FIGURE aside_follows_first_returns_as_traced_failing %0d", reached_failing);
+    $display("FIGURE aside_follows_first_order_checks %0d", order_checked);
+    drain();
+  endtask
