@@ -452,3 +452,39 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - none yet
      - *open*, ``+case=post_storm`` fails ``unmask_time``: ``UNMASK_TIME`` 437 against 300, class 5 of bank 3 in PARK
        from the frame at edge 10764 to the first refund at 11088 (1e73316, no seed and seeds 1 and 2)
+   * - T-8
+     - A post to an idle queue reaches a bank whose only queue of the class left the list with a word that is picked
+       and not yet granted, before the flush of a pause, and no candidate is left (the pause model's
+       last_words_out). The post sets the list's round to the broadcast round, where the list's own round is the
+       one its words left. Just after a round advance that round is stale, one behind the class, and the returned
+       words step the list back further, so the list resumes a round behind and its queue gets an extra visit.
+       Other phases leave it up to two behind or one ahead.
+     - medium
+     - none yet
+     - *open*, ``+case=post_starts_list`` fails ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
+       the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
+       16 of 16 trials return their words at the grant port as traced. A probe of the bank shows the stale round
+       in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03)
+   * - T-9
+     - Two queues of a bank, the first ``round_end``, with the pause model's second last_words_out order. At the
+       pause the first queue's closing word is picked and the bank forms its last word before the flush. The refund
+       of the other queue's word sets the kept queue, the refund of the last word rejoins the first queue held aside
+       behind it, and the first queue's taken-back closing word then sets the kept queue to the queue held aside. The
+       walk enters the circle at the other queue, which is served twice in the round.
+     - medium
+     - none yet
+     - *open*, ``+case=aside_sets_kept`` fails ``list_order`` at edges 4978 and 6491 (queue 0 granted twice between
+       two grants of queue 7), e9b5aa5, no seed and seeds 1 and 2. 4 of 18 trials return their words at the grant
+       port as traced, and the two that follow the trace op by op (trials 11 and 15, bank 1 busy) both fail
+   * - T-10
+     - Three queues of a bank in the order of the pause model's late_removal_three. At the pause the second queue's
+       word waits in the output stage, the third queue's is picked and the first queue's last word, which closes
+       the round, is a candidate. The refund held aside follows the second queue, and the third queue's older
+       taken-back word does not move it, so the walk splices the first queue in between the other two and the third
+       queue skips the round. The same order fails with the third queue's word a candidate, and with the first
+       queue's last word picked too.
+     - medium
+     - none yet
+     - *open*, ``+case=aside_follows_first`` fails ``list_order`` in 6 of 16 trials (12 errors, the first at edge
+       1966), e9b5aa5, no seed and seeds 1 and 2. 2 trials return their words at the grant port as traced, and the
+       one that follows the trace op by op (trial 9) fails

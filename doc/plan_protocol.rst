@@ -316,9 +316,9 @@ closing word and holds the class round after a closing first word. A returned wo
 the list's round, such a list holds no queue aside, and a refund held aside follows the first taken-back word of
 another queue (bank plan, Take-back and refunds, and Rounds). With these rules ``late_removal_back``,
 ``closing_words_back``, ``fresh_list_back`` and ``late_removal_pair`` pass. ``last_words_out`` and
-``late_removal_three`` still end on faults of the rules that the RTL carries. They were checked against the RTL's
-source by reading only, since neither trace is a case of the testbench yet. The figures are those of the results
-above.
+``late_removal_three`` still end on faults of the rules that the RTL carries. Each of the three faults below is a
+case of the testbench's design_review run that reaches the trace's order in the RTL and fails (design review, T-8 to
+T-10). The figures are those of the results above.
 
 ``last_words_out`` lifts every limit on the pause. A queue alone in bank 0 takes a post of three words and forms
 them in rounds 0, 1 and 2. The first is granted, and the class advances twice, the second time before the bank has
