@@ -2336,8 +2336,8 @@
         core_wait(1);
       frame_edge = hold_edge + 1 + delays[trial];
       wait_frames_sent();
-      post_edge = post_after_taken;
       core_wait(30);
+      post_edge = post_after_taken;
       hold_queue = -1;
       post_after_queue = -1;
       post(lone, 8 * SEGMENT_LIMIT);
