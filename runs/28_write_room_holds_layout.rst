@@ -46,8 +46,26 @@ The placed estimate of -102.3 ps is the worst since run 19. The synthesis estima
 before (a bank's list pointer into the PK register file's read address), and the repair after global routing
 closed it with 20.8 ps to spare, so no change to the flow was made.
 
-Checks made on run 28: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv`` and the
-SLVT share on the final database.
+Checks made on run 28: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv``, the
+SLVT share on the final database, and ``make handoff`` on 9d7b743 (12 minutes, four threads), which built every
+view, passed the abstract check's seven items and compared 1,032 arcs of each timing model within 1.0 ps.
+
+The sign-off command's bench, coverage and mutant checks ran on 474171a, the RTL and bench of run 28 (``signoff
+run --only bench,coverage,mutants``, 30 minutes). The bench passed all its runs and coverage its items, and both
+checks failed only on their pending rows, which then held nothing that failed. The mutant check stayed open::
+
+    FAIL  bench        16 of 17 items passed, 316 s
+            fail pending/run/test=design_review: nothing fails under the pending row prq:bench:run/test=design_review: remove the row
+    FAIL  coverage     3 of 4 items passed, 337 s
+            fail pending/*: nothing fails under the pending row prq:coverage: remove the row
+    OPEN  mutants      1 of 2 items passed, 1779 s
+            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+The control draw passed with 15 of 20. The survivors of the general draw are 10 (the ETS refill reach), 11 (the
+arbiter's last-of-round flag of bank 6, class 7), 20 (the write-buffer room count of bank 2), 23 (service wanted
+in PARK in bank 1), 25 (the held-aside walk mark of bank 2) and 26 (the first-pending mode of bank 1). The bench
+cases of the three model-checker traces came after this run and fail on this RTL (design review, T-8 to T-10),
+so the bench is open again on later commits.
 
 .. image:: route_28.png
    :width: 100%
