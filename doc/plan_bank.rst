@@ -619,7 +619,11 @@ than the kept queue's word when a taken-back word set the kept queue, or when a 
 is a refund too. The bank also notes whether the first queue held aside came back with a taken-back word. When the
 first taken-back word sets the kept queue over a refund and the queue held aside ahead of it came back with a
 refund, that queue is held aside to follow the queue of the taken-back word instead, as a younger queue is (below),
-unless the taken-back word is of the same queue, which its own older word then places.
+unless the taken-back word is of the same queue, which its own older word then places. That word places its queue
+also when the refund was held aside to follow the queue of an earlier refund, and the queue is then no longer held
+aside but the kept queue. While it stayed held aside behind the refunded queue, the walk entered the circle at the
+refunded queue, which was then served twice in the round (design_review case aside_sets_kept, the pause model's
+last_words_out).
 Threading a younger queue ahead of the kept queue gave it a second visit in the round and cost the kept queue one
 (design_review cases late_removal_back and closing_words_back). Letting the refund go instead left its queue where
 it joined, the walk entered the circle at the kept queue with the queue ahead of it in the round next, and that

@@ -2317,8 +2317,9 @@ module prq_bank
           // queue is no longer held aside
           aside_after[k] <= 1'b1;
         end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
-                     !reopen_back[k] && !aside_back[k] && !aside_after[k]) begin
+                     !reopen_back[k] && !aside_back[k] && (s2_index == aside_queue[s2_class])) begin
           aside_valid[k] <= 1'b0;
+          aside_after[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
         end else if (splice_step && s2_class == 3'(k)) begin
