@@ -478,10 +478,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        behind it, and the first queue's taken-back closing word then sets the kept queue to the queue held aside. The
        walk enters the circle at the other queue, which is served twice in the round.
      - medium
-     - none yet
-     - *open*, ``+case=aside_sets_kept`` fails ``list_order`` at edges 4978 and 6491 (queue 0 granted twice between
-       two grants of queue 7), e9b5aa5, no seed and seeds 1 and 2. 4 of 18 trials return their words at the grant
-       port as traced, and the two that follow the trace op by op (trials 11 and 15, bank 1 busy) both fail
+     - A queue's own taken-back word makes it the kept queue and takes it out of the queues held aside also when
+       its refund was held aside to follow a refunded queue (bank plan, Take-back and refunds)
+     - ``+case=aside_sets_kept`` passes (258 order checks, ``aside_sets_kept_returns_as_traced`` 4, none failing),
+       f6ce2aa, no seed and seeds 1 and 2. It failed ``list_order`` at edges 4978 and 6491 on e9b5aa5 (queue 0
+       granted twice between two grants of queue 7)
    * - T-10
      - Three queues of a bank in the order of the pause model's late_removal_three. At the pause the second queue's
        word waits in the output stage, the third queue's is picked and the first queue's last word, which closes

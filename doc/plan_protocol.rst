@@ -340,7 +340,8 @@ to follow queue 0, being younger. Queue 1's taken-back word then sets the kept q
 queue 1 as the queue held aside and not as the kept queue, so it enters the circle at the walk's head, queue 0,
 whose word of round 1 was granted before the pause, and queue 0 is served twice in that round. A taken-back word of
 the queue held aside lets that queue go only while it is held aside ahead of the kept queue, not once it follows
-another queue.
+another queue. The RTL lets it go in both cases since f6ce2aa (design review, T-9), and the model still holds the
+earlier rule.
 
 ``late_removal_three`` runs the limits of ``late_removal_back`` in one bank of three queues with three posts of
 three words. Queues 1, 0 and 2 post in that order, so queue 1 is ``round_end``. At the pause the second word of
