@@ -470,7 +470,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - *open*, ``+case=post_starts_list`` fails ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
        16 of 16 trials return their words at the grant port as traced. A probe of the bank shows the stale round
-       in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03)
+       in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03). The same errors stand
+       on f6ce2aa. In each of the eight failing trials the list's own round would have ended at the class round,
+       but in three of them it lies one behind the seen round, as it does for a list whose words were granted, so
+       the bank cannot choose between the two rounds without knowing whether the words are still out
    * - T-9
      - Two queues of a bank, the first ``round_end``, with the pause model's second last_words_out order. At the
        pause the first queue's closing word is picked and the bank forms its last word before the flush. The refund
@@ -494,4 +497,7 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - none yet
      - *open*, ``+case=aside_follows_first`` fails ``list_order`` in 6 of 16 trials (12 errors, the first at edge
        1966), e9b5aa5, no seed and seeds 1 and 2. 2 trials return their words at the grant port as traced, and the
-       one that follows the trace op by op (trial 9) fails
+       one that follows the trace op by op (trial 9) fails. The same errors stand on f6ce2aa. The six trials fail
+       for four causes, among them the walk's splice, which is made only after a noted queue walked behind the
+       kept queue, so letting a refund held aside follow later taken-back queues alone changed no grant (testbench
+       record of run 03)
