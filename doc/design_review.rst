@@ -470,7 +470,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - *open*, ``+case=post_starts_list`` fails ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
        16 of 16 trials return their words at the grant port as traced. A probe of the bank shows the stale round
-       in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03)
+       in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03). The same errors stand
+       on f6ce2aa. In each of the eight failing trials the list's own round would have ended at the class round,
+       but in three of them it lies one behind the seen round, as it does for a list whose words were granted, so
+       the bank cannot choose between the two rounds without knowing whether the words are still out
    * - T-9
      - Two queues of a bank, the first ``round_end``, with the pause model's second last_words_out order. At the
        pause the first queue's closing word is picked and the bank forms its last word before the flush. The refund
@@ -478,10 +481,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        behind it, and the first queue's taken-back closing word then sets the kept queue to the queue held aside. The
        walk enters the circle at the other queue, which is served twice in the round.
      - medium
-     - none yet
-     - *open*, ``+case=aside_sets_kept`` fails ``list_order`` at edges 4978 and 6491 (queue 0 granted twice between
-       two grants of queue 7), e9b5aa5, no seed and seeds 1 and 2. 4 of 18 trials return their words at the grant
-       port as traced, and the two that follow the trace op by op (trials 11 and 15, bank 1 busy) both fail
+     - A queue's own taken-back word makes it the kept queue and takes it out of the queues held aside also when
+       its refund was held aside to follow a refunded queue (bank plan, Take-back and refunds)
+     - ``+case=aside_sets_kept`` passes (258 order checks, ``aside_sets_kept_returns_as_traced`` 4, none failing),
+       f6ce2aa, no seed and seeds 1 and 2. It failed ``list_order`` at edges 4978 and 6491 on e9b5aa5 (queue 0
+       granted twice between two grants of queue 7)
    * - T-10
      - Three queues of a bank in the order of the pause model's late_removal_three. At the pause the second queue's
        word waits in the output stage, the third queue's is picked and the first queue's last word, which closes
@@ -493,4 +497,7 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - none yet
      - *open*, ``+case=aside_follows_first`` fails ``list_order`` in 6 of 16 trials (12 errors, the first at edge
        1966), e9b5aa5, no seed and seeds 1 and 2. 2 trials return their words at the grant port as traced, and the
-       one that follows the trace op by op (trial 9) fails
+       one that follows the trace op by op (trial 9) fails. The same errors stand on f6ce2aa. The six trials fail
+       for four causes, among them the walk's splice, which is made only after a noted queue walked behind the
+       kept queue, so letting a refund held aside follow later taken-back queues alone changed no grant (testbench
+       record of run 03)
