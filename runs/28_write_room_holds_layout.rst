@@ -47,7 +47,13 @@ before (a bank's list pointer into the PK register file's read address), and the
 closed it with 20.8 ps to spare, so no change to the flow was made.
 
 Checks made on run 28: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv``, the
-SLVT share on the final database, and ``make handoff`` on 9d7b743 (12 minutes, four threads), which built every
+SLVT share on the final database, the sign-off command's slack and electrical checks alone (``signoff run --only
+slack,electrical``, 41 minutes), which passed in both modes at SS, TT and FF::
+
+    PASS  slack        36 of 36 items passed, 2464 s
+    figures: period_ns=1.25 setup_slack_ns=0.038395 hold_slack_ns=0.011496
+
+and ``make handoff`` on 9d7b743 (12 minutes, four threads), which built every
 view, passed the abstract check's seven items and compared 1,032 arcs of each timing model within 1.0 ps.
 
 The sign-off command's bench, coverage and mutant checks ran on 474171a, the RTL and bench of run 28 (``signoff

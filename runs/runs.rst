@@ -302,9 +302,9 @@ one whose files made the run.
    * - 28
      - 57fa560
      - final views of the write-room holds (T-6, T-7); every bench run passes in the simulator
-     - -102.3 (placed), +30.7 (final)
+     - -102.3 (placed), +30.7 (final), +38.4 (sign-off slack check)
      - 0
-     - +17.3 at FF (final)
+     - +11.5 at FF (sign-off slack check)
      - 0
      - 0 (router)
      - 32,080
