@@ -309,3 +309,13 @@ one whose files made the run.
      - 0 (router)
      - 32,080
      - 28_write_room_holds_layout.rst
+   * - 29
+     - 51377bb
+     - final views of the kept-queue fix (T-9)
+     - -45.8 (placed), +21.6 (final)
+     - 0
+     - +18.1 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,058
+     - 29_kept_queue_fix_layout.rst

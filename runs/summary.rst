@@ -8,83 +8,80 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 151,350 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       149,682 without buffers and ties against its 150,000 and passes (150,760 and a miss on run 24's RTL)
-     - synthesis of 7c8787f
+     - 149,939 at 7 banks on run 28 (the size record of the design plan gives the cause); the sign-off size check
+       counts 148,584 without buffers and ties against its 150,000 and passes, and 149,172 on the later T-9 fix
+     - 28
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 24
+     - 15 to 28
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -60.0 ps
-     - 24
+     - -102.3 ps (closed by repair after global routing)
+     - 28
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +23.9 ps
-     - 24
+     - +30.7 ps
+     - 28
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +17.7 ps
-     - 24
+     - +17.3 ps
+     - 28
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF on run 21 (+25.2 ps setup at SS, +14.6 ps hold at FF) and on run 23
-       by the slack check alone (+33.1 ps setup at SS, +13.9 ps hold at FF), and on run 24 by the slack check
-       alone (+30.3 ps setup at SS, +14.7 ps hold at FF)
-     - 21, 23, 24
+     - met in both modes at SS, TT and FF: on run 26 in the whole sign-off run (WHOLE26SLACK), on run 28 by the
+       slack check alone (+38.4 ps setup at SS, +11.5 ps hold at FF)
+     - 26, 28
    * - router violations
      - 0
      - 0
-     - 15 to 24
+     - 15 to 28
    * - clock skew over the registers
      - 80 ps or less
-     - 35.3 ps at SS, 32.9 ps at FF
-     - 24
+     - 39.1 ps at SS, 32.2 ps at FF
+     - 28
    * - clock insertion delay
      - 350 ps or less
-     - 316.1 ps at SS, 216.0 ps at FF
-     - 24
+     - 307.4 ps at SS, 211.9 ps at FF (357.0 ps on run 25, fixed on run 26)
+     - 28
    * - SLVT share
      - 28% or less
-     - 16.4% on the final database
-     - 24
+     - 22.3% on the final database
+     - 28
    * - clock trunk wire on M2 to M4
      - 0 nets
-     - 0 of 1,796 trunk nets
-     - 24
+     - 0 of 1,769 trunk nets
+     - 28
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 24
+     - 28
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
-     - 18
-     - bench on a9adef6
+     - 18 (post_storm's crowded bank 248)
+     - sign-off bench on 474171a
    * - ``pause_mask_cycles``
      - 4 or fewer
-     - 1
-     - bench on a9adef6
+     - 0 to 1
+     - sign-off bench on 474171a
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - bench on a9adef6
+     - sign-off bench on 474171a
    * - testbench
      - all runs pass
-     - 11 of 12 entries pass on a9adef6; design_review fails one of its 23 cases, lone_bank_mixed (two
-       cycles without a grant from a bank alone): *open*
-     - bench on a9adef6
+     - all 12 entries pass on 474171a (RTL of run 28); the later cases of the model checker's traces fail on
+       T-8 and T-10 (post_starts_list, aside_follows_first): *open*
+     - sign-off bench on 474171a
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - on 4c46d0c coverage passed and 23 of 30 and 10 of 20 mutants were caught; on a9adef6 neither can run
-       while design_review fails: *open*
-     - whole sign-off run on run 21
+     - on 474171a coverage passed and 24 of 30 and 15 of 20 mutants were caught: mutants *open*
+     - sign-off check on 474171a
    * - static IR drop
      - 3% per rail or less
-     - 2.25% on VDD, 1.59% on VSS (estimate: no SRAM power model)
-     - 23
+     - WHOLE26IR (estimate: no SRAM power model)
+     - 26
    * - sign-off
      - SIGNOFF PASS
-     - not signed off; the whole run on run 21 gave SIGNOFF OPEN, 27 passed, mutants open; run 13 gave SIGNOFF
-       PASS on an earlier RTL
-     - 13, 21
+     - not signed off; WHOLE26VERDICT; run 13 gave SIGNOFF PASS on an earlier RTL
+     - 13, 26
