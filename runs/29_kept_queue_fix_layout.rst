@@ -42,7 +42,7 @@ scan shift, final netlist     PASS, 16 chains             PASS, 16 chains (11 in
 equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 ============================= =========================== =========================== ================
 
-The size count of 149,172 is that of the sign-off size check on f6ce2aa, the RTL of this run.
+The sign-off size check on run 29's synthesis (``signoff run --only size``) counts 149,172 cells.
 
 Checks made on run 29: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv`` and the
 SLVT share on the final database. Not run: the hand-off views and every sign-off check but those named below. On
