@@ -11,9 +11,9 @@ This manual gives what the chip needs to place, route, power, clock, reset, time
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
 Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 26 lays out a
-later RTL and had a whole sign-off run of its own (its record), and run 28 lays out the current RTL with the same
-flow and outline; the hand-off views of ``make handoff`` below were built on run 28, which has had no whole
-sign-off run. Tables that give runs 13 and 15 were not measured again on later runs unless they say so.
+later RTL, and a whole sign-off run on it ended its timing checks before it was stopped for lack of memory (its
+record). Runs 28 and 29 lay out later RTLs with the same flow and outline; the hand-off views of ``make handoff``
+below were built on run 28, which has had no whole sign-off run. Tables that give runs 13 and 15 were not measured again on later runs unless they say so.
 
 Outline
 -------
@@ -194,7 +194,7 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 26 the bound is met with 905.2 ps to spare at SS (whole sign-off run on run 26).
+with no hold check. In run 26 the bound is met with 905.2 ps to spare at SS (the sign-off command's timing).
 
 Interface timing
 ----------------
@@ -225,8 +225,8 @@ register's own hold time. The shift mode keeps the functional budgets on the fun
 run 13 met every budget in both modes at SS, TT and FF, with worst slacks inside the block of +32.5 ps (setup, SS)
 and +15.0 ps (hold, FF).
 
-The slack that the block leaves at each interface, as the whole sign-off run on run 26 timed it on the final
-database and extraction with the functional constraints (setup at SS, hold at FF):
+The slack that the block leaves at each interface, as the sign-off command's timing on run 26 found it on the
+final database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path

@@ -56,5 +56,49 @@ Checks made on run 26: the placement checks (``make checks``), the clock and rul
 scan-shift-final``), the equivalence of the placed netlist (``make equiv``), the SLVT share on the final database
 and the sign-off size check alone (``signoff run --only size``, 97 s, 149,682 cells).
 
+Whole sign-off run
+------------------
+
+A whole sign-off run (``signoff run signoff/prq.toml --record -j 8``) was started on run 26's final views, in a
+checkout of 1777804 with a copy of its build. The kernel killed it for lack of memory after 107 minutes, while
+two layouts and a slack check of later runs and three testbench builds ran beside it (``Out of memory: Killed
+process ... (python3) ... anon-rss:12677308kB``). It gave no verdict and wrote no figures to runs/signoff.csv. The
+checks that had ended before that:
+
+=============================== ======= ==========================================================================
+Check                           Result  Items or note
+=============================== ======= ==========================================================================
+lock, size, design, structure   PASS    2, 2, 14 and 7 items
+equiv, rtl                      PASS    6 and 7 items, with scan_en at 0; one compare point of rtl rests on random
+                                        cycles (cfg.parked_sample[7])
+grid, placement, macros         PASS    7, 4 and 7 items
+drc, lvs                        PASS    3 and 7 items; the register file is a black box, and the kit has no LVS
+                                        deck
+crossings                       PASS    7 items
+power, parasitics, corners      PASS    4, 3 and 11 items
+electrical, slack               PASS    13 and 36 items, both modes at SS, TT and FF
+bench                           OPEN    15 of 16, design_review fails (post_storm, take_back_rate) under its
+                                        pending row
+coverage, mutants               OPEN    cannot run while design_review fails
+gatesim                         OPEN    22 of 24, design_review fails on both netlists as on the RTL
+ir                              not     VDD ended at 2.25% (15.7 mV); VSS did not run
+ended                           
+routing, clocks, sdc,           not     killed before their end
+constrained, exceptions,        ended
+goals, levels, faults, record
+=============================== ======= ==========================================================================
+
+The worst slacks of its timing, in ps:
+
+====== ============ ============ ============ ============ ============ ============
+Mode   Setup SS     Hold SS      Setup TT     Hold TT      Setup FF     Hold FF
+====== ============ ============ ============ ============ ============ ============
+func   +40.9        +38.4        +284.9       +27.3        +357.5       +15.2
+shift  +905.2       +38.4        +982.5       +27.3        +1,026.0     +15.2
+====== ============ ============ ============ ============ ============ ============
+
+A whole run must have the machine's memory to itself, apart from light work. The next whole run should be made on
+the RTL that passes the bench.
+
 .. image:: route_26.png
    :width: 100%

@@ -281,10 +281,11 @@ one whose files made the run.
      - 25_size_rewrite_layout.rst
    * - 26
      - 1777804
-     - final views with the gated trees balanced; insertion delay 302.9 ps at SS
-     - -41.1 (placed), +29.8 (final)
+     - final views with the gated trees balanced; insertion delay 302.9 ps at SS; whole sign-off run killed
+       for lack of memory after 107 minutes, every ended check passed but bench, coverage, mutants, gatesim
+     - -41.1 (placed), +29.8 (final), +40.9 (sign-off slack check)
      - 0
-     - +17.7 at FF (final)
+     - +15.2 at FF (sign-off slack check)
      - 0
      - 0 (router)
      - 32,147

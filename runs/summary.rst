@@ -29,7 +29,7 @@
      - 28
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF: on run 26 in the whole sign-off run (WHOLE26SLACK), on run 28 by the
+     - met in both modes at SS, TT and FF: on run 26 in the timing of a whole sign-off run that did not finish (+40.9 ps setup at SS, +15.2 ps hold at FF), on run 28 by the
        slack check alone (+38.4 ps setup at SS, +11.5 ps hold at FF)
      - 26, 28
    * - router violations
@@ -79,9 +79,9 @@
      - sign-off check on 474171a
    * - static IR drop
      - 3% per rail or less
-     - WHOLE26IR (estimate: no SRAM power model)
-     - 26
+     - 2.25% on VDD on run 26 (VSS not computed); 2.25% on VDD and 1.59% on VSS on run 23 (estimates: no SRAM power model)
+     - 23, 26
    * - sign-off
      - SIGNOFF PASS
-     - not signed off; WHOLE26VERDICT; run 13 gave SIGNOFF PASS on an earlier RTL
+     - not signed off; the whole run on run 26 was stopped for lack of memory with bench, coverage, mutants and gate-level open; run 13 gave SIGNOFF PASS on an earlier RTL
      - 13, 26
