@@ -1228,12 +1228,13 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
   // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [23] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [24] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
                                "post_during_drain", "round_hold_banks", "one_bank_two_classes",
-                               "one_bank_long_visits", "fresh_list_refund", "late_removal_three"};
+                               "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
+                               "late_bank_resume"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1260,6 +1261,7 @@ module prq_tb;
       "one_bank_long_visits": run_one_bank_long_visits();
       "fresh_list_refund": run_fresh_list_refund();
       "late_removal_three": run_late_removal_three();
+      "late_bank_resume": run_late_bank_resume();
       default: ;
     endcase
   endtask

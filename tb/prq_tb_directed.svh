@@ -2229,3 +2229,61 @@
     $display("FIGURE late_removal_three_order_checks %0d", order_checked);
     drain();
   endtask
+
+  // class 4 with two one-segment queues in bank 1 and a lone reference queue in bank 0, and class 2 with 40
+  // queues in bank 1, both paused. Class 4 resumes first and class 2 a few edges later, so that bank 1's walk of
+  // class 2 can come between the end of its class-4 walk and its first class-4 word. Bank 0 has formed its
+  // words by then, and the class round may not move on until bank 1's first word is in. Class 0 keeps banks 2 and
+  // 3 busy, so that the grant port has work while class 4 waits on its round
+  task automatic run_late_bank_resume();
+    int reference = queue_at(0, 0);
+    int crowd [$];
+    int offsets [8] = '{2, 4, 6, 8, 10, 12, 14, 16};
+    int unmask;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h14);
+    config_rate_begin();
+    config_queue(reference, 64, 4);
+    for (int index = 0; index < 2; index++) begin
+      config_queue(queue_at(1, index), 64, 4);
+      crowd.push_back(queue_at(1, index));
+    end
+    for (int index = 2; index < 42; index++)
+      config_queue(queue_at(1, index), 64, 2);
+    for (int bank = 2; bank < 4; bank++)
+      config_queue(queue_at(bank, 0), 64, 0);
+    config_rate_end();
+    for (int bank = 2; bank < 4; bank++)
+      traffic_add(queue_at(bank, 0), 48 * 1024, 16 * 1024, 32 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    foreach (crowd[i])
+      post(crowd[i], 4000000);
+    for (int index = 2; index < 42; index++)
+      post(queue_at(1, index), 1000000);
+    wait_posts_sent();
+    post(reference, 4000000);
+    wait_posts_sent();
+    core_wait(100);
+    round_watch(reference, crowd);
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("late bank resume %0d, class 2 resumed %0d edges after class 4", trial, offsets[trial]);
+      longint xon;
+      pause_frame(8'h14, 65535);
+      wait_frames_sent();
+      core_wait(60);
+      xon = core_edges + 4;
+      pause_frame(8'h10, 0, xon);
+      pause_frame(8'h04, 0, xon + offsets[trial]);
+      wait_frames_sent();
+      wait_resume(4, where, unmask);
+      core_wait(200);
+    end
+    round_reference = -1;
+    traffic_on = 0;
+    $display("FIGURE late_bank_round_checks %0d", round_checked);
+    traffic_clear();
+    drain();
+  endtask
