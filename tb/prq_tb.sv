@@ -1312,7 +1312,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [35] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [36] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1320,7 +1320,8 @@ module prq_tb;
                                     "aside_every_bank", "resume_under_posts", "held_aside_walk",
                                     "two_class_resume", "post_during_drain", "round_hold_banks", "lone_bank_mixed",
                                     "take_back_rate", "one_bank_two_classes", "splice_every_bank",
-                                    "one_bank_long_visits", "fresh_list_refund", "late_removal_three"};
+                                    "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
+                                    "late_bank_resume"};
     model = new();
     #1;
     foreach (names[i])
