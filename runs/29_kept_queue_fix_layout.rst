@@ -45,7 +45,13 @@ equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 The sign-off size check on run 29's synthesis (``signoff run --only size``) counts 149,172 cells.
 
 Checks made on run 29: ``make checks``, ``make route-checks``, ``make scan-shift-final``, ``make equiv`` and the
-SLVT share on the final database. Not run: the hand-off views and every sign-off check but those named below. On
+SLVT share on the final database, the sign-off size check, and the sign-off command's slack and electrical checks
+alone (``signoff run --only slack,electrical``, 43 minutes), which passed in both modes at SS, TT and FF::
+
+    PASS  slack        36 of 36 items passed, 2593 s
+    figures: period_ns=1.25 setup_slack_ns=0.032496 hold_slack_ns=0.017036
+
+Not run: the hand-off views and every other sign-off check. On
 this RTL design_review fails two cases, post_starts_list and aside_follows_first (design review, T-8 and T-10),
 and the other runs pass in the simulator with no seed and seeds 1 and 2.
 

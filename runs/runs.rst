@@ -313,9 +313,9 @@ one whose files made the run.
    * - 29
      - 51377bb
      - final views of the kept-queue fix (T-9)
-     - -45.8 (placed), +21.6 (final)
+     - -45.8 (placed), +21.6 (final), +32.5 (sign-off slack check)
      - 0
-     - +18.1 at FF (final)
+     - +17.0 at FF (sign-off slack check)
      - 0
      - 0 (router)
      - 32,058

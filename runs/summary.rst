@@ -30,8 +30,8 @@
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF: on run 26 in the timing of a whole sign-off run that did not finish (+40.9 ps setup at SS, +15.2 ps hold at FF), on run 28 by the
-       slack check alone (+38.4 ps setup at SS, +11.5 ps hold at FF)
-     - 26, 28
+       slack check alone (+38.4 ps setup at SS, +11.5 ps hold at FF), and on run 29 (+32.5 ps, +17.0 ps)
+     - 26, 28, 29
    * - router violations
      - 0
      - 0
