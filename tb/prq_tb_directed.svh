@@ -2560,6 +2560,7 @@
     $display("FIGURE aside_follows_first_returns_as_traced %0d", reached);
     $display("FIGURE aside_follows_first_returns_as_traced_failing %0d", reached_failing);
     $display("FIGURE aside_follows_first_order_checks %0d", order_checked);
+  endtask
 
   // class 4 with two one-segment queues in bank 1 and a lone reference queue in bank 0, and class 2 with 40
   // queues in bank 1, both paused. Class 4 resumes first and class 2 a few edges later, so that bank 1's walk of
