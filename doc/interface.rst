@@ -146,10 +146,17 @@ gives at least one segment.
 A class's queues in all banks share one round. A bank that has served every queue of its list once in the current
 round (each queue's visit) serves the class's next round only when the other banks have finished the current one,
 or have no queue left in it. Within this rule banks may work up to two rounds ahead, so the round change costs no
-cycle. For every class whose queues stay backlogged over an interval, any two of its queues ``q`` and ``r`` satisfy
-``|bytes_q / Q_q - bytes_r / Q_r| <= 4`` over that interval, wherever they live. The bound counts two rounds that
-one bank may have formed ahead, one round by which another may lag while its first word of a round is being formed,
-and one visit in progress.
+cycle. Words on their way to the grant port wait in the grant register and an eight-entry output FIFO, nine words
+at most. The class round does not advance past a word in the FIFO that lies three rounds behind it, so the word in
+the grant register can lie four rounds behind.
+
+For every class whose queues stay backlogged over an interval, any two of its queues ``q`` and ``r`` satisfy
+``|bytes_q / Q_q - bytes_r / Q_r| < 8 + 4,095 / Q_q + 4,095 / Q_r``, which is below 10, over that interval, wherever
+they live, because a queue that joins can have its first visit up to six rounds later than the other queue's oldest
+word not yet granted (that word up to four rounds behind the class round in the grant register, and the first visit
+up to two rounds ahead of the class round in a bank that has formed ahead), the other queue can later lead it by two
+rounds (one by which a bank lags while its first word of a round is being formed, and one visit in progress), and
+each queue's deficit can carry up to 4,095 bytes beyond its quantum.
 
 Among classes, ETS shares the bytes granted in proportion to the weights ``ETS_WEIGHT``. Over any interval of 8,192
 or more grants in which two classes ``a`` and ``b`` both have grantable words throughout, the share of bytes

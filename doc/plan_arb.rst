@@ -128,20 +128,20 @@ A word taken back reopens the round it belongs to, so the class round steps back
 return register, the output FIFO and ``back_*`` carry the round of the credit that each word was picked on, and a
 word of class ``c`` leaving through ``back_*`` with a round one to three behind ``round_current[c]`` sets the round
 to it. A class does not advance while a word of it in the pick register, the return register or the output FIFO lies
-three rounds behind its round. The rounds of picked words therefore lie at most three behind the current round, so
-the oldest word that comes back leaves the class at the oldest round that still has a word to grant, and the lists
-that the banks rebuild from the returned words are at that round or up to four ahead of it. Without the step the
-arbiter could advance past a round whose words were all taken back afterwards. The list that got its word of that
-round back then formed it behind the class round, and the catch-up at its next word skipped the rounds between, so
-the queue lost a round at each such pause (the testbench record of run 03, fourth pass). Without the hold, a stall
-of ``grant_ready`` let the output FIFO fill with words of four rounds of a class whose two banks gave one word a
-round each, and the class advanced past the oldest of them. That word came back four rounds behind, outside the
-step, and its bank resumed a round behind the class round and gave two words in one round (design_review case
-fresh_list_refund, fifth pause). The hold compares the round of each word with its class's round, from flops, and
-enters the advance term beside the other holds. Each class selects the round of its chosen bank's head in parallel
-with the class pick, and the class pick then selects it like the bank, so the pick register's round is no later than
-its bank. The step is made while the class is held and its select comes from flops, which leaves the advance the
-last input of ``round_current``.
+three rounds behind its round. The rounds of the words there therefore lie at most three behind the current round
+(the word in the grant register, which the hold does not cover, can lie four behind), so the oldest word that comes
+back leaves the class at the oldest round that still has a word to grant, and the lists that the banks rebuild from
+the returned words are at that round or up to four ahead of it. Without the step the arbiter could advance past a
+round whose words were all taken back afterwards. The list that got its word of that round back then formed it
+behind the class round, and the catch-up at its next word skipped the rounds between, so the queue lost a round at
+each such pause (the testbench record of run 03, fourth pass). Without the hold, a stall of ``grant_ready`` let the
+output FIFO fill with words of four rounds of a class whose two banks gave one word a round each, and the class
+advanced past the oldest of them. That word came back four rounds behind, outside the step, and its bank resumed a
+round behind the class round and gave two words in one round (design_review case fresh_list_refund, fifth pause).
+The hold compares the round of each word with its class's round, from flops, and enters the advance term beside the
+other holds. Each class selects the round of its chosen bank's head in parallel with the class pick, and the class
+pick then selects it like the bank, so the pick register's round is no later than its bank. The step is made while
+the class is held and its select comes from flops, which leaves the advance the last input of ``round_current``.
 
 Within the eligible banks of a class, banks whose head credit is not ``last`` go first, by round robin from the bank
 picked last for that class, and the others by the same round robin when none of those is eligible. A bank with many
