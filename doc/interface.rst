@@ -87,10 +87,18 @@ in every case: the bytes join the backlog, and a queue with backlog is on exactl
 Queue state at the post               Result
 ==================================== ================================================================================
 idle, class not paused                joins the tail of its class's active list with deficit equal to its quantum
-idle, class paused (XOFF)             joins the tail of its class's park list, with deficit equal to its quantum
+idle, class paused (XOFF)             joins the tail of its class's park list with deficit equal to its quantum.
+                                      After the resume it is served after the last queue parked and ahead of the
+                                      queues parked before the queue at which the list is entered (section Pause)
 active, head or not                   bytes added; its place in the list and its deficit are unchanged
 parked                                bytes added; it stays parked
 ==================================== ================================================================================
+
+A post can meet the take-back of its queue's last word. A queue whose last word was formed but not yet presented
+when its class paused is idle until that word comes back, and the order of the post and the word's return is free.
+If the word comes back first, the post finds the queue parked at its place with its deficit. Otherwise the queue
+joins the tail of the park list with deficit equal to its quantum, and the returned word, which ended the queue's
+visit, then takes that quantum out again, so the deficit that the visit left is lost.
 
 A grant word that is already formed keeps its segment size when later posts arrive.
 
