@@ -130,8 +130,8 @@ posted.
 
 Throughput. With ``grant_ready`` high, a new word is presented in every cycle while words are grantable in two or
 more banks. A word is grantable when its queue has backlog, its class is not paused and its queue is on an active
-list. A single bank gives at least one grant every two cycles, and one grant every cycle while each visit of its
-queues gives four or more segments.
+list. A single bank gives at least one grant in every two cycles on average, and two cycles without a grant can
+follow each other. It gives one grant every cycle while each visit of its queues gives four or more segments.
 
 These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
 before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
@@ -167,10 +167,11 @@ rounds (one by which a bank lags while its first word of a round is being formed
 each queue's deficit can carry up to 4,095 bytes beyond its quantum.
 
 Among classes, ETS shares the bytes granted in proportion to the weights ``ETS_WEIGHT``. Over any interval of 8,192
-or more grants in which two classes ``a`` and ``b`` both have grantable words throughout, the share of bytes
-granted to each, out of the bytes granted to the two together, is within 5 percentage points of
-``W_a / (W_a + W_b)``. Within that rule the order of grants among classes is free. A class whose words are not
-grantable earns no credit while it waits.
+or more grants in which two classes ``a`` and ``b`` both have grantable words throughout, and each can supply its
+share, the share of bytes granted to each, out of the bytes granted to the two together, is within 5 percentage
+points of ``W_a / (W_a + W_b)``. A class whose grantable words all come from one queue with one segment a visit
+supplies at most one word in two cycles, and the other class then takes the rest. Within that rule the order of
+grants among classes is free. A class whose words are not grantable earns no credit while it waits.
 
 Pause
 -----

@@ -333,7 +333,7 @@ the ops that park and walk a class.
 Order Request                                      Reason
 ===== ============================================ ==========================================================
 1     an END that loads a head, when the last op   one visit end every other cycle at least, so a bank gives
-      was not an END that loaded one               a word every two cycles whatever else runs
+      was not an END that loaded one               a word in every two cycles on average whatever else runs
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
@@ -778,7 +778,8 @@ and a word waits three cycles between forming and the pop at the earliest (credi
 ``t + 1``, pick at ``t + 2``, pop at ``t + 3``), four entries keep one pick a cycle going.
 
 Posts, refunds, walks and register requests take port cycles from visit ends. Row 1 of the priorities keeps one
-visit end in every two cycles, which holds the specification's floor of one word every two cycles while they run.
+visit end in every two cycles, which holds the specification's floor of one word in every two cycles on average
+while they run.
 
 Posts that join idle queues set a limit of their own. A join to a list whose one queue is held in its engine with
 no backlog left is one QS write, and the END that removes that queue and loads the joining one writes none. Such a
