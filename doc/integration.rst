@@ -182,10 +182,12 @@ Reset           Cleared                                                 Kept, an
 ``core_rst_n``  lists, queue membership, backlogs and deficits (during  ``QUEUE_CONFIG``, ``ETS_WEIGHT``,
                 the initialization), pause timers, scheduler, grant     ``PAUSE_ENABLE`` and the sticky status bits.
                 path, intake                                            ``grant_valid`` is low and pause frames are lost.
-                                                                        Every class enabled for pause restarts paused at
-                                                                        65,535 quanta until a frame reloads or clears it.
-                                                                        A register request in flight is answered after
-                                                                        the initialization.
+                                                                        Every class enabled for pause at the end of the
+                                                                        reset restarts paused at 65,535 quanta until a
+                                                                        frame reloads or clears it. A ``QUEUE_CONFIG``
+                                                                        access waits until the initialization has
+                                                                        finished, and other register accesses are served
+                                                                        at once.
 ``ring_rst_n``  ring node. ``ETS_WEIGHT``, ``PAUSE_ENABLE`` and the     Scheduling goes on with the default weights and
                 sticky status bits return to their reset values.        the current pause timers. Flits are dropped and
                                                                         ``ring_out_valid`` is low. A request in flight

@@ -242,11 +242,13 @@ is for this node, and the node takes it off the ring. A request with a hop count
 count less one, and a response is passed on unchanged. A passed flit leaves one cycle after it arrives, or up to
 three cycles after while the node sends a response. The node sends each response with hop count zero, the request's
 tag, and the error bit set for an unknown address. Write responses carry zero data. A response leaves within 40
-``ring_clk`` cycles of the request's last flit, except while ``STATUS.init_busy`` is 1, which adds the rest of the
-initialization. With ``ring_clk`` at 100 MHz the response's last flit leaves 8 cycles after the request's last flit
-at the earliest, counted as the one cycle of a passed flit is counted. The access takes 13 ``core_clk`` cycles from
-the rise of its request, two to synchronize it and eleven of work. At 800 MHz that is 16.25 to 17.5 ns, which ends
-in the same ``ring_clk`` cycle at every phase of the two clocks, and a slower ``core_clk`` only adds to it.
+``ring_clk`` cycles of the request's last flit. A ``QUEUE_CONFIG`` access that meets a core reset or the
+initialization after it (``STATUS.init_busy`` reads 1 during both) waits for their end, and its response is later by
+that wait (section Resets). With ``ring_clk`` at 100 MHz the response's last flit leaves 8 cycles after the
+request's last flit at the earliest, counted as the one cycle of a passed flit is counted. The access takes 13
+``core_clk`` cycles from the rise of its request, two to synchronize it and eleven of work. At 800 MHz that is 16.25
+to 17.5 ns, which ends in the same ``ring_clk`` cycle at every phase of the two clocks, and a slower ``core_clk``
+only adds to it.
 
 Register accesses give the same responses at any ratio of the two clock frequencies, with ``core_clk`` at up to
 800 MHz and ``ring_clk`` at up to 100 MHz. Software may therefore configure the unit while ``core_clk`` still runs
@@ -292,8 +294,13 @@ the intake. It keeps ``ETS_WEIGHT``, ``PAUSE_ENABLE`` and the sticky status bits
 the backlog and deficit of every queue while ``enq_ready`` is low and ``STATUS.init_busy`` is 1, and keeps
 ``QUEUE_CONFIG``. Because the peer's pause state was lost, every class whose ``PAUSE_ENABLE`` bit is set then starts
 paused with its timer at 65,535, until a pause frame reloads or clears it. ``grant_valid`` is low during the reset.
-Pause frames sampled during the reset are lost. A register request in flight is completed after the
-initialization and gets its response.
+Pause frames and ticks sampled during the reset are lost, and those sampled from the first edge after it are applied,
+during the initialization too.
+
+Register accesses go on during a core reset and the initialization. A ``QUEUE_CONFIG`` access that is in flight at
+the reset, or arrives during it or the initialization, waits until the initialization has finished, and then
+completes and gets its response. The other registers are served at once. A ``STATUS`` read returns init busy set,
+and a ``PAUSE_ENABLE`` write that takes effect during the reset decides which classes restart paused.
 
 ``ring_rst_n`` alone clears the ring node and returns ``ETS_WEIGHT``, ``PAUSE_ENABLE`` and the sticky status bits to
 their reset values. Flits arriving during it are dropped and ``ring_out_valid`` is low. A request in flight gets no
