@@ -329,7 +329,7 @@ timing models                ``prq_SS.lib``, ``prq_TT.lib``,         functional 
 The timing models were written from the final parasitics with the functional constraints, without the input
 drivers. They leave out exceptions given with ``-to`` or ``-through``, so ``scan_out`` is timed as an ordinary
 output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst ``core_clk`` slacks inside the
-block as the sessions that wrote the run 28 models report them:
+block as the timing-model runs of run 28 report them:
 
 ====== ============== ==============
 Corner Setup          Hold
