@@ -6,13 +6,16 @@ class prq_dwrr_check;
   int class_of_slot [NUM_QUEUES];
   int used [NUM_CLASSES];
   int queue_of [NUM_CLASSES][SLOTS];
-  real served [NUM_CLASSES][SLOTS];
-  real quantum [NUM_CLASSES][SLOTS];
+  longint served [NUM_CLASSES][SLOTS];
+  longint quantum [NUM_CLASSES][SLOTS];
   bit backlogged [NUM_CLASSES][SLOTS];
   bit pair_valid [NUM_CLASSES][SLOTS][SLOTS];
-  real pair_max [NUM_CLASSES][SLOTS][SLOTS];
-  real pair_min [NUM_CLASSES][SLOTS][SLOTS];
+
+  // spreads in bytes * quanta, bytes_s * Q_r - bytes_r * Q_s, exact while both quanta hold
+  longint pair_max [NUM_CLASSES][SLOTS][SLOTS];
+  longint pair_min [NUM_CLASSES][SLOTS][SLOTS];
   real worst [NUM_CLASSES];
+  real worst_bound [NUM_CLASSES];
   longint checked_grants;
 
   function new();
@@ -21,15 +24,16 @@ class prq_dwrr_check;
     foreach (used[c]) begin
       used[c] = 0;
       worst[c] = 0.0;
+      worst_bound[c] = 0.0;
     end
     foreach (pair_valid[c, s, r]) begin
       pair_valid[c][s][r] = 0;
-      pair_max[c][s][r] = 0.0;
-      pair_min[c][s][r] = 0.0;
+      pair_max[c][s][r] = 0;
+      pair_min[c][s][r] = 0;
     end
     foreach (served[c, s]) begin
-      served[c][s] = 0.0;
-      quantum[c][s] = 1.0;
+      served[c][s] = 0;
+      quantum[c][s] = 1;
       backlogged[c][s] = 0;
       queue_of[c][s] = -1;
     end
@@ -41,7 +45,7 @@ class prq_dwrr_check;
     int slot = slot_of[queue];
     if (slot >= 0 && class_of_slot[queue] == class_number) begin
       set_backlogged(queue, 0);
-      quantum[class_number][slot] = real'(quantum_bytes);
+      quantum[class_number][slot] = quantum_bytes;
       return;
     end
     if (slot >= 0)
@@ -56,8 +60,8 @@ class prq_dwrr_check;
     slot_of[queue] = slot;
     class_of_slot[queue] = class_number;
     queue_of[class_number][slot] = queue;
-    served[class_number][slot] = 0.0;
-    quantum[class_number][slot] = real'(quantum_bytes);
+    served[class_number][slot] = 0;
+    quantum[class_number][slot] = quantum_bytes;
     backlogged[class_number][slot] = 0;
   endfunction
 
@@ -85,7 +89,7 @@ class prq_dwrr_check;
       pair_valid[c][s][r] = on && backlogged[c][r];
       pair_valid[c][r][s] = pair_valid[c][s][r];
       if (pair_valid[c][s][r]) begin
-        real spread = served[c][s] - served[c][r];
+        longint spread = scaled_spread(c, s, r);
         pair_max[c][s][r] = spread;
         pair_min[c][s][r] = spread;
         pair_max[c][r][s] = -spread;
@@ -101,14 +105,16 @@ class prq_dwrr_check;
       return;
     c = class_of_slot[queue];
     s = slot_of[queue];
-    served[c][s] += real'(bytes) / quantum[c][s];
+    served[c][s] += bytes;
     checked_grants++;
     for (int r = 0; r < used[c]; r++) begin
-      real spread;
-      real width;
+      longint spread;
+      longint width;
+      longint bound;
+      real quanta;
       if (r == s || !pair_valid[c][s][r])
         continue;
-      spread = served[c][s] - served[c][r];
+      spread = scaled_spread(c, s, r);
       if (spread > pair_max[c][s][r])
         pair_max[c][s][r] = spread;
       if (spread < pair_min[c][s][r])
@@ -116,12 +122,21 @@ class prq_dwrr_check;
       pair_max[c][r][s] = -pair_min[c][s][r];
       pair_min[c][r][s] = -pair_max[c][s][r];
       width = pair_max[c][s][r] - pair_min[c][s][r];
-      if (width > worst[c])
-        worst[c] = width;
-      if (width > DWRR_BOUND + 1.0e-6)
-        prq_report::error("dwrr_bound", $sformatf("class %0d queues %0d and %0d differ by %0.3f quanta over an interval in which both stayed backlogged",
-                                                  c, queue, queue_of[c][r], width));
+      bound = dwrr_bound_scaled(quantum[c][s], quantum[c][r]);
+      quanta = real'(width) / (real'(quantum[c][s]) * real'(quantum[c][r]));
+      if (quanta > worst[c] || worst_bound[c] == 0.0) begin
+        worst[c] = quanta;
+        worst_bound[c] = dwrr_bound(quantum[c][s], quantum[c][r]);
+      end
+      if (width >= bound)
+        prq_report::error("dwrr_bound", $sformatf("class %0d queues %0d and %0d differ by %0.3f quanta over an interval in which both stayed backlogged, bound %0.4f",
+                                                  c, queue, queue_of[c][r], quanta,
+                                                  dwrr_bound(quantum[c][s], quantum[c][r])));
     end
+  endfunction
+
+  function longint scaled_spread(int c, int s, int r);
+    return served[c][s] * quantum[c][r] - served[c][r] * quantum[c][s];
   endfunction
 
   function void clear_all();
@@ -137,6 +152,18 @@ class prq_dwrr_check;
       if (worst[c] > value)
         value = worst[c];
     return value;
+  endfunction
+
+  // bound of the pair that gave the worst spread
+  function real worst_spread_bound();
+    real value = 0.0;
+    real bound = 0.0;
+    foreach (worst[c])
+      if (worst_bound[c] != 0.0 && (bound == 0.0 || worst[c] > value)) begin
+        value = worst[c];
+        bound = worst_bound[c];
+      end
+    return bound;
   endfunction
 
 endclass

@@ -26,8 +26,10 @@ package prq_model_pkg;
   // unit, whatever words of it are formed and in flight
   localparam longint DEEP_MARGIN = 20 * SEGMENT_LIMIT;
 
-  // scheduling bounds
-  localparam real DWRR_BOUND = 4.0;
+  // scheduling bounds. Two queues q and r of a class differ by less than
+  // DWRR_ROUNDS + DWRR_CARRY / Q_q + DWRR_CARRY / Q_r quanta (interface specification, section Scheduling)
+  localparam int DWRR_ROUNDS = 8;
+  localparam int DWRR_CARRY = SEGMENT_LIMIT - 1;
   localparam int ETS_WINDOW = 8192;
   localparam real ETS_TOLERANCE = 0.05;
 
@@ -52,6 +54,15 @@ package prq_model_pkg;
   localparam int STICKY_UNKNOWN = 2;
 
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
+
+  // the DWRR bound of a pair scaled by Q_q * Q_r, so that a spread in bytes * quanta compares exactly
+  function automatic longint dwrr_bound_scaled(longint quantum_q, longint quantum_r);
+    return DWRR_ROUNDS * quantum_q * quantum_r + DWRR_CARRY * (quantum_q + quantum_r);
+  endfunction
+
+  function automatic real dwrr_bound(longint quantum_q, longint quantum_r);
+    return real'(dwrr_bound_scaled(quantum_q, quantum_r)) / (real'(quantum_q) * real'(quantum_r));
+  endfunction
 
   function automatic int bank_of(int queue);
     return queue % NUM_BANKS;

@@ -301,6 +301,11 @@ module prq_tb;
              name, core_edges, posts_taken, model.grants, ring_accesses, forwarded_frames);
     $display("run %s: worst DWRR spread %0.3f quanta, worst ETS share error %0.4f over %0d windows, longest response %0d ring cycles",
              name, model.dwrr.worst_spread(), model.ets.worst, model.ets.windows_checked, longest_response);
+    if (model.dwrr.worst_spread_bound() != 0.0)
+      $display("run %s: DWRR bound %0.4f quanta for the pair of the worst spread", name, model.dwrr.worst_spread_bound());
+    if (spread_worst_bound != 0.0)
+      $display("run %s: worst DWRR spread of the watched queues %0.3f quanta, bound %0.4f", name, spread_worst,
+               spread_worst_bound);
     if (shortest_response != 0)
       $display("run %s: shortest response %0d ring cycles", name, shortest_response);
     if (longest_slow_response > 0)
@@ -1170,6 +1175,7 @@ module prq_tb;
     spread_on = 0;
     spread_valid = 0;
     spread_worst = 0.0;
+    spread_worst_bound = 0.0;
     rotation_queues.delete();
     rotation_history.delete();
     rotation_on = 0;

@@ -43,20 +43,25 @@
   // DWRR spread of a few queues, each counted as backlogged while it has bytes posted and not granted. This is the
   // bound across a pause as the Parking rule states it: a queue whose last word was taken back still has that word
   int spread_queues [$];
-  real spread_quantum [$];
+  longint spread_quantum [$];
   bit spread_on = 0;
   bit spread_valid = 0;
-  real spread_max [8][8];
-  real spread_min [8][8];
+  longint spread_max [8][8];
+  longint spread_min [8][8];
   real spread_worst = 0.0;
+  real spread_worst_bound = 0.0;
 
-  function automatic real spread_served(int i);
-    return real'(model.queues[spread_queues[i]].granted) / spread_quantum[i];
+  // bytes_i * Q_j - bytes_j * Q_i, so that the bound compares exactly
+  function automatic longint spread_scaled(int i, int j);
+    return model.queues[spread_queues[i]].granted * spread_quantum[j]
+           - model.queues[spread_queues[j]].granted * spread_quantum[i];
   endfunction
 
   always @(core_step) begin
     bit all_backlogged;
-    real spread;
+    longint spread;
+    longint width;
+    real quanta;
     if (spread_on && core_judging && model != null) begin
       all_backlogged = 1;
       foreach (spread_queues[i])
@@ -68,23 +73,27 @@
         spread_valid = 1;
         foreach (spread_queues[i])
           foreach (spread_queues[j]) begin
-            spread_max[i][j] = spread_served(i) - spread_served(j);
+            spread_max[i][j] = spread_scaled(i, j);
             spread_min[i][j] = spread_max[i][j];
           end
       end else begin
         foreach (spread_queues[i])
           foreach (spread_queues[j]) begin
-            spread = spread_served(i) - spread_served(j);
+            spread = spread_scaled(i, j);
             if (spread > spread_max[i][j])
               spread_max[i][j] = spread;
             if (spread < spread_min[i][j])
               spread_min[i][j] = spread;
-            if (spread_max[i][j] - spread_min[i][j] > spread_worst)
-              spread_worst = spread_max[i][j] - spread_min[i][j];
-            if (i < j && spread_max[i][j] - spread_min[i][j] > DWRR_BOUND + 1.0e-6)
-              fail("dwrr_pause_bound", $sformatf("queues %0d and %0d differ by %0.3f quanta over an interval in which both kept bytes not granted",
-                                                 spread_queues[i], spread_queues[j],
-                                                 spread_max[i][j] - spread_min[i][j]));
+            width = spread_max[i][j] - spread_min[i][j];
+            quanta = real'(width) / (real'(spread_quantum[i]) * real'(spread_quantum[j]));
+            if (quanta > spread_worst || spread_worst_bound == 0.0) begin
+              spread_worst = quanta;
+              spread_worst_bound = dwrr_bound(spread_quantum[i], spread_quantum[j]);
+            end
+            if (i < j && width >= dwrr_bound_scaled(spread_quantum[i], spread_quantum[j]))
+              fail("dwrr_pause_bound", $sformatf("queues %0d and %0d differ by %0.3f quanta over an interval in which both kept bytes not granted, bound %0.4f",
+                                                 spread_queues[i], spread_queues[j], quanta,
+                                                 dwrr_bound(spread_quantum[i], spread_quantum[j])));
           end
       end
     end
@@ -94,7 +103,7 @@
     spread_queues = queues;
     spread_quantum.delete();
     foreach (queues[i])
-      spread_quantum.push_back(real'(model.registers.quantum_bytes(queues[i])));
+      spread_quantum.push_back(model.registers.quantum_bytes(queues[i]));
     spread_valid = 0;
     spread_on = 1;
   endtask
@@ -2028,6 +2037,7 @@
     int short_queues [$];
     int long_visit_queues [$];
     int needed;
+    longint quantum;
     string where = $sformatf("one bank, long visits (bank %0d)", LONG_BANK);
     watchdog_cycles = 40000;
     void'($value$plusargs("long_units=%d", units));
@@ -2046,13 +2056,13 @@
     long_weight[0] = model.registers.weight(long_short_class);
     long_weight[1] = check_weight < 0 ? model.registers.weight(long_long_class) : check_weight == 0 ? 1 : check_weight;
 
-    // a long-visit queue waiting W grants leaves its class at most 8,192 - W grants of a window, plus the 4 quanta
-    // that its list-mate can gain meanwhile under the DWRR bound
+    // a long-visit queue waiting W grants leaves its class at most 8,192 - W grants of a window, plus the segments
+    // that its list-mate can gain meanwhile, whose bytes stay below the DWRR bound times its quantum
     needed = int'($ceil((long_expected() - ETS_TOLERANCE) * ETS_WINDOW));
     if (needed < 0)
       needed = 0;
-    long_wait_limit = ETS_WINDOW - needed + int'(DWRR_BOUND) * model.registers.quantum_bytes(long_visit_queues[0])
-                      / SEGMENT_LIMIT;
+    quantum = model.registers.quantum_bytes(long_visit_queues[0]);
+    long_wait_limit = ETS_WINDOW - needed + int'((dwrr_bound_scaled(quantum, quantum) / quantum - 1) / SEGMENT_LIMIT);
 
     traffic_clear();
     foreach (short_queues[i])
