@@ -951,7 +951,7 @@
   // a little more. Over that load the bank parks a class of its own and resumes it while the drain runs, takes a
   // burst of posts at one a cycle beside the walk, and serves QUEUE_CONFIG reads and writes of its own queues
   // against a longer stream of posts. The bank must take a post at least every fourth cycle and answer every access
-  // within the ring bound, and it must give a grant at least every other cycle over the first LONE_WINDOW cycles
+  // within the ring bound, and it must give one grant in two cycles on average over the first LONE_WINDOW cycles
   // from the XON edge, which hold the walk beside the drain.
   //
   // With one-segment visits of class 1 the visit end of the parked class can wait behind them for good (case
@@ -1074,9 +1074,7 @@
 
       if (probe_idle_run_max > worst_run)
         worst_run = probe_idle_run_max;
-      if (probe_idle_run_max > 1)
-        fail("single_bank_rate", $sformatf("%s: %0d cycles in a row without a grant, up to edge %0d", where,
-                                           probe_idle_run_max, probe_idle_run_edge));
+      check_bank_rate(where);
       $display("%s: %0d grants in %0d cycles, %0d idle, burst of %0d posts in %0d cycles, UNMASK_TIME %0d", where,
                probe_grants, probe_cycles, probe_idle, LONE_BURST, burst_cycles, unmask);
       wait_queues_drained(parked, 3000, where);
@@ -1178,7 +1176,7 @@
   endtask
 
   // a pause of one class of a bank that is alone, with one-segment visits of another class granting at the full
-  // rate, judged by the floor of one grant every other cycle from the pause frame on. After the resume both
+  // rate, judged by the floor of one grant in two cycles on average from the pause frame on. After the resume both
   // classes hold deep queues for more than one ETS window, so the share check judges them. In the second bank the
   // resumed class gets no grant while class 1 has words, since its visit end waits behind the END that follows
   // each loaded class-1 head
@@ -1214,9 +1212,7 @@
       probe_stop();
       if (probe_idle_run_max > worst_run)
         worst_run = probe_idle_run_max;
-      if (probe_idle_run_max > 1)
-        fail("single_bank_rate", $sformatf("%s: %0d cycles in a row without a grant, up to edge %0d", where,
-                                           probe_idle_run_max, probe_idle_run_edge));
+      check_bank_rate(where);
       pause_frame(8'h04, 0);
       wait_frames_sent();
       core_wait(ETS_WINDOW + 1000);

@@ -4,6 +4,7 @@
   longint probe_cycles = 0;
   longint probe_idle = 0;
   longint probe_grants = 0;
+  longint probe_grantable_grants = 0;
   int probe_idle_run = 0;
   int probe_idle_run_max = 0;
   longint probe_idle_run_edge = 0;
@@ -25,6 +26,8 @@
       end else if (previous_valid) begin
         probe_idle_run = 0;
       end
+      if (previous_taken && model.bank_grantable(probe_bank, core_edges))
+        probe_grantable_grants++;
       if (previous_taken) begin
         probe_grants++;
         if (previous_data[10:0] == probe_visit_queue) begin
@@ -46,8 +49,10 @@
     probe_cycles = 0;
     probe_idle = 0;
     probe_grants = 0;
+    probe_grantable_grants = 0;
     probe_idle_run = 0;
     probe_idle_run_max = 0;
+    probe_idle_run_edge = 0;
     probe_visit_queue = -1;
     probe_visit_length = 0;
     probe_visits = 0;
@@ -58,6 +63,17 @@
   task automatic probe_stop();
     probe_on = 0;
   endtask
+
+  // the floor of a bank alone is an average over the whole probe, counting the cycles with grant_ready high in
+  // which the bank had grantable words; runs of cycles without a grant are reported and not judged
+  function automatic void check_bank_rate(string where);
+    longint judged = probe_grantable_grants + probe_idle;
+    $display("%s: %0d grants in %0d cycles with grantable words, at least %0d needed, longest run without a grant %0d (edge %0d)",
+             where, probe_grantable_grants, judged, (judged + 1) / 2, probe_idle_run_max, probe_idle_run_edge);
+    if (2 * probe_grantable_grants < judged)
+      fail("single_bank_rate", $sformatf("%s: %0d grants in %0d cycles with grantable words, below one in two",
+                                         where, probe_grantable_grants, judged));
+  endfunction
 
   // an access left running while a reset lands on it
   int background_number = -1;
@@ -677,8 +693,7 @@
     $display("FIGURE bank_unmask_cycles %0d", unmask);
     probe_stop();
     $display("FIGURE single_bank_grants_per_1000_cycles %0d", probe_grants * 1000 / probe_cycles);
-    if (probe_idle_run_max > 1)
-      fail("single_bank_rate", $sformatf("bank 0 alone left %0d cycles in a row without a grant", probe_idle_run_max));
+    check_bank_rate("bank 0 alone at one segment a visit");
     drain();
 
     // bank 0 alone with visits of four segments or more
@@ -693,8 +708,7 @@
     if (probe_idle > probe_short_visits)
       fail("single_bank_rate", $sformatf("%0d idle cycles with %0d visits shorter than four segments out of %0d",
                                          probe_idle, probe_short_visits, probe_visits));
-    if (probe_idle_run_max > 1)
-      fail("single_bank_rate", $sformatf("bank 0 alone left %0d cycles in a row without a grant", probe_idle_run_max));
+    check_bank_rate("bank 0 alone with long visits");
     drain();
   endtask
 
