@@ -15,6 +15,10 @@ class prq_model;
   pending_post_t pending [$];
 
   int hot_count [NUM_BANKS][NUM_CLASSES];
+
+  // hot queues of each class in all banks, and the sum of their numbers, which names the queue when there is one
+  int hot_queues [NUM_CLASSES];
+  int hot_number_sum [NUM_CLASSES];
   int deep_count [NUM_CLASSES];
   longint blocked_until [NUM_CLASSES];
 
@@ -40,6 +44,8 @@ class prq_model;
     foreach (hot_count[b, c])
       hot_count[b][c] = 0;
     foreach (deep_count[c]) begin
+      hot_queues[c] = 0;
+      hot_number_sum[c] = 0;
       deep_count[c] = 0;
       blocked_until[c] = 0;
       class_bytes[c] = 0;
@@ -61,10 +67,15 @@ class prq_model;
     bit hot = settled_outstanding > 0 && !state.inexact;
     bit deep = settled_outstanding >= DEEP_MARGIN && !state.inexact;
     if (hot != state.hot) begin
-      if (hot)
+      if (hot) begin
         hot_count[state.bank][state.joined_class]++;
-      else
+        hot_queues[state.joined_class]++;
+        hot_number_sum[state.joined_class] += queue;
+      end else begin
         hot_count[state.bank][state.joined_class]--;
+        hot_queues[state.joined_class]--;
+        hot_number_sum[state.joined_class] -= queue;
+      end
       state.hot = hot;
     end
     if (deep != state.deep) begin
@@ -241,6 +252,17 @@ class prq_model;
     for (int c = 0; c < NUM_CLASSES; c++)
       if (!class_eligible(c, edge_number) || deep_count[c] == 0)
         ets.not_grantable(c);
+    ets.cycle(one_segment_supply());
+  endfunction
+
+  // classes whose grantable words all come from one queue with one segment a visit, which supply at most one word
+  // in two cycles. A quantum of one segment gives one segment every visit
+  function bit [NUM_CLASSES-1:0] one_segment_supply();
+    bit [NUM_CLASSES-1:0] classes = '0;
+    for (int c = 0; c < NUM_CLASSES; c++)
+      if (hot_queues[c] == 1 && registers.quantum_bytes(hot_number_sum[c]) <= SEGMENT_LIMIT)
+        classes[c] = 1;
+    return classes;
   endfunction
 
   // the state left by a core reset, at its last edge
@@ -252,8 +274,11 @@ class prq_model;
     end
     foreach (hot_count[b, c])
       hot_count[b][c] = 0;
-    foreach (deep_count[c])
+    foreach (deep_count[c]) begin
+      hot_queues[c] = 0;
+      hot_number_sum[c] = 0;
       deep_count[c] = 0;
+    end
     dwrr.clear_all();
     pause.clear(edge_number, registers.pause_enable);
     for (int c = 0; c < NUM_CLASSES; c++)

@@ -306,6 +306,8 @@ module prq_tb;
     if (spread_worst_bound != 0.0)
       $display("run %s: worst DWRR spread of the watched queues %0.3f quanta, bound %0.4f", name, spread_worst,
                spread_worst_bound);
+    if (model.ets.windows_short != 0)
+      $display("run %s: %0d ETS windows not judged, a class short of supply", name, model.ets.windows_short);
     if (shortest_response != 0)
       $display("run %s: shortest response %0d ring cycles", name, shortest_response);
     if (longest_slow_response > 0)

@@ -1599,10 +1599,10 @@
     drain();
   endtask
 
-  // share of the crowd's class beside the busy class in one bank, over every window of SHARE_WINDOW cycles in which
-  // both had grantable words there and grant_ready was high. The ETS share is bound over 8,192 grants or more only,
-  // with the order free inside that, so a window is held to a third of the two classes' bytes, well below the half
-  // that equal weights give. A window with no grant of the crowd's class fails as well
+  // share of the crowd's class beside the busy class in one bank while both have grantable words there and
+  // grant_ready is high. The worst share over SHARE_WINDOW cycles is a figure only, because the order of grants is
+  // free inside 8,192 grants. The ETS rule is judged over every ETS_WINDOW grants of such a stretch in which each
+  // class can supply its share
   localparam int SHARE_WINDOW = 400;
 
   // a round of 125 queues at one segment a visit is 125 grants of their class. At a third of the bank's grants and
@@ -1621,6 +1621,16 @@
   int share_worst_milli = 1000;
   longint share_windows = 0;
   longint share_busy_cycles = 0;
+  bit share_grant_side [ETS_WINDOW];
+  int share_grant_bytes [ETS_WINDOW];
+  longint share_grant_cycle [ETS_WINDOW];
+  longint share_grant_supply [ETS_WINDOW][2];
+  longint share_grant_sum [2];
+  longint share_grants = 0;
+  longint share_supply [2];
+  longint share_rule_windows = 0;
+  longint share_short_windows = 0;
+  real share_worst_error = 0.0;
   int crowd_list [$];
   bit crowd_watched [NUM_QUEUES];
   longint crowd_since [NUM_QUEUES];
@@ -1635,9 +1645,15 @@
     share_worst_milli = 1000;
     share_windows = 0;
     share_busy_cycles = 0;
+    share_grants = 0;
+    share_rule_windows = 0;
+    share_short_windows = 0;
+    share_worst_error = 0.0;
     foreach (share_sum[i]) begin
       share_sum[i] = 0;
       share_total[i] = 0;
+      share_grant_sum[i] = 0;
+      share_supply[i] = 0;
     end
     foreach (share_bytes[i, j])
       share_bytes[i][j] = 0;
@@ -1649,6 +1665,39 @@
     end
     crowd_longest = 0;
     crowd_longest_queue = -1;
+  endfunction
+
+  // one ETS window of the stretch, whose oldest grant is in slot oldest
+  function automatic void share_judge(int oldest);
+    longint together = share_grant_sum[0] + share_grant_sum[1];
+    real expected;
+    real share;
+    real error;
+    longint span = share_busy_cycles - share_grant_cycle[oldest] + 1;
+    longint supply [2];
+    if (together == 0)
+      return;
+    expected = real'(model.registers.weight(share_crowd_class))
+               / real'(model.registers.weight(share_busy_class) + model.registers.weight(share_crowd_class));
+    foreach (supply[i]) begin
+      longint limited = share_supply[i] - share_grant_supply[oldest][i];
+      supply[i] = longint'(SEGMENT_LIMIT) * (span - limited + (limited + 1) / 2);
+    end
+    if (real'(supply[0]) < (1.0 - expected) * real'(together) || real'(supply[1]) < expected * real'(together)) begin
+      share_short_windows++;
+      return;
+    end
+    share = real'(share_grant_sum[1]) / real'(together);
+    error = share > expected ? share - expected : expected - share;
+    share_rule_windows++;
+    if (error > share_worst_error)
+      share_worst_error = error;
+    if (error > ETS_TOLERANCE && share_skip == 0) begin
+      fail("ets_short_share", $sformatf("class %0d got %0.4f of the bytes granted in bank %0d beside class %0d over the last %0d grants, both with words throughout, weights give %0.4f within %0.2f",
+                                        share_crowd_class, share, share_bank, share_busy_class, ETS_WINDOW, expected,
+                                        ETS_TOLERANCE));
+      share_skip = ETS_WINDOW;
+    end
   endfunction
 
   function automatic void share_watch(int crowd [$]);
@@ -1665,6 +1714,7 @@
     int bytes;
     int queue;
     bit busy;
+    bit [NUM_CLASSES-1:0] one_segment;
     longint window_sum;
     longint wait_cycles;
     if (share_on && core_judging && model != null) begin
@@ -1708,13 +1758,34 @@
           share_worst_milli = int'(share_sum[1] * 1000 / window_sum);
         if (window_sum == 0)
           share_worst_milli = 0;
-        if ((share_sum[1] == 0 || 3 * share_sum[1] < window_sum) && share_skip == 0) begin
-          fail("ets_short_share", $sformatf("class %0d got %0d of %0d bytes (%0.1f%%) granted in bank %0d over the last %0d cycles beside class %0d, both with words throughout, a third at least expected",
-                                            share_crowd_class, share_sum[1], window_sum,
-                                            window_sum == 0 ? 0.0 : 100.0 * share_sum[1] / window_sum, share_bank,
-                                            SHARE_WINDOW, share_busy_class));
-          share_skip = SHARE_WINDOW;
-        end
+      end
+
+      // ETS windows of the stretch, in grants
+      if (!busy) begin
+        share_grants = 0;
+        foreach (share_grant_sum[i])
+          share_grant_sum[i] = 0;
+      end else begin
+        one_segment = model.one_segment_supply();
+        if (one_segment[share_busy_class])
+          share_supply[0]++;
+        if (one_segment[share_crowd_class])
+          share_supply[1]++;
+      end
+      if (busy && previous_taken) begin
+        slot = int'(share_grants % ETS_WINDOW);
+        if (share_grants >= ETS_WINDOW)
+          share_grant_sum[share_grant_side[slot]] -= share_grant_bytes[slot];
+        side = previous_data[13:11] == share_crowd_class;
+        bytes = (previous_data[13:11] == share_busy_class || side) ? int'(previous_data[26:14]) : 0;
+        share_grant_side[slot] = side;
+        share_grant_bytes[slot] = bytes;
+        share_grant_cycle[slot] = share_busy_cycles;
+        share_grant_supply[slot] = share_supply;
+        share_grant_sum[side] += bytes;
+        share_grants++;
+        if (share_grants >= ETS_WINDOW)
+          share_judge(int'(share_grants % ETS_WINDOW));
       end
 
       // wait of each crowd queue since it had settled bytes or since its last grant
@@ -1796,6 +1867,8 @@
              share_busy_cycles, share_windows, SHARE_WINDOW, share_busy_class, share_total[0], share_crowd_class,
              share_total[1]);
     $display("one_bank_two_classes: longest wait %0d cycles (queue %0d)", crowd_longest, crowd_longest_queue);
+    $display("one_bank_two_classes: %0d grants in the last stretch, %0d windows of %0d grants judged, %0d with a class short of supply, worst share error %0.4f",
+             share_grants, share_rule_windows, ETS_WINDOW, share_short_windows, share_worst_error);
     $display("FIGURE one_bank_class2_share_milli %0d",
              share_total[0] + share_total[1] == 0 ? 0
                : int'(share_total[1] * 1000 / (share_total[0] + share_total[1])));
