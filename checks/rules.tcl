@@ -92,9 +92,9 @@ proc net_metal {net} {
 # clock trunks
 # the clock networks are walked from the clocks' source ports through buffers, inverters and clock gates. A leaf
 # net drives only register or macro clock pins; every other net of a clock network is a trunk and may have wire
-# on the trunk layers alone. Vias and their patches join a trunk to its cells' pins and are not wire. Below the
-# trunk layers, a segment that spans no more than clock_access_tracks tracks of its layer is the landing of a via
-# stack, and one that lies within that distance of one of the net's cell pins is the way into that pin.
+# on the trunk layers alone. Below them every wire segment and patch of a trunk counts, whatever its length,
+# unless it is a pin's access: a piece that lies wholly inside the box of one of the net's pins, cell or port,
+# grown by clock_access_tracks tracks of the piece's own layer. Vias join layers and are not counted.
 proc passes_clock {master} {
   foreach lib_cell [get_lib_cells -quiet */[$master getName]] {
     foreach property {is_buffer is_inverter is_clock_gate} {
@@ -106,10 +106,18 @@ proc passes_clock {master} {
   return 0
 }
 
+proc pieces {count} {
+  return [expr {$count == 1 ? "1 piece" : "$count pieces"}]
+}
+
 if {[wanted trunks]} {
   lassign [split $clock_trunk_layers -] low high
+  set low_name $low
   set low [[$tech findLayer $low] getRoutingLevel]
   set high [[$tech findLayer $high] getRoutingLevel]
+  set dbu [$block getDbUnitsPerMicron]
+  puts "trunk_layers: every trunk wire and patch below $low_name counts but a pin's access, which lies wholly within\
+        $clock_access_tracks tracks of its layer of the box of one of the net's pins; vias are not counted"
   set queue {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -124,6 +132,10 @@ if {[wanted trunks]} {
   set leaves 0
   set unrouted {}
   set off_layers {}
+  set stray_pieces 0
+  set stray_length 0
+  set access_pieces 0
+  set access_length 0
   while {[llength $queue] > 0} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -152,18 +164,20 @@ if {[wanted trunks]} {
       continue
     }
     set pins [lmap iterm [$net getITerms] {$iterm getBBox}]
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getBBox]
+    }
     set stray {}
     foreach shape [net_metal $net] {
       lassign $shape layer_name x0 y0 x1 y1 kind
       set layer [$tech findLayer $layer_name]
       set level [$layer getRoutingLevel]
-      if {$kind ne "segment" || ($level >= $low && $level <= $high)} {
+      if {$kind eq "via" || ($level >= $low && $level <= $high)} {
         continue
       }
       set reach [expr {$clock_access_tracks * [$layer getPitch]}]
-      if {max($x1 - $x0, $y1 - $y0) <= $reach} {
-        continue
-      }
+      # a segment's box runs half its width past each end, so its length is taken along the centre line
+      set length [expr {max($x1 - $x0, $y1 - $y0) - ($kind eq "segment" ? min($x1 - $x0, $y1 - $y0) : 0)}]
       set access 0
       foreach box $pins {
         if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
@@ -172,16 +186,29 @@ if {[wanted trunks]} {
           break
         }
       }
-      if {!$access} {
+      if {$access} {
+        incr access_pieces
+        incr access_length $length
+      } else {
         dict incr stray $layer_name
+        incr stray_pieces
+        incr stray_length $length
       }
     }
     if {[dict size $stray] > 0} {
       lappend off_layers "[$net getName] ([join [lmap {layer count} $stray {string cat $count " on " $layer}] {, }])"
     }
   }
-  report trunk_layers [expr {[llength $off_layers] + [llength $unrouted]}] \
-    [expr {[llength $off_layers] + [llength $unrouted] ? "of $trunks trunk nets: [join [concat [lrange $off_layers 0 2] [lmap name [lrange $unrouted 0 2] {string cat $name " unrouted"}]] {; }]" : "$trunks trunk nets on $clock_trunk_layers, $leaves leaf nets"}]
+  set access [format "%s of %.3f um exempt as pin access" [pieces $access_pieces] [expr {double($access_length) / $dbu}]]
+  set misses [expr {[llength $off_layers] + [llength $unrouted]}]
+  if {$misses} {
+    set detail [format "of %d trunk nets, %s of %.3f um below %s, %s: %s" $trunks [pieces $stray_pieces] \
+                  [expr {double($stray_length) / $dbu}] $low_name $access \
+                  [join [concat [lrange $off_layers 0 2] [lmap name [lrange $unrouted 0 2] {string cat $name " unrouted"}]] {; }]]
+  } else {
+    set detail "$trunks trunk nets on $clock_trunk_layers, $leaves leaf nets, $access"
+  }
+  report trunk_layers $misses $detail
 }
 
 # padding
