@@ -119,9 +119,12 @@ $(LAYOUT)/7_final.odb $(LAYOUT)/7_final.def $(LAYOUT)/7_final.v $(LAYOUT)/7_fina
 	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(LAYOUT)/7_final.log
 	for view in odb def v spef gds; do test -s $(LAYOUT)/7_final.$$view; done
 
-# the project's checks on the routed design: skew and insertion delay, and the three rule counts
+# the project's checks on the routed design: skew and insertion delay, the three rule counts, and the SLVT share,
+# which the clock tree and repair raise after placement
 route-checks: $(LAYOUT)/7_final.odb
-	status=0; for check in checks/clock_tree.tcl checks/rules.tcl; do $(PNR_RUN) $$check || status=1; done; exit $$status
+	status=0; for check in checks/clock_tree.tcl checks/rules.tcl; do $(PNR_RUN) $$check || status=1; done; \
+	PRQ_CHECK_INPUT=$(PRQ_ROOT)/$< PRQ_CHECK_ITEMS=slvt $(PNR_RUN) checks/placement.tcl || status=1; \
+	exit $$status
 
 # equivalence of the placed netlist against the rtl
 equiv: build/equiv/pass
@@ -138,7 +141,7 @@ build/equiv/pass: $(STAMPS)/equiv.md5
 early: $(LAYOUT)/3_place.def
 	$(SIGNOFF) --early $<
 
-# the check's own test: a placed design with one pin on the wrong edge must fail it
+# the checks' own tests: each must fail on a small broken layout
 checks-test:
 	bash tests/run_checks.sh
 
