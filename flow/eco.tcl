@@ -39,9 +39,9 @@ foreach name [dict keys $names] {
 puts "eco: [llength $nets] nets with routing violations are routed again"
 
 # trunk nets with routed wire below the trunk layers
-# below the trunk layers a trunk may hold the landings of via stacks and the ways into its pins, metal within
-# clock_access_tracks tracks of one of its pins. Longer wire there is stray, and each stray piece is given with
-# the cell whose pin lies nearest to it.
+# below the trunk layers a trunk may hold only the ways into its pins: its vias, and wire or patches that lie
+# wholly within clock_access_tracks tracks of one of its pins, cell or port. Every other piece there is stray,
+# however short, and each stray piece is given with the cells whose pins lie nearest to it.
 set trunk_low [[$tech findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
 proc stray_trunk_wire {} {
   set strays {}
@@ -53,7 +53,7 @@ proc stray_trunk_wire {} {
     set shape [odb::new_dbShape]
     odb::dbWireShapeItr_begin $decoder [$net getWire]
     while {[odb::dbWireShapeItr_next $decoder $shape]} {
-      if {[$shape isVia] || [odb::dbWireShapeItr_isPatch $decoder]} {
+      if {[$shape isVia]} {
         continue
       }
       set layer [$shape getTechLayer]
@@ -65,10 +65,14 @@ proc stray_trunk_wire {} {
       set y0 [$shape yMin]
       set x1 [$shape xMax]
       set y1 [$shape yMax]
-      if {max($x1 - $x0, $y1 - $y0) <= $reach} {
-        continue
-      }
       set stray 1
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        if {$x0 >= [$box xMin] - $reach && $x1 <= [$box xMax] + $reach &&
+            $y0 >= [$box yMin] - $reach && $y1 <= [$box yMax] + $reach} {
+          set stray 0
+        }
+      }
       set cells {}
       foreach iterm [$net getITerms] {
         set box [$iterm getBBox]
@@ -304,17 +308,22 @@ proc outside_reach {net layer x0 y0 x1 y1} {
     set high [expr {[$box xMax] + $reach}]
     set from $x0
     set to $x1
+    set beside [expr {$y0 < [$box yMin] - $reach || $y1 > [$box yMax] + $reach}]
   } else {
     set low [expr {[$box yMin] - $reach}]
     set high [expr {[$box yMax] + $reach}]
     set from $y0
     set to $y1
+    set beside [expr {$x0 < [$box xMin] - $reach || $x1 > [$box xMax] + $reach}]
   }
+  # a piece off to the side of its nearest pin is out of reach along its whole length
   set spans {}
-  if {$from < $low} {
+  if {$beside} {
+    lappend spans [list $from $to]
+  } elseif {$from < $low} {
     lappend spans [list $from [expr {min($to, $low)}]]
   }
-  if {$to > $high} {
+  if {!$beside && $to > $high} {
     lappend spans [list [expr {max($from, $high)}] $to]
   }
   set side [expr {$::clock_block_tracks * [$layer getPitch]}]

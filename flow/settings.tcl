@@ -79,7 +79,7 @@ set macro_read_lead 10
 set macro_read_clock_pin rclk
 set clock_trunk_rule clock_trunk
 set clock_trunk_spaced_layers {M5 M7}
-# a trunk's metal below the trunk layers is a via stack's landing when it spans no more than this many tracks
+# below the trunk layers a trunk may hold wire only within this many tracks of its layer of one of its pins
 set clock_access_tracks 4
 # a clock cell's pin is clear of the M5 straps when a free M5 track within one track of it lies this many tracks
 # from every strap edge; the router's drops beside a strap stood about 3 to 4 tracks from its edge in run 10
