@@ -11,7 +11,7 @@ set views {
   prq_FF.lib    FF    func   "timing model at the fast corner, for hold at the top"
   prq_func.sdc  all   func   "functional constraints of the block, resolved on the final clock tree"
   prq_shift.sdc all   shift  "scan shift constraints of the block, resolved on the final clock tree"
-  rule_counts.txt all all    "clock trunk, padding and reserved track counts read from the final database"
+  rule_counts.txt all all    "clock trunk, padding and reserved track counts read from the final database, with the trunk's pin access pieces"
   timing_model_SS.rpt SS func "each model arc against the routed block's own timing"
   timing_model_TT.rpt TT func "each model arc against the routed block's own timing"
   timing_model_FF.rpt FF func "each model arc against the routed block's own timing"
@@ -26,6 +26,27 @@ foreach {name corner mode use} $views {
   set size [file size $path]
   set shown [expr {$size >= 1000000 ? [format "%.1f MB" [expr {$size / 1e6}]] : [format "%.1f kB" [expr {$size / 1e3}]]}]
   lappend rows [list $name $shown $corner $mode $use]
+}
+
+# rule counts, with the trunk pieces that the trunk count exempts as pin access
+set counts_file [open [file join $handoff_dir rule_counts.txt]]
+set counts {}
+foreach entry [split [string trim [read $counts_file]] "\n"] {
+  if {![regexp {^(PASS|FAIL) +(\S+) +([0-9]+) +(.*)$} $entry -> verdict item count detail]} {
+    error "views: rule_counts.txt holds an unreadable line: $entry"
+  }
+  set exempt ""
+  if {[regexp {([0-9]+) pieces? of ([0-9.]+) um exempt as pin access} $detail -> pieces length]} {
+    set exempt "$pieces pieces, $length um"
+  } elseif {$item eq "trunk_layers"} {
+    error "views: the trunk count gives no pin access pieces"
+  }
+  lappend counts [list $item $count $verdict $exempt]
+}
+close $counts_file
+set count_widths {4 5 7 20}
+foreach row $counts {
+  set count_widths [lmap width $count_widths cell $row {expr {max($width, [string length $cell])}}]
 }
 
 set widths {4 4 6 4 3}
@@ -50,6 +71,19 @@ instances of the block, and every view serves both.
 [rule $widths]
 [join [lmap row $rows {line $widths $row}] "\n"]
 [rule $widths]
+
+Rule counts
+-----------
+
+The three rule counts are read from the final database (``rule_counts.txt``). Below M5 the trunk count takes every
+wire and patch of a clock trunk except a pin's access, which lies wholly within four tracks of its layer of a pin's
+box. The access pieces are given beside the count.
+
+[rule $count_widths]
+[line $count_widths {Rule Count Verdict {Exempt as pin access}}]
+[rule $count_widths]
+[join [lmap row $counts {line $count_widths $row}] "\n"]
+[rule $count_widths]
 
 Parasitics
 ----------
