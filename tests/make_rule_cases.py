@@ -61,7 +61,7 @@ def rule_case():
             + section("NETS", nets) + "END DESIGN\n")
 
 
-# the clock buffer's A pin runs from (1098 1143) to (1153 1287); its access is a short M2 piece and a via stack
+# the clock buffer's A pin spans (1098 1143) to (1153 1287), and its access is a short M2 piece with a via stack
 # up to the M5 trunk at x 1200
 TRUNK_ACCESS = ("      + ROUTED M2 ( 1107 1215 ) ( 1200 * )\n"
                 "      NEW M2 ( 1107 1215 ) VIA12\n"
