@@ -338,9 +338,10 @@ FF     +353.5 ps      +17.3 ps
 ====== ============== ==============
 
 The target also writes the three rule counts read from the final database (``rule_counts.txt``), a list of the
-views with corner, mode and use (``VIEWS.rst``), and a comparison of every arc of each timing model with the routed
-block's own timing at the same corner (``timing_model_SS.rpt``, ``_TT``, ``_FF``). The kit's extraction rules hold
-one RC corner, so one SPEF serves the SS, TT and FF timing, and the three models were computed on it.
+views with corner, mode and use (``VIEWS.rst``), which also gives the rule counts with the trunk's pin access
+pieces, and a comparison of every arc of each timing model with the routed block's own timing at the same corner
+(``timing_model_SS.rpt``, ``_TT``, ``_FF``). The kit's extraction rules hold one RC corner, so one SPEF serves the
+SS, TT and FF timing, and the three models were computed on it.
 
 The comparison reads the final database, its parasitics and the functional constraints without the input drivers,
 with clock uncertainty and port delays set to zero, and fails beyond 5 ps on any arc. That is below the 8 ps hold
@@ -361,6 +362,14 @@ FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[12]
 On the same database the abstract check passed its seven items and the three rule counts were zero (1,769 trunk
 nets on M5 to M7). ``make handoff`` took 12 minutes on run 28 with four threads. On run 26 (``make handoff`` on
 1777804) every arc was within 1.0 ps as well, and the abstract check and rule counts passed.
+
+The rule counts of runs 26 and 28 passed every trunk piece below M5 of four tracks or less, wherever it lay. The
+trunk count now takes every wire segment and patch of a trunk net below M5, however short, except a pin's access.
+A pin's access lies wholly inside the box of one of the net's pins (cell or port), grown by four tracks of the
+piece's own layer, and vias are not counted. The count gives the number and length of the access pieces beside it.
+On b7af59f (``make handoff``) the three counts were zero, 0 of 1,682 trunk nets with 29,553 access pieces of
+623.598 um exempt, every model arc was within 0.9 ps, and the abstract check passed. The same count finds 9 trunk
+nets with 11 short pieces (1.002 um in all) on the layout of run 29's flow, rebuilt on 7626050.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
 ``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes

@@ -46,12 +46,14 @@
      - 28
    * - SLVT share
      - 28% or less
-     - 22.3% on the final database
-     - 28
-   * - clock trunk wire on M2 to M4
+     - 16.4% of 186,906 cells on the final database (``make route-checks``), 14.9% placed
+     - 29 and b7af59f
+   * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 1,769 trunk nets
-     - 28
+     - 0 of 1,682 trunk nets, with 29,553 pin access pieces of 623.598 um exempt. The layout of run 29's flow,
+       rebuilt on 7626050, has 9 nets (11 pieces, 1.0 um) by this count, which the former count passed as
+       pieces of four tracks or less
+     - b7af59f, 29
    * - padding, reserved-track faults
      - 0
      - 0 and 0
