@@ -320,3 +320,13 @@ one whose files made the run.
      - 0 (router)
      - 32,058
      - 29_kept_queue_fix_layout.rst
+   * - 30
+     - b7af59f
+     - final views with the full trunk count (RTL of run 29)
+     - +22.4 (final)
+     - 0
+     - +18.1 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,058
+     - 30_trunk_access_count.rst

@@ -1,5 +1,5 @@
-Trunk count with the pin access defined
-=======================================
+Run 30: trunk count with the pin access defined
+===============================================
 
 The trunk-layer count passed every trunk piece below M5 whose box spanned four tracks of its layer or less,
 wherever it lay. A trunk on M4 drawn as 25 collinear pieces of 160 nm counted 0, against 1 for the same 4 um as
