@@ -2619,3 +2619,154 @@
     traffic_clear();
     drain();
   endtask
+
+  // deficits of one bank's queues of one class, followed from the grants. A visit ends at the grant of another
+  // queue, and the deficit it leaves must not cover the queue's next segment. A pause leaves every deficit as the
+  // last granted word left it, so the rule runs on across pauses. A queue counts as listed from its first grant
+  // until its backlog runs out, and one queue may turn over into its next visit only while no other is listed.
+  // A queue that fails is no longer judged until its backlog runs out, since its deficit is then unknown
+  int deficit_queues [$];
+  bit deficit_on = 0;
+  int deficit_last = -1;
+  bit deficit_listed [NUM_QUEUES];
+  longint deficit_value [NUM_QUEUES];
+  longint deficit_start [NUM_QUEUES];
+  bit deficit_lost [NUM_QUEUES];
+  int deficit_checked = 0;
+  int deficit_misses = 0;
+
+  function automatic void deficit_clear();
+    deficit_on = 0;
+    deficit_last = -1;
+    deficit_checked = 0;
+    deficit_misses = 0;
+    deficit_queues.delete();
+    foreach (deficit_listed[q]) begin
+      deficit_listed[q] = 0;
+      deficit_lost[q] = 0;
+      deficit_value[q] = 0;
+      deficit_start[q] = 0;
+    end
+  endfunction
+
+  function automatic void deficit_watch(int queues [$]);
+    deficit_clear();
+    deficit_queues = queues;
+    deficit_on = 1;
+  endfunction
+
+  function automatic longint deficit_next_segment(int queue);
+    longint backlog = model.queues[queue].outstanding();
+    return backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT;
+  endfunction
+
+  function automatic void deficit_miss(int queue, string text);
+    fail("visit_deficit", text);
+    deficit_lost[queue] = 1;
+    deficit_misses++;
+  endfunction
+
+  function automatic void deficit_granted(int queue, int bytes);
+    int last = deficit_last;
+    int waiting = -1;
+    foreach (deficit_queues[i])
+      if (deficit_queues[i] != queue && deficit_listed[deficit_queues[i]])
+        waiting = deficit_queues[i];
+
+    // visit end of the queue granted before
+    if (last >= 0 && last != queue && deficit_listed[last]) begin
+      if (!deficit_lost[last] && deficit_value[last] >= deficit_next_segment(last))
+        deficit_miss(last, $sformatf("queue %0d left its visit with %0d bytes of deficit (the visit began with %0d), which covers its next segment of %0d bytes, and queue %0d was granted",
+                                     last, deficit_value[last], deficit_start[last], deficit_next_segment(last), queue));
+      deficit_value[last] += model.registers.quantum_bytes(last);
+    end
+
+    // join, visit start or turn-over of a lone queue
+    if (!deficit_listed[queue]) begin
+      deficit_listed[queue] = 1;
+      deficit_value[queue] = model.registers.quantum_bytes(queue);
+      deficit_start[queue] = deficit_value[queue];
+    end else if (last != queue) begin
+      deficit_start[queue] = deficit_value[queue];
+    end else if (deficit_value[queue] < bytes && waiting >= 0) begin
+      if (!deficit_lost[queue])
+        deficit_miss(queue, $sformatf("queue %0d granted a segment of %0d bytes with %0d bytes of deficit left in a visit that began with %0d, while queue %0d waits on the list",
+                                      queue, bytes, deficit_value[queue], deficit_start[queue], waiting));
+      deficit_value[queue] = bytes;
+    end else if (deficit_value[queue] < bytes) begin
+      deficit_value[queue] += model.registers.quantum_bytes(queue);
+      deficit_start[queue] = deficit_value[queue];
+    end
+    if (deficit_value[queue] < bytes) begin
+      if (!deficit_lost[queue])
+        deficit_miss(queue, $sformatf("queue %0d starts a visit with %0d bytes of deficit and is granted %0d", queue,
+                                      deficit_value[queue], bytes));
+      deficit_value[queue] = bytes;
+    end
+    deficit_value[queue] -= bytes;
+    if (model.queues[queue].idle()) begin
+      deficit_listed[queue] = 0;
+      deficit_lost[queue] = 0;
+    end
+    deficit_last = queue;
+    deficit_checked++;
+  endfunction
+
+  always @(core_step) begin
+    if (deficit_on && core_judging && model != null && previous_taken)
+      foreach (deficit_queues[i])
+        if (deficit_queues[i] == previous_data[10:0])
+          deficit_granted(previous_data[10:0], previous_data[26:14]);
+  end
+
+  // one bank and one class. Queue A has a quantum of 175 units (11,200 bytes), so that its visits give two or three
+  // segments, and queue B one segment a visit. grant_ready lets a grant through about every 50 cycles, so words of
+  // several visits of A wait in the output stage when the class is paused. Each trial posts both queues, sends two
+  // to four pauses, each resumed 5 to 60 cycles later, then raises grant_ready and drains them
+  task automatic run_pause_deficit_returns();
+    int wide = queue_at(0, 0);
+    int narrow = queue_at(0, 1);
+    int pairs [10] = '{2, 2, 3, 3, 4, 4, 2, 3, 4, 2};
+    int gaps [10][4] = '{'{5, 30, 0, 0}, '{60, 12, 0, 0}, '{8, 25, 45, 0}, '{40, 5, 20, 0}, '{5, 15, 35, 60},
+                         '{50, 10, 5, 25}, '{20, 20, 0, 0}, '{15, 55, 8, 0}, '{10, 30, 20, 5}, '{45, 6, 0, 0}};
+    int spaces [10][3] = '{'{120, 0, 0}, '{350, 0, 0}, '{60, 200, 0}, '{400, 90, 0}, '{30, 150, 300},
+                           '{250, 40, 120}, '{10, 0, 0}, '{180, 380, 0}, '{75, 220, 15}, '{390, 0, 0}};
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(wide, 175, 1);
+    config_queue(narrow, 64, 1);
+    deficit_watch('{wide, narrow});
+
+    foreach (pairs[trial]) begin
+      string where = $sformatf("pause deficit returns %0d, %0d pauses", trial, pairs[trial]);
+      int errors_before = prq_report::errors;
+      longint at_edge;
+      ready_mode = READY_RANDOM;
+      ready_percent = 2;
+      post(wide, 120000);
+      wait_posts_sent();
+      core_wait(150);
+      post(narrow, 120000);
+      wait_posts_sent();
+      at_edge = core_edges + 100;
+      for (int pair = 0; pair < pairs[trial]; pair++) begin
+        pause_frame(8'h02, 30000, at_edge);
+        at_edge += gaps[trial][pair];
+        pause_frame(8'h02, 0, at_edge);
+        if (pair + 1 < pairs[trial])
+          at_edge += spaces[trial][pair];
+      end
+      wait_frames_sent();
+      ready_mode = READY_HIGH;
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{wide, narrow}, 4000, where);
+      $display("%s: %0d errors", where, prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    deficit_on = 0;
+    $display("FIGURE pause_deficit_returns_checks %0d", deficit_checked);
+    $display("FIGURE pause_deficit_returns_misses %0d", deficit_misses);
+    drain();
+  endtask
+
