@@ -2770,3 +2770,82 @@
     drain();
   endtask
 
+  // one bank and one class at one segment a visit. Queue 0 is posted two segments and queues 1 to 12 one short
+  // segment each, 45 cycles apart, with grant_ready low, so that the bank forms queue 0's two words and one word
+  // each of queues 1 to 10 while queue 0's first word waits on the grant port. The pause takes back the words
+  // formed behind it, queue 0's second word the oldest of them, and after the resume the queues must be granted in
+  // the order they joined. Trial 0 has no pause, and the later ones move the pause and the resume
+  task automatic run_refund_entry_order();
+    int queues [$];
+    int expected [$];
+    bit paused [6] = '{0, 1, 1, 1, 1, 1};
+    int delays [6] = '{145, 145, 120, 170, 145, 145};
+    int gaps [6] = '{51, 51, 51, 51, 10, 150};
+    int presented = 0;
+    int misses = 0;
+    watchdog_cycles = 20000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    for (int index = 0; index < 13; index++) begin
+      queues.push_back(queue_at(0, index));
+      config_queue(queues[index], 64, 1);
+    end
+    expected = '{queues[0]};
+    foreach (queues[i])
+      expected.push_back(queues[i]);
+    join_log_bank = 0;
+    join_log_class = 1;
+
+    foreach (paused[trial]) begin
+      string where = paused[trial] ? $sformatf("refund entry order %0d, pause %0d cycles after the last post, resume %0d later",
+                                               trial, delays[trial], gaps[trial])
+                                   : $sformatf("refund entry order %0d, no pause", trial);
+      string seen = "";
+      longint at_edge;
+      bit wrong = 0;
+      ready_mode = READY_LOW;
+      join_log.delete();
+      join_log_on = 1;
+      post(queues[0], 2 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      for (int i = 1; i < 13; i++) begin
+        core_wait(45);
+        post(queues[i], 311 * i);
+        wait_posts_sent();
+      end
+      at_edge = core_edges + delays[trial];
+      if (paused[trial]) begin
+        pause_frame(8'h02, 65535, at_edge);
+        pause_frame(8'h02, 0, at_edge + gaps[trial]);
+        wait_until_edge(at_edge);
+        if (grant_valid === 1'b1 && grant_data[10:0] == queues[0] && grant_data[47:27] == SEGMENT_LIMIT)
+          presented++;
+        wait_frames_sent();
+        at_edge += gaps[trial];
+      end
+      wait_until_edge(at_edge + 420);
+      ready_mode = READY_HIGH;
+      wait_queues_drained(queues, 2000, where);
+      core_wait(4);
+      join_log_on = 0;
+
+      foreach (join_log[i])
+        seen = {seen, $sformatf(" %0d", join_log[i] / NUM_BANKS)};
+      if (join_log.size() != expected.size())
+        wrong = 1;
+      else
+        foreach (expected[i])
+          if (join_log[i] != expected[i])
+            wrong = 1;
+      if (wrong) begin
+        misses++;
+        fail("entry_order", $sformatf("%s: bank 0 granted the indices%0s, and the queues joined as index 0 with two segments, then 1 to 12",
+                                      where, seen));
+      end
+      $display("%s: grants by index%0s", where, seen);
+      core_wait(20);
+    end
+    $display("FIGURE refund_entry_order_presented %0d", presented);
+    $display("FIGURE refund_entry_order_misses %0d", misses);
+    drain();
+  endtask
+
