@@ -2849,3 +2849,57 @@
     drain();
   endtask
 
+  // late_bank_resume with eight class-4 queues in bank 1 in place of two, and the reference queue posted ahead of
+  // bank 1's queues, so that bank 0 runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
+  // then eight grants long against one in bank 0, and its class-4 words are formed no faster than they are granted
+  task automatic run_late_bank_eight();
+    int reference = queue_at(0, 0);
+    int crowd [$];
+    int offsets [8] = '{2, 4, 6, 8, 10, 12, 14, 16};
+    int unmask;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h14);
+    config_rate_begin();
+    config_queue(reference, 64, 4);
+    for (int index = 0; index < 8; index++) begin
+      config_queue(queue_at(1, index), 64, 4);
+      crowd.push_back(queue_at(1, index));
+    end
+    for (int index = 8; index < 48; index++)
+      config_queue(queue_at(1, index), 64, 2);
+    for (int bank = 2; bank < 4; bank++)
+      config_queue(queue_at(bank, 0), 64, 0);
+    config_rate_end();
+    for (int bank = 2; bank < 4; bank++)
+      traffic_add(queue_at(bank, 0), 48 * 1024, 16 * 1024, 32 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    post(reference, 4000000);
+    foreach (crowd[i])
+      post(crowd[i], 4000000);
+    for (int index = 8; index < 48; index++)
+      post(queue_at(1, index), 1000000);
+    wait_posts_sent();
+    core_wait(100);
+    round_watch(reference, crowd);
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("late bank eight %0d, class 2 resumed %0d edges after class 4", trial, offsets[trial]);
+      longint xon;
+      pause_frame(8'h14, 65535);
+      wait_frames_sent();
+      core_wait(60);
+      xon = core_edges + 4;
+      pause_frame(8'h10, 0, xon);
+      pause_frame(8'h04, 0, xon + offsets[trial]);
+      wait_frames_sent();
+      wait_resume(4, where, unmask);
+      core_wait(200);
+    end
+    round_reference = -1;
+    traffic_on = 0;
+    $display("FIGURE late_bank_eight_round_checks %0d", round_checked);
+    traffic_clear();
+    drain();
+  endtask
