@@ -2698,3 +2698,287 @@
     traffic_clear();
     drain();
   endtask
+
+  // deficits of one bank's queues of one class, followed from the grants. A visit ends at the grant of another
+  // queue, and the deficit it leaves must not cover the queue's next segment. A pause leaves every deficit as the
+  // last granted word left it, so the rule runs on across pauses. A queue counts as listed from its first grant
+  // until its backlog runs out, and one queue may turn over into its next visit only while no other is listed.
+  // A queue that fails is no longer judged until its backlog runs out, since its deficit is then unknown
+  int deficit_queues [$];
+  bit deficit_on = 0;
+  int deficit_last = -1;
+  bit deficit_listed [NUM_QUEUES];
+  longint deficit_value [NUM_QUEUES];
+  longint deficit_start [NUM_QUEUES];
+  bit deficit_lost [NUM_QUEUES];
+  int deficit_checked = 0;
+  int deficit_misses = 0;
+
+  function automatic void deficit_clear();
+    deficit_on = 0;
+    deficit_last = -1;
+    deficit_checked = 0;
+    deficit_misses = 0;
+    deficit_queues.delete();
+    foreach (deficit_listed[q]) begin
+      deficit_listed[q] = 0;
+      deficit_lost[q] = 0;
+      deficit_value[q] = 0;
+      deficit_start[q] = 0;
+    end
+  endfunction
+
+  function automatic void deficit_watch(int queues [$]);
+    deficit_clear();
+    deficit_queues = queues;
+    deficit_on = 1;
+  endfunction
+
+  function automatic longint deficit_next_segment(int queue);
+    longint backlog = model.queues[queue].outstanding();
+    return backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT;
+  endfunction
+
+  function automatic void deficit_miss(int queue, string text);
+    fail("visit_deficit", text);
+    deficit_lost[queue] = 1;
+    deficit_misses++;
+  endfunction
+
+  function automatic void deficit_granted(int queue, int bytes);
+    int last = deficit_last;
+    int waiting = -1;
+    foreach (deficit_queues[i])
+      if (deficit_queues[i] != queue && deficit_listed[deficit_queues[i]])
+        waiting = deficit_queues[i];
+
+    // visit end of the queue granted before
+    if (last >= 0 && last != queue && deficit_listed[last]) begin
+      if (!deficit_lost[last] && deficit_value[last] >= deficit_next_segment(last))
+        deficit_miss(last, $sformatf("queue %0d left its visit with %0d bytes of deficit (the visit began with %0d), which covers its next segment of %0d bytes, and queue %0d was granted",
+                                     last, deficit_value[last], deficit_start[last], deficit_next_segment(last), queue));
+      deficit_value[last] += model.registers.quantum_bytes(last);
+    end
+
+    // join, visit start or turn-over of a lone queue
+    if (!deficit_listed[queue]) begin
+      deficit_listed[queue] = 1;
+      deficit_value[queue] = model.registers.quantum_bytes(queue);
+      deficit_start[queue] = deficit_value[queue];
+    end else if (last != queue) begin
+      deficit_start[queue] = deficit_value[queue];
+    end else if (deficit_value[queue] < bytes && waiting >= 0) begin
+      if (!deficit_lost[queue])
+        deficit_miss(queue, $sformatf("queue %0d granted a segment of %0d bytes with %0d bytes of deficit left in a visit that began with %0d, while queue %0d waits on the list",
+                                      queue, bytes, deficit_value[queue], deficit_start[queue], waiting));
+      deficit_value[queue] = bytes;
+    end else if (deficit_value[queue] < bytes) begin
+      deficit_value[queue] += model.registers.quantum_bytes(queue);
+      deficit_start[queue] = deficit_value[queue];
+    end
+    if (deficit_value[queue] < bytes) begin
+      if (!deficit_lost[queue])
+        deficit_miss(queue, $sformatf("queue %0d starts a visit with %0d bytes of deficit and is granted %0d", queue,
+                                      deficit_value[queue], bytes));
+      deficit_value[queue] = bytes;
+    end
+    deficit_value[queue] -= bytes;
+    if (model.queues[queue].idle()) begin
+      deficit_listed[queue] = 0;
+      deficit_lost[queue] = 0;
+    end
+    deficit_last = queue;
+    deficit_checked++;
+  endfunction
+
+  always @(core_step) begin
+    if (deficit_on && core_judging && model != null && previous_taken)
+      foreach (deficit_queues[i])
+        if (deficit_queues[i] == previous_data[10:0])
+          deficit_granted(previous_data[10:0], previous_data[26:14]);
+  end
+
+  // one bank and one class. Queue A has a quantum of 175 units (11,200 bytes), so that its visits give two or three
+  // segments, and queue B one segment a visit. grant_ready lets a grant through about every 50 cycles, so words of
+  // several visits of A wait in the output stage when the class is paused. Each trial posts both queues, sends two
+  // to four pauses, each resumed 5 to 60 cycles later, then raises grant_ready and drains them
+  task automatic run_pause_deficit_returns();
+    int wide = queue_at(0, 0);
+    int narrow = queue_at(0, 1);
+    int pairs [10] = '{2, 2, 3, 3, 4, 4, 2, 3, 4, 2};
+    int gaps [10][4] = '{'{5, 30, 0, 0}, '{60, 12, 0, 0}, '{8, 25, 45, 0}, '{40, 5, 20, 0}, '{5, 15, 35, 60},
+                         '{50, 10, 5, 25}, '{20, 20, 0, 0}, '{15, 55, 8, 0}, '{10, 30, 20, 5}, '{45, 6, 0, 0}};
+    int spaces [10][3] = '{'{120, 0, 0}, '{350, 0, 0}, '{60, 200, 0}, '{400, 90, 0}, '{30, 150, 300},
+                           '{250, 40, 120}, '{10, 0, 0}, '{180, 380, 0}, '{75, 220, 15}, '{390, 0, 0}};
+    int unmask;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(wide, 175, 1);
+    config_queue(narrow, 64, 1);
+    deficit_watch('{wide, narrow});
+
+    foreach (pairs[trial]) begin
+      string where = $sformatf("pause deficit returns %0d, %0d pauses", trial, pairs[trial]);
+      int errors_before = prq_report::errors;
+      longint at_edge;
+      ready_mode = READY_RANDOM;
+      ready_percent = 2;
+      post(wide, 120000);
+      wait_posts_sent();
+      core_wait(150);
+      post(narrow, 120000);
+      wait_posts_sent();
+      at_edge = core_edges + 100;
+      for (int pair = 0; pair < pairs[trial]; pair++) begin
+        pause_frame(8'h02, 30000, at_edge);
+        at_edge += gaps[trial][pair];
+        pause_frame(8'h02, 0, at_edge);
+        if (pair + 1 < pairs[trial])
+          at_edge += spaces[trial][pair];
+      end
+      wait_frames_sent();
+      ready_mode = READY_HIGH;
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{wide, narrow}, 4000, where);
+      $display("%s: %0d errors", where, prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    deficit_on = 0;
+    $display("FIGURE pause_deficit_returns_checks %0d", deficit_checked);
+    $display("FIGURE pause_deficit_returns_misses %0d", deficit_misses);
+    drain();
+  endtask
+
+  // one bank and one class at one segment a visit. Queue 0 is posted two segments and queues 1 to 12 one short
+  // segment each, 45 cycles apart, with grant_ready low, so that the bank forms queue 0's two words and one word
+  // each of queues 1 to 10 while queue 0's first word waits on the grant port. The pause takes back the words
+  // formed behind it, queue 0's second word the oldest of them, and after the resume the queues must be granted in
+  // the order they joined. Trial 0 has no pause, and the later ones move the pause and the resume
+  task automatic run_refund_entry_order();
+    int queues [$];
+    int expected [$];
+    bit paused [6] = '{0, 1, 1, 1, 1, 1};
+    int delays [6] = '{145, 145, 120, 170, 145, 145};
+    int gaps [6] = '{51, 51, 51, 51, 10, 150};
+    int presented = 0;
+    int misses = 0;
+    watchdog_cycles = 20000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    for (int index = 0; index < 13; index++) begin
+      queues.push_back(queue_at(0, index));
+      config_queue(queues[index], 64, 1);
+    end
+    expected = '{queues[0]};
+    foreach (queues[i])
+      expected.push_back(queues[i]);
+    join_log_bank = 0;
+    join_log_class = 1;
+
+    foreach (paused[trial]) begin
+      string where = paused[trial] ? $sformatf("refund entry order %0d, pause %0d cycles after the last post, resume %0d later",
+                                               trial, delays[trial], gaps[trial])
+                                   : $sformatf("refund entry order %0d, no pause", trial);
+      string seen = "";
+      longint at_edge;
+      bit wrong = 0;
+      ready_mode = READY_LOW;
+      join_log.delete();
+      join_log_on = 1;
+      post(queues[0], 2 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      for (int i = 1; i < 13; i++) begin
+        core_wait(45);
+        post(queues[i], 311 * i);
+        wait_posts_sent();
+      end
+      at_edge = core_edges + delays[trial];
+      if (paused[trial]) begin
+        pause_frame(8'h02, 65535, at_edge);
+        pause_frame(8'h02, 0, at_edge + gaps[trial]);
+        wait_until_edge(at_edge);
+        if (grant_valid === 1'b1 && grant_data[10:0] == queues[0] && grant_data[47:27] == SEGMENT_LIMIT)
+          presented++;
+        wait_frames_sent();
+        at_edge += gaps[trial];
+      end
+      wait_until_edge(at_edge + 420);
+      ready_mode = READY_HIGH;
+      wait_queues_drained(queues, 2000, where);
+      core_wait(4);
+      join_log_on = 0;
+
+      foreach (join_log[i])
+        seen = {seen, $sformatf(" %0d", join_log[i] / NUM_BANKS)};
+      if (join_log.size() != expected.size())
+        wrong = 1;
+      else
+        foreach (expected[i])
+          if (join_log[i] != expected[i])
+            wrong = 1;
+      if (wrong) begin
+        misses++;
+        fail("entry_order", $sformatf("%s: bank 0 granted the indices%0s, and the queues joined as index 0 with two segments, then 1 to 12",
+                                      where, seen));
+      end
+      $display("%s: grants by index%0s", where, seen);
+      core_wait(20);
+    end
+    $display("FIGURE refund_entry_order_presented %0d", presented);
+    $display("FIGURE refund_entry_order_misses %0d", misses);
+    drain();
+  endtask
+
+  // late_bank_resume with eight class-4 queues in bank 1 in place of two, and the reference queue posted ahead of
+  // bank 1's queues, so that bank 0 runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
+  // then eight grants long against one in bank 0, and its class-4 words are formed no faster than they are granted
+  task automatic run_late_bank_eight();
+    int reference = queue_at(0, 0);
+    int crowd [$];
+    int offsets [8] = '{2, 4, 6, 8, 10, 12, 14, 16};
+    int unmask;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h14);
+    config_rate_begin();
+    config_queue(reference, 64, 4);
+    for (int index = 0; index < 8; index++) begin
+      config_queue(queue_at(1, index), 64, 4);
+      crowd.push_back(queue_at(1, index));
+    end
+    for (int index = 8; index < 48; index++)
+      config_queue(queue_at(1, index), 64, 2);
+    for (int bank = 2; bank < 4; bank++)
+      config_queue(queue_at(bank, 0), 64, 0);
+    config_rate_end();
+    for (int bank = 2; bank < 4; bank++)
+      traffic_add(queue_at(bank, 0), 48 * 1024, 16 * 1024, 32 * 1024);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    post(reference, 4000000);
+    foreach (crowd[i])
+      post(crowd[i], 4000000);
+    for (int index = 8; index < 48; index++)
+      post(queue_at(1, index), 1000000);
+    wait_posts_sent();
+    core_wait(100);
+    round_watch(reference, crowd);
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("late bank eight %0d, class 2 resumed %0d edges after class 4", trial, offsets[trial]);
+      longint xon;
+      pause_frame(8'h14, 65535);
+      wait_frames_sent();
+      core_wait(60);
+      xon = core_edges + 4;
+      pause_frame(8'h10, 0, xon);
+      pause_frame(8'h04, 0, xon + offsets[trial]);
+      wait_frames_sent();
+      wait_resume(4, where, unmask);
+      core_wait(200);
+    end
+    round_reference = -1;
+    traffic_on = 0;
+    $display("FIGURE late_bank_eight_round_checks %0d", round_checked);
+    traffic_clear();
+    drain();
+  endtask
