@@ -129,11 +129,12 @@ bytes always has ``left`` equal to zero at its forming, and a queue is never gra
 posted.
 
 Throughput. With ``grant_ready`` high, a new word is presented in every cycle while words are grantable in two or
-more banks. A word is grantable when its queue has backlog, its class is not paused, its queue is on an active
-list, and its bank has not yet served every queue of its list in the class's current round (section Scheduling).
-While the queues left in a class's round all stand in one bank, the class's words in other banks wait for the next
-round, and that bank alone sets the class's rate. A single bank gives at least one grant in every two cycles on average, and two cycles without a grant can
-follow each other. It gives one grant every cycle while each visit of its queues gives four or more segments.
+more banks. A word is grantable when its queue has backlog, its class is not paused, its queue is on an active list,
+and its bank has not yet served every queue of its list in the class's current round (section Scheduling). While the
+queues left in a class's round all stand in one bank, the class's words in other banks wait for the next round, and
+that bank alone sets the class's rate. A single bank gives at least one grant in every two cycles on average, and
+two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
+gives four or more segments.
 
 These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
 before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
