@@ -2619,3 +2619,46 @@
     traffic_clear();
     drain();
   endtask
+
+  // a word waits on the grant port with grant_ready low when core_rst_n falls between edges n and n + 1, and
+  // grant_ready is high from edge n + 3 on. The reset acts at the third edge, so grant_valid must be low after it
+  // and the word is never taken. The fall is swept over four points of the core cycle
+  task automatic run_grant_reset_edge();
+    int queue = queue_at(2, 3);
+    real points [4] = '{0.0, 0.010, 0.300, 0.600};
+    watchdog_cycles = 20000;
+    config_queue(queue, 64, 0);
+    foreach (points[trial]) begin
+      real before_edge_ns = points[trial] > 0.0 ? points[trial] : core_period_ns * 0.33;
+      string where = $sformatf("grant reset edge %0d, core_rst_n falls %0.3f ns before edge n + 1", trial,
+                               before_edge_ns);
+      longint third;
+      int waited = 0;
+      ready_mode = READY_LOW;
+      post(queue, 3 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      while (grant_valid !== 1'b1 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (grant_valid !== 1'b1)
+        fail("bench_sequence", $sformatf("%s: no word waits on the grant port", where));
+      core_wait(3);
+      core_reset_assert(points[trial]);
+      third = core_fall_edge + 2;
+      wait_until_edge(third - 2);
+      ready_mode = READY_HIGH;
+      for (longint edge_number = third; edge_number < third + 4; edge_number++) begin
+        wait_until_edge(edge_number);
+        if (grant_valid !== 1'b0)
+          fail("grant_reset_edge", $sformatf("%s: grant_valid %b after edge n + %0d with word %h, so a DMA takes it at edge n + %0d",
+                                             where, grant_valid, edge_number - core_fall_edge + 1, grant_data,
+                                             edge_number - core_fall_edge + 2));
+      end
+      core_wait(4);
+      core_reset_release();
+      wait_for_enq_ready(INIT_LIMIT_CYCLES);
+      core_wait(20);
+    end
+    drain(4000);
+  endtask
