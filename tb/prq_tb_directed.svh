@@ -2662,3 +2662,69 @@
     end
     drain(4000);
   endtask
+
+  // the frames that leave while ring_reset_edge runs: nothing from the third ring edge after ring_rst_n falls,
+  // and no frame cut short
+  bit ring_edge_on = 0;
+  int ring_edge_length = 0;
+  int ring_edge_index = 0;
+  logic [15:0] ring_edge_header = '0;
+  string ring_edge_where = "";
+
+  always @(ring_step) begin
+    bit valid;
+    if (ring_edge_on && model != null) begin
+      valid = ring_out_valid === 1'b1;
+      if (valid && ring_edges >= ring_fall_edge + 2 && ring_edges <= ring_end_edge)
+        fail("ring_reset_edge", $sformatf("%s: ring_out_valid high with flit %h after ring edge %0d of the reset",
+                                          ring_edge_where, ring_out_data, ring_edges - ring_fall_edge + 1));
+      if (ring_edge_index < ring_edge_length) begin
+        if (valid) begin
+          ring_edge_index++;
+        end else begin
+          fail("ring_partial_response", $sformatf("%s: frame with header %h stopped after %0d of %0d flits, at ring edge %0d of the reset",
+                                                  ring_edge_where, ring_edge_header, ring_edge_index,
+                                                  ring_edge_length, ring_edges - ring_fall_edge + 1));
+          ring_edge_length = 0;
+          ring_edge_index = 0;
+        end
+      end else if (valid) begin
+        ring_edge_header = ring_out_data;
+        ring_edge_length = ring_length(ring_out_data);
+        ring_edge_index = 1;
+      end
+    end
+  end
+
+  // a register read is outstanding when ring_rst_n falls 0 to 9 ring cycles after the request's last flit, at
+  // three points of the ring cycle, so that the reset meets the response at every step of its forming and sending
+  task automatic run_ring_reset_edge();
+    int queue = queue_at(1, 2);
+    real points [3] = '{0.0, 0.010, 4.0};
+    watchdog_cycles = 60000;
+    config_queue(queue, 77, 3);
+
+    // the watch starts a cycle after the write's response, whose last flit may still be in view at this step
+    ring_wait(2);
+    ring_edge_length = 0;
+    ring_edge_index = 0;
+    ring_edge_on = 1;
+    for (int offset = 0; offset < 10; offset++) begin
+      foreach (points[point]) begin
+        real before_edge_ns = points[point] > 0.0 ? points[point] : RING_PERIOD_NS * 0.29;
+        ring_edge_where = $sformatf("ring_rst_n falls %0d ring cycles after the request's last flit, %0.3f ns before the edge",
+                                    offset, before_edge_ns);
+        background_access(RING_READ, queue, 16'h0000);
+        while (ring_edges < own_last_edge + offset - 1)
+          ring_wait(1);
+        ring_reset_assert(points[point]);
+        ring_wait(5);
+        ring_reset_release();
+        wait_background();
+        while (ring_edges <= ring_end_edge + 2)
+          ring_wait(1);
+      end
+    end
+    ring_edge_on = 0;
+    reg_check(queue);
+  endtask
