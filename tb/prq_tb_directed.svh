@@ -2728,3 +2728,89 @@
     ring_edge_on = 0;
     reg_check(queue);
   endtask
+
+  // grants of watched queues in one bank and class, checked visit by visit for one of them. A visit serves
+  // segments while its deficit covers them and stops at the first that it does not cover, when the quantum is
+  // added. A word that leaves zero backlog ends the queue's membership, and its next word starts a visit with the
+  // quantum alone
+  function automatic void check_visits(int queue, string where);
+    longint quantum = model.registers.quantum_bytes(queue);
+    longint deficit = 0;
+    longint next_segment = 0;
+    bit joining = 1;
+    bit open = 0;
+    int visit = 0;
+    int segments = 0;
+    foreach (watched_words[i]) begin
+      logic [47:0] word = watched_words[i];
+      longint bytes = word[26:14];
+      longint left = word[47:27];
+      if (word[10:0] != queue) begin
+        open = 0;
+        continue;
+      end
+      if (!open) begin
+        if (joining) begin
+          deficit = quantum;
+        end else begin
+          if (deficit >= next_segment)
+            fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d ended with deficit %0d, which covers its next segment of %0d bytes",
+                                         where, queue, visit, deficit, next_segment));
+          deficit += quantum;
+        end
+        joining = 0;
+        open = 1;
+        visit++;
+        segments = 0;
+      end
+      segments++;
+      if (bytes > deficit)
+        fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d segment %0d of %0d bytes with deficit %0d (quantum %0d)",
+                                     where, queue, visit, segments, bytes, deficit, quantum));
+      deficit -= bytes;
+      next_segment = left < SEGMENT_LIMIT ? left : SEGMENT_LIMIT;
+      if (left == 0) begin
+        joining = 1;
+        open = 0;
+      end
+    end
+  endfunction
+
+  // queue A (quantum 7,232 bytes) is idle beside a backlogged queue B in bank 0, class 0, and gets a post of 1,058
+  // bytes and one of 29,488 bytes a few edges later. When the second post comes after A's word of 1,058 bytes is
+  // formed, that word ends A's membership, and A's next visit starts with its quantum alone and gives one segment.
+  // The gap between the two posts is swept around 4 edges
+  task automatic run_refill_before_end();
+    int refilled = queue_at(0, 1);
+    int busy = queue_at(0, 0);
+    int gaps [10] = '{4, 1, 2, 3, 5, 6, 7, 8, 10, 12};
+    int reached = 0;
+    watchdog_cycles = 40000;
+    config_queue(refilled, 113, 0);
+    config_queue(busy, 64, 0);
+    ready_mode = READY_HIGH;
+    post(busy, 1500000);
+    wait_posts_sent();
+    core_wait(60);
+    watched.delete();
+    watched[refilled] = 1;
+    watched[busy] = 1;
+    foreach (gaps[trial]) begin
+      string where = $sformatf("refill before end %0d, posts %0d edges apart", trial, gaps[trial]);
+      watched_words.delete();
+      post(refilled, 1058);
+      for (int edge_number = 1; edge_number < gaps[trial]; edge_number++)
+        post_fifo.push_back('0);
+      post(refilled, 29488);
+      wait_posts_sent();
+      wait_queues_drained('{refilled}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][10:0] == refilled && watched_words[i][26:14] == 1058 && watched_words[i][47:27] == 0)
+          reached++;
+      check_visits(refilled, where);
+      core_wait(20);
+    end
+    watched.delete();
+    $display("FIGURE refill_before_end_emptied_first %0d", reached);
+    drain();
+  endtask
