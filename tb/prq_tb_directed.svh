@@ -2814,3 +2814,47 @@
     $display("FIGURE refill_before_end_emptied_first %0d", reached);
     drain();
   endtask
+
+  // queue A in class 0 (weight 1) gets 28,424 bytes with grant_ready low, so the bank forms its words and A leaves
+  // its list while they wait. A is then written to class 7 (weight 255) and posted 1,524 bytes, and grant_ready
+  // rises 100 cycles later. A's segments must be granted in order, the class-0 words before the class-7 one. One
+  // queue in each of three banks
+  task automatic run_class_change_out();
+    int banks [3] = '{3, 0, 5};
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_ETS_WEIGHT + 0, 1);
+    reg_write(ADDRESS_ETS_WEIGHT + 7, 255);
+    watched.delete();
+    foreach (banks[trial]) begin
+      int queue = queue_at(banks[trial], 5);
+      string where = $sformatf("class change out %0d, queue %0d", trial, queue);
+      longint granted_first = 0;
+      bit moved = 0;
+      watched[queue] = 1;
+      watched_words.delete();
+      config_queue(queue, 64, 0);
+      ready_mode = READY_LOW;
+      post(queue, 28424);
+      wait_posts_sent();
+      core_wait(60);
+      config_queue(queue, 64, 7);
+      post(queue, 1524);
+      wait_posts_sent();
+      core_wait(100);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue}, 4000, where);
+      foreach (watched_words[i]) begin
+        if (watched_words[i][13:11] == 7 && !moved) begin
+          moved = 1;
+          if (granted_first != 28424)
+            fail("segment_order", $sformatf("%s: the class-7 word of %0d bytes granted after %0d of the 28424 bytes posted in class 0",
+                                            where, watched_words[i][26:14], granted_first));
+        end
+        if (!moved)
+          granted_first += watched_words[i][26:14];
+      end
+      watched.delete();
+      core_wait(20);
+    end
+    drain();
+  endtask
