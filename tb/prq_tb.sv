@@ -1229,14 +1229,15 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
   // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [31] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [32] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
                                "post_during_drain", "round_hold_banks", "one_bank_two_classes",
                                "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
-                               "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out"};
+                               "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
+                               "posts_at_limit"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1271,6 +1272,7 @@ module prq_tb;
       "ring_reset_edge": run_ring_reset_edge();
       "refill_before_end": run_refill_before_end();
       "class_change_out": run_class_change_out();
+      "posts_at_limit": run_posts_at_limit();
       default: ;
     endcase
   endtask
@@ -1321,7 +1323,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [43] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [44] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1331,7 +1333,8 @@ module prq_tb;
                                     "take_back_rate", "one_bank_two_classes", "splice_every_bank",
                                     "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                     "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
-                                    "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out"};
+                                    "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
+                                    "posts_at_limit"};
     model = new();
     #1;
     foreach (names[i])

@@ -2858,3 +2858,31 @@
     end
     drain();
   endtask
+
+  // one class, every quantum 4,096 bytes. Bank 0 holds one deep queue and bank 1 eight, all grantable, and after
+  // 200 cycles bank 1's queues are offered a post of 4,096 bytes in every cycle for 3,000 cycles. The grant port
+  // must present a word in every cycle
+  task automatic run_posts_at_limit();
+    int lone = queue_at(0, 0);
+    int crowd [$];
+    longint idle_before;
+    watchdog_cycles = 40000;
+    config_queue(lone, 64, 0);
+    for (int index = 0; index < 8; index++) begin
+      config_queue(queue_at(1, index), 64, 0);
+      crowd.push_back(queue_at(1, index));
+    end
+    ready_mode = READY_HIGH;
+    post(lone, POST_LIMIT);
+    foreach (crowd[i])
+      post(crowd[i], 2000000);
+    wait_posts_sent();
+    core_wait(200);
+    idle_before = model.idle_cycles;
+    for (int i = 0; i < 3000; i++)
+      post(crowd[i % crowd.size()], SEGMENT_LIMIT);
+    core_wait(3000);
+    post_fifo.delete();
+    $display("FIGURE posts_at_limit_idle_slots %0d", model.idle_cycles - idle_before);
+    drain();
+  endtask
