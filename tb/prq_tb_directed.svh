@@ -2886,3 +2886,22 @@
     $display("FIGURE posts_at_limit_idle_slots %0d", model.idle_cycles - idle_before);
     drain();
   endtask
+
+  // with every class enabled, a frame pauses a class that has no queue and another resumes it 50 cycles later.
+  // Nothing is parked at the XON edge, so UNMASK_TIME must read 0. Each class in turn
+  task automatic run_unmask_nothing_parked();
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      pause_frame(8'h01 << c, 5000);
+      wait_frames_sent();
+      core_wait(50);
+      pause_frame(8'h01 << c, 0);
+      wait_frames_sent();
+      core_wait(50);
+      reg_read(ADDRESS_UNMASK_TIME, value);
+      if (value != 0)
+        fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class %0d with nothing parked", value, c));
+    end
+  endtask
