@@ -1180,6 +1180,10 @@ module prq_tb;
     join_log.delete();
     idle_watch_on = 0;
     ring_edge_on = 0;
+    mask_class = -1;
+    mask_armed = 0;
+    mask_seen_valid = 0;
+    mask_seen_taken = 0;
     share_clear();
     long_clear();
   endfunction
@@ -1229,7 +1233,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
   // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [33] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [34] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1237,7 +1241,7 @@ module prq_tb;
                                "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
                                "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
-                               "posts_at_limit", "unmask_nothing_parked"};
+                               "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1274,6 +1278,7 @@ module prq_tb;
       "class_change_out": run_class_change_out();
       "posts_at_limit": run_posts_at_limit();
       "unmask_nothing_parked": run_unmask_nothing_parked();
+      "pause_mask_sweep": run_pause_mask_sweep();
       default: ;
     endcase
   endtask
@@ -1324,7 +1329,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [45] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [46] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1335,7 +1340,7 @@ module prq_tb;
                                     "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                     "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
                                     "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
-                                    "posts_at_limit", "unmask_nothing_parked"};
+                                    "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep"};
     model = new();
     #1;
     foreach (names[i])

@@ -2905,3 +2905,98 @@
         fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class %0d with nothing parked", value, c));
     end
   endtask
+
+  // newly presented words of one class. Armed, the watcher sends a pause frame of that class a set number of
+  // edges after the next of them, and it keeps the last edge at which one rose while the class was paused
+  int mask_class = -1;
+  bit mask_armed = 0;
+  int mask_delay = 0;
+  bit mask_seen_valid = 0;
+  bit mask_seen_taken = 0;
+  longint mask_last_edge = -1;
+
+  always @(core_step) begin
+    bit fresh;
+    if (core_judging && model != null) begin
+      fresh = previous_valid && (!mask_seen_valid || mask_seen_taken);
+      if (fresh && mask_class >= 0 && previous_data[13:11] == mask_class) begin
+        if (model.pause.paused(mask_class) && core_edges >= model.pause.pause_start[mask_class])
+          mask_last_edge = core_edges;
+        if (mask_armed) begin
+          pause_frame(8'h01 << mask_class, 65535, core_edges + 2 + mask_delay);
+          mask_armed = 0;
+        end
+      end
+      mask_seen_valid = previous_valid;
+      mask_seen_taken = previous_taken;
+    end
+  end
+
+  // class 3 is kept backlogged and paused 2 to 11 edges after one of its words rises, which puts the frame at
+  // every offset against the class's presentations. The stages give class 3 the port alone, share it evenly with
+  // class 1, give it a quarter of it, and share it evenly with grant_ready low a quarter of the time. The figure of
+  // a pause is as the interface specification defines pause_mask_cycles
+  task automatic pause_mask_sweep(output int worst);
+    int sweep_queues [2] = '{queue_at(0, 120), queue_at(1, 120)};
+    int other_queues [2] = '{queue_at(2, 120), queue_at(3, 120)};
+    int sweep_weights [4] = '{16, 16, 16, 16};
+    int other_weights [4] = '{16, 16, 48, 16};
+    int counts [8] = '{default: 0};
+    worst = 0;
+    reg_write(ADDRESS_PAUSE_ENABLE, model.registers.pause_enable | 8'h08);
+    foreach (sweep_queues[i]) begin
+      config_queue(sweep_queues[i], 64, 3);
+      traffic_add(sweep_queues[i], 96 * 1024, 16 * 1024, 48 * 1024);
+    end
+    foreach (other_queues[i])
+      config_queue(other_queues[i], 64, 1);
+    traffic_percent = 100;
+    traffic_on = 1;
+    mask_class = 3;
+    for (int stage = 0; stage < 4; stage++) begin
+      reg_write(ADDRESS_ETS_WEIGHT + 3, sweep_weights[stage]);
+      reg_write(ADDRESS_ETS_WEIGHT + 1, other_weights[stage]);
+      if (stage == 1)
+        foreach (other_queues[i])
+          traffic_add(other_queues[i], 96 * 1024, 16 * 1024, 48 * 1024);
+      ready_mode = stage == 3 ? READY_RANDOM : READY_HIGH;
+      ready_percent = 75;
+      core_wait(200);
+      for (int delay = 0; delay < 10; delay++) begin
+        longint frame_edge;
+        int figure;
+        mask_last_edge = -1;
+        mask_delay = delay;
+        mask_armed = 1;
+        while (mask_armed && core_edges < watchdog_cycles)
+          core_wait(1);
+        wait_frames_sent();
+        frame_edge = model.pause.pause_start[3];
+        core_wait(40);
+        figure = mask_last_edge >= frame_edge ? int'(mask_last_edge - frame_edge) + 1 : 0;
+        $display("pause mask sweep stage %0d: frame at edge %0d, %0d edges after a class-3 word rose, last class-3 word at edge %0d, figure %0d",
+                 stage, frame_edge, delay + 2, mask_last_edge, figure);
+        counts[figure < 7 ? figure : 7]++;
+        if (figure > worst)
+          worst = figure;
+        pause_frame(8'h08, 0);
+        wait_frames_sent();
+        core_wait(60);
+      end
+    end
+    mask_class = -1;
+    foreach (counts[figure])
+      if (counts[figure] != 0)
+        $display("pause mask sweep: figure %0d in %0d pauses", figure, counts[figure]);
+    traffic_clear();
+  endtask
+
+  task automatic run_pause_mask_sweep();
+    int worst;
+    watchdog_cycles = 60000;
+    pause_mask_sweep(worst);
+    $display("FIGURE pause_mask_sweep_cycles %0d", worst);
+    if (worst > MASK_FIGURE_LIMIT)
+      fail("pause_mask_figure", $sformatf("pause_mask_cycles %0d in the sweep", worst));
+    drain();
+  endtask

@@ -118,6 +118,7 @@
     bit [7:0] paused_classes = 8'h24;
     int paused_per_bank = 12;
     int unmask;
+    int sweep_worst;
     if ($value$plusargs("paused_per_bank=%d", paused_per_bank))
       $display("workload with %0d paused queues per bank", paused_per_bank);
     watchdog_cycles = 600000;
@@ -186,12 +187,19 @@
 
     $display("FIGURE grant_idle_cycles %0d", model.window_idle_cycles);
     $display("FIGURE unmask_cycles %0d", unmask);
-    $display("FIGURE pause_mask_cycles %0d", model.pause.mask_cycles_max);
     $display("workload window %0d cycles, %0d grants, %0d bytes granted", model.window_cycles, model.grants,
              model.bytes_granted);
+    $display("workload pauses: pause_mask_cycles %0d", model.pause.mask_cycles_max);
+    drain(40000);
+
+    // the pauses above meet no word of the class at some pipeline positions, so the figure is the worst of them
+    // and of the offset sweep
+    traffic_clear();
+    pause_mask_sweep(sweep_worst);
+    $display("FIGURE pause_mask_cycles %0d", model.pause.mask_cycles_max);
     if (model.pause.mask_cycles_max > MASK_FIGURE_LIMIT)
       fail("pause_mask_figure", $sformatf("pause_mask_cycles %0d", model.pause.mask_cycles_max));
-    drain(40000);
+    drain(20000);
   endtask
 
   task automatic run_resets();
