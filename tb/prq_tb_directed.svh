@@ -2944,21 +2944,22 @@
     int counts [8] = '{default: 0};
     worst = 0;
     reg_write(ADDRESS_PAUSE_ENABLE, model.registers.pause_enable | 8'h08);
-    foreach (sweep_queues[i]) begin
+    foreach (sweep_queues[i])
       config_queue(sweep_queues[i], 64, 3);
-      traffic_add(sweep_queues[i], 96 * 1024, 16 * 1024, 48 * 1024);
-    end
     foreach (other_queues[i])
       config_queue(other_queues[i], 64, 1);
-    traffic_percent = 100;
-    traffic_on = 1;
+
+    // one post a queue, because posts to a loaded queue of a one-queue bank can take the slot of its visit end
+    // and leave a grant cycle empty
+    foreach (sweep_queues[i])
+      post(sweep_queues[i], 8000000);
     mask_class = 3;
     for (int stage = 0; stage < 4; stage++) begin
       reg_write(ADDRESS_ETS_WEIGHT + 3, sweep_weights[stage]);
       reg_write(ADDRESS_ETS_WEIGHT + 1, other_weights[stage]);
       if (stage == 1)
         foreach (other_queues[i])
-          traffic_add(other_queues[i], 96 * 1024, 16 * 1024, 48 * 1024);
+          post(other_queues[i], 6000000);
       ready_mode = stage == 3 ? READY_RANDOM : READY_HIGH;
       ready_percent = 75;
       core_wait(200);
@@ -2988,7 +2989,6 @@
     foreach (counts[figure])
       if (counts[figure] != 0)
         $display("pause mask sweep: figure %0d in %0d pauses", figure, counts[figure]);
-    traffic_clear();
   endtask
 
   task automatic run_pause_mask_sweep();
