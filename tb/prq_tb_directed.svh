@@ -2712,6 +2712,7 @@
     for (int offset = 0; offset < 10; offset++) begin
       foreach (points[point]) begin
         real before_edge_ns = points[point] > 0.0 ? points[point] : RING_PERIOD_NS * 0.29;
+        int errors_before = prq_report::errors;
         ring_edge_where = $sformatf("ring_rst_n falls %0d ring cycles after the request's last flit, %0.3f ns before the edge",
                                     offset, before_edge_ns);
         background_access(RING_READ, queue, 16'h0000);
@@ -2723,6 +2724,8 @@
         wait_background();
         while (ring_edges <= ring_end_edge + 2)
           ring_wait(1);
+        $display("%s: response %0s, %0d errors", ring_edge_where, own_done ? "received" : "cut",
+                 prq_report::errors - errors_before);
       end
     end
     ring_edge_on = 0;
@@ -2732,7 +2735,7 @@
   // grants of watched queues in one bank and class, checked visit by visit for one of them. A visit serves
   // segments while its deficit covers them and stops at the first that it does not cover, when the quantum is
   // added. A word that leaves zero backlog ends the queue's membership, and its next word starts a visit with the
-  // quantum alone
+  // quantum alone. The first miss ends the check, since the deficits after it are unknown
   function automatic void check_visits(int queue, string where);
     longint quantum = model.registers.quantum_bytes(queue);
     longint deficit = 0;
@@ -2753,9 +2756,11 @@
         if (joining) begin
           deficit = quantum;
         end else begin
-          if (deficit >= next_segment)
+          if (deficit >= next_segment) begin
             fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d ended with deficit %0d, which covers its next segment of %0d bytes",
                                          where, queue, visit, deficit, next_segment));
+            return;
+          end
           deficit += quantum;
         end
         joining = 0;
@@ -2764,9 +2769,11 @@
         segments = 0;
       end
       segments++;
-      if (bytes > deficit)
+      if (bytes > deficit) begin
         fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d segment %0d of %0d bytes with deficit %0d (quantum %0d)",
                                      where, queue, visit, segments, bytes, deficit, quantum));
+        return;
+      end
       deficit -= bytes;
       next_segment = left < SEGMENT_LIMIT ? left : SEGMENT_LIMIT;
       if (left == 0) begin
