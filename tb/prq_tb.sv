@@ -1231,8 +1231,8 @@ module prq_tb;
     end
   endtask
 
-  // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
-  // reset. +case=NAME runs one of them, and so does +test=NAME as before
+  // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
+  // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
   string review_cases [34] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
