@@ -2621,8 +2621,9 @@
   endtask
 
   // a word waits on the grant port with grant_ready low when core_rst_n falls between edges n and n + 1, and
-  // grant_ready is high from edge n + 3 on. The reset acts at the third edge, so grant_valid must be low after it
-  // and the word is never taken. The fall is swept over four points of the core cycle
+  // grant_ready is high from edge n + 3 on. The waiting word is taken at n + 3, before the reset acts. From that
+  // edge on grant_valid must be low, so no word is taken at n + 4 or later. The fall is swept over four points of
+  // the core cycle
   task automatic run_grant_reset_edge();
     int queue = queue_at(2, 3);
     real points [4] = '{0.0, 0.010, 0.300, 0.600};
