@@ -62,8 +62,8 @@
      - sign-off bench on 474171a
    * - ``pause_mask_cycles``
      - 4 or fewer
-     - 0 to 1
-     - sign-off bench on 474171a
+     - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
+     - sign-off bench on 0160ab2
    * - ``grant_idle_cycles``
      - 0
      - 0
