@@ -1187,6 +1187,11 @@ module prq_tb;
     join_log_on = 0;
     join_log.delete();
     idle_watch_on = 0;
+    ring_edge_on = 0;
+    mask_class = -1;
+    mask_armed = 0;
+    mask_seen_valid = 0;
+    mask_seen_taken = 0;
     share_clear();
     long_clear();
     deficit_clear();
@@ -1235,15 +1240,17 @@ module prq_tb;
     end
   endtask
 
-  // the directed orders of the third and fourth design reviews and of the mutant survivors, each from a fresh
-  // reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [30] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
+  // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
+  string review_cases [37] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
                                "post_during_drain", "round_hold_banks", "one_bank_two_classes",
                                "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
+                               "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
+                               "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
                                "pause_deficit_returns", "refund_entry_order", "late_bank_eight"};
 
   task automatic run_review_case(string name);
@@ -1275,6 +1282,13 @@ module prq_tb;
       "aside_sets_kept": run_aside_sets_kept();
       "aside_follows_first": run_aside_follows_first();
       "late_bank_resume": run_late_bank_resume();
+      "grant_reset_edge": run_grant_reset_edge();
+      "ring_reset_edge": run_ring_reset_edge();
+      "refill_before_end": run_refill_before_end();
+      "class_change_out": run_class_change_out();
+      "posts_at_limit": run_posts_at_limit();
+      "unmask_nothing_parked": run_unmask_nothing_parked();
+      "pause_mask_sweep": run_pause_mask_sweep();
       "pause_deficit_returns": run_pause_deficit_returns();
       "refund_entry_order": run_refund_entry_order();
       "late_bank_eight": run_late_bank_eight();
@@ -1328,7 +1342,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [42] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [49] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1338,6 +1352,8 @@ module prq_tb;
                                     "take_back_rate", "one_bank_two_classes", "splice_every_bank",
                                     "one_bank_long_visits", "fresh_list_refund", "late_removal_three",
                                     "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
+                                    "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
+                                    "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
                                     "pause_deficit_returns", "refund_entry_order", "late_bank_eight"};
     model = new();
     #1;
