@@ -691,15 +691,19 @@ closed      it closed the round as ``round_end``'s     the list's round steps ba
             last word                                  of the pause ``round_end`` is set back to its queue
 =========== ========================================== ===========================================================
 
-Candidates are refunded from the head of the FIFO, so a visit end's quantum is often taken back before the bytes of
-the younger words of the same queue are returned. A head held in the engine of a class that is not in RUN therefore
-sums its returns modulo 2^16, and the total is exact once the last word is back, whatever the order. The engine is
-frozen until the write-back at the start of the drain, and that write-back stores zero for a sum that is still
-negative (bit 15 set), which only a quantum changed while words were out can leave. With a saturating subtraction a
-queue of quantum 16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra credit,
-and the DWRR spread grew by about a third of a quantum with every pause. For a queue whose state is in QS the
-subtraction still saturates at zero, since its words come back through separate read-modify-writes of QS. The round
-step is made on the word's class and only when the queue still belongs to it. The engine write-back at the start of
+Words come back oldest first, so a visit end's quantum is often taken back before the bytes of the younger words of
+the same queue are returned. Every return to a head held in the engine of a class that is not in RUN, and every
+return to a queue whose state is in QS, therefore sums its bytes and quantum modulo 2^16, and the total is exact
+once the last word is back, whatever the order. A sum that is still negative (bit 15 set) can be left by a quantum
+changed while words were out, or by a post that joined a queue ahead of its returned words. The engine is frozen
+until the write-back at the start of the drain, and that write-back stores zero for such a sum. A queue in QS keeps
+it until it is loaded, and the load takes it as zero. With a saturating subtraction in the engine a queue of quantum
+16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra credit, and the DWRR spread
+grew by about a third of a quantum with every pause. With a saturating subtraction for queues in QS, design_review
+case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed on the RTL of 7626050 (``tb/run.sh
+design_review``), a queue of quantum 11,200 bytes keeping credit from every pause that took back words of two of
+its visits. The round step is made on the word's class and
+only when the queue still belongs to it. The engine write-back at the start of
 the drain also steps the round back when the engine still holds a closing word's pending END, since that END closes
 the round again after the resume.
 

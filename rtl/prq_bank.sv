@@ -1407,6 +1407,7 @@ module prq_bank
   logic [28:0] backlog_in [8];
   logic [29:0] pickup_sum;
   logic [28:0] load_backlog;
+  logic [15:0] load_deficit;
 
   // a post to a head that forms in the same cycle: the word is cut from the
   // backlog as it was, and the register takes the post as well
@@ -1422,6 +1423,7 @@ module prq_bank
   // first word and added to its register
   assign pickup_sum = backlog_add(qs_backlog, pickup_bytes);
   assign load_backlog = pickup ? pickup_sum[28:0] : qs_backlog;
+  assign load_deficit = qs_deficit[15] ? '0 : qs_deficit;
 
   always_comb begin
     form_engine = |form_pick;
@@ -1435,7 +1437,7 @@ module prq_bank
       form_class = load_class;
     end
     form_try = load_form | form_engine;
-    form_deficit = load_form ? qs_deficit : engine_deficit[form_class];
+    form_deficit = load_form ? load_deficit : engine_deficit[form_class];
     form_backlog = load_form ? qs_backlog : engine_backlog[form_class];
     form_quantum = load_form ? qs_quantum : engine_quantum[form_class];
     form_covers = covers(form_deficit, form_backlog);
@@ -1694,11 +1696,14 @@ module prq_bank
       s2_write = 1'b1;
     end
 
+    // a queue whose state is in QS sums its returns modulo 2^16 as well, one
+    // read-modify-write a word, for the same reason. a load takes a sum that
+    // is still negative as zero
     if (refund) begin
-      resident_deficit = deficit_add(resident_deficit, amount[15:0]);
+      resident_deficit = resident_deficit + amount[15:0];
     end
     if (undo_quantum) begin
-      resident_deficit = deficit_less(resident_deficit, resident_quantum);
+      resident_deficit = resident_deficit - resident_quantum;
     end
 
     if (rewrite) begin
@@ -2039,13 +2044,13 @@ module prq_bank
     // load a new head
     if (load_valid) begin
       engine_valid_next[load_class] = 1'b1;
-      s2_record.deficit = qs_deficit;
+      s2_record.deficit = load_deficit;
       s2_record.backlog = load_backlog;
       s2_record.quantum = qs_quantum;
       s2_record.link = load_link;
       s2_write = 1'b1;
       engine_held_next[load_class] = s2_held;
-      engine_ending_next[load_class] = ~s2_held & ~covers(qs_deficit, qs_backlog);
+      engine_ending_next[load_class] = ~s2_held & ~covers(load_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
       saturated = saturated | (pickup & pickup_sum[29]);
     end
