@@ -494,10 +494,10 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        queue skips the round. The same order fails with the third queue's word a candidate, and with the first
        queue's last word picked too.
      - medium
-     - none yet
-     - *open*, ``+case=aside_follows_first`` fails ``list_order`` in 6 of 16 trials (12 errors, the first at edge
-       1966), e9b5aa5, no seed and seeds 1 and 2. 2 trials return their words at the grant port as traced, and the
-       one that follows the trace op by op (trial 9) fails. The same errors stand on f6ce2aa. The six trials fail
-       for four causes, among them the walk's splice, which is made only after a noted queue walked behind the
-       kept queue, so letting a refund held aside follow later taken-back queues alone changed no grant (testbench
-       record of run 03)
+     - The candidates are refunded after the class's back end, so the returned words commit in age order. A queue
+       that rejoins before the kept queue is set is held aside and threaded in ahead of it, and one that rejoins
+       after it goes in behind the queue of the last returned word at its join (bank plan, Take-back and refunds)
+     - ``+case=aside_follows_first`` passes (336 order checks, none failing), no seed. It failed ``list_order`` in
+       6 of 16 trials on e9b5aa5 and f6ce2aa. With the refunds after the back end alone, trials 9 and 11 still
+       failed, where the walk met the noted queue ahead of the kept queue. A splice at the kept queue's own step
+       passed them and failed trial 13, where a younger queue joined the run of an older one

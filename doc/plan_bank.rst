@@ -94,13 +94,11 @@ Flops                      Bits    Content
 ========================== ======= ===================================================================================
 candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
 head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
-lists                      8x69    active head and tail, park head and tail, round, round end, owed last, mode,
+lists                      8x64    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
-                                   of it, first queue held aside, whether its word was taken back, and the queue
-                                   walked ahead of it, the queue that the queues held aside follow, whether they
-                                   follow it and whether the walk has spliced them in, whether returned words
-                                   started the list and whether its refunds go in ahead of a taken-back word's
-                                   queue
+                                   of it, first queue held aside and the queue walked ahead of it (while the
+                                   class parks, the queue after the last returned word), the queue of the last
+                                   returned word
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
@@ -525,8 +523,8 @@ Each class of the bank is in one of five modes.
 Mode     Work                                                    Leaves for
 ======== ======================================================= =================================================
 RUN      the engine serves, joins go to the active list          PARK on a flush
-PARK     candidates refunded, taken-back words parked or         DRAIN when the FIFO is empty, no taken-back word
-         refunded, the engine frozen                             is waiting and every flush has had its back end
+PARK     taken-back words parked or refunded, then the           DRAIN when the FIFO is empty, no taken-back word
+         candidates refunded, the engine frozen                  is waiting and every flush has had its back end
 DRAIN    RELEASE, then one DRAIN step a cycle from the head;     PARKED when the active list is empty; WALK when
          once XON, walk steps beside it                          a drain met by a resume reaches its end
 PARKED   nothing; the active list is empty                       DRAIN if a join made the active list non-empty;
@@ -554,13 +552,18 @@ list's tail, where the running walk reaches it.
 Take-back and refunds
 ~~~~~~~~~~~~~~~~~~~~~
 
-At a flush the class stops forming. Its candidates are younger than any word in flight, so they are refunded, one
-REFUND op each: bytes return to backlog and deficit of the queue's owner. A taken-back word is parked when its
-queue has no WORD_HELD and its configured class is the word's class: the word goes into PK and WORD_HELD is set.
-Otherwise the word is refunded.
+At a flush the class stops forming. A taken-back word is parked when its queue has no WORD_HELD and its configured
+class is the word's class: the word goes into PK and WORD_HELD is set. Otherwise the word is refunded. The
+candidates are younger than every word in flight, so they are refunded after them, one REFUND op each, once the
+class's back end has come and the take-back buffer is empty. Their bytes return to backlog and deficit of the
+queue's owner. The arbiter returns its words oldest first and the FIFO gives its candidates oldest first, so the
+bank commits the returned words of a pause in the order of their age, and the rules below rely on that order. When
+the refunds committed at the flush, a refunded queue could rejoin ahead of older taken-back words, become the first
+queue held aside, and the walk entered the list at it. The drain waits for the back end anyway, so the refunds add
+only their own op cycles to the park.
 
 A returned word whose queue is IDLE belongs to a queue that a removal took off its list while the word was still
-out. The queue joins the active tail with the deficit that the removal left in its PK word, plus the word's bytes
+out. The queue joins the active list (below) with the deficit that the removal left in its PK word, plus the word's bytes
 for a refund, and the undo bits then apply as on a queue that had stayed on its list. A refund joins with the bytes
 as backlog and a parked word with no backlog. BACK and REFUND read PK at their queue for this, beside the QS read.
 With a join at the quantum instead, a queue emptied by a two-segment visit whose last word was taken back gained
@@ -578,28 +581,41 @@ A queue with WORD_HELD forms no word until the FETCH at its next visit has put t
 nothing behind a parked word is granted before it.
 
 The words that a bank formed after its last granted word of the class rotated the list past their queues, and the
-returns below give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the
-queue of the oldest word that came back after the flush. The first taken-back word sets it, since the arbiter sends
-them oldest first and every one of them is older than the candidates, and the first refund sets it when no word was
-taken back. A refund can commit before the first taken-back word reaches the bank, so a taken-back word replaces a
-queue that a refund set, and only the first taken-back word sets it. The drain parks the list from its head as before. The walk notes the active tail when it reaches the
-kept queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the
-closing link makes is entered where the list stood after the last granted word. Without this, a bank with several
-queues of the class served the queues that the list had been rotated past once more in the round in which they had
-already been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment
-queues in bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only while
-it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue belongs to
-the class of the engine that holds it as head, and otherwise to the class configured in QS. A queue whose class was
-rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned word
-neither sets the kept queue nor steps the round.
+returns give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the queue
+of the first word that comes back after the flush and whose queue is still on its list, which is the oldest such
+word. The drain parks the list from its head as before. The walk notes the active tail when it reaches the kept
+queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the closing
+link makes is entered where the list stood after the last granted word. Without this, a bank with several queues of
+the class served the queues that the list had been rotated past once more in the round in which they had already
+been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment queues in
+bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only
+while it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue
+belongs to the class of the engine that holds it as head, and otherwise to the class configured in QS. A queue whose
+class was rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned
+word neither sets the kept queue nor steps the round.
 
-A returned word whose queue had left its list rejoins it at the active tail, one place off from where the list
-stood, since the queues rotated past it are still on the list. Such queues are held aside. The kept queue is
-therefore set only by a word whose queue is still on its list, and the bank notes the first queue that rejoins
-with a returned word. A returned word that finds the active list empty is not held aside. It starts the list
-where the list stood, so it counts as a word of a queue that stayed on its list, and so do the words whose queues
-rejoin after it (below). The rejoined queues are the last ones the drain moves, so the walk reaches them last, in the
-order they joined. The walk then threads them in ahead of the kept queue with the same link writes it makes anyway:
+A returned word whose queue had left its list rejoins it, and where it goes depends on its age against the kept
+queue's word. The returned words name their queues in the order of the circle from where the list stood, so a
+queue belongs right after the queue whose word came back just before its own.
+
+* A queue that rejoins before any word of a queue still on its list has come back is older than the kept queue's
+  word. It joins at the active tail and is held aside, and every queue that rejoins after it before the kept queue
+  is set joins its run. The walk reaches the run last and threads it in ahead of the kept queue (below).
+* A queue that rejoins after the kept queue was set goes in right behind the queue of the last returned word, ahead
+  of the queue that followed it. The bank keeps for each class the queue of the last returned word of a queue on
+  the active list, or of the last queue that went in this way, and the queue after it, read as the link of that
+  queue when its word came back (the engine's copy for a head). The join writes the joining queue's link to the
+  queue after it and the link of the queue ahead of it, as a join at the tail writes two links, and the queue
+  becomes the tail when the queue ahead of it was the tail. The walk then keeps the list order.
+* A returned word that finds the active list empty starts the list where the list stood. It counts as a word of a
+  queue that stayed on its list and sets the kept queue, and the queues that rejoin after it go in behind it in the
+  order of their words.
+
+A post that joins the park list during the pause can make a returned word's queue a parked one, whose link in QS is
+not current. From then on a queue that rejoins after the kept queue was set joins at the active tail and is not
+held aside.
+
+The walk threads the run of queues held aside in ahead of the kept queue with the same link writes it makes anyway:
 
 * The step that reaches the kept queue links the queue walked before it to the first queue held aside.
 * The step that reaches the first queue held aside links the queue walked before it to the list's head, which
@@ -609,72 +625,13 @@ order they joined. The walk then threads them in ahead of the kept queue with th
 
 With no kept queue the walk order is kept and the list is entered at the first queue held aside. No step writes
 more than two links. A later word of a queue held aside can still set the kept queue, so the walk takes the kept
-queue only when it meets it ahead of the queues held aside. Before this, a queue emptied by a word that came back
-rejoined behind the queues it had been rotated past, and design_review's round_end_return case lost a visit of
-queue 0 between two grants of queue 14 with simulator seed 1.
-
-A queue is threaded in ahead of the kept queue only when its word is older than the kept queue's word. Taken-back
-words are older than refunds, and words of the same kind come back oldest first, so a rejoining word is younger
-than the kept queue's word when a taken-back word set the kept queue, or when a refund set it and the rejoining word
-is a refund too. The bank also notes whether the first queue held aside came back with a taken-back word. When the
-first taken-back word sets the kept queue over a refund and the queue held aside ahead of it came back with a
-refund, that queue is held aside to follow the queue of the taken-back word instead, as a younger queue is (below),
-unless the taken-back word is of the same queue, which its own older word then places. That word places its queue
-also when the refund was held aside to follow the queue of an earlier refund, and the queue is then no longer held
-aside but the kept queue. While it stayed held aside behind the refunded queue, the walk entered the circle at the
-refunded queue, which was then served twice in the round (design_review case aside_sets_kept, the pause model's
-last_words_out).
-Threading a younger queue ahead of the kept queue gave it a second visit in the round and cost the kept queue one
-(design_review cases late_removal_back and closing_words_back). Letting the refund go instead left its queue where
-it joined, the walk entered the circle at the kept queue with the queue ahead of it in the round next, and that
-queue was served twice in the round that the refund's word closes (design_review case late_removal_three, the
-pause model's trace of that name).
-
-The returned words name their queues in the order of the circle from the kept queue on, so a queue that rejoins with
-a younger word belongs right after the queue whose word came back just before its own. The join at the active tail
-puts it behind the queues whose words came back after its own, and they were served ahead of it after the resume
-(design_review case park_every_bank, where the queue of index 15 rejoined behind indices 51 and 52 instead of after
-index 50). The bank therefore keeps, for each class, the queue of the last returned word of a queue still on its
-list, up to the first rejoining queue, and when that queue's word is younger than the kept queue's word it is held
-aside to follow the noted queue. The walk splices the rejoined queues in after the noted queue with the link writes
-it makes anyway:
-
-* The step after the noted queue links the noted queue to the first queue held aside, and the bank keeps the queue
-  of that step.
-* The step that reaches the first queue held aside links the queue walked before it to the list's head.
-* The last step's closing link goes to the queue kept by the first of these steps, and the list is entered at the
-  kept queue as after any walk.
-
-When the first queue held aside is also the queue walked right after the noted queue, the walk is unchanged. The
-splice is made only when the walk reaches the noted queue after the kept queue, or when the kept queue is the first
-queue walked. A noted queue that the walk meets ahead of the kept queue does not follow it in walk order, and the
-run then stays at the tail. A first form without this check left bytes ungranted in the testbench's every_queue run
-with every seed. The splice does not go back when a taken-back word sets the kept queue over a refund later, because
-the noted queue still follows the kept queue in the circle. The step after the noted queue is found by comparing the
-active tail with the noted queue, both flops.
-
-The bank keeps one queue held aside per class, which limits these rules. Every queue that rejoins after the first
-one joins its run, wherever its word came back. A refund held aside ahead of an older taken-back word that rejoins
-after it keeps the join order. The noted queue follows the order in which the words came back, which is not their
-age when a refund of a queue on the list came back ahead of taken-back words. A refund held aside that follows the
-first taken-back word stays behind that word's queue when later taken-back words of other queues come back.
-
-When the words that took every queue of a list off it are out at a pause, the active list is empty at the first
-returned word. That word starts the list and sets the kept queue, and no queue of the class is held aside in the
-pause. The returned words then name the queues in the order of the circle, except that refunds, the younger
-words, can commit ahead of taken-back words that reach the bank later. Refunds that come first and taken-back
-words that rejoin after them only rotate the circle, and the first taken-back word sets the kept queue, where the
-walk enters it. A refund that rejoins after the first taken-back word that rejoined belongs ahead of that word's
-queue. It goes in behind the last queue that a refund brought into the list, with the two link writes of any join
-(the joining queue's link to the taken-back word's queue, and the last refund's queue's link to the joining
-queue), and the active tail stays. The bank keeps for each class whether returned words started the list, whether
-refunds go in this way, and the last queue that a refund brought in takes the register of the first queue held
-aside, which such a list does not use. A list started by a taken-back word has its refunds join at the tail.
-
-Held aside, the first queue of such a list was the first queue walked, which the walk does not note as a queue
-held aside. The step at the kept queue then linked the queue walked before it, the same queue, to itself, and the
-engine ended a visit of that queue in every cycle with a word that its backlog did not hold (design_review case
-late_removal_three with three-segment posts, a queue granted a segment a cycle beyond its posted bytes).
+queue only when it meets it ahead of the queues held aside. The walk keeps the queue walked before the first queue
+held aside in the register that holds the queue after the last returned word while the class parks. Before the
+queues held aside were threaded in, a queue emptied by a word that came back rejoined behind the queues it had been
+rotated past, and design_review's round_end_return case lost a visit of queue 0 between two grants of queue 14 with
+simulator seed 1. When the younger queues joined the run of queues held aside, or were spliced into the walk after
+the queue of the word before their own, design_review's aside_follows_first served a queue whose word was younger
+than the kept queue's ahead of an older one (design review, T-10).
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -819,7 +776,7 @@ ends a few cycles after the drain, so the drain's share sets the time. With post
 ends the drain takes two cycles in three, about 190 cycles for 126 queues. In the testbench's post_storm case the
 resume comes in the middle of the drain of 126 queues with a visit end every other cycle, and the unmask time is
 248 cycles. A class with a queue held aside walks the queues from the reopened queue on by WALK ops after the
-drain, and held_aside_walk unmasks in 279 cycles (commit 3bb13fb, ``tb/run.sh design_review``). For a resume after
+drain, and held_aside_walk unmasks in 280 cycles (``tb/run.sh design_review``, the refunds after the back end). For a resume after
 the park has finished, WALK ops return the queues. A bank walks at most 128 queues.
 Beside visit ends of other classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few
 cycles for the XON to reach the bank and for the mode change. Posts at the bank's limit as well leave the service
@@ -885,7 +842,10 @@ synthesized netlist was 150,495 logic cells (commit f1a937e) against 148,903 wit
 
 The walk's threading changes only the data of its link writes and the head and tail that its last step records,
 each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with
-flops. The read address and the walk loop are unchanged.
+flops. The read address and the walk loop are unchanged. A queue that rejoins behind the last returned word takes
+its link data, its second push's address and its tail compare from flops of the class, through the class select
+that the join already has. The queue after the last returned word comes from the forwarded QS link or the engine's
+copy and ends in a flop. The refunds' wait for the back end is a flop term of the class want.
 
 The form hold is an OR of flop terms gated by the second stage's load, and it clears the class wants beside the
 flush. The END choice masks the inputs of its round robin with one OR over the classes, and the predicted END's

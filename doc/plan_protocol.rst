@@ -350,8 +350,9 @@ visit, and queue 1's last word, which took it off the list and closes that round
 rejoins and is held aside, queue 0's taken-back word sets the kept queue, and the refund follows queue 0. Queue 2's
 taken-back word is older than the refund too, but the refund keeps following queue 0, so the walk splices queue 1 in
 between queues 0 and 2. Queue 1's word closes the round before queue 2's word of it is granted, and queue 2 skips
-the round (``a backlogged queue skipped a round``). The bank plan lists this order as a limit of the single queue
-held aside per class. ``late_removal_pair`` keeps the pause away from it, and its variant shows the fault of T-5.
+the round (``a backlogged queue skipped a round``). The RTL refunds the candidates after the taken-back words, so
+queue 1's refund comes back last and goes in behind queue 2 (design review, T-10), which the model does not
+follow. ``late_removal_pair`` keeps the pause away from it, and its variant shows the fault of T-5.
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
 ``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
@@ -377,8 +378,11 @@ What the models leave out
   the kept queue again, and clears its walked mark, are not modelled. The marks of a list that returned words
   started are cleared at the walk's end, where the RTL keeps them until the next flush, which with one pause
   is the same.
-- In the pause model, a flush refunds every candidate of the bank in one step, so no refund commits after a
-  taken-back word, and the rule for a refund that joins a started list behind a taken-back word is never used.
+- In the pause model, a flush refunds every candidate of the bank in one step, ahead of the taken-back words. The
+  RTL refunds them after the class's back end, so its returned words commit oldest first, and a queue that rejoins
+  after the kept queue is set goes in behind the queue of the last returned word at its join, which the model does
+  not do. The model's orders in which a refund commits ahead of an older taken-back word are not orders of the
+  RTL.
 - In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
   aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
   circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no

@@ -408,10 +408,8 @@ module prq_bank
   logic [7:0]       flush_remembered;
 
   // a closing word that came back in this pause has set round_end back to its
-  // queue; younger closing words leave it there. taken-back words are older
-  // than the refunds that come before them, so the first taken-back one wins
+  // queue; younger closing words leave it there
   logic [7:0]       round_end_restored;
-  logic [7:0]       round_end_taken_back;
   logic             round_end_back;
 
   // the queue of the oldest word that came back after a flush, and the queue
@@ -423,24 +421,18 @@ module prq_bank
   logic [6:0]       reopen_tail [8];
   logic             reopen_meet;
   logic [7:0]       aside_valid;
-  logic [7:0]       aside_back;
   logic [7:0]       aside_walked;
   logic [6:0]       aside_queue [8];
   logic [6:0]       aside_tail [8];
   logic             aside_meet;
   logic             returned_word;
   logic             return_joins;
+  logic             return_inserts;
+  logic             return_stays;
 
-  // queues that rejoined with words younger than the reopened queue's word,
-  // threaded in after the queue whose word came back just before the first
-  logic [7:0]       aside_after;
-  logic [7:0]       aside_spliced;
-  logic [6:0]       aside_after_queue [8];
-  logic [7:0]       fresh_return;
-  logic [7:0]       fresh_ahead;
-  logic             aside_follow;
-  logic             fresh_refund;
-  logic             splice_step;
+  // a queue that rejoins with a word younger than the reopened queue's goes
+  // in right after the queue of the word that came back before its own
+  logic [6:0]       return_last [8];
 
   // a resume that meets the drain of its class walks the drained queues back
   // beside the main op while the drain goes on, one step behind it
@@ -850,12 +842,18 @@ module prq_bank
   logic       service_pending;
   logic       service_aged;
 
-  // refunds and walk steps of a class out of RUN
+  // the candidates are younger than every word in flight, so they are
+  // refunded only once the class's last taken-back word has left the buffer.
+  // the returns then commit in age order, which the kept queue and the
+  // queues held aside are built on
+  logic [7:0] refund_open;
+
   always_comb begin
     service_pending = 1'b0;
     for (int c = 0; c < CLASSES; c++) begin
-      service_pending = service_pending | ((mode[c] == MODE_PARK) & (candidate_count[c] != '0)) |
-                        ((mode[c] == MODE_WALK) & park_valid[c]);
+      refund_open[c] = (mode[c] == MODE_PARK) & (candidate_count[c] != '0) & (ends_owed[c] == '0) &
+                       (back_count == '0);
+      service_pending = service_pending | refund_open[c] | ((mode[c] == MODE_WALK) & park_valid[c]);
     end
   end
 
@@ -917,7 +915,7 @@ module prq_bank
           end
         end
         MODE_PARK: begin
-          if (candidate_count[c] != '0 && room_two_free) begin
+          if (refund_open[c] && room_two_free) begin
             want_kind[c] = OP_REFUND;
           end
         end
@@ -1011,12 +1009,6 @@ module prq_bank
   // queue walked ahead of them is taken as one
   assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
                        active_valid[s2_class] & ~aside_walked[s2_class] & ~aside_meet;
-  // the step after the queue that the rejoined run follows links that queue to the run. when the run already
-  // follows it in walk order the walk needs no change. a queue that the walk meets ahead of the reopened queue
-  // is not in circle order after it, and the run then stays at the tail
-  assign splice_step = walk_step_valid & aside_after[s2_class] & ~aside_spliced[s2_class] & ~aside_walked[s2_class] &
-                       active_valid[s2_class] & (active_tail[s2_class] == aside_after_queue[s2_class]) & ~aside_meet &
-                       (reopen_walked[s2_class] | (active_head[s2_class] == reopen_queue[s2_class])) & ~reopen_meet;
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1278,7 +1270,7 @@ module prq_bank
     beside_choice = '0;
     for (int c = CLASSES - 1; c >= 0; c--) begin
       pk_wanted = pk_wanted | (engine_valid[c] & engine_held[c]) | ((mode[c] == MODE_WALK) & park_valid[c]) |
-                  ((mode[c] == MODE_PARK) & (candidate_count[c] != '0));
+                  refund_open[c];
       if (beside_want[c]) begin
         beside_any = 1'b1;
         beside_choice = 3'(c);
@@ -1519,7 +1511,6 @@ module prq_bank
     logic [28:0]       join_backlog;
     logic [15:0]       join_deficit;
     logic              refund;
-    logic              fresh_insert;
     logic [22:0]       amount;
     logic              park_word;
     logic              undo_quantum;
@@ -1597,7 +1588,6 @@ module prq_bank
     join_held = 1'b0;
     join_backlog = '0;
     refund = 1'b0;
-    fresh_insert = 1'b0;
     amount = s2_bytes;
     park_word = 1'b0;
     undo_quantum = 1'b0;
@@ -1722,8 +1712,7 @@ module prq_bank
 
     // the queue was round_end when its word closed the round, and a removal
     // since may have moved round_end to its predecessor
-    round_end_back = undo_round & s2_undo[UNDO_CLOSED] &
-                     ((s2_kind == OP_BACK) ? ~round_end_taken_back[s2_class] : ~round_end_restored[s2_class]);
+    round_end_back = undo_round & s2_undo[UNDO_CLOSED] & ~round_end_restored[s2_class];
     if (undo_round) begin
       s2_record.round = s2_current.round - 3'd1;
       s2_write = 1'b1;
@@ -1781,15 +1770,20 @@ module prq_bank
         s2_record.last_parked = s2_index;
       end else begin
         push_first_groups = GROUP_STATE | GROUP_LINK;
-        // in a list that refunds started, a refund after the first taken-back
-        // word that rejoined goes in behind the last refund, ahead of that
-        // word's queue, since the taken-back words are the older ones
-        fresh_insert = returned_word & refund & fresh_ahead[s2_class];
-        if (fresh_insert) begin
-          push_first_data = state_word(join_deficit, join_backlog, reopen_queue[s2_class]);
-          push_second = 1'b1;
-          push_second_address = aside_queue[s2_class];
-          push_second_link = s2_index;
+        // while the class parks, aside_tail holds the queue that followed the
+        // last returned word's queue
+        if (return_inserts) begin
+          push_first_data = state_word(join_deficit, join_backlog, aside_tail[d]);
+          if (engine_valid[d] && return_last[d] == s2_current.head) begin
+            s2_record.link = s2_index;
+          end else begin
+            push_second = 1'b1;
+            push_second_address = return_last[d];
+            push_second_link = s2_index;
+          end
+          if (return_last[d] == s2_current.tail) begin
+            s2_record.tail = s2_index;
+          end
         end else if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
           // a tail that the engine holds as its head takes the link in the engine's copy, which goes to QS with
@@ -1817,7 +1811,7 @@ module prq_bank
             end
           end
         end
-        if (!fresh_insert) begin
+        if (!return_inserts) begin
           s2_record.tail = s2_index;
         end
       end
@@ -1973,9 +1967,9 @@ module prq_bank
               push_first = 1'b1;
               push_first_address = tail;
               push_first_groups = GROUP_LINK;
-              if ((reopen_meet && aside_valid[c] && !aside_after[c]) || splice_step) begin
+              if (reopen_meet && aside_valid[c]) begin
                 push_first_data = state_word('0, '0, aside_queue[c]);
-              end else if (aside_meet && (aside_after[c] ? aside_spliced[c] : reopen_walked[c])) begin
+              end else if (aside_meet && reopen_walked[c]) begin
                 push_first_data = state_word('0, '0, head);
               end else begin
                 push_first_data = state_word('0, '0, s2_index);
@@ -1990,10 +1984,7 @@ module prq_bank
               park_valid_next[c] = 1'b0;
               push_second = 1'b1;
               push_second_address = s2_index;
-              // a spliced run closes on the queue walked after the one it follows
-              if ((aside_walked[c] | aside_meet) && aside_spliced[c]) begin
-                push_second_link = reopen_walked[c] ? aside_tail[c] : reopen_tail[c];
-              end else if ((aside_walked[c] | aside_meet) && reopen_walked[c] && !aside_after[c]) begin
+              if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
                 push_second_link = reopen_queue[c];
               end else begin
                 push_second_link = active_valid[c] ? head : s2_index;
@@ -2005,11 +1996,9 @@ module prq_bank
                 flush_remembered_next[c] = 1'b0;
               end
               // the circle is entered again at the reopened queue
-              if ((aside_walked[c] | aside_meet) && !aside_after[c]) begin
+              if (aside_walked[c] | aside_meet) begin
                 s2_record.head = aside_queue[c];
                 s2_record.tail = reopen_walked[c] ? reopen_tail[c] : aside_meet ? tail : aside_tail[c];
-              end else if ((aside_walked[c] | aside_meet) && aside_spliced[c] && !reopen_walked[c]) begin
-                s2_record.tail = aside_meet ? tail : aside_tail[c];
               end else if (reopen_walked[c]) begin
                 s2_record.head = reopen_queue[c];
                 s2_record.tail = reopen_tail[c];
@@ -2200,58 +2189,31 @@ module prq_bank
   // already been served in
   assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
   // a returned word that starts an empty list stands where the list stood, so
-  // it counts as a word of a queue that stayed on its list, and so do the
-  // words that rejoin after it: they come back in the order of the circle
+  // it counts as a word of a queue that stayed on its list. the returns come
+  // oldest first, so a queue that rejoins ahead of the reopened queue's word
+  // is held aside for the walk to thread in ahead of it, and one that rejoins
+  // after it goes in behind the queue of the word before its own. a post that
+  // joined the park list meanwhile may have made a returned word's queue a
+  // parked one, whose qs link is stale, and such a rejoin takes the tail
   assign return_joins = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & active_valid[s2_class] &
-                        ~fresh_return[s2_class];
+                        ~reopen_valid[s2_class];
+  assign return_inserts = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & active_valid[s2_class] &
+                          reopen_valid[s2_class] & ~park_valid[s2_class];
+  assign return_stays = returned_word & ~((s2_member == MEMBER_IDLE) & ~hold_any & active_valid[s2_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
       round_end_restored <= '0;
-      round_end_taken_back <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if (flush_hit[k] && mode[k] == MODE_RUN) begin
           round_end_restored[k] <= 1'b0;
-          round_end_taken_back[k] <= 1'b0;
         end else if (round_end_back && s2_class == 3'(k)) begin
           round_end_restored[k] <= 1'b1;
-          round_end_taken_back[k] <= s2_kind == OP_BACK;
         end
       end
     end
   end
-
-  // the list that returned words start, whether refunds started it and a
-  // taken-back word rejoined after them, and the last queue that a refund
-  // brought into it
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      fresh_return <= '0;
-      fresh_ahead <= '0;
-    end else begin
-      for (int k = 0; k < CLASSES; k++) begin
-        if (flush_hit[k] && mode[k] == MODE_RUN) begin
-          fresh_return[k] <= 1'b0;
-          fresh_ahead[k] <= 1'b0;
-        end else if (returned_word && !hold_any && s2_member == MEMBER_IDLE && !active_valid[k] &&
-                     s2_class == 3'(k)) begin
-          fresh_return[k] <= 1'b1;
-        end else if (returned_word && !hold_any && s2_member == MEMBER_IDLE && s2_kind == OP_BACK &&
-                     s2_class == 3'(k) && fresh_return[k] && reopen_valid[k] && !reopen_back[k]) begin
-          fresh_ahead[k] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // a refund that brings a queue into a list that returned words started, and
-  // the first taken-back word older than a refund held aside, of another queue
-  assign fresh_refund = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & (s2_kind == OP_REFUND) &
-                        (~active_valid[s2_class] | fresh_return[s2_class]);
-  assign aside_follow = returned_word & ~return_joins & (s2_kind == OP_BACK) & aside_valid[s2_class] &
-                        ~reopen_back[s2_class] & ~aside_back[s2_class] & ~aside_after[s2_class] &
-                        (s2_index != aside_queue[s2_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2265,7 +2227,7 @@ module prq_bank
           reopen_valid[k] <= 1'b0;
           reopen_back[k] <= 1'b0;
           reopen_walked[k] <= 1'b0;
-        end else if (returned_word && !return_joins && s2_class == 3'(k) && !reopen_back[k]) begin
+        end else if (return_stays && s2_class == 3'(k) && !reopen_valid[k]) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
         end else if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
@@ -2278,84 +2240,54 @@ module prq_bank
     end
   end
 
-  // taken-back words come oldest first, and every one is older than the
-  // candidates refunded before it
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (returned_word && !return_joins && s2_class == 3'(k) &&
-          (s2_kind == OP_BACK ? !reopen_back[k] : !reopen_valid[k])) begin
+      if (return_stays && s2_class == 3'(k) && !reopen_valid[k]) begin
         reopen_queue[k] <= s2_index;
       end
       if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
         reopen_tail[k] <= active_tail[k];
-      end else if (splice_step && s2_class == 3'(k) && !reopen_walked[k]) begin
-        reopen_tail[k] <= s2_index;
       end
     end
   end
 
-  // queues that left their lists and came back with a returned word, held
-  // aside in the order they joined. they join at the active tail, so the first
-  // of them starts the run of queues that the walk reaches last
+  // queues that left their lists and came back with a word older than the
+  // reopened queue's, held aside in the order they joined. they join at the
+  // active tail, so the first of them starts the run of queues that the walk
+  // reaches last
   always_ff @(posedge clock) begin
     if (reset) begin
       aside_valid <= '0;
       aside_walked <= '0;
-      aside_after <= '0;
-      aside_spliced <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if ((flush_hit[k] && mode[k] == MODE_RUN) ||
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-          aside_after[k] <= 1'b0;
-          aside_spliced[k] <= 1'b0;
         end else if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
-          // a queue whose word is younger than the reopened queue's word goes
-          // after the queue whose word came back before its own
           aside_valid[k] <= 1'b1;
-          aside_after[k] <= reopen_valid[k] && (reopen_back[k] || s2_kind == OP_REFUND);
-        end else if (aside_follow && s2_class == 3'(k)) begin
-          // the first taken-back word is older than a refund held aside, which
-          // then follows it. one of the refund's own queue places it, and the
-          // queue is no longer held aside
-          aside_after[k] <= 1'b1;
-        end else if (returned_word && !return_joins && s2_class == 3'(k) && s2_kind == OP_BACK &&
-                     !reopen_back[k] && !aside_back[k] && (s2_index == aside_queue[s2_class])) begin
-          aside_valid[k] <= 1'b0;
-          aside_after[k] <= 1'b0;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
-        end else if (splice_step && s2_class == 3'(k)) begin
-          aside_spliced[k] <= 1'b1;
         end
       end
     end
   end
 
+  // the queue of the last returned word and the queue after it, which a
+  // younger rejoining queue goes in between. the walk later keeps in
+  // aside_tail the queue walked just ahead of the first queue held aside
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
       if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
         aside_queue[k] <= s2_index;
-        aside_back[k] <= s2_kind == OP_BACK;
       end
-      // a list that returned words started holds no queue aside, and keeps
-      // here the last queue that a refund brought in
-      if (fresh_refund && s2_class == 3'(k)) begin
-        aside_queue[k] <= s2_index;
+      if ((return_stays || return_inserts) && s2_class == 3'(k)) begin
+        return_last[k] <= s2_index;
       end
-      if ((returned_word && !return_joins && s2_class == 3'(k) && !aside_valid[k]) ||
-          (aside_follow && s2_class == 3'(k))) begin
-        aside_after_queue[k] <= s2_index;
-      end
-      // a splice keeps the queue walked after the one it follows, in the
-      // register that the other walk order leaves unused
-      if (splice_step && s2_class == 3'(k)) begin
-        if (reopen_walked[k]) begin
-          aside_tail[k] <= s2_index;
-        end
-      end else if (aside_meet && s2_class == 3'(k) && !(aside_spliced[k] && reopen_walked[k])) begin
+      if (return_stays && s2_class == 3'(k)) begin
+        aside_tail[k] <= !active_valid[k] ? s2_index : hold_any ? s2_current.link : qs_link;
+      end else if (aside_meet && s2_class == 3'(k)) begin
         aside_tail[k] <= active_tail[k];
       end
     end
