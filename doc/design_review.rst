@@ -466,8 +466,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        words step the list back further, so the list resumes a round behind and its queue gets an extra visit.
        Other phases leave it up to two behind or one ahead.
      - medium
-     - none yet
-     - *open*, ``+case=post_starts_list`` fails ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
+     - The post notes the distance of the list's own round from the seen round, and the first returned word of the
+       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class and nine
+       picks in RUN drop the note (bank plan, Rounds)
+     - ``+case=post_starts_list`` passes (169 round checks, ``post_starts_list_spread_milli`` 2,000), no seed and
+       ``+seed=1`` to 5. It failed ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
        16 of 16 trials return their words at the grant port as traced. A probe of the bank shows the stale round
        in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03). The same errors stand

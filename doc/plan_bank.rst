@@ -99,6 +99,7 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    of it, first queue held aside and the queue walked ahead of it (while the
                                    class parks, the queue after the last returned word), the queue of the last
                                    returned word
+round note                 11      class, distance of the own round from the seen one, picks since the post, valid
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
@@ -686,6 +687,21 @@ keeps its round, ``round_end`` and owed flag through the drain, the park and the
 of the oldest word that came back, and the arbiter holds the class's round meanwhile, so the list returns to the
 place in the class's round that it left.
 
+A post that starts a list with no candidate left cannot tell whether the words that emptied the list were granted,
+for which the broadcast round is right, or are still in the output stage, where a pause takes them back and the
+list's own round is right. The post takes the broadcast round, and when the list's own round differs from it the
+bank notes the class and the distance between the two. The first returned word of that class after the flush adds
+the distance back to the list's round when it is a taken-back word whose queue is IDLE, because the returns come
+oldest first and such a word left its list before the post. Its undo bits and those of the words after it then
+leave the list at its own round less their steps. Any returned word of the class drops the note, and so do nine
+picks of any bank while the class is in RUN, because the grant register and the output FIFO hold nine words, so the
+words out at the post have been granted or taken back by then. Without the note, design_review case
+post_starts_list resumed its list one or two rounds off in eight of 16 trials, and the visits that followed broke
+the class round from edge 2229 and the DWRR bound by 5 quanta (design review, T-8). The bank keeps one note, so a
+post that starts a list of another class replaces it. A queue removed after the post whose last word is the first
+to come back within the nine picks, while the words out at the post were granted, would take the distance back
+wrongly.
+
 The bank raises the class's bit of ``round_hold`` from the list's return to RUN until it has formed its first word,
 while its FIFO is empty. After a pause in which a word of a queue that stayed on the list was taken back, a first
 word that closes the round keeps the hold, with words in the FIFO or not, until the next word is formed. The next
@@ -845,7 +861,13 @@ each through one or two 2:1 selects whose selects are compares of the second-sta
 flops. The read address and the walk loop are unchanged. A queue that rejoins behind the last returned word takes
 its link data, its second push's address and its tail compare from flops of the class, through the class select
 that the join already has. The queue after the last returned word comes from the forwarded QS link or the engine's
-copy and ends in a flop. The refunds' wait for the back end is a flop term of the class want.
+copy and ends in a flop. The refunds' wait for the back end is a flop term of the class want. The round note adds
+a 3-bit add ahead of the second stage's round, whose select follows the membership read and the holder compares.
+With these rules and the deficit sums of Take-back and refunds, synthesis with 3 threads counts 148,221 cells in the
+sign-off size check against 149,172 on 7626050, and its estimate meets the clock with 3.8 ps to spare against 4.0
+ps, on the path from the second-stage index to a list's round. Without the round note the count was 147,750 and the
+estimate missed the clock by 79 ps on the predicted END into the PK read address, a path the note does not touch,
+so the estimate moves with the netlist's form here as well.
 
 The form hold is an OR of flop terms gated by the second stage's load, and it clears the class wants beside the
 flush. The END choice masks the inputs of its round robin with one OR over the classes, and the predicted END's

@@ -434,6 +434,19 @@ module prq_bank
   // in right after the queue of the word that came back before its own
   logic [6:0]       return_last [8];
 
+  // a post that starts a list emptied by words that may still be out takes
+  // the seen round. the list's own round is noted as its distance from the
+  // seen one, and the first returned word of the class adds it back if that
+  // word left its list before the post. nine picks after the post, the words
+  // out at the post have left the output stage
+  logic             note_valid;
+  logic [2:0]       note_class;
+  logic [2:0]       note_offset;
+  logic [3:0]       note_picks;
+  logic             note_arm;
+  logic [2:0]       note_arm_offset;
+  logic             note_apply;
+
   // a resume that meets the drain of its class walks the drained queues back
   // beside the main op while the drain goes on, one step behind it
   logic [7:0]       chase;
@@ -1713,9 +1726,14 @@ module prq_bank
     // the queue was round_end when its word closed the round, and a removal
     // since may have moved round_end to its predecessor
     round_end_back = undo_round & s2_undo[UNDO_CLOSED] & ~round_end_restored[s2_class];
-    if (undo_round) begin
+    if (note_apply) begin
+      s2_record.round = s2_current.round + note_offset - 3'(undo_round);
+      s2_write = 1'b1;
+    end else if (undo_round) begin
       s2_record.round = s2_current.round - 3'd1;
       s2_write = 1'b1;
+    end
+    if (undo_round) begin
       if (s2_undo[UNDO_OWED]) begin
         owe_last_next[s2_class] = 1'b1;
       end
@@ -2248,6 +2266,33 @@ module prq_bank
       if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
         reopen_tail[k] <= active_tail[k];
       end
+    end
+  end
+
+  assign note_arm_offset = list_round[s2_target] - round_seen[s2_target];
+  assign note_arm = s2_valid & (s2_kind == OP_ENQUEUE) & (note_arm_offset != '0) & (candidate_count[s2_target] == '0) &
+                    (list_spent[s2_target] |
+                     (~hold_any & (s2_member == MEMBER_IDLE) & ~active_valid[s2_target] & ~park_valid[s2_target]));
+  assign note_apply = note_valid & returned_word & (s2_class == note_class) & (s2_kind == OP_BACK) & ~hold_any &
+                      (s2_member == MEMBER_IDLE) & ~reopen_valid[s2_class] & ~aside_valid[s2_class];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      note_valid <= 1'b0;
+    end else if (note_arm) begin
+      note_valid <= 1'b1;
+    end else if ((returned_word && s2_class == note_class) || note_picks == 4'd9) begin
+      note_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (note_arm) begin
+      note_class <= s2_target;
+      note_offset <= note_arm_offset;
+      note_picks <= '0;
+    end else if (pick_valid && mode[note_class] == MODE_RUN && note_picks != 4'd9) begin
+      note_picks <= note_picks + 4'd1;
     end
   end
 
