@@ -500,7 +500,8 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
      - The candidates are refunded after the class's back end, so the returned words commit in age order. A queue
        that rejoins before the kept queue is set is held aside and threaded in ahead of it, and one that rejoins
        after it goes in behind the queue of the last returned word at its join (bank plan, Take-back and refunds)
-     - ``+case=aside_follows_first`` passes (336 order checks, none failing), no seed. It failed ``list_order`` in
-       6 of 16 trials on e9b5aa5 and f6ce2aa. With the refunds after the back end alone, trials 9 and 11 still
-       failed, where the walk met the noted queue ahead of the kept queue. A splice at the kept queue's own step
-       passed them and failed trial 13, where a younger queue joined the run of an older one
+     - ``+case=aside_follows_first`` passes (336 order checks, none failing), no seed and ``+seed=1`` to 5. It
+       failed ``list_order`` in 6 of 16 trials on e9b5aa5 and f6ce2aa. With the refunds after the back end alone,
+       trials 9 and 11 still failed, where the walk met the noted queue ahead of the kept queue. A splice at the
+       kept queue's own step passed them and failed trial 13, where a younger queue joined the run of an older one.
+       ``+case=refund_entry_order`` passes as well (5 paused trials, none missed)

@@ -560,16 +560,16 @@ class's back end has come and the take-back buffer is empty. Their bytes return 
 queue's owner. The arbiter returns its words oldest first and the FIFO gives its candidates oldest first, so the
 bank commits the returned words of a pause in the order of their age, and the rules below rely on that order. When
 the refunds committed at the flush, a refunded queue could rejoin ahead of older taken-back words, become the first
-queue held aside, and the walk entered the list at it. The drain waits for the back end anyway, so the refunds add
-only their own op cycles to the park.
+queue held aside, and the walk entered the list at it (design_review case refund_entry_order). The drain waits for
+the back end anyway, so the refunds add only their own op cycles to the park.
 
 A returned word whose queue is IDLE belongs to a queue that a removal took off its list while the word was still
-out. The queue joins the active list (below) with the deficit that the removal left in its PK word, plus the word's bytes
-for a refund, and the undo bits then apply as on a queue that had stayed on its list. A refund joins with the bytes
-as backlog and a parked word with no backlog. BACK and REFUND read PK at their queue for this, beside the QS read.
-With a join at the quantum instead, a queue emptied by a two-segment visit whose last word was taken back gained
-about one quantum at each pause, and the testbench's design_review run broke the DWRR bound at the fourth (case
-emptied_return).
+out. The queue joins the active list (below) with the deficit that the removal left in its PK word, plus the
+word's bytes for a refund, and the undo bits then apply as on a queue that had stayed on its list. A refund joins
+with the bytes as backlog and a parked word with no backlog. BACK and REFUND read PK at their queue for this,
+beside the QS read. With a join at the quantum instead, a queue emptied by a two-segment visit whose last word was
+taken back gained about one quantum at each pause, and the testbench's design_review run broke the DWRR bound at
+the fourth (case emptied_return).
 
 A post that joins such a queue before its word comes back joins with the quantum, as the interface specification's
 post table asks for an IDLE queue, and the returned word then takes that quantum out again through its ``ended``
@@ -658,12 +658,11 @@ until the write-back at the start of the drain, and that write-back stores zero 
 it until it is loaded, and the load takes it as zero. With a saturating subtraction in the engine a queue of quantum
 16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra credit, and the DWRR spread
 grew by about a third of a quantum with every pause. With a saturating subtraction for queues in QS, design_review
-case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed on the RTL of 7626050 (``tb/run.sh
-design_review``), a queue of quantum 11,200 bytes keeping credit from every pause that took back words of two of
-its visits. The round step is made on the word's class and
-only when the queue still belongs to it. The engine write-back at the start of
-the drain also steps the round back when the engine still holds a closing word's pending END, since that END closes
-the round again after the resume.
+case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed on the RTL of 7626050
+(``tb/run.sh design_review``), a queue of quantum 11,200 bytes keeping credit from every pause that took back words
+of two of its visits. The round step is made on the word's class and only when the queue still belongs to it. The
+engine write-back at the start of the drain also steps the round back when the engine still holds a closing word's
+pending END, since that END closes the round again after the resume.
 
 Rounds
 ~~~~~~
