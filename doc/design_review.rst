@@ -466,8 +466,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        words step the list back further, so the list resumes a round behind and its queue gets an extra visit.
        Other phases leave it up to two behind or one ahead.
      - medium
-     - none yet
-     - *open*, ``+case=post_starts_list`` fails ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
+     - The post notes the distance of the list's own round from the seen round, and the first returned word of the
+       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class and nine
+       picks in RUN drop the note (bank plan, Rounds)
+     - ``+case=post_starts_list`` passes (169 round checks, ``post_starts_list_spread_milli`` 2,000), no seed and
+       ``+seed=1`` to 5. It failed ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
        16 of 16 trials return their words at the grant port as traced. A probe of the bank shows the stale round
        in trials 1 and 9 and another broadcast round in 6 more (testbench record of run 03). The same errors stand
@@ -494,10 +497,11 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        queue skips the round. The same order fails with the third queue's word a candidate, and with the first
        queue's last word picked too.
      - medium
-     - none yet
-     - *open*, ``+case=aside_follows_first`` fails ``list_order`` in 6 of 16 trials (12 errors, the first at edge
-       1966), e9b5aa5, no seed and seeds 1 and 2. 2 trials return their words at the grant port as traced, and the
-       one that follows the trace op by op (trial 9) fails. The same errors stand on f6ce2aa. The six trials fail
-       for four causes, among them the walk's splice, which is made only after a noted queue walked behind the
-       kept queue, so letting a refund held aside follow later taken-back queues alone changed no grant (testbench
-       record of run 03)
+     - The candidates are refunded after the class's back end, so the returned words commit in age order. A queue
+       that rejoins before the kept queue is set is held aside and threaded in ahead of it, and one that rejoins
+       after it goes in behind the queue of the last returned word at its join (bank plan, Take-back and refunds)
+     - ``+case=aside_follows_first`` passes (336 order checks, none failing), no seed and ``+seed=1`` to 5. It
+       failed ``list_order`` in 6 of 16 trials on e9b5aa5 and f6ce2aa. With the refunds after the back end alone,
+       trials 9 and 11 still failed, where the walk met the noted queue ahead of the kept queue. A splice at the
+       kept queue's own step passed them and failed trial 13, where a younger queue joined the run of an older one.
+       ``+case=refund_entry_order`` passes as well (5 paused trials, none missed)
