@@ -157,6 +157,7 @@ module prq_arb_output
   // the grant register takes the oldest presentable word whenever it is free,
   // and one word a cycle is taken back regardless of grant_ready
   logic                    grant_free;
+  logic                    grant_held;
   logic                    grant_load;
   logic                    grant_from_fifo;
   logic                    grant_from_arrival;
@@ -167,7 +168,7 @@ module prq_arb_output
   logic [OUTPUT_DEPTH-1:0] back_pick;
   logic                    arrival_kept;
 
-  assign grant_free = ~grant_valid | grant_ready;
+  assign grant_free = ~grant_held | grant_ready;
   assign grant_from_fifo = |presentable;
   assign grant_from_arrival = ~grant_from_fifo & arrival_presentable;
   assign grant_load = grant_free & (grant_from_fifo | arrival_presentable);
@@ -297,11 +298,15 @@ module prq_arb_output
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      grant_valid <= 1'b0;
+      grant_held <= 1'b0;
     end else begin
-      grant_valid <= grant_load | (grant_valid & ~grant_ready);
+      grant_held <= grant_load | (grant_held & ~grant_ready);
     end
   end
+
+  // the register clears only at the edge after the reset acts, so the reset term keeps a word from being taken
+  // in the reset's first cycle
+  assign grant_valid = grant_held & ~core_reset;
 
   // take-back register
   logic back_clock;

@@ -192,13 +192,18 @@ module prq_ring
   end
 
   // output register
+  logic out_valid;
+
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
-      ring_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      ring_out_valid <= response_start || response_second || skid_pop || direct;
+      out_valid <= response_start || response_second || skid_pop || direct;
     end
   end
+
+  // the reset term drops the flit in the reset's first cycle, ahead of the register's clear
+  assign ring_out_valid = out_valid & ~ring_reset;
 
   always_ff @(posedge ring_clk) begin
     if (response_start) begin
