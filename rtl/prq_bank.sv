@@ -2585,9 +2585,12 @@ module prq_bank
   // status and responses
   logic [7:0] xon_busy;
 
+  // out of PARK every word of the class is back, so a class with no queue on a list or in its engine has
+  // nothing to resume and reports nothing
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN);
+      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) &
+                    ((mode[c] == MODE_PARK) | active_valid[c] | park_valid[c] | engine_valid[c]);
     end
   end
 
