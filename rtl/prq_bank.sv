@@ -391,6 +391,7 @@ module prq_bank
   logic [7:0]       engine_held;
   logic [7:0]       engine_ending;
   logic [7:0]       engine_closing;
+  logic [7:0]       engine_emptied;
 
   // lists, rounds and modes
   logic [7:0]       active_valid;
@@ -1460,6 +1461,7 @@ module prq_bank
   logic [7:0]       engine_held_next;
   logic [7:0]       engine_ending_next;
   logic [7:0]       engine_closing_next;
+  logic [7:0]       engine_emptied_next;
   logic [7:0]       active_valid_next;
   logic [7:0]       park_valid_next;
   logic [7:0]       owe_last_next;
@@ -1533,6 +1535,7 @@ module prq_bank
     logic [6:0]        tail;
     logic              is_round_end;
     logic [15:0]       rotated;
+    logic [15:0]       rejoined;
     logic              word_end;
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
@@ -1542,6 +1545,7 @@ module prq_bank
     engine_held_next = engine_held;
     engine_ending_next = engine_ending;
     engine_closing_next = engine_closing;
+    engine_emptied_next = engine_emptied;
     active_valid_next = active_valid;
     park_valid_next = park_valid;
     owe_last_next = owe_last;
@@ -1611,6 +1615,7 @@ module prq_bank
     tail = s2_current.tail;
     is_round_end = 1'b0;
     rotated = '0;
+    rejoined = '0;
     word_end = 1'b0;
     round_base = '0;
     round_end_base = '0;
@@ -1830,6 +1835,9 @@ module prq_bank
             engine_ending_next[c] = 1'b0;
             engine_closing_next[c] = 1'b0;
             rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
+            // a queue that its last word emptied has left its list, and a post
+            // since then brings it back with its quantum alone
+            rejoined = engine_emptied[c] ? quantum_bytes(s2_current.quantum) : rotated;
             if (s2_current.backlog == '0) begin
               member_write = 1'b1;
               member_write_index = head;
@@ -1863,12 +1871,12 @@ module prq_bank
             end else begin
               s2_write = 1'b1;
               if (head == tail) begin
-                s2_record.deficit = rotated;
+                s2_record.deficit = rejoined;
               end else begin
                 push_first = 1'b1;
                 push_first_address = head;
                 push_first_groups = GROUP_STATE | GROUP_LINK;
-                push_first_data = state_word(rotated, s2_current.backlog, s2_current.link);
+                push_first_data = state_word(rejoined, s2_current.backlog, s2_current.link);
                 s2_record.head = next_head;
                 s2_record.tail = head;
                 if (!load_valid) begin
@@ -1886,6 +1894,7 @@ module prq_bank
             engine_held_next[c] = 1'b0;
             word_end = ~engine_covers[c];
             engine_ending_next[c] = word_end;
+            engine_emptied_next[c] = engine_backlog[c] == '0;
             is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
             candidate_entry = {word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
@@ -2047,6 +2056,7 @@ module prq_bank
       engine_held_next[load_class] = s2_held;
       engine_ending_next[load_class] = ~s2_held & ~covers(qs_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
+      engine_emptied_next[load_class] = 1'b0;
       saturated = saturated | (pickup & pickup_sum[29]);
     end
 
@@ -2085,6 +2095,7 @@ module prq_bank
         engine_ending_next[form_class] = 1'b0;
       end else begin
         engine_ending_next[form_class] = form_ends;
+        engine_emptied_next[form_class] = form_backlog_after == '0;
       end
     end
 
@@ -2092,6 +2103,7 @@ module prq_bank
     for (int k = 0; k < CLASSES; k++) begin
       if (word_less_end[k]) begin
         engine_ending_next[k] = 1'b1;
+        engine_emptied_next[k] = 1'b0;
       end
     end
 
@@ -2166,6 +2178,7 @@ module prq_bank
       engine_held <= '0;
       engine_ending <= '0;
       engine_closing <= '0;
+      engine_emptied <= '0;
       active_valid <= '0;
       park_valid <= '0;
       owe_last <= '0;
@@ -2178,6 +2191,7 @@ module prq_bank
       engine_held <= engine_held_next;
       engine_ending <= engine_ending_next;
       engine_closing <= engine_closing_next;
+      engine_emptied <= engine_emptied_next;
       active_valid <= active_valid_next;
       park_valid <= park_valid_next;
       owe_last <= owe_last_next;
