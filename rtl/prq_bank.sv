@@ -1359,7 +1359,7 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || pickup_slot[0] & pickup || enqueue_count == '0) begin
+      if (enqueue_pop || pickup || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
