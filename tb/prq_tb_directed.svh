@@ -2619,3 +2619,391 @@
     traffic_clear();
     drain();
   endtask
+
+  // a word waits on the grant port with grant_ready low when core_rst_n falls between edges n and n + 1, and
+  // grant_ready is high from edge n + 3 on. The reset acts at the third edge, so grant_valid must be low after it
+  // and the word is never taken. The fall is swept over four points of the core cycle
+  task automatic run_grant_reset_edge();
+    int queue = queue_at(2, 3);
+    real points [4] = '{0.0, 0.010, 0.300, 0.600};
+    watchdog_cycles = 20000;
+    config_queue(queue, 64, 0);
+    foreach (points[trial]) begin
+      real before_edge_ns = points[trial] > 0.0 ? points[trial] : core_period_ns * 0.33;
+      string where = $sformatf("grant reset edge %0d, core_rst_n falls %0.3f ns before edge n + 1", trial,
+                               before_edge_ns);
+      longint third;
+      int waited = 0;
+      ready_mode = READY_LOW;
+      post(queue, 3 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      while (grant_valid !== 1'b1 && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (grant_valid !== 1'b1)
+        fail("bench_sequence", $sformatf("%s: no word waits on the grant port", where));
+      core_wait(3);
+      core_reset_assert(points[trial]);
+      third = core_fall_edge + 2;
+      wait_until_edge(third - 2);
+      ready_mode = READY_HIGH;
+      for (longint edge_number = third; edge_number < third + 4; edge_number++) begin
+        wait_until_edge(edge_number);
+        if (grant_valid !== 1'b0)
+          fail("grant_reset_edge", $sformatf("%s: grant_valid %b after edge n + %0d with word %h, so a DMA takes it at edge n + %0d",
+                                             where, grant_valid, edge_number - core_fall_edge + 1, grant_data,
+                                             edge_number - core_fall_edge + 2));
+      end
+      core_wait(4);
+      core_reset_release();
+      wait_for_enq_ready(INIT_LIMIT_CYCLES);
+      core_wait(20);
+    end
+    drain(4000);
+  endtask
+
+  // the frames that leave while ring_reset_edge runs: nothing from the third ring edge after ring_rst_n falls,
+  // and no frame cut short
+  bit ring_edge_on = 0;
+  int ring_edge_length = 0;
+  int ring_edge_index = 0;
+  logic [15:0] ring_edge_header = '0;
+  string ring_edge_where = "";
+
+  always @(ring_step) begin
+    bit valid;
+    if (ring_edge_on && model != null) begin
+      valid = ring_out_valid === 1'b1;
+      if (valid && ring_edges >= ring_fall_edge + 2 && ring_edges <= ring_end_edge)
+        fail("ring_reset_edge", $sformatf("%s: ring_out_valid high with flit %h after ring edge %0d of the reset",
+                                          ring_edge_where, ring_out_data, ring_edges - ring_fall_edge + 1));
+      if (ring_edge_index < ring_edge_length) begin
+        if (valid) begin
+          ring_edge_index++;
+        end else begin
+          fail("ring_partial_response", $sformatf("%s: frame with header %h stopped after %0d of %0d flits, at ring edge %0d of the reset",
+                                                  ring_edge_where, ring_edge_header, ring_edge_index,
+                                                  ring_edge_length, ring_edges - ring_fall_edge + 1));
+          ring_edge_length = 0;
+          ring_edge_index = 0;
+        end
+      end else if (valid) begin
+        ring_edge_header = ring_out_data;
+        ring_edge_length = ring_length(ring_out_data);
+        ring_edge_index = 1;
+      end
+    end
+  end
+
+  // a register read is outstanding when ring_rst_n falls 0 to 9 ring cycles after the request's last flit, at
+  // three points of the ring cycle, so that the reset meets the response at every step of its forming and sending
+  task automatic run_ring_reset_edge();
+    int queue = queue_at(1, 2);
+    real points [3] = '{0.0, 0.010, 4.0};
+    watchdog_cycles = 60000;
+    config_queue(queue, 77, 3);
+
+    // the watch starts a cycle after the write's response, whose last flit may still be in view at this step
+    ring_wait(2);
+    ring_edge_length = 0;
+    ring_edge_index = 0;
+    ring_edge_on = 1;
+    for (int offset = 0; offset < 10; offset++) begin
+      foreach (points[point]) begin
+        real before_edge_ns = points[point] > 0.0 ? points[point] : RING_PERIOD_NS * 0.29;
+        int errors_before = prq_report::errors;
+        ring_edge_where = $sformatf("ring_rst_n falls %0d ring cycles after the request's last flit, %0.3f ns before the edge",
+                                    offset, before_edge_ns);
+        background_access(RING_READ, queue, 16'h0000);
+        while (ring_edges < own_last_edge + offset - 1)
+          ring_wait(1);
+        ring_reset_assert(points[point]);
+        ring_wait(5);
+        ring_reset_release();
+        wait_background();
+        while (ring_edges <= ring_end_edge + 2)
+          ring_wait(1);
+        $display("%s: response %0s, %0d errors", ring_edge_where, own_done ? "received" : "cut",
+                 prq_report::errors - errors_before);
+      end
+    end
+    ring_edge_on = 0;
+    reg_check(queue);
+  endtask
+
+  // grants of watched queues in one bank and class, checked visit by visit for one of them. A visit serves
+  // segments while its deficit covers them and stops at the first that it does not cover, when the quantum is
+  // added. A word that leaves zero backlog ends the queue's membership, and its next word starts a visit with the
+  // quantum alone. The first miss ends the check, since the deficits after it are unknown
+  function automatic void check_visits(int queue, string where);
+    longint quantum = model.registers.quantum_bytes(queue);
+    longint deficit = 0;
+    longint next_segment = 0;
+    bit joining = 1;
+    bit open = 0;
+    int visit = 0;
+    int segments = 0;
+    foreach (watched_words[i]) begin
+      logic [47:0] word = watched_words[i];
+      longint bytes = word[26:14];
+      longint left = word[47:27];
+      if (word[10:0] != queue) begin
+        open = 0;
+        continue;
+      end
+      if (!open) begin
+        if (joining) begin
+          deficit = quantum;
+        end else begin
+          if (deficit >= next_segment) begin
+            fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d ended with deficit %0d, which covers its next segment of %0d bytes",
+                                         where, queue, visit, deficit, next_segment));
+            return;
+          end
+          deficit += quantum;
+        end
+        joining = 0;
+        open = 1;
+        visit++;
+        segments = 0;
+      end
+      segments++;
+      if (bytes > deficit) begin
+        fail("dwrr_visit", $sformatf("%s: queue %0d visit %0d segment %0d of %0d bytes with deficit %0d (quantum %0d)",
+                                     where, queue, visit, segments, bytes, deficit, quantum));
+        return;
+      end
+      deficit -= bytes;
+      next_segment = left < SEGMENT_LIMIT ? left : SEGMENT_LIMIT;
+      if (left == 0) begin
+        joining = 1;
+        open = 0;
+      end
+    end
+  endfunction
+
+  // queue A (quantum 7,232 bytes) is idle beside a backlogged queue B in bank 0, class 0, and gets a post of 1,058
+  // bytes and one of 29,488 bytes a few edges later. When the second post comes after A's word of 1,058 bytes is
+  // formed, that word ends A's membership, and A's next visit starts with its quantum alone and gives one segment.
+  // The gap between the two posts is swept around 4 edges
+  task automatic run_refill_before_end();
+    int refilled = queue_at(0, 1);
+    int busy = queue_at(0, 0);
+    int gaps [10] = '{4, 1, 2, 3, 5, 6, 7, 8, 10, 12};
+    int reached = 0;
+    watchdog_cycles = 40000;
+    config_queue(refilled, 113, 0);
+    config_queue(busy, 64, 0);
+    ready_mode = READY_HIGH;
+    post(busy, 1500000);
+    wait_posts_sent();
+    core_wait(60);
+    watched.delete();
+    watched[refilled] = 1;
+    watched[busy] = 1;
+    foreach (gaps[trial]) begin
+      string where = $sformatf("refill before end %0d, posts %0d edges apart", trial, gaps[trial]);
+      watched_words.delete();
+      post(refilled, 1058);
+      for (int edge_number = 1; edge_number < gaps[trial]; edge_number++)
+        post_fifo.push_back('0);
+      post(refilled, 29488);
+      wait_posts_sent();
+      wait_queues_drained('{refilled}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][10:0] == refilled && watched_words[i][26:14] == 1058 && watched_words[i][47:27] == 0)
+          reached++;
+      check_visits(refilled, where);
+      core_wait(20);
+    end
+    watched.delete();
+    $display("FIGURE refill_before_end_emptied_first %0d", reached);
+    drain();
+  endtask
+
+  // queue A in class 0 (weight 1) gets 28,424 bytes with grant_ready low, so the bank forms its words and A leaves
+  // its list while they wait. A is then written to class 7 (weight 255) and posted 1,524 bytes, and grant_ready
+  // rises 100 cycles later. A's segments must be granted in order, the class-0 words before the class-7 one. One
+  // queue in each of three banks
+  task automatic run_class_change_out();
+    int banks [3] = '{3, 0, 5};
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_ETS_WEIGHT + 0, 1);
+    reg_write(ADDRESS_ETS_WEIGHT + 7, 255);
+    watched.delete();
+    foreach (banks[trial]) begin
+      int queue = queue_at(banks[trial], 5);
+      string where = $sformatf("class change out %0d, queue %0d", trial, queue);
+      longint granted_first = 0;
+      bit moved = 0;
+      watched[queue] = 1;
+      watched_words.delete();
+      config_queue(queue, 64, 0);
+      ready_mode = READY_LOW;
+      post(queue, 28424);
+      wait_posts_sent();
+      core_wait(60);
+      config_queue(queue, 64, 7);
+      post(queue, 1524);
+      wait_posts_sent();
+      core_wait(100);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue}, 4000, where);
+      foreach (watched_words[i]) begin
+        if (watched_words[i][13:11] == 7 && !moved) begin
+          moved = 1;
+          if (granted_first != 28424)
+            fail("segment_order", $sformatf("%s: the class-7 word of %0d bytes granted after %0d of the 28424 bytes posted in class 0",
+                                            where, watched_words[i][26:14], granted_first));
+        end
+        if (!moved)
+          granted_first += watched_words[i][26:14];
+      end
+      watched.delete();
+      core_wait(20);
+    end
+    drain();
+  endtask
+
+  // one class, every quantum 4,096 bytes. Bank 0 holds one deep queue and bank 1 eight, all grantable, and after
+  // 200 cycles bank 1's queues are offered a post of 4,096 bytes in every cycle for 3,000 cycles. The grant port
+  // must present a word in every cycle
+  task automatic run_posts_at_limit();
+    int lone = queue_at(0, 0);
+    int crowd [$];
+    longint idle_before;
+    watchdog_cycles = 40000;
+    config_queue(lone, 64, 0);
+    for (int index = 0; index < 8; index++) begin
+      config_queue(queue_at(1, index), 64, 0);
+      crowd.push_back(queue_at(1, index));
+    end
+    ready_mode = READY_HIGH;
+    post(lone, POST_LIMIT);
+    foreach (crowd[i])
+      post(crowd[i], 2000000);
+    wait_posts_sent();
+    core_wait(200);
+    idle_before = model.idle_cycles;
+    for (int i = 0; i < 3000; i++)
+      post(crowd[i % crowd.size()], SEGMENT_LIMIT);
+    core_wait(3000);
+    post_fifo.delete();
+    $display("FIGURE posts_at_limit_idle_slots %0d", model.idle_cycles - idle_before);
+    drain();
+  endtask
+
+  // with every class enabled, a frame pauses a class that has no queue and another resumes it 50 cycles later.
+  // Nothing is parked at the XON edge, so UNMASK_TIME must read 0. Each class in turn
+  task automatic run_unmask_nothing_parked();
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      pause_frame(8'h01 << c, 5000);
+      wait_frames_sent();
+      core_wait(50);
+      pause_frame(8'h01 << c, 0);
+      wait_frames_sent();
+      core_wait(50);
+      reg_read(ADDRESS_UNMASK_TIME, value);
+      if (value != 0)
+        fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class %0d with nothing parked", value, c));
+    end
+  endtask
+
+  // newly presented words of one class. Armed, the watcher sends a pause frame of that class a set number of
+  // edges after the next of them, and it keeps the last edge at which one rose while the class was paused
+  int mask_class = -1;
+  bit mask_armed = 0;
+  int mask_delay = 0;
+  bit mask_seen_valid = 0;
+  bit mask_seen_taken = 0;
+  longint mask_last_edge = -1;
+
+  always @(core_step) begin
+    bit fresh;
+    if (core_judging && model != null) begin
+      fresh = previous_valid && (!mask_seen_valid || mask_seen_taken);
+      if (fresh && mask_class >= 0 && previous_data[13:11] == mask_class) begin
+        if (model.pause.paused(mask_class) && core_edges >= model.pause.pause_start[mask_class])
+          mask_last_edge = core_edges;
+        if (mask_armed) begin
+          pause_frame(8'h01 << mask_class, 65535, core_edges + 2 + mask_delay);
+          mask_armed = 0;
+        end
+      end
+      mask_seen_valid = previous_valid;
+      mask_seen_taken = previous_taken;
+    end
+  end
+
+  // class 3 is kept backlogged and paused 2 to 11 edges after one of its words rises, which puts the frame at
+  // every offset against the class's presentations. The stages give class 3 the port alone, share it evenly with
+  // class 1, give it a quarter of it, and share it evenly with grant_ready low a quarter of the time. The figure of
+  // a pause is as the interface specification defines pause_mask_cycles
+  task automatic pause_mask_sweep(output int worst);
+    int sweep_queues [2] = '{queue_at(0, 120), queue_at(1, 120)};
+    int other_queues [2] = '{queue_at(2, 120), queue_at(3, 120)};
+    int sweep_weights [4] = '{16, 16, 16, 16};
+    int other_weights [4] = '{16, 16, 48, 16};
+    int counts [8] = '{default: 0};
+    worst = 0;
+    reg_write(ADDRESS_PAUSE_ENABLE, model.registers.pause_enable | 8'h08);
+    foreach (sweep_queues[i])
+      config_queue(sweep_queues[i], 64, 3);
+    foreach (other_queues[i])
+      config_queue(other_queues[i], 64, 1);
+
+    // one post a queue, because posts to a loaded queue of a one-queue bank can take the slot of its visit end
+    // and leave a grant cycle empty
+    foreach (sweep_queues[i])
+      post(sweep_queues[i], 8000000);
+    mask_class = 3;
+    for (int stage = 0; stage < 4; stage++) begin
+      reg_write(ADDRESS_ETS_WEIGHT + 3, sweep_weights[stage]);
+      reg_write(ADDRESS_ETS_WEIGHT + 1, other_weights[stage]);
+      if (stage == 1)
+        foreach (other_queues[i])
+          post(other_queues[i], 6000000);
+      ready_mode = stage == 3 ? READY_RANDOM : READY_HIGH;
+      ready_percent = 75;
+      core_wait(200);
+      for (int delay = 0; delay < 10; delay++) begin
+        longint frame_edge;
+        int figure;
+        mask_last_edge = -1;
+        mask_delay = delay;
+        mask_armed = 1;
+        while (mask_armed && core_edges < watchdog_cycles)
+          core_wait(1);
+        wait_frames_sent();
+        frame_edge = model.pause.pause_start[3];
+        core_wait(40);
+        figure = mask_last_edge >= frame_edge ? int'(mask_last_edge - frame_edge) + 1 : 0;
+        $display("pause mask sweep stage %0d: frame at edge %0d, %0d edges after a class-3 word rose, last class-3 word at edge %0d, figure %0d",
+                 stage, frame_edge, delay + 2, mask_last_edge, figure);
+        counts[figure < 7 ? figure : 7]++;
+        if (figure > worst)
+          worst = figure;
+        pause_frame(8'h08, 0);
+        wait_frames_sent();
+        core_wait(60);
+      end
+    end
+    mask_class = -1;
+    foreach (counts[figure])
+      if (counts[figure] != 0)
+        $display("pause mask sweep: figure %0d in %0d pauses", figure, counts[figure]);
+  endtask
+
+  task automatic run_pause_mask_sweep();
+    int worst;
+    watchdog_cycles = 60000;
+    pause_mask_sweep(worst);
+    $display("FIGURE pause_mask_sweep_cycles %0d", worst);
+    if (worst > MASK_FIGURE_LIMIT)
+      fail("pause_mask_figure", $sformatf("pause_mask_cycles %0d in the sweep", worst));
+    drain();
+  endtask
