@@ -1535,7 +1535,7 @@ module prq_bank
     logic [6:0]        tail;
     logic              is_round_end;
     logic [15:0]       rotated;
-    logic [15:0]       rejoined;
+    logic              refilled;
     logic              word_end;
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
@@ -1615,7 +1615,7 @@ module prq_bank
     tail = s2_current.tail;
     is_round_end = 1'b0;
     rotated = '0;
-    rejoined = '0;
+    refilled = 1'b0;
     word_end = 1'b0;
     round_base = '0;
     round_end_base = '0;
@@ -1834,10 +1834,10 @@ module prq_bank
             end
             engine_ending_next[c] = 1'b0;
             engine_closing_next[c] = 1'b0;
-            rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
             // a queue that its last word emptied has left its list, and a post
             // since then brings it back with its quantum alone
-            rejoined = engine_emptied[c] ? quantum_bytes(s2_current.quantum) : rotated;
+            refilled = engine_emptied[c] & (s2_current.backlog != '0);
+            rotated = deficit_add(refilled ? '0 : s2_current.deficit, quantum_bytes(s2_current.quantum));
             if (s2_current.backlog == '0) begin
               member_write = 1'b1;
               member_write_index = head;
@@ -1871,12 +1871,12 @@ module prq_bank
             end else begin
               s2_write = 1'b1;
               if (head == tail) begin
-                s2_record.deficit = rejoined;
+                s2_record.deficit = rotated;
               end else begin
                 push_first = 1'b1;
                 push_first_address = head;
                 push_first_groups = GROUP_STATE | GROUP_LINK;
-                push_first_data = state_word(rejoined, s2_current.backlog, s2_current.link);
+                push_first_data = state_word(rotated, s2_current.backlog, s2_current.link);
                 s2_record.head = next_head;
                 s2_record.tail = head;
                 if (!load_valid) begin
@@ -2103,7 +2103,6 @@ module prq_bank
     for (int k = 0; k < CLASSES; k++) begin
       if (word_less_end[k]) begin
         engine_ending_next[k] = 1'b1;
-        engine_emptied_next[k] = 1'b0;
       end
     end
 
@@ -2178,7 +2177,6 @@ module prq_bank
       engine_held <= '0;
       engine_ending <= '0;
       engine_closing <= '0;
-      engine_emptied <= '0;
       active_valid <= '0;
       park_valid <= '0;
       owe_last <= '0;
@@ -2191,7 +2189,6 @@ module prq_bank
       engine_held <= engine_held_next;
       engine_ending <= engine_ending_next;
       engine_closing <= engine_closing_next;
-      engine_emptied <= engine_emptied_next;
       active_valid <= active_valid_next;
       park_valid <= park_valid_next;
       owe_last <= owe_last_next;
@@ -2200,6 +2197,11 @@ module prq_bank
       ends_owed <= ends_owed_next;
       flush_remembered <= flush_remembered_next;
     end
+  end
+
+  // read only while the visit's END is pending, so it needs no reset
+  always_ff @(posedge clock) begin
+    engine_emptied <= engine_emptied_next;
   end
 
   // the words formed after the oldest one that came back rotated the list past
@@ -2603,8 +2605,7 @@ module prq_bank
   // nothing to resume and reports nothing
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) &
-                    ((mode[c] == MODE_PARK) | active_valid[c] | park_valid[c] | engine_valid[c]);
+      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) & ~((mode[c] == MODE_PARKED) & ~park_valid[c]);
     end
   end
 
