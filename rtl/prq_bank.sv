@@ -2601,8 +2601,8 @@ module prq_bank
   // status and responses
   logic [7:0] xon_busy;
 
-  // out of PARK every word of the class is back, so a class with no queue on a list or in its engine has
-  // nothing to resume and reports nothing
+  // a class parked with nothing on its park list has nothing to resume, and
+  // reports nothing in the cycle it takes to go back to RUN
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) & ~((mode[c] == MODE_PARKED) & ~park_valid[c]);
