@@ -391,6 +391,7 @@ module prq_bank
   logic [7:0]       engine_held;
   logic [7:0]       engine_ending;
   logic [7:0]       engine_closing;
+  logic [7:0]       engine_emptied;
 
   // lists, rounds and modes
   logic [7:0]       active_valid;
@@ -1363,7 +1364,7 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || pickup_slot[0] & pickup || enqueue_count == '0) begin
+      if (enqueue_pop || pickup || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
@@ -1467,6 +1468,7 @@ module prq_bank
   logic [7:0]       engine_held_next;
   logic [7:0]       engine_ending_next;
   logic [7:0]       engine_closing_next;
+  logic [7:0]       engine_emptied_next;
   logic [7:0]       active_valid_next;
   logic [7:0]       park_valid_next;
   logic [7:0]       owe_last_next;
@@ -1539,6 +1541,7 @@ module prq_bank
     logic [6:0]        tail;
     logic              is_round_end;
     logic [15:0]       rotated;
+    logic              refilled;
     logic              word_end;
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
@@ -1548,6 +1551,7 @@ module prq_bank
     engine_held_next = engine_held;
     engine_ending_next = engine_ending;
     engine_closing_next = engine_closing;
+    engine_emptied_next = engine_emptied;
     active_valid_next = active_valid;
     park_valid_next = park_valid;
     owe_last_next = owe_last;
@@ -1616,6 +1620,7 @@ module prq_bank
     tail = s2_current.tail;
     is_round_end = 1'b0;
     rotated = '0;
+    refilled = 1'b0;
     word_end = 1'b0;
     round_base = '0;
     round_end_base = '0;
@@ -1846,7 +1851,10 @@ module prq_bank
             end
             engine_ending_next[c] = 1'b0;
             engine_closing_next[c] = 1'b0;
-            rotated = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
+            // a queue that its last word emptied has left its list, and a post
+            // since then brings it back with its quantum alone
+            refilled = engine_emptied[c] & (s2_current.backlog != '0);
+            rotated = deficit_add(refilled ? '0 : s2_current.deficit, quantum_bytes(s2_current.quantum));
             if (s2_current.backlog == '0) begin
               member_write = 1'b1;
               member_write_index = head;
@@ -1903,6 +1911,7 @@ module prq_bank
             engine_held_next[c] = 1'b0;
             word_end = ~engine_covers[c];
             engine_ending_next[c] = word_end;
+            engine_emptied_next[c] = engine_backlog[c] == '0;
             is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
             candidate_entry = {word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
@@ -2059,6 +2068,7 @@ module prq_bank
       engine_held_next[load_class] = s2_held;
       engine_ending_next[load_class] = ~s2_held & ~covers(load_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
+      engine_emptied_next[load_class] = 1'b0;
       saturated = saturated | (pickup & pickup_sum[29]);
     end
 
@@ -2097,6 +2107,7 @@ module prq_bank
         engine_ending_next[form_class] = 1'b0;
       end else begin
         engine_ending_next[form_class] = form_ends;
+        engine_emptied_next[form_class] = form_backlog_after == '0;
       end
     end
 
@@ -2198,6 +2209,11 @@ module prq_bank
       ends_owed <= ends_owed_next;
       flush_remembered <= flush_remembered_next;
     end
+  end
+
+  // read only while the visit's END is pending, so it needs no reset
+  always_ff @(posedge clock) begin
+    engine_emptied <= engine_emptied_next;
   end
 
   // the words formed after the oldest one that came back rotated the list past
@@ -2567,9 +2583,11 @@ module prq_bank
   // status and responses
   logic [7:0] xon_busy;
 
+  // a class parked with nothing on its park list has nothing to resume, and
+  // reports nothing in the cycle it takes to go back to RUN
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN);
+      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) & ~((mode[c] == MODE_PARKED) & ~park_valid[c]);
     end
   end
 
