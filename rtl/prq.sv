@@ -41,33 +41,29 @@ module prq
   logic core_reset;
   logic config_reset;
   logic ring_reset;
-  logic ring_reset_ahead;
 
   prq_reset_sync #(
     .STAGES (3)
   ) core_reset_sync (
     .clock      (core_clk),
-    .reset_n_in  (core_rst_n),
-    .reset       (core_reset),
-    .reset_ahead ()
+    .reset_n_in (core_rst_n),
+    .reset      (core_reset)
   );
 
   prq_reset_sync #(
     .STAGES (3)
   ) config_reset_sync (
     .clock      (core_clk),
-    .reset_n_in  (ring_rst_n),
-    .reset       (config_reset),
-    .reset_ahead ()
+    .reset_n_in (ring_rst_n),
+    .reset      (config_reset)
   );
 
   prq_reset_sync #(
     .STAGES (3)
   ) ring_reset_sync (
     .clock      (ring_clk),
-    .reset_n_in  (ring_rst_n),
-    .reset       (ring_reset),
-    .reset_ahead (ring_reset_ahead)
+    .reset_n_in (ring_rst_n),
+    .reset      (ring_reset)
   );
 
   // enqueue broadcast
@@ -280,20 +276,19 @@ module prq
   );
 
   prq_ring ring (
-    .ring_clk         (ring_clk),
-    .ring_reset       (ring_reset),
-    .ring_reset_ahead (ring_reset_ahead),
-    .ring_in_valid    (ring_in_valid),
-    .ring_in_data     (ring_in_data),
-    .ring_out_valid   (ring_out_valid),
-    .ring_out_data    (ring_out_data),
-    .request          (request),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_data     (request_data),
-    .acknowledge      (acknowledge),
-    .response_data    (response_data),
-    .response_error   (response_error)
+    .ring_clk        (ring_clk),
+    .ring_reset      (ring_reset),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .request         (request),
+    .request_write   (request_write),
+    .request_address (request_address),
+    .request_data    (request_data),
+    .acknowledge     (acknowledge),
+    .response_data   (response_data),
+    .response_error  (response_error)
   );
 
 endmodule

@@ -3,8 +3,7 @@ module prq_reset_sync #(
 ) (
   input  logic clock,
   input  logic reset_n_in,
-  output logic reset,
-  output logic reset_ahead
+  output logic reset
 );
 
   // no clear on these flops, so assertion is synchronized as well as release
@@ -18,9 +17,5 @@ module prq_reset_sync #(
   end
 
   assign reset = ~stage_n[STAGES-1];
-
-  // the first stage shows a reset two edges before it acts. it is read a full clock cycle after its capture, for
-  // a frame that must not start when it cannot end, and is left unread elsewhere
-  assign reset_ahead = ~stage_n[0];
 
 endmodule

@@ -3,7 +3,6 @@ module prq_ring
 (
   input  logic        ring_clk,
   input  logic        ring_reset,
-  input  logic        ring_reset_ahead,
 
   input  logic        ring_in_valid,
   input  logic [15:0] ring_in_data,
@@ -156,9 +155,7 @@ module prq_ring
   logic             skid_push;
   logic             direct;
 
-  // a response that the reset would cut after its header waits, and the reset then drops it
-  assign response_start = response_ready && !ring_reset_ahead && skid_count == '0 && !response_second &&
-                          (header || frame_taken);
+  assign response_start = response_ready && skid_count == '0 && !response_second && (header || frame_taken);
   assign skid_pop = skid_count != '0 && !response_start && !response_second;
   assign direct = pass && skid_count == '0 && !response_start && !response_second;
   assign skid_push = pass && !direct;
