@@ -309,8 +309,10 @@ completes and gets its response. The other registers are served at once. A ``STA
 and a ``PAUSE_ENABLE`` write that takes effect during the reset decides which classes restart paused.
 
 ``ring_rst_n`` alone clears the ring node and returns ``ETS_WEIGHT``, ``PAUSE_ENABLE`` and the sticky status bits to
-their reset values. Flits arriving during it are dropped and ``ring_out_valid`` is low. A request in flight gets no
-response. A ``QUEUE_CONFIG`` write in flight either takes effect whole or not at all, and the order is free.
+their reset values. Flits arriving during it are dropped and ``ring_out_valid`` is low from the third ``ring_clk``
+edge after the pin falls. A request in flight gets no response. A frame that has begun to leave before that edge, a
+response or a passed frame, ends there without its later flits, because the asynchronous pin is seen too late to
+hold it back. A ``QUEUE_CONFIG`` write in flight either takes effect whole or not at all, and the order is free.
 Scheduling goes on with the default weights, and classes stay paused or not as their timers say.
 
 Both resets together, as at power-up, leave every class XON, because ``PAUSE_ENABLE`` is then zero.

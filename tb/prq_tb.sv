@@ -341,7 +341,7 @@ module prq_tb;
 
   // core cycle: judge the outputs of edge k, then drive the inputs of edge k+1
   function automatic bit core_held(longint edge_number);
-    return edge_number >= core_fall_edge + 3 && edge_number <= core_end_edge;
+    return edge_number >= core_fall_edge + 2 && edge_number <= core_end_edge;
   endfunction
 
   function automatic bit core_in_reset(longint edge_number);
@@ -526,11 +526,11 @@ module prq_tb;
 
   // ring cycle: judge the flit of edge m, then drive the flit of edge m+1
   function automatic bit ring_held(longint edge_number);
-    return edge_number >= ring_fall_edge + 3 && edge_number <= ring_end_edge;
+    return edge_number >= ring_fall_edge + 2 && edge_number <= ring_end_edge;
   endfunction
 
   function automatic bit ring_settling(longint edge_number);
-    return edge_number >= ring_fall_edge && edge_number < ring_fall_edge + 3;
+    return edge_number >= ring_fall_edge && edge_number < ring_fall_edge + 2;
   endfunction
 
   function automatic longint own_deadline();

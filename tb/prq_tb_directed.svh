@@ -3028,7 +3028,7 @@
   endtask
 
   // the frames that leave while ring_reset_edge runs: nothing from the third ring edge after ring_rst_n falls,
-  // and no frame cut short
+  // and no frame cut short except at that edge
   bit ring_edge_on = 0;
   int ring_edge_length = 0;
   int ring_edge_index = 0;
@@ -3046,9 +3046,10 @@
         if (valid) begin
           ring_edge_index++;
         end else begin
-          fail("ring_partial_response", $sformatf("%s: frame with header %h stopped after %0d of %0d flits, at ring edge %0d of the reset",
-                                                  ring_edge_where, ring_edge_header, ring_edge_index,
-                                                  ring_edge_length, ring_edges - ring_fall_edge + 1));
+          if (ring_edges != ring_fall_edge + 2)
+            fail("ring_partial_response", $sformatf("%s: frame with header %h stopped after %0d of %0d flits, at ring edge %0d of the reset",
+                                                    ring_edge_where, ring_edge_header, ring_edge_index,
+                                                    ring_edge_length, ring_edges - ring_fall_edge + 1));
           ring_edge_length = 0;
           ring_edge_index = 0;
         end
