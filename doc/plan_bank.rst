@@ -33,7 +33,7 @@ Port                       Dir   Width Use
 ``config_read_quantum``    out   8
 ``config_read_class``      out   3
 ``parked_count``           out   8     queues on the park lists
-``resume_busy``            out   8     a bit per class, set while the class is XON and not in RUN
+``resume_busy``            out   8     a bit per class, set while the class is XON, not in RUN, and has queues to resume
 ``round_hold``             out   8     a bit per class, set while its list is back in RUN with its first word still
                                          to form, or after words were taken back its second when the first closed
                                          the round
@@ -151,7 +151,8 @@ When the visit is over, one of three things follows.
 * The queue is alone on its list and keeps backlog. The quantum (``max(quantum, 64) x 64`` bytes) is added in the
   engine in the same cycle and the queue keeps the head. No port is used.
 * Otherwise the visit ends with an END op on the port scheduler (below). END reads QS at the head's link, the next
-  head. A rotation writes the old head's state back with the quantum added and makes it the tail. A removal marks
+  head. A rotation writes the old head's state back with the quantum added and makes it the tail. A head whose last word
+  left no backlog and that has been refilled since rotates with its quantum alone, as a queue that joins. A removal marks
   the old head IDLE, writes the tail's link to the next head and writes the deficit that a rotation would have
   left (deficit plus quantum) into the old head's PK word. The next head is loaded from the
   read data, and its first word is formed from that data in the same cycle.
@@ -544,7 +545,8 @@ With every queue parked, a pause and resume that met the walk this way took the 
 XON in PARK is acted on in DRAIN. A class that is XON in DRAIN, with no back end owed, walks its parked queues back
 beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rules read the level of ``xoff`` as
 registered by the bank, not an event.
-Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON and not in RUN.
+Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON and not in RUN, except in PARKED with an empty park list,
+which has nothing to resume.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park
