@@ -22,6 +22,23 @@ class prq_model;
   int deep_count [NUM_CLASSES];
   longint blocked_until [NUM_CLASSES];
 
+  // class rounds as the grant port shows them
+  typedef enum int {ROUND_OUT, ROUND_OPEN, ROUND_UNSURE, ROUND_SERVED} round_status_t;
+  longint round_number [NUM_CLASSES];
+  longint latest_round [NUM_CLASSES];
+  longint visit_round [NUM_QUEUES];
+  bit visit_placed [NUM_QUEUES];
+  bit visit_tentative [NUM_QUEUES];
+  longint visit_deficit [NUM_QUEUES];
+  longint visit_left [NUM_QUEUES];
+  longint visit_quantum [NUM_QUEUES];
+  round_status_t round_status [NUM_QUEUES];
+  bit round_counted [NUM_QUEUES];
+  int round_class [NUM_QUEUES];
+  int open_count [NUM_BANKS][NUM_CLASSES];
+  int unfinished_count [NUM_CLASSES];
+  int placed_count [NUM_CLASSES];
+
   // set by a run that guarantees no word of the queue is formed when its backlog saturates
   bit exact_saturation;
 
@@ -50,6 +67,7 @@ class prq_model;
       blocked_until[c] = 0;
       class_bytes[c] = 0;
     end
+    rounds_clear();
     exact_saturation = 0;
     idle_cycles = 0;
     window_idle_cycles = 0;
@@ -86,6 +104,125 @@ class prq_model;
       state.deep = deep;
     end
     dwrr.set_backlogged(queue, deep && !state.quantum_uncertain && !state.class_uncertain);
+    round_update(queue);
+    round_advance(round_class[queue]);
+  endfunction
+
+  function void rounds_clear();
+    foreach (round_number[c]) begin
+      round_number[c] = 0;
+      latest_round[c] = 0;
+      unfinished_count[c] = 0;
+      placed_count[c] = 0;
+    end
+    foreach (open_count[b, c])
+      open_count[b][c] = 0;
+    foreach (visit_placed[q]) begin
+      visit_round[q] = 0;
+      visit_placed[q] = 0;
+      visit_tentative[q] = 0;
+      visit_deficit[q] = 0;
+      visit_left[q] = 0;
+      visit_quantum[q] = 0;
+      round_status[q] = ROUND_OUT;
+      round_counted[q] = 0;
+      round_class[q] = 0;
+    end
+  endfunction
+
+  // A visit that may still give one more segment holds the round but does not count, because that segment is the
+  // rest of the backlog and the posts it took in at its forming are not seen
+  function round_status_t round_status_of(int queue);
+    prq_queue_state state = queues[queue];
+    longint backlog = state.posted - state.granted;
+    longint most = backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT;
+    longint least = visit_left[queue] < SEGMENT_LIMIT ? visit_left[queue] : SEGMENT_LIMIT;
+    if (backlog <= 0 || state.inexact || !visit_placed[queue] || state.class_uncertain || state.quantum_uncertain)
+      return ROUND_OUT;
+    if (visit_round[queue] < round_number[state.joined_class])
+      return ROUND_OPEN;
+    if (visit_round[queue] > round_number[state.joined_class])
+      return ROUND_SERVED;
+    if (visit_deficit[queue] >= most)
+      return ROUND_OPEN;
+    if (visit_deficit[queue] < least)
+      return ROUND_SERVED;
+    return ROUND_UNSURE;
+  endfunction
+
+  function void round_update(int queue);
+    round_status_t status = round_status_of(queue);
+    int bank = queues[queue].bank;
+    int old_class = round_class[queue];
+    bit counted = status == ROUND_OPEN && queues[queue].hot && !visit_tentative[queue];
+    if (round_counted[queue])
+      open_count[bank][old_class]--;
+    if (round_status[queue] == ROUND_OPEN || round_status[queue] == ROUND_UNSURE)
+      unfinished_count[old_class]--;
+    if (round_status[queue] != ROUND_OUT)
+      placed_count[old_class]--;
+    round_class[queue] = queues[queue].joined_class;
+    if (counted)
+      open_count[bank][round_class[queue]]++;
+    if (status == ROUND_OPEN || status == ROUND_UNSURE)
+      unfinished_count[round_class[queue]]++;
+    if (status != ROUND_OUT)
+      placed_count[round_class[queue]]++;
+    round_status[queue] = status;
+    round_counted[queue] = counted;
+  endfunction
+
+  // the round ends when the last visit of it is over, and every placed queue is then open again
+  function void round_advance(int class_number);
+    while (unfinished_count[class_number] == 0 && placed_count[class_number] > 0) begin
+      round_number[class_number]++;
+      for (int q = 0; q < NUM_QUEUES; q++)
+        if (round_status[q] != ROUND_OUT && round_class[q] == class_number)
+          round_update(q);
+    end
+  endfunction
+
+  // A visit starts at the queue's first grant after it joins, or when its deficit does not cover the segment. The
+  // grant port gives a class's rounds in order, so a visit lies in the queue's next round or in the latest round
+  // begun, whichever is later. A queue's first visit may lie in a later round than that, so the queue does not count
+  // until a visit of it follows without that correction
+  function void round_grant(int queue, int bytes, longint left);
+    int class_number = queues[queue].joined_class;
+    bit visit_start;
+    longint deficit;
+    if (queues[queue].class_uncertain || queues[queue].quantum_uncertain)
+      return;
+    visit_start = !visit_placed[queue] || bytes > visit_deficit[queue];
+    deficit = visit_deficit[queue];
+    if (visit_start && visit_placed[queue])
+      deficit += visit_quantum[queue];
+    deficit -= bytes;
+    if (visit_start) begin
+      longint next = visit_placed[queue] ? visit_round[queue] + 1 : latest_round[class_number];
+      if (!visit_placed[queue])
+        visit_tentative[queue] = 1;
+      else if (next >= latest_round[class_number])
+        visit_tentative[queue] = 0;
+      if (next < latest_round[class_number])
+        next = latest_round[class_number];
+      visit_round[queue] = next;
+      visit_placed[queue] = 1;
+      if (next > latest_round[class_number])
+        latest_round[class_number] = next;
+    end
+    visit_deficit[queue] = deficit;
+    visit_left[queue] = left;
+    if (left == 0)
+      visit_restart(queue);
+    round_update(queue);
+    round_advance(class_number);
+  endfunction
+
+  // a word formed with no backlog left takes its queue off the list, and a later post joins it afresh
+  function void visit_restart(int queue);
+    visit_placed[queue] = 0;
+    visit_quantum[queue] = registers.quantum_bytes(queue);
+    visit_deficit[queue] = visit_quantum[queue];
   endfunction
 
   function bit class_eligible(int class_number, longint edge_number);
@@ -94,7 +231,7 @@ class prq_model;
 
   function bit bank_grantable(int bank, longint edge_number);
     for (int c = 0; c < NUM_CLASSES; c++)
-      if (class_eligible(c, edge_number) && hot_count[bank][c] > 0)
+      if (class_eligible(c, edge_number) && open_count[bank][c] > 0)
         return 1;
     return 0;
   endfunction
@@ -106,7 +243,7 @@ class prq_model;
       eligible[c] = class_eligible(c, edge_number);
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int c = 0; c < NUM_CLASSES; c++) begin
-        if (eligible[c] && hot_count[b][c] > 0) begin
+        if (eligible[c] && open_count[b][c] > 0) begin
           banks++;
           break;
         end
@@ -134,6 +271,7 @@ class prq_model;
       state.class_uncertain = 0;
       state.quantum_uncertain = 0;
       dwrr.track(queue, state.joined_class, registers.quantum_bytes(queue));
+      visit_restart(queue);
     end
     total = state.posted + bytes;
     if (total - state.granted > BACKLOG_LIMIT) begin
@@ -148,6 +286,8 @@ class prq_model;
     end
     state.add_post(edge_number, total);
     pending.push_back('{edge_number, queue, total});
+    round_update(queue);
+    round_advance(round_class[queue]);
   endfunction
 
   // a word that rose on the grant port at edge e
@@ -193,6 +333,7 @@ class prq_model;
     class_bytes[word[13:11]] += bytes;
     dwrr.grant(queue, bytes);
     ets.grant(word[13:11], bytes, registers);
+    round_grant(queue, bytes, word[47:27]);
     refresh(queue);
     if (state.idle()) begin
       state.class_uncertain = 0;
@@ -280,6 +421,7 @@ class prq_model;
       deep_count[c] = 0;
     end
     dwrr.clear_all();
+    rounds_clear();
     pause.clear(edge_number, registers.pause_enable);
     for (int c = 0; c < NUM_CLASSES; c++)
       blocked_until[c] = pause.paused(c) ? NEVER : edge_number;

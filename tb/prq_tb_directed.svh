@@ -1527,7 +1527,7 @@
       armed = idle_watch_seen.num() == idle_watch_queues.size();
       banks = 0;
       for (int b = 0; b < NUM_BANKS; b++)
-        if (model.hot_count[b][idle_watch_class] > 0)
+        if (model.open_count[b][idle_watch_class] > 0)
           banks++;
       if (armed && banks >= 2 && !model.pause.paused(idle_watch_class) && grant_ready && !previous_valid) begin
         idle_watch_cycles++;
