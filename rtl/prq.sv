@@ -87,6 +87,7 @@ module prq
   logic [NUM_BANKS-1:0][7:0] parked_count;
   logic [NUM_BANKS-1:0][7:0] resume_busy;
   logic [NUM_BANKS-1:0][7:0] round_hold;
+  logic [NUM_BANKS-1:0][7:0] queues_listed;
   logic [NUM_BANKS-1:0]      init_busy;
   logic [NUM_BANKS-1:0]      saturated_event;
 
@@ -169,6 +170,7 @@ module prq
       .parked_count        (parked_count[b]),
       .resume_busy         (resume_busy[b]),
       .round_hold          (round_hold[b]),
+      .queues_listed       (queues_listed[b]),
       .init_busy           (init_busy[b]),
       .saturated_event     (saturated_event[b]),
       .credit_valid        (credit_valid[b]),
@@ -213,6 +215,7 @@ module prq
     .xoff_ahead     (xoff_ahead),
     .resume_busy    (resume_busy),
     .round_hold     (round_hold),
+    .queues_listed  (queues_listed),
     .ets_weight     (ets_weight),
     .pick_valid     (pick_valid),
     .pick_bank      (pick_bank),

@@ -21,6 +21,7 @@ module prq_arb
   input  logic [7:0]                            xoff_ahead,
   input  logic [NUM_BANKS-1:0][7:0]             resume_busy,
   input  logic [NUM_BANKS-1:0][7:0]             round_hold,
+  input  logic [NUM_BANKS-1:0][7:0]             queues_listed,
   input  logic [7:0][7:0]                       ets_weight,
 
   output logic                                  pick_valid,
@@ -342,11 +343,16 @@ module prq_arb
         end else begin
           round_current[c] <= round_current[c] + 3'(advance[c]);
         end
+        // a bank with queues left holds no credit between its last word of
+        // one round and its first of the next, so it stays mid from the
+        // advance until a credit of it is in
         for (int b = 0; b < NUM_BANKS; b++) begin
           if (flush_grant[c]) begin
             mid[b][c] <= 1'b0;
           end else if (pop[b][c]) begin
             mid[b][c] <= ~head_last[b][c];
+          end else begin
+            mid[b][c] <= queues_listed[b][c] & ~head_valid[b][c] & (mid[b][c] | advance[c]);
           end
         end
         if (class_choice[c] && pick_room) begin

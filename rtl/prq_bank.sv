@@ -30,6 +30,7 @@ module prq_bank
   output logic [7:0]      parked_count,
   output logic [7:0]      resume_busy,
   output logic [7:0]      round_hold,
+  output logic [7:0]      queues_listed,
   output logic            init_busy,
   output logic            saturated_event,
 
@@ -2584,10 +2585,12 @@ module prq_bank
 
   // status and responses
   logic [7:0] xon_busy;
+  logic [7:0] listing;
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN);
+      listing[c] = (mode[c] == MODE_RUN) & active_valid[c] & round_ok[c];
     end
   end
 
@@ -2609,6 +2612,11 @@ module prq_bank
       init_busy <= init_active;
       saturated_event <= saturated;
     end
+  end
+
+  // the flags follow the reset state of the lists, so they need no reset
+  always_ff @(posedge clock) begin
+    queues_listed <= listing;
   end
 
   always_ff @(posedge clock) begin
