@@ -50,8 +50,8 @@ Stage A runs in one cycle from flops to flops:
 #. Mask. A class is blocked while ``xoff`` is set, while a frame in the pause intake's P0 stage pauses it
    (``xoff_ahead``), while its flush waits, and while it takes words back.
 #. Rounds. For each class the eligible banks of the current round and of the next round are found from the
-   eligibility flags of the store heads. The class advances its round when no bank is eligible and no bank is in
-   the middle of its round (see Class rounds).
+   eligibility flags of the store heads. The class advances its round when no bank is eligible and no bank is
+   mid, that is, has queues left in the round and no credit of it in the store (see Class rounds).
 #. Bank pick. For each class in parallel, two round-robin pickers choose a bank among the eligible banks of the
    current round and of the next one, and the advance flag selects between them.
 #. Class pick. Seven round-robin pickers, one for each level of ETS, choose among the ready classes in parallel,
@@ -92,11 +92,30 @@ Distance (tag - current) Meaning                               Eligible
 3, 4                     out of the banks' window              after three or four advances
 ======================== ===================================== ============================================
 
-``mid[b][c]`` is set when a credit without ``last`` is picked from bank ``b`` and cleared when one with ``last``
-is picked, so it marks a bank that has started its round and not finished it. The class advances its round in
-stage A when no bank holds an eligible head and no bank is mid. The heads of the next round are then eligible in
-the same cycle, so a round change costs no cycle: two banks holding one queue each, at one word a round, give a
-word every cycle.
+``mid[b][c]`` marks a bank that has not finished the class's current round while its store holds no credit of
+the class. It is set when a credit without ``last`` is picked from bank ``b`` and cleared when one with ``last`` is
+picked. At an advance it is also set for every bank that holds no credit of the class and reports the class in
+``queues_listed``, because that bank has finished the old round and still has queues in the new one. Outside a
+pick it is cleared once a credit of the class is in the store, whose eligibility flags then stand for the bank, or
+once the bank no longer reports the class. The class advances its round in stage A when no bank holds an eligible
+head and no bank is mid. The heads of the next round are then eligible in the same cycle, so a round change costs
+no cycle: two banks holding one queue each, at one word a round, give a word every cycle.
+
+A bank reports a class in ``queues_listed`` while the class's list is in RUN and the list's round lies inside the
+window. The report is a bank register and reaches only the next state of the mid flags, beside the pop, so the grant
+loop gains no gate level and the strip wire stays out of it. Without the flag set at the advance, a bank that had
+given its last credit of one round and not yet raised its first of the next looked as if it had no queue left in the
+round. In design_review case late_bank_eight the class round went on from 4 to 5 one edge after it had reached 4, at
+the edge at which bank 1 raised its first credit of round 4, and bank 0 presented its word of round 5 while none of
+bank 1's eight queues had been served in round 4. Bank 1's list then caught up from round 5 to round 7 and its
+queues lost round 6 against the reference queue, and the worst DWRR spread of the case grew to 5.000 quanta, against
+2.000 with the flag (the testbench record of run 03). Holding the round only while a credit of the class was on its
+way did not cover a bank that was still forming that credit.
+
+A list that lies one or two rounds ahead of the new class round, as one can after a pause, is also counted as mid
+at an advance, although it has no queue in that round. It holds the next advance only until its first credit is
+in the store. The report lags the list by one edge and the class round by two, so a list that joins at an advance
+is not yet counted, and a list that empties holds the round for up to two cycles.
 
 A class advances only while some bank holds a credit of it, or, when none does, after 16 cycles without a credit
 or a hold and then once in 16 cycles. A class without

@@ -37,6 +37,7 @@ Port                       Dir   Width Use
 ``round_hold``             out   8     a bit per class, set while its list is back in RUN with its first word still
                                          to form, or after words were taken back its second when the first closed
                                          the round
+``queues_listed``          out   8     a bit per class, set while its list is in RUN and inside the round window
 ``init_busy``              out   1     QS clear after reset
 ``saturated_event``        out   1     a backlog was clipped at 2^29 - 1
 ``credit_valid``           out   1     a word was formed at the last edge
@@ -746,6 +747,16 @@ the queue rejoins and ``round_end`` must be that queue again, or the round that 
 resume is closed one queue early and the queues ahead get a second visit in it. The oldest closing word that
 comes back in a pause sets ``round_end`` to its queue. Younger closing words do not, because the oldest word
 gives the state that the pause returns to. A flush that meets the class in RUN clears the record of this.
+
+The bank reports the class in ``queues_listed`` while its list is in RUN and has its round inside the window.
+From each advance of the class round the arbiter counts such a bank as one that has not finished the round until
+a credit of the class is in its store (Grant arbiter, Class rounds), so the round does not move on while the bank
+forms the first word of a round after its last word of the one before. A list whose one queue has no backlog left
+and only waits for the END that removes it is still reported, so at an advance it holds the class round until
+that END, which can wait behind posts (Single-bank rates). The specification has that queue off its list, so the
+hold is stricter than the round rule and can only cost grant cycles. Forms of the report that leave such lists
+out synthesized to 1,080 to 2,885 more cells than this one (the testbench record of run 03), and no run of the
+testbench showed the hold.
 
 Words are formed only for rounds 0 to 2 ahead of the registered ``round_current``, or behind it. A round that would
 start behind the broadcast current round starts at the current round.
