@@ -115,7 +115,9 @@ way did not cover a bank that was still forming that credit.
 A list that lies one or two rounds ahead of the new class round, as one can after a pause, is also counted as mid
 at an advance, although it has no queue in that round. It holds the next advance only until its first credit is
 in the store. The report lags the list by one edge and the class round by two, so a list that joins at an advance
-is not yet counted, and a list that empties holds the round for up to two cycles.
+is not yet counted, and a list that empties holds the round for up to two cycles. A list that lies behind the
+class round, as one that joins in the edge after an advance can, clears its bank's flag with the last credit of
+its own round, so while its bank is the slower one it can stay a round behind the class round.
 
 A class advances only while some bank holds a credit of it, or, when none does, after 16 cycles without a credit
 or a hold and then once in 16 cycles. A class without
