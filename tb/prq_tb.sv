@@ -1242,7 +1242,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
   // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [37] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [38] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1251,7 +1251,8 @@ module prq_tb;
                                "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
                                "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
                                "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
-                               "pause_deficit_returns", "refund_entry_order", "late_bank_eight"};
+                               "pause_deficit_returns", "refund_entry_order", "late_bank_eight",
+                               "late_bank_two"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1292,6 +1293,7 @@ module prq_tb;
       "pause_deficit_returns": run_pause_deficit_returns();
       "refund_entry_order": run_refund_entry_order();
       "late_bank_eight": run_late_bank_eight();
+      "late_bank_two": run_late_bank_eight(2);
       default: ;
     endcase
   endtask
@@ -1342,7 +1344,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [49] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [50] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1354,7 +1356,8 @@ module prq_tb;
                                     "post_starts_list", "aside_sets_kept", "aside_follows_first", "late_bank_resume",
                                     "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
                                     "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
-                                    "pause_deficit_returns", "refund_entry_order", "late_bank_eight"};
+                                    "pause_deficit_returns", "refund_entry_order", "late_bank_eight",
+                                    "late_bank_two"};
     model = new();
     #1;
     foreach (names[i])

@@ -2928,10 +2928,11 @@
     drain();
   endtask
 
-  // late_bank_resume with eight class-4 queues in bank 1 in place of two, and the reference queue posted ahead of
-  // bank 1's queues, so that bank 0 runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
+  // late_bank_resume with eight class-4 queues in bank 1 in place of two (late_bank_two keeps two), and the
+  // reference queue posted ahead of bank 1's queues, so that bank 0 runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
   // then eight grants long against one in bank 0, and its class-4 words are formed no faster than they are granted
-  task automatic run_late_bank_eight();
+  task automatic run_late_bank_eight(int crowd_size = 8);
+    string name = crowd_size == 8 ? "late_bank_eight" : "late_bank_two";
     int reference = queue_at(0, 0);
     int crowd [$];
     int offsets [8] = '{2, 4, 6, 8, 10, 12, 14, 16};
@@ -2940,7 +2941,7 @@
     reg_write(ADDRESS_PAUSE_ENABLE, 8'h14);
     config_rate_begin();
     config_queue(reference, 64, 4);
-    for (int index = 0; index < 8; index++) begin
+    for (int index = 0; index < crowd_size; index++) begin
       config_queue(queue_at(1, index), 64, 4);
       crowd.push_back(queue_at(1, index));
     end
@@ -2964,7 +2965,7 @@
     round_watch(reference, crowd);
 
     foreach (offsets[trial]) begin
-      string where = $sformatf("late bank eight %0d, class 2 resumed %0d edges after class 4", trial, offsets[trial]);
+      string where = $sformatf("%s %0d, class 2 resumed %0d edges after class 4", name, trial, offsets[trial]);
       longint xon;
       pause_frame(8'h14, 65535);
       wait_frames_sent();
@@ -2978,7 +2979,7 @@
     end
     round_reference = -1;
     traffic_on = 0;
-    $display("FIGURE late_bank_eight_round_checks %0d", round_checked);
+    $display("FIGURE %s_round_checks %0d", name, round_checked);
     traffic_clear();
     drain();
   endtask
