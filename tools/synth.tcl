@@ -56,7 +56,7 @@ foreach cell [get_cells -hierarchical *] {
   }
 }
 
-synthesize -stages [file join $out stages]
+synthesize -effort max -stages [file join $out stages]
 
 report_results > [file join $out reports results.txt]
 report_estimate -path_count 4 > [file join $out reports estimate.txt]
