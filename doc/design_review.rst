@@ -339,8 +339,9 @@ the design plan).
 Faults found in testing
 -----------------------
 
-These faults of the bank and the class rounds were found by the testbench's design_review cases and by traces of them,
-not by a review. Figures are runs of the testbench (``tb/run.sh design_review``) on the commit named.
+These faults of the bank, the class rounds and the reset outputs were found by the testbench's design_review cases
+and by traces of them, not by a review. Figures are runs of the testbench (``tb/run.sh design_review``) on the
+commit named.
 
 .. list-table::
    :header-rows: 1
@@ -505,3 +506,79 @@ not by a review. Figures are runs of the testbench (``tb/run.sh design_review``)
        trials 9 and 11 still failed, where the walk met the noted queue ahead of the kept queue. A splice at the
        kept queue's own step passed them and failed trial 13, where a younger queue joined the run of an older one.
        ``+case=refund_entry_order`` passes as well (5 paused trials, none missed)
+   * - T-11
+     - A word waits on the grant port with ``grant_ready`` low when ``core_rst_n`` falls, and ``grant_ready`` is high
+       from the third edge on. ``grant_valid`` stayed high for one more edge and the word was taken at the fourth,
+       from an arbiter in reset. A ring reset that meets an outstanding read sent a response header after the third
+       ring edge, without its data flit. Both valid registers took the third synchronizer stage as a synchronous
+       clear, so they fell at the fourth edge.
+     - medium
+     - ``grant_valid`` and ``ring_out_valid`` are their registers gated by the synchronized reset, as ``enq_ready``
+       already was. A frame that has begun to leave before the ring reset acts ends at that edge (interface
+       specification, Resets), since the asynchronous pin is seen too late to hold it back
+     - ``+case=grant_reset_edge`` (4 trials) and ``+case=ring_reset_edge`` (10 offsets at 3 points each) pass,
+       e2bf1a1. Both failed on 7626050 (every grant trial, ring offsets 4 and 5)
+   * - T-12
+     - Queue A (quantum 7,232 bytes) beside a backlogged queue B gets a post of 1,058 bytes and, four edges later,
+       one of 29,488 bytes. The second post reached the engine between the forming of A's emptying word and its
+       visit end, so the END rotated A with its leftover deficit plus its quantum (13,406 bytes) where A should have
+       rejoined with its quantum alone.
+     - medium
+     - The engine notes that the visit's last word left no backlog, and a head refilled since then rotates with
+       its quantum alone, as a queue that joins (bank plan, Head engines)
+     - ``+case=refill_before_end`` passes (10 gaps), e2bf1a1. It failed ``dwrr_visit`` on 7626050 (gap of 4 edges)
+   * - T-13
+     - Queues A (11,200-byte quantum) and B of one bank and class with ``grant_ready`` mostly low, then two to four
+       pauses in a row. Returns to a queue whose state is in QS took a visit end's quantum before the bytes of the
+       queue's younger words came back, and the saturating subtraction stopped at zero, so A kept up to 1,344 bytes
+       of credit at each pause and was served a third segment in a visit.
+     - medium
+     - Returns to a queue held in QS sum its deficit modulo 2^16 while the class parks, as those to an engine's
+       head already did, and a load reads a sum still negative as zero (bank plan, Take-back and refunds)
+     - ``+case=pause_deficit_returns`` passes (10 trials), e2bf1a1. It failed ``visit_deficit`` in 3 of 10 trials on
+       7626050
+   * - T-14
+     - Queue Q0 with two words and Q1 to Q12 with one each, ``grant_ready`` low, then a pause. The refunds of the
+       unpicked candidates committed at the flush, ahead of the older taken-back words, so Q8's refund became the
+       first queue held aside and the list was entered at Q8.
+     - medium
+     - As T-10: the refunds commit after the class's back end, so every returned word commits in age order
+     - ``+case=refund_entry_order`` passes (5 paused trials), e2bf1a1. It failed ``entry_order`` in 5 of 5 on 7626050
+   * - T-15
+     - Queue A in class 0 (ETS weight 1) gets 28,424 bytes with ``grant_ready`` low, so the bank forms all its words
+       and A leaves its list with them still out. ``QUEUE_CONFIG`` gives A class 7 (weight 255) and 1,524 bytes are
+       posted. A is IDLE from the END that removed it, so the post joins class 7, and A's new word is granted ahead
+       of its last 7,944 bytes of class 0.
+     - medium
+     - None yet. The bank must know when the queue's own last word is granted or taken back, and join the class
+       of the list the queue left until then. A note of one queue a bank, cleared when the bank had no word out,
+       fixed the case and broke five other runs, where the queue kept its old class long after its own words were
+       granted
+     - ``+case=class_change_out`` fails (``left_mismatch`` and ``segment_order``, 6 errors, every trial), e2bf1a1:
+       *open*
+   * - T-16
+     - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
+       every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was
+       issued in that cycle and 384 of 3,000 grant slots were empty. The age of the posts restarted only at a take
+       of the oldest one.
+     - medium
+     - Every post taken, pickups included, restarts the age of the posts (bank plan, Port scheduler)
+     - ``+case=posts_at_limit`` passes (no empty slot), e2bf1a1. It found 384 empty slots on 7626050
+   * - T-17
+     - A class with no queue is paused and resumed. Each bank reported ``resume_busy`` for the cycle in which it
+       went from PARKED to RUN with nothing parked, so ``UNMASK_TIME`` read 1 where the specification gives 0.
+     - low
+     - ``resume_busy`` is low for a class in PARKED with an empty park list (bank plan, Class modes)
+     - ``+case=unmask_nothing_parked`` passes, e2bf1a1. It read 1 for all eight classes on 7626050
+   * - T-18
+     - One class, a reference queue in bank 0 posted first, then two or eight queues in bank 1. The class round
+       advanced in the edge at which bank 1 raised its first credit of the round, because the arbiter knew a bank
+       to be mid-round only from credits already in its store. Bank 0 then served a round ahead of bank 1's queues,
+       and bank 1's list skipped a round to catch up (15 quanta of spread in the two-queue form).
+     - medium
+     - Each bank reports a registered bit per class while its list is in RUN within the round window, and at an
+       advance the arbiter holds every such bank mid-round until a credit of it is in the store (arbiter plan,
+       Class rounds)
+     - ``+case=late_bank_two`` and ``+case=late_bank_eight`` pass, e2bf1a1. late_bank_two failed ``dwrr_bound``
+       (from edge 1552, 10 quanta against 9.9995) on 71bf79d; late_bank_eight passes there too since the bound was corrected
+
