@@ -330,3 +330,13 @@ one whose files made the run.
      - 0 (router)
      - 32,058
      - 30_trunk_access_count.rst
+   * - 31
+     - e2bf1a1
+     - final views of the fault fixes T-8, T-10 to T-14 and T-16 to T-18, synthesis at the highest effort
+     - -70.8 (placed), +22.9 (final)
+     - 0
+     - +16.6 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,604
+     - 31_fault_fixes_layout.rst
