@@ -112,6 +112,9 @@ module prq
   logic [2:0]                            back_undo;
   logic                                  back_end_valid;
   logic [2:0]                            back_end_class;
+  logic                                  taken_valid;
+  logic [3:0]                            taken_bank;
+  logic [2:0]                            taken_class;
 
   // pause and configuration
   logic [7:0]      xoff;
@@ -193,6 +196,9 @@ module prq
       .back_undo           (back_undo),
       .back_end_valid      (back_end_valid),
       .back_end_class      (back_end_class),
+      .taken_valid         (taken_valid),
+      .taken_bank          (taken_bank),
+      .taken_class         (taken_class),
       .xoff                (xoff)
     );
   end
@@ -231,7 +237,10 @@ module prq
     .back_end_class (back_end_class),
     .grant_valid    (grant_valid),
     .grant_ready    (grant_ready),
-    .grant_data     (grant_data)
+    .grant_data     (grant_data),
+    .taken_valid    (taken_valid),
+    .taken_bank     (taken_bank),
+    .taken_class    (taken_class)
   );
 
   prq_pause pause (

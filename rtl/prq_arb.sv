@@ -40,7 +40,10 @@ module prq_arb
 
   output logic                                  grant_valid,
   input  logic                                  grant_ready,
-  output logic [GRANT_WIDTH-1:0]                grant_data
+  output logic [GRANT_WIDTH-1:0]                grant_data,
+  output logic                                  taken_valid,
+  output logic [3:0]                            taken_bank,
+  output logic [2:0]                            taken_class
 );
 
   localparam int LEVELS = 7;
@@ -491,7 +494,10 @@ module prq_arb
     .back_round    (back_round),
     .grant_valid   (grant_valid),
     .grant_ready   (grant_ready),
-    .grant_data    (grant_data)
+    .grant_data    (grant_data),
+    .taken_valid   (taken_valid),
+    .taken_bank    (taken_bank),
+    .taken_class   (taken_class)
   );
 
   // words picked and not yet out of the output stage; a word leaving counts

@@ -33,7 +33,10 @@ module prq_arb_output
 
   output logic                   grant_valid,
   input  logic                   grant_ready,
-  output logic [GRANT_WIDTH-1:0] grant_data
+  output logic [GRANT_WIDTH-1:0] grant_data,
+  output logic                   taken_valid,
+  output logic [3:0]             taken_bank,
+  output logic [2:0]             taken_class
 );
 
   typedef struct packed {
@@ -292,8 +295,11 @@ module prq_arb_output
     .gated_clock (grant_clock)
   );
 
+  logic [3:0] grant_bank;
+
   always_ff @(posedge grant_clock) begin
     grant_data <= grant_word(grant_slot.word, grant_slot.bank, NUM_BANKS);
+    grant_bank <= grant_slot.bank;
   end
 
   always_ff @(posedge core_clk) begin
@@ -307,6 +313,20 @@ module prq_arb_output
   // the register clears only at the edge after the reset acts, so the reset term keeps a word from being taken
   // in the reset's first cycle
   assign grant_valid = grant_held & ~core_reset;
+
+  // bank and class of each word taken, one cycle later
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      taken_valid <= 1'b0;
+    end else begin
+      taken_valid <= grant_held & grant_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    taken_bank <= grant_bank;
+    taken_class <= grant_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH];
+  end
 
   // take-back register
   logic back_clock;

@@ -57,6 +57,9 @@ module prq_bank
   input  logic [2:0]      back_undo,
   input  logic            back_end_valid,
   input  logic [2:0]      back_end_class,
+  input  logic            taken_valid,
+  input  logic [3:0]      taken_bank,
+  input  logic [2:0]      taken_class,
   input  logic [7:0]      xoff
 );
 
@@ -215,6 +218,8 @@ module prq_bank
   logic            flush_seen;
   logic [2:0]      flush_seen_class;
   logic            back_seen;
+  logic            taken_seen;
+  logic [2:0]      taken_seen_class;
   logic [WORD_WIDTH-1:0] back_seen_data;
   logic [2:0]      back_seen_undo;
   logic            back_end_seen;
@@ -231,12 +236,14 @@ module prq_bank
     if (reset) begin
       flush_seen <= 1'b0;
       back_seen <= 1'b0;
+      taken_seen <= 1'b0;
       back_end_seen <= 1'b0;
       config_seen <= 1'b0;
       paused <= '0;
     end else begin
       flush_seen <= flush_valid;
       back_seen <= back_valid & (back_bank == BANK);
+      taken_seen <= taken_valid & (taken_bank == BANK);
       back_end_seen <= back_end_valid;
       config_seen <= config_valid & (config_bank == BANK);
       paused <= xoff;
@@ -246,6 +253,7 @@ module prq_bank
   always_ff @(posedge clock) begin
     flush_seen_class <= flush_class;
     back_seen_data <= back_data;
+    taken_seen_class <= taken_class;
     back_seen_undo <= back_undo;
     back_end_seen_class <= back_end_class;
     round_seen <= round_current;
@@ -393,6 +401,7 @@ module prq_bank
   logic [7:0]       engine_ending;
   logic [7:0]       engine_closing;
   logic [7:0]       engine_emptied;
+  logic [7:0]       engine_moved;
 
   // lists, rounds and modes
   logic [7:0]       active_valid;
@@ -448,6 +457,24 @@ module prq_bank
   logic             note_arm;
   logic [2:0]       note_arm_offset;
   logic             note_apply;
+
+  // the last queue removed from each class, kept while its last word is out.
+  // a join from idle takes the kept class, so a word of a class written since
+  // cannot pass the old words. the removed queue's last word is the newest of
+  // the class's words out at the removal, so the count runs down to zero as
+  // those words are granted or come back
+  logic [7:0][4:0]  out_count;
+  logic [7:0][1:0]  departed;
+  logic [6:0]       former_queue [8];
+  logic [7:0][4:0]  former_count;
+  logic [7:0]       former_moved;
+  logic [7:0]       former_live;
+  logic [7:0]       former_match;
+  logic [7:0]       former_set;
+  logic [7:0]       former_clear;
+  logic             former_hit;
+  logic [2:0]       former_class;
+  logic [7:0]       end_blocked;
 
   // a resume that meets the drain of its class walks the drained queues back
   // beside the main op while the drain goes on, one step behind it
@@ -701,6 +728,20 @@ module prq_bank
     end
   end
 
+  // a removal in a class whose kept queue has a new class waits until that
+  // queue's last word is out, since it would replace the record
+  always_comb begin
+    former_hit = 1'b0;
+    former_class = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      former_live[c] = former_count[c] != '0;
+      former_match[c] = former_live[c] & (former_queue[c] == s2_index);
+      former_hit = former_hit | former_match[c];
+      former_class = former_class | (former_match[c] ? 3'(c) : 3'd0);
+      end_blocked[c] = former_live[c] & former_moved[c] & (engine_backlog[c] == '0);
+    end
+  end
+
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
@@ -897,7 +938,7 @@ module prq_bank
   // a visit end that waits and loads a head, from flops
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      end_waiting[c] = serving[c] & engine_valid[c] & engine_ending[c] &
+      end_waiting[c] = serving[c] & engine_valid[c] & engine_ending[c] & ~end_blocked[c] &
                        ~(engine_alone[c] & (engine_backlog[c] == '0)) & ~(s2_class_busy & (s2_class == 3'(c)));
     end
   end
@@ -922,7 +963,7 @@ module prq_bank
             // the END of a lone queue that a post refilled rotates it in place,
             // and its word is formed a cycle later, so it waits while an END of
             // another class that loads a head waits
-            want_kind[c] = (room_one && !(engine_alone[c] && move_waiting)) ? OP_END : OP_NONE;
+            want_kind[c] = (room_one && !end_blocked[c] && !(engine_alone[c] && move_waiting)) ? OP_END : OP_NONE;
           end else if (predict_request[c]) begin
             want_kind[c] = (room_one && (end_waiting & ~(8'd1 << c)) == '0) ? OP_END : OP_NONE;
           end else if (active_valid[c] & ~engine_valid[c]) begin
@@ -966,7 +1007,7 @@ module prq_bank
     load_class = s2_class;
     load_link = qs_link;
     if (s2_valid && s2_kind == OP_END && engine_valid[s2_class] && engine_ending[s2_class] &&
-        !engine_alone[s2_class] && s2_index == engine_link[s2_class]) begin
+        !end_blocked[s2_class] && !engine_alone[s2_class] && s2_index == engine_link[s2_class]) begin
       load_valid = 1'b1;
       if (engine_backlog[s2_class] == '0 && active_tail[s2_class] == s2_index) begin
         load_link = s2_index;
@@ -1470,6 +1511,7 @@ module prq_bank
   logic [7:0]       engine_ending_next;
   logic [7:0]       engine_closing_next;
   logic [7:0]       engine_emptied_next;
+  logic [7:0]       engine_moved_next;
   logic [7:0]       active_valid_next;
   logic [7:0]       park_valid_next;
   logic [7:0]       owe_last_next;
@@ -1502,8 +1544,13 @@ module prq_bank
   logic [28:0]      form_backlog_new;
   logic [2:0]       form_round_new;
 
-  assign s2_target = (s2_queue_op | (s2_valid & (s2_kind == OP_CONFIG_WRITE))) ? (hold_any ? hold_class : qs_class)
-                                                                               : s2_class;
+  logic [2:0]       resident_class;
+  logic [2:0]       owner_class;
+
+  // a kept queue is idle, so it is never an engine's head, and its class joins the holders' select
+  assign resident_class = former_hit ? former_class : qs_class;
+  assign owner_class = (hold_any | former_hit) ? (hold_class | former_class) : qs_class;
+  assign s2_target = (s2_queue_op | (s2_valid & (s2_kind == OP_CONFIG_WRITE))) ? owner_class : s2_class;
 
   always_comb begin
     s2_current.deficit = engine_deficit[s2_target];
@@ -1553,6 +1600,7 @@ module prq_bank
     engine_ending_next = engine_ending;
     engine_closing_next = engine_closing;
     engine_emptied_next = engine_emptied;
+    engine_moved_next = engine_moved;
     active_valid_next = active_valid;
     park_valid_next = park_valid;
     owe_last_next = owe_last;
@@ -1568,6 +1616,7 @@ module prq_bank
     form_backlog_new = form_backlog_posted;
     form_round_new = '0;
 
+    former_set = '0;
     member_write = 1'b0;
     member_write_index = s2_index;
     member_write_state = s2_member;
@@ -1615,7 +1664,7 @@ module prq_bank
     resident_deficit = (s2_member == MEMBER_IDLE) ? pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] : qs_deficit;
     backlog_sum = '0;
     c = s2_class;
-    d = qs_class;
+    d = resident_class;
     head = s2_current.head;
     next_head = s2_current.link;
     tail = s2_current.tail;
@@ -1638,7 +1687,7 @@ module prq_bank
           end else begin
             joining = 1'b1;
             join_backlog = {6'd0, s2_bytes};
-            join_park = mode[qs_class] != MODE_RUN;
+            join_park = mode[resident_class] != MODE_RUN;
           end
         end
         OP_BACK, OP_REFUND: begin
@@ -1764,6 +1813,7 @@ module prq_bank
     // reopens the visit from the state that the removal wrote, as if its
     // queue had stayed on the list
     join_deficit = (s2_kind == OP_ENQUEUE) ? resident_quantum : resident_deficit;
+    former_clear = joining ? former_match : '0;
     if (joining) begin
       member_write = 1'b1;
       member_write_held = join_held;
@@ -1845,7 +1895,7 @@ module prq_bank
     if (s2_valid) begin
       case (s2_kind)
         OP_END: begin
-          if (engine_valid[c] && engine_ending[c]) begin
+          if (engine_valid[c] && engine_ending[c] && !end_blocked[c]) begin
             is_round_end = head == s2_current.last_of_round;
             if (is_round_end && !engine_closing[c]) begin
               owe_last_next[c] = 1'b1;
@@ -1861,6 +1911,7 @@ module prq_bank
               member_write_index = head;
               member_write_state = MEMBER_IDLE;
               member_write_held = 1'b0;
+              former_set[c] = 1'b1;
               // the word that emptied the queue can still come back, so the
               // deficit that a rotation would leave goes into the unused PK
               // word, where the QS write port has no room for it
@@ -2051,6 +2102,7 @@ module prq_bank
           if (hold_any) begin
             s2_record.quantum = s2_bytes[7:0];
             s2_write = 1'b1;
+            engine_moved_next[hold_class] = s2_bytes[10:8] != hold_class;
           end
         end
         default: begin
@@ -2070,6 +2122,7 @@ module prq_bank
       engine_ending_next[load_class] = ~s2_held & ~covers(load_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
       engine_emptied_next[load_class] = 1'b0;
+      engine_moved_next[load_class] = qs_class != load_class;
       saturated = saturated | (pickup & pickup_sum[29]);
     end
 
@@ -2215,6 +2268,59 @@ module prq_bank
   // read only while the visit's END is pending, so it needs no reset
   always_ff @(posedge clock) begin
     engine_emptied <= engine_emptied_next;
+    engine_moved <= engine_moved_next;
+  end
+
+  // words out of each class: formed, and not yet granted, taken back or refunded
+  logic returning;
+
+  assign returning = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
+
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      logic granted_here;
+      logic returned_here;
+      granted_here = taken_seen & (taken_seen_class == 3'(k));
+      returned_here = returning & (s2_class == 3'(k));
+      departed[k] = 2'(granted_here) + 2'(returned_here);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      out_count <= '0;
+      former_count <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        out_count[k] <= out_count[k] + 5'(candidate_push[k]) - 5'(departed[k]);
+        if (former_set[k]) begin
+          former_count[k] <= out_count[k] - 5'(departed[k]);
+        end else if (former_clear[k] || former_count[k] <= 5'(departed[k])) begin
+          former_count[k] <= '0;
+        end else begin
+          former_count[k] <= former_count[k] - 5'(departed[k]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    for (int k = 0; k < CLASSES; k++) begin
+      if (former_set[k]) begin
+        former_queue[k] <= active_head[k];
+        former_moved[k] <= engine_moved[k];
+      end else if (s2_valid && s2_kind == OP_CONFIG_WRITE && former_match[k]) begin
+        former_moved[k] <= s2_bytes[10:8] != 3'(k);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      for (int k = 0; k < CLASSES; k++) begin
+        assert (out_count[k] + 5'(candidate_push[k]) >= 5'(departed[k])) else $error("words out underflow");
+      end
+    end
   end
 
   // the words formed after the oldest one that came back rotated the list past
