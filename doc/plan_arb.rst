@@ -260,6 +260,8 @@ In each cycle:
   counted one cycle late from that register, so ``grant_ready`` reaches neither stage A nor the count. Stage A picks only while
   ``reserved`` less the take-back room is below 8, or in the first cycle of a pause that is sure to free a place
   (see Pick room).
+* ``taken_valid``, ``taken_bank`` and ``taken_class`` name the bank and class of each word taken at the grant port,
+  from a register one edge after the take, so that the banks can count their words out (Queue bank, Class changes).
 
 ``grant_ready`` goes straight to the grant register's enable and to the last selection of the FIFO close-up. The
 FIFO first closes up around the word taken back, then around the word that the grant register may take, and only
@@ -354,7 +356,7 @@ Group                  Registers                              Enable
 ====================== ====================================== ================================================
 credit store, per bank entries and valid bits                 a credit arrives, the bank holds a credit, flush
 output FIFO            entry words and banks                  a word arrives or leaves
-grant register         ``grant_data``                         the grant register loads
+grant register         ``grant_data`` and its bank            the grant register loads
 take-back register     ``back_bank``, ``back_data``           a word is taken back
 ETS deficits           ``deficit[8]``                         a charge, a refund or a refill
 ====================== ====================================== ================================================

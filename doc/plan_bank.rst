@@ -60,6 +60,9 @@ Port                       Dir   Width Use
 ``back_undo``              in    3
 ``back_end_valid``         in    1     every word of ``back_end_class`` has been taken back
 ``back_end_class``         in    3
+``taken_valid``            in    1     a word was taken at the grant port, one cycle earlier
+``taken_bank``             in    4     the bank that formed it
+``taken_class``            in    3     its class
 ``xoff``                   in    8     class paused, from the pause intake
 ========================== ===== ===== ====================================================================
 
@@ -94,13 +97,15 @@ stop        29        the next queue is the reopened queue or the first queue he
 Flops                      Bits    Content
 ========================== ======= ===================================================================================
 candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
-head engines               8x64    deficit, backlog, quantum, link, loaded, held, ending, closing
+head engines               8x65    deficit, backlog, quantum, link, loaded, held, ending, closing, moved
 lists                      8x64    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
                                    of it, first queue held aside and the queue walked ahead of it (while the
                                    class parks, the queue after the last returned word), the queue of the last
                                    returned word
 round note                 11      class, distance of the own round from the seen one, picks since the post, valid
+former queues              8x18    per class: words out, and the last queue removed with its count and moved bit
+taken notice               4       valid for this bank, and the class
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
@@ -219,7 +224,8 @@ CONFIG   register request of the bank   QS for a read             read data out,
 ======== ============================== ========================= ============================================
 
 A join rewrites the whole dynamic state of an IDLE queue: deficit equal to its quantum and backlog equal to the
-bytes brought in. The class is taken from the queue's QS configuration. A post joins the active list's tail when the
+bytes brought in. The class is taken from the queue's QS configuration, unless the queue is the former queue of a
+class (Class changes), which gives that class. A post joins the active list's tail when the
 class is in RUN and the park list's tail otherwise. A refund or a parked word joins the active
 list's tail in every mode, and a class that is not in RUN parks it with its drain.
 
@@ -594,7 +600,8 @@ the class served the queues that the list had been rotated past once more in the
 been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment queues in
 bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only
 while it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue
-belongs to the class of the engine that holds it as head, and otherwise to the class configured in QS. A queue whose
+belongs to the class of the engine that holds it as head, to the former class while it is a former queue (Class
+changes), and otherwise to the class configured in QS. A queue whose
 class was rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned
 word neither sets the kept queue nor steps the round.
 
@@ -666,6 +673,45 @@ case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with n
 of two of its visits. The round step is made on the word's class and only when the queue still belongs to it. The
 engine write-back at the start of the drain also steps the round back when the engine still holds a closing word's
 pending END, since that END closes the round again after the resume.
+
+Class changes
+~~~~~~~~~~~~~
+
+A register write can give a queue a new class while words of its old class are out, in the candidate FIFO, the
+output stage or the take-back path. If the queue then joined the new class's list from idle, a word of the new
+class could be granted ahead of the old words, because ETS serves the two classes apart (design_review case
+class_change_out). The bank therefore keeps, for each class, the last queue removed from the class's list (the former
+queue) until that queue's last word is out. A join from idle of a former queue takes the former class instead of the
+class in QS. A post then joins that class's active list, or its park list when the class is not in RUN, and a
+returned word joins its active list, so the queue's new words are formed behind its old ones. The register's class
+takes effect at the first join from idle after the record has cleared.
+
+The bank counts the words out of each class. A formed word and a fetched parked word add one, and a grant of the
+bank's word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one away. The engine forms
+nothing between a visit's last word and its END, so the last word of a removed queue is the newest word of its
+class. The removal therefore starts the record's count at the class's words out less those that leave in that
+cycle, and every word of the class that leaves counts it down. Words of one class and bank are granted in the order
+in which they were formed, so the count reaches zero when the last word has been granted. After a pause it can
+reach zero when the last word has come back while an older word still stands presented at the grant port, which
+nothing can pass. A removal whose last word was granted before its END keeps nothing. The join that takes the former
+class clears the record, because the queue is then on that class's list and its next removal sets the record
+again. A former queue is therefore always IDLE, never an engine's head, and the record's class joins the holders'
+class select of the second stage.
+
+Each engine has a moved bit, set at a load when the head's QS class is not the engine's class and at a register
+write to the head that gives it another class. A removal copies the bit into the record, and a register write to a
+former queue sets the record's bit when the written class is not the former one. While a record with the bit set is
+live, a removal in its class waits. Its END is not issued, and a predicted END that finds the removal at its second
+stage does nothing, until the count reaches zero. Otherwise the removal would replace the record and the moved
+queue could join its new class with its words still out. The wait stops that class's list in the bank for as long
+as the class's words out at the earlier removal take to leave, and it comes only after a class write.
+
+The record holds one queue a class. A removal replaces a record without the moved bit, and a class written after
+that to the queue it held, while that queue's last word is still out, takes effect at the queue's next join, so its
+segments can then be granted out of order. This needs two removals from one class and bank, and the write, within
+the time that the class's words out take to leave. An END that removes a queue whose visit formed no word, such as
+a queue walked back with no backlog left, counts words of other queues as well, and the former class can then outlast
+the queue's last grant by that time too. The core reset clears every count and record.
 
 Rounds
 ~~~~~~
@@ -892,6 +938,14 @@ the removal's push each gain a term at the end of their paths, from the compares
 already make, and the write-backs take the engine's link copy into the link field of their push. Synthesis of
 commit 0fb211d counts 149,178 cells in the sign-off size check against 148,828, and its estimate meets the clock
 with 2.1 ps to spare against 0.6 ps, on the predicted END's path into the QS read address.
+
+The former queues add no input to a read address and no term to the walk loop. Their match compares the
+second-stage index with flops, settles ahead of the QS read data, and enters the class select of the second stage
+beside the holders' compares, so the late QS class still passes one 2:1 select. The removal's wait is a flop term
+in the END wants, the END's commit and the load check, and the counts end in flops. Synthesis with 3 threads (``make
+synth PRQ_THREADS=3``, then ``signoff run signoff/prq.toml --only size``) of commit 9cb654a counts 148,372 cells in
+the sign-off size check against 141,840 on c058fc6 with six threads, and its estimate meets the clock with 4.6 ps to
+spare against 2 ps, on the path from the second-stage index to an engine's deficit.
 
 An END that loads no head was also tried ahead of the posts while a post is in the second stage, with the posted
 queue as its read address, so that a post joining its list is loaded a cycle sooner. Beside the links above it
