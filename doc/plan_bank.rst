@@ -678,39 +678,39 @@ Class changes
 ~~~~~~~~~~~~~
 
 A register write can give a queue a new class while words of its old class are out, in the candidate FIFO, the
-output stage or the take-back path. If the queue then joined the new class's list from idle, a word of the new
-class could be granted ahead of the old words, because ETS serves the two classes apart (design_review case
-class_change_out). The bank therefore keeps, for each class, the last queue removed from the class's list (the former
-queue) until that queue's last word is out. A join from idle of a former queue takes the former class instead of the
-class in QS. A post then joins that class's active list, or its park list when the class is not in RUN, and a
+output stage or the take-back path. If the queue then joined the new class's list from idle, a word of the new class
+could be granted ahead of the old words, because ETS serves the two classes apart (design_review case
+class_change_out). The bank therefore keeps, for each class, the last queue removed from the class's list (the
+former queue) until that queue's last word is out. A join from idle of a former queue takes the former class instead
+of the class in QS. A post then joins that class's active list, or its park list when the class is not in RUN, and a
 returned word joins its active list, so the queue's new words are formed behind its old ones. The register's class
 takes effect at the first join from idle after the record has cleared.
 
 The bank counts the words out of each class. A formed word and a fetched parked word add one, and a grant of the
 bank's word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one away. The engine forms
 nothing between a visit's last word and its END, so the last word of a removed queue is the newest word of its
-class. The removal therefore starts the record's count at the class's words out less those that leave in that
-cycle, and every word of the class that leaves counts it down. Words of one class and bank are granted in the order
-in which they were formed, so the count reaches zero when the last word has been granted. After a pause it can
-reach zero when the last word has come back while an older word still stands presented at the grant port, which
-nothing can pass. A removal whose last word was granted before its END keeps nothing. The join that takes the former
-class clears the record, because the queue is then on that class's list and its next removal sets the record
-again. A former queue is therefore always IDLE, never an engine's head, and the record's class joins the holders'
-class select of the second stage.
+class. The removal therefore starts the record's count at the class's words out less those that leave in that cycle,
+and every word of the class that leaves counts it down. Words of one class and bank are granted in the order in
+which they were formed, so the count reaches zero when the last word has been granted. After a pause it can reach
+zero when the last word has come back while an older word still stands presented at the grant port, which nothing
+can pass. A removal whose last word was granted before its END keeps nothing. The join that takes the former class
+clears the record, because the queue is then on that class's list and its next removal sets the record again. A
+former queue is therefore always IDLE, never an engine's head, and the record's class joins the holders' class
+select of the second stage.
 
 Each engine has a moved bit, set at a load when the head's QS class is not the engine's class and at a register
 write to the head that gives it another class. A removal copies the bit into the record, and a register write to a
 former queue sets the record's bit when the written class is not the former one. While a record with the bit set is
 live, a removal in its class waits. Its END is not issued, and a predicted END that finds the removal at its second
-stage does nothing, until the count reaches zero. Otherwise the removal would replace the record and the moved
-queue could join its new class with its words still out. The wait stops that class's list in the bank for as long
-as the class's words out at the earlier removal take to leave, and it comes only after a class write.
+stage does nothing, until the count reaches zero. Otherwise the removal would replace the record and the moved queue
+could join its new class with its words still out. The wait stops that class's list in the bank for as long as the
+class's words out at the earlier removal take to leave, and it comes only after a class write.
 
 The record holds one queue a class. A removal replaces a record without the moved bit, and a class written after
 that to the queue it held, while that queue's last word is still out, takes effect at the queue's next join, so its
 segments can then be granted out of order. This needs two removals from one class and bank, and the write, within
-the time that the class's words out take to leave. An END that removes a queue whose visit formed no word, such as
-a queue walked back with no backlog left, counts words of other queues as well, and the former class can then outlast
+the time that the class's words out take to leave. An END that removes a queue whose visit formed no word, such as a
+queue walked back with no backlog left, counts words of other queues as well, and the former class can then outlast
 the queue's last grant by that time too. The core reset clears every count and record.
 
 Rounds
@@ -993,4 +993,5 @@ enqueue buffer, 4 entries                   the intake's credits
 =========================================== ================================================================
 
 The RTL asserts: no pick of an empty FIFO, no pick and refund of one FIFO in one cycle, no back end that is not
-owed, no END of a visit that is not over, and no overflow or underflow of any buffer.
+owed, no END of a visit that is not over, no overflow or underflow of any buffer, and no underflow of a class's
+count of words out.
