@@ -278,12 +278,14 @@ Address         Name           Access Reset       Fields
 
 ``QUEUE_CONFIG`` addresses at or above ``NUM_QUEUES`` give an error response. Quantum values below 64 act as 64, so
 quanta span 4,096 to 16,320 bytes, and the register reads back bits 10:0 as written. Software writes a queue's
-``QUEUE_CONFIG`` before its first post, because the field is never reset. A write to a queue that has backlog takes
-effect for the class at its next join from idle, and for the quantum at its next quantum addition or join. Writing a
-1 to bit 13 or 14 of ``STATUS`` clears that bit, and other bits of ``STATUS`` ignore writes. A post that sets a
-sticky bit at the edge at which such a write clears it leaves the bit set. A write to ``XOFF`` or ``UNMASK_TIME``
-changes nothing and gets a response without error. Reads of ``STATUS``, ``XOFF`` and ``UNMASK_TIME`` sample the
-core state once, at some cycle between the request's last flit and the response.
+``QUEUE_CONFIG`` before its first post, because the field is never reset. A write to a queue's class takes effect at
+its first join from idle after every segment formed for the queue has been granted. A join from idle before then
+takes the class of the list the queue last left (its park list while that class is paused). A write of its quantum
+takes effect at its next quantum addition or join. Writing a 1 to bit 13 or 14 of ``STATUS`` clears that bit, and
+other bits of ``STATUS`` ignore writes. A post that sets a sticky bit at the edge at which such a write clears it
+leaves the bit set. A write to ``XOFF`` or ``UNMASK_TIME`` changes nothing and gets a response without error. Reads
+of ``STATUS``, ``XOFF`` and ``UNMASK_TIME`` sample the core state once, at some cycle between the request's last
+flit and the response.
 
 Register access against traffic. Ring reads and writes of ``QUEUE_CONFIG`` are served in the core while grants and
 posts continue at full rate. A read after a write of the same register returns the written fields. The order of a
