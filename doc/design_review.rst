@@ -547,15 +547,18 @@ commit named.
    * - T-15
      - Queue A in class 0 (ETS weight 1) gets 28,424 bytes with ``grant_ready`` low, so the bank forms all its words
        and A leaves its list with them still out. ``QUEUE_CONFIG`` gives A class 7 (weight 255) and 1,524 bytes are
-       posted. A is IDLE from the END that removed it, so the post joins class 7, and A's new word is granted ahead
-       of its last 7,944 bytes of class 0.
+       posted. A is IDLE from the END that removed it, so the post joined class 7, and A's new word was granted
+       ahead of its last 7,944 bytes of class 0.
      - medium
-     - None yet. The bank must know when the queue's own last word is granted or taken back, and join the class
-       of the list the queue left until then. A note of one queue a bank, cleared when the bank had no word out,
-       fixed the case and broke five other runs, where the queue kept its old class long after its own words were
-       granted
-     - ``+case=class_change_out`` fails (``left_mismatch`` and ``segment_order``, 6 errors, every trial), e2bf1a1:
-       *open*
+     - The output stage reports the bank and class of each word taken, and each bank counts its words out by
+       class. At a removal the bank records the queue with its class's words out, and while that count runs down a
+       join from idle of the queue takes the recorded class (interface specification, Registers). A removal in a
+       class whose recorded queue has had its class written waits until the count is zero. Each class records only
+       its last removed queue, so a class write to a queue removed before another queue of its class, while its
+       words are out, still takes effect at once (bank plan, Class changes)
+     - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, dc5b17a (the RTL and bench of 2b4e88a). It
+       failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1. No case drives the
+       removal that waits, or the gap of two removals
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

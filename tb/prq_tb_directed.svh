@@ -2928,12 +2928,14 @@
     drain();
   endtask
 
-  // late_bank_resume with eight class-4 queues in bank 1 in place of two (late_bank_two keeps two), and the
-  // reference queue posted ahead of bank 1's queues, so that bank 0 runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
+  // late_bank_resume with eight class-4 queues in bank 1 in place of two (late_bank_two keeps two, and
+  // late_bank_mirror puts two in bank 0 and the reference in bank 1), and the reference queue posted ahead of the
+  // crowd, so that the reference bank runs the class's rounds alone until they join. Bank 1's rounds of class 4 are
   // then eight grants long against one in bank 0, and its class-4 words are formed no faster than they are granted
-  task automatic run_late_bank_eight(int crowd_size = 8);
-    string name = crowd_size == 8 ? "late_bank_eight" : "late_bank_two";
-    int reference = queue_at(0, 0);
+  task automatic run_late_bank_eight(int crowd_size = 8, int crowd_bank = 1);
+    string name = crowd_size == 8 ? "late_bank_eight" : crowd_bank == 1 ? "late_bank_two" : "late_bank_mirror";
+    int reference_bank = 1 - crowd_bank;
+    int reference = queue_at(reference_bank, 0);
     int crowd [$];
     int offsets [8] = '{2, 4, 6, 8, 10, 12, 14, 16};
     int unmask;
@@ -2942,11 +2944,11 @@
     config_rate_begin();
     config_queue(reference, 64, 4);
     for (int index = 0; index < crowd_size; index++) begin
-      config_queue(queue_at(1, index), 64, 4);
-      crowd.push_back(queue_at(1, index));
+      config_queue(queue_at(crowd_bank, index), 64, 4);
+      crowd.push_back(queue_at(crowd_bank, index));
     end
     for (int index = 8; index < 48; index++)
-      config_queue(queue_at(1, index), 64, 2);
+      config_queue(queue_at(crowd_bank, index), 64, 2);
     for (int bank = 2; bank < 4; bank++)
       config_queue(queue_at(bank, 0), 64, 0);
     config_rate_end();
@@ -2959,7 +2961,7 @@
     foreach (crowd[i])
       post(crowd[i], 4000000);
     for (int index = 8; index < 48; index++)
-      post(queue_at(1, index), 1000000);
+      post(queue_at(crowd_bank, index), 1000000);
     wait_posts_sent();
     core_wait(100);
     round_watch(reference, crowd);
@@ -3190,10 +3192,10 @@
 
   // queue A in class 0 (weight 1) gets 28,424 bytes with grant_ready low, so the bank forms its words and A leaves
   // its list while they wait. A is then written to class 7 (weight 255) and posted 1,524 bytes, and grant_ready
-  // rises 100 cycles later. A's segments must be granted in order, the class-0 words before the class-7 one. One
-  // queue in each of three banks
+  // rises 100 cycles later. A's segments must be granted in order, the class-0 words before the class-7 one, and a
+  // post once they are all granted joins class 7. One queue in each of four banks
   task automatic run_class_change_out();
-    int banks [3] = '{3, 0, 5};
+    int banks [4] = '{3, 0, 5, 4};
     watchdog_cycles = 40000;
     reg_write(ADDRESS_ETS_WEIGHT + 0, 1);
     reg_write(ADDRESS_ETS_WEIGHT + 7, 255);
@@ -3226,6 +3228,16 @@
         if (!moved)
           granted_first += watched_words[i][26:14];
       end
+
+      // every word of the old class is granted, so the next post joins class 7
+      watched_words.delete();
+      post(queue, 1000);
+      wait_posts_sent();
+      wait_queues_drained('{queue}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][13:11] != 7)
+          fail("class_after_change", $sformatf("%s: a post after the old words were granted gave a word of class %0d",
+                                               where, watched_words[i][13:11]));
       watched.delete();
       core_wait(20);
     end
