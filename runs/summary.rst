@@ -59,24 +59,23 @@
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 16 (post_storm's crowded bank 249, held_aside_walk 280)
-     - tb/run.sh on e2bf1a1
+     - tb/run.sh on b8ad1f6
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
-     - tb/run.sh on e2bf1a1
+     - tb/run.sh on b8ad1f6
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - tb/run.sh on e2bf1a1
+     - tb/run.sh on b8ad1f6
    * - testbench
      - all runs pass
-     - 11 of 12 entries pass; design_review fails only class_change_out (design review T-15): *open*
-     - tb/run.sh on e2bf1a1
+     - all 12 entries pass (the sign-off bench check passed on 2b4e88a)
+     - tb/run.sh on b8ad1f6
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - open while a bench case fails; with class_change_out and late_bank_eight left out of a copy of the bench on
-       4dae617 coverage passed and 27 of 30 and 14 of 20 mutants were caught
-     - sign-off check on 4dae617
+     - coverage passed; 25 of 30 general and 14 of 20 control mutants caught: mutants *open*
+     - sign-off check on 2b4e88a
    * - static IR drop
      - 3% per rail or less
      - 2.25% on VDD on run 26 (VSS not computed); 2.25% on VDD and 1.59% on VSS on run 23 (estimates: no SRAM power
@@ -84,5 +83,6 @@
      - 29, 31
    * - sign-off
      - SIGNOFF PASS
-     - not signed off: the bench fails one case (T-15); run 13 gave SIGNOFF PASS on an earlier RTL
+     - not signed off: the mutant check is one short and the fix of T-15 is not laid out; run 13 gave SIGNOFF PASS on
+       an earlier RTL
      - 29, 31
