@@ -20,15 +20,14 @@ const
   ROUND_END_BACK: true;
   KEPT_TAIL_FIRST: true;
   OLDER_ASIDE: true;
-  ASIDE_SPLICE: true;
   BESIDE_STOPS_ASIDE: true;
   CLOSING_HOLD: true;
-  ROUND_END_TAKEN_BACK: true;
   FRESH_ROUND: true;
   LAG_HOLD: true;
   ASIDE_FOLLOWS: true;
-  FRESH_NO_ASIDE: true;
-  FRESH_REFUND_AHEAD: true;
+  REFUNDS_LAST: true;
+  ROUND_NOTE: true;
+  NOTE_IDLE_POSTS: true;
   POST_STARTS_LIST: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
@@ -38,6 +37,8 @@ const
   ROUND_MIN: -6;
   ROUND_MAX: 6;
   SERVE_LIMIT: 200;
+  -- the words that the output stage and the grant register hold
+  NOTE_PICKS: OUTPUT_DEPTH + 1;
 
 type
   bank_t: 0..BANKS-1;
@@ -105,7 +106,6 @@ type
     seen: round_t;
     candidates: record entry: array [0..CANDIDATES-1] of word_t; count: 0..CANDIDATES; end;
     round_end_restored: boolean;
-    round_end_taken_back: boolean;
     -- round hold after the resume
     hold_first: boolean;
     hold_closed: boolean;
@@ -115,19 +115,18 @@ type
     kept: queue_t;
     kept_tail: queue_t;
     aside_valid: boolean;
-    aside_back: boolean;
     aside_walked: boolean;
     aside: queue_t;
     aside_tail: queue_t;
-    -- queues held aside behind the queue whose word came back before theirs
-    aside_after: boolean;
-    aside_spliced: boolean;
+    -- while the class parks, the queue of the last returned word and the
+    -- queue after it
+    last_return: queue_t;
     after_queue: queue_t;
-    -- a list that returned words started, whether a taken-back word rejoined
-    -- it after refunds, and the last queue that a refund brought in
-    fresh_return: boolean;
-    fresh_ahead: boolean;
-    last_refund: queue_t;
+    -- the list's own round against the seen one, noted at a post that
+    -- started the list with no candidate left
+    note_valid: boolean;
+    note_offset: -4..4;
+    note_picks: 0..NOTE_PICKS;
     -- walk head, tail and links, rebuilt into the active list at the last step
     walk_head: queue_t;
     walk_tail: queue_t;
@@ -345,18 +344,18 @@ begin
   error "queue off the list";
 end;
 
--- posts join the park list in a paused class, returned words the active list.
--- in a list that refunds started, a refund after the first taken-back word that
--- rejoined goes in behind the last refund, ahead of that word's queue
-procedure join_list(b: bank_t; q: queue_t; returned: boolean; refunded: boolean);
+-- posts join the park list in a paused class, returned words the active list,
+-- either at its tail or behind the queue of the last returned word
+procedure join_list(b: bank_t; q: queue_t; returned: boolean; behind: boolean);
 begin
   alias bs: bank[b] do
     start_stint(b, q, returned);
-    if FRESH_REFUND_AHEAD & refunded & bs.fresh_ahead then
-      -- the RTL links the joining queue to the kept queue and the last refund's
-      -- queue to the joining queue, which drops any queue between those two
-      list_insert_after(bs.active, bs.last_refund, q);
-      assert list_next(bs.active, q) = bs.kept "a refund cut queues out of the list";
+    if behind then
+      -- the RTL links the joining queue to the queue noted after the last
+      -- returned word's, which drops any queue that came between the two
+      list_insert_after(bs.active, bs.last_return, q);
+      assert list_next(bs.active, q) = bs.after_queue "a rejoin cut queues out of the list";
+      bs.last_return := q;
       bs.queue[q].member := ACTIVE;
     elsif bs.mode = RUN | returned then
       list_append(bs.active, q);
@@ -368,69 +367,45 @@ begin
   end;
 end;
 
--- the queue of the oldest word that comes back: the first taken-back word,
--- else the first refund. a word whose queue had left its list sets the kept
--- queue no more, and the first such queue is held aside instead
-procedure keep(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean);
-var younger: boolean; joins: boolean;
+-- the returns of a pause come oldest first. the first returned word whose
+-- queue is on its list, or that starts the active list, sets the kept queue.
+-- a queue that rejoins before that is held aside, and one that rejoins after
+-- it goes in behind the queue of the last returned word
+procedure place(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean; var behind: boolean);
 begin
   alias bs: bank[b] do
-    -- taken-back words are older than refunds, and words of one kind come
-    -- back oldest first
-    younger := bs.kept_valid & (bs.kept_back | !taken_back);
-
-    -- a returned word that finds the active list empty starts it where the
-    -- list stood, and the words that rejoin after it come back in the order of
-    -- the circle, so none of them is held aside
-    joins := idle & (!FRESH_NO_ASIDE | bs.active.count > 0 & !bs.fresh_return);
-    if FRESH_NO_ASIDE & idle & !joins then
-      if bs.active.count = 0 then
-        bs.fresh_return := true;
-      elsif taken_back & bs.kept_valid & !bs.kept_back then
-        bs.fresh_ahead := true;
-      end;
-    end;
-
-    if HELD_ASIDE & joins then
-      -- with no splice a younger queue stays where it joined
-      if !bs.aside_valid & (!OLDER_ASIDE | !younger | ASIDE_SPLICE) then
+    behind := false;
+    if HELD_ASIDE & idle & bs.active.count > 0 & (!OLDER_ASIDE | !bs.kept_valid) then
+      if !bs.aside_valid then
         bs.aside_valid := true;
-        bs.aside_back := taken_back;
-        bs.aside_after := OLDER_ASIDE & younger;
         bs.aside := q;
       end;
+    elsif idle & bs.active.count > 0 & bs.kept_valid then
+      -- a post on the park list may have parked the last returned word's
+      -- queue, whose link is then not current, so the queue takes the tail
+      behind := ASIDE_FOLLOWS & bs.parked.count = 0;
     else
-      if OLDER_ASIDE & ASIDE_SPLICE & !bs.aside_valid then
-        bs.after_queue := q;
-      end;
-
-      -- the first taken-back word is older than a refund held aside, which
-      -- then follows its queue. one of the refund's own queue places it
-      if OLDER_ASIDE & taken_back & !bs.kept_back & bs.aside_valid & !bs.aside_back & !bs.aside_after then
-        if ASIDE_FOLLOWS & q != bs.aside then
-          bs.aside_after := true;
-          bs.after_queue := q;
-        else
-          bs.aside_valid := false;
-          bs.aside_back := false;
-          undefine bs.aside;
-        end;
-      end;
-
-      if !bs.kept_back then
-        if taken_back | !bs.kept_valid then
-          bs.kept := q;
-        end;
+      if !bs.kept_valid then
         bs.kept_valid := true;
         bs.kept_back := taken_back;
+        bs.kept := q;
+      end;
+      bs.last_return := q;
+      if idle & bs.active.count = 0 then
+        bs.after_queue := q;
+      elsif idle then
+        bs.after_queue := bs.active.entry[0];
+      elsif bs.queue[q].member = ACTIVE then
+        bs.after_queue := list_next(bs.active, q);
+      else
+        undefine bs.after_queue;
       end;
     end;
   end;
 end;
 
 -- undo what forming the word did beyond its byte
-procedure undo(b: bank_t; w: word_t; taken_back: boolean; joined: boolean; fresh_list: boolean);
-var restore: boolean;
+procedure undo(b: bank_t; w: word_t; joined: boolean; fresh_list: boolean);
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
@@ -440,16 +415,9 @@ begin
     end;
     if w.closed & (FRESH_ROUND | !fresh_list) then
       bs.round := shifted(bs.round, -1);
-      -- a taken-back word is older than the refunds ahead of it
-      if ROUND_END_TAKEN_BACK & taken_back then
-        restore := !bs.round_end_taken_back;
-      else
-        restore := !bs.round_end_restored;
-      end;
-      if ROUND_END_BACK & restore then
+      if ROUND_END_BACK & !bs.round_end_restored then
         bs.round_end := w.queue;
         bs.round_end_restored := true;
-        bs.round_end_taken_back := taken_back;
       end;
     end;
   end;
@@ -471,58 +439,68 @@ begin
 end;
 
 procedure refund(b: bank_t; w: word_t; taken_back: boolean);
-var fresh_list: boolean; fresh_refund: boolean;
+var fresh_list: boolean; behind: boolean;
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
       assert bs.mode != RUN "refund to a serving class";
       if qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
-        fresh_refund := FRESH_NO_ASIDE & FRESH_REFUND_AHEAD & !taken_back &
-                        (bs.active.count = 0 | bs.fresh_return);
-        keep(b, w.queue, taken_back, true);
+        place(b, w.queue, taken_back, true, behind);
         qs.backlog := 1;
         qs.deficit := joining_deficit(b, w.queue, true);
         undefine qs.removed_deficit;
-        join_list(b, w.queue, true, true);
-        if fresh_refund then bs.last_refund := w.queue; end;
-        undo(b, w, taken_back, true, fresh_list);
+        join_list(b, w.queue, true, behind);
+        undo(b, w, true, fresh_list);
       else
-        keep(b, w.queue, taken_back, false);
+        place(b, w.queue, taken_back, false, behind);
         assert qs.backlog < POSTED_MAX & qs.deficit < 3 "refund overflow";
         qs.backlog := qs.backlog + 1;
         qs.deficit := qs.deficit + 1;
-        undo(b, w, taken_back, false, false);
+        undo(b, w, false, false);
       end;
     end;
   end;
 end;
 
+-- a taken-back word whose queue is IDLE and that is the first returned word
+-- after a post that noted the list's round gives the list its own round back
 procedure park_word(b: bank_t; w: word_t);
-var fresh_list: boolean;
+var fresh_list: boolean; behind: boolean;
 begin
   alias bs: bank[b] do
     alias qs: bs.queue[w.queue] do
       if bs.mode != PARK then error "taken-back word outside park"; end;
       if qs.held then
         refund(b, w, true);
-      else
-        keep(b, w.queue, true, qs.member = IDLE);
+      elsif qs.member = IDLE then
+        fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
+        place(b, w.queue, true, true, behind);
         qs.held := true;
         qs.parked_word := w;
-        if qs.member = IDLE then
-          fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
-          qs.backlog := 0;
-          qs.deficit := joining_deficit(b, w.queue, false);
-          undefine qs.removed_deficit;
-          join_list(b, w.queue, true, false);
-          undo(b, w, true, true, fresh_list);
-        else
-          undo(b, w, true, false, false);
+        qs.backlog := 0;
+        qs.deficit := joining_deficit(b, w.queue, false);
+        undefine qs.removed_deficit;
+        join_list(b, w.queue, true, behind);
+        if bs.note_valid then
+          bs.round := bs.round + bs.note_offset;
         end;
+        undo(b, w, true, fresh_list);
+      else
+        place(b, w.queue, true, false, behind);
+        qs.held := true;
+        qs.parked_word := w;
+        undo(b, w, false, false);
       end;
     end;
   end;
+end;
+
+procedure drop_note(b: bank_t);
+begin
+  bank[b].note_valid := false;
+  undefine bank[b].note_offset;
+  undefine bank[b].note_picks;
 end;
 
 function flush_pending(b: bank_t): boolean;
@@ -693,16 +671,11 @@ begin
     undefine bs.kept;
     undefine bs.kept_tail;
     bs.aside_valid := false;
-    bs.aside_back := false;
     bs.aside_walked := false;
-    bs.aside_after := false;
-    bs.aside_spliced := false;
     undefine bs.aside;
     undefine bs.aside_tail;
+    undefine bs.last_return;
     undefine bs.after_queue;
-    bs.fresh_return := false;
-    bs.fresh_ahead := false;
-    undefine bs.last_refund;
   end;
 end;
 
@@ -791,12 +764,9 @@ end;
 -- the walk threads the queues held aside in ahead of the kept queue by the
 -- links it writes: the queue before the kept queue links to the first queue
 -- held aside, the queue before that one to the walk's head, and the closing
--- link to the kept queue. queues held aside with younger words are spliced in
--- after the queue whose word came back before theirs instead: the step after
--- that queue links it to them, the queue before them links to the walk's head,
--- and the closing link goes to the queue of the splice step
+-- link to the kept queue
 procedure walk_step(b: bank_t);
-var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean; splice: boolean;
+var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean;
     listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
 begin
   alias bs: bank[b] do
@@ -806,19 +776,11 @@ begin
     listed := bs.active.count > 0;
     aside_meet := bs.aside_valid & q = bs.aside & listed;
     kept_meet := KEPT_QUEUE & bs.kept_valid & q = bs.kept & listed & !bs.aside_walked & !aside_meet;
-    -- a noted queue met ahead of the kept queue is not after it in the circle.
-    -- a refund held aside and dropped at the first taken-back word leaves no
-    -- noted queue, and the model then splices nowhere
-    splice := bs.aside_valid & bs.aside_after & !bs.aside_spliced & !bs.aside_walked & listed &
-              !isundefined(bs.after_queue) & !aside_meet & !kept_meet;
-    if splice then
-      splice := bs.walk_tail = bs.after_queue & (bs.kept_walked | bs.walk_head = bs.kept);
-    end;
 
     if listed then
-      if kept_meet & bs.aside_valid & !bs.aside_after | splice then
+      if kept_meet & bs.aside_valid then
         bs.link[bs.walk_tail] := bs.aside;
-      elsif aside_meet & (bs.aside_after ? bs.aside_spliced : bs.kept_walked) then
+      elsif aside_meet & bs.kept_walked then
         bs.link[bs.walk_tail] := bs.walk_head;
       else
         bs.link[bs.walk_tail] := q;
@@ -830,14 +792,12 @@ begin
     bs.queue[q].member := ACTIVE;
 
     if last_step then
-      if (bs.aside_walked | aside_meet) & bs.aside_spliced then
-        bs.link[q] := bs.kept_walked ? bs.aside_tail : bs.kept_tail;
-      elsif (bs.aside_walked | aside_meet) & bs.kept_walked & !bs.aside_after then
+      if (bs.aside_walked | aside_meet) & bs.kept_walked then
         bs.link[q] := bs.kept;
       else
         bs.link[q] := bs.walk_head;
       end;
-      if (bs.aside_walked | aside_meet) & !bs.aside_after then
+      if bs.aside_walked | aside_meet then
         head := bs.aside;
         if bs.kept_walked then
           tail := bs.kept_tail;
@@ -846,9 +806,6 @@ begin
         else
           tail := bs.aside_tail;
         end;
-      elsif (bs.aside_walked | aside_meet) & bs.aside_spliced & !bs.kept_walked then
-        head := bs.walk_head;
-        tail := aside_meet ? bs.walk_tail : bs.aside_tail;
       elsif bs.kept_walked then
         head := bs.kept;
         tail := bs.kept_tail;
@@ -891,23 +848,53 @@ begin
       if kept_meet then
         bs.kept_walked := true;
         bs.kept_tail := bs.walk_tail;
-      elsif splice & !bs.kept_walked then
-        bs.kept_tail := q;
-      end;
-      if splice then
-        bs.aside_spliced := true;
-        if bs.kept_walked then
-          bs.aside_tail := q;
-        end;
       elsif aside_meet then
         bs.aside_walked := true;
-        if !(bs.aside_spliced & bs.kept_walked) then
-          bs.aside_tail := bs.walk_tail;
-        end;
+        bs.aside_tail := bs.walk_tail;
       end;
       bs.walk_tail := q;
     end;
   end;
+end;
+
+-- the park ends once the back end has come and the candidates are refunded
+procedure park_done(b: bank_t);
+begin
+  alias bs: bank[b] do
+    bs.mode := DRAIN;
+    undefine bs.last_return;
+    undefine bs.after_queue;
+    settle(b);
+  end;
+end;
+
+procedure pop_candidate(b: bank_t; var w: word_t);
+begin
+  alias bs: bank[b] do
+    w := bs.candidates.entry[0];
+    for i := 0 to CANDIDATES-2 do
+      if i + 1 < bs.candidates.count then bs.candidates.entry[i] := bs.candidates.entry[i+1]; end;
+    end;
+    bs.candidates.count := bs.candidates.count - 1;
+    undefine bs.candidates.entry[bs.candidates.count];
+  end;
+end;
+
+-- the candidates are younger than every word in flight, so they are refunded
+-- one at a time, oldest first, after the back end
+function can_refund(b: bank_t): boolean;
+begin
+  return REFUNDS_LAST & bank[b].mode = PARK & bank[b].ends_due = 0 & bank[b].backs.count = 0 &
+    bank[b].candidates.count > 0;
+end;
+
+procedure refund_candidate(b: bank_t);
+var w: word_t;
+begin
+  pop_candidate(b, w);
+  refund(b, w, false);
+  drop_note(b);
+  if bank[b].candidates.count = 0 then park_done(b); end;
 end;
 
 procedure receive_pick(b: bank_t);
@@ -924,12 +911,7 @@ begin
     if m = PICK then
       if bs.mode != RUN then error "pick for a class that is not serving"; end;
       if bs.candidates.count = 0 then error "pick with no candidate"; end;
-      w := bs.candidates.entry[0];
-      for i := 0 to CANDIDATES-2 do
-        if i + 1 < bs.candidates.count then bs.candidates.entry[i] := bs.candidates.entry[i+1]; end;
-      end;
-      bs.candidates.count := bs.candidates.count - 1;
-      undefine bs.candidates.entry[bs.candidates.count];
+      pop_candidate(b, w);
 
       -- return register to the output stage
       if in_flight[b] = 0 then error "word with no pick"; end;
@@ -951,19 +933,17 @@ begin
         bs.mode := PARK;
         bs.ends_due := 1;
         bs.round_end_restored := false;
-        bs.round_end_taken_back := false;
         bs.hold_first := false;
         bs.hold_closed := false;
         clear_kept(b);
-        -- oldest first
-        while bs.candidates.count > 0 do
-          w := bs.candidates.entry[0];
-          for i := 0 to CANDIDATES-2 do
-            if i + 1 < bs.candidates.count then bs.candidates.entry[i] := bs.candidates.entry[i+1]; end;
+        -- the first form refunded the candidates at the flush, ahead of the
+        -- older taken-back words
+        if !REFUNDS_LAST then
+          while bs.candidates.count > 0 do
+            pop_candidate(b, w);
+            refund(b, w, false);
+            drop_note(b);
           end;
-          bs.candidates.count := bs.candidates.count - 1;
-          undefine bs.candidates.entry[bs.candidates.count];
-          refund(b, w, false);
         end;
       case PARK, DRAIN, PARKED:
         bs.mode := PARK;
@@ -995,12 +975,12 @@ begin
 
     if m.kind = BACK then
       park_word(b, m.word);
+      drop_note(b);
     elsif bs.mode = PARK | (bs.mode = WALK & bs.flush_remembered) then
       if bs.ends_due = 0 then error "back end not expected"; end;
       bs.ends_due := bs.ends_due - 1;
-      if bs.ends_due = 0 & bs.mode = PARK then
-        bs.mode := DRAIN;
-        settle(b);
+      if bs.ends_due = 0 & bs.mode = PARK & bs.candidates.count = 0 then
+        park_done(b);
       end;
     else
       error "back end outside park";
@@ -1052,6 +1032,18 @@ begin
   undefine credits[b].entry[credits[b].count];
   in_flight[b] := in_flight[b] + 1;
   push_pick(b, PICK);
+
+  -- the words out at a noted post have left the output stage after as many
+  -- picks as it and the grant register hold
+  for c: bank_t do
+    if bank[c].note_valid & bank[c].mode = RUN then
+      if bank[c].note_picks + 1 = NOTE_PICKS then
+        drop_note(c);
+      else
+        bank[c].note_picks := bank[c].note_picks + 1;
+      end;
+    end;
+  end;
 end;
 
 function holding(): boolean;
@@ -1201,6 +1193,20 @@ begin
   alias qs: bank[b].queue[q] do
     qs.posted := qs.posted + n;
     if qs.member = IDLE then
+      -- a post that starts the list with no candidate left takes the seen
+      -- round, which is wrong if the words that emptied the list come back.
+      -- the bank cannot tell whether words are out, and an empty list trails
+      -- the seen round once the class has stepped, so a post after an idle
+      -- step notes a distance too. without NOTE_IDLE_POSTS only a post with
+      -- picked words of its bank out does, a form that the RTL does not have
+      alias bs: bank[b] do
+        if ROUND_NOTE & (NOTE_IDLE_POSTS | picked_words_out(b)) &
+           bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0 & bs.round != bs.seen then
+          bs.note_valid := true;
+          bs.note_offset := bs.round - bs.seen;
+          bs.note_picks := 0;
+        end;
+      end;
       qs.backlog := n;
       qs.deficit := 1;
       undefine qs.removed_deficit;
@@ -1234,10 +1240,10 @@ begin
       bs.seen := 0;
       bs.candidates.count := 0;
       bs.round_end_restored := false;
-      bs.round_end_taken_back := false;
       bs.hold_first := false;
       bs.hold_closed := false;
       clear_kept(b);
+      bs.note_valid := false;
       bs.picks.count := 0;
       bs.backs.count := 0;
     end;
@@ -1348,6 +1354,7 @@ end;
 ruleset b: bank_t do
   rule "pick or flush arrives" bank[b].picks.count > 0 ==> begin receive_pick(b); end;
   rule "take-back arrives" bank[b].backs.count > 0 & !flush_pending(b) ==> begin receive_back(b); end;
+  rule "candidate refunded" can_refund(b) ==> begin refund_candidate(b); end;
   rule "form" can_form(b) ==> begin form(b); end;
   rule "see current round" bank[b].seen != 0 ==> begin bank[b].seen := 0; end;
   rule "drain step" bank[b].mode = DRAIN & bank[b].active.count > 0 ==> begin drain_step(b); end;
@@ -1386,6 +1393,7 @@ begin
     alias bs: bank[b] do
       if !moved & bs.backs.count > 0 & !flush_pending(b) then receive_back(b); moved := true; end;
       if !moved & bs.picks.count > 0 then receive_pick(b); moved := true; end;
+      if !moved & can_refund(b) then refund_candidate(b); moved := true; end;
       if !moved & bs.seen != 0 then bs.seen := 0; moved := true; end;
       if !moved & can_walk_beside(b) then walk_beside(b); moved := true; end;
       if !moved & bs.mode = DRAIN & bs.active.count > 0 then drain_step(b); moved := true; end;

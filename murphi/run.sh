@@ -1,8 +1,9 @@
 #!/bin/sh
-# usage: murphi/run.sh [variants]
+# usage: murphi/run.sh [variants] [name ...]
 # Without an argument the models are checked and must find no error.
 # With "variants" each model is rebuilt with one design rule switched back to
 # its first form, and each of those runs must find its counterexample.
+# Names pick out single checks or variants.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -59,10 +60,20 @@ returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
 held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
 round_end_back prq_pause.m $returned,ROUND_END_BACK fail
 older_aside prq_pause.m $late,OLDER_ASIDE fail
-round_end_taken_back prq_pause.m $closing,ROUND_END_TAKEN_BACK fail
 kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail
 fresh_round prq_pause.m $fresh,FRESH_ROUND fail
-aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail"
+aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail
+refunds_last prq_pause.m REFUNDS_LAST fail
+round_note prq_pause.m $fresh,POST_STARTS_LIST=true,ROUND_NOTE fail"
+  shift
+fi
+
+if [ $# -gt 0 ]; then
+  checks=$(echo "$checks" | while read -r line; do
+    for name in "$@"; do
+      if [ "${line%% *}" = "$name" ]; then echo "$line"; fi
+    done
+  done)
 fi
 
 # generate and compile in parallel
