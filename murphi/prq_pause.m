@@ -27,7 +27,7 @@ const
   ASIDE_FOLLOWS: true;
   REFUNDS_LAST: true;
   ROUND_NOTE: true;
-  NOTE_IDLE_POSTS: true;
+  NOTE_EXACT: false;
   POST_STARTS_LIST: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
@@ -127,6 +127,7 @@ type
     note_valid: boolean;
     note_offset: -4..4;
     note_picks: 0..NOTE_PICKS;
+    note_words: 0..OUTPUT_DEPTH;
     -- walk head, tail and links, rebuilt into the active list at the last step
     walk_head: queue_t;
     walk_tail: queue_t;
@@ -501,6 +502,7 @@ begin
   bank[b].note_valid := false;
   undefine bank[b].note_offset;
   undefine bank[b].note_picks;
+  undefine bank[b].note_words;
 end;
 
 function flush_pending(b: bank_t): boolean;
@@ -1036,7 +1038,7 @@ begin
   -- the words out at a noted post have left the output stage after as many
   -- picks as it and the grant register hold
   for c: bank_t do
-    if bank[c].note_valid & bank[c].mode = RUN then
+    if !NOTE_EXACT & bank[c].note_valid & bank[c].mode = RUN then
       if bank[c].note_picks + 1 = NOTE_PICKS then
         drop_note(c);
       else
@@ -1136,6 +1138,15 @@ begin
   grant_valid := true;
   grant_word := output.entry[i].word;
   output_remove(i);
+  alias bs: bank[grant_word.bank] do
+    if NOTE_EXACT & bs.note_valid then
+      if bs.note_words = 1 then
+        drop_note(grant_word.bank);
+      else
+        bs.note_words := bs.note_words - 1;
+      end;
+    end;
+  end;
 end;
 
 -- a word taken back reopens its round: the class round steps back to it, and
@@ -1197,14 +1208,24 @@ begin
       -- round, which is wrong if the words that emptied the list come back.
       -- the bank cannot tell whether words are out, and an empty list trails
       -- the seen round once the class has stepped, so a post after an idle
-      -- step notes a distance too. without NOTE_IDLE_POSTS only a post with
-      -- picked words of its bank out does, a form that the RTL does not have
+      -- step notes a distance too. NOTE_EXACT notes it only while picked words
+      -- of the bank are out and drops it when the last of them is granted, a
+      -- form that the RTL cannot have
       alias bs: bank[b] do
-        if ROUND_NOTE & (NOTE_IDLE_POSTS | picked_words_out(b)) &
+        if ROUND_NOTE & (!NOTE_EXACT | picked_words_out(b)) &
            bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0 & bs.round != bs.seen then
           bs.note_valid := true;
           bs.note_offset := bs.round - bs.seen;
-          bs.note_picks := 0;
+          if NOTE_EXACT then
+            bs.note_words := in_flight[b];
+            for i := 0 to OUTPUT_DEPTH-1 do
+              if i < output.count & output.entry[i].word.bank = b then
+                bs.note_words := bs.note_words + 1;
+              end;
+            end;
+          else
+            bs.note_picks := 0;
+          end;
         end;
       end;
       qs.backlog := n;
