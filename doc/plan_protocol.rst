@@ -28,15 +28,17 @@ posted byte is granted). In all of them, a message or event that a state does no
    * - pause
      - 2 banks, 1 class, 2 queues in bank 0 and 1 in bank 1, 2 candidates a bank, output FIFO of 2, 2 posts of 1
        or 3 one-byte words, 1 XOFF
-     - take-back and refunds with their undo bits (ended, closed), the list round stepped back by each returned
-       word, the arbiter's round step on a taken-back word, the hold of the class round from the pause to the end
-       of the walks and after a closing first word, the kept queue that the walk makes the head, the deficit that
-       a removal leaves in PK for a returned word, the queues held aside and threaded in by the walk's links or
-       spliced in after the noted queue, ``round_end`` set back by the oldest returned closing word, and the walk
-       beside the drain with its note of the kept queue's tail and its stop ahead of the kept queue and the first
-       queue held aside, the list that returned words start at its own round with no queue held aside, the refund
-       held aside that follows the first taken-back word of another queue, and the hold of the class round while
-       a word in the output stage lies three rounds behind
+     - take-back and refunds with their undo bits (ended, closed), the refunds of the candidates one at a time
+       after the back end, so that the returns of a pause commit oldest first, the list round stepped back by
+       each returned word, the arbiter's round step on a taken-back word, the hold of the class round from the
+       pause to the end of the walks and after a closing first word, the kept queue that the walk makes the
+       head, the deficit that a removal leaves in PK for a returned word, the queues that rejoin before the kept
+       queue is set, held aside and threaded in by the walk's links, the queues that rejoin after it, put in
+       behind the queue of the last returned word, ``round_end`` set back by the oldest returned closing word,
+       the walk beside the drain with its note of the kept queue's tail and its stop ahead of the kept queue and
+       the first queue held aside, the list that returned words start at its own round, the round note of a post
+       that starts an emptied list, and the hold of the class round while a word in the output stage lies three
+       rounds behind
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -126,12 +128,8 @@ to its first form, and the run must then find its counterexample.
      - A queue that rejoined with a returned word was held aside and threaded in ahead of the kept queue whatever
        the age of its word. In ``late_removal_back`` queue 1 rejoined with a refund younger than queue 0's and was
        threaded in ahead of it, its word closed the round again before queue 0's word was formed, and queue 0
-       skipped a round. A queue is now held aside ahead of the kept queue only with an older word, and a refund
-       held aside is dropped when the first taken-back word sets the kept queue.
-   * - round_end taken back
-     - The first closing word that came back set ``round_end``, also a refund that came back ahead of an older
-       taken-back closing word. In ``closing_words_back`` ``round_end`` stayed on queue 0, which was served twice
-       in one round. A taken-back closing word now sets ``round_end`` over one that a refund set.
+       skipped a round. A queue is now held aside only while no kept queue is set, which with the returns in age
+       order means only with a word older than the kept queue's.
    * - kept tail first
      - A walk step beside the drain that walked the kept queue back first noted the drain's end as the queue
        ahead of it. In one bank of four queues a post joined the park list after the drain's end, and the walk
@@ -145,15 +143,23 @@ to its first form, and the run must then find its counterexample.
      - A refund held aside was let go when the first taken-back word, of another queue, set the kept queue, and its
        queue stayed where it had joined. In ``late_removal_pair`` the walk entered the circle at the kept queue with
        the queue ahead of it in the round next, which was then served twice in the round that the refund's word
-       closes. The refund held aside now follows the taken-back word's queue.
+       closes. A queue that rejoins after the kept queue is set now goes in behind the queue of the last returned
+       word, ahead of the queue that followed it, and the variant leaves it at the active tail.
+   * - refunds last
+     - The candidates were refunded at the flush, ahead of the older taken-back words. A refunded queue that was
+       still on its list set the kept queue, so the walk entered the circle at a queue younger than the oldest
+       word. The candidates are now refunded one at a time after the class's back end, and every return of a
+       pause commits oldest first.
+   * - round note
+     - A post that started a list emptied by words still out took the seen round. When the pause took those words
+       back, their undo steps left the list off its own round (the first fault of ``last_words_out`` on commit
+       08f50fd). The post now notes the distance of the list's own round from the seen one, and the first
+       returned word gives it back when it is a taken-back word of an IDLE queue.
 
-Three rules of the pause model have no variant. With ``ASIDE_SPLICE`` false, a queue that rejoins with a word
-younger than the kept queue's stays at the active tail. The splice matters only with a late removal among three
-queues of a bank, and at that size the check already fails as built (``late_removal_three`` below), so the variant
-cannot show the rule. With ``CLOSING_HOLD`` false, the bank may fall one round behind while it fetches the parked
-word after a closing first word. The visit check compares a queue's round tags, and a list one round behind keeps
-its tags in order and catches up without skipping one, so the model finds no error in the settings of
-``late_removal_back`` (864,080 states in 44 s on commit 0c11c53, built as ``murphi/run.sh`` builds
+Two rules of the pause model have no variant. With ``CLOSING_HOLD`` false, the bank may fall one round behind while
+it fetches the parked word after a closing first word. The visit check compares a queue's round tags, and a list one
+round behind keeps its tags in order and catches up without skipping one, so the model finds no error in the
+settings of ``late_removal_back`` (864,080 states in 44 s on commit 0c11c53, built as ``murphi/run.sh`` builds
 ``late_removal_back`` with ``CLOSING_HOLD`` false, 4 threads). The lag shows only against the other banks, which the
 testbench's class round check compares. With ``BESIDE_STOPS_ASIDE`` false, the walk steps beside the drain also take
 the kept queue and the first queue held aside, with the link of an ordinary step. Only ``returned_words_three``
@@ -163,16 +169,16 @@ finds no error either (1,706,616 states, built as ``murphi/run.sh`` builds ``ret
 ``BESIDE_STOPS_ASIDE`` false, commit 3bb13fb, 3 threads). The other pause checks keep their state counts. The
 testbench, the order checks of held_aside_walk and aside_every_bank cover it.
 
-Three rules for returned words have no variant either. The class round hold on a word three rounds behind
-(``LAG_HOLD``) never binds at the model's sizes, since an output stage of two words cannot hold words of four
-rounds of a class: ``fresh_list_back`` explores the same 2,218,985 states with it off. A list started by returned
-words holds no queue aside (``FRESH_NO_ASIDE``) and takes later refunds in ahead of the first taken-back word's
-queue (``FRESH_REFUND_AHEAD``). The first matters only when the last words of three queues of a bank are out at a
-pause, which the limits of every passing check exclude. Built as ``fresh_list_back`` in one bank of three queues
-(``BANKS`` 1, ``QUEUES`` and ``LAST_BANK_QUEUES`` 3, ``POSTS`` 3), the model finds no error with the rule
-(2,420,088 states) or without it (2,394,714 states, both on commit 08f50fd with 3 threads). The second needs a refund after a taken-back word, and the model
-commits every refund when the flush arrives, ahead of all taken-back words, so no check reaches it. The testbench's
-late_removal_three case covers both (its trials with three-segment posts).
+The class round hold on a word three rounds behind (``LAG_HOLD``) has no variant either. It never binds at the
+model's sizes, since an output stage of two words cannot hold words of four rounds of a class: ``fresh_list_back``
+explored the same 2,218,985 states with it off (commit 08f50fd, 3 threads).
+
+With the returns in age order the rules for a refund that commits ahead of an older taken-back word have gone from
+the RTL and the model: the walk's splice of younger queues after a noted queue, the marks of a list that returned
+words started, which held no queue aside and took later refunds in ahead of the first taken-back word's queue,
+and the taken-back record of ``round_end``. A list that a returned word starts now holds no queue aside because
+that word sets the kept queue, and the oldest closing word that comes back is the first one, so these rules have
+no variant left.
 
 No model holds the return of the walked queues to the park head after an XOFF in the middle of a walk beside the
 drain. The pause model has one XOFF, and the message and bank pipeline models still park the walked queues at the
@@ -211,15 +217,20 @@ queues with traffic in a bank, so the returned-words check also runs one bank of
 A list that returned words start needs the words that took all its queues off it to be out at the pause.
 ``fresh_list_back`` lifts the limits of the main check, of emptying words and of closing words, and keeps the one on
 late removals. In it a post does not start an empty list while a picked word of its bank is out
-(``POST_STARTS_LIST`` false), because the RTL resets the list's round at such a post (see the open design misses
-below). ``late_removal_pair`` runs the limits of ``late_removal_back`` in one bank of three queues, as
+(``POST_STARTS_LIST`` false), so that only a post after an idle step of the class arms the round note (see the open
+design misses below). ``late_removal_pair`` runs the limits of ``late_removal_back`` in one bank of three queues, as
 ``late_removal_three`` does, except that a pause waits while a word is out that took its queue off the list after
-words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), and a bank forms no such word
-between a pause and its flush.
+words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), and a bank forms no such word between
+a pause and its flush.
 
-Results of ``MODEL_THREADS=3 taskset -c 12-14 make model`` on commit 08f50fd (this machine, 3 threads on three
-cores, ``MODEL_BUILD_DIR`` set, with other jobs running). ``MODEL_THREADS`` sets the threads of each model, 4 when
-unset. The run took 32 minutes, of which the models' builds took about ten.
+Results of ``MODEL_THREADS=2 taskset -c 11,12 murphi/run.sh`` with the names of the pause checks on the model of
+commit 094b180 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a sign-off run), in three
+runs of three or four checks each. The failing checks ran with one unused field of the aside record that
+commit 094b180 no longer has, which the passing checks never set. ``MODEL_THREADS`` sets the threads of each model, 4 when
+unset. The message and bank pipeline models did not change, and their rows are those of
+``MODEL_THREADS=3 taskset -c 12-14 make model`` on commit 08f50fd (3 threads), except that the message model was
+also built as ``run.sh`` builds it and run on commit c0cfca8 with 2 threads (2,485,997 states, 13,283,176 rules,
+241 s). Each build of a pause check took one and a half to two minutes of one core.
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
@@ -227,18 +238,21 @@ Check              Result      States       Rules fired    Time
 messages           no error    2,485,997    13,283,176     147 s
 messages, 3 queues no error    4,858,120    20,771,552     246 s
 bank pipeline      no error    7,033,064    14,166,539     215 s
-pause              no error    858,471      3,839,504      43 s
-pause, 3 queues    no error    1,328,940    4,858,090      59 s
-returned words     no error    847,974      3,777,967      42 s
-returned, 3 queues no error    1,706,304    6,176,872      73 s
-late_removal_back  no error    867,132      3,862,497      47 s
-closing_words_back no error    920,259      4,101,050      46 s
-kept_tail_beside   no error    2,730,032    9,683,867      112 s
-fresh_list_back    no error    2,218,985    9,813,945      115 s
-late_removal_pair  no error    1,993,023    7,220,233      83 s
-last_words_out     design miss 199,291      759,428        9 s
-late_removal_three design miss 484,793      1,620,592      19 s
+pause              no error    1,426,421    6,349,907      123 s
+pause, 3 queues    no error    1,839,042    6,699,493      133 s
+returned words     design miss 284,433      1,111,419      21 s
+returned, 3 queues design miss 214,070      650,481        14 s
+late_removal_back  design miss 289,908      1,133,496      20 s
+closing_words_back design miss 354,270      1,387,669      26 s
+kept_tail_beside   no error    4,171,660    14,766,979     275 s
+fresh_list_back    design miss 476,241      1,857,408      34 s
+late_removal_pair  design miss 420,690      1,332,368      25 s
+last_words_out     design miss 478,628      1,909,423      36 s
+late_removal_three design miss 77,051       199,886        4 s
 ================== =========== ============ ============== ======
+
+The refunds as ops of their own raised the pause check from 858,471 states (commit 08f50fd, 3 threads), and
+``kept_tail_beside`` from 2,730,032, which leaves it 25 s under the five minutes with 2 threads.
 
 On commit 0c11c53, with 4 threads on four cores, the pause check took 842,055 states and 32 s. The rules of
 commit 08f50fd raised it.
@@ -266,12 +280,17 @@ with two XOFFs took more than 6,600,000 states and five minutes without finishin
 that lands on a take-back or a walk is left to the message model and the testbench.
 
 Each variant must find an error. ``RETURNED_DEFICIT``, ``HELD_ASIDE`` and ``ROUND_END_BACK`` run with the limits
-of the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` and ``ROUND_END_TAKEN_BACK``
-with the limits of ``late_removal_back`` and ``closing_words_back``, ``KEPT_TAIL_FIRST`` at the size of
-``kept_tail_beside``, ``FRESH_ROUND`` and ``ASIDE_FOLLOWS`` with the limits of ``fresh_list_back`` and
-``late_removal_pair``, and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. Results of
-``MODEL_THREADS=3 taskset -c 12-14 murphi/run.sh variants`` on commit 08f50fd (``MODEL_BUILD_DIR`` set, counts vary
-a little between runs with several threads):
+of the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` with the limits of
+``late_removal_back``, ``KEPT_TAIL_FIRST`` at the size of ``kept_tail_beside``, ``FRESH_ROUND`` and
+``ASIDE_FOLLOWS`` with the limits of ``fresh_list_back`` and ``late_removal_pair``, ``REFUNDS_LAST`` with those of
+the main pause check, ``ROUND_NOTE`` with those of ``fresh_list_back`` but with posts that start lists
+(``POST_STARTS_LIST``), and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. The checks
+behind the variants of returned words end on the round note as built, so those variants run with ``NOTE_EXACT``,
+under which their checks pass, and the error each finds is that of its own rule. Results of the pause variants,
+built as ``murphi/run.sh variants`` builds them but with ``-O1`` (``KEPT_TAIL_FIRST`` also with ``NOTE_EXACT``),
+2 threads on commit 2ec100a, and of the others by ``MODEL_THREADS=3 taskset -c 12-14
+murphi/run.sh variants`` on commit 08f50fd (``MODEL_BUILD_DIR`` set, counts vary a little between runs with
+several threads):
 
 ============================ =====================================================================================
 Variant                      Result
@@ -286,17 +305,23 @@ BESIDE_DROPPED_AT_REMOVAL    error in 321,764 states: invariant membership of th
                              list
 BESIDE_DROPPED_AT_MOVED_HEAD error in 1,107,565 states: a read of an undefined park link in rule ``cycle``
 DRAIN_STOPS_AT_END           error in 797 states: work not served within the step limit
-KEPT_QUEUE                   error in 51,653 states: a queue served twice in one round
-ROUND_STEP                   error in 45,546 states: a backlogged queue skipped a round
-RETURNED_DEFICIT             error in 39,654 states: invariant a listed queue holds one quantum
-HELD_ASIDE                   error in 86,225 states: a backlogged queue skipped a round
-ROUND_END_BACK               error in 203,214 states: a queue served twice in one round
-OLDER_ASIDE                  error in 159,143 states: a backlogged queue skipped a round
-ROUND_END_TAKEN_BACK         error in 214,394 states: a queue served twice in one round
-KEPT_TAIL_FIRST              error in 66,106 states: the walk left the circle open
-FRESH_ROUND                  error in 19,073 states: a backlogged queue skipped a round
-ASIDE_FOLLOWS                error in 349,574 states: a queue served twice in one round
+KEPT_QUEUE                   error in 352,835 states: a queue served twice in one round
+ROUND_STEP                   error in 261,675 states: a backlogged queue skipped a round
+REFUNDS_LAST                 error in 518,535 states: a queue served twice in one round
+RETURNED_DEFICIT             error in 3,265 states: invariant a listed queue holds one quantum
+HELD_ASIDE                   error in 571,440 states: a backlogged queue skipped a round
+ROUND_END_BACK               error in 190,623 states: a queue served twice in one round
+OLDER_ASIDE                  error in 13,517 states: a backlogged queue skipped a round
+KEPT_TAIL_FIRST              error in 504,895 states: the walk left the circle open
+FRESH_ROUND                  no error in 2,316,010 states (230 s), a listed miss of the variant run (below)
+ASIDE_FOLLOWS                error in 232,846 states: a queue served twice in one round
+ROUND_NOTE                   error in 400,025 states: a backlogged queue skipped a round
 ============================ =====================================================================================
+
+``FRESH_ROUND`` no longer finds its fault at the limits of ``fresh_list_back``. Its counterexample was a refund
+that started the list after the arbiter had stepped the class round back for an older taken-back word, and with
+the refunds after the taken-back words the model reaches no order in which the two forms give different rounds.
+Which order would still show the rule has not been worked out, so the variant run fails on ``fresh_round``.
 
 Since commit 0a9e18d a join whose tail is the engine's head keeps the tail's link in the engine's copy. That was the
 only link write to a queue that the engine holds which the model reaches, and the engine-link-update variant alone
@@ -310,49 +335,62 @@ commit 09439a6 the whole variant run, by the same command, finds an error in eac
 Open design misses
 ~~~~~~~~~~~~~~~~~~
 
-The RTL keeps a removed queue's deficit in PK, holds a rejoining queue aside only with a word older than the kept
-queue's and splices a younger one in after the noted queue, restores ``round_end`` from the oldest returned
-closing word and holds the class round after a closing first word. A returned word that starts an empty list keeps
-the list's round, such a list holds no queue aside, and a refund held aside follows the first taken-back word of
-another queue (bank plan, Take-back and refunds, and Rounds). With these rules ``late_removal_back``,
-``closing_words_back``, ``fresh_list_back`` and ``late_removal_pair`` pass. ``last_words_out`` and
-``late_removal_three`` still end on faults of the rules that the RTL carries. Each of the three faults below is a
-case of the testbench's design_review run that reaches the trace's order in the RTL and fails (design review, T-8 to
-T-10). The figures are those of the results above.
+The RTL refunds the candidates after the class's back end, so that the returns of a pause commit oldest first. It
+holds a rejoining queue aside only while no kept queue is set, puts a queue that rejoins later in behind the queue
+of the last returned word, and lets a later word of a queue held aside set the kept queue. A post that starts an
+emptied list with no candidate left notes the list's own round, and the first returned word gives it back when it
+is a taken-back word of an IDLE queue (bank plan, Take-back and refunds, and Rounds). The pause model follows these
+rules. Every check that lets a word which took its queue off the list come back at a pause now ends on the round
+note, in one of two orders. The figures are those of the results above.
 
-``last_words_out`` lifts every limit on the pause. A queue alone in bank 0 takes a post of three words and forms
-them in rounds 0, 1 and 2. The first is granted, and the class advances twice, the second time before the bank has
-seen it. The second word waits in the output stage and the last, which took the queue off the list, has been
-picked when the pause comes. Before the flush reaches the bank, a post to the bank's other queue starts the empty
-list. The bank has no candidate left, so the list takes the broadcast round that the bank has seen, one behind the
-class round. Both words then come back closing, each steps that round back, and the list resumes two rounds behind
-the class round. The catch-up at its next word skips the queue a round (``a backlogged queue skipped a round``).
-The bank keeps the round of an emptied list only while its words are candidates, and a picked word that comes
-back is not counted. This is the fault of T-4 with a post in place of the refund.
+In ``returned_words``, ``returned_words_three``, ``late_removal_back``, ``closing_words_back``,
+``fresh_list_back`` and ``last_words_out`` no word is out when the note is taken. The class advances once while
+bank 0 is empty, and once the bank has seen the step its empty list's round trails the seen round by one. Queue 0
+posts three words and starts the list, and the post takes the seen round and notes a distance of one round back.
+Queue 1 posts one word. The bank forms queue 0's closing word and then queue 1's only word, which takes queue 1 off
+the list. Queue 0's word is granted, the class advances, and queue 1's word is picked, the second pick since the
+post. The pause takes that word back, and as the first returned word, a taken-back word of an IDLE queue, it adds
+the noted distance to the list's round. The list resumes one round behind the class, and queue 0 is granted a
+second word in the round in which its first was granted (``a queue served twice in one round``). The RTL notes
+the distance whenever the list's round differs from the seen one, and an empty list keeps its round while the idle
+class steps, so the note is taken at most posts that start a list after an idle spell.
 
-With posts kept from starting such a list (``POST_STARTS_LIST`` false), ``last_words_out`` finds a second fault
-(``a queue served twice in one round`` after 165,611 states and 625,989 rules, commit 08f50fd, built as
-``murphi/run.sh`` builds ``last_words_out`` with ``POST_STARTS_LIST`` false, 3 threads). Queues 1 and 0 of bank 0
-take three words each. At the pause queue 1's closing word of round 1 has been picked, and between the pause and its
-flush the bank forms queue 1's last word, which takes it off the list and closes round 2. The flush refunds queue
-0's word of round 2, which sets the kept queue, and then queue 1's last word, whose queue rejoins and is held aside
-to follow queue 0, being younger. Queue 1's taken-back word then sets the kept queue to queue 1. The walk meets
-queue 1 as the queue held aside and not as the kept queue, so it enters the circle at the walk's head, queue 0,
-whose word of round 1 was granted before the pause, and queue 0 is served twice in that round. A taken-back word of
-the queue held aside lets that queue go only while it is held aside ahead of the kept queue, not once it follows
-another queue. The RTL lets it go in both cases since f6ce2aa (design review, T-9), and the model still holds the
-earlier rule.
+In ``late_removal_pair`` and ``late_removal_three`` the note is taken as intended and given back by the wrong
+word. In one bank of three queues, queue 2 posts one word, which closes the round and empties the list, and the
+word is picked. Queue 0 then posts three words and starts the list, which takes the seen round one behind its own,
+so the note holds a distance of one round ahead. Queue 1 posts one word. Queue 2's word is granted, so no word that
+was out at the post is still out. The bank forms queue 0's closing word and queue 1's only word, which takes queue
+1 off the list. Queue 0's word is granted, the class advances, and queue 1's word is picked. The pause takes it
+back, it adds the distance, and the list resumes one round ahead of the class, so queue 0 skips a round (``a
+backlogged queue skipped a round``). This is the order that the bank plan lists as a limit of the note (Rounds),
+a queue removed after the post whose last word is the first to come back while the words out at the post were
+granted. The model reaches it within two picks of the post, well inside the RTL's nine.
 
-``late_removal_three`` runs the limits of ``late_removal_back`` in one bank of three queues with three posts of
-three words. Queues 1, 0 and 2 post in that order, so queue 1 is ``round_end``. At the pause the second word of
-queue 0 waits in the output stage and that of queue 2 has been picked, both of the round after queue 1's second
-visit, and queue 1's last word, which took it off the list and closes that round, is a candidate. Queue 1's refund
-rejoins and is held aside, queue 0's taken-back word sets the kept queue, and the refund follows queue 0. Queue 2's
-taken-back word is older than the refund too, but the refund keeps following queue 0, so the walk splices queue 1 in
-between queues 0 and 2. Queue 1's word closes the round before queue 2's word of it is granted, and queue 2 skips
-the round (``a backlogged queue skipped a round``). The RTL refunds the candidates after the taken-back words, so
-queue 1's refund comes back last and goes in behind queue 2 (design review, T-10), which the model does not
-follow. ``late_removal_pair`` keeps the pause away from it, and its variant shows the fault of T-5.
+Both orders give the distance back by a word formed after the post. With the note taken only while picked words of
+the bank are out and dropped when the last of them is granted (``NOTE_EXACT``, which the bank cannot do because it
+does not see the grants), every one of these checks passes, so the other rules of the pause hold at these sizes
+(below). That includes ``last_words_out`` and ``late_removal_three``, whose faults on the earlier rules, a queue
+held aside behind a refund whose own taken-back word then set the kept queue (design review, T-9) and a refund
+spliced in ahead of an older taken-back word's queue (T-10), are gone with the returns in age order. A mend has to
+tell a word that was out at the post from one formed after it, for example by a mark that travels with the word.
+
+Results with ``NOTE_EXACT``, each check built as ``murphi/run.sh`` builds it but with ``-O1`` and with
+``NOTE_EXACT`` true, 2 threads on two cores beside a sign-off run, commit 2ec100a. ``fresh_list_back`` with
+posts lifts its one limit on posts (``POST_STARTS_LIST`` true).
+
+============================ =========== ============ ============== ======
+Check                        Result      States       Rules fired    Time
+============================ =========== ============ ============== ======
+returned_words               no error    771,865      3,466,128      70 s
+returned_words_three         no error    1,509,828    5,490,283      118 s
+last_words_out               no error    2,306,778    10,259,946     223 s
+late_removal_back            no error    790,835      3,549,986      78 s
+closing_words_back           no error    889,273      3,979,025      89 s
+fresh_list_back              no error    2,192,945    9,783,476      212 s
+late_removal_pair            no error    1,780,740    6,479,959      151 s
+late_removal_three           no error    1,826,280    6,645,193      155 s
+fresh_list_back with posts   no error    2,216,530    9,883,354      227 s
+============================ =========== ============ ============== ======
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
 ``ended`` bit. The PK word with the deficit that the removal left is read, but only the join of a parked word uses
@@ -375,14 +413,11 @@ What the models leave out
   visit check unless it skips a round. The checks of late removals and closing words run with two queues in bank
   0, late removals also in one bank of three queues, and the returned-words check with three queues runs a single
   bank. With one pause, the noted queue that a register keeps from an earlier pause and the drain step that parks
-  the kept queue again, and clears its walked mark, are not modelled. The marks of a list that returned words
-  started are cleared at the walk's end, where the RTL keeps them until the next flush, which with one pause
-  is the same.
-- In the pause model, a flush refunds every candidate of the bank in one step, ahead of the taken-back words. The
-  RTL refunds them after the class's back end, so its returned words commit oldest first, and a queue that rejoins
-  after the kept queue is set goes in behind the queue of the last returned word at its join, which the model does
-  not do. The model's orders in which a refund commits ahead of an older taken-back word are not orders of the
-  RTL.
+  the kept queue again, and clears its walked mark, are not modelled.
+- In the pause model, the round note is dropped after three picks, the words that its output stage and grant
+  register hold, where the RTL counts nine for its own. The model has one class, so a note of another class
+  never replaces it, and a post to a list whose one queue waits for the END that removes it, which also notes
+  the round in the RTL, is not modelled, since the model removes a queue with its last word.
 - In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
   aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
   circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
