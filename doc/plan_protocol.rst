@@ -224,13 +224,13 @@ words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), a
 a pause and its flush.
 
 Results of ``MODEL_THREADS=2 taskset -c 11,12 murphi/run.sh`` with the names of the pause checks on the model of
-commit 094b180 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a sign-off run), in three
-runs of three or four checks each. The failing checks ran with one unused field of the aside record that
-commit 094b180 no longer has, which the passing checks never set. ``MODEL_THREADS`` sets the threads of each model, 4 when
-unset. The message and bank pipeline models did not change, and their rows are those of
-``MODEL_THREADS=3 taskset -c 12-14 make model`` on commit 08f50fd (3 threads), except that the message model was
-also built as ``run.sh`` builds it and run on commit c0cfca8 with 2 threads (2,485,997 states, 13,283,176 rules,
-241 s). Each build of a pause check took one and a half to two minutes of one core.
+commit 094b180 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a sign-off run), in three runs
+of three or four checks each. The failing checks ran with one unused field of the aside record that commit 094b180
+no longer has, which the passing checks never set. ``MODEL_THREADS`` sets the threads of each model, 4 when unset.
+The message and bank pipeline models did not change, and their rows are those of ``MODEL_THREADS=3 taskset -c 12-14
+make model`` on commit 08f50fd (3 threads), except that the message model was also built as ``run.sh`` builds it and
+run on commit c0cfca8 with 2 threads (2,485,997 states, 13,283,176 rules, 241 s). Each build of a pause check took
+one and a half to two minutes of one core.
 
 ================== =========== ============ ============== ======
 Check              Result      States       Rules fired    Time
