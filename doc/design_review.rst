@@ -585,3 +585,14 @@ commit named.
      - ``+case=late_bank_two`` and ``+case=late_bank_eight`` pass, e2bf1a1. late_bank_two failed ``dwrr_bound``
        (from edge 1552, 10 quanta against 9.9995) on 71bf79d; late_bank_eight passes there too since the bound was corrected
 
+   * - T-19
+     - The pause model's returned_words order: after an idle spell, queue 0 posts three words and starts bank 0's
+       emptied list, and the post notes the list's round as one behind the seen round although no word is out.
+       Queue 1 posts one word, which takes it off the list, is picked and is taken back by a pause. As the first
+       returned word it gives the noted round back, and queue 0 is served twice in one round. In late_removal_pair
+       a queue removed after the post gives back a note taken correctly, and queue 0 skips a round.
+     - medium
+     - None yet. The note must be given back only by a word that was out at the post
+     - The pause model (design plan, model checking): eight checks fail on these two orders on e308766, and pass
+       with the note taken only while words are out (``NOTE_EXACT``, which the bank cannot build). No bench case
+       yet: *open*
