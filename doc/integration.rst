@@ -10,10 +10,12 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 26 lays out a
-later RTL, and a whole sign-off run on it ended its timing checks before it was stopped for lack of memory (its
-record). Runs 28 and 29 lay out later RTLs with the same flow and outline; the hand-off views of ``make handoff``
-below were built on run 28, which has had no whole sign-off run. Tables that give runs 13 and 15 were not measured again on later runs unless they say so.
+Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 31 lays out
+e2bf1a1 with the same flow and outline, and the static IR drop, power, interface slack and clock figures below
+come from the sign-off command's run on it. That run does not sign the block off, because its bench, coverage,
+mutant and gate-level simulation checks fail on one testbench case (class_change_out, design review T-15). The
+hand-off views of ``make handoff`` were last built on run 30 (b7af59f), and the timing-model slacks and arc
+comparison given with them are of run 28. Tables that give runs 26 and 28 were not measured again on later runs unless they say so.
 
 Outline
 -------
@@ -110,20 +112,20 @@ Inside the block, M8 straps of 0.16 um run east to west at a 2.048 um pitch (``V
 tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes within the
 wide-metal spacing of a reserved track.
 
-Static IR drop of run 13, at the typical corner with the activity of the testbench's workload run, against the
-sign-off limit of 3% a rail:
+Static IR drop of run 31, from the sign-off command's IR check at the typical corner with the power of section
+Power estimate, against the sign-off limit of 3% a rail:
 
 ====== ============================== ================================================
 Rail   Drop                           Worst point
 ====== ============================== ================================================
-VDD    2.22% (15.6 mV)                bank 6's PK register file, (501.428, 87.024) um
-VSS    1.60% (11.2 mV)                bank 4's QS register file, (321.252, 86.640) um
+VDD    2.24% (15.7 mV)                bank 6's PK register file, (501.428, 87.024) um
+VSS    1.60% (11.2 mV)                bank 4's QS register file, (320.148, 86.640) um
 ====== ============================== ================================================
 
 This is the block's share of the chip's IR budget, from the M9 pins inward. The chip's own drop down to the M9 pins
 comes on top of it. Both figures are estimates, because the register files have no power model and draw what their
-Liberty view and the sign-off limits give them. Dynamic IR drop was not analysed, and run 15 was not analysed at
-all.
+Liberty view and the sign-off limits give them (7.43 mW each, of which 3.0 mW is assumed). Dynamic IR drop was not
+analysed.
 
 Clocks
 ------
@@ -135,20 +137,22 @@ clocks are asynchronous. Only the request and acknowledge of the register handsh
 between them, each through a synchronizer.
 
 The chip balances its own ``core_clk`` and ``ring_clk`` sinks that exchange data with PRQ against the arrival at the
-block's registers. The project's own check measures the arrival at every register clock pin from the block's
-clock pin, at the slow (SS) and fast (FF) corners:
+block's registers. The sign-off command's timing of run 31 gives the arrival at every register clock pin from the
+block's clock pin, at the slow (SS) and fast (FF) corners in the functional mode:
 
-============ ====== ========================= ========================= ============ ============
-Clock        Corner Earliest, latest (run 26) Earliest, latest (run 28) Skew, run 26 Skew, run 28
-============ ====== ========================= ========================= ============ ============
-core_clk     SS     269.9, 302.9 ps           268.3, 307.4 ps           33.0 ps      39.1 ps
-core_clk     FF     178.7, 202.8 ps           179.8, 211.9 ps           24.1 ps      32.2 ps
-ring_clk     SS     157.8, 164.4 ps           148.9, 152.3 ps           6.6 ps       3.5 ps
-ring_clk     FF     107.5, 112.0 ps           105.2, 110.2 ps           4.5 ps       5.0 ps
-============ ====== ========================= ========================= ============ ============
+============ ====== ============ ====================== ============
+Clock        Corner Earliest     Latest (insertion)     Skew
+============ ====== ============ ====================== ============
+core_clk     SS     279.8 ps     312.9 ps               33.2 ps
+core_clk     FF     188.4 ps     216.2 ps               27.8 ps
+ring_clk     SS     139.2 ps     141.6 ps               2.4 ps
+ring_clk     FF     93.2 ps      96.3 ps                3.1 ps
+============ ====== ============ ====================== ============
 
-The limits are 80 ps of skew and 350 ps of insertion delay. ``core_clk`` reaches 30,102 registers in run 26 and
-30,116 in run 28, ``ring_clk`` 130 in both. The gated trees are built with no skew on purpose since run 26,
+The limits are 80 ps of skew and 350 ps of insertion delay. In run 31 ``core_clk`` reaches 29,969 registers and
+``ring_clk`` 130. The flow's own clock tree check propagates the clocks without derates and gives other figures on
+the same layout, with a ``core_clk`` skew of 28.7 ps (SS) and 24.9 ps (FF) and an insertion delay of 315.6 ps and
+216.6 ps (the record of run 31). The gated trees are built with no skew on purpose since run 26,
 because on run 25 such skew deepened one tap tree and took the insertion delay to 357.0 ps (its record). The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register
@@ -196,7 +200,8 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 26 the bound is met with 905.2 ps to spare at SS (the sign-off command's timing).
+with no hold check. In run 31 the bound is met with 886.0 ps to spare at SS on ``core_rst_n`` and 1,024.8 ps on
+``ring_rst_n`` (the sign-off command's timing).
 
 Interface timing
 ----------------
@@ -223,27 +228,31 @@ Ports                             Clock    Period  Chip budget  The chip must
 ================================= ======== ======= ============ ========================================================
 
 An output's minimum delay is 0 ps, so the chip's path from an output pin to its register must cover that
-register's own hold time. The shift mode keeps the functional budgets on the functional ports. The sign-off run on
-run 13 met every budget in both modes at SS, TT and FF, with worst slacks inside the block of +32.5 ps (setup, SS)
-and +15.0 ps (hold, FF).
+register's own hold time. The shift mode keeps the functional budgets on the functional ports. The sign-off
+command's slack check on run 31 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
+of +31.3 ps (setup, SS) and +15.5 ps (hold, FF). The setup path ends at a register file's read address, so its
+slack is an estimate.
 
-The slack that the block leaves at each interface, as the sign-off command's timing on run 26 found it on the
+The slack that the block leaves at each interface, as the sign-off command's timing on run 31 found it on the
 final database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path
 ================================= ============ ============ ================================================
-``enq_valid``, ``enq_data``       +475.9 ps    +30.6 ps     to the intake's input register
-``enq_ready``                     +202.4 ps    +58.4 ps     from the core reset synchronizer
-``grant_ready``                   +139.2 ps    +42.0 ps     into the arbiter's output stage
-``grant_valid``, ``grant_data``   +423.1 ps    +44.9 ps     from the output stage's register
-``pause_*``                       +297.0 ps    +17.0 ps     to the pause intake's input register
-``ring_in_*``                     +4,984.0 ps  not listed   into the ring node
-``ring_out_*``                    +5,500.9 ps  +143.4 ps    from the ring node's output register
+``enq_valid``, ``enq_data``       +454.0 ps    +33.2 ps     to the intake's input register
+``enq_ready``                     +256.4 ps    +72.5 ps     from the core reset synchronizer (setup) and the
+                                                            intake's ready register (hold)
+``grant_ready``                   +112.3 ps    +43.5 ps     into the arbiter's output stage
+``grant_valid``, ``grant_data``   +209.9 ps    +54.8 ps     from the core reset synchronizer to
+                                                            ``grant_valid`` (setup) and from the output
+                                                            stage's register (hold)
+``pause_*``                       +264.8 ps    +33.5 ps     to the pause intake's input register
+``ring_in_*``                     +5,003.0 ps  not listed   into the ring node
+``ring_out_*``                    +5,527.1 ps  +103.4 ps    from the ring node's output register
 ================================= ============ ============ ================================================
 
-The sign-off command's path list of that run holds no hold path from ``ring_in_*``, so its hold slack is not given
-here.
+The sign-off command's path list of that run holds no hold path from ``ring_in_*`` at FF, so its hold slack is
+not given here. Its one such path at SS has +143.5 ps.
 
 ``grant_ready`` is the tightest input, because it steers the whole output stage within the cycle. A chip that
 cannot meet a budget can trade the slack above against it only after timing the interface again with the timing
@@ -280,26 +289,28 @@ beyond the functional mode, and no pattern count or fault coverage has been meas
 Power estimate
 --------------
 
-The power of run 13 at the typical corner, functional mode, with the activity of the testbench's workload run
-(27.4 us at 800 MHz) annotated on every pin:
+The power of run 31 from the sign-off command's power check, at the typical corner, functional mode, with the
+activity of the testbench's workload run on the final netlist (30,701 ``core_clk`` cycles, 38.4 us at 800 MHz)
+annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,631
+buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 30,099 flops.
 
 ============================== ===========
 Group                          Power
 ============================== ===========
 register files (14)            104.1 mW (a)
-clock network                  15.2 mW
-sequential cells               8.5 mW
-combinational cells            4.4 mW
-total                          132.1 mW
+clock network                  17.9 mW
+sequential cells               10.9 mW
+combinational cells            3.7 mW
+total                          136.6 mW
 ============================== ===========
 
 (a) 62.1 mW from the register file's typical Liberty view and 42.0 mW from the 3.0 mW a macro that the sign-off
 limits add.
 
-Leakage is 2.8 mW of the total. Two instances take about 264 mW. This is an estimate for three reasons. The
+Leakage is 2.6 mW of the total. Two instances take about 273 mW. This is an estimate for three reasons. The
 register files have no power model, so the largest group is the least known. The activity comes from a simulation
 without cell delays, so glitch power is left out. Only the typical corner was computed, and the shift mode not at
-all. Run 15 has more flops than run 13 (32,567 against 31,615 at synthesis) and was not computed.
+all.
 
 Hand-off views
 --------------
@@ -310,7 +321,8 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds (built on run 28; the views of the last signed-off run were those of run 13):
+The views that the target builds (last built on run 30, b7af59f; the views of the last signed-off run were those
+of run 13):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -384,8 +396,8 @@ Estimates and what was not measured
 Item                                         Basis and consequence
 ============================================ ===================================================================
 register file timing                         The kit gives a typical view only, used at every corner with a
-                                             10% derate. The worst setup path at SS (run 13, +32.5 ps) ends at a
-                                             register file's read enable, so its slack is an estimate.
+                                             10% derate. The worst setup path at SS (run 31, +31.3 ps) ends at a
+                                             register file's read address, so its slack is an estimate.
 register file power                          No power model. Power, the power of the macros and the IR drop
                                              are estimates.
 register file layout                         The kit has no GDS for the macro. The GDS leaves the cell empty,
@@ -395,11 +407,10 @@ register file layout                         The kit has no GDS for the macro. T
 layout versus schematic                      The kit has no LVS deck. Metal and vias were traced to the cells'
                                              pins, and no device was extracted.
 antenna                                      The kit has no antenna rules, and none were checked.
-IR drop                                      Static only, typical corner, run 13. Not computed on run 15.
+IR drop                                      Static only, typical corner, run 31.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 23                                       Layout, clock, rule, scan, equivalence and hand-off checks, and the
-                                             sign-off command's size, slack, electrical and layout checks
-                                             alone, with no whole sign-off run; the last whole run was made on
-                                             run 21.
+run 31                                       The sign-off command's bench, coverage, mutant and gate-level
+                                             simulation checks fail on class_change_out (design review T-15),
+                                             and the hand-off views were not built on it.
 ============================================ ===================================================================
