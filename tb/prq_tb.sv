@@ -1242,7 +1242,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
   // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [39] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [40] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1252,7 +1252,7 @@ module prq_tb;
                                "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
                                "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
                                "pause_deficit_returns", "refund_entry_order", "late_bank_eight",
-                               "late_bank_two", "late_bank_mirror"};
+                               "late_bank_two", "late_bank_mirror", "class_change_posts"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1295,6 +1295,7 @@ module prq_tb;
       "late_bank_eight": run_late_bank_eight();
       "late_bank_two": run_late_bank_eight(2);
       "late_bank_mirror": run_late_bank_eight(2, 0);
+      "class_change_posts": run_class_change_posts();
       default: ;
     endcase
   endtask
@@ -1345,7 +1346,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [51] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [52] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1358,7 +1359,7 @@ module prq_tb;
                                     "grant_reset_edge", "ring_reset_edge", "refill_before_end", "class_change_out",
                                     "posts_at_limit", "unmask_nothing_parked", "pause_mask_sweep",
                                     "pause_deficit_returns", "refund_entry_order", "late_bank_eight",
-                                    "late_bank_two", "late_bank_mirror"};
+                                    "late_bank_two", "late_bank_mirror", "class_change_posts"};
     model = new();
     #1;
     foreach (names[i])

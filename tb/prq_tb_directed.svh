@@ -3244,6 +3244,55 @@
     drain();
   endtask
 
+  // a queue of bank 4, alone in its old class, gets 28,424 bytes with grant_ready low and is written to class 7
+  // once every word is formed. grant_ready rises and falls again at the word with a set left value, so that some
+  // old words are granted and the rest wait, and a post follows. It joins from idle while old segments are out, so
+  // it must take the old class, and grant_ready stays low 40 cycles more to place the join before the next grant.
+  // A post after the queue is drained must join class 7. Every old class from 0 to 6, at three hold points
+  task automatic run_class_change_posts();
+    longint hold_lefts [3] = '{20232, 7944, 0};
+    watchdog_cycles = 60000;
+    for (int trial = 0; trial < 21; trial++) begin
+      int old_class = trial / 3;
+      int queue = queue_at(4, 8 + trial);
+      string where = $sformatf("class change posts %0d, queue %0d from class %0d, held at left %0d", trial, queue,
+                               old_class, hold_lefts[trial % 3]);
+      watched.delete();
+      watched[queue] = 1;
+      watched_words.delete();
+      config_queue(queue, 64, old_class);
+      ready_mode = READY_LOW;
+      post(queue, 28424);
+      wait_posts_sent();
+      core_wait(60);
+      config_queue(queue, 64, 7);
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      hold_at(queue, hold_lefts[trial % 3], where);
+      post(queue, 1524);
+      wait_posts_sent();
+      core_wait(40);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][13:11] != old_class)
+          fail("class_before_drain", $sformatf("%s: a post that joined with old segments out gave a word of class %0d",
+                                               where, watched_words[i][13:11]));
+
+      watched_words.delete();
+      post(queue, 1000);
+      wait_posts_sent();
+      wait_queues_drained('{queue}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][13:11] != 7)
+          fail("class_after_change", $sformatf("%s: a post after the old words were granted gave a word of class %0d",
+                                               where, watched_words[i][13:11]));
+      watched.delete();
+      core_wait(20);
+    end
+    drain();
+  endtask
+
   // one class, every quantum 4,096 bytes. Bank 0 holds one deep queue and bank 1 eight, all grantable, and after
   // 200 cycles bank 1's queues are offered a post of 4,096 bytes in every cycle for 3,000 cycles. The grant port
   // must present a word in every cycle
