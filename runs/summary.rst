@@ -29,9 +29,9 @@
      - 31
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF on run 29 by the slack check alone (+32.5 ps setup at SS, +17.0 ps hold at
-       FF); run 31's whole sign-off run is in its record
-     - 29, 31
+     - met in both modes at SS, TT and FF on run 31 in its whole sign-off run (slack 36 of 36 items; +31.3 ps setup
+       at SS and +15.5 ps hold at FF inside the block)
+     - 31
    * - router violations
      - 0
      - 0
@@ -70,19 +70,18 @@
      - tb/run.sh on b8ad1f6
    * - testbench
      - all runs pass
-     - all 12 entries pass (the sign-off bench check passed on 2b4e88a)
-     - tb/run.sh on b8ad1f6
+     - all 12 entries pass (the sign-off bench check passed on cf408ff)
+     - tb/run.sh on cf408ff
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - coverage passed; 25 of 30 general and 14 of 20 control mutants caught: mutants *open*
-     - sign-off check on 2b4e88a
+     - coverage passed; 26 of 30 general and 14 of 20 control mutants caught
+     - sign-off check on cf408ff
    * - static IR drop
      - 3% per rail or less
-     - 2.25% on VDD on run 26 (VSS not computed); 2.25% on VDD and 1.59% on VSS on run 23 (estimates: no SRAM power
-       model)
-     - 29, 31
+     - 2.24% on VDD and 1.60% on VSS on run 31 (estimates: each SRAM taken as 3 mW beside its Liberty power)
+     - 31
    * - sign-off
      - SIGNOFF PASS
-     - not signed off: the mutant check is one short and the fix of T-15 is not laid out; run 13 gave SIGNOFF PASS on
-       an earlier RTL
-     - 29, 31
+     - not signed off: the fix of T-15 is not laid out, and run 31's whole run judged its RTL with the pending rows
+       of that commit; run 13 gave SIGNOFF PASS on an earlier RTL
+     - 31
