@@ -340,3 +340,13 @@ one whose files made the run.
      - 0 (router)
      - 31,604
      - 31_fault_fixes_layout.rst
+   * - 31
+     - e274d72
+     - whole sign-off run on run 31's views (did not end: routing check running after 4 h 23 min)
+     - +31.3 (sign-off)
+     - 0
+     - +15.5 at FF (sign-off)
+     - 0
+     - 3 of 3 DRC items passed
+     - 31,604
+     - 31_whole_signoff.rst
