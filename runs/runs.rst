@@ -350,3 +350,13 @@ one whose files made the run.
      - 3 of 3 DRC items passed
      - 31,604
      - 31_whole_signoff.rst
+   * - 32
+     - 6f00149
+     - final views of the class change fix T-15 (run 31's flow)
+     - -18.3 (placed), +20.1 (final)
+     - 0
+     - +15.6 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,705
+     - 32_class_change_layout.rst
