@@ -8,25 +8,25 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 143,154 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       141,840 without buffers and ties against its 150,000 and passes
-     - 31
+     - 149,716 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       148,372 without buffers and ties against its 150,000 and passes
+     - 32
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 31
+     - 15 to 32
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -70.8 ps (closed by repair after global routing)
-     - 31
+     - -18.3 ps (closed by repair after global routing)
+     - 32
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +22.9 ps
-     - 31
+     - +20.1 ps
+     - 32
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +16.6 ps
-     - 31
+     - +15.6 ps
+     - 32
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF on run 31 in its whole sign-off run (slack 36 of 36 items; +31.3 ps setup
@@ -35,27 +35,27 @@
    * - router violations
      - 0
      - 0
-     - 15 to 31
+     - 15 to 32
    * - clock skew over the registers
      - 80 ps or less
-     - 28.7 ps at SS, 24.9 ps at FF
-     - 31
+     - 36.1 ps at SS, 28.4 ps at FF
+     - 32
    * - clock insertion delay
      - 350 ps or less
-     - 315.6 ps at SS, 216.6 ps at FF
-     - 31
+     - 308.5 ps at SS, 207.2 ps at FF
+     - 32
    * - SLVT share
      - 28% or less
-     - 18.9% of 181,722 cells on the final database (``make route-checks``), 12.5% placed
-     - 31
+     - 21.0% of 189,943 cells on the final database (``make route-checks``), 15.3% placed
+     - 32
    * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 2,021 trunk nets, with 33,348 pin access pieces of 712.412 um exempt
-     - 31
+     - 0 of 1,866 trunk nets, with 31,394 pin access pieces of 661.304 um exempt
+     - 32
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 31
+     - 32
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 16 (post_storm's crowded bank 249, held_aside_walk 280)
