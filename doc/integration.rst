@@ -10,12 +10,10 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 31 lays out
-e2bf1a1 with the same flow and outline, and the static IR drop, power, interface slack and clock figures below
-come from the sign-off command's run on it. That run does not sign the block off, because its bench, coverage,
-mutant and gate-level simulation checks fail on one testbench case (class_change_out, design review T-15). The
-hand-off views of ``make handoff`` were last built on run 30 (b7af59f), and the timing-model slacks and arc
-comparison given with them are of run 28. Tables that give runs 26 and 28 were not measured again on later runs unless they say so.
+Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 32 lays out
+6f00149 with the same flow and outline, and the static IR drop, power, interface slack and clock figures below
+come from the sign-off command's whole run on it. That run had not ended when the figures were taken, so run 32
+has no sign-off verdict yet. The hand-off views of ``make handoff`` and the figures given with them are of run 32.
 
 Outline
 -------
@@ -45,27 +43,28 @@ span is chosen by the pin placer in each layout and changes from run to run, so 
 from the abstract of the views it integrates. The spans of the north and south pins follow the centre slot, which
 is sized from each netlist. The clock pins and the scan pins are placed by rule and stay where they are.
 
-=============================================== ===== ===== ============================ ============================
-Ports                                           Edge  Layer Run 26 (um)                  Run 28 (um)
-=============================================== ===== ===== ============================ ============================
-``core_clk``                                    north M7    x 254.352                    x 254.352
-``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 200.508 to 250.620         x 200.700 to 250.428
+=============================================== ===== ===== ============================
+Ports                                           Edge  Layer Run 32 (um)
+=============================================== ===== ===== ============================
+``core_clk``                                    north M7    x 254.352
+``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 201.276 to 249.660
 ``core_rst_n``
-``grant_*``, ``pause_*``                        south M5    x 207.900 to 250.620         x 209.628 to 250.428
-``ring_clk``                                    west  M6    y 56.208                     y 56.208
-``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 8.220 to 15.516            y 85.020 to 94.524
-``scan_en``                                     west  M4    y 48.060                     y 46.716
-``scan_in[c]``, ``scan_out[c]``, c = 0 to 14    west  M4    y 5.436 to 100.380           y 5.436 to 100.380
-``scan_in[15]``, ``scan_out[15]``               west  M4    y 56.028 and 56.412          y 56.028 and 56.412
-``VDD``, ``VSS``                                top   M9    see section Power            see section Power
-=============================================== ===== ===== ============================ ============================
+``grant_*``, ``pause_*``                        south M5    x 201.276 to 249.660
+``ring_clk``                                    west  M6    y 56.208
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 4.188 to 10.428
+``scan_en``                                     west  M4    y 48.636
+``scan_in[c]``, ``scan_out[c]``, c = 0 to 14    west  M4    y 5.436 to 100.380
+``scan_in[15]``, ``scan_out[15]``               west  M4    y 56.028 and 56.412
+``VDD``, ``VSS``                                top   M9    see section Power
+=============================================== ===== ===== ============================
 
-Positions are the pin centres from the die origin. The pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on
-M4, 0.032 x 0.070 um on M7 and 0.070 x 0.032 um on M6, each ending at the die edge. ``core_clk`` is on the middle
-free M7 track nearest the mid-edge, and ``ring_clk`` on the middle free M6 track at the boundary between scan bands
-7 and 8. Each core scan chain owns a band of one fifteenth of the core height, counted from the bottom, with
-``scan_in[c]`` 0.096 um below and ``scan_out[c]`` 0.096 um above the band's middle at y = 2.160 + 6.768
-(c + 0.5) um. The 30 inputs ``enq_data[63:34]`` are reserved by the specification and unread.
+Positions are the pin centres from the die origin, as the abstract of run 32's hand-off views (``make handoff``)
+gives them. The pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4, 0.032 x 0.070 um on M7 and 0.070 x
+0.032 um on M6, each ending at the die edge. ``core_clk`` is on the middle free M7 track nearest the mid-edge, and
+``ring_clk`` on the middle free M6 track at the boundary between scan bands 7 and 8. Each core scan chain owns a
+band of one fifteenth of the core height, counted from the bottom, with ``scan_in[c]`` 0.096 um below and
+``scan_out[c]`` 0.096 um above the band's middle at y = 2.160 + 6.768 (c + 0.5) um. The 30 inputs
+``enq_data[63:34]`` are reserved by the specification and unread.
 
 
 Routing over the block
@@ -89,8 +88,9 @@ strips between reserved tracks carry a design rule width of 32 nm, so the chip's
 spacing to them and not the wide-metal spacing of 72 nm. Vias between reserved M6 and M7 tracks over the block were
 not checked. M9 carries the block's supply pins and nothing else.
 
-The block's own check finds no signal metal of its own on the reserved tracks, and the abstract check finds every
-reserved track open and every other track blocked (runs 13, 15, 26 and 28).
+On run 32 the block's own rule count finds no signal metal of its own on the reserved tracks (``make
+route-checks``), and the abstract check finds every reserved track open and every other track blocked (``make
+handoff``).
 
 Power
 -----
@@ -112,14 +112,14 @@ Inside the block, M8 straps of 0.16 um run east to west at a 2.048 um pitch (``V
 tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes within the
 wide-metal spacing of a reserved track.
 
-Static IR drop of run 31, from the sign-off command's IR check at the typical corner with the power of section
+Static IR drop of run 32, from the sign-off command's IR check at the typical corner with the power of section
 Power estimate, against the sign-off limit of 3% a rail:
 
 ====== ============================== ================================================
 Rail   Drop                           Worst point
 ====== ============================== ================================================
-VDD    2.24% (15.7 mV)                bank 6's PK register file, (501.428, 87.024) um
-VSS    1.60% (11.2 mV)                bank 4's QS register file, (320.148, 86.640) um
+VDD    2.25% (15.8 mV)                bank 6's PK register file, (501.428, 87.024) um
+VSS    1.59% (11.1 mV)                bank 4's QS register file, (319.140, 86.640) um
 ====== ============================== ================================================
 
 This is the block's share of the chip's IR budget, from the M9 pins inward. The chip's own drop down to the M9 pins
@@ -137,23 +137,23 @@ clocks are asynchronous. Only the request and acknowledge of the register handsh
 between them, each through a synchronizer.
 
 The chip balances its own ``core_clk`` and ``ring_clk`` sinks that exchange data with PRQ against the arrival at the
-block's registers. The sign-off command's timing of run 31 gives the arrival at every register clock pin from the
+block's registers. The sign-off command's timing of run 32 gives the arrival at every register clock pin from the
 block's clock pin, at the slow (SS) and fast (FF) corners in the functional mode:
 
 ============ ====== ============ ====================== ============
 Clock        Corner Earliest     Latest (insertion)     Skew
 ============ ====== ============ ====================== ============
-core_clk     SS     279.8 ps     312.9 ps               33.2 ps
-core_clk     FF     188.4 ps     216.2 ps               27.8 ps
-ring_clk     SS     139.2 ps     141.6 ps               2.4 ps
-ring_clk     FF     93.2 ps      96.3 ps                3.1 ps
+core_clk     SS     265.9 ps     302.3 ps               36.4 ps
+core_clk     FF     174.7 ps     206.9 ps               32.2 ps
+ring_clk     SS     112.9 ps     116.2 ps               3.3 ps
+ring_clk     FF     79.5 ps      81.4 ps                1.9 ps
 ============ ====== ============ ====================== ============
 
-The limits are 80 ps of skew and 350 ps of insertion delay. In run 31 ``core_clk`` reaches 29,969 registers and
-``ring_clk`` 130. The flow's own clock tree check propagates the clocks without derates and gives other figures on
-the same layout, with a ``core_clk`` skew of 28.7 ps (SS) and 24.9 ps (FF) and an insertion delay of 315.6 ps and
-216.6 ps (the record of run 31). The gated trees are built with no skew on purpose since run 26,
-because on run 25 such skew deepened one tap tree and took the insertion delay to 357.0 ps (its record). The 14 register files are not in these figures. Their clock leads the
+The limits are 80 ps of skew and 350 ps of insertion delay. In run 32 ``core_clk`` reaches 31,073 registers and
+``ring_clk`` 130, in the sign-off timing and in the flow's own clock tree check alike. That check propagates the
+clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 36.1 ps (SS) and
+28.4 ps (FF) and an insertion delay of 308.5 ps and 207.2 ps (``make route-checks`` on run 32). No useful skew is
+built into the gated trees. The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register
 files). The block was not timed with any larger jitter.
@@ -200,7 +200,7 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 31 the bound is met with 886.0 ps to spare at SS on ``core_rst_n`` and 1,024.8 ps on
+with no hold check. In run 32 the bound is met with 903.3 ps to spare at SS on ``core_rst_n`` and 1,063.6 ps on
 ``ring_rst_n`` (the sign-off command's timing).
 
 Interface timing
@@ -229,30 +229,30 @@ Ports                             Clock    Period  Chip budget  The chip must
 
 An output's minimum delay is 0 ps, so the chip's path from an output pin to its register must cover that
 register's own hold time. The shift mode keeps the functional budgets on the functional ports. The sign-off
-command's slack check on run 31 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
-of +31.3 ps (setup, SS) and +15.5 ps (hold, FF). The setup path ends at a register file's read address, so its
+command's slack check on run 32 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
+of +30.2 ps (setup, SS) and +14.5 ps (hold, FF). The setup path ends at a register file's read address, so its
 slack is an estimate.
 
-The slack that the block leaves at each interface, as the sign-off command's timing on run 31 found it on the
+The slack that the block leaves at each interface, as the sign-off command's timing on run 32 found it on the
 final database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path
 ================================= ============ ============ ================================================
-``enq_valid``, ``enq_data``       +454.0 ps    +33.2 ps     to the intake's input register
-``enq_ready``                     +256.4 ps    +72.5 ps     from the core reset synchronizer (setup) and the
+``enq_valid``, ``enq_data``       +485.4 ps    +32.2 ps     to the intake's input register
+``enq_ready``                     +321.3 ps    +57.8 ps     from the core reset synchronizer (setup) and the
                                                             intake's ready register (hold)
-``grant_ready``                   +112.3 ps    +43.5 ps     into the arbiter's output stage
-``grant_valid``, ``grant_data``   +209.9 ps    +54.8 ps     from the core reset synchronizer to
+``grant_ready``                   +138.8 ps    +34.9 ps     into the arbiter's output stage
+``grant_valid``, ``grant_data``   +328.6 ps    +47.0 ps     from the core reset synchronizer to
                                                             ``grant_valid`` (setup) and from the output
                                                             stage's register (hold)
-``pause_*``                       +264.8 ps    +33.5 ps     to the pause intake's input register
-``ring_in_*``                     +5,003.0 ps  not listed   into the ring node
-``ring_out_*``                    +5,527.1 ps  +103.4 ps    from the ring node's output register
+``pause_*``                       +284.2 ps    +23.6 ps     to the pause intake's input register
+``ring_in_*``                     +4,980.8 ps  not listed   into the ring node
+``ring_out_*``                    +5,487.0 ps  +115.2 ps    from the ring node's output register
 ================================= ============ ============ ================================================
 
-The sign-off command's path list of that run holds no hold path from ``ring_in_*`` at FF, so its hold slack is
-not given here. Its one such path at SS has +143.5 ps.
+The sign-off command's path list keeps the worst path to each endpoint, and on run 32 no hold path from
+``ring_in_*`` is the worst to its endpoint at SS or FF, so its hold slack is not given here.
 
 ``grant_ready`` is the tightest input, because it steers the whole output stage within the cycle. A chip that
 cannot meet a budget can trade the slack above against it only after timing the interface again with the timing
@@ -281,33 +281,41 @@ Run     Chain lengths (flops)                      Polarity (scan_out against sc
         127
 28      chains 0 to 14: 2,007 or 2,008, chain 15:   11 chains inverting, 5 not
         127
+32      chains 0 to 14: 2,071 or 2,072, chain 15:   14 chains inverting, 2 not
+        127
 ======= ========================================== ==================================================
 
-The scan shift through every chain of the final netlist passes in both runs. No capture mode is constrained
-beyond the functional mode, and no pattern count or fault coverage has been measured.
+The scan shift through every chain of the final netlist passes in each of these runs (``make scan-shift-final`` on
+run 32). No capture mode is constrained beyond the functional mode, and no pattern count or fault coverage has been
+measured.
 
 Power estimate
 --------------
 
-The power of run 31 from the sign-off command's power check, at the typical corner, functional mode, with the
+The power of run 32 from the sign-off command's power check, at the typical corner, functional mode, with the
 activity of the testbench's workload run on the final netlist (30,701 ``core_clk`` cycles, 38.4 us at 800 MHz)
-annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,631
-buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 30,099 flops.
+annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,363
+buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 31,203 flops,
+both as the check lists them.
 
 ============================== ===========
 Group                          Power
 ============================== ===========
 register files (14)            104.1 mW (a)
-clock network                  17.9 mW
-sequential cells               10.9 mW
-combinational cells            3.7 mW
-total                          136.6 mW
+clock network                  17.5 mW
+sequential cells               12.1 mW
+combinational cells            3.9 mW
+total                          137.5 mW
 ============================== ===========
 
 (a) 62.1 mW from the register file's typical Liberty view and 42.0 mW from the 3.0 mW a macro that the sign-off
 limits add.
 
-Leakage is 2.6 mW of the total. Two instances take about 273 mW. This is an estimate for three reasons. The
+The check reports no group sums of its own, so the groups above were summed from its power of each instance and
+could not be compared with a figure of the check. The 3.0 mW a macro is not in the power of the instances and was
+added to it. The total agrees with the 138 mW that the IR check of the same run reports.
+
+Leakage is 2.7 mW of the total. Two instances take about 275 mW. This is an estimate for three reasons. The
 register files have no power model, so the largest group is the least known. The activity comes from a simulation
 without cell delays, so glitch power is left out. Only the typical corner was computed, and the shift mode not at
 all.
@@ -321,8 +329,7 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds (last built on run 30, b7af59f; the views of the last signed-off run were those
-of run 13):
+The views that the target builds, last built on run 32 (6f00149):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -340,16 +347,18 @@ timing models                ``prq_SS.lib``, ``prq_TT.lib``,         functional 
 
 The timing models were written from the final parasitics with the functional constraints, without the input
 drivers. They leave out exceptions given with ``-to`` or ``-through``, so ``scan_out`` is timed as an ordinary
-output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst ``core_clk`` slacks inside the
-block as the timing-model runs of run 28 report them:
+output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst slacks of the ``core_clk``
+path group in the timing-model sessions of run 32 (``make handoff``) are:
 
 ====== ============== ==============
 Corner Setup          Hold
 ====== ============== ==============
-SS     +30.6 ps       +42.7 ps
-TT     +275.9 ps      +27.4 ps
-FF     +353.5 ps      +17.3 ps
+SS     +20.1 ps       +43.5 ps
+TT     +281.4 ps      +26.4 ps
+FF     +357.5 ps      +15.6 ps
 ====== ============== ==============
+
+The SS setup path ends at a register file's read address, so its slack is an estimate.
 
 The target also writes the three rule counts read from the final database (``rule_counts.txt``), a list of the
 views with corner, mode and use (``VIEWS.rst``), which also gives the rule counts with the trunk's pin access
@@ -363,31 +372,27 @@ uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it 
 margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
 constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
-that arc, and only that one, fail. Figures on the final database of run 28 (``make handoff`` on 9d7b743):
+that arc, and only that one, fail. Figures on the final database of run 32 (``make handoff``):
 
 ====== ============= =============================== ========================================== ======
 Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
 ====== ============= =============================== ========================================== ======
-SS     1,032         0.0 ps                          1.0 ps (``enq_ready``, max, fall)          0
-TT     1,032         0.0 ps                          0.7 ps (``ring_out_data[4]``, max, rise)   0
-FF     1,032         0.0 ps                          0.5 ps (``ring_out_data[12]``, max, fall)  0
+SS     1,032         0.0 ps                          0.9 ps (``enq_ready``, max, fall)          0
+TT     1,032         0.0 ps                          0.6 ps (``ring_out_data[10]``, max, rise)  0
+FF     1,032         0.0 ps                          0.5 ps (``grant_valid``, max, rise)        0
 ====== ============= =============================== ========================================== ======
 
-On the same database the abstract check passed its seven items and the three rule counts were zero (1,769 trunk
-nets on M5 to M7). ``make handoff`` took 12 minutes on run 28 with four threads. On run 26 (``make handoff`` on
-1777804) every arc was within 1.0 ps as well, and the abstract check and rule counts passed.
+On the same database the abstract check passed its seven items, and its self-test and that of the comparison
+passed. The three rule counts were zero, with 0 of 1,866 trunk nets on M5 to M7 holding wire below M5 and 31,394
+pin access pieces of 661.304 um exempt.
 
-The rule counts of runs 26 and 28 passed every trunk piece below M5 of four tracks or less, wherever it lay. The
-trunk count now takes every wire segment and patch of a trunk net below M5, however short, except a pin's access.
+The trunk count takes every wire segment and patch of a trunk net below M5, however short, except a pin's access.
 A pin's access lies wholly inside the box of one of the net's pins (cell or port), grown by four tracks of the
 piece's own layer, and vias are not counted. The count gives the number and length of the access pieces beside it.
-On b7af59f (``make handoff``) the three counts were zero, 0 of 1,682 trunk nets with 29,553 access pieces of
-623.598 um exempt, every model arc was within 0.9 ps, and the abstract check passed. The same count finds 9 trunk
-nets with 11 short pieces (1.002 um in all) on the layout of run 29's flow, rebuilt on 7626050.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
-``enq_ready``, ``grant_*`` and ``ring_out_*``. ``make handoff`` from an empty hand-off folder took about 16 minutes
-on run 15 (two jobs of four threads), most of it in the comparison.
+``enq_ready``, ``grant_*`` and ``ring_out_*``. The time of ``make handoff`` was not recorded on run 32. From an
+empty hand-off folder it took about 16 minutes on run 15 (two jobs of four threads), most of it in the comparison.
 
 Estimates and what was not measured
 -----------------------------------
@@ -396,8 +401,9 @@ Estimates and what was not measured
 Item                                         Basis and consequence
 ============================================ ===================================================================
 register file timing                         The kit gives a typical view only, used at every corner with a
-                                             10% derate. The worst setup path at SS (run 31, +31.3 ps) ends at a
-                                             register file's read address, so its slack is an estimate.
+                                             10% derate. The worst setup path at SS (run 32, +30.2 ps in the
+                                             sign-off timing and +20.1 ps in the timing model's session) ends at
+                                             a register file's read address, so its slack is an estimate.
 register file power                          No power model. Power, the power of the macros and the IR drop
                                              are estimates.
 register file layout                         The kit has no GDS for the macro. The GDS leaves the cell empty,
@@ -407,10 +413,10 @@ register file layout                         The kit has no GDS for the macro. T
 layout versus schematic                      The kit has no LVS deck. Metal and vias were traced to the cells'
                                              pins, and no device was extracted.
 antenna                                      The kit has no antenna rules, and none were checked.
-IR drop                                      Static only, typical corner, run 31.
+IR drop                                      Static only, typical corner, run 32.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 31                                       The sign-off command's bench, coverage, mutant and gate-level
-                                             simulation checks fail on class_change_out (design review T-15),
-                                             and the hand-off views were not built on it.
+run 32                                       The sign-off command's whole run had not ended when these figures
+                                             were taken, so run 32 has no sign-off verdict. Every check that
+                                             had ended passed.
 ============================================ ===================================================================
