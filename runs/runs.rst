@@ -360,3 +360,13 @@ one whose files made the run.
      - 0 (router)
      - 32,705
      - 32_class_change_layout.rst
+   * - 32
+     - 6f00149
+     - whole sign-off run on run 32's views: SIGNOFF PASS
+     - +30.2 (sign-off)
+     - 0
+     - +14.5 at FF (sign-off)
+     - 0
+     - 3 of 3 DRC items passed
+     - 32,705
+     - 32_whole_signoff.rst
