@@ -3434,3 +3434,399 @@
       fail("pause_mask_figure", $sformatf("pause_mask_cycles %0d in the sweep", worst));
     drain();
   endtask
+
+  // grant_ready falls a set number of edges after the word of a queue with a set left value is presented, so that
+  // word is still granted, and a pause frame of the classes named follows it by another
+  int fall_queue = -1;
+  longint fall_left = 0;
+  int fall_ready_delay = 0;
+  int fall_pause_delay = 0;
+  bit [7:0] fall_classes = '0;
+  longint fall_seen = -1;
+
+  always @(core_step) begin
+    if (fall_queue >= 0 && core_judging && model != null) begin
+      if (fall_seen < 0 && grant_valid === 1'b1 && grant_data[10:0] == fall_queue && grant_data[47:27] == fall_left) begin
+        fall_seen = core_edges;
+        pause_frame(fall_classes, 65535, core_edges + 2 + fall_pause_delay);
+      end
+      if (fall_seen >= 0 && core_edges >= fall_seen + fall_ready_delay) begin
+        ready_mode = READY_LOW;
+        fall_queue = -1;
+      end
+    end
+  end
+
+  // the first presentation and the first grant of each queue of a trial, as edges
+  int first_seen_queues [$];
+  longint first_presented [NUM_QUEUES];
+  longint first_taken [NUM_QUEUES];
+  longint first_posted [NUM_QUEUES];
+
+  function automatic void first_seen_watch(int queues [$]);
+    first_seen_queues = queues;
+    foreach (queues[i]) begin
+      first_presented[queues[i]] = -1;
+      first_taken[queues[i]] = -1;
+      first_posted[queues[i]] = -1;
+    end
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    if (first_seen_queues.size() > 0 && core_judging && model != null && enq_taken_last) begin
+      queue = enq_data[10:0];
+      foreach (first_seen_queues[i])
+        if (first_seen_queues[i] == queue && first_posted[queue] < 0)
+          first_posted[queue] = core_edges;
+    end
+    if (first_seen_queues.size() > 0 && core_judging && model != null && grant_valid === 1'b1) begin
+      queue = grant_data[10:0];
+      foreach (first_seen_queues[i])
+        if (first_seen_queues[i] == queue) begin
+          if (first_presented[queue] < 0)
+            first_presented[queue] = core_edges;
+          if (first_taken[queue] < 0 && previous_taken)
+            first_taken[queue] = core_edges + 1;
+        end
+    end
+  end
+
+  // one segment a visit, one queue of the class in each of two banks. Once both have had a visit, one can lead the
+  // other by two rounds at most either way (interface specification, Scheduling), so between two grants of the
+  // reference queue the watched queue is granted five times at most, and the reference five times between two
+  // grants of the watched queue. The counts restart when the watched queue is drained, since a join may place its
+  // first visit further off
+  localparam int WINDOW_LIMIT = 5;
+
+  int window_reference = -1;
+  int window_queues [$];
+  int window_count [NUM_QUEUES];
+  int window_reference_count [NUM_QUEUES];
+  bit window_granted [NUM_QUEUES];
+  int window_worst = 0;
+
+  function automatic void window_watch(int reference, int queues [$]);
+    window_reference = reference;
+    window_queues = queues;
+    window_worst = 0;
+    foreach (queues[i]) begin
+      window_count[queues[i]] = 0;
+      window_reference_count[queues[i]] = 0;
+      window_granted[queues[i]] = 0;
+    end
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    if (window_reference >= 0 && core_judging && model != null && previous_taken) begin
+      queue = previous_data[10:0];
+      if (queue == window_reference) begin
+        foreach (window_queues[i]) begin
+          if (window_count[window_queues[i]] > WINDOW_LIMIT)
+            fail("class_window", $sformatf("queue %0d (bank %0d) granted %0d times between two grants of queue %0d (bank %0d), one segment a visit",
+                                           window_queues[i], bank_of(window_queues[i]), window_count[window_queues[i]],
+                                           window_reference, bank_of(window_reference)));
+          if (window_count[window_queues[i]] > window_worst)
+            window_worst = window_count[window_queues[i]];
+          window_count[window_queues[i]] = 0;
+          window_reference_count[window_queues[i]]++;
+        end
+      end else begin
+        foreach (window_queues[i])
+          if (window_queues[i] == queue) begin
+            if (window_granted[queue] && window_reference_count[queue] > WINDOW_LIMIT)
+              fail("class_window", $sformatf("queue %0d (bank %0d) granted %0d times between two grants of queue %0d (bank %0d), one segment a visit",
+                                             window_reference, bank_of(window_reference), window_reference_count[queue],
+                                             queue, bank_of(queue)));
+            if (window_granted[queue] && window_reference_count[queue] > window_worst)
+              window_worst = window_reference_count[queue];
+            window_reference_count[queue] = 0;
+            window_granted[queue] = !model.queues[queue].idle();
+            window_count[queue] = model.queues[queue].idle() ? 0 : window_count[queue] + 1;
+          end
+      end
+    end
+  end
+
+  // the returned_words order of the pause model. Queue R of bank 1 is kept deep in class 1, one segment a visit, so
+  // the class round steps while bank 0 has no queue of the class. After an idle spell queue A of bank 0 gets three
+  // segments and starts the list, and queue B one segment behind it, so that the bank forms A's closing word and
+  // then B's only word, which takes B off the list. grant_ready falls at A's first word, or a swept number of edges
+  // after it is presented so that it is granted, and a pause follows it by another swept delay, so that B's word
+  // waits behind it. The spell is swept in steps of two edges, R's rate when alone, so that the list's own round
+  // lies at every distance from the class round. A is posted again while paused, so it keeps bytes through the
+  // resume, and its visits are checked against R's. At the port a trial meets the order when A's first word is
+  // presented before the frame and B's word only after the pause has masked the class
+  task automatic run_note_given_back();
+    int first = queue_at(0, 1);
+    int second = queue_at(0, 2);
+    int remote = queue_at(1, 0);
+    int ready_delays [$];
+    int pause_delays [$];
+    int spells [$];
+    int pause_low = 1;
+    int pause_top = 2;
+    int met = 0;
+    int missed = 0;
+    int unmask;
+    watchdog_cycles = 100000;
+    void'($value$plusargs("note_pause_low=%d", pause_low));
+    void'($value$plusargs("note_pause_top=%d", pause_top));
+    for (int ready_delay = -1; ready_delay <= 0; ready_delay++)
+      for (int pause_delay = pause_low; pause_delay <= pause_top; pause_delay++)
+        for (int spell = 0; spell < 8; spell++) begin
+          ready_delays.push_back(ready_delay);
+          pause_delays.push_back(pause_delay);
+          spells.push_back(40 + 2 * spell);
+        end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(first, 64, 1);
+    config_queue(second, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 4000000);
+    wait_posts_sent();
+    core_wait(60);
+    round_watch(remote, '{first});
+    window_watch(remote, '{first});
+    spread_watch('{first, remote});
+
+    foreach (ready_delays[trial]) begin
+      string where = $sformatf("note given back %0d, spell %0d, grant_ready %0s, pause %0d edges after A's first word",
+                               trial, spells[trial], ready_delays[trial] < 0 ? "held at A's first word" : "low once it is granted",
+                               pause_delays[trial]);
+      int errors_before = prq_report::errors;
+      longint frame_edge;
+      bit order_met;
+      if (model.queues[remote].outstanding() < 3000000)
+        post(remote, 4000000);
+      core_wait(spells[trial]);
+      first_seen_watch('{first, second});
+      if (ready_delays[trial] < 0) begin
+        hold_queue = first;
+        hold_left = 2 * SEGMENT_LIMIT;
+        trigger_queue = first;
+        trigger_left = 2 * SEGMENT_LIMIT;
+        trigger_delay = pause_delays[trial];
+        trigger_classes = 8'h02;
+      end else begin
+        fall_queue = first;
+        fall_left = 2 * SEGMENT_LIMIT;
+        fall_ready_delay = ready_delays[trial];
+        fall_pause_delay = pause_delays[trial];
+        fall_classes = 8'h02;
+        fall_seen = -1;
+      end
+      post(first, 3 * SEGMENT_LIMIT);
+      post(second, SEGMENT_LIMIT);
+      wait_posts_sent();
+      while ((fall_queue >= 0 || trigger_queue >= 0) && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      frame_edge = model.pause.pause_start[1];
+      core_wait(30);
+      hold_queue = -1;
+      post(first, 8 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{first, second}, 4000, where);
+      order_met = first_presented[first] >= 0 && first_presented[first] <= frame_edge
+                  && first_presented[second] >= frame_edge + MASK_CYCLES;
+      met += order_met;
+      if (prq_report::errors != errors_before)
+        missed++;
+      $display("%s: frame at edge %0d, A's first word presented at %0d, B's at %0d, order %0s met, %0d errors",
+               where, frame_edge, first_presented[first], first_presented[second], order_met ? "" : "not",
+               prq_report::errors - errors_before);
+      first_seen_queues.delete();
+    end
+    spread_on = 0;
+    round_reference = -1;
+    window_reference = -1;
+    $display("FIGURE note_given_back_orders_met %0d", met);
+    $display("FIGURE note_given_back_trials_failed %0d", missed);
+    $display("FIGURE note_given_back_round_checks %0d", round_checked);
+    $display("FIGURE note_given_back_window_worst %0d", window_worst);
+    drain();
+  endtask
+
+  // the late_removal_pair order of the pause model. Queue R of bank 1 is kept deep in class 1, one segment a visit.
+  // After an idle spell queue C of bank 0 gets one segment, whose word closes the round and empties the list, and a
+  // swept number of edges later queue A gets three segments and queue B one, so that A's post can find C's word
+  // picked and start the emptied list, and B joins behind A. C's word is granted, grant_ready falls at A's first
+  // word or a swept number of edges after it, and a pause follows by another swept delay, so that B's word, which
+  // took B off the list after the post, is the first word to come back. A is posted again while paused and its
+  // visits are checked against R's. At the port a trial meets the order when C's word is granted after A's post is
+  // taken, A's first word is presented before the frame, and B's word only after the pause has masked the class
+  task automatic run_late_removal_pair();
+    int first = queue_at(0, 1);
+    int second = queue_at(0, 2);
+    int closing = queue_at(0, 3);
+    int remote = queue_at(1, 0);
+    int gaps [$];
+    int ready_delays [$];
+    int pause_delays [$];
+    int spells [$];
+    int gap_low = 6;
+    int gap_top = 10;
+    int met = 0;
+    int missed = 0;
+    int unmask;
+    watchdog_cycles = 100000;
+    void'($value$plusargs("note_gap_low=%d", gap_low));
+    void'($value$plusargs("note_gap_top=%d", gap_top));
+    for (int ready_delay = -1; ready_delay <= 0; ready_delay++)
+      for (int pause_delay = 0; pause_delay <= 1; pause_delay++)
+        for (int gap = gap_low; gap <= gap_top; gap += 2)
+          for (int spell = 0; spell < 2; spell++) begin
+            gaps.push_back(gap);
+            ready_delays.push_back(ready_delay);
+            pause_delays.push_back(pause_delay);
+            spells.push_back(40 + 2 * spell);
+          end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(first, 64, 1);
+    config_queue(second, 64, 1);
+    config_queue(closing, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+    post(remote, 4000000);
+    wait_posts_sent();
+    core_wait(60);
+    round_watch(remote, '{first});
+    window_watch(remote, '{first});
+    spread_watch('{first, remote});
+
+    foreach (gaps[trial]) begin
+      string where = $sformatf("late removal pair %0d, spell %0d, A posted %0d edges after C, grant_ready %0s, pause %0d edges after A's first word",
+                               trial, spells[trial], gaps[trial],
+                               ready_delays[trial] < 0 ? "held at A's first word" : "low once it is granted", pause_delays[trial]);
+      int errors_before = prq_report::errors;
+      longint frame_edge;
+      bit order_met;
+      if (model.queues[remote].outstanding() < 3000000)
+        post(remote, 4000000);
+      core_wait(spells[trial]);
+      first_seen_watch('{first, second, closing});
+      if (ready_delays[trial] < 0) begin
+        hold_queue = first;
+        hold_left = 2 * SEGMENT_LIMIT;
+        trigger_queue = first;
+        trigger_left = 2 * SEGMENT_LIMIT;
+        trigger_delay = pause_delays[trial];
+        trigger_classes = 8'h02;
+      end else begin
+        fall_queue = first;
+        fall_left = 2 * SEGMENT_LIMIT;
+        fall_ready_delay = ready_delays[trial];
+        fall_pause_delay = pause_delays[trial];
+        fall_classes = 8'h02;
+        fall_seen = -1;
+      end
+      post(closing, SEGMENT_LIMIT);
+      for (int edge_number = 1; edge_number < gaps[trial]; edge_number++)
+        post_fifo.push_back('0);
+      post(first, 3 * SEGMENT_LIMIT);
+      post(second, SEGMENT_LIMIT);
+      wait_posts_sent();
+      while ((fall_queue >= 0 || trigger_queue >= 0) && core_edges < watchdog_cycles)
+        core_wait(1);
+      wait_frames_sent();
+      frame_edge = model.pause.pause_start[1];
+      core_wait(30);
+      hold_queue = -1;
+      post(first, 8 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      wait_resume(1, where, unmask);
+      wait_queues_drained('{first, second, closing}, 4000, where);
+      order_met = first_taken[closing] > first_posted[first] && first_presented[first] >= 0
+                  && first_presented[first] <= frame_edge && first_presented[second] >= frame_edge + MASK_CYCLES;
+      met += order_met;
+      if (prq_report::errors != errors_before)
+        missed++;
+      $display("%s: A posted at edge %0d, C's word granted at %0d, frame at edge %0d, A's first word presented at %0d, B's at %0d, order %0s met, %0d errors",
+               where, first_posted[first], first_taken[closing], frame_edge, first_presented[first],
+               first_presented[second], order_met ? "" : "not", prq_report::errors - errors_before);
+      first_seen_queues.delete();
+    end
+    spread_on = 0;
+    round_reference = -1;
+    window_reference = -1;
+    $display("FIGURE late_removal_pair_orders_met %0d", met);
+    $display("FIGURE late_removal_pair_trials_failed %0d", missed);
+    $display("FIGURE late_removal_pair_round_checks %0d", round_checked);
+    $display("FIGURE late_removal_pair_window_worst %0d", window_worst);
+    drain();
+  endtask
+
+  // queues A and B of bank 2 in class 0 (weight 1), grant_ready low. A gets four to six segments and, once the bank
+  // has formed A's words and taken A off its list, B gets one segment, whose word takes B off the list as well. With
+  // seven segments of A the bank forms no word of B until grants resume, so B stays on its list. A is then written
+  // to class 7 (weight 255) and posted 1,524 bytes a swept number of cycles later, and grant_ready rises 40 cycles
+  // after the post. The post joins from idle while A's old segments are out, so it must take class 0 behind them,
+  // and a post once they are all granted must join class 7
+  task automatic run_class_change_two_removals();
+    int gaps [5] = '{0, 4, 12, 30, 80};
+    int sizes [5] = '{24576, 20480, 24576, 16384, 24576};
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_ETS_WEIGHT + 0, 1);
+    reg_write(ADDRESS_ETS_WEIGHT + 7, 255);
+    foreach (gaps[trial]) begin
+      int moved = queue_at(2, 5 + 2 * trial);
+      int removed = queue_at(2, 6 + 2 * trial);
+      int moved_bytes = sizes[trial];
+      string where = $sformatf("class change two removals %0d, queue %0d with %0d bytes, posted %0d cycles after its class write",
+                               trial, moved, moved_bytes, gaps[trial]);
+      longint granted_first = 0;
+      bit changed = 0;
+      watched.delete();
+      watched[moved] = 1;
+      watched_words.delete();
+      config_queue(moved, 64, 0);
+      config_queue(removed, 64, 0);
+      ready_mode = READY_LOW;
+      post(moved, moved_bytes);
+      wait_posts_sent();
+      core_wait(60);
+      post(removed, SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(60);
+      config_queue(moved, 64, 7);
+      core_wait(gaps[trial]);
+      post(moved, 1524);
+      wait_posts_sent();
+      core_wait(40);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{moved, removed}, 4000, where);
+      foreach (watched_words[i]) begin
+        if (watched_words[i][13:11] != 0 && !changed) begin
+          changed = 1;
+          fail("class_before_drain", $sformatf("%s: a word of class %0d granted after %0d of the %0d bytes posted in class 0",
+                                               where, watched_words[i][13:11], granted_first, moved_bytes));
+        end
+        if (!changed)
+          granted_first += watched_words[i][26:14];
+      end
+
+      watched_words.delete();
+      post(moved, 1000);
+      wait_posts_sent();
+      wait_queues_drained('{moved}, 4000, where);
+      foreach (watched_words[i])
+        if (watched_words[i][13:11] != 7)
+          fail("class_after_change", $sformatf("%s: a post after the old words were granted gave a word of class %0d",
+                                               where, watched_words[i][13:11]));
+      watched.delete();
+      core_wait(20);
+    end
+    drain();
+  endtask
