@@ -557,8 +557,10 @@ commit named.
        its last removed queue, so a class write to a queue removed before another queue of its class, while its
        words are out, still takes effect at once (bank plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, dc5b17a (the RTL and bench of 2b4e88a). It
-       failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1. No case drives the
-       removal that waits, or the gap of two removals
+       failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1.
+       ``+case=class_change_two_removals`` drives the gap of two removals and fails ``class_before_drain`` in 5 of 5
+       trials and ``left_mismatch`` in 3 on 6f00149, bench of ee356fe (testbench record of run 03): *open*. No case
+       drives the removal that waits
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was
@@ -594,5 +596,7 @@ commit named.
      - medium
      - None yet. The note must be given back only by a word that was out at the post
      - The pause model (design plan, model checking): eight checks fail on these two orders on e308766, and pass
-       with the note taken only while words are out (``NOTE_EXACT``, which the bank cannot build). No bench case
-       yet: *open*
+       with the note taken only while words are out (``NOTE_EXACT``, which the bank cannot build).
+       ``+case=note_given_back`` fails ``class_window`` in 6 of 32 trials and ``+case=late_removal_pair`` fails
+       ``class_window`` and ``class_round`` in 12 of 24 on 6f00149, bench of ee356fe. Both pass on a copy of that RTL
+       that takes no round note and on the RTL of cba9675 (testbench record of run 03): *open*
