@@ -3552,12 +3552,12 @@
   // the returned_words order of the pause model. Queue R of bank 1 is kept deep in class 1, one segment a visit, so
   // the class round steps while bank 0 has no queue of the class. After an idle spell queue A of bank 0 gets three
   // segments and starts the list, and queue B one segment behind it, so that the bank forms A's closing word and
-  // then B's only word, which takes B off the list. grant_ready falls at A's first word, or a swept number of edges
-  // after it is presented so that it is granted, and a pause follows it by another swept delay, so that B's word
-  // waits behind it. The spell is swept in steps of two edges, R's rate when alone, so that the list's own round
-  // lies at every distance from the class round. A is posted again while paused, so it keeps bytes through the
-  // resume, and its visits are checked against R's. At the port a trial meets the order when A's first word is
-  // presented before the frame and B's word only after the pause has masked the class
+  // then B's only word, which takes B off the list. grant_ready falls at A's first word, so that B's word waits
+  // behind it, or once that word is granted, and a pause follows the word by a swept delay. The spell is swept in
+  // steps of two edges, R's rate when alone, so that the list's own round lies at every distance from the class
+  // round. A is posted again while paused, so it keeps bytes through the resume, and its visits are checked against
+  // R's. At the port a trial meets the order when A's first word is presented before the frame and B's word only
+  // after the pause has masked the class
   task automatic run_note_given_back();
     int first = queue_at(0, 1);
     int second = queue_at(0, 2);
@@ -3659,8 +3659,8 @@
   // After an idle spell queue C of bank 0 gets one segment, whose word closes the round and empties the list, and a
   // swept number of edges later queue A gets three segments and queue B one, so that A's post can find C's word
   // picked and start the emptied list, and B joins behind A. C's word is granted, grant_ready falls at A's first
-  // word or a swept number of edges after it, and a pause follows by another swept delay, so that B's word, which
-  // took B off the list after the post, is the first word to come back. A is posted again while paused and its
+  // word or once that word is granted, and a pause follows the word by a swept delay, so that B's word, which took
+  // B off the list after the post, can be the first word to come back. A is posted again while paused and its
   // visits are checked against R's. At the port a trial meets the order when C's word is granted after A's post is
   // taken, A's first word is presented before the frame, and B's word only after the pause has masked the class
   task automatic run_late_removal_pair();
