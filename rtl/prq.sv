@@ -115,6 +115,9 @@ module prq
   logic                                  taken_valid;
   logic [3:0]                            taken_bank;
   logic [2:0]                            taken_class;
+  logic                                  presented_valid;
+  logic [3:0]                            presented_bank;
+  logic [2:0]                            presented_class;
 
   // pause and configuration
   logic [7:0]      xoff;
@@ -199,6 +202,9 @@ module prq
       .taken_valid         (taken_valid),
       .taken_bank          (taken_bank),
       .taken_class         (taken_class),
+      .presented_valid     (presented_valid),
+      .presented_bank      (presented_bank),
+      .presented_class     (presented_class),
       .xoff                (xoff)
     );
   end
@@ -240,7 +246,10 @@ module prq
     .grant_data     (grant_data),
     .taken_valid    (taken_valid),
     .taken_bank     (taken_bank),
-    .taken_class    (taken_class)
+    .taken_class    (taken_class),
+    .presented_valid (presented_valid),
+    .presented_bank  (presented_bank),
+    .presented_class (presented_class)
   );
 
   prq_pause pause (

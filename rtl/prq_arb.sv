@@ -43,7 +43,10 @@ module prq_arb
   output logic [GRANT_WIDTH-1:0]                grant_data,
   output logic                                  taken_valid,
   output logic [3:0]                            taken_bank,
-  output logic [2:0]                            taken_class
+  output logic [2:0]                            taken_class,
+  output logic                                  presented_valid,
+  output logic [3:0]                            presented_bank,
+  output logic [2:0]                            presented_class
 );
 
   localparam int LEVELS = 7;
@@ -497,7 +500,10 @@ module prq_arb
     .grant_data    (grant_data),
     .taken_valid   (taken_valid),
     .taken_bank    (taken_bank),
-    .taken_class   (taken_class)
+    .taken_class   (taken_class),
+    .presented_valid (presented_valid),
+    .presented_bank  (presented_bank),
+    .presented_class (presented_class)
   );
 
   // words picked and not yet out of the output stage; a word leaving counts

@@ -36,7 +36,10 @@ module prq_arb_output
   output logic [GRANT_WIDTH-1:0] grant_data,
   output logic                   taken_valid,
   output logic [3:0]             taken_bank,
-  output logic [2:0]             taken_class
+  output logic [2:0]             taken_class,
+  output logic                   presented_valid,
+  output logic [3:0]             presented_bank,
+  output logic [2:0]             presented_class
 );
 
   typedef struct packed {
@@ -327,6 +330,19 @@ module prq_arb_output
     taken_bank <= grant_bank;
     taken_class <= grant_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH];
   end
+
+  // bank and class of each word loaded into the grant register, one cycle
+  // later, read from the register itself
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      presented_valid <= 1'b0;
+    end else begin
+      presented_valid <= grant_load;
+    end
+  end
+
+  assign presented_bank = grant_bank;
+  assign presented_class = grant_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH];
 
   // take-back register
   logic back_clock;

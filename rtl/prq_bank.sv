@@ -60,6 +60,9 @@ module prq_bank
   input  logic            taken_valid,
   input  logic [3:0]      taken_bank,
   input  logic [2:0]      taken_class,
+  input  logic            presented_valid,
+  input  logic [3:0]      presented_bank,
+  input  logic [2:0]      presented_class,
   input  logic [7:0]      xoff
 );
 
@@ -220,6 +223,8 @@ module prq_bank
   logic            back_seen;
   logic            taken_seen;
   logic [2:0]      taken_seen_class;
+  logic            presented_seen;
+  logic [2:0]      presented_seen_class;
   logic [WORD_WIDTH-1:0] back_seen_data;
   logic [2:0]      back_seen_undo;
   logic            back_end_seen;
@@ -237,6 +242,7 @@ module prq_bank
       flush_seen <= 1'b0;
       back_seen <= 1'b0;
       taken_seen <= 1'b0;
+      presented_seen <= 1'b0;
       back_end_seen <= 1'b0;
       config_seen <= 1'b0;
       paused <= '0;
@@ -244,6 +250,7 @@ module prq_bank
       flush_seen <= flush_valid;
       back_seen <= back_valid & (back_bank == BANK);
       taken_seen <= taken_valid & (taken_bank == BANK);
+      presented_seen <= presented_valid & (presented_bank == BANK);
       back_end_seen <= back_end_valid;
       config_seen <= config_valid & (config_bank == BANK);
       paused <= xoff;
@@ -254,6 +261,7 @@ module prq_bank
     flush_seen_class <= flush_class;
     back_seen_data <= back_data;
     taken_seen_class <= taken_class;
+    presented_seen_class <= presented_class;
     back_seen_undo <= back_undo;
     back_end_seen_class <= back_end_class;
     round_seen <= round_current;
@@ -445,18 +453,29 @@ module prq_bank
   // in right after the queue of the word that came back before its own
   logic [6:0]       return_last [8];
 
-  // a post that starts a list emptied by words that may still be out takes
-  // the seen round. the list's own round is noted as its distance from the
-  // seen one, and the first returned word of the class adds it back if that
-  // word left its list before the post. nine picks after the post, the words
-  // out at the post have left the output stage
+  // a post that starts a list emptied by words still out takes the seen
+  // round. the list's own round is noted as its distance from the seen one,
+  // with the number of the class's words out at the post that can still come
+  // back, and the first returned word of the class adds the distance back
+  // while that number is not zero, because only those words left the list
+  // before the post
   logic             note_valid;
   logic [2:0]       note_class;
   logic [2:0]       note_offset;
-  logic [3:0]       note_picks;
+  logic [3:0]       note_words;
+  logic             note_fresh;
   logic             note_arm;
   logic [2:0]       note_arm_offset;
+  logic [7:0]       note_ready;
+  logic [4:0]       note_live;
+  logic [4:0]       note_left;
+  logic [1:0]       note_leaving;
   logic             note_apply;
+
+  // the bank's word in the grant register, from the notice of its
+  // presentation until the notice that it was taken
+  logic             standing;
+  logic [2:0]       standing_class;
 
   // the last queue removed from each class, kept while its last word is out.
   // a join from idle takes the kept class, so a word of a class written since
@@ -2320,6 +2339,8 @@ module prq_bank
       for (int k = 0; k < CLASSES; k++) begin
         assert (out_count[k] + 5'(candidate_push[k]) >= 5'(departed[k])) else $error("words out underflow");
       end
+      assert (!(note_fresh && note_valid && note_live >= 5'd16)) else $error("round note overflow");
+      assert (!(taken_seen && !standing)) else $error("word taken that was not presented");
     end
   end
 
@@ -2392,20 +2413,60 @@ module prq_bank
     end
   end
 
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      standing <= 1'b0;
+    end else if (presented_seen) begin
+      standing <= 1'b1;
+    end else if (taken_seen) begin
+      standing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (presented_seen) begin
+      standing_class <= presented_seen_class;
+    end
+  end
+
+  // with no candidate left, the words out are picked words, and those not yet
+  // presented or returned are the ones a pause can still take back. the count
+  // is taken in the cycle after the post from the noted class, which keeps the
+  // count's select off the post's class
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      note_ready[c] = out_count[c] > 5'(standing & (standing_class == 3'(c))) +
+                                     5'(presented_seen & (presented_seen_class == 3'(c)));
+    end
+  end
+
+  assign note_live = out_count[note_class] - 5'(standing & (standing_class == note_class));
+  assign note_left = note_fresh ? note_live : 5'(note_words);
   assign note_arm_offset = list_round[s2_target] - round_seen[s2_target];
   assign note_arm = s2_valid & (s2_kind == OP_ENQUEUE) & (note_arm_offset != '0) & (candidate_count[s2_target] == '0) &
+                    note_ready[s2_target] &
                     (list_spent[s2_target] |
                      (~hold_any & (s2_member == MEMBER_IDLE) & ~active_valid[s2_target] & ~park_valid[s2_target]));
   assign note_apply = note_valid & returned_word & (s2_class == note_class) & (s2_kind == OP_BACK) & ~hold_any &
                       (s2_member == MEMBER_IDLE) & ~reopen_valid[s2_class] & ~aside_valid[s2_class];
+  assign note_leaving = 2'(presented_seen & (presented_seen_class == note_class)) +
+                        2'(returning & (s2_class == note_class));
 
   always_ff @(posedge clock) begin
     if (reset) begin
       note_valid <= 1'b0;
     end else if (note_arm) begin
       note_valid <= 1'b1;
-    end else if ((returned_word && s2_class == note_class) || note_picks == 4'd9) begin
+    end else if ((returned_word && s2_class == note_class) || note_left <= 5'(note_leaving)) begin
       note_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      note_fresh <= 1'b0;
+    end else begin
+      note_fresh <= note_arm;
     end
   end
 
@@ -2413,9 +2474,9 @@ module prq_bank
     if (note_arm) begin
       note_class <= s2_target;
       note_offset <= note_arm_offset;
-      note_picks <= '0;
-    end else if (pick_valid && mode[note_class] == MODE_RUN && note_picks != 4'd9) begin
-      note_picks <= note_picks + 4'd1;
+    end
+    if (note_valid) begin
+      note_words <= 4'(note_left - 5'(note_leaving));
     end
   end
 
