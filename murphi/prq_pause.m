@@ -27,7 +27,7 @@ const
   ASIDE_FOLLOWS: true;
   REFUNDS_LAST: true;
   ROUND_NOTE: true;
-  NOTE_EXACT: false;
+  NOTE_EXACT: true;
   POST_STARTS_LIST: true;
   LAST_WORDS_STAY: true;
   EMPTYING_WORDS_STAY: false;
@@ -1035,8 +1035,8 @@ begin
   in_flight[b] := in_flight[b] + 1;
   push_pick(b, PICK);
 
-  -- the words out at a noted post have left the output stage after as many
-  -- picks as it and the grant register hold
+  -- the first form drops the note after as many picks as the output stage
+  -- and the grant register hold
   for c: bank_t do
     if !NOTE_EXACT & bank[c].note_valid & bank[c].mode = RUN then
       if bank[c].note_picks + 1 = NOTE_PICKS then
@@ -1206,11 +1206,10 @@ begin
     if qs.member = IDLE then
       -- a post that starts the list with no candidate left takes the seen
       -- round, which is wrong if the words that emptied the list come back.
-      -- the bank cannot tell whether words are out, and an empty list trails
-      -- the seen round once the class has stepped, so a post after an idle
-      -- step notes a distance too. NOTE_EXACT notes it only while picked words
-      -- of the bank are out and drops it when the last of them is granted, a
-      -- form that the RTL cannot have
+      -- the note is taken only while picked words of the bank are out, and
+      -- it counts those that are not yet in the grant register. the first
+      -- form counted picks and also noted the distance that an idle step of
+      -- the class leaves, and a word formed after the post gave it back
       alias bs: bank[b] do
         if ROUND_NOTE & (!NOTE_EXACT | picked_words_out(b)) &
            bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0 & bs.round != bs.seen then

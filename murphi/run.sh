@@ -23,7 +23,8 @@ returned=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true,CLOSIN
 late=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,CLOSING_WORDS_STAY=true
 closing=LAST_WORDS_STAY,EMPTYING_WORDS_STAY=true,LATE_REMOVALS_STAY=true
 # a list that returned words start needs the last words of its queues out. a
-# post that starts the list while they are out is left to last_words_out
+# post that starts the list while they are out is left to last_words_out and
+# fresh_list_posts
 fresh=LAST_WORDS_STAY,LATE_REMOVALS_STAY=true,POST_STARTS_LIST
 # the queues held aside matter only with a queue rotated past after a removal,
 # and a walk beside the drain only with two queues parked and one still active
@@ -35,20 +36,18 @@ checks="prq_messages prq_messages.m - pass
 messages_three prq_messages.m $three pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
 prq_pause prq_pause.m - pass
-returned_words prq_pause.m $returned miss
-returned_words_three prq_pause.m $returned,$three miss
+returned_words prq_pause.m $returned pass
+returned_words_three prq_pause.m $returned,$three pass
 pause_three prq_pause.m $three pass
-last_words_out prq_pause.m LAST_WORDS_STAY miss
-late_removal_back prq_pause.m $late miss
-closing_words_back prq_pause.m $closing miss
+last_words_out prq_pause.m LAST_WORDS_STAY pass
+late_removal_back prq_pause.m $late pass
+closing_words_back prq_pause.m $closing pass
 kept_tail_beside prq_pause.m $four pass
-fresh_list_back prq_pause.m $fresh miss
-late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true miss
-late_removal_three prq_pause.m $late,$three miss"
+fresh_list_back prq_pause.m $fresh pass
+fresh_list_posts prq_pause.m $fresh,POST_STARTS_LIST=true pass
+late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true pass
+late_removal_three prq_pause.m $late,$three pass"
 if [ "${1:-}" = variants ]; then
-  # variants of the checks that end on the round note take the note only while
-  # words are out, so that the error they find is their own
-  exact=NOTE_EXACT=true
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
 engine_link_update prq_bank_pipeline.m JOIN_LINK_IN_ENGINE,ENGINE_LINK_UPDATE fail
@@ -59,15 +58,16 @@ beside_moved_head prq_bank_pipeline.m BESIDE_DROPPED_AT_MOVED_HEAD fail
 drain_end prq_messages.m $three,DRAIN_STOPS_AT_END fail
 kept_queue prq_pause.m KEPT_QUEUE fail
 round_step prq_pause.m ROUND_STEP fail
-returned_deficit prq_pause.m $returned,$exact,RETURNED_DEFICIT fail
-held_aside prq_pause.m $returned,$three,$exact,HELD_ASIDE fail
-round_end_back prq_pause.m $returned,$exact,ROUND_END_BACK fail
-older_aside prq_pause.m $late,$exact,OLDER_ASIDE fail
+returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
+held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
+round_end_back prq_pause.m $returned,ROUND_END_BACK fail
+older_aside prq_pause.m $late,OLDER_ASIDE fail
 kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail
-fresh_round prq_pause.m $fresh,$exact,FRESH_ROUND fail
-aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,$exact,ASIDE_FOLLOWS fail
+fresh_round prq_pause.m $fresh,FRESH_ROUND fail
+aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail
 refunds_last prq_pause.m REFUNDS_LAST fail
-round_note prq_pause.m $fresh,POST_STARTS_LIST=true,ROUND_NOTE fail"
+round_note prq_pause.m $fresh,POST_STARTS_LIST=true,ROUND_NOTE fail
+note_exact prq_pause.m $returned,NOTE_EXACT fail"
   shift
 fi
 
