@@ -468,8 +468,8 @@ commit named.
        Other phases leave it up to two behind or one ahead.
      - medium
      - The post notes the distance of the list's own round from the seen round, and the first returned word of the
-       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class and nine
-       picks in RUN drop the note (bank plan, Rounds)
+       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class drops the
+       note, and so does the last of the words out at the post once it is presented (T-19, bank plan, Rounds)
      - ``+case=post_starts_list`` passes (169 round checks, ``post_starts_list_spread_milli`` 2,000), no seed and
        ``+seed=1`` to 5. It failed ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
@@ -592,7 +592,13 @@ commit named.
        returned word it gives the noted round back, and queue 0 is served twice in one round. In late_removal_pair
        a queue removed after the post gives back a note taken correctly, and queue 0 skips a round.
      - medium
-     - None yet. The note must be given back only by a word that was out at the post
-     - The pause model (design plan, model checking): eight checks fail on these two orders on e308766, and pass
-       with the note taken only while words are out (``NOTE_EXACT``, which the bank cannot build). No bench case
-       yet: *open*
+     - The output stage reports each word that enters the grant register, and each bank keeps its own word standing
+       there. A post notes the round only while words of the class that a pause can still take back are out, and
+       counts them. Each of them that is presented or comes back counts the note down, and the note is dropped at
+       zero, so only a word that was out at the post gives the distance back. The nine-pick window is gone (bank
+       plan, Rounds)
+     - The pause model's eight checks that ended on the note pass with the bank's rule (``NOTE_EXACT``, the
+       model's form since cba9675, model-checking section of the design plan), and its variant ``note_exact``, the
+       first form, serves a queue twice in one round. The eight failed on e308766. ``+case=post_starts_list``
+       passes on 3c685f3, no seed and ``+seed=1`` to 5, and fails ``class_round`` from edge 2229 with the note
+       never taken. No bench case drives the two orders yet: *open*

@@ -262,6 +262,9 @@ In each cycle:
   (see Pick room).
 * ``taken_valid``, ``taken_bank`` and ``taken_class`` name the bank and class of each word taken at the grant port,
   from a register one edge after the take, so that the banks can count their words out (Queue bank, Class changes).
+* ``presented_valid`` is high in the cycle after the grant register loads a word, and ``presented_bank`` and
+  ``presented_class`` are then read from the grant register, so that a bank can tell its words that a pause can
+  still take back (Queue bank, Rounds).
 
 ``grant_ready`` goes straight to the grant register's enable and to the last selection of the FIFO close-up. The
 FIFO first closes up around the word taken back, then around the word that the grant register may take, and only

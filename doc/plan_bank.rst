@@ -63,6 +63,9 @@ Port                       Dir   Width Use
 ``taken_valid``            in    1     a word was taken at the grant port, one cycle earlier
 ``taken_bank``             in    4     the bank that formed it
 ``taken_class``            in    3     its class
+``presented_valid``        in    1     a word entered the grant register, one cycle earlier
+``presented_bank``         in    4     the bank that formed it
+``presented_class``        in    3     its class
 ``xoff``                   in    8     class paused, from the pause intake
 ========================== ===== ===== ====================================================================
 
@@ -103,9 +106,12 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    of it, first queue held aside and the queue walked ahead of it (while the
                                    class parks, the queue after the last returned word), the queue of the last
                                    returned word
-round note                 11      class, distance of the own round from the seen one, picks since the post, valid
+round note                 12      class, distance of the own round from the seen one, words out at the post and
+                                   not yet presented or returned, taken in the cycle after the post, valid
 former queues              8x18    per class: words out, and the last queue removed with its count and moved bit
 taken notice               4       valid for this bank, and the class
+presented notice           4       valid for this bank, and the class
+standing word              4       the bank's word in the grant register: valid and class
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
 PK write                   2x38    the pending write and the one written at the last edge
@@ -735,20 +741,34 @@ keeps its round, ``round_end`` and owed flag through the drain, the park and the
 of the oldest word that came back, and the arbiter holds the class's round meanwhile, so the list returns to the
 place in the class's round that it left.
 
-A post that starts a list with no candidate left cannot tell whether the words that emptied the list were granted,
-for which the broadcast round is right, or are still in the output stage, where a pause takes them back and the
-list's own round is right. The post takes the broadcast round, and when the list's own round differs from it the
-bank notes the class and the distance between the two. The first returned word of that class after the flush adds
-the distance back to the list's round when it is a taken-back word whose queue is IDLE, because the returns come
-oldest first and such a word left its list before the post. Its undo bits and those of the words after it then
-leave the list at its own round less their steps. Any returned word of the class drops the note, and so do nine
-picks of any bank while the class is in RUN, because the grant register and the output FIFO hold nine words, so the
-words out at the post have been granted or taken back by then. Without the note, design_review case
-post_starts_list resumed its list one or two rounds off in eight of 16 trials, and the visits that followed broke
-the class round from edge 2229 and the DWRR bound by 5 quanta (design review, T-8). The bank keeps one note, so a
-post that starts a list of another class replaces it. A queue removed after the post whose last word is the first
-to come back within the nine picks, while the words out at the post were granted, would take the distance back
-wrongly.
+A post that starts a list with no candidate left cannot tell from the list whether the words that emptied it were
+granted, for which the broadcast round is right, or are still in the output stage, where a pause takes them back and
+the list's own round is right. The post takes the broadcast round. When the list's own round differs from it and
+words of the class that a pause can still take back are out, the bank notes the class, the distance between the two
+rounds and the number of those words. With no candidate left they are the class's picked words that are not yet in
+the grant register: its words out less the bank's word that stands in the grant register, and less a word whose
+presentation the bank sees in the same cycle. Each of them that is presented or comes back counts the note down,
+and the note is dropped at zero. The first returned word of the class adds the distance back to the list's round
+when it is a taken-back word whose queue is IDLE and the note is still live, because the returns come oldest first
+and only the words counted left the list before the post. Its undo bits and those of the words after it then leave
+the list at its own round less their steps. Any returned word of the class drops the note. Without the note,
+design_review case post_starts_list resumed its list one or two rounds off in eight of 16 trials, and the visits
+that followed broke the class round from edge 2229 and the DWRR bound by 5 quanta (design review, T-8).
+
+The first form of the note was taken whenever the two rounds differed and was dropped after nine picks, the words
+that the grant register and the output FIFO hold. An empty list keeps its round while the idle class steps, so the
+note was also taken at a post with no word out, and a word formed after the post, or after the words out at the
+post had been granted, could give the distance back. In the pause model a queue was then served twice in one round
+or skipped one (design review, T-19). The count needs no window of picks.
+
+The output stage reports each word that enters the grant register one edge later (``presented_*``), and the bank
+registers the notice, so it sees a presentation two edges after the load and at least one edge before the word's
+``taken_*`` notice. The bank keeps its own word in the grant register (``standing`` and its class) from the one
+notice to the other. A word loaded at the edge at which the word before it is taken is seen in the cycle in which
+that word's take is seen, so the bank never has two words standing. A pause blocks its class at the grant register
+before the first word of it is taken back, so the bank sees every presentation of the class before the BACK op of a
+younger word. The bank keeps one note, so a post that starts a list of another class while words of that class are
+out replaces it, and the class of the earlier note can then resume its list off its own round.
 
 The bank raises the class's bit of ``round_hold`` from the list's return to RUN until it has formed its first word,
 while its FIFO is empty. After a pause in which a word of a queue that stayed on the list was taken back, a first
@@ -947,6 +967,14 @@ synth PRQ_THREADS=3``, then ``signoff run signoff/prq.toml --only size``) of com
 the sign-off size check against 141,840 on c058fc6 with six threads, and its estimate meets the clock with 4.6 ps to
 spare against 2 ps, on the path from the second-stage index to an engine's deficit.
 
+The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
+the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
+Synthesis with 3 threads, by the same two commands, of commit 3c685f3 counts 148,587 cells in the sign-off size
+check against 148,372 on 9cb654a, and its estimate meets the clock with 2 ps to spare, on the formation loop (an
+engine's head to its backlog). A first form that took the count through the post's class select in the second
+stage counted 149,265 cells, and the synthesis report missed the clock by 168 ps on the path from the second-stage
+index to an engine's deficit.
+
 An END that loads no head was also tried ahead of the posts while a post is in the second stage, with the posted
 queue as its read address, so that a post joining its list is loaded a cycle sooner. Beside the links above it
 changed no figure of lone_bank_mixed run alone (the same idle runs at the same edges, no seed and seeds 1 and 2),
@@ -993,5 +1021,5 @@ enqueue buffer, 4 entries                   the intake's credits
 =========================================== ================================================================
 
 The RTL asserts: no pick of an empty FIFO, no pick and refund of one FIFO in one cycle, no back end that is not
-owed, no END of a visit that is not over, no overflow or underflow of any buffer, and no underflow of a class's
-count of words out.
+owed, no END of a visit that is not over, no overflow or underflow of any buffer, no underflow of a class's
+count of words out, no round note over 15 words, and no take of a word that the bank has not seen presented.

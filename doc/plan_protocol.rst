@@ -155,6 +155,11 @@ to its first form, and the run must then find its counterexample.
        back, their undo steps left the list off its own round (the first fault of ``last_words_out`` on commit
        08f50fd). The post now notes the distance of the list's own round from the seen one, and the first
        returned word gives it back when it is a taken-back word of an IDLE queue.
+   * - note count
+     - The note was taken whenever the two rounds differed and lasted three picks, so a word formed after the post
+       gave the distance back and a queue was served twice in one round or skipped one (Round note, below). The
+       note is now taken only while picked words of the bank are out, and it counts them until the grant register
+       has loaded the last.
 
 Two rules of the pause model have no variant. With ``CLOSING_HOLD`` false, the bank may fall one round behind while
 it fetches the parked word after a closing first word. The visit check compares a queue's round tags, and a list one
@@ -217,16 +222,16 @@ queues with traffic in a bank, so the returned-words check also runs one bank of
 A list that returned words start needs the words that took all its queues off it to be out at the pause.
 ``fresh_list_back`` lifts the limits of the main check, of emptying words and of closing words, and keeps the one on
 late removals. In it a post does not start an empty list while a picked word of its bank is out
-(``POST_STARTS_LIST`` false), so that only a post after an idle step of the class arms the round note (see the open
-design misses below). ``late_removal_pair`` runs the limits of ``late_removal_back`` in one bank of three queues, as
+(``POST_STARTS_LIST`` false), so it never takes the round note, and ``fresh_list_posts`` lifts that limit as well
+(see Round note below). ``late_removal_pair`` runs the limits of ``late_removal_back`` in one bank of three queues, as
 ``late_removal_three`` does, except that a pause waits while a word is out that took its queue off the list after
 words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), and a bank forms no such word between
 a pause and its flush.
 
-Results of ``MODEL_THREADS=2 taskset -c 11,12 murphi/run.sh`` with the names of the pause checks on the model of
-commit 094b180 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a sign-off run), in three runs
-of three or four checks each. The failing checks ran with one unused field of the aside record that commit 094b180
-no longer has, which the passing checks never set. ``MODEL_THREADS`` sets the threads of each model, 4 when unset.
+Results of ``MODEL_THREADS=2 taskset -c 13-14 murphi/run.sh`` with the names of the pause checks below on the model
+of commit cba9675 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a layout and a sign-off
+run), in one run. The checks that end on the round note are given with their figures under Round note.
+``MODEL_THREADS`` sets the threads of each model, 4 when unset.
 The message and bank pipeline models did not change, and their rows are those of ``MODEL_THREADS=3 taskset -c 12-14
 make model`` on commit 08f50fd (3 threads), except that the message model was also built as ``run.sh`` builds it and
 run on commit c0cfca8 with 2 threads (2,485,997 states, 13,283,176 rules, 241 s). Each build of a pause check took
@@ -238,21 +243,15 @@ Check              Result      States       Rules fired    Time
 messages           no error    2,485,997    13,283,176     147 s
 messages, 3 queues no error    4,858,120    20,771,552     246 s
 bank pipeline      no error    7,033,064    14,166,539     215 s
-pause              no error    1,426,421    6,349,907      123 s
-pause, 3 queues    no error    1,839,042    6,699,493      133 s
-returned words     design miss 284,433      1,111,419      21 s
-returned, 3 queues design miss 214,070      650,481        14 s
-late_removal_back  design miss 289,908      1,133,496      20 s
-closing_words_back design miss 354,270      1,387,669      26 s
-kept_tail_beside   no error    4,171,660    14,766,979     275 s
-fresh_list_back    design miss 476,241      1,857,408      34 s
-late_removal_pair  design miss 420,690      1,332,368      25 s
-last_words_out     design miss 478,628      1,909,423      36 s
-late_removal_three design miss 77,051       199,886        4 s
+pause              no error    827,801      3,718,251      70 s
+pause, 3 queues    no error    1,247,286    4,571,947      86 s
+kept_tail_beside   no error    2,551,748    9,080,043      169 s
+fresh_list_posts   no error    2,216,530    9,883,354      194 s
 ================== =========== ============ ============== ======
 
-The refunds as ops of their own raised the pause check from 858,471 states (commit 08f50fd, 3 threads), and
-``kept_tail_beside`` from 2,730,032, which leaves it 25 s under the five minutes with 2 threads.
+The refunds as ops of their own raised the pause check from 858,471 states (commit 08f50fd, 3 threads) to 1,426,421
+(commit 094b180, 2 threads), and ``kept_tail_beside`` from 2,730,032 to 4,171,660 (275 s). The round note taken only
+while words are out brings both down to the figures above, since fewer posts take it.
 
 On commit 0c11c53, with 4 threads on four cores, the pause check took 842,055 states and 32 s. The rules of
 commit 08f50fd raised it.
@@ -279,18 +278,18 @@ The message model took 7,409,978 states and 352 s before these cuts (commit edc8
 with two XOFFs took more than 6,600,000 states and five minutes without finishing, so it runs with one, and a pause
 that lands on a take-back or a walk is left to the message model and the testbench.
 
-Each variant must find an error. ``RETURNED_DEFICIT``, ``HELD_ASIDE`` and ``ROUND_END_BACK`` run with the limits
-of the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` with the limits of
+Each variant must find an error. ``RETURNED_DEFICIT``, ``HELD_ASIDE`` and ``ROUND_END_BACK`` run with the limits of
+the returned-words check, ``HELD_ASIDE`` with its three-queue size, ``OLDER_ASIDE`` with the limits of
 ``late_removal_back``, ``KEPT_TAIL_FIRST`` at the size of ``kept_tail_beside``, ``FRESH_ROUND`` and
 ``ASIDE_FOLLOWS`` with the limits of ``fresh_list_back`` and ``late_removal_pair``, ``REFUNDS_LAST`` with those of
-the main pause check, ``ROUND_NOTE`` with those of ``fresh_list_back`` but with posts that start lists
-(``POST_STARTS_LIST``), and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. The checks
-behind the variants of returned words end on the round note as built, so those variants run with ``NOTE_EXACT``,
-under which their checks pass, and the error each finds is that of its own rule. Results of the pause variants,
-built as ``murphi/run.sh variants`` builds them but with ``-O1`` (``KEPT_TAIL_FIRST`` also with ``NOTE_EXACT``),
-2 threads on commit 2ec100a, and of the others by ``MODEL_THREADS=3 taskset -c 12-14
-murphi/run.sh variants`` on commit 08f50fd (``MODEL_BUILD_DIR`` set, counts vary a little between runs with
-several threads):
+the main pause check, ``ROUND_NOTE`` with those of ``fresh_list_posts``, ``NOTE_EXACT`` with those of the
+returned-words check, and ``DRAIN_STOPS_AT_END`` in the message model with one bank of three queues. Results of
+``KEPT_QUEUE``, ``ROUND_STEP``, ``REFUNDS_LAST`` and ``NOTE_EXACT``, whose settings the round note's present form
+changed, by ``MODEL_THREADS=2 taskset -c 13-14 murphi/run.sh variants`` with their names on commit cba9675; of the
+other pause variants, built as ``murphi/run.sh variants`` builds them but with ``-O1``, 2 threads on commit 2ec100a,
+where their settings already had the present note; and of the others by ``MODEL_THREADS=3 taskset -c 12-14
+murphi/run.sh variants`` on commit 08f50fd (``MODEL_BUILD_DIR`` set, counts vary a little between runs with several
+threads):
 
 ============================ =====================================================================================
 Variant                      Result
@@ -305,9 +304,9 @@ BESIDE_DROPPED_AT_REMOVAL    error in 321,764 states: invariant membership of th
                              list
 BESIDE_DROPPED_AT_MOVED_HEAD error in 1,107,565 states: a read of an undefined park link in rule ``cycle``
 DRAIN_STOPS_AT_END           error in 797 states: work not served within the step limit
-KEPT_QUEUE                   error in 352,835 states: a queue served twice in one round
-ROUND_STEP                   error in 261,675 states: a backlogged queue skipped a round
-REFUNDS_LAST                 error in 518,535 states: a queue served twice in one round
+KEPT_QUEUE                   error in 293,497 states: a queue served twice in one round
+ROUND_STEP                   error in 123,679 states: a backlogged queue skipped a round
+REFUNDS_LAST                 error in 26,972 states: a queue served twice in one round
 RETURNED_DEFICIT             error in 3,265 states: invariant a listed queue holds one quantum
 HELD_ASIDE                   error in 571,440 states: a backlogged queue skipped a round
 ROUND_END_BACK               error in 190,623 states: a queue served twice in one round
@@ -316,6 +315,7 @@ KEPT_TAIL_FIRST              error in 504,895 states: the walk left the circle o
 FRESH_ROUND                  no error in 2,316,010 states (230 s), a listed miss of the variant run (below)
 ASIDE_FOLLOWS                error in 232,846 states: a queue served twice in one round
 ROUND_NOTE                   error in 400,025 states: a backlogged queue skipped a round
+NOTE_EXACT                   error in 285,140 states: a queue served twice in one round
 ============================ =====================================================================================
 
 ``FRESH_ROUND`` no longer finds its fault at the limits of ``fresh_list_back``. Its counterexample was a refund
@@ -332,16 +332,21 @@ above (same commit and threads, with the settings that ``murphi/run.sh variants`
 commit 09439a6 the whole variant run, by the same command, finds an error in each of its 18 variants and exits 0
 (engine_link_update in 46,957 states).
 
-Open design misses
-~~~~~~~~~~~~~~~~~~
+Round note
+~~~~~~~~~~
 
-The RTL refunds the candidates after the class's back end, so that the returns of a pause commit oldest first. It
-holds a rejoining queue aside only while no kept queue is set, puts a queue that rejoins later in behind the queue
-of the last returned word, and lets a later word of a queue held aside set the kept queue. A post that starts an
-emptied list with no candidate left notes the list's own round, and the first returned word gives it back when it
-is a taken-back word of an IDLE queue (bank plan, Take-back and refunds, and Rounds). The pause model follows these
-rules. Every check that lets a word which took its queue off the list come back at a pause now ends on the round
-note, in one of two orders. The figures are those of the results above.
+A post that starts an emptied list with no candidate left takes the seen round and notes the list's own round as a
+distance from it, and the first returned word gives the distance back when it is a taken-back word of an IDLE
+queue (bank plan, Rounds). The note is taken only while picked words of the bank are out that are not yet in the
+grant register, it counts those words down as they are presented or come back, and it is dropped at zero, so only
+a word that was out at the post can give the distance back. The pause model holds the same rule (``NOTE_EXACT``):
+it counts the words of the bank that are in flight to the output stage or in it, and drops the note when the grant
+register has loaded the last of them. The RTL keeps one note a bank, and the model has one class.
+
+The first form of the note, which the variant ``NOTE_EXACT`` false keeps, was taken whenever the list's round
+differed from the seen one and was dropped after as many picks as the output stage and the grant register hold
+(three in the model, nine in the RTL). Every check that lets a word which took its queue off the list come back at
+a pause ended on it, in one of two orders, on commit 094b180.
 
 In ``returned_words``, ``returned_words_three``, ``late_removal_back``, ``closing_words_back``,
 ``fresh_list_back`` and ``last_words_out`` no word is out when the note is taken. The class advances once while
@@ -351,45 +356,35 @@ Queue 1 posts one word. The bank forms queue 0's closing word and then queue 1's
 the list. Queue 0's word is granted, the class advances, and queue 1's word is picked, the second pick since the
 post. The pause takes that word back, and as the first returned word, a taken-back word of an IDLE queue, it adds
 the noted distance to the list's round. The list resumes one round behind the class, and queue 0 is granted a
-second word in the round in which its first was granted (``a queue served twice in one round``). The RTL notes
-the distance whenever the list's round differs from the seen one, and an empty list keeps its round while the idle
-class steps, so the note is taken at most posts that start a list after an idle spell.
+second word in the round in which its first was granted (``a queue served twice in one round``).
 
-In ``late_removal_pair`` and ``late_removal_three`` the note is taken as intended and given back by the wrong
-word. In one bank of three queues, queue 2 posts one word, which closes the round and empties the list, and the
-word is picked. Queue 0 then posts three words and starts the list, which takes the seen round one behind its own,
-so the note holds a distance of one round ahead. Queue 1 posts one word. Queue 2's word is granted, so no word that
-was out at the post is still out. The bank forms queue 0's closing word and queue 1's only word, which takes queue
-1 off the list. Queue 0's word is granted, the class advances, and queue 1's word is picked. The pause takes it
-back, it adds the distance, and the list resumes one round ahead of the class, so queue 0 skips a round (``a
-backlogged queue skipped a round``). This is the order that the bank plan lists as a limit of the note (Rounds),
-a queue removed after the post whose last word is the first to come back while the words out at the post were
-granted. The model reaches it within two picks of the post, well inside the RTL's nine.
+In ``late_removal_pair`` and ``late_removal_three`` the note is taken while a word is out and given back by
+another word. In one bank of three queues, queue 2 posts one word, which closes the round and empties the list, and
+the word is picked. Queue 0 then posts three words and starts the list, which takes the seen round one behind its
+own, so the note holds a distance of one round ahead. Queue 1 posts one word. Queue 2's word is granted, so no word
+that was out at the post is still out. The bank forms queue 0's closing word and queue 1's only word, which takes
+queue 1 off the list. Queue 0's word is granted, the class advances, and queue 1's word is picked. The pause takes
+it back, it adds the distance, and the list resumes one round ahead of the class, so queue 0 skips a round (``a
+backlogged queue skipped a round``).
 
-Both orders give the distance back by a word formed after the post. With the note taken only while picked words of
-the bank are out and dropped when the last of them is granted (``NOTE_EXACT``, which the bank cannot do because it
-does not see the grants), every one of these checks passes, so the other rules of the pause hold at these sizes
-(below). That includes ``last_words_out`` and ``late_removal_three``, whose faults on the earlier rules, a queue
-held aside behind a refund whose own taken-back word then set the kept queue (design review, T-9) and a refund
-spliced in ahead of an older taken-back word's queue (T-10), are gone with the returns in age order. A mend has to
-tell a word that was out at the post from one formed after it, for example by a mark that travels with the word.
-
-Results with ``NOTE_EXACT``, each check built as ``murphi/run.sh`` builds it but with ``-O1`` and with
-``NOTE_EXACT`` true, 2 threads on two cores beside a sign-off run, commit 2ec100a. ``fresh_list_back`` with
-posts lifts its one limit on posts (``POST_STARTS_LIST`` true).
+With the note as built every one of these checks passes, so the other rules of the pause hold at these sizes. That
+includes ``last_words_out`` and ``late_removal_three``, whose faults on the earlier rules, a queue held aside behind
+a refund whose own taken-back word then set the kept queue (design review, T-9) and a refund spliced in ahead of an
+older taken-back word's queue (T-10), are gone with the returns in age order. Results of ``MODEL_THREADS=2 taskset
+-c 13-14 murphi/run.sh`` with the names of the eight checks, on the model of commit cba9675 (``MODEL_BUILD_DIR``
+set, beside a layout and a sign-off run), in one run:
 
 ============================ =========== ============ ============== ======
 Check                        Result      States       Rules fired    Time
 ============================ =========== ============ ============== ======
-returned_words               no error    771,865      3,466,128      70 s
-returned_words_three         no error    1,509,828    5,490,283      118 s
-last_words_out               no error    2,306,778    10,259,946     223 s
-late_removal_back            no error    790,835      3,549,986      78 s
-closing_words_back           no error    889,273      3,979,025      89 s
-fresh_list_back              no error    2,192,945    9,783,476      212 s
-late_removal_pair            no error    1,780,740    6,479,959      151 s
-late_removal_three           no error    1,826,280    6,645,193      155 s
-fresh_list_back with posts   no error    2,216,530    9,883,354      227 s
+returned_words               no error    771,865      3,466,128      63 s
+returned_words_three         no error    1,509,828    5,490,283      105 s
+last_words_out               no error    2,306,778    10,259,946     205 s
+late_removal_back            no error    790,835      3,549,986      65 s
+closing_words_back           no error    889,273      3,979,025      73 s
+fresh_list_back              no error    2,192,945    9,783,476      177 s
+late_removal_pair            no error    1,780,740    6,479,959      122 s
+late_removal_three           no error    1,826,280    6,645,193      122 s
 ============================ =========== ============ ============== ======
 
 A refund to an IDLE queue joins in the RTL with the deficit in QS plus its bytes, less the quantum for its
@@ -414,10 +409,10 @@ What the models leave out
   0, late removals also in one bank of three queues, and the returned-words check with three queues runs a single
   bank. With one pause, the noted queue that a register keeps from an earlier pause and the drain step that parks
   the kept queue again, and clears its walked mark, are not modelled.
-- In the pause model, the round note is dropped after three picks, the words that its output stage and grant
-  register hold, where the RTL counts nine for its own. The model has one class, so a note of another class
-  never replaces it, and a post to a list whose one queue waits for the END that removes it, which also notes
-  the round in the RTL, is not modelled, since the model removes a queue with its last word.
+- In the pause model, the round note counts the words of its one class, so a note of another class never
+  replaces it, and a post while a pick is still on its way to the bank takes no note, where the RTL counts the
+  picked word. A post to a list whose one queue waits for the END that removes it, which also notes the round in
+  the RTL, is not modelled, since the model removes a queue with its last word.
 - In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
   aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
   circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
