@@ -605,4 +605,7 @@ commit named.
        model's form since cba9675, model-checking section of the design plan), and its variant ``note_exact``, the
        first form, serves a queue twice in one round. The eight failed on e308766. ``+case=post_starts_list``
        passes on 3c685f3, no seed and ``+seed=1`` to 5, and fails ``class_round`` from edge 2229 with the note
-       never taken. No bench case drives the two orders yet: *open*
+       never taken. With the bench of ee356fe, ``+case=note_given_back`` (16 trials in the traced orders, 224 round
+       checks) and ``+case=late_removal_pair`` (12 trials, 168 round checks) pass on 3c685f3, and on 6f00149
+       note_given_back fails in 9 of 32 trials (``class_window`` from edge 1107, ``class_round``) and
+       late_removal_pair in 12 of 24 (``class_window``, ``class_round`` from edge 2439), design_review run whole
