@@ -719,21 +719,21 @@ the time that the class's words out take to leave. An END that removes a queue w
 queue walked back with no backlog left, counts words of other queues as well, and the former class can then outlast
 the queue's last grant by that time too. The core reset clears every count and record.
 
-The gap of two removals is not mended, because no form that was tried fits. Each was built on the RTL of 3c685f3
-and synthesized with 3 threads by the commands of Timing, and the testbench ran on it by ``tb/run.sh``. None of
-them is committed.
+The gap of two removals is not mended, because no form that was tried fits. Each was built on the RTL of 3c685f3,
+and none of them is committed.
 
 * A class write to an IDLE queue of a class whose record is live and without the moved bit took the record over,
   with the moved bit and the class's words out as its count. The bank cannot tell whether such a queue has words
   out, so a queue with none then joined its old class after the write, and the testbench's workload and
-  every_queue runs failed ``grant_class`` (queue 35 granted as class 5 where the reference model has it join class
-  2).
+  every_queue runs failed ``grant_class`` (``tb/run.sh``: queue 35 granted as class 5 where the reference model
+  has it join class 2).
 * A second record in each bank, with a queue, a class and a count of its own, took the removal that would have
   replaced a live record without the moved bit, and a class write to its queue while the count ran moved it into
-  its class's record. The whole testbench passed, and so did design_review case class_change_two_removals, but the
-  sign-off size check counted 150,933 logic cells against the limit of 150,000.
-* The same second record taking part in the joins and class writes as a record of its class counted 151,020
-  cells, with the clock met by 2 ps.
+  its class's record. The whole testbench passed (``tb/run.sh``), and so did design_review case
+  class_change_two_removals of the bench of ee356fe, but synthesis with 3 threads by the commands of Timing
+  counted 150,933 logic cells in the sign-off size check against its limit of 150,000, with the clock met by 4 ps.
+* The same second record taking part in the joins and class writes as a record of its class, synthesized the same
+  way, counted 151,020 cells, with the clock met by 2 ps. The testbench did not run on it.
 
 A second record for each class would hold 104 more flops a bank than the one record, and a register write that
 waits for the class's words out has no bound while ``grant_ready`` is low, against the register response time of

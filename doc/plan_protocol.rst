@@ -370,9 +370,9 @@ backlogged queue skipped a round``).
 With the note as built every one of these checks passes, so the other rules of the pause hold at these sizes. That
 includes ``last_words_out`` and ``late_removal_three``, whose faults on the earlier rules, a queue held aside behind
 a refund whose own taken-back word then set the kept queue (design review, T-9) and a refund spliced in ahead of an
-older taken-back word's queue (T-10), are gone with the returns in age order. Results of ``MODEL_THREADS=2 taskset
--c 13-14 murphi/run.sh`` with the names of the eight checks, on the model of commit cba9675 (``MODEL_BUILD_DIR``
-set, beside a layout and a sign-off run), in one run:
+older taken-back word's queue (T-10), are gone with the returns in age order. Results of
+``MODEL_THREADS=2 taskset -c 13-14 murphi/run.sh`` with the names of the eight checks, on the model of commit
+cba9675 (``MODEL_BUILD_DIR`` set, beside a layout and a sign-off run), in one run:
 
 ============================ =========== ============ ============== ======
 Check                        Result      States       Rules fired    Time
