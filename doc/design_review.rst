@@ -468,8 +468,8 @@ commit named.
        Other phases leave it up to two behind or one ahead.
      - medium
      - The post notes the distance of the list's own round from the seen round, and the first returned word of the
-       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class and nine
-       picks in RUN drop the note (bank plan, Rounds)
+       class adds it back when it is a taken-back word of an IDLE queue. Any returned word of the class drops the
+       note, and so does the last of the words out at the post once it is presented (T-19, bank plan, Rounds)
      - ``+case=post_starts_list`` passes (169 round checks, ``post_starts_list_spread_milli`` 2,000), no seed and
        ``+seed=1`` to 5. It failed ``class_round`` from edge 2229 (2 to 4, then 4 to 6 visits against
        the bank-1 queue) and ``dwrr_pause_bound`` from edge 2467 (5 quanta), e9b5aa5, no seed and seeds 1 and 2.
@@ -555,12 +555,14 @@ commit named.
        join from idle of the queue takes the recorded class (interface specification, Registers). A removal in a
        class whose recorded queue has had its class written waits until the count is zero. Each class records only
        its last removed queue, so a class write to a queue removed before another queue of its class, while its
-       words are out, still takes effect at once (bank plan, Class changes)
+       words are out, still takes effect at once. That gap is not mended: a second record in each bank passed the
+       testbench but came to 150,933 logic cells against the limit of 150,000, and a class write that took the
+       record over broke the class rule for queues with no word out (bank plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, dc5b17a (the RTL and bench of 2b4e88a). It
        failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1.
-       ``+case=class_change_two_removals`` drives the gap of two removals and fails ``class_before_drain`` in 5 of 5
-       trials and ``left_mismatch`` in 3 on 6f00149, bench of ee356fe (testbench record of run 03): *open*. No case
-       drives the removal that waits
+       ``+case=class_change_two_removals`` (bench of ee356fe) drives the gap of two removals and fails
+       ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on 3c685f3: *open*. No case drives the
+       removal that waits
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was
@@ -594,9 +596,16 @@ commit named.
        returned word it gives the noted round back, and queue 0 is served twice in one round. In late_removal_pair
        a queue removed after the post gives back a note taken correctly, and queue 0 skips a round.
      - medium
-     - None yet. The note must be given back only by a word that was out at the post
-     - The pause model (design plan, model checking): eight checks fail on these two orders on e308766, and pass
-       with the note taken only while words are out (``NOTE_EXACT``, which the bank cannot build).
-       ``+case=note_given_back`` fails ``class_window`` in 6 of 32 trials and ``+case=late_removal_pair`` fails
-       ``class_window`` and ``class_round`` in 12 of 24 on 6f00149, bench of ee356fe. Both pass on a copy of that RTL
-       that takes no round note and on the RTL of cba9675 (testbench record of run 03): *open*
+     - The output stage reports each word that enters the grant register, and each bank keeps its own word standing
+       there. A post notes the round only while words of the class that a pause can still take back are out, and
+       counts them. Each of them that is presented or comes back counts the note down, and the note is dropped at
+       zero, so only a word that was out at the post gives the distance back. The nine-pick window is gone (bank
+       plan, Rounds)
+     - The pause model's eight checks that ended on the note pass with the bank's rule (``NOTE_EXACT``, the
+       model's form since cba9675, model-checking section of the design plan), and its variant ``note_exact``, the
+       first form, serves a queue twice in one round. The eight failed on e308766. ``+case=post_starts_list``
+       passes on 3c685f3, no seed and ``+seed=1`` to 5, and fails ``class_round`` from edge 2229 with the note
+       never taken. With the bench of ee356fe, ``+case=note_given_back`` (16 trials in the traced orders, 224 round
+       checks) and ``+case=late_removal_pair`` (12 trials, 168 round checks) pass on 3c685f3, and on 6f00149
+       note_given_back fails in 9 of 32 trials (``class_window`` from edge 1107, ``class_round``) and
+       late_removal_pair in 12 of 24 (``class_window``, ``class_round`` from edge 2439), design_review run whole
