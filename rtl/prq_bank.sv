@@ -491,6 +491,20 @@ module prq_bank
   logic [7:0]       former_match;
   logic [7:0]       former_set;
   logic [7:0]       former_clear;
+  logic [4:0]       former_start;
+  logic [4:0]       former_source_count;
+  logic [6:0]       former_source_queue;
+
+  // a removal that would replace a live record without the moved bit goes to
+  // the bank's second record instead, with its own count, and a class write to
+  // that queue while the count runs moves it into its class's record
+  logic [6:0]       second_queue;
+  logic [2:0]       second_class;
+  logic [4:0]       second_count;
+  logic [1:0]       second_departed;
+  logic [7:0]       second_set;
+  logic             second_hit;
+  logic [7:0]       second_take;
   logic             former_hit;
   logic [2:0]       former_class;
   logic [7:0]       end_blocked;
@@ -758,6 +772,18 @@ module prq_bank
       former_hit = former_hit | former_match[c];
       former_class = former_class | (former_match[c] ? 3'(c) : 3'd0);
       end_blocked[c] = former_live[c] & former_moved[c] & (engine_backlog[c] == '0);
+    end
+  end
+
+  assign second_departed = departed[second_class];
+  assign second_hit = s2_valid & (s2_kind == OP_CONFIG_WRITE) & ~hold_any & ~former_hit & (s2_member == MEMBER_IDLE) &
+                      (second_count != '0) & (config_seen_index == second_queue) & (qs_class == second_class) &
+                      (config_seen_class != second_class);
+
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      second_set[c] = former_set[c] & former_live[c] & ~former_moved[c] & ~engine_moved[c];
+      second_take[c] = second_hit & (second_class == 3'(c)) & ~(former_live[c] & former_moved[c]);
     end
   end
 
@@ -2312,8 +2338,8 @@ module prq_bank
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         out_count[k] <= out_count[k] + 5'(candidate_push[k]) - 5'(departed[k]);
-        if (former_set[k]) begin
-          former_count[k] <= out_count[k] - 5'(departed[k]);
+        if ((former_set[k] && !second_set[k]) || second_take[k]) begin
+          former_count[k] <= former_source_count;
         end else if (former_clear[k] || former_count[k] <= 5'(departed[k])) begin
           former_count[k] <= '0;
         end else begin
@@ -2325,12 +2351,35 @@ module prq_bank
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (former_set[k]) begin
-        former_queue[k] <= active_head[k];
-        former_moved[k] <= engine_moved[k];
+      if ((former_set[k] && !second_set[k]) || second_take[k]) begin
+        former_queue[k] <= former_source_queue;
+        former_moved[k] <= second_take[k] | engine_moved[k];
       end else if (s2_valid && s2_kind == OP_CONFIG_WRITE && former_match[k]) begin
         former_moved[k] <= s2_bytes[10:8] != 3'(k);
       end
+    end
+  end
+
+  assign former_start = out_count[s2_class] - 5'(departed[s2_class]);
+  assign former_source_count = (s2_kind == OP_CONFIG_WRITE) ? second_count - 5'(second_departed) : former_start;
+  assign former_source_queue = (s2_kind == OP_CONFIG_WRITE) ? second_queue : s2_current.head;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      second_count <= '0;
+    end else if (|second_set) begin
+      second_count <= former_start;
+    end else if ((|second_take) || second_count <= 5'(second_departed)) begin
+      second_count <= '0;
+    end else begin
+      second_count <= second_count - 5'(second_departed);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (|second_set) begin
+      second_queue <= s2_current.head;
+      second_class <= s2_class;
     end
   end
 
