@@ -553,16 +553,16 @@ commit named.
      - The output stage reports the bank and class of each word taken, and each bank counts its words out by
        class. At a removal the bank records the queue with its class's words out, and while that count runs down a
        join from idle of the queue takes the recorded class (interface specification, Registers). A removal in a
-       class whose recorded queue has had its class written waits until the count is zero. Each class records only
-       its last removed queue, so a class write to a queue removed before another queue of its class, while its
-       words are out, still takes effect at once. That gap is not mended: a second record in each bank passed the
-       testbench but came to 150,933 logic cells against the limit of 150,000, and a class write that took the
-       record over broke the class rule for queues with no word out (bank plan, Class changes)
+       class whose recorded queue has had its class written waits until the count is zero. A removal that would
+       replace a live record without the moved bit goes to the bank's second record, and a class write to that
+       queue while its count runs moves it into its class's record with the moved bit. Three removals, or two
+       class writes, within the time that the class's words out take to leave can still let a write take effect
+       too early (bank plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, dc5b17a (the RTL and bench of 2b4e88a). It
        failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1.
-       ``+case=class_change_two_removals`` (bench of ee356fe) drives the gap of two removals and fails
-       ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on 3c685f3: *open*. No case drives the
-       removal that waits
+       ``+case=class_change_two_removals`` (bench of ee356fe) passes on 0ba7c7b, and fails ``class_before_drain``
+       in 5 of 5 trials and ``left_mismatch`` in 3 on 3c685f3, design_review run whole. No case drives the removal
+       that waits or the gaps of three removals
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

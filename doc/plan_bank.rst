@@ -109,6 +109,7 @@ lists                      8x64    active head and tail, park head and tail, rou
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
 former queues              8x18    per class: words out, and the last queue removed with its count and moved bit
+second record              15      one more removed queue of any class, with its class and count
 taken notice               4       valid for this bank, and the class
 presented notice           4       valid for this bank, and the class
 standing word              4       the bank's word in the grant register: valid and class
@@ -712,32 +713,33 @@ stage does nothing, until the count reaches zero. Otherwise the removal would re
 could join its new class with its words still out. The wait stops that class's list in the bank for as long as the
 class's words out at the earlier removal take to leave, and it comes only after a class write.
 
-The record holds one queue a class. A removal replaces a record without the moved bit, and a class written after
-that to the queue it held, while that queue's last word is still out, takes effect at the queue's next join, so its
-segments can then be granted out of order. This needs two removals from one class and bank, and the write, within
-the time that the class's words out take to leave. An END that removes a queue whose visit formed no word, such as a
-queue walked back with no backlog left, counts words of other queues as well, and the former class can then outlast
-the queue's last grant by that time too. The core reset clears every count and record.
+The class's record holds one queue. A removal that finds it live and without the moved bit, and whose own engine
+has no moved bit, goes instead to the bank's second record, which holds one queue, its class and a count of its
+own, started as a record's count is and run down by the words of that class that leave. The class's record keeps
+its queue and count. A class write to the queue of the second record while its count runs, with the queue IDLE and
+its QS class the recorded one, moves that queue into its class's record with the moved bit and the count, so its
+join takes the old class until its words are out, and its class's removals wait as after any class write to a
+former queue. The queue that the class's record held until then is dropped from it. It keeps its class, so only a
+later class write to it, while its words are out, would take effect too early. Before the second record, a removal
+replaced a record without the moved bit, and a class written after that to the queue it had held, while that
+queue's words were out, took effect at its next join, so its new-class word was granted ahead of its old words
+(design review, T-15).
 
-The gap of two removals is not mended, because no form that was tried fits. Each was built on the RTL of 3c685f3,
-and none of them is committed.
+The gaps that remain need more than two removals or more than one class write. A removal into the second record
+while it is live, in any class of the bank, drops the queue that it held. A class write to the queue of the second
+record while its class's record is live with the moved bit cannot move it and takes effect at the queue's next
+join. Two class writes to queues removed from one class and bank, the second while the first queue's record is
+live, let the second take effect at its next join. In each case the written queue's segments can be granted out of
+order if it is posted while its old words are out. An END that removes a queue whose visit formed no word, such as
+a queue walked back with no backlog left, counts words of other queues as well, and the former class can then
+outlast the queue's last grant by that time too. The core reset clears every count and record.
 
-* A class write to an IDLE queue of a class whose record is live and without the moved bit took the record over,
-  with the moved bit and the class's words out as its count. The bank cannot tell whether such a queue has words
-  out, so a queue with none then joined its old class after the write, and the testbench's workload and
-  every_queue runs failed ``grant_class`` (``tb/run.sh``: queue 35 granted as class 5 where the reference model
-  has it join class 2).
-* A second record in each bank, with a queue, a class and a count of its own, took the removal that would have
-  replaced a live record without the moved bit, and a class write to its queue while the count ran moved it into
-  its class's record. The whole testbench passed (``tb/run.sh``), and so did design_review case
-  class_change_two_removals of the bench of ee356fe, but synthesis with 3 threads by the commands of Timing
-  counted 150,933 logic cells in the sign-off size check against its limit of 150,000, with the clock met by 4 ps.
-* The same second record taking part in the joins and class writes as a record of its class, synthesized the same
-  way, counted 151,020 cells, with the clock met by 2 ps. The testbench did not run on it.
-
-A second record for each class would hold 104 more flops a bank than the one record, and a register write that
-waits for the class's words out has no bound while ``grant_ready`` is low, against the register response time of
-the interface specification.
+A class write that took the class's record over from any IDLE queue, whatever its words, was tried first and is
+not committed. The bank cannot tell whether such a queue has words out, so a queue with none then joined its old
+class after the write, and the testbench's workload and every_queue runs failed ``grant_class`` (``tb/run.sh``:
+queue 35 granted as class 5 where the reference model has it join class 2). A second record for each class would
+hold 104 more flops a bank than the one record, and a register write that waits for the class's words out has no
+bound while ``grant_ready`` is low, against the register response time of the interface specification.
 
 Rounds
 ~~~~~~
@@ -994,6 +996,15 @@ check against 148,372 on 9cb654a, and its estimate meets the clock with 2 ps to 
 engine's head to its backlog). A first form that took the count through the post's class select in the second
 stage counted 149,265 cells, and the synthesis report missed the clock by 168 ps on the path from the second-stage
 index to an engine's deficit.
+
+The second record takes its queue from the second stage's head select and its count from a select of the words out
+by the op's class, both ending in flops, and its match is a compare of the register request's index with a flop.
+The writes of the class records share one queue and one count, so each record takes its data from that pair rather
+than from a select of its own. Synthesis with 3 threads, by the same two commands, of commit 0ba7c7b counts 149,563
+cells in the sign-off size check against 148,587 on 3c685f3, and its estimate meets the clock with 2 ps to spare, on
+the path from an engine's backlog to the second-stage index. A first form with a select of its own for each class
+record counted 150,933 cells, over the check's limit of 150,000, and a form whose second record took part in the
+joins as a record counted 151,020.
 
 An END that loads no head was also tried ahead of the posts while a post is in the second stage, with the posted
 queue as its read address, so that a post joining its list is loaded a cycle sooner. Beside the links above it
