@@ -1053,4 +1053,6 @@ enqueue buffer, 4 entries                   the intake's credits
 
 The RTL asserts: no pick of an empty FIFO, no pick and refund of one FIFO in one cycle, no back end that is not
 owed, no END of a visit that is not over, no overflow or underflow of any buffer, no underflow of a class's
-count of words out, no round note over 15 words, and no take of a word that the bank has not seen presented.
+count of words out, no round note over 15 words, and no take of a word that the bank has not seen presented. The
+last two fire on copies of the RTL of 0ba7c7b with the bound at one word and with the standing word never set
+(``tb/run.sh post_starts_list``, at 1,004 ns and 793 ns of simulated time).
