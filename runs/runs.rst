@@ -360,3 +360,13 @@ one whose files made the run.
      - 0 (router)
      - 32,705
      - 32_class_change_layout.rst
+   * - 33
+     - bbe86e4
+     - final views of the counted round note T-19 and the second class record T-15 (run 32's flow)
+     - -47.8 (placed), +24.6 (final)
+     - 0
+     - +8.6 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,933
+     - 33_round_note_layout.rst
