@@ -10,10 +10,10 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 13 is the last signed-off run, on an earlier RTL. Run 32 lays out
-6f00149 with the same flow and outline, and the static IR drop, power, interface slack and clock figures below
-come from the sign-off command's whole run on it. That run had not ended when the figures were taken, so run 32
-has no sign-off verdict yet. The hand-off views of ``make handoff`` and the figures given with them are of run 32.
+Every figure names the run that made it. Run 32 lays out 6f00149 and is signed off: the sign-off command's whole
+run on it gave SIGNOFF PASS, and the static IR drop, power, interface slack and clock figures below come from that
+run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Run 33 lays out a later
+RTL with two more bank fixes and the same flow and outline, and has no whole sign-off run and no hand-off views.
 
 Outline
 -------
@@ -416,7 +416,6 @@ antenna                                      The kit has no antenna rules, and n
 IR drop                                      Static only, typical corner, run 32.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 32                                       The sign-off command's whole run had not ended when these figures
-                                             were taken, so run 32 has no sign-off verdict. Every check that
-                                             had ended passed.
+run 33                                       The current RTL's layout has no whole sign-off run, no views and
+                                             none of the figures of this manual beyond its record.
 ============================================ ===================================================================
