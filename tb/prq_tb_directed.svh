@@ -2378,20 +2378,31 @@
   // bank once the last word is picked and before the flush of a frame that follows the hold by a swept delay.
   // Both queues are posted again while paused, A with the bytes of the next trial, so A keeps bytes from its first
   // post to the end and a visit gained or lost at each pause adds up in the class_round and DWRR checks against
-  // the bank-1 queue
-  task automatic run_post_starts_list();
-    int lone = queue_at(0, 1);
-    int joining = queue_at(0, 2);
-    int remote = queue_at(1, 0);
+  // the bank-1 queue. A crossing queue, when given, is a queue of class 2 in the same bank, and its class is paused
+  // eight edges ahead of class 1 and resumed with it
+  bit [7:0] post_starts_classes = 8'h02;
+
+  task automatic run_post_starts_list(int bank = 0, int crossing = -1);
+    int lone = queue_at(bank, 1);
+    int joining = queue_at(bank, 2);
+    int remote = queue_at(bank == 1 ? 0 : 1, 0);
+    string label = crossing >= 0 ? "note_other_class" : "post_starts_list";
     int offsets [16] = '{2, 3, 4, 5, 6, 7, 8, 9, 2, 3, 4, 5, 6, 7, 8, 9};
     int delays [16] = '{2, 2, 2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3};
     int reached = 0;
     int unmask;
     watchdog_cycles = 60000;
-    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    post_starts_classes = crossing >= 0 ? 8'h06 : 8'h02;
+    reg_write(ADDRESS_PAUSE_ENABLE, post_starts_classes);
     config_queue(lone, 64, 1);
     config_queue(joining, 64, 1);
     config_queue(remote, 64, 1);
+    if (crossing >= 0) begin
+      reg_write(ADDRESS_ETS_WEIGHT + 1, 255);
+      reg_write(ADDRESS_ETS_WEIGHT + 2, 1);
+      config_queue(crossing, 64, 2);
+      post(crossing, 4000000);
+    end
     ready_mode = READY_HIGH;
     post(remote, 8000000);
     wait_posts_sent();
@@ -2414,6 +2425,13 @@
       while (trigger_queue >= 0 && core_edges < watchdog_cycles)
         core_wait(1);
       frame_edge = hold_edge + 1 + delays[trial];
+
+      // the crossing class is paused eight edges late and class 1 eight edges after it, so that the crossing
+      // queue's candidate comes back between the post and the first returned word of class 1
+      if (crossing >= 0) begin
+        frame_edge += 16;
+        pause_frame(8'h02, 65535, frame_edge);
+      end
       wait_frames_sent();
       core_wait(30);
       post_edge = post_after_taken;
@@ -2426,7 +2444,7 @@
       core_wait(20);
       if (trial + 1 < $size(delays))
         post_starts_arm(lone, joining, offsets[trial + 1], delays[trial + 1]);
-      pause_frame(8'h02, 0);
+      pause_frame(post_starts_classes, 0);
       wait_frames_sent();
       resumed_watch('{lone, joining}, core_edges);
       wait_resume(1, where, unmask);
@@ -2446,9 +2464,9 @@
     wait_queues_drained('{lone, joining}, 4000, "post starts list");
     spread_on = 0;
     round_reference = -1;
-    $display("FIGURE post_starts_list_returns_as_traced %0d", reached);
-    $display("FIGURE post_starts_list_spread_milli %0d", int'(spread_worst * 1000.0));
-    $display("FIGURE post_starts_list_round_checks %0d", round_checked);
+    $display("FIGURE %s_returns_as_traced %0d", label, reached);
+    $display("FIGURE %s_spread_milli %0d", label, int'(spread_worst * 1000.0));
+    $display("FIGURE %s_round_checks %0d", label, round_checked);
     drain();
   endtask
 
@@ -2457,8 +2475,8 @@
     hold_left = 2 * SEGMENT_LIMIT;
     trigger_queue = queue;
     trigger_left = hold_left;
-    trigger_delay = delay;
-    trigger_classes = 8'h02;
+    trigger_delay = post_starts_classes == 8'h02 ? delay : delay + 8;
+    trigger_classes = post_starts_classes == 8'h02 ? 8'h02 : 8'h04;
     post_after(queue, 4 * SEGMENT_LIMIT, edges, joining, 2 * SEGMENT_LIMIT);
   endtask
 
@@ -3766,6 +3784,14 @@
     $display("FIGURE late_removal_pair_round_checks %0d", round_checked);
     $display("FIGURE late_removal_pair_window_worst %0d", window_worst);
     drain();
+  endtask
+
+  // post_starts_list in bank 5, with queue D of class 2 of the bank kept deep at weight 1 against class 1's 255,
+  // so that it keeps a candidate in the bank. Class 2 is paused ahead of class 1 and resumed with it, and D's
+  // refund comes back while the round note of class 1 is held. Any returned word of the noted class drops the
+  // note, and a word of another class must leave it (bank plan, Rounds)
+  task automatic run_note_other_class();
+    run_post_starts_list(5, queue_at(5, 4));
   endtask
 
   // queues A and B of bank 2 in class 0 (weight 1), grant_ready low. A gets four to six segments and, once the bank
