@@ -70,12 +70,12 @@
      - tb/run.sh on bbe86e4
    * - testbench
      - all runs pass
-     - all 12 entries pass (the sign-off bench check passed on bbe86e4)
+     - all 12 entries pass (the sign-off bench check passed on 670898e)
      - tb/run.sh on bbe86e4
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - coverage passed (98.8% of lines, 97.4% of branches); 26 of 30 general and 14 of 20 control mutants caught
-     - sign-off check on bbe86e4
+     - coverage passed; 26 of 30 general and 15 of 20 control mutants caught
+     - sign-off check on 670898e
    * - static IR drop
      - 3% per rail or less
      - 2.25% on VDD and 1.59% on VSS on run 32 (estimates: each SRAM taken as 3 mW beside its Liberty power)
