@@ -59,8 +59,18 @@ equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 ============================= =========================== =========================== ================
 
 Checks made on run 33: ``make checks``, ``make route-checks``, ``make scan-shift-final`` and ``make equiv``, all
-passing (4 threads), and the sign-off size check. The testbench (``tb/run.sh``) passes 12 of 12 runs. Not run on
-run 33: a whole sign-off run and the hand-off views, which are of run 32.
+passing (4 threads), and the sign-off size check. The testbench (``tb/run.sh``) passes 12 of 12 runs. The sign-off
+command's timing checks, run alone on run 33's views (``signoff run signoff/prq.toml --only
+slack,corners,electrical,parasitics -j 8`` on 4ba1cbd, 59 minutes), passed::
+
+    PASS  electrical   13 of 13 items passed, 3535 s
+    PASS  parasitics   3 of 3 items passed, 3546 s
+    PASS  slack        36 of 36 items passed, 3553 s
+    PASS  corners      11 of 11 items passed, 3554 s
+    figures: period_ns=1.25 setup_slack_ns=0.028816 hold_slack_ns=0.007506
+
+The worst hold path at FF is the scan path between the write buffers of banks 1 and 2 that the flow reported. Not
+run on run 33: a whole sign-off run and the hand-off views, which are of run 32.
 
 .. image:: route_33.png
    :width: 100%
