@@ -380,3 +380,13 @@ one whose files made the run.
      - 0 (router)
      - 32,933
      - 33_round_note_layout.rst
+   * - 33
+     - 4ba1cbd
+     - sign-off slack, corners, electrical and parasitics checks alone on run 33's views: PASS
+     - +28.8 (sign-off)
+     - 0
+     - +7.5 at FF (sign-off)
+     - 0
+     - --
+     - 32,933
+     - 33_round_note_layout.rst
