@@ -449,7 +449,6 @@ module prq_bank
   logic             return_inserts;
   logic             return_stays;
   logic             rejoined_word;
-  logic             refilled_back;
 
   // a queue that rejoins with a word younger than the reopened queue's goes
   // in right after the queue of the word that came back before its own
@@ -1304,7 +1303,6 @@ module prq_bank
         OP_REFUND: begin
           s1_index = candidate_head[row_choice][28:22];
           s1_bytes = {10'd0, size_bytes(candidate_head[row_choice][21:0])};
-          s1_size[21] = candidate_head[row_choice][21];
           s1_undo = candidate_head[row_choice][31:29];
         end
         OP_WALK: s1_index = park_head[row_choice];
@@ -2420,12 +2418,6 @@ module prq_bank
   // known, and a later word of a queue inside a longer run is not caught
   assign rejoined_word = aside_valid[s2_class] &
                          ((s2_index == aside_queue[s2_class]) | (s2_index == active_tail[s2_class]));
-  // the active tail's last word coming back means a post refilled the queue
-  // after the removal and behind the queues rotated past it, so it is held
-  // aside rather than made the reopened queue
-  assign refilled_back = return_stays & s2_size[21] & active_valid[s2_class] & ~aside_valid[s2_class] &
-                         (~reopen_valid[s2_class] | (s2_index == reopen_queue[s2_class])) &
-                         (s2_index == active_tail[s2_class]);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2453,9 +2445,6 @@ module prq_bank
           reopen_valid[k] <= 1'b0;
           reopen_back[k] <= 1'b0;
           reopen_walked[k] <= 1'b0;
-        end else if (refilled_back && s2_class == 3'(k)) begin
-          reopen_valid[k] <= 1'b0;
-          reopen_back[k] <= 1'b0;
         end else if (return_stays && s2_class == 3'(k) && !reopen_valid[k] && !rejoined_word) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
@@ -2561,7 +2550,7 @@ module prq_bank
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-        end else if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
+        end else if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
           aside_valid[k] <= 1'b1;
         end else if (aside_meet && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
@@ -2575,7 +2564,7 @@ module prq_bank
   // aside_tail the queue walked just ahead of the first queue held aside
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
+      if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
         aside_queue[k] <= s2_index;
       end
       if ((return_stays || return_inserts) && s2_class == 3'(k)) begin
