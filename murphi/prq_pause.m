@@ -22,6 +22,9 @@ const
   OLDER_ASIDE: true;
   BESIDE_STOPS_ASIDE: true;
   CLOSING_HOLD: true;
+  REJOINED_WORDS: true;
+  REFILLED_ASIDE: false;
+  MOVED_ASIDE: false;
   FRESH_ROUND: true;
   LAG_HOLD: true;
   ASIDE_FOLLOWS: true;
@@ -116,6 +119,8 @@ type
     kept_tail: queue_t;
     aside_valid: boolean;
     aside_walked: boolean;
+    aside_moved: boolean;
+    aside_last: boolean;
     aside: queue_t;
     aside_tail: queue_t;
     -- while the class parks, the queue of the last returned word and the
@@ -371,22 +376,40 @@ end;
 -- the returns of a pause come oldest first. the first returned word whose
 -- queue is on its list, or that starts the active list, sets the kept queue.
 -- a queue that rejoins before that is held aside, and one that rejoins after
--- it goes in behind the queue of the last returned word
-procedure place(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean; var behind: boolean);
+-- it goes in behind the queue of the last returned word. a later word of a
+-- queue that rejoined does not set the kept queue. REFILLED_ASIDE and
+-- MOVED_ASIDE are forms that the RTL does not carry: the removing word of a
+-- queue on a list shows a refill by a post, and the queue is held aside, at
+-- the active tail with the first and anywhere with both
+procedure place(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean; removed: boolean;
+                var behind: boolean);
+var at_tail: boolean; rejoined: boolean;
 begin
   alias bs: bank[b] do
     behind := false;
+    at_tail := bs.active.count > 0 & bs.active.entry[bs.active.count - 1] = q;
+    rejoined := REJOINED_WORDS & bs.aside_valid & (q = bs.aside | bs.aside_last & at_tail);
     if HELD_ASIDE & idle & bs.active.count > 0 & (!OLDER_ASIDE | !bs.kept_valid) then
       if !bs.aside_valid then
         bs.aside_valid := true;
         bs.aside := q;
       end;
+      bs.aside_last := true;
     elsif idle & bs.active.count > 0 & bs.kept_valid then
       -- a post on the park list may have parked the last returned word's
       -- queue, whose link is then not current, so the queue takes the tail
       behind := ASIDE_FOLLOWS & bs.parked.count = 0;
     else
-      if !bs.kept_valid then
+      if REFILLED_ASIDE & !idle & removed & (at_tail | MOVED_ASIDE) & bs.active.count > 0 & !bs.aside_valid &
+         (!bs.kept_valid | bs.kept = q) then
+        bs.aside_valid := true;
+        bs.aside := q;
+        bs.aside_moved := !at_tail;
+        bs.aside_last := at_tail;
+        bs.kept_valid := false;
+        bs.kept_back := false;
+        undefine bs.kept;
+      elsif !bs.kept_valid & !rejoined then
         bs.kept_valid := true;
         bs.kept_back := taken_back;
         bs.kept := q;
@@ -447,14 +470,14 @@ begin
       assert bs.mode != RUN "refund to a serving class";
       if qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
-        place(b, w.queue, taken_back, true, behind);
+        place(b, w.queue, taken_back, true, w.removed, behind);
         qs.backlog := 1;
         qs.deficit := joining_deficit(b, w.queue, true);
         undefine qs.removed_deficit;
         join_list(b, w.queue, true, behind);
         undo(b, w, true, fresh_list);
       else
-        place(b, w.queue, taken_back, false, behind);
+        place(b, w.queue, taken_back, false, w.removed, behind);
         assert qs.backlog < POSTED_MAX & qs.deficit < 3 "refund overflow";
         qs.backlog := qs.backlog + 1;
         qs.deficit := qs.deficit + 1;
@@ -476,7 +499,7 @@ begin
         refund(b, w, true);
       elsif qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
-        place(b, w.queue, true, true, behind);
+        place(b, w.queue, true, true, w.removed, behind);
         qs.held := true;
         qs.parked_word := w;
         qs.backlog := 0;
@@ -488,7 +511,7 @@ begin
         end;
         undo(b, w, true, fresh_list);
       else
-        place(b, w.queue, true, false, behind);
+        place(b, w.queue, true, false, w.removed, behind);
         qs.held := true;
         qs.parked_word := w;
         undo(b, w, false, false);
@@ -674,6 +697,8 @@ begin
     undefine bs.kept_tail;
     bs.aside_valid := false;
     bs.aside_walked := false;
+    bs.aside_moved := false;
+    bs.aside_last := false;
     undefine bs.aside;
     undefine bs.aside_tail;
     undefine bs.last_return;
@@ -727,7 +752,9 @@ end;
 -- a step beside the drain leaves the last parked queue to the walk. with a
 -- queue held aside it stops ahead of the kept queue and the first queue held
 -- aside, whose steps need the walk's link choice. it notes the active tail at
--- the kept queue whether that tail is a walked queue or the drain's end
+-- the kept queue whether that tail is a walked queue or the drain's end. a
+-- moved queue may stand on the park list with no stop marked, so a class
+-- with one walks by walk steps alone
 function can_walk_beside(b: bank_t): boolean;
 var q: queue_t;
 begin
@@ -736,7 +763,8 @@ begin
   end;
   q := bank[b].parked.entry[0];
   return !(BESIDE_STOPS_ASIDE & bank[b].aside_valid &
-           (q = bank[b].aside | KEPT_QUEUE & bank[b].kept_valid & q = bank[b].kept));
+           (q = bank[b].aside | KEPT_QUEUE & bank[b].kept_valid & q = bank[b].kept)) &
+         !bank[b].aside_moved;
 end;
 
 procedure walk_beside(b: bank_t);
@@ -768,18 +796,25 @@ end;
 -- held aside, the queue before that one to the walk's head, and the closing
 -- link to the kept queue
 procedure walk_step(b: bank_t);
-var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean;
-    listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
+var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean; moved_meet: boolean;
+    moved_walked: boolean; listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
 begin
   alias bs: bank[b] do
     q := bs.parked.entry[0];
     last_step := bs.parked.count = 1;
     list_pop(bs.parked);
-    listed := bs.active.count > 0;
-    aside_meet := bs.aside_valid & q = bs.aside & listed;
-    kept_meet := KEPT_QUEUE & bs.kept_valid & q = bs.kept & listed & !bs.aside_walked & !aside_meet;
+    -- a moved queue held aside is skipped where the walk meets it and linked
+    -- ahead of the kept queue, so it does not start the walked run
+    moved_walked := bs.aside_moved & bs.aside_walked & bs.kept_valid;
+    listed := bs.active.count > (moved_walked ? 1 : 0);
+    moved_meet := bs.aside_valid & bs.aside_moved & bs.kept_valid & q = bs.aside & !last_step;
+    aside_meet := bs.aside_valid & q = bs.aside & listed & !moved_meet;
+    kept_meet := KEPT_QUEUE & bs.kept_valid & q = bs.kept & listed & (!bs.aside_walked | bs.aside_moved) &
+                 !aside_meet;
 
-    if listed then
+    if moved_meet then
+      bs.link[q] := bs.kept;
+    elsif listed then
       if kept_meet & bs.aside_valid then
         bs.link[bs.walk_tail] := bs.aside;
       elsif aside_meet & bs.kept_walked then
@@ -794,12 +829,23 @@ begin
     bs.queue[q].member := ACTIVE;
 
     if last_step then
-      if (bs.aside_walked | aside_meet) & bs.kept_walked then
+      if moved_walked then
+        bs.link[q] := (bs.kept_walked | kept_meet) ? bs.walk_head : bs.aside;
+      elsif (bs.aside_walked | aside_meet) & bs.kept_walked then
         bs.link[q] := bs.kept;
       else
         bs.link[q] := bs.walk_head;
       end;
-      if bs.aside_walked | aside_meet then
+      if moved_walked then
+        head := bs.aside;
+        if bs.kept_walked then
+          tail := bs.kept_tail;
+        elsif kept_meet then
+          tail := bs.walk_tail;
+        else
+          tail := q;
+        end;
+      elsif bs.aside_walked | aside_meet then
         head := bs.aside;
         if bs.kept_walked then
           tail := bs.kept_tail;
@@ -853,8 +899,12 @@ begin
       elsif aside_meet then
         bs.aside_walked := true;
         bs.aside_tail := bs.walk_tail;
+      elsif moved_meet then
+        bs.aside_walked := true;
       end;
-      bs.walk_tail := q;
+      if !moved_meet then
+        bs.walk_tail := q;
+      end;
     end;
   end;
 end;

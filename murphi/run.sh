@@ -32,6 +32,9 @@ three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
 # the walk beside the drain noted a wrong tail only with a post after the drain's end. at full size four
 # queues run past five minutes, so each queue takes one post at most and only one of three words
 four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4,LONG_POSTS=1,POST_ONCE=true
+# a queue refilled by a post after its removing word needs a fourth post. the
+# design misses refilled_three, and refilled_moved checks the rule it lacks
+refilled=$late,LATE_REMOVALS_STAY=true,$three,POSTS=4
 checks="prq_messages prq_messages.m - pass
 messages_three prq_messages.m $three pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
@@ -46,7 +49,9 @@ kept_tail_beside prq_pause.m $four pass
 fresh_list_back prq_pause.m $fresh pass
 fresh_list_posts prq_pause.m $fresh,POST_STARTS_LIST=true pass
 late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true pass
-late_removal_three prq_pause.m $late,$three pass"
+late_removal_three prq_pause.m $late,$three pass
+refilled_three prq_pause.m $refilled miss
+refilled_moved prq_pause.m $refilled,REFILLED_ASIDE=true,MOVED_ASIDE=true pass"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
