@@ -609,3 +609,25 @@ commit named.
        checks) and ``+case=late_removal_pair`` (12 trials, 168 round checks) pass on 3c685f3, and on 6f00149
        note_given_back fails in 9 of 32 trials (``class_window`` from edge 1107, ``class_round``) and
        late_removal_pair in 12 of 24 (``class_window``, ``class_round`` from edge 2439), design_review run whole
+   * - T-20
+     - Bank 2, class 5: queues 212, 226, 233 and 240 backlogged, ``grant_ready`` high, and a post of three segments
+       to idle queue 219, which joins behind 240. 233 and 240 are granted, the port stalls, and a pause takes back
+       219's three words, the last of which removed it, and the words of 226 and 212 formed after them. 219's
+       first returned word rejoined it at the active tail, held aside, and its second made it the reopened queue.
+       The walk met both at one step and entered the circle at 219 in park order, so the bank served 219, 233,
+       240, 226, 212, where the Pause section of the interface specification gives 219, 226, 212, 233, 240. A
+       post that refills 219 after its removal and before its words come back puts it on a list, and its first
+       returned word makes it the reopened queue where the post joined it, with the same loss of a round.
+     - medium
+     - A later word of the first queue held aside, or of the active tail while queues are held aside, does not set
+       the reopened queue (bank plan, Take-back and refunds). A later word of a queue inside a run of three or
+       more held aside is not caught. *open* for the refilled queue: holding it aside where it stands passes the
+       pause model but did not fit the sign-off size limit
+     - ``+case=emptied_queue_order`` (bench of ba310e6, 28 trials) fails ``visit_rotation`` in 2 trials on b054618,
+       not refilled at 22 edges and refilled at 24 (testbench record of run 03, emptied_queue_order). On 9c4f0c1,
+       which also held the refilled queue aside, both pass, and the refilled trial at 38 edges fails
+       ``visit_rotation`` at edges 7683 and 7687 because deep queue 226 runs out of backlog at edge 7663 and the
+       case's next post rejoins it at the tail. On 10d0f15 the 14 trials without the refill pass, and the refilled
+       trials at 26 and 28 edges fail ``visit_rotation`` from edge 6021, the open case. The pause model's
+       ``refilled_three`` finds a queue served twice in one round and is a listed miss, and ``refilled_moved``,
+       with the refilled queue held aside, finds no error (model-checking section of the design plan)

@@ -642,14 +642,35 @@ The walk threads the run of queues held aside in ahead of the kept queue with th
   with the queue walked before the kept queue as the tail.
 
 With no kept queue the walk order is kept and the list is entered at the first queue held aside. No step writes
-more than two links. A later word of a queue held aside can still set the kept queue, so the walk takes the kept
-queue only when it meets it ahead of the queues held aside. The walk keeps the queue walked before the first queue
-held aside in the register that holds the queue after the last returned word while the class parks. Before the
+more than two links. A later word of a queue inside a run of three or more queues held aside can still set the kept
+queue (below), so the walk takes the kept queue only when it meets it ahead of the queues held aside. The walk
+keeps the queue walked before the first queue held aside in the register that holds the queue after the last
+returned word while the class parks. Before the
 queues held aside were threaded in, a queue emptied by a word that came back rejoined behind the queues it had been
 rotated past, and design_review's round_end_return case lost a visit of queue 0 between two grants of queue 14 with
 simulator seed 1. When the younger queues joined the run of queues held aside, or were spliced into the walk after
 the queue of the word before their own, design_review's aside_follows_first served a queue whose word was younger
 than the kept queue's ahead of an older one (design review, T-10).
+
+A queue that rejoins is placed by its first returned word, and its later words do not set the kept queue. The bank
+knows such a word by its queue, which is the first queue held aside or, while queues are held aside, the active
+tail, since the run held aside ends there. Before this rule, a queue whose last formed word had removed it, and
+whose words all came back ahead of every word of a queue that stayed, was held aside by its first word and became
+the kept queue with its second. The walk met both at one step, entered the circle at the queue and
+went on in park order from the list's head, so the queues whose words had been formed after its own were served
+after the queues granted just before the pause, a round late (design review, T-20). A later word of a queue inside
+a run of three or more queues held aside is not caught. It sets the kept queue, which the walk then never meets, and
+the list is entered at the first queue held aside with the walk order kept.
+
+A post can refill such a queue after the removal and before its words come back. The queue is then on a list where
+the post joined it, behind the queues that rotated before the post, and its first returned word sets the kept queue
+as the word of a queue that stayed, so the walk enters the circle there and those queues are served a round late.
+This order is not mended. Only the last word of the removed backlog tells the bank of the removal (bit 21 of its
+size field), and it comes back after the word that set the kept queue. Holding the queue aside at that word, and
+letting the walk skip it where it stands and link it in ahead of the kept queue, passes the pause model's
+``refilled_moved`` check (model-checking section of the design plan). The RTL of commit 9c4f0c1 carried that form
+and gave 150,774 cells in the sign-off size check after ``make synth``, and commit 3cb0fd4, which held the queue
+aside only at the active tail, gave 150,225, against 149,563 for b054618 and a limit of 150,000.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
