@@ -249,7 +249,9 @@ commit 09553f2, ``refilled_three`` ends on ``a queue served twice in one round``
 T-20 in which all the words of a removed queue come back ahead of those of the queues that stayed needs two words of
 one visit, which one-byte visits never give, so that order rests on the testbench. One bank of three queues with
 three posts and only the limit on emptying words (``LAST_WORDS_STAY`` false, ``EMPTYING_WORDS_STAY``) found no error
-on the model of b054618 (2,390,676 states, 117 s, 3 threads).
+on the model of b054618 (2,390,676 states, 117 s, 3 threads). On commit 09553f2, by the same command,
+``returned_words_three``, ``late_removal_three``, ``late_removal_pair``, ``kept_tail_beside`` and ``pause_three``
+find no error with the state counts that the tables in this section give for them.
 
 Results of ``MODEL_THREADS=2 taskset -c 13-14 murphi/run.sh`` with the names of the pause checks below on the model
 of commit cba9675 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a layout and a sign-off
