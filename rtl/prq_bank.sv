@@ -441,14 +441,18 @@ module prq_bank
   logic             reopen_meet;
   logic [7:0]       aside_valid;
   logic [7:0]       aside_walked;
+  logic [7:0]       aside_moved;
+  logic [7:0]       aside_last;
   logic [6:0]       aside_queue [8];
   logic [6:0]       aside_tail [8];
   logic             aside_meet;
+  logic             moved_meet;
   logic             returned_word;
   logic             return_joins;
   logic             return_inserts;
   logic             return_stays;
   logic             rejoined_word;
+  logic             refilled_back;
 
   // a queue that rejoins with a word younger than the reopened queue's goes
   // in right after the queue of the word that came back before its own
@@ -792,7 +796,7 @@ module prq_bank
     for (int c = 0; c < CLASSES; c++) begin
       chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
       beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
-                       ~engine_valid[c] & ~beside_stopped[c];
+                       ~engine_valid[c] & ~beside_stopped[c] & ~aside_moved[c];
     end
   end
 
@@ -1105,12 +1109,16 @@ module prq_bank
   // a drain that an xoff sent past the drain's end takes the queues walked back beside it next
   assign unwalk_start = drain_step_valid & walked[s2_class] & ~chase[s2_class] &
                         (s2_index == drain_end[s2_class]) & (s2_index != active_tail[s2_class]);
+  // a refilled queue held aside inside the park order is skipped where the
+  // walk meets it and linked ahead of the reopened queue
+  assign moved_meet = walk_step_valid & aside_valid[s2_class] & aside_moved[s2_class] & reopen_valid[s2_class] &
+                      (s2_index == aside_queue[s2_class]) & (s2_index != park_tail[s2_class]);
   assign aside_meet = walk_step_valid & aside_valid[s2_class] & (s2_index == aside_queue[s2_class]) &
-                      active_valid[s2_class];
+                      active_valid[s2_class] & ~moved_meet;
   // a later word of a queue held aside can set the reopened queue, and only a
   // queue walked ahead of them is taken as one
   assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
-                       active_valid[s2_class] & ~aside_walked[s2_class] & ~aside_meet;
+                       active_valid[s2_class] & (~aside_walked[s2_class] | aside_moved[s2_class]) & ~aside_meet;
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1303,6 +1311,7 @@ module prq_bank
         OP_REFUND: begin
           s1_index = candidate_head[row_choice][28:22];
           s1_bytes = {10'd0, size_bytes(candidate_head[row_choice][21:0])};
+          s1_size[21] = candidate_head[row_choice][21];
           s1_undo = candidate_head[row_choice][31:29];
         end
         OP_WALK: s1_index = park_head[row_choice];
@@ -1640,6 +1649,7 @@ module prq_bank
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
     logic              alone_after;
+    logic              moved_walked;
 
     engine_valid_next = engine_valid;
     engine_held_next = engine_held;
@@ -1721,6 +1731,7 @@ module prq_bank
     round_base = '0;
     round_end_base = '0;
     alone_after = 1'b0;
+    moved_walked = aside_moved[c] & aside_walked[c] & reopen_valid[c];
 
     // posts, refunds and taken-back words
     if (s2_valid) begin
@@ -2088,7 +2099,12 @@ module prq_bank
             // queues that rejoined with a returned word go ahead of the
             // reopened queue: the queue walked before it links to the first
             // of them, and the run that ends the walk closes on it
-            if (active_valid[c]) begin
+            if (moved_meet) begin
+              push_first = 1'b1;
+              push_first_address = s2_index;
+              push_first_groups = GROUP_LINK;
+              push_first_data = state_word('0, '0, reopen_queue[c]);
+            end else if (active_valid[c]) begin
               push_first = 1'b1;
               push_first_address = tail;
               push_first_groups = GROUP_LINK;
@@ -2103,13 +2119,17 @@ module prq_bank
               s2_record.head = s2_index;
               active_valid_next[c] = 1'b1;
             end
-            s2_record.tail = s2_index;
+            if (!moved_meet) begin
+              s2_record.tail = s2_index;
+            end
             if (s2_index == s2_current.last_parked) begin
               // the closing link makes the list circular again
               park_valid_next[c] = 1'b0;
               push_second = 1'b1;
               push_second_address = s2_index;
-              if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
+              if (moved_walked) begin
+                push_second_link = (reopen_walked[c] | reopen_meet) ? head : aside_queue[c];
+              end else if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
                 push_second_link = reopen_queue[c];
               end else begin
                 push_second_link = active_valid[c] ? head : s2_index;
@@ -2121,7 +2141,10 @@ module prq_bank
                 flush_remembered_next[c] = 1'b0;
               end
               // the circle is entered again at the reopened queue
-              if (aside_walked[c] | aside_meet) begin
+              if (moved_walked) begin
+                s2_record.head = aside_queue[c];
+                s2_record.tail = reopen_walked[c] ? reopen_tail[c] : reopen_meet ? tail : s2_index;
+              end else if (aside_walked[c] | aside_meet) begin
                 s2_record.head = aside_queue[c];
                 s2_record.tail = reopen_walked[c] ? reopen_tail[c] : aside_meet ? tail : aside_tail[c];
               end else if (reopen_walked[c]) begin
@@ -2417,7 +2440,14 @@ module prq_bank
   // held aside ends at the active tail, so its first and last queues are
   // known, and a later word of a queue inside a longer run is not caught
   assign rejoined_word = aside_valid[s2_class] &
-                         ((s2_index == aside_queue[s2_class]) | (s2_index == active_tail[s2_class]));
+                         ((s2_index == aside_queue[s2_class]) |
+                          (aside_last[s2_class] & (s2_index == active_tail[s2_class])));
+  // a queue on a list whose last word comes back was refilled by a post
+  // after the removal, and stands behind the queues rotated past it since. it
+  // is held aside rather than made the reopened queue, and marked as moved
+  // when it is not the active tail
+  assign refilled_back = return_stays & s2_size[21] & active_valid[s2_class] & ~aside_valid[s2_class] &
+                         (~reopen_valid[s2_class] | (s2_index == reopen_queue[s2_class]));
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2445,6 +2475,9 @@ module prq_bank
           reopen_valid[k] <= 1'b0;
           reopen_back[k] <= 1'b0;
           reopen_walked[k] <= 1'b0;
+        end else if (refilled_back && s2_class == 3'(k)) begin
+          reopen_valid[k] <= 1'b0;
+          reopen_back[k] <= 1'b0;
         end else if (return_stays && s2_class == 3'(k) && !reopen_valid[k] && !rejoined_word) begin
           reopen_valid[k] <= 1'b1;
           reopen_back[k] <= s2_kind == OP_BACK;
@@ -2544,15 +2577,23 @@ module prq_bank
     if (reset) begin
       aside_valid <= '0;
       aside_walked <= '0;
+      aside_moved <= '0;
+      aside_last <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if ((flush_hit[k] && mode[k] == MODE_RUN) ||
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
           aside_valid[k] <= 1'b0;
           aside_walked[k] <= 1'b0;
-        end else if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+          aside_moved[k] <= 1'b0;
+          aside_last[k] <= 1'b0;
+        end else if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
           aside_valid[k] <= 1'b1;
-        end else if (aside_meet && s2_class == 3'(k)) begin
+          aside_moved[k] <= refilled_back && s2_index != active_tail[k];
+          aside_last[k] <= return_joins || s2_index == active_tail[k];
+        end else if (return_joins && s2_class == 3'(k)) begin
+          aside_last[k] <= 1'b1;
+        end else if ((aside_meet || moved_meet) && s2_class == 3'(k)) begin
           aside_walked[k] <= 1'b1;
         end
       end
@@ -2564,7 +2605,7 @@ module prq_bank
   // aside_tail the queue walked just ahead of the first queue held aside
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (return_joins && s2_class == 3'(k) && !aside_valid[k]) begin
+      if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
         aside_queue[k] <= s2_index;
       end
       if ((return_stays || return_inserts) && s2_class == 3'(k)) begin
