@@ -3856,3 +3856,42 @@
     end
     drain();
   endtask
+
+  // with every class enabled, a frame pauses a class and a frame with time 0 resumes it 1 to 6 cycles later. Class 6
+  // has no queue and class 2 has one queue in every bank, all idle, so nothing is parked at the XON edge and
+  // UNMASK_TIME must read 0 (interface specification, Pause)
+  task automatic run_unmask_quick_resume();
+    int classes [2] = '{6, 2};
+    int idle_queues [$];
+    int nonzero = 0;
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      idle_queues.push_back(queue_at(bank, 3));
+      config_queue(queue_at(bank, 3), 64, 2);
+      post(queue_at(bank, 3), 3 * SEGMENT_LIMIT);
+    end
+    ready_mode = READY_HIGH;
+    wait_posts_sent();
+    wait_queues_drained(idle_queues, 2000, "unmask quick resume, class 2 drain");
+    core_wait(60);
+
+    foreach (classes[kind])
+      for (int gap = 1; gap <= 6; gap++) begin
+        longint at_edge = core_edges + 4;
+        pause_frame(8'h01 << classes[kind], 5000, at_edge);
+        pause_frame(8'h01 << classes[kind], 0, at_edge + gap);
+        wait_frames_sent();
+        core_wait(60);
+        reg_read(ADDRESS_UNMASK_TIME, value);
+        $display("unmask quick resume: class %0d (%0s) paused at edge %0d, resumed %0d cycles later, UNMASK_TIME %0d",
+                 classes[kind], kind == 0 ? "no queue" : "idle queues", at_edge, gap, value);
+        if (value != 0) begin
+          nonzero++;
+          fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class %0d %0d cycles after its pause, nothing parked",
+                                        value, classes[kind], gap));
+        end
+      end
+    $display("FIGURE unmask_quick_resume_nonzero %0d", nonzero);
+  endtask
