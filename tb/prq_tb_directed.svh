@@ -3895,3 +3895,99 @@
       end
     $display("FIGURE unmask_quick_resume_nonzero %0d", nonzero);
   endtask
+
+  // a stream of posts of one segment to a few busy queues of one bank, offered in every cycle, and now and then a
+  // post to an idle queue of the same bank. Every queue of the class has a quantum of one segment
+  bit stream_on = 0;
+  int stream_queues [$];
+  int stream_pointer = 0;
+
+  always @(core_step) begin
+    if (stream_on && core_judging && model != null && post_fifo.size() < 2) begin
+      post_fifo.push_back(enqueue_word(stream_queues[stream_pointer], SEGMENT_LIMIT, $urandom));
+      stream_pointer = (stream_pointer + 1) % stream_queues.size();
+    end
+  end
+
+  // class 3 with two to four busy queues in bank 5 and a deep queue in bank 6, grant_ready high, and the stream of
+  // posts to the busy queues. The post to the idle queue counts as grantable 40 edges after it is taken (interface
+  // specification, Grant), and from then until its word is granted no busy queue may gain the DWRR bound on it
+  task automatic run_idle_post_wait();
+    int busy [4] = '{75, 82, 89, 96};
+    int remote = 41;
+    int idle_queues [9] = '{474, 481, 488, 495, 502, 474, 481, 488, 495};
+    int busy_counts [9] = '{4, 3, 2, 4, 3, 2, 4, 3, 2};
+    int late = 0;
+    longint longest = 0;
+    watchdog_cycles = 80000;
+    config_queue(remote, 64, 3);
+    foreach (busy[i])
+      config_queue(busy[i], 64, 3);
+    foreach (idle_queues[i])
+      config_queue(idle_queues[i], 64, 3);
+    ready_mode = READY_HIGH;
+    post(remote, POST_LIMIT);
+    foreach (busy[i])
+      post(busy[i], 2000000);
+    wait_posts_sent();
+    core_wait(100);
+
+    foreach (idle_queues[trial]) begin
+      int target = idle_queues[trial];
+      string where = $sformatf("idle post wait %0d, post to queue %0d beside %0d busy queues of bank 5", trial, target,
+                               busy_counts[trial]);
+      longint taken_edge = -1;
+      longint presented_edge = -1;
+      longint gained [NUM_QUEUES];
+      longint worst = 0;
+      bit reported = 0;
+      stream_queues.delete();
+      for (int i = 0; i < busy_counts[trial]; i++)
+        stream_queues.push_back(busy[i]);
+      stream_pointer = 0;
+      stream_on = 1;
+      core_wait(300 + 41 * trial);
+      post(target, 1099);
+      while (taken_edge < 0) begin
+        core_wait(1);
+        if (enq_taken_last && enq_data[10:0] == target)
+          taken_edge = core_edges + 1;
+      end
+
+      // grants from the edge at which the post counts as grantable to the grant of its word
+      foreach (busy[i])
+        gained[busy[i]] = 0;
+      gained[remote] = 0;
+      while (model.queues[target].outstanding() > 0 && core_edges < taken_edge + 4000) begin
+        core_wait(1);
+        if (presented_edge < 0 && grant_valid === 1'b1 && grant_data[10:0] == target)
+          presented_edge = core_edges;
+        if (previous_taken && core_edges + 1 > taken_edge + GRANTABLE_SETTLE_CYCLES
+            && previous_data[10:0] != target && previous_data[13:11] == 3) begin
+          int queue = previous_data[10:0];
+          gained[queue] += previous_data[26:14];
+          if (gained[queue] > worst)
+            worst = gained[queue];
+          if (!reported && gained[queue] * model.registers.quantum_bytes(target)
+                           >= dwrr_bound_scaled(model.registers.quantum_bytes(target), model.registers.quantum_bytes(queue))) begin
+            fail("idle_post_wait", $sformatf("%s: queue %0d granted %0d bytes from edge %0d, when the post taken at edge %0d counts as grantable, with none granted to queue %0d",
+                                             where, queue, gained[queue], taken_edge + GRANTABLE_SETTLE_CYCLES, taken_edge, target));
+            reported = 1;
+          end
+        end
+      end
+      stream_on = 0;
+      wait_posts_sent();
+      wait_queues_drained('{target}, 4000, where);
+      if (reported)
+        late++;
+      if (presented_edge - taken_edge > longest)
+        longest = presented_edge - taken_edge;
+      $display("%s: taken at edge %0d, first presented at %0d, %0d cycles later, most bytes to one busy queue from edge %0d %0d",
+               where, taken_edge, presented_edge, presented_edge - taken_edge, taken_edge + GRANTABLE_SETTLE_CYCLES, worst);
+      core_wait(20);
+    end
+    $display("FIGURE idle_post_wait_late %0d", late);
+    $display("FIGURE idle_post_wait_longest %0d", longest);
+    drain();
+  endtask
