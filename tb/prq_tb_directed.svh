@@ -3991,3 +3991,107 @@
     $display("FIGURE idle_post_wait_longest %0d", longest);
     drain();
   endtask
+
+  // two or three queues of one bank and class get one short segment each with grant_ready low, so that each word is
+  // formed with left 0 and takes its queue off the list while the words wait. Some of the queues are then written
+  // to other classes and posted again, and grant_ready rises 100 cycles after the posts. Every such post joins from
+  // idle while the queue's old word is out, so it must take the old class, and the old word must be granted first
+  // (interface specification, Registers and Grant). A post once the queue is drained must join its written class.
+  // A filler queue of the old class in the next bank fills the output stage first in the trials that have one, so
+  // that the old words wait in their bank. Trials 0 and 1 are the inputs A and B of the external testbench
+  task automatic run_class_change_removals();
+    int banks [6] = '{1, 6, 3, 4, 0, 5};
+    int old_classes [6] = '{7, 4, 2, 7, 6, 7};
+    int counts [6] = '{3, 2, 2, 3, 3, 3};
+    int indices [6][3] = '{'{5, 15, 25}, '{4, 14, 24}, '{30, 31, 32}, '{33, 34, 35}, '{36, 37, 38}, '{39, 40, 41}};
+    int new_classes [6][3] = '{'{1, 1, 1}, '{3, 3, -1}, '{3, 5, -1}, '{1, -1, -1}, '{1, -1, 3}, '{1, 1, 1}};
+    bit fillers [6] = '{1, 0, 1, 1, 1, 0};
+    longint first_bytes [3] = '{2833, 455, 3590};
+    longint second_bytes [3] = '{11613, 13061, 4210};
+    int missed = 0;
+    watchdog_cycles = 80000;
+    foreach (banks[trial]) begin
+      string where = $sformatf("class change removals %0d, bank %0d, class %0d", trial, banks[trial], old_classes[trial]);
+      int queues [$];
+      int filler = queue_at((banks[trial] + 1) % NUM_BANKS, 50 + trial);
+      int errors_before = prq_report::errors;
+      reg_write(ADDRESS_ETS_WEIGHT + old_classes[trial], 1);
+      for (int i = 0; i < counts[trial]; i++) begin
+        queues.push_back(queue_at(banks[trial], indices[trial][i]));
+        config_queue(queues[i], 64, old_classes[trial]);
+        if (new_classes[trial][i] >= 0)
+          reg_write(ADDRESS_ETS_WEIGHT + new_classes[trial][i], 255);
+      end
+      watched.delete();
+      foreach (queues[i])
+        watched[queues[i]] = 1;
+      watched_words.delete();
+
+      // old words formed while grant_ready is low
+      ready_mode = READY_LOW;
+      if (fillers[trial]) begin
+        config_queue(filler, 255, old_classes[trial]);
+        post(filler, 60000);
+        wait_posts_sent();
+        core_wait(100);
+      end
+      foreach (queues[i]) begin
+        post(queues[i], first_bytes[i]);
+        wait_posts_sent();
+        core_wait(12);
+      end
+      core_wait(60);
+      foreach (queues[i])
+        if (new_classes[trial][i] >= 0)
+          config_queue(queues[i], 64, new_classes[trial][i]);
+      core_wait(20);
+      foreach (queues[i])
+        post(queues[i], second_bytes[i]);
+      wait_posts_sent();
+      core_wait(100);
+      ready_mode = READY_HIGH;
+      wait_queues_drained(queues, 6000, where);
+      if (fillers[trial])
+        wait_queues_drained('{filler}, 6000, where);
+
+      foreach (queues[i]) begin
+        bit first = 1;
+        foreach (watched_words[w]) begin
+          logic [47:0] word = watched_words[w];
+          if (word[10:0] != queues[i])
+            continue;
+          if (first && (word[26:14] != first_bytes[i] || word[47:27] != 0))
+            fail("segment_order", $sformatf("%s: queue %0d first granted a word of %0d bytes with left %0d (class %0d), its old word has %0d bytes",
+                                            where, queues[i], word[26:14], word[47:27], word[13:11], first_bytes[i]));
+          if (word[13:11] != old_classes[trial])
+            fail("class_before_drain", $sformatf("%s: queue %0d, posted while its old word was out, granted a word of %0d bytes in class %0d",
+                                                 where, queues[i], word[26:14], word[13:11]));
+          first = 0;
+        end
+      end
+
+      // every old word is granted, so the next post joins the written class
+      watched_words.delete();
+      foreach (queues[i])
+        post(queues[i], 1000);
+      wait_posts_sent();
+      wait_queues_drained(queues, 4000, where);
+      foreach (watched_words[w]) begin
+        logic [47:0] word = watched_words[w];
+        foreach (queues[i])
+          if (word[10:0] == queues[i]) begin
+            int expected = new_classes[trial][i] >= 0 ? new_classes[trial][i] : old_classes[trial];
+            if (word[13:11] != expected)
+              fail("class_after_change", $sformatf("%s: queue %0d drained and posted again gave a word of class %0d, expected %0d",
+                                                   where, queues[i], word[13:11], expected));
+          end
+      end
+      watched.delete();
+      if (prq_report::errors != errors_before)
+        missed++;
+      $display("%s: %0d errors", where, prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    $display("FIGURE class_change_removals_trials_failed %0d", missed);
+    drain();
+  endtask
