@@ -1202,6 +1202,12 @@ module prq_tb;
     stream_on = 0;
     stream_queues.delete();
     stream_pointer = 0;
+    visit_on = 0;
+    visit_queues.delete();
+    visit_history.delete();
+    visit_current = -1;
+    visit_checked = 0;
+    visit_misses = 0;
   endfunction
 
   // both resets asserted, the clocks stopped for one ring period and started again with the phases of time zero,
@@ -1249,7 +1255,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
   // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [47] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [48] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1261,7 +1267,8 @@ module prq_tb;
                                "pause_deficit_returns", "refund_entry_order", "late_bank_eight",
                                "late_bank_two", "late_bank_mirror", "class_change_posts", "note_given_back",
                                "late_removal_pair", "class_change_two_removals", "note_other_class",
-                               "unmask_quick_resume", "idle_post_wait", "class_change_removals"};
+                               "unmask_quick_resume", "idle_post_wait", "class_change_removals",
+                               "emptied_queue_order"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1312,6 +1319,7 @@ module prq_tb;
       "unmask_quick_resume": run_unmask_quick_resume();
       "idle_post_wait": run_idle_post_wait();
       "class_change_removals": run_class_change_removals();
+      "emptied_queue_order": run_emptied_queue_order();
       default: ;
     endcase
   endtask
@@ -1362,7 +1370,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [59] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [60] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1378,7 +1386,7 @@ module prq_tb;
                                     "late_bank_two", "late_bank_mirror", "class_change_posts",
                                     "note_given_back", "late_removal_pair", "class_change_two_removals",
                                     "note_other_class", "unmask_quick_resume", "idle_post_wait",
-                                    "class_change_removals"};
+                                    "class_change_removals", "emptied_queue_order"};
     model = new();
     #1;
     foreach (names[i])

@@ -4095,3 +4095,133 @@
     $display("FIGURE class_change_removals_trials_failed %0d", missed);
     drain();
   endtask
+
+  // visits of deep queues of one bank and class, a visit being a run of grants of one queue among the grants of
+  // that bank and class. Between two visits of a watched queue every other watched queue has exactly one visit,
+  // across pauses too, because a pause leaves each queue at the place its last granted word left it
+  bit visit_on = 0;
+  int visit_bank = 0;
+  int visit_class = 0;
+  int visit_queues [$];
+  int visit_history [$];
+  int visit_current = -1;
+  int visit_checked = 0;
+  int visit_misses = 0;
+
+  always @(core_step) begin
+    int queue;
+    int last;
+    int count;
+    bit known;
+    if (visit_on && core_judging && previous_taken && previous_data[13:11] == visit_class
+        && bank_of(previous_data[10:0]) == visit_bank && previous_data[10:0] != visit_current) begin
+      queue = previous_data[10:0];
+      visit_current = queue;
+      known = 0;
+      foreach (visit_queues[i])
+        if (visit_queues[i] == queue)
+          known = 1;
+      if (known) begin
+        last = -1;
+        for (int i = visit_history.size() - 1; i >= 0; i--)
+          if (visit_history[i] == queue) begin
+            last = i;
+            break;
+          end
+        if (last >= 0) begin
+          foreach (visit_queues[i]) begin
+            if (visit_queues[i] == queue)
+              continue;
+            count = 0;
+            for (int j = last + 1; j < visit_history.size(); j++)
+              if (visit_history[j] == visit_queues[i])
+                count++;
+            if (count != 1) begin
+              visit_misses++;
+              fail("visit_rotation", $sformatf("queue %0d had %0d visits between two visits of queue %0d (bank %0d, class %0d)",
+                                               visit_queues[i], count, queue, visit_bank, visit_class));
+            end
+          end
+          visit_checked++;
+        end
+        visit_history.push_back(queue);
+        if (visit_history.size() > 64)
+          void'(visit_history.pop_front());
+      end
+    end
+  end
+
+  function automatic void visit_watch(int bank, int class_number, int queues [$]);
+    visit_bank = bank;
+    visit_class = class_number;
+    visit_queues = queues;
+    visit_history.delete();
+    visit_current = -1;
+    visit_on = 1;
+  endfunction
+
+  // the external testbench's input in bank 2, class 5: four deep queues of three or four segments a visit, grant_ready high,
+  // and a post of three segments to idle queue 219. grant_ready falls a swept number of edges after the post, so
+  // that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
+  // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In
+  // the second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the
+  // refill can reach the queue before the pause. The deep queues must keep their rotation through every pause
+  task automatic run_emptied_queue_order();
+    int deep [$] = '{212, 226, 233, 240};
+    int quanta [4] = '{192, 255, 210, 230};
+    int emptied = 219;
+    int failed_trials = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h20);
+    foreach (deep[i])
+      config_queue(deep[i], quanta[i], 5);
+    config_queue(emptied, 200, 5);
+    ready_mode = READY_HIGH;
+    foreach (deep[i])
+      post(deep[i], 400000);
+    wait_posts_sent();
+    core_wait(200);
+    visit_watch(2, 5, deep);
+    spread_watch(deep);
+
+    for (int refill = 0; refill < 2; refill++)
+      for (int offset = 14; offset <= 40; offset += 2) begin
+        string where = $sformatf("emptied queue order, %0s, grant_ready low %0d edges after the post", refill ? "refilled" : "not refilled",
+                                 offset);
+        int errors_before = prq_report::errors;
+        longint taken_edge = -1;
+        longint frame_edge;
+        foreach (deep[i])
+          if (model.queues[deep[i]].outstanding() < 200000)
+            post(deep[i], 400000);
+        wait_posts_sent();
+        core_wait(23 + offset % 7);
+        post(emptied, 8984);
+        while (taken_edge < 0) begin
+          core_wait(1);
+          if (enq_taken_last && enq_data[10:0] == emptied)
+            taken_edge = core_edges + 1;
+        end
+        wait_until_edge(taken_edge + offset);
+        ready_mode = READY_LOW;
+        if (refill)
+          post(emptied, 5000);
+        frame_edge = core_edges + (refill ? 10 : 3);
+        pause_frame(8'h20, 30000, frame_edge);
+        pause_frame(8'h20, 0, frame_edge + 54);
+        wait_frames_sent();
+        wait_until_edge(frame_edge + 92);
+        ready_mode = READY_HIGH;
+        wait_queues_drained('{emptied}, 3000, where);
+        core_wait(80);
+        if (prq_report::errors != errors_before)
+          failed_trials++;
+        $display("%s: post taken at edge %0d, frame at edge %0d, %0d errors", where, taken_edge, frame_edge,
+                 prq_report::errors - errors_before);
+      end
+    visit_on = 0;
+    spread_on = 0;
+    $display("FIGURE emptied_queue_order_trials_failed %0d", failed_trials);
+    $display("FIGURE emptied_queue_order_visit_checks %0d", visit_checked);
+    drain();
+  endtask
