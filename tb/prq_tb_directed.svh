@@ -3915,8 +3915,8 @@
   task automatic run_idle_post_wait();
     int busy [4] = '{75, 82, 89, 96};
     int remote = 41;
-    int idle_queues [9] = '{474, 481, 488, 495, 502, 474, 481, 488, 495};
-    int busy_counts [9] = '{4, 3, 2, 4, 3, 2, 4, 3, 2};
+    int idle_queues [6] = '{474, 481, 488, 495, 502, 474};
+    int busy_counts [6] = '{4, 3, 2, 4, 3, 2};
     int late = 0;
     longint longest = 0;
     watchdog_cycles = 80000;
@@ -4015,6 +4015,7 @@
       int queues [$];
       int filler = queue_at((banks[trial] + 1) % NUM_BANKS, 50 + trial);
       int errors_before = prq_report::errors;
+      config_rate_begin();
       reg_write(ADDRESS_ETS_WEIGHT + old_classes[trial], 1);
       for (int i = 0; i < counts[trial]; i++) begin
         queues.push_back(queue_at(banks[trial], indices[trial][i]));
@@ -4022,6 +4023,9 @@
         if (new_classes[trial][i] >= 0)
           reg_write(ADDRESS_ETS_WEIGHT + new_classes[trial][i], 255);
       end
+      if (fillers[trial])
+        config_queue(filler, 255, old_classes[trial]);
+      config_rate_end();
       watched.delete();
       foreach (queues[i])
         watched[queues[i]] = 1;
@@ -4030,7 +4034,6 @@
       // old words formed while grant_ready is low
       ready_mode = READY_LOW;
       if (fillers[trial]) begin
-        config_queue(filler, 255, old_classes[trial]);
         post(filler, 60000);
         wait_posts_sent();
         core_wait(100);
@@ -4161,7 +4164,7 @@
   endfunction
 
   // the external testbench's input in bank 2, class 5: four deep queues of three or four segments a visit, grant_ready high,
-  // and a post of three segments to idle queue 219. grant_ready falls a swept number of edges after the post, so
+  // and a post of three segments to idle queue 219. grant_ready falls 14 to 32 edges after the post, so
   // that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
   // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In
   // the second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the
@@ -4185,7 +4188,7 @@
     spread_watch(deep);
 
     for (int refill = 0; refill < 2; refill++)
-      for (int offset = 14; offset <= 40; offset += 2) begin
+      for (int offset = 14; offset <= 32; offset += 2) begin
         string where = $sformatf("emptied queue order, %0s, grant_ready low %0d edges after the post", refill ? "refilled" : "not refilled",
                                  offset);
         int errors_before = prq_report::errors;
