@@ -4228,3 +4228,155 @@
     $display("FIGURE emptied_queue_order_visit_checks %0d", visit_checked);
     drain();
   endtask
+  // empty grant slots of one class with grant_ready high while words are grantable in two or more banks, a word
+  // counting as grantable 40 edges after its post (interface specification, Grant, Throughput). Each post to an idle
+  // queue of the round bank grants one empty slot from its edge up to JOIN_REACH edges later, and every other empty
+  // slot is a miss. +join_slots= sets the slots a join grants. The slots are also counted with a bank taken as
+  // grantable once a word of a backlogged queue of it has been presented, which the 40 edges do not hold back
+  localparam int JOIN_REACH = 80;
+
+  bit slot_on = 0;
+  int slot_class = 0;
+  int slot_round_bank = 0;
+  int slot_per_join = 1;
+  longint slot_count = 0;
+  longint slot_misses = 0;
+  longint slot_joins = 0;
+  longint slot_allowance_edge [$];
+  int slot_allowance_left [$];
+  longint slot_last_join_edge = -1;
+  int slot_last_join_queue = -1;
+  longint slot_phase_count = 0;
+  longint slot_seen_count = 0;
+  bit slot_seen [NUM_QUEUES];
+  int slot_list [$];
+
+  always @(core_step) begin
+    int banks;
+    int seen_banks;
+    int queue;
+    bit covered;
+    bit [NUM_BANKS-1:0] seen_mask;
+    if (slot_on && core_judging && model != null) begin
+      if (enq_taken_last) begin
+        queue = enq_data[10:0];
+        if (queue < NUM_QUEUES && model.queues[queue].outstanding() == enq_data[33:11]) begin
+          slot_last_join_edge = core_edges + 1;
+          slot_last_join_queue = queue;
+          slot_seen[queue] = 0;
+          if (!(queue inside {slot_list}))
+            slot_list.push_back(queue);
+          if (bank_of(queue) == slot_round_bank) begin
+            slot_joins++;
+            slot_allowance_edge.push_back(core_edges + 1);
+            slot_allowance_left.push_back(slot_per_join);
+          end
+        end
+      end
+      if (grant_valid === 1'b1 && grant_data[13:11] == slot_class)
+        slot_seen[grant_data[10:0]] = 1;
+      while (slot_allowance_edge.size() > 0
+             && (slot_allowance_edge[0] + JOIN_REACH < core_edges || slot_allowance_left[0] == 0)) begin
+        void'(slot_allowance_edge.pop_front());
+        void'(slot_allowance_left.pop_front());
+      end
+      banks = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.hot_count[b][slot_class] > 0)
+          banks++;
+      seen_mask = '0;
+      foreach (slot_list[i])
+        if (slot_seen[slot_list[i]] && model.queues[slot_list[i]].outstanding() > 0
+            && model.queues[slot_list[i]].joined_class == slot_class)
+          seen_mask[bank_of(slot_list[i])] = 1;
+      seen_banks = $countones(seen_mask);
+      if (grant_ready && !previous_valid && model.class_eligible(slot_class, core_edges)
+          && (banks >= 2 || seen_banks >= 2)) begin
+        covered = slot_allowance_edge.size() > 0;
+        if (seen_banks >= 2)
+          slot_seen_count++;
+        if (banks >= 2) begin
+          slot_count++;
+          slot_phase_count++;
+          if (covered)
+            slot_allowance_left[0]--;
+          else
+            slot_misses++;
+        end
+        $display("empty grant slot at edge %0d, grantable in %0d banks by the 40 edges and in %0d by the words seen, last join queue %0d (bank %0d) at edge %0d, %0d edges before%0s",
+                 core_edges + 1, banks, seen_banks, slot_last_join_queue, bank_of(slot_last_join_queue),
+                 slot_last_join_edge, core_edges + 1 - slot_last_join_edge,
+                 banks < 2 ? "" : covered ? ", covered by a join into the round bank" : ", not covered");
+        if (banks >= 2 && !covered)
+          fail("grant_slot", $sformatf("empty grant slot with words grantable in %0d banks and no join into bank %0d in the %0d edges before",
+                                       banks, slot_round_bank, JOIN_REACH));
+      end
+    end
+  end
+
+  // the external testbench's throughput input: class 0, queue 40 alone in bank 5 and eight queues in bank 6, every
+  // quantum one segment, every queue backlogged and grant_ready high. The crowd's posts follow queue 40's
+  // +start_gap= edges apart (1 by default). After the start 40 posts go to idle queues of bank 6, +join_gap= edges
+  // apart (61) and one to three segments each, and then 10 to idle queues of bank 5. Bank 6 holds the rest of the
+  // class's round once queue 40 has had its word of it
+  task automatic run_lone_bank_joins();
+    int lone = 40;
+    int crowd [$];
+    longint sizes [3] = '{1099, 4096, 9000};
+    int start_gap = 1;
+    int join_gap = 61;
+    watchdog_cycles = 80000;
+    void'($value$plusargs("join_slots=%d", slot_per_join));
+    void'($value$plusargs("start_gap=%d", start_gap));
+    void'($value$plusargs("join_gap=%d", join_gap));
+    config_rate_begin();
+    config_queue(lone, 64, 0);
+    for (int index = 0; index < 8; index++) begin
+      crowd.push_back(queue_at(6, index));
+      config_queue(crowd[index], 64, 0);
+    end
+    for (int index = 0; index < 40; index++)
+      config_queue(queue_at(6, 8 + index), 64, 0);
+    for (int index = 0; index < 10; index++)
+      config_queue(queue_at(5, 8 + index), 64, 0);
+    config_rate_end();
+    slot_class = 0;
+    slot_round_bank = 6;
+    slot_on = 1;
+    ready_mode = READY_HIGH;
+
+    post(lone, 2500000);
+    foreach (crowd[i]) begin
+      for (int edge_number = 1; edge_number < start_gap; edge_number++)
+        post_fifo.push_back('0);
+      post(crowd[i], 2500000);
+    end
+    wait_posts_sent();
+    core_wait(500);
+    $display("FIGURE lone_bank_joins_start_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_start_slots_seen %0d", slot_seen_count);
+    slot_phase_count = 0;
+    slot_seen_count = 0;
+
+    for (int index = 0; index < 40; index++) begin
+      post(queue_at(6, 8 + index), sizes[index % 3]);
+      wait_posts_sent();
+      core_wait(join_gap - 1);
+    end
+    core_wait(200);
+    $display("FIGURE lone_bank_joins_round_bank_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_round_bank_slots_seen %0d", slot_seen_count);
+    slot_phase_count = 0;
+    slot_seen_count = 0;
+
+    for (int index = 0; index < 10; index++) begin
+      post(queue_at(5, 8 + index), sizes[index % 3]);
+      wait_posts_sent();
+      core_wait(join_gap - 1);
+    end
+    $display("FIGURE lone_bank_joins_lone_bank_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_lone_bank_slots_seen %0d", slot_seen_count);
+    $display("FIGURE lone_bank_joins_misses %0d", slot_misses);
+    slot_on = 0;
+    drain();
+  endtask
