@@ -4163,12 +4163,12 @@
     visit_on = 1;
   endfunction
 
-  // the external testbench's input in bank 2, class 5: four deep queues of three or four segments a visit, grant_ready high,
-  // and a post of three segments to idle queue 219. grant_ready falls 14 to 32 edges after the post, so
-  // that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
-  // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In
-  // the second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the
-  // refill can reach the queue before the pause. The deep queues must keep their rotation through every pause
+  // the external testbench's input in bank 2, class 5: four deep queues of three or four segments a visit,
+  // grant_ready high, and a post of three segments to idle queue 219. grant_ready falls 14 to 32 edges after the
+  // post, so that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
+  // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In the
+  // second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the refill can
+  // reach the queue before the pause. The deep queues must keep their rotation through every pause
   task automatic run_emptied_queue_order();
     int deep [$] = '{212, 226, 233, 240};
     int quanta [4] = '{192, 255, 210, 230};
