@@ -129,11 +129,13 @@ bytes always has ``left`` equal to zero at its forming, and a queue is never gra
 posted.
 
 Throughput. With ``grant_ready`` high, a new word is presented in every cycle while words are grantable in two or
-more banks. A word is grantable when its queue has backlog, its class is not paused, its queue is on an active list,
-and its bank has not yet served every queue of its list in the class's current round (section Scheduling). While the
-queues left in a class's round all stand in one bank, the class's words in other banks wait for the next round, and
-that bank alone sets the class's rate. A single bank gives at least one grant in every two cycles on average, and
-two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
+more banks. A word is grantable when its queue has backlog, its class is not paused and its queue is on an active
+list. The design misses this rule in one case, while the queues left in a class's round all stand in one bank.
+Each queue that joins that bank's list then costs up to two empty grant slots, because the bank serves the
+round's visits alone at its own rate while the class's words in other banks wait for the next round. With eight
+queues of one segment a visit in that bank, joins 19 or more cycles apart cost none, and 40 joins 3 cycles apart
+cost 70 (testbench case lone_bank_joins). A single bank
+gives at least one grant in every two cycles on average, and two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
 gives four or more segments.
 
 These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came

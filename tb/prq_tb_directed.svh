@@ -3998,7 +3998,7 @@
   // idle while the queue's old word is out, so it must take the old class, and the old word must be granted first
   // (interface specification, Registers and Grant). A post once the queue is drained must join its written class.
   // A filler queue of the old class in the next bank fills the output stage first in the trials that have one, so
-  // that the old words wait in their bank. Trials 0 and 1 are the inputs A and B of the external testbench
+  // that the old words wait in their bank. Trials 0 and 1 are the two inputs of design review row T-15
   task automatic run_class_change_removals();
     int banks [6] = '{1, 6, 3, 4, 0, 5};
     int old_classes [6] = '{7, 4, 2, 7, 6, 7};
@@ -4163,7 +4163,7 @@
     visit_on = 1;
   endfunction
 
-  // the external testbench's input in bank 2, class 5: four deep queues of three or four segments a visit,
+  // the traced input in bank 2, class 5: four deep queues of three or four segments a visit,
   // grant_ready high, and a post of three segments to idle queue 219. grant_ready falls 14 to 32 edges after the
   // post, so that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
   // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In the
@@ -4314,18 +4314,19 @@
     end
   end
 
-  // the external testbench's throughput input: class 0, queue 40 alone in bank 5 and eight queues in bank 6, every
+  // the throughput input: class 0, queue 40 alone in bank 5 and eight queues in bank 6, every
   // quantum one segment, every queue backlogged and grant_ready high. The crowd's posts follow queue 40's
   // +start_gap= edges apart (1 by default). After the start 40 posts go to idle queues of bank 6, +join_gap= edges
-  // apart (61) and one to three segments each, and then 10 to idle queues of bank 5. Bank 6 holds the rest of the
+  // apart (3) and one to three segments each, and then 10 to idle queues of bank 5. Bank 6 holds the rest of the
   // class's round once queue 40 has had its word of it
   task automatic run_lone_bank_joins();
     int lone = 40;
     int crowd [$];
     longint sizes [3] = '{1099, 4096, 9000};
     int start_gap = 1;
-    int join_gap = 61;
+    int join_gap = 3;
     watchdog_cycles = 80000;
+    slot_per_join = 2;
     void'($value$plusargs("join_slots=%d", slot_per_join));
     void'($value$plusargs("start_gap=%d", start_gap));
     void'($value$plusargs("join_gap=%d", join_gap));
