@@ -246,6 +246,20 @@ No ENQUEUE op is issued in a cycle with a pickup, since the pickup may take the 
 intake when the op is issued or the post picked up. The match compares the buffer's indices with the second-stage
 index, and the load check reads flops only.
 
+The age of the posts counts the cycles since the oldest post in the buffer was taken, by its ENQUEUE op or a
+pickup, and restarts when the buffer is empty. A pickup of a younger post leaves it running. At two cycles the
+oldest post is aged and takes row 3 of the priorities. No ENQUEUE op is issued in a cycle with a pickup, so beside
+pickups in two cycles of three, with row 1 taking the third, an aged post would never be issued. While the oldest
+post is aged, a load therefore picks up only that post, and the younger posts that the load passes over stay in
+the buffer for a later pickup or ENQUEUE op. The oldest post is taken at most four cycles after the one ahead of
+it, whichever younger posts are picked up meanwhile, so the eight posts that the interface specification's Grant
+section counts for a post (the post and the seven ahead of it) are taken in 32 cycles.
+
+When every pickup restarted the age, pickups no more than two cycles apart kept the oldest post from ageing, and a
+post to an idle queue beside busy queues of its bank waited hundreds of cycles (design review, T-16). With the age
+restarted at the oldest post's take alone and no pickup rule, design_review case posts_at_limit left 384 of 3,000
+grant slots empty on 7626050. On the present RTL it leaves none with the rule above.
+
 A DRAIN step reads the link of the queue it moves, and that link is the address of the next DRAIN step in the next
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
 through the forwarding multiplexers, to the read address multiplexer, within one cycle. Everything that selects
@@ -351,7 +365,8 @@ Order Request                                      Reason
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
-3     a post that has waited two cycles            the bank takes a post at least every fourth cycle
+3     the oldest post, once it has waited two      the bank takes its oldest post at least every fourth
+      cycles                                       cycle
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
@@ -447,8 +462,8 @@ last op other than an END was not a service op. With a class parking or walking,
 another class and posts at the bank's limit, the port therefore carries one visit end in two cycles, one service op
 in four and one post in four. Without visit ends the service ops get at least every other cycle, and with no other
 request a walk or drain goes on at one step a cycle. Before row 1a a service op got only the cycles that rows 1 to
-3 left. The aging counter restarts at every post taken, so that was still one cycle in four, but a register
-request could take it, and a park or walk had no share of its own.
+3 left. The oldest post still got one cycle in four, but a register request could take it, and a park or walk had
+no share of its own.
 
 The END of row 7 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
 read address, before it is known whether that word ends the visit. If it does not, the END finds the visit still

@@ -1080,7 +1080,9 @@ module prq_bank
     end
   end
 
-  assign pickup = load_valid & (|pickup_match);
+  // an aged post is the oldest one, and it waits only for a cycle without a
+  // pickup, so meanwhile a load picks up no younger post
+  assign pickup = load_valid & (enqueue_aged ? pickup_match[0] : (|pickup_match));
   assign post_leaving = s2_valid & (s2_kind == OP_ENQUEUE);
 
   // continuation of a drain or walk in the cycle after its step
@@ -1451,7 +1453,7 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || pickup || enqueue_count == '0) begin
+      if (enqueue_pop || pickup && pickup_slot[0] || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
