@@ -574,8 +574,10 @@ With every queue parked, a pause and resume that met the walk this way took the 
 XON in PARK is acted on in DRAIN. A class that is XON in DRAIN, with no back end owed, walks its parked queues back
 beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rules read the level of ``xoff`` as
 registered by the bank, not an event.
-Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON and not in RUN, except in PARKED with an empty park list,
-which has nothing to resume.
+Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON, is not in RUN and has something to resume: a queue on
+its active or park list or in its engine, or a word out (formed and not yet granted, taken back or refunded), which
+can still bring its queue back to be parked. A class with none of these reports nothing in any mode, so a resume
+that meets the class still in PARK or DRAIN with nothing to park gives an unmask time of 0 (design review, T-17).
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park

@@ -2803,11 +2803,12 @@ module prq_bank
   logic [7:0] xon_busy;
   logic [7:0] listing;
 
-  // a class parked with nothing on its park list has nothing to resume, and
-  // reports nothing in the cycle it takes to go back to RUN
+  // a class with no queue on its lists or in its engine and no word out has
+  // nothing to resume, whichever mode it is still passing through
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) & ~((mode[c] == MODE_PARKED) & ~park_valid[c]);
+      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) &
+                    (active_valid[c] | park_valid[c] | engine_valid[c] | (out_count[c] != '0));
       listing[c] = (mode[c] == MODE_RUN) & active_valid[c] & round_ok[c];
     end
   end
