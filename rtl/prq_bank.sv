@@ -1066,12 +1066,15 @@ module prq_bank
   end
 
   // a post to the queue that the second stage loads as a head goes into the
-  // engine with the load and needs no op; the oldest such post goes first
+  // engine with the load and needs no op; the oldest such post goes first.
+  // an aged post is the oldest one, and it waits only for a cycle without a
+  // pickup, so meanwhile a load picks up no younger post
   always_comb begin
     pickup_slot = '0;
     pickup_bytes = '0;
     for (int i = POSTS - 1; i >= 0; i--) begin
-      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0);
+      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0) &
+                        ~(enqueue_aged && i != 0);
       if (pickup_match[i]) begin
         pickup_slot = '0;
         pickup_slot[i] = 1'b1;
@@ -1080,9 +1083,7 @@ module prq_bank
     end
   end
 
-  // an aged post is the oldest one, and it waits only for a cycle without a
-  // pickup, so meanwhile a load picks up no younger post
-  assign pickup = load_valid & (enqueue_aged ? pickup_match[0] : (|pickup_match));
+  assign pickup = load_valid & (|pickup_match);
   assign post_leaving = s2_valid & (s2_kind == OP_ENQUEUE);
 
   // continuation of a drain or walk in the cycle after its step
