@@ -566,17 +566,31 @@ commit named.
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was
-       issued in that cycle and 384 of 3,000 grant slots were empty. The age of the posts restarted only at a take
-       of the oldest one.
+       issued in that cycle and 384 of 3,000 grant slots were empty. The first mend let every pickup restart the
+       age of the posts, and then a bank whose busy queues were posted in every cycle picked up later posts no
+       more than two cycles apart, so a post to an idle queue of the bank never aged and waited up to 1,997 cycles
+       for its first word.
      - medium
-     - Every post taken, pickups included, restarts the age of the posts (bank plan, Port scheduler)
-     - ``+case=posts_at_limit`` passes (no empty slot), e2bf1a1. It found 384 empty slots on 7626050
+     - The age of the posts restarts only when the oldest post is taken, by its ENQUEUE op or a pickup. While the
+       oldest post is aged, a load picks up no younger post, so the aged post gets the next cycle that row 1 leaves,
+       and each post is taken within four cycles of the one ahead of it (bank plan, Port scheduler)
+     - ``+case=posts_at_limit`` (no empty slot) and ``+case=idle_post_wait`` (9 trials, first word 18 to 25 cycles
+       after the post) pass, RTL of 236be20 with the bench of ba310e6. posts_at_limit found 384 empty slots on
+       7626050, and idle_post_wait fails on b054618 in trial 1 (first word 1,997 cycles after the post, the
+       testbench record of run 03)
    * - T-17
      - A class with no queue is paused and resumed. Each bank reported ``resume_busy`` for the cycle in which it
        went from PARKED to RUN with nothing parked, so ``UNMASK_TIME`` read 1 where the specification gives 0.
+       After the first mend, a resume 1 to 4 cycles after the pause met the class still in PARK or DRAIN, which
+       counted until RUN, and ``UNMASK_TIME`` read 3, 3, 2 and 1.
      - low
-     - ``resume_busy`` is low for a class in PARKED with an empty park list (bank plan, Class modes)
-     - ``+case=unmask_nothing_parked`` passes, e2bf1a1. It read 1 for all eight classes on 7626050
+     - ``resume_busy`` is high only while the class has a queue on its active or park list or in its engine, or a
+       word out that can still bring its queue back to be parked, in any mode but RUN (bank plan, Class modes). A
+       word standing presented at the grant port counts as out, so a class whose only word out stands there still
+       counts the cycles until RUN
+     - ``+case=unmask_nothing_parked`` and ``+case=unmask_quick_resume`` (12 trials) pass, RTL of 236be20 with the
+       bench of ba310e6. unmask_nothing_parked read 1 for all eight classes on 7626050, and unmask_quick_resume
+       fails ``unmask_time`` on b054618 in 8 of 12 trials (the testbench record of run 03)
    * - T-18
      - One class, a reference queue in bank 0 posted first, then two or eight queues in bank 1. The class round
        advanced in the edge at which bank 1 raised its first credit of the round, because the arbiter knew a bank

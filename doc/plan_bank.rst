@@ -260,6 +260,12 @@ post to an idle queue beside busy queues of its bank waited hundreds of cycles (
 restarted at the oldest post's take alone and no pickup rule, design_review case posts_at_limit left 384 of 3,000
 grant slots empty on 7626050. On the present RTL it leaves none with the rule above.
 
+The rule costs a bank alone some grant cycles beside bursts of posts to idle queues. In design_review case
+lone_bank_mixed the seven banks left 104 to 171 cycles without a grant while words were grantable, against 83 to
+146 on b054618, still above the floor of one grant in two cycles, and their unmask times were 26 to 92 cycles
+against 26 to 41 (``tb/run.sh design_review`` on 236be20 and on b054618). The cause of the longer unmask times was
+not traced.
+
 A DRAIN step reads the link of the queue it moves, and that link is the address of the next DRAIN step in the next
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
 through the forwarding multiplexers, to the read address multiplexer, within one cycle. Everything that selects
@@ -578,6 +584,8 @@ Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON, is not in RUN and
 its active or park list or in its engine, or a word out (formed and not yet granted, taken back or refunded), which
 can still bring its queue back to be parked. A class with none of these reports nothing in any mode, so a resume
 that meets the class still in PARK or DRAIN with nothing to park gives an unmask time of 0 (design review, T-17).
+The word that stands presented at the grant port is out as well, although no pause takes it back, so a class whose
+only word out stands there still reports busy until it reaches RUN, a few cycles after its XON.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park
@@ -997,6 +1005,17 @@ the removal's push each gain a term at the end of their paths, from the compares
 already make, and the write-backs take the engine's link copy into the link field of their push. Synthesis of
 commit 0fb211d counts 149,178 cells in the sign-off size check against 148,828, and its estimate meets the clock
 with 2.1 ps to spare against 0.6 ps, on the predicted END's path into the QS read address.
+
+The age of the posts gates the matches of buffer entries 1 to 3 with a flop compare, beside their index compares,
+so the pickup and the bytes it selects keep their depth. The resume busy bit of a class ORs the list flags, the
+engine flag and the class's words out, all from flops, and ends in a flop. Synthesis with 3 threads
+(``make synth PRQ_THREADS=3``, then ``signoff run signoff/prq.toml --only size``) of commit 236be20 counts 149,980
+cells in the sign-off size check against 149,563 on b054618, 20 below the check's limit of 150,000, and its estimate
+meets the clock with 2 ps to spare. By the same two commands, the same logic with the aged select after the OR of
+the matches counted 150,560 (commit 8039caf), a copy of b054618 with the age rule alone counted 150,771, and one
+with the resume busy rule alone counted 161,735 with the estimate
+missing the clock by 154 ps on the path from the second-stage index to an engine's deficit. The count therefore
+moves with the netlist's form by much more than the logic of either rule.
 
 The former queues add no input to a read address and no term to the walk loop. Their match compares the
 second-stage index with flops, settles ahead of the QS read data, and enters the class select of the second stage
