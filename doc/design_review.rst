@@ -573,7 +573,7 @@ commit named.
      - medium
      - The age of the posts restarts only when the oldest post is taken, by its ENQUEUE op or a pickup. While the
        oldest post is aged, a load picks up no younger post, so the aged post gets the next cycle that row 1 leaves,
-       and each post is taken within four cycles of the one ahead of it (bank plan, Port scheduler)
+       and each post is taken within four cycles of the last post ahead of it (bank plan, Port scheduler)
      - ``+case=posts_at_limit`` (no empty slot) and ``+case=idle_post_wait`` (9 trials, first word 18 to 25 cycles
        after the post) pass, RTL of 236be20 with the bench of ba310e6. posts_at_limit found 384 empty slots on
        7626050, and idle_post_wait fails on b054618 in trial 1 (first word 1,997 cycles after the post, the
