@@ -77,8 +77,8 @@ every queue under that limit. A post that would pass it leaves the backlog at 2^
 
 ``enq_ready`` is low during a core reset and for the initialization that follows it (about 140 cycles, while
 ``STATUS.init_busy`` reads 1). Otherwise it drops only when the intake buffer is full, which happens when the
-queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most and
-takes at least one post in every four cycles.
+queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most, and
+takes its oldest post at most four cycles after the post ahead of it, whatever younger posts it takes meanwhile.
 
 Posts to one queue are applied in the order taken. A post may meet the queue in any state. The outcome is the same
 in every case: the bytes join the backlog, and a queue with backlog is on exactly one list.
@@ -129,20 +129,22 @@ bytes always has ``left`` equal to zero at its forming, and a queue is never gra
 posted.
 
 Throughput. With ``grant_ready`` high, a new word is presented in every cycle while words are grantable in two or
-more banks. A word is grantable when its queue has backlog, its class is not paused, its queue is on an active list,
-and its bank has not yet served every queue of its list in the class's current round (section Scheduling). While the
-queues left in a class's round all stand in one bank, the class's words in other banks wait for the next round, and
-that bank alone sets the class's rate. A single bank gives at least one grant in every two cycles on average, and
-two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
+more banks. A word is grantable when its queue has backlog, its class is not paused and its queue is on an active
+list. The design misses this rule in one case, while the queues left in a class's round all stand in one bank.
+Each queue that joins that bank's list then costs up to two empty grant slots, because the bank serves the
+round's visits alone at its own rate while the class's words in other banks wait for the next round. With eight
+queues of one segment a visit in that bank, joins 19 or more cycles apart cost none, and 40 joins 3 cycles apart
+cost 70 (testbench case lone_bank_joins). A single bank
+gives at least one grant in every two cycles on average, and two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
 gives four or more segments.
 
 These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
 before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
-most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes at least
-one post in every four cycles, so the eight posts are taken by ``t + 32``, and the last is applied one cycle after
-it is taken. A queue that joins an empty list needs seven more cycles before its first word can be presented. One
-cycle starts the list and one forms the word, another op of the bank may come ahead of them, and the word takes four
-cycles to reach the grant register.
+most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes its
+oldest post at most four cycles after the post ahead of it, so the eight posts are taken by ``t + 32``, and the last
+is applied one cycle after it is taken. A queue that joins an empty list needs seven more cycles before its first
+word can be presented. One cycle starts the list and one forms the word, another op of the bank may come ahead of
+them, and the word takes four cycles to reach the grant register.
 
 Scheduling
 ----------

@@ -246,6 +246,26 @@ No ENQUEUE op is issued in a cycle with a pickup, since the pickup may take the 
 intake when the op is issued or the post picked up. The match compares the buffer's indices with the second-stage
 index, and the load check reads flops only.
 
+The age of the posts counts the cycles since the oldest post in the buffer was taken, by its ENQUEUE op or a
+pickup, and restarts when the buffer is empty. A pickup of a younger post leaves it running. At two cycles the
+oldest post is aged and takes row 3 of the priorities. No ENQUEUE op is issued in a cycle with a pickup, so beside
+pickups in two cycles of three, with row 1 taking the third, an aged post would never be issued. While the oldest
+post is aged, a load therefore picks up only that post, and the younger posts that the load passes over stay in
+the buffer for a later pickup or ENQUEUE op. The oldest post is taken at most four cycles after the one ahead of
+it, whichever younger posts are picked up meanwhile, so the eight posts that the interface specification's Grant
+section counts for a post (the post and the seven ahead of it) are taken in 32 cycles.
+
+When every pickup restarted the age, pickups no more than two cycles apart kept the oldest post from ageing, and a
+post to an idle queue beside busy queues of its bank waited hundreds of cycles (design review, T-16). With the age
+restarted at the oldest post's take alone and no pickup rule, design_review case posts_at_limit left 384 of 3,000
+grant slots empty on 7626050. On the present RTL it leaves none with the rule above.
+
+The rule costs a bank alone some grant cycles beside bursts of posts to idle queues. In design_review case
+lone_bank_mixed the seven banks left 104 to 171 cycles without a grant while words were grantable, against 83 to
+146 on b054618, still above the floor of one grant in two cycles, and their unmask times were 26 to 92 cycles
+against 26 to 41 (``tb/run.sh design_review`` on 236be20 and on b054618). The cause of the longer unmask times was
+not traced.
+
 A DRAIN step reads the link of the queue it moves, and that link is the address of the next DRAIN step in the next
 cycle. A WALK step likewise reads the park link for the next WALK step. This is the list walk: SRAM read data,
 through the forwarding multiplexers, to the read address multiplexer, within one cycle. Everything that selects
@@ -351,7 +371,8 @@ Order Request                                      Reason
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
-3     a post that has waited two cycles            the bank takes a post at least every fourth cycle
+3     the oldest post, once it has waited two      the bank takes its oldest post at least every fourth
+      cycles                                       cycle
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
@@ -447,8 +468,8 @@ last op other than an END was not a service op. With a class parking or walking,
 another class and posts at the bank's limit, the port therefore carries one visit end in two cycles, one service op
 in four and one post in four. Without visit ends the service ops get at least every other cycle, and with no other
 request a walk or drain goes on at one step a cycle. Before row 1a a service op got only the cycles that rows 1 to
-3 left. The aging counter restarts at every post taken, so that was still one cycle in four, but a register
-request could take it, and a park or walk had no share of its own.
+3 left. The oldest post still got one cycle in four, but a register request could take it, and a park or walk had
+no share of its own.
 
 The END of row 7 is issued in the cycle that loads a head and forms its first word, with the loaded link as its
 read address, before it is known whether that word ends the visit. If it does not, the END finds the visit still
@@ -559,8 +580,12 @@ With every queue parked, a pause and resume that met the walk this way took the 
 XON in PARK is acted on in DRAIN. A class that is XON in DRAIN, with no back end owed, walks its parked queues back
 beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rules read the level of ``xoff`` as
 registered by the bank, not an event.
-Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON and not in RUN, except in PARKED with an empty park list,
-which has nothing to resume.
+Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON, is not in RUN and has something to resume: a queue on
+its active or park list or in its engine, or a word out (formed and not yet granted, taken back or refunded), which
+can still bring its queue back to be parked. A class with none of these reports nothing in any mode, so a resume
+that meets the class still in PARK or DRAIN with nothing to park gives an unmask time of 0 (design review, T-17).
+The word that stands presented at the grant port is out as well, although no pause takes it back, so a class whose
+only word out stands there still reports busy until it reaches RUN, a few cycles after its XON.
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park
@@ -1001,6 +1026,17 @@ the removal's push each gain a term at the end of their paths, from the compares
 already make, and the write-backs take the engine's link copy into the link field of their push. Synthesis of
 commit 0fb211d counts 149,178 cells in the sign-off size check against 148,828, and its estimate meets the clock
 with 2.1 ps to spare against 0.6 ps, on the predicted END's path into the QS read address.
+
+The age of the posts gates the matches of buffer entries 1 to 3 with a flop compare, beside their index compares,
+so the pickup and the bytes it selects keep their depth. The resume busy bit of a class ORs the list flags, the
+engine flag and the class's words out, all from flops, and ends in a flop. Synthesis with 3 threads
+(``make synth PRQ_THREADS=3``, then ``signoff run signoff/prq.toml --only size``) of commit 236be20 counts 149,980
+cells in the sign-off size check against 149,563 on b054618, 20 below the check's limit of 150,000, and its estimate
+meets the clock with 2 ps to spare. By the same two commands, the same logic with the aged select after the OR of
+the matches counted 150,560 (commit 8039caf), a copy of b054618 with the age rule alone counted 150,771, and one
+with the resume busy rule alone counted 161,735 with the estimate
+missing the clock by 154 ps on the path from the second-stage index to an engine's deficit. The count therefore
+moves with the netlist's form by much more than the logic of either rule.
 
 The former queues add no input to a read address and no term to the walk loop. Their match compares the
 second-stage index with flops, settles ahead of the QS read data, and enters the class select of the second stage

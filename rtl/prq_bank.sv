@@ -1071,12 +1071,15 @@ module prq_bank
   end
 
   // a post to the queue that the second stage loads as a head goes into the
-  // engine with the load and needs no op; the oldest such post goes first
+  // engine with the load and needs no op; the oldest such post goes first.
+  // an aged post is the oldest one, and it waits only for a cycle without a
+  // pickup, so meanwhile a load picks up no younger post
   always_comb begin
     pickup_slot = '0;
     pickup_bytes = '0;
     for (int i = POSTS - 1; i >= 0; i--) begin
-      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0);
+      pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0) &
+                        ~(enqueue_aged && i != 0);
       if (pickup_match[i]) begin
         pickup_slot = '0;
         pickup_slot[i] = 1'b1;
@@ -1461,7 +1464,7 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || pickup || enqueue_count == '0) begin
+      if (enqueue_pop || pickup && pickup_slot[0] || enqueue_count == '0) begin
         enqueue_wait <= '0;
       end else if (!enqueue_aged) begin
         enqueue_wait <= enqueue_wait + 2'd1;
@@ -2849,11 +2852,12 @@ module prq_bank
   logic [7:0] xon_busy;
   logic [7:0] listing;
 
-  // a class parked with nothing on its park list has nothing to resume, and
-  // reports nothing in the cycle it takes to go back to RUN
+  // a class with no queue on its lists or in its engine and no word out has
+  // nothing to resume, whichever mode it is still passing through
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) & ~((mode[c] == MODE_PARKED) & ~park_valid[c]);
+      xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) &
+                    (active_valid[c] | park_valid[c] | engine_valid[c] | (out_count[c] != '0));
       listing[c] = (mode[c] == MODE_RUN) & active_valid[c] & round_ok[c];
     end
   end

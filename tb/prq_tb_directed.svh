@@ -3856,3 +3856,528 @@
     end
     drain();
   endtask
+
+  // with every class enabled, a frame pauses a class and a frame with time 0 resumes it 1 to 6 cycles later. Class 6
+  // has no queue and class 2 has one queue in every bank, all idle, so nothing is parked at the XON edge and
+  // UNMASK_TIME must read 0 (interface specification, Pause)
+  task automatic run_unmask_quick_resume();
+    int classes [2] = '{6, 2};
+    int idle_queues [$];
+    int nonzero = 0;
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      idle_queues.push_back(queue_at(bank, 3));
+      config_queue(queue_at(bank, 3), 64, 2);
+      post(queue_at(bank, 3), 3 * SEGMENT_LIMIT);
+    end
+    ready_mode = READY_HIGH;
+    wait_posts_sent();
+    wait_queues_drained(idle_queues, 2000, "unmask quick resume, class 2 drain");
+    core_wait(60);
+
+    foreach (classes[kind])
+      for (int gap = 1; gap <= 6; gap++) begin
+        longint at_edge = core_edges + 4;
+        pause_frame(8'h01 << classes[kind], 5000, at_edge);
+        pause_frame(8'h01 << classes[kind], 0, at_edge + gap);
+        wait_frames_sent();
+        core_wait(60);
+        reg_read(ADDRESS_UNMASK_TIME, value);
+        $display("unmask quick resume: class %0d (%0s) paused at edge %0d, resumed %0d cycles later, UNMASK_TIME %0d",
+                 classes[kind], kind == 0 ? "no queue" : "idle queues", at_edge, gap, value);
+        if (value != 0) begin
+          nonzero++;
+          fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class %0d %0d cycles after its pause, nothing parked",
+                                        value, classes[kind], gap));
+        end
+      end
+    $display("FIGURE unmask_quick_resume_nonzero %0d", nonzero);
+  endtask
+
+  // a stream of posts of one segment to a few busy queues of one bank, offered in every cycle, and now and then a
+  // post to an idle queue of the same bank. Every queue of the class has a quantum of one segment
+  bit stream_on = 0;
+  int stream_queues [$];
+  int stream_pointer = 0;
+
+  always @(core_step) begin
+    if (stream_on && core_judging && model != null && post_fifo.size() < 2) begin
+      post_fifo.push_back(enqueue_word(stream_queues[stream_pointer], SEGMENT_LIMIT, $urandom));
+      stream_pointer = (stream_pointer + 1) % stream_queues.size();
+    end
+  end
+
+  // class 3 with two to four busy queues in bank 5 and a deep queue in bank 6, grant_ready high, and the stream of
+  // posts to the busy queues. The post to the idle queue counts as grantable 40 edges after it is taken (interface
+  // specification, Grant), and from then until its word is granted no busy queue may gain the DWRR bound on it
+  task automatic run_idle_post_wait();
+    int busy [4] = '{75, 82, 89, 96};
+    int remote = 41;
+    int idle_queues [6] = '{474, 481, 488, 495, 502, 474};
+    int busy_counts [6] = '{4, 3, 2, 4, 3, 2};
+    int late = 0;
+    longint longest = 0;
+    watchdog_cycles = 80000;
+    config_queue(remote, 64, 3);
+    foreach (busy[i])
+      config_queue(busy[i], 64, 3);
+    foreach (idle_queues[i])
+      config_queue(idle_queues[i], 64, 3);
+    ready_mode = READY_HIGH;
+    post(remote, POST_LIMIT);
+    foreach (busy[i])
+      post(busy[i], 2000000);
+    wait_posts_sent();
+    core_wait(100);
+
+    foreach (idle_queues[trial]) begin
+      int target = idle_queues[trial];
+      string where = $sformatf("idle post wait %0d, post to queue %0d beside %0d busy queues of bank 5", trial, target,
+                               busy_counts[trial]);
+      longint taken_edge = -1;
+      longint presented_edge = -1;
+      longint gained [NUM_QUEUES];
+      longint worst = 0;
+      bit reported = 0;
+      stream_queues.delete();
+      for (int i = 0; i < busy_counts[trial]; i++)
+        stream_queues.push_back(busy[i]);
+      stream_pointer = 0;
+      stream_on = 1;
+      core_wait(300 + 41 * trial);
+      post(target, 1099);
+      while (taken_edge < 0) begin
+        core_wait(1);
+        if (enq_taken_last && enq_data[10:0] == target)
+          taken_edge = core_edges + 1;
+      end
+
+      // grants from the edge at which the post counts as grantable to the grant of its word
+      foreach (busy[i])
+        gained[busy[i]] = 0;
+      gained[remote] = 0;
+      while (model.queues[target].outstanding() > 0 && core_edges < taken_edge + 4000) begin
+        core_wait(1);
+        if (presented_edge < 0 && grant_valid === 1'b1 && grant_data[10:0] == target)
+          presented_edge = core_edges;
+        if (previous_taken && core_edges + 1 > taken_edge + GRANTABLE_SETTLE_CYCLES
+            && previous_data[10:0] != target && previous_data[13:11] == 3) begin
+          int queue = previous_data[10:0];
+          gained[queue] += previous_data[26:14];
+          if (gained[queue] > worst)
+            worst = gained[queue];
+          if (!reported && gained[queue] * model.registers.quantum_bytes(target)
+                           >= dwrr_bound_scaled(model.registers.quantum_bytes(target), model.registers.quantum_bytes(queue))) begin
+            fail("idle_post_wait", $sformatf("%s: queue %0d granted %0d bytes from edge %0d, when the post taken at edge %0d counts as grantable, with none granted to queue %0d",
+                                             where, queue, gained[queue], taken_edge + GRANTABLE_SETTLE_CYCLES, taken_edge, target));
+            reported = 1;
+          end
+        end
+      end
+      stream_on = 0;
+      wait_posts_sent();
+      wait_queues_drained('{target}, 4000, where);
+      if (reported)
+        late++;
+      if (presented_edge - taken_edge > longest)
+        longest = presented_edge - taken_edge;
+      $display("%s: taken at edge %0d, first presented at %0d, %0d cycles later, most bytes to one busy queue from edge %0d %0d",
+               where, taken_edge, presented_edge, presented_edge - taken_edge, taken_edge + GRANTABLE_SETTLE_CYCLES, worst);
+      core_wait(20);
+    end
+    $display("FIGURE idle_post_wait_late %0d", late);
+    $display("FIGURE idle_post_wait_longest %0d", longest);
+    drain();
+  endtask
+
+  // two or three queues of one bank and class get one short segment each with grant_ready low, so that each word is
+  // formed with left 0 and takes its queue off the list while the words wait. Some of the queues are then written
+  // to other classes and posted again, and grant_ready rises 100 cycles after the posts. Every such post joins from
+  // idle while the queue's old word is out, so it must take the old class, and the old word must be granted first
+  // (interface specification, Registers and Grant). A post once the queue is drained must join its written class.
+  // A filler queue of the old class in the next bank fills the output stage first in the trials that have one, so
+  // that the old words wait in their bank. Trials 0 and 1 are the two inputs of design review row T-15
+  task automatic run_class_change_removals();
+    int banks [6] = '{1, 6, 3, 4, 0, 5};
+    int old_classes [6] = '{7, 4, 2, 7, 6, 7};
+    int counts [6] = '{3, 2, 2, 3, 3, 3};
+    int indices [6][3] = '{'{5, 15, 25}, '{4, 14, 24}, '{30, 31, 32}, '{33, 34, 35}, '{36, 37, 38}, '{39, 40, 41}};
+    int new_classes [6][3] = '{'{1, 1, 1}, '{3, 3, -1}, '{3, 5, -1}, '{1, -1, -1}, '{1, -1, 3}, '{1, 1, 1}};
+    bit fillers [6] = '{1, 0, 1, 1, 1, 0};
+    longint first_bytes [3] = '{2833, 455, 3590};
+    longint second_bytes [3] = '{11613, 13061, 4210};
+    int missed = 0;
+    watchdog_cycles = 80000;
+    foreach (banks[trial]) begin
+      string where = $sformatf("class change removals %0d, bank %0d, class %0d", trial, banks[trial], old_classes[trial]);
+      int queues [$];
+      int filler = queue_at((banks[trial] + 1) % NUM_BANKS, 50 + trial);
+      int errors_before = prq_report::errors;
+      config_rate_begin();
+      reg_write(ADDRESS_ETS_WEIGHT + old_classes[trial], 1);
+      for (int i = 0; i < counts[trial]; i++) begin
+        queues.push_back(queue_at(banks[trial], indices[trial][i]));
+        config_queue(queues[i], 64, old_classes[trial]);
+        if (new_classes[trial][i] >= 0)
+          reg_write(ADDRESS_ETS_WEIGHT + new_classes[trial][i], 255);
+      end
+      if (fillers[trial])
+        config_queue(filler, 255, old_classes[trial]);
+      config_rate_end();
+      watched.delete();
+      foreach (queues[i])
+        watched[queues[i]] = 1;
+      watched_words.delete();
+
+      // old words formed while grant_ready is low
+      ready_mode = READY_LOW;
+      if (fillers[trial]) begin
+        post(filler, 60000);
+        wait_posts_sent();
+        core_wait(100);
+      end
+      foreach (queues[i]) begin
+        post(queues[i], first_bytes[i]);
+        wait_posts_sent();
+        core_wait(12);
+      end
+      core_wait(60);
+      foreach (queues[i])
+        if (new_classes[trial][i] >= 0)
+          config_queue(queues[i], 64, new_classes[trial][i]);
+      core_wait(20);
+      foreach (queues[i])
+        post(queues[i], second_bytes[i]);
+      wait_posts_sent();
+      core_wait(100);
+      ready_mode = READY_HIGH;
+      wait_queues_drained(queues, 6000, where);
+      if (fillers[trial])
+        wait_queues_drained('{filler}, 6000, where);
+
+      foreach (queues[i]) begin
+        bit first = 1;
+        foreach (watched_words[w]) begin
+          logic [47:0] word = watched_words[w];
+          if (word[10:0] != queues[i])
+            continue;
+          if (first && (word[26:14] != first_bytes[i] || word[47:27] != 0))
+            fail("segment_order", $sformatf("%s: queue %0d first granted a word of %0d bytes with left %0d (class %0d), its old word has %0d bytes",
+                                            where, queues[i], word[26:14], word[47:27], word[13:11], first_bytes[i]));
+          if (word[13:11] != old_classes[trial])
+            fail("class_before_drain", $sformatf("%s: queue %0d, posted while its old word was out, granted a word of %0d bytes in class %0d",
+                                                 where, queues[i], word[26:14], word[13:11]));
+          first = 0;
+        end
+      end
+
+      // every old word is granted, so the next post joins the written class
+      watched_words.delete();
+      foreach (queues[i])
+        post(queues[i], 1000);
+      wait_posts_sent();
+      wait_queues_drained(queues, 4000, where);
+      foreach (watched_words[w]) begin
+        logic [47:0] word = watched_words[w];
+        foreach (queues[i])
+          if (word[10:0] == queues[i]) begin
+            int expected = new_classes[trial][i] >= 0 ? new_classes[trial][i] : old_classes[trial];
+            if (word[13:11] != expected)
+              fail("class_after_change", $sformatf("%s: queue %0d drained and posted again gave a word of class %0d, expected %0d",
+                                                   where, queues[i], word[13:11], expected));
+          end
+      end
+      watched.delete();
+      if (prq_report::errors != errors_before)
+        missed++;
+      $display("%s: %0d errors", where, prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    $display("FIGURE class_change_removals_trials_failed %0d", missed);
+    drain();
+  endtask
+
+  // visits of deep queues of one bank and class, a visit being a run of grants of one queue among the grants of
+  // that bank and class. Between two visits of a watched queue every other watched queue has exactly one visit,
+  // across pauses too, because a pause leaves each queue at the place its last granted word left it
+  bit visit_on = 0;
+  int visit_bank = 0;
+  int visit_class = 0;
+  int visit_queues [$];
+  int visit_history [$];
+  int visit_current = -1;
+  int visit_checked = 0;
+  int visit_misses = 0;
+
+  always @(core_step) begin
+    int queue;
+    int last;
+    int count;
+    bit known;
+    if (visit_on && core_judging && previous_taken && previous_data[13:11] == visit_class
+        && bank_of(previous_data[10:0]) == visit_bank && previous_data[10:0] != visit_current) begin
+      queue = previous_data[10:0];
+      visit_current = queue;
+      known = 0;
+      foreach (visit_queues[i])
+        if (visit_queues[i] == queue)
+          known = 1;
+      if (known) begin
+        last = -1;
+        for (int i = visit_history.size() - 1; i >= 0; i--)
+          if (visit_history[i] == queue) begin
+            last = i;
+            break;
+          end
+        if (last >= 0) begin
+          foreach (visit_queues[i]) begin
+            if (visit_queues[i] == queue)
+              continue;
+            count = 0;
+            for (int j = last + 1; j < visit_history.size(); j++)
+              if (visit_history[j] == visit_queues[i])
+                count++;
+            if (count != 1) begin
+              visit_misses++;
+              fail("visit_rotation", $sformatf("queue %0d had %0d visits between two visits of queue %0d (bank %0d, class %0d)",
+                                               visit_queues[i], count, queue, visit_bank, visit_class));
+            end
+          end
+          visit_checked++;
+        end
+        visit_history.push_back(queue);
+        if (visit_history.size() > 64)
+          void'(visit_history.pop_front());
+      end
+    end
+  end
+
+  function automatic void visit_watch(int bank, int class_number, int queues [$]);
+    visit_bank = bank;
+    visit_class = class_number;
+    visit_queues = queues;
+    visit_history.delete();
+    visit_current = -1;
+    visit_on = 1;
+  endfunction
+
+  // the traced input in bank 2, class 5: four deep queues of three or four segments a visit,
+  // grant_ready high, and a post of three segments to idle queue 219. grant_ready falls 14 to 32 edges after the
+  // post, so that the words formed behind the last granted one wait in the output stage, and a frame pauses the class
+  // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In the
+  // second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the refill can
+  // reach the queue before the pause. The deep queues must keep their rotation through every pause
+  task automatic run_emptied_queue_order();
+    int deep [$] = '{212, 226, 233, 240};
+    int quanta [4] = '{192, 255, 210, 230};
+    int emptied = 219;
+    int failed_trials = 0;
+    watchdog_cycles = 80000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h20);
+    foreach (deep[i])
+      config_queue(deep[i], quanta[i], 5);
+    config_queue(emptied, 200, 5);
+    ready_mode = READY_HIGH;
+    foreach (deep[i])
+      post(deep[i], 400000);
+    wait_posts_sent();
+    core_wait(200);
+    visit_watch(2, 5, deep);
+    spread_watch(deep);
+
+    for (int refill = 0; refill < 2; refill++)
+      for (int offset = 14; offset <= 32; offset += 2) begin
+        string where = $sformatf("emptied queue order, %0s, grant_ready low %0d edges after the post", refill ? "refilled" : "not refilled",
+                                 offset);
+        int errors_before = prq_report::errors;
+        longint taken_edge = -1;
+        longint frame_edge;
+        foreach (deep[i])
+          if (model.queues[deep[i]].outstanding() < 200000)
+            post(deep[i], 400000);
+        wait_posts_sent();
+        core_wait(23 + offset % 7);
+        post(emptied, 8984);
+        while (taken_edge < 0) begin
+          core_wait(1);
+          if (enq_taken_last && enq_data[10:0] == emptied)
+            taken_edge = core_edges + 1;
+        end
+        wait_until_edge(taken_edge + offset);
+        ready_mode = READY_LOW;
+        if (refill)
+          post(emptied, 5000);
+        frame_edge = core_edges + (refill ? 10 : 3);
+        pause_frame(8'h20, 30000, frame_edge);
+        pause_frame(8'h20, 0, frame_edge + 54);
+        wait_frames_sent();
+        wait_until_edge(frame_edge + 92);
+        ready_mode = READY_HIGH;
+        wait_queues_drained('{emptied}, 3000, where);
+        core_wait(80);
+        if (prq_report::errors != errors_before)
+          failed_trials++;
+        $display("%s: post taken at edge %0d, frame at edge %0d, %0d errors", where, taken_edge, frame_edge,
+                 prq_report::errors - errors_before);
+      end
+    visit_on = 0;
+    spread_on = 0;
+    $display("FIGURE emptied_queue_order_trials_failed %0d", failed_trials);
+    $display("FIGURE emptied_queue_order_visit_checks %0d", visit_checked);
+    drain();
+  endtask
+  // empty grant slots of one class with grant_ready high while words are grantable in two or more banks, a word
+  // counting as grantable 40 edges after its post (interface specification, Grant, Throughput). Each post to an idle
+  // queue of the round bank grants one empty slot from its edge up to JOIN_REACH edges later, and every other empty
+  // slot is a miss. +join_slots= sets the slots a join grants. The slots are also counted with a bank taken as
+  // grantable once a word of a backlogged queue of it has been presented, which the 40 edges do not hold back
+  localparam int JOIN_REACH = 80;
+
+  bit slot_on = 0;
+  int slot_class = 0;
+  int slot_round_bank = 0;
+  int slot_per_join = 1;
+  longint slot_count = 0;
+  longint slot_misses = 0;
+  longint slot_joins = 0;
+  longint slot_allowance_edge [$];
+  int slot_allowance_left [$];
+  longint slot_last_join_edge = -1;
+  int slot_last_join_queue = -1;
+  longint slot_phase_count = 0;
+  longint slot_seen_count = 0;
+  bit slot_seen [NUM_QUEUES];
+  int slot_list [$];
+
+  always @(core_step) begin
+    int banks;
+    int seen_banks;
+    int queue;
+    bit covered;
+    bit [NUM_BANKS-1:0] seen_mask;
+    if (slot_on && core_judging && model != null) begin
+      if (enq_taken_last) begin
+        queue = enq_data[10:0];
+        if (queue < NUM_QUEUES && model.queues[queue].outstanding() == enq_data[33:11]) begin
+          slot_last_join_edge = core_edges + 1;
+          slot_last_join_queue = queue;
+          slot_seen[queue] = 0;
+          if (!(queue inside {slot_list}))
+            slot_list.push_back(queue);
+          if (bank_of(queue) == slot_round_bank) begin
+            slot_joins++;
+            slot_allowance_edge.push_back(core_edges + 1);
+            slot_allowance_left.push_back(slot_per_join);
+          end
+        end
+      end
+      if (grant_valid === 1'b1 && grant_data[13:11] == slot_class)
+        slot_seen[grant_data[10:0]] = 1;
+      while (slot_allowance_edge.size() > 0
+             && (slot_allowance_edge[0] + JOIN_REACH < core_edges || slot_allowance_left[0] == 0)) begin
+        void'(slot_allowance_edge.pop_front());
+        void'(slot_allowance_left.pop_front());
+      end
+      banks = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (model.hot_count[b][slot_class] > 0)
+          banks++;
+      seen_mask = '0;
+      foreach (slot_list[i])
+        if (slot_seen[slot_list[i]] && model.queues[slot_list[i]].outstanding() > 0
+            && model.queues[slot_list[i]].joined_class == slot_class)
+          seen_mask[bank_of(slot_list[i])] = 1;
+      seen_banks = $countones(seen_mask);
+      if (grant_ready && !previous_valid && model.class_eligible(slot_class, core_edges)
+          && (banks >= 2 || seen_banks >= 2)) begin
+        covered = slot_allowance_edge.size() > 0;
+        if (seen_banks >= 2)
+          slot_seen_count++;
+        if (banks >= 2) begin
+          slot_count++;
+          slot_phase_count++;
+          if (covered)
+            slot_allowance_left[0]--;
+          else
+            slot_misses++;
+        end
+        $display("empty grant slot at edge %0d, grantable in %0d banks by the 40 edges and in %0d by the words seen, last join queue %0d (bank %0d) at edge %0d, %0d edges before%0s",
+                 core_edges + 1, banks, seen_banks, slot_last_join_queue, bank_of(slot_last_join_queue),
+                 slot_last_join_edge, core_edges + 1 - slot_last_join_edge,
+                 banks < 2 ? "" : covered ? ", covered by a join into the round bank" : ", not covered");
+        if (banks >= 2 && !covered)
+          fail("grant_slot", $sformatf("empty grant slot with words grantable in %0d banks and no join into bank %0d in the %0d edges before",
+                                       banks, slot_round_bank, JOIN_REACH));
+      end
+    end
+  end
+
+  // the throughput input: class 0, queue 40 alone in bank 5 and eight queues in bank 6, every
+  // quantum one segment, every queue backlogged and grant_ready high. The crowd's posts follow queue 40's
+  // +start_gap= edges apart (1 by default). After the start 40 posts go to idle queues of bank 6, +join_gap= edges
+  // apart (3) and one to three segments each, and then 10 to idle queues of bank 5. Bank 6 holds the rest of the
+  // class's round once queue 40 has had its word of it
+  task automatic run_lone_bank_joins();
+    int lone = 40;
+    int crowd [$];
+    longint sizes [3] = '{1099, 4096, 9000};
+    int start_gap = 1;
+    int join_gap = 3;
+    watchdog_cycles = 80000;
+    slot_per_join = 2;
+    void'($value$plusargs("join_slots=%d", slot_per_join));
+    void'($value$plusargs("start_gap=%d", start_gap));
+    void'($value$plusargs("join_gap=%d", join_gap));
+    config_rate_begin();
+    config_queue(lone, 64, 0);
+    for (int index = 0; index < 8; index++) begin
+      crowd.push_back(queue_at(6, index));
+      config_queue(crowd[index], 64, 0);
+    end
+    for (int index = 0; index < 40; index++)
+      config_queue(queue_at(6, 8 + index), 64, 0);
+    for (int index = 0; index < 10; index++)
+      config_queue(queue_at(5, 8 + index), 64, 0);
+    config_rate_end();
+    slot_class = 0;
+    slot_round_bank = 6;
+    slot_on = 1;
+    ready_mode = READY_HIGH;
+
+    post(lone, 2500000);
+    foreach (crowd[i]) begin
+      for (int edge_number = 1; edge_number < start_gap; edge_number++)
+        post_fifo.push_back('0);
+      post(crowd[i], 2500000);
+    end
+    wait_posts_sent();
+    core_wait(500);
+    $display("FIGURE lone_bank_joins_start_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_start_slots_seen %0d", slot_seen_count);
+    slot_phase_count = 0;
+    slot_seen_count = 0;
+
+    for (int index = 0; index < 40; index++) begin
+      post(queue_at(6, 8 + index), sizes[index % 3]);
+      wait_posts_sent();
+      core_wait(join_gap - 1);
+    end
+    core_wait(200);
+    $display("FIGURE lone_bank_joins_round_bank_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_round_bank_slots_seen %0d", slot_seen_count);
+    slot_phase_count = 0;
+    slot_seen_count = 0;
+
+    for (int index = 0; index < 10; index++) begin
+      post(queue_at(5, 8 + index), sizes[index % 3]);
+      wait_posts_sent();
+      core_wait(join_gap - 1);
+    end
+    $display("FIGURE lone_bank_joins_lone_bank_slots %0d", slot_phase_count);
+    $display("FIGURE lone_bank_joins_lone_bank_slots_seen %0d", slot_seen_count);
+    $display("FIGURE lone_bank_joins_misses %0d", slot_misses);
+    slot_on = 0;
+    drain();
+  endtask
