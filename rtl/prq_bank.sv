@@ -71,8 +71,17 @@ module prq_bank
   localparam int BACK_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
 
-  // deficit of a removed queue, kept in its PK word while it holds no parked word
+  // a removed queue's PK word, while it holds no parked word: the deficit that the removal left, the class of
+  // the list it left, that class's formed count and whether its visit formed a word. the record's upper bits
+  // ride in the link bits of the PK write registers and land in spare bits from 30 up
   localparam int PK_DEFICIT_LSB = 0;
+  localparam int RECORD_LSB = 16;
+  localparam int STAMP_WIDTH = 8;
+  localparam int RECORD_WIDTH = STAMP_WIDTH + 4;
+  localparam int RECORD_HIGH_WIDTH = RECORD_WIDTH - 6;
+  localparam int PK_RECORD_HIGH_LSB = 30;
+  localparam logic [63:0] PK_RECORD_MASK = ((64'd1 << RECORD_HIGH_WIDTH) - 64'd1) << PK_RECORD_HIGH_LSB;
+  localparam logic [63:0] PK_RECORD_VALID_MASK = 64'd1 << (PK_RECORD_HIGH_LSB + RECORD_HIGH_WIDTH - 1);
 
   // what forming a word did beyond its bytes, undone when the word comes back
   localparam int UNDO_CLOSED = 0;
@@ -122,7 +131,8 @@ module prq_bank
     OP_DRAIN = 4'd8,
     OP_WALK = 4'd9,
     OP_CONFIG_READ = 4'd10,
-    OP_CONFIG_WRITE = 4'd11
+    OP_CONFIG_WRITE = 4'd11,
+    OP_PEEK = 4'd12
   } op_t;
 
   function automatic logic [15:0] quantum_bytes(input logic [7:0] quantum);
@@ -477,37 +487,38 @@ module prq_bank
   logic             standing;
   logic [2:0]       standing_class;
 
-  // the last queue removed from each class, kept while its last word is out.
-  // a join from idle takes the kept class, so a word of a class written since
-  // cannot pass the old words. the removed queue's last word is the newest of
-  // the class's words out at the removal, so the count runs down to zero as
-  // those words are granted or come back
+  // words out of each class, and words formed in it modulo 512. a word of a class leaves the bank's count (granted,
+  // taken back or refunded) in the order of its forming, so the last word of a removed queue is still out while
+  // fewer words of its class have been formed after it than are out. an idle queue whose record is live and
+  // names another class than QS is pending, marked by the held bit of its membership. a post to it first reads
+  // its record with a PEEK, whose result waits in the peek registers for the post's join
   logic [7:0][4:0]  out_count;
   logic [7:0][1:0]  departed;
-  logic [6:0]       former_queue [8];
-  logic [7:0][4:0]  former_count;
-  logic [7:0]       former_moved;
-  logic [7:0]       former_live;
-  logic [7:0]       former_match;
-  logic [7:0]       former_set;
-  logic [7:0]       former_clear;
-  logic [4:0]       former_start;
-  logic [4:0]       former_source_count;
-  logic [6:0]       former_source_queue;
-
-  // a removal that would replace a live record without the moved bit goes to
-  // the bank's second record instead, with its own count, and a class write to
-  // that queue while the count runs moves it into its class's record
-  logic [6:0]       second_queue;
-  logic [2:0]       second_class;
-  logic [4:0]       second_count;
-  logic [1:0]       second_departed;
-  logic [7:0]       second_set;
-  logic             second_hit;
-  logic [7:0]       second_take;
-  logic             former_hit;
-  logic [2:0]       former_class;
-  logic [7:0]       end_blocked;
+  logic [7:0][STAMP_WIDTH-1:0] formed_count;
+  logic [7:0][STAMP_WIDTH-1:0] formed_next;
+  logic [RECORD_WIDTH-1:0] record;
+  logic [2:0]       record_class;
+  logic [STAMP_WIDTH-1:0] record_stamp;
+  logic             record_valid;
+  logic [2:0]       stamp_class;
+  logic [STAMP_WIDTH-1:0] stamp_formed;
+  logic             record_live;
+  logic             peek_valid;
+  logic             peek_fresh;
+  logic [6:0]       peek_index;
+  logic             peek_live;
+  logic [2:0]       peek_class;
+  logic             peek_set;
+  logic             peek_set_live;
+  logic [2:0]       peek_set_class;
+  logic [6:0]       peek_set_index;
+  logic             peek_busy;
+  logic             peek_now;
+  logic [7:0]       pending_count;
+  logic             pending_set;
+  logic             pending_clear;
+  logic             pending_join;
+  logic             removal_pending;
 
   // a resume that meets the drain of its class walks the drained queues back
   // beside the main op while the drain goes on, one step behind it
@@ -680,12 +691,15 @@ module prq_bank
     pk_written_data <= pk_pending_data;
   end
 
-  assign pk_write_enable = pk_pending;
-  assign pk_write_address = pk_pending_address;
   // a link write carries its stop bit in bit 0 of the data, which its mask
-  // leaves unwritten, so the write registers gain no bit
-  assign pk_write_data = {34'd0, pk_pending_link & pk_pending_data[0], pk_pending_data};
-  assign pk_write_mask = pk_pending_link ? PK_LINK_MASK : PK_SIZE_MASK;
+  // leaves unwritten, so the write registers gain no bit. the initialization
+  // after reset clears every removal record, since PK is not reset
+  assign pk_write_enable = pk_pending | init_active;
+  assign pk_write_address = init_active ? init_address : pk_pending_address;
+  assign pk_write_data = {27'd0, pk_pending_data[28:22] & ~(7'(init_active) << (RECORD_HIGH_WIDTH - 1)),
+                          pk_pending_link & pk_pending_data[0], pk_pending_data};
+  assign pk_write_mask = init_active ? PK_RECORD_VALID_MASK :
+                         pk_pending_link ? PK_LINK_MASK : (PK_SIZE_MASK | PK_RECORD_MASK);
 
   logic [6:0] pk_forward_index;
 
@@ -699,6 +713,7 @@ module prq_bank
         pk_data[PK_STOP_BIT] = pk_written_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_written_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
+        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_written_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
       end
     end
     if (pk_pending && pk_pending_address == pk_forward_index) begin
@@ -707,6 +722,7 @@ module prq_bank
         pk_data[PK_STOP_BIT] = pk_pending_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_pending_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
+        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_pending_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
       end
     end
   end
@@ -758,32 +774,6 @@ module prq_bank
       list_spent[c] = serving[c] & engine_valid[c] & engine_alone[c] & engine_ending[c] & (engine_backlog[c] == '0) &
                       (candidate_count[c] == '0);
       post_round[c] = (list_spent[c] & s2_valid & (s2_kind == OP_ENQUEUE)) ? round_seen[c] : list_round[c];
-    end
-  end
-
-  // a removal in a class whose kept queue has a new class waits until that
-  // queue's last word is out, since it would replace the record
-  always_comb begin
-    former_hit = 1'b0;
-    former_class = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      former_live[c] = former_count[c] != '0;
-      former_match[c] = former_live[c] & (former_queue[c] == s2_index);
-      former_hit = former_hit | former_match[c];
-      former_class = former_class | (former_match[c] ? 3'(c) : 3'd0);
-      end_blocked[c] = former_live[c] & former_moved[c] & (engine_backlog[c] == '0);
-    end
-  end
-
-  assign second_departed = departed[second_class];
-  assign second_hit = s2_valid & (s2_kind == OP_CONFIG_WRITE) & ~hold_any & ~former_hit & (s2_member == MEMBER_IDLE) &
-                      (second_count != '0) & (config_seen_index == second_queue) & (qs_class == second_class) &
-                      (config_seen_class != second_class);
-
-  always_comb begin
-    for (int c = 0; c < CLASSES; c++) begin
-      second_set[c] = former_set[c] & former_live[c] & ~former_moved[c] & ~engine_moved[c];
-      second_take[c] = second_hit & (second_class == 3'(c)) & ~(former_live[c] & former_moved[c]);
     end
   end
 
@@ -983,7 +973,7 @@ module prq_bank
   // a visit end that waits and loads a head, from flops
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
-      end_waiting[c] = serving[c] & engine_valid[c] & engine_ending[c] & ~end_blocked[c] &
+      end_waiting[c] = serving[c] & engine_valid[c] & engine_ending[c] &
                        ~(engine_alone[c] & (engine_backlog[c] == '0)) & ~(s2_class_busy & (s2_class == 3'(c)));
     end
   end
@@ -1008,7 +998,7 @@ module prq_bank
             // the END of a lone queue that a post refilled rotates it in place,
             // and its word is formed a cycle later, so it waits while an END of
             // another class that loads a head waits
-            want_kind[c] = (room_one && !end_blocked[c] && !(engine_alone[c] && move_waiting)) ? OP_END : OP_NONE;
+            want_kind[c] = (room_one && !(engine_alone[c] && move_waiting)) ? OP_END : OP_NONE;
           end else if (predict_request[c]) begin
             want_kind[c] = (room_one && (end_waiting & ~(8'd1 << c)) == '0) ? OP_END : OP_NONE;
           end else if (active_valid[c] & ~engine_valid[c]) begin
@@ -1052,7 +1042,7 @@ module prq_bank
     load_class = s2_class;
     load_link = qs_link;
     if (s2_valid && s2_kind == OP_END && engine_valid[s2_class] && engine_ending[s2_class] &&
-        !end_blocked[s2_class] && !engine_alone[s2_class] && s2_index == engine_link[s2_class]) begin
+        !engine_alone[s2_class] && s2_index == engine_link[s2_class]) begin
       load_valid = 1'b1;
       if (engine_backlog[s2_class] == '0 && active_tail[s2_class] == s2_index) begin
         load_link = s2_index;
@@ -1273,7 +1263,7 @@ module prq_bank
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
     end else if (post_waiting && enqueue_aged && room_two && !service_turn) begin
       s1_valid = 1'b1;
-      s1_kind = OP_ENQUEUE;
+      s1_kind = peek_now ? OP_PEEK : OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
       s1_bytes = enqueue_head[22:0];
     end else if (back_count != '0 && room_two) begin
@@ -1319,7 +1309,7 @@ module prq_bank
       s1_index = engine_link[class_end_choice];
     end else if (post_waiting && room_two_free) begin
       s1_valid = 1'b1;
-      s1_kind = OP_ENQUEUE;
+      s1_kind = peek_now ? OP_PEEK : OP_ENQUEUE;
       s1_index = enqueue_head[29:23];
       s1_bytes = enqueue_head[22:0];
     end else if (class_end_any && !reserve) begin
@@ -1335,7 +1325,16 @@ module prq_bank
     end
   end
 
-  assign enqueue_pop = take_post;
+  assign enqueue_pop = take_post & ~peek_now;
+
+  // the peek registers are rewritten at the next edge for another queue by a PEEK, a register write or the
+  // removal of a moved head
+  assign peek_busy = s2_valid & ((((s2_kind == OP_PEEK) | (s2_kind == OP_CONFIG_WRITE)) &
+                                  (s2_index != enqueue_head[29:23])) |
+                                 ((s2_kind == OP_END) & engine_moved[s2_class]));
+  // the first stage cannot read the membership, so every post is peeked while the bank has a pending queue
+  assign peek_now = (pending_count != '0) & ~(peek_fresh & (peek_index == enqueue_head[29:23]) & ~peek_busy) &
+                    ~(s2_valid & (s2_kind == OP_PEEK) & (s2_index == enqueue_head[29:23]) & ~beside_valid);
   assign back_pop = take_back;
 
   always_comb begin
@@ -1366,7 +1365,7 @@ module prq_bank
   // neither the walk loop nor the room count sees the first stage's choice.
   // a step that commits is followed at once from the park link it read
   always_comb begin
-    pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0);
+    pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0) | (config_request & config_seen_write);
     beside_any = 1'b0;
     beside_choice = '0;
     for (int c = CLASSES - 1; c >= 0; c--) begin
@@ -1384,7 +1383,8 @@ module prq_bank
   assign beside_issue = beside_address;
   assign beside_next = beside_onward ? pk_link : park_head[beside_choice];
 
-  assign pk_read_enable = take_back | take_walk | (take_row & want_reads_pk[row_choice]) | beside_address;
+  assign pk_read_enable = take_post | take_back | take_walk | (take_config & config_seen_write) |
+                          (take_row & want_reads_pk[row_choice]) | beside_address;
   assign pk_read_address = beside_address ? beside_next : s1_index;
 
   always_ff @(posedge clock) begin
@@ -1591,11 +1591,24 @@ module prq_bank
 
   logic [2:0]       resident_class;
   logic [2:0]       owner_class;
+  logic             returning;
 
-  // a kept queue is idle, so it is never an engine's head, and its class joins the holders' select
-  assign resident_class = former_hit ? former_class : qs_class;
-  assign owner_class = (hold_any | former_hit) ? (hold_class | former_class) : qs_class;
-  assign s2_target = (s2_queue_op | (s2_valid & (s2_kind == OP_CONFIG_WRITE))) ? owner_class : s2_class;
+  assign returning = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
+
+  // a queue's words out are all of the class of the list that it is on or last left, so a returned word takes
+  // its own class. a post to a pending queue takes the class that its PEEK found live, and the peek registers
+  // hold only an idle queue, since every membership write to their queue clears them
+  assign record = {pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH], pk_data[RECORD_LSB +: 6]};
+  assign record_class = record[2:0];
+  assign record_stamp = record[3 +: STAMP_WIDTH];
+  assign record_valid = record[RECORD_WIDTH-1];
+  assign stamp_class = (s2_kind == OP_END) ? s2_class : record_class;
+  assign stamp_formed = formed_next[stamp_class];
+  assign record_live = record_valid & ((stamp_formed - record_stamp) < STAMP_WIDTH'(out_count[stamp_class]));
+  assign pending_join = peek_valid & (peek_index == s2_index) & peek_live;
+  assign resident_class = pending_join ? peek_class : qs_class;
+  assign owner_class = (hold_any | pending_join) ? (hold_class | (pending_join ? peek_class : 3'd0)) : qs_class;
+  assign s2_target = (s2_valid & ((s2_kind == OP_ENQUEUE) | (s2_kind == OP_CONFIG_WRITE))) ? owner_class : s2_class;
 
   always_comb begin
     s2_current.deficit = engine_deficit[s2_target];
@@ -1661,11 +1674,15 @@ module prq_bank
     form_backlog_new = form_backlog_posted;
     form_round_new = '0;
 
-    former_set = '0;
     member_write = 1'b0;
     member_write_index = s2_index;
     member_write_state = s2_member;
     member_write_held = s2_held;
+    peek_set = 1'b0;
+    peek_set_index = s2_index;
+    peek_set_live = record_live;
+    peek_set_class = record_class;
+    removal_pending = 1'b0;
     parked_up = 1'b0;
     parked_down = 1'b0;
     saturated = 1'b0;
@@ -1709,7 +1726,7 @@ module prq_bank
     resident_deficit = (s2_member == MEMBER_IDLE) ? pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] : qs_deficit;
     backlog_sum = '0;
     c = s2_class;
-    d = resident_class;
+    d = returning ? s2_class : resident_class;
     head = s2_current.head;
     next_head = s2_current.link;
     tail = s2_current.tail;
@@ -1772,7 +1789,7 @@ module prq_bank
           undo_quantum = 1'b1;
         end
       end
-      undo_round = (s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED]) & (s2_target == s2_class);
+      undo_round = s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED];
     end
 
     // a parking engine sums its returns modulo 2^16, because the candidates
@@ -1858,7 +1875,6 @@ module prq_bank
     // reopens the visit from the state that the removal wrote, as if its
     // queue had stayed on the list
     join_deficit = (s2_kind == OP_ENQUEUE) ? resident_quantum : resident_deficit;
-    former_clear = joining ? former_match : '0;
     if (joining) begin
       member_write = 1'b1;
       member_write_held = join_held;
@@ -1940,7 +1956,7 @@ module prq_bank
     if (s2_valid) begin
       case (s2_kind)
         OP_END: begin
-          if (engine_valid[c] && engine_ending[c] && !end_blocked[c]) begin
+          if (engine_valid[c] && engine_ending[c]) begin
             is_round_end = head == s2_current.last_of_round;
             if (is_round_end && !engine_closing[c]) begin
               owe_last_next[c] = 1'b1;
@@ -1952,11 +1968,16 @@ module prq_bank
             refilled = engine_emptied[c] & (s2_current.backlog != '0);
             rotated = deficit_add(refilled ? '0 : s2_current.deficit, quantum_bytes(s2_current.quantum));
             if (s2_current.backlog == '0) begin
+              // a moved head whose last word is out leaves pending, and its result waits for its next post
+              removal_pending = engine_moved[c] & engine_emptied[c] & (out_count[c] != '0);
               member_write = 1'b1;
               member_write_index = head;
               member_write_state = MEMBER_IDLE;
-              member_write_held = 1'b0;
-              former_set[c] = 1'b1;
+              member_write_held = removal_pending;
+              peek_set = engine_moved[c];
+              peek_set_index = head;
+              peek_set_live = removal_pending;
+              peek_set_class = c;
               // the word that emptied the queue can still come back, so the
               // deficit that a rotation would leave goes into the unused PK
               // word, where the QS write port has no room for it
@@ -1964,6 +1985,7 @@ module prq_bank
               pk_request_address = head;
               pk_request_link = 1'b0;
               pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
+              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c], stamp_formed, c};
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
@@ -2148,7 +2170,18 @@ module prq_bank
             s2_record.quantum = s2_bytes[7:0];
             s2_write = 1'b1;
             engine_moved_next[hold_class] = s2_bytes[10:8] != hold_class;
+          end else if (s2_member == MEMBER_IDLE) begin
+            // an idle queue is pending while its record is live and names another class
+            member_write = 1'b1;
+            member_write_held = record_live & (record_class != s2_bytes[10:8]);
+            peek_set = 1'b1;
+            peek_set_live = member_write_held;
           end
+        end
+        OP_PEEK: begin
+          // a step beside the drain took the PK read, so the post reads again
+          peek_set = ~beside_valid;
+          peek_set_live = record_live & (s2_member == MEMBER_IDLE) & s2_held;
         end
         default: begin
         end
@@ -2317,9 +2350,6 @@ module prq_bank
   end
 
   // words out of each class: formed, and not yet granted, taken back or refunded
-  logic returning;
-
-  assign returning = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
 
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
@@ -2331,60 +2361,68 @@ module prq_bank
     end
   end
 
+  // the formed counts follow the credit of the last edge, which keeps them off the formation loop, and their
+  // next values are the counts of every word formed so far
+  always_comb begin
+    for (int k = 0; k < CLASSES; k++) begin
+      formed_next[k] = formed_count[k] + STAMP_WIDTH'(credit_valid & (credit_class == 3'(k)));
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
       out_count <= '0;
-      former_count <= '0;
+      formed_count <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         out_count[k] <= out_count[k] + 5'(candidate_push[k]) - 5'(departed[k]);
-        if ((former_set[k] && !second_set[k]) || second_take[k]) begin
-          former_count[k] <= former_source_count;
-        end else if (former_clear[k] || former_count[k] <= 5'(departed[k])) begin
-          former_count[k] <= '0;
-        end else begin
-          former_count[k] <= former_count[k] - 5'(departed[k]);
-        end
       end
+      formed_count <= formed_next;
     end
   end
 
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < CLASSES; k++) begin
-      if ((former_set[k] && !second_set[k]) || second_take[k]) begin
-        former_queue[k] <= former_source_queue;
-        former_moved[k] <= second_take[k] | engine_moved[k];
-      end else if (s2_valid && s2_kind == OP_CONFIG_WRITE && former_match[k]) begin
-        former_moved[k] <= s2_bytes[10:8] != 3'(k);
-      end
-    end
-  end
-
-  assign former_start = out_count[s2_class] - 5'(departed[s2_class]);
-  assign former_source_count = (s2_kind == OP_CONFIG_WRITE) ? second_count - 5'(second_departed) : former_start;
-  assign former_source_queue = (s2_kind == OP_CONFIG_WRITE) ? second_queue : s2_current.head;
+  // a membership write that marks or clears an idle queue changes the pending count
+  assign pending_set = member_write & (member_write_state == MEMBER_IDLE) & member_write_held &
+                       ~((member_write_index == s2_index) & (s2_member == MEMBER_IDLE) & s2_held);
+  assign pending_clear = member_write & ~((member_write_state == MEMBER_IDLE) & member_write_held) &
+                         (member_write_index == s2_index) & (s2_member == MEMBER_IDLE) & s2_held;
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      second_count <= '0;
-    end else if (|second_set) begin
-      second_count <= former_start;
-    end else if ((|second_take) || second_count <= 5'(second_departed)) begin
-      second_count <= '0;
+      pending_count <= '0;
     end else begin
-      second_count <= second_count - 5'(second_departed);
+      pending_count <= pending_count + 8'(pending_set) - 8'(pending_clear);
+    end
+  end
+
+  // a result that a PEEK found serves the post that follows it. one that a register write or a removal left
+  // serves only a post already past the first stage, which read the membership before the mark
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      peek_valid <= 1'b0;
+      peek_fresh <= 1'b0;
+    end else if (peek_set) begin
+      peek_valid <= 1'b1;
+      peek_fresh <= s2_kind == OP_PEEK;
+    end else if (member_write && member_write_index == peek_index) begin
+      peek_valid <= 1'b0;
+      peek_fresh <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (|second_set) begin
-      second_queue <= s2_current.head;
-      second_class <= s2_class;
+    if (peek_set) begin
+      peek_index <= peek_set_index;
+      peek_live <= peek_set_live;
+      peek_class <= peek_set_class;
     end
   end
 
   always_ff @(posedge clock) begin
     if (!reset) begin
+      assert (!(s2_valid && s2_kind == OP_ENQUEUE && !hold_any && s2_member == MEMBER_IDLE && s2_held &&
+                !(peek_valid && peek_index == s2_index)))
+        else $error("post to a pending queue without its peek");
       for (int k = 0; k < CLASSES; k++) begin
         assert (out_count[k] + 5'(candidate_push[k]) >= 5'(departed[k])) else $error("words out underflow");
       end
@@ -2398,7 +2436,7 @@ module prq_bank
   // rotation. the walk therefore enters the circle at that queue again, or the
   // queues it was rotated past are served once more in the round they had
   // already been served in
-  assign returned_word = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND)) & (s2_target == s2_class);
+  assign returned_word = returning;
   // a returned word that starts an empty list stands where the list stood, so
   // it counts as a word of a queue that stayed on its list. the returns come
   // oldest first, so a queue that rejoins ahead of the reopened queue's word
@@ -2864,19 +2902,20 @@ module prq_bank
                ((take_end_load_urgent || take_end_load) && class_end_any && load_class == class_end_choice)) ==
               (s1_valid && class_end_any && s1_kind == OP_END && s1_class == class_end_choice))
         else $error("visit end taken off its op");
-      assert (qs_read_enable == (s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_BACK) ||
+      assert (qs_read_enable == (s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_PEEK) || (s1_kind == OP_BACK) ||
                                               (s1_kind == OP_REFUND) || (s1_kind == OP_END) ||
                                               (s1_kind == OP_LOAD) || (s1_kind == OP_DRAIN) ||
                                               (s1_kind == OP_CONFIG_READ))))
         else $error("qs read enable off its op");
-      assert (pk_read_enable == ((s1_valid && ((s1_kind == OP_FETCH) || (s1_kind == OP_WALK) ||
-                                               (s1_kind == OP_BACK) || (s1_kind == OP_REFUND))) || beside_address))
+      assert (pk_read_enable == ((s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_PEEK) || (s1_kind == OP_FETCH) ||
+                                               (s1_kind == OP_WALK) || (s1_kind == OP_BACK) || (s1_kind == OP_REFUND) ||
+                                               (s1_kind == OP_CONFIG_WRITE))) || beside_address))
         else $error("pk read enable off its op");
       for (int c = 0; c < CLASSES; c++) begin
         assert (refund_pop[c] == (s1_valid && s1_kind == OP_REFUND && s1_class == 3'(c))) else $error("refund pop off its row");
       end
       assert (!(beside_address && s1_valid && ((s1_kind == OP_FETCH) || (s1_kind == OP_WALK) || (s1_kind == OP_BACK) ||
-                                              (s1_kind == OP_REFUND))))
+                                              (s1_kind == OP_REFUND) || (s1_kind == OP_CONFIG_WRITE))))
         else $error("walk step beside an op that reads pk");
     end
   end
