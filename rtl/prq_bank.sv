@@ -2418,10 +2418,21 @@ module prq_bank
     end
   end
 
+  // a result that a register write or removal left serves only the post in the second stage at the next edge
+  logic peek_recent;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      peek_recent <= 1'b0;
+    end else begin
+      peek_recent <= peek_set & (s2_kind != OP_PEEK);
+    end
+  end
+
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(s2_valid && s2_kind == OP_ENQUEUE && !hold_any && s2_member == MEMBER_IDLE && s2_held &&
-                !(peek_valid && peek_index == s2_index)))
+                !(peek_valid && peek_index == s2_index && (peek_fresh || peek_recent))))
         else $error("post to a pending queue without its peek");
       for (int k = 0; k < CLASSES; k++) begin
         assert (out_count[k] + 5'(candidate_push[k]) >= 5'(departed[k])) else $error("words out underflow");
