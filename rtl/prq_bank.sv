@@ -487,7 +487,7 @@ module prq_bank
   logic             standing;
   logic [2:0]       standing_class;
 
-  // words out of each class, and words formed in it modulo 512. a word of a class leaves the bank's count (granted,
+  // words out of each class, and words formed in it modulo 256. a word of a class leaves the bank's count (granted,
   // taken back or refunded) in the order of its forming, so the last word of a removed queue is still out while
   // fewer words of its class have been formed after it than are out. an idle queue whose record is live and
   // names another class than QS is pending, marked by the held bit of its membership. a post to it first reads
@@ -1596,8 +1596,8 @@ module prq_bank
   assign returning = s2_valid & ((s2_kind == OP_BACK) | (s2_kind == OP_REFUND));
 
   // a queue's words out are all of the class of the list that it is on or last left, so a returned word takes
-  // its own class. a post to a pending queue takes the class that its PEEK found live, and the peek registers
-  // hold only an idle queue, since every membership write to their queue clears them
+  // its own class. a post to a pending queue takes the class that its PEEK found live. a live result in the
+  // peek registers is always of an idle queue, since every membership write to their queue clears them
   assign record = {pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH], pk_data[RECORD_LSB +: 6]};
   assign record_class = record[2:0];
   assign record_stamp = record[3 +: STAMP_WIDTH];
