@@ -548,21 +548,25 @@ commit named.
      - Queue A in class 0 (ETS weight 1) gets 28,424 bytes with ``grant_ready`` low, so the bank forms all its words
        and A leaves its list with them still out. ``QUEUE_CONFIG`` gives A class 7 (weight 255) and 1,524 bytes are
        posted. A is IDLE from the END that removed it, so the post joined class 7, and A's new word was granted
-       ahead of its last 7,944 bytes of class 0.
+       ahead of its last 7,944 bytes of class 0. Three queues removed from one class and bank, or two queues written
+       to another class, while the class's words are out, let a post join the written class in the same way.
      - medium
-     - The output stage reports the bank and class of each word taken, and each bank counts its words out by
-       class. At a removal the bank records the queue with its class's words out, and while that count runs down a
-       join from idle of the queue takes the recorded class (interface specification, Registers). A removal in a
-       class whose recorded queue has had its class written waits until the count is zero. A removal that would
-       replace a live record without the moved bit goes to the bank's second record, and a class write to that
-       queue while its count runs moves it into its class's record with the moved bit. Three removals, or two
-       class writes, within the time that the class's words out take to leave can still let a write take effect
-       too early (bank plan, Class changes)
-     - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, dc5b17a (the RTL and bench of 2b4e88a). It
-       failed ``left_mismatch`` and ``segment_order`` (6 errors, every trial) on e2bf1a1.
-       ``+case=class_change_two_removals`` (bench of ee356fe) passes on 0ba7c7b, and fails ``class_before_drain``
-       in 5 of 5 trials and ``left_mismatch`` in 3 on 3c685f3, design_review run whole. No case drives the removal
-       that waits or the gaps of three removals
+     - Every removal leaves in the queue's PK word the class of the list it left, a stamp (the class's count of
+       formed words, modulo 256) and a valid bit, and each bank counts its words out and formed by class. Words of
+       one class and bank leave in the order in which they were formed, so the record's last word is out while
+       fewer words of its class have been formed since than are out. An IDLE queue whose live record names another
+       class than QS is marked pending. A post to it first reads the record (a PEEK op) and joins the recorded
+       class while that word is out, and a returned word joins its own class (interface specification,
+       Registers). A record 256 or more words of its class old, and a last word standing presented while younger
+       words of its class are taken back, can still let a write take effect at another join (bank plan, Class
+       changes)
+     - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, on f452efe. It failed ``left_mismatch``
+       and ``segment_order`` (6 errors, every trial) on e2bf1a1. ``+case=class_change_two_removals`` (bench of
+       ee356fe) passes on f452efe, and fails ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on
+       3c685f3, design_review run whole. ``+case=class_change_removals`` (bench of 7eeecdb, the three removals and
+       the two class writes in six trials) passes on f452efe, no seed and ``+seed=1`` to 3, and fails in 5 of 6
+       trials on b054618 (``class_before_drain`` 22 times, ``left_mismatch`` 12, ``segment_order`` 4, first at edge
+       1035)
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

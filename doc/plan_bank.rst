@@ -90,10 +90,13 @@ spare       63        never written
 PK field    Bits      Written
 =========== ========= ===================================================================================
 size        21:0      the size field of the first word taken back for the queue, as it came back, or for an
-                      IDLE queue the deficit left by its removal (bits 15:0)
+                      IDLE queue its removal's record: the deficit left (bits 15:0), the class of the list
+                      left (18:16) and the stamp's low three bits (21:19)
 link        28:22     the next queue of the park list
 stop        29        the next queue is the reopened queue or the first queue held aside of a class, written
                       with the link by a drain step and carried in bit 0 of the link write's data
+record      35:30     the rest of the removal's record: the stamp's high five bits (34:30) and the valid bit
+                      (35), written with the size field and carried in the link bits of its data
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -108,8 +111,10 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    returned word
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
-former queues              8x18    per class: words out, and the last queue removed with its count and moved bit
-second record              15      one more removed queue of any class, with its class and count
+class counts               8x13    per class: words out, and words formed modulo 256
+peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
+                                   last word out, class
+pending count              8       the number of pending queues
 taken notice               4       valid for this bank, and the class
 presented notice           4       valid for this bank, and the class
 standing word              4       the bank's word in the grant register: valid and class
@@ -196,7 +201,8 @@ Membership
 ~~~~~~~~~~
 
 Each queue has a membership in flops: IDLE (on no list, no backlog) or LISTED (on its class's active or park list),
-and a separate WORD_HELD bit (a parked word waits in PK). Which of the two lists holds a queue is never read from
+and a separate WORD_HELD bit (a parked word waits in PK). An IDLE queue holds no parked word, and there the bit
+marks a pending class change instead (Class changes). Which of the two lists holds a queue is never read from
 membership, since the class mode and the list records give it, so drain steps and walk steps leave membership
 alone. Membership has one read port and one write port, both used by the second stage of the port scheduler, so
 a join, a removal, a parked word and a fetch read and change it in the cycle that they change the lists. A write
@@ -219,6 +225,8 @@ Op       Issued when                    Read                      Second stage
 ======== ============================== ========================= ============================================
 ENQUEUE  enqueue buffer not empty, no   QS at the queue           add to the engine, or rewrite the state, or
          pickup                                                   join (below)
+PEEK     as ENQUEUE, while the bank     PK at the queue           the record's class and whether its last word
+         has a pending queue                                      is out, into the peek registers
 BACK     take-back buffer not empty     QS at the queue           park the word, or refund it
 REFUND   class in PARK with candidates  QS at the queue           refund the FIFO head's bytes
 END      visit over, class in RUN       QS at the head's link     rotation or removal, load the next head
@@ -227,12 +235,14 @@ FETCH    head has WORD_HELD             PK at the head            the parked wor
 RELEASE  class in DRAIN, engine loaded  none                      write the head's state back, engine empty
 DRAIN    class in DRAIN, engine empty   QS at the list head       move the head to the park list's tail
 WALK     class in WALK                  PK at the park head       move the park head to the active list's tail
-CONFIG   register request of the bank   QS for a read             read data out, or write the config group
+CONFIG   register request of the bank   QS for a read, PK for a   read data out, or write the config group and
+                                        write                     mark or clear a pending IDLE queue
 ======== ============================== ========================= ============================================
 
 A join rewrites the whole dynamic state of an IDLE queue: deficit equal to its quantum and backlog equal to the
-bytes brought in. The class is taken from the queue's QS configuration, unless the queue is the former queue of a
-class (Class changes), which gives that class. A post joins the active list's tail when the
+bytes brought in. A post takes the class from the queue's QS configuration, or from its removal's record while the
+queue is pending and the record's last word is out, and a returned word takes its own class (Class changes). A post
+joins the active list's tail when the
 class is in RUN and the park list's tail otherwise. A refund or a parked word joins the active
 list's tail in every mode, and a class that is not in RUN parks it with its drain.
 
@@ -274,15 +284,17 @@ A walk step beside the drain is issued, with its PK read, when:
 * the park list holds at least two queues, because the last one is always left to a WALK op, which writes the
   closing link;
 * no op that reads PK can be chosen by the first stage: no taken-back word waits, no engine holds a parked word to
-  fetch, no class is in WALK with parked queues or in PARK with candidates, and no WALK op is in the second stage;
-  and
+  fetch, no class is in WALK with parked queues or in PARK with candidates, no register write waits, and no WALK op
+  is in the second stage; and
 * the write buffer holds at most two writes.
 
 A step that passes its commit check on flops (below, without the join and tail checks) is followed in the next cycle
 by a step at the park link that it read, under the same terms but the first two, so the walk can take a queue every
 cycle. A follow-up of a step that was dropped after all finds the park head unmoved and is dropped too. These terms
 come from flops and compares of flops, so the PK read address select does not wait for the first stage or the
-membership read, and the step never depends on the op that the first stage chooses beside it. It commits at its
+membership read, and the step never depends on the op that the first stage chooses beside it. A PEEK (Class
+changes) is issued in a post's place without that check, and one that meets a step finds the step's read data and
+changes nothing, so the post is peeked again. The step commits at its
 second stage only if the op beside it there pushes at most one write, uses no second push and leaves the step's
 active tail and park head alone: a post that joins no list, a drain step short of the active tail, a visit end, LOAD
 or RELEASE of another class, a register read or none. It is dropped if the class has left that state, if the park
@@ -476,6 +488,7 @@ refund to an IDLE queue                       1       2        1
 parked word to an IDLE queue                  1       2        1       1 word
 parked word to a queue on a list              1                        1 word
 parked-word fetch                                              1
+PEEK of a pending queue                       1                1
 drain step                                    1                        1 link
 drain step of a walked queue after an XOFF    1
 walk step                                             1 link   1
@@ -484,8 +497,8 @@ last walk step                                        2 link   1
 engine write-back at drain start                      1 state
                                                       and link
 register read                                 1
-register write                                        1 config
-QS clear after reset, per queue                       1
+register write                                        1 config 1
+QS clear after reset, per queue                       1                1 bit
 ============================================= ======= ======== ======= ========
 
 The two writes of a join are the joining queue's state and link (its link is the list head) and the old tail's
@@ -605,12 +618,9 @@ queue, and its last step makes the kept queue the head and the noted queue the t
 link makes is entered where the list stood after the last granted word. Without this, a bank with several queues of
 the class served the queues that the list had been rotated past once more in the round in which they had already
 been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment queues in
-bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue is kept only
-while it still belongs to the word's class, so the walk never makes a queue of another list the head. A queue
-belongs to the class of the engine that holds it as head, to the former class while it is a former queue (Class
-changes), and otherwise to the class configured in QS. A queue whose
-class was rewritten while it had backlog stays on its old list, and while it is not an engine's head its returned
-word neither sets the kept queue nor steps the round.
+bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue's words out
+are all of the class of the list that it is on or last left (Class changes), so a returned word's queue belongs to
+the word's class whatever class QS holds, and the walk never makes a queue of another list the head.
 
 A returned word whose queue had left its list rejoins it, and where it goes depends on its age against the kept
 queue's word. The returned words name their queues in the order of the circle from where the list stood, so a
@@ -677,7 +687,7 @@ it until it is loaded, and the load takes it as zero. With a saturating subtract
 grew by about a third of a quantum with every pause. With a saturating subtraction for queues in QS, design_review
 case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed on the RTL of 7626050
 (``tb/run.sh design_review``), a queue of quantum 11,200 bytes keeping credit from every pause that took back words
-of two of its visits. The round step is made on the word's class and only when the queue still belongs to it. The
+of two of its visits. The round step is made on the word's class. The
 engine write-back at the start of the drain also steps the round back when the engine still holds a closing word's
 pending END, since that END closes the round again after the resume.
 
@@ -687,59 +697,56 @@ Class changes
 A register write can give a queue a new class while words of its old class are out, in the candidate FIFO, the
 output stage or the take-back path. If the queue then joined the new class's list from idle, a word of the new class
 could be granted ahead of the old words, because ETS serves the two classes apart (design_review case
-class_change_out). The bank therefore keeps, for each class, the last queue removed from the class's list (the
-former queue) until that queue's last word is out. A join from idle of a former queue takes the former class instead
-of the class in QS. A post then joins that class's active list, or its park list when the class is not in RUN, and a
-returned word joins its active list, so the queue's new words are formed behind its old ones. The register's class
-takes effect at the first join from idle after the record has cleared.
+class_change_out). Every removal therefore leaves a record in the queue's PK word beside the deficit: the class of
+the list that the queue left, a stamp that places the queue's last word among the words of that class, and a valid
+bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
+Each queue has its own record, so any number of removals and class writes can come while words are out.
 
-The bank counts the words out of each class. A formed word and a fetched parked word add one, and a grant of the
-bank's word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one away. The engine forms
-nothing between a visit's last word and its END, so the last word of a removed queue is the newest word of its
-class. The removal therefore starts the record's count at the class's words out less those that leave in that cycle,
-and every word of the class that leaves counts it down. Words of one class and bank are granted in the order in
-which they were formed, so the count reaches zero when the last word has been granted. After a pause it can reach
-zero when the last word has come back while an older word still stands presented at the grant port, which nothing
-can pass. A removal whose last word was granted before its END keeps nothing. The join that takes the former class
-clears the record, because the queue is then on that class's list and its next removal sets the record again. A
-former queue is therefore always IDLE, never an engine's head, and the record's class joins the holders' class
-select of the second stage.
+The bank counts, for each class, the words out and the words formed modulo 256. A formed word and a fetched parked
+word add one to both counts (the formed count one edge later, from the credit register), and a grant of the bank's
+word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one from the words out. Words of one
+class and bank leave that count in the order in which they were formed: the grant port takes them in pick order, a
+pause takes back the words not yet presented oldest first, and the candidates are refunded after those. The engine
+forms nothing between a visit's last word and its END, so at a removal the queue's last word is the newest word of
+its class, and the formed count is its stamp. The word is still out exactly while fewer words of the class have been
+formed after it than are out, that is while the formed count less the stamp, modulo 256, is below the words out. A
+removal writes the valid bit only when the visit formed a word. A visit that formed none, such as that of a queue
+walked back with no backlog left, follows a last word that was granted before the pause or stands presented at the
+grant port.
 
-Each engine has a moved bit, set at a load when the head's QS class is not the engine's class and at a register
-write to the head that gives it another class. A removal copies the bit into the record, and a register write to a
-former queue sets the record's bit when the written class is not the former one. While a record with the bit set is
-live, a removal in its class waits. Its END is not issued, and a predicted END that finds the removal at its second
-stage does nothing, until the count reaches zero. Otherwise the removal would replace the record and the moved queue
-could join its new class with its words still out. The wait stops that class's list in the bank for as long as the
-class's words out at the earlier removal take to leave, and it comes only after a class write.
+An IDLE queue whose record is live and names another class than QS is pending, and its membership's held bit,
+which an IDLE queue uses for nothing else, marks it. A queue becomes pending at the removal of an engine's head
+whose QS class is not the engine's class (the engine's moved bit, set at the load and by a register write to the
+head), and at a register write to an IDLE queue, which reads the record with its PK read for this and sets or clears
+the mark. A post to a queue that is not pending joins the class in QS. A post to a pending queue is first issued as
+a PEEK op in the post's row, which reads the record, leaves the post in the enqueue buffer and puts into the peek
+registers whether the record's last word is out. The post follows in the next cycle and joins the recorded class
+while that word is out, and the class in QS once it is not. The first stage cannot read the membership, so the bank
+counts its pending queues, and every post is peeked while the count is not zero.
 
-The class's record holds one queue. A removal that finds it live and without the moved bit, and whose own engine
-has no moved bit, goes instead to the bank's second record, which holds one queue, its class and a count of its
-own, started as a record's count is and run down by the words of that class that leave. The class's record keeps
-its queue and count. A class write to the queue of the second record while its count runs, with the queue IDLE and
-its QS class the recorded one, moves that queue into its class's record with the moved bit and the count, so its
-join takes the old class until its words are out, and its class's removals wait as after any class write to a
-former queue. The queue that the class's record held until then is dropped from it. It keeps its class, so only a
-later class write to it, while its words are out, would take effect too early. Before the second record, a removal
-replaced a record without the moved bit, and a class written after that to the queue it had held, while that
-queue's words were out, took effect at its next join, so its new-class word was granted ahead of its old words
-(design review, T-15).
+A register write or a removal that marks a queue also fills the peek registers, for a post to that queue that passed
+the first stage in the same cycle. Every membership write to the queue in the peek registers clears them, so a live
+result in them is always of an IDLE queue, and the join's class select takes it from flops. A returned word is one
+of its queue's words out, so it takes its own class, and a queue that it finds IDLE joins that class without the
+record.
 
-The gaps that remain need more than two removals or more than one class write. A removal into the second record
-while it is live, in any class of the bank, drops the queue that it held. A class write to the queue of the second
-record while its class's record is live with the moved bit cannot move it and takes effect at the queue's next
-join. Two class writes to queues removed from one class and bank, the second while the first queue's record is
-live, let the second take effect at its next join. In each case the written queue's segments can be granted out of
-order if it is posted while its old words are out. An END that removes a queue whose visit formed no word, such as
-a queue walked back with no backlog left, counts words of other queues as well, and the former class can then
-outlast the queue's last grant by that time too. The core reset clears every count and record.
+A register write does not wait for the words out. ``grant_ready`` can stay low for any time, and the register
+response time of the interface specification is bounded. The core reset clears the counts and the marks. PK is not
+reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
-A class write that took the class's record over from any IDLE queue, whatever its words, was tried first and is
-not committed. The bank cannot tell whether such a queue has words out, so a queue with none then joined its old
-class after the write, and the testbench's workload and every_queue runs failed ``grant_class`` (``tb/run.sh``:
-queue 35 granted as class 5 where the reference model has it join class 2). A second record for each class would
-hold 104 more flops a bank than the one record, and a register write that waits for the class's words out has no
-bound while ``grant_ready`` is low, against the register response time of the interface specification.
+Two cases remain in which a class write can take effect at another join than the interface specification gives.
+
+* A stamp is 8 bits. Once 256 or more words of its class have been formed in the bank after a record's last word,
+  the record reads as out again while the formed count less the stamp, modulo 256, is below the words out. A
+  register write to the IDLE queue in such a cycle marks it pending, and a post to a pending queue in such a cycle
+  joins the class it left once more. The write then takes effect at the queue's next join from idle. The chance
+  at each such write or post is the class's words out in the bank over 256.
+* A queue whose last word stands presented at the grant port while younger words of its class are taken back by a
+  pause counts as having no word out. A post in that time joins the written class. Nothing passes the presented
+  word, so the queue's segments are still granted in order.
+
+While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
+one post in four cycles is not assured. A queue stays pending until its next post or register write.
 
 Rounds
 ~~~~~~
@@ -945,8 +952,9 @@ among the bank's longest register paths in the synthesis estimate.
 
 The deficit kept for a removed queue adds no term to either read address. The removal's PK word write leaves the
 second stage through the PK write register, and BACK and REFUND add two terms to the PK read enable, which is
-decoded from the op beside the QS read enable. The PK word enters the second stage only as the deficit of a join,
-one 2:1 select on the membership read ahead of the refund's adder, and ends in the write buffer.
+decoded from the op beside the QS read enable. The PK word enters the second stage as the deficit of a join, one
+2:1 select on the membership read ahead of the refund's adder, which ends in the write buffer, and as the removal's
+record, whose check ends in flops (below).
 
 The stop adds no term to the step's commit. The drain step's stop bit comes from the compares of the second-stage
 index with the reopened queue and the first queue held aside that a WALK op uses, and goes out in the PK write
@@ -981,13 +989,21 @@ already make, and the write-backs take the engine's link copy into the link fiel
 commit 0fb211d counts 149,178 cells in the sign-off size check against 148,828, and its estimate meets the clock
 with 2.1 ps to spare against 0.6 ps, on the predicted END's path into the QS read address.
 
-The former queues add no input to a read address and no term to the walk loop. Their match compares the
-second-stage index with flops, settles ahead of the QS read data, and enters the class select of the second stage
-beside the holders' compares, so the late QS class still passes one 2:1 select. The removal's wait is a flop term
-in the END wants, the END's commit and the load check, and the counts end in flops. Synthesis with 3 threads (``make
-synth PRQ_THREADS=3``, then ``signoff run signoff/prq.toml --only size``) of commit 9cb654a counts 148,372 cells in
-the sign-off size check against 141,840 on c058fc6 with six threads, and its estimate meets the clock with 4.6 ps to
-spare against 2 ps, on the path from the second-stage index to an engine's deficit.
+The removal records add no input to a QS read address and no term to the walk loop. A PEEK takes a post's row and
+read address, and a register write's PK read keeps the walk step off through one more flop term of the PK wants.
+The record's check (a select of the counts by the record's class, an 8-bit subtraction and a compare) follows the PK
+read data and ends in the peek registers and the membership write register. The join's class select takes the peek
+registers through one compare of the second-stage index with a flop, beside the holders' compares, so the late QS
+class still passes one 2:1 select, and a returned word's class is the op's class register. The formed counts
+follow the credit register, off the formation loop. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
+``signoff run signoff/prq.toml --only size``) of commits f452efe and 91e253e counts 148,917 cells in the sign-off
+size check against 149,563 on b054618, and the estimate meets the clock with 0.3 ps to spare, on the path from an
+engine's backlog to an engine's deficit. Forms synthesized the same way before it, none committed: a check of the record in
+the class select of every post's join counted 145,524 cells and missed the clock by 211 ps, from the walk step's
+valid bit through the PK forwarding into the write buffer. A class select that took the membership read missed it
+by 121 ps, on the path from the second-stage index to an engine's deficit. Reading the mark of the post at the
+head through a second 128-way membership port counted 150,084 cells, and keeping two pending queues by index beside
+the count 150,099.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
@@ -996,15 +1012,6 @@ check against 148,372 on 9cb654a, and its estimate meets the clock with 2 ps to 
 engine's head to its backlog). A first form that took the count through the post's class select in the second
 stage counted 149,265 cells, and the synthesis report missed the clock by 168 ps on the path from the second-stage
 index to an engine's deficit.
-
-The second record takes its queue from the second stage's head select and its count from a select of the words out
-by the op's class, both ending in flops, and its match is a compare of the register request's index with a flop.
-The writes of the class records share one queue and one count, so each record takes its data from that pair rather
-than from a select of its own. Synthesis with 3 threads, by the same two commands, of commit 0ba7c7b counts 149,563
-cells in the sign-off size check against 148,587 on 3c685f3, and its estimate meets the clock with 2 ps to spare, on
-the path from an engine's backlog to the second-stage index. A first form with a select of its own for each class
-record counted 150,933 cells, over the check's limit of 150,000, and a form whose second record took part in the
-joins as a record counted 151,020.
 
 An END that loads no head was also tried ahead of the posts while a post is in the second stage, with the posted
 queue as its read address, so that a post joining its list is loaded a cycle sooner. Beside the links above it
@@ -1053,6 +1060,9 @@ enqueue buffer, 4 entries                   the intake's credits
 
 The RTL asserts: no pick of an empty FIFO, no pick and refund of one FIFO in one cycle, no back end that is not
 owed, no END of a visit that is not over, no overflow or underflow of any buffer, no underflow of a class's
-count of words out, no round note over 15 words, and no take of a word that the bank has not seen presented. The
-last two fire on copies of the RTL of 0ba7c7b with the bound at one word and with the standing word never set
-(``tb/run.sh post_starts_list``, at 1,004 ns and 793 ns of simulated time).
+count of words out, no round note over 15 words, no take of a word that the bank has not seen presented, and no
+join of a post to a pending queue without a peek result of its own or one left at the last edge. The round note
+bound and the take check fire on copies of the RTL of 0ba7c7b with the bound at one word and with the standing word
+never set (``tb/run.sh post_starts_list``, at 1,004 ns and 793 ns of simulated time). The peek check fires on a copy
+of the RTL of 91e253e whose posts are never peeked (design_review ``+case=class_change_two_removals``, at 1,052 ns in
+bank 2).
