@@ -23,8 +23,8 @@ const
   BESIDE_STOPS_ASIDE: true;
   CLOSING_HOLD: true;
   REJOINED_WORDS: true;
-  REFILLED_ASIDE: false;
-  MOVED_ASIDE: false;
+  REFILLED_ASIDE: true;
+  MOVED_ASIDE: true;
   FRESH_ROUND: true;
   LAG_HOLD: true;
   ASIDE_FOLLOWS: true;
@@ -377,10 +377,9 @@ end;
 -- queue is on its list, or that starts the active list, sets the kept queue.
 -- a queue that rejoins before that is held aside, and one that rejoins after
 -- it goes in behind the queue of the last returned word. a later word of a
--- queue that rejoined does not set the kept queue. REFILLED_ASIDE and
--- MOVED_ASIDE are forms that the RTL does not carry: the removing word of a
+-- queue that rejoined does not set the kept queue. the removing word of a
 -- queue on a list shows a refill by a post, and the queue is held aside, at
--- the active tail with the first and anywhere with both
+-- the active tail with REFILLED_ASIDE and anywhere with MOVED_ASIDE too
 procedure place(b: bank_t; q: queue_t; taken_back: boolean; idle: boolean; removed: boolean;
                 var behind: boolean);
 var at_tail: boolean; rejoined: boolean;

@@ -32,8 +32,7 @@ three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
 # the walk beside the drain noted a wrong tail only with a post after the drain's end. at full size four
 # queues run past five minutes, so each queue takes one post at most and only one of three words
 four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4,LONG_POSTS=1,POST_ONCE=true
-# a queue refilled by a post after its removing word needs a fourth post. the
-# design misses refilled_three, and refilled_moved checks the rule it lacks
+# a queue refilled by a post after its removing word needs a fourth post
 refilled=$late,LATE_REMOVALS_STAY=true,$three,POSTS=4
 checks="prq_messages prq_messages.m - pass
 messages_three prq_messages.m $three pass
@@ -50,8 +49,7 @@ fresh_list_back prq_pause.m $fresh pass
 fresh_list_posts prq_pause.m $fresh,POST_STARTS_LIST=true pass
 late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true pass
 late_removal_three prq_pause.m $late,$three pass
-refilled_three prq_pause.m $refilled miss
-refilled_moved prq_pause.m $refilled,REFILLED_ASIDE=true,MOVED_ASIDE=true pass"
+refilled_three prq_pause.m $refilled pass"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
@@ -72,7 +70,9 @@ fresh_round prq_pause.m $fresh,FRESH_ROUND fail
 aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail
 refunds_last prq_pause.m REFUNDS_LAST fail
 round_note prq_pause.m $fresh,POST_STARTS_LIST=true,ROUND_NOTE fail
-note_exact prq_pause.m $returned,NOTE_EXACT fail"
+note_exact prq_pause.m $returned,NOTE_EXACT fail
+refilled_kept prq_pause.m $refilled,REFILLED_ASIDE,MOVED_ASIDE fail
+refilled_at_tail prq_pause.m $refilled,MOVED_ASIDE fail"
   shift
 fi
 
