@@ -638,14 +638,14 @@ commit named.
        returned word makes it the reopened queue where the post joined it, with the same loss of a round.
      - medium
      - A later word of the first queue held aside, or of the active tail while queues are held aside, does not set
-       the reopened queue (bank plan, Take-back and refunds). A later word of a queue inside a run of three or
-       more held aside is not caught. *open* for the refilled queue: holding it aside where it stands passes the
-       pause model but did not fit the sign-off size limit
-     - ``+case=emptied_queue_order`` (bench of ba310e6, 28 trials) fails ``visit_rotation`` in 2 trials on b054618,
-       not refilled at 22 edges and refilled at 24 (testbench record of run 03, emptied_queue_order). On 9c4f0c1,
-       which also held the refilled queue aside, both pass, and the refilled trial at 38 edges fails
-       ``visit_rotation`` at edges 7683 and 7687 because deep queue 226 runs out of backlog at edge 7663 and the
-       case's next post rejoins it at the tail. On 10d0f15 the 14 trials without the refill pass, and the refilled
-       trials at 26 and 28 edges fail ``visit_rotation`` from edge 6021, the open case. The pause model's
-       ``refilled_three`` finds a queue served twice in one round and is a listed miss, and ``refilled_moved``,
-       with the refilled queue held aside, finds no error (model-checking section of the design plan)
+       the reopened queue. A queue on a list whose removing word comes back is held aside in place of the
+       reopened queue, and the walk moves it ahead of the reopened queue where it is not the active tail (bank
+       plan, Take-back and refunds). The sign-off size check after ``make synth PRQ_THREADS=3`` counts 150,443
+       cells on 358ad01, over the limit of 150,000, against 149,563 on b054618 and 149,364 on 10d0f15, which
+       held the refilled queue nowhere, and synthesis meets the clock with 1 ps to spare. *open* for a later word
+       of a queue inside a run of three or more held aside, which still sets the reopened queue
+     - ``+case=emptied_queue_order`` (20 trials) fails ``visit_rotation`` in 3 trials on b054618 (testbench record
+       of run 03, emptied_queue_order), and all 20 trials pass on 358ad01 in the whole design_review run
+       (``tb/run.sh``, 815 visit checks). The pause model's ``refilled_three`` finds no error, and its variants
+       ``refilled_kept`` and ``refilled_at_tail``, without the hold or without the move, find a queue that skips
+       a round and one served twice in one round (model-checking section of the design plan)

@@ -691,21 +691,30 @@ A queue that rejoins is placed by its first returned word, and its later words d
 knows such a word by its queue, which is the first queue held aside or, while queues are held aside, the active
 tail, since the run held aside ends there. Before this rule, a queue whose last formed word had removed it, and
 whose words all came back ahead of every word of a queue that stayed, was held aside by its first word and became
-the kept queue with its second. The walk met both at one step, entered the circle at the queue and
-went on in park order from the list's head, so the queues whose words had been formed after its own were served
-after the queues granted just before the pause, a round late (design review, T-20). A later word of a queue inside
-a run of three or more queues held aside is not caught. It sets the kept queue, which the walk then never meets, and
-the list is entered at the first queue held aside with the walk order kept.
+the kept queue with its second. The walk met both at one step, entered the circle at the queue and went on in park
+order from the list's head, so the queues whose words had been formed after its own were served after the queues
+granted just before the pause, a round late (design review, T-20).
 
 A post can refill such a queue after the removal and before its words come back. The queue is then on a list where
 the post joined it, behind the queues that rotated before the post, and its first returned word sets the kept queue
-as the word of a queue that stayed, so the walk enters the circle there and those queues are served a round late.
-This order is not mended. Only the last word of the removed backlog tells the bank of the removal (bit 21 of its
-size field), and it comes back after the word that set the kept queue. Holding the queue aside at that word, and
-letting the walk skip it where it stands and link it in ahead of the kept queue, passes the pause model's
-``refilled_moved`` check (model-checking section of the design plan). The RTL of commit 9c4f0c1 carried that form
-and gave 150,774 cells in the sign-off size check after ``make synth``, and commit 3cb0fd4, which held the queue
-aside only at the active tail, gave 150,225, against 149,563 for b054618 and a limit of 150,000.
+as the word of a queue that stayed. Only the last word of the removed backlog tells the bank of the removal (bit 21
+of its size field, which refunds carry as well as taken-back words). When that word comes back to a queue on a
+list, while no queue is held aside and the kept queue is unset or is that queue, the kept queue is cleared and the
+queue is held aside in its place. At the active tail it is held aside as a queue that rejoined. Elsewhere on a list
+it is marked as moved: the walk skips it where it stands, links it to the kept queue, and links the queue walked
+before the kept queue to it, so the circle is entered at the refilled queue with the kept queue behind it. A class
+with a moved queue walks by WALK ops alone, because no step beside the drain marks the link to it. Before this
+rule the walk entered the circle at the refilled queue where the post had put it, and the queues rotated past it
+were served a round late (design review, T-20).
+
+The bank keeps only the first queue held aside and the active tail, so a later word of a queue inside a run of
+three or more queues held aside is still taken for the word of a queue that stayed. It sets the kept queue, which
+the walk then never meets, and the list is entered at the first queue held aside with the walk order kept, so the
+queues that the list had been rotated past lose their place. Telling such a word needs a mark on every queue of
+the run, or a mark on each word still out that its queue rejoined in this pause, and neither fits in a few
+compares. This order is open. It needs three queues of a class emptied by words still out at the pause, a later
+word of the second coming back after the first word of the third, and a queue that stayed. The pause model's checks
+of one bank have three queues and one-byte visits, so none reaches it, and no testbench case was made for it.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word

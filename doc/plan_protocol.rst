@@ -34,9 +34,8 @@ posted byte is granted). In all of them, a message or event that a state does no
        pause to the end of the walks and after a closing first word, the kept queue that the walk makes the
        head, the deficit that a removal leaves in PK for a returned word, the queues that rejoin before the kept
        queue is set, held aside and threaded in by the walk's links, the later words of a queue that rejoined,
-       which leave the kept queue alone, and in two forms that the RTL does not carry a queue that a post
-       refilled after its removing word, held aside and moved by the walk, the queues that rejoin after the kept
-       queue is set, put in behind the queue of the last returned word, ``round_end`` set back by the oldest
+       which leave the kept queue alone, a queue that a post refilled after its removing word, held aside and
+       moved by the walk, the queues that rejoin after the kept queue is set, put in behind the queue of the last returned word, ``round_end`` set back by the oldest
        returned closing word, the walk beside the drain with its note of the kept queue's tail and its stop ahead
        of the kept queue and the first queue held aside, the list that returned words start at its own round, the
        round note of a post that starts an emptied list, and the hold of the class round while a word in the
@@ -151,11 +150,11 @@ to its first form, and the run must then find its counterexample.
      - A queue that a post refilled after the word that removed it, with that word still out at the pause, is on a
        list when the word comes back, so the word sets the kept queue. The walk enters the circle at the queue and
        goes on in park order, so a queue that the list had been rotated past before the refill comes back ahead of
-       the queue whose word was formed after the refilled queue's, and ``refilled_three`` finds it served twice in
+       the queue whose word was formed after the refilled queue's, and ``refilled_three`` found it served twice in
        one round. ``REFILLED_ASIDE`` holds such a queue aside when its removing word comes back, and
        ``MOVED_ASIDE`` also where it is not the active tail, skipped by the walk where it stands and linked in
-       ahead of the kept queue. ``refilled_moved``, with both, finds no error. The RTL carries neither form for
-       its size (bank plan, Take-back and refunds), so ``refilled_three`` is a listed miss of ``murphi/run.sh``.
+       ahead of the kept queue. The RTL carries both, and the variants ``refilled_kept`` (neither) and
+       ``refilled_at_tail`` (the first alone) run ``refilled_three`` in the forms without them.
    * - refunds last
      - The candidates were refunded at the flush, ahead of the older taken-back words. A refunded queue that was
        still on its list set the kept queue, so the walk entered the circle at a queue younger than the oldest
@@ -242,16 +241,32 @@ a pause and its flush.
 ``refilled_three`` runs the limits of ``late_removal_back`` in one bank of three queues, keeps the limit on late
 removals and allows a fourth post (``POSTS`` 4), which a refill of a queue after its removing word takes. A refilled
 queue held aside only at the active tail still fails it where the refill comes during the park and puts the queue on
-the park list, so the full form also holds aside a queue elsewhere on a list, and a class with such a queue walks by
-WALK ops alone, since no drain step marked the link to it. By ``MODEL_THREADS=3 murphi/run.sh`` with each name on
-commit 09553f2, ``refilled_three`` ends on ``a queue served twice in one round`` after 317,114 states (11 s), and
-``refilled_moved`` finds no error in 6,894,966 states and 24,919,621 rules (283 s). The order of the design review's
-T-20 in which all the words of a removed queue come back ahead of those of the queues that stayed needs two words of
-one visit, which one-byte visits never give, so that order rests on the testbench. One bank of three queues with
-three posts and only the limit on emptying words (``LAST_WORDS_STAY`` false, ``EMPTYING_WORDS_STAY``) found no error
-on the model of b054618 (2,390,676 states, 117 s, 3 threads). On commit 09553f2, by the same command,
-``returned_words_three``, ``late_removal_three``, ``late_removal_pair``, ``kept_tail_beside`` and ``pause_three``
-find no error with the state counts that the tables in this section give for them.
+the park list, so the bank also holds aside a queue elsewhere on a list, and a class with such a queue walks by WALK
+ops alone, since no drain step marked the link to it. By ``MODEL_THREADS=3 murphi/run.sh refilled_three`` on commit
+358ad01, the check finds no error in 6,894,966 states and 24,919,621 rules (346 s). The order of the design
+review's T-20 in which all the words of a removed queue come back ahead of those of the queues that stayed needs
+two words of one visit, which one-byte visits never give, so that order rests on the testbench. A later word of a
+queue inside a run of three queues held aside needs a fourth queue that stayed, which no check of one bank has, and
+no testbench case covers it (bank plan, Take-back and refunds). One bank of three queues
+with three posts and only the limit on emptying words (``LAST_WORDS_STAY`` false, ``EMPTYING_WORDS_STAY``) found no
+error on the model of b054618 (2,390,676 states, 117 s, 3 threads). On commit 09553f2, with the refilled queue's
+forms off, ``returned_words_three``, ``late_removal_three``, ``late_removal_pair``, ``kept_tail_beside`` and
+``pause_three`` found no error with the state counts that the tables in this section give for them. They were not
+run again with the forms on.
+
+With the forms on, ``MODEL_THREADS=2 murphi/run.sh variants`` with the names below on commit 358ad01 (two cores,
+each check cut at five minutes, none cut) gives:
+
+==================== =====================================================================================
+Variant              Result
+==================== =====================================================================================
+``held_aside``       error in 96,013 states (5 s): a queue served twice in one round
+``older_aside``      error in 308,171 states (23 s): a backlogged queue skipped a round
+``kept_tail_first``  error in 847,849 states (52 s): the walk left the circle open
+``aside_follows``    error in 477,333 states (30 s): a queue served twice in one round
+``refilled_kept``    error in 1,364,930 states (77 s): a backlogged queue skipped a round
+``refilled_at_tail`` error in 1,854,089 states (110 s): a queue served twice in one round
+==================== =====================================================================================
 
 Results of ``MODEL_THREADS=2 taskset -c 13-14 murphi/run.sh`` with the names of the pause checks below on the model
 of commit cba9675 (this machine, 2 threads on two cores, ``MODEL_BUILD_DIR`` set, beside a layout and a sign-off
