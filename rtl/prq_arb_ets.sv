@@ -87,36 +87,39 @@ module prq_arb_ets (
     end
   end
 
-  // units of 1,024 bytes that the deficit lacks to be positive, saturating;
-  // a class is picked on a positive flag with at most four of its words not
-  // yet charged, so the deficit stays above -20,480 and the count within 20
-  logic [7:0][6:0] need;
+  // units of 1,024 bytes that the deficit lacks to be positive, less one and
+  // saturating. a class is picked on a positive flag with at most four of its
+  // words not yet charged, so the deficit stays above -20,480 and the count
+  // within 20
+  logic [7:0]      owing;
+  logic [7:0][6:0] need_less_one;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic signed [UNIT_BITS-1:0] units;
       units = deficit[c][DEFICIT_BITS-1:UNIT_SHIFT];
-      if (!deficit[c][DEFICIT_BITS-1] && deficit[c] != '0) begin
-        need[c] = '0;
-      end else if (units < UNITS_FLOOR) begin
-        need[c] = '1;
+      owing[c] = deficit[c][DEFICIT_BITS-1] | (deficit[c] == '0);
+      if (units < UNITS_FLOOR) begin
+        need_less_one[c] = 7'd126;
       end else begin
-        need[c] = 7'(-units) + 7'(deficit[c][UNIT_SHIFT-1:0] == '0);
+        need_less_one[c] = 7'(~units) + 7'(deficit[c][UNIT_SHIFT-1:0] == '0);
       end
     end
   end
 
   // positive after a refill of each level: level 0 is none, level l adds
-  // weight x 1,024 x 2^(l-1); a pending refill counts as its level
+  // weight x 1,024 x 2^(l-1), which is enough exactly when the weight is
+  // above the count less one shifted right by l-1; a pending refill counts
+  // as its level
   logic [7:0][LEVELS-1:0] reach;
   logic [7:0]             pending_reach;
   logic [7:0]             refill_reach;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      reach[c][0] = need[c] == '0;
+      reach[c][0] = ~owing[c];
       for (int l = 1; l < LEVELS; l++) begin
-        reach[c][l] = (14'(weight[c]) << (l - 1)) >= 14'(need[c]);
+        reach[c][l] = ~owing[c] | (weight[c] > 8'(need_less_one[c] >> (l - 1)));
       end
       pending_reach[c] = reach[c][LEVELS-1];
       refill_reach[c] = reach[c][LEVELS-1];
