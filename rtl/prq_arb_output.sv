@@ -204,16 +204,18 @@ module prq_arb_output
   end
 
   // compaction of the fifo: the word taken back leaves first, then the word
-  // the grant register takes, so that grant_ready only steers the last mux;
-  // the arriving word then takes the first free entry
-  slot_t [OUTPUT_DEPTH:0]   source;
-  logic  [OUTPUT_DEPTH:0]   source_valid;
+  // the grant register takes, and the arriving word takes the first free
+  // entry. each entry takes the entry zero, one or two places above it in one
+  // select, and grant_ready steers only the choice of select
+  slot_t [OUTPUT_DEPTH+1:0] source;
+  logic  [OUTPUT_DEPTH+1:0] source_valid;
   logic  [OUTPUT_DEPTH:0]   source_grant;
-  logic  [OUTPUT_DEPTH-1:0] after_back;
-  slot_t [OUTPUT_DEPTH:0]   held;
-  logic  [OUTPUT_DEPTH:0]   held_valid;
+  logic  [OUTPUT_DEPTH:0]   after_back;
   logic  [OUTPUT_DEPTH-1:0] held_grant;
   logic  [OUTPUT_DEPTH-1:0] after_grant;
+  logic  [OUTPUT_DEPTH-1:0] shift_none;
+  logic  [OUTPUT_DEPTH-1:0] shift_one;
+  logic  [OUTPUT_DEPTH-1:0] shift_two;
   slot_t [OUTPUT_DEPTH-1:0] kept;
   logic  [OUTPUT_DEPTH-1:0] kept_valid;
   logic  [OUTPUT_DEPTH-1:0] kept_below;
@@ -223,6 +225,7 @@ module prq_arb_output
   always_comb begin
     logic seen_back;
     logic seen_grant;
+    logic granted;
     source = '0;
     source_valid = '0;
     source_grant = '0;
@@ -233,18 +236,22 @@ module prq_arb_output
     for (int k = 0; k < OUTPUT_DEPTH; k++) begin
       seen_back = seen_back | back_pick[k];
       after_back[k] = seen_back;
-      held[k] = after_back[k] ? source[k+1] : source[k];
-      held_valid[k] = after_back[k] ? source_valid[k+1] : source_valid[k];
       held_grant[k] = after_back[k] ? source_grant[k+1] : source_grant[k];
     end
-    held[OUTPUT_DEPTH] = '0;
-    held_valid[OUTPUT_DEPTH] = 1'b0;
+    after_back[OUTPUT_DEPTH] = seen_back;
     seen_grant = 1'b0;
     for (int k = 0; k < OUTPUT_DEPTH; k++) begin
       seen_grant = seen_grant | held_grant[k];
       after_grant[k] = seen_grant;
-      kept[k] = (grant_free && after_grant[k]) ? held[k+1] : held[k];
-      kept_valid[k] = (grant_free && after_grant[k]) ? held_valid[k+1] : held_valid[k];
+      granted = grant_free & after_grant[k];
+      shift_none[k] = ~granted & ~after_back[k];
+      shift_one[k] = granted ? ~after_back[k+1] : after_back[k];
+      shift_two[k] = granted & after_back[k+1];
+      kept[k] = ({$bits(slot_t){shift_none[k]}} & source[k]) |
+                ({$bits(slot_t){shift_one[k]}} & source[k+1]) |
+                ({$bits(slot_t){shift_two[k]}} & source[k+2]);
+      kept_valid[k] = (shift_none[k] & source_valid[k]) | (shift_one[k] & source_valid[k+1]) |
+                      (shift_two[k] & source_valid[k+2]);
     end
   end
 
