@@ -134,8 +134,8 @@ module prq_bank_write_buffer #(
   end
 
   // forwarding, the youngest write of each field group wins
-  // entries are matched in place and only the match bits are put in age
-  // order, so that no data word passes through a rotation
+  // entries are matched in place and their ages compared, so that no data
+  // word passes through a rotation
   logic [DEPTH-1:0]         match [3];
   logic [DEPTH-1:0]         youngest [3];
   logic [2:0]               hit;
@@ -144,24 +144,24 @@ module prq_bank_write_buffer #(
   logic [62:0]              hit_link;
 
   always_comb begin
-    logic [POINTER_WIDTH-1:0] position;
-    logic [POINTER_WIDTH-1:0] age;
-    logic [DEPTH-1:0]         by_age;
+    logic [POINTER_WIDTH-1:0] age [DEPTH];
+    logic                     in_use [DEPTH];
+    logic                     same_address [DEPTH];
+    for (int i = 0; i < DEPTH; i++) begin
+      age[i] = POINTER_WIDTH'(i) - head;
+      in_use[i] = COUNT_WIDTH'(age[i]) < count;
+      same_address[i] = entry_address[i] == read_address;
+    end
     for (int g = 0; g < 3; g++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        age = POINTER_WIDTH'(i) - head;
-        match[g][i] = (COUNT_WIDTH'(age) < count) & (entry_address[i] == read_address) & entry_groups[i][g];
+        match[g][i] = in_use[i] & same_address[i] & entry_groups[i][g];
       end
-      by_age = '0;
-      for (int k = 0; k < DEPTH; k++) begin
-        position = head + POINTER_WIDTH'(k);
-        by_age[k] = match[g][position];
-      end
-      youngest[g] = '0;
-      for (int k = 0; k < DEPTH; k++) begin
-        position = head + POINTER_WIDTH'(k);
-        if (by_age[k] && (by_age >> (k + 1)) == '0) begin
-          youngest[g][position] = 1'b1;
+      for (int i = 0; i < DEPTH; i++) begin
+        youngest[g][i] = match[g][i];
+        for (int j = 0; j < DEPTH; j++) begin
+          if (j != i) begin
+            youngest[g][i] = youngest[g][i] & ~(match[g][j] & (age[j] > age[i]));
+          end
         end
       end
     end
