@@ -63,9 +63,11 @@ module prq_pause
       end else if (load[c]) begin
         timer[c] <= p0_time[c];
         xoff[c] <= p0_time[c] != '0;
-      end else if (count[c]) begin
-        timer[c] <= timer[c] - 1'b1;
-        xoff[c] <= timer[c] != TIMER_WIDTH'(1);
+      end else begin
+        timer[c] <= timer[c] - TIMER_WIDTH'(count[c]);
+        if (count[c]) begin
+          xoff[c] <= timer[c] != TIMER_WIDTH'(1);
+        end
       end
     end
   end
