@@ -43,7 +43,8 @@ module prq_arb_credit
   logic    [7:0]                   push;
   credit_t [7:0][CREDIT_DEPTH-1:0] entry;
   logic    [7:0][CREDIT_DEPTH-1:0] valid;
-  credit_t [7:0][CREDIT_DEPTH-1:0] shifted;
+  logic    [7:0][CREDIT_DEPTH-1:0] from_next;
+  logic    [7:0][CREDIT_DEPTH-1:0] from_same;
   logic    [7:0][CREDIT_DEPTH-1:0] shifted_valid;
 
   // intake, credits of a past epoch are dropped
@@ -56,17 +57,14 @@ module prq_arb_credit
     end
   end
 
-  // pop first, then the push fills the first free entry
+  // pop first, then the push fills the first free entry. the entries are
+  // selected as the flops hold them, inverted, which maps with fewer inverters
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       for (int i = 0; i < CREDIT_DEPTH; i++) begin
-        if (pop[c] && i < CREDIT_DEPTH - 1) begin
-          shifted[c][i] = entry[c][i+1];
-          shifted_valid[c][i] = valid[c][i+1];
-        end else begin
-          shifted[c][i] = entry[c][i];
-          shifted_valid[c][i] = valid[c][i] & ~pop[c];
-        end
+        from_next[c][i] = pop[c] & (i < CREDIT_DEPTH - 1) & valid[c][(i + 1) % CREDIT_DEPTH];
+        from_same[c][i] = ~pop[c] & valid[c][i];
+        shifted_valid[c][i] = from_next[c][i] | from_same[c][i];
       end
     end
   end
@@ -96,7 +94,8 @@ module prq_arb_credit
   always_ff @(posedge store_clock) begin
     for (int c = 0; c < 8; c++) begin
       for (int i = 0; i < CREDIT_DEPTH; i++) begin
-        entry[c][i] <= shifted_valid[c][i] ? shifted[c][i] : incoming;
+        entry[c][i] <= ~(({4{from_next[c][i]}} & ~entry[c][(i + 1) % CREDIT_DEPTH]) |
+                         ({4{from_same[c][i]}} & ~entry[c][i]) | ({4{~shifted_valid[c][i]}} & ~incoming));
       end
     end
   end
