@@ -52,18 +52,31 @@ module prq_arb_ets (
   logic [7:0][DEFICIT_BITS-1:0] deficit;
   logic [7:0][DEFICIT_BITS-1:0] deficit_next;
 
+  // the charge, the refund and both together are formed once, and each class
+  // adds the one that names it beside its refill, in one sum
+  logic signed [13:0]           refund_less_charge;
+  logic [DEFICIT_BITS-1:0]      charge_only;
+  logic [DEFICIT_BITS-1:0]      refund_only;
+  logic [DEFICIT_BITS-1:0]      charge_and_refund;
+  logic [7:0][DEFICIT_BITS-1:0] refill_amount;
+  logic [7:0][DEFICIT_BITS-1:0] correction;
+
+  assign refund_less_charge = signed'({1'b0, refund_bytes}) - signed'({1'b0, charge_bytes});
+  assign charge_only = -DEFICIT_BITS'(charge_bytes);
+  assign refund_only = DEFICIT_BITS'(refund_bytes);
+  assign charge_and_refund = {{(DEFICIT_BITS - 14){refund_less_charge[13]}}, refund_less_charge};
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      deficit_next[c] = deficit[c];
-      if (pending[c]) begin
-        deficit_next[c] = deficit_next[c] + (DEFICIT_BITS'(weight[c]) << (UNIT_SHIFT + int'(pending_level) - 1));
-      end
-      if (charge_valid && charge_class == 3'(c)) begin
-        deficit_next[c] = deficit_next[c] - DEFICIT_BITS'(charge_bytes);
-      end
-      if (refund_valid && refund_class == 3'(c)) begin
-        deficit_next[c] = deficit_next[c] + DEFICIT_BITS'(refund_bytes);
-      end
+      logic charged;
+      logic refunded;
+      charged = charge_valid & (charge_class == 3'(c));
+      refunded = refund_valid & (refund_class == 3'(c));
+      refill_amount[c] = pending[c] ? (DEFICIT_BITS'(weight[c]) << (UNIT_SHIFT + int'(pending_level) - 1)) : '0;
+      correction[c] = ({DEFICIT_BITS{charged & ~refunded}} & charge_only) |
+                      ({DEFICIT_BITS{refunded & ~charged}} & refund_only) |
+                      ({DEFICIT_BITS{charged & refunded}} & charge_and_refund);
+      deficit_next[c] = deficit[c] + refill_amount[c] + correction[c];
     end
   end
 
