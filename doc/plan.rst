@@ -79,6 +79,29 @@ check counts cells at synthesis with buffers and ties aside, against 150,000. Ru
 record of run 24 gives the changes that added them), and the arbiter's round compares rewritten with the same
 function bring the count to 149,682 at 7c8787f (testbench record of run 03, size after the arbiter's round hold).
 
+At 46fd246 the check counts 149,980 cells. Six rewrites of the arbiter, the pause timers and the write buffer keep
+every register and its next state and take fewer cells. The equivalence checker proves each unit's netlist equal
+to the RTL of 46fd246, and the synthesized netlist of the whole design at e0689ee equal to the same RTL. Each unit
+synthesized alone, at the default effort and without constraints, counts as follows (buffers and ties aside):
+
+=============================== ============================================== ======== ======== ========
+Unit                            Rewrite                                        Copies   Before   After
+=============================== ============================================== ======== ======== ========
+``prq_arb_ets``                 reach flags from the count less one, shifted   1        2,573    2,401
+``prq_arb_ets``                 one sum per class for refill, charge, refund   1        2,401    2,244
+``prq_arb_output``              compaction as one three-way select             1        2,809    2,626
+``prq_bank_write_buffer``       youngest match by entry ages                   7        1,145    1,113
+``prq_pause``                   count as the borrow of the decrement           1        1,077    1,018
+``prq_arb_credit``              one-hot entry select on inverted values        7        854      834
+=============================== ============================================== ======== ======== ========
+
+The whole design at e0689ee counts 149,327 cells by the size check, 653 fewer than 46fd246, and the estimate
+meets the clock with 3 ps to spare. The whole count moves by several hundred cells between texts of the same
+function, because synthesis draws the order of the gates anew when the text changes. The first five rewrites
+alone (3f44019) gave 150,339, drafts of them gave 149,550 to 150,971, and one draft of the ETS sum gave 159,988
+because a build of lower effort was kept. The units' own counts therefore measure a rewrite, and the whole count
+must be taken again after every change of the RTL.
+
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
 
