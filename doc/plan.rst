@@ -99,8 +99,10 @@ The whole design at e0689ee counts 149,327 cells by the size check, 653 fewer th
 meets the clock with 3 ps to spare. The whole count moves by several hundred cells between texts of the same
 function, because synthesis draws the order of the gates anew when the text changes. The first five rewrites
 alone (3f44019) gave 150,339, drafts of them gave 149,550 to 150,971, and one draft of the ETS sum gave 159,988
-because a build of lower effort was kept. The units' own counts therefore measure a rewrite, and the whole count
-must be taken again after every change of the RTL.
+because a build of lower effort was kept. The divider of the configuration unit, written on the borrow of its
+subtraction (5 cells fewer alone), gave 152,996 on top of e0689ee with the clock missed by 139 ps in the
+estimate, and was left out. The units' own counts therefore measure a rewrite, and the whole count must be taken
+again after every change of the RTL.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
