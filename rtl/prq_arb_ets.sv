@@ -52,18 +52,31 @@ module prq_arb_ets (
   logic [7:0][DEFICIT_BITS-1:0] deficit;
   logic [7:0][DEFICIT_BITS-1:0] deficit_next;
 
+  // the charge, the refund and both together are formed once, and each class
+  // adds the one that names it beside its refill, in one sum
+  logic signed [13:0]           refund_less_charge;
+  logic [DEFICIT_BITS-1:0]      charge_only;
+  logic [DEFICIT_BITS-1:0]      refund_only;
+  logic [DEFICIT_BITS-1:0]      charge_and_refund;
+  logic [7:0][DEFICIT_BITS-1:0] refill_amount;
+  logic [7:0][DEFICIT_BITS-1:0] correction;
+
+  assign refund_less_charge = signed'({1'b0, refund_bytes}) - signed'({1'b0, charge_bytes});
+  assign charge_only = -DEFICIT_BITS'(charge_bytes);
+  assign refund_only = DEFICIT_BITS'(refund_bytes);
+  assign charge_and_refund = {{(DEFICIT_BITS - 14){refund_less_charge[13]}}, refund_less_charge};
+
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      deficit_next[c] = deficit[c];
-      if (pending[c]) begin
-        deficit_next[c] = deficit_next[c] + (DEFICIT_BITS'(weight[c]) << (UNIT_SHIFT + int'(pending_level) - 1));
-      end
-      if (charge_valid && charge_class == 3'(c)) begin
-        deficit_next[c] = deficit_next[c] - DEFICIT_BITS'(charge_bytes);
-      end
-      if (refund_valid && refund_class == 3'(c)) begin
-        deficit_next[c] = deficit_next[c] + DEFICIT_BITS'(refund_bytes);
-      end
+      logic charged;
+      logic refunded;
+      charged = charge_valid & (charge_class == 3'(c));
+      refunded = refund_valid & (refund_class == 3'(c));
+      refill_amount[c] = pending[c] ? (DEFICIT_BITS'(weight[c]) << (UNIT_SHIFT + int'(pending_level) - 1)) : '0;
+      correction[c] = ({DEFICIT_BITS{charged & ~refunded}} & charge_only) |
+                      ({DEFICIT_BITS{refunded & ~charged}} & refund_only) |
+                      ({DEFICIT_BITS{charged & refunded}} & charge_and_refund);
+      deficit_next[c] = deficit[c] + refill_amount[c] + correction[c];
     end
   end
 
@@ -87,36 +100,39 @@ module prq_arb_ets (
     end
   end
 
-  // units of 1,024 bytes that the deficit lacks to be positive, saturating;
-  // a class is picked on a positive flag with at most four of its words not
-  // yet charged, so the deficit stays above -20,480 and the count within 20
-  logic [7:0][6:0] need;
+  // units of 1,024 bytes that the deficit lacks to be positive, less one and
+  // saturating. a class is picked on a positive flag with at most four of its
+  // words not yet charged, so the deficit stays above -20,480 and the count
+  // within 20
+  logic [7:0]      owing;
+  logic [7:0][6:0] need_less_one;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
       logic signed [UNIT_BITS-1:0] units;
       units = deficit[c][DEFICIT_BITS-1:UNIT_SHIFT];
-      if (!deficit[c][DEFICIT_BITS-1] && deficit[c] != '0) begin
-        need[c] = '0;
-      end else if (units < UNITS_FLOOR) begin
-        need[c] = '1;
+      owing[c] = deficit[c][DEFICIT_BITS-1] | (deficit[c] == '0);
+      if (units < UNITS_FLOOR) begin
+        need_less_one[c] = 7'd126;
       end else begin
-        need[c] = 7'(-units) + 7'(deficit[c][UNIT_SHIFT-1:0] == '0);
+        need_less_one[c] = 7'(~units) + 7'(deficit[c][UNIT_SHIFT-1:0] == '0);
       end
     end
   end
 
   // positive after a refill of each level: level 0 is none, level l adds
-  // weight x 1,024 x 2^(l-1); a pending refill counts as its level
+  // weight x 1,024 x 2^(l-1), which is enough exactly when the weight is
+  // above the count less one shifted right by l-1; a pending refill counts
+  // as its level
   logic [7:0][LEVELS-1:0] reach;
   logic [7:0]             pending_reach;
   logic [7:0]             refill_reach;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      reach[c][0] = need[c] == '0;
+      reach[c][0] = ~owing[c];
       for (int l = 1; l < LEVELS; l++) begin
-        reach[c][l] = (14'(weight[c]) << (l - 1)) >= 14'(need[c]);
+        reach[c][l] = ~owing[c] | (weight[c] > 8'(need_less_one[c] >> (l - 1)));
       end
       pending_reach[c] = reach[c][LEVELS-1];
       refill_reach[c] = reach[c][LEVELS-1];
