@@ -4381,3 +4381,239 @@
     slot_on = 0;
     drain();
   endtask
+
+  // posts to one bank in every cycle, each to a queue of its own that is idle, timed from the take at the port to
+  // the queue's first word and first grant. The bank takes each post within four cycles of the post ahead of it
+  // (interface specification, Enqueue), so once the intake is full the port takes a post at least every four cycles
+  bit burst_on = 0;
+  int take_gap_limit = 4;
+  longint burst_takes [$];
+  longint burst_taken [NUM_QUEUES];
+  longint burst_presented [NUM_QUEUES];
+  longint burst_granted [NUM_QUEUES];
+
+  always @(core_step) begin
+    int queue;
+    if (burst_on && core_judging && model != null) begin
+      if (enq_taken_last) begin
+        queue = enq_data[10:0];
+        if (queue < NUM_QUEUES && burst_taken[queue] == NEVER) begin
+          burst_taken[queue] = core_edges + 1;
+          burst_takes.push_back(core_edges + 1);
+        end
+      end
+      if (grant_valid === 1'b1) begin
+        queue = grant_data[10:0];
+        if (queue < NUM_QUEUES && burst_taken[queue] != NEVER && burst_presented[queue] == NEVER)
+          burst_presented[queue] = core_edges;
+      end
+      if (previous_taken) begin
+        queue = previous_data[10:0];
+        if (queue < NUM_QUEUES && burst_taken[queue] != NEVER && burst_granted[queue] == NEVER)
+          burst_granted[queue] = core_edges + 1;
+      end
+    end
+  end
+
+  task automatic full_rate_burst(string where, int queues [$], output real rate, output longint gap,
+                                 output longint first_word, output longint first_grant, output int late);
+    burst_takes.delete();
+    foreach (queues[i]) begin
+      burst_taken[queues[i]] = NEVER;
+      burst_presented[queues[i]] = NEVER;
+      burst_granted[queues[i]] = NEVER;
+    end
+    burst_on = 1;
+    foreach (queues[i])
+      post(queues[i], 700 + 37 * i);
+    wait_posts_sent();
+    wait_queues_drained(queues, 4000, where);
+    core_wait(4);
+    burst_on = 0;
+
+    gap = 0;
+    for (int i = 1; i < burst_takes.size(); i++)
+      if (burst_takes[i] - burst_takes[i - 1] > gap)
+        gap = burst_takes[i] - burst_takes[i - 1];
+    rate = real'(burst_takes.size()) / real'(burst_takes[$] - burst_takes[0] + 1);
+    if (gap > take_gap_limit)
+      fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port, while posts to bank 5 wait in every cycle",
+                                      where, gap));
+    first_word = 0;
+    first_grant = 0;
+    late = 0;
+    foreach (queues[i]) begin
+      longint taken = burst_taken[queues[i]];
+      if (burst_presented[queues[i]] == NEVER || burst_granted[queues[i]] == NEVER) begin
+        fail("posts_while_pending", $sformatf("%s: queue %0d, taken at edge %0d, has no word granted", where,
+                                              queues[i], taken));
+        continue;
+      end
+      if (burst_presented[queues[i]] - taken > first_word)
+        first_word = burst_presented[queues[i]] - taken;
+      if (burst_granted[queues[i]] - taken > first_grant)
+        first_grant = burst_granted[queues[i]] - taken;
+      if (burst_presented[queues[i]] > taken + GRANTABLE_SETTLE_CYCLES)
+        late++;
+    end
+    $display("%s: %0d posts taken from edge %0d to %0d (%0.3f a cycle, longest gap %0d), first word at most %0d and first grant at most %0d cycles after the take, %0d first words after t + %0d",
+             where, burst_takes.size(), burst_takes[0], burst_takes[$], rate, gap, first_word, first_grant, late,
+             GRANTABLE_SETTLE_CYCLES);
+  endtask
+
+  // short bursts of one idle queue in each class, then one long burst over every class, all in bank 5
+  task automatic full_rate_bursts(string label);
+    real rate;
+    longint gap;
+    longint first_word;
+    longint first_grant;
+    int late;
+    longint worst_word = 0;
+    longint worst_grant = 0;
+    int late_total = 0;
+    int queues [$];
+    for (int round = 0; round < 4; round++) begin
+      queues.delete();
+      for (int index = 0; index < 8; index++)
+        queues.push_back(queue_at(5, 80 + 8 * round + index));
+      full_rate_burst($sformatf("posts while pending, %s, burst %0d of 8 posts", label, round), queues, rate, gap,
+                      first_word, first_grant, late);
+      worst_word = first_word > worst_word ? first_word : worst_word;
+      worst_grant = first_grant > worst_grant ? first_grant : worst_grant;
+      late_total += late;
+      core_wait(100);
+    end
+    queues.delete();
+    for (int index = 80; index < 128; index++)
+      queues.push_back(queue_at(5, index));
+    full_rate_burst($sformatf("posts while pending, %s, burst of 48 posts", label), queues, rate, gap, first_word,
+                    first_grant, late);
+    worst_word = first_word > worst_word ? first_word : worst_word;
+    worst_grant = first_grant > worst_grant ? first_grant : worst_grant;
+    late_total += late;
+    core_wait(100);
+    $display("FIGURE posts_while_pending_take_rate_%s %0.3f", label, rate);
+    $display("FIGURE posts_while_pending_take_gap_%s %0d", label, gap);
+    $display("FIGURE posts_while_pending_first_word_%s %0d", label, worst_word);
+    $display("FIGURE posts_while_pending_first_grant_%s %0d", label, worst_grant);
+    $display("FIGURE posts_while_pending_late_words_%s %0d", label, late_total);
+  endtask
+
+  // queue 278 of bank 5 gets one short segment in class 7 with grant_ready low, behind a filler of class 7 in bank 6
+  // that holds the output stage, and is written to class 1 while that word is out. It gets no post afterwards.
+  // +pending_queue=0 leaves out the class write, for a control run. Full-rate bursts to bank 5 run before and
+  // after, and then the load of idle_post_wait, judged by its rule
+  task automatic run_posts_while_pending();
+    int pending_queue = queue_at(5, 39);
+    int filler = queue_at(6, 55);
+    bit write_class = 1;
+    int busy [4] = '{75, 82, 89, 96};
+    int remote = 41;
+    int idle_queues [6] = '{474, 481, 488, 495, 502, 474};
+    int busy_counts [6] = '{4, 3, 2, 4, 3, 2};
+    int late = 0;
+    int beyond = 0;
+    longint longest = 0;
+    watchdog_cycles = 80000;
+    void'($value$plusargs("pending_queue=%d", write_class));
+    void'($value$plusargs("take_gap_limit=%d", take_gap_limit));
+    config_rate_begin();
+    config_queue(pending_queue, 64, 7);
+    config_queue(filler, 255, 7);
+    config_queue(remote, 64, 3);
+    foreach (busy[i])
+      config_queue(busy[i], 64, 3);
+    foreach (idle_queues[i])
+      config_queue(idle_queues[i], 64, 3);
+    for (int index = 80; index < 128; index++)
+      config_queue(queue_at(5, index), 64, index % 8);
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    core_wait(50);
+    full_rate_bursts("before");
+
+    // the pending queue
+    ready_mode = READY_LOW;
+    post(filler, 60000);
+    wait_posts_sent();
+    core_wait(100);
+    post(pending_queue, 2833);
+    wait_posts_sent();
+    core_wait(72);
+    if (write_class)
+      config_queue(pending_queue, 64, 1);
+    core_wait(120);
+    ready_mode = READY_HIGH;
+    wait_queues_drained('{pending_queue, filler}, 6000, "posts while pending, the pending queue");
+    core_wait(50);
+    $display("posts while pending: queue %0d drained, %s", pending_queue,
+             write_class ? "written to class 1 while its word of class 7 was out" : "no class write (control)");
+    full_rate_bursts("after");
+
+    // the load of idle_post_wait
+    post(remote, POST_LIMIT);
+    foreach (busy[i])
+      post(busy[i], 2000000);
+    wait_posts_sent();
+    core_wait(100);
+    foreach (idle_queues[trial]) begin
+      int target = idle_queues[trial];
+      string where = $sformatf("posts while pending, load %0d, post to queue %0d beside %0d busy queues of bank 5",
+                               trial, target, busy_counts[trial]);
+      longint taken_edge = -1;
+      longint presented_edge = -1;
+      longint gained [NUM_QUEUES];
+      longint worst = 0;
+      bit reported = 0;
+      stream_queues.delete();
+      for (int i = 0; i < busy_counts[trial]; i++)
+        stream_queues.push_back(busy[i]);
+      stream_pointer = 0;
+      stream_on = 1;
+      core_wait(300 + 41 * trial);
+      post(target, 1099);
+      while (taken_edge < 0) begin
+        core_wait(1);
+        if (enq_taken_last && enq_data[10:0] == target)
+          taken_edge = core_edges + 1;
+      end
+
+      foreach (busy[i])
+        gained[busy[i]] = 0;
+      gained[remote] = 0;
+      while (model.queues[target].outstanding() > 0 && core_edges < taken_edge + 4000) begin
+        core_wait(1);
+        if (presented_edge < 0 && grant_valid === 1'b1 && grant_data[10:0] == target)
+          presented_edge = core_edges;
+        if (previous_taken && core_edges + 1 > taken_edge + GRANTABLE_SETTLE_CYCLES
+            && previous_data[10:0] != target && previous_data[13:11] == 3) begin
+          int queue = previous_data[10:0];
+          gained[queue] += previous_data[26:14];
+          if (gained[queue] > worst)
+            worst = gained[queue];
+          if (!reported && gained[queue] * model.registers.quantum_bytes(target)
+                           >= dwrr_bound_scaled(model.registers.quantum_bytes(target), model.registers.quantum_bytes(queue))) begin
+            fail("idle_post_wait", $sformatf("%s: queue %0d granted %0d bytes from edge %0d, when the post taken at edge %0d counts as grantable, with none granted to queue %0d",
+                                             where, queue, gained[queue], taken_edge + GRANTABLE_SETTLE_CYCLES, taken_edge, target));
+            reported = 1;
+          end
+        end
+      end
+      stream_on = 0;
+      wait_posts_sent();
+      wait_queues_drained('{target}, 4000, where);
+      if (reported)
+        late++;
+      if (presented_edge - taken_edge > longest)
+        longest = presented_edge - taken_edge;
+      if (presented_edge - taken_edge > GRANTABLE_SETTLE_CYCLES)
+        beyond++;
+      $display("%s: taken at edge %0d, first presented at %0d, %0d cycles later, most bytes to one busy queue from edge %0d %0d",
+               where, taken_edge, presented_edge, presented_edge - taken_edge, taken_edge + GRANTABLE_SETTLE_CYCLES, worst);
+      core_wait(20);
+    end
+    $display("FIGURE posts_while_pending_load_late %0d", late);
+    $display("FIGURE posts_while_pending_load_first_word %0d", longest);
+    $display("FIGURE posts_while_pending_load_late_words %0d", beyond);
+    drain();
+  endtask
