@@ -641,8 +641,9 @@ commit named.
        the reopened queue. A queue on a list whose removing word comes back is held aside in place of the
        reopened queue, and the walk moves it ahead of the reopened queue where it is not the active tail (bank
        plan, Take-back and refunds). The sign-off size check after ``make synth PRQ_THREADS=3`` counts 150,443
-       cells on 358ad01, over the limit of 150,000, against 149,563 on b054618 and 149,364 on 10d0f15, which
-       held the refilled queue nowhere, and synthesis meets the clock with 1 ps to spare. *open* for a later word
+       cells on 358ad01, over the limit of 150,000, and 149,445 on 9f7b0b9, which adds the unit rewrites of the
+       design plan's Size section, against 149,563 on b054618 and 149,364 on 10d0f15, which held the refilled
+       queue nowhere. Synthesis meets the clock with 1 ps to spare on both. *open* for a later word
        of a queue inside a run of three or more held aside, which still sets the reopened queue
      - ``+case=emptied_queue_order`` (20 trials) fails ``visit_rotation`` in 3 trials on b054618 (testbench record
        of run 03, emptied_queue_order), and all 20 trials pass on 358ad01 in the whole design_review run
