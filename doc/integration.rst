@@ -12,8 +12,8 @@ ports and registers do is in the interface specification, and how the block is b
 
 Every figure names the run that made it. Run 32 lays out 6f00149 and is signed off: the sign-off command's whole
 run on it gave SIGNOFF PASS, and the static IR drop, power, interface slack and clock figures below come from that
-run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Run 33 lays out a later
-RTL with two more bank fixes and the same flow and outline, and has no whole sign-off run and no hand-off views.
+run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Runs 33 and 34 lay out
+later RTL with more bank fixes and the same flow and outline, and have no whole sign-off run and no hand-off views.
 
 Outline
 -------

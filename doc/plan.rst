@@ -102,7 +102,8 @@ alone (3f44019) gave 150,339, drafts of them gave 149,550 to 150,971, and one dr
 because a build of lower effort was kept. The divider of the configuration unit, written on the borrow of its
 subtraction (5 cells fewer alone), gave 152,996 on top of e0689ee with the clock missed by 139 ps in the
 estimate, and was left out. The units' own counts therefore measure a rewrite, and the whole count must be taken
-again after every change of the RTL.
+again after every change of the RTL. With the four bank fixes merged (945cf75, run 34) the check counts 149,445
+cells, and the estimate meets the clock with 1 ps to spare.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
