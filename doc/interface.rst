@@ -201,7 +201,10 @@ the class's park list, in its bank, in active-list order from the head. The word
 granted word of the class have moved the head past their queues, so when the bank returns its parked queues the list
 is entered again at the queue of its oldest word taken back. Nothing behind a parked word is granted before it. A pause thus leaves
 every queue of the class at the place in the class's rounds that its last granted word left it, and the DWRR bound
-(section Scheduling) holds across pauses.
+(section Scheduling) holds across pauses. The design misses this rule in one order. When three or more queues of a
+bank whose last words had taken them off the list rejoin with their taken-back words, a later word of one in the
+middle of them still decides where the list is entered again, and the queues behind it can lose a round (design
+review, T-20).
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word
@@ -282,7 +285,12 @@ Address         Name           Access Reset       Fields
 quanta span 4,096 to 16,320 bytes, and the register reads back bits 10:0 as written. Software writes a queue's
 ``QUEUE_CONFIG`` before its first post, because the field is never reset. A write to a queue's class takes effect at
 its first join from idle after every segment formed for the queue has been granted. A join from idle before then
-takes the class of the list the queue last left (its park list while that class is paused). A write of its quantum
+takes the class of the list the queue last left (its park list while that class is paused). The design misses
+this rule in two rare orders (design review, T-15). A queue left idle while 256 or more words of its old class are
+formed in its bank can join the old class once more, when its last word is long granted, with a chance of that
+class's words out in 256. A queue whose last word stands presented at the grant port while younger words of its
+class are taken back can join the written class before that word is granted, and its segments are still granted in
+order. A write of its quantum
 takes effect at its next quantum addition or join. Writing a 1 to bit 13 or 14 of ``STATUS`` clears that bit, and
 other bits of ``STATUS`` ignore writes. A post that sets a sticky bit at the edge at which such a write clears it
 leaves the bit set. A write to ``XOFF`` or ``UNMASK_TIME`` changes nothing and gets a response without error. Reads
