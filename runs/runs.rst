@@ -390,3 +390,23 @@ one whose files made the run.
      - --
      - 32,933
      - 33_round_note_layout.rst
+   * - 34
+     - 945cf75
+     - final views of the class records in PK T-15, the oldest post's age T-16, resume busy T-17 and the return order T-20, with the size rewrites (run 32's flow)
+     - -30.5 (placed), +21.8 (final)
+     - 0
+     - +14.8 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,773
+     - 34_bank_fixes_layout.rst
+   * - 34
+     - 945cf75
+     - sign-off slack, corners, electrical and parasitics checks alone on run 34's views: PASS; bench, coverage and mutants alone: PASS
+     - +27.9 (sign-off)
+     - 0
+     - +12.0 at FF (sign-off)
+     - 0
+     - --
+     - 32,773
+     - 34_bank_fixes_layout.rst
