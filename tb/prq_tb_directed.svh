@@ -4169,11 +4169,13 @@
   // three edges later. A frame resumes it 54 edges after the pause and grant_ready rises 38 edges after that. In the
   // second half 219 is posted again as grant_ready falls and the pause comes ten edges later, so that the refill can
   // reach the queue before the pause. The deep queues must keep their rotation through every pause
-  task automatic run_emptied_queue_order();
-    int deep [$] = '{212, 226, 233, 240};
+  task automatic emptied_queue_trials(string label, int bank, bit refilled_only, int step, output int failed_trials);
+    int deep [$];
     int quanta [4] = '{192, 255, 210, 230};
-    int emptied = 219;
-    int failed_trials = 0;
+    int emptied = queue_at(bank, 31);
+    failed_trials = 0;
+    foreach (quanta[i])
+      deep.push_back(queue_at(bank, i == 0 ? 30 : 31 + i));
     watchdog_cycles = 80000;
     reg_write(ADDRESS_PAUSE_ENABLE, 8'h20);
     foreach (deep[i])
@@ -4184,12 +4186,12 @@
       post(deep[i], 400000);
     wait_posts_sent();
     core_wait(200);
-    visit_watch(2, 5, deep);
+    visit_watch(bank, 5, deep);
     spread_watch(deep);
 
-    for (int refill = 0; refill < 2; refill++)
-      for (int offset = 14; offset <= 32; offset += 2) begin
-        string where = $sformatf("emptied queue order, %0s, grant_ready low %0d edges after the post", refill ? "refilled" : "not refilled",
+    for (int refill = refilled_only; refill < 2; refill++)
+      for (int offset = 14; offset <= 32; offset += step) begin
+        string where = $sformatf("%s, %0s, grant_ready low %0d edges after the post", label, refill ? "refilled" : "not refilled",
                                  offset);
         int errors_before = prq_report::errors;
         longint taken_edge = -1;
@@ -4224,9 +4226,30 @@
       end
     visit_on = 0;
     spread_on = 0;
+    drain();
+  endtask
+
+  task automatic run_emptied_queue_order();
+    int failed_trials;
+    emptied_queue_trials("emptied queue order", 2, 0, 2, failed_trials);
     $display("FIGURE emptied_queue_order_trials_failed %0d", failed_trials);
     $display("FIGURE emptied_queue_order_visit_checks %0d", visit_checked);
-    drain();
+  endtask
+
+  // the refilled trials of emptied_queue_order in banks 4 and 5, with grant_ready falling at every edge from 14 to
+  // 32 after the post, because each bank holds its own take-back order and the refill reaches the returned words
+  // at a few of these edges only
+  task automatic run_refilled_queue_banks();
+    int banks [2] = '{4, 5};
+    int failed_total = 0;
+    int checks_before = visit_checked;
+    foreach (banks[i]) begin
+      int failed_trials;
+      emptied_queue_trials($sformatf("refilled queue banks, bank %0d", banks[i]), banks[i], 1, 1, failed_trials);
+      failed_total += failed_trials;
+    end
+    $display("FIGURE refilled_queue_banks_trials_failed %0d", failed_total);
+    $display("FIGURE refilled_queue_banks_visit_checks %0d", visit_checked - checks_before);
   endtask
   // empty grant slots of one class with grant_ready high while words are grantable in two or more banks, a word
   // counting as grantable 40 edges after its post (interface specification, Grant, Throughput). Each post to an idle
