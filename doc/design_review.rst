@@ -649,4 +649,6 @@ commit named.
        of run 03, emptied_queue_order), and all 20 trials pass on 358ad01 in the whole design_review run
        (``tb/run.sh``, 815 visit checks). The pause model's ``refilled_three`` finds no error, and its variants
        ``refilled_kept`` and ``refilled_at_tail``, without the hold or without the move, find a queue that skips
-       a round and one served twice in one round (model-checking section of the design plan)
+       a round and one served twice in one round (model-checking section of the design plan). ``+case=refilled_queue_banks`` (the refilled trials in banks 4 and 5, 38 trials) passes on 945cf75
+       with the bench of 802bfe9, and fails ``visit_rotation`` under the sign-off mutant check's control mutants
+       90, 101 and 102 (testbench record of run 03)
