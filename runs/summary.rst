@@ -79,8 +79,8 @@
      - tb/run.sh on 945cf75
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - 98.6% lines, 97.4% branches; 26 of 30 general and 14 of 20 control mutants caught
-     - sign-off check on 945cf75
+     - coverage passed; 26 of 30 general and 17 of 20 control mutants caught
+     - sign-off check on 08b5244
    * - static IR drop
      - 3% per rail or less
      - 2.25% on VDD and 1.59% on VSS on run 32 (estimates: each SRAM taken as 3 mW beside its Liberty power)
