@@ -84,8 +84,25 @@ and mutant checks run alone (``--only bench,coverage,mutants -j 4`` on 945cf75, 
 Coverage is 98.6% of lines and 97.4% of branches. The mutant check catches 26 of 30 general mutants (bar 85%) and
 14 of 20 control mutants (bar 70%). The survivors are general 0 (the round note's record of a word in the grant
 register), 1 (a high bit of an ETS deficit in the owing compare), 11 and 21, and control 90, 99, 100, 101 and 102
-(the hold of a refilled queue at a take-back, ``refilled_back``) and 108. Not run on run 34: a whole sign-off run and
-the hand-off views, which are of run 32.
+(the hold of a refilled queue at a take-back, ``refilled_back``) and 108.
+
+The hand-off views were built on run 34 (``make handoff PRQ_THREADS=4``, 18 minutes): every arc of the SS, TT and
+FF models lies within 0.9 ps of the block's own timing (SS, ``grant_valid`` clock-to-output), the abstract check
+passes its seven items, and the three rule counts read 0. A whole sign-off run on run 34 (``signoff run
+signoff/prq.toml --record -j 10``) was stopped by the kernel for lack of memory after 42 minutes, while four
+testbench builds of other work ran beside it. The checks that had ended passed::
+
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  design       14 of 14 items passed, 52 s
+    PASS  structure    7 of 7 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 364 s
+    PASS  bench        16 of 16 items passed, 383 s
+    PASS  crossings    7 of 7 items passed, 479 s
+    PASS  coverage     3 of 3 items passed, 611 s
+    PASS  rtl          6 of 6 items passed, 711 s
+
+The command's own process held 11.5 GB when it was stopped, beside two timing sessions of about 8 GB each, so a
+whole run needs the machine's memory to itself. Run 34 has no whole sign-off run.
 
 .. image:: route_34.png
    :width: 100%
