@@ -4640,3 +4640,57 @@
     $display("FIGURE posts_while_pending_load_late_words %0d", beyond);
     drain();
   endtask
+
+  // an idle queue of class 5 gets one segment with grant_ready low, so that its only word stands presented. A frame
+  // pauses the class 60 cycles later and another resumes it 1 to 8 cycles after that, and grant_ready rises 3 to 80
+  // cycles after the resume. The presented word stays, and no queue is parked at the XON edge, so UNMASK_TIME must
+  // read 0 (interface specification, Pause)
+  task automatic run_unmask_presented_word();
+    int queue = queue_at(3, 20);
+    int low_cycles [8] = '{3, 80, 17, 40, 9, 61, 25, 5};
+    int nonzero = 0;
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    config_queue(queue, 64, 5);
+    for (int gap = 1; gap <= 8; gap++) begin
+      string where = $sformatf("unmask presented word, resume %0d cycles after the pause", gap);
+      longint bytes = 1 + (gap * 509) % SEGMENT_LIMIT;
+      longint frame_edge;
+      int waited = 0;
+      bit standing;
+      ready_mode = READY_LOW;
+      core_wait(2);
+      post(queue, bytes);
+      wait_posts_sent();
+      while (!(grant_valid === 1'b1 && grant_data[10:0] == queue) && waited < 200) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 200)
+        fail("bench_sequence", $sformatf("%s: the word of queue %0d was not presented", where, queue));
+
+      frame_edge = core_edges + 60;
+      pause_frame(8'h20, 5000, frame_edge);
+      pause_frame(8'h20, 0, frame_edge + gap);
+      wait_frames_sent();
+      standing = grant_valid === 1'b1 && grant_data[10:0] == queue;
+      core_wait(low_cycles[gap - 1]);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue}, 400, where);
+      core_wait(60);
+      reg_read(ADDRESS_UNMASK_TIME, value);
+      $display("%s: word of %0d bytes presented before the pause %0s, grant_ready low %0d cycles after the resume, UNMASK_TIME %0d",
+               where, bytes, standing ? "and still presented at the resume" : "but gone at the resume",
+               low_cycles[gap - 1], value);
+      if (!standing)
+        fail("bench_sequence", $sformatf("%s: the word of queue %0d no longer stands presented at the resume", where,
+                                         queue));
+      if (value != 0) begin
+        nonzero++;
+        fail("unmask_time", $sformatf("UNMASK_TIME %0d after a resume of class 5 %0d cycles after its pause, its only word presented and nothing parked",
+                                      value, gap));
+      end
+    end
+    $display("FIGURE unmask_presented_word_nonzero %0d", nonzero);
+  endtask
