@@ -4694,3 +4694,38 @@
     end
     $display("FIGURE unmask_presented_word_nonzero %0d", nonzero);
   endtask
+
+  // class 4 with queue 39 alone in bank 4 and eight queues in bank 5, every queue backlogged and grant_ready high.
+  // Posts of one segment go to the bank-5 queues in turn, each offered in the cycle after the one before is taken.
+  // No queue joins a list, so no grant slot may be empty while both banks hold grantable words (interface
+  // specification, Grant, Throughput)
+  task automatic run_posts_in_turn();
+    int lone = 39;
+    int crowd [$];
+    watchdog_cycles = 40000;
+    config_queue(lone, 31, 4);
+    for (int index = 0; index < 8; index++) begin
+      crowd.push_back(queue_at(5, 10 + index));
+      config_queue(crowd[index], 9 * index, 4);
+    end
+    ready_mode = READY_HIGH;
+    post(lone, POST_LIMIT);
+    foreach (crowd[i])
+      post(crowd[i], 2000000);
+    wait_posts_sent();
+    core_wait(100);
+
+    slot_class = 4;
+    slot_round_bank = 5;
+    slot_per_join = 0;
+    slot_on = 1;
+    $display("posts in turn: posts to bank 5 from edge %0d", core_edges + 1);
+    for (int i = 0; i < 3000; i++)
+      post(crowd[i % crowd.size()], SEGMENT_LIMIT);
+    core_wait(3000);
+    post_fifo.delete();
+    slot_on = 0;
+    $display("posts in turn: posts to bank 5 end at edge %0d, %0d joins into bank 5", core_edges, slot_joins);
+    $display("FIGURE posts_in_turn_empty_slots %0d", slot_count);
+    drain();
+  endtask
