@@ -4641,6 +4641,16 @@
     drain();
   endtask
 
+  task automatic wait_presented(int queue, string where);
+    int waited = 0;
+    while (!(grant_valid === 1'b1 && grant_data[10:0] == queue) && waited < 200) begin
+      core_wait(1);
+      waited++;
+    end
+    if (waited >= 200)
+      fail("bench_sequence", $sformatf("%s: no word of queue %0d presented", where, queue));
+  endtask
+
   // an idle queue of class 5 gets one segment with grant_ready low, so that its only word stands presented. A frame
   // pauses the class 60 cycles later and another resumes it 1 to 8 cycles after that, and grant_ready rises 3 to 80
   // cycles after the resume. The presented word stays, and no queue is parked at the XON edge, so UNMASK_TIME must
@@ -4657,18 +4667,12 @@
       string where = $sformatf("unmask presented word, resume %0d cycles after the pause", gap);
       longint bytes = 1 + (gap * 509) % SEGMENT_LIMIT;
       longint frame_edge;
-      int waited = 0;
       bit standing;
       ready_mode = READY_LOW;
       core_wait(2);
       post(queue, bytes);
       wait_posts_sent();
-      while (!(grant_valid === 1'b1 && grant_data[10:0] == queue) && waited < 200) begin
-        core_wait(1);
-        waited++;
-      end
-      if (waited >= 200)
-        fail("bench_sequence", $sformatf("%s: the word of queue %0d was not presented", where, queue));
+      wait_presented(queue, where);
 
       frame_edge = core_edges + 60;
       pause_frame(8'h20, 5000, frame_edge);
@@ -4727,5 +4731,152 @@
     slot_on = 0;
     $display("posts in turn: posts to bank 5 end at edge %0d, %0d joins into bank 5", core_edges, slot_joins);
     $display("FIGURE posts_in_turn_empty_slots %0d", slot_count);
+    drain();
+  endtask
+
+  // the words of one queue in watched_words, each of the class given, and the first one of the bytes given when
+  // first_bytes is not zero
+  function automatic void check_word_classes(int queue, int class_number, longint first_bytes, string kind,
+                                             string where);
+    bit first = 1;
+    foreach (watched_words[w]) begin
+      logic [47:0] word = watched_words[w];
+      if (word[10:0] != queue)
+        continue;
+      if (first && first_bytes != 0 && (word[26:14] != first_bytes || word[47:27] != 0))
+        fail("segment_order", $sformatf("%s: queue %0d first granted a word of %0d bytes with left %0d (class %0d), its old word has %0d bytes",
+                                        where, queue, word[26:14], word[47:27], word[13:11], first_bytes));
+      if (word[13:11] != class_number)
+        fail(kind, $sformatf("%s: queue %0d granted a word of %0d bytes with left %0d in class %0d, expected class %0d",
+                             where, queue, word[26:14], word[47:27], word[13:11], class_number));
+      first = 0;
+    end
+  endfunction
+
+  // queues 24 and 143 of bank 3 in class 7, every class enabled for pause frames. With grant_ready low queue 24 gets
+  // 5 bytes, whose word stands presented, and 143 gets 34,302 bytes. Queue 24 is written to class 1, a frame pauses
+  // class 7, which takes back 143's words, and 24 is posted 15,775 bytes while its old word is still presented. The
+  // post joins from idle before that word is granted, so it takes class 7 and waits on its park list until the
+  // resume (interface specification, Registers)
+  task automatic run_class_write_presented();
+    int queue = 24;
+    int behind = 143;
+    string where = "class write presented";
+    longint frame_edge;
+    bit standing;
+    watchdog_cycles = 40000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    config_queue(queue, 64, 7);
+    config_queue(behind, 64, 7);
+    watched.delete();
+    watched[queue] = 1;
+    watched_words.delete();
+
+    ready_mode = READY_LOW;
+    core_wait(2);
+    post(queue, 5);
+    wait_posts_sent();
+    core_wait(9);
+    post(behind, 34302);
+    wait_posts_sent();
+    wait_presented(queue, where);
+    core_wait(20);
+    config_queue(queue, 64, 1);
+    frame_edge = core_edges + 80;
+    pause_frame(8'h80, 30000, frame_edge);
+    wait_frames_sent();
+    core_wait(40);
+    post(queue, 15775);
+    wait_posts_sent();
+    core_wait(60);
+    standing = grant_valid === 1'b1 && grant_data[10:0] == queue && grant_data[26:14] == 5;
+    if (!standing)
+      fail("bench_sequence", $sformatf("%s: the old word of queue %0d no longer stands presented", where, queue));
+    $display("%s: pause of class 7 at edge %0d, grant_ready rises at edge %0d", where, frame_edge, core_edges + 2);
+    ready_mode = READY_HIGH;
+    core_wait(200);
+    pause_frame(8'h80, 0);
+    wait_frames_sent();
+    wait_queues_drained('{queue, behind}, 4000, where);
+    foreach (watched_words[w])
+      $display("%s: queue %0d word of %0d bytes, left %0d, class %0d", where, queue, watched_words[w][26:14],
+               watched_words[w][47:27], watched_words[w][13:11]);
+    check_word_classes(queue, 7, 5, "class_before_drain", where);
+
+    // the old word is granted, so the next post joins class 1
+    watched_words.delete();
+    post(queue, 1000);
+    wait_posts_sent();
+    wait_queues_drained('{queue}, 4000, where);
+    check_word_classes(queue, 1, 0, "class_after_change", where);
+    watched.delete();
+    drain();
+  endtask
+
+  // queues 86 and 205 of bank 2 in class 6, quanta of 4,096 bytes. With grant_ready low queue 86 gets 982 bytes,
+  // whose only word stands presented while the queue is written to class 0, and the word is then granted. 249
+  // segments (252 in the second trial) are posted to 205 and all granted, and with grant_ready low again 205 gets
+  // 40 segments and 86 gets 15,682 bytes. Every segment of 86 was granted long before that post, so it joins class
+  // 0 (interface specification, Registers). Each trial starts from a core reset, so that both see the same bank
+  // state. +record_segments= and +record_segments_second= set the two counts
+  task automatic run_class_write_old_record();
+    int queue = 86;
+    int counts [2] = '{249, 252};
+    int crowd = 205;
+    int missed = 0;
+    watchdog_cycles = 40000;
+    void'($value$plusargs("record_segments=%d", counts[0]));
+    void'($value$plusargs("record_segments_second=%d", counts[1]));
+    foreach (counts[trial]) begin
+      string where = $sformatf("class write old record %0d, %0d segments of queue %0d", trial, counts[trial], crowd);
+      int errors_before = prq_report::errors;
+      longint granted_edge;
+      if (trial > 0) begin
+        core_reset_pulse(4);
+        wait_for_enq_ready(INIT_LIMIT_CYCLES);
+      end
+      config_queue(crowd, 64, 6);
+      config_queue(queue, 64, 6);
+      watched.delete();
+      watched[queue] = 1;
+      watched_words.delete();
+
+      ready_mode = READY_LOW;
+      core_wait(2);
+      post(queue, 982);
+      wait_posts_sent();
+      wait_presented(queue, where);
+      core_wait(20);
+      config_queue(queue, 64, 0);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue}, 400, where);
+      granted_edge = core_edges;
+      check_word_classes(queue, 6, 982, "class_before_drain", where);
+      watched_words.delete();
+
+      core_wait(60);
+      post(crowd, counts[trial] * SEGMENT_LIMIT);
+      wait_posts_sent();
+      wait_queues_drained('{crowd}, 4000, where);
+      ready_mode = READY_LOW;
+      post(crowd, 40 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(80);
+      post(queue, 15682);
+      wait_posts_sent();
+      $display("%s: old word granted by edge %0d, post taken by edge %0d", where, granted_edge, core_edges);
+      core_wait(80);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{queue, crowd}, 4000, where);
+      if (watched_words.size() > 0)
+        $display("%s: first word of %0d bytes, left %0d, class %0d", where, watched_words[0][26:14],
+                 watched_words[0][47:27], watched_words[0][13:11]);
+      check_word_classes(queue, 0, 0, "class_after_change", where);
+      watched.delete();
+      if (prq_report::errors != errors_before)
+        missed++;
+      core_wait(20);
+    end
+    $display("FIGURE class_write_old_record_trials_failed %0d", missed);
     drain();
   endtask
