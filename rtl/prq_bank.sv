@@ -2902,11 +2902,12 @@ module prq_bank
   logic [7:0] listing;
 
   // a class with no queue on its lists or in its engine and no word out has
-  // nothing to resume, whichever mode it is still passing through
+  // nothing to resume, whichever mode it is still passing through. a word
+  // presented at the grant port is never taken back, so it does not count
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
       xon_busy[c] = ~paused[c] & (mode[c] != MODE_RUN) &
-                    (active_valid[c] | park_valid[c] | engine_valid[c] | (out_count[c] != '0));
+                    (active_valid[c] | park_valid[c] | engine_valid[c] | note_ready[c]);
       listing[c] = (mode[c] == MODE_RUN) & active_valid[c] & round_ok[c];
     end
   end
