@@ -924,6 +924,8 @@ module prq_bank
 
   // ages of enqueue and register requests
   logic [1:0] enqueue_wait;
+  logic [2:0] oldest_wait;
+  logic       oldest_aged;
   logic [3:0] config_wait;
   logic       config_served;
   logic       config_request;
@@ -966,7 +968,12 @@ module prq_bank
 
   assign config_request = config_seen & ~config_served &
                           ~(s2_valid & ((s2_kind == OP_CONFIG_READ) | (s2_kind == OP_CONFIG_WRITE)));
-  assign enqueue_aged = enqueue_wait == 2'd2;
+  // the oldest post ages two cycles after the last post taken, and six cycles after the post ahead of it
+  // even while younger posts are picked up. the longer age lets posts to busy queues wait for the loads
+  // that pick them up, where an ENQUEUE op would take a visit end's cycle. only the six-cycle age stops
+  // the pickups of younger posts, so that a post to an idle queue still gets its op
+  assign oldest_aged = oldest_wait == 3'd6;
+  assign enqueue_aged = (enqueue_wait == 2'd2) | oldest_aged;
   assign config_aged = config_wait[3];
 
   // per-class wants
@@ -1062,14 +1069,14 @@ module prq_bank
 
   // a post to the queue that the second stage loads as a head goes into the
   // engine with the load and needs no op; the oldest such post goes first.
-  // an aged post is the oldest one, and it waits only for a cycle without a
-  // pickup, so meanwhile a load picks up no younger post
+  // a post six cycles old waits only for a cycle without a pickup, so
+  // meanwhile a load picks up no younger post
   always_comb begin
     pickup_slot = '0;
     pickup_bytes = '0;
     for (int i = POSTS - 1; i >= 0; i--) begin
       pickup_match[i] = post_valid[i] & (post_entry[i][29:23] == s2_index) & ~(post_leaving && i == 0) &
-                        ~(enqueue_aged && i != 0);
+                        ~(oldest_aged && i != 0);
       if (pickup_match[i]) begin
         pickup_slot = '0;
         pickup_slot[i] = 1'b1;
@@ -1447,6 +1454,7 @@ module prq_bank
       last_was_urgent <= 1'b0;
       last_other_service <= 1'b0;
       enqueue_wait <= '0;
+      oldest_wait <= '0;
       service_wait <= '0;
       config_wait <= '0;
       config_served <= 1'b0;
@@ -1464,10 +1472,15 @@ module prq_bank
       if (s1_valid && s1_kind != OP_END) begin
         last_other_service <= service_op(s1_kind);
       end
-      if (enqueue_pop || pickup && pickup_slot[0] || enqueue_count == '0) begin
+      if (enqueue_pop || pickup || enqueue_count == '0) begin
         enqueue_wait <= '0;
-      end else if (!enqueue_aged) begin
+      end else if (enqueue_wait != 2'd2) begin
         enqueue_wait <= enqueue_wait + 2'd1;
+      end
+      if (enqueue_pop || pickup && pickup_slot[0] || enqueue_count == '0) begin
+        oldest_wait <= '0;
+      end else if (!oldest_aged) begin
+        oldest_wait <= oldest_wait + 3'd1;
       end
       if (!service_pending || (s2_valid && service_op(s2_kind))) begin
         service_wait <= '0;
