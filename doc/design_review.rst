@@ -573,28 +573,38 @@ commit named.
        issued in that cycle and 384 of 3,000 grant slots were empty. The first mend let every pickup restart the
        age of the posts, and then a bank whose busy queues were posted in every cycle picked up later posts no
        more than two cycles apart, so a post to an idle queue of the bank never aged and waited up to 1,997 cycles
-       for its first word.
+       for its first word. The second mend restarted the age only at the oldest post's take and let no load pick
+       up a younger post while the oldest was aged. With queue 39 alone in bank 4 and posts of one segment to
+       eight busy queues of bank 5 in turn, in another order than their list's, each post that the aged post held
+       back missed its own load and aged in turn, and 538 of 3,000 grant slots were empty.
      - medium
-     - The age of the posts restarts only when the oldest post is taken, by its ENQUEUE op or a pickup. While the
-       oldest post is aged, a load picks up no younger post, so the aged post gets the next cycle that row 1 leaves,
-       and each post is taken within four cycles of the last post ahead of it (bank plan, Port scheduler)
+     - Two ages. The short one restarts at every post taken and ages the oldest post at two cycles. The long one
+       restarts only when the oldest post is taken and ages it at six cycles, and only then does a load pick up no
+       younger post. A post to a busy queue waits for the load that picks it up, the bank takes a post at least
+       every fourth cycle, and its oldest post within eight cycles of the post ahead of it (bank plan, Port
+       scheduler). The interface specification (Grant) counts a post as grantable from ``t + 72`` on that bound
      - ``+case=posts_at_limit`` (no empty slot) and ``+case=idle_post_wait`` (9 trials, first word 18 to 25 cycles
        after the post) pass, RTL of 236be20 with the bench of ba310e6. posts_at_limit found 384 empty slots on
        7626050, and idle_post_wait fails on b054618 in trial 1 (first word 1,997 cycles after the post, the
-       testbench record of run 03)
+       testbench record of run 03). ``+case=posts_in_turn`` (bench of b8404b1) leaves no empty slot on fa26d01,
+       with no seed and ``+seed=1`` to 6, and 538 on 05ad39a. On fa26d01 idle_post_wait gives first words 21 to 28
+       cycles after the post (19 to 24 on 05ad39a), and posts_while_pending a longest gap of 4 cycles between takes
    * - T-17
      - A class with no queue is paused and resumed. Each bank reported ``resume_busy`` for the cycle in which it
        went from PARKED to RUN with nothing parked, so ``UNMASK_TIME`` read 1 where the specification gives 0.
        After the first mend, a resume 1 to 4 cycles after the pause met the class still in PARK or DRAIN, which
-       counted until RUN, and ``UNMASK_TIME`` read 3, 3, 2 and 1.
+       counted until RUN, and ``UNMASK_TIME`` read 3, 3, 2 and 1. After the second mend, a class whose only word
+       stood presented with ``grant_ready`` low read 4, 4, 3 and 2 for resumes 1 to 4 cycles after the pause, and 1
+       for later ones, because that word counted as out.
      - low
      - ``resume_busy`` is high only while the class has a queue on its active or park list or in its engine, or a
-       word out that can still bring its queue back to be parked, in any mode but RUN (bank plan, Class modes). A
-       word standing presented at the grant port counts as out, so a class whose only word out stands there still
-       counts the cycles until RUN
+       word out that can still bring its queue back to be parked, in any mode but RUN. A word standing presented
+       at the grant port is not counted (bank plan, Class modes)
      - ``+case=unmask_nothing_parked`` and ``+case=unmask_quick_resume`` (12 trials) pass, RTL of 236be20 with the
        bench of ba310e6. unmask_nothing_parked read 1 for all eight classes on 7626050, and unmask_quick_resume
-       fails ``unmask_time`` on b054618 in 8 of 12 trials (the testbench record of run 03)
+       fails ``unmask_time`` on b054618 in 8 of 12 trials (the testbench record of run 03).
+       ``+case=unmask_presented_word`` (bench of 0814705, eight resumes 1 to 8 cycles after the pause, the class's
+       only word presented) reads 0 on ae1a1a8 and fails ``unmask_time`` in all eight on 05ad39a
    * - T-18
      - One class, a reference queue in bank 0 posted first, then two or eight queues in bank 1. The class round
        advanced in the edge at which bank 1 raised its first credit of the round, because the arbiter knew a bank

@@ -77,8 +77,9 @@ every queue under that limit. A post that would pass it leaves the backlog at 2^
 
 ``enq_ready`` is low during a core reset and for the initialization that follows it (about 140 cycles, while
 ``STATUS.init_busy`` reads 1). Otherwise it drops only when the intake buffer is full, which happens when the
-queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most, and
-takes its oldest post at most four cycles after the post ahead of it, whatever younger posts it takes meanwhile.
+queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most. While
+posts to it wait, it takes one at least every fourth cycle, and it takes its oldest post at most eight cycles after
+the post ahead of it, whatever younger posts it takes meanwhile.
 
 Posts to one queue are applied in the order taken. A post may meet the queue in any state. The outcome is the same
 in every case: the bytes join the backlog, and a queue with backlog is on exactly one list.
@@ -138,10 +139,10 @@ cost 70 (testbench case lone_bank_joins). A single bank
 gives at least one grant in every two cycles on average, and two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
 gives four or more segments.
 
-These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
-before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
+These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 72`` on, whatever posts came
+before it. The post has reached its queue by ``t + 65``. It enters its bank at ``t + 3`` at the earliest, and at
 most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes its
-oldest post at most four cycles after the post ahead of it, so the eight posts are taken by ``t + 32``, and the last
+oldest post at most eight cycles after the post ahead of it, so the eight posts are taken by ``t + 64``, and the last
 is applied one cycle after it is taken. A queue that joins an empty list needs seven more cycles before its first
 word can be presented. One cycle starts the list and one forms the word, another op of the bank may come ahead of
 them, and the word takes four cycles to reach the grant register.

@@ -103,7 +103,9 @@ because a build of lower effort was kept. The divider of the configuration unit,
 subtraction (5 cells fewer alone), gave 152,996 on top of e0689ee with the clock missed by 139 ps in the
 estimate, and was left out. The units' own counts therefore measure a rewrite, and the whole count must be taken
 again after every change of the RTL. With the four bank fixes merged (945cf75, run 34) the check counts 149,445
-cells, and the estimate meets the clock with 1 ps to spare.
+cells, and the estimate meets the clock with 1 ps to spare. With the presented word left out of resume busy and the
+second age of the oldest post (fa26d01) it counts 148,801, and the estimate meets the clock with 0 ps to spare
+(``make synth``, then ``signoff run signoff/prq.toml --only size``).
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

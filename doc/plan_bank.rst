@@ -256,19 +256,29 @@ No ENQUEUE op is issued in a cycle with a pickup, since the pickup may take the 
 intake when the op is issued or the post picked up. The match compares the buffer's indices with the second-stage
 index, and the load check reads flops only.
 
-The age of the posts counts the cycles since the oldest post in the buffer was taken, by its ENQUEUE op or a
-pickup, and restarts when the buffer is empty. A pickup of a younger post leaves it running. At two cycles the
-oldest post is aged and takes row 3 of the priorities. No ENQUEUE op is issued in a cycle with a pickup, so beside
-pickups in two cycles of three, with row 1 taking the third, an aged post would never be issued. While the oldest
-post is aged, a load therefore picks up only that post, and the younger posts that the load passes over stay in
-the buffer for a later pickup or ENQUEUE op. The oldest post is taken at most four cycles after the one ahead of
-it, whichever younger posts are picked up meanwhile, so the eight posts that the interface specification's Grant
-section counts for a post (the post and the seven ahead of it) are taken in 32 cycles.
+Two ages decide when the oldest post in the buffer takes row 3 of the priorities. The short age counts the cycles
+since the last post was taken, by an ENQUEUE op or a pickup. The long age counts the cycles since the oldest post
+became the oldest, that is since the post ahead of it was taken, and a pickup of a younger post leaves it running.
+Both restart when the buffer is empty. The oldest post is aged when the short age reaches two cycles or the long age
+six. No ENQUEUE op is issued in a cycle with a pickup, so beside pickups in two cycles of three, with row 1 taking
+the third, a post aged by the short age alone would never be issued. Once the long age reaches six, a load
+therefore picks up only the oldest post, and the younger posts that the load passes over stay in the buffer for a
+later pickup or ENQUEUE op. While posts wait, the bank takes one at least every fourth cycle, and it takes the
+oldest post at most eight cycles after the one ahead of it, whichever younger posts are picked up meanwhile. The
+eight posts that the interface specification's Grant section counts for a post (the post and the seven ahead of it)
+are therefore taken in 64 cycles.
 
-When every pickup restarted the age, pickups no more than two cycles apart kept the oldest post from ageing, and a
-post to an idle queue beside busy queues of its bank waited hundreds of cycles (design review, T-16). With the age
-restarted at the oldest post's take alone and no pickup rule, design_review case posts_at_limit left 384 of 3,000
-grant slots empty on 7626050. On the present RTL it leaves none with the rule above.
+The long age lets a post to a busy queue wait for the load that picks it up, and it only bounds a post that no load
+takes, such as one to an idle queue. Each of the three simpler rules fails one of the design_review cases. When every
+pickup restarted a single age, pickups no more than two cycles apart kept a post to an idle queue from ageing, and it
+waited hundreds of cycles (idle_post_wait, design review T-16). With a single age restarted at the oldest post's
+take alone and no pickup rule, posts_at_limit left 384 of 3,000 grant slots empty on 7626050. When that age also
+stopped the pickups of younger posts from two cycles on, posts in turn to eight busy queues of one bank, in an order
+other than their list's, missed their loads one after another. Each younger post that the aged post held back aged
+in its turn, an ENQUEUE op took a visit end's cycle every few cycles, and posts_in_turn left 538 of 3,000 grant slots
+empty on 05ad39a. Both cases leave none on the present RTL. The long age costs a post to an idle queue that waits
+behind pickups of younger posts up to four cycles more: idle_post_wait gives first words 21 to 28 cycles after the
+post, against 19 to 24 on 05ad39a (``tb/run.sh design_review``).
 
 The rule costs a bank alone some grant cycles beside bursts of posts to idle queues. In design_review case
 lone_bank_mixed the seven banks left 104 to 171 cycles without a grant while words were grantable, against 83 to
@@ -383,8 +393,8 @@ Order Request                                      Reason
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
-3     the oldest post, once it has waited two      the bank takes its oldest post at least every fourth
-      cycles                                       cycle
+3     the oldest post, two cycles after the last   the bank takes a post at least every fourth cycle, and
+      post taken or six after the post ahead of it its oldest post within eight cycles of the one ahead
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
 5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
@@ -392,7 +402,7 @@ Order Request                                      Reason
       an END of row 8 waits or the form hold is on waits, and no class keeps the row while another class's
                                                    visit end or an engine waits
 8     any other END that loads a head
-9     any post                                     posts that have not waited two cycles give way to visit
+9     any post                                     posts that have not aged give way to visit
                                                    ends, so a stream of posts does not halve the word rate
 9a    an END that loads no head                    it forms nothing, and a post may bring work
 10    any register request
@@ -455,7 +465,7 @@ engine and the first word of its next visit from the load, two words in three cy
 visits, and its share of the bytes was two thirds at equal weights (the same record). With the form hold and this
 rule the classes of a bank form word by word in turn.
 
-Visit ends come after walks but ahead of posts that have not yet waited two cycles. A post to an idle queue costs
+Visit ends come after walks but ahead of posts that have not yet aged. A post to an idle queue costs
 two QS writes and a visit end one, so a post every fourth cycle with visit ends in two of the other three fills the
 write port, and the write-buffer rule above holds the third back for the post.
 
@@ -595,10 +605,11 @@ beside the drain (Port scheduler), and an XOFF stops that walk at once. Both rul
 registered by the bank, not an event.
 Bit ``c`` of ``resume_busy`` is high while class ``c`` is XON, is not in RUN and has something to resume: a queue on
 its active or park list or in its engine, or a word out (formed and not yet granted, taken back or refunded), which
-can still bring its queue back to be parked. A class with none of these reports nothing in any mode, so a resume
-that meets the class still in PARK or DRAIN with nothing to park gives an unmask time of 0 (design review, T-17).
-The word that stands presented at the grant port is out as well, although no pause takes it back, so a class whose
-only word out stands there still reports busy until it reaches RUN, a few cycles after its XON.
+can still bring its queue back to be parked. A word that stands presented at the grant port is not counted, because
+no pause takes it back, so the bank counts the words out as the round note does (Rounds), less its word standing in
+the grant register and less a word whose presentation it sees in the same cycle. A class with none of these reports
+nothing in any mode, so a resume that meets the class still in PARK or DRAIN with nothing to park, or with its only
+word out standing presented, gives an unmask time of 0 (design review, T-17).
 
 The engine does not serve during a walk, and the walk writes one link a step, so the active list is not circular
 until the last step writes the closing link. A post to an IDLE queue of a class that is not in RUN goes to the park
