@@ -111,7 +111,7 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    returned word
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
-class counts               8x13    per class: words out, and words formed modulo 256
+class counts               8x13    per class: words out, and words granted modulo 256
 peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
                                    last word out, class
 pending count              8       the number of pending queues
@@ -757,17 +757,20 @@ the list that the queue left, a stamp that places the queue's last word among th
 bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
 Each queue has its own record, so any number of removals and class writes can come while words are out.
 
-The bank counts, for each class, the words out and the words formed modulo 256. A formed word and a fetched parked
-word add one to both counts (the formed count one edge later, from the credit register), and a grant of the bank's
-word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one from the words out. Words of one
-class and bank leave that count in the order in which they were formed: the grant port takes them in pick order, a
-pause takes back the words not yet presented oldest first, and the candidates are refunded after those. The engine
-forms nothing between a visit's last word and its END, so at a removal the queue's last word is the newest word of
-its class, and the formed count is its stamp. The word is still out exactly while fewer words of the class have been
-formed after it than are out, that is while the formed count less the stamp, modulo 256, is below the words out. A
-removal writes the valid bit only when the visit formed a word. A visit that formed none, such as that of a queue
-walked back with no backlog left, follows a last word that was granted before the pause or stands presented at the
-grant port.
+The bank counts, for each class, the words out and the words granted modulo 256. A formed word and a fetched parked
+word add one to the words out, and a grant of the bank's word (``taken_*``, two edges after the grant), a BACK op and
+a REFUND op take one from it. A grant also adds one to the granted count. The grant port takes the words of one class
+and bank in the order in which they were formed, and a word that a pause takes back or refunds is never granted. It
+comes back as a parked word or as backlog, and is formed again as a new word. The engine forms nothing between a
+visit's last word and its END, so at a removal every word of the class that is out is granted ahead of the queue's
+last word, or is that word. The stamp is the granted count plus the words out, the count that the grant of the last
+word reaches. The word is still out exactly while the granted count is below the stamp, that is while the stamp less
+the granted count, modulo 256, is not zero and at most the words out. A pause changes the words out but not the
+granted count, so a last word that stands presented at the grant port while younger words of its class are taken back
+stays out until it is taken. A pause that takes back a word older than the last word takes back the last word too,
+and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word. A
+visit that formed none, such as that of a queue walked back with no backlog left, follows a last word that was
+granted before the pause or stands presented at the grant port.
 
 An IDLE queue whose record is live and names another class than QS is pending, and its membership's held bit,
 which an IDLE queue uses for nothing else, marks it. A queue becomes pending at the removal of an engine's head
@@ -789,16 +792,14 @@ A register write does not wait for the words out. ``grant_ready`` can stay low f
 response time of the interface specification is bounded. The core reset clears the counts and the marks. PK is not
 reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
-Two cases remain in which a class write can take effect at another join than the interface specification gives.
-
-* A stamp is 8 bits. Once 256 or more words of its class have been formed in the bank after a record's last word,
-  the record reads as out again while the formed count less the stamp, modulo 256, is below the words out. A
-  register write to the IDLE queue in such a cycle marks it pending, and a post to a pending queue in such a cycle
-  joins the class it left once more. The write then takes effect at the queue's next join from idle. The chance
-  at each such write or post is the class's words out in the bank over 256.
-* A queue whose last word stands presented at the grant port while younger words of its class are taken back by a
-  pause counts as having no word out. A post in that time joins the written class. Nothing passes the presented
-  word, so the queue's segments are still granted in order.
+One case remains in which a class write can take effect at another join than the interface specification gives. A
+stamp is 8 bits, so a record reads as out again while the class's grants in the bank after its last word fall short
+of a multiple of 256 by at most the class's words out. A register write to the IDLE queue in such a cycle marks it
+pending, and a post to a pending queue in such a cycle joins the class it left once more. The write then takes effect
+at the queue's next join from idle. The chance at each such write or post is the class's words out in the bank over
+256. A wider stamp only moves the wrap. An exact test would need the record cleared when its last word is granted,
+but the taken notice names the class of the word and not its queue, and neither PK nor the membership has a write
+port beside the second stage's for the clear.
 
 While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
 one post in four cycles is not assured. A queue stays pending until its next post or register write.
@@ -1057,11 +1058,12 @@ moves with the netlist's form by much more than the logic of either rule.
 
 The removal records add no input to a QS read address and no term to the walk loop. A PEEK takes a post's row and
 read address, and a register write's PK read keeps the walk step off through one more flop term of the PK wants.
-The record's check (a select of the counts by the record's class, an 8-bit subtraction and a compare) follows the PK
-read data and ends in the peek registers and the membership write register. The join's class select takes the peek
-registers through one compare of the second-stage index with a flop, beside the holders' compares, so the late QS
-class still passes one 2:1 select, and a returned word's class is the op's class register. The formed counts
-follow the credit register, off the formation loop. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
+The record's check (a select of the counts by the record's class, an 8-bit subtraction, a zero test and a compare)
+follows the PK read data and ends in the peek registers and the membership write register. The join's class select
+takes the peek registers through one compare of the second-stage index with a flop, beside the holders' compares, so
+the late QS class still passes one 2:1 select, and a returned word's class is the op's class register. The granted counts
+follow the taken notice, and a removal adds the selected words out to the selected granted count on its way to the
+PK write register. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
 ``signoff run signoff/prq.toml --only size``) of commits f452efe and 91e253e counts 148,917 cells in the sign-off
 size check against 149,563 on b054618, and the estimate meets the clock with 0.3 ps to spare, on the path from an
 engine's backlog to an engine's deficit. Forms synthesized the same way before it, none committed: a check of the record in

@@ -72,7 +72,7 @@ module prq_bank
   localparam int WRITE_DEPTH = 4;
 
   // a removed queue's PK word, while it holds no parked word: the deficit that the removal left, the class of
-  // the list it left, that class's formed count and whether its visit formed a word. the record's upper bits
+  // the list it left, the stamp of its last word and whether its visit formed a word. the record's upper bits
   // ride in the link bits of the PK write registers and land in spare bits from 30 up
   localparam int PK_DEFICIT_LSB = 0;
   localparam int RECORD_LSB = 16;
@@ -492,21 +492,25 @@ module prq_bank
   logic             standing;
   logic [2:0]       standing_class;
 
-  // words out of each class, and words formed in it modulo 256. a word of a class leaves the bank's count (granted,
-  // taken back or refunded) in the order of its forming, so the last word of a removed queue is still out while
-  // fewer words of its class have been formed after it than are out. an idle queue whose record is live and
-  // names another class than QS is pending, marked by the held bit of its membership. a post to it first reads
-  // its record with a PEEK, whose result waits in the peek registers for the post's join
+  // words out of each class, and words of it granted, modulo 256. the grant port takes a class's words in the
+  // order of their forming, and a word taken back or refunded is never granted, so the last word of a removed
+  // queue is out until the granted count reaches its stamp, the granted count plus the words out at the removal.
+  // a word that stands presented while younger ones are taken back therefore stays out. an idle queue whose
+  // record is live and names another class than QS is pending, marked by the held bit of its membership. a post
+  // to it first reads its record with a PEEK, whose result waits in the peek registers for the post's join
   logic [7:0][4:0]  out_count;
   logic [7:0][1:0]  departed;
-  logic [7:0][STAMP_WIDTH-1:0] formed_count;
-  logic [7:0][STAMP_WIDTH-1:0] formed_next;
+  logic [7:0]       granted;
+  logic [7:0][STAMP_WIDTH-1:0] granted_count;
   logic [RECORD_WIDTH-1:0] record;
   logic [2:0]       record_class;
   logic [STAMP_WIDTH-1:0] record_stamp;
   logic             record_valid;
   logic [2:0]       stamp_class;
-  logic [STAMP_WIDTH-1:0] stamp_formed;
+  logic [STAMP_WIDTH-1:0] stamp_granted;
+  logic [4:0]       stamp_out;
+  logic [STAMP_WIDTH-1:0] stamp_last;
+  logic [STAMP_WIDTH-1:0] stamp_ahead;
   logic             record_live;
   logic             peek_valid;
   logic             peek_fresh;
@@ -1616,8 +1620,11 @@ module prq_bank
   assign record_stamp = record[3 +: STAMP_WIDTH];
   assign record_valid = record[RECORD_WIDTH-1];
   assign stamp_class = (s2_kind == OP_END) ? s2_class : record_class;
-  assign stamp_formed = formed_next[stamp_class];
-  assign record_live = record_valid & ((stamp_formed - record_stamp) < STAMP_WIDTH'(out_count[stamp_class]));
+  assign stamp_granted = granted_count[stamp_class];
+  assign stamp_out = out_count[stamp_class];
+  assign stamp_last = stamp_granted + STAMP_WIDTH'(stamp_out);
+  assign stamp_ahead = record_stamp - stamp_granted;
+  assign record_live = record_valid & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
   assign pending_join = peek_valid & (peek_index == s2_index) & peek_live;
   assign resident_class = pending_join ? peek_class : qs_class;
   assign owner_class = (hold_any | pending_join) ? (hold_class | (pending_join ? peek_class : 3'd0)) : qs_class;
@@ -2000,7 +2007,7 @@ module prq_bank
               pk_request_address = head;
               pk_request_link = 1'b0;
               pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
-              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c], stamp_formed, c};
+              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c], stamp_last, c};
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
@@ -2380,31 +2387,22 @@ module prq_bank
 
   always_comb begin
     for (int k = 0; k < CLASSES; k++) begin
-      logic granted_here;
       logic returned_here;
-      granted_here = taken_seen & (taken_seen_class == 3'(k));
+      granted[k] = taken_seen & (taken_seen_class == 3'(k));
       returned_here = returning & (s2_class == 3'(k));
-      departed[k] = 2'(granted_here) + 2'(returned_here);
-    end
-  end
-
-  // the formed counts follow the credit of the last edge, which keeps them off the formation loop, and their
-  // next values are the counts of every word formed so far
-  always_comb begin
-    for (int k = 0; k < CLASSES; k++) begin
-      formed_next[k] = formed_count[k] + STAMP_WIDTH'(credit_valid & (credit_class == 3'(k)));
+      departed[k] = 2'(granted[k]) + 2'(returned_here);
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
       out_count <= '0;
-      formed_count <= '0;
+      granted_count <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         out_count[k] <= out_count[k] + 5'(candidate_push[k]) - 5'(departed[k]);
+        granted_count[k] <= granted_count[k] + STAMP_WIDTH'(granted[k]);
       end
-      formed_count <= formed_next;
     end
   end
 
