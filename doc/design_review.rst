@@ -552,13 +552,13 @@ commit named.
        to another class, while the class's words are out, let a post join the written class in the same way.
      - medium
      - Every removal leaves in the queue's PK word the class of the list it left, a stamp (the class's count of
-       granted words plus its words out, modulo 256) and a valid bit, and each bank counts its words out and
+       granted words plus its words out, modulo 512) and a valid bit, and each bank counts its words out and
        granted by class. Words of one class and bank are granted in the order in which they were formed, and a
        word taken back is never granted, so the record's last word is out while the granted count is below the
        stamp, also while it stands presented and younger words of its class are taken back. An IDLE queue whose
        live record names another class than QS is marked pending. A post to it first reads the record (a PEEK op)
        and joins the recorded class while that word is out, and a returned word joins its own class (interface
-       specification, Registers). A record whose last word was granted about 256 grants of its class before can
+       specification, Registers). A record whose last word was granted about 512 grants of its class before can
        still let a write take effect one join later (bank plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, on f452efe. It failed ``left_mismatch``
        and ``segment_order`` (6 errors, every trial) on e2bf1a1. ``+case=class_change_two_removals`` (bench of

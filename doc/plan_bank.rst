@@ -95,8 +95,8 @@ size        21:0      the size field of the first word taken back for the queue,
 link        28:22     the next queue of the park list
 stop        29        the next queue is the reopened queue or the first queue held aside of a class, written
                       with the link by a drain step and carried in bit 0 of the link write's data
-record      35:30     the rest of the removal's record: the stamp's high five bits (34:30) and the valid bit
-                      (35), written with the size field and carried in the link bits of its data
+record      36:30     the rest of the removal's record: the stamp's high six bits (35:30) and the valid bit
+                      (36), written with the size field and carried in the link bits of its data
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -111,7 +111,7 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    returned word
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
-class counts               8x13    per class: words out, and words granted modulo 256
+class counts               8x14    per class: words out, and words granted modulo 512
 peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
                                    last word out, class
 pending count              8       the number of pending queues
@@ -757,7 +757,7 @@ the list that the queue left, a stamp that places the queue's last word among th
 bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
 Each queue has its own record, so any number of removals and class writes can come while words are out.
 
-The bank counts, for each class, the words out and the words granted modulo 256. A formed word and a fetched parked
+The bank counts, for each class, the words out and the words granted modulo 512. A formed word and a fetched parked
 word add one to the words out, and a grant of the bank's word (``taken_*``, two edges after the grant), a BACK op and
 a REFUND op take one from it. A grant also adds one to the granted count. The grant port takes the words of one class
 and bank in the order in which they were formed, and a word that a pause takes back or refunds is never granted. It
@@ -765,7 +765,7 @@ comes back as a parked word or as backlog, and is formed again as a new word. Th
 visit's last word and its END, so at a removal every word of the class that is out is granted ahead of the queue's
 last word, or is that word. The stamp is the granted count plus the words out, the count that the grant of the last
 word reaches. The word is still out exactly while the granted count is below the stamp, that is while the stamp less
-the granted count, modulo 256, is not zero and at most the words out. A pause changes the words out but not the
+the granted count, modulo 512, is not zero and at most the words out. A pause changes the words out but not the
 granted count, so a last word that stands presented at the grant port while younger words of its class are taken back
 stays out until it is taken. A pause that takes back a word older than the last word takes back the last word too,
 and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word. A
@@ -793,13 +793,14 @@ response time of the interface specification is bounded. The core reset clears t
 reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
 One case remains in which a class write can take effect at another join than the interface specification gives. A
-stamp is 8 bits, so a record reads as out again while the class's grants in the bank after its last word fall short
-of a multiple of 256 by at most the class's words out. A register write to the IDLE queue in such a cycle marks it
+stamp is 9 bits, so a record reads as out again while the class's grants in the bank after its last word fall short
+of a multiple of 512 by at most the class's words out. A register write to the IDLE queue in such a cycle marks it
 pending, and a post to a pending queue in such a cycle joins the class it left once more. The write then takes effect
 at the queue's next join from idle. The chance at each such write or post is the class's words out in the bank over
-256. A wider stamp only moves the wrap. An exact test would need the record cleared when its last word is granted,
-but the taken notice names the class of the word and not its queue, and neither PK nor the membership has a write
-port beside the second stage's for the clear.
+512. A wider stamp only moves the wrap, and the ninth bit is the last one that fits in the link bits of the PK write
+registers. An exact test would need the record cleared when its last word is granted, but the taken notice names the
+class of the word and not its queue, and neither PK nor the membership has a write port beside the second stage's for
+the clear.
 
 While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
 one post in four cycles is not assured. A queue stays pending until its next post or register write.
@@ -1058,7 +1059,7 @@ moves with the netlist's form by much more than the logic of either rule.
 
 The removal records add no input to a QS read address and no term to the walk loop. A PEEK takes a post's row and
 read address, and a register write's PK read keeps the walk step off through one more flop term of the PK wants.
-The record's check (a select of the counts by the record's class, an 8-bit subtraction, a zero test and a compare)
+The record's check (a select of the counts by the record's class, a 9-bit subtraction, a zero test and a compare)
 follows the PK read data and ends in the peek registers and the membership write register. The join's class select
 takes the peek registers through one compare of the second-stage index with a flop, beside the holders' compares, so
 the late QS class still passes one 2:1 select, and a returned word's class is the op's class register. The granted counts

@@ -76,7 +76,7 @@ module prq_bank
   // ride in the link bits of the PK write registers and land in spare bits from 30 up
   localparam int PK_DEFICIT_LSB = 0;
   localparam int RECORD_LSB = 16;
-  localparam int STAMP_WIDTH = 8;
+  localparam int STAMP_WIDTH = 9;
   localparam int RECORD_WIDTH = STAMP_WIDTH + 4;
   localparam int RECORD_HIGH_WIDTH = RECORD_WIDTH - 6;
   localparam int PK_RECORD_HIGH_LSB = 30;
@@ -492,7 +492,7 @@ module prq_bank
   logic             standing;
   logic [2:0]       standing_class;
 
-  // words out of each class, and words of it granted, modulo 256. the grant port takes a class's words in the
+  // words out of each class, and words of it granted, modulo 512. the grant port takes a class's words in the
   // order of their forming, and a word taken back or refunded is never granted, so the last word of a removed
   // queue is out until the granted count reaches its stamp, the granted count plus the words out at the removal.
   // a word that stands presented while younger ones are taken back therefore stays out. an idle queue whose
