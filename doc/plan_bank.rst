@@ -1072,7 +1072,11 @@ the class select of every post's join counted 145,524 cells and missed the clock
 valid bit through the PK forwarding into the write buffer. A class select that took the membership read missed it
 by 121 ps, on the path from the second-stage index to an engine's deficit. Reading the mark of the post at the
 head through a second 128-way membership port counted 150,084 cells, and keeping two pending queues by index beside
-the count 150,099.
+the count 150,099. The granted counts that replaced the formed counts add a small adder and a zero test to a bank,
+and the ninth bit of the stamp eight flops. By ``make synth`` and ``signoff run signoff/prq.toml --only size``,
+commit d408a86 counts 150,844 logic cells, and its estimate meets the clock with 3 ps to spare. Its form with an
+8-bit stamp (commit 4330051) counted 151,634 with 1 ps to spare, against 149,445 on 05ad39a. Both are over the
+check's limit of 150,000, by far more than the logic that they add.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
