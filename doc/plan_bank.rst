@@ -95,8 +95,8 @@ size        21:0      the size field of the first word taken back for the queue,
 link        28:22     the next queue of the park list
 stop        29        the next queue is the reopened queue or the first queue held aside of a class, written
                       with the link by a drain step and carried in bit 0 of the link write's data
-record      35:30     the rest of the removal's record: the stamp's high five bits (34:30) and the valid bit
-                      (35), written with the size field and carried in the link bits of its data
+record      36:30     the rest of the removal's record: the stamp's high six bits (35:30) and the valid bit
+                      (36), written with the size field and carried in the link bits of its data
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -111,7 +111,7 @@ lists                      8x64    active head and tail, park head and tail, rou
                                    returned word
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
-class counts               8x13    per class: words out, and words formed modulo 256
+class counts               8x14    per class: words out, and words granted modulo 512
 peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
                                    last word out, class
 pending count              8       the number of pending queues
@@ -768,17 +768,20 @@ the list that the queue left, a stamp that places the queue's last word among th
 bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
 Each queue has its own record, so any number of removals and class writes can come while words are out.
 
-The bank counts, for each class, the words out and the words formed modulo 256. A formed word and a fetched parked
-word add one to both counts (the formed count one edge later, from the credit register), and a grant of the bank's
-word (``taken_*``, two edges after the grant), a BACK op and a REFUND op take one from the words out. Words of one
-class and bank leave that count in the order in which they were formed: the grant port takes them in pick order, a
-pause takes back the words not yet presented oldest first, and the candidates are refunded after those. The engine
-forms nothing between a visit's last word and its END, so at a removal the queue's last word is the newest word of
-its class, and the formed count is its stamp. The word is still out exactly while fewer words of the class have been
-formed after it than are out, that is while the formed count less the stamp, modulo 256, is below the words out. A
-removal writes the valid bit only when the visit formed a word. A visit that formed none, such as that of a queue
-walked back with no backlog left, follows a last word that was granted before the pause or stands presented at the
-grant port.
+The bank counts, for each class, the words out and the words granted modulo 512. A formed word and a fetched parked
+word add one to the words out, and a grant of the bank's word (``taken_*``, two edges after the grant), a BACK op and
+a REFUND op take one from it. A grant also adds one to the granted count. The grant port takes the words of one class
+and bank in the order in which they were formed, and a word that a pause takes back or refunds is never granted. It
+comes back as a parked word or as backlog, and is formed again as a new word. The engine forms nothing between a
+visit's last word and its END, so at a removal every word of the class that is out is granted ahead of the queue's
+last word, or is that word. The stamp is the granted count plus the words out, the count that the grant of the last
+word reaches. The word is still out exactly while the granted count is below the stamp, that is while the stamp less
+the granted count, modulo 512, is not zero and at most the words out. A pause changes the words out but not the
+granted count, so a last word that stands presented at the grant port while younger words of its class are taken back
+stays out until it is taken. A pause that takes back a word older than the last word takes back the last word too,
+and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word. A
+visit that formed none, such as that of a queue walked back with no backlog left, follows a last word that was
+granted before the pause or stands presented at the grant port.
 
 An IDLE queue whose record is live and names another class than QS is pending, and its membership's held bit,
 which an IDLE queue uses for nothing else, marks it. A queue becomes pending at the removal of an engine's head
@@ -800,16 +803,15 @@ A register write does not wait for the words out. ``grant_ready`` can stay low f
 response time of the interface specification is bounded. The core reset clears the counts and the marks. PK is not
 reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
-Two cases remain in which a class write can take effect at another join than the interface specification gives.
-
-* A stamp is 8 bits. Once 256 or more words of its class have been formed in the bank after a record's last word,
-  the record reads as out again while the formed count less the stamp, modulo 256, is below the words out. A
-  register write to the IDLE queue in such a cycle marks it pending, and a post to a pending queue in such a cycle
-  joins the class it left once more. The write then takes effect at the queue's next join from idle. The chance
-  at each such write or post is the class's words out in the bank over 256.
-* A queue whose last word stands presented at the grant port while younger words of its class are taken back by a
-  pause counts as having no word out. A post in that time joins the written class. Nothing passes the presented
-  word, so the queue's segments are still granted in order.
+One case remains in which a class write can take effect at another join than the interface specification gives. A
+stamp is 9 bits, so a record reads as out again while the class's grants in the bank after its last word fall short
+of a multiple of 512 by at most the class's words out. A register write to the IDLE queue in such a cycle marks it
+pending, and a post to a pending queue in such a cycle joins the class it left once more. The write then takes effect
+at the queue's next join from idle. The chance at each such write or post is the class's words out in the bank over
+512. A wider stamp only moves the wrap, and the ninth bit is the last one that fits in the link bits of the PK write
+registers. An exact test would need the record cleared when its last word is granted, but the taken notice names the
+class of the word and not its queue, and neither PK nor the membership has a write port beside the second stage's for
+the clear.
 
 While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
 one post in four cycles is not assured. A queue stays pending until its next post or register write.
@@ -1068,11 +1070,12 @@ moves with the netlist's form by much more than the logic of either rule.
 
 The removal records add no input to a QS read address and no term to the walk loop. A PEEK takes a post's row and
 read address, and a register write's PK read keeps the walk step off through one more flop term of the PK wants.
-The record's check (a select of the counts by the record's class, an 8-bit subtraction and a compare) follows the PK
-read data and ends in the peek registers and the membership write register. The join's class select takes the peek
-registers through one compare of the second-stage index with a flop, beside the holders' compares, so the late QS
-class still passes one 2:1 select, and a returned word's class is the op's class register. The formed counts
-follow the credit register, off the formation loop. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
+The record's check (a select of the counts by the record's class, a 9-bit subtraction, a zero test and a compare)
+follows the PK read data and ends in the peek registers and the membership write register. The join's class select
+takes the peek registers through one compare of the second-stage index with a flop, beside the holders' compares, so
+the late QS class still passes one 2:1 select, and a returned word's class is the op's class register. The granted counts
+follow the taken notice, and a removal adds the selected words out to the selected granted count on its way to the
+PK write register. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
 ``signoff run signoff/prq.toml --only size``) of commits f452efe and 91e253e counts 148,917 cells in the sign-off
 size check against 149,563 on b054618, and the estimate meets the clock with 0.3 ps to spare, on the path from an
 engine's backlog to an engine's deficit. Forms synthesized the same way before it, none committed: a check of the record in
@@ -1080,7 +1083,11 @@ the class select of every post's join counted 145,524 cells and missed the clock
 valid bit through the PK forwarding into the write buffer. A class select that took the membership read missed it
 by 121 ps, on the path from the second-stage index to an engine's deficit. Reading the mark of the post at the
 head through a second 128-way membership port counted 150,084 cells, and keeping two pending queues by index beside
-the count 150,099.
+the count 150,099. The granted counts that replaced the formed counts add a small adder and a zero test to a bank,
+and the ninth bit of the stamp eight flops. By ``make synth`` and ``signoff run signoff/prq.toml --only size``,
+commit d408a86 counts 150,844 logic cells, and its estimate meets the clock with 3 ps to spare. Its form with an
+8-bit stamp (commit 4330051) counted 151,634 with 1 ps to spare, against 149,445 on 05ad39a. Both are over the
+check's limit of 150,000, by far more than the logic that they add.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
