@@ -4880,3 +4880,259 @@
     $display("FIGURE class_write_old_record_trials_failed %0d", missed);
     drain();
   endtask
+
+  // the orders of refilled_parked_word with grant_ready high, the words waiting in their bank. A queue of another
+  // class in every bank keeps the port busy, and 24 one-segment queues of the class in a second bank make its rounds
+  // long, so that the bank of the two queues forms ahead. The deep queue of the two is posted whenever fewer than
+  // 80,000 bytes of it are not granted, because its formed words count as not granted and a lower mark lets its
+  // backlog in the bank run out. In the emptied-first form the pause comes 40 to 48 edges after the last but one
+  // word of the other queue's visit that follows the one-segment queue's first word, by the deficit the model
+  // keeps, because the last word of that visit waits about 44 edges for the round. In the other form it comes 1 to
+  // 8 edges after the last word of the other queue's first visit. A trial reaches the order when the oldest word
+  // taken back is the one-segment queue's: in the emptied-first form the other queue's last word is then presented
+  // before the pause and no later word of the two, and in the other form no word of the two follows the trigger
+  // word. The visits after the resume must then be those of the two queues in turn from the one-segment queue
+  // (interface specification, Pause). +shared_offset_from= and +shared_offset_to= set the pause offsets, and +trigger_words=1
+  // times the emptied-first pause from the last word of the visit
+  task automatic refilled_shared_trials(bit emptied_first, output int reached, output int failed);
+    int bank = emptied_first ? 1 : 2;
+    int class_number = emptied_first ? 1 : 0;
+    int busy_class = emptied_first ? 2 : 1;
+    int crowd_bank = emptied_first ? 2 : 5;
+    int single = queue_at(bank, 50);
+    int other = queue_at(bank, 51);
+    int refilled = emptied_first ? single : other;
+    int marked = emptied_first ? single : other;
+    longint marked_left = emptied_first ? 4010 : 2584;
+    longint first_bytes = emptied_first ? 8106 : 14872;
+    int deep = emptied_first ? other : single;
+    int first_offset = emptied_first ? 40 : 1;
+    int last_offset = emptied_first ? 48 : 8;
+    int trigger_words = 2;
+    reached = 0;
+    failed = 0;
+    void'($value$plusargs("shared_offset_from=%d", first_offset));
+    void'($value$plusargs("shared_offset_to=%d", last_offset));
+    void'($value$plusargs("trigger_words=%d", trigger_words));
+    config_rate_begin();
+    config_queue(single, 64, class_number);
+    config_queue(other, emptied_first ? 248 : 232, class_number);
+    for (int index = 0; index < 24; index++)
+      config_queue(queue_at(crowd_bank, 60 + index), 64, class_number);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 90), 64, busy_class);
+    config_rate_end();
+    traffic_clear();
+    for (int index = 0; index < 24; index++)
+      traffic_add(queue_at(crowd_bank, 60 + index), 8000, 22000, 30000);
+    for (int b = 0; b < NUM_BANKS; b++)
+      traffic_add(queue_at(b, 90), 8000, 22000, 30000);
+    traffic_add(deep, 80000, 40000, 60000);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    watched.delete();
+    watched[single] = 1;
+    watched[other] = 1;
+    core_wait(300);
+
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      string where = $sformatf("refilled parked word, shared port, %0s, bank %0d, class %0d, pause %0d edges after the trigger word",
+                               emptied_first ? "emptied first" : "emptied second", bank, class_number, offset);
+      int errors_before = prq_report::errors;
+      longint trigger_edge = -1;
+      longint frame_edge;
+      int start;
+      int split;
+      int seen;
+      longint word_edges [int];
+      bit reach = 1;
+      int visits [$];
+      wait_queues_drained('{refilled}, 4000, where);
+      core_wait(40);
+      watched_words.delete();
+      post(refilled, first_bytes);
+      while (trigger_edge < 0 && core_edges < watchdog_cycles) begin
+        core_wait(1);
+        if (grant_valid === 1'b1 && grant_data[10:0] == marked && grant_data[47:27] == marked_left)
+          trigger_edge = core_edges;
+      end
+      start = watched_words.size() - 1;
+      post(refilled, 9372);
+
+      // in the emptied-first form the pause is timed from a word of the other queue's visit, by default the last
+      // but one
+      seen = watched_words.size();
+      word_edges[start] = trigger_edge;
+      if (emptied_first) begin
+        longint end_edge = -1;
+        while (end_edge < 0 && core_edges < trigger_edge + 400) begin
+          core_wait(1);
+          for (int w = seen; w < watched_words.size(); w++) begin
+            word_edges[w] = core_edges;
+            if (watched_words[w][10:0] == single
+                || (watched_words[w][10:0] == deep && model.visit_deficit[deep] < trigger_words * SEGMENT_LIMIT))
+              end_edge = core_edges;
+          end
+          seen = watched_words.size();
+        end
+        trigger_edge = end_edge;
+      end
+      frame_edge = trigger_edge + offset;
+      pause_frame(8'h01 << class_number, 30000, frame_edge);
+      pause_frame(8'h01 << class_number, 0, frame_edge + 11);
+      while (core_edges < frame_edge + 11) begin
+        core_wait(1);
+        for (int w = seen; w < watched_words.size(); w++)
+          word_edges[w] = core_edges;
+        seen = watched_words.size();
+      end
+      split = watched_words.size();
+      wait_queues_drained('{refilled}, 4000, where);
+      core_wait(60);
+
+      // the trigger word is granted at index start, and the words up to split were presented before the pause.
+      // Every word of the one-segment queue is a visit of its own
+      for (int w = start + 1; w < split; w++)
+        if (watched_words[w][10:0] != deep || !emptied_first)
+          reach = 0;
+      if (emptied_first && (split == start + 1 || trigger_edge < 0 || word_edges[split - 1] <= trigger_edge))
+        reach = 0;
+      for (int w = split; w < watched_words.size() && visits.size() < 3; w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0] || visits[$] == single)
+          visits.push_back(watched_words[w][10:0]);
+      for (int w = start; w < watched_words.size() && w < split + 8; w++)
+        $display("%s: %0s word of queue %0d, %0d bytes, left %0d%0s", where, w < split ? "before" : "after",
+                 watched_words[w][10:0], watched_words[w][26:14], watched_words[w][47:27],
+                 word_edges.exists(w) ? $sformatf(", presented at edge %0d", word_edges[w]) : "");
+      if (reach) begin
+        int expected [3] = '{single, other, single};
+        reached++;
+        foreach (expected[v])
+          if (v >= visits.size() || visits[v] != expected[v]) begin
+            fail("park_entry", $sformatf("%s: visit %0d after the resume is of queue %0d, expected queue %0d", where, v,
+                                         v < visits.size() ? visits[v] : -1, expected[v]));
+            break;
+          end
+      end
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: trigger word at edge %0d, pause at edge %0d, %0s, %0d errors", where, trigger_edge, frame_edge,
+               reach ? "order reached" : "order not reached", prq_report::errors - errors_before);
+    end
+    watched.delete();
+    traffic_clear();
+    drain();
+  endtask
+
+  // two queues of one bank and class with grant_ready high, one of them at one segment a visit. grant_ready falls
+  // at a word of the second queue, so that the words formed behind it wait in the output stage, among them the word
+  // that emptied one of the two. That queue is posted again while its word waits, and a frame pauses the class,
+  // which takes every waiting word back, and another resumes it 11 cycles later. The list is entered again at the
+  // queue of the oldest word taken back, and each queue's first word taken back comes back as it was formed
+  // (interface specification, Pause). Trials 0 and 1 empty the one-segment queue with the oldest word taken back,
+  // trials 2 and 3 empty the other queue with the second oldest, and the pause follows the refill by 9 or 40 cycles.
+  // +refill_delay=, +pause_delay= and +resume_delay= move the refill and the frames. The shared-port trials follow
+  task automatic run_refilled_parked_word();
+    int banks [4] = '{1, 1, 2, 2};
+    int classes [4] = '{1, 1, 0, 0};
+    int pause_delays [4] = '{9, 40, 9, 40};
+    int refill_delay = 4;
+    int resume_delay = 11;
+    int pause_delay = -1;
+    int missed = 0;
+    int shared_reached = 0;
+    watchdog_cycles = 40000;
+    void'($value$plusargs("refill_delay=%d", refill_delay));
+    void'($value$plusargs("resume_delay=%d", resume_delay));
+    if ($value$plusargs("pause_delay=%d", pause_delay))
+      foreach (pause_delays[trial])
+        pause_delays[trial] = pause_delay;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    foreach (banks[trial]) begin
+      bit emptied_first = trial < 2;
+      int single = queue_at(banks[trial], 50);
+      int other = queue_at(banks[trial], 51);
+      int refilled = emptied_first ? single : other;
+      longint single_bytes = emptied_first ? 8106 : 200000;
+      longint other_bytes = emptied_first ? 200000 : 14872;
+      longint held_left = other_bytes - 3 * SEGMENT_LIMIT;
+      longint parked_bytes = emptied_first ? 4010 : 2584;
+      int expected [3] = '{single, other, single};
+      string where = $sformatf("refilled parked word %0d, bank %0d, class %0d, queue %0d refilled, pause %0d cycles after the refill",
+                               trial, banks[trial], classes[trial], refilled, pause_delays[trial]);
+      int errors_before = prq_report::errors;
+      longint refill_edge;
+      longint frame_edge;
+      int visits [$];
+      logic [47:0] first_words [$];
+      int held = -1;
+      config_queue(single, 64, classes[trial]);
+      config_queue(other, emptied_first ? 248 : 232, classes[trial]);
+      watched.delete();
+      watched[single] = 1;
+      watched[other] = 1;
+      watched_words.delete();
+
+      ready_mode = READY_HIGH;
+      post(single, single_bytes);
+      post(other, other_bytes);
+      wait_posts_sent();
+      hold_at(other, held_left, where);
+      core_wait(refill_delay);
+      post(refilled, 9372);
+      wait_posts_sent();
+      refill_edge = core_edges;
+      frame_edge = refill_edge + pause_delays[trial];
+      pause_frame(8'h01 << classes[trial], 30000, frame_edge);
+      pause_frame(8'h01 << classes[trial], 0, frame_edge + resume_delay);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_HIGH;
+      wait_queues_drained('{single, other}, 4000, where);
+
+      // visits after the held word
+      foreach (watched_words[w])
+        if (held < 0 && watched_words[w][10:0] == other && watched_words[w][47:27] == held_left)
+          held = w;
+      if (held < 0)
+        fail("bench_sequence", $sformatf("%s: the held word of queue %0d was not granted", where, other));
+      for (int w = held + 1; w < watched_words.size() && visits.size() < 3; w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0]) begin
+          visits.push_back(watched_words[w][10:0]);
+          first_words.push_back(watched_words[w]);
+        end
+      for (int w = held + 1; w < watched_words.size() && w < held + 12; w++)
+        $display("%s: word of queue %0d, %0d bytes, left %0d", where, watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27]);
+      foreach (expected[v])
+        if (v >= visits.size() || visits[v] != expected[v]) begin
+          fail("park_entry", $sformatf("%s: visit %0d after the held word is of queue %0d, expected queue %0d",
+                                       where, v, v < visits.size() ? visits[v] : -1, expected[v]));
+          break;
+        end
+      foreach (visits[v])
+        if (visits[v] == refilled) begin
+          if (first_words[v][26:14] != parked_bytes || first_words[v][47:27] != 0)
+            fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its word taken back had %0d bytes and left 0",
+                                          where, refilled, first_words[v][26:14], first_words[v][47:27], parked_bytes));
+          break;
+        end
+      watched.delete();
+      if (prq_report::errors != errors_before)
+        missed++;
+      $display("%s: refill taken by edge %0d, pause at edge %0d, %0d errors", where, refill_edge, frame_edge,
+               prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    drain();
+    for (int form = 0; form < 2; form++) begin
+      int reached;
+      int failed;
+      refilled_shared_trials(form == 0, reached, failed);
+      shared_reached += reached;
+      missed += failed;
+    end
+    $display("FIGURE refilled_parked_word_shared_reached %0d", shared_reached);
+    $display("FIGURE refilled_parked_word_trials_failed %0d", missed);
+  endtask
