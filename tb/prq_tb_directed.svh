@@ -5134,5 +5134,7 @@
       missed += failed;
     end
     $display("FIGURE refilled_parked_word_shared_reached %0d", shared_reached);
+    if (shared_reached == 0)
+      fail("park_entry", "no shared-port trial reached the order of a refilled queue taken back in its bank");
     $display("FIGURE refilled_parked_word_trials_failed %0d", missed);
   endtask
