@@ -29,16 +29,6 @@ module prq_arb_credit
     logic       last;
   } credit_t;
 
-  // a head of round distance 0, 5, 6 or 7 from the current round is eligible
-  // now, one of distance 0, 1, 6 or 7 once the round advances
-  function automatic logic in_current(input logic [2:0] distance);
-    return (distance == 3'd0) | (distance == 3'd5) | (distance == 3'd6) | (distance == 3'd7);
-  endfunction
-
-  function automatic logic in_next(input logic [2:0] distance);
-    return (distance == 3'd0) | (distance == 3'd1) | (distance == 3'd6) | (distance == 3'd7);
-  endfunction
-
   credit_t                         incoming;
   logic    [7:0]                   push;
   credit_t [7:0][CREDIT_DEPTH-1:0] entry;
@@ -133,37 +123,37 @@ module prq_arb_credit
   logic [7:0] current_now;
   logic [7:0] next_now;
 
+  // a head of round distance 0, 5, 6 or 7 from the current round is eligible
+  // now, one of distance 0, 1, 6 or 7 once the round advances. a distance is in
+  // these windows when bit 2 of the distance plus 3, or plus 2, is clear, so
+  // each class forms both offsets once and each head takes one sum for each
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [2:0] head_distance;
-      logic [2:0] second_distance;
-      logic [2:0] incoming_distance;
-      logic [2:0] step;
-      logic       head_in_current;
-      logic       head_in_next;
-      logic       second_in_current;
-      logic       second_in_next;
-      logic       incoming_in_current;
-      logic       incoming_in_next;
-      step = 3'(advance[c]);
-      head_distance = entry[c][0].round - round_current[c] - step;
-      second_distance = entry[c][1].round - round_current[c] - step;
-      incoming_distance = incoming.round - round_current[c] - step;
-      head_in_current = in_current(head_distance);
-      head_in_next = in_next(head_distance);
-      second_in_current = in_current(second_distance);
-      second_in_next = in_next(second_distance);
-      incoming_in_current = push[c] & in_current(incoming_distance);
-      incoming_in_next = push[c] & in_next(incoming_distance);
+      logic [2:0] offset_current;
+      logic [2:0] offset_next;
+      logic [2:0] head_current_sum;
+      logic [2:0] head_next_sum;
+      logic [2:0] second_current_sum;
+      logic [2:0] second_next_sum;
+      logic [2:0] incoming_current_sum;
+      logic [2:0] incoming_next_sum;
+      offset_current = 3'd3 - round_current[c] - 3'(advance[c]);
+      offset_next = 3'd2 - round_current[c] - 3'(advance[c]);
+      head_current_sum = entry[c][0].round + offset_current;
+      head_next_sum = entry[c][0].round + offset_next;
+      second_current_sum = entry[c][1].round + offset_current;
+      second_next_sum = entry[c][1].round + offset_next;
+      incoming_current_sum = incoming.round + offset_current;
+      incoming_next_sum = incoming.round + offset_next;
       if (clear[c]) begin
         current_now[c] = 1'b0;
         next_now[c] = 1'b0;
       end else if (pop[c]) begin
-        current_now[c] = valid[c][1] ? second_in_current : incoming_in_current;
-        next_now[c] = valid[c][1] ? second_in_next : incoming_in_next;
+        current_now[c] = valid[c][1] ? ~second_current_sum[2] : push[c] & ~incoming_current_sum[2];
+        next_now[c] = valid[c][1] ? ~second_next_sum[2] : push[c] & ~incoming_next_sum[2];
       end else begin
-        current_now[c] = valid[c][0] ? head_in_current : incoming_in_current;
-        next_now[c] = valid[c][0] ? head_in_next : incoming_in_next;
+        current_now[c] = valid[c][0] ? ~head_current_sum[2] : push[c] & ~incoming_current_sum[2];
+        next_now[c] = valid[c][0] ? ~head_next_sum[2] : push[c] & ~incoming_next_sum[2];
       end
     end
   end
