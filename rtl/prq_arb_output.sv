@@ -127,11 +127,17 @@ module prq_arb_output
   logic [OUTPUT_DEPTH-1:0] entry_lags;
   logic                    arrival_lags;
 
+  logic [7:0][2:0] lag_round;
+
+  // the round three behind each class, formed once per class
   always_comb begin
-    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
-      entry_lags[i] = valid[i] & (round_current[entry_class[i]] - entry[i].round == 3'd3);
+    for (int c = 0; c < 8; c++) begin
+      lag_round[c] = round_current[c] - 3'd3;
     end
-    arrival_lags = arrival_valid & (round_current[arrival_class] - arrival_round == 3'd3);
+    for (int i = 0; i < OUTPUT_DEPTH; i++) begin
+      entry_lags[i] = valid[i] & (entry[i].round == lag_round[entry_class[i]]);
+    end
+    arrival_lags = arrival_valid & (arrival_round == lag_round[arrival_class]);
     for (int c = 0; c < 8; c++) begin
       lagging[c] = arrival_lags & (arrival_class == 3'(c));
       for (int i = 0; i < OUTPUT_DEPTH; i++) begin
