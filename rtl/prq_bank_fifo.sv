@@ -45,33 +45,7 @@ module prq_bank_fifo #(
     assign entry[i] = data;
   end
 
-  // head select as a product over the inverted entries, which the flops give.
-  // each group of three entries is kept as a net, so that synthesis maps it to
-  // one cell and the last terms to one inverting cell: two cells a bit, not three
-  localparam int GROUPS = (DEPTH - 1) / 3;
-
-  (* keep *) logic [WIDTH-1:0] head_group [GROUPS];
-
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      head_group[g] = '1;
-      for (int i = 3 * g; i < 3 * g + 3; i++) begin
-        head_group[g] = head_group[g] & ({WIDTH{read_pointer != POINTER_WIDTH'(i)}} | ~entry[i]);
-      end
-    end
-  end
-
-  always_comb begin
-    logic [WIDTH-1:0] head_inverted;
-    head_inverted = '1;
-    for (int g = 0; g < GROUPS; g++) begin
-      head_inverted = head_inverted & head_group[g];
-    end
-    for (int i = 3 * GROUPS; i < DEPTH; i++) begin
-      head_inverted = head_inverted & ({WIDTH{read_pointer != POINTER_WIDTH'(i)}} | ~entry[i]);
-    end
-    head_data = ~head_inverted;
-  end
+  assign head_data = entry[read_pointer];
 
   // pointers and count
   always_ff @(posedge clock) begin
