@@ -51,28 +51,9 @@ module prq_bank_write_buffer #(
   // write port
   assign pop = (count != '0);
   assign write_valid = pop;
-
-  // head select as a product over the inverted entries, which the flops give.
-  // all entries but the last are kept as a net, so that synthesis maps them to
-  // one cell and the last to one inverting cell: two cells a bit, not three
-  localparam int HEAD_WIDTH = 7 + 3 + 63;
-
-  logic [HEAD_WIDTH-1:0] entry_word [DEPTH];
-
-  (* keep *) logic [HEAD_WIDTH-1:0] head_rest;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      entry_word[i] = {entry_address[i], entry_groups[i], entry_data[i]};
-    end
-    head_rest = '1;
-    for (int i = 0; i < DEPTH - 1; i++) begin
-      head_rest = head_rest & ({HEAD_WIDTH{head != POINTER_WIDTH'(i)}} | ~entry_word[i]);
-    end
-  end
-
-  assign {write_address, write_groups, write_data} =
-      ~(head_rest & ({HEAD_WIDTH{head != POINTER_WIDTH'(DEPTH - 1)}} | ~entry_word[DEPTH-1]));
+  assign write_address = entry_address[head];
+  assign write_groups = entry_groups[head];
+  assign write_data = entry_data[head];
 
   // entries load at the tail, the second push one place later
   always_comb begin
