@@ -125,35 +125,40 @@ module prq_arb_credit
 
   // a head of round distance 0, 5, 6 or 7 from the current round is eligible
   // now, one of distance 0, 1, 6 or 7 once the round advances. a distance is in
-  // these windows when bit 2 of the distance plus 3, or plus 2, is clear, so
-  // each class forms both offsets once and each head takes one sum for each
+  // the second window when bit 2 of the distance plus 2 is clear, and in the
+  // first when bit 2 of that sum plus 1 is clear, so each class forms the
+  // offset once and each head takes one sum. the late pop still selects last
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [2:0] offset_current;
-      logic [2:0] offset_next;
-      logic [2:0] head_current_sum;
-      logic [2:0] head_next_sum;
-      logic [2:0] second_current_sum;
-      logic [2:0] second_next_sum;
-      logic [2:0] incoming_current_sum;
-      logic [2:0] incoming_next_sum;
-      offset_current = 3'd3 - round_current[c] - 3'(advance[c]);
-      offset_next = 3'd2 - round_current[c] - 3'(advance[c]);
-      head_current_sum = entry[c][0].round + offset_current;
-      head_next_sum = entry[c][0].round + offset_next;
-      second_current_sum = entry[c][1].round + offset_current;
-      second_next_sum = entry[c][1].round + offset_next;
-      incoming_current_sum = incoming.round + offset_current;
-      incoming_next_sum = incoming.round + offset_next;
+      logic [2:0] offset;
+      logic [2:0] head_sum;
+      logic [2:0] second_sum;
+      logic [2:0] incoming_sum;
+      logic       head_in_current;
+      logic       head_in_next;
+      logic       second_in_current;
+      logic       second_in_next;
+      logic       incoming_in_current;
+      logic       incoming_in_next;
+      offset = 3'd2 - round_current[c] - 3'(advance[c]);
+      head_sum = entry[c][0].round + offset;
+      second_sum = entry[c][1].round + offset;
+      incoming_sum = incoming.round + offset;
+      head_in_next = ~head_sum[2];
+      head_in_current = ~(head_sum[2] ^ (head_sum[1] & head_sum[0]));
+      second_in_next = ~second_sum[2];
+      second_in_current = ~(second_sum[2] ^ (second_sum[1] & second_sum[0]));
+      incoming_in_next = push[c] & ~incoming_sum[2];
+      incoming_in_current = push[c] & ~(incoming_sum[2] ^ (incoming_sum[1] & incoming_sum[0]));
       if (clear[c]) begin
         current_now[c] = 1'b0;
         next_now[c] = 1'b0;
       end else if (pop[c]) begin
-        current_now[c] = valid[c][1] ? ~second_current_sum[2] : push[c] & ~incoming_current_sum[2];
-        next_now[c] = valid[c][1] ? ~second_next_sum[2] : push[c] & ~incoming_next_sum[2];
+        current_now[c] = valid[c][1] ? second_in_current : incoming_in_current;
+        next_now[c] = valid[c][1] ? second_in_next : incoming_in_next;
       end else begin
-        current_now[c] = valid[c][0] ? ~head_current_sum[2] : push[c] & ~incoming_current_sum[2];
-        next_now[c] = valid[c][0] ? ~head_next_sum[2] : push[c] & ~incoming_next_sum[2];
+        current_now[c] = valid[c][0] ? head_in_current : incoming_in_current;
+        next_now[c] = valid[c][0] ? head_in_next : incoming_in_next;
       end
     end
   end
