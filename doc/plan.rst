@@ -93,7 +93,7 @@ Unit                            Rewrite                                        C
 ``prq_bank_write_buffer``       youngest match by entry ages                   7        1,145    1,113
 ``prq_pause``                   count as the borrow of the decrement           1        1,077    1,018
 ``prq_arb_credit``              one-hot entry select on inverted values        7        854      834
-``prq_arb_credit``              eligibility as bit 2 of round plus offset      7        835      823
+``prq_arb_credit``              eligibility by bit 2 of one sum per head       7        835      846
 ``prq_arb_output``              lag against the class round less three         1        2,644    2,621
 =============================== ============================================== ======== ======== ========
 
@@ -107,17 +107,19 @@ estimate, and was left out. The units' own counts therefore measure a rewrite, a
 again after every change of the RTL. With the four bank fixes merged (945cf75, run 34) the check counts 149,445
 cells, and the estimate meets the clock with 1 ps to spare.
 
-The last two rows are proved against the RTL of 63209c1 in the same way, unit by unit. The offsets of the first
-depend only on the class state of the arbiter, so the seven credit stores share them, and the arbiter
-synthesized alone counts 13,815 cells against 14,293 at the default effort and 13,212 against 13,591 at the
-highest. The same head select on inverted entries, with its partial products kept as nets, was tried in the
-candidate FIFOs (233 cells against 264 alone) and in the write buffer (1,015 against 1,113 alone), and both were
-left out, because synthesis otherwise merges these selects into the bank's own logic and a kept net prevents it.
-The FIFO form gave 17,319 cells for a bank synthesized alone at the highest effort, against 17,249. With the write
-buffer form and both rows above (64b07c0), ``signoff run signoff/prq.toml --only size`` counts 150,085 cells and
-the estimate meets the clock with 1 ps to spare. The units report of that ``make synth`` gives the write buffers
-6,858 cells against 6,250 at 63209c1, and the arbiter 13,488 against 13,741. The whole count of the two rows
-without the write buffer form (be6ba75) has not been taken.
+The last two rows are proved against the RTL of 63209c1 in the same way, unit by unit. Each credit store adds
+its head rounds to an offset of the class round and its advance, and the offset depends only on the class state
+of the arbiter, so the seven stores share it. A store alone therefore counts more cells, and the arbiter alone
+counts fewer: 13,727 cells against 14,293 at the default effort, and 13,084 against 13,591 at the highest (13,056
+against 13,642 with seed 1). The same head select on inverted entries, with its partial products kept as nets,
+was tried in the candidate FIFOs (233 cells against 264 alone) and in the write buffer (1,015 against 1,113
+alone), and both were left out, because synthesis otherwise merges these selects into the bank's own logic and a
+kept net prevents it. The FIFO form gave 17,319 cells for a bank synthesized alone at the highest effort, against
+17,249. With the write buffer form, the output stage row and a first form of the credit row with two sums per
+head (64b07c0), ``signoff run signoff/prq.toml --only size`` counts 150,085 cells and the estimate meets the clock
+with 1 ps to spare. The units report of that ``make synth`` gives the write buffers 6,858 cells against 6,250 at
+63209c1, and the arbiter 13,488 against 13,741. The whole count of the two rows without the write buffer form
+(ba0cf06) has not been taken.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
