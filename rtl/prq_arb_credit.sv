@@ -29,16 +29,6 @@ module prq_arb_credit
     logic       last;
   } credit_t;
 
-  // a head of round distance 0, 5, 6 or 7 from the current round is eligible
-  // now, one of distance 0, 1, 6 or 7 once the round advances
-  function automatic logic in_current(input logic [2:0] distance);
-    return (distance == 3'd0) | (distance == 3'd5) | (distance == 3'd6) | (distance == 3'd7);
-  endfunction
-
-  function automatic logic in_next(input logic [2:0] distance);
-    return (distance == 3'd0) | (distance == 3'd1) | (distance == 3'd6) | (distance == 3'd7);
-  endfunction
-
   credit_t                         incoming;
   logic    [7:0]                   push;
   credit_t [7:0][CREDIT_DEPTH-1:0] entry;
@@ -133,28 +123,33 @@ module prq_arb_credit
   logic [7:0] current_now;
   logic [7:0] next_now;
 
+  // a head of round distance 0, 5, 6 or 7 from the current round is eligible
+  // now, one of distance 0, 1, 6 or 7 once the round advances. a distance is in
+  // the second window when bit 2 of the distance plus 2 is clear, and in the
+  // first when bit 2 of that sum plus 1 is clear, so each class forms the
+  // offset once and each head takes one sum. the late pop still selects last
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      logic [2:0] head_distance;
-      logic [2:0] second_distance;
-      logic [2:0] incoming_distance;
-      logic [2:0] step;
+      logic [2:0] offset;
+      logic [2:0] head_sum;
+      logic [2:0] second_sum;
+      logic [2:0] incoming_sum;
       logic       head_in_current;
       logic       head_in_next;
       logic       second_in_current;
       logic       second_in_next;
       logic       incoming_in_current;
       logic       incoming_in_next;
-      step = 3'(advance[c]);
-      head_distance = entry[c][0].round - round_current[c] - step;
-      second_distance = entry[c][1].round - round_current[c] - step;
-      incoming_distance = incoming.round - round_current[c] - step;
-      head_in_current = in_current(head_distance);
-      head_in_next = in_next(head_distance);
-      second_in_current = in_current(second_distance);
-      second_in_next = in_next(second_distance);
-      incoming_in_current = push[c] & in_current(incoming_distance);
-      incoming_in_next = push[c] & in_next(incoming_distance);
+      offset = 3'd2 - round_current[c] - 3'(advance[c]);
+      head_sum = entry[c][0].round + offset;
+      second_sum = entry[c][1].round + offset;
+      incoming_sum = incoming.round + offset;
+      head_in_next = ~head_sum[2];
+      head_in_current = ~(head_sum[2] ^ (head_sum[1] & head_sum[0]));
+      second_in_next = ~second_sum[2];
+      second_in_current = ~(second_sum[2] ^ (second_sum[1] & second_sum[0]));
+      incoming_in_next = push[c] & ~incoming_sum[2];
+      incoming_in_current = push[c] & ~(incoming_sum[2] ^ (incoming_sum[1] & incoming_sum[0]));
       if (clear[c]) begin
         current_now[c] = 1'b0;
         next_now[c] = 1'b0;
