@@ -25,6 +25,8 @@ const
   REJOINED_WORDS: true;
   REFILLED_ASIDE: true;
   MOVED_ASIDE: true;
+  MARKED_ORDER: true;
+  PARKED_REFILL: true;
   FRESH_ROUND: true;
   LAG_HOLD: true;
   ASIDE_FOLLOWS: true;
@@ -123,6 +125,17 @@ type
     aside_last: boolean;
     aside: queue_t;
     aside_tail: queue_t;
+    -- with MARKED_ORDER: the mark of each queue whose word came back, the
+    -- queue returned before it, the first and last such queue, and the
+    -- walk's split at the first marked queue of the park order
+    marked: array [queue_t] of boolean;
+    prev: array [queue_t] of queue_t;
+    ret_valid: boolean;
+    ret_back: boolean;
+    ret_first: queue_t;
+    ret_last: queue_t;
+    split_seen: boolean;
+    split_listed: boolean;
     -- while the class parks, the queue of the last returned word and the
     -- queue after it
     last_return: queue_t;
@@ -386,6 +399,21 @@ var at_tail: boolean; rejoined: boolean;
 begin
   alias bs: bank[b] do
     behind := false;
+    -- the first returned word of a queue marks it, in the order of the
+    -- returns, wherever the queue stands
+    if MARKED_ORDER then
+      if !bs.marked[q] then
+        bs.marked[q] := true;
+        if bs.ret_valid then
+          bs.prev[q] := bs.ret_last;
+        else
+          bs.ret_valid := true;
+          bs.ret_first := q;
+          bs.ret_back := taken_back;
+        end;
+        bs.ret_last := q;
+      end;
+    else
     at_tail := bs.active.count > 0 & bs.active.entry[bs.active.count - 1] = q;
     rejoined := REJOINED_WORDS & bs.aside_valid & (q = bs.aside | bs.aside_last & at_tail);
     if HELD_ASIDE & idle & bs.active.count > 0 & (!OLDER_ASIDE | !bs.kept_valid) then
@@ -423,6 +451,7 @@ begin
       else
         undefine bs.after_queue;
       end;
+    end;
     end;
   end;
 end;
@@ -488,7 +517,7 @@ end;
 
 -- a taken-back word whose queue is IDLE and that is the first returned word
 -- after a post that noted the list's round gives the list its own round back
-procedure park_word(b: bank_t; w: word_t);
+procedure keep_word(b: bank_t; w: word_t; taken_back: boolean);
 var fresh_list: boolean; behind: boolean;
 begin
   alias bs: bank[b] do
@@ -498,7 +527,7 @@ begin
         refund(b, w, true);
       elsif qs.member = IDLE then
         fresh_list := bs.active.count = 0 & bs.parked.count = 0 & bs.candidates.count = 0;
-        place(b, w.queue, true, true, w.removed, behind);
+        place(b, w.queue, taken_back, true, w.removed, behind);
         qs.held := true;
         qs.parked_word := w;
         qs.backlog := 0;
@@ -510,13 +539,18 @@ begin
         end;
         undo(b, w, true, fresh_list);
       else
-        place(b, w.queue, true, false, w.removed, behind);
+        place(b, w.queue, taken_back, false, w.removed, behind);
         qs.held := true;
         qs.parked_word := w;
         undo(b, w, false, false);
       end;
     end;
   end;
+end;
+
+procedure park_word(b: bank_t; w: word_t);
+begin
+  keep_word(b, w, true);
 end;
 
 procedure drop_note(b: bank_t);
@@ -702,6 +736,14 @@ begin
     undefine bs.aside_tail;
     undefine bs.last_return;
     undefine bs.after_queue;
+    for q: queue_t do bs.marked[q] := false; end;
+    undefine bs.prev;
+    bs.ret_valid := false;
+    bs.ret_back := false;
+    undefine bs.ret_first;
+    undefine bs.ret_last;
+    bs.split_seen := false;
+    bs.split_listed := false;
   end;
 end;
 
@@ -761,6 +803,9 @@ begin
     return false;
   end;
   q := bank[b].parked.entry[0];
+  if MARKED_ORDER then
+    return !bank[b].marked[q];
+  end;
   return !(BESIDE_STOPS_ASIDE & bank[b].aside_valid &
            (q = bank[b].aside | KEPT_QUEUE & bank[b].kept_valid & q = bank[b].kept)) &
          !bank[b].aside_moved;
@@ -794,7 +839,7 @@ end;
 -- links it writes: the queue before the kept queue links to the first queue
 -- held aside, the queue before that one to the walk's head, and the closing
 -- link to the kept queue
-procedure walk_step(b: bank_t);
+procedure walk_step_kept(b: bank_t);
 var q: queue_t; last_step: boolean; aside_meet: boolean; kept_meet: boolean; moved_meet: boolean;
     moved_walked: boolean; listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
 begin
@@ -908,6 +953,93 @@ begin
   end;
 end;
 
+-- with MARKED_ORDER each marked queue is linked behind the queue returned
+-- before it. the unmarked queues walked after the first marked one follow
+-- the last marked queue, and those walked before it close the circle, which
+-- is entered at the first marked queue
+procedure walk_step_marked(b: bank_t);
+var q: queue_t; last_step: boolean; listed: boolean; head: queue_t; tail: queue_t; n: 0..QUEUES;
+begin
+  alias bs: bank[b] do
+    q := bs.parked.entry[0];
+    last_step := bs.parked.count = 1;
+    list_pop(bs.parked);
+    listed := !isundefined(bs.walk_head);
+    if bs.marked[q] then
+      if q != bs.ret_first then
+        bs.link[bs.prev[q]] := q;
+      end;
+      if !bs.split_seen then
+        if listed then
+          bs.link[bs.walk_tail] := bs.ret_first;
+        end;
+        bs.split_seen := true;
+        bs.split_listed := listed;
+      end;
+      bs.marked[q] := false;
+    elsif bs.split_seen then
+      bs.link[bs.ret_last] := q;
+      bs.ret_last := q;
+    else
+      if listed then
+        bs.link[bs.walk_tail] := q;
+      else
+        bs.walk_head := q;
+      end;
+      bs.walk_tail := q;
+    end;
+    list_append(bs.active, q);
+    bs.queue[q].member := ACTIVE;
+
+    if last_step then
+      if bs.ret_valid then
+        head := bs.ret_first;
+        bs.link[bs.ret_last] := bs.split_listed ? bs.walk_head : bs.ret_first;
+        tail := bs.split_listed ? bs.walk_tail : bs.ret_last;
+      else
+        bs.link[q] := bs.walk_head;
+        head := bs.walk_head;
+        tail := q;
+      end;
+
+      n := bs.active.count;
+      undefine bs.active;
+      bs.active.count := 0;
+      bs.active.entry[0] := head;
+      bs.active.count := 1;
+      while bs.active.count < n do
+        if bs.link[bs.active.entry[bs.active.count - 1]] = head then
+          error "the walk left a queue off the circle";
+        end;
+        bs.active.entry[bs.active.count] := bs.link[bs.active.entry[bs.active.count - 1]];
+        bs.active.count := bs.active.count + 1;
+      end;
+      assert bs.active.entry[n - 1] = tail & bs.link[tail] = head "the walk left the circle open";
+      for i := 0 to QUEUES-1 do
+        if i < n then
+          assert list_holds(bs.active, bs.active.entry[i]) = 1 "the walk linked a queue twice";
+        end;
+      end;
+
+      bs.hold_first := bs.ret_back;
+      clear_kept(b);
+      undefine bs.walk_head;
+      undefine bs.walk_tail;
+      undefine bs.link;
+      settle(b);
+    end;
+  end;
+end;
+
+procedure walk_step(b: bank_t);
+begin
+  if MARKED_ORDER then
+    walk_step_marked(b);
+  else
+    walk_step_kept(b);
+  end;
+end;
+
 -- the park ends once the back end has come and the candidates are refunded
 procedure park_done(b: bank_t);
 begin
@@ -943,7 +1075,14 @@ procedure refund_candidate(b: bank_t);
 var w: word_t;
 begin
   pop_candidate(b, w);
-  refund(b, w, false);
+  -- the first returned word of a queue refilled since it is kept as its
+  -- parked word, which a refund would merge with the refill
+  if MARKED_ORDER & PARKED_REFILL & w.removed & bank[b].queue[w.queue].member != IDLE &
+     !bank[b].queue[w.queue].held & !bank[b].marked[w.queue] then
+    keep_word(b, w, false);
+  else
+    refund(b, w, false);
+  end;
   drop_note(b);
   if bank[b].candidates.count = 0 then park_done(b); end;
 end;

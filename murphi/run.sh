@@ -34,6 +34,15 @@ three=BANKS=1,QUEUES=3,LAST_BANK_QUEUES=3,POSTS=3
 four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4,LONG_POSTS=1,POST_ONCE=true
 # a queue refilled by a post after its removing word needs a fourth post
 refilled=$late,LATE_REMOVALS_STAY=true,$three,POSTS=4
+# two refilled queues need both removing words out, so late removals may be
+# out, and a post for each refill. one post of three words keeps the run under
+# five minutes
+refilled_pair=$late,$three,POSTS=5,LONG_POSTS=1
+# three refilled queues and one that stays take a fourth queue, so one post
+# of three words at most and one refill each
+refilled_run=$late,BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=7,LONG_POSTS=1
+# the rules that the marked order replaced, in their last form
+kept=MARKED_ORDER
 checks="prq_messages prq_messages.m - pass
 messages_three prq_messages.m $three pass
 prq_bank_pipeline prq_bank_pipeline.m - pass
@@ -49,7 +58,9 @@ fresh_list_back prq_pause.m $fresh pass
 fresh_list_posts prq_pause.m $fresh,POST_STARTS_LIST=true pass
 late_removal_pair prq_pause.m $late,$three,TWO_AHEAD_STAY=true pass
 late_removal_three prq_pause.m $late,$three pass
-refilled_three prq_pause.m $refilled pass"
+refilled_three prq_pause.m $refilled pass
+refilled_two prq_pause.m $refilled_pair pass
+refilled_run prq_pause.m $refilled_run pass"
 if [ "${1:-}" = variants ]; then
   checks="round_catch_up prq_messages.m ROUND_CATCH_UP fail
 owed_last prq_messages.m OWED_LAST fail
@@ -59,20 +70,21 @@ link_with_state prq_bank_pipeline.m LINK_WITH_STATE fail
 beside_removal prq_bank_pipeline.m BESIDE_DROPPED_AT_REMOVAL fail
 beside_moved_head prq_bank_pipeline.m BESIDE_DROPPED_AT_MOVED_HEAD fail
 drain_end prq_messages.m $three,DRAIN_STOPS_AT_END fail
-kept_queue prq_pause.m KEPT_QUEUE fail
+kept_queue prq_pause.m $kept,KEPT_QUEUE fail
 round_step prq_pause.m ROUND_STEP fail
 returned_deficit prq_pause.m $returned,RETURNED_DEFICIT fail
-held_aside prq_pause.m $returned,$three,HELD_ASIDE fail
+held_aside prq_pause.m $kept,$returned,$three,HELD_ASIDE fail
 round_end_back prq_pause.m $returned,ROUND_END_BACK fail
-older_aside prq_pause.m $late,OLDER_ASIDE fail
-kept_tail_first prq_pause.m $four,KEPT_TAIL_FIRST fail
+older_aside prq_pause.m $kept,$late,OLDER_ASIDE fail
+kept_tail_first prq_pause.m $kept,$four,KEPT_TAIL_FIRST fail
 fresh_round prq_pause.m $fresh,FRESH_ROUND fail
-aside_follows prq_pause.m $late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail
+aside_follows prq_pause.m $kept,$late,$three,TWO_AHEAD_STAY=true,ASIDE_FOLLOWS fail
 refunds_last prq_pause.m REFUNDS_LAST fail
 round_note prq_pause.m $fresh,POST_STARTS_LIST=true,ROUND_NOTE fail
 note_exact prq_pause.m $returned,NOTE_EXACT fail
-refilled_kept prq_pause.m $refilled,REFILLED_ASIDE,MOVED_ASIDE fail
-refilled_at_tail prq_pause.m $refilled,MOVED_ASIDE fail"
+refilled_kept prq_pause.m $kept,$refilled,REFILLED_ASIDE,MOVED_ASIDE fail
+refilled_at_tail prq_pause.m $kept,$refilled,MOVED_ASIDE fail
+marked_order prq_pause.m $kept,$refilled_pair fail"
   shift
 fi
 
