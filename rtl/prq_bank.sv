@@ -82,6 +82,12 @@ module prq_bank
   localparam int PK_RECORD_HIGH_LSB = 30;
   localparam logic [63:0] PK_RECORD_MASK = ((64'd1 << RECORD_HIGH_WIDTH) - 64'd1) << PK_RECORD_HIGH_LSB;
   localparam logic [63:0] PK_RECORD_VALID_MASK = 64'd1 << (PK_RECORD_HIGH_LSB + RECORD_HIGH_WIDTH - 1);
+  // the mark of a queue whose word came back in this pause, and the queue
+  // before it in the order of the returns, written with the size field
+  localparam int PK_MARK_BIT = 36;
+  localparam int PK_PREV_LSB = 37;
+  localparam logic [63:0] PK_MARK_MASK = 64'd1 << PK_MARK_BIT;
+  localparam logic [63:0] PK_PREV_MASK = 64'h7f << PK_PREV_LSB;
 
   // what forming a word did beyond its bytes, undone when the word comes back
   localparam int UNDO_CLOSED = 0;
@@ -441,32 +447,23 @@ module prq_bank
   logic [7:0]       round_end_restored;
   logic             round_end_back;
 
-  // the queue of the oldest word that came back after a flush, and the queue
-  // walked just ahead of it
-  logic [7:0]       reopen_valid;
-  logic [7:0]       reopen_back;
-  logic [7:0]       reopen_walked;
-  logic [6:0]       reopen_queue [8];
-  logic [6:0]       reopen_tail [8];
-  logic             reopen_meet;
-  logic [7:0]       aside_valid;
-  logic [7:0]       aside_walked;
-  logic [7:0]       aside_moved;
-  logic [7:0]       aside_last;
-  logic [6:0]       aside_queue [8];
-  logic [6:0]       aside_tail [8];
-  logic             aside_meet;
-  logic             moved_meet;
+  // the queues whose words came back in this pause, first and last in the
+  // order of their oldest words. each one's pk word holds a mark and the queue
+  // before it in that order, and the walk links them in that order
+  logic [7:0]       returns_valid;
+  logic [7:0]       returns_back;
+  logic [6:0]       returns_first [8];
+  logic [6:0]       returns_last [8];
+  logic [7:0]       split_seen;
+  logic [7:0]       split_listed;
   logic             returned_word;
-  logic             return_joins;
-  logic             return_inserts;
-  logic             return_stays;
-  logic             rejoined_word;
-  logic             refilled_back;
-
-  // a queue that rejoins with a word younger than the reopened queue's goes
-  // in right after the queue of the word that came back before its own
-  logic [6:0]       return_last [8];
+  logic             return_first;
+  logic             refilled_word;
+  logic             walk_marked;
+  logic             walk_split;
+  logic             walk_after;
+  logic [7:0]       engine_marked;
+  logic             release_rotates;
 
   // a post that starts a list emptied by words still out takes the seen
   // round. the list's own round is noted as its distance from the seen one,
@@ -543,12 +540,10 @@ module prq_bank
   logic             beside_room;
   logic             beside_fits;
   logic [7:0]       beside_stopped;
-  logic             drain_stop;
   logic             beside_follow;
   logic             beside_onward;
   logic             beside_commit;
   logic [6:0]       beside_next;
-  logic             beside_meet;
   logic             pk_wanted;
 
   // membership
@@ -663,15 +658,15 @@ module prq_bank
   logic        pk_request;
   logic [6:0]  pk_request_address;
   logic        pk_request_link;
-  logic [28:0] pk_request_data;
+  logic [35:0] pk_request_data;
   logic        pk_pending;
   logic [6:0]  pk_pending_address;
   logic        pk_pending_link;
-  logic [28:0] pk_pending_data;
+  logic [35:0] pk_pending_data;
   logic        pk_written;
   logic [6:0]  pk_written_address;
   logic        pk_written_link;
-  logic [28:0] pk_written_data;
+  logic [35:0] pk_written_data;
   // a parked word is fetched for its size only
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] pk_data;
@@ -696,15 +691,15 @@ module prq_bank
     pk_written_data <= pk_pending_data;
   end
 
-  // a link write carries its stop bit in bit 0 of the data, which its mask
-  // leaves unwritten, so the write registers gain no bit. the initialization
-  // after reset clears every removal record, since PK is not reset
+  // a size write carries the record's high bits and the mark in the link
+  // bits of its data. the initialization after reset clears every removal
+  // record and mark, since PK is not reset
   assign pk_write_enable = pk_pending | init_active;
   assign pk_write_address = init_active ? init_address : pk_pending_address;
-  assign pk_write_data = {27'd0, pk_pending_data[28:22] & ~(7'(init_active) << (RECORD_HIGH_WIDTH - 1)),
-                          pk_pending_link & pk_pending_data[0], pk_pending_data};
-  assign pk_write_mask = init_active ? PK_RECORD_VALID_MASK :
-                         pk_pending_link ? PK_LINK_MASK : (PK_SIZE_MASK | PK_RECORD_MASK);
+  assign pk_write_data = {20'd0, pk_pending_data[35:29], pk_pending_data[28:22] & ~({7{init_active}} & 7'b1100000),
+                          1'b0, pk_pending_data[28:0]};
+  assign pk_write_mask = init_active ? (PK_RECORD_VALID_MASK | PK_MARK_MASK) :
+                         pk_pending_link ? PK_LINK_MASK : (PK_SIZE_MASK | PK_RECORD_MASK | PK_MARK_MASK | PK_PREV_MASK);
 
   logic [6:0] pk_forward_index;
 
@@ -715,19 +710,19 @@ module prq_bank
     if (pk_written && pk_written_address == pk_forward_index) begin
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
-        pk_data[PK_STOP_BIT] = pk_written_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_written_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
-        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_written_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
+        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH + 1] = pk_written_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH + 1];
+        pk_data[PK_PREV_LSB +: 7] = pk_written_data[35:29];
       end
     end
     if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
-        pk_data[PK_STOP_BIT] = pk_pending_data[0];
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_pending_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
-        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_pending_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
+        pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH + 1] = pk_pending_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH + 1];
+        pk_data[PK_PREV_LSB +: 7] = pk_pending_data[35:29];
       end
     end
   end
@@ -786,7 +781,7 @@ module prq_bank
     for (int c = 0; c < CLASSES; c++) begin
       chase[c] = (mode[c] == MODE_DRAIN) & ~paused[c] & (ends_owed[c] == '0) & ~flush_hit[c];
       beside_want[c] = chase[c] & park_valid[c] & (park_head[c] != park_tail[c]) & active_valid[c] &
-                       ~engine_valid[c] & ~beside_stopped[c] & ~aside_moved[c];
+                       ~engine_valid[c] & ~beside_stopped[c];
     end
   end
 
@@ -1094,24 +1089,15 @@ module prq_bank
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
                            ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
   assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
-  // with a queue held aside, the steps at the reopened queue and at the first queue held aside need the walk
-  // op's link choice. the drain marks the link to either in pk, and the steps beside it stop where they read it
-  assign drain_stop = aside_valid[s2_class] &
-                      ((s2_index == aside_queue[s2_class]) |
-                       (reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class])));
   // a drain that an xoff sent past the drain's end takes the queues walked back beside it next
   assign unwalk_start = drain_step_valid & walked[s2_class] & ~chase[s2_class] &
                         (s2_index == drain_end[s2_class]) & (s2_index != active_tail[s2_class]);
-  // a refilled queue held aside inside the park order is skipped where the
-  // walk meets it and linked ahead of the reopened queue
-  assign moved_meet = walk_step_valid & aside_valid[s2_class] & aside_moved[s2_class] & reopen_valid[s2_class] &
-                      (s2_index == aside_queue[s2_class]) & (s2_index != park_tail[s2_class]);
-  assign aside_meet = walk_step_valid & aside_valid[s2_class] & (s2_index == aside_queue[s2_class]) &
-                      active_valid[s2_class] & ~moved_meet;
-  // a later word of a queue held aside can set the reopened queue, and only a
-  // queue walked ahead of them is taken as one
-  assign reopen_meet = walk_step_valid & reopen_valid[s2_class] & (s2_index == reopen_queue[s2_class]) &
-                       active_valid[s2_class] & (~aside_walked[s2_class] | aside_moved[s2_class]) & ~aside_meet;
+  // a marked queue is linked behind the queue before it in the order of the
+  // returns. the first marked queue splits the park order, and the unmarked
+  // queues after it follow the last marked one
+  assign walk_marked = walk_step_valid & pk_data[PK_MARK_BIT];
+  assign walk_split = walk_marked & ~split_seen[s2_class];
+  assign walk_after = walk_step_valid & ~pk_data[PK_MARK_BIT] & split_seen[s2_class];
 
   // a head loaded with its first word may end its visit with it; its END is issued now and dropped if not
   logic [2:0] class_end_choice;
@@ -1305,6 +1291,7 @@ module prq_bank
           s1_index = candidate_head[row_choice][28:22];
           s1_bytes = {10'd0, size_bytes(candidate_head[row_choice][21:0])};
           s1_size[21] = candidate_head[row_choice][21];
+          s1_size[12:0] = candidate_head[row_choice][12:0];
           s1_undo = candidate_head[row_choice][31:29];
         end
         OP_WALK: s1_index = park_head[row_choice];
@@ -1430,13 +1417,10 @@ module prq_bank
                          ~(s2_class_op & (s2_kind != OP_DRAIN) & (s2_class == beside_class));
   assign beside_fits = ~(s2_valid & (s2_kind == OP_ENQUEUE) & ~hold_any & (s2_member == MEMBER_IDLE)) &
                        ~(s2_valid & (s2_kind == OP_DRAIN) & (s2_index == active_tail[beside_class]));
-  assign beside_commit = beside_follow & beside_fits;
-  // a step that read a marked link is the last one beside this drain
-  assign beside_onward = beside_follow & ~pk_data[PK_STOP_BIT] & ~beside_stopped[beside_class];
-  // a step that walks the reopened queue back first leaves the active tail at the drain's end, so it notes
-  // nothing: the walked run then starts at the reopened queue, as a walk into an empty list does
-  assign beside_meet = beside_commit & reopen_valid[beside_class] & (beside_index == reopen_queue[beside_class]) &
-                       (active_tail[beside_class] != drain_end[beside_class]);
+  assign beside_commit = beside_follow & beside_fits & ~pk_data[PK_MARK_BIT];
+  // a marked queue needs the walk op's links, so the steps beside the drain
+  // end at the first one
+  assign beside_onward = beside_follow & ~pk_data[PK_MARK_BIT] & ~beside_stopped[beside_class];
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1665,7 +1649,7 @@ module prq_bank
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
     logic              alone_after;
-    logic              moved_walked;
+    logic              split_listed_now;
 
     engine_valid_next = engine_valid;
     engine_held_next = engine_held;
@@ -1751,7 +1735,7 @@ module prq_bank
     round_base = '0;
     round_end_base = '0;
     alone_after = 1'b0;
-    moved_walked = aside_moved[c] & aside_walked[c] & reopen_valid[c];
+    split_listed_now = 1'b0;
 
     // posts, refunds and taken-back words
     if (s2_valid) begin
@@ -1769,7 +1753,7 @@ module prq_bank
         end
         OP_BACK, OP_REFUND: begin
           amount = {10'd0, s2_bytes[12:0]};
-          if (s2_kind == OP_BACK && !s2_held && qs_class == s2_class) begin
+          if ((s2_kind == OP_BACK || refilled_word) && !s2_held && qs_class == s2_class) begin
             park_word = 1'b1;
             if (s2_member == MEMBER_IDLE) begin
               joining = 1'b1;
@@ -1886,6 +1870,16 @@ module prq_bank
       end
     end
 
+    // the first returned word of a queue marks it, with the queue of the
+    // class's last such word before it
+    if (return_first) begin
+      pk_request = 1'b1;
+      pk_request_address = s2_index;
+      pk_request_link = 1'b0;
+      pk_request_data[28] = 1'b1;
+      pk_request_data[35:29] = returns_last[s2_class];
+    end
+
     // a join rewrites the whole dynamic state of the queue. a returned word
     // reopens the visit from the state that the removal wrote, as if its
     // queue had stayed on the list
@@ -1920,21 +1914,7 @@ module prq_bank
         s2_record.last_parked = s2_index;
       end else begin
         push_first_groups = GROUP_STATE | GROUP_LINK;
-        // while the class parks, aside_tail holds the queue that followed the
-        // last returned word's queue
-        if (return_inserts) begin
-          push_first_data = state_word(join_deficit, join_backlog, aside_tail[d]);
-          if (engine_valid[d] && return_last[d] == s2_current.head) begin
-            s2_record.link = s2_index;
-          end else begin
-            push_second = 1'b1;
-            push_second_address = return_last[d];
-            push_second_link = s2_index;
-          end
-          if (return_last[d] == s2_current.tail) begin
-            s2_record.tail = s2_index;
-          end
-        end else if (active_valid[d]) begin
+        if (active_valid[d]) begin
           push_first_data = state_word(join_deficit, join_backlog, s2_current.head);
           // a tail that the engine holds as its head takes the link in the engine's copy, which goes to QS with
           // its state when the engine writes it back
@@ -1961,9 +1941,7 @@ module prq_bank
             end
           end
         end
-        if (!return_inserts) begin
-          s2_record.tail = s2_index;
-        end
+        s2_record.tail = s2_index;
       end
     end
 
@@ -2080,6 +2058,13 @@ module prq_bank
               s2_write = 1'b1;
               engine_closing_next[c] = 1'b0;
             end
+            // a marked head is parked last, so that the steps beside the
+            // drain do not stop at the first queue they meet
+            if (release_rotates) begin
+              s2_record.head = s2_current.link;
+              s2_record.tail = head;
+              s2_write = 1'b1;
+            end
           end
         end
         OP_DRAIN: begin
@@ -2094,7 +2079,6 @@ module prq_bank
               pk_request_address = s2_current.last_parked;
               pk_request_link = 1'b1;
               pk_request_data[PK_LINK_LSB +: PK_LINK_WIDTH] = s2_index;
-              pk_request_data[0] = drain_stop;
               s2_record.last_parked = s2_index;
             end else if (!park_valid[c]) begin
               s2_record.first_parked = s2_index;
@@ -2121,42 +2105,63 @@ module prq_bank
           if (walk_step_valid) begin
             parked_down = 1'b1;
             s2_write = 1'b1;
-            // queues that rejoined with a returned word go ahead of the
-            // reopened queue: the queue walked before it links to the first
-            // of them, and the run that ends the walk closes on it
-            if (moved_meet) begin
-              push_first = 1'b1;
-              push_first_address = s2_index;
-              push_first_groups = GROUP_LINK;
-              push_first_data = state_word('0, '0, reopen_queue[c]);
-            end else if (active_valid[c]) begin
-              push_first = 1'b1;
-              push_first_address = tail;
-              push_first_groups = GROUP_LINK;
-              if (reopen_meet && aside_valid[c]) begin
-                push_first_data = state_word('0, '0, aside_queue[c]);
-              end else if (aside_meet && reopen_walked[c]) begin
-                push_first_data = state_word('0, '0, head);
-              end else begin
+            // a marked queue goes behind the queue before it in the order of
+            // the returns and keeps its parked word. the unmarked queues walked
+            // after the first marked one follow the last marked queue, and
+            // those walked before it close the circle
+            split_listed_now = split_listed[c] | (walk_split & active_valid[c]);
+            if (walk_marked) begin
+              pk_request = 1'b1;
+              pk_request_address = s2_index;
+              pk_request_link = 1'b0;
+              pk_request_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
+              if (s2_index != returns_first[c]) begin
+                push_first = 1'b1;
+                push_first_address = pk_data[PK_PREV_LSB +: 7];
+                push_first_groups = GROUP_LINK;
+                push_first_data = state_word('0, '0, s2_index);
+                if (walk_split && active_valid[c]) begin
+                  push_second = 1'b1;
+                  push_second_address = tail;
+                  push_second_link = returns_first[c];
+                end
+              end else if (walk_split && active_valid[c]) begin
+                push_first = 1'b1;
+                push_first_address = tail;
+                push_first_groups = GROUP_LINK;
                 push_first_data = state_word('0, '0, s2_index);
               end
+            end else if (walk_after) begin
+              // after the split the unmarked queues follow the last marked
+              // one, whose register then follows them
+              push_first = 1'b1;
+              push_first_address = returns_last[c];
+              push_first_groups = GROUP_LINK;
+              push_first_data = state_word('0, '0, s2_index);
             end else begin
-              s2_record.head = s2_index;
-              active_valid_next[c] = 1'b1;
-            end
-            if (!moved_meet) begin
+              if (active_valid[c]) begin
+                push_first = 1'b1;
+                push_first_address = tail;
+                push_first_groups = GROUP_LINK;
+                push_first_data = state_word('0, '0, s2_index);
+              end else begin
+                s2_record.head = s2_index;
+                active_valid_next[c] = 1'b1;
+              end
               s2_record.tail = s2_index;
             end
             if (s2_index == s2_current.last_parked) begin
               // the closing link makes the list circular again
               park_valid_next[c] = 1'b0;
               push_second = 1'b1;
-              push_second_address = s2_index;
-              if (moved_walked) begin
-                push_second_link = (reopen_walked[c] | reopen_meet) ? head : aside_queue[c];
-              end else if ((aside_walked[c] | aside_meet) && reopen_walked[c]) begin
-                push_second_link = reopen_queue[c];
+              if (returns_valid[c]) begin
+                push_second_address = walk_after ? s2_index : returns_last[c];
+                push_second_link = split_listed_now ? head : returns_first[c];
+                s2_record.tail = split_listed_now ? tail : walk_after ? s2_index : returns_last[c];
+                s2_record.head = returns_first[c];
+                active_valid_next[c] = 1'b1;
               end else begin
+                push_second_address = s2_index;
                 push_second_link = active_valid[c] ? head : s2_index;
               end
               if (!(flush_remembered[c] | flush_hit[c])) begin
@@ -2164,20 +2169,6 @@ module prq_bank
               end else if (paused[c]) begin
                 mode_next[c] = MODE_PARK;
                 flush_remembered_next[c] = 1'b0;
-              end
-              // the circle is entered again at the reopened queue
-              if (moved_walked) begin
-                s2_record.head = aside_queue[c];
-                s2_record.tail = reopen_walked[c] ? reopen_tail[c] : reopen_meet ? tail : s2_index;
-              end else if (aside_walked[c] | aside_meet) begin
-                s2_record.head = aside_queue[c];
-                s2_record.tail = reopen_walked[c] ? reopen_tail[c] : aside_meet ? tail : aside_tail[c];
-              end else if (reopen_walked[c]) begin
-                s2_record.head = reopen_queue[c];
-                s2_record.tail = reopen_tail[c];
-              end else if (reopen_meet) begin
-                s2_record.head = s2_index;
-                s2_record.tail = tail;
               end
             end else begin
               s2_record.first_parked = pk_link;
@@ -2469,37 +2460,18 @@ module prq_bank
     end
   end
 
-  // the words formed after the oldest one that came back rotated the list past
-  // its queue, and the refunds give back their bytes and rounds but not the
-  // rotation. the walk therefore enters the circle at that queue again, or the
-  // queues it was rotated past are served once more in the round they had
-  // already been served in
+  // the words formed after the oldest one that came back rotated the list
+  // past their queues, and the returns give back their bytes and rounds but
+  // not the rotation. every queue whose word comes back is therefore marked by
+  // its first returned word, in the order of the returns, and the walk enters
+  // the list at the first of them and links them in that order. a queue that
+  // left its list, or that a post refilled since its last word, is placed the
+  // same way as one that stayed
   assign returned_word = returning;
-  // a returned word that starts an empty list stands where the list stood, so
-  // it counts as a word of a queue that stayed on its list. the returns come
-  // oldest first, so a queue that rejoins ahead of the reopened queue's word
-  // is held aside for the walk to thread in ahead of it, and one that rejoins
-  // after it goes in behind the queue of the word before its own. a post that
-  // joined the park list meanwhile may have made a returned word's queue a
-  // parked one, whose qs link is stale, and such a rejoin takes the tail
-  assign return_joins = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & active_valid[s2_class] &
-                        ~reopen_valid[s2_class];
-  assign return_inserts = returned_word & ~hold_any & (s2_member == MEMBER_IDLE) & active_valid[s2_class] &
-                          reopen_valid[s2_class] & ~park_valid[s2_class];
-  assign return_stays = returned_word & ~((s2_member == MEMBER_IDLE) & ~hold_any & active_valid[s2_class]);
-  // a queue that rejoined in this pause was placed by its first returned
-  // word, so its later words must not make it the reopened queue. the run
-  // held aside ends at the active tail, so its first and last queues are
-  // known, and a later word of a queue inside a longer run is not caught
-  assign rejoined_word = aside_valid[s2_class] &
-                         ((s2_index == aside_queue[s2_class]) |
-                          (aside_last[s2_class] & (s2_index == active_tail[s2_class])));
-  // a queue on a list whose last word comes back was refilled by a post
-  // after the removal, and stands behind the queues rotated past it since. it
-  // is held aside rather than made the reopened queue, and marked as moved
-  // when it is not the active tail
-  assign refilled_back = return_stays & s2_size[21] & active_valid[s2_class] & ~aside_valid[s2_class] &
-                         (~reopen_valid[s2_class] | (s2_index == reopen_queue[s2_class]));
+  assign return_first = returned_word & ~pk_data[PK_MARK_BIT];
+  // the last word of a backlog that a post has refilled since keeps its size
+  // only as a parked word, since a refund would merge it with the post
+  assign refilled_word = (s2_kind == OP_REFUND) & s2_size[21] & return_first & (s2_member != MEMBER_IDLE);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2517,27 +2489,44 @@ module prq_bank
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      reopen_valid <= '0;
-      reopen_back <= '0;
-      reopen_walked <= '0;
+      returns_valid <= '0;
+      returns_back <= '0;
+      split_seen <= '0;
+      split_listed <= '0;
     end else begin
       for (int k = 0; k < CLASSES; k++) begin
         if ((flush_hit[k] && mode[k] == MODE_RUN) ||
             (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
-          reopen_valid[k] <= 1'b0;
-          reopen_back[k] <= 1'b0;
-          reopen_walked[k] <= 1'b0;
-        end else if (refilled_back && s2_class == 3'(k)) begin
-          reopen_valid[k] <= 1'b0;
-          reopen_back[k] <= 1'b0;
-        end else if (return_stays && s2_class == 3'(k) && !reopen_valid[k] && !rejoined_word) begin
-          reopen_valid[k] <= 1'b1;
-          reopen_back[k] <= s2_kind == OP_BACK;
-        end else if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
-          reopen_walked[k] <= 1'b1;
-        end else if (drain_step_valid && s2_class == 3'(k) && s2_index == reopen_queue[k]) begin
-          // a pause during the walk beside the drain parks the reopened queue again, and the next walk meets it anew
-          reopen_walked[k] <= 1'b0;
+          returns_valid[k] <= 1'b0;
+          returns_back[k] <= 1'b0;
+          split_seen[k] <= 1'b0;
+          split_listed[k] <= 1'b0;
+        end else begin
+          if (return_first && s2_class == 3'(k) && !returns_valid[k]) begin
+            returns_valid[k] <= 1'b1;
+            returns_back[k] <= s2_kind == OP_BACK;
+          end
+          if (walk_split && s2_class == 3'(k)) begin
+            split_seen[k] <= 1'b1;
+            split_listed[k] <= active_valid[k];
+          end
+        end
+      end
+    end
+  end
+
+  assign release_rotates = s2_valid & (s2_kind == OP_RELEASE) & engine_valid[s2_class] & engine_marked[s2_class] &
+                           (active_head[s2_class] != active_tail[s2_class]);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      engine_marked <= '0;
+    end else begin
+      for (int k = 0; k < CLASSES; k++) begin
+        if (!engine_valid[k] || (flush_hit[k] && mode[k] == MODE_RUN)) begin
+          engine_marked[k] <= 1'b0;
+        end else if (return_first && hold_any && hold_class == 3'(k)) begin
+          engine_marked[k] <= 1'b1;
         end
       end
     end
@@ -2545,11 +2534,13 @@ module prq_bank
 
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (return_stays && s2_class == 3'(k) && !reopen_valid[k] && !rejoined_word) begin
-        reopen_queue[k] <= s2_index;
-      end
-      if ((reopen_meet && s2_class == 3'(k)) || (beside_meet && beside_class == 3'(k))) begin
-        reopen_tail[k] <= active_tail[k];
+      if (return_first && s2_class == 3'(k)) begin
+        if (!returns_valid[k]) begin
+          returns_first[k] <= s2_index;
+        end
+        returns_last[k] <= s2_index;
+      end else if (walk_after && s2_class == 3'(k)) begin
+        returns_last[k] <= s2_index;
       end
     end
   end
@@ -2589,7 +2580,7 @@ module prq_bank
                     (list_spent[s2_target] |
                      (~hold_any & (s2_member == MEMBER_IDLE) & ~active_valid[s2_target] & ~park_valid[s2_target]));
   assign note_apply = note_valid & returned_word & (s2_class == note_class) & (s2_kind == OP_BACK) & ~hold_any &
-                      (s2_member == MEMBER_IDLE) & ~reopen_valid[s2_class] & ~aside_valid[s2_class];
+                      (s2_member == MEMBER_IDLE) & ~returns_valid[s2_class];
   assign note_leaving = 2'(presented_seen & (presented_seen_class == note_class)) +
                         2'(returning & (s2_class == note_class));
 
@@ -2621,63 +2612,15 @@ module prq_bank
     end
   end
 
-  // queues that left their lists and came back with a word older than the
-  // reopened queue's, held aside in the order they joined. they join at the
-  // active tail, so the first of them starts the run of queues that the walk
-  // reaches last
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      aside_valid <= '0;
-      aside_walked <= '0;
-      aside_moved <= '0;
-      aside_last <= '0;
-    end else begin
-      for (int k = 0; k < CLASSES; k++) begin
-        if ((flush_hit[k] && mode[k] == MODE_RUN) ||
-            (walk_step_valid && s2_class == 3'(k) && s2_index == park_tail[k])) begin
-          aside_valid[k] <= 1'b0;
-          aside_walked[k] <= 1'b0;
-          aside_moved[k] <= 1'b0;
-          aside_last[k] <= 1'b0;
-        end else if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
-          aside_valid[k] <= 1'b1;
-          aside_moved[k] <= refilled_back && s2_index != active_tail[k];
-          aside_last[k] <= return_joins || s2_index == active_tail[k];
-        end else if (return_joins && s2_class == 3'(k)) begin
-          aside_last[k] <= 1'b1;
-        end else if ((aside_meet || moved_meet) && s2_class == 3'(k)) begin
-          aside_walked[k] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // the queue of the last returned word and the queue after it, which a
-  // younger rejoining queue goes in between. the walk later keeps in
-  // aside_tail the queue walked just ahead of the first queue held aside
-  always_ff @(posedge clock) begin
-    for (int k = 0; k < CLASSES; k++) begin
-      if ((return_joins || refilled_back) && s2_class == 3'(k) && !aside_valid[k]) begin
-        aside_queue[k] <= s2_index;
-      end
-      if ((return_stays || return_inserts) && s2_class == 3'(k)) begin
-        return_last[k] <= s2_index;
-      end
-      if (return_stays && s2_class == 3'(k)) begin
-        aside_tail[k] <= !active_valid[k] ? s2_index : hold_any ? s2_current.link : qs_link;
-      end else if (aside_meet && s2_class == 3'(k)) begin
-        aside_tail[k] <= active_tail[k];
-      end
-    end
-  end
-
   // the drain stops at the tail it had when the walk beside it began. an xoff
   // stops the walk, and the drain then runs on through the walked queues and
   // puts them back ahead of the park head, so the park order is as before the
   // walk and the queues held aside stay the last ones the next walk meets
   always_ff @(posedge clock) begin
     for (int k = 0; k < CLASSES; k++) begin
-      if (!chase[k] && !walked[k]) begin
+      if (release_rotates && s2_class == 3'(k)) begin
+        drain_end[k] <= active_head[k];
+      end else if (!chase[k] && !walked[k]) begin
         drain_end[k] <= active_tail[k];
       end
     end
@@ -2704,8 +2647,7 @@ module prq_bank
           if (unwalk_start && s2_class == 3'(k)) begin
             unwalk[k] <= 1'b1;
           end
-          if ((beside_commit && beside_class == 3'(k) && pk_data[PK_STOP_BIT]) ||
-              (drain_step_valid && s2_class == 3'(k) && drain_stop && !park_valid[k]) ||
+          if ((beside_follow && beside_class == 3'(k) && pk_data[PK_MARK_BIT]) ||
               (unwalk_start && s2_class == 3'(k))) begin
             beside_stopped[k] <= 1'b1;
           end
@@ -2881,7 +2823,7 @@ module prq_bank
           first_pending[c] <= 1'b1;
         end
         if (mode[c] != MODE_RUN) begin
-          first_taken_back[c] <= reopen_back[c];
+          first_taken_back[c] <= returns_back[c];
           first_closed[c] <= 1'b0;
         end else if (candidate_push[c] && candidate_last && first_taken_back[c]) begin
           first_closed[c] <= 1'b1;

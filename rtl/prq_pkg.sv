@@ -70,16 +70,14 @@ package prq_pkg;
   localparam logic [QS_WIDTH-1:0] QS_STATE_MASK = 64'h00ff_ffff_ffff_f800;
   localparam logic [QS_WIDTH-1:0] QS_LINK_MASK = 64'h7f00_0000_0000_0000;
 
-  // park word: the parked word's size, the link, and whether the link names a
-  // queue at which a walk step beside the drain stops
+  // park word: the parked word's size and the link
   localparam int PK_WIDTH = 64;
   localparam int PK_SIZE_LSB = 0;
   localparam int PK_SIZE_WIDTH = 22;
   localparam int PK_LINK_LSB = 22;
   localparam int PK_LINK_WIDTH = 7;
-  localparam int PK_STOP_BIT = 29;
   localparam logic [PK_WIDTH-1:0] PK_SIZE_MASK = 64'h0000_0000_003f_ffff;
-  localparam logic [PK_WIDTH-1:0] PK_LINK_MASK = 64'h0000_0000_3fc0_0000;
+  localparam logic [PK_WIDTH-1:0] PK_LINK_MASK = 64'h0000_0000_1fc0_0000;
 
   // register addresses
   localparam logic [15:0] QUEUE_CONFIG_ADDRESS = 16'h0000;
