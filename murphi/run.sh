@@ -35,12 +35,11 @@ four=BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=4,LONG_POSTS=1,POST_ONCE=true
 # a queue refilled by a post after its removing word needs a fourth post
 refilled=$late,LATE_REMOVALS_STAY=true,$three,POSTS=4
 # two refilled queues need both removing words out, so late removals may be
-# out, and a post for each refill. one post of three words keeps the run under
-# five minutes
-refilled_pair=$late,$three,POSTS=5,LONG_POSTS=1
-# three refilled queues and one that stays take a fourth queue, so one post
-# of three words at most and one refill each
-refilled_run=$late,BANKS=1,QUEUES=4,LAST_BANK_QUEUES=4,POSTS=7,LONG_POSTS=1
+# out, and a post for each refill, with one post of three words and no removal
+# out behind words of two other queues
+refilled_pair=$late,$three,POSTS=5,LONG_POSTS=1,TWO_AHEAD_STAY=true
+# three refilled queues in one bank of three, with one-word posts
+refilled_run=$late,$three,POSTS=6,LONG_POSTS=0
 # the rules that the marked order replaced, in their last form
 kept=MARKED_ORDER
 checks="prq_messages prq_messages.m - pass
