@@ -486,7 +486,8 @@ commit named.
        walk enters the circle at the other queue, which is served twice in the round.
      - medium
      - A queue's own taken-back word makes it the kept queue and takes it out of the queues held aside also when
-       its refund was held aside to follow a refunded queue (bank plan, Take-back and refunds)
+       its refund was held aside to follow a refunded queue (bank plan, Take-back and refunds). The marks of T-20
+       have since replaced the kept queue and the queues held aside
      - ``+case=aside_sets_kept`` passes (258 order checks, ``aside_sets_kept_returns_as_traced`` 4, none failing),
        f6ce2aa, no seed and seeds 1 and 2. It failed ``list_order`` at edges 4978 and 6491 on e9b5aa5 (queue 0
        granted twice between two grants of queue 7)
@@ -500,7 +501,8 @@ commit named.
      - medium
      - The candidates are refunded after the class's back end, so the returned words commit in age order. A queue
        that rejoins before the kept queue is set is held aside and threaded in ahead of it, and one that rejoins
-       after it goes in behind the queue of the last returned word at its join (bank plan, Take-back and refunds)
+       after it goes in behind the queue of the last returned word at its join (bank plan, Take-back and refunds). The
+       marks of T-20 have since replaced the queues held aside and the rejoin behind the last returned word
      - ``+case=aside_follows_first`` passes (336 order checks, none failing), no seed and ``+seed=1`` to 5. It
        failed ``list_order`` in 6 of 16 trials on e9b5aa5 and f6ce2aa. With the refunds after the back end alone,
        trials 9 and 11 still failed, where the walk met the noted queue ahead of the kept queue. A splice at the
@@ -634,21 +636,26 @@ commit named.
        first returned word rejoined it at the active tail, held aside, and its second made it the reopened queue.
        The walk met both at one step and entered the circle at 219 in park order, so the bank served 219, 233,
        240, 226, 212, where the Pause section of the interface specification gives 219, 226, 212, 233, 240. A
-       post that refills 219 after its removal and before its words come back puts it on a list, and its first
-       returned word makes it the reopened queue where the post joined it, with the same loss of a round.
+       post that refills a queue after its removal and before its words come back puts it on a list, and the
+       refilled queue was then taken for one that stayed. Its removing word, refunded from the candidate FIFO,
+       merged with the refill and came out as a 4,096-byte segment that its deficit did not cover (queue 351 of
+       class 1 in bank 1 served after a visit of 358, and queue 352 of class 0 in bank 2 given a deficit of 4,096
+       where 0 is due and served twice ahead of 359). A second refilled queue set the reopened queue where its
+       post had put it, so in class 0 of bank 2 the refilled queues 219, 198 and 177 and queue 156, whose words
+       came back in that order, were served 219, 198, 156, 177.
      - medium
-     - A later word of the first queue held aside, or of the active tail while queues are held aside, does not set
-       the reopened queue. A queue on a list whose removing word comes back is held aside in place of the
-       reopened queue, and the walk moves it ahead of the reopened queue where it is not the active tail (bank
-       plan, Take-back and refunds). The sign-off size check after ``make synth PRQ_THREADS=3`` counts 150,443
-       cells on 358ad01, over the limit of 150,000, and 149,445 on 9f7b0b9, which adds the unit rewrites of the
-       design plan's Size section, against 149,563 on b054618 and 149,364 on 10d0f15, which held the refilled
-       queue nowhere. Synthesis meets the clock with 1 ps to spare on both. *open* for a later word
-       of a queue inside a run of three or more held aside, which still sets the reopened queue
+     - The first returned word of every queue marks it in its PK word with the queue marked before it, and a word
+       of a marked queue is refunded. The walk links the marked queues in the order of their marks, wherever they
+       stand, enters the list at the first of them, and keeps the order of the other queues from the first marked
+       queue in park order on. The last word of a backlog whose queue is on a list again is kept as its parked
+       word also when it is a candidate. This replaces the reopened queue, the queues held aside and the moved
+       queue of the first mend (bank plan, Take-back and refunds). The sign-off size check counts 141,843 cells at
+       2c5a1a2 against 149,445 on 05ad39a, and synthesis meets the clock with 1 ps to spare on both
      - ``+case=emptied_queue_order`` (20 trials) fails ``visit_rotation`` in 3 trials on b054618 (testbench record
-       of run 03, emptied_queue_order), and all 20 trials pass on 358ad01 in the whole design_review run
-       (``tb/run.sh``, 815 visit checks). The pause model's ``refilled_three`` finds no error, and its variants
-       ``refilled_kept`` and ``refilled_at_tail``, without the hold or without the move, find a queue that skips
-       a round and one served twice in one round (model-checking section of the design plan). ``+case=refilled_queue_banks`` (the refilled trials in banks 4 and 5, 38 trials) passes on 945cf75
-       with the bench of 802bfe9, and fails ``visit_rotation`` under the sign-off mutant check's control mutants
-       90, 101 and 102 (testbench record of run 03)
+       of run 03, emptied_queue_order). With the marks, design_review passes whole on 2c5a1a2 (``tb/run.sh``, 51
+       cases in 86.5 s), emptied_queue_order and refilled_queue_banks among them. The pause model's
+       ``refilled_three`` and ``refilled_two`` (one and two refilled queues) find no error with the marks, and
+       the variant ``marked_order``, the form before the marks in the limits of ``refilled_two``, serves a queue
+       twice in one round (model-checking section of the design plan). *open*: ``refilled_two`` takes about 14
+       minutes, over the five that a check may take, and ``refilled_run`` (three refilled queues) has not been run
+       to its end

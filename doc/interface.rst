@@ -201,10 +201,9 @@ the class's park list, in its bank, in active-list order from the head. The word
 granted word of the class have moved the head past their queues, so when the bank returns its parked queues the list
 is entered again at the queue of its oldest word taken back. Nothing behind a parked word is granted before it. A pause thus leaves
 every queue of the class at the place in the class's rounds that its last granted word left it, and the DWRR bound
-(section Scheduling) holds across pauses. The design misses this rule in one order. When three or more queues of a
-bank whose last words had taken them off the list rejoin with their taken-back words, a later word of one in the
-middle of them still decides where the list is entered again, and the queues behind it can lose a round (design
-review, T-20).
+(section Scheduling) holds across pauses. After the resume the queues whose words were taken back are served in the
+order of their oldest word taken back, whether they stayed on the list, left it with their last word or were
+refilled by a post since, and the other queues of the class follow them in their order around the list.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word

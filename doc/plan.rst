@@ -103,7 +103,10 @@ because a build of lower effort was kept. The divider of the configuration unit,
 subtraction (5 cells fewer alone), gave 152,996 on top of e0689ee with the clock missed by 139 ps in the
 estimate, and was left out. The units' own counts therefore measure a rewrite, and the whole count must be taken
 again after every change of the RTL. With the four bank fixes merged (945cf75, run 34) the check counts 149,445
-cells, and the estimate meets the clock with 1 ps to spare.
+cells, and the estimate meets the clock with 1 ps to spare. The order of the returns by marks in PK (bank plan,
+Take-back and refunds) takes the reopened queue, the queues held aside and their walk notes out of every class of
+every bank, and the check counts 141,843 cells at 2c5a1a2 (``make synth``, then ``signoff run signoff/prq.toml
+--only size``), with the estimate meeting the clock with 1 ps to spare.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

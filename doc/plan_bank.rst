@@ -93,10 +93,12 @@ size        21:0      the size field of the first word taken back for the queue,
                       IDLE queue its removal's record: the deficit left (bits 15:0), the class of the list
                       left (18:16) and the stamp's low three bits (21:19)
 link        28:22     the next queue of the park list
-stop        29        the next queue is the reopened queue or the first queue held aside of a class, written
-                      with the link by a drain step and carried in bit 0 of the link write's data
+spare       29        never written
 record      35:30     the rest of the removal's record: the stamp's high five bits (34:30) and the valid bit
                       (35), written with the size field and carried in the link bits of its data
+mark        36        a word of the queue came back in this pause, written with the size field and carried in
+                      the last link bit of its data
+before      43:37     the queue of the class's previous first returned word, written with the mark
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -104,11 +106,10 @@ Flops                      Bits    Content
 ========================== ======= ===================================================================================
 candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
 head engines               8x65    deficit, backlog, quantum, link, loaded, held, ending, closing, moved
-lists                      8x64    active head and tail, park head and tail, round, round end, owed last, mode,
-                                   epoch, ends owed, flush remembered, reopened queue and the queue walked ahead
-                                   of it, first queue held aside and the queue walked ahead of it (while the
-                                   class parks, the queue after the last returned word), the queue of the last
-                                   returned word
+lists                      8x66    active head and tail, park head and tail, round, round end, owed last, mode,
+                                   epoch, ends owed, flush remembered, the first and the last queue marked by
+                                   a returned word, whether the walk has met a marked queue and had walked
+                                   queues before it, whether the engine's head is marked
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
 class counts               8x13    per class: words out, and words formed modulo 256
@@ -120,7 +121,7 @@ presented notice           4       valid for this bank, and the class
 standing word              4       the bank's word in the grant register: valid and class
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
-PK write                   2x38    the pending write and the one written at the last edge
+PK write                   2x45    the pending write and the one written at the last edge
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x35    index, class, size and undo bits
 walk beside the drain      8x10+11 the tail at which each class's drain stops, whether the walk has returned queues,
@@ -293,8 +294,8 @@ post or a visit end of another class, each of which holds the QS read port.
 While a walk runs beside the drain, the active list is the part not yet drained, followed by the queues walked
 back. The drain stops at the tail that the active list had when the walk began, held per class in a register, and
 that step sends the class to WALK, where the last parked queues are walked by WALK ops as before. The last walk step
-writes the closing link and enters the circle at the reopened queue, so the lists end as after a drain and walk one
-after the other. The tail's link that the first step writes already names the first drained queue, and a drain step
+writes the closing link and enters the circle at the first marked queue, so the lists end as after a drain and walk
+one after the other. The tail's link that the first step writes already names the first drained queue, and a drain step
 writes no QS link, so the steps rewrite links that QS mostly holds. They are written anyway because a post that
 joins the park list during the pause writes no link.
 
@@ -327,21 +328,17 @@ leaves the step out, because such an op is a post or returned word that joins a 
 commits beside neither. The push count of the second stage already selects that entry. With the step counted there,
 an aged post that joined an idle queue beside a step held back the next visit end for room that the dropped step
 never used, and in design_review case lone_bank_mixed with simulator seed 2 bank 2 formed no word in the two cycles
-after it (the testbench record of run 03, idle pairs of a bank alone). A step that meets the reopened queue notes
-the active tail, as a WALK op does.
+after it (the testbench record of run 03, idle pairs of a bank alone).
 
-In a class with a queue held aside, the steps at the reopened queue and at the first queue held aside write the
-links that thread the queues held aside in (Take-back and refunds), and only a WALK op makes that choice. The drain
-step that parks either queue behind another sets the stop bit of that queue's park link, and a drain step that
-parks either one into an empty park list stops the steps at once. A step beside the drain that reads a set stop
-bit with its park link still commits but is not followed, and no further step of the class is issued until the class leaves DRAIN, so
-the steps end just ahead of the first of the two queues. The drain then runs to its end and WALK ops walk the
-rest. Both queues are among the last that the drain
-moves, because behind the reopened queue stand only the queues whose words were formed after its own word, so
-nearly the whole list is still walked beside the drain. Before this rule such a class walked only by WALK ops, and
-in the testbench's design_review case held_aside_walk a drain and walk of 125 queues beside one-segment visits of
-another class took 508 cycles (commit 914fd5d, ``tb/run.sh design_review``).
-
+A marked queue (Take-back and refunds) needs the links of a WALK op and a PK write that clears its mark, and a step
+beside the drain writes neither. A step that reads a mark at its park head commits nothing, and no further step of
+the class is issued until the class leaves DRAIN, so the steps end just ahead of the first marked queue in park
+order. The drain then runs to its end and WALK ops walk the rest. The marked queues are among the last that the
+drain moves, so nearly the whole list is still walked beside the drain. A head whose visit was in progress at the
+pause is marked too, and the list stood at it, so the RELEASE at the start of the drain makes a marked head the tail.
+Without that, a class whose engine held a marked head walked only by WALK ops, and the unmask time of design_review
+case resume_under_posts was 377 cycles and that of held_aside_walk 463, over the bound of 300 (RTL of this rule
+without the rotation, ``tb/run.sh design_review``).
 
 Before these rules a step committed only beside a visit end, LOAD or RELEASE of another class, a register read or
 none, at most one step in two cycles, and no step was issued while an aged post waited. In design_review case
@@ -360,12 +357,12 @@ back, so the class is parked whole again. The bank notes that the walk has retur
 end while the class is in DRAIN. When the drain reaches that end with the walk stopped, the queues behind it are the
 walked ones, in park order. Each of them still holds its park link, the last one to the park head, so the drain
 parks them without a PK write and makes the first of them the park head. The park list is then in the order the
-drain first made, and the queues held aside are again the last ones that the next walk meets. Once the drain has
-passed its end this way, no walk step beside it runs until the class has left DRAIN. An XON that comes back before
-the drain reaches its end resumes the walk, and the drain still stops at the end it kept. When the drain instead
-parked the walked queues at the park tail, the queues held aside were no longer the last ones walked, the next walk
-threaded them in ahead of queues that it should have reached before them, and design_review's park_every_bank
-broke the list order after its second pause in the middle of a walk.
+drain first made, and the walked queues, which are all unmarked, come before the first marked queue again. Once
+the drain has passed its end this way, no walk step beside it runs until the class has left DRAIN. An XON that comes
+back before the drain reaches its end resumes the walk, and the drain still stops at the end it kept. When the drain instead
+parked the walked queues at the park tail, the queues held aside of an earlier form of the take-back were no longer
+the last ones walked, the next walk threaded them in ahead of queues that it should have reached before them, and
+design_review's park_every_bank broke the list order after its second pause in the middle of a walk.
 
 A flush met in DRAIN keeps the walk off until its back end has come.
 
@@ -636,85 +633,63 @@ A queue with WORD_HELD forms no word until the FETCH at its next visit has put t
 nothing behind a parked word is granted before it.
 
 The words that a bank formed after its last granted word of the class rotated the list past their queues, and the
-returns give back their bytes and rounds but not the rotation. The bank therefore keeps, for each class, the queue
-of the first word that comes back after the flush and whose queue is still on its list, which is the oldest such
-word. The drain parks the list from its head as before. The walk notes the active tail when it reaches the kept
-queue, and its last step makes the kept queue the head and the noted queue the tail, so the circle that the closing
-link makes is entered where the list stood after the last granted word. Without this, a bank with several queues of
-the class served the queues that the list had been rotated past once more in the round in which they had already
-been served, one extra visit at every pause, and the testbench's every_queue run with two more one-segment queues in
-bank 1 broke the DWRR bound by the fifth pause (the testbench record of run 03, seventh pass). A queue's words out
-are all of the class of the list that it is on or last left (Class changes), so a returned word's queue belongs to
-the word's class whatever class QS holds, and the walk never makes a queue of another list the head.
+returns give back their bytes and rounds but not the rotation. The returned words name their queues in the order in
+which the list served them from where it stood, so that order is the order of the list after the resume. The first
+returned word of each queue marks the queue in its PK word, beside the parked word or the record it writes anyway,
+with the queue of the class's previous first returned word. The bank keeps, for each class, the first and the last
+queue so marked. A word whose queue is already marked is a later word of that queue. It is refunded and places
+nothing. Whether a queue stayed on its list, left it with a word that came back or was refilled by a post since,
+and whichever list holds it, the mark places it, so no rule tells these queues apart:
 
-A returned word whose queue had left its list rejoins it, and where it goes depends on its age against the kept
-queue's word. The returned words name their queues in the order of the circle from where the list stood, so a
-queue belongs right after the queue whose word came back just before its own.
+* A returned word whose queue is IDLE joins the active list's tail, as a post does, and is marked.
+* A returned word whose queue is on a list, or held by an engine, marks it where it stands.
+* A returned word that finds the active list empty starts the list, and the list keeps its round (Rounds).
 
-* A queue that rejoins before any word of a queue still on its list has come back is older than the kept queue's
-  word. It joins at the active tail and is held aside, and every queue that rejoins after it before the kept queue
-  is set joins its run. The walk reaches the run last and threads it in ahead of the kept queue (below).
-* A queue that rejoins after the kept queue was set goes in right behind the queue of the last returned word, ahead
-  of the queue that followed it. The bank keeps for each class the queue of the last returned word of a queue on
-  the active list, or of the last queue that went in this way, and the queue after it, read as the link of that
-  queue when its word came back (the engine's copy for a head). The join writes the joining queue's link to the
-  queue after it and the link of the queue ahead of it, as a join at the tail writes two links, and the queue
-  becomes the tail when the queue ahead of it was the tail. The walk then keeps the list order.
-* A returned word that finds the active list empty starts the list where the list stood. It counts as a word of a
-  queue that stayed on its list and sets the kept queue, and the queues that rejoin after it go in behind it in the
-  order of their words.
+The drain parks the list from its head as before. The walk links every marked queue behind the queue marked before
+it, read from the queue's PK word, and the first marked queue that it meets in park order splits the others. The
+unmarked queues walked before that split keep their order, and the last of them is linked to the first marked
+queue. The unmarked queues walked after the split follow the last marked queue in park order. The last step's
+closing link goes from the last of these (or from the last marked queue when none follows the split) to the first
+queue walked, or to the first marked queue when none was walked before the split. The list is entered at the first
+marked queue, with the last unmarked queue walked before the split as the tail. The circle is therefore the marked
+queues in the order of their oldest returned words, then the queues that the list had not yet served since its last
+granted word and the queues that joined meanwhile, in park order from the split. No step writes more than two links.
+Without an entry where the list stood, a bank with several queues of the class served the queues that the list had
+been rotated past once more in the round in which they had already been served, and the testbench's every_queue
+run with two more one-segment queues in bank 1 broke the DWRR bound by the fifth pause (the testbench record of run
+03, seventh pass). A queue's words out are all of the class of the list that it is on or last left (Class changes),
+so a returned word marks its queue in the word's class whatever class QS holds.
+A marked step also writes the queue's PK size group back with its parked word and the mark cleared, so no mark
+outlives the walk. The initialization after a core reset clears the marks with the records.
 
-A post that joins the park list during the pause can make a returned word's queue a parked one, whose link in QS is
-not current. From then on a queue that rejoins after the kept queue was set joins at the active tail and is not
-held aside.
+The marked queues are the last that the drain moves, since the list was rotated past them, except a head whose visit
+was in progress at the pause. Its first returned word notes it, and the RELEASE that writes it back at the start of
+the drain makes it the tail, so the drain parks it last. The steps beside the drain (Walk beside the drain) then walk
+nearly the whole list.
 
-The walk threads the run of queues held aside in ahead of the kept queue with the same link writes it makes anyway:
+This rule replaces the kept queue, the queues held aside and the queues moved by the walk of earlier forms, each of
+which placed one queue in a special way, so that a run of refilled queues, or of emptied ones whose later words came
+back between them, lost its order. In design_review case aside_follows_first the younger queues had joined the run
+of queues held aside (design review, T-10), and a refilled queue, which stands on a list where its refill put it,
+set the reopened queue with its removing word, so the walk entered the circle where the post had put it and the
+queues rotated past it since were served a round late (T-20). With the marks the pause model's checks of one and
+two refilled queues find no error, and the form before them serves a queue twice in one round in the limits of the
+check of two (model-checking section of the design plan).
 
-* The step that reaches the kept queue links the queue walked before it to the first queue held aside.
-* The step that reaches the first queue held aside links the queue walked before it to the list's head, which
-  closes the part of the circle from the kept queue on.
-* The last step's closing link goes to the kept queue, and the list is entered at the first queue held aside,
-  with the queue walked before the kept queue as the tail.
-
-With no kept queue the walk order is kept and the list is entered at the first queue held aside. No step writes
-more than two links. A later word of a queue inside a run of three or more queues held aside can still set the kept
-queue (below), so the walk takes the kept queue only when it meets it ahead of the queues held aside. The walk
-keeps the queue walked before the first queue held aside in the register that holds the queue after the last
-returned word while the class parks. Before the
-queues held aside were threaded in, a queue emptied by a word that came back rejoined behind the queues it had been
-rotated past, and design_review's round_end_return case lost a visit of queue 0 between two grants of queue 14 with
-simulator seed 1. When the younger queues joined the run of queues held aside, or were spliced into the walk after
-the queue of the word before their own, design_review's aside_follows_first served a queue whose word was younger
-than the kept queue's ahead of an older one (design review, T-10).
-
-A queue that rejoins is placed by its first returned word, and its later words do not set the kept queue. The bank
-knows such a word by its queue, which is the first queue held aside or, while queues are held aside, the active
-tail, since the run held aside ends there. Before this rule, a queue whose last formed word had removed it, and
-whose words all came back ahead of every word of a queue that stayed, was held aside by its first word and became
-the kept queue with its second. The walk met both at one step, entered the circle at the queue and went on in park
-order from the list's head, so the queues whose words had been formed after its own were served after the queues
-granted just before the pause, a round late (design review, T-20).
-
-A post can refill such a queue after the removal and before its words come back. The queue is then on a list where
-the post joined it, behind the queues that rotated before the post, and its first returned word sets the kept queue
-as the word of a queue that stayed. Only the last word of the removed backlog tells the bank of the removal (bit 21
-of its size field, which refunds carry as well as taken-back words). When that word comes back to a queue on a
-list, while no queue is held aside and the kept queue is unset or is that queue, the kept queue is cleared and the
-queue is held aside in its place. At the active tail it is held aside as a queue that rejoined. Elsewhere on a list
-it is marked as moved: the walk skips it where it stands, links it to the kept queue, and links the queue walked
-before the kept queue to it, so the circle is entered at the refilled queue with the kept queue behind it. A class
-with a moved queue walks by WALK ops alone, because no step beside the drain marks the link to it. Before this
-rule the walk entered the circle at the refilled queue where the post had put it, and the queues rotated past it
-were served a round late (design review, T-20).
-
-The bank keeps only the first queue held aside and the active tail, so a later word of a queue inside a run of
-three or more queues held aside is still taken for the word of a queue that stayed. It sets the kept queue, which
-the walk then never meets, and the list is entered at the first queue held aside with the walk order kept, so the
-queues that the list had been rotated past lose their place. Telling such a word needs a mark on every queue of
-the run, or a mark on each word still out that its queue rejoined in this pause, and neither fits in a few
-compares. This order is open. It needs three queues of a class emptied by words still out at the pause, a later
-word of the second coming back after the first word of the third, and a queue that stayed. The pause model's checks
-of one bank have three queues and one-byte visits, so none reaches it, and no testbench case was made for it.
+A post can refill a queue after the word that removed it and before that word comes back. Only the last word of the
+removed backlog tells the bank of the removal (bit 21 of its size field, which refunds carry as well as taken-back
+words). When it is the queue's first returned word and the queue is on a list again, a refund would merge its bytes
+with the refill, and the word would come out again as a larger segment that the deficit left by the word does not
+cover. The bank therefore keeps such a word as the queue's parked word also when it is a candidate, from the size
+field that the candidate FIFO holds. Its ``ended`` bit takes the quantum from the deficit as for any parked word, so
+the queue keeps the quantum that the refill's join gave it less that quantum, and the deficit that the visit left
+is lost, as the interface specification's Enqueue section has it for a post that meets the take-back. That is the
+case when the removing word was the queue's only word out. When an older word of the queue came
+back first, the queue is marked already, and the removing word is refunded as a later word. A refill post and the
+returned word are ops of their own, so the one that commits first decides: a post first puts the queue on a list
+and the word is kept as above, and a word first rejoins the IDLE queue with its parked word, to which the post
+then adds its bytes. A queue whose class was changed since is refunded as before, which keeps its segments in
+order.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -954,9 +929,9 @@ The unmask bound follows from the share of the drain and the walk. A resume met 
 ends a few cycles after the drain, so the drain's share sets the time. With posts at the bank's limit and no visit
 ends the drain takes two cycles in three, about 190 cycles for 126 queues. In the testbench's post_storm case the
 resume comes in the middle of the drain of 126 queues with a visit end every other cycle, and the unmask time is
-248 cycles. A class with a queue held aside walks the queues from the reopened queue on by WALK ops after the
-drain, and held_aside_walk unmasks in 280 cycles (``tb/run.sh design_review``, the refunds after the back end). For a resume after
-the park has finished, WALK ops return the queues. A bank walks at most 128 queues.
+249 cycles. A class with marked queues walks the queues from the first of them on by WALK ops after the drain, and
+held_aside_walk unmasks in 280 cycles and resume_under_posts in 196 (``tb/run.sh design_review`` on 2c5a1a2). For a
+resume after the park has finished, WALK ops return the queues. A bank walks at most 128 queues.
 Beside visit ends of other classes a walk step comes every other cycle, 256 cycles for the whole list, plus a few
 cycles for the XON to reach the bank and for the mode change. Posts at the bank's limit as well leave the service
 ops one cycle in four, since row 1 takes every other cycle and aged posts and service ops take turns in the rest.
@@ -1011,22 +986,17 @@ decoded from the op beside the QS read enable. The PK word enters the second sta
 2:1 select on the membership read ahead of the refund's adder, which ends in the write buffer, and as the removal's
 record, whose check ends in flops (below).
 
-The stop adds no term to the step's commit. The drain step's stop bit comes from the compares of the second-stage
-index with the reopened queue and the first queue held aside that a WALK op uses, and goes out in the PK write
-register. The stop bit that a step reads ends in a flop, and the issue of a step gains one flop term. The park
-head's register takes the read link as one more input, for the drain step that reaches the kept drain end, at the
-end of a path that already carries the read data. A first form compared the step's index with the two queues at
-its commit, which drives the membership and list clock-gate enables, and the sign-off size count of the
-synthesized netlist was 150,495 logic cells (commit f1a937e) against 148,903 with the stop bit (commit 3bb13fb) and
-147,809 before either (commit 914fd5d), each synthesized with 4 threads.
+The mark that stops the steps beside the drain is a bit of the PK read data, as the stop bit of an earlier form
+was, and it enters the step's follow-up in the same place, so the walk loop keeps its depth. It also enters the
+step's commit, which drives the list clock-gate enables and the second push. The marked step's link write takes
+its address from the read data through one 2:1 select into the write buffer, and its PK write takes the read size
+field into the PK write register. Neither is a loop.
 
-The walk's threading changes only the data of its link writes and the head and tail that its last step records,
-each through one or two 2:1 selects whose selects are compares of the second-stage index or the active tail with
-flops. The read address and the walk loop are unchanged. A queue that rejoins behind the last returned word takes
-its link data, its second push's address and its tail compare from flops of the class, through the class select
-that the join already has. The queue after the last returned word comes from the forwarded QS link or the engine's
-copy and ends in a flop. The refunds' wait for the back end is a flop term of the class want. The round note adds
-a 3-bit add ahead of the second stage's round, whose select follows the membership read and the holder compares.
+The walk's links change only the address and data of its link writes and the head and tail that its last step
+records, each through one or two 2:1 selects whose selects are the read mark and flops of the class. The read
+address and the walk loop are unchanged. The refunds' wait for the back end is a flop term of the class want. The
+round note adds a 3-bit add ahead of the second stage's round, whose select follows the membership read and the
+holder compares.
 With these rules and the deficit sums of Take-back and refunds, synthesis with 3 threads counts 148,221 cells in the
 sign-off size check against 149,172 on 7626050, and its estimate meets the clock with 3.8 ps to spare against 4.0
 ps, on the path from the second-stage index to a list's round. Without the round note the count was 147,750 and the

@@ -31,15 +31,16 @@ posted byte is granted). In all of them, a message or event that a state does no
      - take-back and refunds with their undo bits (ended, closed), the refunds of the candidates one at a time
        after the back end, so that the returns of a pause commit oldest first, the list round stepped back by
        each returned word, the arbiter's round step on a taken-back word, the hold of the class round from the
-       pause to the end of the walks and after a closing first word, the kept queue that the walk makes the
-       head, the deficit that a removal leaves in PK for a returned word, the queues that rejoin before the kept
-       queue is set, held aside and threaded in by the walk's links, the later words of a queue that rejoined,
-       which leave the kept queue alone, a queue that a post refilled after its removing word, held aside and
-       moved by the walk, the queues that rejoin after the kept queue is set, put in behind the queue of the last returned word, ``round_end`` set back by the oldest
-       returned closing word, the walk beside the drain with its note of the kept queue's tail and its stop ahead
-       of the kept queue and the first queue held aside, the list that returned words start at its own round, the
-       round note of a post that starts an emptied list, and the hold of the class round while a word in the
-       output stage lies three rounds behind
+       pause to the end of the walks and after a closing first word, the deficit that a removal leaves in PK for
+       a returned word, the mark that a queue's first returned word sets with the queue marked before it, the
+       later words of a marked queue, which are refunded and place nothing, the removing word of a refilled
+       queue kept as its parked word also when it is a candidate, the walk's links that put the marked queues
+       first in the order of their returns and split the other queues at the first marked one, ``round_end`` set
+       back by the oldest returned closing word, the walk beside the drain with its stop at the first marked
+       queue, the list that returned words start at its own round, the round note of a post that starts an
+       emptied list, and the hold of the class round while a word in the output stage lies three rounds behind.
+       The rules that the marks replaced (the kept queue, the queues held aside and moved, the rejoins behind
+       the last returned word) are kept in the model as its form with ``MARKED_ORDER`` false
 
 The pause model gives every queue a quantum of one byte and every word one byte, so each word is one visit. Its
 DWRR check is a visit count against the class round: a queue that stays on its lists has each granted visit in
@@ -153,8 +154,15 @@ to its first form, and the run must then find its counterexample.
        the queue whose word was formed after the refilled queue's, and ``refilled_three`` found it served twice in
        one round. ``REFILLED_ASIDE`` holds such a queue aside when its removing word comes back, and
        ``MOVED_ASIDE`` also where it is not the active tail, skipped by the walk where it stands and linked in
-       ahead of the kept queue. The RTL carries both, and the variants ``refilled_kept`` (neither) and
-       ``refilled_at_tail`` (the first alone) run ``refilled_three`` in the forms without them.
+       ahead of the kept queue. The variants ``refilled_kept`` (neither) and ``refilled_at_tail`` (the first
+       alone) run ``refilled_three`` in the forms without them. Both rules held one refilled queue at a time, and
+       the marks replaced them (below).
+   * - marked order
+     - With two refilled queues, or emptied ones whose later words came back between them, the kept queue and
+       the queues held aside placed only the first of them, and the next one set the kept queue where a post had
+       put it. ``MARKED_ORDER`` marks every queue by its first returned word with the queue marked before it, and
+       the walk links the marked queues in that order whatever their lists. The variant ``marked_order`` runs
+       ``refilled_two`` in the form before the marks.
    * - refunds last
      - The candidates were refunded at the flush, ahead of the older taken-back words. A refunded queue that was
        still on its list set the kept queue, so the walk entered the circle at a queue younger than the oldest
@@ -239,23 +247,39 @@ words of two other queues of the bank that are still out (``TWO_AHEAD_STAY``), a
 a pause and its flush.
 
 ``refilled_three`` runs the limits of ``late_removal_back`` in one bank of three queues, keeps the limit on late
-removals and allows a fourth post (``POSTS`` 4), which a refill of a queue after its removing word takes. A refilled
-queue held aside only at the active tail still fails it where the refill comes during the park and puts the queue on
-the park list, so the bank also holds aside a queue elsewhere on a list, and a class with such a queue walks by WALK
-ops alone, since no drain step marked the link to it. By ``MODEL_THREADS=3 murphi/run.sh refilled_three`` on commit
-358ad01, the check finds no error in 6,894,966 states and 24,919,621 rules (346 s). The order of the design
-review's T-20 in which all the words of a removed queue come back ahead of those of the queues that stayed needs
-two words of one visit, which one-byte visits never give, so that order rests on the testbench. A later word of a
-queue inside a run of three queues held aside needs a fourth queue that stayed, which no check of one bank has, and
-no testbench case covers it (bank plan, Take-back and refunds). One bank of three queues
-with three posts and only the limit on emptying words (``LAST_WORDS_STAY`` false, ``EMPTYING_WORDS_STAY``) found no
-error on the model of b054618 (2,390,676 states, 117 s, 3 threads). On commit 09553f2, with the refilled queue's
-forms off, ``returned_words_three``, ``late_removal_three``, ``late_removal_pair``, ``kept_tail_beside`` and
-``pause_three`` found no error with the state counts that the tables in this section give for them. They were not
-run again with the forms on.
+removals and allows a fourth post (``POSTS`` 4), which a refill of a queue after its removing word takes, so one
+refilled queue at a time has its removing word out. ``refilled_two`` lifts the limit on late removals, so two
+refilled queues can have their removing words out at once, allows a fifth post, one of three words (``LONG_POSTS``
+1), and keeps a pause from coming while a word is out that removed its queue behind words of two other queues
+(``TWO_AHEAD_STAY``). ``refilled_run`` refills all three queues of the bank with one-word posts (``POSTS`` 6,
+``LONG_POSTS`` 0). With the marks (``MARKED_ORDER``), by ``MODEL_THREADS=3 murphi/run.sh`` with the check's name
+on commit d713591 (three cores beside other work):
 
-With the forms on, ``MODEL_THREADS=2 murphi/run.sh variants`` with the names below on commit 358ad01 (two cores,
-each check cut at five minutes, none cut) gives:
+================== =========== ============ ============== ======
+Check              Result      States       Rules fired    Time
+================== =========== ============ ============== ======
+refilled_three     no error    6,975,270    25,171,873     269 s
+refilled_two       no error    22,186,539   83,020,579     1,075 s
+================== =========== ============ ============== ======
+
+``refilled_two`` ran on commit 30de88b and was stopped for about four minutes of its time while the variant below
+ran, so it took about 830 s of its own, over the five minutes that a check may take. No cut of it was found that
+keeps two removing words out. ``refilled_run`` was not run to its end, and the pause model's other checks were not
+run again with the marks.
+
+The first form held a refilled queue aside, at the active tail (``REFILLED_ASIDE``) and elsewhere on a list
+(``MOVED_ASIDE``), and passed ``refilled_three`` in 6,894,966 states (commit 358ad01). It placed one queue so, and
+the marks place every queue by its first returned word, so their variant ``marked_order`` runs ``refilled_two`` in
+the first form. By ``MODEL_THREADS=3 murphi/run.sh variants marked_order`` on commit 30de88b it ends on ``a queue
+served twice in one round`` after 813,002 states and 2,408,864 rules (26 s). In its trace the second post of a
+queue comes after the pause, while the word that removed the queue is still out. The order of the design review's
+T-20 in which all the words of a removed queue come back ahead of those of the queues that stayed needs two words
+of one visit, which one-byte visits never give, so that order rests on the testbench.
+
+Before the marks, with the forms on, ``MODEL_THREADS=2 murphi/run.sh variants`` with the names below on commit
+358ad01 (two cores, each check cut at five minutes, none cut) gave the results below. These variants, and those of
+the kept queue, the queues held aside and the rejoin behind the last returned word, now run with ``MARKED_ORDER``
+false, the form in which their rules still act, and were not run again in it.
 
 ==================== =====================================================================================
 Variant              Result
@@ -449,13 +473,17 @@ What the models leave out
   0, late removals also in one bank of three queues, and the returned-words check with three queues runs a single
   bank. With one pause, the noted queue that a register keeps from an earlier pause and the drain step that parks
   the kept queue again, and clears its walked mark, are not modelled.
+- In the pause model, a head whose visit is in progress at the pause, which the RELEASE makes the tail, since every
+  one-byte word ends its visit. The model keeps a refilled queue's removing word as its parked word also from the
+  candidates (``PARKED_REFILL``), but with one-byte words that state and the one a refund leaves hold the same
+  bytes, deficit and place, so the rule has no variant and rests on the testbench.
 - In the pause model, the round note counts the words of its one class, so a note of another class never
   replaces it, and a post while a pick is still on its way to the bank takes no note, where the RTL counts the
   picked word. A post to a list whose one queue waits for the END that removes it, which also notes the round in
   the RTL, is not modelled, since the model removes a queue with its last word.
-- In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the queues held
-  aside and the reopened queue, so neither the walk step's note of the active tail nor the walk's entry into the
-  circle is modelled, and ops of another class other than beside a walk step. The drain-end variant finds no
+- In the bank pipeline model: the age of posts, so a walk step is not held back by an aged post, the marks of the
+  returned queues, so neither the walk's links of marked queues nor its entry into the circle is modelled, and ops
+  of another class other than beside a walk step. The drain-end variant finds no
   error in this model, since no op of another class runs in the serving phase and the drain then overtakes the
   walk.
 - In the message and bank pipeline models, a flush remembered at the walk's end sends the class to PARK, or to
@@ -463,6 +491,6 @@ What the models leave out
   otherwise waits for the back end and goes to RUN.
 - With one pause, the pause model never drains the queues walked back beside the drain again. An XOFF during the
   walk beside the drain is left to the message and bank pipeline models, which have no DWRR check.
-- In the message model: the grant register, the epoch bits, and the deficit kept for a returned word, the queues
-  held aside and the ``round_end`` restore. A returned word to an IDLE queue joins there with a full quantum, which
+- In the message model: the grant register, the epoch bits, and the deficit kept for a returned word, the marks of
+  the returned queues and the ``round_end`` restore. A returned word to an IDLE queue joins there with a full quantum, which
   the model does not check, since it has no DWRR check.
