@@ -658,4 +658,8 @@ commit named.
        the variant ``marked_order``, the form before the marks in the limits of ``refilled_two``, serves a queue
        twice in one round (model-checking section of the design plan). *open*: ``refilled_two`` takes about 14
        minutes, over the five that a check may take, and ``refilled_run`` (three refilled queues) has not been run
-       to its end
+       to its end. ``+case=refilled_parked_word`` (bench of 1983ff4) reaches the order in 11 shared-port trials
+       on 2c5a1a2, and none of them nor of its four output-stage trials fails ``park_entry`` or ``parked_word``,
+       where every reached trial failed ``park_entry`` on 05ad39a. The case still fails by 49 empty grant slots
+       (``grant_idle``) in five shared-port trials, against 47 on 05ad39a, in the design_review run of that bench;
+       their cause was not traced
