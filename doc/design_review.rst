@@ -652,14 +652,14 @@ commit named.
        queue of the first mend (bank plan, Take-back and refunds). The sign-off size check counts 141,843 cells at
        2c5a1a2 against 149,445 on 05ad39a, and synthesis meets the clock with 1 ps to spare on both
      - ``+case=emptied_queue_order`` (20 trials) fails ``visit_rotation`` in 3 trials on b054618 (testbench record
-       of run 03, emptied_queue_order). With the marks, design_review passes whole on 2c5a1a2 (``tb/run.sh``, 51
-       cases in 86.5 s), emptied_queue_order and refilled_queue_banks among them. The pause model's
-       ``refilled_three`` and ``refilled_two`` (one and two refilled queues) find no error with the marks, and
-       the variant ``marked_order``, the form before the marks in the limits of ``refilled_two``, serves a queue
-       twice in one round (model-checking section of the design plan). *open*: ``refilled_two`` takes about 14
-       minutes, over the five that a check may take, and ``refilled_run`` (three refilled queues) has not been run
-       to its end. ``+case=refilled_parked_word`` (bench of 1983ff4) reaches the order in 11 shared-port trials
-       on 2c5a1a2, and none of them nor of its four output-stage trials fails ``park_entry`` or ``parked_word``,
+       of run 03, emptied_queue_order). With the marks, design_review passes whole on 2c5a1a2 (the runs of
+       ``tb/run.sh`` with a build of two jobs, 51 cases in 86.5 s), emptied_queue_order and refilled_queue_banks among them. The pause model's
+       ``refilled_three``, ``refilled_two`` and ``refilled_run`` (one, two and three refilled queues) find no error
+       with the marks, and the variant ``marked_order``, the form before the marks in the limits of
+       ``refilled_two``, serves a queue twice in one round (model-checking section of the design plan).
+       ``refilled_two`` and ``refilled_run`` take 14 and 19 minutes, over the five that a check may take.
+       ``+case=refilled_parked_word`` (bench of 1983ff4) reaches the order in 11 shared-port trials on 2c5a1a2,
+       and none of them nor of its four output-stage trials fails ``park_entry`` or ``parked_word``,
        where every reached trial failed ``park_entry`` on 05ad39a. The case still fails by 49 empty grant slots
-       (``grant_idle``) in five shared-port trials, against 47 on 05ad39a, in the design_review run of that bench;
-       their cause was not traced
+       (``grant_idle``) in five shared-port trials, against 47 on 05ad39a, in the design_review run of that bench.
+       Their cause was not traced

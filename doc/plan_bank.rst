@@ -672,9 +672,9 @@ which placed one queue in a special way, so that a run of refilled queues, or of
 back between them, lost its order. In design_review case aside_follows_first the younger queues had joined the run
 of queues held aside (design review, T-10), and a refilled queue, which stands on a list where its refill put it,
 set the reopened queue with its removing word, so the walk entered the circle where the post had put it and the
-queues rotated past it since were served a round late (T-20). With the marks the pause model's checks of one and
-two refilled queues find no error, and the form before them serves a queue twice in one round in the limits of the
-check of two (model-checking section of the design plan).
+queues rotated past it since were served a round late (T-20). With the marks the pause model's checks of one, two
+and three refilled queues find no error, and the form before them serves a queue twice in one round in the limits
+of the check of two (model-checking section of the design plan).
 
 A post can refill a queue after the word that removed it and before that word comes back. Only the last word of the
 removed backlog tells the bank of the removal (bit 21 of its size field, which refunds carry as well as taken-back

@@ -260,12 +260,12 @@ Check              Result      States       Rules fired    Time
 ================== =========== ============ ============== ======
 refilled_three     no error    6,975,270    25,171,873     269 s
 refilled_two       no error    22,186,539   83,020,579     1,075 s
+refilled_run       no error    31,275,672   118,214,203    1,118 s
 ================== =========== ============ ============== ======
 
-``refilled_two`` ran on commit 30de88b and was stopped for about four minutes of its time while the variant below
-ran, so it took about 830 s of its own, over the five minutes that a check may take. No cut of it was found that
-keeps two removing words out. ``refilled_run`` was not run to its end, and the pause model's other checks were not
-run again with the marks.
+``refilled_two`` and ``refilled_run`` ran on commit 30de88b. ``refilled_two`` was stopped for about four minutes of
+its time while the variant below ran, so it took about 830 s of its own. Both take longer than the five minutes
+that a check may take, and no cut of them was found that keeps two or three removing words out.
 
 The first form held a refilled queue aside, at the active tail (``REFILLED_ASIDE``) and elsewhere on a list
 (``MOVED_ASIDE``), and passed ``refilled_three`` in 6,894,966 states (commit 358ad01). It placed one queue so, and
