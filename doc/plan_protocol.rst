@@ -265,7 +265,11 @@ refilled_run       no error    31,275,672   118,214,203    1,118 s
 
 ``refilled_two`` and ``refilled_run`` ran on commit 30de88b. ``refilled_two`` was stopped for about four minutes of
 its time while the variant below ran, so it took about 830 s of its own. Both take longer than the five minutes
-that a check may take, and no cut of them was found that keeps two or three removing words out.
+that a check may take, and no cut of them was found that keeps two or three removing words out. Of the pause
+model's other checks, four were run again with the marks on commit 30de88b by the same command, and each finds no
+error: ``prq_pause`` (829,691 states, 45 s), ``late_removal_three`` (1,837,164 states, 80 s),
+``returned_words_three`` (1,526,640 states, 65 s) and ``kept_tail_beside`` (2,549,180 states, 103 s). The rest were
+not run again.
 
 The first form held a refilled queue aside, at the active tail (``REFILLED_ASIDE``) and elsewhere on a list
 (``MOVED_ASIDE``), and passed ``refilled_three`` in 6,894,966 states (commit 358ad01). It placed one queue so, and
