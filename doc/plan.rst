@@ -123,6 +123,11 @@ with 1 ps to spare. The units report of that ``make synth`` gives the write buff
 63209c1, and the arbiter 13,488 against 13,741. The whole count of the two rows without the write buffer form
 (ba0cf06) has not been taken.
 
+The order of the returns by marks in PK (bank plan, Take-back and refunds) takes the reopened queue, the queues
+held aside and their walk notes out of every class of every bank, and the check counts 141,843 cells at 2c5a1a2
+(``make synth``, then ``signoff run signoff/prq.toml --only size``), with the estimate meeting the clock with 1 ps
+to spare.
+
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
 
