@@ -1095,14 +1095,26 @@ module prq_bank
   logic walk_step_valid;
   logic drain_continues;
   logic walk_continues;
+  logic load_waiting;
+
+  // a list that a join started in a class in RUN has no word until its LOAD,
+  // and its class round waits for that word in every bank. another class's
+  // drain or walk steps, one a queue, held the LOAD back until they had moved
+  // the whole list, so the step that would follow gives way to it
+  always_comb begin
+    load_waiting = 1'b0;
+    for (int c = 0; c < CLASSES; c++) begin
+      load_waiting = load_waiting | (want_kind[c] == OP_LOAD);
+    end
+  end
 
   assign drain_step_valid = s2_valid & (s2_kind == OP_DRAIN) & (mode[s2_class] == MODE_DRAIN) &
                             active_valid[s2_class] & ~engine_valid[s2_class] & (s2_index == active_head[s2_class]);
   assign walk_step_valid = s2_valid & (s2_kind == OP_WALK) & (mode[s2_class] == MODE_WALK) &
                            park_valid[s2_class] & (s2_index == park_head[s2_class]);
   assign drain_continues = drain_step_valid & (s2_index != active_tail[s2_class]) &
-                           ~(chase[s2_class] & (s2_index == drain_end[s2_class]));
-  assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free;
+                           ~(chase[s2_class] & (s2_index == drain_end[s2_class])) & ~load_waiting;
+  assign walk_continues = walk_step_valid & (s2_index != park_tail[s2_class]) & room_two_free & ~load_waiting;
   // a drain that an xoff sent past the drain's end takes the queues walked back beside it next
   assign unwalk_start = drain_step_valid & walked[s2_class] & ~chase[s2_class] &
                         (s2_index == drain_end[s2_class]) & (s2_index != active_tail[s2_class]);
