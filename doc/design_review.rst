@@ -670,6 +670,19 @@ commit named.
        ``refilled_two`` and ``refilled_run`` take 14 and 19 minutes, over the five that a check may take.
        ``+case=refilled_parked_word`` (bench of 1983ff4) reaches the order in 11 shared-port trials on 2c5a1a2,
        and none of them nor of its four output-stage trials fails ``park_entry`` or ``parked_word``,
-       where every reached trial failed ``park_entry`` on 05ad39a. The case still fails by 49 empty grant slots
-       (``grant_idle``) in five shared-port trials, against 47 on 05ad39a, in the design_review run of that bench.
-       Their cause was not traced
+       where every reached trial failed ``park_entry`` on 05ad39a. Its empty grant slots are T-21
+   * - T-21
+     - Bank 2 holds queue 632, the one queue of class 2 there, and 24 queues of class 1, and each other bank one
+       class-2 queue, all of one segment a visit, with ``grant_ready`` high. A resume of class 1 meets its drain in
+       bank 2, and a post refills 632, whose list had emptied, so the list's first word waits for a LOAD. The
+       priorities put the next drain step (row 5) ahead of the LOAD (row 6), and the drain took every cycle until
+       it had moved the whole list, 19 cycles after the join. The class round stayed with bank 2, the other banks
+       held only credits of the next round, and the grant port stood idle for 12 cycles while words were
+       grantable in two to four banks.
+     - medium
+     - The next drain or walk step gives way while a class in RUN wants a LOAD, which then takes row 6 (bank plan,
+       Priorities)
+     - ``+case=refilled_parked_word`` passes on a230ae6, with 12 shared-port trials reaching the order, and the
+       whole bench passes (``tb/run.sh``, 12 runs). On b8d5436 the case fails ``grant_idle`` in three shared-port
+       trials, with 15 empty grant slots in the design_review run and 31 in the case run alone (edges 3727 to 3738,
+       6593 to 6596 and 12309 to 12323)

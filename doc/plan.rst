@@ -127,6 +127,8 @@ The order of the returns by marks in PK (bank plan, Take-back and refunds) takes
 held aside and their walk notes out of every class of every bank, and the check counts 141,843 cells at 2c5a1a2
 (``make synth``, then ``signoff run signoff/prq.toml --only size``), with the estimate meeting the clock with 1 ps
 to spare.
+With the LOAD of a class in RUN ahead of another class's drain and walk steps (bank plan, Priorities) the check
+counts 141,471 logic cells at a230ae6, and the estimate meets the clock with 2 ps to spare (the same commands).
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

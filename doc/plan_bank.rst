@@ -393,7 +393,8 @@ Order Request                                      Reason
 3     the oldest post, two cycles after the last   the bank takes a post at least every fourth cycle, and
       post taken or six after the post ahead of it its oldest post within eight cycles of the one ahead
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
-5     the next DRAIN or WALK step                  a list walk goes on at one entry a cycle
+5     the next DRAIN or WALK step, unless a class  a list walk goes on at one entry a cycle, and a list that
+      in RUN waits for its LOAD                    a join started gets its first word
 6     per-class ops other than END, round robin    FETCH, LOAD in RUN; REFUND in PARK; RELEASE, DRAIN; WALK
 7     the END that follows a loaded head, unless   one-segment visits at one word a cycle when nothing else
       an END of row 8 waits or the form hold is on waits, and no class keeps the row while another class's
@@ -404,6 +405,17 @@ Order Request                                      Reason
 9a    an END that loads no head                    it forms nothing, and a post may bring work
 10    any register request
 ===== ============================================ ==========================================================
+
+The LOAD of a class in RUN goes through row 6, and a step of another class's drain or walk that follows its last
+one gives way to it. A list that a join starts has no word until its LOAD, and at an advance of the class round
+the arbiter counts the bank, which reports the class in ``queues_listed``, as mid until that word's credit is in
+the store (Grant arbiter, Class rounds). Without the rule the
+drain kept row 5 until it had moved the whole list. In design_review case refilled_parked_word the post that
+refilled queue 632, the one queue of class 2 in bank 2, joined it at edge 3715, the drain of 24 class-1 queues
+beside their walk took every cycle after it, and the LOAD entered the second stage at edge 3734, after the last
+drain step. The other banks held only credits of the next round meanwhile, so the grant port stood idle from edge
+3727 to 3738 (the case run alone, ``+test=design_review +case=refilled_parked_word``, on b8d5436). A LOAD is
+wanted once a join has started a list or a walk has ended, so a drain or walk loses about one cycle to each.
 
 An op is issued only when the write buffer will have room for the writes it pushes, counted at its own second
 stage from the exact number that the op in the second stage pushes. When a post that has waited a cycle, a
