@@ -568,7 +568,11 @@ commit named.
        3c685f3, design_review run whole. ``+case=class_change_removals`` (bench of 7eeecdb, the three removals and
        the two class writes in six trials) passes on f452efe, no seed and ``+seed=1`` to 3, and fails in 5 of 6
        trials on b054618 (``class_before_drain`` 22 times, ``left_mismatch`` 12, ``segment_order`` 4, first at edge
-       1035)
+       1035). ``+case=class_write_presented`` and ``+case=class_write_old_record`` (bench of 7b58eea) pass on
+       d408a86 and on c42053b, and fail on 05ad39a: the new post of a queue whose last word stood presented joins
+       class 1 where class 7 is due, and a queue whose last word was granted 249 or 252 segments before its post
+       joins class 6 where class 0 is due. With 505 or 1,017 segments in place of 249
+       (``+record_segments=505``) class_write_old_record still fails ``grant_class`` on c42053b, the wrap at 512
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

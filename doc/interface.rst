@@ -286,9 +286,10 @@ quanta span 4,096 to 16,320 bytes, and the register reads back bits 10:0 as writ
 ``QUEUE_CONFIG`` before its first post, because the field is never reset. A write to a queue's class takes effect at
 its first join from idle after every segment formed for the queue has been granted. A join from idle before then
 takes the class of the list the queue last left (its park list while that class is paused). The design misses
-this rule in one rare order (design review, T-15). A queue left idle while about 512 or more words of its old class
-are granted in its bank after its last word can join the old class once more, with a chance of that class's words
-out in 512 at each post or class write. A write of its quantum
+this rule in one order (design review, T-15). The bank counts its grants of each class modulo 512, so a queue
+whose last word is followed by a number of grants of its old class in its bank that falls short of a multiple of
+512 by no more than the words of that class still out joins the old class once more at its next post or class
+write (505 segments of another queue of the class in place of 249 in the testbench case class_write_old_record). A write of its quantum
 takes effect at its next quantum addition or join. Writing a 1 to bit 13 or 14 of ``STATUS`` clears that bit, and
 other bits of ``STATUS`` ignore writes. A post that sets a sticky bit at the edge at which such a write clears it
 leaves the bit set. A write to ``XOFF`` or ``UNMASK_TIME`` changes nothing and gets a response without error. Reads
