@@ -120,15 +120,14 @@ kept net prevents it. The FIFO form gave 17,319 cells for a bank synthesized alo
 17,249. With the write buffer form, the output stage row and a first form of the credit row with two sums per
 head (64b07c0), ``signoff run signoff/prq.toml --only size`` counts 150,085 cells and the estimate meets the clock
 with 1 ps to spare. The units report of that ``make synth`` gives the write buffers 6,858 cells against 6,250 at
-63209c1, and the arbiter 13,488 against 13,741. The whole count of the two rows without the write buffer form
-(ba0cf06) has not been taken.
+63209c1, and the arbiter 13,488 against 13,741.
 
 The order of the returns by marks in PK (bank plan, Take-back and refunds) takes the reopened queue, the queues
 held aside and their walk notes out of every class of every bank, and the check counts 141,843 cells at 2c5a1a2
 (``make synth``, then ``signoff run signoff/prq.toml --only size``), with the estimate meeting the clock with 1 ps
-to spare.
-With the LOAD of a class in RUN ahead of another class's drain and walk steps (bank plan, Priorities) the check
-counts 141,471 logic cells at a230ae6, and the estimate meets the clock with 2 ps to spare (the same commands).
+to spare. With the other mends of the round and the two rows above merged (b8d5436, run 35) it counts 141,641, and
+with the LOAD of a class in RUN ahead of another class's drain and walk steps (bank plan, Priorities) 141,471 at
+c42053b (run 36), where the estimate meets the clock with 2 ps to spare (the same commands).
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):
