@@ -12,8 +12,11 @@ ports and registers do is in the interface specification, and how the block is b
 
 Every figure names the run that made it. Run 32 lays out 6f00149 and is signed off: the sign-off command's whole
 run on it gave SIGNOFF PASS, and the static IR drop, power, interface slack and clock figures below come from that
-run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Runs 33 and 34 lay out
-later RTL with more bank fixes and the same flow and outline, and have no whole sign-off run and no hand-off views.
+run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Runs 33 to 36 lay out
+later RTL with more bank fixes and the same flow and outline. The views were built again on run 34 and on run 36,
+which lays out the current RTL, with every model arc within 0.9 ps and 2.3 ps of the block's own timing and the
+three rule counts at zero (the records of runs 34 and 36). Run 36 has no whole sign-off run, so the IR, power,
+interface slack and clock figures of this manual are run 32's.
 
 Outline
 -------
@@ -416,6 +419,6 @@ antenna                                      The kit has no antenna rules, and n
 IR drop                                      Static only, typical corner, run 32.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 33                                       The current RTL's layout has no whole sign-off run, no views and
-                                             none of the figures of this manual beyond its record.
+run 36                                       The current RTL's layout has no whole sign-off run, and of the
+                                             figures of this manual only those in its record.
 ============================================ ===================================================================

@@ -410,3 +410,43 @@ one whose files made the run.
      - --
      - 32,773
      - 34_bank_fixes_layout.rst
+   * - 34
+     - 945cf75
+     - whole sign-off run, stopped by the kernel for lack of memory after 42 minutes; the nine checks that ended passed
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 32,773
+     - 34_bank_fixes_layout.rst
+   * - 35
+     - b8d5436
+     - final views of the take-back marks T-20, the two post ages T-16, the presented word in resume busy T-17 and the granted-count class records T-15 (run 32's flow)
+     - -5.4 (placed), +19.7 (final)
+     - 0
+     - +17.8 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,755
+     - 35_take_back_marks_layout.rst
+   * - 35
+     - b8d5436
+     - sign-off slack, corners, electrical and parasitics checks alone on run 35's views: PASS
+     - +30.3 (sign-off)
+     - 0
+     - +14.9 at FF (sign-off)
+     - 0
+     - --
+     - 31,755
+     - 35_take_back_marks_layout.rst
+   * - 36
+     - c42053b
+     - final views of the LOAD ahead of another class's drain and walk steps T-21 (run 32's flow)
+     - -70.7 (placed), +25.6 (final)
+     - 0
+     - +17.1 at FF (final)
+     - 0
+     - 0 (router)
+     - 31,436
+     - 36_load_priority_layout.rst

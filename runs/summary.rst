@@ -8,25 +8,25 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 150,835 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       149,445 without buffers and ties against its 150,000 and passes
-     - 34
+     - 142,747 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       141,471 without buffers and ties against its 150,000 and passes
+     - 36
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 34
+     - 15 to 36
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -30.5 ps (closed by repair after global routing)
-     - 34
+     - -70.7 ps, over the budget (closed by repair after global routing; run 35 gave -5.4 ps)
+     - 36
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +21.8 ps
-     - 34
+     - +25.6 ps
+     - 36
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +14.8 ps
-     - 34
+     - +17.1 ps
+     - 36
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF by the slack check run alone on run 34 (36 of 36 items; +27.9 ps setup
@@ -35,52 +35,53 @@
    * - router violations
      - 0
      - 0
-     - 15 to 34
+     - 15 to 36
    * - clock skew over the registers
      - 80 ps or less
-     - 32.9 ps at SS, 23.7 ps at FF
-     - 34
+     - 38.1 ps at SS, 31.7 ps at FF
+     - 36
    * - clock insertion delay
      - 350 ps or less
-     - 305.4 ps at SS, 206.1 ps at FF
-     - 34
+     - 305.0 ps at SS, 205.0 ps at FF
+     - 36
    * - SLVT share
      - 28% or less
-     - 18.0% of 190,162 cells on the final database (``make route-checks``), 14.4% placed
-     - 34
+     - 23.1% of 179,344 cells on the final database (``make route-checks``), 17.9% placed
+     - 36
    * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 1,912 trunk nets, with 31,715 pin access pieces of 674.451 um exempt
-     - 34
+     - 0 of 1,829 trunk nets, with 30,409 pin access pieces of 646.913 um exempt
+     - 36
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 34
+     - 36
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
-     - 16 (post_storm's crowded bank 249, held_aside_walk 280)
-     - tb/run.sh on 945cf75
+     - 19 (held_aside_walk 280)
+     - sign-off bench check on c42053b
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
-     - tb/run.sh on 945cf75
+     - sign-off bench check on c42053b
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - tb/run.sh on 945cf75
+     - sign-off bench check on c42053b
    * - one grant a cycle while words are grantable in two or more banks
      - every cycle
      - missed while the rest of a class's round stands in one bank: up to two empty slots for each join into that
        bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins)
-     - tb/run.sh on 945cf75
+     - sign-off bench check on c42053b
    * - testbench
      - all runs pass
-     - all 12 entries pass (the sign-off bench check passed on 945cf75)
-     - tb/run.sh on 945cf75
+     - all 12 entries pass (16 of 16 items of the sign-off bench check)
+     - sign-off bench check on c42053b
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - coverage passed; 26 of 30 general and 17 of 20 control mutants caught
-     - sign-off check on 08b5244
+     - 98.8% of lines and 97.5% of branches; 25 of 30 general mutants caught, one short, and 14 of 20 control
+       mutants (survivors in signoff/pending)
+     - sign-off check on c42053b
    * - static IR drop
      - 3% per rail or less
      - 2.25% on VDD and 1.59% on VSS on run 32 (estimates: each SRAM taken as 3 mW beside its Liberty power)
