@@ -450,3 +450,13 @@ one whose files made the run.
      - 0 (router)
      - 31,436
      - 36_load_priority_layout.rst
+   * - 36
+     - c42053b
+     - sign-off slack, corners, electrical and parasitics checks alone on run 36's views: PASS; bench and coverage alone: PASS; mutants alone: 25 of 30 general, FAIL
+     - +34.5 (sign-off)
+     - 0
+     - +15.8 at FF (sign-off)
+     - 0
+     - --
+     - 31,436
+     - 36_load_priority_layout.rst

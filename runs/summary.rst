@@ -29,9 +29,9 @@
      - 36
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF by the slack check run alone on run 34 (36 of 36 items; +27.9 ps setup
-       at SS and +12.0 ps hold at FF inside the block); run 32's whole run gave +30.2 ps and +14.5 ps
-     - 34
+     - met in both modes at SS, TT and FF by the slack check run alone on run 36 (36 of 36 items; +34.5 ps setup
+       at SS and +15.8 ps hold at FF inside the block); run 32's whole run gave +30.2 ps and +14.5 ps
+     - 36
    * - router violations
      - 0
      - 0
@@ -88,6 +88,7 @@
      - 32
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS on run 32 (6f00149), 28 checks passed; run 34, which lays out the current RTL, has had no
-       whole run (its slack, corners, electrical, parasitics, bench, coverage and mutant checks run alone pass)
+     - SIGNOFF PASS on run 32 (6f00149), 28 checks passed; run 36, which lays out the current RTL, has had no
+       whole run (its slack, corners, electrical, parasitics, bench and coverage checks run alone pass, and its
+       mutant check misses by one general mutant)
      - 32
