@@ -17,7 +17,7 @@ worse than on run 18, the formation paths that the step does not touch among the
 at bringing the estimate back under that line, each measured by a synthesis of the whole block:
 
 =================================================================== ======================== ==============
-Form of the walk step (commit or change)                            estimate against 1,250 ps cells
+Form of the walk step (commit or change)                            estimate, 1,250 ps       cells
 =================================================================== ======================== ==============
 run 18's RTL (ce8662d), no step                                     -84 ps                   147,933
 run 18's RTL with the room count made from flops                    -48 ps                   147,746

@@ -38,7 +38,7 @@ skew, ring_clk (SS / FF)      3.5 / 5.0 ps                2.0 / 2.5 ps          
 insertion, ring_clk (SS / FF) 152.3 / 110.2 ps            124.4 / 85.5 ps             350 ps
 SLVT share                    22.3% of 187,504 cells      16.4% of 186,906 cells      28%
 area                          32,080 um2 (63%)            32,058 um2 (63%)
-scan shift, final netlist     PASS, 16 chains             PASS, 16 chains (11 inverting)
+scan shift, final netlist     PASS, 16 chains             PASS, 16 chains (11 inv.)
 equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 ============================= =========================== =========================== ================
 

@@ -50,7 +50,7 @@ insertion, ring_clk (SS / FF) 124.4 / 85.5 ps             142.9 / 96.8 ps       
 SLVT share, final             16.4% of 186,906 cells      18.9% of 181,722 cells      28%
 SLVT share, placed            14.9% of 165,575 cells      12.5% of 159,201 cells      28%
 area                          32,058 um2 (63%)            31,604 um2 (62%)
-scan shift, final netlist     PASS, 16 chains             PASS, 16 chains (8 inverting)
+scan shift, final netlist     PASS, 16 chains             PASS, 16 chains (8 inv.)
 equivalence, placed netlist   EQUIVALENT                  EQUIVALENT
 ============================= =========================== =========================== ================
 
