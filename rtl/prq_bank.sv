@@ -60,6 +60,8 @@ module prq_bank
   input  logic            taken_valid,
   input  logic [3:0]      taken_bank,
   input  logic [2:0]      taken_class,
+  input  logic [6:0]      taken_index,
+  input  logic            taken_last,
   input  logic            presented_valid,
   input  logic [3:0]      presented_bank,
   input  logic [2:0]      presented_class,
@@ -70,6 +72,7 @@ module prq_bank
   localparam int CANDIDATES = 4;
   localparam int BACK_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
+  localparam int GRANTED_DEPTH = 8;
 
   // a removed queue's PK word, while it holds no parked word: the deficit that the removal left, the class of
   // the list it left, the stamp of its last word and whether its visit formed a word. the record's upper bits
@@ -88,6 +91,11 @@ module prq_bank
   localparam int PK_PREV_LSB = 38;
   localparam logic [63:0] PK_MARK_MASK = 64'd1 << PK_MARK_BIT;
   localparam logic [63:0] PK_PREV_MASK = 64'h7f << PK_PREV_LSB;
+  // the stamp and class of the queue's last word granted, in the record's own
+  // layout. a removal writes it with the stamp's top bit inverted
+  localparam int PK_GRANTED_LSB = 45;
+  localparam int GRANTED_WIDTH = STAMP_WIDTH + 3;
+  localparam logic [63:0] PK_GRANTED_MASK = ((64'd1 << GRANTED_WIDTH) - 64'd1) << PK_GRANTED_LSB;
 
   // what forming a word did beyond its bytes, undone when the word comes back
   localparam int UNDO_CLOSED = 0;
@@ -239,6 +247,8 @@ module prq_bank
   logic            back_seen;
   logic            taken_seen;
   logic [2:0]      taken_seen_class;
+  logic            granted_seen;
+  logic [6:0]      granted_seen_index;
   logic            presented_seen;
   logic [2:0]      presented_seen_class;
   logic [WORD_WIDTH-1:0] back_seen_data;
@@ -258,6 +268,7 @@ module prq_bank
       flush_seen <= 1'b0;
       back_seen <= 1'b0;
       taken_seen <= 1'b0;
+      granted_seen <= 1'b0;
       presented_seen <= 1'b0;
       back_end_seen <= 1'b0;
       config_seen <= 1'b0;
@@ -266,6 +277,7 @@ module prq_bank
       flush_seen <= flush_valid;
       back_seen <= back_valid & (back_bank == BANK);
       taken_seen <= taken_valid & (taken_bank == BANK);
+      granted_seen <= taken_valid & (taken_bank == BANK) & taken_last;
       presented_seen <= presented_valid & (presented_bank == BANK);
       back_end_seen <= back_end_valid;
       config_seen <= config_valid & (config_bank == BANK);
@@ -277,6 +289,7 @@ module prq_bank
     flush_seen_class <= flush_class;
     back_seen_data <= back_data;
     taken_seen_class <= taken_class;
+    granted_seen_index <= taken_index;
     presented_seen_class <= presented_class;
     back_seen_undo <= back_undo;
     back_end_seen_class <= back_end_class;
@@ -508,6 +521,7 @@ module prq_bank
   logic [4:0]       stamp_out;
   logic [STAMP_WIDTH-1:0] stamp_last;
   logic [STAMP_WIDTH-1:0] stamp_ahead;
+  logic             record_granted;
   logic             record_live;
   logic             peek_valid;
   logic             peek_fresh;
@@ -695,16 +709,68 @@ module prq_bank
     pk_written_data <= pk_pending_data;
   end
 
+  // granted stamps wait here for a cycle in which the pipeline leaves the PK write port free
+  logic                       granted_write;
+  logic [6:0]                 granted_index;
+  logic [GRANTED_WIDTH-1:0]   granted_stamp;
+  logic [$clog2(GRANTED_DEPTH+1)-1:0] granted_fill;
+  logic [GRANTED_WIDTH-1:0]   granted_entry;
+  logic [GRANTED_WIDTH-1:0]   granted_removed;
+  logic [GRANTED_WIDTH-1:0]   granted_removed_written;
+
+  assign granted_entry = {granted_count[taken_seen_class] + STAMP_WIDTH'(1), taken_seen_class};
+
+  prq_bank_fifo #(.WIDTH(7 + GRANTED_WIDTH), .DEPTH(GRANTED_DEPTH)) granted_buffer (
+    .clock     (clock),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .push      (granted_seen),
+    .push_data ({granted_seen_index, granted_entry}),
+    .pop       (granted_write),
+    .head_data ({granted_index, granted_stamp}),
+    .count     (granted_fill)
+  );
+
+  assign granted_write = (granted_fill != '0) & ~pk_pending & ~init_active;
+
+  // the first stage issues no op while six stamps wait, and for one cycle when the oldest has waited 31 cycles,
+  // so the port is free two cycles later. the buffer then holds two more at most, and every stamp is written well
+  // within the 480 grants of its class for which the window test alone is exact
+  logic [4:0] granted_wait;
+  logic [1:0] granted_held;
+  logic       granted_hold;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      granted_wait <= '0;
+      granted_held <= '0;
+    end else begin
+      granted_held <= {granted_held[0], granted_hold};
+      if (granted_fill == '0 || granted_write) begin
+        granted_wait <= '0;
+      end else if (granted_wait != '1) begin
+        granted_wait <= granted_wait + 5'd1;
+      end
+    end
+  end
+
+  assign granted_hold = (granted_fill >= 4'(GRANTED_DEPTH - 2)) | ((granted_wait == '1) & (granted_held == '0));
+  assign granted_removed = {~pk_pending_data[27], pk_pending_data[26:16]};
+  assign granted_removed_written = {~pk_written_data[27], pk_written_data[26:16]};
+
   // a size write carries the record's high bits in the link bits of its
   // data, and the mark and the queue before it above them. the
   // initialization after reset clears every removal record and mark, since
   // PK is not reset
-  assign pk_write_enable = pk_pending | init_active;
-  assign pk_write_address = init_active ? init_address : pk_pending_address;
-  assign pk_write_data = {19'd0, pk_pending_data[35:29], pk_pending_data[36] & ~init_active,
+  assign pk_write_enable = pk_pending | init_active | granted_write;
+  assign pk_write_address = init_active ? init_address : pk_pending ? pk_pending_address : granted_index;
+  assign pk_write_data = {7'd0, pk_pending ? granted_removed : granted_stamp, pk_pending_data[35:29],
+                          pk_pending_data[36] & ~init_active,
                           pk_pending_data[28:22] & ~({7{init_active}} & 7'b1000000), 1'b0, pk_pending_data[28:0]};
   assign pk_write_mask = init_active ? (PK_RECORD_VALID_MASK | PK_MARK_MASK) :
-                         pk_pending_link ? PK_LINK_MASK : (PK_SIZE_MASK | PK_RECORD_MASK | PK_MARK_MASK | PK_PREV_MASK);
+                         ~pk_pending ? PK_GRANTED_MASK :
+                         pk_pending_link ? PK_LINK_MASK :
+                         (PK_SIZE_MASK | PK_RECORD_MASK | PK_MARK_MASK | PK_PREV_MASK | PK_GRANTED_MASK);
 
   logic [6:0] pk_forward_index;
 
@@ -720,6 +786,7 @@ module prq_bank
         pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_written_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
         pk_data[PK_MARK_BIT] = pk_written_data[36];
         pk_data[PK_PREV_LSB +: 7] = pk_written_data[35:29];
+        pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] = granted_removed_written;
       end
     end
     if (pk_pending && pk_pending_address == pk_forward_index) begin
@@ -730,6 +797,7 @@ module prq_bank
         pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_pending_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
         pk_data[PK_MARK_BIT] = pk_pending_data[36];
         pk_data[PK_PREV_LSB +: 7] = pk_pending_data[35:29];
+        pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] = granted_removed;
       end
     end
   end
@@ -1222,7 +1290,7 @@ module prq_bank
 
   always_comb begin
     logic open;
-    open = ~init_active;
+    open = ~init_active & ~granted_hold;
     take_end_load_urgent = open & end_urgent & end_continues;
     take_end_urgent = open & end_urgent & ~end_continues;
     open = open & ~end_urgent;
@@ -1268,7 +1336,7 @@ module prq_bank
     s1_bytes = '0;
     s1_size = '0;
     s1_undo = '0;
-    if (init_active) begin
+    if (init_active || granted_hold) begin
       s1_valid = 1'b0;
     end else if (end_urgent && end_continues) begin
       s1_valid = 1'b1;
@@ -1636,7 +1704,8 @@ module prq_bank
   assign stamp_out = out_count[stamp_class];
   assign stamp_last = stamp_granted + STAMP_WIDTH'(stamp_out);
   assign stamp_ahead = record_stamp - stamp_granted;
-  assign record_live = record_valid & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
+  assign record_granted = pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] == record[GRANTED_WIDTH-1:0];
+  assign record_live = record_valid & ~record_granted & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
   assign pending_join = peek_valid & (peek_index == s2_index) & peek_live;
   assign resident_class = pending_join ? peek_class : qs_class;
   assign owner_class = (hold_any | pending_join) ? (hold_class | (pending_join ? peek_class : 3'd0)) : qs_class;
@@ -2013,7 +2082,7 @@ module prq_bank
               pk_request_address = head;
               pk_request_link = 1'b0;
               pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
-              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c], stamp_last, c};
+              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0), stamp_last, c};
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
