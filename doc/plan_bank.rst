@@ -99,6 +99,10 @@ record      36:30     the rest of the removal's record: the stamp's high six bit
 mark        37        a word of the queue came back in this pause, written with the size field and carried in
                       bit 36 of its data
 before      44:38     the queue of the class's previous first returned word, written with the mark
+granted     56:45     the stamp (56:48) and class (47:45) of the queue's last word granted with no backlog
+                      left, written alone from the granted stamp buffer, and by every size write from the
+                      record bits of its data with the stamp's top bit inverted
+spare       63:57     never written
 =========== ========= ===================================================================================
 
 ========================== ======= ===================================================================================
@@ -116,7 +120,10 @@ class counts               8x14    per class: words out, and words granted modul
 peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
                                    last word out, class
 pending count              8       the number of pending queues
-taken notice               4       valid for this bank, and the class
+taken notice               12      valid for this bank and the class, and for a word with no backlog left a valid
+                                   bit and the queue index
+granted stamp buffer       8x19+17 queue index, stamp and class of each waiting stamp, pointers and count, the
+                                   cycles that the oldest has waited and the holds of the last two cycles
 presented notice           4       valid for this bank, and the class
 standing word              4       the bank's word in the grant register: valid and class
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
@@ -538,6 +545,7 @@ engine write-back at drain start                      1 state
                                                       and link
 register read                                 1
 register write                                        1 config 1
+word of the bank granted with no backlog left                                  1 stamp
 QS clear after reset, per queue                       1                1 bit
 ============================================= ======= ======== ======= ========
 
@@ -766,9 +774,10 @@ word reaches. The word is still out exactly while the granted count is below the
 the granted count, modulo 512, is not zero and at most the words out. A pause changes the words out but not the
 granted count, so a last word that stands presented at the grant port while younger words of its class are taken back
 stays out until it is taken. A pause that takes back a word older than the last word takes back the last word too,
-and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word. A
-visit that formed none, such as that of a queue walked back with no backlog left, follows a last word that was
-granted before the pause or stands presented at the grant port.
+and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word
+and a word of the class is still out. A visit that formed none, such as that of a queue walked back with no backlog
+left, follows a last word that was granted before the pause or stands presented at the grant port. With no word of
+the class out, the last word was granted before the removal.
 
 An IDLE queue whose record is live and names another class than QS is pending, and its membership's held bit,
 which an IDLE queue uses for nothing else, marks it. A queue becomes pending at the removal of an engine's head
@@ -790,15 +799,47 @@ A register write does not wait for the words out. ``grant_ready`` can stay low f
 response time of the interface specification is bounded. The core reset clears the counts and the marks. PK is not
 reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
-One case remains in which a class write can take effect at another join than the interface specification gives. A
-stamp is 9 bits, so a record reads as out again while the class's grants in the bank after its last word fall short
-of a multiple of 512 by at most the class's words out. A register write to the IDLE queue in such a cycle marks it
-pending, and a post to a pending queue in such a cycle joins the class it left once more. The write then takes effect
-at the queue's next join from idle. The chance at each such write or post is the class's words out in the bank over
-512. A wider stamp only moves the wrap, and the ninth bit is the last one that fits in the link bits of the PK write
-registers. An exact test would need the record cleared when its last word is granted, but the taken notice names the
-class of the word and not its queue, and neither PK nor the membership has a write port beside the second stage's for
-the clear.
+The window test above is exact only while the class's grants in the bank after the last word stay below 512 less
+the class's words out, so for 480 grants at least (31 words out at most). Later the record would read as out again.
+Each PK word therefore holds a granted field beside the record, with a stamp and a class in the record's layout. The
+arbiter's taken notice carries the queue index of the word taken and whether its ``left`` is zero. For every such
+word of the bank, the class's granted count after that grant goes with the class and the index into the granted
+stamp buffer, in the cycle in which the counts take the grant, and from there into the granted field of the
+queue's PK word. A record is out only while its stamp and class differ from the granted field and the window test
+holds. The field matches a valid record exactly when the record's last word has been granted:
+
+* The last word of a valid record has ``left`` zero, and its grant is the one that brings the granted count to the
+  stamp, so it writes exactly the record's stamp and class.
+* Every removal writes the granted field with the record, with the stamp's top bit inverted, so a value that an
+  earlier record left never matches.
+* A word of the queue formed before the removal and granted ahead of the last word is of the same class and falls
+  1 to 31 grants short of the stamp. A word formed after the queue joined again is granted while the queue is
+  listed or after its next removal, which writes the field again.
+* A stamp of an earlier removal that reaches PK after a later removal has another class, or a stamp 1 to 211
+  grants short, since it waits at most 180 cycles (below) and the class gets one grant a cycle at most.
+
+The removal's own field goes through the PK write registers and their forwarding with the record. The stamp of a
+last word granted in the cycle of the removal's second stage enters the buffer at the next edge, while the
+removal's write waits in its register, so it reaches PK after the removal. The buffer's writes are not forwarded,
+since a read that misses one sees an older field, and the window test is still exact then.
+
+The buffer holds eight stamps and writes its oldest, with a mask of the granted field alone and no read, in each
+cycle in which no pipeline write waits and the initialization is over. The pipeline's PK writes can fill the port
+for long stretches, because every drain step writes a park link, and a burst of one-segment words of another class
+is granted meanwhile. The buffer is therefore not bounded by the traffic, and the first stage holds instead. It
+issues no op while six stamps wait, and for one cycle when the oldest stamp has waited 31 cycles with no write. The
+second stage is then empty in the next cycle, and the port is free in the cycle after. One taken notice comes a
+cycle at most, so no more than eight stamps wait, and while six or more wait one is written every cycle from the
+second cycle of the hold on. A stamp that arrives with five or more ahead of it therefore has four ahead at most
+within five cycles. The oldest stamp is written within 34 cycles (31 of waiting and 3 of the hold), so every stamp
+is written within 175 cycles of its notice, which comes two cycles after its grant.
+
+A hold costs the bank an op cycle. Holds come where the PK port stays busy while the bank's one-segment words are
+granted, such as during the drain of one class while another class's words go out in a burst, and the bank's
+posts, visit ends and drain steps wait meanwhile. A hold of several cycles can make the bank take a waiting post
+later than the fourth cycle (Port scheduler). The additions are 177 flops a bank (the buffer, its wait and hold
+flops, and the index and valid of the taken notice) and 16 in the arbiter's output stage, 1,255 in all, counted
+from the RTL.
 
 While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
 one post in four cycles is not assured. A queue stays pending until its next post or register write.
