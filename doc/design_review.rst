@@ -560,8 +560,11 @@ commit named.
        stamp, also while it stands presented and younger words of its class are taken back. An IDLE queue whose
        live record names another class than QS is marked pending. A post to it first reads the record (a PEEK op)
        and joins the recorded class while that word is out, and a returned word joins its own class (interface
-       specification, Registers). A record whose last word was granted about 512 grants of its class before can
-       still let a write take effect one join later (bank plan, Class changes)
+       specification, Registers). The grant of every word with no backlog left writes the class's granted count
+       and the class into its queue's PK word, from the queue index that the taken notice now carries, and a
+       record equal to them is dead. A record therefore no longer reads as out again 512 grants after its last
+       word. A removal rewrites the field, and a bank holds its ops while its stamps wait too long for the PK write
+       port (bank plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, on f452efe. It failed ``left_mismatch``
        and ``segment_order`` (6 errors, every trial) on e2bf1a1. ``+case=class_change_two_removals`` (bench of
        ee356fe) passes on f452efe, and fails ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on
@@ -571,8 +574,10 @@ commit named.
        1035). ``+case=class_write_presented`` and ``+case=class_write_old_record`` (bench of 7b58eea) pass on
        d408a86 and on c42053b, and fail on 05ad39a: the new post of a queue whose last word stood presented joins
        class 1 where class 7 is due, and a queue whose last word was granted 249 or 252 segments before its post
-       joins class 6 where class 0 is due. With 505 or 1,017 segments in place of 249
-       (``+record_segments=505``) class_write_old_record still fails ``grant_class`` on c42053b, the wrap at 512
+       joins class 6 where class 0 is due. With 505 or 1,017 segments in place of 249 (``+record_segments=505``
+       or ``=1017``, each with ``+record_segments_second=760``) class_write_old_record fails ``grant_class`` and
+       ``class_after_change`` in its first trial (8 errors) on d58711a and passes on 8db6dcb, as do 505 with 1,017
+       and 490 with 1,021
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

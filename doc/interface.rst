@@ -79,7 +79,10 @@ every queue under that limit. A post that would pass it leaves the backlog at 2^
 ``STATUS.init_busy`` reads 1). Otherwise it drops only when the intake buffer is full, which happens when the
 queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most. While
 posts to it wait, it takes one at least every fourth cycle, and it takes its oldest post at most eight cycles after
-the post ahead of it, whatever younger posts it takes meanwhile.
+the post ahead of it, whatever younger posts it takes meanwhile. The design can miss both bounds by the length of a
+hold, in which a bank issues no work so that the records of granted last words reach its storage (design review,
+T-15). A hold lasts while six such records wait in the bank, as when its one-segment words are granted in a burst
+while it parks a class, and otherwise one cycle at most in 34.
 
 Posts to one queue are applied in the order taken. A post may meet the queue in any state. The outcome is the same
 in every case: the bytes join the backlog, and a queue with backlog is on exactly one list.
@@ -285,11 +288,7 @@ Address         Name           Access Reset       Fields
 quanta span 4,096 to 16,320 bytes, and the register reads back bits 10:0 as written. Software writes a queue's
 ``QUEUE_CONFIG`` before its first post, because the field is never reset. A write to a queue's class takes effect at
 its first join from idle after every segment formed for the queue has been granted. A join from idle before then
-takes the class of the list the queue last left (its park list while that class is paused). The design misses
-this rule in one order (design review, T-15). The bank counts its grants of each class modulo 512, so a queue
-whose last word is followed by a number of grants of its old class in its bank that falls short of a multiple of
-512 by no more than the words of that class still out joins the old class once more at its next post or class
-write (505 segments of another queue of the class in place of 249 in the testbench case class_write_old_record). A write of its quantum
+takes the class of the list the queue last left (its park list while that class is paused). A write of its quantum
 takes effect at its next quantum addition or join. Writing a 1 to bit 13 or 14 of ``STATUS`` clears that bit, and
 other bits of ``STATUS`` ignore writes. A post that sets a sticky bit at the edge at which such a write clears it
 leaves the bit set. A write to ``XOFF`` or ``UNMASK_TIME`` changes nothing and gets a response without error. Reads
