@@ -4814,21 +4814,16 @@
   endtask
 
   // queues 86 and 205 of bank 2 in class 6, quanta of 4,096 bytes. With grant_ready low queue 86 gets 982 bytes,
-  // whose only word stands presented while the queue is written to class 0, and the word is then granted. 249
-  // segments (252 in the second trial) are posted to 205 and all granted, and with grant_ready low again 205 gets
-  // 40 segments and 86 gets 15,682 bytes. Every segment of 86 was granted long before that post, so it joins class
-  // 0 (interface specification, Registers). Each trial starts from a core reset, so that both see the same bank
-  // state. +record_segments= and +record_segments_second= set the two counts
-  task automatic run_class_write_old_record();
+  // whose only word stands presented while the queue is written to class 0, and the word is then granted. The
+  // counts of segments are posted to 205 and all granted, and with grant_ready low again 205 gets 40 segments and
+  // 86 gets 15,682 bytes. Every segment of 86 was granted long before that post, so it joins class 0 (interface
+  // specification, Registers). Each trial starts from a core reset, so that all see the same bank state
+  task automatic class_write_record_trials(string label, int counts [$], output int missed);
     int queue = 86;
-    int counts [2] = '{249, 252};
     int crowd = 205;
-    int missed = 0;
-    watchdog_cycles = 40000;
-    void'($value$plusargs("record_segments=%d", counts[0]));
-    void'($value$plusargs("record_segments_second=%d", counts[1]));
+    missed = 0;
     foreach (counts[trial]) begin
-      string where = $sformatf("class write old record %0d, %0d segments of queue %0d", trial, counts[trial], crowd);
+      string where = $sformatf("%s %0d, %0d segments of queue %0d", label, trial, counts[trial], crowd);
       int errors_before = prq_report::errors;
       longint granted_edge;
       if (trial > 0) begin
@@ -4857,7 +4852,7 @@
       core_wait(60);
       post(crowd, counts[trial] * SEGMENT_LIMIT);
       wait_posts_sent();
-      wait_queues_drained('{crowd}, 4000, where);
+      wait_queues_drained('{crowd}, 4000 + 4 * counts[trial], where);
       ready_mode = READY_LOW;
       post(crowd, 40 * SEGMENT_LIMIT);
       wait_posts_sent();
@@ -4877,7 +4872,28 @@
         missed++;
       core_wait(20);
     end
+  endtask
+
+  // 249 and 252 segments, or +record_segments= and +record_segments_second=
+  task automatic run_class_write_old_record();
+    int first = 249;
+    int second = 252;
+    int missed;
+    watchdog_cycles = 40000;
+    void'($value$plusargs("record_segments=%d", first));
+    void'($value$plusargs("record_segments_second=%d", second));
+    class_write_record_trials("class write old record", '{first, second}, missed);
     $display("FIGURE class_write_old_record_trials_failed %0d", missed);
+    drain();
+  endtask
+
+  // the bank counts its grants of a class modulo 512, so 505 and 1,017 segments leave the count of the last word
+  // of 86 a few grants short of a wrap, and 760 lies between the wraps
+  task automatic run_class_write_wrapped_record();
+    int missed;
+    watchdog_cycles = 40000;
+    class_write_record_trials("class write wrapped record", '{505, 760, 1017}, missed);
+    $display("FIGURE class_write_wrapped_record_trials_failed %0d", missed);
     drain();
   endtask
 
