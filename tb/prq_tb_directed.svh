@@ -4897,6 +4897,87 @@
     drain();
   endtask
 
+  // post_starts_list in bank 5 with a word of another bank standing in the grant register. Queue A of bank 5 runs
+  // alone in class 1 beside a deep queue R of bank 6, one segment a visit, and grant_ready falls at the word of R
+  // that follows A's word with one segment left. A's last word, which takes A off the list, then waits behind R's
+  // word, and no word of bank 5 stands. Idle queue B of bank 5 is posted a swept number of edges later and starts
+  // the emptied list, and a frame pauses class 1 a few edges after the post. The bank's count of words out that a
+  // pause can take back must include A's last word, or B's list resumes off its own round (bank plan, Rounds). A is
+  // posted again while paused, so it keeps bytes to the end and its visits are checked against R's
+  int note_remote = -1;
+  longint note_remote_left = -1;
+
+  always @(core_step)
+    if (note_remote >= 0 && previous_valid && previous_data[10:0] == note_remote)
+      note_remote_left = previous_data[47:27];
+
+  task automatic run_note_word_behind();
+    int lone = queue_at(5, 1);
+    int joining = queue_at(5, 2);
+    int remote = queue_at(6, 0);
+    int offsets [16] = '{0, 1, 2, 3, 4, 5, 6, 7, 0, 1, 2, 3, 4, 5, 6, 7};
+    int delays [16] = '{4, 4, 4, 4, 4, 4, 4, 4, 12, 12, 12, 12, 12, 12, 12, 12};
+    int segments = 16;
+    int reached = 0;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("note_segments=%d", segments));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h02);
+    config_queue(lone, 64, 1);
+    config_queue(joining, 64, 1);
+    config_queue(remote, 64, 1);
+    ready_mode = READY_HIGH;
+
+    // the remote's left values stay below their saturation, so that its words can be told apart
+    note_remote = remote;
+    post(remote, 1900000);
+    wait_posts_sent();
+    core_wait(60);
+    post(lone, segments * SEGMENT_LIMIT);
+    wait_posts_sent();
+    while (model.queues[lone].granted == 0 && core_edges < watchdog_cycles)
+      core_wait(1);
+    round_watch(remote, '{lone, joining});
+    spread_watch('{lone, remote});
+
+    foreach (offsets[trial]) begin
+      string where = $sformatf("note word behind %0d, queue %0d posted %0d edges after the hold, pause %0d edges after the post",
+                               trial, joining, offsets[trial], delays[trial]);
+      longint post_edge;
+      bit behind;
+      while (!(previous_valid && previous_data[10:0] == lone && previous_data[47:27] == SEGMENT_LIMIT)
+             && core_edges < watchdog_cycles)
+        core_wait(1);
+      hold_at(remote, note_remote_left - SEGMENT_LIMIT, where);
+      behind = model.queues[lone].granted + SEGMENT_LIMIT == model.queues[lone].posted;
+      if (behind)
+        reached++;
+      core_wait(offsets[trial]);
+      post(joining, 2 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      post_edge = core_edges;
+      pause_frame(8'h02, 65535, post_edge + delays[trial]);
+      wait_frames_sent();
+      core_wait(30);
+      post(lone, segments * SEGMENT_LIMIT);
+      post(joining, SEGMENT_LIMIT);
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(20);
+      pause_frame(8'h02, 0);
+      wait_frames_sent();
+      $display("%s: hold at edge %0d, %0s", where, hold_edge,
+               behind ? "A's last word behind R's" : "A's last word granted before the hold");
+    end
+    wait_queues_drained('{lone, joining}, 4000, "note word behind");
+    spread_on = 0;
+    round_reference = -1;
+    note_remote = -1;
+    $display("FIGURE note_word_behind_reached %0d", reached);
+    $display("FIGURE note_word_behind_spread_milli %0d", int'(spread_worst * 1000.0));
+    $display("FIGURE note_word_behind_round_checks %0d", round_checked);
+    drain();
+  endtask
+
   // the orders of refilled_parked_word with grant_ready high, the words waiting in their bank. A queue of another
   // class in every bank keeps the port busy, and 24 one-segment queues of the class in a second bank make its rounds
   // long, so that the bank of the two queues forms ahead. The deep queue of the two is posted whenever fewer than
