@@ -289,8 +289,10 @@ puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire after the mov
 # stray wire between close pins
 # where a clock cell found no room, or the router joins two pins of one trunk that stand a few tracks apart on M2 or
 # M4, the part of each stray piece beyond the reach of its nearest pin is blocked, together with the tracks on
-# either side of it, and the net is routed again. The blockages of each round stay for the next, so that the net
-# cannot return to an earlier place. Other nets keep their wires, and the blockages are removed before the fill.
+# either side of it, and the net is routed again. The block covers every layer from M2 to below the trunk layers,
+# since a jog blocked on one of them alone comes back on another. The blockages of each round stay for the next, so
+# that the net cannot return to an earlier place. Other nets keep their wires, and the blockages are removed before
+# the fill.
 proc outside_reach {net layer x0 y0 x1 y1} {
   set reach [expr {$::clock_access_tracks * [$layer getPitch]}]
   set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -339,6 +341,12 @@ proc outside_reach {net layer x0 y0 x1 y1} {
   return $boxes
 }
 
+set low_layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1 && [$layer getRoutingLevel] < $trunk_low} {
+    lappend low_layers $layer
+  }
+}
 set blockages {}
 for {set round 1} {$round <= $clock_block_rounds} {incr round} {
   set strays [stray_trunk_wire]
@@ -349,7 +357,9 @@ for {set round 1} {$round <= $clock_block_rounds} {incr round} {
   foreach stray $strays {
     lassign $stray net cells layer x0 y0 x1 y1
     foreach box [outside_reach $net $layer $x0 $y0 $x1 $y1] {
-      lappend blockages [odb::dbObstruction_create $block $layer {*}$box]
+      foreach low_layer $low_layers {
+        lappend blockages [odb::dbObstruction_create $block $low_layer {*}$box]
+      }
     }
     dict set touched $net 1
   }
