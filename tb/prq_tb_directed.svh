@@ -5235,3 +5235,157 @@
       fail("park_entry", "no shared-port trial reached the order of a refilled queue taken back in its bank");
     $display("FIGURE refilled_parked_word_trials_failed %0d", missed);
   endtask
+
+  // posts to bank 2 at the port, timed while the bank parks class 2 and one-segment words of class 1 go out
+  bit hold_watch_on = 0;
+  longint hold_takes [$];
+  longint hold_wait_gap = 0;
+  longint hold_gap_edge = 0;
+  bit hold_waited = 0;
+  int hold_cycles = 0;
+  int hold_run = 0;
+  int hold_longest = 0;
+  longint hold_longest_edge = 0;
+
+  always @(core_step) begin
+    if (hold_watch_on && core_judging && model != null) begin
+      if (enq_taken_last && enq_data[10:0] % NUM_BANKS == 2) begin
+        if (hold_waited && hold_takes.size() > 0 && core_edges + 1 - hold_takes[$] > hold_wait_gap) begin
+          hold_wait_gap = core_edges + 1 - hold_takes[$];
+          hold_gap_edge = core_edges + 1;
+        end
+        hold_takes.push_back(core_edges + 1);
+        hold_waited = 1;
+      end else if (!enq_valid) begin
+        hold_waited = 0;
+      end
+`ifdef PRQ_TB_HOLD_PROBE
+      if (dut.bank[2].bank_unit.granted_hold === 1'b1) begin
+        hold_cycles++;
+        hold_run++;
+        if (hold_run > hold_longest) begin
+          hold_longest = hold_run;
+          hold_longest_edge = core_edges + 1;
+        end
+      end else begin
+        hold_run = 0;
+      end
+`endif
+    end
+  end
+
+  // bank 2 holds 64 queues of class 2 with two segments each and 16 idle queues of class 1 that get one segment
+  // each, with grant_ready low, so that the output stage fills with class-1 words that leave no backlog. A frame
+  // pauses class 2, 48 posts of one segment to idle class-1 queues of the bank are offered from then on, and
+  // grant_ready rises 4 to 24 edges after the frame, as the drain starts. The bank takes a post at least every
+  // fourth cycle while posts wait, and its oldest post at most eight cycles after the one ahead of it (interface
+  // specification, Enqueue). Each post goes to an idle queue, so the bank takes them in the order taken at the port.
+  // +burst_out=0 keeps grant_ready low until the posts are taken, for a control run without the burst
+  task automatic run_posts_during_stamp_hold();
+    int parked [$];
+    int burst [$];
+    int stream [$];
+    int every [$];
+    int rises [4] = '{4, 10, 16, 24};
+    longint worst_gap = 0;
+    longint worst_oldest = 0;
+    int worst_hold = 0;
+    int hold_total = 0;
+    int missed = 0;
+    bit burst_out = 1;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("burst_out=%d", burst_out));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h04);
+    config_rate_begin();
+    for (int index = 0; index < 128; index++) begin
+      int queue = queue_at(2, index);
+      config_queue(queue, 64, index < 64 ? 2 : 1);
+      every.push_back(queue);
+      if (index < 64)
+        parked.push_back(queue);
+      else if (index < 80)
+        burst.push_back(queue);
+      else
+        stream.push_back(queue);
+    end
+    config_rate_end();
+
+    foreach (rises[trial]) begin
+      string where = $sformatf("posts during stamp hold, grant_ready high %0d edges after the pause", rises[trial]);
+      longint frame_edge;
+      longint oldest = 0;
+      int errors_before = prq_report::errors;
+
+      // one-segment words of class 1 fill the output stage, then class 2 fills its list
+      ready_mode = READY_LOW;
+      foreach (burst[i])
+        post(burst[i], 200 + 61 * i);
+      wait_posts_sent();
+      core_wait(60);
+      foreach (parked[i])
+        post(parked[i], 2 * SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(150);
+
+      // posts wait at the intake through the park and the drain
+      hold_takes.delete();
+      hold_wait_gap = 0;
+      hold_gap_edge = 0;
+      hold_waited = 0;
+      hold_cycles = 0;
+      hold_run = 0;
+      hold_longest = 0;
+      hold_longest_edge = 0;
+      hold_watch_on = 1;
+      foreach (stream[i])
+        post(stream[i], 100 + 37 * i);
+      frame_edge = core_edges + 4;
+      pause_frame(8'h04, 65535, frame_edge);
+      wait_until_edge(frame_edge + rises[trial]);
+      if (burst_out)
+        ready_mode = READY_HIGH;
+      wait_posts_sent();
+      ready_mode = READY_HIGH;
+      core_wait(8);
+      hold_watch_on = 0;
+
+      for (int i = 1; i < hold_takes.size(); i++)
+        if (hold_takes[i] - hold_takes[i - 1] > oldest)
+          oldest = hold_takes[i] - hold_takes[i - 1];
+      if (hold_wait_gap > 4)
+        fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port while posts to bank 2 waited",
+                                        where, hold_wait_gap));
+      if (oldest > 8)
+        fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it",
+                                           where, oldest));
+`ifdef PRQ_TB_HOLD_PROBE
+      $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, bank 2 held %0d cycles, longest hold %0d (ending at edge %0d), pause at edge %0d",
+               where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
+               hold_cycles, hold_longest, hold_longest_edge, frame_edge);
+`else
+      $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, pause at edge %0d",
+               where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
+               frame_edge);
+`endif
+      worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
+      worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
+      worst_hold = hold_longest > worst_hold ? hold_longest : worst_hold;
+      hold_total += hold_cycles;
+      if (prq_report::errors != errors_before)
+        missed++;
+
+      // resume and empty the bank for the next trial
+      pause_frame(8'h04, 0);
+      wait_frames_sent();
+      wait_queues_drained(every, 8000, where);
+      core_wait(50);
+    end
+    $display("FIGURE posts_during_stamp_hold_take_gap %0d", worst_gap);
+    $display("FIGURE posts_during_stamp_hold_oldest_take %0d", worst_oldest);
+    $display("FIGURE posts_during_stamp_hold_trials_failed %0d", missed);
+`ifdef PRQ_TB_HOLD_PROBE
+    $display("FIGURE posts_during_stamp_hold_hold_cycles %0d", hold_total);
+    $display("FIGURE posts_during_stamp_hold_longest_hold %0d", worst_hold);
+`endif
+    drain();
+  endtask
