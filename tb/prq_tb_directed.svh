@@ -5259,6 +5259,9 @@
       end else if (!enq_valid) begin
         hold_waited = 0;
       end
+
+      // the bank's hold is read for a figure only, and only in a build that defines PRQ_TB_HOLD_PROBE, because the
+      // sign-off bench must not reach inside the design
 `ifdef PRQ_TB_HOLD_PROBE
       if (dut.bank[2].bank_unit.granted_hold === 1'b1) begin
         hold_cycles++;
