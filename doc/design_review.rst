@@ -564,7 +564,8 @@ commit named.
        and the class into its queue's PK word, from the queue index that the taken notice now carries, and a
        record equal to them is dead. A record therefore no longer reads as out again 512 grants after its last
        word. A removal rewrites the field, and a bank holds its ops while its stamps wait too long for the PK write
-       port (bank plan, Class changes)
+       port (bank plan, Class changes). The hold can take a waiting post later than the Enqueue bounds, a listed
+       miss of the specification
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, on f452efe. It failed ``left_mismatch``
        and ``segment_order`` (6 errors, every trial) on e2bf1a1. ``+case=class_change_two_removals`` (bench of
        ee356fe) passes on f452efe, and fails ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on
@@ -577,7 +578,9 @@ commit named.
        joins class 6 where class 0 is due. With 505 or 1,017 segments in place of 249 (``+record_segments=505``
        or ``=1017``, each with ``+record_segments_second=760``) class_write_old_record fails ``grant_class`` and
        ``class_after_change`` in its first trial (8 errors) on d58711a and passes on 8db6dcb, as do 505 with 1,017
-       and 490 with 1,021
+       and 490 with 1,021. ``+case=class_write_wrapped_record`` (505, 760 and 1,017 segments) fails its 505 and
+       1,017 trials on d58711a (16 errors) and passes on 8db6dcb. ``+case=posts_during_stamp_hold``, a listed miss
+       run by name, fails both Enqueue bounds on 6b8f88a (14 to 16 cycles between post takes)
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was

@@ -82,7 +82,8 @@ posts to it wait, it takes one at least every fourth cycle, and it takes its old
 the post ahead of it, whatever younger posts it takes meanwhile. The design can miss both bounds by the length of a
 hold, in which a bank issues no work so that the records of granted last words reach its storage (design review,
 T-15). A hold lasts while six such records wait in the bank, as when its one-segment words are granted in a burst
-while it parks a class, and otherwise one cycle at most in 34.
+while it parks a class, and otherwise one cycle at most in 34. In the testbench case posts_during_stamp_hold, holds
+of 9 to 11 cycles leave 14 to 16 cycles between two takes.
 
 Posts to one queue are applied in the order taken. A post may meet the queue in any state. The outcome is the same
 in every case: the bytes join the backlog, and a queue with backlog is on exactly one list.

@@ -127,7 +127,9 @@ held aside and their walk notes out of every class of every bank, and the check 
 (``make synth``, then ``signoff run signoff/prq.toml --only size``), with the estimate meeting the clock with 1 ps
 to spare. With the other mends of the round and the two rows above merged (b8d5436, run 35) it counts 141,641, and
 with the LOAD of a class in RUN ahead of another class's drain and walk steps (bank plan, Priorities) 141,471 at
-c42053b (run 36), where the estimate meets the clock with 2 ps to spare (the same commands).
+c42053b (run 36), where the estimate meets the clock with 2 ps to spare (the same commands). The granted stamps of
+the class records (bank plan, Class changes) add 1,255 flops, and the check counts 145,791 cells with 31,402
+registers at 2e9a5b5 (run 37), where the estimate meets the clock with 4 ps to spare.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

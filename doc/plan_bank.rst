@@ -837,7 +837,10 @@ is written within 175 cycles of its notice, which comes two cycles after its gra
 A hold costs the bank an op cycle. Holds come where the PK port stays busy while the bank's one-segment words are
 granted, such as during the drain of one class while another class's words go out in a burst, and the bank's
 posts, visit ends and drain steps wait meanwhile. A hold of several cycles can make the bank take a waiting post
-later than the fourth cycle (Port scheduler). The additions are 177 flops a bank (the buffer, its wait and hold
+later than the fourth cycle (Port scheduler). The testbench case posts_during_stamp_hold shows it with the posts of
+48 one-segment queues while the bank drains a class and 16 one-word visits go out: holds of 9 to 11 cycles, and 14
+to 16 cycles between post takes. Drain and walk steps are not the only writers there, since every visit end that
+removes a queue writes its record. The additions are 177 flops a bank (the buffer, its wait and hold
 flops, and the index and valid of the taken notice) and 16 in the arbiter's output stage, 1,255 in all, counted
 from the RTL.
 

@@ -66,3 +66,9 @@ Checks made on run 37: ``make checks``, ``make route-checks`` (after the ECO cha
 ``make equiv`` (EQUIVALENT) and ``make four-state`` (4 threads), and the sign-off size check. The trunk count
 exempts 31,501 pin access pieces of 668.807 um. The testbench passes all 12 runs on the RTL of run 37
 (``tb/run.sh`` on 6b8f88a, 191 s), class_write_wrapped_record among them.
+
+The hold that keeps every stamp within the window test's reach costs the post bounds of the interface
+specification (Enqueue): the testbench case posts_during_stamp_hold, added after this run, reaches holds of 9 to 11
+cycles and sees 14 to 16 cycles between post takes on the RTL of this run. A trial that also paused the drain and
+walk steps while two stamps waited (the want and continue terms of both, on 5207637, not kept) gave the same
+figures, because the visit ends that remove the one-segment queues write PK too.

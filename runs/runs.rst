@@ -460,3 +460,23 @@ one whose files made the run.
      - --
      - 31,436
      - 36_load_priority_layout.rst
+   * - 36
+     - d58711a
+     - whole sign-off run on run 36's views, stopped after 2 h 12 min with 20 checks passed and the mutant check open
+     - +34.5 (sign-off)
+     - 0
+     - +15.8 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 31,436
+     - 36_whole_signoff.rst
+   * - 37
+     - 2e9a5b5
+     - final views of the granted stamps of the class records T-15 (run 32's flow, ECO blockage on every low layer)
+     - -7.1 (placed), +22.9 (final)
+     - 0
+     - +18.0 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,515
+     - 37_granted_stamps_layout.rst

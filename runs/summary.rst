@@ -8,25 +8,25 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 142,747 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       141,471 without buffers and ties against its 150,000 and passes
-     - 36
+     - 147,191 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       145,791 without buffers and ties against its 150,000 and passes
+     - 37
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 36
+     - 15 to 37
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -70.7 ps, over the budget (closed by repair after global routing; run 35 gave -5.4 ps)
-     - 36
+     - -7.1 ps
+     - 37
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +25.6 ps
-     - 36
+     - +22.9 ps
+     - 37
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +17.1 ps
-     - 36
+     - +18.0 ps
+     - 37
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF by the slack check run alone on run 36 (36 of 36 items; +34.5 ps setup
@@ -35,27 +35,27 @@
    * - router violations
      - 0
      - 0
-     - 15 to 36
+     - 15 to 37
    * - clock skew over the registers
      - 80 ps or less
-     - 38.1 ps at SS, 31.7 ps at FF
-     - 36
+     - 28.1 ps at SS, 23.8 ps at FF
+     - 37
    * - clock insertion delay
      - 350 ps or less
-     - 305.0 ps at SS, 205.0 ps at FF
-     - 36
+     - 310.9 ps at SS, 210.7 ps at FF
+     - 37
    * - SLVT share
      - 28% or less
-     - 23.1% of 179,344 cells on the final database (``make route-checks``), 17.9% placed
-     - 36
+     - 24.9% of 186,289 cells on the final database (``make route-checks``), 16.0% placed
+     - 37
    * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 1,829 trunk nets, with 30,409 pin access pieces of 646.913 um exempt
-     - 36
+     - 0 of 1,880 trunk nets, with 31,501 pin access pieces of 668.807 um exempt
+     - 37
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 36
+     - 37
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 19 (held_aside_walk 280)
