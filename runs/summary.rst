@@ -59,36 +59,34 @@
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 19 (held_aside_walk 280)
-     - sign-off bench check on c42053b
+     - sign-off bench check on 3e177ef
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
-     - sign-off bench check on c42053b
+     - sign-off bench check on 3e177ef
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - sign-off bench check on c42053b
+     - sign-off bench check on 3e177ef
    * - one grant a cycle while words are grantable in two or more banks
      - every cycle
      - missed while the rest of a class's round stands in one bank: up to two empty slots for each join into that
        bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins)
-     - sign-off bench check on c42053b
+     - sign-off bench check on 3e177ef
    * - testbench
      - all runs pass
      - all 12 entries pass (16 of 16 items of the sign-off bench check)
-     - sign-off bench check on c42053b
+     - sign-off bench check on 3e177ef
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - 98.8% of lines and 97.5% of branches; 25 of 30 general mutants caught, one short, and 14 of 20 control
-       mutants (survivors in signoff/pending)
-     - sign-off check on c42053b
+     - 98.7% of lines and 97.3% of branches; 26 of 30 general mutants caught and 14 of 20 control mutants
+     - sign-off check on 3e177ef (``.ci/run``)
    * - static IR drop
      - 3% per rail or less
      - 2.25% on VDD and 1.59% on VSS on run 32 (estimates: each SRAM taken as 3 mW beside its Liberty power)
      - 32
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS on run 32 (6f00149), 28 checks passed; run 36, which lays out the current RTL, has had no
-       whole run (its slack, corners, electrical, parasitics, bench and coverage checks run alone pass, and its
-       mutant check misses by one general mutant)
+     - SIGNOFF PASS on run 32 (6f00149), 28 checks passed; no whole run has ended on run 37, which lays out the
+       current RTL
      - 32
