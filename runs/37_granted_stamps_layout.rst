@@ -72,3 +72,8 @@ specification (Enqueue): the testbench case posts_during_stamp_hold, added after
 cycles and sees 14 to 16 cycles between post takes on the RTL of this run. A trial that also paused the drain and
 walk steps while two stamps waited (the want and continue terms of both, on 5207637, not kept) gave the same
 figures, because the visit ends that remove the one-segment queues write PK too.
+
+The hand-off views were built on run 37 (``make handoff``, 4 threads, about 20 minutes on 6883226). The timing
+models agree with the block's own timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 1.0 ps at
+TT and 1.1 ps at FF (``grant_ready`` hold, rise), against the tolerance of 5 ps. The comparison's self-test and the
+abstract check (7 of 7) passed, and the rule counts written with the views are zero.
