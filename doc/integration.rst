@@ -47,21 +47,21 @@ from the abstract of the views it integrates. The spans of the north and south p
 is sized from each netlist. The clock pins and the scan pins are placed by rule and stay where they are.
 
 =============================================== ===== ===== ============================
-Ports                                           Edge  Layer Run 32 (um)
+Ports                                           Edge  Layer Run 37 (um)
 =============================================== ===== ===== ============================
 ``core_clk``                                    north M7    x 254.352
-``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 201.276 to 249.660
+``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 201.372 to 249.468
 ``core_rst_n``
-``grant_*``, ``pause_*``                        south M5    x 201.276 to 249.660
+``grant_*``, ``pause_*``                        south M5    x 201.372 to 249.468
 ``ring_clk``                                    west  M6    y 56.208
-``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 4.188 to 10.428
-``scan_en``                                     west  M4    y 48.636
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 12.252 to 18.204
+``scan_en``                                     west  M4    y 47.580
 ``scan_in[c]``, ``scan_out[c]``, c = 0 to 14    west  M4    y 5.436 to 100.380
 ``scan_in[15]``, ``scan_out[15]``               west  M4    y 56.028 and 56.412
 ``VDD``, ``VSS``                                top   M9    see section Power
 =============================================== ===== ===== ============================
 
-Positions are the pin centres from the die origin, as the abstract of run 32's hand-off views (``make handoff``)
+Positions are the pin centres from the die origin, as the abstract of run 37's hand-off views (``make handoff``)
 gives them. The pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4, 0.032 x 0.070 um on M7 and 0.070 x
 0.032 um on M6, each ending at the die edge. ``core_clk`` is on the middle free M7 track nearest the mid-edge, and
 ``ring_clk`` on the middle free M6 track at the boundary between scan bands 7 and 8. Each core scan chain owns a
