@@ -140,22 +140,22 @@ clocks are asynchronous. Only the request and acknowledge of the register handsh
 between them, each through a synchronizer.
 
 The chip balances its own ``core_clk`` and ``ring_clk`` sinks that exchange data with PRQ against the arrival at the
-block's registers. The sign-off command's timing of run 32 gives the arrival at every register clock pin from the
+block's registers. The sign-off command's timing of run 37 gives the arrival at every register clock pin from the
 block's clock pin, at the slow (SS) and fast (FF) corners in the functional mode:
 
 ============ ====== ============ ====================== ============
 Clock        Corner Earliest     Latest (insertion)     Skew
 ============ ====== ============ ====================== ============
-core_clk     SS     265.9 ps     302.3 ps               36.4 ps
-core_clk     FF     174.7 ps     206.9 ps               32.2 ps
-ring_clk     SS     112.9 ps     116.2 ps               3.3 ps
-ring_clk     FF     79.5 ps      81.4 ps                1.9 ps
+core_clk     SS     276.7 ps     304.6 ps               27.9 ps
+core_clk     FF     183.7 ps     211.8 ps               28.0 ps
+ring_clk     SS     115.0 ps     120.4 ps               5.4 ps
+ring_clk     FF     79.0 ps      82.9 ps                3.9 ps
 ============ ====== ============ ====================== ============
 
-The limits are 80 ps of skew and 350 ps of insertion delay. In run 32 ``core_clk`` reaches 31,073 registers and
+The limits are 80 ps of skew and 350 ps of insertion delay. In run 37 ``core_clk`` reaches 31,272 registers and
 ``ring_clk`` 130, in the sign-off timing and in the flow's own clock tree check alike. That check propagates the
-clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 36.1 ps (SS) and
-28.4 ps (FF) and an insertion delay of 308.5 ps and 207.2 ps (``make route-checks`` on run 32). No useful skew is
+clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 28.1 ps (SS) and
+23.8 ps (FF) and an insertion delay of 310.9 ps and 210.7 ps (``make route-checks`` on run 37). No useful skew is
 built into the gated trees. The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register
