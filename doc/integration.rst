@@ -203,7 +203,7 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 32 the bound is met with 903.3 ps to spare at SS on ``core_rst_n`` and 1,063.6 ps on
+with no hold check. In run 37 the bound is met with 894.7 ps to spare at SS on ``core_rst_n`` and 1,031.6 ps on
 ``ring_rst_n`` (the sign-off command's timing).
 
 Interface timing
@@ -236,25 +236,27 @@ command's slack check on run 32 met every budget in both modes at SS, TT and FF,
 of +30.2 ps (setup, SS) and +14.5 ps (hold, FF). The setup path ends at a register file's read address, so its
 slack is an estimate.
 
-The slack that the block leaves at each interface, as the sign-off command's timing on run 32 found it on the
+The slack that the block leaves at each interface, as the sign-off command's timing on run 37 found it on the
 final database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path
 ================================= ============ ============ ================================================
-``enq_valid``, ``enq_data``       +485.4 ps    +32.2 ps     to the intake's input register
-``enq_ready``                     +321.3 ps    +57.8 ps     from the core reset synchronizer (setup) and the
+``enq_valid``, ``enq_data``       +434.5 ps    +28.9 ps     to the intake's input register
+``enq_ready``                     +244.5 ps    +90.0 ps     from the core reset synchronizer (setup) and the
                                                             intake's ready register (hold)
-``grant_ready``                   +138.8 ps    +34.9 ps     into the arbiter's output stage
-``grant_valid``, ``grant_data``   +328.6 ps    +47.0 ps     from the core reset synchronizer to
+``grant_ready``                   +79.2 ps     +32.9 ps     into the arbiter's output stage
+``grant_valid``, ``grant_data``   +243.6 ps    +46.8 ps     from the core reset synchronizer to
                                                             ``grant_valid`` (setup) and from the output
                                                             stage's register (hold)
-``pause_*``                       +284.2 ps    +23.6 ps     to the pause intake's input register
-``ring_in_*``                     +4,980.8 ps  not listed   into the ring node
-``ring_out_*``                    +5,487.0 ps  +115.2 ps    from the ring node's output register
+``pause_*``                       +257.0 ps    +25.7 ps     to the pause intake's input register
+``ring_in_*``                     +5,026.1 ps  not listed   into the ring node
+``ring_out_*``                    +5,567.9 ps  +122.4 ps    from the ring reset synchronizer to
+                                                            ``ring_out_valid`` (setup) and from the ring
+                                                            node's output register (hold)
 ================================= ============ ============ ================================================
 
-The sign-off command's path list keeps the worst path to each endpoint, and on run 32 no hold path from
+The sign-off command's path list keeps the worst path to each endpoint, and on run 37 no hold path from
 ``ring_in_*`` is the worst to its endpoint at SS or FF, so its hold slack is not given here.
 
 ``grant_ready`` is the tightest input, because it steers the whole output stage within the cycle. A chip that
