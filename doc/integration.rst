@@ -288,10 +288,12 @@ Run     Chain lengths (flops)                      Polarity (scan_out against sc
         127
 32      chains 0 to 14: 2,071 or 2,072, chain 15:   14 chains inverting, 2 not
         127
+37      chains 0 to 14: 2,084 or 2,085, chain 15:   7 chains inverting, 9 not
+        127
 ======= ========================================== ==================================================
 
 The scan shift through every chain of the final netlist passes in each of these runs (``make scan-shift-final`` on
-run 32). No capture mode is constrained beyond the functional mode, and no pattern count or fault coverage has been
+run 37). No capture mode is constrained beyond the functional mode, and no pattern count or fault coverage has been
 measured.
 
 Power estimate
