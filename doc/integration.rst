@@ -336,7 +336,7 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds, last built on run 32 (6f00149):
+The views that the target builds, last built on run 37 (2e9a5b5):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -355,14 +355,14 @@ timing models                ``prq_SS.lib``, ``prq_TT.lib``,         functional 
 The timing models were written from the final parasitics with the functional constraints, without the input
 drivers. They leave out exceptions given with ``-to`` or ``-through``, so ``scan_out`` is timed as an ordinary
 output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst slacks of the ``core_clk``
-path group in the timing-model sessions of run 32 (``make handoff``) are:
+path group in the timing-model sessions of run 37 (``make handoff``) are:
 
 ====== ============== ==============
 Corner Setup          Hold
 ====== ============== ==============
-SS     +20.1 ps       +43.5 ps
-TT     +281.4 ps      +26.4 ps
-FF     +357.5 ps      +15.6 ps
+SS     +22.8 ps       +39.0 ps
+TT     +237.5 ps      +26.3 ps
+FF     +312.8 ps      +18.0 ps
 ====== ============== ==============
 
 The SS setup path ends at a register file's read address, so its slack is an estimate.
@@ -379,27 +379,31 @@ uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it 
 margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
 constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
-that arc, and only that one, fail. Figures on the final database of run 32 (``make handoff``):
+that arc, and only that one, fail. Figures on the final database of run 37 (``make handoff``):
 
-====== ============= =============================== ========================================== ======
-Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
-====== ============= =============================== ========================================== ======
-SS     1,032         0.0 ps                          0.9 ps (``enq_ready``, max, fall)          0
-TT     1,032         0.0 ps                          0.6 ps (``ring_out_data[10]``, max, rise)  0
-FF     1,032         0.0 ps                          0.5 ps (``grant_valid``, max, rise)        0
-====== ============= =============================== ========================================== ======
+====== ============= ======================================= ================================================ ======
+Corner Arcs compared Worst setup or hold difference          Worst clock-to-output difference                 Failed
+====== ============= ======================================= ================================================ ======
+SS     1,032         0.0 ps                                  0.9 ps (``enq_ready``, max, rise)                0
+TT     1,032         0.0 ps                                  1.0 ps (``enq_ready``, max, fall)                0
+FF     1,032         1.1 ps (``grant_ready``, hold, rise)    0.5 ps (``enq_ready`` and ``grant_valid``, max)  0
+====== ============= ======================================= ================================================ ======
 
-On the same database the abstract check passed its seven items, and its self-test and that of the comparison
-passed. The three rule counts were zero, with 0 of 1,866 trunk nets on M5 to M7 holding wire below M5 and 31,394
-pin access pieces of 661.304 um exempt.
+The FF hold difference is the model's hold requirement of ``grant_ready`` standing 1.1 ps above the block's own, so
+the model is the more pessimistic of the two there. At FF three clock-to-output arcs share the worst difference
+of 0.5 ps as the report rounds it (``enq_ready`` rise and fall, ``grant_valid`` fall).
+
+On the same database the abstract check passed its seven items, and its self-test (seven items) and that of the
+comparison (five items) passed. The three rule counts were zero, with 0 of 1,880 trunk nets on M5 to M7 holding
+wire below M5 and 31,501 pin access pieces of 668.807 um exempt.
 
 The trunk count takes every wire segment and patch of a trunk net below M5, however short, except a pin's access.
 A pin's access lies wholly inside the box of one of the net's pins (cell or port), grown by four tracks of the
 piece's own layer, and vias are not counted. The count gives the number and length of the access pieces beside it.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
-``enq_ready``, ``grant_*`` and ``ring_out_*``. The time of ``make handoff`` was not recorded on run 32. From an
-empty hand-off folder it took about 16 minutes on run 15 (two jobs of four threads), most of it in the comparison.
+``enq_ready``, ``grant_*`` and ``ring_out_*``. On run 37, where every step of the target ran, ``make handoff``
+took about 17 minutes with four threads, most of it in the comparison.
 
 Estimates and what was not measured
 -----------------------------------
