@@ -91,7 +91,7 @@ strips between reserved tracks carry a design rule width of 32 nm, so the chip's
 spacing to them and not the wide-metal spacing of 72 nm. Vias between reserved M6 and M7 tracks over the block were
 not checked. M9 carries the block's supply pins and nothing else.
 
-On run 32 the block's own rule count finds no signal metal of its own on the reserved tracks (``make
+On run 37 the block's own rule count finds no signal metal of its own on the reserved tracks (``make
 route-checks``), and the abstract check finds every reserved track open and every other track blocked (``make
 handoff``).
 
