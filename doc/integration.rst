@@ -299,20 +299,20 @@ measured.
 Power estimate
 --------------
 
-The power of run 32 from the sign-off command's power check, at the typical corner, functional mode, with the
-activity of the testbench's workload run on the final netlist (30,701 ``core_clk`` cycles, 38.4 us at 800 MHz)
-annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,363
-buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 31,203 flops,
+The power of run 37 from the sign-off command's power check, at the typical corner, functional mode, with the
+activity of the testbench's workload run on the final netlist (30,786 ``core_clk`` cycles, 38.5 us at 800 MHz)
+annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,354
+buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 31,402 flops,
 both as the check lists them.
 
 ============================== ===========
 Group                          Power
 ============================== ===========
 register files (14)            104.1 mW (a)
-clock network                  17.5 mW
-sequential cells               12.1 mW
-combinational cells            3.9 mW
-total                          137.5 mW
+clock network                  15.5 mW
+sequential cells               11.4 mW
+combinational cells            4.1 mW
+total                          135.1 mW
 ============================== ===========
 
 (a) 62.1 mW from the register file's typical Liberty view and 42.0 mW from the 3.0 mW a macro that the sign-off
@@ -320,9 +320,9 @@ limits add.
 
 The check reports no group sums of its own, so the groups above were summed from its power of each instance and
 could not be compared with a figure of the check. The 3.0 mW a macro is not in the power of the instances and was
-added to it. The total agrees with the 138 mW that the IR check of the same run reports.
+added to it. The total agrees with the 135 mW that the IR check of the same run reports.
 
-Leakage is 2.7 mW of the total. Two instances take about 275 mW. This is an estimate for three reasons. The
+Leakage is 2.8 mW of the total. Two instances take about 270 mW. This is an estimate for three reasons. The
 register files have no power model, so the largest group is the least known. The activity comes from a simulation
 without cell delays, so glitch power is left out. Only the typical corner was computed, and the shift mode not at
 all.
