@@ -115,13 +115,13 @@ Inside the block, M8 straps of 0.16 um run east to west at a 2.048 um pitch (``V
 tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes within the
 wide-metal spacing of a reserved track.
 
-Static IR drop of run 32, from the sign-off command's IR check at the typical corner with the power of section
+Static IR drop of run 37, from the sign-off command's IR check at the typical corner with the power of section
 Power estimate, against the sign-off limit of 3% a rail:
 
 ====== ============================== ================================================
 Rail   Drop                           Worst point
 ====== ============================== ================================================
-VDD    2.25% (15.8 mV)                bank 6's PK register file, (501.428, 87.024) um
+VDD    2.23% (15.6 mV)                bank 6's PK register file, (501.428, 87.024) um
 VSS    1.59% (11.1 mV)                bank 4's QS register file, (319.140, 86.640) um
 ====== ============================== ================================================
 
@@ -424,7 +424,7 @@ register file layout                         The kit has no GDS for the macro. T
 layout versus schematic                      The kit has no LVS deck. Metal and vias were traced to the cells'
                                              pins, and no device was extracted.
 antenna                                      The kit has no antenna rules, and none were checked.
-IR drop                                      Static only, typical corner, run 32.
+IR drop                                      Static only, typical corner, run 37.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
 run 36                                       The current RTL's layout has no whole sign-off run, and of the
