@@ -232,8 +232,8 @@ Ports                             Clock    Period  Chip budget  The chip must
 
 An output's minimum delay is 0 ps, so the chip's path from an output pin to its register must cover that
 register's own hold time. The shift mode keeps the functional budgets on the functional ports. The sign-off
-command's slack check on run 32 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
-of +30.2 ps (setup, SS) and +14.5 ps (hold, FF). The setup path ends at a register file's read address, so its
+command's slack check on run 37 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
+of +28.5 ps (setup, SS) and +15.6 ps (hold, FF). The setup path ends at a register file's read address, so its
 slack is an estimate.
 
 The slack that the block leaves at each interface, as the sign-off command's timing on run 37 found it on the
@@ -412,8 +412,8 @@ Estimates and what was not measured
 Item                                         Basis and consequence
 ============================================ ===================================================================
 register file timing                         The kit gives a typical view only, used at every corner with a
-                                             10% derate. The worst setup path at SS (run 32, +30.2 ps in the
-                                             sign-off timing and +20.1 ps in the timing model's session) ends at
+                                             10% derate. The worst setup path at SS (run 37, +28.5 ps in the
+                                             sign-off timing and +22.8 ps in the timing model's session) ends at
                                              a register file's read address, so its slack is an estimate.
 register file power                          No power model. Power, the power of the macros and the IR drop
                                              are estimates.
