@@ -10,13 +10,14 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 32 lays out 6f00149 and is signed off: the sign-off command's whole
-run on it gave SIGNOFF PASS, and the static IR drop, power, interface slack and clock figures below come from that
-run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Runs 33 to 36 lay out
-later RTL with more bank fixes and the same flow and outline. The views were built again on run 34 and on run 36,
-which lays out the current RTL, with every model arc within 0.9 ps and 2.3 ps of the block's own timing and the
-three rule counts at zero (the records of runs 34 and 36). Run 36 has no whole sign-off run, so the IR, power,
-interface slack and clock figures of this manual are run 32's.
+Every figure names the run that made it. Run 37 lays out the current RTL (2e9a5b5) with the flow and outline of
+the earlier runs. The hand-off views of ``make handoff`` and the figures given with them are of run 37, and the
+static IR drop, power, interface slack and clock figures below come from the sign-off command's whole run on it
+(the record of the whole sign-off run on run 37). That run had not ended when the figures were taken, so run 37 has
+no sign-off verdict yet. Every check of it that had ended passed, the IR, power and slack checks among them. The
+clock arrivals were read from its timing of the functional mode at SS and FF, whose files were complete, while its
+clocks check had not ended. Run 32 (6f00149) is the last signed-off run, on an earlier RTL, and no figure of this
+manual is still run 32's apart from the scan chains of earlier runs that section Scan lists beside run 37's.
 
 Outline
 -------
@@ -427,6 +428,9 @@ antenna                                      The kit has no antenna rules, and n
 IR drop                                      Static only, typical corner, run 37.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 36                                       The current RTL's layout has no whole sign-off run, and of the
-                                             figures of this manual only those in its record.
+run 37                                       The figures rest on the final views of 2e9a5b5, the hand-off
+                                             views built from them, the flow's route and scan checks on them,
+                                             and the IR, power and slack checks of the whole sign-off run. That
+                                             run had not ended when they were taken, so run 37 has no sign-off
+                                             verdict. Every check of it that had ended passed.
 ============================================ ===================================================================
