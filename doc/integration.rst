@@ -10,8 +10,8 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 37 lays out the current RTL (2e9a5b5) with the flow and outline of
-the earlier runs. The hand-off views of ``make handoff`` and the figures given with them are of run 37, and the
+Every figure names the run that made it. Run 37 lays out the current RTL (2e9a5b5) in the outline of the earlier
+runs. The hand-off views of ``make handoff`` and the figures given with them are of run 37, and the
 static IR drop, power, interface slack and clock figures below come from the sign-off command's whole run on it
 (the record of the whole sign-off run on run 37). That run had not ended when the figures were taken, so run 37 has
 no sign-off verdict yet. Every check of it that had ended passed, the IR, power and slack checks among them. The
