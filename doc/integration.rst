@@ -10,13 +10,14 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 32 lays out 6f00149 and is signed off: the sign-off command's whole
-run on it gave SIGNOFF PASS, and the static IR drop, power, interface slack and clock figures below come from that
-run. The hand-off views of ``make handoff`` and the figures given with them are of run 32. Runs 33 to 36 lay out
-later RTL with more bank fixes and the same flow and outline. The views were built again on run 34 and on run 36,
-which lays out the current RTL, with every model arc within 0.9 ps and 2.3 ps of the block's own timing and the
-three rule counts at zero (the records of runs 34 and 36). Run 36 has no whole sign-off run, so the IR, power,
-interface slack and clock figures of this manual are run 32's.
+Every figure names the run that made it. Run 37 lays out the current RTL (2e9a5b5) in the outline of the earlier
+runs. The hand-off views of ``make handoff`` and the figures given with them are of run 37, and the
+static IR drop, power, interface slack and clock figures below come from the sign-off command's whole run on it
+(the record of the whole sign-off run on run 37). That run had not ended when the figures were taken, so run 37 has
+no sign-off verdict yet. Every check of it that had ended passed, the IR, power and slack checks among them. The
+clock arrivals were read from its timing of the functional mode at SS and FF, whose files were complete, while its
+clocks check had not ended. Run 32 (6f00149) is the last signed-off run, on an earlier RTL, and no figure of this
+manual is still run 32's apart from the scan chains of earlier runs that section Scan lists beside run 37's.
 
 Outline
 -------
@@ -47,21 +48,21 @@ from the abstract of the views it integrates. The spans of the north and south p
 is sized from each netlist. The clock pins and the scan pins are placed by rule and stay where they are.
 
 =============================================== ===== ===== ============================
-Ports                                           Edge  Layer Run 32 (um)
+Ports                                           Edge  Layer Run 37 (um)
 =============================================== ===== ===== ============================
 ``core_clk``                                    north M7    x 254.352
-``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 201.276 to 249.660
+``enq_valid``, ``enq_ready``, ``enq_data``,     north M5    x 201.372 to 249.468
 ``core_rst_n``
-``grant_*``, ``pause_*``                        south M5    x 201.276 to 249.660
+``grant_*``, ``pause_*``                        south M5    x 201.372 to 249.468
 ``ring_clk``                                    west  M6    y 56.208
-``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 4.188 to 10.428
-``scan_en``                                     west  M4    y 48.636
+``ring_in_*``, ``ring_out_*``, ``ring_rst_n``   west  M4    y 12.252 to 18.204
+``scan_en``                                     west  M4    y 47.580
 ``scan_in[c]``, ``scan_out[c]``, c = 0 to 14    west  M4    y 5.436 to 100.380
 ``scan_in[15]``, ``scan_out[15]``               west  M4    y 56.028 and 56.412
 ``VDD``, ``VSS``                                top   M9    see section Power
 =============================================== ===== ===== ============================
 
-Positions are the pin centres from the die origin, as the abstract of run 32's hand-off views (``make handoff``)
+Positions are the pin centres from the die origin, as the abstract of run 37's hand-off views (``make handoff``)
 gives them. The pin shapes are 0.024 x 0.084 um on M5, 0.084 x 0.024 um on M4, 0.032 x 0.070 um on M7 and 0.070 x
 0.032 um on M6, each ending at the die edge. ``core_clk`` is on the middle free M7 track nearest the mid-edge, and
 ``ring_clk`` on the middle free M6 track at the boundary between scan bands 7 and 8. Each core scan chain owns a
@@ -91,7 +92,7 @@ strips between reserved tracks carry a design rule width of 32 nm, so the chip's
 spacing to them and not the wide-metal spacing of 72 nm. Vias between reserved M6 and M7 tracks over the block were
 not checked. M9 carries the block's supply pins and nothing else.
 
-On run 32 the block's own rule count finds no signal metal of its own on the reserved tracks (``make
+On run 37 the block's own rule count finds no signal metal of its own on the reserved tracks (``make
 route-checks``), and the abstract check finds every reserved track open and every other track blocked (``make
 handoff``).
 
@@ -115,13 +116,13 @@ Inside the block, M8 straps of 0.16 um run east to west at a 2.048 um pitch (``V
 tracks and every M8 strap midway between two reserved M6 tracks, so no via pad of the grid comes within the
 wide-metal spacing of a reserved track.
 
-Static IR drop of run 32, from the sign-off command's IR check at the typical corner with the power of section
+Static IR drop of run 37, from the sign-off command's IR check at the typical corner with the power of section
 Power estimate, against the sign-off limit of 3% a rail:
 
 ====== ============================== ================================================
 Rail   Drop                           Worst point
 ====== ============================== ================================================
-VDD    2.25% (15.8 mV)                bank 6's PK register file, (501.428, 87.024) um
+VDD    2.23% (15.6 mV)                bank 6's PK register file, (501.428, 87.024) um
 VSS    1.59% (11.1 mV)                bank 4's QS register file, (319.140, 86.640) um
 ====== ============================== ================================================
 
@@ -140,22 +141,22 @@ clocks are asynchronous. Only the request and acknowledge of the register handsh
 between them, each through a synchronizer.
 
 The chip balances its own ``core_clk`` and ``ring_clk`` sinks that exchange data with PRQ against the arrival at the
-block's registers. The sign-off command's timing of run 32 gives the arrival at every register clock pin from the
+block's registers. The sign-off command's timing of run 37 gives the arrival at every register clock pin from the
 block's clock pin, at the slow (SS) and fast (FF) corners in the functional mode:
 
 ============ ====== ============ ====================== ============
 Clock        Corner Earliest     Latest (insertion)     Skew
 ============ ====== ============ ====================== ============
-core_clk     SS     265.9 ps     302.3 ps               36.4 ps
-core_clk     FF     174.7 ps     206.9 ps               32.2 ps
-ring_clk     SS     112.9 ps     116.2 ps               3.3 ps
-ring_clk     FF     79.5 ps      81.4 ps                1.9 ps
+core_clk     SS     276.7 ps     304.6 ps               27.9 ps
+core_clk     FF     183.7 ps     211.8 ps               28.0 ps
+ring_clk     SS     115.0 ps     120.4 ps               5.4 ps
+ring_clk     FF     79.0 ps      82.9 ps                3.9 ps
 ============ ====== ============ ====================== ============
 
-The limits are 80 ps of skew and 350 ps of insertion delay. In run 32 ``core_clk`` reaches 31,073 registers and
+The limits are 80 ps of skew and 350 ps of insertion delay. In run 37 ``core_clk`` reaches 31,272 registers and
 ``ring_clk`` 130, in the sign-off timing and in the flow's own clock tree check alike. That check propagates the
-clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 36.1 ps (SS) and
-28.4 ps (FF) and an insertion delay of 308.5 ps and 207.2 ps (``make route-checks`` on run 32). No useful skew is
+clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 28.1 ps (SS) and
+23.8 ps (FF) and an insertion delay of 310.9 ps and 210.7 ps (``make route-checks`` on run 37). No useful skew is
 built into the gated trees. The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register
@@ -203,7 +204,7 @@ Reset           Cleared                                                 Kept, an
 =============== ======================================================= ==================================================
 
 The reset pins are not budgeted. Each is bounded to 1,250 ps from the pin to the first stage of its synchronizers,
-with no hold check. In run 32 the bound is met with 903.3 ps to spare at SS on ``core_rst_n`` and 1,063.6 ps on
+with no hold check. In run 37 the bound is met with 894.7 ps to spare at SS on ``core_rst_n`` and 1,031.6 ps on
 ``ring_rst_n`` (the sign-off command's timing).
 
 Interface timing
@@ -232,29 +233,31 @@ Ports                             Clock    Period  Chip budget  The chip must
 
 An output's minimum delay is 0 ps, so the chip's path from an output pin to its register must cover that
 register's own hold time. The shift mode keeps the functional budgets on the functional ports. The sign-off
-command's slack check on run 32 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
-of +30.2 ps (setup, SS) and +14.5 ps (hold, FF). The setup path ends at a register file's read address, so its
+command's slack check on run 37 met every budget in both modes at SS, TT and FF, with worst slacks inside the block
+of +28.5 ps (setup, SS) and +15.6 ps (hold, FF). The setup path ends at a register file's read address, so its
 slack is an estimate.
 
-The slack that the block leaves at each interface, as the sign-off command's timing on run 32 found it on the
+The slack that the block leaves at each interface, as the sign-off command's timing on run 37 found it on the
 final database and extraction with the functional constraints (setup at SS, hold at FF):
 
 ================================= ============ ============ ================================================
 Ports                             Setup (SS)   Hold (FF)    Worst path
 ================================= ============ ============ ================================================
-``enq_valid``, ``enq_data``       +485.4 ps    +32.2 ps     to the intake's input register
-``enq_ready``                     +321.3 ps    +57.8 ps     from the core reset synchronizer (setup) and the
+``enq_valid``, ``enq_data``       +434.5 ps    +28.9 ps     to the intake's input register
+``enq_ready``                     +244.5 ps    +90.0 ps     from the core reset synchronizer (setup) and the
                                                             intake's ready register (hold)
-``grant_ready``                   +138.8 ps    +34.9 ps     into the arbiter's output stage
-``grant_valid``, ``grant_data``   +328.6 ps    +47.0 ps     from the core reset synchronizer to
+``grant_ready``                   +79.2 ps     +32.9 ps     into the arbiter's output stage
+``grant_valid``, ``grant_data``   +243.6 ps    +46.8 ps     from the core reset synchronizer to
                                                             ``grant_valid`` (setup) and from the output
                                                             stage's register (hold)
-``pause_*``                       +284.2 ps    +23.6 ps     to the pause intake's input register
-``ring_in_*``                     +4,980.8 ps  not listed   into the ring node
-``ring_out_*``                    +5,487.0 ps  +115.2 ps    from the ring node's output register
+``pause_*``                       +257.0 ps    +25.7 ps     to the pause intake's input register
+``ring_in_*``                     +5,026.1 ps  not listed   into the ring node
+``ring_out_*``                    +5,567.9 ps  +122.4 ps    from the ring reset synchronizer to
+                                                            ``ring_out_valid`` (setup) and from the ring
+                                                            node's output register (hold)
 ================================= ============ ============ ================================================
 
-The sign-off command's path list keeps the worst path to each endpoint, and on run 32 no hold path from
+The sign-off command's path list keeps the worst path to each endpoint, and on run 37 no hold path from
 ``ring_in_*`` is the worst to its endpoint at SS or FF, so its hold slack is not given here.
 
 ``grant_ready`` is the tightest input, because it steers the whole output stage within the cycle. A chip that
@@ -286,29 +289,31 @@ Run     Chain lengths (flops)                      Polarity (scan_out against sc
         127
 32      chains 0 to 14: 2,071 or 2,072, chain 15:   14 chains inverting, 2 not
         127
+37      chains 0 to 14: 2,084 or 2,085, chain 15:   7 chains inverting, 9 not
+        127
 ======= ========================================== ==================================================
 
 The scan shift through every chain of the final netlist passes in each of these runs (``make scan-shift-final`` on
-run 32). No capture mode is constrained beyond the functional mode, and no pattern count or fault coverage has been
+run 37). No capture mode is constrained beyond the functional mode, and no pattern count or fault coverage has been
 measured.
 
 Power estimate
 --------------
 
-The power of run 32 from the sign-off command's power check, at the typical corner, functional mode, with the
-activity of the testbench's workload run on the final netlist (30,701 ``core_clk`` cycles, 38.4 us at 800 MHz)
-annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,363
-buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 31,203 flops,
+The power of run 37 from the sign-off command's power check, at the typical corner, functional mode, with the
+activity of the testbench's workload run on the final netlist (30,786 ``core_clk`` cycles, 38.5 us at 800 MHz)
+annotated on every pin. The groups are sums of the power of every instance. The clock network holds the 5,354
+buffers and clock gates that drive a clock net of the final layout, and the sequential cells are the 31,402 flops,
 both as the check lists them.
 
 ============================== ===========
 Group                          Power
 ============================== ===========
 register files (14)            104.1 mW (a)
-clock network                  17.5 mW
-sequential cells               12.1 mW
-combinational cells            3.9 mW
-total                          137.5 mW
+clock network                  15.5 mW
+sequential cells               11.4 mW
+combinational cells            4.1 mW
+total                          135.1 mW
 ============================== ===========
 
 (a) 62.1 mW from the register file's typical Liberty view and 42.0 mW from the 3.0 mW a macro that the sign-off
@@ -316,9 +321,9 @@ limits add.
 
 The check reports no group sums of its own, so the groups above were summed from its power of each instance and
 could not be compared with a figure of the check. The 3.0 mW a macro is not in the power of the instances and was
-added to it. The total agrees with the 138 mW that the IR check of the same run reports.
+added to it. The total agrees with the 135 mW that the IR check of the same run reports.
 
-Leakage is 2.7 mW of the total. Two instances take about 275 mW. This is an estimate for three reasons. The
+Leakage is 2.8 mW of the total. Two instances take about 270 mW. This is an estimate for three reasons. The
 register files have no power model, so the largest group is the least known. The activity comes from a simulation
 without cell delays, so glitch power is left out. Only the typical corner was computed, and the shift mode not at
 all.
@@ -332,7 +337,7 @@ fails. The abstract check reads the abstract back against the final DEF and the 
 outline matches, every reserved track is open, every other track of M6 and M7 is blocked, M1 to M5 are blocked and
 both supply nets have M9 shapes.
 
-The views that the target builds, last built on run 32 (6f00149):
+The views that the target builds, last built on run 37 (2e9a5b5):
 
 ============================ ======================================= =================================================
 View                         Files                                   Content
@@ -351,14 +356,14 @@ timing models                ``prq_SS.lib``, ``prq_TT.lib``,         functional 
 The timing models were written from the final parasitics with the functional constraints, without the input
 drivers. They leave out exceptions given with ``-to`` or ``-through``, so ``scan_out`` is timed as an ordinary
 output. ``scan_en`` has no arcs, and there is no model of the shift mode. The worst slacks of the ``core_clk``
-path group in the timing-model sessions of run 32 (``make handoff``) are:
+path group in the timing-model sessions of run 37 (``make handoff``) are:
 
 ====== ============== ==============
 Corner Setup          Hold
 ====== ============== ==============
-SS     +20.1 ps       +43.5 ps
-TT     +281.4 ps      +26.4 ps
-FF     +357.5 ps      +15.6 ps
+SS     +22.8 ps       +39.0 ps
+TT     +237.5 ps      +26.3 ps
+FF     +312.8 ps      +18.0 ps
 ====== ============== ==============
 
 The SS setup path ends at a register file's read address, so its slack is an estimate.
@@ -375,27 +380,31 @@ uncertainty and a quarter of the flow's 20 ps hold margin, so a model within it 
 margin covers. The clock-to-output arcs of the models carry no on-chip derate. The comparison scales them by the
 constraints' derates (0.95 early, 1.05 late), and the top must apply the same derates to the instance, or output
 delays come out about 5% short. Its self-test moves one setup arc of a copy of the SS model by 20 ps and must see
-that arc, and only that one, fail. Figures on the final database of run 32 (``make handoff``):
+that arc, and only that one, fail. Figures on the final database of run 37 (``make handoff``):
 
-====== ============= =============================== ========================================== ======
-Corner Arcs compared Worst setup or hold difference  Worst clock-to-output difference           Failed
-====== ============= =============================== ========================================== ======
-SS     1,032         0.0 ps                          0.9 ps (``enq_ready``, max, fall)          0
-TT     1,032         0.0 ps                          0.6 ps (``ring_out_data[10]``, max, rise)  0
-FF     1,032         0.0 ps                          0.5 ps (``grant_valid``, max, rise)        0
-====== ============= =============================== ========================================== ======
+====== ============= ======================================= ================================================ ======
+Corner Arcs compared Worst setup or hold difference          Worst clock-to-output difference                 Failed
+====== ============= ======================================= ================================================ ======
+SS     1,032         0.0 ps                                  0.9 ps (``enq_ready``, max, rise)                0
+TT     1,032         0.0 ps                                  1.0 ps (``enq_ready``, max, fall)                0
+FF     1,032         1.1 ps (``grant_ready``, hold, rise)    0.5 ps (``enq_ready`` and ``grant_valid``, max)  0
+====== ============= ======================================= ================================================ ======
 
-On the same database the abstract check passed its seven items, and its self-test and that of the comparison
-passed. The three rule counts were zero, with 0 of 1,866 trunk nets on M5 to M7 holding wire below M5 and 31,394
-pin access pieces of 661.304 um exempt.
+The FF hold difference is the model's hold requirement of ``grant_ready`` standing 1.1 ps above the block's own, so
+the model is the more pessimistic of the two there. At FF three clock-to-output arcs share the worst difference
+of 0.5 ps as the report rounds it (``enq_ready`` rise and fall, ``grant_valid`` fall).
+
+On the same database the abstract check passed its seven items, and its self-test (seven items) and that of the
+comparison (five items) passed. The three rule counts were zero, with 0 of 1,880 trunk nets on M5 to M7 holding
+wire below M5 and 31,501 pin access pieces of 668.807 um exempt.
 
 The trunk count takes every wire segment and patch of a trunk net below M5, however short, except a pin's access.
 A pin's access lies wholly inside the box of one of the net's pins (cell or port), grown by four tracks of the
 piece's own layer, and vias are not counted. The count gives the number and length of the access pieces beside it.
 
 The ports compared are the inputs ``enq_*``, ``pause_*``, ``ring_in_*`` and ``grant_ready``, and the outputs
-``enq_ready``, ``grant_*`` and ``ring_out_*``. The time of ``make handoff`` was not recorded on run 32. From an
-empty hand-off folder it took about 16 minutes on run 15 (two jobs of four threads), most of it in the comparison.
+``enq_ready``, ``grant_*`` and ``ring_out_*``. On run 37, where every step of the target ran, ``make handoff``
+took about 17 minutes with four threads, most of it in the comparison.
 
 Estimates and what was not measured
 -----------------------------------
@@ -404,8 +413,8 @@ Estimates and what was not measured
 Item                                         Basis and consequence
 ============================================ ===================================================================
 register file timing                         The kit gives a typical view only, used at every corner with a
-                                             10% derate. The worst setup path at SS (run 32, +30.2 ps in the
-                                             sign-off timing and +20.1 ps in the timing model's session) ends at
+                                             10% derate. The worst setup path at SS (run 37, +28.5 ps in the
+                                             sign-off timing and +22.8 ps in the timing model's session) ends at
                                              a register file's read address, so its slack is an estimate.
 register file power                          No power model. Power, the power of the macros and the IR drop
                                              are estimates.
@@ -416,9 +425,12 @@ register file layout                         The kit has no GDS for the macro. T
 layout versus schematic                      The kit has no LVS deck. Metal and vias were traced to the cells'
                                              pins, and no device was extracted.
 antenna                                      The kit has no antenna rules, and none were checked.
-IR drop                                      Static only, typical corner, run 32.
+IR drop                                      Static only, typical corner, run 37.
 power                                        Typical corner and functional mode only, without glitch power.
 scan                                         No pattern count or coverage.
-run 36                                       The current RTL's layout has no whole sign-off run, and of the
-                                             figures of this manual only those in its record.
+run 37                                       The figures rest on the final views of 2e9a5b5, the hand-off
+                                             views built from them, the flow's route and scan checks on them,
+                                             and the IR, power and slack checks of the whole sign-off run. That
+                                             run had not ended when they were taken, so run 37 has no sign-off
+                                             verdict. Every check of it that had ended passed.
 ============================================ ===================================================================
