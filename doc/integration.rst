@@ -13,11 +13,11 @@ ports and registers do is in the interface specification, and how the block is b
 Every figure names the run that made it. Run 37 lays out the current RTL (2e9a5b5) in the outline of the earlier
 runs. The hand-off views of ``make handoff`` and the figures given with them are of run 37, and the
 static IR drop, power, interface slack and clock figures below come from the sign-off command's whole run on it
-(the record of the whole sign-off run on run 37). That run had not ended when the figures were taken, so run 37 has
-no sign-off verdict yet. Every check of it that had ended passed, the IR, power and slack checks among them. The
-clock arrivals were read from its timing of the functional mode at SS and FF, whose files were complete, while its
-clocks check had not ended. Run 32 (6f00149) is the last signed-off run, on an earlier RTL, and no figure of this
-manual is still run 32's apart from the scan chains of earlier runs that section Scan lists beside run 37's.
+(the record of the whole sign-off run on run 37). That run gave SIGNOFF PASS, with all 28 applicable checks passed
+in both modes at SS, TT and FF, so run 37 is signed off. The clock arrivals were read from its timing of the
+functional mode at SS and FF, whose files were complete before its clocks check ended, and that check then passed.
+No figure of this manual is still run 32's apart from the scan chains of earlier runs that section Scan lists
+beside run 37's.
 
 Outline
 -------
@@ -430,7 +430,6 @@ power                                        Typical corner and functional mode 
 scan                                         No pattern count or coverage.
 run 37                                       The figures rest on the final views of 2e9a5b5, the hand-off
                                              views built from them, the flow's route and scan checks on them,
-                                             and the IR, power and slack checks of the whole sign-off run. That
-                                             run had not ended when they were taken, so run 37 has no sign-off
-                                             verdict. Every check of it that had ended passed.
+                                             and the IR, power and slack checks of the whole sign-off run, which
+                                             gave SIGNOFF PASS.
 ============================================ ===================================================================

@@ -480,3 +480,13 @@ one whose files made the run.
      - 0 (router)
      - 32,515
      - 37_granted_stamps_layout.rst
+   * - 37
+     - 49650c8
+     - whole sign-off run on run 37's views: SIGNOFF PASS, 28 checks passed in both modes at SS, TT and FF
+     - +28.5 (sign-off)
+     - 0
+     - +15.6 at FF (sign-off)
+     - 0
+     - 0 (sign-off)
+     - 32,515
+     - 37_whole_signoff.rst

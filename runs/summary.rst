@@ -29,9 +29,9 @@
      - 37
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF by the slack check run alone on run 36 (36 of 36 items; +34.5 ps setup
-       at SS and +15.8 ps hold at FF inside the block); run 32's whole run gave +30.2 ps and +14.5 ps
-     - 36
+     - met in both modes at SS, TT and FF (36 of 36 items of the slack check; +28.5 ps setup at SS and +15.6 ps
+       hold at FF inside the block)
+     - 37 (whole sign-off run)
    * - router violations
      - 0
      - 0
@@ -59,34 +59,33 @@
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 19 (held_aside_walk 280)
-     - sign-off bench check on 3e177ef
+     - sign-off bench check on 49650c8
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
-     - sign-off bench check on 3e177ef
+     - sign-off bench check on 49650c8
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - sign-off bench check on 3e177ef
+     - sign-off bench check on 49650c8
    * - one grant a cycle while words are grantable in two or more banks
      - every cycle
      - missed while the rest of a class's round stands in one bank: up to two empty slots for each join into that
        bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins)
-     - sign-off bench check on 3e177ef
+     - sign-off bench check on 49650c8
    * - testbench
      - all runs pass
      - all 12 entries pass (16 of 16 items of the sign-off bench check)
-     - sign-off bench check on 3e177ef
+     - sign-off bench check on 49650c8
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
      - 98.7% of lines and 97.3% of branches; 26 of 30 general mutants caught and 14 of 20 control mutants
-     - sign-off check on 3e177ef (``.ci/run``)
+     - sign-off checks on 49650c8
    * - static IR drop
      - 3% per rail or less
-     - 2.25% on VDD and 1.59% on VSS on run 32 (estimates: each SRAM taken as 3 mW beside its Liberty power)
-     - 32
+     - 2.23% on VDD and 1.59% on VSS (estimates: each SRAM taken as 3 mW beside its Liberty power)
+     - 37 (whole sign-off run)
    * - sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS on run 32 (6f00149), 28 checks passed; no whole run has ended on run 37, which lays out the
-       current RTL
-     - 32
+     - SIGNOFF PASS, 28 checks passed in both modes at SS, TT and FF
+     - 37 (49650c8)
