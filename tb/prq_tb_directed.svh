@@ -5392,3 +5392,95 @@
 `endif
     drain();
   endtask
+
+  // bank 3 parks 100 queues of class 2 at one segment a visit, each kept backlogged. A second pause lands on the
+  // walk of the resume after the park has finished, so the class parks again when the walk ends, with no word to
+  // take back. A resume meets that park and a third pause stops the walk beside the drain. The last resume must
+  // enter the list at the first queue of the park list, so the grants go on from the last grant before the first
+  // pause (interface specification, Pause). +repark_walk=, +repark_resume= and +repark_gap= set the frames of a
+  // single trial from the first resume, and +repark_status= reads STATUS from that many edges after it
+  task automatic run_repark_nothing_taken();
+    int walk_offsets [$] = '{20, 20, 50, 50, 80, 80};
+    int resume_offsets [$] = '{120, 150, 130, 165, 125, 145};
+    int repark_gaps [$] = '{20, 30, 40, 10, 10, 30};
+    int walk = -1;
+    int resume = -1;
+    int gap = -1;
+    int status_from = -1;
+    int queues [$];
+    int unmask;
+    int worst = 0;
+    int failed = 0;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("repark_walk=%d", walk));
+    void'($value$plusargs("repark_resume=%d", resume));
+    void'($value$plusargs("repark_gap=%d", gap));
+    void'($value$plusargs("repark_status=%d", status_from));
+    if (walk >= 0 || resume >= 0 || gap >= 0) begin
+      walk_offsets = '{walk >= 0 ? walk : walk_offsets[0]};
+      resume_offsets = '{resume >= 0 ? resume : resume_offsets[0]};
+      repark_gaps = '{gap >= 0 ? gap : repark_gaps[0]};
+    end
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h04);
+
+    config_rate_begin();
+    for (int index = 0; index < 100; index++) begin
+      config_queue(queue_at(3, index), 64, 2);
+      queues.push_back(queue_at(3, index));
+    end
+    config_rate_end();
+    ready_mode = READY_HIGH;
+    foreach (queues[i])
+      post(queues[i], 48 * SEGMENT_LIMIT);
+    wait_posts_sent();
+    order_watch(queues);
+    core_wait(500);
+
+    foreach (walk_offsets[trial]) begin
+      longint xon;
+      int errors_before = prq_report::errors;
+      string where = $sformatf("second pause %0d edges into the walk, resume at %0d and third pause %0d edges later",
+                               walk_offsets[trial], resume_offsets[trial], repark_gaps[trial]);
+
+      // first park, words taken back
+      pause_frame(8'h04, 65535);
+      wait_frames_sent();
+      core_wait(400);
+      check_status_settled($sformatf("%s, first park", where));
+
+      // walk met by a pause, then a resume and a pause on the park after it
+      xon = core_edges + 4;
+      pause_frame(8'h04, 0, xon);
+      pause_frame(8'h04, 65535, xon + walk_offsets[trial]);
+      pause_frame(8'h04, 0, xon + resume_offsets[trial]);
+      pause_frame(8'h04, 65535, xon + resume_offsets[trial] + repark_gaps[trial]);
+      if (status_from >= 0) begin
+        logic [15:0] status;
+        wait_until_edge(xon + status_from);
+        while (core_edges < xon + resume_offsets[trial] + repark_gaps[trial] + 150) begin
+          reg_read(ADDRESS_STATUS, status);
+          $display("%s: STATUS read sent %0d edges after the first resume, %0d parked, resume busy %b", where,
+                   own_request_core_edge - xon, status[10:0], status[STATUS_RESUME_BUSY]);
+        end
+      end
+      wait_frames_sent();
+      core_wait(600);
+      check_status_settled($sformatf("%s, last park", where));
+
+      // last resume, judged by the list order
+      pause_frame(8'h04, 0);
+      wait_frames_sent();
+      wait_resume(2, where, unmask);
+      if (unmask > worst)
+        worst = unmask;
+      core_wait(400);
+      if (prq_report::errors != errors_before)
+        failed++;
+    end
+    $display("FIGURE repark_nothing_taken_trials %0d", walk_offsets.size());
+    $display("FIGURE repark_nothing_taken_trials_failed %0d", failed);
+    $display("FIGURE repark_nothing_taken_order_checks %0d", order_checked);
+    $display("FIGURE repark_nothing_taken_unmask_cycles %0d", worst);
+    drain();
+    order_on = 0;
+  endtask
