@@ -223,9 +223,10 @@ A pause that meets a resume of its class while a bank is still returning queues,
 returned its last one, does not park the class in that bank again. The bank forms no word of the class while it
 returns queues, so it has nothing to take back, and the queues already returned stay on the active list. This holds
 once the park has finished in that bank. A pause that comes while the bank still parks the class makes it park
-every queue of the class, the returned ones as well, and the next resume returns them all. The class is masked at
-the grant port as for any pause (section Grant), and the unmask time of the second resume counts from its own XON
-edge.
+every queue of the class, the returned ones as well, and the next resume returns them all. They are returned in the
+order of a park that no resume had met, and the list is entered at the same queue, so the grants of the class go on
+from where its last granted word left them. The class is masked at the grant port as for any pause (section Grant),
+and the unmask time of the second resume counts from its own XON edge.
 
 The unmask time of a resume is the number of ``core_clk`` cycles from the edge at which the class becomes XON to the
 first edge at which no queue of any XON class is parked. It is at most 300 cycles for any set of parked queues,
