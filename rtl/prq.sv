@@ -115,8 +115,6 @@ module prq
   logic                                  taken_valid;
   logic [3:0]                            taken_bank;
   logic [2:0]                            taken_class;
-  logic [6:0]                            taken_index;
-  logic                                  taken_last;
   logic                                  presented_valid;
   logic [3:0]                            presented_bank;
   logic [2:0]                            presented_class;
@@ -204,8 +202,6 @@ module prq
       .taken_valid         (taken_valid),
       .taken_bank          (taken_bank),
       .taken_class         (taken_class),
-      .taken_index         (taken_index),
-      .taken_last          (taken_last),
       .presented_valid     (presented_valid),
       .presented_bank      (presented_bank),
       .presented_class     (presented_class),
@@ -251,8 +247,6 @@ module prq
     .taken_valid    (taken_valid),
     .taken_bank     (taken_bank),
     .taken_class    (taken_class),
-    .taken_index    (taken_index),
-    .taken_last     (taken_last),
     .presented_valid (presented_valid),
     .presented_bank  (presented_bank),
     .presented_class (presented_class)

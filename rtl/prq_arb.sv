@@ -44,8 +44,6 @@ module prq_arb
   output logic                                  taken_valid,
   output logic [3:0]                            taken_bank,
   output logic [2:0]                            taken_class,
-  output logic [6:0]                            taken_index,
-  output logic                                  taken_last,
   output logic                                  presented_valid,
   output logic [3:0]                            presented_bank,
   output logic [2:0]                            presented_class
@@ -503,8 +501,6 @@ module prq_arb
     .taken_valid   (taken_valid),
     .taken_bank    (taken_bank),
     .taken_class   (taken_class),
-    .taken_index   (taken_index),
-    .taken_last    (taken_last),
     .presented_valid (presented_valid),
     .presented_bank  (presented_bank),
     .presented_class (presented_class)

@@ -37,8 +37,6 @@ module prq_arb_output
   output logic                   taken_valid,
   output logic [3:0]             taken_bank,
   output logic [2:0]             taken_class,
-  output logic [6:0]             taken_index,
-  output logic                   taken_last,
   output logic                   presented_valid,
   output logic [3:0]             presented_bank,
   output logic [2:0]             presented_class
@@ -314,14 +312,10 @@ module prq_arb_output
   );
 
   logic [3:0] grant_bank;
-  logic [6:0] grant_index;
-  logic       grant_last;
 
   always_ff @(posedge grant_clock) begin
     grant_data <= grant_word(grant_slot.word, grant_slot.bank, NUM_BANKS);
     grant_bank <= grant_slot.bank;
-    grant_index <= grant_slot.word[WORD_INDEX_LSB +: WORD_INDEX_WIDTH];
-    grant_last <= grant_slot.word[WORD_SIZE_LSB + WORD_SIZE_WIDTH - 1];
   end
 
   always_ff @(posedge core_clk) begin
@@ -336,7 +330,7 @@ module prq_arb_output
   // in the reset's first cycle
   assign grant_valid = grant_held & ~core_reset;
 
-  // bank, class and queue of each word taken, one cycle later, and whether it left no backlog
+  // bank and class of each word taken, one cycle later
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       taken_valid <= 1'b0;
@@ -348,8 +342,6 @@ module prq_arb_output
   always_ff @(posedge core_clk) begin
     taken_bank <= grant_bank;
     taken_class <= grant_data[GRANT_CLASS_LSB +: GRANT_CLASS_WIDTH];
-    taken_index <= grant_index;
-    taken_last <= grant_last;
   end
 
   // bank and class of each word loaded into the grant register, one cycle

@@ -60,8 +60,6 @@ module prq_bank
   input  logic            taken_valid,
   input  logic [3:0]      taken_bank,
   input  logic [2:0]      taken_class,
-  input  logic [6:0]      taken_index,
-  input  logic            taken_last,
   input  logic            presented_valid,
   input  logic [3:0]      presented_bank,
   input  logic [2:0]      presented_class,
@@ -72,15 +70,17 @@ module prq_bank
   localparam int CANDIDATES = 4;
   localparam int BACK_DEPTH = 8;
   localparam int WRITE_DEPTH = 4;
-  localparam int GRANTED_DEPTH = 8;
 
   // a removed queue's PK word, while it holds no parked word: the deficit that the removal left, the class of
   // the list it left, the stamp of its last word and whether its visit formed a word. the record's upper bits
-  // ride in the link bits of the PK write registers and land in spare bits from 30 up
+  // ride in the link bits of the PK write registers and land in spare bits from 30 up, and the stamp's top
+  // twelve bits ride above the mark and land from bit 45 up
   localparam int PK_DEFICIT_LSB = 0;
   localparam int RECORD_LSB = 16;
-  localparam int STAMP_WIDTH = 9;
-  localparam int RECORD_WIDTH = STAMP_WIDTH + 4;
+  localparam int STAMP_WIDTH = 21;
+  localparam int STAMP_LOW_WIDTH = 9;
+  localparam int STAMP_HIGH_WIDTH = STAMP_WIDTH - STAMP_LOW_WIDTH;
+  localparam int RECORD_WIDTH = STAMP_LOW_WIDTH + 4;
   localparam int RECORD_HIGH_WIDTH = RECORD_WIDTH - 6;
   localparam int PK_RECORD_HIGH_LSB = 30;
   localparam logic [63:0] PK_RECORD_MASK = ((64'd1 << RECORD_HIGH_WIDTH) - 64'd1) << PK_RECORD_HIGH_LSB;
@@ -91,11 +91,9 @@ module prq_bank
   localparam int PK_PREV_LSB = 38;
   localparam logic [63:0] PK_MARK_MASK = 64'd1 << PK_MARK_BIT;
   localparam logic [63:0] PK_PREV_MASK = 64'h7f << PK_PREV_LSB;
-  // the stamp and class of the queue's last word granted, in the record's own
-  // layout. a removal writes it with the stamp's top bit inverted
-  localparam int PK_GRANTED_LSB = 45;
-  localparam int GRANTED_WIDTH = STAMP_WIDTH + 3;
-  localparam logic [63:0] PK_GRANTED_MASK = ((64'd1 << GRANTED_WIDTH) - 64'd1) << PK_GRANTED_LSB;
+  localparam int PK_STAMP_HIGH_LSB = 45;
+  localparam int DATA_STAMP_HIGH_LSB = 37;
+  localparam logic [63:0] PK_STAMP_HIGH_MASK = ((64'd1 << STAMP_HIGH_WIDTH) - 64'd1) << PK_STAMP_HIGH_LSB;
 
   // what forming a word did beyond its bytes, undone when the word comes back
   localparam int UNDO_CLOSED = 0;
@@ -146,7 +144,8 @@ module prq_bank
     OP_WALK = 4'd9,
     OP_CONFIG_READ = 4'd10,
     OP_CONFIG_WRITE = 4'd11,
-    OP_PEEK = 4'd12
+    OP_PEEK = 4'd12,
+    OP_SCRUB = 4'd13
   } op_t;
 
   function automatic logic [15:0] quantum_bytes(input logic [7:0] quantum);
@@ -247,8 +246,6 @@ module prq_bank
   logic            back_seen;
   logic            taken_seen;
   logic [2:0]      taken_seen_class;
-  logic            granted_seen;
-  logic [6:0]      granted_seen_index;
   logic            presented_seen;
   logic [2:0]      presented_seen_class;
   logic [WORD_WIDTH-1:0] back_seen_data;
@@ -268,7 +265,6 @@ module prq_bank
       flush_seen <= 1'b0;
       back_seen <= 1'b0;
       taken_seen <= 1'b0;
-      granted_seen <= 1'b0;
       presented_seen <= 1'b0;
       back_end_seen <= 1'b0;
       config_seen <= 1'b0;
@@ -277,7 +273,6 @@ module prq_bank
       flush_seen <= flush_valid;
       back_seen <= back_valid & (back_bank == BANK);
       taken_seen <= taken_valid & (taken_bank == BANK);
-      granted_seen <= taken_valid & (taken_bank == BANK) & taken_last;
       presented_seen <= presented_valid & (presented_bank == BANK);
       back_end_seen <= back_end_valid;
       config_seen <= config_valid & (config_bank == BANK);
@@ -289,7 +284,6 @@ module prq_bank
     flush_seen_class <= flush_class;
     back_seen_data <= back_data;
     taken_seen_class <= taken_class;
-    granted_seen_index <= taken_index;
     presented_seen_class <= presented_class;
     back_seen_undo <= back_undo;
     back_end_seen_class <= back_end_class;
@@ -502,7 +496,7 @@ module prq_bank
   logic             standing;
   logic [2:0]       standing_class;
 
-  // words out of each class, and words of it granted, modulo 512. the grant port takes a class's words in the
+  // words out of each class, and words of it granted, modulo 2^21. the grant port takes a class's words in the
   // order of their forming, and a word taken back or refunded is never granted, so the last word of a removed
   // queue is out until the granted count reaches its stamp, the granted count plus the words out at the removal.
   // a word that stands presented while younger ones are taken back therefore stays out. an idle queue whose
@@ -521,7 +515,6 @@ module prq_bank
   logic [4:0]       stamp_out;
   logic [STAMP_WIDTH-1:0] stamp_last;
   logic [STAMP_WIDTH-1:0] stamp_ahead;
-  logic             record_granted;
   logic             record_live;
   logic             peek_valid;
   logic             peek_fresh;
@@ -676,15 +669,18 @@ module prq_bank
   logic        pk_request;
   logic [6:0]  pk_request_address;
   logic        pk_request_link;
-  logic [36:0] pk_request_data;
+  logic        pk_request_clear;
+  logic [48:0] pk_request_data;
   logic        pk_pending;
   logic [6:0]  pk_pending_address;
   logic        pk_pending_link;
-  logic [36:0] pk_pending_data;
+  logic        pk_pending_clear;
+  logic [48:0] pk_pending_data;
   logic        pk_written;
   logic [6:0]  pk_written_address;
   logic        pk_written_link;
-  logic [36:0] pk_written_data;
+  logic        pk_written_clear;
+  logic [48:0] pk_written_data;
   // a parked word is fetched for its size only
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] pk_data;
@@ -703,74 +699,28 @@ module prq_bank
   always_ff @(posedge clock) begin
     pk_pending_address <= pk_request_address;
     pk_pending_link <= pk_request_link;
+    pk_pending_clear <= pk_request_clear;
     pk_pending_data <= pk_request_data;
     pk_written_address <= pk_pending_address;
     pk_written_link <= pk_pending_link;
+    pk_written_clear <= pk_pending_clear;
     pk_written_data <= pk_pending_data;
   end
 
-  // granted stamps wait here for a cycle in which the pipeline leaves the PK write port free
-  logic                       granted_write;
-  logic [6:0]                 granted_index;
-  logic [GRANTED_WIDTH-1:0]   granted_stamp;
-  logic [$clog2(GRANTED_DEPTH+1)-1:0] granted_fill;
-  logic [GRANTED_WIDTH-1:0]   granted_entry;
-  logic [GRANTED_WIDTH-1:0]   granted_removed;
-  logic [GRANTED_WIDTH-1:0]   granted_removed_written;
-
-  assign granted_entry = {granted_count[taken_seen_class] + STAMP_WIDTH'(1), taken_seen_class};
-
-  prq_bank_fifo #(.WIDTH(7 + GRANTED_WIDTH), .DEPTH(GRANTED_DEPTH)) granted_buffer (
-    .clock     (clock),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .push      (granted_seen),
-    .push_data ({granted_seen_index, granted_entry}),
-    .pop       (granted_write),
-    .head_data ({granted_index, granted_stamp}),
-    .count     (granted_fill)
-  );
-
-  assign granted_write = (granted_fill != '0) & ~pk_pending & ~init_active;
-
-  // the first stage issues no op while six stamps wait, and for one cycle when the oldest has waited 31 cycles,
-  // so the port is free two cycles later. the buffer then holds two more at most, and every stamp is written well
-  // within the 480 grants of its class for which the window test alone is exact
-  logic [4:0] granted_wait;
-  logic [1:0] granted_held;
-  logic       granted_hold;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      granted_wait <= '0;
-      granted_held <= '0;
-    end else begin
-      granted_held <= {granted_held[0], granted_hold};
-      if (granted_fill == '0 || granted_write) begin
-        granted_wait <= '0;
-      end else if (granted_wait != '1) begin
-        granted_wait <= granted_wait + 5'd1;
-      end
-    end
-  end
-
-  assign granted_hold = (granted_fill >= 4'(GRANTED_DEPTH - 2)) | ((granted_wait == '1) & (granted_held == '0));
-  assign granted_removed = {~pk_pending_data[27], pk_pending_data[26:16]};
-  assign granted_removed_written = {~pk_written_data[27], pk_written_data[26:16]};
-
   // a size write carries the record's high bits in the link bits of its
-  // data, and the mark and the queue before it above them. the
+  // data, and the mark, the queue before it and the stamp's top bits above
+  // them. a scrub writes the record's valid bit alone, as zero. the
   // initialization after reset clears every removal record and mark, since
   // PK is not reset
-  assign pk_write_enable = pk_pending | init_active | granted_write;
-  assign pk_write_address = init_active ? init_address : pk_pending ? pk_pending_address : granted_index;
-  assign pk_write_data = {7'd0, pk_pending ? granted_removed : granted_stamp, pk_pending_data[35:29],
+  assign pk_write_enable = pk_pending | init_active;
+  assign pk_write_address = init_active ? init_address : pk_pending_address;
+  assign pk_write_data = {7'd0, pk_pending_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH], pk_pending_data[35:29],
                           pk_pending_data[36] & ~init_active,
                           pk_pending_data[28:22] & ~({7{init_active}} & 7'b1000000), 1'b0, pk_pending_data[28:0]};
   assign pk_write_mask = init_active ? (PK_RECORD_VALID_MASK | PK_MARK_MASK) :
-                         ~pk_pending ? PK_GRANTED_MASK :
                          pk_pending_link ? PK_LINK_MASK :
-                         (PK_SIZE_MASK | PK_RECORD_MASK | PK_MARK_MASK | PK_PREV_MASK | PK_GRANTED_MASK);
+                         pk_pending_clear ? PK_RECORD_VALID_MASK :
+                         (PK_SIZE_MASK | PK_RECORD_MASK | PK_MARK_MASK | PK_PREV_MASK | PK_STAMP_HIGH_MASK);
 
   logic [6:0] pk_forward_index;
 
@@ -781,23 +731,27 @@ module prq_bank
     if (pk_written && pk_written_address == pk_forward_index) begin
       if (pk_written_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_written_data[PK_LINK_LSB +: PK_LINK_WIDTH];
+      end else if (pk_written_clear) begin
+        pk_data[PK_RECORD_HIGH_LSB + RECORD_HIGH_WIDTH - 1] = 1'b0;
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_written_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
         pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_written_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
         pk_data[PK_MARK_BIT] = pk_written_data[36];
         pk_data[PK_PREV_LSB +: 7] = pk_written_data[35:29];
-        pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] = granted_removed_written;
+        pk_data[PK_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH] = pk_written_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH];
       end
     end
     if (pk_pending && pk_pending_address == pk_forward_index) begin
       if (pk_pending_link) begin
         pk_data[PK_LINK_LSB +: PK_LINK_WIDTH] = pk_pending_data[PK_LINK_LSB +: PK_LINK_WIDTH];
+      end else if (pk_pending_clear) begin
+        pk_data[PK_RECORD_HIGH_LSB + RECORD_HIGH_WIDTH - 1] = 1'b0;
       end else begin
         pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH] = pk_pending_data[PK_SIZE_LSB +: PK_SIZE_WIDTH];
         pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH] = pk_pending_data[PK_LINK_LSB +: RECORD_HIGH_WIDTH];
         pk_data[PK_MARK_BIT] = pk_pending_data[36];
         pk_data[PK_PREV_LSB +: 7] = pk_pending_data[35:29];
-        pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] = granted_removed;
+        pk_data[PK_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH] = pk_pending_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH];
       end
     end
   end
@@ -1046,6 +1000,35 @@ module prq_bank
   assign enqueue_aged = (enqueue_wait == 2'd2) | oldest_aged;
   assign config_aged = config_wait[3];
 
+  // record scrub. a SCRUB clears the record of an idle queue whose last word is no longer out, so that its
+  // stamp is gone long before the granted count wraps back into its window. it takes a cycle that no other
+  // op wants once the pointer has stood for 64 cycles, which keeps the PK reads of an idle bank few, and row
+  // 2 once it has stood for 8,192. an aged SCRUB keeps the walk step off the PK read, so it always has its
+  // read. only one is in flight, so the pointer moves one queue at a time
+  logic [6:0]  scrub_index;
+  logic [12:0] scrub_wait;
+  logic        scrub_idle;
+  logic        scrub_aged;
+  logic        scrub_open;
+  logic        scrub_done;
+
+  assign scrub_idle = scrub_wait[12:6] != '0;
+  assign scrub_aged = scrub_wait == '1;
+  assign scrub_open = ~(s2_valid & (s2_kind == OP_SCRUB));
+  assign scrub_done = s2_valid & (s2_kind == OP_SCRUB) & ~beside_valid;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      scrub_index <= '0;
+      scrub_wait <= '0;
+    end else if (scrub_done) begin
+      scrub_index <= scrub_index + 7'd1;
+      scrub_wait <= '0;
+    end else if (!scrub_aged) begin
+      scrub_wait <= scrub_wait + 13'd1;
+    end
+  end
+
   // per-class wants
   op_t  [7:0] want_kind;
   logic [7:0] want;
@@ -1287,17 +1270,23 @@ module prq_bank
   logic take_end_load;
   logic take_class_end;
   logic take_empty_end;
+  logic take_scrub;
 
   always_comb begin
     logic open;
-    open = ~init_active & ~granted_hold;
+    open = ~init_active;
     take_end_load_urgent = open & end_urgent & end_continues;
     take_end_urgent = open & end_urgent & ~end_continues;
     open = open & ~end_urgent;
     take_post = 1'b0;
     take_config = 1'b0;
+    take_scrub = 1'b0;
     if (config_request && config_aged && (!config_seen_write || room_one) && !service_turn) begin
       take_config = open;
+      open = 1'b0;
+    end
+    if (scrub_aged && scrub_open && !service_turn) begin
+      take_scrub = open;
       open = 1'b0;
     end
     if (post_waiting && enqueue_aged && room_two && !service_turn) begin
@@ -1325,6 +1314,10 @@ module prq_bank
     open = open & ~(class_end_any & ~reserve);
     if (config_request && (!config_seen_write || room_one_free)) begin
       take_config = take_config | open;
+      open = 1'b0;
+    end
+    if (scrub_idle && scrub_open) begin
+      take_scrub = take_scrub | open;
     end
   end
 
@@ -1336,7 +1329,7 @@ module prq_bank
     s1_bytes = '0;
     s1_size = '0;
     s1_undo = '0;
-    if (init_active || granted_hold) begin
+    if (init_active) begin
       s1_valid = 1'b0;
     end else if (end_urgent && end_continues) begin
       s1_valid = 1'b1;
@@ -1353,6 +1346,10 @@ module prq_bank
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
       s1_index = config_seen_index;
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
+    end else if (scrub_aged && scrub_open && !service_turn) begin
+      s1_valid = 1'b1;
+      s1_kind = OP_SCRUB;
+      s1_index = scrub_index;
     end else if (post_waiting && enqueue_aged && room_two && !service_turn) begin
       s1_valid = 1'b1;
       s1_kind = peek_now ? OP_PEEK : OP_ENQUEUE;
@@ -1416,6 +1413,10 @@ module prq_bank
       s1_kind = config_seen_write ? OP_CONFIG_WRITE : OP_CONFIG_READ;
       s1_index = config_seen_index;
       s1_bytes = {12'd0, config_seen_class, config_seen_quantum};
+    end else if (scrub_idle && scrub_open) begin
+      s1_valid = 1'b1;
+      s1_kind = OP_SCRUB;
+      s1_index = scrub_index;
     end
   end
 
@@ -1459,7 +1460,8 @@ module prq_bank
   // neither the walk loop nor the room count sees the first stage's choice.
   // a step that commits is followed at once from the park link it read
   always_comb begin
-    pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0) | (config_request & config_seen_write);
+    pk_wanted = (s2_valid & (s2_kind == OP_WALK)) | (back_count != '0) | (config_request & config_seen_write) |
+                scrub_aged;
     beside_any = 1'b0;
     beside_choice = '0;
     for (int c = CLASSES - 1; c >= 0; c--) begin
@@ -1478,7 +1480,7 @@ module prq_bank
   assign beside_next = beside_onward ? pk_link : park_head[beside_choice];
 
   assign pk_read_enable = take_post | take_back | take_walk | (take_config & config_seen_write) |
-                          (take_row & want_reads_pk[row_choice]) | beside_address;
+                          (take_row & want_reads_pk[row_choice]) | take_scrub | beside_address;
   assign pk_read_address = beside_address ? beside_next : s1_index;
 
   always_ff @(posedge clock) begin
@@ -1502,6 +1504,7 @@ module prq_bank
   // the join and tail checks to the commit, so neither waits for the
   // membership read
   assign beside_room = ~s2_valid | (s2_kind == OP_CONFIG_READ) | (s2_kind == OP_ENQUEUE) | (s2_kind == OP_DRAIN) |
+                       (s2_kind == OP_SCRUB) |
                        (((s2_kind == OP_END) | (s2_kind == OP_LOAD) | (s2_kind == OP_RELEASE)) &
                         (s2_class != beside_class));
   assign beside_follow = beside_valid & beside_room & chase[beside_class] & active_valid[beside_class] &
@@ -1540,7 +1543,7 @@ module prq_bank
       end
       last_was_end <= s1_valid & (s1_kind == OP_END);
       last_was_urgent <= s1_valid & end_urgent;
-      if (s1_valid && s1_kind != OP_END) begin
+      if (s1_valid && s1_kind != OP_END && s1_kind != OP_SCRUB) begin
         last_other_service <= service_op(s1_kind);
       end
       if (enqueue_pop || pickup || enqueue_count == '0) begin
@@ -1697,15 +1700,14 @@ module prq_bank
   // peek registers is always of an idle queue, since every membership write to their queue clears them
   assign record = {pk_data[PK_RECORD_HIGH_LSB +: RECORD_HIGH_WIDTH], pk_data[RECORD_LSB +: 6]};
   assign record_class = record[2:0];
-  assign record_stamp = record[3 +: STAMP_WIDTH];
+  assign record_stamp = {pk_data[PK_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH], record[3 +: STAMP_LOW_WIDTH]};
   assign record_valid = record[RECORD_WIDTH-1];
   assign stamp_class = (s2_kind == OP_END) ? s2_class : record_class;
   assign stamp_granted = granted_count[stamp_class];
   assign stamp_out = out_count[stamp_class];
   assign stamp_last = stamp_granted + STAMP_WIDTH'(stamp_out);
   assign stamp_ahead = record_stamp - stamp_granted;
-  assign record_granted = pk_data[PK_GRANTED_LSB +: GRANTED_WIDTH] == record[GRANTED_WIDTH-1:0];
-  assign record_live = record_valid & ~record_granted & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
+  assign record_live = record_valid & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
   assign pending_join = peek_valid & (peek_index == s2_index) & peek_live;
   assign resident_class = pending_join ? peek_class : qs_class;
   assign owner_class = (hold_any | pending_join) ? (hold_class | (pending_join ? peek_class : 3'd0)) : qs_class;
@@ -1802,6 +1804,7 @@ module prq_bank
     pk_request_address = s2_index;
     pk_request_data = '0;
     pk_request_link = 1'b1;
+    pk_request_clear = 1'b0;
 
     candidate_push = '0;
     candidate_entry = '0;
@@ -2082,7 +2085,9 @@ module prq_bank
               pk_request_address = head;
               pk_request_link = 1'b0;
               pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
-              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0), stamp_last, c};
+              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0),
+                                                             stamp_last[STAMP_LOW_WIDTH-1:0], c};
+              pk_request_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH] = stamp_last[STAMP_WIDTH-1:STAMP_LOW_WIDTH];
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
@@ -2304,6 +2309,13 @@ module prq_bank
           // a step beside the drain took the PK read, so the post reads again
           peek_set = ~beside_valid;
           peek_set_live = record_live & (s2_member == MEMBER_IDLE) & s2_held;
+        end
+        OP_SCRUB: begin
+          if (!beside_valid && s2_member == MEMBER_IDLE && record_valid && !record_live) begin
+            pk_request = 1'b1;
+            pk_request_link = 1'b0;
+            pk_request_clear = 1'b1;
+          end
         end
         default: begin
         end
@@ -3010,7 +3022,7 @@ module prq_bank
         else $error("qs read enable off its op");
       assert (pk_read_enable == ((s1_valid && ((s1_kind == OP_ENQUEUE) || (s1_kind == OP_PEEK) || (s1_kind == OP_FETCH) ||
                                                (s1_kind == OP_WALK) || (s1_kind == OP_BACK) || (s1_kind == OP_REFUND) ||
-                                               (s1_kind == OP_CONFIG_WRITE))) || beside_address))
+                                               (s1_kind == OP_CONFIG_WRITE) || (s1_kind == OP_SCRUB))) || beside_address))
         else $error("pk read enable off its op");
       for (int c = 0; c < CLASSES; c++) begin
         assert (refund_pop[c] == (s1_valid && s1_kind == OP_REFUND && s1_class == 3'(c))) else $error("refund pop off its row");
