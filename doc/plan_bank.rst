@@ -94,14 +94,13 @@ size        21:0      the size field of the first word taken back for the queue,
                       left (18:16) and the stamp's low three bits (21:19)
 link        28:22     the next queue of the park list
 spare       29        never written
-record      36:30     the rest of the removal's record: the stamp's high six bits (35:30) and the valid bit
-                      (36), written with the size field and carried in the link bits of its data
+record      36:30     more of the removal's record: the stamp's bits 8:3 (35:30) and the valid bit (36),
+                      written with the size field and carried in the link bits of its data. A SCRUB writes
+                      the valid bit alone
 mark        37        a word of the queue came back in this pause, written with the size field and carried in
                       bit 36 of its data
 before      44:38     the queue of the class's previous first returned word, written with the mark
-granted     56:45     the stamp (56:48) and class (47:45) of the queue's last word granted with no backlog
-                      left, written alone from the granted stamp buffer, and by every size write from the
-                      record bits of its data with the stamp's top bit inverted
+stamp       56:45     the stamp's bits 20:9, written with the size field and carried in bits 48:37 of its data
 spare       63:57     never written
 =========== ========= ===================================================================================
 
@@ -116,19 +115,18 @@ lists                      8x66    active head and tail, park head and tail, rou
                                    queues before it, whether the engine's head is marked
 round note                 12      class, distance of the own round from the seen one, words out at the post and
                                    not yet presented or returned, taken in the cycle after the post, valid
-class counts               8x14    per class: words out, and words granted modulo 512
+class counts               8x26    per class: words out, and words granted modulo 2^21
 peek registers             13      a pending queue's record as its PEEK found it: valid, found by a PEEK, queue,
                                    last word out, class
 pending count              8       the number of pending queues
-taken notice               12      valid for this bank and the class, and for a word with no backlog left a valid
-                                   bit and the queue index
-granted stamp buffer       8x19+17 queue index, stamp and class of each waiting stamp, pointers and count, the
-                                   cycles that the oldest has waited and the holds of the last two cycles
+taken notice               4       valid for this bank, and the class
+record scrub               20      the queue whose record the next SCRUB reads, and the cycles since it was set
 presented notice           4       valid for this bank, and the class
 standing word              4       the bank's word in the grant register: valid and class
 membership                 128x2   IDLE or LISTED, and WORD_HELD, one clock gate a queue
 QS write buffer            5x73    four entries and the entry written at the last edge
-PK write                   2x45    the pending write and the one written at the last edge
+PK write                   2x58    the pending write and the one written at the last edge, each with a bit
+                                   for a write of the record's valid bit alone
 enqueue buffer             4x30    index and bytes, oldest in entry 0, one clock gate an entry
 take-back buffer           8x35    index, class, size and undo bits
 walk beside the drain      8x10+11 the tail at which each class's drain stops, whether the walk has returned queues,
@@ -397,6 +395,8 @@ Order Request                                      Reason
 1a    a service op, when the last op other than an every other cycle between visit ends for take-back, park
       END was not one (taken as in rows 4 to 6)    and walk, whatever posts and register requests want
 2     a register request waiting 8 cycles          rare, and the ring's response time counts on it
+2a    a SCRUB, when the pointer has stood for      every record is read within 1,049,600 cycles (Class
+      8,192 cycles                                 changes), at a cost of one op cycle in 8,192 at most
 3     the oldest post, two cycles after the last   the bank takes a post at least every fourth cycle, and
       post taken or six after the post ahead of it its oldest post within eight cycles of the one ahead
 4     a taken-back word                            the arbiter sends them at one a cycle with no back-pressure
@@ -411,6 +411,8 @@ Order Request                                      Reason
                                                    ends, so a stream of posts does not halve the word rate
 9a    an END that loads no head                    it forms nothing, and a post may bring work
 10    any register request
+11    a SCRUB, when the pointer has stood for 64   records are cleared in cycles that no op wants, and an
+      cycles                                       idle bank reads PK once in 64 cycles for it
 ===== ============================================ ==========================================================
 
 The LOAD of a class in RUN goes through row 6, and a step of another class's drain or walk that follows its last
@@ -545,7 +547,7 @@ engine write-back at drain start                      1 state
                                                       and link
 register read                                 1
 register write                                        1 config 1
-word of the bank granted with no backlog left                                  1 stamp
+SCRUB                                                          1       1 bit
 QS clear after reset, per queue                       1                1 bit
 ============================================= ======= ======== ======= ========
 
@@ -763,7 +765,7 @@ the list that the queue left, a stamp that places the queue's last word among th
 bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
 Each queue has its own record, so any number of removals and class writes can come while words are out.
 
-The bank counts, for each class, the words out and the words granted modulo 512. A formed word and a fetched parked
+The bank counts, for each class, the words out and the words granted modulo 2^21. A formed word and a fetched parked
 word add one to the words out, and a grant of the bank's word (``taken_*``, two edges after the grant), a BACK op and
 a REFUND op take one from it. A grant also adds one to the granted count. The grant port takes the words of one class
 and bank in the order in which they were formed, and a word that a pause takes back or refunds is never granted. It
@@ -771,7 +773,7 @@ comes back as a parked word or as backlog, and is formed again as a new word. Th
 visit's last word and its END, so at a removal every word of the class that is out is granted ahead of the queue's
 last word, or is that word. The stamp is the granted count plus the words out, the count that the grant of the last
 word reaches. The word is still out exactly while the granted count is below the stamp, that is while the stamp less
-the granted count, modulo 512, is not zero and at most the words out. A pause changes the words out but not the
+the granted count, modulo 2^21, is not zero and at most the words out. A pause changes the words out but not the
 granted count, so a last word that stands presented at the grant port while younger words of its class are taken back
 stays out until it is taken. A pause that takes back a word older than the last word takes back the last word too,
 and the queue then joins its own class with it. A removal writes the valid bit only when the visit formed a word
@@ -799,50 +801,32 @@ A register write does not wait for the words out. ``grant_ready`` can stay low f
 response time of the interface specification is bounded. The core reset clears the counts and the marks. PK is not
 reset, so the initialization after the reset clears the valid bit of every queue's record beside the QS clear.
 
-The window test above is exact only while the class's grants in the bank after the last word stay below 512 less
-the class's words out, so for 480 grants at least (31 words out at most). Later the record would read as out again.
-Each PK word therefore holds a granted field beside the record, with a stamp and a class in the record's layout. The
-arbiter's taken notice carries the queue index of the word taken and whether its ``left`` is zero. For every such
-word of the bank, the class's granted count after that grant goes with the class and the index into the granted
-stamp buffer, in the cycle in which the counts take the grant, and from there into the granted field of the
-queue's PK word. A record is out only while its stamp and class differ from the granted field and the window test
-holds. The field matches a valid record exactly when the record's last word has been granted:
+The window test above is exact only while the class's grants in the bank after the last word stay below 2^21
+less the class's words out, so for 2,097,121 grants at least (31 words out at most). Later the record would read as
+out again. The bank therefore scrubs its records. A pointer names one of its queues, and a SCRUB op reads that
+queue's PK word and applies the window test as a PEEK does. When the queue is IDLE and its record is valid and not
+out, the op writes a zero into the record's valid bit alone, through the PK write registers and their forwarding,
+and the pointer then moves to the next queue. A SCRUB takes a cycle in which the first stage has no other op once
+the pointer has stood for 64 cycles, and row 2a once it has stood for 8,192 cycles (Priorities). One SCRUB is in
+flight at a time. An aged SCRUB keeps the walk step beside the drain off the PK read, and a SCRUB of row 11 whose read
+the walk step takes writes nothing and leaves the pointer where it was.
 
-* The last word of a valid record has ``left`` zero, and its grant is the one that brings the granted count to the
-  stamp, so it writes exactly the record's stamp and class.
-* Every removal writes the granted field with the record, with the stamp's top bit inverted, so a value that an
-  earlier record left never matches.
-* A word of the queue formed before the removal and granted ahead of the last word is of the same class and falls
-  1 to 31 grants short of the stamp. A word formed after the queue joined again is granted while the queue is
-  listed or after its next removal, which writes the field again.
-* A stamp of an earlier removal that reaches PK after a later removal has another class, or a stamp 1 to 211
-  grants short, since it waits at most 180 cycles (below) and the class gets one grant a cycle at most.
+An aged SCRUB is issued within eight cycles, because row 1 never wins two cycles in a row, row 1a is taken again
+only after an op of another kind than END, and the aged register request of row 2 takes one cycle. The pointer therefore
+moves at least once in 8,200 cycles, and the record of every queue is read at least once in 128 x 8,200 =
+1,049,600 cycles. The class gets one grant a cycle at most in the bank, so a record whose last word has been granted
+is cleared within 1,049,600 grants of that word, well inside the 2,097,121 for which the window test is exact.
 
-The removal's own field goes through the PK write registers and their forwarding with the record. The stamp of a
-last word granted in the cycle of the removal's second stage enters the buffer at the next edge, while the
-removal's write waits in its register, so it reaches PK after the removal. The buffer's writes are not forwarded,
-since a read that misses one sees an older field, and the window test is still exact then.
+A SCRUB clears only a record that reads as not out, and such a record cannot read as out again before the count
+wraps. Once the granted count has reached the stamp it only moves further from it. A last word that a pause takes
+back comes back to its queue, which then joins a list, and the record is not read again before the queue's next
+removal writes a new one. The SCRUB reads the record through the same forwarding as every PK read, so it sees the
+write of every earlier op. The second stage holds one op a cycle, so the write of every later op, such as a removal
+that writes a new record, reaches PK after the SCRUB's write and replaces it.
 
-The buffer holds eight stamps and writes its oldest, with a mask of the granted field alone and no read, in each
-cycle in which no pipeline write waits and the initialization is over. The pipeline's PK writes can fill the port
-for long stretches, because every drain step writes a park link, and a burst of one-segment words of another class
-is granted meanwhile. The buffer is therefore not bounded by the traffic, and the first stage holds instead. It
-issues no op while six stamps wait, and for one cycle when the oldest stamp has waited 31 cycles with no write. The
-second stage is then empty in the next cycle, and the port is free in the cycle after. One taken notice comes a
-cycle at most, so no more than eight stamps wait, and while six or more wait one is written every cycle from the
-second cycle of the hold on. A stamp that arrives with five or more ahead of it therefore has four ahead at most
-within five cycles. The oldest stamp is written within 34 cycles (31 of waiting and 3 of the hold), so every stamp
-is written within 175 cycles of its notice, which comes two cycles after its grant.
-
-A hold costs the bank an op cycle. Holds come where the PK port stays busy while the bank's one-segment words are
-granted, such as during the drain of one class while another class's words go out in a burst, and the bank's
-posts, visit ends and drain steps wait meanwhile. A hold of several cycles can make the bank take a waiting post
-later than the fourth cycle (Port scheduler). The testbench case posts_during_stamp_hold shows it with the posts of
-48 one-segment queues while the bank drains a class and 16 one-word visits go out: holds of 9 to 11 cycles, and 14
-to 16 cycles between post takes. Drain and walk steps are not the only writers there, since every visit end that
-removes a queue writes its record. The additions are 177 flops a bank (the buffer, its wait and hold
-flops, and the index and valid of the taken notice) and 16 in the arbiter's output stage, 1,255 in all, counted
-from the RTL.
+The scrub and the wider stamp take 142 flops a bank: the pointer (7 bits) and the cycles it has stood (13 bits), the
+twelve upper bits of the eight granted counts and of the data of both PK write registers, and the valid-bit write
+flag of both registers.
 
 While a bank has a pending queue, every post to the bank takes two cycles of the first stage, and the bank's rate of
 one post in four cycles is not assured. A queue stays pending until its next post or register write.
