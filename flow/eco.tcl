@@ -374,6 +374,102 @@ foreach blockage $blockages {
 }
 puts "eco: [llength [stray_trunk_wire]] stray pieces of trunk wire left"
 
+# threshold recovery
+# the repairs take SLVT twins wherever they gain slack; on the routed design a cell whose paths keep ample slack
+# goes back to its LVT twin, which has the same footprint and pins, so no wire changes. cells are taken from the
+# most slack down, a batch at a time, and a batch that takes the worst slack of a scene below its floor is undone
+proc scene_slacks {} {
+  set slacks {}
+  foreach scene [sta::scenes] {
+    dict set slacks [$scene name] [list [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+                                        [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+  }
+  return $slacks
+}
+
+proc slacks_hold {slacks floors} {
+  dict for {scene pair} $slacks {
+    lassign $pair setup hold
+    lassign [dict get $floors $scene] setup_floor hold_floor
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc recover_thresholds {goal setup_floor hold_floor batch} {
+  set clock_nets [clock_network [clock_source_nets]]
+  set logic 0
+  set slvt 0
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr logic
+    set name [$master getName]
+    if {![string match *_ASAP7_75t_SL $name]} {
+      continue
+    }
+    incr slvt
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [dict exists $clock_nets [$output getNet]]} {
+      continue
+    }
+    set twin [string range $name 0 end-2]L
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+    if {$slack ne "" && $slack > 0} {
+      lappend candidates [list $slack $inst $twin $name]
+    }
+  }
+  set wanted [expr {$slvt - int(floor($goal * $logic))}]
+  puts [format "thresholds: %d SLVT of %d cells (%.1f%%), %d to go back for %.0f%%, %d candidates" \
+          $slvt $logic [expr {100.0 * $slvt / $logic}] $wanted [expr {100 * $goal}] [llength $candidates]]
+  set start [scene_slacks]
+  set floors {}
+  dict for {scene pair} $start {
+    lassign $pair setup hold
+    dict set floors $scene [list [expr {min($setup, $setup_floor)}] [expr {min($hold, $hold_floor)}]]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  set swapped 0
+  set undone 0
+  set index 0
+  while {$swapped < $wanted && $index < [llength $candidates] && $batch > 0} {
+    set chunk [lrange $candidates $index [expr {$index + min($batch, $wanted - $swapped) - 1}]]
+    foreach entry $chunk {
+      lassign $entry slack inst twin
+      replace_cell [$inst getName] $twin
+    }
+    if {[slacks_hold [scene_slacks] $floors]} {
+      incr swapped [llength $chunk]
+      incr index [llength $chunk]
+    } else {
+      foreach entry $chunk {
+        lassign $entry slack inst twin name
+        replace_cell [$inst getName] $name
+      }
+      incr undone [llength $chunk]
+      set batch [expr {$batch / 2}]
+    }
+  }
+  set end [scene_slacks]
+  puts [format "thresholds: %d cells back to LVT, %d undone, %d SLVT left (%.1f%%)" $swapped $undone \
+          [expr {$slvt - $swapped}] [expr {100.0 * ($slvt - $swapped) / $logic}]]
+  dict for {scene pair} $end {
+    puts [format "thresholds, %s corner: setup %.1f ps, hold %.1f ps" $scene {*}$pair]
+  }
+}
+
+set_extraction_rules_file [file join $platform rcx_patterns.rules]
+extract_parasitics -for_timing
+recover_thresholds $slvt_goal $slvt_setup_floor $slvt_hold_floor $slvt_batch
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -100,6 +100,14 @@ set groute_setup_limit -25
 set groute_hold_limit -5
 set filler_cells [concat {*}[lmap suffix {R L SL} {list FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix}]]
 
+# eco stage
+# the repairs leave SLVT over the specification's 28% on the bank fixes of run 38 (28.5%); the ECO stage takes
+# cells with slack back to LVT until this share is reached, keeping each corner's worst slack above the floors, in ps
+set slvt_goal 0.26
+set slvt_setup_floor 15
+set slvt_hold_floor 10
+set slvt_batch 1000
+
 # final views
 set gds_allow_empty $macro_master
 
