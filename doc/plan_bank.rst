@@ -89,9 +89,9 @@ spare       63        never written
 =========== ========= ===================================================================================
 PK field    Bits      Written
 =========== ========= ===================================================================================
-size        21:0      the size field of the first word taken back for the queue, as it came back, or for an
-                      IDLE queue its removal's record: the deficit left (bits 15:0), the class of the list
-                      left (18:16) and the stamp's low three bits (21:19)
+size        21:0      the size field of the first word taken back for the queue, as it came back, or the
+                      record of its last removal or refilled rotation: the deficit left (bits 15:0), the
+                      class of the list left (18:16) and the stamp's low three bits (21:19)
 link        28:22     the next queue of the park list
 spare       29        never written
 record      36:30     the rest of the removal's record: the stamp's high six bits (35:30) and the valid bit
@@ -108,7 +108,8 @@ spare       63:57     never written
 ========================== ======= ===================================================================================
 Flops                      Bits    Content
 ========================== ======= ===================================================================================
-candidate FIFOs            8x4x32  index, size and undo bits of each formed word, one clock gate an entry
+candidate FIFOs            8x4x33  index, size and undo bits of each formed word and whether it is a fetched
+                                   parked word, one clock gate an entry
 head engines               8x65    deficit, backlog, quantum, link, loaded, held, ending, closing, moved
 lists                      8x66    active head and tail, park head and tail, round, round end, owed last, mode,
                                    epoch, ends owed, flush remembered, the first and the last queue marked by
@@ -180,7 +181,9 @@ When the visit is over, one of three things follows.
   head. A rotation writes the old head's state back with the quantum added and makes it the tail. A head whose last word
   left no backlog and that has been refilled since rotates with its quantum alone, as a queue that joins. A removal marks
   the old head IDLE, writes the tail's link to the next head and writes the deficit that a rotation would have
-  left (deficit plus quantum) into the old head's PK word. The next head is loaded from the
+  left (deficit plus quantum) into the old head's PK word with its record (Class changes). The rotation of a refilled
+  head writes the same PK word, because a pause that takes its emptying word back needs that deficit
+  (Take-back and refunds). The next head is loaded from the
   read data, and its first word is formed from that data in the same cycle.
 * When the engine that forms a word in this cycle will end its visit with it, the scheduler may issue its END in
   the same cycle (a predicted end), so the next head forms a word in the following cycle and a visit change costs
@@ -192,7 +195,8 @@ without a word. A loaded head whose deficit does not cover its first segment (a 
 of its visit) does the same.
 
 A head whose queue has WORD_HELD forms nothing. It issues a FETCH op, which reads the parked word from PK and puts
-its size field into the FIFO as the next word, without charging the deficit. The visit then goes on as usual.
+its size field into the FIFO as the next word, without charging the deficit, and the FIFO entry notes that the word
+was fetched. The visit then goes on as usual.
 The fetched word carries ``last`` as a formed word would: when a round end is owed, or when the queue is
 ``round_end`` and the deficit does not cover the next segment.
 
@@ -523,6 +527,8 @@ Event                                         QS read QS write PK read PK write
 word inside a visit, rotation of a lone queue
 visit end, rotation                           1       1 state
                                                       and link
+visit end, rotation of a refilled head        1       1 state          1 word
+                                                      and link
 visit end, removal                            1       1 link           1 word
 visit end, removal that loads the last queue  1                        1 word
 post or refund to a head held in an engine    1
@@ -639,8 +645,10 @@ At a flush the class stops forming. A taken-back word is parked when its queue h
 class is the word's class: the word goes into PK and WORD_HELD is set. Otherwise the word is refunded. The
 candidates are younger than every word in flight, so they are refunded after them, one REFUND op each, once the
 class's back end has come and the take-back buffer is empty. Their bytes return to backlog and deficit of the
-queue's owner. The arbiter returns its words oldest first and the FIFO gives its candidates oldest first, so the
-bank commits the returned words of a pause in the order of their age, and the rules below rely on that order. When
+queue's owner. Two kinds of candidate are parked instead, as a taken-back word would be, when they are the first
+returned word of their queue: a fetched parked word and the first word of a refilled queue (both below). The
+arbiter returns its words oldest first and the FIFO gives its candidates oldest first, so the bank commits the
+returned words of a pause in the order of their age, and the rules below rely on that order. When
 the refunds committed at the flush, a refunded queue could rejoin ahead of older taken-back words, become the first
 queue held aside, and the walk entered the list at it (design_review case refund_entry_order). The drain waits for
 the back end anyway, so the refunds add only their own op cycles to the park.
@@ -654,8 +662,10 @@ taken back gained about one quantum at each pause, and the testbench's design_re
 the fourth (case emptied_return).
 
 A post that joins such a queue before its word comes back joins with the quantum, as the interface specification's
-post table asks for an IDLE queue, and the returned word then takes that quantum out again through its ``ended``
-bit. No second quantum is added, but the deficit that the removal left is lost in this order.
+post table asks for an IDLE queue. The queue is then a refilled queue, and its first returned word puts back the
+deficit that the removal left (below), so the queue ends with the same deficit in either order. This keeps more
+than the interface specification's Enqueue section gives a post that meets the take-back, where that deficit is
+lost, and it follows the Pause section, by which a pause leaves every queue where its last granted word left it.
 Because the arbiter returns words oldest first, the parked word is the queue's oldest word that was not granted,
 and every later one has gone back into the backlog. A queue whose class was changed while it had backlog gets its
 word refunded, which keeps its segments in order.
@@ -707,20 +717,40 @@ queues rotated past it since were served a round late (T-20). With the marks the
 and three refilled queues find no error, and the form before them serves a queue twice in one round in the limits
 of the check of two (model-checking section of the design plan).
 
-A post can refill a queue after the word that removed it and before that word comes back. Only the last word of the
-removed backlog tells the bank of the removal (bit 21 of its size field, which refunds carry as well as taken-back
-words). When it is the queue's first returned word and the queue is on a list again, a refund would merge its bytes
-with the refill, and the word would come out again as a larger segment that the deficit left by the word does not
-cover. The bank therefore keeps such a word as the queue's parked word also when it is a candidate, from the size
-field that the candidate FIFO holds. Its ``ended`` bit takes the quantum from the deficit as for any parked word, so
-the queue keeps the quantum that the refill's join gave it less that quantum, and the deficit that the visit left
-is lost, as the interface specification's Enqueue section has it for a post that meets the take-back. That is the
-case when the removing word was the queue's only word out. When an older word of the queue came
-back first, the queue is marked already, and the removing word is refunded as a later word. A refill post and the
-returned word are ops of their own, so the one that commits first decides: a post first puts the queue on a list
-and the word is kept as above, and a word first rejoins the IDLE queue with its parked word, to which the post
-then adds its bytes. A queue whose class was changed since is refunded as before, which keeps its segments in
-order.
+A post can refill a queue after the word that emptied it was formed and before that word comes back. It either
+joins the IDLE queue after the removal or reaches the head before its END, which then rotates the queue with its
+quantum alone. The removal and that rotation both write the visit end's record into the queue's PK word: the
+deficit that a rotation would have left, the class and the stamp of the emptying word (Class changes). The words of
+the refill are charged from the quantum that the join gave. When the first returned word of a queue in a pause
+finds the queue on a list or held by an engine, the bank checks the record that BACK or REFUND reads anyway. The
+queue is a refilled queue whose emptying word comes back when the record is valid and not granted, names the
+word's class, and its stamp lies ahead of the class's granted count by more than the class's words that stand
+presented or are being presented in the bank and by less than 16. The first returned word then adds the record's
+deficit less the quantum to the queue's deficit. That takes the join's quantum out and puts back what the visit
+left, and the undo bits of the returned words take out the visit ends after it. The word is also kept as the
+parked word when it is a candidate, from the size field that the candidate FIFO holds, because a refund would
+merge the refill into the segments of the emptying word's backlog, which the deficit left by the word need not
+cover. The last word of a backlog that finds its queue on a list is kept in the same way when it is the queue's
+first returned word, even with no live record. Later words are refunded as for any queue. Once every word is
+back, the queue has the deficit and backlog that it had after its first returned word, as if it had stayed on its
+list, and its mark places it where the list stood. A refill post and the returned word are ops of their own, so
+the one that commits first decides: a post first puts the queue on a list and the word finds it refilled, and a
+word first rejoins the IDLE queue with its parked word and the record's deficit, to which the post then adds its
+bytes. A queue whose class was changed since is refunded, which keeps its segments in order, and it gets the
+record's deficit back all the same.
+
+The record holds the last visit end only. A queue emptied and refilled twice while words of both backlogs are out
+gets back what its last visit end left and loses what the earlier one left, so its deficit can end below the one
+the rule asks for. The correction uses the quantum at the return, so a quantum written between the refill and the
+return moves the deficit by the difference.
+
+A fetched parked word that comes back is parked again. It is the oldest word of its queue that was not granted, so
+it is always the queue's first returned word, and its candidate FIFO entry marks it as fetched, so a REFUND parks
+it as a BACK op does. The fetch did not charge it, so parking it again leaves the deficit as the fetch found it.
+When its queue's class was changed meanwhile it is refunded, and a REFUND then returns its bytes to the backlog
+alone. A BACK op cannot tell a fetched word from a formed one, so a fetched word that comes back from the output
+stage to a queue whose class was changed adds its bytes to the deficit too, one segment of extra credit at most for
+each class write.
 
 A word that comes back also undoes what its forming did beyond its bytes, so that after the resume the list is
 served as if the word had never been formed. Each candidate carries three undo bits, and they travel with the word
@@ -740,17 +770,22 @@ closed      it closed the round as ``round_end``'s     the list's round steps ba
 Words come back oldest first, so a visit end's quantum is often taken back before the bytes of the younger words of
 the same queue are returned. Every return to a head held in the engine of a class that is not in RUN, and every
 return to a queue whose state is in QS, therefore sums its bytes and quantum modulo 2^16, and the total is exact
-once the last word is back, whatever the order. A sum that is still negative (bit 15 set) can be left by a quantum
-changed while words were out, or by a post that joined a queue ahead of its returned words. The engine is frozen
-until the write-back at the start of the drain, and that write-back stores zero for such a sum. A queue in QS keeps
-it until it is loaded, and the load takes it as zero. With a saturating subtraction in the engine a queue of quantum
-16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra credit, and the DWRR spread
-grew by about a third of a quantum with every pause. With a saturating subtraction for queues in QS, design_review
-case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed on the RTL of 7626050
-(``tb/run.sh design_review``), a queue of quantum 11,200 bytes keeping credit from every pause that took back words
-of two of its visits. The round step is made on the word's class. The
-engine write-back at the start of the drain also steps the round back when the engine still holds a closing word's
-pending END, since that END closes the round again after the resume.
+once the last word is back, whatever the order. The total is then a deficit that the queue had in RUN: the one that
+its first returned word left before that word's visit end when the word is parked, or the one that the word was
+formed from when it is refunded. Formation never takes a deficit below zero, and a visit end adds the quantum to
+less than the next segment, so that deficit lies between 0 and the quantum plus 4,095 bytes (20,415 at most), inside
+the 15 bits that the write-back and the load take as positive. The total leaves that range only through what the
+undo bits and the record do not see: a quantum changed while words were out, a queue emptied and refilled twice
+while its words were out, and a fetched word refunded by a BACK op (above). The engine is frozen until the
+write-back at the start of the drain, and that write-back stores zero for a total that is still negative (bit 15
+set). A queue in QS keeps it until it is loaded, and the load takes it as zero. With a saturating subtraction in the
+engine a queue of quantum 16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra
+credit, and the DWRR spread grew by about a third of a quantum with every pause. With a saturating subtraction for
+queues in QS, design_review case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed
+on the RTL of 7626050 (``tb/run.sh design_review``), a queue of quantum 11,200 bytes keeping credit from every pause
+that took back words of two of its visits. The round step is made on the word's class. The engine write-back at the
+start of the drain also steps the round back when the engine still holds a closing word's pending END, since that
+END closes the round again after the resume.
 
 Class changes
 ~~~~~~~~~~~~~
@@ -761,7 +796,9 @@ could be granted ahead of the old words, because ETS serves the two classes apar
 class_change_out). Every removal therefore leaves a record in the queue's PK word beside the deficit: the class of
 the list that the queue left, a stamp that places the queue's last word among the words of that class, and a valid
 bit. A join from idle takes the recorded class while that word is out, and the class in QS once it has been granted.
-Each queue has its own record, so any number of removals and class writes can come while words are out.
+Each queue has its own record, so any number of removals and class writes can come while words are out. The
+rotation of a head that a post refilled after its last word writes the same record, for the take-back of that word
+(Take-back and refunds). The queue stays listed, so no join reads it.
 
 The bank counts, for each class, the words out and the words granted modulo 512. A formed word and a fetched parked
 word add one to the words out, and a grant of the bank's word (``taken_*``, two edges after the grant), a BACK op and
@@ -810,8 +847,8 @@ holds. The field matches a valid record exactly when the record's last word has 
 
 * The last word of a valid record has ``left`` zero, and its grant is the one that brings the granted count to the
   stamp, so it writes exactly the record's stamp and class.
-* Every removal writes the granted field with the record, with the stamp's top bit inverted, so a value that an
-  earlier record left never matches.
+* Every removal and every rotation of a refilled head writes the granted field with the record, with the stamp's
+  top bit inverted, so a value that an earlier record left never matches.
 * A word of the queue formed before the removal and granted ahead of the last word is of the same class and falls
   1 to 31 grants short of the stamp. A word formed after the queue joined again is granted while the queue is
   listed or after its next removal, which writes the field again.
@@ -1114,6 +1151,13 @@ and the ninth bit of the stamp eight flops. By ``make synth`` and ``signoff run 
 commit d408a86 counts 150,844 logic cells, and its estimate meets the clock with 3 ps to spare. Its form with an
 8-bit stamp (commit 4330051) counted 151,634 with 1 ps to spare, against 149,445 on 05ad39a. Both are over the
 check's limit of 150,000, by far more than the logic that they add.
+
+The refill check adds no input to a read address and no term to the walk loop. It compares the record in the PK
+read data with the granted count and the standing word, beside the record's check of a PEEK, and its credit (the
+quantum taken from the record's deficit) enters the deficit sums of BACK and REFUND, which end in the write buffer
+and the engine's deficit register. The rotation of a refilled head adds the quantum to the deficit in every END and
+selects the quantum alone after the adder, so its PK write takes the sum from the same adder. The fetched bit and
+the whole size field of a REFUND's candidate pass the first stage's candidate select beside its index.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.

@@ -402,19 +402,19 @@ module prq_bank
     .count     (back_count)
   );
 
-  // candidate words: undo bits, index, size
+  // candidate words: fetched parked word, undo bits, index, size
   logic [7:0]        candidate_push;
-  logic [31:0]       candidate_entry;
+  logic [32:0]       candidate_entry;
   logic [12:0]       candidate_bytes;
   logic [20:0]       candidate_left;
   logic [7:0]        candidate_pop;
-  logic [7:0][31:0]  candidate_head;
+  logic [7:0][32:0]  candidate_head;
   logic [7:0][2:0]   candidate_count;
   logic [7:0]        pick_pop;
   logic [7:0]        refund_pop;
 
   for (genvar c = 0; c < CLASSES; c++) begin : candidates
-    prq_bank_fifo #(.WIDTH(32), .DEPTH(CANDIDATES)) fifo (
+    prq_bank_fifo #(.WIDTH(33), .DEPTH(CANDIDATES)) fifo (
       .clock     (clock),
       .reset     (reset),
       .scan_en   (scan_en),
@@ -471,7 +471,10 @@ module prq_bank
   logic [7:0]       split_listed;
   logic             returned_word;
   logic             return_first;
-  logic             refilled_word;
+  logic             refund_parks;
+  logic [1:0]       refill_standing;
+  logic             refill_live;
+  logic [15:0]      refill_credit;
   logic             walk_marked;
   logic             walk_split;
   logic             walk_after;
@@ -575,6 +578,7 @@ module prq_bank
   logic [22:0] s2_bytes;
   logic [21:0] s2_size;
   logic [2:0]  s2_undo;
+  logic        s2_fetched;
 
   // srams
   logic        qs_read_enable;
@@ -1238,6 +1242,7 @@ module prq_bank
   logic [22:0] s1_bytes;
   logic [21:0] s1_size;
   logic [2:0]  s1_undo;
+  logic        s1_fetched;
   logic [2:0]  class_pointer;
   logic [2:0]  class_choice;
   logic        class_any;
@@ -1336,6 +1341,7 @@ module prq_bank
     s1_bytes = '0;
     s1_size = '0;
     s1_undo = '0;
+    s1_fetched = 1'b0;
     if (init_active || granted_hold) begin
       s1_valid = 1'b0;
     end else if (end_urgent && end_continues) begin
@@ -1384,9 +1390,9 @@ module prq_bank
         OP_REFUND: begin
           s1_index = candidate_head[row_choice][28:22];
           s1_bytes = {10'd0, size_bytes(candidate_head[row_choice][21:0])};
-          s1_size[21] = candidate_head[row_choice][21];
-          s1_size[12:0] = candidate_head[row_choice][12:0];
+          s1_size = candidate_head[row_choice][21:0];
           s1_undo = candidate_head[row_choice][31:29];
+          s1_fetched = candidate_head[row_choice][32];
         end
         OP_WALK: s1_index = park_head[row_choice];
         default: s1_index = active_head[row_choice];
@@ -1577,6 +1583,7 @@ module prq_bank
     s2_bytes <= s1_bytes;
     s2_size <= s1_size;
     s2_undo <= s1_undo;
+    s2_fetched <= s1_fetched;
   end
 
   // formation: a loaded head, or the engine picked above
@@ -1734,6 +1741,7 @@ module prq_bank
     logic [15:0]       join_deficit;
     logic              refund;
     logic [22:0]       amount;
+    logic [15:0]       credit;
     logic              park_word;
     logic              undo_quantum;
     logic              undo_round;
@@ -1748,6 +1756,7 @@ module prq_bank
     logic [6:0]        tail;
     logic              is_round_end;
     logic [15:0]       rotated;
+    logic [15:0]       rotated_kept;
     logic              refilled;
     logic              word_end;
     logic [2:0]        round_base;
@@ -1820,6 +1829,7 @@ module prq_bank
     join_backlog = '0;
     refund = 1'b0;
     amount = s2_bytes;
+    credit = '0;
     park_word = 1'b0;
     undo_quantum = 1'b0;
     undo_round = 1'b0;
@@ -1834,6 +1844,7 @@ module prq_bank
     tail = s2_current.tail;
     is_round_end = 1'b0;
     rotated = '0;
+    rotated_kept = '0;
     refilled = 1'b0;
     word_end = 1'b0;
     round_base = '0;
@@ -1857,7 +1868,9 @@ module prq_bank
         end
         OP_BACK, OP_REFUND: begin
           amount = {10'd0, s2_bytes[12:0]};
-          if ((s2_kind == OP_BACK || refilled_word) && !s2_held && qs_class == s2_class) begin
+          // a fetched parked word was never charged, so its bytes go back to the backlog alone
+          credit = s2_fetched ? '0 : amount[15:0];
+          if ((s2_kind == OP_BACK || refund_parks) && !s2_held && qs_class == s2_class) begin
             park_word = 1'b1;
             if (s2_member == MEMBER_IDLE) begin
               joining = 1'b1;
@@ -1905,9 +1918,9 @@ module prq_bank
       s2_write = 1'b1;
       saturated = backlog_sum[29];
       if (refund && held_parking) begin
-        s2_record.deficit = s2_current.deficit + amount[15:0];
+        s2_record.deficit = s2_current.deficit + credit;
       end else if (refund) begin
-        s2_record.deficit = deficit_add(s2_current.deficit, amount[15:0]);
+        s2_record.deficit = deficit_add(s2_current.deficit, credit);
       end
     end
 
@@ -1918,15 +1931,22 @@ module prq_bank
       s2_record.deficit = deficit_less(s2_record.deficit, held_quantum);
       s2_write = 1'b1;
     end
+    if (hold_any && refill_live) begin
+      s2_record.deficit = s2_record.deficit + refill_credit;
+      s2_write = 1'b1;
+    end
 
     // a queue whose state is in QS sums its returns modulo 2^16 as well, one
     // read-modify-write a word, for the same reason. a load takes a sum that
     // is still negative as zero
     if (refund) begin
-      resident_deficit = resident_deficit + amount[15:0];
+      resident_deficit = resident_deficit + credit;
     end
     if (undo_quantum) begin
       resident_deficit = resident_deficit - resident_quantum;
+    end
+    if (refill_live) begin
+      resident_deficit = resident_deficit + refill_credit;
     end
 
     if (rewrite) begin
@@ -1937,7 +1957,7 @@ module prq_bank
       push_first_data = state_word(resident_deficit, backlog_sum[28:0], '0);
     end
 
-    if (park_word && !hold_any && !joining && undo_quantum) begin
+    if (park_word && !hold_any && !joining && (undo_quantum || refill_live)) begin
       push_first = 1'b1;
       push_first_groups = GROUP_STATE;
       push_first_data = state_word(resident_deficit, qs_backlog, '0);
@@ -2063,7 +2083,8 @@ module prq_bank
             // a queue that its last word emptied has left its list, and a post
             // since then brings it back with its quantum alone
             refilled = engine_emptied[c] & (s2_current.backlog != '0);
-            rotated = deficit_add(refilled ? '0 : s2_current.deficit, quantum_bytes(s2_current.quantum));
+            rotated_kept = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
+            rotated = refilled ? quantum_bytes(s2_current.quantum) : rotated_kept;
             if (s2_current.backlog == '0) begin
               // a moved head whose last word is out leaves pending, and its result waits for its next post
               removal_pending = engine_moved[c] & engine_emptied[c] & (out_count[c] != '0);
@@ -2103,6 +2124,16 @@ module prq_bank
               end
             end else begin
               s2_write = 1'b1;
+              // the refill's words are charged from the quantum alone, and the
+              // record keeps what the visit left for a pause that takes the
+              // emptying word back
+              if (refilled) begin
+                pk_request = 1'b1;
+                pk_request_address = head;
+                pk_request_link = 1'b0;
+                pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated_kept;
+                pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {stamp_out != '0, stamp_last, c};
+              end
               if (head == tail) begin
                 s2_record.deficit = rotated;
               end else begin
@@ -2130,7 +2161,7 @@ module prq_bank
             engine_emptied_next[c] = engine_backlog[c] == '0;
             is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
-            candidate_entry = {word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
+            candidate_entry = {1'b1, word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
                                pk_data[PK_SIZE_LSB +: PK_SIZE_WIDTH]};
             candidate_valid = 1'b1;
             candidate_class = c;
@@ -2337,8 +2368,9 @@ module prq_bank
       is_round_end = head == round_end_base;
       candidate_bytes = form_bytes;
       candidate_left = form_left;
-      candidate_entry = {form_ends, owe_last_next[form_class], ~owe_last_next[form_class] & is_round_end & form_ends,
-                         head, pack_size(candidate_bytes, candidate_left)};
+      candidate_entry = {1'b0, form_ends, owe_last_next[form_class],
+                         ~owe_last_next[form_class] & is_round_end & form_ends, head,
+                         pack_size(candidate_bytes, candidate_left)};
       candidate_valid = 1'b1;
       candidate_class = form_class;
       candidate_round = round_base;
@@ -2564,9 +2596,23 @@ module prq_bank
   // same way as one that stayed
   assign returned_word = returning;
   assign return_first = returned_word & ~pk_data[PK_MARK_BIT];
-  // the last word of a backlog that a post has refilled since keeps its size
-  // only as a parked word, since a refund would merge it with the post
-  assign refilled_word = (s2_kind == OP_REFUND) & s2_size[21] & return_first & (s2_member != MEMBER_IDLE);
+  // a queue on a list whose removal record is live was refilled after its
+  // emptying word, and that word is among the returns unless it stands
+  // presented. the refill joined at the quantum, and the first returned word
+  // puts back what the removal left instead
+  assign refill_standing = 2'(standing & (standing_class == s2_class)) +
+                           2'(presented_seen & (presented_seen_class == s2_class));
+  assign refill_live = return_first & (s2_member != MEMBER_IDLE) & record_valid & ~record_granted &
+                       (record_class == s2_class) & (stamp_ahead > STAMP_WIDTH'(refill_standing)) &
+                       (stamp_ahead < STAMP_WIDTH'(16));
+  assign refill_credit = pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] -
+                         quantum_bytes(hold_any ? engine_quantum[s2_class] : qs_quantum);
+
+  // a candidate is kept as the parked word when it is a fetched parked word,
+  // which was never charged, or the first word of a refilled queue, whose
+  // refund would merge the refill into the emptying word's segment
+  assign refund_parks = (s2_kind == OP_REFUND) & return_first &
+                        (s2_fetched | ((s2_member != MEMBER_IDLE) & (s2_size[21] | refill_live)));
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -2846,7 +2892,7 @@ module prq_bank
   logic [31:0] picked;
 
   assign pick_mine = pick_valid & (pick_bank == BANK);
-  assign picked = candidate_head[pick_class];
+  assign picked = candidate_head[pick_class][31:0];
 
   always_comb begin
     for (int c = 0; c < CLASSES; c++) begin
