@@ -1154,10 +1154,16 @@ check's limit of 150,000, by far more than the logic that they add.
 
 The refill check adds no input to a read address and no term to the walk loop. It compares the record in the PK
 read data with the granted count and the standing word, beside the record's check of a PEEK, and its credit (the
-quantum taken from the record's deficit) enters the deficit sums of BACK and REFUND, which end in the write buffer
-and the engine's deficit register. The rotation of a refilled head adds the quantum to the deficit in every END and
-selects the quantum alone after the adder, so its PK write takes the sum from the same adder. The fetched bit and
-the whole size field of a REFUND's candidate pass the first stage's candidate select beside its index.
+quantum taken from the record's deficit) is added to the refund's bytes ahead of the one deficit sum of BACK and
+REFUND, which ends in the write buffer and the engine's deficit register. The rotation of a refilled head adds the
+quantum to the deficit in every END and selects the quantum alone after the adder, so a removal and that rotation
+write the same PK word from the same adder. The fetched bit and the whole size field of a REFUND's candidate pass the
+first stage's candidate select beside its index. Synthesis with 3 threads (``make synth PRQ_THREADS=3``, then
+``signoff run signoff/prq.toml --only size``) counts 149,186 cells in the sign-off size check against 145,791 on
+48acda2, with 231 more registers, and its estimate meets the clock with 1 ps to spare against 4 ps, on the path from
+a list's round to the second stage's size field. A first form with a separate adder for the credit in the engine
+and in the QS sum, and with the removal and the rotation writing the PK word from two branches, counted 150,270
+cells and failed the check's limit of 150,000.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.

@@ -474,7 +474,6 @@ module prq_bank
   logic             refund_parks;
   logic [1:0]       refill_standing;
   logic             refill_live;
-  logic [15:0]      refill_credit;
   logic             walk_marked;
   logic             walk_split;
   logic             walk_after;
@@ -1742,6 +1741,7 @@ module prq_bank
     logic              refund;
     logic [22:0]       amount;
     logic [15:0]       credit;
+    logic [15:0]       deposit;
     logic              park_word;
     logic              undo_quantum;
     logic              undo_round;
@@ -1830,6 +1830,7 @@ module prq_bank
     refund = 1'b0;
     amount = s2_bytes;
     credit = '0;
+    deposit = '0;
     park_word = 1'b0;
     undo_quantum = 1'b0;
     undo_round = 1'b0;
@@ -1908,6 +1909,12 @@ module prq_bank
       undo_round = s2_undo[UNDO_CLOSED] | s2_undo[UNDO_OWED];
     end
 
+    // the first returned word of a refilled queue takes the join's quantum
+    // out and puts back what the emptying visit left
+    deposit = (refund ? credit : '0) +
+              (refill_live ? pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] - (hold_any ? held_quantum : resident_quantum)
+                           : '0);
+
     // a parking engine sums its returns modulo 2^16, because the candidates
     // come back oldest first and a quantum taken back ahead of the younger
     // words' bytes would otherwise stop at zero and leave the queue credit;
@@ -1918,10 +1925,13 @@ module prq_bank
       s2_write = 1'b1;
       saturated = backlog_sum[29];
       if (refund && held_parking) begin
-        s2_record.deficit = s2_current.deficit + credit;
+        s2_record.deficit = s2_current.deficit + deposit;
       end else if (refund) begin
-        s2_record.deficit = deficit_add(s2_current.deficit, credit);
+        s2_record.deficit = deficit_add(s2_current.deficit, deposit);
       end
+    end else if (hold_any && refill_live) begin
+      s2_record.deficit = s2_current.deficit + deposit;
+      s2_write = 1'b1;
     end
 
     if (hold_any && undo_quantum && held_parking) begin
@@ -1931,22 +1941,15 @@ module prq_bank
       s2_record.deficit = deficit_less(s2_record.deficit, held_quantum);
       s2_write = 1'b1;
     end
-    if (hold_any && refill_live) begin
-      s2_record.deficit = s2_record.deficit + refill_credit;
-      s2_write = 1'b1;
-    end
 
     // a queue whose state is in QS sums its returns modulo 2^16 as well, one
     // read-modify-write a word, for the same reason. a load takes a sum that
     // is still negative as zero
-    if (refund) begin
-      resident_deficit = resident_deficit + credit;
+    if (refund || refill_live) begin
+      resident_deficit = resident_deficit + deposit;
     end
     if (undo_quantum) begin
       resident_deficit = resident_deficit - resident_quantum;
-    end
-    if (refill_live) begin
-      resident_deficit = resident_deficit + refill_credit;
     end
 
     if (rewrite) begin
@@ -2085,6 +2088,16 @@ module prq_bank
             refilled = engine_emptied[c] & (s2_current.backlog != '0);
             rotated_kept = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
             rotated = refilled ? quantum_bytes(s2_current.quantum) : rotated_kept;
+            // the word that emptied the queue can still come back, so the
+            // deficit that a rotation would leave goes into the unused PK
+            // word, where the QS write port has no room for it. a refilled
+            // head's rotation charges the refill from the quantum alone, and
+            // keeps the same record for a pause that takes that word back
+            pk_request = (s2_current.backlog == '0) | refilled;
+            pk_request_address = head;
+            pk_request_link = 1'b0;
+            pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated_kept;
+            pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0), stamp_last, c};
             if (s2_current.backlog == '0) begin
               // a moved head whose last word is out leaves pending, and its result waits for its next post
               removal_pending = engine_moved[c] & engine_emptied[c] & (out_count[c] != '0);
@@ -2096,14 +2109,6 @@ module prq_bank
               peek_set_index = head;
               peek_set_live = removal_pending;
               peek_set_class = c;
-              // the word that emptied the queue can still come back, so the
-              // deficit that a rotation would leave goes into the unused PK
-              // word, where the QS write port has no room for it
-              pk_request = 1'b1;
-              pk_request_address = head;
-              pk_request_link = 1'b0;
-              pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated;
-              pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0), stamp_last, c};
               if (head == tail) begin
                 active_valid_next[c] = 1'b0;
                 engine_valid_next[c] = 1'b0;
@@ -2124,16 +2129,6 @@ module prq_bank
               end
             end else begin
               s2_write = 1'b1;
-              // the refill's words are charged from the quantum alone, and the
-              // record keeps what the visit left for a pause that takes the
-              // emptying word back
-              if (refilled) begin
-                pk_request = 1'b1;
-                pk_request_address = head;
-                pk_request_link = 1'b0;
-                pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated_kept;
-                pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {stamp_out != '0, stamp_last, c};
-              end
               if (head == tail) begin
                 s2_record.deficit = rotated;
               end else begin
@@ -2605,8 +2600,6 @@ module prq_bank
   assign refill_live = return_first & (s2_member != MEMBER_IDLE) & record_valid & ~record_granted &
                        (record_class == s2_class) & (stamp_ahead > STAMP_WIDTH'(refill_standing)) &
                        (stamp_ahead < STAMP_WIDTH'(16));
-  assign refill_credit = pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] -
-                         quantum_bytes(hold_any ? engine_quantum[s2_class] : qs_quantum);
 
   // a candidate is kept as the parked word when it is a fetched parked word,
   // which was never charged, or the first word of a refilled queue, whose
