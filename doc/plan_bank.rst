@@ -1149,6 +1149,43 @@ a list's round to the second stage's size field. A first form with a separate ad
 and in the QS sum, and with the removal and the rotation writing the PK word from two branches, counted 150,270
 cells and failed the check's limit of 150,000.
 
+The merge of the record scrub with the take-back of refilled queues (0efe044) counts 152,781 cells in the sign-off
+size check, over its limit, and the record tests, the deficit sums with a quantum and the count selects were then
+rewritten with the same function. Every register and its next state are kept. A stamp that is still ahead of the
+granted count is at most 31 ahead, so the live test, the spent test of a SCRUB and the refill check read only the
+low five bits of the stamp less the count and a zero test of the upper sixteen. The low bits come from a 5-bit
+subtraction. The upper bits of the difference are zero exactly when each bit of the stamp XOR the count equals the
+borrow from the bit below, so the zero test is built without a borrow chain. The granted count and the words out of
+the record's class are selected by AND and OR of the decoded class, which synthesis otherwise builds as a shifter.
+A quantum in bytes has its low six bits zero, so the sums with a quantum (the rotation, the rotation in place, the
+refill's credit and the quantum undo) add or subtract on bits 15:6, and one subtraction gives both the modulo
+difference of a parking engine and the difference floored at zero of a running one. One adder takes the deposit of
+BACK and REFUND into the engine's deficit or into the QS word, because the engine's sum is used only while an
+engine holds the queue and the QS sum only while none does. The END's removal test takes the words out from the
+record's select, which an END makes by the op's class.
+
+The equivalence checker proves the synthesized netlist equal to the RTL of 0efe044 and to the rewritten RTL, and
+the testbench passes with the same figures. Each form was synthesized with 3 threads and counted by ``signoff run signoff/prq.toml --only
+size``. The last form in the table is the design's, and its estimate meets the clock with 1 ps to spare, on the
+path from an engine's backlog to the QS read enable.
+
+=============================================================== ========= ================
+Form                                                            Cells     Estimate slack
+=============================================================== ========= ================
+0efe044                                                         152,781   4 ps
+stamp tests on the low five bits and a zero test                151,566   4 ps
+and the quantum sums on bits 15:6                               151,605   0 ps
+and one subtraction for the quantum undo, one saturating sum    150,741   1 ps
+and the count selects by AND and OR                             148,377   -91 ps
+and one adder for the deposit of the engine and of QS           148,615   1 ps
+=============================================================== ========= ================
+
+The form with the count selects and without the shared deposit adder missed the estimate on the path from an
+engine's backlog to the QS read address, which none of the rewrites touches, so the estimate moves with the
+netlist's form here as well. Two more rewrites raised the count and are not in the design. Eight granted counts sharing one incrementer, since a
+bank takes one grant a cycle at most, counted 149,071 cells on top of the last form, and a select of the picked
+engine's state by AND and OR of the one-hot pick counted 150,359 on top of that.
+
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
 Synthesis with 3 threads, by the same two commands, of commit 3c685f3 counts 148,587 cells in the sign-off size

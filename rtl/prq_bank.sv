@@ -148,20 +148,23 @@ module prq_bank
     OP_SCRUB = 4'd13
   } op_t;
 
+  function automatic logic [9:0] quantum_units(input logic [7:0] quantum);
+    return {2'b00, (quantum < 8'd64) ? 8'd64 : quantum};
+  endfunction
+
   function automatic logic [15:0] quantum_bytes(input logic [7:0] quantum);
-    logic [7:0] units;
-    units = (quantum < 8'd64) ? 8'd64 : quantum;
-    return {2'b00, units, 6'b000000};
+    return {quantum_units(quantum), 6'b000000};
   endfunction
 
-  function automatic logic [15:0] deficit_add(input logic [15:0] deficit, input logic [15:0] amount);
-    logic [16:0] sum;
-    sum = {1'b0, deficit} + {1'b0, amount};
-    return sum[16] ? 16'hffff : sum[15:0];
+  // sums with a quantum, whose bytes have their low six bits zero, on the upper ten bits alone
+  function automatic logic [15:0] quantum_add(input logic [15:0] deficit, input logic [9:0] units);
+    logic [10:0] sum;
+    sum = {1'b0, deficit[15:6]} + {1'b0, units};
+    return sum[10] ? 16'hffff : {sum[9:0], deficit[5:0]};
   endfunction
 
-  function automatic logic [15:0] deficit_less(input logic [15:0] deficit, input logic [15:0] amount);
-    return (deficit > amount) ? deficit - amount : '0;
+  function automatic logic [15:0] quantum_less(input logic [15:0] deficit, input logic [9:0] units);
+    return {deficit[15:6] - units, deficit[5:0]};
   endfunction
 
   function automatic logic [29:0] backlog_add(input logic [28:0] backlog, input logic [22:0] amount);
@@ -516,7 +519,9 @@ module prq_bank
   logic [STAMP_WIDTH-1:0] stamp_granted;
   logic [4:0]       stamp_out;
   logic [STAMP_WIDTH-1:0] stamp_last;
-  logic [STAMP_WIDTH-1:0] stamp_ahead;
+  logic [4:0]       stamp_near;
+  logic             stamp_borrow;
+  logic             stamp_close;
   logic             record_live;
   logic             record_spent;
   logic             peek_valid;
@@ -1710,14 +1715,26 @@ module prq_bank
   assign record_stamp = {pk_data[PK_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH], record[3 +: STAMP_LOW_WIDTH]};
   assign record_valid = record[RECORD_WIDTH-1];
   assign stamp_class = (s2_kind == OP_END) ? s2_class : record_class;
-  assign stamp_granted = granted_count[stamp_class];
-  assign stamp_out = out_count[stamp_class];
+  // the counts are selected by AND and OR of a decoded class, which synthesis would otherwise build as a shifter
+  always_comb begin
+    stamp_granted = '0;
+    stamp_out = '0;
+    for (int k = 0; k < CLASSES; k++) begin
+      stamp_granted = stamp_granted | (granted_count[k] & {STAMP_WIDTH{stamp_class == 3'(k)}});
+      stamp_out = stamp_out | (out_count[k] & {5{stamp_class == 3'(k)}});
+    end
+  end
   assign stamp_last = stamp_granted + STAMP_WIDTH'(stamp_out);
-  assign stamp_ahead = record_stamp - stamp_granted;
-  assign record_live = record_valid & (stamp_ahead != '0) & (stamp_ahead <= STAMP_WIDTH'(stamp_out));
+  // the record tests need only the low five bits of the stamp less the count and whether the rest is zero. the
+  // rest is zero exactly when each of its bits of stamp ^ count equals the borrow from the bit below (~stamp &
+  // count, and the low bits' borrow at the bottom), so no 21-bit borrow chain is built
+  assign {stamp_borrow, stamp_near} = {1'b0, record_stamp[4:0]} - {1'b0, stamp_granted[4:0]};
+  assign stamp_close = (record_stamp[STAMP_WIDTH-1:5] ^ stamp_granted[STAMP_WIDTH-1:5]) ==
+                       {~record_stamp[STAMP_WIDTH-2:5] & stamp_granted[STAMP_WIDTH-2:5], stamp_borrow};
+  assign record_live = record_valid & stamp_close & (stamp_near != '0) & (stamp_near <= stamp_out);
   // the granted count has reached the stamp: no class has more than 31 words out, so a stamp that is still ahead
   // is at most 31 ahead
-  assign record_spent = (stamp_ahead == '0) | (stamp_ahead[STAMP_WIDTH-1:5] != '0);
+  assign record_spent = ~stamp_close | (stamp_near == '0);
   assign pending_join = peek_valid & (peek_index == s2_index) & peek_live;
   assign resident_class = pending_join ? peek_class : qs_class;
   assign owner_class = (hold_any | pending_join) ? (hold_class | (pending_join ? peek_class : 3'd0)) : qs_class;
@@ -1748,6 +1765,8 @@ module prq_bank
     logic [22:0]       amount;
     logic [15:0]       credit;
     logic [15:0]       deposit;
+    logic [16:0]       deposit_sum;
+    logic [10:0]       held_difference;
     logic              park_word;
     logic              undo_quantum;
     logic              undo_round;
@@ -1919,8 +1938,12 @@ module prq_bank
     // the first returned word of a refilled queue takes the join's quantum
     // out and puts back what the emptying visit left
     deposit = (refund ? credit : '0) +
-              (refill_live ? pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] - (hold_any ? held_quantum : resident_quantum)
+              (refill_live ? quantum_less(pk_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH],
+                                        hold_any ? held_quantum[15:6] : resident_quantum[15:6])
                            : '0);
+    // an engine's sum is used only while the engine holds the queue, and the
+    // QS sum only while none does, so one adder serves both
+    deposit_sum = {1'b0, hold_any ? s2_current.deficit : resident_deficit} + {1'b0, deposit};
 
     // a parking engine sums its returns modulo 2^16, because the candidates
     // come back oldest first and a quantum taken back ahead of the younger
@@ -1931,21 +1954,23 @@ module prq_bank
       s2_record.backlog = backlog_sum[28:0];
       s2_write = 1'b1;
       saturated = backlog_sum[29];
-      if (refund && held_parking) begin
-        s2_record.deficit = s2_current.deficit + deposit;
-      end else if (refund) begin
-        s2_record.deficit = deficit_add(s2_current.deficit, deposit);
+      if (refund) begin
+        s2_record.deficit = (held_parking || !deposit_sum[16]) ? deposit_sum[15:0] : 16'hffff;
       end
     end else if (hold_any && refill_live) begin
-      s2_record.deficit = s2_current.deficit + deposit;
+      s2_record.deficit = deposit_sum[15:0];
       s2_write = 1'b1;
     end
 
-    if (hold_any && undo_quantum && held_parking) begin
-      s2_record.deficit = s2_record.deficit - held_quantum;
-      s2_write = 1'b1;
-    end else if (hold_any && undo_quantum) begin
-      s2_record.deficit = deficit_less(s2_record.deficit, held_quantum);
+    // one subtraction serves the modulo sum of a parking engine and the
+    // floor at zero of a running one
+    held_difference = {1'b0, s2_record.deficit[15:6]} - {1'b0, held_quantum[15:6]};
+    if (hold_any && undo_quantum) begin
+      if (held_parking || (!held_difference[10] && (held_difference[9:0] != '0 || s2_record.deficit[5:0] != '0))) begin
+        s2_record.deficit = {held_difference[9:0], s2_record.deficit[5:0]};
+      end else begin
+        s2_record.deficit = '0;
+      end
       s2_write = 1'b1;
     end
 
@@ -1953,10 +1978,10 @@ module prq_bank
     // read-modify-write a word, for the same reason. a load takes a sum that
     // is still negative as zero
     if (refund || refill_live) begin
-      resident_deficit = resident_deficit + deposit;
+      resident_deficit = deposit_sum[15:0];
     end
     if (undo_quantum) begin
-      resident_deficit = resident_deficit - resident_quantum;
+      resident_deficit = quantum_less(resident_deficit, resident_quantum[15:6]);
     end
 
     if (rewrite) begin
@@ -2093,8 +2118,8 @@ module prq_bank
             // a queue that its last word emptied has left its list, and a post
             // since then brings it back with its quantum alone
             refilled = engine_emptied[c] & (s2_current.backlog != '0);
-            rotated_kept = deficit_add(s2_current.deficit, quantum_bytes(s2_current.quantum));
-            rotated = refilled ? quantum_bytes(s2_current.quantum) : rotated_kept;
+            rotated_kept = quantum_add(s2_current.deficit, held_quantum[15:6]);
+            rotated = refilled ? held_quantum : rotated_kept;
             // the word that emptied the queue can still come back, so the
             // deficit that a rotation would leave goes into the unused PK
             // word, where the QS write port has no room for it. a refilled
@@ -2109,7 +2134,7 @@ module prq_bank
             pk_request_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH] = stamp_last[STAMP_WIDTH-1:STAMP_LOW_WIDTH];
             if (s2_current.backlog == '0) begin
               // a moved head whose last word is out leaves pending, and its result waits for its next post
-              removal_pending = engine_moved[c] & engine_emptied[c] & (out_count[c] != '0);
+              removal_pending = engine_moved[c] & engine_emptied[c] & (stamp_out != '0);
               member_write = 1'b1;
               member_write_index = head;
               member_write_state = MEMBER_IDLE;
@@ -2396,7 +2421,7 @@ module prq_bank
       end
       if (form_ends && form_backlog_after != '0 && alone_after) begin
         // alone on its list: rotate in place, no port needed
-        form_deficit_new = deficit_add(form_deficit_after, quantum_bytes(form_quantum));
+        form_deficit_new = quantum_add(form_deficit_after, quantum_units(form_quantum));
         if (!engine_closing_next[form_class]) begin
           owe_last_next[form_class] = 1'b1;
         end
@@ -2614,8 +2639,8 @@ module prq_bank
   assign refill_standing = 2'(standing & (standing_class == s2_class)) +
                            2'(presented_seen & (presented_seen_class == s2_class));
   assign refill_live = return_first & (s2_member != MEMBER_IDLE) & record_valid &
-                       (record_class == s2_class) & (stamp_ahead > STAMP_WIDTH'(refill_standing)) &
-                       (stamp_ahead < STAMP_WIDTH'(16));
+                       (record_class == s2_class) & stamp_close & ~stamp_near[4] &
+                       (stamp_near[3:0] > 4'(refill_standing));
 
   // a candidate is kept as the parked word when it is a fetched parked word,
   // which was never charged, or the first word of a refilled queue, whose
