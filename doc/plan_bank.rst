@@ -647,18 +647,20 @@ At a flush the class stops forming. A taken-back word is parked when its queue h
 class is the word's class: the word goes into PK and WORD_HELD is set. Otherwise the word is refunded. The
 candidates are younger than every word in flight, so they are refunded after them, one REFUND op each, once the
 class's back end has come and the take-back buffer is empty. Their bytes return to backlog and deficit of the
-queue's owner. Two kinds of candidate are parked instead, as a taken-back word would be, when they are the first
-returned word of their queue: a fetched parked word and the first word of a refilled queue (both below). The
-arbiter returns its words oldest first and the FIFO gives its candidates oldest first, so the bank commits the
-returned words of a pause in the order of their age, and the rules below rely on that order. When
-the refunds committed at the flush, a refunded queue could rejoin ahead of older taken-back words, become the first
-queue held aside, and the walk entered the list at it (design_review case refund_entry_order). The drain waits for
-the back end anyway, so the refunds add only their own op cycles to the park.
+queue's owner. Three kinds of candidate are parked instead, as a taken-back word would be, when they are the first
+returned word of their queue: a fetched parked word, the first word of a refilled queue and the first word of an
+IDLE queue (all below). The arbiter returns its words oldest first and the FIFO gives its candidates oldest first,
+so the bank commits the returned words of a pause in the order of their age, and the rules below rely on that order.
+When the refunds committed at the flush, a refunded queue could rejoin ahead of older taken-back words, become the
+first queue held aside, and the walk entered the list at it (design_review case refund_entry_order). The drain waits
+for the back end anyway, so the refunds add only their own op cycles to the park.
 
 A returned word whose queue is IDLE belongs to a queue that a removal took off its list while the word was still
 out. The queue joins the active list (below) with the deficit that the removal left in its PK word, plus the
 word's bytes for a refund, and the undo bits then apply as on a queue that had stayed on its list. A refund joins
-with the bytes as backlog and a parked word with no backlog. BACK and REFUND read PK at their queue for this,
+with the bytes as backlog and a parked word with no backlog. The first returned word of an IDLE queue is parked
+also when it is a candidate, which gives the same segments and deficit as a refund would for a queue that only
+emptied. BACK and REFUND read PK at their queue for this,
 beside the QS read. With a join at the quantum instead, a queue emptied by a two-segment visit whose last word was
 taken back gained about one quantum at each pause, and the testbench's design_review run broke the DWRR bound at
 the fourth (case emptied_return).
@@ -740,6 +742,17 @@ the one that commits first decides: a post first puts the queue on a list and th
 word first rejoins the IDLE queue with its parked word and the record's deficit, to which the post then adds its
 bytes. A queue whose class was changed since is refunded, which keeps its segments in order, and it gets the
 record's deficit back all the same.
+
+The words of the refill can empty the queue again before the pause. The second removal then writes its own
+record over the first, and the first returned word finds the queue IDLE. It is parked there (above), so the refill's
+bytes go back into the backlog behind it. Before this, every word of such a queue was refunded into one backlog, the
+queue came back with a segment that merged the emptying word's bytes with the refill, and its deficit did not
+cover that segment, so its visit after the resume gave no word and the next queue was served first. In the
+testbench case refilled_words_in_bank (queue 211 of bank 1 in class 1, quantum 4,096, posted 11,949 bytes and
+refilled with 1,189) this failed the trials with the pause 16, 28 and 40 edges after the queue's first word. The
+deficit comes from the second record, which lacks what the first emptying word left before its visit end, so the
+queue ends below the deficit that the rule asks for by that amount, and at zero when the sum is negative. For queue
+211 the sum is -339 bytes, which the load takes as zero, and zero is also the deficit that the rule asks for there.
 
 The record holds the last visit end only. A queue emptied and refilled twice while words of both backlogs are out
 gets back what its last visit end left and loses what the earlier one left, so its deficit can end below the one

@@ -2643,10 +2643,14 @@ module prq_bank
                        (stamp_near[3:0] > 4'(refill_standing));
 
   // a candidate is kept as the parked word when it is a fetched parked word,
-  // which was never charged, or the first word of a refilled queue, whose
-  // refund would merge the refill into the emptying word's segment
+  // which was never charged, the first word of a refilled queue, whose refund
+  // would merge the refill into the emptying word's segment, or the first word
+  // of an idle queue. a refill whose own words emptied the queue again leaves
+  // it idle, and parking its first word there gives the segments and deficit
+  // of a taken-back word, as the same word of an emptied queue would get
   assign refund_parks = (s2_kind == OP_REFUND) & return_first &
-                        (s2_fetched | ((s2_member != MEMBER_IDLE) & (s2_size[21] | refill_live)));
+                        (s2_fetched | (s2_member == MEMBER_IDLE) |
+                         ((s2_member != MEMBER_IDLE) & (s2_size[21] | refill_live)));
 
   always_ff @(posedge clock) begin
     if (reset) begin
