@@ -5236,6 +5236,10 @@
     $display("FIGURE refilled_parked_word_trials_failed %0d", missed);
   endtask
 
+  // enqueue bounds at the port, in cycles between takes (interface specification, Enqueue)
+  localparam int POST_TAKE_GAP_LIMIT = 4;
+  localparam int POST_OLDEST_TAKE_LIMIT = 4;
+
   // posts to bank 2 at the port, timed while the bank parks class 2 and one-segment words of class 1 go out
   bit hold_watch_on = 0;
   longint hold_takes [$];
@@ -5281,7 +5285,7 @@
   // each, with grant_ready low, so that the output stage fills with class-1 words that leave no backlog. A frame
   // pauses class 2, 48 posts of one segment to idle class-1 queues of the bank are offered from then on, and
   // grant_ready rises 4 to 24 edges after the frame, as the drain starts. The bank takes a post at least every
-  // fourth cycle while posts wait, and its oldest post at most eight cycles after the one ahead of it (interface
+  // fourth cycle while posts wait, and its oldest post at most four cycles after the one ahead of it (interface
   // specification, Enqueue). Each post goes to an idle queue, so the bank takes them in the order taken at the port.
   // +burst_out=0 keeps grant_ready low until the posts are taken, for a control run without the burst
   task automatic run_posts_during_stamp_hold();
@@ -5355,12 +5359,12 @@
       for (int i = 1; i < hold_takes.size(); i++)
         if (hold_takes[i] - hold_takes[i - 1] > oldest)
           oldest = hold_takes[i] - hold_takes[i - 1];
-      if (hold_wait_gap > 4)
-        fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port while posts to bank 2 waited",
-                                        where, hold_wait_gap));
-      if (oldest > 8)
-        fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it",
-                                           where, oldest));
+      if (hold_wait_gap > POST_TAKE_GAP_LIMIT)
+        fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port while posts to bank 2 waited, at most %0d allowed",
+                                        where, hold_wait_gap, POST_TAKE_GAP_LIMIT));
+      if (oldest > POST_OLDEST_TAKE_LIMIT)
+        fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it, at most %0d allowed",
+                                           where, oldest, POST_OLDEST_TAKE_LIMIT));
 `ifdef PRQ_TB_HOLD_PROBE
       $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, bank 2 held %0d cycles, longest hold %0d (ending at edge %0d), pause at edge %0d",
                where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
