@@ -5488,3 +5488,172 @@
     drain();
     order_on = 0;
   endtask
+
+  // empty grant slots while grant_ready is high and two or more banks hold grantable words, a post counting as
+  // grantable 40 edges after its take (interface specification, Grant, Throughput). Every such slot is a miss
+  bit empty_watch_on = 0;
+  bit empty_judged = 1;
+  string empty_where = "";
+  longint empty_slots = 0;
+  longint empty_cycles = 0;
+
+  function automatic int banks_grantable();
+    int banks = 0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (model.class_eligible(c, core_edges) && model.hot_count[b][c] > 0) begin
+          banks++;
+          break;
+        end
+    return banks;
+  endfunction
+
+  always @(core_step) begin
+    int banks;
+    if (empty_watch_on && core_judging && model != null && grant_ready) begin
+      empty_cycles++;
+      banks = banks_grantable();
+      if (!previous_valid && banks >= 2) begin
+        empty_slots++;
+        if (empty_judged)
+          fail("grant_slot_empty", $sformatf("%s: no word presented at edge %0d with grant_ready high and words grantable in %0d banks, where a word is due in every cycle, empty slot %0d in %0d cycles of the pass",
+                                             empty_where, core_edges + 1, banks, empty_slots, empty_cycles));
+      end
+    end
+  end
+
+  function automatic bit all_idle(int queues [$]);
+    foreach (queues[i])
+      if (!model.queues[queues[i]].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  // class 0, every quantum 4,096 bytes. Bank 2 holds 100 queues that get one segment each, so that every grant of
+  // the bank empties its queue, and every other bank one queue of 600,000 bytes. The posts are taken with
+  // grant_ready low, and grant_ready then stays high until the 100 queues are empty, four passes. With stream set,
+  // posts of one segment to 20 other queues of bank 2 are offered in every cycle while grant_ready is high, and
+  // the bank's takes at the port are judged by the Enqueue bounds. Without it, no post comes while grant_ready is
+  // high, and every empty grant slot is judged by the Throughput rule (interface specification)
+  task automatic run_emptying_grants(bit stream);
+    string name = stream ? "emptying_grant_posts" : "emptying_grant_slots";
+    int crowd [$];
+    int others [$];
+    int long_queues [$];
+    longint slots_total = 0;
+    longint cycles_total = 0;
+    longint worst_gap = 0;
+    longint worst_oldest = 0;
+    int failed = 0;
+    watchdog_cycles = 60000;
+    config_rate_begin();
+    for (int index = 0; index < (stream ? 120 : 100); index++) begin
+      config_queue(queue_at(2, index), index % 64, 0);
+      if (index < 100)
+        crowd.push_back(queue_at(2, index));
+      else
+        others.push_back(queue_at(2, index));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (bank != 2) begin
+        long_queues.push_back(queue_at(bank, 0));
+        config_queue(queue_at(bank, 0), 9 * bank, 0);
+      end
+    config_rate_end();
+    ready_mode = READY_LOW;
+    foreach (long_queues[i])
+      post(long_queues[i], 600000);
+
+    for (int pass = 1; pass <= 4; pass++) begin
+      string where = $sformatf("%s, pass %0d", name, pass);
+      longint rise;
+      longint grants_before;
+      longint words;
+      longint oldest = 0;
+
+      // one segment a queue, taken with grant_ready low
+      ready_mode = READY_LOW;
+      foreach (crowd[i])
+        post(crowd[i], 1 + (409 * i + 977 * pass) % SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 20);
+
+      // grant_ready high until the crowd is empty
+      empty_where = where;
+      empty_slots = 0;
+      empty_cycles = 0;
+      empty_judged = !stream;
+      empty_watch_on = 1;
+      if (stream) begin
+        hold_takes.delete();
+        hold_wait_gap = 0;
+        hold_gap_edge = 0;
+        hold_waited = 0;
+        hold_cycles = 0;
+        hold_run = 0;
+        hold_longest = 0;
+        hold_longest_edge = 0;
+        hold_watch_on = 1;
+        stream_queues = others;
+        stream_pointer = 0;
+        stream_on = 1;
+      end
+      grants_before = model.grants;
+      ready_mode = READY_HIGH;
+      rise = core_edges + 1;
+      while (!all_idle(crowd) && core_edges < rise + 4000)
+        core_wait(1);
+      empty_watch_on = 0;
+      words = model.grants - grants_before;
+      if (!all_idle(crowd))
+        fail("queue_stranded", $sformatf("%s: the 100 queues of bank 2 keep bytes 4,000 cycles after grant_ready rose", where));
+
+      // the post offered last is timed to its take, with grant_ready still high, so that a gap open at the end counts
+      stream_on = 0;
+      post_fifo.delete();
+      wait_posts_sent(4000);
+      core_wait(1);
+      hold_watch_on = 0;
+      ready_mode = READY_LOW;
+
+      for (int i = 1; i < hold_takes.size(); i++)
+        if (hold_takes[i] - hold_takes[i - 1] > oldest)
+          oldest = hold_takes[i] - hold_takes[i - 1];
+      if (stream) begin
+        if (hold_wait_gap > POST_TAKE_GAP_LIMIT)
+          fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port (ending at edge %0d) while posts to bank 2 were offered in every cycle, at most %0d allowed",
+                                          where, hold_wait_gap, hold_gap_edge, POST_TAKE_GAP_LIMIT));
+        if (oldest > POST_OLDEST_TAKE_LIMIT)
+          fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it, at most %0d allowed",
+                                             where, oldest, POST_OLDEST_TAKE_LIMIT));
+        $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots not judged, %0d posts taken, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d",
+                 where, words, empty_cycles, rise, empty_slots, hold_takes.size(),
+                 hold_wait_gap, hold_gap_edge, oldest);
+`ifdef PRQ_TB_HOLD_PROBE
+        $display("%s: bank 2 held %0d cycles, longest hold %0d (ending at edge %0d)", where, hold_cycles, hold_longest,
+                 hold_longest_edge);
+`endif
+        $display("FIGURE %s_take_gap_pass_%0d %0d", name, pass, hold_wait_gap);
+      end else begin
+        $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots", where, words, empty_cycles, rise,
+                 empty_slots);
+      end
+      $display("FIGURE %s_empty_slots_pass_%0d %0d", name, pass, empty_slots);
+      $display("FIGURE %s_cycles_pass_%0d %0d", name, pass, empty_cycles);
+      slots_total += empty_slots;
+      cycles_total += empty_cycles;
+      worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
+      worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
+      if (stream ? (hold_wait_gap > POST_TAKE_GAP_LIMIT || oldest > POST_OLDEST_TAKE_LIMIT) : empty_slots > 0)
+        failed++;
+      core_wait(20);
+    end
+    $display("FIGURE %s_empty_slots %0d", name, slots_total);
+    $display("FIGURE %s_cycles %0d", name, cycles_total);
+    if (stream) begin
+      $display("FIGURE %s_take_gap %0d", name, worst_gap);
+      $display("FIGURE %s_oldest_take %0d", name, worst_oldest);
+    end
+    $display("FIGURE %s_passes_failed %0d", name, failed);
+    drain();
+  endtask
