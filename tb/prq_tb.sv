@@ -146,6 +146,9 @@ module prq_tb;
   bit previous_taken = 0;
   longint posts_taken = 0;
 
+  // set by a case whose slot monitor judges every empty grant slot in place of the model's idle check
+  bit slot_judges_idle = 0;
+
   // ring stimulus and monitor
   typedef struct packed {
     bit own;
@@ -488,7 +491,7 @@ module prq_tb;
     taken = core_judging && !held && valid && grant_ready;
     enq_take = core_judging && !core_held(k + 1) && enq_valid && ready_in;
     if (core_judging) begin
-      model.cycle_end(k, grant_ready && !core_in_reset(k), valid);
+      model.cycle_end(k, grant_ready && !core_in_reset(k) && !slot_judges_idle, valid);
       if (taken) begin
         model.take(k + 1, data);
         if (watched.exists(int'(data[10:0])))
@@ -1209,6 +1212,7 @@ module prq_tb;
     visit_checked = 0;
     visit_misses = 0;
     slot_on = 0;
+    slot_judges_idle = 0;
     slot_per_join = 1;
     slot_count = 0;
     slot_misses = 0;

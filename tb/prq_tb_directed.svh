@@ -5531,10 +5531,14 @@
 
   // class 0, every quantum 4,096 bytes. Bank 2 holds 100 queues that get one segment each, so that every grant of
   // the bank empties its queue, and every other bank one queue of 600,000 bytes. The posts are taken with
-  // grant_ready low, and grant_ready then stays high until the 100 queues are empty, four passes. With stream set,
-  // posts of one segment to 20 other queues of bank 2 are offered in every cycle while grant_ready is high, and
-  // the bank's takes at the port are judged by the Enqueue bounds. Without it, no post comes while grant_ready is
-  // high, and every empty grant slot is judged by the Throughput rule (interface specification)
+  // grant_ready low, and grant_ready then stays high until the 100 queues are empty, four passes. Without stream,
+  // no post comes while grant_ready is high, and every empty grant slot is a miss of the Throughput rule
+  // (interface specification, Grant). With stream set, posts of one segment to 20 other queues of bank 2 are
+  // offered in every cycle while grant_ready is high, and the bank's takes at the port are judged by the Enqueue
+  // bounds. A post to an idle one of them joins the bank that holds the rest of the round, so the empty slots are
+  // judged by the slot monitor of lone_bank_joins against the listed miss, two slots a join into bank 2.
+  // The model's idle check is left to that monitor meanwhile, because the model places no queue in a round before
+  // its first grant. It then takes the six long queues as open while bank 2 still serves their round
   task automatic run_emptying_grants(bit stream);
     string name = stream ? "emptying_grant_posts" : "emptying_grant_slots";
     int crowd [$];
@@ -5544,6 +5548,8 @@
     longint cycles_total = 0;
     longint worst_gap = 0;
     longint worst_oldest = 0;
+    longint joins_total = 0;
+    longint covered_total = 0;
     int failed = 0;
     watchdog_cycles = 60000;
     config_rate_begin();
@@ -5563,6 +5569,9 @@
     ready_mode = READY_LOW;
     foreach (long_queues[i])
       post(long_queues[i], 600000);
+    slot_class = 0;
+    slot_round_bank = 2;
+    slot_per_join = 2;
 
     for (int pass = 1; pass <= 4; pass++) begin
       string where = $sformatf("%s, pass %0d", name, pass);
@@ -5570,6 +5579,11 @@
       longint grants_before;
       longint words;
       longint oldest = 0;
+      longint slots_before = slot_count;
+      longint misses_before = slot_misses;
+      longint joins_before = slot_joins;
+      longint joins;
+      longint covered;
 
       // one segment a queue, taken with grant_ready low
       ready_mode = READY_LOW;
@@ -5597,6 +5611,8 @@
         stream_queues = others;
         stream_pointer = 0;
         stream_on = 1;
+        slot_on = 1;
+        slot_judges_idle = 1;
       end
       grants_before = model.grants;
       ready_mode = READY_HIGH;
@@ -5604,7 +5620,11 @@
       while (!all_idle(crowd) && core_edges < rise + 4000)
         core_wait(1);
       empty_watch_on = 0;
+      slot_on = 0;
+      slot_judges_idle = 0;
       words = model.grants - grants_before;
+      joins = slot_joins - joins_before;
+      covered = (slot_count - slots_before) - (slot_misses - misses_before);
       if (!all_idle(crowd))
         fail("queue_stranded", $sformatf("%s: the 100 queues of bank 2 keep bytes 4,000 cycles after grant_ready rose", where));
 
@@ -5633,7 +5653,11 @@
         $display("%s: bank 2 held %0d cycles, longest hold %0d (ending at edge %0d)", where, hold_cycles, hold_longest,
                  hold_longest_edge);
 `endif
+        $display("%s: %0d empty slots by the slot monitor, %0d joins into bank 2, %0d slots covered by them",
+                 where, slot_count - slots_before, joins, covered);
         $display("FIGURE %s_take_gap_pass_%0d %0d", name, pass, hold_wait_gap);
+        $display("FIGURE %s_joins_pass_%0d %0d", name, pass, joins);
+        $display("FIGURE %s_slots_covered_pass_%0d %0d", name, pass, covered);
       end else begin
         $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots", where, words, empty_cycles, rise,
                  empty_slots);
@@ -5644,7 +5668,11 @@
       cycles_total += empty_cycles;
       worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
       worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
-      if (stream ? (hold_wait_gap > POST_TAKE_GAP_LIMIT || oldest > POST_OLDEST_TAKE_LIMIT) : empty_slots > 0)
+      joins_total += joins;
+      covered_total += covered;
+      if (stream ? (hold_wait_gap > POST_TAKE_GAP_LIMIT || oldest > POST_OLDEST_TAKE_LIMIT
+                    || slot_misses > misses_before)
+                 : empty_slots > 0)
         failed++;
       core_wait(20);
     end
@@ -5653,6 +5681,9 @@
     if (stream) begin
       $display("FIGURE %s_take_gap %0d", name, worst_gap);
       $display("FIGURE %s_oldest_take %0d", name, worst_oldest);
+      $display("FIGURE %s_joins %0d", name, joins_total);
+      $display("FIGURE %s_slots_covered %0d", name, covered_total);
+      $display("FIGURE %s_slots_not_covered %0d", name, slot_misses);
     end
     $display("FIGURE %s_passes_failed %0d", name, failed);
     drain();
