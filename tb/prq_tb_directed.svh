@@ -5246,10 +5246,6 @@
   longint hold_wait_gap = 0;
   longint hold_gap_edge = 0;
   bit hold_waited = 0;
-  int hold_cycles = 0;
-  int hold_run = 0;
-  int hold_longest = 0;
-  longint hold_longest_edge = 0;
 
   always @(core_step) begin
     if (hold_watch_on && core_judging && model != null) begin
@@ -5263,21 +5259,6 @@
       end else if (!enq_valid) begin
         hold_waited = 0;
       end
-
-      // the bank's hold is read for a figure only, and only in a build that defines PRQ_TB_HOLD_PROBE, because the
-      // sign-off bench must not reach inside the design
-`ifdef PRQ_TB_HOLD_PROBE
-      if (dut.bank[2].bank_unit.granted_hold === 1'b1) begin
-        hold_cycles++;
-        hold_run++;
-        if (hold_run > hold_longest) begin
-          hold_longest = hold_run;
-          hold_longest_edge = core_edges + 1;
-        end
-      end else begin
-        hold_run = 0;
-      end
-`endif
     end
   end
 
@@ -5296,8 +5277,6 @@
     int rises [4] = '{4, 10, 16, 24};
     longint worst_gap = 0;
     longint worst_oldest = 0;
-    int worst_hold = 0;
-    int hold_total = 0;
     int missed = 0;
     bit burst_out = 1;
     watchdog_cycles = 60000;
@@ -5339,10 +5318,6 @@
       hold_wait_gap = 0;
       hold_gap_edge = 0;
       hold_waited = 0;
-      hold_cycles = 0;
-      hold_run = 0;
-      hold_longest = 0;
-      hold_longest_edge = 0;
       hold_watch_on = 1;
       foreach (stream[i])
         post(stream[i], 100 + 37 * i);
@@ -5365,19 +5340,11 @@
       if (oldest > POST_OLDEST_TAKE_LIMIT)
         fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it, at most %0d allowed",
                                            where, oldest, POST_OLDEST_TAKE_LIMIT));
-`ifdef PRQ_TB_HOLD_PROBE
-      $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, bank 2 held %0d cycles, longest hold %0d (ending at edge %0d), pause at edge %0d",
-               where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
-               hold_cycles, hold_longest, hold_longest_edge, frame_edge);
-`else
       $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, pause at edge %0d",
                where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
                frame_edge);
-`endif
       worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
       worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
-      worst_hold = hold_longest > worst_hold ? hold_longest : worst_hold;
-      hold_total += hold_cycles;
       if (prq_report::errors != errors_before)
         missed++;
 
@@ -5390,10 +5357,6 @@
     $display("FIGURE posts_during_stamp_hold_take_gap %0d", worst_gap);
     $display("FIGURE posts_during_stamp_hold_oldest_take %0d", worst_oldest);
     $display("FIGURE posts_during_stamp_hold_trials_failed %0d", missed);
-`ifdef PRQ_TB_HOLD_PROBE
-    $display("FIGURE posts_during_stamp_hold_hold_cycles %0d", hold_total);
-    $display("FIGURE posts_during_stamp_hold_longest_hold %0d", worst_hold);
-`endif
     drain();
   endtask
 
@@ -5603,10 +5566,6 @@
         hold_wait_gap = 0;
         hold_gap_edge = 0;
         hold_waited = 0;
-        hold_cycles = 0;
-        hold_run = 0;
-        hold_longest = 0;
-        hold_longest_edge = 0;
         hold_watch_on = 1;
         stream_queues = others;
         stream_pointer = 0;
@@ -5649,10 +5608,6 @@
         $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots not judged, %0d posts taken, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d",
                  where, words, empty_cycles, rise, empty_slots, hold_takes.size(),
                  hold_wait_gap, hold_gap_edge, oldest);
-`ifdef PRQ_TB_HOLD_PROBE
-        $display("%s: bank 2 held %0d cycles, longest hold %0d (ending at edge %0d)", where, hold_cycles, hold_longest,
-                 hold_longest_edge);
-`endif
         $display("%s: %0d empty slots by the slot monitor, %0d joins into bank 2, %0d slots covered by them",
                  where, slot_count - slots_before, joins, covered);
         $display("FIGURE %s_take_gap_pass_%0d %0d", name, pass, hold_wait_gap);
