@@ -1214,6 +1214,7 @@ module prq_tb;
     slot_on = 0;
     slot_judges_idle = 0;
     slot_per_join = 1;
+    slot_fails = 1;
     slot_count = 0;
     slot_misses = 0;
     slot_joins = 0;
@@ -1296,7 +1297,7 @@ module prq_tb;
 
   // listed misses of the interface specification, run only by name: every run of the sign-off must pass, and a
   // mutant counts as caught only against runs that pass
-  string miss_cases [1] = '{"posts_during_stamp_hold"};
+  string miss_cases [2] = '{"posts_during_stamp_hold", "emptying_grant_posts_slots"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1361,6 +1362,7 @@ module prq_tb;
       "repark_nothing_taken": run_repark_nothing_taken();
       "emptying_grant_slots": run_emptying_grants(0);
       "emptying_grant_posts": run_emptying_grants(1);
+      "emptying_grant_posts_slots": run_emptying_grants(1, 1);
       "posts_during_stamp_hold": run_posts_during_stamp_hold();
       default: ;
     endcase
@@ -1428,7 +1430,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [74] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [75] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1450,7 +1452,7 @@ module prq_tb;
                                     "class_write_old_record", "refilled_parked_word",
                                     "class_write_wrapped_record", "note_word_behind",
                                     "repark_nothing_taken", "emptying_grant_slots", "emptying_grant_posts",
-                                    "posts_during_stamp_hold"};
+                                    "posts_during_stamp_hold", "emptying_grant_posts_slots"};
     model = new();
     #1;
     foreach (names[i])
