@@ -5484,3 +5484,478 @@
     drain();
     order_on = 0;
   endtask
+
+  // take edges of the watched words, kept beside watched_words while refill_edges_on is set
+  bit refill_edges_on = 0;
+  longint refill_edges [$];
+
+  always @(core_step)
+    if (refill_edges_on && core_judging && previous_taken && watched.exists(int'(previous_data[10:0])))
+      refill_edges.push_back(core_edges);
+
+  // segments that a deficit covers from a backlog
+  function automatic int covered_segments(longint deficit, longint backlog);
+    int segments = 0;
+    while (backlog > 0 && deficit >= (backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT)) begin
+      longint segment = backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT;
+      deficit -= segment;
+      backlog -= segment;
+      segments++;
+    end
+    return segments;
+  endfunction
+
+  // queue A, one segment a visit, and queue B share a bank and class, and 24 one-segment queues of the class in a
+  // second bank make the rounds long, so the bank forms A's words ahead of their grant. A gets three segments, and
+  // in the cycle after its first word is presented it is refilled and B is posted. A frame pauses the class a swept
+  // number of edges later, while A's later words are still in the bank, and another resumes it 53 edges after. The
+  // first trial has no pause and shows whether A's second and emptying words were formed before the refill
+  task automatic refilled_bank_trials(int bank, int class_number, int refilled, int other, int crowd_bank,
+                                      longint first_bytes, longint refill_bytes, output int reached,
+                                      output int failed, output bit formed_first);
+    int offsets [$] = '{-1, 4, 16, 28, 40};
+    int offset = -1;
+    bit [7:0] named = 8'h01 << class_number;
+    longint second_left = first_bytes - 2 * SEGMENT_LIMIT;
+    formed_first = 0;
+    reached = 0;
+    failed = 0;
+    if ($value$plusargs("refill_pause=%d", offset))
+      offsets = '{-1, offset};
+    config_rate_begin();
+    config_queue(refilled, 64, class_number);
+    config_queue(other, 223, class_number);
+    for (int index = 0; index < 24; index++)
+      config_queue(queue_at(crowd_bank, 60 + index), 64, class_number);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 90), 64, 4);
+    config_rate_end();
+    traffic_clear();
+    for (int index = 0; index < 24; index++)
+      traffic_add(queue_at(crowd_bank, 60 + index), 8000, 22000, 30000);
+    for (int b = 0; b < NUM_BANKS; b++)
+      traffic_add(queue_at(b, 90), 8000, 22000, 30000);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    watched.delete();
+    watched[refilled] = 1;
+    watched[other] = 1;
+    core_wait(300);
+
+    foreach (offsets[trial]) begin
+      string where = offsets[trial] < 0
+                     ? $sformatf("refilled words in bank %0d, class %0d, queue %0d refilled, no pause", bank, class_number,
+                                 refilled)
+                     : $sformatf("refilled words in bank %0d, class %0d, queue %0d refilled, pause %0d edges after its first word",
+                                 bank, class_number, refilled, offsets[trial]);
+      int errors_before = prq_report::errors;
+      longint trigger_edge = -1;
+      longint frame_edge = NEVER;
+      int start = -1;
+      int split;
+      bit reach = 1;
+      int visits [$];
+      logic [47:0] first_words [$];
+      int expected [3] = '{refilled, other, refilled};
+      wait_queues_drained('{refilled, other}, 4000, where);
+      core_wait(40);
+      watched_words.delete();
+      refill_edges.delete();
+      refill_edges_on = 1;
+      post(refilled, first_bytes);
+      while (trigger_edge < 0 && core_edges < watchdog_cycles) begin
+        core_wait(1);
+        if (grant_valid === 1'b1 && grant_data[10:0] == refilled && grant_data[47:27] == first_bytes - SEGMENT_LIMIT)
+          trigger_edge = core_edges;
+      end
+      post(refilled, refill_bytes);
+      post(other, 30000);
+      if (offsets[trial] >= 0) begin
+        frame_edge = trigger_edge + offsets[trial];
+        pause_frame(named, 30000, frame_edge);
+        pause_frame(named, 0, frame_edge + 53);
+        wait_frames_sent();
+      end
+      wait_queues_drained('{refilled, other}, 4000, where);
+      core_wait(20);
+      refill_edges_on = 0;
+
+      // words presented before the pause's mask edge, from A's first word on
+      foreach (watched_words[w])
+        if (start < 0 && watched_words[w][10:0] == refilled && watched_words[w][47:27] == first_bytes - SEGMENT_LIMIT)
+          start = w;
+      if (start < 0) begin
+        fail("bench_sequence", $sformatf("%s: the first word of queue %0d was not granted", where, refilled));
+        failed++;
+        continue;
+      end
+      split = start + 1;
+      while (split < watched_words.size() && refill_edges[split] < frame_edge + 3)
+        split++;
+      for (int w = start; w < watched_words.size() && w < split + 8; w++)
+        $display("%s: %0s word of queue %0d, %0d bytes, left %0d, taken at edge %0d", where,
+                 w < split ? "before" : "after", watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27], refill_edges[w]);
+
+      // the control trial: A's second word and its emptying word as formed before the refill
+      if (offsets[trial] < 0) begin
+        bit second_seen = 0;
+        bit emptying_seen = 0;
+        for (int w = start + 1; w < watched_words.size(); w++)
+          if (watched_words[w][10:0] == refilled) begin
+            if (watched_words[w][26:14] == SEGMENT_LIMIT && watched_words[w][47:27] == second_left)
+              second_seen = 1;
+            if (watched_words[w][26:14] == second_left && watched_words[w][47:27] == 0)
+              emptying_seen = 1;
+          end
+        formed_first = second_seen && emptying_seen;
+        if (!formed_first)
+          fail("bench_sequence", $sformatf("%s: the words of queue %0d after its first one were formed after the refill, so the pause trials do not reach a refilled queue's words in the bank",
+                                           where, refilled));
+        if (prq_report::errors != errors_before)
+          failed++;
+        continue;
+      end
+
+      // A's later words still in the bank at the pause
+      if (split != start + 1)
+        reach = 0;
+      for (int w = split; w < watched_words.size() && visits.size() < 3; w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0]) begin
+          visits.push_back(watched_words[w][10:0]);
+          first_words.push_back(watched_words[w]);
+        end
+      if (reach) begin
+        reached++;
+        foreach (expected[v])
+          if (v >= visits.size() || visits[v] != expected[v]) begin
+            fail("refill_entry", $sformatf("%s: visit %0d after the resume is of queue %0d, expected queue %0d, because the list is entered at the queue of the oldest word taken back",
+                                           where, v, v < visits.size() ? visits[v] : -1, expected[v]));
+            break;
+          end
+        foreach (visits[v])
+          if (visits[v] == refilled) begin
+            if (first_words[v][26:14] != SEGMENT_LIMIT || first_words[v][47:27] != second_left)
+              fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its first word taken back had 4096 bytes and left %0d",
+                                            where, refilled, first_words[v][26:14], first_words[v][47:27],
+                                            second_left));
+            break;
+          end
+      end
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: first word at edge %0d, pause at edge %0d, %0s, %0d errors", where, trigger_edge, frame_edge,
+               reach ? "reached" : "a later word presented before the pause, not judged",
+               prq_report::errors - errors_before);
+    end
+    watched.delete();
+    traffic_clear();
+    drain();
+  endtask
+
+  // the two inputs of the refilled queue whose later words wait in its bank: queues 353 and 360 in bank 3, class 3,
+  // with 11,444 bytes and a refill of 8,385, and queues 211 and 148 in bank 1, class 1, with 11,949 bytes and a
+  // refill of 1,189
+  task automatic run_refilled_words_in_bank();
+    int reached;
+    int failed;
+    bit formed;
+    int reached_total = 0;
+    int failed_total = 0;
+    int formed_total = 0;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    refilled_bank_trials(3, 3, queue_at(3, 50), queue_at(3, 51), 4, 11444, 8385, reached, failed, formed);
+    reached_total += reached;
+    failed_total += failed;
+    formed_total += formed;
+    refilled_bank_trials(1, 1, queue_at(1, 30), queue_at(1, 21), 2, 11949, 1189, reached, failed, formed);
+    reached_total += reached;
+    failed_total += failed;
+    formed_total += formed;
+    $display("FIGURE refilled_words_in_bank_formed_before_refill %0d", formed_total);
+    $display("FIGURE refilled_words_in_bank_reached %0d", reached_total);
+    $display("FIGURE refilled_words_in_bank_trials_failed %0d", failed_total);
+    if (reached_total == 0)
+      fail("refill_entry", "no trial paused the class while the refilled queue's later words were in its bank");
+  endtask
+
+  // queue X (quantum 5,760 bytes) and a long one-segment queue share bank 1 in class 7, and the port takes about
+  // one word in four cycles. X gets 18,472 bytes, five words in four visits, and grant_ready falls at its first word,
+  // so the other four wait in the output stage. X is refilled once its emptying word is formed, and a frame pauses
+  // the class once the refill has reached X, and another resumes it 58 edges after. X's parked word is then its
+  // second word, and the visits after it must give the segments that their deficits cover
+  task automatic run_refilled_visit_deficit();
+    int refilled = queue_at(1, 31);
+    int long_queue = queue_at(1, 30);
+    int delays [$] = '{70, 100, 140};
+    int delay = -1;
+    int refill_wait = 30;
+    longint first_bytes = 18472;
+    longint refill_bytes = 19023;
+    longint held_left = first_bytes - SEGMENT_LIMIT;
+    int failed = 0;
+    watchdog_cycles = 40000;
+    if ($value$plusargs("visit_pause=%d", delay))
+      delays = '{delay};
+    void'($value$plusargs("visit_refill=%d", refill_wait));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    config_queue(refilled, 90, 7);
+    config_queue(long_queue, 64, 7);
+    ready_mode = READY_RANDOM;
+    ready_percent = 25;
+    post(long_queue, 1200000);
+    wait_posts_sent();
+    core_wait(100);
+    watched.delete();
+    watched[refilled] = 1;
+    watched[long_queue] = 1;
+    deficit_watch('{refilled, long_queue});
+
+    foreach (delays[trial]) begin
+      string where = $sformatf("refilled visit deficit %0d, queue %0d, pause %0d edges after the refill", trial,
+                               refilled, delays[trial]);
+      int errors_before = prq_report::errors;
+      longint refill_edge;
+      longint frame_edge;
+      int held = -1;
+      int parked = -1;
+      watched_words.delete();
+      ready_mode = READY_RANDOM;
+      post(refilled, first_bytes);
+      wait_posts_sent();
+      hold_at(refilled, held_left, where);
+      core_wait(refill_wait);
+      post(refilled, refill_bytes);
+      wait_posts_sent();
+      refill_edge = core_edges;
+      frame_edge = refill_edge + delays[trial];
+      pause_frame(8'h80, 30000, frame_edge);
+      pause_frame(8'h80, 0, frame_edge + 58);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_RANDOM;
+      wait_queues_drained('{refilled}, 4000, where);
+
+      // the held word, then X's parked word
+      foreach (watched_words[w])
+        if (held < 0 && watched_words[w][10:0] == refilled && watched_words[w][47:27] == held_left)
+          held = w;
+      for (int w = held + 1; held >= 0 && w < watched_words.size() && parked < 0; w++)
+        if (watched_words[w][10:0] == refilled)
+          parked = w;
+      if (parked < 0)
+        fail("bench_sequence", $sformatf("%s: no word of queue %0d after its held word", where, refilled));
+      else if (watched_words[parked][26:14] != SEGMENT_LIMIT
+               || watched_words[parked][47:27] != held_left - SEGMENT_LIMIT)
+        fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its first word taken back had 4096 bytes and left %0d",
+                                      where, refilled, watched_words[parked][26:14], watched_words[parked][47:27],
+                                      held_left - SEGMENT_LIMIT));
+      for (int w = held; held >= 0 && w < watched_words.size() && w < held + 12; w++)
+        $display("%s: word of queue %0d, %0d bytes, left %0d", where, watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27]);
+      check_visits(refilled, where);
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: refill taken by edge %0d, pause at edge %0d, %0d errors", where, refill_edge, frame_edge,
+               prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    deficit_on = 0;
+    watched.delete();
+    $display("FIGURE refilled_visit_deficit_checks %0d", deficit_checked);
+    $display("FIGURE refilled_visit_deficit_trials_failed %0d", failed);
+    drain();
+  endtask
+
+  // queues H (quantum 16,128 bytes) and O (one segment a visit) share bank 2 in class 7, 24 one-segment queues of
+  // the class in bank 4 make its rounds long, and a queue of class 4 in every bank keeps the port busy. A frame
+  // pauses class 7 at a grant of O, so H's first word taken back starts its next visit. The class is then resumed
+  // and paused again several times, each pause 6 or 20 edges after its resume, with grant_ready low or with class 7
+  // at weight 1 against 255, so that bank 2 can fetch H's parked word and form words behind it that the next pause
+  // takes back from the bank. After the last resume H must come first, and its visit must give the segments that
+  // its deficit covers
+  task automatic run_parked_word_refetched();
+    int head = queue_at(2, 22);
+    int other = queue_at(2, 28);
+    int repeats [$] = '{8, 8, 4};
+    bit held_forms [$] = '{1, 0, 0};
+    int run_gaps [$] = '{20, 6, 20};
+    int repeat_count = -1;
+    int run_edges = -1;
+    int park_edges = 40;
+    int crowd = 24;
+    bit ready_low = 0;
+    int reached = 0;
+    int failed = 0;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("refetch_crowd=%d", crowd));
+    void'($value$plusargs("refetch_ready_low=%d", ready_low));
+    if ($value$plusargs("refetch_pauses=%d", repeat_count)) begin
+      repeats = '{repeat_count};
+      held_forms = '{ready_low};
+      run_gaps = '{run_gaps[0]};
+    end
+    if ($value$plusargs("refetch_run=%d", run_edges))
+      foreach (run_gaps[trial])
+        run_gaps[trial] = run_edges;
+    void'($value$plusargs("refetch_park=%d", park_edges));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h80);
+    config_rate_begin();
+    config_queue(head, 252, 7);
+    config_queue(other, 64, 7);
+    for (int index = 0; index < crowd; index++)
+      config_queue(queue_at(4, 20 + index), 64, 7);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 10), 64, 4);
+    config_rate_end();
+    ready_mode = READY_HIGH;
+
+    // class 4 first, so that its words fill the slots that the lone crowd bank leaves
+    traffic_clear();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      post(queue_at(b, 10), 30000);
+      traffic_add(queue_at(b, 10), 8000, 22000, 30000);
+    end
+    wait_posts_sent();
+    core_wait(100);
+    for (int index = 0; index < crowd; index++)
+      traffic_add(queue_at(4, 20 + index), 8000, 22000, 30000);
+    traffic_percent = 100;
+    traffic_on = 1;
+
+    // left values stay below their saturation, so that the parked word can be told apart
+    post(head, 1900000);
+    post(other, 1000000);
+    wait_posts_sent();
+    watched.delete();
+    watched[head] = 1;
+    watched[other] = 1;
+    watched_words.delete();
+    deficit_watch('{head, other});
+    spread_watch('{head, other});
+    core_wait(300);
+
+    foreach (repeats[trial]) begin
+      string where = $sformatf("parked word refetched %0d, %0d pauses %0d edges after their resumes, %0s", trial,
+                               repeats[trial], run_gaps[trial],
+                               held_forms[trial] ? "grant_ready low" : "class 7 at ETS weight 1 against 255");
+      int errors_before = prq_report::errors;
+      longint first_edge;
+      longint waited = 0;
+      longint other_granted = model.queues[other].granted;
+      int between;
+      int last;
+      int due;
+      int due_segments;
+      longint due_left;
+      int split;
+      bit reach;
+      int visits [$];
+      int segments [$];
+      logic [47:0] first_words [$];
+
+      // first pause at a grant of O
+      while (model.queues[other].granted == other_granted && waited < 3000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        fail("bench_sequence", $sformatf("%s: no grant of queue %0d in 3000 cycles", where, other));
+        failed++;
+        continue;
+      end
+      first_edge = core_edges + 1;
+      pause_frame(8'h80, 30000, first_edge);
+      wait_frames_sent();
+      core_wait(8);
+      if (held_forms[trial]) begin
+        ready_mode = READY_LOW;
+      end else begin
+        reg_write(ADDRESS_ETS_WEIGHT + 7, 1);
+        reg_write(ADDRESS_ETS_WEIGHT + 4, 255);
+      end
+      core_wait(park_edges);
+      between = watched_words.size();
+
+      // resumes that fetch H's parked word, each taken back by the next pause
+      for (int pass = 0; pass < repeats[trial]; pass++) begin
+        pause_frame(8'h80, 0, core_edges + 1);
+        wait_frames_sent();
+        core_wait(run_gaps[trial]);
+        pause_frame(8'h80, 30000, core_edges + 1);
+        wait_frames_sent();
+        core_wait(park_edges);
+      end
+
+      // the queue due after the resume, from the deficits that the grants left
+      last = deficit_last;
+      due = deficit_value[last] >= deficit_next_segment(last) ? last : (last == head ? other : head);
+      due_segments = covered_segments(deficit_value[due], model.queues[due].outstanding());
+      due_left = -1;
+      for (int w = watched_words.size() - 1; w >= 0 && due_left < 0; w--)
+        if (watched_words[w][10:0] == due)
+          due_left = watched_words[w][47:27] - SEGMENT_LIMIT;
+      split = watched_words.size();
+      between = split - between;
+      reach = between == 0 && due == head;
+      if (reach)
+        reached++;
+      if (!held_forms[trial]) begin
+        reg_write(ADDRESS_ETS_WEIGHT + 7, 16);
+        reg_write(ADDRESS_ETS_WEIGHT + 4, 16);
+      end
+      pause_frame(8'h80, 0, core_edges + 1);
+      wait_frames_sent();
+      if (held_forms[trial]) begin
+        core_wait(20);
+        ready_mode = READY_HIGH;
+      end
+      core_wait(150);
+
+      // visits after the last resume
+      for (int w = split; w < watched_words.size(); w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0]) begin
+          visits.push_back(watched_words[w][10:0]);
+          segments.push_back(1);
+          first_words.push_back(watched_words[w]);
+        end else begin
+          segments[$]++;
+        end
+      for (int w = split; w < watched_words.size() && w < split + 10; w++)
+        $display("%s: word of queue %0d, %0d bytes, left %0d", where, watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27]);
+      if (visits.size() < 2)
+        fail("bench_sequence", $sformatf("%s: %0d visits after the last resume", where, visits.size()));
+      else if (visits[0] != due)
+        fail("fetched_entry", $sformatf("%s: the first visit after the resume is of queue %0d, expected queue %0d, whose last granted word left it %0d bytes of deficit",
+                                        where, visits[0], due, deficit_value[due]));
+      else begin
+        if (due == head && (first_words[0][26:14] != SEGMENT_LIMIT || first_words[0][47:27] != due_left))
+          fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its parked word had 4096 bytes and left %0d",
+                                        where, due, first_words[0][26:14], first_words[0][47:27], due_left));
+        if (segments[0] != due_segments)
+          fail("fetched_deficit", $sformatf("%s: queue %0d gave %0d segments in its visit after the resume, and the deficit of %0d bytes that its last granted word left covers %0d",
+                                            where, due, segments[0], deficit_value[due], due_segments));
+      end
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: first pause at edge %0d, %0d words granted between the pauses, queue %0d due with %0d segments, %0s, %0d errors",
+               where, first_edge, between, due, due_segments, reach ? "reached" : "not reached",
+               prq_report::errors - errors_before);
+    end
+
+    check_visits(head, "parked word refetched");
+    deficit_on = 0;
+    spread_on = 0;
+    watched.delete();
+    traffic_clear();
+    $display("FIGURE parked_word_refetched_deficit_checks %0d", deficit_checked);
+    $display("FIGURE parked_word_refetched_reached %0d", reached);
+    $display("FIGURE parked_word_refetched_trials_failed %0d", failed);
+    $display("FIGURE parked_word_refetched_spread_milli %0d", int'(spread_worst * 1000.0));
+    if (reached == 0)
+      fail("fetched_entry", "no trial kept every word of the two queues from the grant port between the pauses");
+    drain();
+  endtask
