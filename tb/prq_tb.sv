@@ -1271,7 +1271,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
   // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [62] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [63] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1288,7 +1288,8 @@ module prq_tb;
                                "refilled_queue_banks", "unmask_presented_word", "posts_in_turn",
                                "class_write_presented", "class_write_old_record", "refilled_parked_word",
                                "class_write_wrapped_record", "note_word_behind", "repark_nothing_taken",
-                               "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched"};
+                               "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched",
+                               "parked_word_refunded"};
 
   // listed misses of the interface specification, run only by name: every run of the sign-off must pass, and a
   // mutant counts as caught only against runs that pass
@@ -1358,6 +1359,7 @@ module prq_tb;
       "refilled_words_in_bank": run_refilled_words_in_bank();
       "refilled_visit_deficit": run_refilled_visit_deficit();
       "parked_word_refetched": run_parked_word_refetched();
+      "parked_word_refunded": run_parked_word_refunded();
       "posts_during_stamp_hold": run_posts_during_stamp_hold();
       default: ;
     endcase
@@ -1425,7 +1427,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [75] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [76] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1447,7 +1449,8 @@ module prq_tb;
                                     "class_write_old_record", "refilled_parked_word",
                                     "class_write_wrapped_record", "note_word_behind",
                                     "repark_nothing_taken", "posts_during_stamp_hold",
-                                    "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched"};
+                                    "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched",
+                                    "parked_word_refunded"};
     model = new();
     #1;
     foreach (names[i])

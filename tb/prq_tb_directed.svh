@@ -5959,3 +5959,137 @@
       fail("fetched_entry", "no trial kept every word of the two queues from the grant port between the pauses");
     drain();
   endtask
+
+  // bytes of each visit of the watched queues at the grant port. A visit starts with less than one segment of
+  // deficit left from the visit before plus the quantum, so it never gives a quantum plus 4,096 bytes or more, and a
+  // pause leaves the deficit that the last granted word left. While another watched queue is idle, a lone queue's
+  // visits cannot be told apart, so the count starts again at each of its words
+  bit visit_bytes_on = 0;
+  int visit_bytes_queues [$];
+  int visit_bytes_queue = -1;
+  longint visit_bytes_sum = 0;
+  longint visit_bytes_most [NUM_QUEUES];
+  int visit_bytes_visits = 0;
+  int visit_bytes_over = 0;
+
+  function automatic void visit_bytes_watch(int queues [$]);
+    visit_bytes_queues = queues;
+    visit_bytes_queue = -1;
+    visit_bytes_sum = 0;
+    visit_bytes_visits = 0;
+    visit_bytes_over = 0;
+    foreach (queues[i])
+      visit_bytes_most[queues[i]] = 0;
+    visit_bytes_on = 1;
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    bit watched_queue;
+    bit lone;
+    longint limit;
+    if (visit_bytes_on && core_judging && model != null && previous_taken) begin
+      queue = previous_data[10:0];
+      watched_queue = 0;
+      lone = 0;
+      foreach (visit_bytes_queues[i])
+        if (visit_bytes_queues[i] == queue)
+          watched_queue = 1;
+        else if (model.queues[visit_bytes_queues[i]].idle())
+          lone = 1;
+      if (watched_queue) begin
+        limit = model.registers.quantum_bytes(queue) + SEGMENT_LIMIT;
+        if (queue != visit_bytes_queue || lone) begin
+          visit_bytes_queue = queue;
+          visit_bytes_sum = 0;
+          visit_bytes_visits++;
+        end
+        if (visit_bytes_sum < limit && visit_bytes_sum + previous_data[26:14] >= limit) begin
+          visit_bytes_over++;
+          if (visit_bytes_over <= 4)
+            fail("visit_bytes", $sformatf("queue %0d reaches %0d bytes in one visit, and a visit gives less than its quantum of %0d bytes plus 4096",
+                                          queue, visit_bytes_sum + previous_data[26:14],
+                                          model.registers.quantum_bytes(queue)));
+        end
+        visit_bytes_sum += previous_data[26:14];
+        if (visit_bytes_sum > visit_bytes_most[queue])
+          visit_bytes_most[queue] = visit_bytes_sum;
+      end
+    end
+  end
+
+  // queues F (quantum 16,128 bytes) and G (6,400 bytes) share bank 2's class 7, and one class-4 queue in every bank
+  // is kept busy. Class 7 has ETS weight 8 against 32 for class 4, and the port takes a word in about three cycles of
+  // five, so F's words wait in the bank. Class 7 is then paused and resumed 300 times at random gaps. A resume can
+  // fetch F's parked word into the candidates, and the next pause takes it back with F's later words
+  task automatic run_parked_word_refunded();
+    int fetched = queue_at(2, 30);
+    int other = queue_at(2, 31);
+    int weights [NUM_CLASSES] = '{16, 16, 16, 16, 32, 16, 16, 8};
+    int pauses = 300;
+    int stimulus_seed = 15;
+    longint start_edge = 3000;
+    int errors_before = prq_report::errors;
+    watchdog_cycles = 400000;
+    void'($value$plusargs("refund_pauses=%d", pauses));
+    void'($value$plusargs("refund_seed=%d", stimulus_seed));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    set_weights(weights);
+    config_rate_begin();
+    config_queue(fetched, 252, 7);
+    config_queue(other, 100, 7);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 40), 64, 4);
+    config_rate_end();
+
+    // the stimulus is seeded at a fixed edge after the register writes, so that the case repeats edge by edge alone
+    // and in the design_review sequence
+    if (core_edges >= start_edge)
+      fail("bench_sequence", $sformatf("parked word refunded: the register writes ended at edge %0d, after the seeding edge %0d",
+                                       core_edges, start_edge));
+    wait_until_edge(start_edge);
+    void'($urandom(stimulus_seed));
+
+    traffic_clear();
+    for (int b = 0; b < NUM_BANKS; b++)
+      traffic_add(queue_at(b, 40), 30000, 20000, 40000);
+    traffic_add(fetched, 30000, 20000, 40000);
+    traffic_add(other, 30000, 20000, 40000);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    watched.delete();
+    watched[fetched] = 1;
+    watched[other] = 1;
+    watched_words.delete();
+    deficit_watch('{fetched, other});
+    spread_watch('{fetched, other});
+    visit_bytes_watch('{fetched, other});
+    core_wait(200);
+
+    for (int pause = 0; pause < pauses; pause++) begin
+      core_wait(2 + $urandom_range(0, 40));
+      pause_frame(8'h80, 30000);
+      wait_frames_sent();
+      core_wait(10 + $urandom_range(0, 30));
+      pause_frame(8'h80, 0);
+      wait_frames_sent();
+    end
+    core_wait(300);
+
+    deficit_on = 0;
+    spread_on = 0;
+    visit_bytes_on = 0;
+    traffic_clear();
+    watched.delete();
+    $display("parked word refunded: %0d pauses, seed %0d, %0d words of queues %0d and %0d granted, %0d errors", pauses,
+             stimulus_seed, watched_words.size(), fetched, other, prq_report::errors - errors_before);
+    $display("FIGURE parked_word_refunded_deficit_checks %0d", deficit_checked);
+    $display("FIGURE parked_word_refunded_deficit_misses %0d", deficit_misses);
+    $display("FIGURE parked_word_refunded_visits %0d", visit_bytes_visits);
+    $display("FIGURE parked_word_refunded_visits_over %0d", visit_bytes_over);
+    $display("FIGURE parked_word_refunded_most_visit_bytes %0d", visit_bytes_most[fetched]);
+    $display("FIGURE parked_word_refunded_spread_milli %0d", int'(spread_worst * 1000.0));
+    drain(200000);
+  endtask
