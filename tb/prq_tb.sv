@@ -146,6 +146,9 @@ module prq_tb;
   bit previous_taken = 0;
   longint posts_taken = 0;
 
+  // set by a case whose slot monitor judges every empty grant slot in place of the model's idle check
+  bit slot_judges_idle = 0;
+
   // ring stimulus and monitor
   typedef struct packed {
     bit own;
@@ -488,7 +491,7 @@ module prq_tb;
     taken = core_judging && !held && valid && grant_ready;
     enq_take = core_judging && !core_held(k + 1) && enq_valid && ready_in;
     if (core_judging) begin
-      model.cycle_end(k, grant_ready && !core_in_reset(k), valid);
+      model.cycle_end(k, grant_ready && !core_in_reset(k) && !slot_judges_idle, valid);
       if (taken) begin
         model.take(k + 1, data);
         if (watched.exists(int'(data[10:0])))
@@ -1209,7 +1212,9 @@ module prq_tb;
     visit_checked = 0;
     visit_misses = 0;
     slot_on = 0;
+    slot_judges_idle = 0;
     slot_per_join = 1;
+    slot_fails = 1;
     slot_count = 0;
     slot_misses = 0;
     slot_joins = 0;
@@ -1271,7 +1276,7 @@ module prq_tb;
 
   // the directed orders of the third and fourth design reviews, of the mutant survivors and of the interface
   // faults, each from a fresh reset. +case=NAME runs one of them, and so does +test=NAME as before
-  string review_cases [59] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
+  string review_cases [65] = '{"post_storm", "pause_mixed", "pause_flicker", "emptied_return", "round_end_return",
                                "park_every_bank", "last_words_out", "late_removal_back", "closing_words_back",
                                "lone_bank_load", "aside_every_bank", "splice_every_bank", "lone_bank_mixed",
                                "take_back_rate", "resume_under_posts", "held_aside_walk", "two_class_resume",
@@ -1287,11 +1292,14 @@ module prq_tb;
                                "emptied_queue_order", "lone_bank_joins", "posts_while_pending",
                                "refilled_queue_banks", "unmask_presented_word", "posts_in_turn",
                                "class_write_presented", "class_write_old_record", "refilled_parked_word",
-                               "class_write_wrapped_record", "note_word_behind", "repark_nothing_taken"};
+                               "class_write_wrapped_record", "note_word_behind", "repark_nothing_taken",
+                               "emptying_grant_slots", "emptying_grant_posts",
+                               "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched",
+                               "parked_word_refunded"};
 
   // listed misses of the interface specification, run only by name: every run of the sign-off must pass, and a
   // mutant counts as caught only against runs that pass
-  string miss_cases [1] = '{"posts_during_stamp_hold"};
+  string miss_cases [2] = '{"posts_during_stamp_hold", "emptying_grant_posts_slots"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1354,6 +1362,13 @@ module prq_tb;
       "class_write_wrapped_record": run_class_write_wrapped_record();
       "note_word_behind": run_note_word_behind();
       "repark_nothing_taken": run_repark_nothing_taken();
+      "emptying_grant_slots": run_emptying_grants(0);
+      "emptying_grant_posts": run_emptying_grants(1);
+      "emptying_grant_posts_slots": run_emptying_grants(1, 1);
+      "refilled_words_in_bank": run_refilled_words_in_bank();
+      "refilled_visit_deficit": run_refilled_visit_deficit();
+      "parked_word_refetched": run_parked_word_refetched();
+      "parked_word_refunded": run_parked_word_refunded();
       "posts_during_stamp_hold": run_posts_during_stamp_hold();
       default: ;
     endcase
@@ -1421,7 +1436,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [72] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [79] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1442,7 +1457,10 @@ module prq_tb;
                                     "unmask_presented_word", "posts_in_turn", "class_write_presented",
                                     "class_write_old_record", "refilled_parked_word",
                                     "class_write_wrapped_record", "note_word_behind",
-                                    "repark_nothing_taken", "posts_during_stamp_hold"};
+                                    "repark_nothing_taken", "emptying_grant_slots", "emptying_grant_posts",
+                                    "posts_during_stamp_hold", "emptying_grant_posts_slots",
+                                    "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched",
+                                    "parked_word_refunded"};
     model = new();
     #1;
     foreach (names[i])

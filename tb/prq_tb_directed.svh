@@ -4262,6 +4262,7 @@
   int slot_class = 0;
   int slot_round_bank = 0;
   int slot_per_join = 1;
+  bit slot_fails = 1;
   longint slot_count = 0;
   longint slot_misses = 0;
   longint slot_joins = 0;
@@ -4330,7 +4331,7 @@
                  core_edges + 1, banks, seen_banks, slot_last_join_queue, bank_of(slot_last_join_queue),
                  slot_last_join_edge, core_edges + 1 - slot_last_join_edge,
                  banks < 2 ? "" : covered ? ", covered by a join into the round bank" : ", not covered");
-        if (banks >= 2 && !covered)
+        if (banks >= 2 && !covered && slot_fails)
           fail("grant_slot", $sformatf("empty grant slot with words grantable in %0d banks and no join into bank %0d in the %0d edges before",
                                        banks, slot_round_bank, JOIN_REACH));
       end
@@ -5236,16 +5237,16 @@
     $display("FIGURE refilled_parked_word_trials_failed %0d", missed);
   endtask
 
+  // enqueue bounds at the port, in cycles between takes (interface specification, Enqueue)
+  localparam int POST_TAKE_GAP_LIMIT = 4;
+  localparam int POST_OLDEST_TAKE_LIMIT = 4;
+
   // posts to bank 2 at the port, timed while the bank parks class 2 and one-segment words of class 1 go out
   bit hold_watch_on = 0;
   longint hold_takes [$];
   longint hold_wait_gap = 0;
   longint hold_gap_edge = 0;
   bit hold_waited = 0;
-  int hold_cycles = 0;
-  int hold_run = 0;
-  int hold_longest = 0;
-  longint hold_longest_edge = 0;
 
   always @(core_step) begin
     if (hold_watch_on && core_judging && model != null) begin
@@ -5259,21 +5260,6 @@
       end else if (!enq_valid) begin
         hold_waited = 0;
       end
-
-      // the bank's hold is read for a figure only, and only in a build that defines PRQ_TB_HOLD_PROBE, because the
-      // sign-off bench must not reach inside the design
-`ifdef PRQ_TB_HOLD_PROBE
-      if (dut.bank[2].bank_unit.granted_hold === 1'b1) begin
-        hold_cycles++;
-        hold_run++;
-        if (hold_run > hold_longest) begin
-          hold_longest = hold_run;
-          hold_longest_edge = core_edges + 1;
-        end
-      end else begin
-        hold_run = 0;
-      end
-`endif
     end
   end
 
@@ -5281,7 +5267,7 @@
   // each, with grant_ready low, so that the output stage fills with class-1 words that leave no backlog. A frame
   // pauses class 2, 48 posts of one segment to idle class-1 queues of the bank are offered from then on, and
   // grant_ready rises 4 to 24 edges after the frame, as the drain starts. The bank takes a post at least every
-  // fourth cycle while posts wait, and its oldest post at most eight cycles after the one ahead of it (interface
+  // fourth cycle while posts wait, and its oldest post at most four cycles after the one ahead of it (interface
   // specification, Enqueue). Each post goes to an idle queue, so the bank takes them in the order taken at the port.
   // +burst_out=0 keeps grant_ready low until the posts are taken, for a control run without the burst
   task automatic run_posts_during_stamp_hold();
@@ -5292,8 +5278,6 @@
     int rises [4] = '{4, 10, 16, 24};
     longint worst_gap = 0;
     longint worst_oldest = 0;
-    int worst_hold = 0;
-    int hold_total = 0;
     int missed = 0;
     bit burst_out = 1;
     watchdog_cycles = 60000;
@@ -5335,10 +5319,6 @@
       hold_wait_gap = 0;
       hold_gap_edge = 0;
       hold_waited = 0;
-      hold_cycles = 0;
-      hold_run = 0;
-      hold_longest = 0;
-      hold_longest_edge = 0;
       hold_watch_on = 1;
       foreach (stream[i])
         post(stream[i], 100 + 37 * i);
@@ -5355,25 +5335,17 @@
       for (int i = 1; i < hold_takes.size(); i++)
         if (hold_takes[i] - hold_takes[i - 1] > oldest)
           oldest = hold_takes[i] - hold_takes[i - 1];
-      if (hold_wait_gap > 4)
-        fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port while posts to bank 2 waited",
-                                        where, hold_wait_gap));
-      if (oldest > 8)
-        fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it",
-                                           where, oldest));
-`ifdef PRQ_TB_HOLD_PROBE
-      $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, bank 2 held %0d cycles, longest hold %0d (ending at edge %0d), pause at edge %0d",
-               where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
-               hold_cycles, hold_longest, hold_longest_edge, frame_edge);
-`else
+      if (hold_wait_gap > POST_TAKE_GAP_LIMIT)
+        fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port while posts to bank 2 waited, at most %0d allowed",
+                                        where, hold_wait_gap, POST_TAKE_GAP_LIMIT));
+      if (oldest > POST_OLDEST_TAKE_LIMIT)
+        fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it, at most %0d allowed",
+                                           where, oldest, POST_OLDEST_TAKE_LIMIT));
       $display("%s: %0d posts taken from edge %0d to %0d, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d, pause at edge %0d",
                where, hold_takes.size(), hold_takes[0], hold_takes[$], hold_wait_gap, hold_gap_edge, oldest,
                frame_edge);
-`endif
       worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
       worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
-      worst_hold = hold_longest > worst_hold ? hold_longest : worst_hold;
-      hold_total += hold_cycles;
       if (prq_report::errors != errors_before)
         missed++;
 
@@ -5386,10 +5358,6 @@
     $display("FIGURE posts_during_stamp_hold_take_gap %0d", worst_gap);
     $display("FIGURE posts_during_stamp_hold_oldest_take %0d", worst_oldest);
     $display("FIGURE posts_during_stamp_hold_trials_failed %0d", missed);
-`ifdef PRQ_TB_HOLD_PROBE
-    $display("FIGURE posts_during_stamp_hold_hold_cycles %0d", hold_total);
-    $display("FIGURE posts_during_stamp_hold_longest_hold %0d", worst_hold);
-`endif
     drain();
   endtask
 
@@ -5483,4 +5451,823 @@
     $display("FIGURE repark_nothing_taken_unmask_cycles %0d", worst);
     drain();
     order_on = 0;
+  endtask
+
+  // empty grant slots while grant_ready is high and two or more banks hold grantable words, a post counting as
+  // grantable 40 edges after its take (interface specification, Grant, Throughput). Every such slot is a miss
+  bit empty_watch_on = 0;
+  bit empty_judged = 1;
+  string empty_where = "";
+  longint empty_slots = 0;
+  longint empty_cycles = 0;
+
+  function automatic int banks_grantable();
+    int banks = 0;
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int c = 0; c < NUM_CLASSES; c++)
+        if (model.class_eligible(c, core_edges) && model.hot_count[b][c] > 0) begin
+          banks++;
+          break;
+        end
+    return banks;
+  endfunction
+
+  always @(core_step) begin
+    int banks;
+    if (empty_watch_on && core_judging && model != null && grant_ready) begin
+      empty_cycles++;
+      banks = banks_grantable();
+      if (!previous_valid && banks >= 2) begin
+        empty_slots++;
+        if (empty_judged)
+          fail("grant_slot_empty", $sformatf("%s: no word presented at edge %0d with grant_ready high and words grantable in %0d banks, where a word is due in every cycle, empty slot %0d in %0d cycles of the pass",
+                                             empty_where, core_edges + 1, banks, empty_slots, empty_cycles));
+      end
+    end
+  end
+
+  function automatic bit all_idle(int queues [$]);
+    foreach (queues[i])
+      if (!model.queues[queues[i]].idle())
+        return 0;
+    return 1;
+  endfunction
+
+  // class 0, every quantum 4,096 bytes. Bank 2 holds 100 queues that get one segment each, so that every grant of
+  // the bank empties its queue, and every other bank one queue of 600,000 bytes. The posts are taken with
+  // grant_ready low, and grant_ready then stays high until the 100 queues are empty, four passes. Without stream,
+  // no post comes while grant_ready is high, and every empty grant slot is a miss of the Throughput rule
+  // (interface specification, Grant). With stream set, posts of one segment to 20 other queues of bank 2 are
+  // offered in every cycle while grant_ready is high, and the bank's takes at the port are judged by the Enqueue
+  // bounds. A post to an idle one of them joins the bank that holds the rest of the round, and the slot monitor of
+  // lone_bank_joins counts the empty slots against two slots a join into bank 2. They fail only with judge_slots
+  // set, because the posts to queues with backlog cost slots that the Throughput rule lists as a miss.
+  // The model's idle check is left to that monitor meanwhile, because the model places no queue in a round before
+  // its first grant. It then takes the six long queues as open while bank 2 still serves their round
+  task automatic run_emptying_grants(bit stream, bit judge_slots = 0);
+    string name = !stream ? "emptying_grant_slots" : judge_slots ? "emptying_grant_posts_slots" : "emptying_grant_posts";
+    int crowd [$];
+    int others [$];
+    int long_queues [$];
+    longint slots_total = 0;
+    longint cycles_total = 0;
+    longint worst_gap = 0;
+    longint worst_oldest = 0;
+    longint joins_total = 0;
+    longint covered_total = 0;
+    longint posts_total = 0;
+    longint monitor_slots_total = 0;
+    int failed = 0;
+    watchdog_cycles = 60000;
+    config_rate_begin();
+    for (int index = 0; index < (stream ? 120 : 100); index++) begin
+      config_queue(queue_at(2, index), index % 64, 0);
+      if (index < 100)
+        crowd.push_back(queue_at(2, index));
+      else
+        others.push_back(queue_at(2, index));
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      if (bank != 2) begin
+        long_queues.push_back(queue_at(bank, 0));
+        config_queue(queue_at(bank, 0), 9 * bank, 0);
+      end
+    config_rate_end();
+    ready_mode = READY_LOW;
+    foreach (long_queues[i])
+      post(long_queues[i], 600000);
+    slot_class = 0;
+    slot_round_bank = 2;
+    slot_per_join = 2;
+    slot_fails = judge_slots;
+
+    for (int pass = 1; pass <= 4; pass++) begin
+      string where = $sformatf("%s, pass %0d", name, pass);
+      longint rise;
+      longint grants_before;
+      longint words;
+      longint oldest = 0;
+      longint slots_before = slot_count;
+      longint misses_before = slot_misses;
+      longint joins_before = slot_joins;
+      longint joins;
+      longint covered;
+      longint monitor_slots;
+      longint beyond;
+
+      // one segment a queue, taken with grant_ready low
+      ready_mode = READY_LOW;
+      foreach (crowd[i])
+        post(crowd[i], 1 + (409 * i + 977 * pass) % SEGMENT_LIMIT);
+      wait_posts_sent();
+      core_wait(GRANTABLE_SETTLE_CYCLES + 20);
+
+      // grant_ready high until the crowd is empty
+      empty_where = where;
+      empty_slots = 0;
+      empty_cycles = 0;
+      empty_judged = !stream;
+      empty_watch_on = 1;
+      if (stream) begin
+        hold_takes.delete();
+        hold_wait_gap = 0;
+        hold_gap_edge = 0;
+        hold_waited = 0;
+        hold_watch_on = 1;
+        stream_queues = others;
+        stream_pointer = 0;
+        stream_on = 1;
+        slot_on = 1;
+        slot_judges_idle = 1;
+      end
+      grants_before = model.grants;
+      ready_mode = READY_HIGH;
+      rise = core_edges + 1;
+      while (!all_idle(crowd) && core_edges < rise + 4000)
+        core_wait(1);
+      empty_watch_on = 0;
+      slot_on = 0;
+      slot_judges_idle = 0;
+      words = model.grants - grants_before;
+      joins = slot_joins - joins_before;
+      monitor_slots = slot_count - slots_before;
+      beyond = slot_misses - misses_before;
+      covered = monitor_slots - beyond;
+      if (!all_idle(crowd))
+        fail("queue_stranded", $sformatf("%s: the 100 queues of bank 2 keep bytes 4,000 cycles after grant_ready rose", where));
+
+      // the post offered last is timed to its take, with grant_ready still high, so that a gap open at the end counts
+      stream_on = 0;
+      post_fifo.delete();
+      wait_posts_sent(4000);
+      core_wait(1);
+      hold_watch_on = 0;
+      ready_mode = READY_LOW;
+
+      for (int i = 1; i < hold_takes.size(); i++)
+        if (hold_takes[i] - hold_takes[i - 1] > oldest)
+          oldest = hold_takes[i] - hold_takes[i - 1];
+      if (stream) begin
+        if (hold_wait_gap > POST_TAKE_GAP_LIMIT)
+          fail("post_take_gap", $sformatf("%s: %0d cycles between two posts taken at the port (ending at edge %0d) while posts to bank 2 were offered in every cycle, at most %0d allowed",
+                                          where, hold_wait_gap, hold_gap_edge, POST_TAKE_GAP_LIMIT));
+        if (oldest > POST_OLDEST_TAKE_LIMIT)
+          fail("post_oldest_take", $sformatf("%s: oldest post to bank 2 taken %0d cycles after the post ahead of it, at most %0d allowed",
+                                             where, oldest, POST_OLDEST_TAKE_LIMIT));
+        $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots not judged, %0d posts taken, longest gap %0d while posts waited (ending at edge %0d), longest take after the post ahead %0d",
+                 where, words, empty_cycles, rise, empty_slots, hold_takes.size(),
+                 hold_wait_gap, hold_gap_edge, oldest);
+        $display("%s: %0d empty slots by the slot monitor, %0d joins into bank 2, %0d slots covered by them, %0d beyond the allowance%0s",
+                 where, monitor_slots, joins, covered, beyond, judge_slots ? "" : ", not judged");
+        $display("FIGURE %s_take_gap_pass_%0d %0d", name, pass, hold_wait_gap);
+        $display("FIGURE %s_posts_taken_pass_%0d %0d", name, pass, hold_takes.size());
+        $display("FIGURE %s_monitor_slots_pass_%0d %0d", name, pass, monitor_slots);
+        $display("FIGURE %s_joins_pass_%0d %0d", name, pass, joins);
+        $display("FIGURE %s_slots_covered_pass_%0d %0d", name, pass, covered);
+        $display("FIGURE %s_slots_beyond_allowance_pass_%0d %0d", name, pass, beyond);
+        posts_total += hold_takes.size();
+        monitor_slots_total += monitor_slots;
+      end else begin
+        $display("%s: %0d words in %0d cycles from edge %0d, %0d empty slots", where, words, empty_cycles, rise,
+                 empty_slots);
+      end
+      $display("FIGURE %s_empty_slots_pass_%0d %0d", name, pass, empty_slots);
+      $display("FIGURE %s_cycles_pass_%0d %0d", name, pass, empty_cycles);
+      slots_total += empty_slots;
+      cycles_total += empty_cycles;
+      worst_gap = hold_wait_gap > worst_gap ? hold_wait_gap : worst_gap;
+      worst_oldest = oldest > worst_oldest ? oldest : worst_oldest;
+      joins_total += joins;
+      covered_total += covered;
+      if (stream ? (hold_wait_gap > POST_TAKE_GAP_LIMIT || oldest > POST_OLDEST_TAKE_LIMIT
+                    || (judge_slots && beyond > 0))
+                 : empty_slots > 0)
+        failed++;
+      core_wait(20);
+    end
+    $display("FIGURE %s_empty_slots %0d", name, slots_total);
+    $display("FIGURE %s_cycles %0d", name, cycles_total);
+    if (stream) begin
+      $display("FIGURE %s_take_gap %0d", name, worst_gap);
+      $display("FIGURE %s_oldest_take %0d", name, worst_oldest);
+      $display("FIGURE %s_joins %0d", name, joins_total);
+      $display("FIGURE %s_slots_covered %0d", name, covered_total);
+      $display("FIGURE %s_slots_not_covered %0d", name, slot_misses);
+      $display("FIGURE %s_monitor_slots %0d", name, monitor_slots_total);
+      $display("FIGURE %s_posts_taken %0d", name, posts_total);
+      $display("FIGURE %s_posts_taken_per_pass %0.2f", name, posts_total / 4.0);
+      $display("FIGURE %s_slots_per_post %0.3f", name, posts_total > 0 ? real'(monitor_slots_total) / posts_total : 0.0);
+    end
+    $display("FIGURE %s_passes_failed %0d", name, failed);
+    slot_fails = 1;
+    drain();
+  endtask
+
+  // take edges of the watched words, kept beside watched_words while refill_edges_on is set
+  bit refill_edges_on = 0;
+  longint refill_edges [$];
+
+  always @(core_step)
+    if (refill_edges_on && core_judging && previous_taken && watched.exists(int'(previous_data[10:0])))
+      refill_edges.push_back(core_edges);
+
+  // segments that a deficit covers from a backlog
+  function automatic int covered_segments(longint deficit, longint backlog);
+    int segments = 0;
+    while (backlog > 0 && deficit >= (backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT)) begin
+      longint segment = backlog < SEGMENT_LIMIT ? backlog : SEGMENT_LIMIT;
+      deficit -= segment;
+      backlog -= segment;
+      segments++;
+    end
+    return segments;
+  endfunction
+
+  // queue A, one segment a visit, and queue B share a bank and class, and 24 one-segment queues of the class in a
+  // second bank make the rounds long, so the bank forms A's words ahead of their grant. A gets three segments, and
+  // in the cycle after its first word is presented it is refilled and B is posted. A frame pauses the class a swept
+  // number of edges later, while A's later words are still in the bank, and another resumes it 53 edges after. The
+  // first trial has no pause and shows whether A's second and emptying words were formed before the refill
+  task automatic refilled_bank_trials(int bank, int class_number, int refilled, int other, int crowd_bank,
+                                      longint first_bytes, longint refill_bytes, output int reached,
+                                      output int failed, output bit formed_first);
+    int offsets [$] = '{-1, 4, 16, 28, 40};
+    int offset = -1;
+    bit [7:0] named = 8'h01 << class_number;
+    longint second_left = first_bytes - 2 * SEGMENT_LIMIT;
+    formed_first = 0;
+    reached = 0;
+    failed = 0;
+    if ($value$plusargs("refill_pause=%d", offset))
+      offsets = '{-1, offset};
+    config_rate_begin();
+    config_queue(refilled, 64, class_number);
+    config_queue(other, 223, class_number);
+    for (int index = 0; index < 24; index++)
+      config_queue(queue_at(crowd_bank, 60 + index), 64, class_number);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 90), 64, 4);
+    config_rate_end();
+    traffic_clear();
+    for (int index = 0; index < 24; index++)
+      traffic_add(queue_at(crowd_bank, 60 + index), 8000, 22000, 30000);
+    for (int b = 0; b < NUM_BANKS; b++)
+      traffic_add(queue_at(b, 90), 8000, 22000, 30000);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_HIGH;
+    watched.delete();
+    watched[refilled] = 1;
+    watched[other] = 1;
+    core_wait(300);
+
+    foreach (offsets[trial]) begin
+      string where = offsets[trial] < 0
+                     ? $sformatf("refilled words in bank %0d, class %0d, queue %0d refilled, no pause", bank, class_number,
+                                 refilled)
+                     : $sformatf("refilled words in bank %0d, class %0d, queue %0d refilled, pause %0d edges after its first word",
+                                 bank, class_number, refilled, offsets[trial]);
+      int errors_before = prq_report::errors;
+      longint trigger_edge = -1;
+      longint frame_edge = NEVER;
+      int start = -1;
+      int split;
+      bit reach = 1;
+      int visits [$];
+      logic [47:0] first_words [$];
+      int expected [3] = '{refilled, other, refilled};
+      wait_queues_drained('{refilled, other}, 4000, where);
+      core_wait(40);
+      watched_words.delete();
+      refill_edges.delete();
+      refill_edges_on = 1;
+      post(refilled, first_bytes);
+      while (trigger_edge < 0 && core_edges < watchdog_cycles) begin
+        core_wait(1);
+        if (grant_valid === 1'b1 && grant_data[10:0] == refilled && grant_data[47:27] == first_bytes - SEGMENT_LIMIT)
+          trigger_edge = core_edges;
+      end
+      post(refilled, refill_bytes);
+      post(other, 30000);
+      if (offsets[trial] >= 0) begin
+        frame_edge = trigger_edge + offsets[trial];
+        pause_frame(named, 30000, frame_edge);
+        pause_frame(named, 0, frame_edge + 53);
+        wait_frames_sent();
+      end
+      wait_queues_drained('{refilled, other}, 4000, where);
+      core_wait(20);
+      refill_edges_on = 0;
+
+      // words presented before the pause's mask edge, from A's first word on
+      foreach (watched_words[w])
+        if (start < 0 && watched_words[w][10:0] == refilled && watched_words[w][47:27] == first_bytes - SEGMENT_LIMIT)
+          start = w;
+      if (start < 0) begin
+        fail("bench_sequence", $sformatf("%s: the first word of queue %0d was not granted", where, refilled));
+        failed++;
+        continue;
+      end
+      split = start + 1;
+      while (split < watched_words.size() && refill_edges[split] < frame_edge + 3)
+        split++;
+      for (int w = start; w < watched_words.size() && w < split + 8; w++)
+        $display("%s: %0s word of queue %0d, %0d bytes, left %0d, taken at edge %0d", where,
+                 w < split ? "before" : "after", watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27], refill_edges[w]);
+
+      // the control trial: A's second word and its emptying word as formed before the refill
+      if (offsets[trial] < 0) begin
+        bit second_seen = 0;
+        bit emptying_seen = 0;
+        for (int w = start + 1; w < watched_words.size(); w++)
+          if (watched_words[w][10:0] == refilled) begin
+            if (watched_words[w][26:14] == SEGMENT_LIMIT && watched_words[w][47:27] == second_left)
+              second_seen = 1;
+            if (watched_words[w][26:14] == second_left && watched_words[w][47:27] == 0)
+              emptying_seen = 1;
+          end
+        formed_first = second_seen && emptying_seen;
+        if (!formed_first)
+          fail("bench_sequence", $sformatf("%s: the words of queue %0d after its first one were formed after the refill, so the pause trials do not reach a refilled queue's words in the bank",
+                                           where, refilled));
+        if (prq_report::errors != errors_before)
+          failed++;
+        continue;
+      end
+
+      // A's later words still in the bank at the pause
+      if (split != start + 1)
+        reach = 0;
+      for (int w = split; w < watched_words.size() && visits.size() < 3; w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0]) begin
+          visits.push_back(watched_words[w][10:0]);
+          first_words.push_back(watched_words[w]);
+        end
+      if (reach) begin
+        reached++;
+        foreach (expected[v])
+          if (v >= visits.size() || visits[v] != expected[v]) begin
+            fail("refill_entry", $sformatf("%s: visit %0d after the resume is of queue %0d, expected queue %0d, because the list is entered at the queue of the oldest word taken back",
+                                           where, v, v < visits.size() ? visits[v] : -1, expected[v]));
+            break;
+          end
+        foreach (visits[v])
+          if (visits[v] == refilled) begin
+            if (first_words[v][26:14] != SEGMENT_LIMIT || first_words[v][47:27] != second_left)
+              fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its first word taken back had 4096 bytes and left %0d",
+                                            where, refilled, first_words[v][26:14], first_words[v][47:27],
+                                            second_left));
+            break;
+          end
+      end
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: first word at edge %0d, pause at edge %0d, %0s, %0d errors", where, trigger_edge, frame_edge,
+               reach ? "reached" : "a later word presented before the pause, not judged",
+               prq_report::errors - errors_before);
+    end
+    watched.delete();
+    traffic_clear();
+    drain();
+  endtask
+
+  // the two inputs of the refilled queue whose later words wait in its bank: queues 353 and 360 in bank 3, class 3,
+  // with 11,444 bytes and a refill of 8,385, and queues 211 and 148 in bank 1, class 1, with 11,949 bytes and a
+  // refill of 1,189
+  task automatic run_refilled_words_in_bank();
+    int reached;
+    int failed;
+    bit formed;
+    int reached_total = 0;
+    int failed_total = 0;
+    int formed_total = 0;
+    watchdog_cycles = 60000;
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    refilled_bank_trials(3, 3, queue_at(3, 50), queue_at(3, 51), 4, 11444, 8385, reached, failed, formed);
+    reached_total += reached;
+    failed_total += failed;
+    formed_total += formed;
+    refilled_bank_trials(1, 1, queue_at(1, 30), queue_at(1, 21), 2, 11949, 1189, reached, failed, formed);
+    reached_total += reached;
+    failed_total += failed;
+    formed_total += formed;
+    $display("FIGURE refilled_words_in_bank_formed_before_refill %0d", formed_total);
+    $display("FIGURE refilled_words_in_bank_reached %0d", reached_total);
+    $display("FIGURE refilled_words_in_bank_trials_failed %0d", failed_total);
+    if (reached_total == 0)
+      fail("refill_entry", "no trial paused the class while the refilled queue's later words were in its bank");
+  endtask
+
+  // queue X (quantum 5,760 bytes) and a long one-segment queue share bank 1 in class 7, and the port takes about
+  // one word in four cycles. X gets 18,472 bytes, five words in four visits, and grant_ready falls at its first word,
+  // so the other four wait in the output stage. X is refilled once its emptying word is formed, and a frame pauses
+  // the class once the refill has reached X, and another resumes it 58 edges after. X's parked word is then its
+  // second word, and the visits after it must give the segments that their deficits cover
+  task automatic run_refilled_visit_deficit();
+    int refilled = queue_at(1, 31);
+    int long_queue = queue_at(1, 30);
+    int delays [$] = '{70, 100, 140};
+    int delay = -1;
+    int refill_wait = 30;
+    longint first_bytes = 18472;
+    longint refill_bytes = 19023;
+    longint held_left = first_bytes - SEGMENT_LIMIT;
+    int failed = 0;
+    watchdog_cycles = 40000;
+    if ($value$plusargs("visit_pause=%d", delay))
+      delays = '{delay};
+    void'($value$plusargs("visit_refill=%d", refill_wait));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    config_queue(refilled, 90, 7);
+    config_queue(long_queue, 64, 7);
+    ready_mode = READY_RANDOM;
+    ready_percent = 25;
+    post(long_queue, 1200000);
+    wait_posts_sent();
+    core_wait(100);
+    watched.delete();
+    watched[refilled] = 1;
+    watched[long_queue] = 1;
+    deficit_watch('{refilled, long_queue});
+
+    foreach (delays[trial]) begin
+      string where = $sformatf("refilled visit deficit %0d, queue %0d, pause %0d edges after the refill", trial,
+                               refilled, delays[trial]);
+      int errors_before = prq_report::errors;
+      longint refill_edge;
+      longint frame_edge;
+      int held = -1;
+      int parked = -1;
+      watched_words.delete();
+      ready_mode = READY_RANDOM;
+      post(refilled, first_bytes);
+      wait_posts_sent();
+      hold_at(refilled, held_left, where);
+      core_wait(refill_wait);
+      post(refilled, refill_bytes);
+      wait_posts_sent();
+      refill_edge = core_edges;
+      frame_edge = refill_edge + delays[trial];
+      pause_frame(8'h80, 30000, frame_edge);
+      pause_frame(8'h80, 0, frame_edge + 58);
+      wait_frames_sent();
+      core_wait(20);
+      ready_mode = READY_RANDOM;
+      wait_queues_drained('{refilled}, 4000, where);
+
+      // the held word, then X's parked word
+      foreach (watched_words[w])
+        if (held < 0 && watched_words[w][10:0] == refilled && watched_words[w][47:27] == held_left)
+          held = w;
+      for (int w = held + 1; held >= 0 && w < watched_words.size() && parked < 0; w++)
+        if (watched_words[w][10:0] == refilled)
+          parked = w;
+      if (parked < 0)
+        fail("bench_sequence", $sformatf("%s: no word of queue %0d after its held word", where, refilled));
+      else if (watched_words[parked][26:14] != SEGMENT_LIMIT
+               || watched_words[parked][47:27] != held_left - SEGMENT_LIMIT)
+        fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its first word taken back had 4096 bytes and left %0d",
+                                      where, refilled, watched_words[parked][26:14], watched_words[parked][47:27],
+                                      held_left - SEGMENT_LIMIT));
+      for (int w = held; held >= 0 && w < watched_words.size() && w < held + 12; w++)
+        $display("%s: word of queue %0d, %0d bytes, left %0d", where, watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27]);
+      check_visits(refilled, where);
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: refill taken by edge %0d, pause at edge %0d, %0d errors", where, refill_edge, frame_edge,
+               prq_report::errors - errors_before);
+      core_wait(20);
+    end
+    deficit_on = 0;
+    watched.delete();
+    $display("FIGURE refilled_visit_deficit_checks %0d", deficit_checked);
+    $display("FIGURE refilled_visit_deficit_trials_failed %0d", failed);
+    drain();
+  endtask
+
+  // queues H (quantum 16,128 bytes) and O (one segment a visit) share bank 2 in class 7, 24 one-segment queues of
+  // the class in bank 4 make its rounds long, and a queue of class 4 in every bank keeps the port busy. A frame
+  // pauses class 7 at a grant of O, so H's first word taken back starts its next visit. The class is then resumed
+  // and paused again several times, each pause 6 or 20 edges after its resume, with grant_ready low or with class 7
+  // at weight 1 against 255, so that bank 2 can fetch H's parked word and form words behind it that the next pause
+  // takes back from the bank. After the last resume H must come first, and its visit must give the segments that
+  // its deficit covers
+  task automatic run_parked_word_refetched();
+    int head = queue_at(2, 22);
+    int other = queue_at(2, 28);
+    int repeats [$] = '{8, 8, 4};
+    bit held_forms [$] = '{1, 0, 0};
+    int run_gaps [$] = '{20, 6, 20};
+    int repeat_count = -1;
+    int run_edges = -1;
+    int park_edges = 40;
+    int crowd = 24;
+    bit ready_low = 0;
+    int reached = 0;
+    int failed = 0;
+    watchdog_cycles = 60000;
+    void'($value$plusargs("refetch_crowd=%d", crowd));
+    void'($value$plusargs("refetch_ready_low=%d", ready_low));
+    if ($value$plusargs("refetch_pauses=%d", repeat_count)) begin
+      repeats = '{repeat_count};
+      held_forms = '{ready_low};
+      run_gaps = '{run_gaps[0]};
+    end
+    if ($value$plusargs("refetch_run=%d", run_edges))
+      foreach (run_gaps[trial])
+        run_gaps[trial] = run_edges;
+    void'($value$plusargs("refetch_park=%d", park_edges));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'h80);
+    config_rate_begin();
+    config_queue(head, 252, 7);
+    config_queue(other, 64, 7);
+    for (int index = 0; index < crowd; index++)
+      config_queue(queue_at(4, 20 + index), 64, 7);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 10), 64, 4);
+    config_rate_end();
+    ready_mode = READY_HIGH;
+
+    // class 4 first, so that its words fill the slots that the lone crowd bank leaves
+    traffic_clear();
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      post(queue_at(b, 10), 30000);
+      traffic_add(queue_at(b, 10), 8000, 22000, 30000);
+    end
+    wait_posts_sent();
+    core_wait(100);
+    for (int index = 0; index < crowd; index++)
+      traffic_add(queue_at(4, 20 + index), 8000, 22000, 30000);
+    traffic_percent = 100;
+    traffic_on = 1;
+
+    // left values stay below their saturation, so that the parked word can be told apart
+    post(head, 1900000);
+    post(other, 1000000);
+    wait_posts_sent();
+    watched.delete();
+    watched[head] = 1;
+    watched[other] = 1;
+    watched_words.delete();
+    deficit_watch('{head, other});
+    spread_watch('{head, other});
+    core_wait(300);
+
+    foreach (repeats[trial]) begin
+      string where = $sformatf("parked word refetched %0d, %0d pauses %0d edges after their resumes, %0s", trial,
+                               repeats[trial], run_gaps[trial],
+                               held_forms[trial] ? "grant_ready low" : "class 7 at ETS weight 1 against 255");
+      int errors_before = prq_report::errors;
+      longint first_edge;
+      longint waited = 0;
+      longint other_granted = model.queues[other].granted;
+      int between;
+      int last;
+      int due;
+      int due_segments;
+      longint due_left;
+      int split;
+      bit reach;
+      int visits [$];
+      int segments [$];
+      logic [47:0] first_words [$];
+
+      // first pause at a grant of O
+      while (model.queues[other].granted == other_granted && waited < 3000) begin
+        core_wait(1);
+        waited++;
+      end
+      if (waited >= 3000) begin
+        fail("bench_sequence", $sformatf("%s: no grant of queue %0d in 3000 cycles", where, other));
+        failed++;
+        continue;
+      end
+      first_edge = core_edges + 1;
+      pause_frame(8'h80, 30000, first_edge);
+      wait_frames_sent();
+      core_wait(8);
+      if (held_forms[trial]) begin
+        ready_mode = READY_LOW;
+      end else begin
+        reg_write(ADDRESS_ETS_WEIGHT + 7, 1);
+        reg_write(ADDRESS_ETS_WEIGHT + 4, 255);
+      end
+      core_wait(park_edges);
+      between = watched_words.size();
+
+      // resumes that fetch H's parked word, each taken back by the next pause
+      for (int pass = 0; pass < repeats[trial]; pass++) begin
+        pause_frame(8'h80, 0, core_edges + 1);
+        wait_frames_sent();
+        core_wait(run_gaps[trial]);
+        pause_frame(8'h80, 30000, core_edges + 1);
+        wait_frames_sent();
+        core_wait(park_edges);
+      end
+
+      // the queue due after the resume, from the deficits that the grants left
+      last = deficit_last;
+      due = deficit_value[last] >= deficit_next_segment(last) ? last : (last == head ? other : head);
+      due_segments = covered_segments(deficit_value[due], model.queues[due].outstanding());
+      due_left = -1;
+      for (int w = watched_words.size() - 1; w >= 0 && due_left < 0; w--)
+        if (watched_words[w][10:0] == due)
+          due_left = watched_words[w][47:27] - SEGMENT_LIMIT;
+      split = watched_words.size();
+      between = split - between;
+      reach = between == 0 && due == head;
+      if (reach)
+        reached++;
+      if (!held_forms[trial]) begin
+        reg_write(ADDRESS_ETS_WEIGHT + 7, 16);
+        reg_write(ADDRESS_ETS_WEIGHT + 4, 16);
+      end
+      pause_frame(8'h80, 0, core_edges + 1);
+      wait_frames_sent();
+      if (held_forms[trial]) begin
+        core_wait(20);
+        ready_mode = READY_HIGH;
+      end
+      core_wait(150);
+
+      // visits after the last resume
+      for (int w = split; w < watched_words.size(); w++)
+        if (visits.size() == 0 || visits[$] != watched_words[w][10:0]) begin
+          visits.push_back(watched_words[w][10:0]);
+          segments.push_back(1);
+          first_words.push_back(watched_words[w]);
+        end else begin
+          segments[$]++;
+        end
+      for (int w = split; w < watched_words.size() && w < split + 10; w++)
+        $display("%s: word of queue %0d, %0d bytes, left %0d", where, watched_words[w][10:0], watched_words[w][26:14],
+                 watched_words[w][47:27]);
+      if (visits.size() < 2)
+        fail("bench_sequence", $sformatf("%s: %0d visits after the last resume", where, visits.size()));
+      else if (visits[0] != due)
+        fail("fetched_entry", $sformatf("%s: the first visit after the resume is of queue %0d, expected queue %0d, whose last granted word left it %0d bytes of deficit",
+                                        where, visits[0], due, deficit_value[due]));
+      else begin
+        if (due == head && (first_words[0][26:14] != SEGMENT_LIMIT || first_words[0][47:27] != due_left))
+          fail("parked_word", $sformatf("%s: queue %0d came back with a word of %0d bytes and left %0d, its parked word had 4096 bytes and left %0d",
+                                        where, due, first_words[0][26:14], first_words[0][47:27], due_left));
+        if (segments[0] != due_segments)
+          fail("fetched_deficit", $sformatf("%s: queue %0d gave %0d segments in its visit after the resume, and the deficit of %0d bytes that its last granted word left covers %0d",
+                                            where, due, segments[0], deficit_value[due], due_segments));
+      end
+      if (prq_report::errors != errors_before)
+        failed++;
+      $display("%s: first pause at edge %0d, %0d words granted between the pauses, queue %0d due with %0d segments, %0s, %0d errors",
+               where, first_edge, between, due, due_segments, reach ? "reached" : "not reached",
+               prq_report::errors - errors_before);
+    end
+
+    check_visits(head, "parked word refetched");
+    deficit_on = 0;
+    spread_on = 0;
+    watched.delete();
+    traffic_clear();
+    $display("FIGURE parked_word_refetched_deficit_checks %0d", deficit_checked);
+    $display("FIGURE parked_word_refetched_reached %0d", reached);
+    $display("FIGURE parked_word_refetched_trials_failed %0d", failed);
+    $display("FIGURE parked_word_refetched_spread_milli %0d", int'(spread_worst * 1000.0));
+    if (reached == 0)
+      fail("fetched_entry", "no trial kept every word of the two queues from the grant port between the pauses");
+    drain();
+  endtask
+
+  // bytes of each visit of the watched queues at the grant port. A visit starts with less than one segment of
+  // deficit left from the visit before plus the quantum, so it never gives a quantum plus 4,096 bytes or more, and a
+  // pause leaves the deficit that the last granted word left. While another watched queue is idle, a lone queue's
+  // visits cannot be told apart, so the count starts again at each of its words
+  bit visit_bytes_on = 0;
+  int visit_bytes_queues [$];
+  int visit_bytes_queue = -1;
+  longint visit_bytes_sum = 0;
+  longint visit_bytes_most [NUM_QUEUES];
+  int visit_bytes_visits = 0;
+  int visit_bytes_over = 0;
+
+  function automatic void visit_bytes_watch(int queues [$]);
+    visit_bytes_queues = queues;
+    visit_bytes_queue = -1;
+    visit_bytes_sum = 0;
+    visit_bytes_visits = 0;
+    visit_bytes_over = 0;
+    foreach (queues[i])
+      visit_bytes_most[queues[i]] = 0;
+    visit_bytes_on = 1;
+  endfunction
+
+  always @(core_step) begin
+    int queue;
+    bit watched_queue;
+    bit lone;
+    longint limit;
+    if (visit_bytes_on && core_judging && model != null && previous_taken) begin
+      queue = previous_data[10:0];
+      watched_queue = 0;
+      lone = 0;
+      foreach (visit_bytes_queues[i])
+        if (visit_bytes_queues[i] == queue)
+          watched_queue = 1;
+        else if (model.queues[visit_bytes_queues[i]].idle())
+          lone = 1;
+      if (watched_queue) begin
+        limit = model.registers.quantum_bytes(queue) + SEGMENT_LIMIT;
+        if (queue != visit_bytes_queue || lone) begin
+          visit_bytes_queue = queue;
+          visit_bytes_sum = 0;
+          visit_bytes_visits++;
+        end
+        if (visit_bytes_sum < limit && visit_bytes_sum + previous_data[26:14] >= limit) begin
+          visit_bytes_over++;
+          if (visit_bytes_over <= 4)
+            fail("visit_bytes", $sformatf("queue %0d reaches %0d bytes in one visit, and a visit gives less than its quantum of %0d bytes plus 4096",
+                                          queue, visit_bytes_sum + previous_data[26:14],
+                                          model.registers.quantum_bytes(queue)));
+        end
+        visit_bytes_sum += previous_data[26:14];
+        if (visit_bytes_sum > visit_bytes_most[queue])
+          visit_bytes_most[queue] = visit_bytes_sum;
+      end
+    end
+  end
+
+  // queues F (quantum 16,128 bytes) and G (6,400 bytes) share bank 2's class 7, and one class-4 queue in every bank
+  // is kept busy. Class 7 has ETS weight 8 against 32 for class 4, and the port takes a word in about three cycles of
+  // five, so F's words wait in the bank. Class 7 is then paused and resumed 300 times at random gaps. A resume can
+  // fetch F's parked word into the candidates, and the next pause takes it back with F's later words
+  task automatic run_parked_word_refunded();
+    int fetched = queue_at(2, 30);
+    int other = queue_at(2, 31);
+    int weights [NUM_CLASSES] = '{16, 16, 16, 16, 32, 16, 16, 8};
+    int pauses = 300;
+    int stimulus_seed = 15;
+    longint start_edge = 3000;
+    int errors_before = prq_report::errors;
+    watchdog_cycles = 400000;
+    void'($value$plusargs("refund_pauses=%d", pauses));
+    void'($value$plusargs("refund_seed=%d", stimulus_seed));
+    reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
+    set_weights(weights);
+    config_rate_begin();
+    config_queue(fetched, 252, 7);
+    config_queue(other, 100, 7);
+    for (int b = 0; b < NUM_BANKS; b++)
+      config_queue(queue_at(b, 40), 64, 4);
+    config_rate_end();
+
+    // the stimulus is seeded at a fixed edge after the register writes, so that the case repeats edge by edge alone
+    // and in the design_review sequence
+    if (core_edges >= start_edge)
+      fail("bench_sequence", $sformatf("parked word refunded: the register writes ended at edge %0d, after the seeding edge %0d",
+                                       core_edges, start_edge));
+    wait_until_edge(start_edge);
+    void'($urandom(stimulus_seed));
+
+    traffic_clear();
+    for (int b = 0; b < NUM_BANKS; b++)
+      traffic_add(queue_at(b, 40), 30000, 20000, 40000);
+    traffic_add(fetched, 30000, 20000, 40000);
+    traffic_add(other, 30000, 20000, 40000);
+    traffic_percent = 100;
+    traffic_on = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    watched.delete();
+    watched[fetched] = 1;
+    watched[other] = 1;
+    watched_words.delete();
+    deficit_watch('{fetched, other});
+    spread_watch('{fetched, other});
+    visit_bytes_watch('{fetched, other});
+    core_wait(200);
+
+    for (int pause = 0; pause < pauses; pause++) begin
+      core_wait(2 + $urandom_range(0, 40));
+      pause_frame(8'h80, 30000);
+      wait_frames_sent();
+      core_wait(10 + $urandom_range(0, 30));
+      pause_frame(8'h80, 0);
+      wait_frames_sent();
+    end
+    core_wait(300);
+
+    deficit_on = 0;
+    spread_on = 0;
+    visit_bytes_on = 0;
+    traffic_clear();
+    watched.delete();
+    $display("parked word refunded: %0d pauses, seed %0d, %0d words of queues %0d and %0d granted, %0d errors", pauses,
+             stimulus_seed, watched_words.size(), fetched, other, prq_report::errors - errors_before);
+    $display("FIGURE parked_word_refunded_deficit_checks %0d", deficit_checked);
+    $display("FIGURE parked_word_refunded_deficit_misses %0d", deficit_misses);
+    $display("FIGURE parked_word_refunded_visits %0d", visit_bytes_visits);
+    $display("FIGURE parked_word_refunded_visits_over %0d", visit_bytes_over);
+    $display("FIGURE parked_word_refunded_most_visit_bytes %0d", visit_bytes_most[fetched]);
+    $display("FIGURE parked_word_refunded_spread_milli %0d", int'(spread_worst * 1000.0));
+    drain(200000);
   endtask
