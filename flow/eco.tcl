@@ -423,7 +423,25 @@ proc recover_thresholds {goal setup_floor hold_floor batch} {
       continue
     }
     set slack [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
-    if {$slack ne "" && $slack > 0} {
+    if {$slack eq "" || $slack < $::slvt_cell_slack} {
+      continue
+    }
+    # the twin's input pins load their drivers differently, so a cell on a net whose driver has little slack stays
+    set near 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set driver_slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+          if {$driver_slack ne "" && $driver_slack < $::slvt_driver_slack} {
+            set near 1
+          }
+        }
+      }
+    }
+    if {!$near} {
       lappend candidates [list $slack $inst $twin $name]
     }
   }
@@ -439,8 +457,9 @@ proc recover_thresholds {goal setup_floor hold_floor batch} {
   set candidates [lsort -real -decreasing -index 0 $candidates]
   set swapped 0
   set undone 0
+  set skipped 0
   set index 0
-  while {$swapped < $wanted && $index < [llength $candidates] && $batch > 0} {
+  while {$swapped < $wanted && $index < [llength $candidates]} {
     set chunk [lrange $candidates $index [expr {$index + min($batch, $wanted - $swapped) - 1}]]
     foreach entry $chunk {
       lassign $entry slack inst twin
@@ -455,7 +474,15 @@ proc recover_thresholds {goal setup_floor hold_floor batch} {
         replace_cell [$inst getName] $name
       }
       incr undone [llength $chunk]
-      set batch [expr {$batch / 2}]
+      if {[llength $chunk] > 1} {
+        set batch [expr {max(1, [llength $chunk] / 2)}]
+      } else {
+        incr index
+        incr skipped
+        if {$skipped >= $::slvt_skip_limit} {
+          break
+        }
+      }
     }
   }
   set end [scene_slacks]

@@ -101,12 +101,16 @@ set groute_hold_limit -5
 set filler_cells [concat {*}[lmap suffix {R L SL} {list FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix}]]
 
 # eco stage
-# the repairs leave SLVT over the specification's 28% on the bank fixes of run 38 (28.5%); the ECO stage takes
-# cells with slack back to LVT until this share is reached, keeping each corner's worst slack above the floors, in ps
+# the repairs leave more SLVT than the specification's 28% on the RTL of run 38 (28.3%); the ECO stage takes cells
+# back to LVT until this share is reached. a cell qualifies with this much setup slack, in ps, and with as much at
+# the drivers of its inputs, and the worst slack of each corner is kept above the floors or its start
 set slvt_goal 0.26
-set slvt_setup_floor 15
-set slvt_hold_floor 10
-set slvt_batch 1000
+set slvt_cell_slack 60
+set slvt_driver_slack 40
+set slvt_setup_floor 10
+set slvt_hold_floor 5
+set slvt_batch 500
+set slvt_skip_limit 200
 
 # final views
 set gds_allow_empty $macro_master
