@@ -490,3 +490,23 @@ one whose files made the run.
      - 0 (sign-off)
      - 32,515
      - 37_whole_signoff.rst
+   * - 38
+     - d5f72e5
+     - final views of the merged record scrub and take-back mends with run 37's flow; SLVT share 28.5%, over 28%
+     - +22.6 (final)
+     - 0
+     - +17.0 at FF (final)
+     - 0
+     - 0 (router)
+     - 33,128
+     - 38_record_scrub_layout.rst
+   * - 38
+     - 778401a
+     - final views of the RTL of 03c5cbb with the ECO stage's threshold recovery (SLVT 26.0%)
+     - -48.7 (placed), +11.3 (final)
+     - 0
+     - +8.7 at FF (final)
+     - 0
+     - 0 (router)
+     - 32,955
+     - 38_record_scrub_layout.rst

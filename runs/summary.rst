@@ -8,25 +8,25 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 147,191 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       145,791 without buffers and ties against its 150,000 and passes
-     - 37
+     - 150,826 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       149,250 without buffers and ties against its 150,000 and passes
+     - 38
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
      - 508.63 x 105.84 um, 53,833 um2
-     - 15 to 37
+     - 15 to 38
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -7.1 ps
-     - 37
+     - -48.7 ps
+     - 38
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +22.9 ps
-     - 37
+     - +11.3 ps
+     - 38
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +18.0 ps
-     - 37
+     - +8.7 ps
+     - 38
    * - worst setup and hold slack at sign-off
      - 0 or better
      - met in both modes at SS, TT and FF (36 of 36 items of the slack check; +28.5 ps setup at SS and +15.6 ps
@@ -35,27 +35,28 @@
    * - router violations
      - 0
      - 0
-     - 15 to 37
+     - 15 to 38
    * - clock skew over the registers
      - 80 ps or less
-     - 28.1 ps at SS, 23.8 ps at FF
-     - 37
+     - 34.7 ps at SS, 21.3 ps at FF
+     - 38
    * - clock insertion delay
      - 350 ps or less
-     - 310.9 ps at SS, 210.7 ps at FF
-     - 37
+     - 310.4 ps at SS, 205.4 ps at FF
+     - 38
    * - SLVT share
      - 28% or less
-     - 24.9% of 186,289 cells on the final database (``make route-checks``), 16.0% placed
-     - 37
+     - 26.0% of 190,761 cells on the final database (``make route-checks``, after the ECO stage's threshold
+       recovery), 17.0% placed
+     - 38
    * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 1,880 trunk nets, with 31,501 pin access pieces of 668.807 um exempt
-     - 37
+     - 0 of 1,776 trunk nets, with 30,902 pin access pieces of 659.018 um exempt
+     - 38
    * - padding, reserved-track faults
      - 0
      - 0 and 0
-     - 37
+     - 38
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 19 (held_aside_walk 280)
@@ -71,8 +72,10 @@
    * - one grant a cycle while words are grantable in two or more banks
      - every cycle
      - missed while the rest of a class's round stands in one bank: up to two empty slots for each join into that
-       bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins)
-     - sign-off bench check on 49650c8
+       bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins), and up to one
+       for each post that the bank takes for a queue on its lists, 175 for 272 posts in 733 cycles
+       (emptying_grant_posts_slots); no slot is lost while its grants empty their queues (emptying_grant_slots)
+     - ``tb/run.sh`` on de272eb
    * - testbench
      - all runs pass
      - all 12 entries pass (16 of 16 items of the sign-off bench check)
