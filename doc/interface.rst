@@ -76,14 +76,15 @@ every queue under that limit. A post that would pass it leaves the backlog at 2^
 ``STATUS.bad_queue``. A post of zero bytes changes nothing.
 
 ``enq_ready`` is low during a core reset and for the initialization that follows it (about 140 cycles, while
-``STATUS.init_busy`` reads 1). Otherwise it drops only when the intake buffer is full, which happens when the
-queue manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most. While
-posts to it wait, it takes one at least every fourth cycle, and it takes its oldest post at most eight cycles after
-the post ahead of it, whatever younger posts it takes meanwhile. The design can miss both bounds by the length of a
-hold, in which a bank issues no work so that the records of granted last words reach its storage (design review,
-T-15). A hold lasts while six such records wait in the bank, as when its one-segment words are granted in a burst
-while it parks a class, and otherwise one cycle at most in 34. In the testbench case posts_during_stamp_hold, holds
-of 9 to 11 cycles leave 14 to 16 cycles between two takes.
+``STATUS.init_busy`` reads 1). Otherwise it drops only when the intake buffer is full, which happens when the queue
+manager posts to one bank much faster than that bank takes posts. A bank takes one post a cycle at most. While posts
+to it wait, it takes one at least every fourth cycle, and it takes its oldest post at most four cycles after the
+post ahead of it, whatever younger posts it takes meanwhile. The design misses these bounds in two cases. While
+loads of the bank pick up younger posts, the bank takes its oldest post up to eight cycles after the post ahead of
+it, so that posts to busy queues can wait for the loads that pick them up. While the bank parks or returns a class
+beside one-segment visits of another class, its aged posts take turns with the park and walk steps in the cycles
+that the visit ends leave, and in the testbench case posts_during_stamp_hold the bank takes posts up to eight cycles
+apart. With eight cycles in place of four, the figures of the Grant section become ``t + 65`` and ``t + 72``.
 
 Posts to one queue are applied in the order taken. A post may meet the queue in any state. The outcome is the same
 in every case: the bytes join the backlog, and a queue with backlog is on exactly one list.
@@ -101,9 +102,8 @@ parked                                bytes added; it stays parked
 
 A post can meet the take-back of its queue's last word. A queue whose last word was formed but not yet presented
 when its class paused is idle until that word comes back, and the order of the post and the word's return is free.
-If the word comes back first, the post finds the queue parked at its place with its deficit. Otherwise the queue
-joins the tail of the park list with deficit equal to its quantum, and the returned word, which ended the queue's
-visit, then takes that quantum out again, so the deficit that the visit left is lost.
+The outcome is the same in both orders: the post's bytes join the backlog, and after the resume the queue is served
+at the place and with the deficit that its last granted word left it (section Pause).
 
 A grant word that is already formed keeps its segment size when later posts arrive.
 
@@ -135,18 +135,22 @@ posted.
 
 Throughput. With ``grant_ready`` high, a new word is presented in every cycle while words are grantable in two or
 more banks. A word is grantable when its queue has backlog, its class is not paused and its queue is on an active
-list. The design misses this rule in one case, while the queues left in a class's round all stand in one bank.
-Each queue that joins that bank's list then costs up to two empty grant slots, because the bank serves the
-round's visits alone at its own rate while the class's words in other banks wait for the next round. With eight
-queues of one segment a visit in that bank, joins 19 or more cycles apart cost none, and 40 joins 3 cycles apart
-cost 70 (testbench case lone_bank_joins). A single bank
-gives at least one grant in every two cycles on average, and two cycles without a grant can follow each other. It gives one grant every cycle while each visit of its queues
-gives four or more segments.
+list. The design misses this rule in two cases, both while the queues left in a class's round all stand in one bank,
+because that bank then serves the round's visits alone at its own rate while the class's words in other banks wait
+for the next round. Each queue that joins that bank's list costs up to two empty grant slots. With eight queues of
+one segment a visit in that bank, joins 19 or more cycles apart cost none, and 40 joins 3 cycles apart cost 70
+(testbench case lone_bank_joins). Each post that the bank takes for a queue on its lists, and that no load of the
+queue picks up, takes the bank's queue-state read of a cycle from a visit end and can cost one empty grant slot.
+With 100 queues of one segment a visit in that bank and posts offered in every cycle to twenty other queues of it,
+272 posts taken in 733 cycles cost 175 empty slots, 152 of them beyond what the joins account for (testbench case
+emptying_grant_posts_slots). A single bank gives at least one grant in every two cycles on average, and two cycles
+without a grant can follow each other. It gives one grant every cycle while each visit of its queues gives four or
+more segments.
 
-These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 72`` on, whatever posts came
-before it. The post has reached its queue by ``t + 65``. It enters its bank at ``t + 3`` at the earliest, and at
+These rules count the bytes of a post taken at edge ``t`` as grantable from edge ``t + 40`` on, whatever posts came
+before it. The post has reached its queue by ``t + 33``. It enters its bank at ``t + 3`` at the earliest, and at
 most seven posts can be ahead of it there, three in the intake buffer and four in the bank. The bank takes its
-oldest post at most eight cycles after the post ahead of it, so the eight posts are taken by ``t + 64``, and the last
+oldest post at most four cycles after the post ahead of it, so the eight posts are taken by ``t + 32``, and the last
 is applied one cycle after it is taken. A queue that joins an empty list needs seven more cycles before its first
 word can be presented. One cycle starts the list and one forms the word, another op of the bank may come ahead of
 them, and the word takes four cycles to reach the grant register.
@@ -204,11 +208,17 @@ taken back ended is reopened with it: the quantum added at that visit's end is t
 class round that the word closed is counted again. Every queue of the class is then moved from the active list to
 the class's park list, in its bank, in active-list order from the head. The words formed after the bank's last
 granted word of the class have moved the head past their queues, so when the bank returns its parked queues the list
-is entered again at the queue of its oldest word taken back. Nothing behind a parked word is granted before it. A pause thus leaves
-every queue of the class at the place in the class's rounds that its last granted word left it, and the DWRR bound
-(section Scheduling) holds across pauses. After the resume the queues whose words were taken back are served in the
-order of their oldest word taken back, whether they stayed on the list, left it with their last word or were
-refilled by a post since, and the other queues of the class follow them in their order around the list.
+is entered again at the queue of its oldest word taken back. Nothing behind a parked word is granted before it. A
+pause thus leaves every queue of the class at the place in the class's rounds that its last granted word left it,
+and the DWRR bound (section Scheduling) holds across pauses. After the resume the queues whose words were taken back
+are served in the order of their oldest word taken back, whether they stayed on the list, left it with their last
+word or were refilled by a post since, and the other queues of the class follow them in their order around the list.
+The design misses the deficit part of this rule in three cases, which no testbench case reaches. A queue that is
+emptied and refilled twice while words of both backlogs are out gets back only the deficit that its later visit
+left. A quantum written between a refill and the return of the emptying word moves the deficit by the difference
+between the two quanta. A parked word that is fetched again after a resume and taken back from the output stage of
+the grant path, after a class write to its queue, adds its bytes to the deficit, one segment at most for each class
+write.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word
