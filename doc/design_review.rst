@@ -554,18 +554,15 @@ commit named.
        to another class, while the class's words are out, let a post join the written class in the same way.
      - medium
      - Every removal leaves in the queue's PK word the class of the list it left, a stamp (the class's count of
-       granted words plus its words out, modulo 512) and a valid bit, and each bank counts its words out and
+       granted words plus its words out, modulo 2^21) and a valid bit, and each bank counts its words out and
        granted by class. Words of one class and bank are granted in the order in which they were formed, and a
        word taken back is never granted, so the record's last word is out while the granted count is below the
        stamp, also while it stands presented and younger words of its class are taken back. An IDLE queue whose
        live record names another class than QS is marked pending. A post to it first reads the record (a PEEK op)
        and joins the recorded class while that word is out, and a returned word joins its own class (interface
-       specification, Registers). The grant of every word with no backlog left writes the class's granted count
-       and the class into its queue's PK word, from the queue index that the taken notice now carries, and a
-       record equal to them is dead. A record therefore no longer reads as out again 512 grants after its last
-       word. A removal rewrites the field, and a bank holds its ops while its stamps wait too long for the PK write
-       port (bank plan, Class changes). The hold can take a waiting post later than the Enqueue bounds, a listed
-       miss of the specification
+       specification, Registers). A record whose stamp the granted count has reached is cleared by a SCRUB op long
+       before the count can wrap back to it (T-22), so a record never reads as out again after its last word (bank
+       plan, Class changes)
      - ``+case=class_change_out`` passes, no seed and ``+seed=1`` to 5, on f452efe. It failed ``left_mismatch``
        and ``segment_order`` (6 errors, every trial) on e2bf1a1. ``+case=class_change_two_removals`` (bench of
        ee356fe) passes on f452efe, and fails ``class_before_drain`` in 5 of 5 trials and ``left_mismatch`` in 3 on
@@ -579,8 +576,8 @@ commit named.
        or ``=1017``, each with ``+record_segments_second=760``) class_write_old_record fails ``grant_class`` and
        ``class_after_change`` in its first trial (8 errors) on d58711a and passes on 8db6dcb, as do 505 with 1,017
        and 490 with 1,021. ``+case=class_write_wrapped_record`` (505, 760 and 1,017 segments) fails its 505 and
-       1,017 trials on d58711a (16 errors) and passes on 8db6dcb. ``+case=posts_during_stamp_hold``, a listed miss
-       run by name, fails both Enqueue bounds on 6b8f88a (14 to 16 cycles between post takes)
+       1,017 trials on d58711a (16 errors) and passes on 8db6dcb. The granted stamps' hold and the post bounds are
+       T-22 and T-25
    * - T-16
      - Bank b holds one queue, bank b+1 eight, one class, ``grant_ready`` high, and posts to bank b+1 offered in
        every cycle. A post that missed its pickup aged and took the bank's one op slot as an ENQUEUE, so no END was
@@ -596,7 +593,7 @@ commit named.
        restarts only when the oldest post is taken and ages it at six cycles, and only then does a load pick up no
        younger post. A post to a busy queue waits for the load that picks it up, the bank takes a post at least
        every fourth cycle, and its oldest post within eight cycles of the post ahead of it (bank plan, Port
-       scheduler). The interface specification (Grant) counts a post as grantable from ``t + 72`` on that bound
+       scheduler). The interface specification (Enqueue) states four cycles and lists the eight as a miss (T-25)
      - ``+case=posts_at_limit`` (no empty slot) and ``+case=idle_post_wait`` (9 trials, first word 18 to 25 cycles
        after the post) pass, RTL of 236be20 with the bench of ba310e6. posts_at_limit found 384 empty slots on
        7626050, and idle_post_wait fails on b054618 in trial 1 (first word 1,997 cycles after the post, the
@@ -698,3 +695,59 @@ commit named.
        whole bench passes (``tb/run.sh``, 12 runs). On b8d5436 the case fails ``grant_idle`` in three shared-port
        trials, with 15 empty grant slots in the design_review run and 31 in the case run alone (edges 3727 to 3738,
        6593 to 6596 and 12309 to 12323)
+   * - T-22
+     - Seven banks, one class, quanta of 4,096 bytes. Bank 2 holds 100 queues of one segment each, so every grant
+       of them empties its queue, and every other bank one queue of 600,000 bytes. Every removal wrote its record
+       and every grant of a queue's last word queued a granted stamp for the same PK write port. At six stamps
+       waiting the first stage held for about eight cycles, the grant port ran dry in runs of about eleven cycles
+       in every twenty-two, and posts offered in every cycle to twenty other queues of the bank were taken up to
+       18 cycles apart.
+     - medium
+     - The stamp and the granted counts are 21 bits wide, the granted stamps and the hold are gone, and a SCRUB op
+       clears every record whose stamp the granted count has reached within 1,049,600 cycles, well inside the
+       2,097,121 grants for which the window test is exact (bank plan, Class changes). No op of the bank waits for
+       the records
+     - ``+case=emptying_grant_slots`` and ``+case=emptying_grant_posts`` (four passes each). On 48acda2 the first
+       leaves 284 grant slots empty in 815 cycles and the second takes posts up to 191 cycles apart; on the RTL of
+       run 38 the first leaves none and the second takes posts at most 4 cycles apart. The second case's empty
+       slots are a listed miss of the interface specification (Grant), judged by the case
+       ``+case=emptying_grant_posts_slots``, which is run by name only
+   * - T-23
+     - In class 3 of bank 3, queue 353's words of 4,096 (left 3,252) and 3,252 bytes (left 0) are candidates when a
+       post refills it, and a pause takes them back. They came back as refunds, with no parked word and no mark,
+       and 360 was served first after the resume. In class 7 of bank 1, the four words of queue 218 that a pause
+       took back from the output stage after a refill left its deficit at 64,296 (-1,240), and the release wrote 0.
+       A queue refilled after its emptying word was formed was taken for one that had left its list and joined
+       again. The same shows where the refill's own words empty the queue again before the pause (queue 211 of
+       bank 1).
+     - medium
+     - The removal and the rotation of a refilled head write the visit end's record into PK. The first returned
+       word of a queue on a list whose record is live puts back the deficit that the record holds in place of the
+       refill's quantum and is kept as the parked word also when it is a candidate, and the first candidate that
+       comes back to an idle queue is parked (bank plan, Take-back and refunds)
+     - ``+case=refilled_words_in_bank`` (8 trials, queues 353 and 360 and queues 211 and 148) and
+       ``+case=refilled_visit_deficit`` (3 trials, queue 218) fail on 48acda2 in 8 and 3 trials and pass on the
+       RTL of run 38
+   * - T-24
+     - In class 7 of bank 2, queue 156 is served across several pauses. A parked word that a resume had fetched
+       into the candidates came back as a refund at the next pause and added its bytes to the deficit, which the
+       fetch had never charged. The deficit grew by up to 4,096 bytes at each such pause, passed 32,767, and the
+       release wrote 0, so 156 lost its place and its deficit.
+     - medium
+     - The candidate FIFO marks a fetched parked word, and a REFUND parks it again with the deficit unchanged, or
+       returns its bytes to the backlog alone when its queue's class was written meanwhile (bank plan, Take-back
+       and refunds)
+     - ``+case=parked_word_refunded`` fails ``visit_deficit`` on 48acda2 and passes on the RTL of run 38
+   * - T-25
+     - The Enqueue figures of the interface specification had been weakened to eight cycles for the oldest post,
+       ``t + 65`` and ``t + 72``, to fit the second age of the oldest post (T-16).
+     - low
+     - The specification states the earlier figures again (four cycles, ``t + 33``, ``t + 40``) and lists the two
+       cases that miss them: the oldest post up to eight cycles after the post ahead while loads pick up younger
+       posts, and takes up to eight cycles apart while the bank parks or returns a class beside one-segment visits
+       of another class. A form that let aged posts go ahead of the service ops met four cycles in
+       ``posts_during_stamp_hold`` but left park and walk steps no write room while posts to idle queues come at
+       the bank's limit, which would leave the unmask time unbounded, and was not kept
+     - ``+case=posts_during_stamp_hold``, a listed miss run by name, takes posts 8, 6, 6 and 4 cycles apart in
+       its four trials on the RTL of run 38 (14 to 16 on 48acda2). The bench's other checks of the post bounds
+       (posts_while_pending, emptying_grant_posts) pass at four cycles
