@@ -134,7 +134,8 @@ registers at 2e9a5b5 (run 37), where the estimate meets the clock with 4 ps to s
 The record scrub with its 21-bit stamp and the take-back of refilled queues, merged at 0efe044, count 152,781 cells,
 over the check's limit. Same-function rewrites of the bank's record tests, deficit sums and count selects (bank
 plan, Timing) bring the count to 148,615 with 31,372 registers, and the estimate meets the clock with 1 ps to spare
-(synthesis with 3 threads, then ``signoff run signoff/prq.toml --only size``).
+(synthesis with 3 threads, then ``signoff run signoff/prq.toml --only size``). The park of the first candidate that
+comes back to an idle queue (03c5cbb, run 38) brings it to 149,250, with the clock met by 3 ps.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

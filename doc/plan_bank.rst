@@ -271,12 +271,18 @@ since the last post was taken, by an ENQUEUE op or a pickup. The long age counts
 became the oldest, that is since the post ahead of it was taken, and a pickup of a younger post leaves it running.
 Both restart when the buffer is empty. The oldest post is aged when the short age reaches two cycles or the long age
 six. No ENQUEUE op is issued in a cycle with a pickup, so beside pickups in two cycles of three, with row 1 taking
-the third, a post aged by the short age alone would never be issued. Once the long age reaches six, a load
-therefore picks up only the oldest post, and the younger posts that the load passes over stay in the buffer for a
-later pickup or ENQUEUE op. While posts wait, the bank takes one at least every fourth cycle, and it takes the
-oldest post at most eight cycles after the one ahead of it, whichever younger posts are picked up meanwhile. The
-eight posts that the interface specification's Grant section counts for a post (the post and the seven ahead of it)
-are therefore taken in 64 cycles.
+the third, a post aged by the short age alone would never be issued. Once the long age reaches six, a load therefore
+picks up only the oldest post, and the younger posts that the load passes over stay in the buffer for a later pickup
+or ENQUEUE op. While posts wait and no service op wants the cycles that the visit ends leave, the bank takes one at
+least every fourth cycle, and it takes the oldest post at most eight cycles after the one ahead of it, whichever
+younger posts are picked up meanwhile. The eight posts that the interface specification's Grant section counts for a
+post (the post and the seven ahead of it) are therefore taken in 64 cycles. An aged post takes turns with the
+service ops of row 1a, so while a class parks or walks beside one-segment visits of another class, posts can come
+eight cycles apart (testbench case posts_during_stamp_hold, run by name only: 8, 6, 6 and 4 cycles in its trials).
+The interface specification lists both as misses of its four-cycle bounds. Putting the aged post ahead of the
+service turn met four cycles in that case, but while posts to idle queues come at the bank's limit beside visit ends
+in every other cycle the write port then has no room for a refund, RELEASE, WALK or taken-back word at all, and the
+unmask time would have no bound.
 
 The long age lets a post to a busy queue wait for the load that picks it up, and it only bounds a post that no load
 takes, such as one to an idle queue. Each of the three simpler rules fails one of the design_review cases. When every
@@ -1179,7 +1185,7 @@ record's select, which an END makes by the op's class.
 
 The equivalence checker proves the synthesized netlist equal to the RTL of 0efe044 and to the rewritten RTL, and
 the testbench passes with the same figures. Each form was synthesized with 3 threads and counted by ``signoff run signoff/prq.toml --only
-size``. The last form in the table is the design's, and its estimate meets the clock with 1 ps to spare, on the
+size``. The last form in the table is the one the design keeps, and its estimate meets the clock with 1 ps to spare, on the
 path from an engine's backlog to the QS read enable.
 
 =============================================================== ========= ================
@@ -1197,7 +1203,9 @@ The form with the count selects and without the shared deposit adder missed the 
 engine's backlog to the QS read address, which none of the rewrites touches, so the estimate moves with the
 netlist's form here as well. Two more rewrites raised the count and are not in the design. Eight granted counts sharing one incrementer, since a
 bank takes one grant a cycle at most, counted 149,071 cells on top of the last form, and a select of the picked
-engine's state by AND and OR of the one-hot pick counted 150,359 on top of that.
+engine's state by AND and OR of the one-hot pick counted 150,359 on top of that. The park of the first candidate that comes back to an idle queue
+(Take-back and refunds), added after these rewrites at 03c5cbb, brings the count to 149,250, and the estimate meets
+the clock with 3 ps to spare.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
