@@ -1299,7 +1299,8 @@ module prq_tb;
 
   // listed misses of the interface specification, run only by name: every run of the sign-off must pass, and a
   // mutant counts as caught only against runs that pass
-  string miss_cases [2] = '{"posts_during_stamp_hold", "emptying_grant_posts_slots"};
+  string miss_cases [3] = '{"posts_during_stamp_hold", "emptying_grant_posts_slots",
+                             "parked_word_refunded_seeds"};
 
   task automatic run_review_case(string name);
     case (name)
@@ -1369,6 +1370,7 @@ module prq_tb;
       "refilled_visit_deficit": run_refilled_visit_deficit();
       "parked_word_refetched": run_parked_word_refetched();
       "parked_word_refunded": run_parked_word_refunded();
+      "parked_word_refunded_seeds": run_parked_word_refunded_seeds();
       "posts_during_stamp_hold": run_posts_during_stamp_hold();
       default: ;
     endcase
@@ -1436,7 +1438,7 @@ module prq_tb;
 
   initial begin
     automatic bit known = 0;
-    automatic string names [79] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
+    automatic string names [80] = '{"workload", "resets", "reset_cases", "pause_flight", "post_race", "dwrr_banks",
                                     "bank_rates", "limits", "pause_resume", "registers", "every_queue",
                                     "design_review", "pause_mixed", "pause_flicker", "emptied_return",
                                     "round_end_return", "post_storm", "park_every_bank", "last_words_out",
@@ -1460,7 +1462,7 @@ module prq_tb;
                                     "repark_nothing_taken", "emptying_grant_slots", "emptying_grant_posts",
                                     "posts_during_stamp_hold", "emptying_grant_posts_slots",
                                     "refilled_words_in_bank", "refilled_visit_deficit", "parked_word_refetched",
-                                    "parked_word_refunded"};
+                                    "parked_word_refunded", "parked_word_refunded_seeds"};
     model = new();
     #1;
     foreach (names[i])

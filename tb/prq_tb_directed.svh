@@ -6199,8 +6199,11 @@
   // queues F (quantum 16,128 bytes) and G (6,400 bytes) share bank 2's class 7, and one class-4 queue in every bank
   // is kept busy. Class 7 has ETS weight 8 against 32 for class 4, and the port takes a word in about three cycles of
   // five, so F's words wait in the bank. Class 7 is then paused and resumed 300 times at random gaps. A resume can
-  // fetch F's parked word into the candidates, and the next pause takes it back with F's later words
-  task automatic run_parked_word_refunded();
+  // fetch F's parked word into the candidates, and the next pause takes it back with F's later words.
+  // The default seed 15 is the one that shows the fault of the fetched parked word before its uncharged return was
+  // mended. Seeds 1, 2, 4 and 9 still fail on the present RTL, and the listed miss parked_word_refunded_seeds runs
+  // seeds 1 to 10. A nonzero chosen_seed overrides +refund_seed
+  task automatic run_parked_word_refunded(int chosen_seed = 0);
     int fetched = queue_at(2, 30);
     int other = queue_at(2, 31);
     int weights [NUM_CLASSES] = '{16, 16, 16, 16, 32, 16, 16, 8};
@@ -6211,6 +6214,8 @@
     watchdog_cycles = 400000;
     void'($value$plusargs("refund_pauses=%d", pauses));
     void'($value$plusargs("refund_seed=%d", stimulus_seed));
+    if (chosen_seed != 0)
+      stimulus_seed = chosen_seed;
     reg_write(ADDRESS_PAUSE_ENABLE, 8'hff);
     set_weights(weights);
     config_rate_begin();
@@ -6270,4 +6275,59 @@
     $display("FIGURE parked_word_refunded_most_visit_bytes %0d", visit_bytes_most[fetched]);
     $display("FIGURE parked_word_refunded_spread_milli %0d", int'(spread_worst * 1000.0));
     drain(200000);
+  endtask
+
+  // seeds 1 to 10 of parked_word_refunded, each from a fresh reset as the design_review sequence gives a case
+  task automatic run_parked_word_refunded_seeds();
+    int queues [2];
+    int seeds_failed = 0;
+    longint worst_over = 0;
+    int worst_seed = 0;
+    longint over;
+    longint most_over;
+    int most_queue;
+    string result;
+    string results [$];
+    queues[0] = queue_at(2, 30);
+    queues[1] = queue_at(2, 31);
+    for (int refund_seed = 1; refund_seed <= 10; refund_seed++) begin
+      if (refund_seed > 1) begin
+        close_pass();
+        $display("refund seed %0d: fresh reset, core edges counted from 0", refund_seed);
+        bench_restart(seed_given, seed);
+      end
+      pass_name = $sformatf("parked_word_refunded (refund seed %0d)", refund_seed);
+      run_parked_word_refunded(refund_seed);
+
+      most_over = 0;
+      most_queue = queues[0];
+      foreach (queues[i]) begin
+        over = visit_bytes_most[queues[i]] - model.registers.quantum_bytes(queues[i]);
+        if (i == 0 || over > most_over) begin
+          most_over = over;
+          most_queue = queues[i];
+        end
+      end
+      if (refund_seed == 1 || most_over > worst_over) begin
+        worst_over = most_over;
+        worst_seed = refund_seed;
+      end
+      if (prq_report::errors != 0)
+        seeds_failed++;
+      result = $sformatf("refund seed %0d: %s, %0d errors, most bytes in a visit %0d of %0d and %0d of %0d, most over the quantum %0d (queue %0d)",
+                         refund_seed, prq_report::errors == 0 ? "pass" : "FAIL", prq_report::errors,
+                         visit_bytes_most[queues[0]], queues[0], visit_bytes_most[queues[1]], queues[1], most_over,
+                         most_queue);
+      if (prq_report::errors != 0)
+        result = {result, ", first ", prq_report::first_error};
+      $display("%s", result);
+      results.push_back(result);
+    end
+
+    $display("parked word refunded seeds: %0d of 10 seeds failed, most bytes over the quantum in a visit %0d (seed %0d)",
+             seeds_failed, worst_over, worst_seed);
+    foreach (results[i])
+      $display("  %s", results[i]);
+    $display("FIGURE parked_word_refunded_seeds_failed %0d", seeds_failed);
+    $display("FIGURE parked_word_refunded_seeds_most_over_quantum %0d", worst_over);
   endtask
