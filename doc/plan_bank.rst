@@ -759,6 +759,26 @@ gets back what its last visit end left and loses what the earlier one left, so i
 the rule asks for. The correction uses the quantum at the return, so a quantum written between the refill and the
 return moves the deficit by the difference.
 
+A post can also end a visit after a word that did not end it. The word leaves a deficit that covers the rest of
+the backlog, a post then makes the next segment larger than that deficit, and the engine ends the visit with no
+word. The END adds the quantum, but no returned word carries that visit end in its undo bits. Before this, a pause
+that took back the visit's words gave back their bytes and kept the quantum, so the queue came out one quantum
+ahead. In the testbench case parked_word_refunded with ``+refund_seed=4``, queue 212 of bank 2 (quantum 16,128)
+formed four words from 17,664 bytes, a post ended the visit with 1,280 bytes left, and the END wrote 17,408 to QS.
+The pause refunded the four words to a sum of 33,792, which the load took as zero, so 212's next visit gave no word
+and queue 219 was served twice in a row. Seed 2 reached a sum of 34,560 in the same way. With seed 9 a sum of
+20,992 stayed in range and gave 212 a visit of 20,480 bytes. That sum was not traced to its visit end, and the case
+passes with seed 9 once the record below is kept.
+
+Such an END therefore writes a record into the queue's PK word when a word of the class is out, as a removal does,
+with the class, the stamp of the visit's last word and a deficit of zero. The first returned word of the queue then
+finds a live record on a listed queue, as a refilled queue's word does, and adds the record's deficit less the
+quantum, which takes the quantum out, and it is kept as the parked word. Each engine has a flag, set when a word
+or a FETCH leaves its visit open and cleared by a word that ends the visit, by the LOAD and by the END, so a visit
+that formed no word writes no record. The record replaces the one before it. A refilled queue whose later visit a
+post ends while its emptying word is still out loses the refill's correction, and a queue with two such visits
+whose words are both out keeps one quantum.
+
 A fetched parked word that comes back is parked again. It is the oldest word of its queue that was not granted, so
 it is always the queue's first returned word, and its candidate FIFO entry marks it as fetched, so a REFUND parks
 it as a BACK op does. The fetch did not charge it, so parking it again leaves the deficit as the fetch found it.
@@ -791,16 +811,16 @@ formed from when it is refunded. Formation never takes a deficit below zero, and
 less than the next segment, so that deficit lies between 0 and the quantum plus 4,095 bytes (20,415 at most), inside
 the 15 bits that the write-back and the load take as positive. The total leaves that range only through what the
 undo bits and the record do not see: a quantum changed while words were out, a queue emptied and refilled twice
-while its words were out, and a fetched word refunded by a BACK op (above). The engine is frozen until the
-write-back at the start of the drain, and that write-back stores zero for a total that is still negative (bit 15
-set). A queue in QS keeps it until it is loaded, and the load takes it as zero. With a saturating subtraction in the
-engine a queue of quantum 16,320 came out of a pause in the testbench's limits run with up to 5,568 bytes of extra
-credit, and the DWRR spread grew by about a third of a quantum with every pause. With a saturating subtraction for
-queues in QS, design_review case pause_deficit_returns failed ``visit_deficit`` in 3 of its 10 trials with no seed
-on the RTL of 7626050 (``tb/run.sh design_review``), a queue of quantum 11,200 bytes keeping credit from every pause
-that took back words of two of its visits. The round step is made on the word's class. The engine write-back at the
-start of the drain also steps the round back when the engine still holds a closing word's pending END, since that
-END closes the round again after the resume.
+while its words were out, a record replaced while its word was out, and a fetched word refunded by a BACK op
+(above). The engine is frozen until the write-back at the start of the drain, and that write-back stores zero for a
+total that is still negative (bit 15 set). A queue in QS keeps it until it is loaded, and the load takes it as zero.
+With a saturating subtraction in the engine a queue of quantum 16,320 came out of a pause in the testbench's limits
+run with up to 5,568 bytes of extra credit, and the DWRR spread grew by about a third of a quantum with every pause.
+With a saturating subtraction for queues in QS, design_review case pause_deficit_returns failed ``visit_deficit`` in
+3 of its 10 trials with no seed on the RTL of 7626050 (``tb/run.sh design_review``), a queue of quantum 11,200 bytes
+keeping credit from every pause that took back words of two of its visits. The round step is made on the word's
+class. The engine write-back at the start of the drain also steps the round back when the engine still holds a
+closing word's pending END, since that END closes the round again after the resume.
 
 Class changes
 ~~~~~~~~~~~~~

@@ -435,6 +435,7 @@ module prq_bank
   logic [7:0]       engine_ending;
   logic [7:0]       engine_closing;
   logic [7:0]       engine_emptied;
+  logic [7:0]       engine_open;
   logic [7:0]       engine_moved;
 
   // lists, rounds and modes
@@ -1668,6 +1669,7 @@ module prq_bank
   logic [7:0]       engine_ending_next;
   logic [7:0]       engine_closing_next;
   logic [7:0]       engine_emptied_next;
+  logic [7:0]       engine_open_next;
   logic [7:0]       engine_moved_next;
   logic [7:0]       active_valid_next;
   logic [7:0]       park_valid_next;
@@ -1783,6 +1785,7 @@ module prq_bank
     logic [15:0]       rotated;
     logic [15:0]       rotated_kept;
     logic              refilled;
+    logic              open_end;
     logic              word_end;
     logic [2:0]        round_base;
     logic [6:0]        round_end_base;
@@ -1794,6 +1797,7 @@ module prq_bank
     engine_ending_next = engine_ending;
     engine_closing_next = engine_closing;
     engine_emptied_next = engine_emptied;
+    engine_open_next = engine_open;
     engine_moved_next = engine_moved;
     active_valid_next = active_valid;
     park_valid_next = park_valid;
@@ -1873,6 +1877,7 @@ module prq_bank
     rotated = '0;
     rotated_kept = '0;
     refilled = 1'b0;
+    open_end = 1'b0;
     word_end = 1'b0;
     round_base = '0;
     round_end_base = '0;
@@ -2118,6 +2123,12 @@ module prq_bank
             // a queue that its last word emptied has left its list, and a post
             // since then brings it back with its quantum alone
             refilled = engine_emptied[c] & (s2_current.backlog != '0);
+            // a post that left the next segment uncovered ended the visit
+            // after a word that did not end it, so no word carries this
+            // visit end. a record with no deficit takes the quantum out again
+            // at the first return of that word
+            open_end = engine_open[c] & (s2_current.backlog != '0);
+            engine_open_next[c] = 1'b0;
             rotated_kept = quantum_add(s2_current.deficit, held_quantum[15:6]);
             rotated = refilled ? held_quantum : rotated_kept;
             // the word that emptied the queue can still come back, so the
@@ -2125,11 +2136,11 @@ module prq_bank
             // word, where the QS write port has no room for it. a refilled
             // head's rotation charges the refill from the quantum alone, and
             // keeps the same record for a pause that takes that word back
-            pk_request = (s2_current.backlog == '0) | refilled;
+            pk_request = (s2_current.backlog == '0) | refilled | open_end;
             pk_request_address = head;
             pk_request_link = 1'b0;
-            pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = rotated_kept;
-            pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {engine_emptied[c] & (stamp_out != '0),
+            pk_request_data[PK_DEFICIT_LSB +: QS_DEFICIT_WIDTH] = open_end ? '0 : rotated_kept;
+            pk_request_data[RECORD_LSB +: RECORD_WIDTH] = {(engine_emptied[c] | open_end) & (stamp_out != '0),
                                                            stamp_last[STAMP_LOW_WIDTH-1:0], c};
             pk_request_data[DATA_STAMP_HIGH_LSB +: STAMP_HIGH_WIDTH] = stamp_last[STAMP_WIDTH-1:STAMP_LOW_WIDTH];
             if (s2_current.backlog == '0) begin
@@ -2188,6 +2199,7 @@ module prq_bank
             word_end = ~engine_covers[c];
             engine_ending_next[c] = word_end;
             engine_emptied_next[c] = engine_backlog[c] == '0;
+            engine_open_next[c] = ~word_end;
             is_round_end = head == s2_current.last_of_round;
             candidate_push[c] = 1'b1;
             candidate_entry = {1'b1, word_end, owe_last[c], ~owe_last[c] & is_round_end & word_end, head,
@@ -2389,6 +2401,7 @@ module prq_bank
       engine_ending_next[load_class] = ~s2_held & ~covers(load_deficit, qs_backlog);
       engine_closing_next[load_class] = 1'b0;
       engine_emptied_next[load_class] = 1'b0;
+      engine_open_next[load_class] = 1'b0;
       engine_moved_next[load_class] = qs_class != load_class;
       saturated = saturated | (pickup & pickup_sum[29]);
     end
@@ -2401,6 +2414,7 @@ module prq_bank
       alone_after = load_form ? (s2_record.head == s2_record.tail) : engine_alone[form_class];
       form_write = 1'b1;
       candidate_push[form_class] = 1'b1;
+      engine_open_next[form_class] = ~form_ends;
       is_round_end = head == round_end_base;
       candidate_bytes = form_bytes;
       candidate_left = form_left;
@@ -2536,6 +2550,7 @@ module prq_bank
   // read only while the visit's END is pending, so it needs no reset
   always_ff @(posedge clock) begin
     engine_emptied <= engine_emptied_next;
+    engine_open <= engine_open_next;
     engine_moved <= engine_moved_next;
   end
 
