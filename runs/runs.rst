@@ -510,3 +510,13 @@ one whose files made the run.
      - 0 (router)
      - 32,955
      - 38_record_scrub_layout.rst
+   * - 38
+     - b5685d6
+     - final views of the RTL of 04330c4 (record of a visit ended by a post), the run 38 of the documents
+     - -62.2 (placed), +18.3 (final)
+     - 0
+     - +17.0 at FF (final)
+     - 0
+     - 0 (router, after the ECO stage)
+     - 33,578
+     - 38_record_scrub_layout.rst

@@ -8,8 +8,8 @@
      - Run
    * - cells at synthesis
      - about 50,000 (estimate)
-     - 150,826 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
-       149,250 without buffers and ties against its 150,000 and passes
+     - 151,758 at 7 banks (the size record of the design plan gives the cause); the sign-off size check counts
+       149,923 without buffers and ties against its 150,000 and passes
      - 38
    * - die outline
      - 53,834 um2 or less, fixed at the freeze
@@ -17,15 +17,15 @@
      - 15 to 38
    * - placed worst setup slack (SS)
      - -62 ps or better
-     - -48.7 ps
+     - -62.2 ps (5% of the period is 62.5 ps)
      - 38
    * - final worst setup slack (SS), flow
      - 0 or better
-     - +11.3 ps
+     - +18.3 ps
      - 38
    * - final worst hold slack (FF), flow
      - 0 or better
-     - +8.7 ps
+     - +17.0 ps
      - 38
    * - worst setup and hold slack at sign-off
      - 0 or better
@@ -38,20 +38,20 @@
      - 15 to 38
    * - clock skew over the registers
      - 80 ps or less
-     - 34.7 ps at SS, 21.3 ps at FF
+     - 38.1 ps at SS, 28.7 ps at FF
      - 38
    * - clock insertion delay
      - 350 ps or less
-     - 310.4 ps at SS, 205.4 ps at FF
+     - 302.9 ps at SS, 206.4 ps at FF
      - 38
    * - SLVT share
      - 28% or less
-     - 26.0% of 190,761 cells on the final database (``make route-checks``, after the ECO stage's threshold
-       recovery), 17.0% placed
+     - 26.0% of 195,280 cells on the final database (``make route-checks``, after the ECO stage's threshold
+       recovery), 16.8% placed
      - 38
    * - clock trunk wire below M5, pin access aside
      - 0 nets
-     - 0 of 1,776 trunk nets, with 30,902 pin access pieces of 659.018 um exempt
+     - 0 of 1,911 trunk nets, with 32,377 pin access pieces of 679.592 um exempt
      - 38
    * - padding, reserved-track faults
      - 0
@@ -75,7 +75,7 @@
        bank, 70 for 40 joins 3 cycles apart, none for joins 19 or more cycles apart (lone_bank_joins), and up to one
        for each post that the bank takes for a queue on its lists, 175 for 272 posts in 733 cycles
        (emptying_grant_posts_slots); no slot is lost while its grants empty their queues (emptying_grant_slots)
-     - ``tb/run.sh`` on de272eb
+     - ``tb/run.sh`` on b5685d6
    * - testbench
      - all runs pass
      - all 12 entries pass (16 of 16 items of the sign-off bench check)
