@@ -735,9 +735,14 @@ commit named.
        release wrote 0, so 156 lost its place and its deficit.
      - medium
      - The candidate FIFO marks a fetched parked word, and a REFUND parks it again with the deficit unchanged, or
-       returns its bytes to the backlog alone when its queue's class was written meanwhile (bank plan, Take-back
-       and refunds)
-     - ``+case=parked_word_refunded`` fails ``visit_deficit`` on 48acda2 and passes on the RTL of run 38
+       returns its bytes to the backlog alone when its queue's class was written meanwhile. The same traffic with
+       other seeds showed a second way out of the range: a visit that a post ended after a word that left it open
+       added a quantum that no returned word took back (queue 212 of quantum 16,128 at 33,792). Such an END now
+       writes a record with no deficit, and the first returned word takes the quantum out through it (bank plan,
+       Take-back and refunds)
+     - ``+case=parked_word_refunded`` (seed 15) fails ``visit_deficit`` on 48acda2 and passes on the RTL of run 38.
+       ``+case=parked_word_refunded_seeds``, a listed miss run by name, fails seeds 1, 2, 4 and 9 of 1 to 10 on
+       03c5cbb and seed 1 alone on the RTL of run 38, where a post and the queue's emptying word meet in one cycle
    * - T-25
      - The Enqueue figures of the interface specification had been weakened to eight cycles for the oldest post,
        ``t + 65`` and ``t + 72``, to fit the second age of the oldest post (T-16).

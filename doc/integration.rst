@@ -10,7 +10,7 @@ and ``ring_clk`` at 100 MHz.
 This manual gives what the chip needs to place, route, power, clock, reset, time and test the block. What the
 ports and registers do is in the interface specification, and how the block is built is in the design plan.
 
-Every figure names the run that made it. Run 38 (778401a) lays out the current RTL (03c5cbb) in the outline of the
+Every figure names the run that made it. Run 38 (b5685d6) lays out the current RTL (04330c4) in the outline of the
 earlier runs, and the hand-off views of ``make handoff`` are of run 38. Its timing models agree with the block's own
 timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 0.6 ps at TT and 0.5 ps at FF against the
 tolerance of 5 ps, its abstract check passes (7 of 7) and its rule counts are zero. Run 38 has had no whole sign-off
@@ -159,7 +159,7 @@ The limits are 80 ps of skew and 350 ps of insertion delay. In run 37 ``core_clk
 ``ring_clk`` 130, in the sign-off timing and in the flow's own clock tree check alike. That check propagates the
 clocks without derates and gives other figures on the same layout, with a ``core_clk`` skew of 28.1 ps (SS) and
 23.8 ps (FF) and an insertion delay of 310.9 ps and 210.7 ps (``make route-checks`` on run 37). On run 38 the same
-check gives 34.7 ps and 21.3 ps of skew over 31,242 registers and 310.4 ps and 205.4 ps of insertion. No useful skew is
+check gives 38.1 ps and 28.7 ps of skew over 31,298 registers and 302.9 ps and 206.4 ps of insertion. No useful skew is
 built into the gated trees. The 14 register files are not in these figures. Their clock leads the
 bank's registers by about 50 ps at SS and 20 ps at FF, which their hold time needs. The constraints carry 40 ps of
 setup and 8 ps of hold uncertainty on both clocks for jitter and margin, and derates of 5% (10% on the register

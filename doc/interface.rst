@@ -218,9 +218,11 @@ emptied and refilled twice while words of both backlogs are out gets back only t
 left. A quantum written between a refill and the return of the emptying word moves the deficit by the difference
 between the two quanta. A parked word that is fetched again after a resume and taken back from the output stage of
 the grant path, after a class write to its queue, adds its bytes to the deficit, one segment at most for each class
-write. Beyond these, the testbench case parked_word_refunded_seeds, with 300 pauses of one class beside busy queues
-of another and ``grant_ready`` high in 60% of the cycles, finds queues whose deficit after a resume does not follow
-this rule in four of its ten seeds, with visits of up to 32,768 bytes, for a cause not yet traced.
+write. The testbench case parked_word_refunded_seeds, with 300 pauses of one class beside busy queues of another and
+``grant_ready`` high in 60% of the cycles, fails in one of its ten seeds (seed 1), where a post reaches a queue in
+the cycle in which its emptying word is formed. The design takes the post as a refill after that word and the
+testbench's model as a post ahead of it, which this section does not decide, and the two deficits differ by less
+than a segment.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word

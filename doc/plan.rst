@@ -135,7 +135,8 @@ The record scrub with its 21-bit stamp and the take-back of refilled queues, mer
 over the check's limit. Same-function rewrites of the bank's record tests, deficit sums and count selects (bank
 plan, Timing) bring the count to 148,615 with 31,372 registers, and the estimate meets the clock with 1 ps to spare
 (synthesis with 3 threads, then ``signoff run signoff/prq.toml --only size``). The park of the first candidate that
-comes back to an idle queue (03c5cbb, run 38) brings it to 149,250, with the clock met by 3 ps.
+comes back to an idle queue (03c5cbb) brings it to 149,250, with the clock met by 3 ps, and the record of a visit
+that a post ends after an open word (04330c4, run 38) to 149,923 with 31,428 registers, with the clock met by 0 ps.
 
 The banks hold most of the cells. Each keeps 3,943 flops of state outside its two macros, because grant words are
 formed ahead of the pick and the lists of all eight classes are held in registers. At synthesis (run 21):

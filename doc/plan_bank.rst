@@ -1221,11 +1221,13 @@ and one adder for the deposit of the engine and of QS           148,615   1 ps
 
 The form with the count selects and without the shared deposit adder missed the estimate on the path from an
 engine's backlog to the QS read address, which none of the rewrites touches, so the estimate moves with the
-netlist's form here as well. Two more rewrites raised the count and are not in the design. Eight granted counts sharing one incrementer, since a
-bank takes one grant a cycle at most, counted 149,071 cells on top of the last form, and a select of the picked
-engine's state by AND and OR of the one-hot pick counted 150,359 on top of that. The park of the first candidate that comes back to an idle queue
-(Take-back and refunds), added after these rewrites at 03c5cbb, brings the count to 149,250, and the estimate meets
-the clock with 3 ps to spare.
+netlist's form here as well. Two more rewrites raised the count and are not in the design. Eight granted counts
+sharing one incrementer, since a bank takes one grant a cycle at most, counted 149,071 cells on top of the last
+form, and a select of the picked engine's state by AND and OR of the one-hot pick counted 150,359 on top of that.
+The park of the first candidate that comes back to an idle queue (Take-back and refunds), added after these rewrites
+at 03c5cbb, brings the count to 149,250, and the estimate meets the clock with 3 ps to spare. The record of a visit
+that a post ends after an open word (04330c4) brings it to 149,923, 77 under the limit, and the estimate meets the
+clock with 0 ps to spare.
 
 The round note's count is taken from flops in the cycle after the post, through a select by the noted class, and
 the post's second stage adds only one bit selected by its class, beside the candidate count it already reads.
