@@ -213,16 +213,18 @@ pause thus leaves every queue of the class at the place in the class's rounds th
 and the DWRR bound (section Scheduling) holds across pauses. After the resume the queues whose words were taken back
 are served in the order of their oldest word taken back, whether they stayed on the list, left it with their last
 word or were refilled by a post since, and the other queues of the class follow them in their order around the list.
-The design misses the deficit part of this rule in three cases, which no testbench case reaches. A queue that is
-emptied and refilled twice while words of both backlogs are out gets back only the deficit that its later visit
-left. A quantum written between a refill and the return of the emptying word moves the deficit by the difference
-between the two quanta. A parked word that is fetched again after a resume and taken back from the output stage of
-the grant path, after a class write to its queue, adds its bytes to the deficit, one segment at most for each class
-write. The testbench case parked_word_refunded_seeds, with 300 pauses of one class beside busy queues of another and
-``grant_ready`` high in 60% of the cycles, fails in one of its ten seeds (seed 1), where a post reaches a queue in
-the cycle in which its emptying word is formed. The design takes the post as a refill after that word and the
-testbench's model as a post ahead of it, which this section does not decide, and the two deficits differ by less
-than a segment.
+The design misses the deficit part of this rule in the following cases, which no testbench case reaches. A queue
+that is emptied and refilled twice while words of both backlogs are out gets back only the deficit that its later
+visit left. A quantum written between a refill and the return of the emptying word moves the deficit by the
+difference between the two quanta. A parked word that is fetched again after a resume and taken back from the output
+stage of the grant path, after a class write to its queue, adds its bytes to the deficit, one segment at most for
+each class write. A visit that a post ends after a word that left it open, of a queue refilled while its emptying
+word is still out, replaces the refill's record, so the refill's correction is lost, and two such visits of one
+queue with words of both out give one quantum too many. The testbench case parked_word_refunded_seeds, with 300
+pauses of one class beside busy queues of another and ``grant_ready`` high in 60% of the cycles, fails in one of its
+ten seeds (seed 1), where a post reaches a queue in the cycle in which its emptying word is formed. The design takes
+the post as a refill after that word and the testbench's model as a post ahead of it, which this section does not
+decide, and the two deficits differ by less than a segment.
 
 Resume. When the class's timer reaches zero, or a frame with time zero arrives, each bank returns its parked queues
 to the tail of the class's active list in park order, with their deficits unchanged. A queue with a parked word
