@@ -12,7 +12,7 @@ ports and registers do is in the interface specification, and how the block is b
 
 Every figure names the run that made it. Run 38 (b5685d6) lays out the current RTL (04330c4) in the outline of the
 earlier runs, and the hand-off views of ``make handoff`` are of run 38. Its timing models agree with the block's own
-timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 0.6 ps at TT and 0.5 ps at FF against the
+timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 0.6 ps at TT and 0.6 ps at FF against the
 tolerance of 5 ps, its abstract check passes (7 of 7) and its rule counts are zero. Run 38 has had no whole sign-off
 run, so it is not signed off. The static IR drop, power, interface slack, clock arrival and reset figures below come
 from the sign-off command's whole run on run 37 (the record of the whole sign-off run on run 37), which gave SIGNOFF

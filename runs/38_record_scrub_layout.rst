@@ -93,4 +93,9 @@ design_review cases. Of the cases run by name only, as listed misses, posts_duri
 beyond the joins' allowance), and parked_word_refunded_seeds fails seed 1 alone (``visit_deficit`` at edge 3116),
 where it failed seeds 1, 2, 4 and 9 on 03c5cbb.
 
+The hand-off views were built on run 38 (``make handoff``, 4 threads). The timing models agree with the block's own
+timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 0.6 ps at TT and 0.6 ps at FF
+(``grant_data[11]`` and ``enq_ready`` clock-to-output), against the tolerance of 5 ps. The abstract check passed (7
+of 7), and the rule counts written with the views are zero.
+
 No whole sign-off run has been made on run 38, so it is not signed off.
