@@ -98,4 +98,22 @@ timing on every one of 1,032 arcs at each corner, within 0.9 ps at SS, 0.6 ps at
 (``grant_data[11]`` and ``enq_ready`` clock-to-output), against the tolerance of 5 ps. The abstract check passed (7
 of 7), and the rule counts written with the views are zero.
 
-No whole sign-off run has been made on run 38, so it is not signed off.
+The sign-off command's timing checks were run alone on run 38 (``signoff run signoff/prq.toml --only
+slack,corners,parasitics,electrical,size``, 41 minutes) and passed::
+
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  electrical   13 of 13 items passed, 2438 s
+    PASS  parasitics   3 of 3 items passed, 2441 s
+    PASS  slack        36 of 36 items passed, 2444 s
+    PASS  corners      11 of 11 items passed, 2445 s
+    figures: synth_cells=1.5174e+05 period_ns=1.25 setup_slack_ns=0.0249 hold_slack_ns=0.015239
+
+A clean clone of fe5b670, which holds the RTL, bench and flow of run 38, passed the continuous-integration run
+(``.ci/run`` with an empty HOME, 24 min 48 s): the flow's placement checks, early sign-off, equivalence, four-state
+and scan shift with their self-tests, and ``signoff run --only lock,design,bench,coverage,mutants`` with design 14
+of 14, bench 16 of 16 (83 s of simulation), coverage 98.8% of lines and 97.4% of branches, and 26 of 30 general and
+14 of 20 control mutants caught (survivors general 1, 11, 21 and 27, control 91, 96, 97, 104, 106 and 107).
+
+No whole sign-off run has been made on run 38, so it is not signed off. The checks that only a whole run makes on
+its views (gate-level simulation, equivalence and RTL match of the final netlist, structure, crossings, DRC, LVS,
+power, IR drop, the grid, routing, antennas, clocks, constraints and exceptions) were not run on them.

@@ -29,9 +29,10 @@
      - 38
    * - worst setup and hold slack at sign-off
      - 0 or better
-     - met in both modes at SS, TT and FF (36 of 36 items of the slack check; +28.5 ps setup at SS and +15.6 ps
-       hold at FF inside the block)
-     - 37 (whole sign-off run)
+     - met in both modes at SS, TT and FF (36 of 36 items of the slack check; +24.9 ps setup and +15.2 ps hold
+       inside the block), by the slack check run alone on run 38; the whole run on run 37 gave +28.5 ps and
+       +15.6 ps
+     - 38 (slack check alone)
    * - router violations
      - 0
      - 0
@@ -60,15 +61,15 @@
    * - ``unmask_cycles`` (workload)
      - 300 or fewer
      - 19 (held_aside_walk 280)
-     - sign-off bench check on 49650c8
+     - sign-off bench check on fe5b670
    * - ``pause_mask_cycles``
      - 4 or fewer
      - 3, the worst of an offset sweep (the workload's own pauses 0 to 1)
-     - sign-off bench check on 49650c8
+     - sign-off bench check on fe5b670
    * - ``grant_idle_cycles``
      - 0
      - 0
-     - sign-off bench check on 49650c8
+     - sign-off bench check on fe5b670
    * - one grant a cycle while words are grantable in two or more banks
      - every cycle
      - missed while the rest of a class's round stands in one bank: up to two empty slots for each join into that
@@ -78,12 +79,12 @@
      - ``tb/run.sh`` on b5685d6
    * - testbench
      - all runs pass
-     - all 12 entries pass (16 of 16 items of the sign-off bench check)
-     - sign-off bench check on 49650c8
+     - all 12 entries pass (16 of 16 items of the sign-off bench check, 83 s of simulation)
+     - sign-off bench check on fe5b670
    * - coverage and mutants
      - 90% lines and branches; 26 of 30 and 14 of 20 mutants
-     - 98.7% of lines and 97.3% of branches; 26 of 30 general mutants caught and 14 of 20 control mutants
-     - sign-off checks on 49650c8
+     - 98.8% of lines and 97.4% of branches; 26 of 30 general mutants caught and 14 of 20 control mutants
+     - sign-off checks on fe5b670
    * - static IR drop
      - 3% per rail or less
      - 2.23% on VDD and 1.59% on VSS (estimates: each SRAM taken as 3 mW beside its Liberty power)
